@@ -1,0 +1,5 @@
+Known issues
+============
+
+Missed targets, failing tests and parts not yet built, each with its reason.
+

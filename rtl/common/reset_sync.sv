@@ -1,0 +1,17 @@
+// Reset synchronizer: asynchronous assertion, release after three clock edges
+module reset_sync (
+  input  logic clk,
+  input  logic reset_in,
+  output logic reset_out
+);
+
+  (* async_reg = "true" *) logic [2:0] stages;
+
+  always_ff @(posedge clk or posedge reset_in) begin
+    if (reset_in) stages <= 3'b111;
+    else stages <= {stages[1:0], 1'b0};
+  end
+
+  assign reset_out = stages[2];
+
+endmodule
