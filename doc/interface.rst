@@ -1,0 +1,516 @@
+Receiver interface
+==================
+
+This document gives what is seen at the receiver's pins, registers and
+Ethernet frames, fully enough to verify the receiver from outside.
+
+Top-level ports
+---------------
+
+The ports, their pins, banks and I/O standards are listed in the pin and bank
+plan (``doc/pins.rst``) and placed by ``constr/cetara.lpf``.
+
+The top level declares them in ``rtl/top/cetara_top_ports.svh``. An LVDS port
+is the true leg of its pair, and a ``_n`` suffix marks an active-low signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - I/O type
+     - Function
+   * - ``ref_clock``
+     - in
+     - 1
+     - LVCMOS25
+     - 30.72 MHz reference, core PLL input
+   * - ``slot_strobe``
+     - in
+     - 1
+     - LVCMOS25
+     - slot strobe from the disciplined oscillator
+   * - ``xcvr_a_clock_p``, ``xcvr_b_clock_p``
+     - in
+     - 1
+     - LVDS
+     - 61.44 MHz transceiver data clock
+   * - ``xcvr_a_frame_p``, ``xcvr_b_frame_p``
+     - in
+     - 1
+     - LVDS
+     - transceiver frame marker
+   * - ``xcvr_a_data_p``, ``xcvr_b_data_p``
+     - in
+     - 12
+     - LVDS
+     - transceiver samples, one bit per clock edge
+   * - ``xcvr_a_spi_sclk``, ``xcvr_b_spi_sclk``
+     - out
+     - 1
+     - LVCMOS25
+     - transceiver setup SPI clock
+   * - ``xcvr_a_spi_mosi``, ``xcvr_b_spi_mosi``
+     - out
+     - 1
+     - LVCMOS25
+     - transceiver setup SPI data out
+   * - ``xcvr_a_spi_miso``, ``xcvr_b_spi_miso``
+     - in
+     - 1
+     - LVCMOS25
+     - transceiver setup SPI data in
+   * - ``xcvr_a_spi_cs_n``, ``xcvr_b_spi_cs_n``
+     - out
+     - 1
+     - LVCMOS25
+     - transceiver setup SPI select
+   * - ``xcvr_a_reset_n``, ``xcvr_b_reset_n``
+     - out
+     - 1
+     - LVCMOS25
+     - transceiver reset
+   * - ``sram_a_clock``, ``sram_b_clock``
+     - out
+     - 1
+     - LVCMOS25
+     - 153.6 MHz SRAM clock, ``sram_clk`` inverted
+   * - ``sram_a_clock_feedback``, ``sram_b_clock_feedback``
+     - in
+     - 1
+     - LVCMOS25
+     - SRAM clock looped back on the board
+   * - ``sram_a_address``, ``sram_b_address``
+     - out
+     - 19
+     - LVCMOS25
+     - SRAM word address
+   * - ``sram_a_data``, ``sram_b_data``
+     - inout
+     - 36
+     - LVCMOS25
+     - SRAM data, 29 data and 7 check bits
+   * - ``sram_a_we_n``, ``sram_b_we_n``
+     - out
+     - 1
+     - LVCMOS25
+     - SRAM write enable
+   * - ``sram_a_ce_n``, ``sram_b_ce_n``
+     - out
+     - 1
+     - LVCMOS25
+     - SRAM chip enable
+   * - ``sram_a_adv_ld``, ``sram_b_adv_ld``
+     - out
+     - 1
+     - LVCMOS25
+     - SRAM advance or load, low to load a new address
+   * - ``sram_a_oe_n``, ``sram_b_oe_n``
+     - out
+     - 1
+     - LVCMOS25
+     - SRAM output enable
+   * - ``eth_ref_clock``
+     - in
+     - 1
+     - LVCMOS25
+     - 25 MHz Ethernet reference, Ethernet PLL input
+   * - ``eth_tx_clock``
+     - out
+     - 1
+     - LVCMOS25
+     - RGMII TXC
+   * - ``eth_tx_control``
+     - out
+     - 1
+     - LVCMOS25
+     - RGMII TX_CTL
+   * - ``eth_tx_data``
+     - out
+     - 4
+     - LVCMOS25
+     - RGMII TXD
+   * - ``eth_rx_clock``
+     - in
+     - 1
+     - LVCMOS25
+     - RGMII RXC
+   * - ``eth_rx_control``
+     - in
+     - 1
+     - LVCMOS25
+     - RGMII RX_CTL
+   * - ``eth_rx_data``
+     - in
+     - 4
+     - LVCMOS25
+     - RGMII RXD
+   * - ``eth_mdc``
+     - out
+     - 1
+     - LVCMOS25
+     - PHY management clock
+   * - ``eth_mdio``
+     - inout
+     - 1
+     - LVCMOS25
+     - PHY management data, pulled up
+   * - ``eth_reset_n``
+     - out
+     - 1
+     - LVCMOS25
+     - PHY reset
+   * - ``eth_irq_n``
+     - in
+     - 1
+     - LVCMOS25
+     - PHY interrupt, pulled up
+   * - ``payload_spi_sclk``
+     - in
+     - 1
+     - LVCMOS33
+     - register port SPI clock
+   * - ``payload_spi_mosi``
+     - in
+     - 1
+     - LVCMOS33
+     - register port SPI data in
+   * - ``payload_spi_miso``
+     - out
+     - 1
+     - LVCMOS33
+     - register port SPI data out
+   * - ``payload_spi_cs_n``
+     - in
+     - 1
+     - LVCMOS33
+     - register port SPI select, pulled up
+   * - ``payload_irq_n``
+     - out
+     - 1
+     - LVCMOS33
+     - interrupt, low while an enabled IRQ_STATUS bit is set
+   * - ``status_led``
+     - out
+     - 4
+     - LVCMOS33
+     - status LEDs
+
+Transceiver LVDS format
+-----------------------
+
+.. LVDS (capture owner)
+
+Grid SRAM interface
+-------------------
+
+.. SRAM (grid SRAM controller owner)
+
+RGMII and MDIO
+--------------
+
+.. RGMII (framer and MAC owner)
+
+SPI register port
+-----------------
+
+The payload computer is the SPI master. The port uses mode 0, MSB first, with
+SCLK up to 15 MHz. Both sides sample on the rising edge of SCLK. The master
+changes MOSI on the falling edge, and the receiver changes MISO 18 to 29 ns
+after the rising edge that sampled the previous bit, because it oversamples
+SCLK in ``dsp_clk`` and a change on the falling edge would come too late. A transaction starts when CS_N falls and ends when it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Write transaction
+     - Read transaction
+   * - 0
+     - Command 0x02
+     - Command 0x03
+   * - 1 to 2
+     - Word address, MSB first
+     - Word address, MSB first
+   * - 3
+     - First data byte
+     - Dummy byte, MISO undefined
+   * - then
+     - 4 bytes per word, MSB first
+     - 4 bytes per word, MSB first
+
+The address increments after each word, so a block of registers can be
+written or read in one transaction. A written word takes effect when its last
+bit has been sampled. A read word is sampled from the register when the byte
+before it ends. An unknown command is ignored until CS_N rises, and a word cut
+short by CS_N is discarded. Reads of unused addresses return zero, and writes
+to them are ignored.
+
+Register map
+------------
+
+All registers are 32 bits wide. RW registers read back what was written.
+Counters saturate and clear when read unless stated otherwise.
+
+System
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x4345_5450
+   * - 0x001
+     - VERSION
+     - RO
+     - Interface version, 0x0001_0000
+   * - 0x002
+     - RESET_CONTROL
+     - RW
+     - Soft reset held while the bit is 1: bit 0 cap_a, 1 cap_b, 2 dsp
+       datapath, 3 loop, 4 sram_a, 5 sram_b, 6 eth_tx, 7 eth_rx
+   * - 0x003
+     - STATUS
+     - RO
+     - Bit 0 core PLL lock, 1 Ethernet PLL lock, 2 transceiver A locked,
+       3 transceiver B locked, 4 A training, 5 B training, 6 slot timer aligned
+       to the strobe, 7 Ethernet link up
+   * - 0x004
+     - SLOT_COUNT
+     - RO
+     - Receiver slot count of the slot now being received
+   * - 0x005
+     - STROBE_STATUS
+     - RO
+     - Bits 15:0 missing strobes, 31:16 misplaced strobes (clear on read)
+   * - 0x006
+     - IRQ_STATUS
+     - RW1C
+     - Bit 0 lock lost A, 1 lock lost B, 2 strobe fault, 3 set committed late,
+       4 frame dropped
+   * - 0x007
+     - IRQ_ENABLE
+     - RW
+     - Same bits as IRQ_STATUS, drives IRQ_N low while any enabled bit is set
+   * - 0x008
+     - STROBE_CONTROL
+     - RW
+     - Bits 3:0 consistent strobes needed before the timer re-aligns
+       (default 3)
+
+Transceivers
+~~~~~~~~~~~~
+
+.. TRANSCEIVER (capture owner) at 0x040 (A) and 0x060 (B)
+
+Parameter sets
+~~~~~~~~~~~~~~
+
+A parameter set holds every beam's Doppler, search, loop and LLR settings and
+the slot offset. The payload computer writes the staging registers, writes the
+receiver slot count at which the set takes effect into SET_SLOT, and then
+writes 1 to SET_COMMIT. The set takes effect at the first sample of that slot
+on every beam, and every result of the slot is computed with it. Up to four
+committed sets can wait. A commit for a slot that has already started takes
+effect at the next slot and sets IRQ bit 3. A commit with the queue full is
+refused and counted in SET_STATUS. Staging registers can be rewritten as soon
+as SET_COMMIT has been written.
+
+Beam ``b`` has its staging registers at ``0x080 + 16 b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Content
+   * - +0
+     - DOPPLER_FREQUENCY_LOW
+     - Bits 31:0 of the signed 48-bit NCO frequency (Hz = value x 30.72e6 / 2**48)
+   * - +1
+     - DOPPLER_FREQUENCY_HIGH
+     - Bits 47:32 in bits 15:0
+   * - +2
+     - DOPPLER_RAMP
+     - Signed 32-bit value added to the frequency every sample
+   * - +3
+     - OFFSET_STEP
+     - Offset bin spacing in Hz, bits 15:0 (default 500)
+   * - +4
+     - DRIFT_STEP
+     - Drift step spacing in kHz/s, bits 15:0 (default 100)
+   * - +5
+     - THRESHOLD
+     - Detection threshold, unsigned Q8.8, bits 15:0
+   * - +6
+     - SEARCH_CONTROL
+     - Bits 3:0 number of offset bins (7 or 8), bit 8 beam enable
+   * - +7
+     - LOOP_CONTROL
+     - Bits 3:0 phase gain exponent, bits 11:8 frequency gain exponent
+   * - +8
+     - LLR_CONTROL
+     - Bits 7:0 signed LLR scale trim
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Content
+   * - 0x0C0
+     - SLOT_OFFSET
+     - Terminal slot number minus receiver slot count (modulo 2**32)
+   * - 0x0C1
+     - SET_SLOT
+     - Receiver slot count at which the staged set takes effect
+   * - 0x0C2
+     - SET_COMMIT
+     - Write 1 to queue the staged set
+   * - 0x0C3
+     - SET_STATUS
+     - Bits 2:0 sets waiting, bits 15:8 refused commits, bits 31:16 low bits
+       of the effective slot of the set in force
+
+Grid SRAM
+~~~~~~~~~
+
+.. SRAM (grid SRAM controller owner) at 0x100
+
+Ethernet
+~~~~~~~~
+
+.. ETHERNET (framer and MAC owner) at 0x140
+
+Ethernet frames
+---------------
+
+Every frame is Ethernet II with the destination and source addresses from the
+Ethernet registers and EtherType 0x88B5. Fields are big-endian and offsets are
+counted from the first byte after the EtherType. Frames shorter than the
+minimum are padded with zeros.
+
+Candidate frame
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Size
+     - Field
+   * - 0
+     - 1
+     - Type, 0x01
+   * - 1
+     - 1
+     - Beam (0 to 3)
+   * - 2
+     - 4
+     - Terminal slot number
+   * - 6
+     - 1
+     - Sequence (0 to 7)
+   * - 7
+     - 1
+     - Flags: bit 0 slot cut short, bit 1 lock lost during the slot, bit 2
+       one or more elements erased
+   * - 8
+     - 2
+     - Delay in 1/256 sample, clipped to 0 to 8191
+   * - 10
+     - 1
+     - Offset bin, signed
+   * - 11
+     - 1
+     - Drift index, signed
+   * - 12
+     - 2
+     - Residual frequency offset in Hz, signed
+   * - 14
+     - 2
+     - SNR in 1/256 dB, signed
+   * - 16
+     - 2
+     - Detection metric, ``|C|**2`` over its noise mean, unsigned Q8.8,
+       saturated
+   * - 18
+     - 2
+     - Erased elements (uncorrectable or missing)
+   * - 20
+     - 792
+     - LLRs, two per byte, first in bits 7:4
+
+The 1,584 LLRs are 4-bit signed values, positive for a coded bit of 0, after
+descrambling. They are in element order (data symbol, then subcarrier), with
+the I bit before the Q bit of each element. An erased element gives two zero
+LLRs.
+
+Summary frame
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Size
+     - Field
+   * - 0
+     - 1
+     - Type, 0x02
+   * - 1
+     - 1
+     - Beam
+   * - 2
+     - 4
+     - Terminal slot number
+   * - 6
+     - 4
+     - Receiver slot count
+   * - 10
+     - 4
+     - Anchor sample index
+   * - 14
+     - 1
+     - Slot flags: bit 0 cut short, bit 1 lock lost, bit 2 strobe fault,
+       bit 3 resumed after a capture gap
+   * - 15
+     - 1
+     - Candidates detected
+   * - 16
+     - 2
+     - Candidate frames of this beam dropped since the previous summary
+   * - 18
+     - 2
+     - Corrected elements read for this slot's candidates
+   * - 20
+     - 2
+     - Uncorrectable elements
+   * - 22
+     - 2
+     - Missing elements
+   * - 24
+     - 6
+     - Noise floor of sequence 0 (sum of its three pilot floors, saturated
+       to 48 bits)
+   * - 30
+     - 16
+     - Zero
+
+Order and deadline
+~~~~~~~~~~~~~~~~~~
+
+Frames of one beam leave in slot order, and within a slot the candidates in
+sequence order followed by the summary. Frames of different beams may
+interleave in any order. A frame is sent only if its last byte will leave
+before the end of its slot plus 2 ms, counting its full wire time and the MAC
+pipeline. Otherwise it is dropped, and a dropped candidate frame is counted in
+the beam's next summary. Summary frames that are dropped are counted in the
+Ethernet registers only.
