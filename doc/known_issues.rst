@@ -12,3 +12,25 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   clock network as ideal and does not time the board. The DELAYF values for
   the SRAM read data and RGMII receive data are unverified until they are
   swept on a board.
+* The equalizer of one beam uses about 6,360 LUTs (``TRELLIS_COMB`` after an
+  out-of-context placement), against a plan of 2,800 (11,200 for the four
+  beams). About 3,500 of them are the per-candidate arithmetic (CORDIC,
+  divider, multiply-accumulate, normalizer and the selection of their
+  operands), which each beam has once although it is busy for under 15% of a
+  slot. Sharing it among the four beams, or keeping its working values in a
+  distributed-RAM register file, are the fixes in view. EBR (5 of 6) and
+  multipliers (6 of 6) are within the plan. The breakdown is in the
+  equalizer's unit document.
+* The equalizer takes about 2,450 loop cycles per candidate (51% of a slot
+  with eight candidates) where the budget assumes 1,716 (35.8%), because the
+  channel fit and the scale computation run between the passes. The deadline
+  still holds, and the record of the slot's last candidate leaves about 255 us
+  after the slot's first descriptor.
+* The two capture sides use about 7,700 LUT positions (2,287 LUT4, 756 CCU2C
+  and 31 distributed-RAM slices each, from ``synth_ecp5``) against the 3,600
+  estimated for the capture row. The reader's two resume multipliers and slot
+  compares and the two mixers per side are the largest parts. Sharing one
+  resume multiplier between the beams would save about a sixth of the reader
+  but lengthen the stall at a resumed slot to about 48 cycles, close to the
+  32-word sample FIFO. EBR (2 per side) and multipliers (6 per side) are
+  within the estimate. The breakdown is in the capture unit document.

@@ -54,8 +54,16 @@ def gold(c_init, length):
     return (x1[GOLD_NC:GOLD_NC + length] ^ x2[GOLD_NC:GOLD_NC + length]).astype(np.uint8)
 
 
+PILOT_IDENTITY_BASE = 42
+
+
 def pilot_seed(sequence, pilot):
-    return ((sequence + 1) << 12) | ((pilot + 1) << 8) | 0x5A
+    """Seed in the form of NR's DM-RS: the symbol index multiplies the identity,
+    so two sequences differ in a different way on each pilot symbol and their
+    cross-correlation does not add up coherently over the three pilots."""
+    identity = PILOT_IDENTITY_BASE + sequence
+    symbol = PILOT_SYMBOLS[pilot]
+    return ((1 << 17) * (symbol + 1) * (2 * identity + 1) + 2 * identity) % (1 << 31)
 
 
 def pilot_phase(sequence, pilot):
