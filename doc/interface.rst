@@ -200,7 +200,45 @@ is the true leg of its pair, and a ``_n`` suffix marks an active-low signal.
 Transceiver LVDS format
 -----------------------
 
-.. LVDS (capture owner)
+Each transceiver drives 12 data pairs, a clock pair and a frame pair at
+LVDS 2.5 V into the on-chip 100-ohm terminations. The clock runs at 61.44 MHz
+and carries one complex sample per cycle, the beams alternating cycle by cycle
+(beams 0 and 1 on transceiver A, 2 and 3 on B). Pair ``k`` carries bit ``k``
+of the 12-bit two's complement I in the half cycle that starts at the rising
+edge and bit ``k`` of Q in the half cycle that starts at the falling edge, so
+each bit lasts 8.14 ns. The frame pair is high in both halves of a beam-0
+cycle and low in both halves of a beam-1 cycle.
+
+The clock may be edge-aligned or centre-aligned with the data. Training
+measures the eye edge of every pair with the input delays and puts all pairs
+of a transceiver on one tap, by the rule given in the capture unit
+description (Capture and Doppler pre-compensation, Training). All 13 pairs of
+a transceiver must reach the input registers within 1.6 ns of each other,
+which the rule needs for every pair to sample the same bit.
+
+Training mode is entered and left by the TRAINING_ON and TRAINING_OFF words,
+which the receiver sends through the transceiver's SPI port. In training mode
+every sample of both beams must equal TRAINING_PATTERN, whose Q must be the
+complement of its I so that every pair toggles at every bit, and the frame
+keeps running. Training takes about 0.64 ms plus the two SPI words and is run
+after every reset or loss of lock.
+
+Lock is lost when four cycles in a row show a bad frame (the two bits of a
+cycle differ, or equal those of the cycle before), or when the clock gives
+fewer than 500 or more than 524 cycles in 1,024 cycles of ``dsp_clk`` (the
+nominal count is 512). The receiver then flags the slots in progress on both
+beams as cut short with lock lost, retrains, and starts again at the next
+slot boundary. Its first slot is flagged as resumed.
+
+The first sample of a slot is the first beam-0 sample that reaches the slot
+tagger at least ``2 x SAMPLE_OFFSET`` cycles of the transceiver clock after
+the receiver slot count has changed, together with the beam-1 sample that
+follows it. It is written between ``2 x SAMPLE_OFFSET + 4`` and
+``2 x SAMPLE_OFFSET + 6`` transceiver clock cycles plus one ``dsp_clk`` cycle
+after the slot timer's boundary, and its bits were at the pins 3 or 4 cycles
+before that. Its sample index, which the summary frame reports as the anchor,
+is half the number of transceiver clock cycles since that transceiver's
+capture last left reset, rounded down.
 
 Grid SRAM interface
 -------------------
@@ -210,7 +248,30 @@ Grid SRAM interface
 RGMII and MDIO
 --------------
 
-.. RGMII (framer and MAC owner)
+The Ethernet port runs at 1 Gb/s only, with the PHY's internal delay on RXC and
+on TXC. TXD and TX_CTL change together with TXC, and RXD and RX_CTL are
+sampled on both edges of the delayed RXC. Each frame starts with seven 0x55
+bytes and the SFD (0xD5) and ends with the FCS. Between frames TX_CTL and TXD
+are low for at least 12 byte times plus TX_GAP.
+
+The link state is taken from the PHY's in-band status, which RGMII carries on
+RXD between received frames (bit 0 link up, bits 2:1 speed, bit 3 full
+duplex). The PHY must be set up to send it, or LINK_OVERRIDE must be set.
+While the link reads down and LINK_OVERRIDE is 0, or while TX_ENABLE is 0,
+every frame is dropped and counted like a late frame.
+
+The deadline is measured on the receiver's slot timer. A frame is sent only if
+its last byte, counted to the end of its gap, leaves at least 8 cycles of
+``eth_tx_clk`` (64 ns) before its slot's end plus 2 ms. A frame that would
+finish 256 ns or more before that is always sent, and one in between may be
+sent or dropped. The dropped-frames field of a summary counts the candidate
+frames of its beam dropped since the last summary that was sent.
+
+MDC runs at 2.46 MHz (``dsp_clk`` / 50). A Clause 22 transaction starts with
+32 preamble bits. MDIO changes while MDC is low and is sampled on the rising
+edge of MDC, and on a read the PHY has about 400 ns from one rising edge to the
+next to drive each bit. The PHY's reset pin follows PHY_RESET, and its
+interrupt pin shows in ETH_STATUS only.
 
 SPI register port
 -----------------
@@ -308,7 +369,60 @@ System
 Transceivers
 ~~~~~~~~~~~~
 
-.. TRANSCEIVER (capture owner) at 0x040 (A) and 0x060 (B)
+Transceiver A has its registers at 0x040 and transceiver B at 0x060.
+FRAME_ERRORS, the failed training checks and the training results start again
+whenever the transceiver's capture is reset, which includes its own resets on
+loss of lock. Offsets 0x08 to 0x0F hold the transceiver's SPI mailbox.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Content
+   * - +0x00
+     - XCVR_STATUS
+     - RO
+     - Bit 0 locked, 1 training, 2 clock good, 3 no frame error in the last
+       256 transceiver clock cycles, 4 a sample was lost to a full FIFO
+       (bits 3 and 4 read 0 while the capture is held in reset), bits 27:16
+       transceiver clock cycles in the last 1,024 ``dsp_clk`` cycles
+   * - +0x01
+     - XCVR_TRAINING
+     - RO
+     - Zero unless locked: bits 6:0 tap of every pair (0, 64 or 127),
+       bits 14:8 earliest edge tap, bits 22:16 latest edge tap (127 and 0
+       when no pair showed an edge), bits 27:24 pairs that showed an edge
+       (0 to 13)
+   * - +0x02
+     - SAMPLE_OFFSET
+     - RW
+     - Bits 11:0 transceiver latency in samples (0 to 4,095), default 0,
+       taken at the start of training
+   * - +0x03
+     - TRAINING_PATTERN
+     - RW
+     - Bits 11:0 I and bits 27:16 Q of the training sample, default
+       0x0555_0AAA, taken at the start of training
+   * - +0x04
+     - TRAINING_ON
+     - RW
+     - SPI word that starts the training pattern, sent as a mailbox word
+   * - +0x05
+     - TRAINING_OFF
+     - RW
+     - SPI word that stops the training pattern, sent as a mailbox word
+   * - +0x06
+     - LOCK_LOSSES
+     - RO
+     - Bits 15:0 losses of lock (saturating, cleared when read), bits 23:16
+       failed training checks (saturating, not cleared when read)
+   * - +0x07
+     - FRAME_ERRORS
+     - RO
+     - Bits 15:0 cycles with a bad frame while locked (wrapping, not cleared
+       when read)
 
 Parameter sets
 ~~~~~~~~~~~~~~
@@ -387,7 +501,86 @@ Grid SRAM
 Ethernet
 ~~~~~~~~
 
-.. ETHERNET (framer and MAC owner) at 0x140
+The counters at 0x148 to 0x14D count from the last reset of their own clock
+domain, wrap at 2**32 and are not cleared by reads. They reach the register
+port within about a microsecond. The transmit settings at 0x140 to 0x145 apply
+from the next frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x140
+     - ETH_CONTROL
+     - RW
+     - Bit 0 TX_ENABLE (0 after reset, so every frame is dropped), bit 1
+       LINK_OVERRIDE (send whatever the in-band link status says), bit 2
+       PHY_RESET (PHY reset pin low while 1)
+   * - 0x141
+     - DESTINATION_HIGH
+     - RW
+     - Bits 15:0 destination address bytes 0 and 1, byte 0 (first on the
+       wire) in bits 15:8
+   * - 0x142
+     - DESTINATION_LOW
+     - RW
+     - Destination address bytes 2 to 5, byte 2 in bits 31:24
+   * - 0x143
+     - SOURCE_HIGH
+     - RW
+     - Bits 15:0 source address bytes 0 and 1, as DESTINATION_HIGH
+   * - 0x144
+     - SOURCE_LOW
+     - RW
+     - Source address bytes 2 to 5
+   * - 0x145
+     - TX_GAP
+     - RW
+     - Bits 15:0 idle byte times added after the 12-byte gap of every frame
+       (default 0). They count toward the frame's deadline.
+   * - 0x146
+     - ETH_STATUS
+     - RO
+     - Bit 0 link up, bits 2:1 speed (0 10, 1 100, 2 1000 Mb/s), bit 3 full
+       duplex, all from the in-band status, bit 4 PHY interrupt asserted
+   * - 0x148
+     - TX_FRAMES
+     - RO
+     - Frames sent
+   * - 0x149
+     - TX_DROPPED_CANDIDATES
+     - RO
+     - Candidate frames dropped
+   * - 0x14A
+     - TX_DROPPED_SUMMARIES
+     - RO
+     - Summary frames dropped
+   * - 0x14B
+     - TX_DISCARDED
+     - RO
+     - Records lost inside the framer, cut short by a reset of the loop
+       domain or longer than 1,500 bytes
+   * - 0x14C
+     - RX_FRAMES
+     - RO
+     - Frames received with a good FCS
+   * - 0x14D
+     - RX_FCS_ERRORS
+     - RO
+     - Frames received with a bad FCS or a receive error
+   * - 0x150
+     - MDIO_COMMAND
+     - RW
+     - A write starts a transaction and is ignored while one runs. Bit 31
+       read (1) or write (0), bits 25:21 PHY address, bits 20:16 register,
+       bits 15:0 write data. Reads return the last command taken.
+   * - 0x151
+     - MDIO_STATUS
+     - RO
+     - Bit 31 busy, bits 15:0 data of the last read
 
 Ethernet frames
 ---------------

@@ -26,7 +26,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   channel fit and the scale computation run between the passes. The deadline
   still holds, and the record of the slot's last candidate leaves about 255 us
   after the slot's first descriptor.
-* The two capture sides use about 7,700 LUT positions (2,287 LUT4, 756 CCU2C
+* The two capture sides use about 7,800 LUT positions (2,321 LUT4, 756 CCU2C
   and 31 distributed-RAM slices each, from ``synth_ecp5``) against the 3,600
   estimated for the capture row. The reader's two resume multipliers and slot
   compares and the two mixers per side are the largest parts. Sharing one

@@ -1,0 +1,176 @@
+// Doppler NCO and complex mixer of one beam.
+// The phase advances by the top 32 bits of the 48-bit frequency every sample
+// and the frequency by the ramp, and a load restarts the phase at zero. A
+// quarter-wave table gives cos and sin, and three multipliers form
+// x exp(-j phase), rounded to 14 bits with one fraction bit, eight cycles later.
+module doppler_mixer (
+  input  logic               clk,
+  input  logic               reset,
+
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic               in_abort,
+  input  logic               in_load,
+  input  logic signed [47:0] in_frequency,
+  input  logic signed [31:0] in_ramp,
+  input  logic signed [11:0] in_i,
+  input  logic signed [11:0] in_q,
+
+  output logic               out_valid,
+  output logic               out_first,
+  output logic               out_abort,
+  output logic signed [13:0] out_i,
+  output logic signed [13:0] out_q
+);
+  localparam int STAGES = 8;
+
+  // sideband pipeline
+  logic [STAGES-1:0] valid_pipe, first_pipe, abort_pipe;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_pipe <= '0;
+      first_pipe <= '0;
+      abort_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[STAGES-2:0], in_valid};
+      first_pipe <= {first_pipe[STAGES-2:0], in_valid & in_first};
+      abort_pipe <= {abort_pipe[STAGES-2:0], in_abort};
+    end
+  end
+
+  // gated so that nothing leaves in the first cycle of a reset either
+  assign out_valid = valid_pipe[STAGES-1] & ~reset;
+  assign out_first = first_pipe[STAGES-1] & ~reset;
+  assign out_abort = abort_pipe[STAGES-1] & ~reset;
+
+  // phase and frequency accumulators
+  logic        [31:0] phase;
+  logic signed [47:0] frequency;
+  logic signed [31:0] ramp;
+  logic        [11:0] phase_used;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= '0;
+      frequency <= '0;
+      ramp <= '0;
+    end else if (in_valid) begin
+      if (in_load) begin
+        phase <= in_frequency[47:16];
+        frequency <= in_frequency + 48'(in_ramp);
+        ramp <= in_ramp;
+      end else begin
+        phase <= phase + frequency[47:16];
+        frequency <= frequency + 48'(ramp);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_used <= in_load ? 12'd0 : phase[31:20];
+  end
+
+  // quarter-wave table
+  logic [17:0] sine_raw, cosine_raw;
+  logic [17:0] sine_table, cosine_table;
+  logic [1:0]  quadrant_table, quadrant_held;
+
+  nco_table table_rom (
+    .clk(clk),
+    .sine_address(phase_used[9:0]),
+    .cosine_address(~phase_used[9:0]),
+    .sine(sine_raw),
+    .cosine(cosine_raw)
+  );
+
+  // The table output has a slow clock-to-out, so it goes straight into a register.
+  always_ff @(posedge clk) begin
+    quadrant_table <= phase_used[11:10];
+    quadrant_held <= quadrant_table;
+    sine_table <= sine_raw;
+    cosine_table <= cosine_raw;
+  end
+
+  // quadrant mapping
+  logic signed [17:0] cosine, minus_sine;
+
+  always_ff @(posedge clk) begin
+    case (quadrant_held)
+      2'd0: begin cosine <= cosine_table;  minus_sine <= -sine_table;   end
+      2'd1: begin cosine <= -sine_table;   minus_sine <= -cosine_table; end
+      2'd2: begin cosine <= -cosine_table; minus_sine <= sine_table;    end
+      default: begin cosine <= sine_table; minus_sine <= cosine_table;  end
+    endcase
+  end
+
+  // samples delayed to the coefficient stage
+  logic signed [11:0] i_delay [4];
+  logic signed [11:0] q_delay [4];
+
+  always_ff @(posedge clk) begin
+    i_delay[0] <= in_i;
+    q_delay[0] <= in_q;
+    for (int k = 1; k < 4; k++) begin
+      i_delay[k] <= i_delay[k-1];
+      q_delay[k] <= q_delay[k-1];
+    end
+  end
+
+  // pre-adders
+  // With c = cos, d = -sin, a = i, b = q: re = a(c+d) - d(a+b), im = a(c+d) + c(b-a).
+  // c+d needs 19 bits, so a(c+d) is formed as 2 a h + l a with h = (c+d) >>> 1.
+  logic signed [18:0] coefficient_sum;
+  logic signed [17:0] half_sum, c_mult, d_mult;
+  logic               sum_odd;
+  logic signed [11:0] a_mult;
+  logic signed [12:0] b_minus_a, a_plus_b;
+
+  assign coefficient_sum = 19'(cosine) + 19'(minus_sine);
+
+  always_ff @(posedge clk) begin
+    half_sum <= coefficient_sum[18:1];
+    sum_odd <= coefficient_sum[0];
+    c_mult <= cosine;
+    d_mult <= minus_sine;
+    a_mult <= i_delay[3];
+    b_minus_a <= 13'(q_delay[3]) - 13'(i_delay[3]);
+    a_plus_b <= 13'(q_delay[3]) + 13'(i_delay[3]);
+  end
+
+  // three products
+  logic signed [29:0] product_a;
+  logic signed [30:0] product_c, product_d;
+  logic signed [11:0] odd_term;
+
+  always_ff @(posedge clk) begin
+    product_a <= a_mult * half_sum;
+    product_c <= c_mult * b_minus_a;
+    product_d <= d_mult * a_plus_b;
+    odd_term <= sum_odd ? a_mult : 12'sd0;
+  end
+
+  // sums
+  logic signed [32:0] common, real_sum, imag_sum;
+
+  assign common = (33'(product_a) <<< 1) + 33'(odd_term);
+
+  always_ff @(posedge clk) begin
+    real_sum <= common - 33'(product_d);
+    imag_sum <= common + 33'(product_c);
+  end
+
+  // round half up, saturate to 14 bits
+  function automatic logic signed [13:0] round_saturate(input logic signed [32:0] value);
+    logic signed [17:0] rounded;
+    rounded = 18'((value + 33'sd32768) >>> 16);
+    if (rounded > 18'sd8191) return 14'sd8191;
+    if (rounded < -18'sd8192) return -14'sd8192;
+    return rounded[13:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    out_i <= round_saturate(real_sum);
+    out_q <= round_saturate(imag_sum);
+  end
+endmodule
