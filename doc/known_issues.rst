@@ -34,3 +34,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   but lengthen the stall at a resumed slot to about 48 cycles, close to the
   32-word sample FIFO. EBR (2 per side) and multipliers (6 per side) are
   within the estimate. The breakdown is in the capture unit document.
+* The framer uses about 3,500 LUT positions (``TRELLIS_COMB`` after an
+  out-of-context placement, from 2,007 LUT4, 440 CCU2C and 68 distributed-RAM
+  slices in ``synth_ecp5``) against the 3,000 estimated. The transmitter with
+  its deadline arithmetic (about 1,130) and the Ethernet registers with their
+  read multiplexer and drop-event subtractors (about 700) are the largest
+  parts. EBR (4 of 12) and multipliers (none) are within the estimate. The
+  RGMII receive delay is a build parameter (``RX_DELAY_TAPS``), so sweeping
+  it on a board takes one build per value.
