@@ -42,3 +42,28 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   parts. EBR (4 of 12) and multipliers (none) are within the estimate. The
   RGMII receive delay is a build parameter (``RX_DELAY_TAPS``), so sweeping
   it on a board takes one build per value.
+* Each beam's combiner uses five multipliers against the four estimated (20
+  against 16 for the four beams), because ``|C|**2`` needs its own multiplier
+  at two cycles per hypothesis. One combiner takes about 2,500 LUT positions
+  and its descriptor link about 760 more, against the 2,200 estimated per
+  beam. The figures and the reasons are in the combiner section.
+* Each side's pilot transform uses 18 multipliers against the 16 estimated,
+  the two extra forming the floor's squares, and about 6,100 LUT positions
+  against 4,000, of which the FFT core takes about 5,400.
+* The demodulator of one side uses 6,704 LUT positions (``TRELLIS_COMB``
+  after an out-of-context placement, ``make demod-ooc``) against the 4,000 of
+  the plan (8,000 for the two sides), and 11 EBRs against 10. Its FFT core
+  alone takes 4,976 LUTs and 5 EBRs, and each beam's input buffer takes three
+  EBRs because a window and the wait for the other beam need 1,208 words.
+  Moving the core's twiddle table into logic would save one EBR at a LUT
+  cost that was not measured. The pilot transform carries the same core.
+  Multipliers (16) are within the plan.
+* The unit testbenches of the FFT core and the demodulator are not written.
+  Both were checked bit for bit against the model only in a quick bench
+  outside the repository, and the demodulator's reset in mid-slot and its
+  overrun counting were not simulated.
+* The FFT core instantiates DP16KD, whose simulation model
+  (``tb/sim_models/DP16KD.sv``) also declares it to ``read_slang``. The lint
+  script reads only ``ecp5_prims.sv`` and the yosys cell library, so it stops
+  at the unknown DP16KD and MULT18X18D until it also reads the models in
+  ``tb/sim_models`` (``-v`` for ``read_slang``).

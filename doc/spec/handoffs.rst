@@ -59,7 +59,8 @@ Formats
      - dsp
      - Per beam, slot and sequence, delay bins 32 to 71 of each pilot as 18-bit
        I and Q, and each pilot's floor (48-bit sum of power over the other 984
-       bins)
+       bins), then per beam and slot a close record with the pilots that
+       arrived and the slot bundle
    * - Combiner to equalizer
      - dsp to loop
      - ``descriptor_t`` records: up to eight candidates per beam and slot, then

@@ -11,7 +11,7 @@ class BeamParams:
     offset_step: int = 500       # Hz between offset bins, unsigned 16 bit
     drift_step: int = 100        # kHz/s between drift steps, unsigned 16 bit
     offset_bins: int = 7         # 7 (bins -3..3) or 8 (bins -4..3)
-    threshold: int = 4096        # detection ratio, unsigned Q8.8
+    threshold: int = 4352        # detection ratio, unsigned Q8.8
     loop_gain_phase: int = 3     # proportional gain 2**-value
     loop_gain_frequency: int = 6 # integral gain 2**-value
     llr_offset: int = 0          # signed 8 bit LLR scale trim, defined by the equalizer

@@ -1,0 +1,398 @@
+Offset/drift combiner and peak search
+=====================================
+
+One combiner serves each beam (``rtl/dsp/combiner.sv``, model
+``cetara.combiner``). It takes the three pilots' delay bins of every sequence
+from the pilot transform, tries every delay bin, offset bin and drift step on
+them, and reports the strongest hypothesis of each sequence that passes the
+detection rule as a candidate descriptor. An end-of-slot record follows the
+candidates of every slot. The descriptors cross to the loop clock through the
+descriptor link.
+
+Design
+------
+
+The input buffer has two pages of one slot each. Values and floors of the
+slot now arriving fill one page while the previous slot is searched in the
+other. The pilot transform ends a beam's slot with a close record, which
+carries the slot bundle and the set of pilots that arrived. The close swaps
+the pages and starts the search, so everything the search uses (values,
+floors, bundle, present pilots) belongs to one slot, as the hand-offs require
+for the bundle.
+
+The search first builds the phasor table of the slot from the bundle's
+``offset_step``, ``drift_step`` and ``offset_bins``. It then takes the
+sequences in order 0 to 7 and scans every hypothesis at two cycles each. The
+first cycle rotates pilot 1 and the second pilot 2, each on four
+multipliers, and a fifth multiplier forms ``|C|**2``. When the scan of a
+sequence ends, the strongest hypothesis is checked against the detection
+rule. A passing hypothesis is then evaluated again at ``peak - 1``,
+``peak`` and ``peak + 1`` to fill the descriptor, which takes about 60
+cycles. After sequence 7 the end-of-slot record is sent.
+
+Hypotheses and scan order
+-------------------------
+
+A hypothesis is a delay bin ``b``, an offset bin ``f`` and a drift index
+``r``. The scan nests them as follows, ``r`` innermost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Range
+   * - Delay bin ``b``
+     - 33 to 70
+   * - Offset bin ``f``
+     - -3 to 3, or -4 to 3 when ``offset_bins`` is 8 (any other value means
+       seven bins)
+   * - Drift index ``r``
+     - -2 to 2
+
+The hypothesis index ``h = 5 (f - f_min) + (r + 2)`` runs from 0 to 34 (or
+39). Among equal metrics the first in scan order wins, which is the smallest
+``b``, then the smallest ``f``, then the smallest ``r``.
+
+Phase of a hypothesis
+---------------------
+
+Pilot ``p`` (1 or 2) is rotated back by the phase that an offset of
+``f x offset_step`` Hz and a drift of ``r x drift_step`` kHz/s build up
+between pilot 0's window start and its own. With ``dt_1`` = 5,480 and
+``dt_2`` = 9,864 samples at 30.72 MSa/s,
+
+``theta_p = f offset_step dt_p + r drift_step 1000 dt_p**2 / 2`` turns.
+
+The phases are counted from pilot 0, so the offset found is the frequency at
+pilot 0's window rather than at the slot boundary.
+
+The hardware computes it as a 32-bit phase in units of ``2**-32`` turn, exactly
+as follows (all products exact, the sum taken modulo ``2**32``):
+
+``phase_p = (f offset_step A_p + r drift_step B_p) mod 2**32``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Definition
+     - Value
+   * - ``A_1``
+     - ``round(5480 2**32 / 30.72e6)``
+     - 766,160
+   * - ``B_1``
+     - ``round(500 5480**2 2**32 / 30.72e6**2)``
+     - 68,336
+   * - ``A_2``
+     - ``round(9864 2**32 / 30.72e6)``
+     - 1,379,087
+   * - ``B_2``
+     - ``round(500 9864**2 2**32 / 30.72e6**2)``
+     - 221,408
+
+The rounding of the constants moves a phase by at most ``4 x 65,535 / 2 =
+131,070`` units, or 3e-5 turn. Only the top 12 bits of ``phase_p`` are used.
+The phasor ``w_p = (cos, -sin)`` of those bits comes from the quarter-wave
+table of the Doppler NCO (``cetara.nco.cos_sin``, ``rtl/capture/nco_table.sv``),
+whose entries sit at the middle of each 1/4096 turn with amplitude
+``2**17 - 1``. Both parts fit in 18 bits.
+
+The table of the slot (12 bits per pilot and hypothesis) is built when the
+close arrives. Two 16-step shift-and-add products give
+``offset_step A_p`` and ``drift_step B_p``, a few subtractions give the phase
+of ``f_min``, ``r = -2``, and a walk through the hypotheses adds ``B_p`` per
+drift step and ``A_p offset_step`` per offset step. This takes about 150
+cycles.
+
+Combined value, metric and detection rule
+-----------------------------------------
+
+With ``P_p`` the 18-bit value of pilot ``p`` at bin ``b`` and all products
+exact,
+
+``C = rnd(2**17 P_0 + P_1 w_1 + P_2 w_2, 17)``
+
+``|C|**2 = C_re**2 + C_im**2``
+
+Rounding happens once, after the sum. ``C`` needs 20 bits
+(``COMBINED_WIDTH``) with no saturation: each rotated term is at most
+``sqrt(2) 2**17`` in magnitude, so ``|C_re|`` stays below
+``2**17 + 2 x 185,364 = 501,800 < 2**19``, and ``|C|**2`` below ``2**39``
+fits the 40-bit ``METRIC_WIDTH``. The multiplier forms ``|C|**2`` from the top
+18 bits ``h`` of each part and the low two bits ``l`` as
+``16 h**2 + 8 h l + l**2``, which is exact.
+
+A pilot that did not arrive counts as zero in ``C`` and in ``F``. The floor
+of a sequence is ``F = F_0 + F_1 + F_2``, below ``2**48``. The detection rule
+of the hand-offs is applied exactly as written:
+
+``251904 |C|**2 > THRESHOLD x F``
+
+The hardware forms ``THRESHOLD x F`` by shift and add while the sequence is
+scanned and subtracts ``251904 |C|**2 = 2**18 M - 2**13 M - 2**11 M`` in
+three steps when the scan ends, so a 66-bit sign decides. Equality fails the
+rule, and ``F = 0`` with ``|C|**2 = 0`` never passes. Only the strongest
+hypothesis of a sequence is tested, which gives the same result as testing
+all, because the rule is monotonic in ``|C|**2`` at a fixed ``F``.
+
+Descriptors
+-----------
+
+A candidate's ``descriptor_t`` holds the fields below. The end-of-slot
+record has ``end_of_slot`` = 1, ``candidates`` = the number of candidates of
+the slot sent before it, ``floor`` = ``F`` of sequence 0 and the bundle, with
+every other field zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Candidate content
+   * - ``end_of_slot``, ``candidates``
+     - 0, 0
+   * - ``pilot_sequence``
+     - Sequence
+   * - ``peak_bin``
+     - ``b`` of the winner, 33 to 70, not clipped to the delay window
+   * - ``offset_bin``, ``drift_index``
+     - ``f`` and ``r`` of the winner
+   * - ``pilot[p][n]``
+     - ``P_p`` at bin ``peak_bin - 1 + n`` (zero for a pilot that did not
+       arrive)
+   * - ``combined[n]``
+     - ``C`` at bin ``peak_bin - 1 + n`` with the winner's ``f`` and ``r``
+   * - ``metric``
+     - ``|C|**2`` of the winner
+   * - ``floor``
+     - ``F`` of the sequence
+   * - ``bundle``
+     - The bundle of the slot
+
+Candidates leave in sequence order and the end-of-slot record last. A beam
+whose bundle has ``enable`` = 0 sends only the end-of-slot record, with zero
+candidates and the floor of sequence 0.
+
+Default search settings
+-----------------------
+
+**Offset step, 500 Hz.** Between pilot 0 and pilot 2 (9,864 samples, 321 us)
+a frequency error ``e`` turns the phase by ``e x 321 us``. Midway between two
+bins (``e`` = 250 Hz) pilot 1 is off by 16.1 degrees and pilot 2 by 28.9
+degrees, and ``|1 + exp(j 16.1) + exp(j 28.9)| / 3 = 0.979``, a loss of
+0.19 dB. Seven bins cover -1,750 to +1,750 Hz.
+
+**Drift step, 100 kHz/s.** A drift error ``e`` turns pilot 2 by
+``e dt_2**2 / 2``, which is 1.86 degrees per 100 kHz/s. The five steps thus
+span 7.4 degrees at pilot 2, and leaving a drift of 200 kHz/s uncorrected costs
+0.01 dB. At this step the drift search hardly changes detection, and the
+reported drift index is mostly decided by noise. A step of a few thousand
+kHz/s is needed before neighbouring drift indices differ by a useful phase
+(``DRIFT_STEP`` accepts up to 65,535).
+
+**Threshold, 4352 (17.0, 12.3 dB).** On noise alone every ``P_p`` is
+complex Gaussian with the same power in all 1,024 delay bins, so
+``E |C|**2 = 3 E |P|**2 = F / 984`` and ``984 |C|**2 / F`` is close to
+exponential with mean 1 at every hypothesis. ``THRESHOLD / 256`` is that
+ratio, so one hypothesis passes with probability ``exp(-THRESHOLD / 256)``.
+Over the 10,640 hypotheses of a slot the union bound gives
+``10,640 exp(-17) = 4.4e-4`` false detections per slot and beam (``12,160
+exp(-17) = 5.0e-4`` with eight bins), below the 0.1% of the requirements.
+The bound ignores that neighbouring hypotheses are strongly correlated, so
+the true rate is lower, and the error of ``F`` (2,952 bins) raises it by
+about a tenth. The smallest threshold that the bound allows is 4,143. A
+MsgA at 0 dB per-subcarrier SNR reaches a ratio of 1,728 (32.4 dB) before a
+few dB of straddle and offset loss, so the threshold costs no detections.
+
+Note that the floor is not noise alone when terminals are present. The
+other sequences' pilots despread into it, which lowers the ratio of a weak
+terminal next to strong ones, and the floor serves the threshold only.
+
+Timing and buffers
+------------------
+
+Per slot the search takes the hypotheses at two cycles each plus the table,
+a fixed overhead per sequence and the neighbour evaluation of each
+candidate. The quick bench measured these times from close to the end of the
+end-of-slot handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Hypotheses
+     - Cycles
+     - Load of 61,440
+   * - Seven bins, no candidate
+     - 10,640
+     - 21,690
+     - 35.3%
+   * - Seven bins, eight candidates
+     - 10,640
+     - 22,144
+     - 36.0%
+   * - Eight bins, three candidates
+     - 12,160
+     - 25,034
+     - 40.7%
+
+The next close of a beam cannot come sooner than about 37,000 cycles after
+the previous one. The latest normal close falls about 58,000 cycles after the
+slot's first pilot 0 bin (pilot 2 arrives at 39,456 and beam 1's eight
+transforms end 18,400 later), and the earliest next one is a slot cut short
+after its pilot 0, closed by the transform's timeout about 95,000 cycles
+after the same point. Two pages are therefore enough, and the search never
+waits for input. A close that arrives while the search still runs is
+ignored and pulses ``overrun``, and the testbench must treat it as an error.
+
+The search waits for the descriptor output only at a candidate whose
+predecessor has not been taken, and before the end-of-slot record. The
+descriptor link takes or drops a record within 23 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Storage
+     - Size
+     - Where
+   * - Input buffer, two pages
+     - 2 x 8 x 120 words of 36 bits (``{seq, 40 p + bin}``)
+     - 4 EBR (2,048 x 9 each)
+   * - Phasor table
+     - 2 x 64 x 12 bits
+     - distributed RAM
+   * - Floor sums
+     - 16 x 48 bits, read-modify-write as floors arrive
+     - distributed RAM
+   * - Quarter-wave table
+     - 1,024 x 18 bits
+     - 1 EBR
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``BEAM``
+     - parameter
+     - Beam of the side (0 or 1) whose records this combiner takes
+   * - ``clk``, ``reset``
+     - in
+     - dsp_clk and its synchronous reset
+   * - ``value_valid``, ``value_beam``, ``value_sequence``, ``value_pilot``,
+       ``value_bin``, ``delay_value``
+     - in
+     - Delay value of bin ``32 + value_bin``, taken when ``value_beam`` equals
+       the ``BEAM`` parameter
+   * - ``floor_valid``, ``floor_beam``, ``floor_sequence``, ``floor_value``
+     - in
+     - Floor of one pilot and sequence
+   * - ``close_valid``, ``close_beam``, ``close_present``, ``close_bundle``
+     - in
+     - End of the beam's slot: pilots that arrived (bit ``p``) and the bundle
+   * - ``descriptor_valid``, ``descriptor_ready``, ``descriptor``
+     - out, in, out
+     - ``descriptor_t`` records, held while valid and not ready
+   * - ``overrun``
+     - out
+     - One-cycle pulse: a close arrived during a search and was ignored
+
+Values and floors may come in any order within a slot, up to and including
+the cycle of its close.
+
+Descriptor link
+---------------
+
+``rtl/dsp/descriptor_link.sv`` carries ``descriptor_t`` (729 bits) from
+dsp_clk to loop_clk through one ``async_fifo`` of 512 36-bit words (one EBR,
+``DEPTH_LOG2`` = 9), which holds 24 records. ``descriptor_link`` joins
+``descriptor_link_tx``, the FIFO and ``descriptor_link_rx``. The sender cuts
+a record into 21 words. Word ``k`` carries record bits ``35k`` to ``35k +
+34`` in bits 34:0 (bits above 728 are zero) and has bit 35 set only for
+``k`` = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``dsp_reset``, ``loop_reset``
+     - dsp, loop
+     - Synchronous resets of the two sides
+   * - ``descriptor_valid``, ``descriptor_ready``, ``descriptor``
+     - dsp
+     - Records from the combiner
+   * - ``dropped``
+     - dsp
+     - One-cycle pulse per record dropped
+   * - ``received_valid``, ``received_ready``, ``received``
+     - loop
+     - Records to the equalizer, held while valid and not ready
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Behaviour
+   * - Room
+     - The sender starts a record only if the FIFO shows room for all 21 words
+       (``wr_used`` at most 491) and ``wr_ready`` is high. Otherwise it drops
+       the record, pulses ``dropped`` and acknowledges it the next cycle
+   * - Handshake
+     - ``descriptor_ready`` pulses for one cycle when the last word is written
+       or the record is dropped, so the record is held until then
+   * - Reset
+     - If ``wr_ready`` falls in mid-record (a reset of the loop side), the
+       rest is dropped and counted the same way
+   * - Receiver
+     - Assembles words from a first word on, drops words until it sees one,
+       restarts on a first word in mid-record, and presents a record with
+       valid/ready. It reads no word while a record waits
+
+At most nine records a slot arrive per beam, so a full FIFO means that the
+loop side has stopped reading for more than two slots. The quick bench of
+the link stalled the reader for up to 10,000 cycles and reset the loop side
+six times among 2,000 records, and every record that arrived was whole and
+in order.
+
+One link takes 706 LUT4, 26 carry cells, 841 flip-flops and one EBR
+(``yosys synth_ecp5``). The sender's 21-to-1 word multiplexer is most of the
+LUTs.
+
+Resources and timing
+--------------------
+
+Out-of-context synthesis and place and route of one combiner without its
+descriptor link (``yosys synth_ecp5``, ``nextpnr-ecp5 --85k --package
+CABGA756 --speed 8 --freq 165``, seeds 1 to 4) gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Combiner
+   * - LUT4 and carry cells (``TRELLIS_COMB``)
+     - 2,500
+   * - Flip-flops
+     - 2,613
+   * - EBR
+     - 5
+   * - Multipliers
+     - 5
+   * - Fmax, seeds 1 to 4
+     - 171.9, 169.5, 167.9 and 172.7 MHz
+
+The multipliers run with their input and output registers inside the DSP
+block (``combiner_multiplier``), which keeps the routes to and from the
+multiplier columns out of the multiply's cycle. Without them one of three
+seeds missed 165 MHz on a multiplier path (160.1 MHz).
+
+The requirements estimate 2,200 LUTs, 8 EBR and 4 multipliers per beam. We
+use a fifth multiplier for ``|C|**2`` because the eight real products of the
+two rotations fill four multipliers at two cycles per hypothesis, and a
+3-multiplier rotation would need 19-bit operands. The four beams therefore
+use 20 multipliers against 16 planned.

@@ -1,0 +1,223 @@
+Pilot delay transform
+=====================
+
+One pilot transform serves each side (``rtl/dsp/pilot_transform.sv``, model
+``cetara.pilot``). For every pilot symbol of its two beams it despreads the
+576 pilot bins with each of the eight sequences, runs a 1,024-point inverse
+FFT per sequence, and passes delay bins 32 to 71 and the power of the other
+984 bins to the combiner of the beam. It also tracks the slots, so that each
+beam's slot ends with one close record that carries the slot bundle.
+
+Design
+------
+
+Bins arrive from the demodulator in any order, tagged with beam, pilot and
+subcarrier. Each beam's current pilot fills one of three pages of the pilot
+buffer. When 576 bins of a pilot have arrived the page is complete and joins
+a queue. The engine takes pages from the queue in order and reads each page
+eight times in natural FFT order, once per sequence. Every read despreads the
+bins with the sequence's pilot values from two Gold generators and feeds one
+frame to the inverse FFT core (``fft1024``, ``INVERSE`` = 1). A page is taken
+while the last frame of the previous one is being read, so frames follow each
+other with no gap. The page is free again after its eighth read.
+
+From every output frame we pass on the 40 values of delay bins 32 to 71 as
+they leave the core and add up ``re**2 + im**2`` of the other 984 values on
+two multipliers. The sum goes out as the frame's floor after the frame's last
+value.
+
+Despreading and transform
+-------------------------
+
+The arithmetic follows the model exactly.
+
+#. The pilot value of subcarrier ``m`` is ``j**q`` with ``q`` from
+   ``cetara.profile.pilot_phase(s, p)``. The bin ``(a, b)`` is multiplied by
+   ``(-j)**q``, which gives ``(a, b)``, ``(b, -a)``, ``(-a, -b)`` or
+   ``(-b, a)`` for ``q`` = 0 to 3. The result has 15 bits, because ``-(-8192)``
+   needs one more.
+#. The despread bin of subcarrier ``m`` goes to FFT input ``(m - 288) mod
+   1024``, and the other 448 inputs are zero.
+#. The core computes the unnormalized inverse DFT (``exp(+j 2 pi k n /
+   1024)``) with ``SCHEDULE`` = ``10'b00_1100_0000``, so butterfly stages 6
+   and 7 halve with rounding. The core saturates to 18 bits at every stage
+   as its own section states, and its output is ``sat(IDFT / 4, 18)`` within
+   its rounding.
+#. Values of delay bins 32 to 71 leave as ``value_bin`` = bin - 32. The floor
+   is the exact sum of ``re**2 + im**2`` over the other 984 output values. It
+   is below ``984 x 2 x 2**34 < 2**45`` and leaves as 48 bits.
+
+We halve late, because the halving stages round half up and their small
+bias grows with every later stage. With stages 0 and 1 halving, some output
+bins were off the exact ``IDFT / 4`` by up to 136 LSB. With stages 6 and 7
+the error is at most 7 LSB for one terminal of up to 1,500 per bin (30 dB
+above the noise of 48 LSB) and for eight terminals of 1,500 each. Beyond
+that the peak saturates at the output anyway, and the core's inner stages
+saturate from 4,000 per bin for one terminal and 2,000 each for eight.
+Stages 8 and 9 are 2 LSB more precise but saturate inside from 1,500 per
+bin. These figures come from the bit-exact model against ``numpy.fft`` over
+several schedules, delays 33 to 70 and one or eight terminals.
+
+The Gold generators hold ``x1`` and ``x2`` of 3GPP TS 38.211, section 5.2.1,
+and advance two steps per occupied bin, so each bin gets ``c(2m)`` and
+``c(2m + 1)``. The natural read order takes subcarriers 288 to 575 first (FFT
+inputs 0 to 287) and 0 to 287 last (inputs 736 to 1023). The generators are
+therefore loaded with their state at ``m`` = 288 when a frame starts and
+with their state at ``m`` = 0 before input 736. These states, 48 for ``x2``
+and two for ``x1``, are in ``rtl/dsp/pilot_gold_pkg.sv``, which
+``python3 -m cetara.pilot rtl/dsp/pilot_gold_pkg.sv`` writes (with
+``PYTHONPATH=model``). A model test checks that the file is current.
+
+Slots and pages
+---------------
+
+Each beam has its own slot state. The rules below decide what becomes of
+every bin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Result
+   * - Bin with ``bundle_valid``
+     - A new slot of the beam opens with this bin as the first of pilot 0. A
+       slot of the beam that is still open is closed first, and its
+       incomplete pilot, if any, is dropped
+   * - Bin of the pilot being filled
+     - Written to the page. The 576th bin completes the pilot and queues the
+       page. After pilot 2 the slot is complete and closes
+   * - Bin of a higher pilot than any seen in the slot
+     - Starts that pilot. An incomplete pilot before it is dropped and its
+       page is reused
+   * - Any other bin, or a bin with no slot open
+     - Ignored
+   * - No bin of an open slot's beam for 32,768 cycles
+     - The slot closes with the pilots completed so far
+
+A close record follows the floor of the last frame of the slot, one cycle
+later, and also comes when no pilot of the slot was transformed. It carries
+the slot's own bundle and ``close_present``, in which bit ``p`` is set when
+pilot ``p`` was transformed. The combiner counts a pilot without its bit as
+zero. The bundle registers hold two slots per beam, so a new slot can open
+while the previous one is still being transformed.
+
+The ``overrun`` output pulses when a pilot finds no free page (it is then
+missing from the close) or a queue is full. Neither can happen at the rates
+below, and a testbench must treat the pulse as an error.
+
+Rates, buffer and margins
+-------------------------
+
+Pilot windows end 3,268, 8,748 and 13,132 samples after the anchor, so
+pilots of one beam arrive 21,920 and 17,536 dsp cycles apart, and pilot 0 of
+the next slot comes 21,984 cycles after pilot 2. The demodulator's shared FFT
+sends the two beams' pilot symbols one after the other, within about 2,048
+cycles.
+
+One pilot of both beams needs 16 frames, or 16,384 cycles, which is 1,152
+cycles less than the shortest interval between pilots. A slot needs 48
+frames, 49,152 of 61,440 cycles (80%). Beam 0's page is read from when it
+completes, and beam 1's page waits for the 8,192 cycles of beam 0's frames.
+Two pages would therefore be enough when everything arrives on time. The
+third page lets the next pilot arrive up to a whole interval early without a
+loss. It costs no more memory: the buffer is 2,048 x 28 bits in four EBR,
+which hold three pages of 576 words (page ``n`` at ``576 n``) but not four.
+
+The timeout of 32,768 cycles is 11,800 above the longest silence inside a
+slot (about 20,900 cycles between pilot 0 and pilot 1 of a beam) and
+closes a slot that lost its last pilots well before the next slot's pilot 0.
+
+The page queue has eight entries and the close queue four. At most three
+pages and two pending closes per beam are ever queued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency (quick bench)
+     - Cycles
+   * - Last bin of a pilot to its first FFT input, engine idle
+     - 5
+   * - FFT input to output (``fft1024``)
+     - 1,101
+   * - Last bin of a pilot to its first delay value
+     - 1,116
+   * - Last output of a frame to its floor
+     - 6
+
+The last pilot's 16 frames leave the core about 17,500 cycles (142 us) after
+its bins arrive, so with the demodulator's own latency a slot's last values
+come roughly 80 to 90 us after the slot ends, some 30 us before the next
+slot's pilot 0 arrives. Slots never share a page or a close, so their
+separation does not rest on this margin.
+
+Output records
+--------------
+
+All outputs are registered and none has back-pressure. Per beam, the
+records of a slot come pilot by pilot in the order the pilots completed, and
+for each pilot sequence 0 to 7. A frame's 40 values come in the core's output
+order (ascending bit-reversed delay bin, so bin 64 first and bin 63 last),
+then its floor. The two beams' records interleave one page (eight frames) at
+a time. Values, floors and closes have their own valid signals, and a floor
+may share a cycle with a value of the next frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``, ``reset``
+     - in
+     - dsp_clk and its synchronous reset
+   * - ``bin_valid``, ``bin_beam``, ``bin_pilot``, ``bin_subcarrier``,
+       ``bin_i``, ``bin_q``
+     - in
+     - One pilot bin a cycle at most (14-bit I and Q, subcarrier ``m`` 0 to
+       575, beam 0 or 1 of the side)
+   * - ``bundle_valid``, ``bundle``
+     - in
+     - With the first bin of pilot 0 of a slot
+   * - ``value_valid``, ``value_beam``, ``value_sequence``, ``value_pilot``,
+       ``value_bin``, ``delay_value``
+     - out
+     - One delay value, bin ``32 + value_bin``
+   * - ``floor_valid``, ``floor_beam``, ``floor_sequence``, ``floor_pilot``,
+       ``floor_value``
+     - out
+     - Floor of one frame
+   * - ``close_valid``, ``close_beam``, ``close_present``, ``close_bundle``
+     - out
+     - End of a beam's slot
+   * - ``overrun``
+     - out
+     - One-cycle pulse, see above
+
+Resources and timing
+--------------------
+
+Out-of-context synthesis and place and route of the unit with its FFT core
+(``yosys synth_ecp5``, ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--freq 165``) gave the figures below. The same run of the FFT core alone
+gave 5,405 LUT positions, 4,737 flip-flops, 5 EBR and 16 multipliers, so
+our part adds about 700 LUT positions, 1,800 flip-flops (700 of them hold
+the four slot bundles), 4 EBR and 2 multipliers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Pilot transform with FFT
+   * - LUT4 and carry cells (``TRELLIS_COMB``)
+     - 6,069
+   * - Flip-flops
+     - 6,513
+   * - EBR
+     - 9
+   * - Multipliers
+     - 18
+   * - Fmax, seeds 1 and 2
+     - 180.7 and 170.2 MHz
+
+The requirements estimate 4,000 LUTs, 10 EBR and 16 multipliers per side.
+The two extra multipliers form the floor's squares, one output a cycle.

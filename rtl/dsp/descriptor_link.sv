@@ -1,0 +1,200 @@
+// Descriptor records from dsp_clk to loop_clk as 36-bit words through one async FIFO.
+// A record is 21 words, each with 35 payload bits (LSB first) and bit 35 set on
+// the first word. The sender writes a record only when the FIFO has room for all
+// of it and drops it otherwise, so it never holds up the combiner. The receiver
+// re-aligns on the first-word bit after a reset of either side.
+
+// The sender and receiver live here with the link that joins them.
+/* verilator lint_off DECLFILENAME */
+
+// The FIFO takes each side's reset asynchronously, our own registers synchronously.
+/* verilator lint_off SYNCASYNCNET */
+
+module descriptor_link
+  import cetara_pkg::*;
+#(
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic        dsp_clk,
+  input  logic        dsp_reset,
+  input  logic        descriptor_valid,
+  output logic        descriptor_ready,
+  input  descriptor_t descriptor,
+  output logic        dropped,
+
+  input  logic        loop_clk,
+  input  logic        loop_reset,
+  output logic        received_valid,
+  input  logic        received_ready,
+  output descriptor_t received
+);
+
+  logic                fifo_write_valid, fifo_write_ready;
+  logic [35:0]         fifo_write_data;
+  logic [DEPTH_LOG2:0] fifo_used;
+  logic                fifo_read_valid, fifo_read_ready;
+  logic [35:0]         fifo_read_data;
+
+  descriptor_link_tx #(.DEPTH_LOG2(DEPTH_LOG2)) sender (
+    .clk(dsp_clk), .reset(dsp_reset),
+    .descriptor_valid, .descriptor_ready, .descriptor, .dropped,
+    .word_valid(fifo_write_valid), .word_ready(fifo_write_ready),
+    .word(fifo_write_data), .fifo_used
+  );
+
+  async_fifo #(.WIDTH(36), .DEPTH_LOG2(DEPTH_LOG2)) fifo (
+    .wr_clk(dsp_clk), .wr_reset(dsp_reset),
+    .wr_valid(fifo_write_valid), .wr_ready(fifo_write_ready),
+    .wr_data(fifo_write_data), .wr_used(fifo_used),
+    .rd_clk(loop_clk), .rd_reset(loop_reset),
+    .rd_valid(fifo_read_valid), .rd_ready(fifo_read_ready), .rd_data(fifo_read_data)
+  );
+
+  descriptor_link_rx receiver (
+    .clk(loop_clk), .reset(loop_reset),
+    .word_valid(fifo_read_valid), .word_ready(fifo_read_ready), .word(fifo_read_data),
+    .descriptor_valid(received_valid), .descriptor_ready(received_ready),
+    .descriptor(received)
+  );
+
+endmodule
+
+
+module descriptor_link_tx
+  import cetara_pkg::*;
+#(
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic                clk,
+  input  logic                reset,
+
+  input  logic                descriptor_valid,
+  output logic                descriptor_ready,
+  input  descriptor_t         descriptor,
+  output logic                dropped,
+
+  output logic                word_valid,
+  input  logic                word_ready,
+  output logic [35:0]         word,
+  input  logic [DEPTH_LOG2:0] fifo_used
+);
+
+  localparam int PAYLOAD = 35;
+  localparam int WORDS = ($bits(descriptor_t) + PAYLOAD - 1) / PAYLOAD;
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  logic [WORDS*PAYLOAD-1:0] padded;
+  logic [PAYLOAD-1:0]       words [WORDS];
+  assign padded = {{(WORDS * PAYLOAD - $bits(descriptor_t)){1'b0}}, descriptor};
+
+  for (genvar k = 0; k < WORDS; k++) begin : g_word
+    assign words[k] = padded[k * PAYLOAD +: PAYLOAD];
+  end
+
+  logic       sending;
+  logic [4:0] index;
+  logic       room;
+
+  // fifo_used lags the reader, so the room it shows is never more than the real room
+  assign room = (DEPTH_LOG2 + 1)'(DEPTH) - fifo_used >= (DEPTH_LOG2 + 1)'(WORDS);
+
+  assign word_valid = sending;
+  assign word = {index == 0, words[index]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sending <= 1'b0;
+      index <= '0;
+      descriptor_ready <= 1'b0;
+      dropped <= 1'b0;
+    end else begin
+      descriptor_ready <= 1'b0;
+      dropped <= 1'b0;
+      if (!sending) begin
+        if (descriptor_valid && !descriptor_ready) begin
+          if (room && word_ready) begin
+            sending <= 1'b1;
+            index <= '0;
+          end else begin
+            descriptor_ready <= 1'b1;
+            dropped <= 1'b1;
+          end
+        end
+      end else if (!word_ready) begin
+        // the reader side was reset under us: the rest of the record is lost
+        sending <= 1'b0;
+        descriptor_ready <= 1'b1;
+        dropped <= 1'b1;
+      end else if (index == 5'(WORDS - 1)) begin
+        sending <= 1'b0;
+        descriptor_ready <= 1'b1;
+      end else begin
+        index <= index + 1'b1;
+      end
+    end
+  end
+
+endmodule
+
+
+module descriptor_link_rx
+  import cetara_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        word_valid,
+  output logic        word_ready,
+  input  logic [35:0] word,
+
+  output logic        descriptor_valid,
+  input  logic        descriptor_ready,
+  output descriptor_t descriptor
+);
+
+  localparam int PAYLOAD = 35;
+  localparam int WORDS = ($bits(descriptor_t) + PAYLOAD - 1) / PAYLOAD;
+
+  // padding above the record
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WORDS*PAYLOAD-1:0] assembled;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:0]               index;
+  logic                     aligned;
+
+  assign word_ready = !descriptor_valid;
+  assign descriptor = descriptor_t'(assembled[$bits(descriptor_t)-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      descriptor_valid <= 1'b0;
+      index <= '0;
+      aligned <= 1'b0;
+    end else begin
+      if (descriptor_valid && descriptor_ready) descriptor_valid <= 1'b0;
+
+      if (word_valid && word_ready) begin
+        if (word[35]) begin
+          aligned <= 1'b1;
+          index <= 5'd1;
+        end else if (aligned) begin
+          index <= index + 1'b1;
+          if (index == 5'(WORDS - 1)) begin
+            descriptor_valid <= 1'b1;
+            aligned <= 1'b0;
+            index <= '0;
+          end
+        end
+      end
+    end
+  end
+
+  // words shift in from the top, so the first one ends at the bottom
+  always_ff @(posedge clk) begin
+    if (word_valid && word_ready) assembled <= {word[PAYLOAD-1:0], assembled[WORDS*PAYLOAD-1:PAYLOAD]};
+  end
+
+endmodule
+
+/* verilator lint_on SYNCASYNCNET */
+/* verilator lint_on DECLFILENAME */
