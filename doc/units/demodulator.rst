@@ -1,0 +1,207 @@
+OFDM demodulator
+================
+
+One ``ofdm_demod`` (``rtl/dsp``) serves the two beams of a side in
+``dsp_clk``. Each beam's samples from the Doppler mixer go into a buffer of
+their own, which keeps only the FFT windows of the slot's 14 symbols. When a
+window is complete the buffer asks for the FFT, and one shared ``fft1024``
+(see the FFT core section) takes the requests of both beams in turn, frames
+back to back. Of each transform we keep the 576 occupied bins, saturate them to
+14 bits and send them on in the FFT's bit-reversed order: the bins of pilot
+symbols 2, 7 and 11 to the pilot transform and those of the eleven data
+symbols to the grid SRAM. A close mark per beam and slot follows the slot's
+last bin. ``cetara.demod.demodulate`` models one beam and slot bit for bit.
+
+Windows and scaling
+-------------------
+
+Sample 0 is the one that comes with ``in_first``. The window of symbol ``l``
+holds samples ``SYMBOL_START[l] + CP[l] - 36`` to 1,023 after that, so the
+buffer skips 52 samples, stores 1,024, and then skips 72 and stores 1,024 for
+each further symbol. Window 0 ends at sample 1,075 and window 13 at 15,323, 36
+samples before the next anchor.
+
+Every window goes through the core forward with ``SCHEDULE`` =
+``10'b11_1110_0000``, so stages 5 to 9 halve and the core gives ``DFT / 32``.
+Bin ``k`` is kept for ``k`` = 0 to 287 (subcarrier ``m = k + 288``) and 736 to
+1,023 (``m = k - 736``), and its parts are saturated to 14 bits. Each bin is
+thus ``sat(DFT / 32, 14)`` with the core's rounding, which is the hand-off's
+scaling. We halve in the last five stages because that gives the lowest
+rounding noise (0.55 LSB rms against 1.0 for halving in every odd stage) and
+the smallest bias from the round-half-up steps (1.8 LSB against 11 in the bins
+next to DC). The first five stages can then grow a 14-bit input by 2\ :sup:`5`
+before the 18-bit limit, so the core saturates inside only for input that
+would saturate the 14-bit output anyway. Noise at 48 LSB rms gives 48 LSB rms
+per bin.
+
+A symbol is dropped when its window is not complete at the slot's end, that is
+when ``in_first`` (the next slot) or ``in_abort`` comes first. An abort in the
+same cycle as ``in_first`` wins, and that first sample is ignored, so the
+beam waits for the next ``in_first``. Samples that come while no slot is open
+(after reset or an abort) are ignored.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``in_valid[b]``, ``in_i[b]``, ``in_q[b]``
+     - in
+     - sample of beam ``b`` (0, 1 of the side), 14-bit I and Q
+   * - ``in_first[b]``, ``in_bundle[b]``
+     - in
+     - first sample of a slot and its ``slot_bundle_t``, with ``in_valid``
+   * - ``in_abort[b]``
+     - in
+     - the slot of beam ``b`` ends here (capture lost lock)
+   * - ``pilot_valid``, ``pilot_beam``, ``pilot_index``
+     - out
+     - pilot bin, beam of the side, pilot 0 to 2
+   * - ``pilot_subcarrier``, ``pilot_i``, ``pilot_q``
+     - out
+     - subcarrier ``m`` and the 14-bit value
+   * - ``pilot_bundle_valid``, ``pilot_bundle``
+     - out
+     - with the first bin of pilot 0 of every slot and beam, the slot's bundle
+   * - ``data_valid``, ``data_ready``
+     - out, in
+     - data element, taken only if ``data_ready`` is high in that cycle
+   * - ``data_beam``, ``data_slot_count``, ``data_symbol``
+     - out
+     - beam, the bundle's slot count, data symbol index ``d`` (0 to 10)
+   * - ``data_subcarrier``, ``data_i``, ``data_q``
+     - out
+     - subcarrier ``m`` and the 14-bit value
+   * - ``close_valid``, ``close_ready``
+     - out, in
+     - close mark, held until taken
+   * - ``close_beam``, ``close_slot_count``
+     - out
+     - beam and slot count of the closed slot
+   * - ``close_written``
+     - out
+     - bit ``d`` set when all 576 elements of data symbol ``d`` were taken
+   * - ``close_flags``
+     - out
+     - the bundle's flags, with ``FLAG_CUT_SHORT`` when a symbol was dropped
+       and ``FLAG_LOCK_LOST`` when an abort ended the slot
+   * - ``close_samples``
+     - out
+     - samples the slot delivered, up to 65,535
+   * - ``dropped_elements``
+     - out
+     - data elements offered while ``data_ready`` was low, saturating
+   * - ``overruns``
+     - out
+     - buffer overflows, lost window requests and lost close marks, saturating
+
+The pilot port has no back-pressure, because the pilot transform takes one
+bin per cycle. The data port does not hold an element either. The grid SRAM's
+write FIFO never fills at the planned load, so an element offered while
+``data_ready`` is low is counted and dropped, and its symbol is left out of
+``close_written``. Bins leave at most one per cycle, 576 of every 1,024
+cycles of a frame. For example, a frame starts with bins 0, 512, 256 and 768,
+of which 0 (``m`` = 288) and 768 (``m`` = 32) are sent and the other two are
+not occupied.
+
+A beam's slot closes at its next ``in_first`` or at ``in_abort``. Its close
+mark waits until every window of the slot has been taken and its last bin
+sent, and then goes into a four-entry queue. So a close mark always comes
+after the slot's last data element. Two slots of a beam can be open at once
+(one closing, the next starting), and records for both are kept by slot
+parity. The bundle, the slot count and the written bits are taken from the
+record, so a slot's bins always carry its own bundle.
+
+Buffering and scheduling
+------------------------
+
+The mixer gives each beam one sample per four cycles on average. A complete
+window can wait for the other beam's frame, at most 1,024 cycles. In that time
+up to 256 more samples arrive, of which the first 72 are skipped, so a buffer
+holds at most 1,024 + 184 = 1,208 unread words when its read starts. After
+that the read, at one word a cycle, gains on the writes. Each beam has 1,536
+words (three EBRs of 512 x 36), which leaves 328 words for bursts, or 1,300
+cycles of input at the average rate. A write onto the oldest unread word
+counts as an overrun. A window that completes while the beam's previous
+request still waits is lost and counted too, which needs a wait of more than
+1,096 samples.
+
+Requests are taken when the FFT input is free or in the last cycle of a
+frame, so frames follow each other with no gap. The beams alternate when
+both wait. A slot needs 28 frames per side, 28,672 of its 61,440 cycles
+(47%).
+
+Latency, in ``dsp_clk`` cycles from the sample that completes a window to the
+first bin of that symbol at the ports, is 1,109 when the FFT is free: one to
+raise the request, four to read the first word, one into the core, 1,101 in
+the core and two for the bin select and the ports. Waiting for the other beam
+adds up to 1,024. The last bin leaves 1,023 cycles after the first.
+
+Reset
+-----
+
+``reset`` closes every slot without a close mark, drops waiting requests and
+frames in the core, clears the close queue and the counters, and holds every
+``valid`` output low. The first ``in_first`` after reset opens a slot again.
+The buffers' contents are not cleared.
+
+Resources and timing
+--------------------
+
+``make demod-ooc`` synthesizes the unit with its core and places and routes it
+out of context (``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --freq 165
+--seed 1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``make demod-ooc``
+     - Planned per unit
+   * - DP16KD
+     - 11 (6 buffers, 5 in the core)
+     - 10
+   * - MULT18X18D
+     - 16
+     - 16
+   * - LUT4 and carry cells (``TRELLIS_COMB``)
+     - 6,704
+     - 4,000
+   * - Flip-flops
+     - 6,773
+     -
+   * - Fmax (``dsp_clk`` is 122.88 MHz)
+     - 172.2 MHz
+     -
+
+The unit is over the plan's estimate by one EBR and about 2,700 LUTs, of
+which the FFT core takes 4,976 on its own (see the known issues). The path
+that sets Fmax is the core's, from its twiddle table into the twiddle
+register.
+
+Verification
+------------
+
+``model/tests/test_demod.py`` (``make pytest``) builds a slot of QPSK symbols
+with cyclic prefixes and noise in numpy and checks that every bin is within
+rounding of the numpy FFT of its window divided by 32, that the windows sit 36
+samples inside the cyclic prefix, that symbols whose window is incomplete are
+left out and read as zero, the window edges and the 14-bit saturation.
+
+The RTL was compared with the model in a quick bench outside the repository
+(Verilator with three random seeds and Icarus with one): five slots on each
+beam with bursty input at one sample in four cycles, one slot cut short by an
+abort, one by an early ``in_first``, last slots of 15,330 and 15,324 samples
+that keep every symbol, ``data_ready`` low for 40 cycles, at the first
+element of one frame and at the last element of another, and ``close_ready``
+low for 3,000 cycles. Every pilot and data bin
+matched the model, the bins came in the core's order, the close marks,
+written bits, flags, sample counts and counters matched, and each slot's
+bundle came with its first pilot bin. The bench failed, as it should, when
+its model's windows were moved by one sample or given another schedule.
+Reset in mid-slot and overruns were not simulated, and the unit testbench is
+not written yet.

@@ -1,0 +1,247 @@
+FFT core
+========
+
+``fft1024`` (``rtl/dsp``) is a streaming 1,024-point FFT for one complex
+sample per ``dsp_clk``. It is a radix-2\ :sup:`2` single-path delay feedback
+(SDF) pipeline with decimation in frequency, so it takes samples in natural
+order and puts bins out in bit-reversed order. The demodulator runs it forward
+and the pilot transform runs it inverse, each with its own scaling schedule.
+The model ``cetara.fft`` (``fft1024``, and ``fft1024_bit_reversed`` for the
+order in which the core sends the bins) follows it bit for bit.
+
+The ten butterfly stages are numbered 0 to 9. Stage ``s`` combines samples
+``512 >> s`` apart, and its feedback delay is that long. Stages ``2p`` and
+``2p + 1`` form radix-2\ :sup:`2` pair ``p``. A twiddle multiplier follows
+pairs 0 to 3, so the core has four complex multipliers and no reorder buffer.
+
+Interface
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``INVERSE``
+     - 0
+     - 1 conjugates every twiddle and turns the rotation of odd stages to
+       ``+j``, which gives the unnormalized inverse DFT
+   * - ``SCHEDULE``
+     - ``10'b11_1110_0000``
+     - bit ``s`` makes stage ``s`` halve with rounding
+   * - ``INPUT_WIDTH``
+     - 18
+     - width of ``in_re`` and ``in_im`` (at most 18), sign-extended inside
+   * - ``TAG_WIDTH``
+     - 1
+     - width of the tag that travels with a frame
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``, ``reset``
+     - in
+     - ``dsp_clk`` and its synchronous reset
+   * - ``in_valid``
+     - in
+     - sample valid; must stay high for the 1,024 cycles of a frame
+   * - ``in_first``
+     - in
+     - first sample of a frame, taken only with ``in_valid``
+   * - ``in_re``, ``in_im``
+     - in
+     - sample, ``INPUT_WIDTH`` bits signed
+   * - ``in_tag``
+     - in
+     - frame tag, sampled with ``in_first``
+   * - ``out_valid``
+     - out
+     - high for the 1,024 outputs of a frame
+   * - ``out_last``
+     - out
+     - last output of a frame
+   * - ``out_index``
+     - out
+     - bin number ``k`` of the output (bit-reversed position)
+   * - ``out_re``, ``out_im``
+     - out
+     - bin value, 18 bits signed
+   * - ``out_tag``
+     - out
+     - tag of the frame, held for all of its outputs
+
+A frame is 1,024 samples on consecutive cycles, the first with ``in_first``.
+The next frame may start in the cycle after the last sample or any time later,
+so frames can follow each other with no gap and the core never stalls. Inputs
+outside a frame are ignored. A frame whose ``in_valid`` drops before its 1,024th
+sample still comes out, with wrong values, and an ``in_first`` less than 1,024
+cycles after the previous one is not allowed.
+
+If ``in_first`` is sampled at clock edge ``n``, bin 0 of that frame leaves with
+``out_valid`` at edge ``n + 1101``, and the frame's output positions ``p`` = 0
+to 1,023 follow on consecutive edges with ``out_index`` = ``bitrev10(p)``. For
+example the first four outputs are bins 0, 512, 256 and 768. Because the
+latency is longer than one frame, the tag of a frame waits in a two-entry
+queue, which is always enough for frames at least 1,024 cycles apart.
+
+``reset`` clears the framing and the tag queue, so ``out_valid`` is low in the
+cycle after it. A frame that was inside the core is lost. The delay memories
+are not cleared and need not be, because every stage fills its delay before it
+uses it.
+
+Arithmetic
+----------
+
+Data between stages are 18-bit signed pairs. The rules below are the whole of
+the core's arithmetic and ``cetara.fft`` applies them in the same order.
+
+Butterflies
+   Stage ``s`` works on blocks of ``2 S`` positions with ``S = 512 >> s``. In
+   each block, position ``j < S`` holds ``a`` and position ``j + S`` holds
+   ``c``. In odd stages, ``c`` is first turned by ``-j`` (by ``+j`` when
+   ``INVERSE``) in the second half of every block of ``4 S`` positions, that is
+   when bit ``log2(S) + 1`` of the position is set. The stage writes
+   ``a + c`` to position ``j`` and ``a - c`` to ``j + S``.
+Halving and saturation
+   A stage that halves writes ``sat(rnd(a + c, 1), 18)`` and
+   ``sat(rnd(a - c, 1), 18)``, any other stage ``sat(a + c, 18)`` and
+   ``sat(a - c, 18)``, with ``rnd`` and ``sat`` as the hand-off conventions
+   define them. The sums are formed at 20 bits, so nothing wraps before the
+   saturation. A halving stage can only saturate when a part of its operand
+   ``c`` is -131,072.
+Twiddles
+   After pair ``p`` (0 to 3) the value at position ``n`` is multiplied by
+   ``W = exp(-2 pi j e / 1024)`` (``+`` when ``INVERSE``), with the exponent
+   ``e = (n mod Q) f 4**p``, ``Q = 256 >> 2p`` and ``f`` = 0, 2, 1 or 3 for
+   the quarter ``floor(n / Q) mod 4`` of the block of ``4 Q`` positions. The
+   exponent is never above 765.
+Twiddle products
+   The product is exact and is rounded and saturated once per part:
+   ``re = sat(rnd(x_re w_re - x_im w_im, 16), 18)`` and
+   ``im = sat(rnd(x_re w_im + x_im w_re, 16), 18)``. A product of a full-scale
+   value with a twiddle near 45 degrees can saturate.
+Order
+   After stage 9, position ``p`` holds bin ``bitrev10(p)``.
+
+The twiddle parts are 18-bit signed with 16 fraction bits (Q2.16), so 1.0 is
+65,536 and is exact. They come from one quarter-wave table
+``c[i] = floor(65536 cos(2 pi i / 1024) + 0.5)`` for ``i`` = 0 to 256, which is
+the cosine rounded to nearest (no entry is within 10\ :sup:`-6` of a tie). For
+``e = 256 q + r``, with ``near = c[r]`` and ``far = c[256 - r]``, the cosine
+and sine are ``(near, far)`` for ``q`` = 0, ``(-far, near)`` for ``q`` = 1 and
+``(-near, -far)`` for ``q`` = 2, and ``W = cos - j sin`` (``cos + j sin`` when
+``INVERSE``). Every table error is at most 0.5 LSB, and negation and the
+inverse's conjugate are exact.
+
+Against the exact scaled DFT (``DFT / 2**h`` with ``h`` halving stages) the
+error stays within a worst-case bound that the model test derives stage by
+stage, as long as nothing saturates. On random full-scale 14-bit input with the
+demodulator's schedule the error is 1.0 LSB rms and 3.1 LSB at most, against a
+bound of 28 LSB (``model/tests/test_fft.py``). Round half up is biased by a
+quarter LSB at every halving stage, and the bias collects in the bins next to
+DC, so a schedule that halves late keeps it small.
+
+Scaling schedules
+-----------------
+
+The demodulator uses ``10'b11_1110_0000``, so the core gives ``DFT / 32`` and
+halves only in the last five stages, which the demodulator section explains.
+The pilot transform uses ``10'b00_1100_0000`` for ``IDFT / 4``. A schedule
+decides the headroom: after ``s`` stages with ``h`` of them halving, a sample
+can have grown by ``2**(s - h)`` and by up to ``sqrt(2)`` per twiddle, and
+anything over 131,071 saturates.
+
+Pipeline
+--------
+
+Each butterfly keeps a position counter, which ``in_first`` clears. Its input
+goes through two registers. In the first the rotation swaps the parts, and in
+the second the rounding constant ``R`` (1 when halving) is folded into the
+operands, so that ``d + v + R`` and ``d - (v - R)`` each take one adder for the
+delayed sample ``d`` and the operand ``v``. Where the rotation negates a part,
+the sum becomes a subtraction and the difference an addition, which one adder
+does as ``d + (v XOR s) + s``. The feedback loop is one cycle of adder,
+saturation and input select into the delay. The sum then takes one register
+and the saturated output another, so a stage adds ``S + 4`` cycles.
+
+The twiddle stage derives the exponent from its own position counter, reads
+``near`` and ``far`` on the two ports of the table, and builds ``W`` in a
+register. The four products use MULT18X18D with input and output registers,
+the sums and the rounding take one register each, and the stage adds 9 cycles.
+The latency is thus 1 (input) + 1,023 + 10 x 4 + 4 x 9 + 1 (output) = 1,101
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage span ``S``
+     - Feedback delay
+   * - 512, 256, 128, 64
+     - one EBR as 512 x 36, with fabric registers before and after it
+   * - 32, 16
+     - distributed RAM
+   * - 8, 4, 2, 1
+     - registers
+
+The EBRs are DP16KD instances wired as yosys maps a pseudo-dual-port RAM
+(write on port A, read on port B, output register on). We instantiate them
+because inferred EBRs come without the output register, and their 4.3 ns
+clock-to-output left the next register short of time at 165 MHz. The table
+of pair 0 is one DP16KD read on both ports (1,024 x 18, output registers on,
+contents in ``INITVAL``). Pairs 1 to 3 need every 4th, 16th and 64th entry
+only, which fit in logic. ``rtl/dsp/fft_cosine_rom.sv`` is generated by
+``PYTHONPATH=model python3 -m cetara.fft rtl/dsp/fft_cosine_rom.sv``, and a
+model test checks that it is current. ``tb/sim_models/DP16KD.sv`` is the
+simulation model, and its ``blackbox`` attribute lets ``read_slang`` take it
+as the declaration of the primitive.
+
+Resources and timing
+--------------------
+
+``make fft-ooc`` synthesizes the core alone (forward, default schedule)
+and places and routes it out of context with ``nextpnr-ecp5 --85k --package
+CABGA756 --speed 8 --freq 165 --seed 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``make fft-ooc``
+   * - DP16KD
+     - 5 (four delays, one table)
+   * - MULT18X18D
+     - 16
+   * - LUT4 and carry cells (``TRELLIS_COMB``)
+     - 4,976
+   * - Distributed RAM (``TRELLIS_RAMW``)
+     - 27
+   * - Flip-flops
+     - 4,874
+   * - Fmax (``dsp_clk`` is 122.88 MHz)
+     - 179.2 MHz
+
+The path that sets Fmax runs from the table's output through the negation of
+``near`` or ``far`` into the twiddle register. The core takes most of the
+demodulator's LUTs, which are over the plan's estimate (see the known issues).
+How the timing was closed is recorded in ``runs/fft_timing.rst``.
+
+Verification
+------------
+
+``model/tests/test_fft.py`` (``make pytest``) compares the model with
+``numpy.fft`` within the derived error bound for both directions and three
+schedules, and checks bin order, saturation, the twiddle table, batches, the
+generated table file and the speed (well under 5 ms a transform). The RTL was
+compared with the model bit for bit in a quick bench outside the repository,
+with Icarus and Verilator: eight frames per run, back to back and with gaps
+of 1 to 2,000 cycles, random, small, tone and extreme values, and the tags.
+It ran the default schedule, ``INVERSE`` with ``INPUT_WIDTH`` = 15 and
+``SCHEDULE`` = ``10'b00_1100_0000`` or ``10'b11_0000_0000``, no halving,
+every stage halving and every odd stage halving, and a reset in the middle of
+a frame, after which the following frames and their tags came out right. All
+frames matched, and the bench failed when its model was given another
+schedule. The unit testbench is not written yet.

@@ -1,0 +1,142 @@
+// Twiddle multiply after the second butterfly of radix-2^2 pair PAIR (0..3).
+// The exponent follows from the frame position, and the twiddle is rebuilt
+// from a quarter-wave cosine table read at two addresses. The complex product
+// uses four multipliers and is rounded once after the sum. Latency 9 cycles.
+module fft_twiddle #(
+  parameter int PAIR = 0,
+  parameter bit INVERSE = 1'b0
+) (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               in_first,
+  input  logic signed [17:0] in_re,
+  input  logic signed [17:0] in_im,
+  output logic               out_first,
+  output logic signed [17:0] out_re,
+  output logic signed [17:0] out_im
+);
+
+  localparam int BLOCK_BITS = 10 - 2 * PAIR;
+  localparam int QUARTER_BITS = BLOCK_BITS - 2;
+
+  // position in the frame
+  logic [9:0] count, position;
+
+  assign position = in_first ? 10'd0 : count;
+
+  always_ff @(posedge clk) count <= position + 1'b1;
+
+  // exponent n * (0, 2, 1, 3)[quarter] in 1/1024 turns
+  logic [1:0] quarter;
+  logic [9:0] step, exponent;
+
+  assign quarter = position[BLOCK_BITS-1 -: 2];
+  assign step = 10'(position[QUARTER_BITS-1:0]) << (2 * PAIR);
+
+  always_ff @(posedge clk) begin
+    case (quarter)
+      2'd0: exponent <= '0;
+      2'd1: exponent <= step << 1;
+      2'd2: exponent <= step;
+      default: exponent <= step + (step << 1);
+    endcase
+  end
+
+  // table addresses
+  logic [8:0] near_address, far_address;
+  logic [1:0] quadrant [3];
+
+  always_ff @(posedge clk) begin
+    near_address <= {1'b0, exponent[7:0]};
+    far_address <= 9'd256 - {1'b0, exponent[7:0]};
+    quadrant[0] <= exponent[9:8];
+    quadrant[1] <= quadrant[0];
+    quadrant[2] <= quadrant[1];
+  end
+
+  logic [16:0] near, far;
+
+  fft_cosine_rom #(
+    .STRIDE(4 ** PAIR)
+  ) table_rom (
+    .clk,
+    .address_a(near_address),
+    .address_b(far_address),
+    .data_a(near),
+    .data_b(far)
+  );
+
+  // twiddle W = cos -+ j sin
+  logic signed [17:0] cosine, sine, twiddle_re, twiddle_im;
+
+  always_comb begin
+    case (quadrant[2])
+      2'd0: begin
+        cosine = 18'(near);
+        sine = 18'(far);
+      end
+      2'd1: begin
+        cosine = -18'(far);
+        sine = 18'(near);
+      end
+      default: begin
+        cosine = -18'(near);
+        sine = -18'(far);
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    twiddle_re <= cosine;
+    twiddle_im <= INVERSE ? sine : -sine;
+  end
+
+  // data aligned with the twiddle
+  logic signed [17:0] data_re [5], data_im [5];
+
+  always_ff @(posedge clk) begin
+    data_re[0] <= in_re;
+    data_im[0] <= in_im;
+    for (int i = 1; i < 5; i++) begin
+      data_re[i] <= data_re[i-1];
+      data_im[i] <= data_im[i-1];
+    end
+  end
+
+  // complex product, one rounding
+  logic signed [35:0] product_rr, product_ii, product_ri, product_ir;
+  logic signed [36:0] total_re, total_im;
+
+  fft_multiplier multiply_rr (.clk, .a(data_re[4]), .b(twiddle_re), .product(product_rr));
+  fft_multiplier multiply_ii (.clk, .a(data_im[4]), .b(twiddle_im), .product(product_ii));
+  fft_multiplier multiply_ri (.clk, .a(data_re[4]), .b(twiddle_im), .product(product_ri));
+  fft_multiplier multiply_ir (.clk, .a(data_im[4]), .b(twiddle_re), .product(product_ir));
+
+  always_ff @(posedge clk) begin
+    total_re <= 37'(product_rr) - 37'(product_ii);
+    total_im <= 37'(product_ri) + 37'(product_ir);
+    out_re <= round_saturate(total_re);
+    out_im <= round_saturate(total_im);
+  end
+
+  // Bits below the rounding bit do not affect the result
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic signed [17:0] round_saturate(input logic signed [36:0] value);
+    logic signed [20:0] rounded;
+    rounded = value[36:16] + 21'(value[15]);
+    if (rounded[20:17] != {4{rounded[20]}}) return rounded[20] ? -18'sd131072 : 18'sd131071;
+    return rounded[17:0];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // framing
+  logic [8:0] first_delay;
+
+  always_ff @(posedge clk) begin
+    if (reset) first_delay <= '0;
+    else first_delay <= {first_delay[7:0], in_first};
+  end
+
+  assign out_first = first_delay[8];
+
+endmodule

@@ -1,0 +1,428 @@
+// OFDM demodulator of one side: two beams share one forward FFT.
+// Each beam's buffer stores the FFT windows of its slot and asks for the FFT
+// when a window is complete. The requests are served in turn, frames back to
+// back, and the 576 occupied bins of every symbol leave in the FFT's
+// bit-reversed order, pilots to the pilot transform and data to the grid SRAM.
+// Slot records per beam and slot parity hold the bundle and the written
+// symbols until the slot's last frame is out, then a close mark follows.
+module ofdm_demod
+  import cetara_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+
+  // mixer outputs, beam 0 and 1 of the side
+  input  logic [1:0]          in_valid,
+  input  logic [1:0]          in_first,
+  input  logic [1:0]          in_abort,
+  input  logic [1:0][13:0]    in_i,
+  input  logic [1:0][13:0]    in_q,
+  input  slot_bundle_t [1:0]  in_bundle,
+
+  // pilot transform, no back-pressure
+  output logic                pilot_valid,
+  output logic                pilot_beam,
+  output logic [1:0]          pilot_index,
+  output logic [9:0]          pilot_subcarrier,
+  output logic signed [13:0]  pilot_i,
+  output logic signed [13:0]  pilot_q,
+  output logic                pilot_bundle_valid,
+  output slot_bundle_t        pilot_bundle,
+
+  // grid SRAM writes; an element offered while data_ready is low is dropped
+  output logic                data_valid,
+  input  logic                data_ready,
+  output logic                data_beam,
+  output logic [31:0]         data_slot_count,
+  output logic [3:0]          data_symbol,
+  output logic [9:0]          data_subcarrier,
+  output logic signed [13:0]  data_i,
+  output logic signed [13:0]  data_q,
+
+  // close marks, valid/ready
+  output logic                close_valid,
+  input  logic                close_ready,
+  output logic                close_beam,
+  output logic [31:0]         close_slot_count,
+  output logic [10:0]         close_written,
+  output logic [7:0]          close_flags,
+  output logic [15:0]         close_samples,
+
+  // saturating event counters
+  output logic [15:0]         dropped_elements,
+  output logic [7:0]          overruns
+);
+
+  // ---------------------------------------------------------------------------
+  // beam buffers
+
+  logic [1:0]        slot_start, slot_end, slot_parity, end_parity, end_missing, end_abort;
+  logic [15:0]       end_samples [2];
+  logic [1:0]        request, request_parity, take, buffer_overrun;
+  logic [3:0]        request_symbol [2];
+  logic [1:0]        read_valid, read_first;
+  logic signed [13:0] read_i [2], read_q [2];
+  slot_bundle_t      start_bundle [2];
+  logic [31:0]       start_slot_count [2];
+  logic [7:0]        start_flags [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_beam
+    ofdm_demod_buffer buffer (
+      .clk,
+      .reset,
+      .in_valid(in_valid[b]),
+      .in_first(in_first[b]),
+      .in_abort(in_abort[b]),
+      .in_i(in_i[b]),
+      .in_q(in_q[b]),
+      .slot_start(slot_start[b]),
+      .slot_end(slot_end[b]),
+      .slot_parity(slot_parity[b]),
+      .end_parity(end_parity[b]),
+      .end_missing(end_missing[b]),
+      .end_abort(end_abort[b]),
+      .end_samples(end_samples[b]),
+      .request(request[b]),
+      .request_symbol(request_symbol[b]),
+      .request_parity(request_parity[b]),
+      .take(take[b]),
+      .overrun(buffer_overrun[b]),
+      .read_valid(read_valid[b]),
+      .read_first(read_first[b]),
+      .read_i(read_i[b]),
+      .read_q(read_q[b])
+    );
+
+    // the bundle is valid with the first sample, the start event a cycle later
+    always_ff @(posedge clk) begin
+      if (in_valid[b] && in_first[b]) begin
+        start_bundle[b] <= in_bundle[b];
+        start_slot_count[b] <= in_bundle[b].slot_count;
+        start_flags[b] <= in_bundle[b].flags;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // FFT scheduling: a request is taken when the FFT input is free or in the
+  // last cycle of a frame, beams in turn
+
+  logic       feeding, last_feed, turn;
+  logic [9:0] feed_count;
+  logic [1:0] grant;
+
+  assign last_feed = feeding && feed_count == 10'd1023;
+
+  always_comb begin
+    grant = '0;
+    if (!feeding || last_feed) begin
+      if (request[turn]) grant[turn] = 1'b1;
+      else if (request[!turn]) grant[!turn] = 1'b1;
+    end
+  end
+
+  assign take = grant;
+
+  // frame tag: beam, slot parity, symbol
+  typedef struct packed {
+    logic       beam;
+    logic       parity;
+    logic [3:0] symbol;
+  } tag_t;
+
+  tag_t taken_tag, feed_tag;
+
+  assign taken_tag = {grant[1], request_parity[grant[1]], request_symbol[grant[1]]};
+
+  // The buffer's first read word arrives four cycles after the take
+  localparam int READ_LATENCY = 4;
+  tag_t tag_delay [READ_LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      feeding <= 1'b0;
+      feed_count <= '0;
+      turn <= 1'b0;
+    end else if (|grant) begin
+      feeding <= 1'b1;
+      feed_count <= '0;
+      turn <= !grant[1];
+    end else if (feeding) begin
+      feeding <= !last_feed;
+      feed_count <= feed_count + 1'b1;
+    end
+    if (|grant) tag_delay[0] <= taken_tag;
+    for (int i = 1; i < READ_LATENCY; i++) tag_delay[i] <= tag_delay[i-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_first[0] || read_first[1]) feed_tag <= tag_delay[READ_LATENCY-1];
+  end
+
+  // ---------------------------------------------------------------------------
+  // shared FFT, 2**-5 in stages 5 to 9
+
+  logic               fft_in_valid, fft_in_first;
+  logic signed [13:0] fft_in_re, fft_in_im;
+
+  always_ff @(posedge clk) begin
+    if (reset) fft_in_valid <= 1'b0;
+    else fft_in_valid <= |read_valid;
+    fft_in_first <= |read_first;
+    fft_in_re <= read_valid[1] ? read_i[1] : read_i[0];
+    fft_in_im <= read_valid[1] ? read_q[1] : read_q[0];
+  end
+
+
+  logic               fft_out_valid, fft_out_last;
+  logic [9:0]         fft_out_index;
+  logic signed [17:0] fft_out_re, fft_out_im;
+  tag_t               fft_out_tag;
+
+  fft1024 #(
+    .INVERSE(1'b0),
+    .SCHEDULE(10'b11_1110_0000),
+    .INPUT_WIDTH(14),
+    .TAG_WIDTH($bits(tag_t))
+  ) fft (
+    .clk,
+    .reset,
+    .in_valid(fft_in_valid),
+    .in_first(fft_in_first),
+    .in_re(fft_in_re),
+    .in_im(fft_in_im),
+    .in_tag(feed_tag),
+    .out_valid(fft_out_valid),
+    .out_last(fft_out_last),
+    .out_index(fft_out_index),
+    .out_re(fft_out_re),
+    .out_im(fft_out_im),
+    .out_tag(fft_out_tag)
+  );
+
+  // ---------------------------------------------------------------------------
+  // occupied bins: k = 0..287 is m = k + 288, k = 736..1023 is m = k - 736
+
+  function automatic logic signed [13:0] saturate(input logic signed [17:0] value);
+    if (value[17:13] != {5{value[17]}}) return value[17] ? -14'sd8192 : 14'sd8191;
+    return value[13:0];
+  endfunction
+
+  logic               bin_valid, bin_first, bin_last, bin_pilot, bin_beam, bin_parity;
+  logic [1:0]         bin_pilot_index;
+  logic [3:0]         bin_data_index;
+  logic [9:0]         bin_subcarrier;
+  logic signed [13:0] bin_i, bin_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) bin_valid <= 1'b0;
+    else bin_valid <= fft_out_valid && (fft_out_index < 10'd288 || fft_out_index >= 10'd736);
+    bin_first <= fft_out_index == 10'd0;
+    bin_last <= fft_out_last;
+    bin_subcarrier <= (fft_out_index < 10'd288) ? fft_out_index + 10'd288 : fft_out_index - 10'd736;
+    bin_i <= saturate(fft_out_re);
+    bin_q <= saturate(fft_out_im);
+    bin_beam <= fft_out_tag.beam;
+    bin_parity <= fft_out_tag.parity;
+    case (fft_out_tag.symbol)
+      4'd2: {bin_pilot, bin_pilot_index, bin_data_index} <= {1'b1, 2'd0, 4'd0};
+      4'd7: {bin_pilot, bin_pilot_index, bin_data_index} <= {1'b1, 2'd1, 4'd0};
+      4'd11: {bin_pilot, bin_pilot_index, bin_data_index} <= {1'b1, 2'd2, 4'd0};
+      default: begin
+        bin_pilot <= 1'b0;
+        bin_pilot_index <= 2'd0;
+        bin_data_index <= data_index(fft_out_tag.symbol);
+      end
+    endcase
+  end
+
+  // data symbol index d of symbols 0, 1, 3, 4, 5, 6, 8, 9, 10, 12, 13
+  function automatic logic [3:0] data_index(input logic [3:0] symbol);
+    if (symbol < 4'd2) return symbol;
+    if (symbol < 4'd7) return symbol - 4'd1;
+    if (symbol < 4'd11) return symbol - 4'd2;
+    return symbol - 4'd3;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // slot records by beam and parity
+
+  // record r belongs to beam r / 2 and parity r % 2
+  slot_bundle_t record_bundle [4];
+  logic [10:0]  record_written [4];
+  logic [1:0]   record_inflight [4];
+  logic [3:0]   record_ended, record_overrun;
+  logic [7:0]   record_flags [4], record_start_flags [4];
+  logic [31:0]  record_slot_count [4];
+  logic [15:0]  record_samples [4];
+
+  // a frame leaves the records' count when its last bin is offered
+  logic       frame_done, frame_written;
+  logic       done_beam, done_parity, done_data;
+  logic [3:0] done_index;
+
+  // close candidates: ended, nothing in flight and no window waiting
+  logic [3:0] closable;
+  logic [1:0] close_pick;
+  logic       close_push, close_full;
+
+  for (genvar r = 0; r < 4; r++) begin : g_record
+    localparam int B = r / 2;
+    localparam logic P = 1'(r % 2);
+
+    logic starts, ends, taken, finished;
+
+    assign starts = slot_start[B] && slot_parity[B] == P;
+    assign ends = slot_end[B] && end_parity[B] == P;
+    assign taken = grant[B] && request_parity[B] == P;
+    assign finished = frame_done && done_beam == 1'(B) && done_parity == P;
+    assign closable[r] = record_ended[r] && record_inflight[r] == 2'd0
+                         && !(request[B] && request_parity[B] == P);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        record_inflight[r] <= '0;
+        record_ended[r] <= 1'b0;
+        record_overrun[r] <= 1'b0;
+      end else begin
+        record_inflight[r] <= record_inflight[r] + 2'(taken) - 2'(finished);
+        // a close still waiting when its parity comes round again is lost
+        record_overrun[r] <= starts && record_ended[r];
+        if (starts) record_ended[r] <= 1'b0;
+        else if (ends) record_ended[r] <= 1'b1;
+        else if (close_push && close_pick == 2'(r)) record_ended[r] <= 1'b0;
+      end
+
+      if (starts) begin
+        record_bundle[r] <= start_bundle[B];
+        record_slot_count[r] <= start_slot_count[B];
+        record_start_flags[r] <= start_flags[B];
+        record_written[r] <= '0;
+      end else if (finished && frame_written && done_data) begin
+        record_written[r][done_index] <= 1'b1;
+      end
+
+      if (ends) begin
+        record_flags[r] <= record_start_flags[r]
+                           | (end_missing[B] ? 8'(1 << FLAG_CUT_SHORT) : 8'd0)
+                           | (end_abort[B] ? 8'(1 << FLAG_LOCK_LOST) : 8'd0);
+        record_samples[r] <= end_samples[B];
+      end
+    end
+  end
+
+  always_comb begin
+    casez (closable)
+      4'b???1: close_pick = 2'd0;
+      4'b??10: close_pick = 2'd1;
+      4'b?100: close_pick = 2'd2;
+      default: close_pick = 2'd3;
+    endcase
+  end
+
+  assign close_push = |closable && !close_full;
+
+  // ---------------------------------------------------------------------------
+  // pilot and data ports
+
+  logic element_dropped, frame_dropped;
+
+  assign element_dropped = data_valid && !data_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pilot_valid <= 1'b0;
+      pilot_bundle_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      pilot_valid <= bin_valid && bin_pilot;
+      pilot_bundle_valid <= bin_valid && bin_pilot && bin_first && bin_pilot_index == 2'd0;
+      data_valid <= bin_valid && !bin_pilot;
+    end
+    pilot_beam <= bin_beam;
+    pilot_index <= bin_pilot_index;
+    pilot_subcarrier <= bin_subcarrier;
+    pilot_i <= bin_i;
+    pilot_q <= bin_q;
+    pilot_bundle <= record_bundle[{bin_beam, bin_parity}];
+    data_beam <= bin_beam;
+    data_slot_count <= record_slot_count[{bin_beam, bin_parity}];
+    data_symbol <= bin_data_index;
+    data_subcarrier <= bin_subcarrier;
+    data_i <= bin_i;
+    data_q <= bin_q;
+  end
+
+  // the frame's last bin is at the ports one cycle after bin_last
+  logic       port_last, port_pilot, port_beam, port_parity;
+  logic [3:0] port_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_last <= 1'b0;
+      frame_dropped <= 1'b0;
+      frame_done <= 1'b0;
+    end else begin
+      port_last <= bin_valid && bin_last;
+      if (port_last) frame_dropped <= 1'b0;
+      else if (element_dropped) frame_dropped <= 1'b1;
+      frame_done <= port_last;
+    end
+    port_pilot <= bin_pilot;
+    port_beam <= bin_beam;
+    port_parity <= bin_parity;
+    port_index <= bin_data_index;
+    frame_written <= !(frame_dropped || element_dropped);
+    done_beam <= port_beam;
+    done_parity <= port_parity;
+    done_index <= port_index;
+    done_data <= !port_pilot;
+  end
+
+  // ---------------------------------------------------------------------------
+  // close marks through a four-entry queue
+
+  typedef struct packed {
+    logic        beam;
+    logic [31:0] slot_count;
+    logic [10:0] written;
+    logic [7:0]  flags;
+    logic [15:0] samples;
+  } close_t;
+
+  close_t     close_queue [4];
+  close_t     close_entry;
+  logic [2:0] close_write, close_read;
+
+  assign close_entry = {close_pick[1], record_slot_count[close_pick], record_written[close_pick],
+                        record_flags[close_pick], record_samples[close_pick]};
+
+  assign close_full = (close_write[1:0] == close_read[1:0]) && (close_write[2] != close_read[2]);
+  assign close_valid = close_write != close_read;
+  assign {close_beam, close_slot_count, close_written, close_flags, close_samples} = close_queue[close_read[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      close_write <= '0;
+      close_read <= '0;
+    end else begin
+      if (close_push) close_write <= close_write + 1'b1;
+      if (close_valid && close_ready) close_read <= close_read + 1'b1;
+    end
+    if (close_push) close_queue[close_write[1:0]] <= close_entry;
+  end
+
+  // ---------------------------------------------------------------------------
+  // counters
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropped_elements <= '0;
+      overruns <= '0;
+    end else begin
+      if (element_dropped && dropped_elements != 16'hffff) dropped_elements <= dropped_elements + 1'b1;
+      if ((|buffer_overrun || |record_overrun) && overruns != 8'hff) overruns <= overruns + 1'b1;
+    end
+  end
+
+endmodule
