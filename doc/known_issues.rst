@@ -67,3 +67,24 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   script reads only ``ecp5_prims.sv`` and the yosys cell library, so it stops
   at the unknown DP16KD and MULT18X18D until it also reads the models in
   ``tb/sim_models`` (``-v`` for ``read_slang``).
+* The equalizer leaves 13 idle loop cycles between the last element of a
+  symbol and the first of the next, against the 12 of Sizes and margins
+  (Loads), and a candidate takes 2,441 to 2,455 loop cycles against 1,716. The unit
+  testbench measures both (``make unit-dsp``, eight candidates with no stall:
+  14 cycles from symbol to symbol and 19,643 cycles, 51.2%, for the slot),
+  and they agree with the equalizer's unit document. The test
+  ``test_loop_budget`` in ``tests/unit/test_equalizer.py``, which holds them
+  to the budget, is an expected failure.
+* The combiner loses a floor when two floors of one sequence arrive in
+  consecutive cycles. The floor sum is read in the cycle in which the previous
+  floor's sum is written, and nothing forwards it, although the unit document
+  allows values and floors in any order. Two cycles apart is enough. The pilot
+  transform sends a sequence's floors at least 1,024 cycles apart, so the
+  receiver does not meet the case. ``test_floors_back_to_back`` in
+  ``tests/unit/test_combiner.py`` is an expected failure.
+* The descriptor link's receiver keeps ``received_valid`` high in the first
+  cycle of a loop reset, because the reset clears the register at the next
+  edge and does not mask the output. The equalizer shares the reset and takes
+  nothing then, but the port offers a transfer while its logic is in reset.
+  ``test_descriptor_link_quiet_in_reset`` in ``tests/unit/test_combiner.py``
+  is an expected failure.

@@ -1,6 +1,8 @@
 // Four-phase request and acknowledge across two clocks. The request resets to
 // asserted, so a requester that was reset always runs a fresh handshake before
-// it resumes, whatever state the acknowledging side was left in. req_done
+// it resumes. The acknowledging side is held clear while the requester is in
+// reset, and both sides clear their synchronizers on reset, so an acknowledge
+// left over from an earlier handshake can never finish the new one. req_done
 // pulses once the acknowledge has fallen again.
 module handshake_4phase (
   input  logic req_clk,
@@ -20,11 +22,28 @@ module handshake_4phase (
   state_t state;
   logic   request;
   logic   acknowledge;
-  logic   ack_at_req;
-  logic   req_at_ack;
+  logic   ack_side_reset, requester_in_reset;
 
-  sync_bits #(.WIDTH(1)) ack_sync (.clk(req_clk), .d(acknowledge), .q(ack_at_req));
-  sync_bits #(.WIDTH(1)) req_sync (.clk(ack_clk), .d(request), .q(req_at_ack));
+  // the acknowledging side forgets everything while the requester is in reset
+  reset_sync requester_reset_sync (.clk(ack_clk), .reset_in(req_reset), .reset_out(requester_in_reset));
+  assign ack_side_reset = ack_reset | requester_in_reset;
+
+  (* async_reg = "true" *) logic [1:0] ack_stages;
+  (* async_reg = "true" *) logic [1:0] req_stages;
+  logic ack_at_req, req_at_ack;
+
+  always_ff @(posedge req_clk or posedge req_reset) begin
+    if (req_reset) ack_stages <= '0;
+    else ack_stages <= {ack_stages[0], acknowledge};
+  end
+
+  always_ff @(posedge ack_clk or posedge ack_side_reset) begin
+    if (ack_side_reset) req_stages <= '0;
+    else req_stages <= {req_stages[0], request};
+  end
+
+  assign ack_at_req = ack_stages[1];
+  assign req_at_ack = req_stages[1];
 
   // requesting side
   always_ff @(posedge req_clk or posedge req_reset) begin
@@ -54,8 +73,8 @@ module handshake_4phase (
   assign req_busy = (state != IDLE);
 
   // acknowledging side
-  always_ff @(posedge ack_clk or posedge ack_reset) begin
-    if (ack_reset) acknowledge <= 1'b0;
+  always_ff @(posedge ack_clk or posedge ack_side_reset) begin
+    if (ack_side_reset) acknowledge <= 1'b0;
     else if (!req_at_ack) acknowledge <= 1'b0;
     else if (ack_ready) acknowledge <= 1'b1;
   end

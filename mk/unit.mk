@@ -1,0 +1,12 @@
+# Unit testbenches of the clock-crossing cells and the beam capture
+
+UNIT_INFRA_TESTS := tests/unit/test_common.py tests/unit/test_capture.py
+
+.PHONY: unit-infra unit-infra-faults
+
+unit-infra:
+	$(PYTHON) -m pytest -q -m "not faults" $(UNIT_INFRA_TESTS)
+
+# Planted RTL faults of the capture testbench, one Verilator build each (about 20 minutes)
+unit-infra-faults:
+	$(PYTHON) -m pytest -q -m faults tests/unit/test_capture.py
