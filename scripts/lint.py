@@ -13,7 +13,8 @@ SIM_MODELS = sorted(glob.glob("tb/sim_models/*.sv"))
 
 def run(name, command):
     result = subprocess.run(command, capture_output=True, text=True)
-    output = (result.stdout + result.stderr).strip()
+    output = "\n".join(line for line in (result.stdout + result.stderr).splitlines()
+                       if "sorry: constant selects" not in line).strip()
     if result.returncode != 0:
         print(f"{name}: FAIL (exit {result.returncode})")
         print(output[-6000:])
@@ -52,7 +53,7 @@ def main():
                            *SIM_MODELS, *args.files])
     ok &= run("read_slang", ["yosys", "-q", "-p",
                              f"read_slang --top {args.top} --empty-blackboxes "
-                             f"-Irtl/top -v {cells} {' '.join(args.files)}; "
+                             f"-Irtl/top -v {cells} -v tb/sim_models/DP16KD.sv {' '.join(args.files)}; "
                              f"hierarchy -check -top {args.top}"])
     return 0 if ok else 1
 

@@ -115,7 +115,7 @@ module fft1024 #(
   end
 
   function automatic logic [9:0] bit_reverse(input logic [9:0] value);
-    for (int i = 0; i < 10; i++) bit_reverse[i] = value[9 - i];
+    for (int bit_index = 0; bit_index < 10; bit_index++) bit_reverse[bit_index] = value[9 - bit_index];
   endfunction
 
   // Tags wait in a two-entry queue: a frame's output starts less than two
