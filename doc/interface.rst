@@ -213,8 +213,11 @@ The clock may be edge-aligned or centre-aligned with the data. Training
 measures the eye edge of every pair with the input delays and puts all pairs
 of a transceiver on one tap, by the rule given in the capture unit
 description (Capture and Doppler pre-compensation, Training). All 13 pairs of
-a transceiver must reach the input registers within 1.6 ns of each other,
-which the rule needs for every pair to sample the same bit.
+a transceiver must reach the input registers within 64 delay taps of each
+other, which the rule needs for every pair to sample the same bit. That is
+1.6 ns with the nominal 25 ps step but only 0.8 ns if the step is as short as
+the fast corner assumed in the timing budget, so the board must keep the pair
+skew of a transceiver under 0.8 ns.
 
 Training mode is entered and left by the TRAINING_ON and TRAINING_OFF words,
 which the receiver sends through the transceiver's SPI port. In training mode
@@ -303,10 +306,17 @@ SCLK in ``dsp_clk`` and a change on the falling edge would come too late. A tran
 
 The address increments after each word, so a block of registers can be
 written or read in one transaction. A written word takes effect when its last
-bit has been sampled. A read word is sampled from the register when the byte
-before it ends. An unknown command is ignored until CS_N rises, and a word cut
+bit has been sampled. A read word is sampled from the register when the
+seventh bit of the byte before it has been sampled, so a clear-on-read counter
+is cleared then. An unknown command is ignored until CS_N rises, and a word cut
 short by CS_N is discarded. Reads of unused addresses return zero, and writes
-to them are ignored.
+to them are ignored. MISO is low outside the data bytes of a read.
+
+SCLK high and low must each last at least 16.3 ns. CS_N must fall at least
+16.3 ns before the first rising SCLK edge, rise at least 16.3 ns after the
+last one, and stay high at least 16.3 ns between transactions. While the
+register block is in reset it takes no transaction, and a transaction that is
+under way when the reset ends is ignored until CS_N rises.
 
 Register map
 ------------
@@ -366,6 +376,21 @@ System
      - Bits 3:0 consistent strobes needed before the timer re-aligns
        (default 3)
 
+The slot timer counts 61,440 ``dsp_clk`` cycles a slot and the strobe only
+checks it. The strobe's rising edge is in place when it lies within one
+``dsp_clk`` cycle of where the timer expects it, which puts the start of the
+slot 32.6 to 40.7 ns after the edge at the pin. A slot without an in-place
+strobe counts one missing strobe, and a strobe anywhere else counts as
+misplaced. The timer re-aligns only at the STROBE_CONTROL-th misplaced strobe
+in a row that each come one slot (give or take a cycle) after the one before
+(0 acts as 1). It then ends the slot in progress early, so the slot count
+still goes up by one and the strobe becomes the in-place one. An in-place
+strobe starts the count of misplaced strobes again. STATUS bit 6 is clear from
+a missing or misplaced strobe until the next slot with an in-place strobe, and
+a slot whose first sample arrives while it is clear carries the strobe-fault
+flag. IRQ bit 2 is set by every missing and every misplaced strobe. After
+reset the timer starts at slot 0 and counts faults until it has aligned.
+
 Transceivers
 ~~~~~~~~~~~~
 
@@ -424,6 +449,47 @@ loss of lock. Offsets 0x08 to 0x0F hold the transceiver's SPI mailbox.
      - Bits 15:0 cycles with a bad frame while locked (wrapping, not cleared
        when read)
 
+The transceiver's SPI master sends the mailbox word when XCVR_SPI_COMMAND is
+written, and TRAINING_ON or TRAINING_OFF when the capture asks for it. All
+three words have the length set in XCVR_SPI_CONTROL and go out MSB first from
+bit ``length - 1`` of their register, in mode 0. A training word waiting goes
+before the mailbox word, and a word under way is always finished. A word
+register must not be rewritten while its word is being sent. With a length of
+0 nothing is sent and a training request is answered at once, so training
+fails and retries until the length and the training words are set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Content
+   * - +0x08
+     - XCVR_SPI_CONTROL
+     - RW
+     - Bits 5:0 word length in bits (0 to 32, larger values act as 32),
+       bits 15:8 SCLK half period in ``dsp_clk`` cycles (default 8, SCLK
+       7.68 MHz, values below 3 act as 3)
+   * - +0x09
+     - XCVR_SPI_WRITE_DATA
+     - RW
+     - Mailbox word, right-aligned
+   * - +0x0A
+     - XCVR_SPI_READ_DATA
+     - RO
+     - Bits read on MISO during the last mailbox word, right-aligned
+   * - +0x0B
+     - XCVR_SPI_COMMAND
+     - RW
+     - Write 1 to bit 0 to send the mailbox word. Reads bit 0 mailbox word
+       waiting or under way, bit 1 training word under way, bit 2 the last
+       training word sent was TRAINING_ON, bits 15:8 training words sent
+       (saturating, cleared when read)
+
+MISO is sampled near the end of each SCLK high phase. Offsets 0x0C to 0x0F
+read zero.
+
 Parameter sets
 ~~~~~~~~~~~~~~
 
@@ -433,9 +499,22 @@ receiver slot count at which the set takes effect into SET_SLOT, and then
 writes 1 to SET_COMMIT. The set takes effect at the first sample of that slot
 on every beam, and every result of the slot is computed with it. Up to four
 committed sets can wait. A commit for a slot that has already started takes
-effect at the next slot and sets IRQ bit 3. A commit with the queue full is
-refused and counted in SET_STATUS. Staging registers can be rewritten as soon
-as SET_COMMIT has been written.
+effect at the next slot and sets IRQ bit 3. SET_SLOT is compared with the slot
+count modulo 2**32, so a value more than 2**31 slots ahead counts as started.
+A commit for a slot at which a set is already waiting replaces that set, even
+with the queue full. Otherwise a commit with the queue full is refused and
+counted in SET_STATUS. Staging registers can be rewritten as soon as
+SET_COMMIT has been written. After reset the defaults below and SLOT_OFFSET 0
+are in force from slot 0.
+
+Every set reloads every beam's Doppler NCO, so DOPPLER_FREQUENCY is the
+frequency that the beam must have at the first sample of SET_SLOT, and
+DOPPLER_RAMP the ramp from then on. The payload computer computes both from
+the ephemeris for that slot and writes them with every commit, also when the
+commit is meant to change another field or another beam. Staging registers
+keep their last written values, so a commit that leaves a beam's Doppler
+registers alone steps that beam back to the frequency it was given at an
+earlier slot.
 
 Beam ``b`` has its staging registers at ``0x080 + 16 b``.
 

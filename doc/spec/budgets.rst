@@ -33,9 +33,10 @@ Loads
      - 61,440 dsp cycles
      - 39.6%
    * - Equalizer, per beam, eight candidates
-     - 2 passes x 6,336 elements plus 88 symbol bubbles of 12 cycles
+     - 8 x about 2,450 cycles (two passes over 792 elements, the symbol
+       recurrence and the per-candidate arithmetic)
      - 38,400 loop cycles
-     - 35.8%
+     - 51%
    * - Grid SRAM, per side
      - 12,672 writes and up to 12,672 reads
      - 76,800 sram cycles
@@ -69,6 +70,8 @@ samples (72.5 us) before the slot ends. Its sixteen transforms per side take
 16,384 dsp cycles (133 us), so the last sequence's pilot values are ready about
 61 us after the slot ends. Combining one sequence takes 2,660 cycles (22 us).
 Reads of a slot start once it closes at its end. The equalizer needs about
-1,716 loop cycles (22 us) per candidate, and the link carries the 32 frames of
-a full slot in 220 us. The last frame of a slot therefore leaves about 0.5 ms
-after the slot ends, which leaves 1.5 ms of the 2 ms deadline in hand.
+2,450 loop cycles (32 us) per candidate, so a beam's eight candidates take
+255 us, and the link carries the 32 frames of a full slot in 220 us while the
+equalizers run. The last frame of a slot therefore leaves about 0.4 to 0.5 ms
+after the slot ends, which leaves 1.5 ms of the 2 ms deadline in hand. The
+cycle count per candidate is the equalizer section's figure.

@@ -91,7 +91,8 @@ Tap 0 lies below every edge and tap 127 above every edge, so all pairs sample
 on the same side of their edges, as far from them as the range allows, and a
 pair without an edge goes to the same end. The side is the one that gives the
 pair nearest its edge the most room. If the pairs of a transceiver lie within
-64 taps (1.6 ns) of each other, they all sample the same bit and every pair
+64 taps of each other (1.6 ns at 25 ps a tap, 0.8 ns at the fast corner's
+shorter step), they all sample the same bit and every pair
 keeps at least 32 taps (0.8 ns) from its edge. For example, edges at taps 9 to
 33 give tap 127 and at least 94 taps of room, edges at 91 to 113 give tap 0
 and at least 91 taps. A pair with more skew can end up one bit away from the
