@@ -88,3 +88,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   nothing then, but the port offers a transfer while its logic is in reset.
   ``test_descriptor_link_quiet_in_reset`` in ``tests/unit/test_combiner.py``
   is an expected failure.
+* Five units miss the out-of-context target of a third above their clock
+  (``make ooc``, seed 1, ``runs/ooc/record.md``). The grid SRAM controller
+  reaches 118.4 MHz in ``sram_clk`` against 204.8, which is below the 153.6
+  MHz of the clock itself, on a nine-level path from the read sequencer's
+  expected-slot register into the write FIFO memory. The descriptor link
+  reaches 124.8 MHz in ``dsp_clk`` on seed 1 and 120.1 MHz on seed 2, which
+  is below the clock itself, on the room check of its sender. The capture
+  side (139.0 MHz in ``dsp_clk``), the Ethernet unit (155.4 MHz in
+  ``eth_tx_clk``) and the register unit (163.77 against 163.84 MHz, 174.8 on
+  seed 2) still clear their real clocks.
