@@ -82,12 +82,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   transform sends a sequence's floors at least 1,024 cycles apart, so the
   receiver does not meet the case. ``test_floors_back_to_back`` in
   ``tests/unit/test_combiner.py`` is an expected failure.
-* The descriptor link's receiver keeps ``received_valid`` high in the first
-  cycle of a loop reset, because the reset clears the register at the next
-  edge and does not mask the output. The equalizer shares the reset and takes
-  nothing then, but the port offers a transfer while its logic is in reset.
-  ``test_descriptor_link_quiet_in_reset`` in ``tests/unit/test_combiner.py``
-  is an expected failure.
 * Five units miss the out-of-context target of a third above their clock
   (``make ooc``, seed 1, ``runs/ooc/record.md``). The grid SRAM controller
   reaches 118.4 MHz in ``sram_clk`` against 204.8, which is below the 153.6

@@ -161,17 +161,21 @@ module descriptor_link_rx
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]               index;
   logic                     aligned;
+  logic                     holding;
 
-  assign word_ready = !descriptor_valid;
+  // Both sides of the port are masked during reset, because the register
+  // clears only at the next edge.
+  assign word_ready = !holding && !reset;
+  assign descriptor_valid = holding && !reset;
   assign descriptor = descriptor_t'(assembled[$bits(descriptor_t)-1:0]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      descriptor_valid <= 1'b0;
+      holding <= 1'b0;
       index <= '0;
       aligned <= 1'b0;
     end else begin
-      if (descriptor_valid && descriptor_ready) descriptor_valid <= 1'b0;
+      if (holding && descriptor_ready) holding <= 1'b0;
 
       if (word_valid && word_ready) begin
         if (word[35]) begin
@@ -180,7 +184,7 @@ module descriptor_link_rx
         end else if (aligned) begin
           index <= index + 1'b1;
           if (index == 5'(WORDS - 1)) begin
-            descriptor_valid <= 1'b1;
+            holding <= 1'b1;
             aligned <= 1'b0;
             index <= '0;
           end

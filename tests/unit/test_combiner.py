@@ -405,8 +405,6 @@ def test_descriptor_link():
     print(f"{len(log['T'])} sent, {len(log['P'])} dropped, {len(log['Q'])} received, {len(log['Y'])} loop resets")
 
 
-@pytest.mark.xfail(strict=True, reason="received_valid stays high in the first cycle of a loop reset, "
-                   "because the receiver's valid register is cleared by the reset edge and not gated by it")
 def test_descriptor_link_quiet_in_reset():
     checks, _ = run_link(BUILD / "link_reset")
     assert "RESET_VALID" not in checks
@@ -467,8 +465,8 @@ LINK_FAULTS = [
                                "if (!descriptor_ready) begin")]),
     ("first_word_unmarked", [("dsp/descriptor_link.sv", "assign word = {index == 0, words[index]};",
                               "assign word = {1'b0, words[index]};")]),
-    ("receiver_overwrites", [("dsp/descriptor_link.sv", "assign word_ready = !descriptor_valid;",
-                              "assign word_ready = 1'b1;")]),
+    ("receiver_overwrites", [("dsp/descriptor_link.sv", "assign word_ready = !holding && !reset;",
+                              "assign word_ready = !reset;")]),
     ("drop_not_flagged", [("dsp/descriptor_link.sv",
                            "            descriptor_ready <= 1'b1;\n            dropped <= 1'b1;\n          end\n        end",
                            "            descriptor_ready <= 1'b1;\n            dropped <= 1'b0;\n          end\n        end")]),
