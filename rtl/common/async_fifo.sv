@@ -60,8 +60,7 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] rd_gray;
   logic                full;
 
-  assign full = (wr_gray == {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1],
-                             rd_gray_at_wr[DEPTH_LOG2-2:0]});
+  assign full = wr_used[DEPTH_LOG2];
   assign wr_ready = wr_sees_rd & ~full;
 
   always_ff @(posedge wr_clk) begin
@@ -82,10 +81,11 @@ module async_fifo #(
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) rd_pointer_sync (.clk(wr_clk), .d(rd_gray), .q(rd_gray_at_wr_raw));
   assign rd_gray_at_wr = wr_sees_rd ? rd_gray_at_wr_raw : '0;
 
-  always_comb begin
-    rd_binary_at_wr[DEPTH_LOG2] = rd_gray_at_wr[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
-      rd_binary_at_wr[i] = rd_binary_at_wr[i+1] ^ rd_gray_at_wr[i];
+  // The decoded read pointer is registered once more. It then lags, which only
+  // makes wr_used show fewer free words than there are.
+  always_ff @(posedge wr_clk or posedge wr_side_reset) begin
+    if (wr_side_reset) rd_binary_at_wr <= '0;
+    else for (int i = 0; i <= DEPTH_LOG2; i++) rd_binary_at_wr[i] <= ^(rd_gray_at_wr >> i);
   end
 
   assign wr_used = wr_binary - rd_binary_at_wr;

@@ -21,9 +21,9 @@ module gray_sync #(
 
   sync_bits #(.WIDTH(WIDTH)) sync (.clk(dst_clk), .d(src_gray), .q(dst_gray));
 
+  // each bit as its own reduction, so synthesis builds shallow trees, not a chain
   always_comb begin
-    decoded[WIDTH-1] = dst_gray[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) decoded[i] = decoded[i+1] ^ dst_gray[i];
+    for (int i = 0; i < WIDTH; i++) decoded[i] = ^(dst_gray >> i);
   end
 
   always_ff @(posedge dst_clk or posedge dst_reset) begin

@@ -202,7 +202,7 @@ FAULTS = [
     ], ["phases=10"], ["RESET_READ"]),
     ("fifo_used_off_by_one", "fifo2", "async_fifo", [
         ("assign wr_used = wr_binary - rd_binary_at_wr;", "assign wr_used = wr_binary - rd_binary_at_wr - 1'b1;"),
-    ], ["phases=10"], ["USED_RANGE", "FULL"]),
+    ], ["phases=10"], ["COVERAGE", "USED_RANGE"]),
     ("fifo_full_early", "fifo2", "async_fifo", [
         ("assign wr_ready = wr_sees_rd & ~full;",
          "assign wr_ready = wr_sees_rd & ~full & (wr_used != DEPTH - 1);"),
@@ -224,7 +224,7 @@ FAULTS = [
         ("else src_gray <= src_count ^ (src_count >> 1);", "else src_gray <= src_count;"),
     ], ["phases=6"], ["GRAY"]),
     ("gray_no_decode", "gray", "gray_sync", [
-        ("decoded[i] = decoded[i+1] ^ dst_gray[i];", "decoded[i] = dst_gray[i];"),
+        ("decoded[i] = ^(dst_gray >> i);", "decoded[i] = dst_gray[i];"),
     ], ["phases=6"], ["STALE", "MONOTONIC"]),
     ("gray_output_not_reset", "gray", "gray_sync", [
         ("if (dst_reset) dst_count <= '0;", "if (dst_reset) dst_count <= decoded;"),
