@@ -92,3 +92,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   side (139.0 MHz in ``dsp_clk``), the Ethernet unit (155.4 MHz in
   ``eth_tx_clk``) and the register unit (163.77 against 163.84 MHz, 174.8 on
   seed 2) still clear their real clocks.
+* The register block uses 3,375 LUT positions (``TRELLIS_COMB`` after an
+  out-of-context placement, ``make ooc-regs_unit``, from 1,985 LUT4, 218 CCU2C
+  and 140 distributed-RAM cells) against the 1,800 of the plan, and no EBR
+  against 2. The four parameter-set lookups must answer within four cycles
+  from any of eight kept sets, which the 36-bit EBR ports cannot do, so the
+  sets are kept in LUT memory with registered outputs. The lookups meet the
+  capture reader's ``LOOKUP_CYCLES`` of 4 with no cycle to spare. The
+  breakdown is in the register block's unit document.
+* The register block has no committed testbench. It was checked only in a
+  quick bench outside the repository, which the unit document lists.

@@ -54,7 +54,7 @@ def gold(c_init, length):
     return (x1[GOLD_NC:GOLD_NC + length] ^ x2[GOLD_NC:GOLD_NC + length]).astype(np.uint8)
 
 
-PILOT_IDENTITY_BASE = 42
+PILOT_IDENTITY_BASE = 15
 
 
 def pilot_seed(sequence, pilot):

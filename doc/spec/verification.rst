@@ -1,0 +1,334 @@
+Verification against the model
+==============================
+
+The RTL must match the bit-exact model frame for frame. We cannot write the
+expected frames before the RTL runs, because the slot anchor depends on where
+the slot timer's boundary falls between capture samples, and a shift of one
+sample moves every FFT window and changes every LLR. The top-level check
+therefore runs in two passes.
+
+#. The testbench plays a scenario's sample streams into both transceiver
+   ports, issues its register writes, and records every Ethernet frame that
+   leaves the RGMII port.
+#. The model reads the recorded frames, takes each beam's slot anchors from
+   the summary frames, computes the frames it expects from the samples at
+   those anchors, and compares them bit for bit.
+
+Both passes are driven by one scenario file, and the model writes the
+testbench's input files from it::
+
+   PYTHONPATH=model python3 -m cetara.stimulus write tests/cases/two_pass_basic.json build/top/two_pass_basic
+   PYTHONPATH=model python3 -m cetara.stimulus check tests/cases/two_pass_basic.json build/top/two_pass_basic/frames.hex
+
+The check prints one line per problem and ends with ``N frames checked,
+M problems``. It exits with 1 when there is any problem, including a frame
+that does not parse, a bad FCS, wrong addresses, non-zero padding or a file
+line that is not hex.
+
+What the second pass checks
+---------------------------
+
+For every beam, the summary frames give the slot count, anchor and slot flags
+of each slot the RTL processed. The model then runs its receiver over those
+slots in slot-count order, keeping NCO, grid SRAM and parameter state across
+slots as the hardware does, and checks the following.
+
+* Each beam's recorded frames, up to and including a slot's summary, equal the
+  model's candidate frames of that slot in sequence order followed by its
+  summary frame.
+* Every slot of the scenario has a summary frame on every beam, except the
+  slots that overlap an outage of the beam's transceiver and the slot after
+  each of them, which relock may take.
+* Consecutive anchors of a beam are a whole number of slots apart, within one
+  sample plus the drift that the transceiver clock offset (``clock_ppm``)
+  allows over that many slots.
+* A slot whose anchor falls before the start of a declared outage and ends
+  after it is cut short at the outage's first sample. The model expects the
+  cut-short and lock-lost flags there, and the resumed flag on the next slot.
+
+The dropped-frames field of a summary depends on Ethernet timing that the
+model does not follow, so the model takes that field from the recorded
+summary. A slot with a non-zero dropped count may miss that many of its
+candidate frames, and the frames that were sent must still match in order.
+The strobe-fault flag is also taken from the recorded summary.
+
+Scenario files
+--------------
+
+Scenarios are JSON files in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - ``slots``
+     - Number of slots in the streams
+   * - ``first_slot_count``
+     - Receiver slot count of the first slot (default 0)
+   * - ``seed``
+     - Seed of the noise and of payload bits that are not given
+   * - ``noise_rms``
+     - Complex noise rms in LSB (default 24)
+   * - ``lead``
+     - Samples ahead of the first slot boundary (default 64)
+   * - ``destination``, ``source``
+     - MAC addresses that the frames must carry
+   * - ``transceivers``
+     - Two entries, A then B, each with ``beams`` (two entries, each with a
+       list of ``links``), ``sample_rate_ppm`` (channel, default 0),
+       ``clock_ppm`` (transceiver clock against the reference, used for the
+       anchor check only) and ``outages`` (``[first, last]`` sample pairs in
+       which the transceiver has lost lock)
+   * - ``parameters``
+     - Parameter sets, each with the effective ``slot``, ``slot_offset`` and
+       per-beam field changes (names as in ``BeamParams``)
+
+A link takes the fields of ``cetara.channel.Link``: ``sequence``, ``slot``
+(index within the streams), ``snr_db``, ``delay``, ``offset``, ``drift``,
+``phase`` and optionally ``slot_number``, ``amplitude`` and ``bits``. The
+terminal slot number defaults to the slot count plus the slot offset in force
+at that slot.
+
+File formats
+------------
+
+All files are plain text with one item per line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written by
+     - Line format
+   * - ``transceiver_a.hex``, ``transceiver_b.hex``
+     - model
+     - ``beam I Q``: the beam number (0 to 3) as one hex digit, I and Q as
+       three hex digits in two's complement. Beams alternate, the
+       transceiver's first beam first, so line ``2n + k`` is sample ``n`` of
+       its beam ``k``
+   * - ``registers.hex``
+     - model
+     - ``address data``: a 3-digit word address and 8-digit data word, both
+       hex, to be written through the SPI port in file order before slot
+       ``first_slot_count`` starts. A scenario holds at most four parameter
+       sets, the depth of the set queue
+   * - ``timing.txt``
+     - model
+     - ``key value``: ``samples`` (per beam), ``first_boundary`` (sample index
+       of the boundary of slot ``first_slot_count``), ``slots``,
+       ``first_slot_count``, ``destination``, ``source``, and
+       ``outage_<side><n> first last`` per outage
+   * - ``frames.hex``
+     - testbench
+     - One frame per line, from destination address to FCS, as hex bytes
+       with or without spaces. Text after ``#`` is ignored
+
+Sample index ``n`` counts a beam's samples from the first line of its file,
+and it is the index that the summary frame's anchor field must carry. The
+testbench must place the slot strobe so that the slot timer's boundary for
+slot ``first_slot_count`` falls on sample ``first_boundary``, give or take the
+synchronizer's sample. Every later slot boundary follows 15,360 samples apart
+on the transceiver's own clock.
+
+Example
+-------
+
+``tests/cases/two_pass_basic.json`` runs four slots from slot count 100 with
+slot offset 7000. Beam 0 carries sequences 0 and 7 in slot 101, beam 1
+carries sequence 3 in slot 102, beam 2 carries all eight sequences in
+slot 103, and beam 3 has noise only and is disabled from slot 102. Beam 1's
+threshold rises to 5120 from slot 102. ``tests/cases/two_pass_lock_loss.json``
+cuts transceiver A short inside symbol 12 of slot 9 and keeps it unlocked
+across the next boundary, so the RTL must report slot 9 cut short on beams 0
+and 1, skip slot 10 and resume at slot 11 or 12.
+
+Top-level testbench
+-------------------
+
+The testbench (``tb/top/tb_top.sv``) puts ``cetara_top`` on a model of its
+board and runs under Verilator. Every device around the receiver is a
+behavioural model written from this specification, and
+``scripts/run_top.py`` drives a run from a scenario file, checks what the
+testbench recorded, and hands the frames to the model for the second pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - File
+     - What it does and checks
+   * - Transceiver
+     - ``xcvr_model.sv``
+     - Plays its stream file on 12 data pairs, the frame pair and its own
+       61.44 MHz clock. Settable clock offset (ppm) and drift (ppm per ms),
+       clock edge position (edge- or centre-aligned) and a skew per pair.
+       Sends the training pattern between the TRAINING_ON and TRAINING_OFF
+       words of its SPI port, breaks the frame or stops its clock over an
+       outage, and keeps the pin history that the anchor probe reads
+   * - Oscillator
+     - ``oscillator_model.sv``
+     - 30.72 MHz reference and a slot strobe every 15,360 reference cycles,
+       with missing or displaced strobes on command
+   * - Grid SRAM, twice
+     - ``sram_model.sv``
+     - 512K x 36 pipelined no-bus-latency part with the figures of the
+       timing budget (166 MHz grade) and board delays of 3.0 ns out and
+       1.4 ns back. Checks setup and hold at its pins, an idle cycle at every
+       change of direction, and both sides driving DQ. Flips chosen bits of a
+       stored word, at once or when the word is next written
+   * - PHY
+     - ``phy_model.sv``
+     - RGMII in internal-delay mode. Checks preamble, SFD, FCS, TX_ER and the
+       inter-frame gap of every frame and writes it to ``frames_raw.hex`` with
+       its start and end time. Sends frames to the receive side, shows the
+       link in band (it can be taken down), and answers MDIO (Clause 22)
+   * - Payload computer
+     - ``payload_model.sv``
+     - SPI master of the register port, mode 0 at 15 MHz. Checks that MISO
+       changes 13.5 to 30.5 ns after the rising SCLK edge, which is the
+       specified 18 to 29 ns without the 3.2 ns output path that the
+       simulation does not model
+
+The transceiver model answers 24-bit words (read bit, 7-bit register
+address, 16 data bits). Its register 0x10 bit 0 switches the training pattern
+on, so the testbench programs TRAINING_ON as 0x0010_0001 and TRAINING_OFF as
+0x0010_0000 with a word length of 24. Registers 0x11 and 0x12 hold the
+pattern's I and Q (0xAAA and 0x555, the receiver's default
+TRAINING_PATTERN), and register 0 reads 0x0C5A.
+
+Simulation has no clock insertion, so the models stand in for it. The
+transceiver's clock edge comes 2.0 ns after its data edge (6.07 ns for a
+centre-aligned clock), RXC comes 4.25 ns after its data, and the SRAM model
+sees every FPGA output 3.0 ns late. With these figures the receiver's input
+delays sit where the timing budget puts them.
+
+Anchors
+~~~~~~~
+
+The receiver reports each slot's anchor as its capture sample index, which
+restarts whenever a capture leaves reset. The model needs the index of the
+slot's first sample in the stream file. The testbench therefore watches the
+tag write of each capture FIFO (``tb_probes.sv``, paths in
+``tb_probe_paths.svh``) and finds the written sample among the beam-0 samples
+that its transceiver model had at the pins in the last eight cycles. It
+writes one line per tag to ``anchors.txt`` with the side, slot count, tagged
+anchor, break bit, stream sample number, file index, pin time and the
+latency in capture cycles. The filler that the transceiver sends outside its
+stream is noise, so neighbouring samples differ.
+
+``run_top.py`` checks that every summary carries the tagged anchor of its
+slot, and that the first sample was at the pins no earlier than the slot's
+strobe plus ``2 x SAMPLE_OFFSET`` capture cycles and no later than three
+capture cycles and nine ``dsp_clk`` cycles after that, with 5 ns either side
+for the model's clock shift and the input delays. The window is the
+interface's write window less the pin latency, plus up to eight ``dsp_clk``
+cycles from the strobe pin to the timer's boundary. It then writes
+``frames.hex`` for the model with each summary's anchor field replaced by the
+file index (and the FCS recomputed), so the model's check sees the index that
+its stream files use. The frames as sent stay in ``frames_raw.hex``.
+
+A run
+~~~~~
+
+``run_top.py`` calls ``cetara.stimulus write`` and then writes ``tb.cfg``
+(settings, parameter sets, planted faults and timed events) for the
+testbench. The testbench then goes through these steps.
+
+#. It polls ID until the register port answers and checks VERSION.
+#. It holds the datapath in soft reset (RESET_CONTROL bit 2), programs the
+   training words and SAMPLE_OFFSET of both transceivers, and waits until
+   STATUS shows both PLLs locked, both transceivers locked, the slot timer
+   aligned and the link up.
+#. It reads SLOT_COUNT well inside a slot, which ties slot counts to strobes,
+   and places each stream so that sample ``first_boundary`` is at the pins
+   ``2 x SAMPLE_OFFSET`` capture cycles after the strobe of slot
+   ``first_slot_count``.
+#. It releases the datapath 100 us into the slot before, so the first slot
+   the receiver processes is ``first_slot_count`` and is flagged resumed, as
+   the model expects. The Ethernet registers are written after the release,
+   because the datapath reset returns them to their defaults. An MDIO read
+   of the PHY identifier follows.
+#. Each parameter set is committed 20 us after the boundary two slots before
+   it takes effect, or at once if that has passed.
+#. Events run at their slot and sample. The run ends when every beam has
+   sent the summary of the last slot, or at that slot's deadline.
+
+The checks of a run are:
+
+* the testbench ends with ``TB DONE errors 0`` and no model reported an
+  error,
+* every frame parses, has a good FCS, our addresses and EtherType, and zero
+  padding,
+* per beam, slot counts rise, candidates of a slot come in sequence order
+  with the slot's terminal slot number, and the summary closes the slot,
+* every frame's last byte leaves before its slot's end plus 2 ms, timed at
+  the PHY's pins against the strobe,
+* the anchors as above, and the resumed flag on the first slot after a
+  break,
+* every beam reports every slot of the scenario, except slots that the
+  scenario allows to be absent after an outage,
+* register values that the scenario expects, read at the end of the run,
+* the model's second pass on every frame of the scenario's slots.
+
+Frames of slots outside the scenario (the filler before and after the
+streams) go through every check but the last.
+
+Scenario keys for the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scenario files of the top level are in ``tests/cases/top``. The model
+ignores their ``tb`` object, which holds the testbench's own settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - ``suite``
+     - ``ci`` (default) or ``full``
+   * - ``transceivers``
+     - Per transceiver: ``clock_shift`` (ns from data edge to clock edge,
+       default 2.0), ``skew`` (13 values in ns, pair 12 is the frame),
+       ``drift`` (ppm per ms) and ``outage_kind`` (``frame`` or ``clock``
+       per declared outage). The clock offset is the scenario's
+       ``clock_ppm``
+   * - ``sample_offset``
+     - SAMPLE_OFFSET of A and B
+   * - ``strobes``
+     - ``slot`` and ``shift`` in reference cycles, 0 for a missing strobe
+   * - ``sram_faults``
+     - ``slot``, ``beam``, ``symbol``, ``subcarrier`` and either ``bits``
+       (flipped) or ``lap`` (the word turned into a valid word of the other
+       lap)
+   * - ``sram_bit_sweep``
+     - One single flip per bit from ``first_bit`` to ``last_bit`` on the
+       candidate elements of ``sequence``, bit ``k`` in data symbol
+       ``k mod 11`` and subcarrier ``72 sequence + (7 k mod 72)``
+   * - ``events``
+     - ``slot``, ``sample`` and ``command``: ``reset <bits> <ns>``,
+       ``gap <bytes>``, ``link <0|1>``, ``phy_send <good> <bad>``,
+       ``sram_flip <side> <address> <mask>``, ``write <address> <data>``
+       or ``read <address>``
+   * - ``expect``
+     - ``absent_slots`` per side, ``unchecked_slots`` (left out of the
+       second pass) and ``registers`` (name: mask and value, hex)
+   * - ``tail_slots``, ``sclk_mhz``, ``phy_ppm``
+     - Slots logged after the last, SCLK rate, PHY clock offset
+
+SRAM faults are armed before the run and hit the word at its first write.
+The second pass gives the model's grid SRAM the same flips after the slot's
+writes, so the corrected, uncorrectable and missing counts must match.
+
+Running
+~~~~~~~
+
+``make top-models`` builds the device models alone and runs them against
+small partners of their own (``tb/top/tb_models.sv``), once clean and once
+per planted fault: a 20-bit transceiver word, a write right after a read, a
+second driver on DQ, a setup violation at the SRAM, a bad FCS and MISO
+changed on the falling SCLK edge. Each must be reported.
+``make top-ci`` runs those and the CI scenarios through
+``tests/top/test_top.py``, which also shows each of ``run_top.py``'s frame
+checks failing on a recording that breaks its rule. ``make top-full`` runs
+the full-length scenario.

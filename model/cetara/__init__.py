@@ -1,0 +1,1 @@
+"""Bit-exact model of the MsgA receiver and its test environment."""
