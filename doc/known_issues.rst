@@ -12,15 +12,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   clock network as ideal and does not time the board. The DELAYF values for
   the SRAM read data and RGMII receive data are unverified until they are
   swept on a board.
-* The equalizer of one beam uses about 6,360 LUTs (``TRELLIS_COMB`` after an
-  out-of-context placement), against a plan of 2,800 (11,200 for the four
-  beams). About 3,500 of them are the per-candidate arithmetic (CORDIC,
-  divider, multiply-accumulate, normalizer and the selection of their
-  operands), which each beam has once although it is busy for under 15% of a
-  slot. Sharing it among the four beams, or keeping its working values in a
-  distributed-RAM register file, are the fixes in view. EBR (5 of 6) and
-  multipliers (6 of 6) are within the plan. The breakdown is in the
-  equalizer's unit document.
+* The equalizers of a receiver side use 9,524 LUT positions
+  (``TRELLIS_COMB`` after an out-of-context placement of ``equalizer_bank``
+  with two beams), against a plan of 5,600. The two beams share one estimate
+  engine, which saves 3,006 positions a side and 6,012 over the four beams,
+  short of the 8,000 that the whole design needs to fit. One engine for all
+  four beams would save about 2,800 more but needs a path between the two
+  receiver sides. EBR (8 of 12) and multipliers (12 of 12) are within the
+  plan. The breakdown is in the equalizer's unit document.
 * The equalizer takes about 2,450 loop cycles per candidate (51% of a slot
   with eight candidates) where the budget assumes 1,716 (35.8%), because the
   channel fit and the scale computation run between the passes. The deadline
@@ -102,3 +101,33 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   breakdown is in the register block's unit document.
 * The register block has no committed testbench. It was checked only in a
   quick bench outside the repository, which the unit document lists.
+* The register block's staging defaults give THRESHOLD 4096, as its document's
+  reset table says, but the same document says that entry 0 after reset holds
+  the model's ``ParameterSet()``, whose threshold is 4352. The lookups answer
+  4096. ``test_default_set_is_the_models`` in ``tests/unit/test_registers.py``
+  is an expected failure.
+* The slot timer takes a strobe edge 24.4 to 48.8 ns ahead of the slot start as
+  in place and, after re-aligning, starts its slots 32.6 to 40.7 ns after the
+  strobe. The receiver interface (Register map) gives 24.4 to 32.6 ns, give or
+  take a cycle, so the timer sits one ``dsp_clk`` cycle later than documented.
+  ``test_strobe_lead_as_documented`` is an expected failure.
+* A register read fetches the word after its last one (at the seventh bit of
+  the last byte), with the read side effect. Reading SLOT_COUNT alone clears
+  STROBE_STATUS, and reading XCVR_SPI_READ_DATA alone clears the training-word
+  count in XCVR_SPI_COMMAND. ``test_read_ahead_leaves_clear_on_read`` is an
+  expected failure.
+* The transceiver SPI master starts SCLK a half period less one cycle after
+  CS_N falls, moves MOSI two cycles after each falling SCLK edge, pulses
+  ``pattern_sent`` a half period and one cycle after CS_N rises, and treats a
+  half period below 3 as 3. The register block document and the receiver
+  interface give a half period, one cycle, a half period and 2.
+  ``test_transceiver_spi_timing_as_documented`` is an expected failure.
+* After a reset of the framer's ``dsp_clk`` or ``eth_tx_clk`` side while the slot
+  timer runs, ``eth_slot_time`` counts the cycles of the current quarter from
+  the moment it first sees that quarter, so its time estimate lags by up to a
+  quarter slot (125 us) until the next quarter begins. Frames are then sent
+  that finish up to that much after their deadline. ``make unit-infra2`` shows
+  it with the timer 3,072 cycles into a quarter at the release
+  (``test_deadline_after_reset_in_mid_quarter``, an expected failure).
+* The grid SRAM controller has no unit testbench yet, because its unit
+  document is not written.

@@ -2,7 +2,8 @@ Channel estimate, equalizer and phase-tracking loop
 ===================================================
 
 One equalizer serves each beam in ``loop_clk`` (``rtl/loop/equalizer.sv``,
-model ``cetara.equalizer``). It takes the beam's candidate descriptors from
+model ``cetara.equalizer``), and the two equalizers of a side share one
+estimate engine in ``rtl/loop/equalizer_bank.sv``. It takes the beam's candidate descriptors from
 the descriptor link, reads each candidate's 792 data elements back from the
 grid SRAM, equalizes them with a single-path channel estimate and a
 decision-directed phase-tracking loop, and sends one candidate record (the
@@ -34,6 +35,19 @@ left. Work on a candidate runs in four phases, one after the other.
 
 An end-of-slot descriptor skips the first three phases and sends the
 summary record of the slot.
+
+Phases 1 and 3 are jobs on the estimate engine (``equalizer_estimate.sv``
+with its CORDIC, divider, multiply-accumulate and normalizer), which is busy
+for under 30% of a candidate. ``equalizer_bank`` puts one engine between the
+beams of a side. A beam posts its job when it enters the phase, and the bank
+starts the pending jobs one at a time in rotating order, a cycle after the
+choice so that the engine's operand multiplexers already select the owner's
+descriptor and first-pass sums. The loop start (``loop_phase``,
+``loop_frequency`` and the hypothesis) is taken by the first pass in the
+cycle of the engine's done pulse, and the beam keeps its own copy of the
+other results (slope, drift, gain, reports, LLR scale) because the engine may
+serve the other beam while the record is still being sent. The reads of a
+candidate start when its fit is posted, so they also run while it waits.
 
 The channel is modelled as one path. On subcarrier ``k = m - 288`` and data
 symbol ``l`` it is ``A exp(j (phi - 2 pi k tau / 1024 + 2 pi theta(t)))``,
@@ -405,7 +419,7 @@ Timing and load
      - about 2,450
 
 The figures are from the scratch testbench of the unit (cycles between the
-start of each phase). The loop update is the recurrence: the last element of a
+start of each phase), with an engine of the beam's own. The loop update is the recurrence: the last element of a
 symbol takes 6 cycles from the SRAM port through the angle, table, multipliers
 and decision into ``V``, and the update then takes 7 more (``V G`` on the two
 shared multipliers in two, saturation, the two gain shifts, the phase sum, and
@@ -414,6 +428,16 @@ after the last one, with 13 idle cycles between. Eight candidates take about
 19,700 of the 38,400 cycles of a slot (51%) when the framer does not stall, so
 we do not interleave candidates. A slot with eight candidates takes about 255
 us from its first descriptor to its last record.
+
+With a shared engine a job waits at most for one job of the other beam, since
+the order rotates and the other beam cannot post its next job while it waits
+for the current one. The longest job is the channel fit (about 430 cycles),
+so a candidate waits at most about 2 x 432 = 864 cycles for its two jobs. In
+the worst case eight candidates then take 19,700 + 8 x 864 = 26,600 cycles,
+69% of a slot or 347 us. The slot's last record still leaves far inside the
+2 ms of the requirements, and the equalizer keeps pace with the slots. The
+contended testbench below measured 868 cycles for the first fit (438 of them
+waiting) and 20,105 cycles for the slot of eight candidates.
 
 Resets
 ------
@@ -486,60 +510,91 @@ Ports
 Implementation
 --------------
 
-The datapath has six multipliers: four for the complex product of the first
-pass, and two shared ones that form ``zr**2`` and ``zi**2`` in the first pass,
-``V G`` in the loop update (as two partial products) and the LLR products in
-the second pass. The per-candidate program uses no multiplier block. It has a
-sequential multiply-accumulate (one bit of the multiplier a cycle), a
+The datapath of a beam has six multipliers: four for the complex product of
+the first pass, and two shared ones that form ``zr**2`` and ``zi**2`` in the
+first pass, ``V G`` in the loop update (as two partial products) and the LLR
+products in the second pass. The estimate engine uses no multiplier block. It
+has a sequential multiply-accumulate (one bit of the multiplier a cycle), a
 sequential 17-bit divider, the CORDIC and a normalizer for the logarithms.
 Each rounded result of the program takes its half LSB as the start of its
-last multiply-accumulate. Block RAMs hold the sine table, the buffer of
-equalized values (792 x 33 bits in two blocks), the fraction and log table,
-and the SNR table. Every block RAM output goes into fabric registers through
-at most a two-way multiplexer, since the block RAM's own output is slow.
+last multiply-accumulate. Block RAMs hold the sine table and the buffer of
+equalized values (792 x 33 bits in two blocks) of each beam, and the fraction
+and log table and the SNR table of the engine. Every block RAM output goes
+into fabric registers through at most a two-way multiplexer, since the block
+RAM's own output is slow.
+
+The module ``equalizer`` is one beam with an engine of its own, which is what
+the unit testbench runs. ``equalizer_bank`` has the same ports as arrays over
+its ``BEAMS`` beams, and each receiver side instantiates it with two.
+
+Sharing the engine between the two beams of a side removes one engine
+(about 3,340 LUT positions) and adds the beam selection of its operands
+(about 500 LUT4) and 204 flip-flops of kept results per beam. The figures
+below are for two beams: twice the single-beam unit before the change, and
+one ``equalizer_bank`` after it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Resource, one unit
-     - Used
-     - Plan (a quarter of four units)
-   * - LUTs (``TRELLIS_COMB`` after placement)
-     - 6,362
-     - 2,800
+   * - Two beams
+     - Before
+     - After
+     - Change
+   * - LUT4 (synthesis)
+     - 8,194
+     - 6,296
+     - -1,898
+   * - CCU2C (synthesis)
+     - 1,786
+     - 1,319
+     - -467
+   * - ``TRELLIS_COMB`` after packing
+     - 12,530
+     - 9,524
+     - -3,006
    * - Flip-flops
-     - 2,990
-     -
+     - 5,980
+     - 4,796
+     - -1,184
    * - EBR
-     - 5
-     - 6
+     - 10
+     - 8
+     - -2
    * - Multipliers
-     - 6
-     - 6
+     - 12
+     - 12
+     - 0
+   * - Fmax, ``clk``, seed 1 (MHz)
+     - 111.5
+     - 108.8
+     -
+   * - Fmax, ``clk``, seed 2 (MHz)
+     - not run
+     - 111.4
+     -
 
-The figures come from ``yosys`` (``read_slang`` of
-``rtl/common/cetara_pkg.sv`` and ``rtl/loop/*.sv`` with top ``equalizer``,
-then ``synth_ecp5``) and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
---out-of-context --freq 100``. Synthesis gives 4,194 LUT4, 893 CCU2C and 3
-distributed RAMs. The LUT count is well over the plan, and the known-issues
-list carries it. A synthesis that keeps the hierarchy puts about 3,500 of them
-in the per-candidate program (its operand selection, the CORDIC, divider,
-multiply-accumulate and normalizer), 1,700 in the first pass and 860 in the
-record path. Sharing one program among the four beams, or replacing its named
-registers by a distributed-RAM register file, are the candidate fixes. Out of
-context the unit reaches the Fmax below.
+Over the four beams this is 6,012 LUT positions fewer (``TRELLIS_COMB``),
+which falls short of the 8,000 that the whole design needs, and the
+known-issues list carries the rest. Two beams still use 9,524 against the
+plan's 5,600. A single engine for all four beams would save about
+2,800 more, but it needs a path between the two receiver sides.
 
-.. list-table::
-   :header-rows: 1
+The routed ``clk`` of the bank reaches 108.8 and 111.4 MHz on seeds 1 and 2
+(nextpnr's last "Max frequency" line), above the 102.4 MHz target and far
+above the 76.8 MHz of ``loop_clk``.
 
-   * - Seed
-     - Fmax (MHz)
-   * - 1
-     - 112.1
-   * - 2
-     - 110.0
-   * - 3
-     - 104.6
+The before column is the out-of-context run of ``equalizer`` (``make
+ooc-equalizer``). The after column was made the same way for
+``equalizer_bank``: ``read_slang`` of every RTL file with top
+``equalizer_bank``, ``techmap -autoproc -map scripts/ooc_io_map.v``, ``proc``,
+``tribuf -formal``, ``synth_ecp5 -nowidelut`` and ``stat``, then
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context
+--pre-pack scripts/ooc_clocks.py`` with ``OOC_CLOCKS=clk:102.4`` and seeds 1
+and 2. A synthesis that keeps the hierarchy (``read_slang
+--keep-hierarchy``, ``synth_ecp5 -nowidelut -noflatten``) gives for each
+beam 1,517 positions in the first pass, about 750 in the record path, 260 in
+the beam's control and 100 in the buffer and scrambler, and 3,550 for the
+engine. The record path's header multiplexer is about 280 of its 750.
 
 Verification
 ------------
@@ -561,5 +616,11 @@ descriptors (all elements missing, zero pilots and floor, peaks at bins 33
 and 70, offset and drift steps of 65,535, trims of -128 and 127, loop gains
 of 0 and 15, full-scale elements), and a loop reset in the middle of the
 reads and in the middle of a record of each scenario, followed by a restart.
-Every record matched. The committed unit testbench is to be written from
-this document.
+Every record matched. The committed unit testbench,
+``tests/unit/test_equalizer.py``, runs ``equalizer`` against the model in the
+same way. ``tests/unit/test_equalizer_bank.py`` runs the same bench with
+``CONTENDED`` set, which puts the unit in a two-beam ``equalizer_bank`` whose
+second beam repeats the descriptor at the head of the link on constant
+elements and so competes for the engine all the time. Every record of the
+first beam must still equal the model's, and a planted fault in which a beam
+keeps the results of the other beam's job is caught by the comparison.

@@ -2,16 +2,24 @@
 // the link while we fit its channel, read its 11 data symbols from the grid
 // SRAM and equalize them with the phase-tracking loop, derive the SNR and LLR
 // scale from the equalized values, and send its candidate record. An
-// end-of-slot descriptor sends the slot's summary record instead.
-module equalizer
+// end-of-slot descriptor sends the slot's summary record instead. The channel
+// fit and the scale run on an estimate engine that equalizer_bank may share
+// between beams, so the beam keeps what it needs of the engine's results.
+// The beam stays in the unit's file, next to the single-beam wrapper below.
+/* verilator lint_off DECLFILENAME */
+module equalizer_beam
+/* verilator lint_on DECLFILENAME */
   import cetara_pkg::*;
 (
   input  logic        clk,
   input  logic        reset,
 
+  // the channel fields are read by the engine
   input  logic        descriptor_valid,
   output logic        descriptor_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  descriptor_t descriptor,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [31:0] closed_slot_count,
   output logic        read_valid,
@@ -32,7 +40,30 @@ module equalizer
   output logic        record_first,
   output logic        record_last,
   output logic        record_kind,
-  output logic [31:0] record_slot_count
+  output logic [31:0] record_slot_count,
+
+  // estimate engine
+  output logic        estimate_channel,
+  output logic        estimate_scale,
+  input  logic        estimate_done,
+  input  logic [31:0] engine_slope_start,
+  input  logic [31:0] engine_slope_step,
+  input  logic [31:0] engine_loop_phase,
+  input  logic [31:0] engine_loop_frequency,
+  input  logic [39:0] engine_hypothesis_start,
+  input  logic [39:0] engine_hypothesis_step,
+  input  logic [39:0] engine_drift,
+  input  logic [16:0] engine_gain,
+  input  logic [12:0] engine_delay_report,
+  input  logic [15:0] engine_metric_report,
+  input  logic [15:0] engine_frequency_report,
+  input  logic [15:0] engine_snr_report,
+  input  logic [15:0] engine_mantissa,
+  input  logic [5:0]  engine_shift,
+  output logic [9:0]  count,
+  output logic [25:0] first_sum,
+  output logic [39:0] square_sum,
+  output logic [31:0] final_frequency
 );
 
   typedef enum logic [2:0] {IDLE, CHANNEL, TRACK, SCALE, SEND, FINISH} state_t;
@@ -40,7 +71,7 @@ module equalizer
   state_t state;
   logic   scale_done;
   logic   start_channel, start_track, start_scale, start_candidate, start_summary;
-  logic   estimate_done, track_done, output_idle;
+  logic   estimate_done_channel, estimate_done_scale, track_done, output_idle;
 
   // the search settings in the bundle are the combiner's
   /* verilator lint_off UNUSEDSIGNAL */
@@ -53,47 +84,44 @@ module equalizer
 
   assign start_channel = state == IDLE && descriptor_valid && !descriptor.end_of_slot;
   assign start_summary = state == IDLE && descriptor_valid && descriptor.end_of_slot;
-  assign start_track = state == CHANNEL && estimate_done;
+  assign start_track = estimate_done_channel;
   assign start_scale = state == TRACK && track_done;
 
-  // descriptor fields
-  logic [2:0][17:0] pilot_re, pilot_im;
-  logic [2:0][19:0] combined_re, combined_im;
-
-  assign pilot_re = {descriptor.pilot[2][1].re, descriptor.pilot[1][1].re, descriptor.pilot[0][1].re};
-  assign pilot_im = {descriptor.pilot[2][1].im, descriptor.pilot[1][1].im, descriptor.pilot[0][1].im};
-  assign combined_re = {descriptor.combined[2].re, descriptor.combined[1].re, descriptor.combined[0].re};
-  assign combined_im = {descriptor.combined[2].im, descriptor.combined[1].im, descriptor.combined[0].im};
-
-  // estimate
-  logic [31:0] slope_start, slope_step, loop_phase, loop_frequency;
-  logic [39:0] hypothesis_start, hypothesis_step, drift;
+  // Results of the engine. The loop start is taken by the first pass in the
+  // cycle of estimate_done, and the rest is kept here because the engine may
+  // serve the other beam before this candidate's record has left.
+  logic [31:0] slope_start, slope_step;
+  logic [39:0] drift;
   logic [16:0] gain;
   logic [12:0] delay_report;
   logic [15:0] metric_report, frequency_report, snr_report, mantissa;
   logic [5:0]  shift;
 
-  // first pass results
-  logic [9:0]  count, corrected, uncorrectable, missing;
-  logic [25:0] first_sum;
-  logic [39:0] square_sum;
-  logic [31:0] final_frequency;
-  logic        symbol_accepted;
+  assign estimate_channel = start_channel;
+  assign estimate_scale = start_scale;
+  assign estimate_done_channel = state == CHANNEL && estimate_done;
+  assign estimate_done_scale = state == SCALE && estimate_done;
 
-  equalizer_estimate estimate (
-    .clk, .reset,
-    .start_channel, .start_scale, .done(estimate_done),
-    .pilot_re, .pilot_im, .combined_re, .combined_im,
-    .peak_bin(descriptor.peak_bin), .candidate_sequence(descriptor.pilot_sequence),
-    .offset_bin(descriptor.offset_bin), .drift_index(descriptor.drift_index),
-    .metric(descriptor.metric), .floor(descriptor.floor),
-    .offset_step(bundle.offset_step), .drift_step(bundle.drift_step),
-    .llr_offset(bundle.llr_offset),
-    .count, .first_sum, .square_sum, .final_frequency,
-    .slope_start, .slope_step, .loop_phase, .loop_frequency,
-    .hypothesis_start, .hypothesis_step, .drift, .gain,
-    .delay_report, .metric_report, .frequency_report, .snr_report, .mantissa, .shift
-  );
+  always_ff @(posedge clk) begin
+    if (estimate_done_channel) begin
+      slope_start <= engine_slope_start;
+      slope_step <= engine_slope_step;
+      drift <= engine_drift;
+      gain <= engine_gain;
+      delay_report <= engine_delay_report;
+      metric_report <= engine_metric_report;
+    end
+    if (estimate_done_scale) begin
+      frequency_report <= engine_frequency_report;
+      snr_report <= engine_snr_report;
+      mantissa <= engine_mantissa;
+      shift <= engine_shift;
+    end
+  end
+
+  // first pass results
+  logic [9:0]  corrected, uncorrectable, missing;
+  logic        symbol_accepted;
 
   // shared multipliers
   logic signed [17:0] track_a0, track_b0, track_a1, track_b1;
@@ -124,8 +152,8 @@ module equalizer
   equalizer_track track (
     .clk, .reset,
     .start(start_track),
-    .slope_start, .slope_step, .loop_phase, .loop_frequency,
-    .hypothesis_start, .hypothesis_step, .drift, .gain,
+    .slope_start, .slope_step, .loop_phase(engine_loop_phase), .loop_frequency(engine_loop_frequency),
+    .hypothesis_start(engine_hypothesis_start), .hypothesis_step(engine_hypothesis_step), .drift, .gain,
     .gain_phase(bundle.loop_gain_phase), .gain_frequency(bundle.loop_gain_frequency),
     .element_valid, .element_ready, .element_i($signed(element_i)), .element_q($signed(element_q)),
     .element_status,
@@ -194,13 +222,13 @@ module equalizer
           if (start_channel) state <= CHANNEL;
           else if (start_summary) state <= SEND;
         end
-        CHANNEL: if (estimate_done) state <= TRACK;
+        CHANNEL: if (estimate_done_channel) state <= TRACK;
         TRACK: begin
           scale_done <= 1'b0;
           if (track_done) state <= SCALE;
         end
         SCALE: begin
-          if (estimate_done) scale_done <= 1'b1;
+          if (estimate_done_scale) scale_done <= 1'b1;
           if (start_candidate) state <= SEND;
         end
         SEND: if (output_idle) state <= FINISH;
@@ -247,5 +275,42 @@ module equalizer
       if (track_done) reading <= 1'b0;
     end
   end
+
+endmodule
+
+// One beam with an engine of its own
+module equalizer
+  import cetara_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        descriptor_valid,
+  output logic        descriptor_ready,
+  input  descriptor_t descriptor,
+
+  input  logic [31:0] closed_slot_count,
+  output logic        read_valid,
+  input  logic        read_ready,
+  output logic [31:0] read_slot_count,
+  output logic [3:0]  read_symbol,
+  output logic [9:0]  read_subcarrier,
+
+  input  logic        element_valid,
+  output logic        element_ready,
+  input  logic [13:0] element_i,
+  input  logic [13:0] element_q,
+  input  logic [1:0]  element_status,
+
+  output logic        record_valid,
+  input  logic        record_ready,
+  output logic [7:0]  record_data,
+  output logic        record_first,
+  output logic        record_last,
+  output logic        record_kind,
+  output logic [31:0] record_slot_count
+);
+
+  equalizer_bank #(.BEAMS(1)) bank (.*);
 
 endmodule

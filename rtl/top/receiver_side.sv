@@ -268,7 +268,7 @@ module receiver_side
     .overrun(transform_overflow)
   );
 
-  // per beam: combiner, descriptor link, equalizer
+  // per beam: combiner and descriptor link
   logic [1:0]         candidate_valid, candidate_ready;
   descriptor_t [1:0]  candidate;
   logic [1:0]         received_valid, received_ready;
@@ -319,33 +319,34 @@ module receiver_side
       .received_ready(received_ready[beam]),
       .received(received[beam])
     );
-
-    equalizer equalize (
-      .clk(loop_clk),
-      .reset(loop_reset),
-      .descriptor_valid(received_valid[beam]),
-      .descriptor_ready(received_ready[beam]),
-      .descriptor(received[beam]),
-      .closed_slot_count(closed_slot_count[beam]),
-      .read_valid(read_valid[beam]),
-      .read_ready(read_ready[beam]),
-      .read_slot_count(read_slot_count[beam]),
-      .read_symbol(read_symbol[beam]),
-      .read_subcarrier(read_subcarrier[beam]),
-      .element_valid(element_valid[beam]),
-      .element_ready(element_ready[beam]),
-      .element_i(element_i[beam]),
-      .element_q(element_q[beam]),
-      .element_status(element_status[beam]),
-      .record_valid(record_valid[beam]),
-      .record_ready(record_ready[beam]),
-      .record_data(record_data[beam]),
-      .record_first(record_first[beam]),
-      .record_last(record_last[beam]),
-      .record_kind(record_kind[beam]),
-      .record_slot_count(record_slot_count[beam])
-    );
   end
+
+  // equalizers of both beams around one estimate engine
+  equalizer_bank #(.BEAMS(2)) equalize (
+    .clk(loop_clk),
+    .reset(loop_reset),
+    .descriptor_valid(received_valid),
+    .descriptor_ready(received_ready),
+    .descriptor(received),
+    .closed_slot_count(closed_slot_count),
+    .read_valid(read_valid),
+    .read_ready(read_ready),
+    .read_slot_count(read_slot_count),
+    .read_symbol(read_symbol),
+    .read_subcarrier(read_subcarrier),
+    .element_valid(element_valid),
+    .element_ready(element_ready),
+    .element_i(element_i),
+    .element_q(element_q),
+    .element_status(element_status),
+    .record_valid(record_valid),
+    .record_ready(record_ready),
+    .record_data(record_data),
+    .record_first(record_first),
+    .record_last(record_last),
+    .record_kind(record_kind),
+    .record_slot_count(record_slot_count)
+  );
 
   // grid SRAM
   grid_sram_side grid (

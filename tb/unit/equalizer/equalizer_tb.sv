@@ -45,7 +45,14 @@ module equalizer_tb;
   logic        record_first, record_last, record_kind;
   logic [31:0] record_slot_count;
 
-  equalizer dut (.*);
+  // CONTENDED puts the unit in a two-beam bank whose other beam competes for the engine
+  parameter bit CONTENDED = 1'b0;
+
+  if (CONTENDED) begin : contended
+    equalizer_contended dut (.*);
+  end else begin : single
+    equalizer dut (.*);
+  end
 
   // errors, five printed per check
   int          errors = 0;
