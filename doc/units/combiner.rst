@@ -259,7 +259,7 @@ descriptor link takes or drops a record within 23 cycles.
      - 4 EBR (2,048 x 9 each)
    * - Phasor table
      - 2 x 64 x 12 bits
-     - distributed RAM
+     - 1 EBR, read without the output register
    * - Floor sums
      - 16 x 48 bits, read-modify-write as floors arrive
      - distributed RAM
@@ -359,9 +359,56 @@ the link stalled the reader for up to 10,000 cycles and reset the loop side
 six times among 2,000 records, and every record that arrived was whole and
 in order.
 
-One link takes 706 LUT4, 26 carry cells, 841 flip-flops and one EBR
-(``yosys synth_ecp5``). The sender's 21-to-1 word multiplexer is most of the
-LUTs.
+The sender's word index is one-hot, and the word multiplexer is an AND-OR
+of 21 terms, which takes fewer LUTs and fewer levels than a 21-to-1
+multiplexer tree. The room check compares ``wr_used`` with the constant
+``512 - 21`` instead of subtracting it from 512 first. A parallel-load shift
+register was not used, because its load multiplexer would cost one LUT per
+bit (735) and 735 more flip-flops.
+
+Both links and the combiner were run before and after these changes,
+synthesized as in ``make ooc-combiner`` (``synth_ecp5 -nowidelut``) and
+placed and routed with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --placer static --seed 1`` at 163.84 MHz (the link's
+``loop_clk`` at 102.4 MHz):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``TRELLIS_COMB``
+     - Flip-flops
+     - DP16KD
+     - Fmax (MHz)
+   * - Link, before
+     - 770
+     - 851
+     - 1
+     - 141.1 (``dsp_clk``, miss)
+   * - Link, after
+     - 689
+     - 867
+     - 1
+     - 181.7 (``dsp_clk``)
+   * - Combiner, before
+     - 2,484
+     - 2,613
+     - 5
+     - 177.5
+   * - Combiner, after
+     - 2,267
+     - 2,613
+     - 6
+     - 174.5
+
+Before the change the link's worst path ran 7.09 ns through 16 levels from
+the synchronized read pointer through the room check into the word index.
+It now runs 5.50 ns from the one-hot index through the multiplexer into the
+FIFO's memory. The combiner's saving is the phasor table, whose 24
+distributed RAMs and read multiplexers became one EBR. The table is read
+with the token as it enters stage 0, so the index is at the EBR output in
+the cycle the old combinational read gave it. Over four beams the two
+changes save about 1,200 LUT positions for four EBR.
 
 Resources and timing
 --------------------

@@ -183,6 +183,26 @@ which the FFT core takes 4,976 on its own (see the known issues). The path
 that sets Fmax is the core's, from its twiddle table into the twiddle
 register.
 
+The bundles of the four slot records are kept in five EBRs (512 x 36, four
+words used) instead of 700 flip-flops behind a 4-to-1 multiplexer of 175 bits.
+The memory is read with the tag at the FFT's output, and its two-cycle read
+puts the bundle at the ports with the bin, so ``pilot_bundle`` and
+``data_slot_count`` keep their timing. Both beams can start a slot in the
+same cycle, so beam 1's write then waits one cycle. A slot start that reuses a
+record while a frame of that record's slot is still leaving the FFT would give
+that frame the new bundle. This needs a slot whose frames are still queued
+two slots later, which the overrun count already reports.
+
+Synthesis of the unit with its core (``synth_ecp5 -nowidelut``, as in ``make
+ooc-ofdm_demod``) gave 3,171 LUT4, 1,011 CCU2C, 19 distributed RAMs, 6,204
+flip-flops and 21 DP16KD against 3,745, 1,027, 46, 6,773 and 11 before the
+bundle memory and the core's changes.
+Placed and routed out of context (``nextpnr-ecp5 --85k --package CABGA756
+--speed 8 --out-of-context --placer static --seed 1``, ``clk`` at 163.84 MHz)
+it takes 5,777 LUT positions and reaches 180.6 MHz, against 6,541 positions
+and 168.5 MHz in the earlier out-of-context run of the whole receiver's units.
+The worst path is now the FFT scheduler's feed counter (5.54 ns).
+
 Verification
 ------------
 

@@ -98,7 +98,7 @@ A close record follows the floor of the last frame of the slot, one cycle
 later, and also comes when no pilot of the slot was transformed. It carries
 the slot's own bundle and ``close_present``, in which bit ``p`` is set when
 pilot ``p`` was transformed. The combiner counts a pilot without its bit as
-zero. The bundle registers hold two slots per beam, so a new slot can open
+zero. The bundle memory holds two slots per beam, so a new slot can open
 while the previous one is still being transformed.
 
 The ``overrun`` output pulses when a pilot finds no free page (it is then
@@ -218,6 +218,21 @@ the four slot bundles), 4 EBR and 2 multipliers.
      - 18
    * - Fmax, seeds 1 and 2
      - 180.7 and 170.2 MHz
+
+The four slot bundles now sit in five EBRs (512 x 36, four words used),
+written with the slot's first pilot bin and read with the head of the close
+queue. The read has no output register, so ``close_bundle`` leaves in the
+same cycle as before, straight from the EBR (about 4.3 ns clock to output).
+Synthesis of the unit with its core (``synth_ecp5 -nowidelut``, as in ``make
+ooc-pilot_transform``) gave 2,899 LUT4, 931 CCU2C, 8 distributed RAMs, 5,787
+flip-flops and 19 DP16KD against 3,769, 938, 35, 6,519 and 9 before the
+bundle memory and the core's changes.
+Placed and routed out of context (``nextpnr-ecp5 --85k --package CABGA756
+--speed 8 --out-of-context --placer static --seed 1``, ``clk`` at 163.84 MHz)
+it takes 5,235 LUT positions and reaches 174.3 MHz, against 6,264 positions
+and 170.4 MHz in the earlier out-of-context run of the whole receiver's units.
+The worst path now runs from the engine's position counter into the pilot
+buffer's read register (5.74 ns).
 
 The requirements estimate 4,000 LUTs, 10 EBR and 16 multipliers per side.
 The two extra multipliers form the floor's squares, one output a cycle.

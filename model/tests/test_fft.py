@@ -125,3 +125,12 @@ def test_fast_enough():
     for _ in range(50):
         fft.fft1024(x)
     assert (time.perf_counter() - start) / 50 < 5e-3
+
+
+def test_full_wave_table_matches_twiddles():
+    table = fft.full_cosine()
+    exponents = np.arange(768)
+    for inverse, shift in ((False, 256), (True, 768)):
+        cosine, sine = fft.twiddle(exponents, inverse)
+        assert np.array_equal(cosine, table[exponents])
+        assert np.array_equal(sine, table[(exponents + shift) % 1024])

@@ -167,8 +167,9 @@ module combiner
   // phasor table
 
   logic        phases_start, phases_done;
+  logic        table_second;
   logic [5:0]  table_hypothesis;
-  logic [11:0] table_index_1, table_index_2;
+  logic [11:0] table_index;
   logic        eight_bins;
 
   assign eight_bins = (bundle.offset_bins == 4'd8);
@@ -180,9 +181,9 @@ module combiner
     .drift_step(bundle.drift_step),
     .eight_bins,
     .done(phases_done),
+    .read_second(table_second),
     .read_hypothesis(table_hypothesis),
-    .read_index_1(table_index_1),
-    .read_index_2(table_index_2)
+    .read_index(table_index)
   );
 
   // ---------------------------------------------------------------------------
@@ -253,12 +254,13 @@ module combiner
     end
   end
 
-  assign table_hypothesis = stage[0].hypothesis;
+  assign table_second = token.second;
+  assign table_hypothesis = token.hypothesis;
 
-  // stage 1: phasor index
+  // stage 1: phasor index, read from the token as it enters stage 0
   logic [11:0] phasor_index;
   always_ff @(posedge clk) begin
-    phasor_index <= stage[0].second ? table_index_2 : table_index_1;
+    phasor_index <= table_index;
   end
 
   // stage 2: quarter-wave table, sine at the address and cosine at its mirror

@@ -1,4 +1,5 @@
-// Phasor indices of pilots 1 and 2 for every offset/drift hypothesis of a slot
+// Phasor indices of pilots 1 and 2 for every offset/drift hypothesis of a slot,
+// kept in one EBR
 module combiner_phases (
   input  logic        clk,
   input  logic        reset,
@@ -8,9 +9,10 @@ module combiner_phases (
   input  logic        eight_bins,
   output logic        done,
 
+  // read a cycle after the address, as from a register
+  input  logic        read_second,
   input  logic [5:0]  read_hypothesis,
-  output logic [11:0] read_index_1,
-  output logic [11:0] read_index_2
+  output logic [11:0] read_index
 );
 
   // 2**32 turns per Hz (offset) and per kHz/s (drift) over 5480 and 9864 samples
@@ -44,19 +46,22 @@ module combiner_phases (
   assign offset_constant = second ? OFFSET_CONSTANT_2 : OFFSET_CONSTANT_1;
   assign drift_constant = second ? DRIFT_CONSTANT_2 : DRIFT_CONSTANT_1;
 
-  // tables
-  logic [11:0] table_1 [64];
-  logic [11:0] table_2 [64];
+  // both tables, pilot 2 in the upper half
+  // the upper bits of the EBR word are not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
-    if (state == WALK) begin
-      if (second) table_2[hypothesis] <= current[31:20];
-      else table_1[hypothesis] <= current[31:20];
-    end
-  end
+  fft_block_ram #(.OUTPUT_REGISTER(1'b0)) index_table (
+    .clk,
+    .write_enable(state == WALK),
+    .write_address({2'd0, second, hypothesis}),
+    .write_data({24'd0, current[31:20]}),
+    .read_address({2'd0, read_second, read_hypothesis}),
+    .read_data
+  );
 
-  assign read_index_1 = table_1[read_hypothesis];
-  assign read_index_2 = table_2[read_hypothesis];
+  assign read_index = read_data[11:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin

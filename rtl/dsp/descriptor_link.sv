@@ -91,20 +91,28 @@ module descriptor_link_tx
     assign words[k] = padded[k * PAYLOAD +: PAYLOAD];
   end
 
-  logic       sending;
-  logic [4:0] index;
-  logic       room;
+  // The word index is one-hot, so the word multiplexer is an AND-OR of
+  // 21 terms (15 LUTs a bit) rather than a 21-to-1 multiplexer tree (20).
+  logic               sending;
+  logic [WORDS-1:0]   slot;
+  logic [PAYLOAD-1:0] payload;
+  logic               room;
 
   // fifo_used lags the reader, so the room it shows is never more than the real room
-  assign room = (DEPTH_LOG2 + 1)'(DEPTH) - fifo_used >= (DEPTH_LOG2 + 1)'(WORDS);
+  assign room = fifo_used <= (DEPTH_LOG2 + 1)'(DEPTH - WORDS);
+
+  always_comb begin
+    payload = '0;
+    for (int k = 0; k < WORDS; k++) payload |= words[k] & {PAYLOAD{slot[k]}};
+  end
 
   assign word_valid = sending;
-  assign word = {index == 0, words[index]};
+  assign word = {slot[0], payload};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       sending <= 1'b0;
-      index <= '0;
+      slot <= '0;
       descriptor_ready <= 1'b0;
       dropped <= 1'b0;
     end else begin
@@ -114,7 +122,7 @@ module descriptor_link_tx
         if (descriptor_valid && !descriptor_ready) begin
           if (room && word_ready) begin
             sending <= 1'b1;
-            index <= '0;
+            slot <= WORDS'(1);
           end else begin
             descriptor_ready <= 1'b1;
             dropped <= 1'b1;
@@ -125,11 +133,11 @@ module descriptor_link_tx
         sending <= 1'b0;
         descriptor_ready <= 1'b1;
         dropped <= 1'b1;
-      end else if (index == 5'(WORDS - 1)) begin
+      end else if (slot[WORDS-1]) begin
         sending <= 1'b0;
         descriptor_ready <= 1'b1;
       end else begin
-        index <= index + 1'b1;
+        slot <= slot << 1;
       end
     end
   end

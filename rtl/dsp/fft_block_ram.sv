@@ -1,5 +1,8 @@
-// 512 x 36 simple dual-port RAM in one EBR, read latency two cycles
-module fft_block_ram (
+// 512 x 36 simple dual-port RAM in one EBR, read latency two cycles, or one
+// without the output register
+module fft_block_ram #(
+  parameter bit OUTPUT_REGISTER = 1'b1
+) (
   input  logic        clk,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
@@ -22,7 +25,7 @@ module fft_block_ram (
     .DATA_WIDTH_A(36),
     .DATA_WIDTH_B(36),
     .REGMODE_A("OUTREG"),
-    .REGMODE_B("OUTREG"),
+    .REGMODE_B(OUTPUT_REGISTER ? "OUTREG" : "NOREG"),
     .RESETMODE("SYNC"),
     .GSR("DISABLED")
   ) ebr (

@@ -78,6 +78,15 @@ module fft_butterfly #(
     sum_operand_im <= 19'(select_im) + (negate_im_select ? -19'(SUM_ROUNDING) : 19'(SUM_ROUNDING));
     difference_operand_re <= 19'(select_re) + (negate_re_select ? 19'(ROUNDING) : -19'(ROUNDING));
     difference_operand_im <= 19'(select_im) + (negate_im_select ? 19'(ROUNDING) : -19'(ROUNDING));
+
+    // Without halving, a zero operand makes the sum the delayed sample itself,
+    // so the pass-through needs no multiplexer of its own.
+    if (!HALVE && fill_select) begin
+      sum_subtract_re <= 1'b0;
+      sum_subtract_im <= 1'b0;
+      sum_operand_re <= '0;
+      sum_operand_im <= '0;
+    end
   end
 
   // d + operand or d - operand. With a variable sign it is d + (operand XOR
@@ -116,8 +125,8 @@ module fft_butterfly #(
     pass_im <= delayed_im;
     sum_re <= add_subtract(delayed_re, sum_operand_re, sum_subtract_re) + SUM_CARRY;
     sum_im <= add_subtract(delayed_im, sum_operand_im, sum_subtract_im) + SUM_CARRY;
-    out_re <= pass ? pass_re : scale(sum_re);
-    out_im <= pass ? pass_im : scale(sum_im);
+    out_re <= (HALVE && pass) ? pass_re : scale(sum_re);
+    out_im <= (HALVE && pass) ? pass_im : scale(sum_im);
   end
 
   // The first output leaves four cycles after the first sum enters

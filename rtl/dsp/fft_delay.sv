@@ -3,9 +3,11 @@ module fft_delay #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 16,
   // Depths from LUT_RAM_DEPTH up use distributed RAM, from BLOCK_RAM_DEPTH up
-  // one EBR (at most 512 and WIDTH 36), shorter ones a register chain
+  // one EBR (at most 512 and WIDTH 36), shorter ones a register chain. The
+  // defaults put every delay of 16 or more in an EBR, because half the EBRs
+  // are free and distributed RAM costs six LUT positions per four bits.
   parameter int LUT_RAM_DEPTH = 16,
-  parameter int BLOCK_RAM_DEPTH = 64
+  parameter int BLOCK_RAM_DEPTH = 16
 ) (
   input  logic             clk,
   /* verilator lint_off UNUSEDSIGNAL */

@@ -1,7 +1,8 @@
 // Twiddle multiply after the second butterfly of radix-2^2 pair PAIR (0..3).
-// The exponent follows from the frame position, and the twiddle is rebuilt
-// from a quarter-wave cosine table read at two addresses. The complex product
-// uses four multipliers and is rounded once after the sum. Latency 9 cycles.
+// The exponent follows from the frame position, and both parts of the twiddle
+// are read from one full-wave cosine table, the imaginary part a quarter turn
+// away. The complex product uses four multipliers and is rounded once after
+// the sum. Latency 9 cycles.
 module fft_twiddle #(
   parameter int PAIR = 0,
   parameter bit INVERSE = 1'b0
@@ -42,53 +43,28 @@ module fft_twiddle #(
     endcase
   end
 
-  // table addresses
-  logic [8:0] near_address, far_address;
-  logic [1:0] quadrant [3];
+  // table addresses: W = F[e] + j F[e + 256] forward, F[e] + j F[e - 256] inverse
+  logic [9:0] cosine_address, sine_address;
 
   always_ff @(posedge clk) begin
-    near_address <= {1'b0, exponent[7:0]};
-    far_address <= 9'd256 - {1'b0, exponent[7:0]};
-    quadrant[0] <= exponent[9:8];
-    quadrant[1] <= quadrant[0];
-    quadrant[2] <= quadrant[1];
+    cosine_address <= exponent;
+    sine_address <= {exponent[9:8] + (INVERSE ? 2'd3 : 2'd1), exponent[7:0]};
   end
 
-  logic [16:0] near, far;
+  logic signed [17:0] table_cosine, table_sine, twiddle_re, twiddle_im;
 
-  fft_cosine_rom #(
-    .STRIDE(4 ** PAIR)
-  ) table_rom (
+  fft_cosine_rom table_rom (
     .clk,
-    .address_a(near_address),
-    .address_b(far_address),
-    .data_a(near),
-    .data_b(far)
+    .address_a(cosine_address),
+    .address_b(sine_address),
+    .data_a(table_cosine),
+    .data_b(table_sine)
   );
 
-  // twiddle W = cos -+ j sin
-  logic signed [17:0] cosine, sine, twiddle_re, twiddle_im;
-
-  always_comb begin
-    case (quadrant[2])
-      2'd0: begin
-        cosine = 18'(near);
-        sine = 18'(far);
-      end
-      2'd1: begin
-        cosine = -18'(far);
-        sine = 18'(near);
-      end
-      default: begin
-        cosine = -18'(near);
-        sine = -18'(far);
-      end
-    endcase
-  end
-
+  // the EBR output is registered before the multipliers
   always_ff @(posedge clk) begin
-    twiddle_re <= cosine;
-    twiddle_im <= INVERSE ? sine : -sine;
+    twiddle_re <= table_cosine;
+    twiddle_im <= table_sine;
   end
 
   // data aligned with the twiddle

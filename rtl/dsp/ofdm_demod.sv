@@ -248,7 +248,6 @@ module ofdm_demod
   // slot records by beam and parity
 
   // record r belongs to beam r / 2 and parity r % 2
-  slot_bundle_t record_bundle [4];
   logic [10:0]  record_written [4];
   logic [1:0]   record_inflight [4];
   logic [3:0]   record_ended, record_overrun;
@@ -294,7 +293,6 @@ module ofdm_demod
       end
 
       if (starts) begin
-        record_bundle[r] <= start_bundle[B];
         record_slot_count[r] <= start_slot_count[B];
         record_start_flags[r] <= start_flags[B];
         record_written[r] <= '0;
@@ -322,6 +320,54 @@ module ofdm_demod
 
   assign close_push = |closable && !close_full;
 
+  // The bundles of the four records sit in five EBRs, read with the frame's
+  // tag. The two beams may start in the same cycle, so beam 1's write waits
+  // a cycle behind beam 0's.
+  localparam int BUNDLE_BANKS = ($bits(slot_bundle_t) + 35) / 36;
+
+  logic                       bundle_pending, pending_parity, bundle_write;
+  logic [1:0]                 bundle_write_record;
+  logic [36*BUNDLE_BANKS-1:0] bundle_write_data;
+  // padding above the bundle
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [36*BUNDLE_BANKS-1:0] bundle_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    bundle_write = slot_start[0] || slot_start[1] || bundle_pending;
+    if (slot_start[0]) begin
+      bundle_write_record = {1'b0, slot_parity[0]};
+      bundle_write_data = (36 * BUNDLE_BANKS)'(start_bundle[0]);
+    end else begin
+      bundle_write_record = {1'b1, bundle_pending ? pending_parity : slot_parity[1]};
+      bundle_write_data = (36 * BUNDLE_BANKS)'(start_bundle[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) bundle_pending <= 1'b0;
+    else if (slot_start[0]) bundle_pending <= bundle_pending || slot_start[1];
+    else bundle_pending <= 1'b0;
+    if (slot_start[1]) pending_parity <= slot_parity[1];
+  end
+
+  for (genvar bank = 0; bank < BUNDLE_BANKS; bank++) begin : g_bundle_bank
+    fft_block_ram bundle_memory (
+      .clk,
+      .write_enable(bundle_write),
+      .write_address({7'd0, bundle_write_record}),
+      .write_data(bundle_write_data[36 * bank +: 36]),
+      .read_address({7'd0, fft_out_tag.beam, fft_out_tag.parity}),
+      .read_data(bundle_read_data[36 * bank +: 36])
+    );
+  end
+
+  // the read takes two cycles, so the bundle of a bin is at the ports with it
+  slot_bundle_t read_bundle;
+  assign read_bundle = slot_bundle_t'(bundle_read_data[$bits(slot_bundle_t)-1:0]);
+  assign pilot_bundle = read_bundle;
+  assign data_slot_count = read_bundle.slot_count;
+
   // ---------------------------------------------------------------------------
   // pilot and data ports
 
@@ -344,9 +390,7 @@ module ofdm_demod
     pilot_subcarrier <= bin_subcarrier;
     pilot_i <= bin_i;
     pilot_q <= bin_q;
-    pilot_bundle <= record_bundle[{bin_beam, bin_parity}];
     data_beam <= bin_beam;
-    data_slot_count <= record_slot_count[{bin_beam, bin_parity}];
     data_symbol <= bin_data_index;
     data_subcarrier <= bin_subcarrier;
     data_i <= bin_i;

@@ -82,7 +82,6 @@ module pilot_transform
   logic [15:0]      timer [2];
   logic [PAGES-1:0] page_busy;
   logic             input_overrun, close_overrun;
-  slot_bundle_t     bundle_store [2][2];
 
   logic [1:0]       free_page;
   logic             page_available;
@@ -262,9 +261,31 @@ module pilot_transform
     end
   end
 
-  // bundles by beam and slot parity
-  always_ff @(posedge clk) begin
-    if (in_valid && in_bundle_valid) bundle_store[b][~parity[b]] <= in_bundle;
+  // Bundles by beam and slot parity, in five EBRs read without the output
+  // register, so the close bundle leaves the cycle after its read address
+  localparam int BUNDLE_BANKS = ($bits(slot_bundle_t) + 35) / 36;
+
+  logic                       bundle_write;
+  logic [1:0]                 bundle_write_slot, bundle_read_slot;
+  logic [36*BUNDLE_BANKS-1:0] bundle_write_data;
+  // padding above the bundle
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [36*BUNDLE_BANKS-1:0] bundle_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign bundle_write = in_valid && in_bundle_valid;
+  assign bundle_write_slot = {b, ~parity[b]};
+  assign bundle_write_data = (36 * BUNDLE_BANKS)'(in_bundle);
+
+  for (genvar bank = 0; bank < BUNDLE_BANKS; bank++) begin : g_bundle_bank
+    fft_block_ram #(.OUTPUT_REGISTER(1'b0)) bundle_memory (
+      .clk,
+      .write_enable(bundle_write),
+      .write_address({7'd0, bundle_write_slot}),
+      .write_data(bundle_write_data[36 * bank +: 36]),
+      .read_address({7'd0, bundle_read_slot}),
+      .read_data(bundle_read_data[36 * bank +: 36])
+    );
   end
 
   // ---------------------------------------------------------------------------
@@ -612,7 +633,9 @@ module pilot_transform
     else close_valid <= close_pop;
     close_beam <= close_head.beam;
     close_present <= close_head.present;
-    close_bundle <= bundle_store[close_head.beam][close_head.parity];
   end
+
+  assign bundle_read_slot = {close_head.beam, close_head.parity};
+  assign close_bundle = slot_bundle_t'(bundle_read_data[$bits(slot_bundle_t)-1:0]);
 
 endmodule

@@ -25,7 +25,7 @@ UNIT = "combiner"
 BUILD = dsp_bench.BUILD / UNIT
 CASES = REPO / "tests" / "cases" / "unit" / UNIT
 BENCH_FILES = ["tb/unit/combiner/combiner_tb.sv"]
-PATTERNS = ["rtl/common/*.sv", "rtl/capture/nco_table.sv", "rtl/dsp/combiner*.sv", "rtl/dsp/descriptor_link.sv"]
+PATTERNS = ["rtl/common/*.sv", "rtl/capture/nco_table.sv", "rtl/dsp/combiner*.sv", "rtl/dsp/fft_block_ram.sv", "rtl/dsp/descriptor_link.sv"]
 BEAM = 1
 SAMPLE_RATE = profile.SAMPLE_RATE
 PILOT_LAGS = (0, 5480, 9864)
@@ -463,8 +463,8 @@ def test_planted_fault_is_caught(fault, edits, case, problem):
 LINK_FAULTS = [
     ("ready_without_record", [("dsp/descriptor_link.sv", "if (descriptor_valid && !descriptor_ready) begin",
                                "if (!descriptor_ready) begin")]),
-    ("first_word_unmarked", [("dsp/descriptor_link.sv", "assign word = {index == 0, words[index]};",
-                              "assign word = {1'b0, words[index]};")]),
+    ("first_word_unmarked", [("dsp/descriptor_link.sv", "assign word = {slot[0], payload};",
+                              "assign word = {1'b0, payload};")]),
     ("receiver_overwrites", [("dsp/descriptor_link.sv", "assign word_ready = !holding && !reset;",
                               "assign word_ready = !reset;")]),
     ("drop_not_flagged", [("dsp/descriptor_link.sv",
