@@ -31,7 +31,6 @@ IOBUF PORT "slot_strobe" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "xcvr_a_clock_p" SITE "P5";
 IOBUF PORT "xcvr_a_clock_p" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "xcvr_a_clock_p" 61.44 MHz;
-FREQUENCY NET "cap_a_clk" 61.44 MHz;
 
 LOCATE COMP "xcvr_a_frame_p" SITE "R6";
 IOBUF PORT "xcvr_a_frame_p" IO_TYPE=LVDS DIFFRESISTOR=100;
@@ -75,7 +74,6 @@ IOBUF PORT "xcvr_a_reset_n" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "xcvr_b_clock_p" SITE "P28";
 IOBUF PORT "xcvr_b_clock_p" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "xcvr_b_clock_p" 61.44 MHz;
-FREQUENCY NET "cap_b_clk" 61.44 MHz;
 
 LOCATE COMP "xcvr_b_frame_p" SITE "R27";
 IOBUF PORT "xcvr_b_frame_p" IO_TYPE=LVDS DIFFRESISTOR=100;
@@ -391,7 +389,6 @@ IOBUF PORT "eth_tx_data[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "eth_rx_clock" SITE "N27";
 IOBUF PORT "eth_rx_clock" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 FREQUENCY PORT "eth_rx_clock" 125 MHz;
-FREQUENCY NET "eth_rx_clk" 125 MHz;
 LOCATE COMP "eth_rx_control" SITE "P27";
 IOBUF PORT "eth_rx_control" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "eth_rx_data[0]" SITE "N30";

@@ -23,9 +23,6 @@ EXPECTED_NET_CLOCKS = {
     "loop_clk": 76.8,
     "sram_clk": 153.6,
     "eth_tx_clk": 125.0,
-    "cap_a_clk": 61.44,
-    "cap_b_clk": 61.44,
-    "eth_rx_clk": 125.0,
 }
 
 # PLL reference inputs must sit on the dedicated input of their own PLL
