@@ -25,14 +25,18 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   channel fit and the scale computation run between the passes. The deadline
   still holds, and the record of the slot's last candidate leaves about 255 us
   after the slot's first descriptor.
-* The two capture sides use about 7,800 LUT positions (2,321 LUT4, 756 CCU2C
-  and 31 distributed-RAM slices each, from ``synth_ecp5``) against the 3,600
-  estimated for the capture row. The reader's two resume multipliers and slot
-  compares and the two mixers per side are the largest parts. Sharing one
-  resume multiplier between the beams would save about a sixth of the reader
-  but lengthen the stall at a resumed slot to about 48 cycles, close to the
-  32-word sample FIFO. EBR (2 per side) and multipliers (6 per side) are
-  within the estimate. The breakdown is in the capture unit document.
+* The two capture sides use about 5,600 LUT positions (2,817 each after an
+  out-of-context placement, ``make ooc-capture_side``) against the 3,600
+  estimated for the capture row. The training logic (about 740 positions),
+  the shared mixer (about 750) and the reader (about 750) are the largest
+  parts. EBR (1 per side) and multipliers (6 per side) are within the
+  estimate. The breakdown is in the capture unit document.
+* The planted fault ``request_in_reset`` of the capture testbench (a pattern
+  request shown while the supervisor holds the ``cap_clk`` half in reset) is
+  not caught. Its run passes the ``traffic`` scenario with the fault in
+  place, on the capture RTL before and after the rework of the reader and
+  mixer, and the cause has not been traced. ``make unit-infra-faults``
+  reports it as a failure.
 * The framer uses about 3,500 LUT positions (``TRELLIS_COMB`` after an
   out-of-context placement, from 2,007 LUT4, 440 CCU2C and 68 distributed-RAM
   slices in ``synth_ecp5``) against the 3,000 estimated. The transmitter with

@@ -6,8 +6,8 @@ beams, side A for beams 0 and 1 and side B for beams 2 and 3. Its
 ``cap_clk`` half runs on the transceiver's own clock. It trains the LVDS
 inputs, pairs the DDR bits into samples, tags the first sample of every slot
 and writes everything into an asynchronous FIFO. The ``dsp_clk`` half reads
-the FIFO, looks up the parameter set of each slot, and runs one Doppler NCO
-and mixer per beam, whose output goes to the demodulator. A supervisor in
+the FIFO, looks up the parameter set of each slot, and keeps one Doppler NCO
+per beam. The two beams share one mixer, whose output goes to the demodulator. A supervisor in
 ``dsp_clk`` watches the transceiver clock and lock and restarts the
 ``cap_clk`` half when either is lost, so one transceiver can drop out and
 come back while the other runs on. The NCO and mixer are modelled bit for bit
@@ -36,7 +36,7 @@ by ``cetara.nco``.
      - FIFO read, parameter lookup, NCO load rule, slot bundles
    * - ``doppler_mixer``, ``nco_table``
      - ``dsp_clk``
-     - NCO, quarter-wave table, three-multiplier mixer
+     - NCO state of both beams, quarter-wave table, three-multiplier mixer
 
 LVDS capture
 ------------
@@ -185,8 +185,8 @@ after relock is flagged resumed. A clock loss is seen within two windows
 Slot tagging
 ------------
 
-The slot count from the slot timer crosses into ``cap_clk`` through a
-32-bit ``gray_sync``. Until the capture is locked the tagger only follows it,
+The low byte of the slot count crosses into ``cap_clk`` through an 8-bit
+``gray_sync``. Until the capture is locked the tagger only follows it,
 so the first change seen after a reset or relock is a real slot boundary.
 After a change the tagger waits ``2 x SAMPLE_OFFSET`` cycles, and the next
 beam-0 sample becomes the slot's first sample for beam 0, and the beam-1
@@ -214,9 +214,13 @@ FIFO words
 ~~~~~~~~~~
 
 The samples cross in a 32-word ``async_fifo`` of 26-bit words, and the tags
-in a 4-word ``async_fifo`` of 65-bit words, one tag per first sample. A tag
+in a 4-word ``async_fifo`` of 41-bit words, one tag per first sample. A tag
 is written in the same cycle as its first sample, and neither word is written
-without the other.
+without the other. The tag carries only the low byte of the slot count. The
+reader takes the full count as the latest ``slot_count`` with that low byte,
+which is right as long as a tag is read within 255 slots of its boundary. A
+tag waits at most a few microseconds, because the FIFO is short and a reset
+or a lost capture flushes it.
 
 .. list-table::
    :header-rows: 1
@@ -237,25 +241,26 @@ without the other.
      - 11:0
      - Q
    * - tag
-     - 64
+     - 40
      - break: first slot after lock or after words were lost
    * - tag
-     - 63:32
+     - 39:8
      - anchor
    * - tag
-     - 31:0
-     - slot count
+     - 7:0
+     - slot count, low byte
 
 The reader takes up to one word a cycle and samples arrive at one every two
-``dsp_clk`` cycles. A first sample holds the head for at most 28 cycles (tag
-and lookup 7, decision 2, multiply 16, then three steps), so at most 14
-samples pile up, plus 3 for the pointer crossings, against 32 words.
+``dsp_clk`` cycles. A first sample holds the head for 16 cycles (tag and
+lookup 7, decision 1, advance 7, issue 1), so at most 8 samples pile up, plus
+3 for the pointer crossings, against 32 words.
 
 First samples and parameter sets
 --------------------------------
 
-When a first sample reaches the head of the FIFO, the reader takes its tag and
-puts the slot count on the lookup ports of both beams (``query_slot``). The
+When a first sample reaches the head of the FIFO, the reader takes its tag,
+restores the full slot count and puts it on the lookup ports of both beams
+(``query_slot``). The
 register block answers with the set in force for that slot count
 (``query_params``, ``query_slot_offset``, ``query_effective_slot``) within
 four cycles and keeps the answer while the query is unchanged. For each beam
@@ -273,9 +278,15 @@ the reader then decides, as ``cetara.nco.first_sample_action`` does:
 * Otherwise the NCO keeps running.
 
 A load also takes the set's ramp and restarts the phase at 0. The product
-``ramp x k`` is formed modulo 2**38 two bits of ``k`` a cycle, then multiplied
-by 15 and shifted left by 10. Both beams are worked out together, so the
-beam-1 first sample that follows goes through without another lookup.
+``ramp x k`` is needed only modulo 2**38, because ``15,360 = 15 x 2**10``. We
+take the ramp as unsigned and subtract ``k x 2**32`` when it is negative, and
+split ramp and ``k`` at bit 18. Three MULT18X18D form the low-by-low product
+and the two cross products (20 bits of each are kept), and the high-by-high
+product reduces to its lowest 2 bits, which a few LUTs form. The sum is
+multiplied by 15, shifted left by 10 and added to ``F``. The two beams go
+through this six-stage pipeline one cycle apart, k being 0 for a beam that is
+not resumed, so the beam-1 first sample that follows goes through without
+another lookup.
 
 The slot bundle of each beam is latched at the same time: beam, slot count,
 slot number (count plus the set's slot offset), anchor, flags and the set's
@@ -292,7 +303,9 @@ word in the FIFO is dropped until the capture is up again.
 NCO and mixer
 -------------
 
-The NCO of a beam holds a 32-bit phase ``p``, a signed 48-bit frequency ``F``
+One mixer serves both beams of a side, since the reader passes at most one
+sample a cycle. It keeps the NCO state of each beam apart and picks it by the
+sample's beam. The NCO of a beam holds a 32-bit phase ``p``, a signed 48-bit frequency ``F``
 (Hz = ``F x 30.72e6 / 2**48``) and a signed 32-bit ramp ``r``. Sample ``n`` of
 a slot is mixed with phase ``p[n]``, after which ``p[n+1] = p[n] + (F[n] >>> 16)``
 modulo 2**32 and ``F[n+1] = F[n] + r`` modulo 2**48. A load sets ``p`` to 0
@@ -350,7 +363,8 @@ saturation never acts for 12-bit inputs. In the RTL the three products are
 ``c = cos`` and ``d = -sin``. ``c + d`` needs 19 bits, so ``a(c + d)`` is formed
 as ``2 a h + l a`` with ``h = (c + d) >>> 1`` and ``l`` its low bit, which
 keeps every product on one MULT18X18D. The mixer latency is 8 cycles for
-data, ``first`` and ``abort`` alike.
+data, ``first`` and ``abort`` alike. Both beams' ``out_i`` and ``out_q``
+carry the shared output, and each beam takes it with its own ``out_valid``.
 
 The table file ``rtl/capture/nco_table.sv`` is generated by
 ``python3 -m cetara.nco rtl/capture/nco_table.sv`` (with ``PYTHONPATH=model``),
@@ -462,7 +476,8 @@ can shorten them.
    * - ``out_i``, ``out_q``
      - dsp
      - 2 x 14
-     - mixed samples, one fraction bit
+     - mixed samples, one fraction bit, the same on both beams and valid
+       with the beam's ``out_valid``
    * - ``out_bundle``
      - dsp
      - 2 x ``slot_bundle_t``
@@ -481,11 +496,11 @@ Clock crossings
    * - ``cap_clk``
      - ``dsp_clk``
      - samples and tags
-     - ``async_fifo`` (26 bits x 32, 65 bits x 4)
+     - ``async_fifo`` (26 bits x 32, 41 bits x 4)
    * - ``dsp_clk``
      - ``cap_clk``
-     - slot count
-     - ``gray_sync`` (32 bits)
+     - slot count, low byte
+     - ``gray_sync`` (8 bits)
    * - ``cap_clk``
      - ``dsp_clk``
      - clock monitor count, failed attempts, frame errors
@@ -506,46 +521,77 @@ Clock crossings
 Resources and timing
 --------------------
 
-One side synthesizes (``synth_ecp5``) to 2,321 LUT4, 756 CCU2C, 31
-TRELLIS_DPR16X4, 3,519 flip-flops, 2 DP16KD (the two tables) and 6
-MULT18X18D, so the two sides together hold about 7,800 LUT positions against
-the 3,600 estimated for the capture row. The largest parts are the reader
-(870 LUT4 and 324 CCU2C, mostly the two resume multipliers and the slot
-compares) and the two mixers (231 LUT4 and 174 CCU2C each). EBR and
-multipliers are within the estimate.
+One side now takes 2,817 LUT positions after packing, against 4,157 before
+the reader and mixer were reworked. Three changes make up the difference.
+The resume advance uses three MULT18X18D in a short pipeline shared by both
+beams instead of two shift-and-add multipliers, one mixer serves both beams,
+and only the low byte of the slot count crosses into ``cap_clk``, which
+removes a 32-bit Gray decoder and narrows the tag FIFO from 17 to 11
+distributed-RAM cells. The side still uses 6 MULT18X18D, since the three of
+the second mixer moved into the advance, and one DP16KD instead of two. The
+two sides together hold about 5,600 LUT positions against the 3,600
+estimated for the capture row.
+
+The figures come from ``make ooc-capture_side ooc-capture_reader
+ooc-doppler_mixer OOC_BUILD=<folder>``, seed 1, with the clocks a third
+above their plan (``cap_clk`` 81.92 MHz, ``dsp_clk`` and ``clk`` 163.84 MHz),
+once on the earlier RTL and once on the current one. ``TRELLIS_COMB`` is the
+nextpnr count (a CCU2C is two positions, a TRELLIS_DPR16X4 six), LUT4 and
+CCU2C are the ``synth_ecp5`` counts.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Clock
-     - Target
-     - Result
-   * - ``doppler_mixer`` out of context, seeds 1 to 3
-     - ``clk``
-     - 165 MHz
-     - 178.5, 180.0, 180.9 MHz
-   * - ``capture_reader`` out of context, seed 1
-     - ``clk``
-     - 165 MHz
-     - 190.8 MHz
-   * - ``capture_side`` with its pins placed, seeds 1 and 2
-     - ``cap_clk``
-     - 82 MHz
-     - 97.6, 96.7 MHz
-   * - same
-     - ``dsp_clk``
-     - 122.88 MHz
-     - 145.8, 140.7 MHz
+   * - Unit
+     - LUT4
+     - CCU2C
+     - TRELLIS_COMB
+     - FF
+     - Fmax (MHz)
+   * - ``capture_side`` before
+     - 2,191
+     - 759
+     - 4,157
+     - 3,394
+     - ``cap_clk`` 96.2, ``dsp_clk`` 147.1
+   * - ``capture_side`` now
+     - 1,575
+     - 447
+     - 2,817
+     - 2,789
+     - ``cap_clk`` 96.8, ``dsp_clk`` 143.5
+   * - ``capture_reader`` before
+     - 807
+     - 324
+     - 1,529
+     - 1,096
+     - 179.6
+   * - ``capture_reader`` now
+     - 400
+     - 148
+     - 746
+     - 976
+     - 165.1
+   * - ``doppler_mixer`` before (one beam)
+     - 231
+     - 174
+     - 633
+     - 579
+     - 181.0
+   * - ``doppler_mixer`` now (both beams)
+     - 346
+     - 174
+     - 748
+     - 707
+     - 179.4
 
-The out-of-context runs are ``synth_ecp5`` followed by
-``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context``. The
-DELAYF and IDDRX1F cells must sit on real pads, so the whole side was placed
-in a small harness (not in the repository) that ties it to the transceiver A
-pins, ``ref_clock`` and the core PLL with the pin constraints of
-``constr/cetara.lpf``, and folds the other ports into a few registers. The
-slowest ``dsp_clk`` path there runs from the Gray decoder of the 16-bit frame
-error count into the harness's folding register.
+The side run places the DELAYF and IDDRX1F cells without pads, so its
+``cap_clk`` figure covers the fabric only. Both clocks stay above their real
+rates (61.44 and 122.88 MHz). ``dsp_clk`` misses the raised 163.84 MHz target
+of the run, as it did before. Its slowest path (6.97 ns, 10 levels) now runs
+from the restored slot count of the reader into its ``prepared`` flags, and
+the slowest ``cap_clk`` path (10.34 ns, 13 levels) is the trainer's edge
+choice. Only seed 1 was run.
 
 Verification
 ------------
@@ -579,3 +625,9 @@ model comparison, a wrong sample offset fails the tag delay check, and before
 the outputs were gated with the reset the bench flagged a transfer in the
 first cycle of ``datapath_reset``. The committed testbench is separate and is
 written from this description.
+
+The quick bench above ran on the earlier reader with one mixer per beam. On
+the current RTL the committed bench
+(``PYTHONPATH=model python3 -m pytest -q -m "not faults"
+tests/unit/test_capture.py``) passes 28 of 28 tests, which compare every
+output sample and bundle against ``cetara.nco``.

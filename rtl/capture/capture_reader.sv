@@ -15,13 +15,14 @@ module capture_reader
 
   input  logic                   capture_up,
   input  logic                   strobe_fault,
+  input  logic [31:0]            slot_count,
 
   input  logic                   sample_valid,
   output logic                   sample_ready,
   input  logic [25:0]            sample_data,
   input  logic                   tag_valid,
   output logic                   tag_ready,
-  input  logic [64:0]            tag_data,
+  input  logic [40:0]            tag_data,
 
   output logic [1:0][31:0]       query_slot,
   input  beam_params_t [1:0]     query_params,
@@ -38,9 +39,9 @@ module capture_reader
   output logic signed [11:0]     mix_q,
   output slot_bundle_t [1:0]     bundle
 );
-  typedef enum logic [3:0] {
-    STREAM, WAIT_TAG, LOOKUP, DECIDE, TRIPLE, MULTIPLY, SCALE, ADVANCE, ISSUE
-  } state_t;
+  localparam int ADVANCE_CYCLES = 6;
+
+  typedef enum logic [2:0] {STREAM, WAIT_TAG, LOOKUP, DECIDE, ADVANCE, ISSUE} state_t;
 
   state_t state;
   logic   word_beam, word_first;
@@ -52,27 +53,33 @@ module capture_reader
 
   // per-beam slot state
   logic [1:0]       in_slot, gap, have_previous;
-  logic [1:0][31:0] previous_slot;
+  logic [1:0][31:0] expected_slot;
 
-  // first-sample work, both beams side by side
-  logic               beam;
-  logic [3:0]         count;
-  logic [31:0]        tag_anchor, tag_count;
-  logic               tag_break;
-  logic [1:0]         prepared, load, resumed, due, resume_now;
-  logic [31:0]        elapsed [2];
-  logic [31:0]        multiplier [2];
-  logic signed [37:0] single [2], double [2], triple [2];
-  logic signed [37:0] product [2];
-  logic signed [47:0] frequency [2];
-  logic [31:0]        query;
-  logic               issue;
+  // first-sample work
+  logic        beam;
+  logic [3:0]  count;
+  logic [31:0] tag_anchor, tag_count;
+  logic        tag_break;
+  logic [1:0]  prepared, load, resumed, resume_now;
+  logic [1:0][47:0] frequency;
+  logic [31:0] query;
+  logic        issue;
+
+  // The tag holds the low byte of the slot count, and the latest count with that
+  // low byte is the tag's slot. It is registered off the FIFO head, so a tag is
+  // only taken once the head has been valid for a cycle.
+  logic [31:0] tag_slot;
+  logic        tag_settled;
+
+  always_ff @(posedge clk) begin
+    tag_slot <= slot_count - 32'(8'(slot_count[7:0] - tag_data[7:0]));
+    tag_settled <= tag_valid & ~tag_ready;
+  end
 
   // registered while the lookup runs, since tag and history are already stable then
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++)
-      resume_now[b] <= gap[b] | tag_break | ~have_previous[b]
-                     | (tag_count != previous_slot[b] + 32'd1);
+      resume_now[b] <= gap[b] | tag_break | ~have_previous[b] | (tag_count != expected_slot[b]);
   end
 
   // The answers stay valid while the query is unchanged, so they are read where needed.
@@ -89,7 +96,7 @@ module capture_reader
       in_slot <= '0;
       gap <= '1;
       have_previous <= '0;
-      previous_slot <= '0;
+      expected_slot <= '0;
       prepared <= '0;
       query <= '0;
       mix_valid <= '0;
@@ -129,10 +136,10 @@ module capture_reader
         WAIT_TAG: begin
           count <= '0;
           if (discard) state <= STREAM;
-          else if (tag_valid) begin
-            if (prepared[beam] && tag_data[31:0] == tag_count) state <= ISSUE;
+          else if (tag_valid && tag_settled) begin
+            if (prepared[beam] && tag_slot == tag_count) state <= ISSUE;
             else begin
-              query <= tag_data[31:0];
+              query <= tag_slot;
               prepared <= '0;
               state <= LOOKUP;
             end
@@ -147,26 +154,16 @@ module capture_reader
 
         DECIDE: begin
           count <= '0;
-          if (resumed != 0) state <= TRIPLE;
-          else state <= SCALE;
+          state <= ADVANCE;
         end
 
-        TRIPLE: begin
-          count <= '0;
-          state <= MULTIPLY;
-        end
-
-        // 16 steps of two multiplier bits
-        MULTIPLY: begin
-          if (discard) state <= STREAM;
-          else if (count == 4'd15) state <= SCALE;
-        end
-
-        SCALE: state <= ADVANCE;
-
+        // both beams through the advance pipeline, beam 1 a cycle behind
         ADVANCE: begin
-          prepared <= '1;
-          state <= ISSUE;
+          if (discard) state <= STREAM;
+          else if (count == 4'(ADVANCE_CYCLES)) begin
+            prepared <= '1;
+            state <= ISSUE;
+          end
         end
 
         ISSUE: begin
@@ -181,7 +178,7 @@ module capture_reader
             in_slot[beam] <= 1'b1;
             gap[beam] <= 1'b0;
             have_previous[beam] <= 1'b1;
-            previous_slot[beam] <= tag_count;
+            expected_slot[beam] <= tag_count + 32'd1;
             state <= STREAM;
           end
         end
@@ -193,51 +190,57 @@ module capture_reader
 
   // tag
   always_ff @(posedge clk) begin
-    if (state == WAIT_TAG && tag_valid) begin
-      tag_anchor <= tag_data[63:32];
-      tag_count <= tag_data[31:0];
-      tag_break <= tag_data[64];
+    if (state == WAIT_TAG && tag_valid && tag_settled) begin
+      tag_anchor <= tag_data[39:8];
+      tag_count <= tag_slot;
+      tag_break <= tag_data[40];
     end
   end
 
-  // load decision and ramp x slots, modulo 2**38
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (state == LOOKUP) begin
-        resumed[b] <= resume_now[b];
-        due[b] <= query_effective_slot[b] == tag_count;
-        elapsed[b] <= tag_count - query_effective_slot[b];
-        single[b] <= 38'(query_params[b].doppler_ramp);
-        product[b] <= '0;
-      end
+    if (state == LOOKUP) resumed <= resume_now;
+  end
 
-      if (state == DECIDE) begin
-        load[b] <= resumed[b] | due[b];
-        multiplier[b] <= resumed[b] ? elapsed[b] : 32'd0;
-      end
+  // Resume advance F + ramp x 15360 x k, modulo 2**48, with k the slots since the set's
+  // effective slot and 0 unless resumed. The ramp is taken unsigned and its sign put back
+  // as -k x 2**32, so ramp x k modulo 2**38 needs three 18-bit products and a 2-bit one.
+  logic        engine_beam, final_beam;
+  logic [31:0] elapsed, steps, ramp;
+  logic [35:0] product_low;
+  logic [19:0] product_cross_a, product_cross_b, high_terms;
+  logic [19:0] upper_a, upper_b;
+  logic [17:0] lower_a;
+  logic [37:0] ramp_steps, scaled;
 
-      if (state == TRIPLE) begin
-        double[b] <= single[b] <<< 1;
-        triple[b] <= (single[b] <<< 1) + single[b];
-      end
+  assign engine_beam = count[0];
+  assign final_beam = (count == 4'(ADVANCE_CYCLES));
+  assign elapsed = tag_count - query_effective_slot[engine_beam];
 
-      if (state == MULTIPLY) begin
-        case (multiplier[b] & 32'd3)
-          32'd1: product[b] <= product[b] + single[b];
-          32'd2: product[b] <= product[b] + double[b];
-          32'd3: product[b] <= product[b] + triple[b];
-          default: ;
-        endcase
-        single[b] <= single[b] <<< 2;
-        double[b] <= double[b] <<< 2;
-        triple[b] <= triple[b] <<< 2;
-        multiplier[b] <= multiplier[b] >> 2;
-      end
+  always_ff @(posedge clk) begin
+    // operands
+    ramp <= query_params[engine_beam].doppler_ramp;
+    steps <= resumed[engine_beam] ? elapsed : 32'd0;
+    if (state == ADVANCE && count < 4'd2)
+      load[engine_beam] <= resumed[engine_beam] | (tag_count == query_effective_slot[engine_beam]);
 
-      // x 15360 = x 15 x 1024
-      if (state == SCALE) product[b] <= (product[b] <<< 4) - product[b];
-      if (state == ADVANCE) frequency[b] <= query_params[b].doppler_frequency + {product[b], 10'd0};
-    end
+    // products
+    product_low <= ramp[17:0] * steps[17:0];
+    product_cross_a <= 20'(ramp[31:18]) * 20'(steps[17:0]);
+    product_cross_b <= 20'(ramp[17:0]) * 20'(steps[31:18]);
+    high_terms <= {{ramp[19] & steps[18] ^ ramp[18] & steps[19], ramp[18] & steps[18], 4'd0}
+                   - (ramp[31] ? steps[5:0] : 6'd0), 14'd0};
+
+    // ramp x k modulo 2**38
+    upper_a <= 20'(product_low[35:18]) + product_cross_a;
+    upper_b <= product_cross_b + high_terms;
+    lower_a <= product_low[17:0];
+    ramp_steps <= {upper_a + upper_b, lower_a};
+
+    // x 15360 = x 15 x 1024
+    scaled <= (ramp_steps << 4) - ramp_steps;
+    if (state == ADVANCE && count >= 4'(ADVANCE_CYCLES - 1))
+      frequency[final_beam] <= {query_params[final_beam].doppler_frequency[47:10] + scaled,
+                                query_params[final_beam].doppler_frequency[9:0]};
   end
 
   // datapath to the mixers

@@ -3,7 +3,7 @@
 // samples into an asynchronous FIFO. In dsp_clk the supervisor watches the
 // transceiver clock and lock and resets the cap_clk domain when it is lost,
 // the reader sorts samples by beam and handles each slot's first sample, and
-// one NCO and mixer per beam feeds the demodulator.
+// one mixer with an NCO per beam feeds the demodulator.
 // The common cells take the resets asynchronously and our own logic synchronously.
 /* verilator lint_off SYNCASYNCNET */
 module capture_side
@@ -171,13 +171,15 @@ module capture_side
     .attempts(cap_attempts)
   );
 
-  // slot count into cap_clk
-  logic [31:0] cap_slot_count;
+  // Only the low byte of the slot count crosses into cap_clk, and the reader puts the
+  // upper bits back from the live count. A tag is read within microseconds, far less
+  // than the 256 slots the byte covers.
+  logic [7:0] cap_slot_count;
 
-  gray_sync #(.WIDTH(32)) slot_count_sync (
+  gray_sync #(.WIDTH(8)) slot_count_sync (
     .src_clk(dsp_clk),
     .src_reset(monitor_reset),
-    .src_count(slot_count),
+    .src_count(slot_count[7:0]),
     .dst_clk(cap_clk),
     .dst_reset(cap_reset),
     .dst_count(cap_slot_count)
@@ -186,7 +188,7 @@ module capture_side
   // tagging and FIFO writes
   logic        write_sample_valid, write_sample_ready, write_tag_valid, write_tag_ready;
   logic [25:0] write_sample_data;
-  logic [64:0] write_tag_data;
+  logic [40:0] write_tag_data;
   logic        cap_overflow;
 
   capture_tagger tagger (
@@ -209,7 +211,7 @@ module capture_side
 
   logic        read_sample_valid, read_sample_ready, read_tag_valid, read_tag_ready;
   logic [25:0] read_sample_data;
-  logic [64:0] read_tag_data;
+  logic [40:0] read_tag_data;
 
   async_fifo #(.WIDTH(26), .DEPTH_LOG2(5)) sample_fifo (
     .wr_clk(cap_clk),
@@ -225,7 +227,7 @@ module capture_side
     .rd_data(read_sample_data)
   );
 
-  async_fifo #(.WIDTH(65), .DEPTH_LOG2(2)) tag_fifo (
+  async_fifo #(.WIDTH(41), .DEPTH_LOG2(2)) tag_fifo (
     .wr_clk(cap_clk),
     .wr_reset(cap_reset),
     .wr_valid(write_tag_valid),
@@ -341,6 +343,7 @@ module capture_side
     .reset(datapath_reset),
     .capture_up(supervisor_up),
     .strobe_fault(strobe_fault),
+    .slot_count(slot_count),
     .sample_valid(read_sample_valid),
     .sample_ready(read_sample_ready),
     .sample_data(read_sample_data),
@@ -362,25 +365,34 @@ module capture_side
     .bundle(reader_bundle)
   );
 
-  for (genvar b = 0; b < 2; b++) begin : beam
-    doppler_mixer mixer (
-      .clk(dsp_clk),
-      .reset(datapath_reset),
-      .in_valid(mix_valid[b]),
-      .in_first(mix_first[b]),
-      .in_abort(mix_abort[b]),
-      .in_load(mix_load[b]),
-      .in_frequency(mix_frequency),
-      .in_ramp(mix_ramp),
-      .in_i(mix_i),
-      .in_q(mix_q),
-      .out_valid(out_valid[b]),
-      .out_first(out_first[b]),
-      .out_abort(out_abort[b]),
-      .out_i(out_i[b]),
-      .out_q(out_q[b])
-    );
-  end
+  logic               mixed_valid, mixed_beam, mixed_first;
+  logic signed [13:0] mixed_i, mixed_q;
+
+  doppler_mixer mixer (
+    .clk(dsp_clk),
+    .reset(datapath_reset),
+    .in_valid(|mix_valid),
+    .in_beam(mix_valid[1]),
+    .in_first(|mix_first),
+    .in_abort(mix_abort),
+    .in_load(|mix_load),
+    .in_frequency(mix_frequency),
+    .in_ramp(mix_ramp),
+    .in_i(mix_i),
+    .in_q(mix_q),
+    .out_valid(mixed_valid),
+    .out_beam(mixed_beam),
+    .out_first(mixed_first),
+    .out_abort(out_abort),
+    .out_i(mixed_i),
+    .out_q(mixed_q)
+  );
+
+  // both beams see the shared output and take it with their own valid
+  assign out_valid = {mixed_valid & mixed_beam, mixed_valid & ~mixed_beam};
+  assign out_first = {mixed_first & mixed_beam, mixed_first & ~mixed_beam};
+  assign out_i = {2{mixed_i}};
+  assign out_q = {2{mixed_q}};
 
   // The reader updates a beam's bundle as the first sample enters the mixer, so it
   // is stable from before out_first until the next slot enters.

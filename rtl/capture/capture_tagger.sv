@@ -1,8 +1,9 @@
 // Slot tagging and FIFO writes of one transceiver.
 // A change of the synchronized slot count arms a delay of the programmed
 // sample offset, after which the next beam-0 sample and the beam-1 sample
-// after it start the slot. Their tags carry the sample index, the slot count
-// and a break bit that marks the first slot after lock or after lost words.
+// after it start the slot. Their tags carry the sample index, the low bits of
+// the slot count and a break bit that marks the first slot after lock or after
+// lost words.
 module capture_tagger (
   input  logic        clk,
   input  logic        reset,
@@ -12,14 +13,14 @@ module capture_tagger (
   input  logic        sample_beam,
   input  logic [11:0] sample_i,
   input  logic [11:0] sample_q,
-  input  logic [31:0] slot_count,
+  input  logic [7:0]  slot_count,
 
   output logic        sample_valid,
   input  logic        sample_ready,
   output logic [25:0] sample_data,
   output logic        tag_valid,
   input  logic        tag_ready,
-  output logic [64:0] tag_data,
+  output logic [40:0] tag_data,
 
   output logic        overflow
 );
@@ -38,7 +39,7 @@ module capture_tagger (
   end
 
   // boundary detection and offset delay
-  logic [31:0] count_seen, tag_count;
+  logic [7:0]  count_seen, tag_count;
   logic [12:0] delay;
   logic        pending, boundary, second_first, writing, lost_words;
   logic [31:0] tag_anchor;

@@ -1,15 +1,18 @@
-// Doppler NCO and complex mixer of one beam.
-// The phase advances by the top 32 bits of the 48-bit frequency every sample
-// and the frequency by the ramp, and a load restarts the phase at zero. A
-// quarter-wave table gives cos and sin, and three multipliers form
-// x exp(-j phase), rounded to 14 bits with one fraction bit, eight cycles later.
+// Doppler NCOs and complex mixer of the two beams of a side.
+// Each beam keeps its own phase, frequency and ramp, and the samples of both
+// beams share one table and one set of multipliers, since a side delivers at
+// most one sample a cycle. The phase advances by the top 32 bits of the 48-bit
+// frequency every sample of its beam and the frequency by the ramp, and a load
+// restarts the phase at zero. Three multipliers form x exp(-j phase), rounded
+// to 14 bits with one fraction bit, eight cycles later.
 module doppler_mixer (
   input  logic               clk,
   input  logic               reset,
 
   input  logic               in_valid,
+  input  logic               in_beam,
   input  logic               in_first,
-  input  logic               in_abort,
+  input  logic [1:0]         in_abort,
   input  logic               in_load,
   input  logic signed [47:0] in_frequency,
   input  logic signed [31:0] in_ramp,
@@ -17,15 +20,17 @@ module doppler_mixer (
   input  logic signed [11:0] in_q,
 
   output logic               out_valid,
+  output logic               out_beam,
   output logic               out_first,
-  output logic               out_abort,
+  output logic [1:0]         out_abort,
   output logic signed [13:0] out_i,
   output logic signed [13:0] out_q
 );
   localparam int STAGES = 8;
 
   // sideband pipeline
-  logic [STAGES-1:0] valid_pipe, first_pipe, abort_pipe;
+  logic [STAGES-1:0]      valid_pipe, beam_pipe, first_pipe;
+  logic [STAGES-1:0][1:0] abort_pipe;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -39,36 +44,48 @@ module doppler_mixer (
     end
   end
 
+  always_ff @(posedge clk) beam_pipe <= {beam_pipe[STAGES-2:0], in_beam};
+
   // gated so that nothing leaves in the first cycle of a reset either
   assign out_valid = valid_pipe[STAGES-1] & ~reset;
+  assign out_beam = beam_pipe[STAGES-1];
   assign out_first = first_pipe[STAGES-1] & ~reset;
-  assign out_abort = abort_pipe[STAGES-1] & ~reset;
+  assign out_abort = abort_pipe[STAGES-1] & {2{~reset}};
 
-  // phase and frequency accumulators
-  logic        [31:0] phase;
-  logic signed [47:0] frequency;
-  logic signed [31:0] ramp;
+  // phase and frequency accumulators of both beams
+  logic        [31:0] phase [2];
+  logic signed [47:0] frequency [2];
+  logic signed [31:0] ramp [2];
+  logic        [31:0] phase_now;
+  logic signed [47:0] frequency_now;
+  logic signed [31:0] ramp_now;
   logic        [11:0] phase_used;
+
+  assign phase_now = phase[in_beam];
+  assign frequency_now = frequency[in_beam];
+  assign ramp_now = ramp[in_beam];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase <= '0;
-      frequency <= '0;
-      ramp <= '0;
+      for (int b = 0; b < 2; b++) begin
+        phase[b] <= '0;
+        frequency[b] <= '0;
+        ramp[b] <= '0;
+      end
     end else if (in_valid) begin
       if (in_load) begin
-        phase <= in_frequency[47:16];
-        frequency <= in_frequency + 48'(in_ramp);
-        ramp <= in_ramp;
+        phase[in_beam] <= in_frequency[47:16];
+        frequency[in_beam] <= in_frequency + 48'(in_ramp);
+        ramp[in_beam] <= in_ramp;
       end else begin
-        phase <= phase + frequency[47:16];
-        frequency <= frequency + 48'(ramp);
+        phase[in_beam] <= phase_now + frequency_now[47:16];
+        frequency[in_beam] <= frequency_now + 48'(ramp_now);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    phase_used <= in_load ? 12'd0 : phase[31:20];
+    phase_used <= in_load ? 12'd0 : phase_now[31:20];
   end
 
   // quarter-wave table
@@ -151,21 +168,28 @@ module doppler_mixer (
   end
 
   // sums
-  logic signed [32:0] common, real_sum, imag_sum;
+  logic signed [32:0] common;
+  logic        [17:0] real_sum, imag_sum;
+
+  // The low bits of the full sums only feed the carry into bit 15.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [32:0] real_full, imag_full;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign common = (33'(product_a) <<< 1) + 33'(odd_term);
+  assign real_full = common - 33'(product_d);
+  assign imag_full = common + 33'(product_c);
 
   always_ff @(posedge clk) begin
-    real_sum <= common - 33'(product_d);
-    imag_sum <= common + 33'(product_c);
+    real_sum <= real_full[32:15];
+    imag_sum <= imag_full[32:15];
   end
 
   // round half up, saturate to 14 bits
-  function automatic logic signed [13:0] round_saturate(input logic signed [32:0] value);
+  function automatic logic signed [13:0] round_saturate(input logic [17:0] value);
     logic signed [17:0] rounded;
-    rounded = 18'((value + 33'sd32768) >>> 16);
-    if (rounded > 18'sd8191) return 14'sd8191;
-    if (rounded < -18'sd8192) return -14'sd8192;
+    rounded = 18'($signed(value[17:1])) + 18'(value[0]);
+    if (rounded[17:13] != {5{rounded[17]}}) return rounded[17] ? -14'sd8192 : 14'sd8191;
     return rounded[13:0];
   endfunction
 
