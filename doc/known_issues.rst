@@ -95,13 +95,15 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   side (139.0 MHz in ``dsp_clk``), the Ethernet unit (155.4 MHz in
   ``eth_tx_clk``) and the register unit (163.77 against 163.84 MHz, 174.8 on
   seed 2) still clear their real clocks.
-* The register block uses 3,375 LUT positions (``TRELLIS_COMB`` after an
-  out-of-context placement, ``make ooc-regs_unit``, from 1,985 LUT4, 218 CCU2C
+* The register block uses 3,536 LUT positions (``TRELLIS_COMB`` after an
+  out-of-context placement, ``make ooc-regs_unit``, from 2,070 LUT4, 246 CCU2C
   and 140 distributed-RAM cells) against the 1,800 of the plan, and no EBR
   against 2. The four parameter-set lookups must answer within four cycles
   from any of eight kept sets, which the 36-bit EBR ports cannot do, so the
   sets are kept in LUT memory with registered outputs. The lookups meet the
-  capture reader's ``LOOKUP_CYCLES`` of 4 with no cycle to spare. The
+  capture reader's ``LOOKUP_CYCLES`` of 4 with no cycle to spare. Out of
+  context it reaches 177.15, 169.18 and 177.49 MHz on seeds 1, 2 and 4, and
+  162.76 MHz on seed 3, 1.1 MHz short of the 163.84 MHz target. The
   breakdown is in the register block's unit document.
 * The register block has no committed testbench. It was checked only in a
   quick bench outside the repository, which the unit document lists.
@@ -115,11 +117,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   strobe. The receiver interface (Register map) gives 24.4 to 32.6 ns, give or
   take a cycle, so the timer sits one ``dsp_clk`` cycle later than documented.
   ``test_strobe_lead_as_documented`` is an expected failure.
-* A register read fetches the word after its last one (at the seventh bit of
-  the last byte), with the read side effect. Reading SLOT_COUNT alone clears
-  STROBE_STATUS, and reading XCVR_SPI_READ_DATA alone clears the training-word
-  count in XCVR_SPI_COMMAND. ``test_read_ahead_leaves_clear_on_read`` is an
-  expected failure.
 * The transceiver SPI master starts SCLK a half period less one cycle after
   CS_N falls, moves MOSI two cycles after each falling SCLK edge, pulses
   ``pattern_sent`` a half period and one cycle after CS_N rises, and treats a
@@ -133,5 +130,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   that finish up to that much after their deadline. ``make unit-infra2`` shows
   it with the timer 3,072 cycles into a quarter at the release
   (``test_deadline_after_reset_in_mid_quarter``, an expected failure).
-* The grid SRAM controller has no unit testbench yet, because its unit
-  document is not written.
+* The grid SRAM controller has no unit testbench yet. Its unit document
+  (Verification rules) lists what one must cover.
