@@ -307,12 +307,16 @@ SCLK in ``dsp_clk`` and a change on the falling edge would come too late. A tran
 The address increments after each word, so a block of registers can be
 written or read in one transaction. A written word takes effect when its last
 bit has been sampled. A read word is sampled from the register when the
-seventh bit of the byte before it has been sampled, so a clear-on-read counter
-is cleared then. An unknown command is ignored until CS_N rises, and a word cut
-short by CS_N is discarded. Reads of unused addresses return zero, and writes
-to them are ignored. MISO is low outside the data bytes of a read.
+seventh bit of the byte before it has been sampled. A clear-on-read register
+counts as read, and loses the count that it returned, only when the seventh bit
+of the word's own last byte has been sampled, so the word after the last one
+read, which the receiver fetches ahead, keeps its count. An unknown command
+is ignored until CS_N rises, and a word cut short by CS_N is discarded. Reads
+of unused addresses return zero, and writes to them are ignored. MISO is low
+outside the data bytes of a read.
 
-SCLK high and low must each last at least 16.3 ns. CS_N must fall at least
+SCLK high and low must each last at least 16.3 ns, and during a read its
+rising edges must be at least 48.8 ns apart. CS_N must fall at least
 16.3 ns before the first rising SCLK edge, rise at least 16.3 ns after the
 last one, and stay high at least 16.3 ns between transactions. While the
 register block is in reset it takes no transaction, and a transaction that is

@@ -110,6 +110,8 @@ class GridSram:
 
     def write(self, slot_count, beam, d, m, iq):
         """One element from the demodulator. Returns False if it was discarded."""
+        if not (0 <= d < DATA_SYMBOLS and 0 <= m < SUBCARRIERS):
+            return False
         if self.last_closed[beam] is not None:
             age = self._age(beam, slot_count)
             if age >= 0:

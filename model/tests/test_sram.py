@@ -130,3 +130,29 @@ def test_unwritten_memory_never_reads_as_data():
     grid = sram.GridSram(contents)
     grid.close(0, 0, ALL)
     assert set(statuses(grid.read(0, 0, 0, 0))) == {sram.MISSING}
+
+
+def test_symbol_counts_only_in_one_run():
+    grid = sram.GridSram()
+    # beam 1 may interleave with beam 0
+    for m in range(576):
+        grid.write(4, 0, 0, m, (m, 0))
+        grid.write(4, 1, 0, m, (m, 1))
+    # symbol 1 of beam 0 is split by a run of symbol 2
+    write_symbol(grid, 0, 4, 1, count=300)
+    write_symbol(grid, 0, 4, 2)
+    for m in range(300, 576):
+        grid.write(4, 0, 1, m, (m, 0))
+    grid.close(4, 0, ALL)
+    grid.close(4, 1, ALL)
+    assert not grid.read(4, 0, 0, 0)[1].any()
+    assert not grid.read(4, 1, 0, 0)[1].any()
+    assert set(statuses(grid.read(4, 0, 1, 0))) == {sram.MISSING}
+    assert not grid.read(4, 0, 2, 0)[1].any()
+
+
+def test_elements_outside_the_grid_are_discarded():
+    grid = sram.GridSram()
+    assert not grid.write(1, 0, 11, 0, (5, 5))
+    assert not grid.write(1, 0, 0, 576, (5, 5))
+    assert grid.write(1, 0, 10, 575, (5, 5))

@@ -5,6 +5,7 @@ module capture_registers (
 
   input  logic        reg_write,
   input  logic        reg_read,
+  input  logic        reg_taken,
   input  logic [5:0]  reg_address,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] reg_write_data,
@@ -115,7 +116,8 @@ module capture_registers (
       reg_read_data <= '0;
       lock_losses_clear <= 1'b0;
     end else begin
-      lock_losses_clear <= reg_read && in_window && offset == LOCK_LOSSES;
+      // a read clears only once the master has clocked the word out
+      lock_losses_clear <= reg_taken && in_window && offset == LOCK_LOSSES;
       if (reg_read) begin
         reg_read_data <= '0;
         if (in_window) begin

@@ -67,6 +67,10 @@ module cetara_top
   logic [5:0]          unit_address;
   logic [31:0]         unit_write_data;
   logic [3:0]          unit_write, unit_read;
+  // the grid SRAM and Ethernet windows have no clear-on-read register
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]          unit_taken;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][31:0]    unit_read_data;
   logic [1:0]          xcvr_locked, xcvr_training, lock_lost;
   logic                link_up, frame_dropped;
@@ -107,6 +111,7 @@ module cetara_top
     .unit_write_data(unit_write_data),
     .unit_write(unit_write),
     .unit_read(unit_read),
+    .unit_taken(unit_taken),
     .unit_read_data(unit_read_data)
   );
 
@@ -165,6 +170,7 @@ module cetara_top
     .pattern_sent(pattern_sent[0]),
     .capture_reg_write(unit_write[0]),
     .capture_reg_read(unit_read[0]),
+    .capture_reg_taken(unit_taken[0]),
     .sram_reg_write(sram_reg_write[0]),
     .sram_reg_read(sram_reg_read[0]),
     .reg_address(unit_address),
@@ -214,6 +220,7 @@ module cetara_top
     .pattern_sent(pattern_sent[1]),
     .capture_reg_write(unit_write[1]),
     .capture_reg_read(unit_read[1]),
+    .capture_reg_taken(unit_taken[1]),
     .sram_reg_write(sram_reg_write[1]),
     .sram_reg_read(sram_reg_read[1]),
     .reg_address(unit_address),

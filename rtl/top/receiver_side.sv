@@ -39,6 +39,7 @@ module receiver_side
   // register windows
   input  logic                  capture_reg_write,
   input  logic                  capture_reg_read,
+  input  logic                  capture_reg_taken,
   input  logic                  sram_reg_write,
   input  logic                  sram_reg_read,
   input  logic [5:0]            reg_address,
@@ -154,6 +155,7 @@ module receiver_side
     .reset(monitor_reset),
     .reg_write(capture_reg_write),
     .reg_read(capture_reg_read),
+    .reg_taken(capture_reg_taken),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
     .reg_read_data(capture_reg_read_data),

@@ -1,0 +1,571 @@
+Register block and slot timing
+==============================
+
+The register block (``regs_unit``) is the payload computer's way into the
+receiver and the receiver's sense of time. It runs in ``dsp_clk`` on
+``register_reset`` only, so the soft-reset bits it drives never reset the block
+itself. An SPI slave turns the payload computer's transactions into accesses
+on one register bus. The system registers, the slot timer with its strobe
+check, the parameter sets and one SPI master per transceiver sit on that bus,
+and the other units' register windows hang off it through a shared address and
+write-data bus with a write and a read strobe per window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``regs_unit``
+     - top of the block: address decode, system registers, interrupt, windows
+   * - ``regs_spi_slave``
+     - payload SPI slave, oversampled in ``dsp_clk``
+   * - ``regs_slot_timer``
+     - 61,440-cycle slot timer, slot count, strobe check and re-alignment
+   * - ``regs_parameter_sets``
+     - staging registers, committed-set queue, history and the four lookups
+   * - ``regs_xcvr_spi``
+     - SPI master of one transceiver with its mailbox and training words
+   * - ``regs_read_counter``
+     - saturating event counter that a read empties by subtracting what it
+       returned
+
+The bit-exact model of the set queue is ``model/cetara/registers.py``
+(``ParameterQueue``). Register addresses and fields are in the receiver
+interface (Register map). This document says how the block produces them.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``dsp_clk``, ``register_reset``
+     - in
+     - 1
+     - clock and synchronous reset (from the core PLL lock only)
+   * - ``payload_spi_sclk``, ``payload_spi_mosi``, ``payload_spi_cs_n``
+     - in
+     - 1
+     - register port pads, synchronized inside
+   * - ``payload_spi_miso``
+     - out
+     - 1
+     - register port MISO, low outside the data bytes of a read
+   * - ``payload_irq_n``
+     - out
+     - 1
+     - low while an enabled IRQ_STATUS bit is set
+   * - ``soft_reset``
+     - out
+     - 8
+     - RESET_CONTROL bits
+   * - ``core_locked``, ``eth_locked``, ``link_up``
+     - in
+     - 1
+     - STATUS bits 0, 1 and 7, levels from any domain
+   * - ``xcvr_locked``, ``xcvr_training``
+     - in
+     - 2
+     - STATUS bits 2 to 5 (index 0 is transceiver A), levels from any domain
+   * - ``lock_lost``
+     - in
+     - 2
+     - one-cycle events in ``dsp_clk``, IRQ bits 0 and 1
+   * - ``frame_dropped``
+     - in
+     - 1
+     - one-cycle event in ``dsp_clk``, IRQ bit 4
+   * - ``slot_strobe``
+     - in
+     - 1
+     - slot strobe pad, synchronized inside
+   * - ``slot_count``
+     - out
+     - 32
+     - receiver slot count, binary
+   * - ``slot_cycle``
+     - out
+     - 16
+     - cycle within the slot, 0 to 61,439
+   * - ``slot_start``
+     - out
+     - 1
+     - high in the first cycle of every slot (``slot_cycle`` 0)
+   * - ``strobe_fault``
+     - out
+     - 1
+     - the current slot's strobe check failed (see Slot timer)
+   * - ``query_slot``
+     - in
+     - 4 x 32
+     - per beam, the receiver slot count to look up
+   * - ``query_params``
+     - out
+     - 4 x ``beam_params_t``
+     - per beam, the beam's part of the set in force at ``query_slot``
+   * - ``query_slot_offset``, ``query_effective_slot``
+     - out
+     - 4 x 32
+     - per beam, that set's slot offset and the slot at which it took effect
+   * - ``xcvr_spi_sclk``, ``xcvr_spi_mosi``, ``xcvr_spi_cs_n``
+     - out
+     - 2
+     - transceiver SPI pads (index 0 is A)
+   * - ``xcvr_spi_miso``
+     - in
+     - 2
+     - transceiver SPI MISO pads, synchronized inside
+   * - ``pattern_request``, ``pattern_on``
+     - in
+     - 2
+     - training-word requests of the two capture sides, in ``dsp_clk``
+   * - ``pattern_sent``
+     - out
+     - 2
+     - training word sent, one cycle
+   * - ``unit_address``
+     - out
+     - 6
+     - word offset in the window being accessed
+   * - ``unit_write_data``
+     - out
+     - 32
+     - write data
+   * - ``unit_write``, ``unit_read``
+     - out
+     - 4
+     - strobes, one per window (0 transceiver A, 1 transceiver B, 2 grid SRAM,
+       3 Ethernet)
+   * - ``unit_read_data``
+     - in
+     - 4 x 32
+     - read data, one word per window
+   * - ``unit_taken``
+     - out
+     - 4
+     - the word read from a window has been taken, one cycle, per window
+
+There is no separate Gray-coded slot count. Each capture side takes the binary
+``slot_count`` through its own ``gray_sync``, which Gray-codes it in
+``dsp_clk``. The Ethernet framer takes ``slot_count`` and ``slot_cycle`` and
+forms its quarter-slot time base from them (``eth_slot_time``), so a boundary
+that the timer moves is seen by the deadline check at once.
+
+SPI slave
+---------
+
+SCLK, MOSI and CS_N each pass through a two-flop synchronizer. A rising SCLK
+edge is detected in the cycle after the second flop first shows it. In that
+cycle the slave moves MISO on to its next bit, and in the next one it shifts
+in MOSI (which went through the same two flops) and updates its state. A
+transfer is active while the synchronized CS_N is low. At the end of the first
+byte the command is decoded (0x02 write, 0x03 read, anything else is ignored
+until CS_N rises). The next two bytes load the word address.
+
+A written word is put on the register bus two cycles after the detected edge
+of its last bit, and the address then increments. A word cut short by CS_N
+never reaches the bus. For a read, the word is fetched at the detected edge of
+the seventh bit of the byte before it (the dummy byte for the first word, the
+last byte of the previous word after that). The register bus returns it two
+cycles after the strobe, and the next detected rising edge, the one of the
+eighth bit, loads it into the MISO shift register with its MSB on the pin.
+This needs six ``dsp_clk`` cycles between rising edges (up to 20 MHz), and
+15 MHz gives eight.
+
+At the fetch the slave cannot know whether the master will clock the word at
+all, since the master may end the transaction after the word before. A fetch
+therefore has no side effect. When the seventh bit of a word's last byte has
+been sampled the word counts as taken. The slave then raises ``bus_taken`` for
+one cycle, with the word's address still on the bus and the word itself on
+``bus_taken_data``, and a clear-on-read register subtracts the count it
+returned (``regs_read_counter``, one cycle later, with an event in that cycle
+added in the next). An event between the fetch and the take is kept, and the
+word after the last one read, which the slave fetched ahead, is left alone.
+
+MISO timing at 15 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The master samples MISO on the rising edge of SCLK. A slave that changed MISO
+after the falling edge, as mode 0 usually has it, would not make it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - MISO after the falling edge
+     - MISO after the rising edge
+   * - SCLK edge that moves MISO, from the rising edge
+     - 33.3 ns
+     - 0
+   * - Input buffer (LVCMOS33)
+     - 0.97 ns
+     - 0.97 ns
+   * - Synchronizer and edge detection, 2 to 3 cycles
+     - 24.4 ns
+     - 16.3 to 24.4 ns
+   * - Output register and buffer (LVCMOS33)
+     - 3.2 ns
+     - 3.2 ns
+   * - MISO change after the rising edge, latest
+     - 61.9 ns
+     - 28.6 ns
+   * - Time left before the next rising edge (66.7 ns)
+     - 4.8 ns
+     - 38.1 ns
+
+With 1 ns of board delay (0.5 ns each way, assumed) the falling-edge scheme
+leaves 3.8 ns for the master's setup time, which is not enough. The slave
+therefore changes MISO on the rising edge that sampled the previous bit. MISO
+then changes 18 to 29 ns after that edge (the earliest case takes the fast
+corner of the buffers) and stays stable for at least 37 ns before the next
+rising edge. The 18 ns after the edge are the master's hold margin. The
+external timing budgets (SPI slave at 15 MHz) carry the same figures.
+
+A transfer must give the slave time to see each level. SCLK high and low must
+each last at least 16.3 ns (two cycles), a read needs its rising edges at
+least 48.8 ns (six cycles) apart, CS_N must fall at least 16.3 ns before
+the first rising SCLK edge and rise at least 16.3 ns after the last one, and it
+must stay high at least 16.3 ns between transfers. A 15 MHz master with half a
+period of lead and lag meets all of these.
+
+Register bus and unit windows
+-----------------------------
+
+The SPI slave holds the address and write data of an access until the next
+access, and raises one strobe for one cycle. The address decode is registered
+at the same edge as the address itself, from the slave's address counter, so
+no decode logic lies between the address register and the strobes. Every read
+returns its word to the slave at the end of the second cycle after the
+strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Addresses
+     - Not forwarded
+   * - 0, transceiver A
+     - 0x040 to 0x05F
+     - 0x044, 0x045, 0x048 to 0x04F (SPI master)
+   * - 1, transceiver B
+     - 0x060 to 0x07F
+     - 0x064, 0x065, 0x068 to 0x06F (SPI master)
+   * - 2, grid SRAM
+     - 0x100 to 0x13F
+     -
+   * - 3, Ethernet
+     - 0x140 to 0x17F
+     -
+
+``unit_address`` is the low six bits of the word address, so a transceiver
+window decodes bits 4:0 and sees bit 5 set for transceiver B. A unit registers
+its window as a module in ``dsp_clk`` that follows these rules:
+
+* A write is done in the cycle of ``unit_write``. ``unit_address`` and
+  ``unit_write_data`` are valid in that cycle and hold until the next access.
+* ``unit_read`` has no side effect, because the word may be a read-ahead
+  that the master never clocks. A clear-on-read register acts on
+  ``unit_taken``, when ``unit_address`` still holds its offset. It should keep
+  the count it returned at ``unit_read`` and subtract it, so that events in
+  between (up to 32 bit times) are kept.
+* ``unit_read_data`` must hold the word in the second cycle after
+  ``unit_read``. A register loaded at the end of the strobe cycle or of the
+  one after, or a register that follows ``unit_address`` every cycle (the
+  address holds), all work. Unused offsets should read zero.
+* A window whose unit is in reset must ignore writes and read zero.
+* Settings for a unit in another clock domain are held registers that the
+  unit takes only while it is idle or in reset (Clock and reset plan, Clock
+  crossings). Status from another domain reaches the window through
+  ``sync_bits`` for levels and ``gray_sync`` for counts. A count there cannot
+  be cleared by a read, so the window keeps the value it returned last and
+  reports the difference, or the register is documented as wrapping.
+
+System registers
+----------------
+
+STATUS bits 0 to 5 and 7 are levels from any domain and pass a two-flop
+synchronizer first, bit 6 is the inverse of ``strobe_fault``. IRQ_STATUS bits
+are set by their events and cleared by writing 1. An event in the cycle of the
+clearing write leaves its bit set. ``payload_irq_n`` follows IRQ_STATUS and
+IRQ_ENABLE one cycle later. The strobe fault event fires once per missing and
+once per misplaced strobe, the late-commit event once per accepted late
+commit.
+
+Slot timer
+----------
+
+The timer counts ``slot_cycle`` from 0 to 61,439 and then starts the next slot,
+incrementing ``slot_count``. ``dsp_clk`` is four times the reference, so the
+count matches the payload's slots exactly as long as the timer is aligned. The
+strobe only checks it.
+
+The strobe passes a two-flop synchronizer, and its rising edge is detected in
+the cycle after the second flop shows it high. The strobe is *in place* when
+it is detected while ``slot_cycle`` is 61,436, 61,437 or 61,438, which is the
+nominal cycle (61,437) give or take one. With an aligned strobe, the first
+cycle of the new slot begins 32.6 to 40.7 ns after the strobe's edge at the
+pin, plus the input buffer. The nominal detection lies two cycles before the
+last cycle of the slot because the slot end is a flop announced a cycle ahead,
+which the parameter sets need to keep their decisions off the boundary.
+
+* A slot whose window (those three cycles) passes without an in-place strobe
+  has a **missing** strobe, counted in the first cycle of the next slot.
+* A strobe detected anywhere else is **misplaced**.
+* Misplaced strobes are candidates for a new phase. A candidate is
+  *consistent* when it comes 61,439 to 61,441 cycles after the previous one.
+  When STROBE_CONTROL consecutive consistent candidates have been seen (0 acts
+  as 1), the timer ends the slot two cycles after the last of them, so that
+  this strobe becomes the nominal one. The slot in progress is cut short and
+  the count still increases by one.
+* An in-place strobe, or more than 61,441 cycles without a candidate, starts
+  the candidate count again. A stray periodic pulse therefore cannot pull the
+  timer away from a strobe that still arrives in place.
+
+For example, with the default of 3, a strobe that moves 700 cycles later for
+good gives three misplaced and three missing strobes, and the third moved
+strobe ends the slot. From the slot after, all checks pass again.
+
+``strobe_fault`` is set by a missing or a misplaced strobe and cleared in the
+first cycle of a slot whose window held an in-place strobe. A capture side
+copies it into the slot flags when it takes the slot's first sample, which
+comes after that first cycle. After reset ``strobe_fault`` is set and the
+first slots count missing and misplaced strobes until the timer has aligned.
+
+Parameter sets
+--------------
+
+The staging registers of the four beams are held in a 64-word LUT memory
+addressed by beam and offset, with the bits outside each field stored as zero.
+SLOT_OFFSET and SET_SLOT are flops. A write of 1 to SET_COMMIT starts this
+sequence:
+
+1. A free entry of the set memories is chosen (one that is neither waiting
+   nor in the history).
+2. The 36 staging words are copied into that entry, one per cycle. An SPI read
+   of a staging register takes the memory for one cycle and the copy waits.
+3. The waiting sets are scanned for one with the same effective slot (five
+   cycles).
+4. The set is decided: its effective slot is SET_SLOT, or the next slot if
+   SET_SLOT is not later than the current slot count (modulo 2**32, so a value
+   more than 2**31 slots ahead also counts as late). A waiting set with the
+   same effective slot is replaced. Otherwise the set joins the queue, or is
+   refused if four sets are waiting.
+
+The sequence takes about 45 cycles, a few more when a slot boundary falls
+within it. The next SPI word cannot arrive sooner than 32 bit times later
+(2.1 µs at 15 MHz), which is why the staging registers can be rewritten at
+once. A slot boundary restarts the scan, and the decision
+is never taken in the cycle of a boundary or the cycle before, so "a slot that
+has already started" is judged against a count that holds for the decision,
+and a set can never take effect at a slot whose lookups have already been
+answered.
+
+At each slot boundary the waiting set whose effective slot is the new slot
+count, if there is one, becomes the set in force. There can be at most one,
+because a second commit for the same slot replaces the first. SET_STATUS then
+shows the low 16 bits of its effective slot.
+
+The memories keep eight entries: up to four waiting sets and the sets in force
+at the current slot and the two before it (the history). A lookup answers as
+follows, for ``age = slot_count - query_slot`` modulo 2**32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``age``
+     - Answer
+   * - 0, 1 or 2
+     - the set in force at ``query_slot``
+   * - 3 to 2**31 - 1
+     - the oldest kept set (the one in force two slots ago)
+   * - 2**31 and above (a slot not reached yet)
+     - the set in force now
+
+A capture side queries a slot a few microseconds after its boundary, or many
+slots later after a capture gap, and in both cases asks for the slot the timer
+is in, so the history only matters for a slot whose first sample arrives more
+than a slot late. ``query_effective_slot`` lets the capture side advance the
+Doppler ramp over the slots since the set took effect. After reset, entry 0
+holds the staging defaults (the model's ``ParameterSet()``) with effective
+slot 0 and slot offset 0.
+
+Each side's two beams share one read port of the set memories and take it on
+alternate cycles. The slot difference is registered, then the entry, then the
+answer, so ``query_params``, ``query_slot_offset`` and
+``query_effective_slot`` stand from the fourth rising edge after the edge at
+which ``query_slot`` changed. The capture reader takes its answer
+``LOOKUP_CYCLES`` + 1 edges after it changes the query, so its default of 4
+is exactly enough and smaller values are not allowed.
+
+Transceiver SPI masters
+-----------------------
+
+Each transceiver has one master in mode 0, MSB first. It sends the mailbox
+word when the payload computer writes XCVR_SPI_COMMAND and the training words
+when its capture side asks for them. A waiting training request goes before a
+waiting mailbox word, and a word on the bus is always finished. The registers
+are listed in the receiver interface (Transceivers).
+
+A word of ``L`` bits (XCVR_SPI_CONTROL bits 5:0, 32 when larger, nothing sent
+when 0) goes out from bit ``L - 1`` of its register down to bit 0. CS_N falls
+with the first bit on MOSI a half period less one cycle before the first
+rising SCLK edge, MOSI changes two cycles after each falling edge, SCLK stays
+low for a half period after the last bit, and CS_N then stays high for a half
+period before the next word. The half period is XCVR_SPI_CONTROL bits 15:8 in
+``dsp_clk`` cycles (default 8, so SCLK is 7.68 MHz). Values below 3 act as 3,
+which leaves MOSI a cycle to settle before each rising edge. MISO goes through
+a two-flop synchronizer and is taken in the last cycle of each high phase, so
+the pin is sampled about two cycles before the falling edge. The bits read
+during a mailbox word are kept right-aligned in XCVR_SPI_READ_DATA.
+
+The training handshake follows the capture unit's description (Capture and
+Doppler pre-compensation, Handshake with the transceiver SPI master). A word
+starts when ``pattern_request`` is high and not yet answered, and
+``pattern_on`` then picks TRAINING_ON or TRAINING_OFF. ``pattern_sent`` pulses
+for one cycle a half period and one cycle after CS_N has risen, provided
+``pattern_request`` stayed high for the whole word. A request withdrawn during its word is not answered, so the next
+request gets a word of its own. A request is answered once and must fall
+before the next one. With a word length of 0 the request is answered at once
+and nothing is sent, which is the state after reset, so training keeps
+failing and retrying until the payload computer has set the word length and
+the two training words.
+
+The word registers are read from directly while a word is sent, so a register
+of a word on the bus must not be rewritten until XCVR_SPI_COMMAND shows the
+master idle.
+
+Resets
+------
+
+``register_reset`` comes from the core PLL lock only. While it is asserted the
+SPI slave takes no transfer and drives MISO low, and after it ends the slave
+waits for CS_N high before it takes the next transfer, so a transfer that
+spanned the end of the reset is skipped whole. The slot timer restarts at
+slot 0, cycle 0. The set memories are not reset, so the block refills the
+staging memory with its defaults (64 cycles) and copies them into entry 0
+(37 cycles). Lookups are valid from then on, long before any capture side can
+ask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or output
+     - After reset
+   * - RESET_CONTROL, ``soft_reset``
+     - 0, every domain released
+   * - IRQ_STATUS, IRQ_ENABLE
+     - 0, ``payload_irq_n`` high
+   * - STROBE_CONTROL
+     - 3
+   * - STROBE_STATUS
+     - 0, then counting from slot 0
+   * - SLOT_COUNT, ``slot_cycle``
+     - 0, and ``slot_start`` high in the first cycle
+   * - ``strobe_fault``, STATUS bit 6
+     - 1 and 0 until the first in-place strobe
+   * - Staging registers
+     - the interface defaults (frequency, ramp and LLR trim 0, OFFSET_STEP 500,
+       DRIFT_STEP 100, THRESHOLD 4096, SEARCH_CONTROL 0x107, LOOP_CONTROL 0x603)
+   * - SLOT_OFFSET, SET_SLOT
+     - 0
+   * - SET_STATUS
+     - 0, no waiting set, the defaults in force since slot 0
+   * - XCVR_SPI_CONTROL
+     - 0x0000_0800 (word length 0, half period 8)
+   * - TRAINING_ON, TRAINING_OFF, XCVR_SPI_WRITE_DATA, XCVR_SPI_READ_DATA
+     - 0
+   * - Transceiver SPI pins
+     - CS_N high, SCLK and MOSI low
+
+No other reset touches the block. A soft-reset bit held by the payload
+computer resets only the domain it names, and the window of a unit in reset
+reads zero.
+
+Resources and timing
+--------------------
+
+``make ooc-regs_unit`` synthesizes the block alone with ``synth_ecp5
+-nowidelut`` and places and routes it out of context with ``dsp_clk``
+constrained to 163.84 MHz. Its summary (``summary.txt`` in the OOC build
+folder) for seed 1 reads:
+
+.. code-block:: text
+
+   LUT positions (TRELLIS_COMB)           3536  83640   4%    47600     7%
+     LUT4 (synthesis)                     2070
+     CCU2C (synthesis)                    246
+     TRELLIS_DPR16X4 (synthesis)          140
+   Flip-flops (TRELLIS_FF)                2528  83640   3%
+   EBR (DP16KD)                           0     208     0%    122       0%
+   dsp_clk  dsp_clk  177.15    163.85          163.84      pass
+
+With ``OOC_SEED`` 2 and 4 the same netlist reached 169.18 and 177.49 MHz.
+Seed 3 reached 162.76 MHz and misses the target by 1.1 MHz, on a path from the
+SPI slave's write decision through its address register into the staging
+write. No seed has a hold violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - LUT4
+     - CCU2C
+     - LUT memory cells
+     - Flip-flops
+   * - SPI slave
+     - 137
+     - 8
+     - 0
+     - 223
+   * - Slot timer with its two counters
+     - 114
+     - 75
+     - 0
+     - 152
+   * - Parameter sets
+     - 935
+     - 107
+     - 140
+     - 1,549
+   * - Transceiver SPI masters, each
+     - 306
+     - 25
+     - 0
+     - 273
+   * - Decode, system registers, read multiplexer
+     - 272
+     - 6
+     - 0
+     - 58
+
+The plan allowed 1,800 LUTs and 2 EBR. The four lookups need an answer from
+any of eight entries within four cycles, which block RAM cannot give through
+its 36-bit ports, so the sets live in LUT memory (108 of the 140 cells) with
+registered outputs (852 of the flip-flops), and no EBR is used. The staging
+memory takes the other 32 cells and saves the wide read-back multiplexer of
+628 staging flip-flops. The per-module figures come from ``synth_ecp5
+-nowidelut`` of each module alone.
+
+Verification
+------------
+
+``python3 -m pytest model/tests/test_registers.py`` checks the queue model:
+the default set after reset, a set taking effect at its slot, late commits,
+refusal and its saturating count, replacement of a waiting set, the history
+and its edges, the SET_STATUS word, the wrap of the slot count, and random
+commit sequences against ``params.active_set``. All 15 tests pass.
+
+The block has no committed testbench yet. It was checked only in a quick
+bench outside the repository, in Verilator and in Icarus: transfers at 15 and
+20 MHz with the MISO change time, every system register, the windows and
+their taken strobes, reads that stop just before a clear-on-read register, a
+full set through staging and lookup, random commits and lookups against
+``ParameterQueue`` over five cases of 40 to 60 slots, commits ending around a
+slot boundary, the lookup latency, the strobe check and re-alignment, both SPI
+masters and their handshake, and resets with a transfer under way. A
+testbench can take what it needs from this document and the receiver
+interface.

@@ -1,0 +1,5 @@
+# Murphi models of the grid SRAM controller, outside CI
+
+.PHONY: model
+model:
+	$(MAKE) -C formal model

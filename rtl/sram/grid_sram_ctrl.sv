@@ -1,0 +1,1032 @@
+// Grid SRAM controller of one side. Coded words and close marks from the dsp
+// domain and read requests of the two beams from the loop domain cross in
+// asynchronous FIFOs to a sequencer in sram_clk, which runs the bus in write
+// and read bursts with an idle cycle at each change of direction, keeps the
+// written bits of the last 32 slots and pushes each read word into its beam's
+// return FIFO. The loop side decodes the words and answers every request with
+// exactly 72 elements, in order, also across a reset of either domain.
+module grid_sram_ctrl
+  import cetara_pkg::*;
+#(
+  parameter int READ_LATENCY = 6,          // op register to the push of its data
+  parameter int TURN_READ_WRITE = 1,       // idle cycles after a read before a write
+  parameter int TURN_WRITE_READ = 1,       // idle cycles after a write before a read
+  parameter int WRITE_BURST_MAX = 512,
+  parameter int WRITE_FIFO_DEPTH_LOG2 = 9,
+  parameter int REQUEST_FIFO_DEPTH_LOG2 = 2,
+  parameter int RETURN_FIFO_DEPTH_LOG2 = 8
+) (
+  // The common cells reset asynchronously and this unit synchronously, from
+  // the same synchronized resets.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic             dsp_clk,
+  input  logic             dsp_reset,
+  input  logic             sram_clk,
+  input  logic             sram_reset,
+  input  logic             loop_clk,
+  input  logic             loop_reset,
+  /* verilator lint_on SYNCASYNCNET */
+
+  // demodulator side
+  input  logic             write_valid,
+  output logic             write_ready,
+  input  logic             write_beam,
+  // slot counts are compared modulo 2**16, so only their low bits are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]      write_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]       write_symbol,
+  input  logic [9:0]       write_subcarrier,
+  input  logic [13:0]      write_i,
+  input  logic [13:0]      write_q,
+  input  logic             close_valid,
+  output logic             close_ready,
+  input  logic             close_beam,
+  input  logic [31:0]      close_slot,
+  input  logic [10:0]      close_written,
+
+  // bus side, towards grid_sram_io
+  output logic             bus_select,
+  output logic             bus_write,
+  output logic [18:0]      bus_address,
+  output logic [35:0]      bus_write_data,
+  output logic             bus_drive,
+  output logic             bus_output_disable,
+  input  logic [35:0]      bus_read_data,
+
+  // equalizer side, one requester per beam
+  input  logic [1:0]       request_valid,
+  output logic [1:0]       request_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0][31:0] request_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0][3:0]  request_symbol,
+  input  logic [1:0][9:0]  request_subcarrier,
+  output logic [1:0]       return_valid,
+  input  logic [1:0]       return_ready,
+  output logic [1:0][13:0] return_i,
+  output logic [1:0][13:0] return_q,
+  output logic [1:0][1:0]  return_status,
+  output logic [1:0][31:0] closed_slot_count
+);
+
+  localparam int ELEMENTS = 72;
+  localparam int SYMBOLS = 11;
+  localparam int RETURN_DEPTH = 1 << RETURN_FIFO_DEPTH_LOG2;
+  localparam int WRITE_WIDTH = 71;
+  localparam int REQUEST_WIDTH = 32;
+  localparam int RETURN_WIDTH = 38;
+  localparam int OWED_LIMIT = 2047 - ELEMENTS;
+
+  // codeword of the lap bit alone
+  localparam logic [35:0] LAP_CODEWORD = 36'h950000000;
+
+  // ---------------------------------------------------------------------------
+  // dsp domain: encode and merge into the write FIFO
+
+  logic [35:0]            write_code;
+  logic                   write_fifo_valid, write_fifo_ready;
+  logic [WRITE_WIDTH-1:0] write_fifo_data;
+  logic [12:0]            write_index;
+
+  secded_encode encoder (
+    .data({write_slot[5], write_q, write_i}),
+    .word(write_code)
+  );
+
+  assign write_index = {write_symbol, 9'd0} + {3'd0, write_symbol, 6'd0} + {3'd0, write_subcarrier};
+
+  // a close mark goes first, so it is never overtaken by the next slot
+  always_comb begin
+    write_fifo_data = '0;
+    write_fifo_data[WRITE_WIDTH-1] = close_valid;
+    if (close_valid) begin
+      write_fifo_data[69] = close_beam;
+      write_fifo_data[68:53] = close_slot[15:0];
+      write_fifo_data[52:37] = close_slot[31:16];
+      write_fifo_data[36:26] = close_written;
+    end else begin
+      write_fifo_data[69] = write_beam;
+      write_fifo_data[68:53] = write_slot[15:0];
+      write_fifo_data[52:49] = write_symbol;
+      write_fifo_data[48:36] = write_index;
+      write_fifo_data[35:0] = write_code;
+    end
+  end
+
+  // an element outside the grid is taken and discarded, so that its index
+  // cannot wrap onto another element
+  assign write_fifo_valid = close_valid
+                            | (write_valid & (write_symbol < 4'(SYMBOLS)) & (write_subcarrier < 10'd576));
+  assign close_ready = write_fifo_ready;
+  assign write_ready = write_fifo_ready & ~close_valid;
+
+  logic                   write_head_fifo_valid, write_head_fifo_ready;
+  logic [WRITE_WIDTH-1:0] write_head_fifo_data;
+
+  async_fifo #(.WIDTH(WRITE_WIDTH), .DEPTH_LOG2(WRITE_FIFO_DEPTH_LOG2)) write_fifo (
+    .wr_clk(dsp_clk), .wr_reset(dsp_reset),
+    .wr_valid(write_fifo_valid), .wr_ready(write_fifo_ready), .wr_data(write_fifo_data),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_used(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .rd_clk(sram_clk), .rd_reset(sram_reset),
+    .rd_valid(write_head_fifo_valid), .rd_ready(write_head_fifo_ready),
+    .rd_data(write_head_fifo_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // loop domain: requests
+
+  logic [1:0]                     request_fifo_ready;
+  logic [1:0]                     request_head_valid, request_head_ready;
+  logic [REQUEST_WIDTH-1:0]       request_head_data [2];
+  logic [1:0]                     return_fifo_ready;
+  logic [RETURN_FIFO_DEPTH_LOG2:0] return_fifo_used [2];
+  logic [1:0]                     return_push;
+  logic [RETURN_WIDTH-1:0]        return_push_data;
+  logic [1:0]                     return_head_valid, return_head_ready;
+  logic [RETURN_WIDTH-1:0]        return_head_data [2];
+  logic [1:0]                     generation_seen;
+  logic [1:0]                     request_accept;
+
+  for (genvar b = 0; b < 2; b++) begin : g_fifo
+    async_fifo #(.WIDTH(REQUEST_WIDTH), .DEPTH_LOG2(REQUEST_FIFO_DEPTH_LOG2)) request_fifo (
+      .wr_clk(loop_clk), .wr_reset(loop_reset),
+      .wr_valid(request_accept[b]), .wr_ready(request_fifo_ready[b]),
+      .wr_data({generation_seen, request_slot[b][15:0], request_symbol[b], request_subcarrier[b]}),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .wr_used(),
+      /* verilator lint_on PINCONNECTEMPTY */
+      .rd_clk(sram_clk), .rd_reset(sram_reset),
+      .rd_valid(request_head_valid[b]), .rd_ready(request_head_ready[b]),
+      .rd_data(request_head_data[b])
+    );
+
+    async_fifo #(.WIDTH(RETURN_WIDTH), .DEPTH_LOG2(RETURN_FIFO_DEPTH_LOG2)) return_fifo (
+      .wr_clk(sram_clk), .wr_reset(sram_reset),
+      .wr_valid(return_push[b]), .wr_ready(return_fifo_ready[b]), .wr_data(return_push_data),
+      .wr_used(return_fifo_used[b]),
+      .rd_clk(loop_clk), .rd_reset(loop_reset),
+      .rd_valid(return_head_valid[b]), .rd_ready(return_head_ready[b]),
+      .rd_data(return_head_data[b])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // crossings of the flush, the generation and the closed slots
+
+  logic       flush_start_request, flush_busy;
+  logic       ack_request, ack_ready;
+  logic [1:0] generation;
+  logic       need_flush, need_seen;
+  logic [31:0] published [2];
+  logic [1:0] published_valid, published_seen;
+  logic [31:0] closed_seen [2];
+
+  handshake_4phase flush_handshake (
+    .req_clk(loop_clk), .req_reset(loop_reset),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .req_start(flush_start_request), .req_done(), .req_busy(flush_busy),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .ack_clk(sram_clk), .ack_reset(sram_reset),
+    .ack_request(ack_request), .ack_ready(ack_ready)
+  );
+
+  gray_sync #(.WIDTH(2)) generation_sync (
+    .src_clk(sram_clk), .src_reset(sram_reset), .src_count(generation),
+    .dst_clk(loop_clk), .dst_reset(loop_reset), .dst_count(generation_seen)
+  );
+
+  sync_bits #(.WIDTH(1)) need_sync (.clk(loop_clk), .d(need_flush), .q(need_seen));
+
+  // The published count is never reset, so an sram reset does not make it
+  // jump; it only moves by one while its valid level is high.
+  for (genvar b = 0; b < 2; b++) begin : g_closed
+    gray_sync #(.WIDTH(32)) closed_sync (
+      .src_clk(sram_clk), .src_reset(1'b0), .src_count(published[b]),
+      .dst_clk(loop_clk), .dst_reset(loop_reset), .dst_count(closed_seen[b])
+    );
+
+    always_ff @(posedge loop_clk) begin
+      if (loop_reset) closed_slot_count[b] <= '0;
+      else if (published_seen[b]) closed_slot_count[b] <= closed_seen[b];
+    end
+  end
+
+  sync_bits #(.WIDTH(2)) published_sync (.clk(loop_clk), .d(published_valid), .q(published_seen));
+
+  // ---------------------------------------------------------------------------
+  // sram domain: write head queue
+
+  // Two registers sit between the FIFO's block RAM and the sequencer. The
+  // FIFO is read whenever a register is free, so the sequencer's pop never
+  // reaches the block RAM's enable in the same cycle.
+  (* ram_style = "logic" *) logic [WRITE_WIDTH-1:0] queue [2];
+  logic [1:0]  queue_full;
+  logic        queue_in, queue_out;
+  logic [WRITE_WIDTH-1:0] head_entry;
+
+  logic        head_valid, head_pop, head_load;
+  logic        head_close, head_beam;
+  logic [15:0] head_slot;
+  logic [31:0] head_close_slot;
+  logic [3:0]  head_symbol;
+  logic [12:0] head_index;
+  logic [35:0] head_code;
+  logic [10:0] head_written;
+
+  assign write_head_fifo_ready = ~queue_full[queue_in];
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_reset) begin
+      queue_full <= '0;
+      queue_in <= 1'b0;
+      queue_out <= 1'b0;
+    end else begin
+      if (write_head_fifo_valid && write_head_fifo_ready) begin
+        queue_full[queue_in] <= 1'b1;
+        queue_in <= ~queue_in;
+      end
+      if (head_load && queue_full[queue_out]) begin
+        queue_full[queue_out] <= 1'b0;
+        queue_out <= ~queue_out;
+      end
+    end
+  end
+
+  always_ff @(posedge sram_clk) begin
+    if (write_head_fifo_valid && write_head_fifo_ready) queue[queue_in] <= write_head_fifo_data;
+  end
+
+  // the head register is loaded from the queue whenever it is empty or popped
+  assign head_load = ~head_valid | head_pop;
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_reset) head_valid <= 1'b0;
+    else if (head_load) head_valid <= queue_full[queue_out];
+  end
+
+  always_ff @(posedge sram_clk) begin
+    if (head_load) head_entry <= queue[queue_out];
+  end
+
+  assign head_close = head_entry[70];
+  assign head_beam = head_entry[69];
+  assign head_slot = head_entry[68:53];
+  assign head_close_slot = {head_entry[52:37], head_entry[68:53]};
+  assign head_symbol = head_entry[52:49];
+  assign head_index = head_entry[48:36];
+  assign head_code = head_entry[35:0];
+  assign head_written = head_entry[36:26];
+
+  // ---------------------------------------------------------------------------
+  // sram domain: state
+
+  typedef enum logic [1:0] {MODE_IDLE, MODE_WRITE, MODE_READ} mode_t;
+
+  mode_t       mode;
+  logic [2:0]  since_read, since_write;
+  logic [9:0]  burst_writes;
+  logic        last_was_read, last_beam;
+
+  logic        burst_beam, burst_loading, burst_missing, burst_lap;
+  logic [1:0]  burst_generation;
+  logic [18:0] burst_address;
+  logic [6:0]  burst_count;
+  logic [10:0] burst_subcarrier;
+
+  logic [1:0]  last_closed_valid;
+  logic [31:0] last_closed [2];
+  logic [1:0]  tag_valid;
+  logic [15:0] tag [2];
+  logic [3:0]  run_symbol [2];
+  logic [9:0]  run_count [2];
+  logic [10:0] run_done [2];
+  logic [8:0]  pending [2];
+
+  logic        flushing;
+
+  // written bits, one row of 11 symbols per slot and beam
+  logic [10:0] written_rows [64];
+  logic        clearing;
+  logic [5:0]  clear_address;
+  logic        engine_busy, engine_beam;
+  logic        engine_plan, engine_place, engine_explicit, engine_previous_valid;
+  logic [31:0] engine_close_slot, engine_previous;
+  logic [10:0] engine_written;
+  logic [15:0] engine_gap, engine_distance;
+  logic [4:0]  engine_index;
+  logic        engine_first;
+  logic [5:0]  engine_steps;
+  logic [10:0] engine_mask;
+  logic [31:0] engine_target;
+  logic [31:0] swept [2];
+  logic [1:0]  publish_settling, publish_step, publish_jump, tracking, jump_needed, engine_finish;
+  logic [3:0]  publish_timer [2];
+  logic [6:0]  steps_added [2];
+  logic [6:0]  steps_done [2];
+  logic        engine_normal;
+
+  // read eligibility, registered per beam
+  logic [1:0]  eligible, eligible_fresh;
+  logic [1:0]  eligible_missing, eligible_lap;
+  logic [18:0] eligible_address [2];
+  logic [9:0]  eligible_subcarrier [2];
+
+  // read pipeline
+  logic [READ_LATENCY:1] stage_valid, stage_beam, stage_missing, stage_lap;
+  logic [1:0]            stage_generation [READ_LATENCY+1];
+
+  // write data delay
+  logic [35:0] op_data, delayed_data;
+  logic        delayed_valid;
+
+  // sequencer decisions
+  logic        op_select, op_write, op_read;
+  logic [18:0] op_address;
+  logic        issue, issue_missing;
+  logic [1:0]  pop_request;
+  logic        engine_start, count_write;
+  logic [1:0]  can_read;
+  logic        read_ok, pick, start_read, start_write;
+  mode_t       mode_next;
+
+  // ---------------------------------------------------------------------------
+  // sram domain: head decisions
+
+  logic        flush_start;
+  logic        busy_any;
+  logic [15:0] head_gap;
+  logic [10:0] close_mask;
+
+  assign flush_start = ack_request & ~flushing;
+  assign busy_any = engine_busy | engine_plan | engine_place | clearing;
+
+  logic [31:0] head_last_closed;
+  logic [15:0] head_tag;
+  logic [3:0]  head_run_symbol;
+
+  assign head_last_closed = last_closed[head_beam];
+  assign head_tag = tag[head_beam];
+  assign head_run_symbol = run_symbol[head_beam];
+  assign head_gap = head_slot - head_last_closed[15:0];
+
+  // The usual write belongs to the slot after the last closed one, which an
+  // equality test finds, registered a cycle ahead: for the queue's next entry
+  // when the head loads, else for the head itself. Any other write waits
+  // until the head has been still for two cycles, long enough for the
+  // registered subtraction that tells a stale write from an implied close.
+  logic [15:0] next_expected [2];
+  logic        next_beam;
+  logic [15:0] next_slot;
+  logic        queue_follows, head_follows_again, head_loaded, head_follows;
+  logic [1:0]  head_still, closed_still;
+  logic [15:0] gap_slow;
+  logic        known_slow, head_stale, head_implied;
+
+  assign next_beam = queue[queue_out][69];
+  assign next_slot = queue[queue_out][68:53];
+
+  always_ff @(posedge sram_clk) begin
+    for (int b = 0; b < 2; b++) next_expected[b] <= last_closed[b][15:0] + 16'd1;
+    queue_follows <= ~last_closed_valid[next_beam] | (next_slot == next_expected[next_beam]);
+    head_follows_again <= ~last_closed_valid[head_beam] | (head_slot == next_expected[head_beam]);
+    head_loaded <= head_load;
+    gap_slow <= head_gap;
+    known_slow <= last_closed_valid[head_beam];
+    head_stale <= known_slow & ((gap_slow == 16'd0) | gap_slow[15]);
+    head_implied <= known_slow & ~((gap_slow == 16'd0) | gap_slow[15]) & (gap_slow != 16'd1);
+    if (sram_reset || head_loaded || engine_place) head_still <= '0;
+    else if (head_still != 2'd3) head_still <= head_still + 2'd1;
+    if (sram_reset || engine_place) closed_still <= '0;
+    else if (closed_still != 2'd3) closed_still <= closed_still + 2'd1;
+  end
+
+  assign head_follows = head_loaded ? queue_follows : head_follows_again;
+
+  // the write being counted
+  logic        count_pending, count_beam;
+  logic [15:0] count_slot;
+  logic [3:0]  count_symbol;
+  logic [3:0]  count_run_symbol;
+  logic [9:0]  count_run_count;
+  logic [10:0] count_run_done, count_complete;
+  logic        count_same_slot, count_new_run;
+
+  // The slot and symbol tests are made at issue, taking the write still
+  // being counted into account.
+  logic count_forward, same_slot_next, same_symbol_next;
+
+  assign count_forward = count_pending && count_beam == head_beam;
+  assign same_slot_next = count_forward ? (count_slot == head_slot)
+                                        : (tag_valid[head_beam] && head_tag == head_slot);
+  assign same_symbol_next = count_forward ? (count_symbol == head_symbol) : (head_run_symbol == head_symbol);
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_reset) count_pending <= 1'b0;
+    else count_pending <= count_write;
+    if (count_write) begin
+      count_beam <= head_beam;
+      count_slot <= head_slot;
+      count_symbol <= head_symbol;
+      count_same_slot <= same_slot_next;
+      count_new_run <= ~same_slot_next | ~same_symbol_next;
+    end
+  end
+
+  assign count_run_symbol = run_symbol[count_beam];
+  assign count_run_count = run_count[count_beam];
+  assign count_run_done = run_done[count_beam];
+
+  always_comb begin
+    for (int d = 0; d < SYMBOLS; d++)
+      count_complete[d] = count_run_done[d]
+                          | (count_run_symbol == 4'(d) && count_run_count == 10'(SUBCARRIERS));
+  end
+
+  // a symbol is complete when one run of the beam's writes held all of it
+  logic [15:0] engine_tag;
+  logic [3:0]  engine_run_symbol;
+  logic [9:0]  engine_run_count;
+  logic [10:0] engine_run_done, engine_complete;
+
+  assign engine_tag = tag[engine_beam];
+  assign engine_run_symbol = run_symbol[engine_beam];
+  assign engine_run_count = run_count[engine_beam];
+  assign engine_run_done = run_done[engine_beam];
+
+  always_comb begin
+    for (int d = 0; d < SYMBOLS; d++)
+      engine_complete[d] = engine_run_done[d]
+                           | (engine_run_symbol == 4'(d) && engine_run_count == 10'(SUBCARRIERS));
+  end
+
+  // a close mark names its slot; a write whose slot is ahead implies the close
+  // of the slot before it, with nothing written
+  assign close_mask = (engine_explicit && tag_valid[engine_beam] && engine_tag == engine_close_slot[15:0])
+                      ? (engine_complete & engine_written) : 11'd0;
+
+  // ---------------------------------------------------------------------------
+  // sram domain: request heads
+
+  logic [1:0]       request_stale;
+  logic [RETURN_FIFO_DEPTH_LOG2:0] return_used [2];
+  logic [1:0]       eligible_next, missing_next;
+  logic [18:0] address_next [2];
+  logic [1:0]  lap_next;
+  logic [9:0]  first_next [2];
+  logic [15:0] head_age [2];
+
+  always_comb begin : request_heads
+    for (int b = 0; b < 2; b++) begin : per_beam
+      logic [15:0] slot;
+      logic [3:0]  symbol;
+      logic [9:0]  first;
+      logic [10:0] row;
+      logic        closed, too_old, written_bit;
+      logic [RETURN_FIFO_DEPTH_LOG2+1:0] committed;
+      logic [REQUEST_WIDTH-1:0] entry;
+
+      entry = request_head_data[b];
+      slot = entry[29:14];
+      symbol = entry[13:10];
+      first = entry[9:0];
+      lap_next[b] = slot[5];
+      first_next[b] = first;
+      request_stale[b] = request_head_valid[b] && entry[31:30] != generation;
+
+      head_age[b] = last_closed[b][15:0] - slot;
+      closed = last_closed_valid[b] & ~head_age[b][15];
+      too_old = |head_age[b][14:5];
+      row = written_rows[{slot[4:0], 1'(b)}];
+      written_bit = (symbol < 4'(SYMBOLS)) ? row[symbol] : 1'b0;
+      missing_next[b] = too_old | ~written_bit;
+      address_next[b] = {slot[4:0], 1'(b), ({symbol, 9'd0} + {3'd0, symbol, 6'd0} + {3'd0, first})};
+
+      // the level is a cycle old, so two places are kept spare
+      committed = {1'b0, return_used[b]} + (RETURN_FIFO_DEPTH_LOG2+2)'(pending[b]);
+      eligible_next[b] = request_head_valid[b] && !request_stale[b] && closed
+                         && return_fifo_ready[b]
+                         && committed <= (RETURN_FIFO_DEPTH_LOG2+2)'(RETURN_DEPTH - ELEMENTS - 2);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // sram domain: sequencer
+
+
+  always_comb begin
+    op_select = 1'b0;
+    op_write = 1'b0;
+    op_read = 1'b0;
+    op_address = burst_address;
+    issue = 1'b0;
+    issue_missing = 1'b0;
+    head_pop = 1'b0;
+    engine_start = 1'b0;
+    count_write = 1'b0;
+    pop_request = request_stale;
+    mode_next = mode;
+    pick = last_beam;
+    start_read = 1'b0;
+    start_write = 1'b0;
+
+    for (int b = 0; b < 2; b++)
+      can_read[b] = eligible[b] & eligible_fresh[b] & ~flushing & ~ack_request & ~need_flush;
+    read_ok = |can_read;
+
+    case (mode)
+      MODE_READ: begin
+        // a read issued in the cycle the flush starts is killed with the rest
+        if (flushing) begin
+          mode_next = MODE_IDLE;
+        end else if (burst_loading) begin
+          // the burst registers load from the picked beam's eligibility
+        end else if (burst_missing || since_write >= 3'(TURN_WRITE_READ)) begin
+          issue = 1'b1;
+          issue_missing = burst_missing | (burst_subcarrier >= 11'(SUBCARRIERS));
+          op_select = ~issue_missing;
+          op_read = ~issue_missing;
+          if (burst_count == 7'(ELEMENTS - 1)) mode_next = MODE_IDLE;
+        end
+      end
+
+      MODE_WRITE: begin
+        if (!head_valid || burst_writes == 10'(WRITE_BURST_MAX)) begin
+          mode_next = MODE_IDLE;
+        end else if (engine_plan || engine_place || closed_still < 2'd2) begin
+          // the flags are not yet those of the new last_closed
+        end else if (head_close) begin
+          if (!busy_any && !count_pending) begin
+            engine_start = 1'b1;
+            head_pop = 1'b1;
+          end
+        end else if (!head_follows && (head_still < 2'd3 || head_loaded)) begin
+          // wait for the slow flags
+        end else if (!head_follows && head_stale) begin
+          head_pop = 1'b1;
+        end else if (!head_follows && head_implied) begin
+          if (!busy_any && !count_pending) engine_start = 1'b1;
+        end else if (since_read >= 3'(TURN_READ_WRITE)) begin
+          op_select = 1'b1;
+          op_write = 1'b1;
+          op_address = {head_slot[4:0], head_beam, head_index};
+          head_pop = 1'b1;
+          count_write = 1'b1;
+        end
+      end
+
+      default: begin
+        if (head_valid && (last_was_read || !read_ok)) begin
+          mode_next = MODE_WRITE;
+          start_write = 1'b1;
+        end else if (read_ok) begin
+          pick = can_read[~last_beam] ? ~last_beam : last_beam;
+          mode_next = MODE_READ;
+          start_read = 1'b1;
+        end
+      end
+    endcase
+  end
+
+  // the picked request leaves its FIFO a cycle later, while the loading
+  // cycle uses its registered eligibility
+  logic [1:0] picked;
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_reset) picked <= '0;
+    else picked <= {start_read & pick, start_read & ~pick};
+  end
+
+  assign request_head_ready = pop_request | picked;
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_reset) begin
+      mode <= MODE_IDLE;
+      since_read <= 3'd7;
+      since_write <= 3'd7;
+      burst_writes <= '0;
+      last_was_read <= 1'b0;
+      last_beam <= 1'b1;
+      burst_beam <= 1'b0;
+      burst_loading <= 1'b0;
+      burst_missing <= 1'b0;
+      burst_lap <= 1'b0;
+      burst_generation <= '0;
+      burst_address <= '0;
+      burst_count <= '0;
+      burst_subcarrier <= '0;
+    end else begin
+      mode <= mode_next;
+      since_read <= op_read ? 3'd0 : (since_read == 3'd7 ? 3'd7 : since_read + 3'd1);
+      since_write <= op_write ? 3'd0 : (since_write == 3'd7 ? 3'd7 : since_write + 3'd1);
+
+      if (start_write) begin
+        burst_writes <= '0;
+        last_was_read <= 1'b0;
+      end else if (count_write) begin
+        burst_writes <= burst_writes + 10'd1;
+      end
+
+      burst_loading <= start_read;
+      if (start_read) begin
+        last_was_read <= 1'b1;
+        last_beam <= pick;
+        burst_beam <= pick;
+        burst_generation <= generation;
+      end
+
+      // loading and issue happen only in a read burst, never with start_read
+      if (burst_loading) begin
+        burst_missing <= eligible_missing[burst_beam];
+        burst_lap <= eligible_lap[burst_beam];
+        burst_address <= eligible_address[burst_beam];
+        burst_count <= '0;
+        burst_subcarrier <= {1'b0, eligible_subcarrier[burst_beam]};
+      end else if (issue) begin
+        burst_address[12:0] <= burst_address[12:0] + 13'd1;
+        burst_count <= burst_count + 7'd1;
+        burst_subcarrier <= burst_subcarrier + 11'd1;
+      end
+    end
+  end
+
+  // eligibility of each request head, one cycle behind; a pop, a close or a
+  // flush makes it stale for a cycle
+  always_ff @(posedge sram_clk) begin
+    if (sram_reset) begin
+      eligible <= '0;
+      eligible_fresh <= '0;
+    end else begin
+      eligible <= eligible_next;
+      for (int b = 0; b < 2; b++)
+        eligible_fresh[b] <= ~pop_request[b] & ~picked[b] & ~engine_start & ~busy_any & ~flush_start;
+    end
+  end
+
+  always_ff @(posedge sram_clk) begin
+    for (int b = 0; b < 2; b++) return_used[b] <= return_fifo_used[b];
+    eligible_missing <= missing_next;
+    for (int b = 0; b < 2; b++) begin
+      eligible_address[b] <= address_next[b];
+      eligible_lap[b] <= lap_next[b];
+      eligible_subcarrier[b] <= first_next[b];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // sram domain: closes, counts and written bits
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_reset) begin
+      last_closed_valid <= '0;
+      tag_valid <= '0;
+      published_valid <= '0;
+      publish_settling <= '0;
+      tracking <= '0;
+      jump_needed <= '0;
+      for (int b = 0; b < 2; b++) begin
+        last_closed[b] <= '0;
+        tag[b] <= '0;
+        run_symbol[b] <= '0;
+        run_count[b] <= '0;
+        run_done[b] <= '0;
+        swept[b] <= '0;
+        publish_timer[b] <= '0;
+        steps_added[b] <= '0;
+        steps_done[b] <= '0;
+      end
+      engine_busy <= 1'b0;
+      engine_plan <= 1'b0;
+      engine_place <= 1'b0;
+      engine_beam <= 1'b0;
+      engine_index <= '0;
+      engine_steps <= '0;
+      engine_mask <= '0;
+      engine_target <= '0;
+      clearing <= 1'b1;
+      clear_address <= '0;
+    end else begin
+      // a close is planned over two cycles, then the sweep writes one row of
+      // written bits per cycle and the target's row last
+      if (engine_start) begin
+        engine_plan <= 1'b1;
+        engine_beam <= head_beam;
+        engine_explicit <= head_close;
+        engine_close_slot <= head_close_slot;
+        engine_gap <= head_gap - 16'd1;
+        engine_previous <= head_last_closed;
+        engine_previous_valid <= last_closed_valid[head_beam];
+        engine_written <= head_written;
+      end
+
+      // the mask is taken from the run counters, which no write moves while
+      // the close is planned
+      if (engine_plan) begin
+        engine_mask <= close_mask;
+        tag_valid[engine_beam] <= 1'b0;
+        engine_plan <= 1'b0;
+        engine_place <= 1'b1;
+        if (engine_explicit) begin
+          engine_target <= engine_close_slot;
+          engine_distance <= engine_close_slot[15:0] - engine_previous[15:0];
+        end else begin
+          engine_target <= engine_previous + {16'd0, engine_gap};
+          engine_distance <= engine_gap;
+        end
+      end
+
+      // the sweep runs down from the target's row, which gets the mask
+      if (engine_place) begin
+        engine_place <= 1'b0;
+        engine_busy <= 1'b1;
+        engine_first <= 1'b1;
+        engine_normal <= engine_previous_valid && engine_distance != 16'd0 && engine_distance <= 16'd32;
+        engine_steps <= (engine_previous_valid && engine_distance != 16'd0 && engine_distance <= 16'd32)
+                        ? engine_distance[5:0] : 6'd32;
+        engine_index <= engine_target[4:0];
+        last_closed[engine_beam] <= engine_target;
+        last_closed_valid[engine_beam] <= 1'b1;
+      end
+
+      if (engine_busy) begin
+        engine_first <= 1'b0;
+        engine_index <= engine_index - 5'd1;
+        engine_steps <= engine_steps - 6'd1;
+        if (engine_steps == 6'd1) begin
+          engine_busy <= 1'b0;
+          swept[engine_beam] <= engine_target;
+        end
+      end
+
+      // a write is counted in the cycle after it is issued
+      if (count_pending) begin
+        tag_valid[count_beam] <= 1'b1;
+        tag[count_beam] <= count_slot;
+        if (count_new_run) begin
+          run_symbol[count_beam] <= count_symbol;
+          run_count[count_beam] <= 10'd1;
+        end else if (count_run_count != 10'd1023) begin
+          run_count[count_beam] <= count_run_count + 10'd1;
+        end
+        if (!count_same_slot)
+          run_done[count_beam] <= '0;
+        else if (count_new_run)
+          run_done[count_beam] <= count_complete;
+      end
+
+      if (clearing) begin
+        clear_address <= clear_address + 6'd1;
+        if (clear_address == 6'd63) clearing <= 1'b0;
+      end
+
+      // The count steps by one while valid, once for every slot a normal
+      // close moved on. Any other change first drops valid for eight cycles,
+      // longer than the loop side needs to see it, then jumps and settles for
+      // eight more before valid rises again.
+      for (int b = 0; b < 2; b++) begin
+        // a close adds the slots it moved on, at most 32, and they are
+        // stepped off one per cycle long before the next close adds more
+        if (engine_finish[b]) begin
+          if (tracking[b] && engine_normal) steps_added[b] <= steps_added[b] + {1'b0, engine_distance[5:0]};
+          else jump_needed[b] <= 1'b1;
+        end
+        if (publish_step[b]) steps_done[b] <= steps_done[b] + 7'd1;
+
+        if (publish_timer[b] != 4'd0) begin
+          publish_timer[b] <= publish_timer[b] - 4'd1;
+        end else if (publish_settling[b]) begin
+          publish_settling[b] <= 1'b0;
+          published_valid[b] <= 1'b1;
+        end else if (jump_needed[b] && published_valid[b]) begin
+          published_valid[b] <= 1'b0;
+          tracking[b] <= 1'b0;
+          publish_timer[b] <= 4'd8;
+        end else if (publish_jump[b]) begin
+          jump_needed[b] <= 1'b0;
+          tracking[b] <= 1'b1;
+          steps_added[b] <= steps_done[b];
+          publish_settling[b] <= 1'b1;
+          publish_timer[b] <= 4'd8;
+        end
+      end
+    end
+  end
+
+  // The publisher reacts to a finished sweep a cycle later. Its step is
+  // decided a cycle ahead from registers, at most every other cycle, so the
+  // decision never sees a count that a step is just changing.
+  always_ff @(posedge sram_clk) begin
+    for (int b = 0; b < 2; b++) begin
+      engine_finish[b] <= !sram_reset && engine_busy && engine_steps == 6'd1 && engine_beam == 1'(b);
+      publish_step[b] <= !sram_reset && published_valid[b] && publish_timer[b] == 4'd0
+                         && !publish_settling[b] && !jump_needed[b] && !engine_finish[b]
+                         && !publish_step[b] && steps_added[b] != steps_done[b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      publish_jump[b] = jump_needed[b] && !published_valid[b] && publish_timer[b] == 4'd0
+                        && !publish_settling[b] && !engine_finish[b];
+    end
+  end
+
+  // the published count itself has no reset
+  always_ff @(posedge sram_clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (publish_jump[b])
+        published[b] <= swept[b];
+      else if (publish_step[b])
+        published[b] <= published[b] + 32'd1;
+    end
+  end
+
+  always_ff @(posedge sram_clk) begin
+    if (clearing) written_rows[clear_address] <= '0;
+    else if (engine_busy) written_rows[{engine_index, engine_beam}] <= engine_first ? engine_mask : '0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // sram domain: flush
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_reset) begin
+      flushing <= 1'b0;
+      generation <= '0;
+      need_flush <= 1'b1;
+    end else begin
+      flushing <= ack_request;
+      if (flush_start) generation <= generation + 2'd1;
+      if (ack_ready && ack_request) need_flush <= 1'b0;
+    end
+  end
+
+  // every read in flight is killed when the flush starts, so the
+  // acknowledge can follow at once
+  assign ack_ready = flushing;
+
+  // ---------------------------------------------------------------------------
+  // sram domain: bus registers, read pipeline and pushes
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_reset) begin
+      bus_select <= 1'b0;
+      bus_write <= 1'b0;
+      delayed_valid <= 1'b0;
+      bus_drive <= 1'b0;
+      bus_output_disable <= 1'b0;
+    end else begin
+      bus_select <= op_select;
+      bus_write <= op_write;
+      delayed_valid <= bus_write;
+      bus_drive <= delayed_valid;
+      bus_output_disable <= bus_write | delayed_valid;
+    end
+  end
+
+  always_ff @(posedge sram_clk) begin
+    bus_address <= op_address;
+    op_data <= head_code;
+    delayed_data <= op_data;
+    bus_write_data <= delayed_data;
+  end
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_reset || flush_start) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[READ_LATENCY-1:1], issue};
+    end
+  end
+
+  always_ff @(posedge sram_clk) begin
+    stage_beam <= {stage_beam[READ_LATENCY-1:1], burst_beam};
+    stage_missing <= {stage_missing[READ_LATENCY-1:1], issue_missing};
+    stage_lap <= {stage_lap[READ_LATENCY-1:1], burst_lap};
+    stage_generation[1] <= burst_generation;
+    for (int i = 2; i <= READ_LATENCY; i++) stage_generation[i] <= stage_generation[i-1];
+  end
+
+  // the expected lap is added to the word, so the lap compare happens after
+  // the decoder and a single error in the lap bit is still corrected
+  always_comb begin : push
+    logic [35:0] word;
+    word = stage_missing[READ_LATENCY] ? LAP_CODEWORD
+         : (bus_read_data ^ (stage_lap[READ_LATENCY] ? LAP_CODEWORD : 36'd0));
+    return_push_data = {stage_generation[READ_LATENCY], word};
+    for (int b = 0; b < 2; b++)
+      return_push[b] = stage_valid[READ_LATENCY] && stage_beam[READ_LATENCY] == 1'(b);
+  end
+
+  always_ff @(posedge sram_clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (sram_reset || flush_start) pending[b] <= '0;
+      else pending[b] <= pending[b] + 9'(issue && burst_beam == 1'(b)) - 9'(return_push[b]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // loop domain: requests, abandons and returns
+
+  logic [1:0]  generation_previous;
+  logic        generation_change, abandon;
+  logic [10:0] owed [2];
+  logic [10:0] missing_owed [2];
+
+  assign generation_change = generation_seen != generation_previous;
+  assign flush_start_request = need_seen & ~flush_busy;
+  assign abandon = generation_change | flush_start_request;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      request_ready[b] = ~loop_reset & ~flush_busy & ~need_seen & request_fifo_ready[b]
+                         & ({1'b0, owed[b]} + {1'b0, missing_owed[b]} <= 12'(OWED_LIMIT));
+      request_accept[b] = request_valid[b] & request_ready[b];
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_return
+    logic [28:0] data;
+    logic        corrected, uncorrectable;
+    logic        load, take_missing, take_real, drop;
+    logic        word_valid, word_consume;
+    logic [RETURN_WIDTH-1:0] word;
+    logic        out_valid;
+    logic [13:0] out_i, out_q;
+    logic [1:0]  out_status;
+
+    // the FIFO's block RAM output is slow, so the word is registered first
+    assign return_head_ready[b] = ~word_valid | word_consume;
+
+    always_ff @(posedge loop_clk) begin
+      if (loop_reset) word_valid <= 1'b0;
+      else if (return_head_ready[b]) word_valid <= return_head_valid[b];
+    end
+
+    always_ff @(posedge loop_clk) begin
+      if (return_head_ready[b]) word <= return_head_data[b];
+    end
+
+    secded_decode decoder (
+      .word(word[35:0]),
+      .data(data),
+      .corrected(corrected),
+      .uncorrectable(uncorrectable)
+    );
+
+    assign load = ~out_valid | return_ready[b];
+    assign take_missing = load & (missing_owed[b] != 11'd0);
+    assign drop = word_valid & (flush_busy | word[37:36] != generation_seen | owed[b] == 11'd0);
+    assign take_real = load & ~take_missing & word_valid & ~drop & ~abandon;
+    assign word_consume = drop | take_real;
+
+    always_ff @(posedge loop_clk) begin
+      if (loop_reset) begin
+        out_valid <= 1'b0;
+        owed[b] <= '0;
+        missing_owed[b] <= '0;
+      end else begin
+        if (take_missing) begin
+          out_valid <= 1'b1;
+          out_status <= ELEMENT_MISSING;
+          out_i <= '0;
+          out_q <= '0;
+        end else if (take_real) begin
+          out_valid <= 1'b1;
+          if (uncorrectable) begin
+            out_status <= ELEMENT_UNCORRECTABLE;
+            out_i <= '0;
+            out_q <= '0;
+          end else if (data[28]) begin
+            out_status <= ELEMENT_MISSING;
+            out_i <= '0;
+            out_q <= '0;
+          end else begin
+            out_status <= corrected ? ELEMENT_CORRECTED : ELEMENT_OK;
+            out_i <= data[13:0];
+            out_q <= data[27:14];
+          end
+        end else if (load) begin
+          out_valid <= 1'b0;
+        end
+
+        owed[b] <= (abandon ? 11'd0 : owed[b]) + (request_accept[b] ? 11'(ELEMENTS) : 11'd0)
+                   - 11'(take_real);
+        missing_owed[b] <= missing_owed[b] + (abandon ? owed[b] : 11'd0) - 11'(take_missing);
+      end
+    end
+
+    assign return_valid[b] = out_valid;
+    assign return_i[b] = out_i;
+    assign return_q[b] = out_q;
+    assign return_status[b] = out_status;
+  end
+
+  always_ff @(posedge loop_clk) begin
+    if (loop_reset) generation_previous <= '0;
+    else generation_previous <= generation_seen;
+  end
+
+endmodule
