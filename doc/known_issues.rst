@@ -132,3 +132,39 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   (``test_deadline_after_reset_in_mid_quarter``, an expected failure).
 * The grid SRAM controller has no unit testbench yet. Its unit document
   (Verification rules) lists what one must cover.
+* The PLL lock outputs go straight to the reset synchronizers, without the
+  1,024-cycle lock filter of the clock and reset plan (Resets). The PLL models
+  start their outputs at lock, so no clock edge ever meets a reset that is high
+  from time zero, and in a two-state simulation the asynchronous resets never
+  act: registers start at 0 instead of their reset values, and
+  TRAINING_PATTERN is 0, so training never passes its check. The top-level
+  testbench stops both references for about 1 us soon after power-up, so
+  that both PLLs lose lock once and every reset sees an edge. With
+  ``+reference_dropout=0`` the run fails to lock.
+* The demodulator drops a data element whose grid SRAM write coincides with
+  the other beam's close mark, because the SRAM takes the close mark first
+  (Grid SRAM controller, Writes and written bits) while the demodulator never
+  holds an element (OFDM demodulator). The last data element of the side's
+  second beam meets the first beam's close mark in every slot, so symbol 13 of
+  beams 1 and 3 is never counted as written: each of their candidates carries
+  72 erased elements and the erased flag, and the summary 72 missing
+  elements. The top-level scenarios ``one_per_beam``, ``full_load``,
+  ``parameter_changes``, ``strobe_faults`` and ``loop_reset`` fail on those
+  frames and are expected failures.
+* Transceiver B's registers (0x060 to 0x067) read 0 and ignore writes, because
+  ``capture_registers`` decodes its window from address bits 5:3, which are
+  100 for side B. SAMPLE_OFFSET and TRAINING_PATTERN of B cannot be set. The
+  top-level scenario ``register_map`` is an expected failure.
+* The grid SRAM controller of one side uses about 2,950 LUT positions
+  (``TRELLIS_COMB`` after an out-of-context placement, from 1,880 LUT4, 311
+  CCU2C and 40 distributed-RAM slices in ``synth_ecp5``) and 6 EBR, against
+  the 1,600 LUTs and 4 EBR planned per side. The five FIFOs take about 470
+  positions and the two SECDED decoders about 400. The return FIFOs need two
+  EBR each because a word with its generation is 38 bits wide. The breakdown
+  is in the unit document.
+* The grid SRAM controller's ``sram_clk`` reaches 163 to 173 MHz out of
+  context on four seeds, short of the 205 MHz aimed at (a third above 153.6
+  MHz). The registered read eligibility and the ``async_fifo`` paths (its
+  block RAM output, write enable and fill level) set the limit. An output
+  register option in ``async_fifo`` and a second eligibility stage are the
+  fixes in view. ``dsp_clk`` and ``loop_clk`` meet their aims.

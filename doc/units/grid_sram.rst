@@ -55,12 +55,12 @@ offer a beam's close mark after the last element of that slot and beam and
 before the first element of its next slot. Elements must not be repeated.
 An element with ``d`` above 10 or ``m`` above 575 is taken and discarded.
 
-The sram side counts what it really writes. For each beam it keeps the slot
-of the current writes (16 bits) and a run counter. A run is an uninterrupted
-sequence of writes of the beam to one symbol of one slot (the other beam's
-writes may come in between). A symbol counts as written when one run held
-exactly 576 writes of it and the close mark's ``close_written`` bit for it is
-set. So an element that the demodulator dropped, one lost in a FIFO flush, or
+The sram side counts what it really writes. For each beam it keeps the low
+six bits of the slot of the current writes and a run counter. A run is an
+uninterrupted sequence of writes of the beam to one symbol of one slot (the
+other beam's writes may come in between). A symbol counts as written when one
+run held exactly 576 writes of it and the close mark's ``close_written`` bit
+for it is set. So an element that the demodulator dropped, one lost in a FIFO flush, or
 one written twice leaves its whole symbol unwritten.
 
 The written bits are one row of 11 bits per slot and beam (64 rows of
@@ -71,8 +71,9 @@ to 32 slots after the beam's last closed slot, those slots are swept. Otherwise
 (the first close after an sram reset, a repeated close, or a jump of more than
 32 slots) all 32 rows of the beam are swept, which clears every other slot.
 
-Slot counts are compared modulo 2\ :sup:`16`. A write is checked against the
-beam's last closed slot ``c``:
+Slot counts are compared modulo 2\ :sup:`16`, so a write, close or request
+more than 32,767 slots (16 s) away from the beam's last closed slot is outside
+the contract. A write is checked against the beam's last closed slot ``c``:
 
 .. list-table::
    :header-rows: 1
@@ -95,12 +96,14 @@ swept.
 
 The controller publishes each beam's last closed slot in ``loop_clk`` as
 ``closed_slot_count``. Its 32-bit source register in ``sram_clk`` has no reset
-and crosses by ``gray_sync``. It moves by one per cycle while a valid level is
-high. Any other change drops the level for eight cycles, loads the new value
-and raises the level eight cycles later, and the loop side holds its last value
-while the level is low. So the published count never runs ahead of the swept
-rows, holds its old value through an sram reset until the first close after
-it, and reads zero for up to four loop cycles after a loop reset.
+and crosses by ``gray_sync``. While a valid level is high it steps by one, at
+most every other cycle, once for each slot that a normal close moved on. Any
+other change (the first close after an sram reset, or a close more than 32
+slots on) drops the level for eight cycles, loads the new value and raises
+the level eight cycles later, and the loop side holds its last value while
+the level is low. So the published count never runs ahead of the swept rows,
+holds its old value through an sram reset until the first close after it, and
+reads zero for up to four loop cycles after a loop reset.
 
 Reads
 -----
@@ -186,7 +189,7 @@ controller:
    * - Edge
      - Event
    * - ``c + 1``
-     - ODDRX1F launches address, ``CE_N`` and ``WE_N``; the SRAM registers
+     - ODDRX1F launches address, ``CE_N`` and ``WE_N``, and the SRAM registers
        them half a period later on its inverted clock
    * - ``c + 1``, ``c + 2``
      - ``OE_N`` launched high for a write (``bus_output_disable``)
@@ -278,7 +281,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Read of slot ``n`` before its close mark
-     - Held until the close is swept; the data are then complete
+     - Held until the close is swept, and the data are then complete
    * - Read of slot ``n`` while slot ``n + 32`` is written
      - Elements already overwritten come back missing (lap), the others good
    * - Read of slot ``n`` after slot ``n + 32`` closed
@@ -286,13 +289,13 @@ Where requests meet
    * - Writes of ``n + 64`` after the closes of ``n + 1`` to ``n + 63`` were
        lost
      - The write closes them first, so slot ``n`` is 63 slots old and reads
-       as missing; the lap bit alone would not tell the two apart
+       as missing, where the lap bit alone would not tell the two apart
    * - Close mark while writes of its slot are in the FIFO
      - The close is behind them in the FIFO and counts them
    * - Write after its slot's close
      - Discarded
    * - Both beams ready to read in the same cycle
-     - The beam not served last goes first; each beam's returns stay in order
+     - The beam not served last goes first, and each beam's returns stay in order
    * - Read waiting while writes keep coming
      - At most one write burst (512 writes) goes ahead of it
 
@@ -458,42 +461,43 @@ that all reads are eventually answered.
    * - ``messages_data``
      - none, elements may be dropped
      - 10,415,472
-     - 72
+     - 132
    * - ``messages_loop2``
      - two loop
      - 4,443,021
-     - 46
+     - 56
    * - ``messages_sram2``
-     - two sram, slots 0 and 1, one read per beam
-     - 22,417,125
-     - 204
+     - two sram, slots 0 and 1, one element per symbol
+     - 10,594,321
+     - 101
    * - ``messages_loop_sram``
-     - loop and sram, slots 0 and 1, one read per beam
-     - 24,647,255
-     - 253
+     - loop and sram, slots 0 and 1, one element per symbol
+     - 15,841,898
+     - 157
    * - ``messages_dsp_sram``
-     - dsp and sram, one read per beam
-     - RUN_DSP_SRAM
-     -
+     - dsp and sram, one element per symbol, one read per beam
+     - 1,322,073
+     - 15
    * - ``messages_dsp_loop``
      - dsp and loop, one read per beam
-     - RUN_DSP_LOOP
-     -
+     - 736,887
+     - 7
    * - ``messages_dsp2``
      - two dsp
      - 380,479
      - 3
    * - ``pipeline_traffic``
      - none
-     - 112,928
-     - 52
+     - 127,704
+     - 65
    * - ``pipeline_flush``
      - one flush, one read per beam
-     - 351,308
-     - 131
+     - 402,002
+     - 134
 
-The times are from one ``make model`` run on two threads, under a five-minute
-limit each.
+The figures are from one ``make model`` run (18 minutes in all, with the
+machine shared), two threads per run and a five-minute limit on each. The
+pipeline runs include the liveness proof, which takes most of their time.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -514,8 +518,8 @@ Each counterexample below changed the design, and each is a directed test in
        first.
      - A read burst starts only while its return FIFO accepts writes, and
        requests carry the generation.
-   * - Writes of slot 2 arrive after a dsp reset lost the closes of slot 1;
-       slot 0 (same lap) is still the last closed slot and reads slot 2's
+   * - Writes of slot 2 arrive after a dsp reset lost the close of slot 1.
+       Slot 0 (same lap) is still the last closed slot and reads slot 2's
        data as its own.
      - A write of a later slot closes the slots before it.
    * - The sram side cuts a burst short for a flush request that falls before
@@ -562,7 +566,7 @@ message.
    * - The generation changes at the acknowledge
      - deadlock
    * - Reads in flight survive the flush start
-     - unexpected return; stale return pushed (pipeline model)
+     - unexpected return, and stale return pushed in the pipeline model
    * - One-bit generation
      - unexpected return
    * - No idle cycle from a read to a write
@@ -578,14 +582,17 @@ What the models leave out
 The message model gives each element its own slot value instead of I and Q
 and no errors, so SECDED is left to the Python tests. It has one slot of
 history, at most two resets of any kind per run, and two or three slots. The
-runs with sram resets read one slot per beam. Levels crossing in the same
+runs with an sram reset have one element per symbol, so the order inside a
+request is checked only in the other runs, and the runs with a dsp reset read
+one slot per beam. Levels crossing in the same
 direction keep their order, which stands for the synchronizers' bounded
 latency: a level that changes at a reset reaches the other side before the
 FIFOs that the reset closed reopen, which takes at least three plus three
 cycles. Elements are dropped only in ``messages_data``. The pipeline model has
 one FIFO entry per request, a one-cycle close sweep, no resets and at most one
-flush. Published counts, the run counters and the two-cycle close planning
-are not modelled.
+flush. The published counts, the run counters, the write queue with its
+registered flags and the two-cycle close planning are not modelled. The
+Python tests and the self-check cover them.
 
 Verification rules
 ------------------
@@ -618,4 +625,54 @@ early it reported contention. It is not part of the repository.
 Resources and timing
 --------------------
 
-RESOURCES_AND_TIMING
+``synth_ecp5`` maps the controller with its FIFOs and both decoders to 1,880
+LUT4, 311 CCU2C, 40 distributed-RAM slices, 2,046 flip-flops and 6 EBR. After
+placement that is 2,952 LUT positions (``TRELLIS_COMB``) against the 1,600 of
+the plan, and 6 EBR against 4. The five FIFOs take about 470 positions and the
+two decoders about 400 (each decoder alone synthesizes to 202 LUT4). The two
+return FIFOs need two EBR each, because a word with its generation is 38 bits
+wide. ``grid_sram_io`` maps to 59 ODDRX1F, 37 IDDRX1F, 37 DELAYF, 4 LUT4 and
+one flip-flop, with the data pins left as tristate buffers for the top level.
+
+The controller was placed and routed alone out of context
+(``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context
+--lpf-allow-unconstrained``, the last option only because the unit has no
+pins) with each clock constrained a third above its frequency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Constraint
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``dsp_clk`` (122.88 MHz)
+     - 164 MHz
+     - 219.9
+     - 197.8
+     - 212.3
+     - 210.4
+   * - ``sram_clk`` (153.6 MHz)
+     - 205 MHz
+     - 173.4
+     - 163.1
+     - 164.7
+     - 173.0
+   * - ``loop_clk`` (76.8 MHz)
+     - 102 MHz
+     - 114.9
+     - 115.6
+     - 120.6
+     - 123.9
+
+``sram_clk`` misses the third and keeps 6 to 13% above its frequency. The
+longest paths are the registered read eligibility (a request head through the
+written-bit RAM and the slot age, about 6 ns), the return FIFOs' write enable
+and fill level inside ``async_fifo``, and the write FIFO's block RAM output,
+whose clock-to-out alone is 4.26 ns. Reaching 205 MHz would need an output
+register in ``async_fifo`` and a second eligibility stage. The earlier states
+of the sequencer reached 105 to 153 MHz. What changed was that every decision
+now starts from registers (the write head and its flags, the picked request,
+the close plan in two cycles, the publisher's steps).

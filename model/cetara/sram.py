@@ -17,6 +17,7 @@ ADDRESS_BITS = 19
 WORDS = 1 << ADDRESS_BITS
 LAP_BIT = 28
 SLOT_BITS = 16                  # slot counts are compared modulo 2**16
+RUN_TAG_BITS = 6                # slot bits that mark a beam's current writes
 
 # status codes, as in cetara_pkg
 OK = 0
@@ -121,7 +122,7 @@ class GridSram:
                 self._close_through(beam, slot_count - 1, 0)
         i, q = iq
         self.memory[address(slot_count, beam, d, m)] = secded.encode(pack(i, q, slot_count))
-        tag = slot_count % (1 << SLOT_BITS)
+        tag = slot_count % (1 << RUN_TAG_BITS)
         if self.count_tag[beam] != tag:
             self.run_done[beam] = False
             self.run_symbol[beam], self.run_count[beam] = d, 1
@@ -151,7 +152,7 @@ class GridSram:
         said = np.array([(written_symbols >> d) & 1 for d in range(DATA_SYMBOLS)], dtype=bool)
         mask = self._complete(beam) & said
         for k in range(first, slot_count + 1):
-            here = k == slot_count and self.count_tag[beam] == k % (1 << SLOT_BITS)
+            here = k == slot_count and self.count_tag[beam] == k % (1 << RUN_TAG_BITS)
             self.written[k % SLOTS_KEPT, beam] = mask if here else False
         self.count_tag[beam] = None
         self.last_closed[beam] = slot_count

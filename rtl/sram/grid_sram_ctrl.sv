@@ -201,7 +201,7 @@ module grid_sram_ctrl
   sync_bits #(.WIDTH(1)) need_sync (.clk(loop_clk), .d(need_flush), .q(need_seen));
 
   // The published count is never reset, so an sram reset does not make it
-  // jump; it only moves by one while its valid level is high.
+  // jump. It moves by one at a time while its valid level is high.
   for (genvar b = 0; b < 2; b++) begin : g_closed
     gray_sync #(.WIDTH(32)) closed_sync (
       .src_clk(sram_clk), .src_reset(1'b0), .src_count(published[b]),
@@ -288,6 +288,7 @@ module grid_sram_ctrl
   mode_t       mode;
   logic [2:0]  since_read, since_write;
   logic [9:0]  burst_writes;
+  logic        burst_full;
   logic        last_was_read, last_beam;
 
   logic        burst_beam, burst_loading, burst_missing, burst_lap;
@@ -299,7 +300,9 @@ module grid_sram_ctrl
   logic [1:0]  last_closed_valid;
   logic [31:0] last_closed [2];
   logic [1:0]  tag_valid;
-  logic [15:0] tag [2];
+  // the slot of a beam's current writes, low six bits, enough to tell it from
+  // the slots around it
+  logic [5:0]  tag [2];
   logic [3:0]  run_symbol [2];
   logic [9:0]  run_count [2];
   logic [10:0] run_done [2];
@@ -314,7 +317,8 @@ module grid_sram_ctrl
   logic        engine_busy, engine_beam;
   logic        engine_plan, engine_place, engine_explicit, engine_previous_valid;
   logic [31:0] engine_close_slot, engine_previous;
-  logic [10:0] engine_written;
+  logic [10:0] engine_written, engine_complete_kept;
+  logic        engine_tag_ok;
   logic [15:0] engine_gap, engine_distance;
   logic [4:0]  engine_index;
   logic        engine_first;
@@ -322,7 +326,9 @@ module grid_sram_ctrl
   logic [10:0] engine_mask;
   logic [31:0] engine_target;
   logic [31:0] swept [2];
-  logic [1:0]  publish_settling, publish_step, publish_jump, tracking, jump_needed, engine_finish;
+  typedef enum logic [1:0] {PUBLISH_RUN, PUBLISH_DROP, PUBLISH_JUMP, PUBLISH_SETTLE} publish_t;
+  publish_t    publish_state [2];
+  logic [1:0]  publish_step, tracking, jump_needed, engine_finish;
   logic [3:0]  publish_timer [2];
   logic [6:0]  steps_added [2];
   logic [6:0]  steps_done [2];
@@ -364,7 +370,7 @@ module grid_sram_ctrl
   assign busy_any = engine_busy | engine_plan | engine_place | clearing;
 
   logic [31:0] head_last_closed;
-  logic [15:0] head_tag;
+  logic [5:0]  head_tag;
   logic [3:0]  head_run_symbol;
 
   assign head_last_closed = last_closed[head_beam];
@@ -375,7 +381,7 @@ module grid_sram_ctrl
   // The usual write belongs to the slot after the last closed one, which an
   // equality test finds, registered a cycle ahead: for the queue's next entry
   // when the head loads, else for the head itself. Any other write waits
-  // until the head has been still for two cycles, long enough for the
+  // until the head has been still for three cycles, long enough for the
   // registered subtraction that tells a stale write from an implied close.
   logic [15:0] next_expected [2];
   logic        next_beam;
@@ -407,7 +413,7 @@ module grid_sram_ctrl
 
   // the write being counted
   logic        count_pending, count_beam;
-  logic [15:0] count_slot;
+  logic [5:0]  count_slot;
   logic [3:0]  count_symbol;
   logic [3:0]  count_run_symbol;
   logic [9:0]  count_run_count;
@@ -419,8 +425,8 @@ module grid_sram_ctrl
   logic count_forward, same_slot_next, same_symbol_next;
 
   assign count_forward = count_pending && count_beam == head_beam;
-  assign same_slot_next = count_forward ? (count_slot == head_slot)
-                                        : (tag_valid[head_beam] && head_tag == head_slot);
+  assign same_slot_next = count_forward ? (count_slot == head_slot[5:0])
+                                        : (tag_valid[head_beam] && head_tag == head_slot[5:0]);
   assign same_symbol_next = count_forward ? (count_symbol == head_symbol) : (head_run_symbol == head_symbol);
 
   always_ff @(posedge sram_clk) begin
@@ -428,7 +434,7 @@ module grid_sram_ctrl
     else count_pending <= count_write;
     if (count_write) begin
       count_beam <= head_beam;
-      count_slot <= head_slot;
+      count_slot <= head_slot[5:0];
       count_symbol <= head_symbol;
       count_same_slot <= same_slot_next;
       count_new_run <= ~same_slot_next | ~same_symbol_next;
@@ -446,7 +452,7 @@ module grid_sram_ctrl
   end
 
   // a symbol is complete when one run of the beam's writes held all of it
-  logic [15:0] engine_tag;
+  logic [5:0]  engine_tag;
   logic [3:0]  engine_run_symbol;
   logic [9:0]  engine_run_count;
   logic [10:0] engine_run_done, engine_complete;
@@ -462,10 +468,8 @@ module grid_sram_ctrl
                            | (engine_run_symbol == 4'(d) && engine_run_count == 10'(SUBCARRIERS));
   end
 
-  // a close mark names its slot; a write whose slot is ahead implies the close
-  // of the slot before it, with nothing written
-  assign close_mask = (engine_explicit && tag_valid[engine_beam] && engine_tag == engine_close_slot[15:0])
-                      ? (engine_complete & engine_written) : 11'd0;
+  // only a close mark's own slot gets written symbols, an implied close none
+  assign close_mask = engine_tag_ok ? (engine_complete_kept & engine_written) : 11'd0;
 
   // ---------------------------------------------------------------------------
   // sram domain: request heads
@@ -553,7 +557,7 @@ module grid_sram_ctrl
       end
 
       MODE_WRITE: begin
-        if (!head_valid || burst_writes == 10'(WRITE_BURST_MAX)) begin
+        if (!head_valid || burst_full) begin
           mode_next = MODE_IDLE;
         end else if (engine_plan || engine_place || closed_still < 2'd2) begin
           // the flags are not yet those of the new last_closed
@@ -607,6 +611,7 @@ module grid_sram_ctrl
       since_read <= 3'd7;
       since_write <= 3'd7;
       burst_writes <= '0;
+      burst_full <= 1'b0;
       last_was_read <= 1'b0;
       last_beam <= 1'b1;
       burst_beam <= 1'b0;
@@ -624,9 +629,11 @@ module grid_sram_ctrl
 
       if (start_write) begin
         burst_writes <= '0;
+        burst_full <= 1'b0;
         last_was_read <= 1'b0;
       end else if (count_write) begin
         burst_writes <= burst_writes + 10'd1;
+        if (burst_writes == 10'(WRITE_BURST_MAX - 1)) burst_full <= 1'b1;
       end
 
       burst_loading <= start_read;
@@ -652,8 +659,8 @@ module grid_sram_ctrl
     end
   end
 
-  // eligibility of each request head, one cycle behind; a pop, a close or a
-  // flush makes it stale for a cycle
+  // Eligibility of each request head, one cycle behind. A pop, a close or a
+  // flush makes it stale for a cycle.
   always_ff @(posedge sram_clk) begin
     if (sram_reset) begin
       eligible <= '0;
@@ -683,7 +690,6 @@ module grid_sram_ctrl
       last_closed_valid <= '0;
       tag_valid <= '0;
       published_valid <= '0;
-      publish_settling <= '0;
       tracking <= '0;
       jump_needed <= '0;
       for (int b = 0; b < 2; b++) begin
@@ -694,6 +700,7 @@ module grid_sram_ctrl
         run_done[b] <= '0;
         swept[b] <= '0;
         publish_timer[b] <= '0;
+        publish_state[b] <= PUBLISH_DROP;
         steps_added[b] <= '0;
         steps_done[b] <= '0;
       end
@@ -709,7 +716,7 @@ module grid_sram_ctrl
       clear_address <= '0;
     end else begin
       // a close is planned over two cycles, then the sweep writes one row of
-      // written bits per cycle and the target's row last
+      // written bits per cycle, the target's row first
       if (engine_start) begin
         engine_plan <= 1'b1;
         engine_beam <= head_beam;
@@ -724,7 +731,8 @@ module grid_sram_ctrl
       // the mask is taken from the run counters, which no write moves while
       // the close is planned
       if (engine_plan) begin
-        engine_mask <= close_mask;
+        engine_tag_ok <= engine_explicit && tag_valid[engine_beam] && engine_tag == engine_close_slot[5:0];
+        engine_complete_kept <= engine_complete;
         tag_valid[engine_beam] <= 1'b0;
         engine_plan <= 1'b0;
         engine_place <= 1'b1;
@@ -739,6 +747,7 @@ module grid_sram_ctrl
 
       // the sweep runs down from the target's row, which gets the mask
       if (engine_place) begin
+        engine_mask <= close_mask;
         engine_place <= 1'b0;
         engine_busy <= 1'b1;
         engine_first <= 1'b1;
@@ -786,29 +795,45 @@ module grid_sram_ctrl
       // longer than the loop side needs to see it, then jumps and settles for
       // eight more before valid rises again.
       for (int b = 0; b < 2; b++) begin
-        // a close adds the slots it moved on, at most 32, and they are
-        // stepped off one per cycle long before the next close adds more
+        if (publish_step[b]) steps_done[b] <= steps_done[b] + 7'd1;
+
+        case (publish_state[b])
+          PUBLISH_RUN: begin
+            if (jump_needed[b]) begin
+              publish_state[b] <= PUBLISH_DROP;
+              published_valid[b] <= 1'b0;
+              tracking[b] <= 1'b0;
+              publish_timer[b] <= 4'd8;
+            end
+          end
+          PUBLISH_DROP: begin
+            if (publish_timer[b] != 4'd0) publish_timer[b] <= publish_timer[b] - 4'd1;
+            else if (jump_needed[b]) publish_state[b] <= PUBLISH_JUMP;
+          end
+          PUBLISH_JUMP: begin
+            publish_state[b] <= PUBLISH_SETTLE;
+            jump_needed[b] <= 1'b0;
+            tracking[b] <= 1'b1;
+            steps_added[b] <= steps_done[b];
+            publish_timer[b] <= 4'd8;
+          end
+          default: begin
+            if (publish_timer[b] != 4'd0) begin
+              publish_timer[b] <= publish_timer[b] - 4'd1;
+            end else begin
+              publish_state[b] <= PUBLISH_RUN;
+              published_valid[b] <= 1'b1;
+            end
+          end
+        endcase
+
+        // A close adds the slots it moved on, at most 32, and they are
+        // stepped off long before the next close adds more. This comes after
+        // the state machine, so that a close seen in the jump cycle asks for
+        // another jump.
         if (engine_finish[b]) begin
           if (tracking[b] && engine_normal) steps_added[b] <= steps_added[b] + {1'b0, engine_distance[5:0]};
           else jump_needed[b] <= 1'b1;
-        end
-        if (publish_step[b]) steps_done[b] <= steps_done[b] + 7'd1;
-
-        if (publish_timer[b] != 4'd0) begin
-          publish_timer[b] <= publish_timer[b] - 4'd1;
-        end else if (publish_settling[b]) begin
-          publish_settling[b] <= 1'b0;
-          published_valid[b] <= 1'b1;
-        end else if (jump_needed[b] && published_valid[b]) begin
-          published_valid[b] <= 1'b0;
-          tracking[b] <= 1'b0;
-          publish_timer[b] <= 4'd8;
-        end else if (publish_jump[b]) begin
-          jump_needed[b] <= 1'b0;
-          tracking[b] <= 1'b1;
-          steps_added[b] <= steps_done[b];
-          publish_settling[b] <= 1'b1;
-          publish_timer[b] <= 4'd8;
         end
       end
     end
@@ -820,23 +845,15 @@ module grid_sram_ctrl
   always_ff @(posedge sram_clk) begin
     for (int b = 0; b < 2; b++) begin
       engine_finish[b] <= !sram_reset && engine_busy && engine_steps == 6'd1 && engine_beam == 1'(b);
-      publish_step[b] <= !sram_reset && published_valid[b] && publish_timer[b] == 4'd0
-                         && !publish_settling[b] && !jump_needed[b] && !engine_finish[b]
-                         && !publish_step[b] && steps_added[b] != steps_done[b];
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      publish_jump[b] = jump_needed[b] && !published_valid[b] && publish_timer[b] == 4'd0
-                        && !publish_settling[b] && !engine_finish[b];
+      publish_step[b] <= !sram_reset && publish_state[b] == PUBLISH_RUN && !jump_needed[b]
+                         && !engine_finish[b] && !publish_step[b] && steps_added[b] != steps_done[b];
     end
   end
 
   // the published count itself has no reset
   always_ff @(posedge sram_clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (publish_jump[b])
+      if (publish_state[b] == PUBLISH_JUMP)
         published[b] <= swept[b];
       else if (publish_step[b])
         published[b] <= published[b] + 32'd1;
