@@ -14,12 +14,14 @@ TOP := cetara_top
 .PHONY: test lint pytest synth pack pnr model clean-build
 
 # CI runs this target
-test: lint pytest unit top-ci synth pack
+test: lint pytest unit top-ci synth pack mutation
+
+unit: unit-infra unit-infra2 unit-dsp
 
 lint:
 	$(PYTHON) scripts/lint.py --top $(TOP) $(RTL)
 
 pytest:
-	$(PYTHON) -m pytest -q model/tests tests/pins
+	$(PYTHON) -m pytest -q model/tests tests/pins tests/flow
 
 -include mk/*.mk

@@ -246,7 +246,22 @@ capture last left reset, rounded down.
 Grid SRAM interface
 -------------------
 
-.. SRAM (grid SRAM controller owner)
+Each side drives one 512K x 36 pipelined synchronous SRAM of the
+no-bus-latency type with 2.5 V I/O. The receiver forwards ``sram_clk``
+(153.6 MHz) inverted on ``SRAM_x_CLOCK``, holds ``ADV/LD`` low so that every
+cycle loads a new address, and drives address, ``CE_N``, ``WE_N`` and
+``OE_N`` from I/O registers. A write's data follow its address by two cycles,
+as the SRAM's pipelined write expects, and a read's data are captured three
+cycles after its address. At least one idle cycle separates a read from a
+following write and a write from a following read, so the two never drive the
+data bus at once. The cycle-by-cycle order is in the grid SRAM controller
+section (Grid SRAM controller, Bursts and turnaround) and the timing budget in External
+timing budgets (Grid SRAM at 153.6 MHz).
+
+A word holds I in bits 13:0, Q in bits 27:14 and the lap bit (bit 5 of the
+receiver slot count) in bit 28, with seven Hsiao check bits in 35:29. The
+address is ``{slot_count[4:0], beam within the side, 576 d + m}``, so the
+SRAM holds 32 slots (16 ms) of history.
 
 RGMII and MDIO
 --------------
@@ -579,7 +594,31 @@ Beam ``b`` has its staging registers at ``0x080 + 16 b``.
 Grid SRAM
 ~~~~~~~~~
 
-.. SRAM (grid SRAM controller owner) at 0x100
+Side A's SRAM has its registers at 0x100 and side B's at 0x120. The read
+capture delay of every data input and of the clock feedback moves together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Content
+   * - +0x00
+     - SRAM_STATUS
+     - RO
+     - Bits 1:0 the looped-back SRAM clock sampled on the rising and falling
+       edge of ``sram_clk`` behind the feedback delay, for trimming the
+       delay on the board
+   * - +0x01
+     - SRAM_DELAY
+     - WO
+     - Writing moves every input delay of the side by one tap, with bit 1
+       driving the DELAYF cells' DIRECTION input, or with bit 2 set reloads
+       the built-in value (34 taps) instead
+
+The other offsets read zero. Element counts (corrected, uncorrectable,
+missing) are reported per slot in the summary frames.
 
 Ethernet
 ~~~~~~~~
