@@ -523,8 +523,8 @@ count modulo 2**32, so a value more than 2**31 slots ahead counts as started.
 A commit for a slot at which a set is already waiting replaces that set, even
 with the queue full. Otherwise a commit with the queue full is refused and
 counted in SET_STATUS. Staging registers can be rewritten as soon as
-SET_COMMIT has been written. After reset the defaults below and SLOT_OFFSET 0
-are in force from slot 0.
+SET_COMMIT has been written. After reset the defaults below (0 where none is
+given) and SLOT_OFFSET 0 are in force from slot 0.
 
 Every set reloads every beam's Doppler NCO, so DOPPLER_FREQUENCY is the
 frequency that the beam must have at the first sample of SET_SLOT, and
@@ -560,13 +560,15 @@ Beam ``b`` has its staging registers at ``0x080 + 16 b``.
      - Drift step spacing in kHz/s, bits 15:0 (default 100)
    * - +5
      - THRESHOLD
-     - Detection threshold, unsigned Q8.8, bits 15:0
+     - Detection threshold, unsigned Q8.8, bits 15:0 (default 0x1100, 17.0)
    * - +6
      - SEARCH_CONTROL
-     - Bits 3:0 number of offset bins (7 or 8), bit 8 beam enable
+     - Bits 3:0 number of offset bins (7 or 8), bit 8 beam enable (default
+       0x107)
    * - +7
      - LOOP_CONTROL
      - Bits 3:0 phase gain exponent, bits 11:8 frequency gain exponent
+       (default 0x603)
    * - +8
      - LLR_CONTROL
      - Bits 7:0 signed LLR scale trim

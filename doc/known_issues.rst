@@ -107,11 +107,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   breakdown is in the register block's unit document.
 * The register block has no committed testbench. It was checked only in a
   quick bench outside the repository, which the unit document lists.
-* The register block's staging defaults give THRESHOLD 4096, as its document's
-  reset table says, but the same document says that entry 0 after reset holds
-  the model's ``ParameterSet()``, whose threshold is 4352. The lookups answer
-  4096. ``test_default_set_is_the_models`` in ``tests/unit/test_registers.py``
-  is an expected failure.
 * The slot timer takes a strobe edge 24.4 to 48.8 ns ahead of the slot start as
   in place and, after re-aligning, starts its slots 32.6 to 40.7 ns after the
   strobe. The receiver interface (Register map) gives 24.4 to 32.6 ns, give or

@@ -469,7 +469,7 @@ ask.
      - 1 and 0 until the first in-place strobe
    * - Staging registers
      - the interface defaults (frequency, ramp and LLR trim 0, OFFSET_STEP 500,
-       DRIFT_STEP 100, THRESHOLD 4096, SEARCH_CONTROL 0x107, LOOP_CONTROL 0x603)
+       DRIFT_STEP 100, THRESHOLD 4352, SEARCH_CONTROL 0x107, LOOP_CONTROL 0x603)
    * - SLOT_OFFSET, SET_SLOT
      - 0
    * - SET_STATUS

@@ -65,7 +65,7 @@ module regs_parameter_sets
     case (field)
       OFFSET_STEP: return 32'd500;
       DRIFT_STEP: return 32'd100;
-      THRESHOLD: return 32'd4096;
+      THRESHOLD: return 32'd4352;
       SEARCH_CONTROL: return 32'h0000_0107;
       LOOP_CONTROL: return 32'h0000_0603;
       default: return 32'h0;

@@ -37,7 +37,7 @@ TRAINING_ON, TRAINING_OFF, XCVR_SPI_CONTROL, XCVR_SPI_WRITE_DATA, XCVR_SPI_READ_
 IRQ_LOCK_A, IRQ_LOCK_B, IRQ_STROBE, IRQ_LATE, IRQ_DROPPED = (1 << bit for bit in range(5))
 
 FIELD_MASKS = [MASK32, 0xFFFF, MASK32, 0xFFFF, 0xFFFF, 0xFFFF, 0x010F, 0x0F0F, 0xFF] + [0] * 7
-FIELD_DEFAULTS = [0, 0, 0, 500, 100, 4096, 0x107, 0x603, 0] + [0] * 7
+FIELD_DEFAULTS = [0, 0, 0, 500, 100, 4352, 0x107, 0x603, 0] + [0] * 7
 
 
 def window_of(address):
@@ -1210,8 +1210,6 @@ def test_resets_in_mid_transaction(binary):
     assert not log.problems, log.summary()
 
 
-@pytest.mark.xfail(strict=True, reason="the staging defaults give THRESHOLD 4096 (register block document, "
-                   "Resets) but the model's ParameterSet() that entry 0 must equal has 4352")
 def test_default_set_is_the_models():
     """After reset the set in force must be cetara.params.ParameterSet()."""
     assert set_from_staging(default_staging(), 0) == ParameterSet()
@@ -1248,7 +1246,7 @@ SETS_FILE = "regs/regs_parameter_sets.sv"
 MASTER = "regs/regs_xcvr_spi.sv"
 
 FAULTS = [
-    ("threshold_default", "system", [(SETS_FILE, "THRESHOLD: return 32'd4096;", "THRESHOLD: return 32'd4097;")],
+    ("threshold_default", "system", [(SETS_FILE, "THRESHOLD: return 32'd4352;", "THRESHOLD: return 32'd4353;")],
      {"DEFAULTS"}),
     ("loop_control_mask", "system", [(SETS_FILE, "LOOP_CONTROL: return 32'h0000_0F0F;",
                                       "LOOP_CONTROL: return 32'h0000_0FFF;")], {"READBACK"}),
