@@ -34,6 +34,11 @@ module cetara_top
     .locked(eth_locked)
   );
 
+  logic core_good, eth_good;
+
+  lock_filter core_lock_filter (.clk(dsp_clk), .locked(core_locked), .good(core_good));
+  lock_filter eth_lock_filter (.clk(eth_tx_clk), .locked(eth_locked), .good(eth_good));
+
   // Resets assert asynchronously and release through a synchronizer in their own
   // domain. The register block sees only the PLL lock, so the payload computer
   // can always reach it, and each soft-reset bit holds one domain alone.
@@ -41,16 +46,16 @@ module cetara_top
   logic       register_reset, dsp_reset, loop_reset, eth_tx_reset, eth_rx_reset;
   logic [1:0] capture_reset, sram_reset;
 
-  reset_sync register_reset_sync (.clk(dsp_clk), .reset_in(!core_locked), .reset_out(register_reset));
-  reset_sync dsp_reset_sync (.clk(dsp_clk), .reset_in(!core_locked || soft_reset[2]), .reset_out(dsp_reset));
-  reset_sync loop_reset_sync (.clk(loop_clk), .reset_in(!core_locked || soft_reset[3]), .reset_out(loop_reset));
-  reset_sync sram_a_reset_sync (.clk(sram_clk), .reset_in(!core_locked || soft_reset[4]), .reset_out(sram_reset[0]));
-  reset_sync sram_b_reset_sync (.clk(sram_clk), .reset_in(!core_locked || soft_reset[5]), .reset_out(sram_reset[1]));
-  reset_sync eth_tx_reset_sync (.clk(eth_tx_clk), .reset_in(!eth_locked || soft_reset[6]), .reset_out(eth_tx_reset));
-  reset_sync eth_rx_reset_sync (.clk(eth_rx_clock), .reset_in(!eth_locked || soft_reset[7]), .reset_out(eth_rx_reset));
+  reset_sync register_reset_sync (.clk(dsp_clk), .reset_in(!core_good), .reset_out(register_reset));
+  reset_sync dsp_reset_sync (.clk(dsp_clk), .reset_in(!core_good || soft_reset[2]), .reset_out(dsp_reset));
+  reset_sync loop_reset_sync (.clk(loop_clk), .reset_in(!core_good || soft_reset[3]), .reset_out(loop_reset));
+  reset_sync sram_a_reset_sync (.clk(sram_clk), .reset_in(!core_good || soft_reset[4]), .reset_out(sram_reset[0]));
+  reset_sync sram_b_reset_sync (.clk(sram_clk), .reset_in(!core_good || soft_reset[5]), .reset_out(sram_reset[1]));
+  reset_sync eth_tx_reset_sync (.clk(eth_tx_clk), .reset_in(!eth_good || soft_reset[6]), .reset_out(eth_tx_reset));
+  reset_sync eth_rx_reset_sync (.clk(eth_rx_clock), .reset_in(!eth_good || soft_reset[7]), .reset_out(eth_rx_reset));
 
-  assign capture_reset[0] = !core_locked || soft_reset[0];
-  assign capture_reset[1] = !core_locked || soft_reset[1];
+  assign capture_reset[0] = !core_good || soft_reset[0];
+  assign capture_reset[1] = !core_good || soft_reset[1];
 
   // register block, slot timer and parameter sets
   logic [31:0]         slot_count;
