@@ -96,11 +96,17 @@ module grid_sram_ctrl
 
   assign write_index = {write_symbol, 9'd0} + {3'd0, write_symbol, 6'd0} + {3'd0, write_subcarrier};
 
-  // a close mark goes first, so it is never overtaken by the next slot
+  // A close mark goes ahead of its own beam's elements, so it is never
+  // overtaken by the next slot. It waits for an element of the other beam,
+  // because the demodulator cannot hold an element and would drop it.
+  logic close_now;
+
+  assign close_now = close_valid & ~(write_valid & (write_beam != close_beam));
+
   always_comb begin
     write_fifo_data = '0;
-    write_fifo_data[WRITE_WIDTH-1] = close_valid;
-    if (close_valid) begin
+    write_fifo_data[WRITE_WIDTH-1] = close_now;
+    if (close_now) begin
       write_fifo_data[69] = close_beam;
       write_fifo_data[68:53] = close_slot[15:0];
       write_fifo_data[52:37] = close_slot[31:16];
@@ -116,10 +122,10 @@ module grid_sram_ctrl
 
   // an element outside the grid is taken and discarded, so that its index
   // cannot wrap onto another element
-  assign write_fifo_valid = close_valid
+  assign write_fifo_valid = close_now
                             | (write_valid & (write_symbol < 4'(SYMBOLS)) & (write_subcarrier < 10'd576));
-  assign close_ready = write_fifo_ready;
-  assign write_ready = write_fifo_ready & ~close_valid;
+  assign close_ready = write_fifo_ready & close_now;
+  assign write_ready = write_fifo_ready & ~close_now;
 
   logic                   write_head_fifo_valid, write_head_fifo_ready;
   logic [WRITE_WIDTH-1:0] write_head_fifo_data;

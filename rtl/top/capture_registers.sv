@@ -6,7 +6,9 @@ module capture_registers (
   input  logic        reg_write,
   input  logic        reg_read,
   input  logic        reg_taken,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]  reg_address,
+  /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] reg_write_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -76,8 +78,9 @@ module capture_registers (
   logic       in_window, in_events;
 
   assign offset = reg_address[2:0];
-  assign in_window = reg_address[5:3] == 3'd0;
-  assign in_events = reg_address[5:3] == 3'd2;
+  // bit 5 tells the two transceivers apart and is not decoded here
+  assign in_window = reg_address[4:3] == 2'd0;
+  assign in_events = reg_address[4:3] == 2'd2;
 
   // search event counters, saturating
   logic [7:0] transform_overflows;
