@@ -61,15 +61,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   Moving the core's twiddle table into logic would save one EBR at a LUT
   cost that was not measured. The pilot transform carries the same core.
   Multipliers (16) are within the plan.
-* The unit testbenches of the FFT core and the demodulator are not written.
-  Both were checked bit for bit against the model only in a quick bench
-  outside the repository, and the demodulator's reset in mid-slot and its
-  overrun counting were not simulated.
-* The FFT core instantiates DP16KD, whose simulation model
-  (``tb/sim_models/DP16KD.sv``) also declares it to ``read_slang``. The lint
-  script reads only ``ecp5_prims.sv`` and the yosys cell library, so it stops
-  at the unknown DP16KD and MULT18X18D until it also reads the models in
-  ``tb/sim_models`` (``-v`` for ``read_slang``).
 * The equalizer leaves 13 idle loop cycles between the last element of a
   symbol and the first of the next, against the 12 of Sizes and margins
   (Loads), and a candidate takes 2,441 to 2,455 loop cycles against 1,716. The unit
@@ -105,8 +96,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   context it reaches 177.15, 169.18 and 177.49 MHz on seeds 1, 2 and 4, and
   162.76 MHz on seed 3, 1.1 MHz short of the 163.84 MHz target. The
   breakdown is in the register block's unit document.
-* The register block has no committed testbench. It was checked only in a
-  quick bench outside the repository, which the unit document lists.
 * The slot timer takes a strobe edge 24.4 to 48.8 ns ahead of the slot start as
   in place and, after re-aligning, starts its slots 32.6 to 40.7 ns after the
   strobe. The receiver interface (Register map) gives 24.4 to 32.6 ns, give or
@@ -127,29 +116,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   (``test_deadline_after_reset_in_mid_quarter``, an expected failure).
 * The grid SRAM controller has no unit testbench yet. Its unit document
   (Verification rules) lists what one must cover.
-* The PLL lock outputs go straight to the reset synchronizers, without the
-  1,024-cycle lock filter of the clock and reset plan (Resets). The PLL models
-  start their outputs at lock, so no clock edge ever meets a reset that is high
-  from time zero, and in a two-state simulation the asynchronous resets never
-  act: registers start at 0 instead of their reset values, and
-  TRAINING_PATTERN is 0, so training never passes its check. The top-level
-  testbench stops both references for about 1 us soon after power-up, so
-  that both PLLs lose lock once and every reset sees an edge. With
-  ``+reference_dropout=0`` the run fails to lock.
-* The demodulator drops a data element whose grid SRAM write coincides with
-  the other beam's close mark, because the SRAM takes the close mark first
-  (Grid SRAM controller, Writes and written bits) while the demodulator never
-  holds an element (OFDM demodulator). The last data element of the side's
-  second beam meets the first beam's close mark in every slot, so symbol 13 of
-  beams 1 and 3 is never counted as written: each of their candidates carries
-  72 erased elements and the erased flag, and the summary 72 missing
-  elements. The top-level scenarios ``one_per_beam``, ``full_load``,
-  ``parameter_changes``, ``strobe_faults`` and ``loop_reset`` fail on those
-  frames and are expected failures.
-* Transceiver B's registers (0x060 to 0x067) read 0 and ignore writes, because
-  ``capture_registers`` decodes its window from address bits 5:3, which are
-  100 for side B. SAMPLE_OFFSET and TRAINING_PATTERN of B cannot be set. The
-  top-level scenario ``register_map`` is an expected failure.
 * The grid SRAM controller of one side uses about 2,950 LUT positions
   (``TRELLIS_COMB`` after an out-of-context placement, from 1,880 LUT4, 311
   CCU2C and 40 distributed-RAM slices in ``synth_ecp5``) and 6 EBR, against
@@ -163,3 +129,16 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   block RAM output, write enable and fill level) set the limit. An output
   register option in ``async_fifo`` and a second eligibility stage are the
   fixes in view. ``dsp_clk`` and ``loop_clk`` meet their aims.
+* A slot that a loss of lock cuts short carries neither the cut-short nor the
+  lock-lost flag, in its summary or in its candidate frames, although the
+  receiver interface (Transceiver LVDS format) asks for both. Only the erased
+  flag and the missing count show the lost symbols. The full-suite scenario
+  ``lock_loss`` fails on slot 5 of beams 0 and 1 (flags 0 where the model has
+  3), while the relock itself, the resumed flag of the next slot and the
+  lock-loss count are right.
+* The model's streams keep every slot boundary exactly 15,360 samples apart,
+  while the receiver's anchors follow the transceiver clock against the
+  reference. Over many slots with a large ``clock_ppm`` the anchors walk away
+  from the terminals' timing (13 samples over 22 slots at 40 ppm) and
+  candidates near the start of the delay window are lost, by the model as by
+  the receiver. The full-length scenario therefore runs its clocks at 2 ppm.

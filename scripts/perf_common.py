@@ -101,8 +101,8 @@ def markdown_table(header, rows):
 
 
 def known_issue(run, line):
-    """Add or refresh the known-issues bullet of one performance run."""
-    path = ROOT / "doc" / "known_issues.rst"
+    """Add or refresh the known-issues bullet of one performance run, at the end of the README."""
+    path = ROOT / "README.md"
     key = f"* Performance run ``perf-{run}``"
     kept = [item for item in path.read_text().rstrip("\n").split("\n") if not item.startswith(key)]
     if kept and kept[-1].strip() and not kept[-1].startswith(("* ", "  ")):

@@ -161,7 +161,7 @@ testbench recorded, and hands the frames to the model for the second pass.
    * - Transceiver
      - ``xcvr_model.sv``
      - Plays its stream file on 12 data pairs, the frame pair and its own
-       61.44 MHz clock. Settable clock offset (ppm) and drift (ppm per ms),
+       61.44 MHz clock. Settable clock offset (ppm), drift (ppm per ms),
        clock edge position (edge- or centre-aligned) and a skew per pair.
        Sends the training pattern between the TRAINING_ON and TRAINING_OFF
        words of its SPI port, breaks the frame or stops its clock over an
@@ -173,10 +173,10 @@ testbench recorded, and hands the frames to the model for the second pass.
    * - Grid SRAM, twice
      - ``sram_model.sv``
      - 512K x 36 pipelined no-bus-latency part with the figures of the
-       timing budget (166 MHz grade) and board delays of 3.0 ns out and
-       1.4 ns back. Checks setup and hold at its pins, an idle cycle at every
-       change of direction, and both sides driving DQ. Flips chosen bits of a
-       stored word, at once or when the word is next written
+       timing budget (166 MHz grade). Checks setup and hold at its pins, an
+       idle cycle at every change of direction, and both sides driving DQ.
+       Flips chosen bits of a stored word, at once or when the word is next
+       written
    * - PHY
      - ``phy_model.sv``
      - RGMII in internal-delay mode. Checks preamble, SFD, FCS, TX_ER and the
@@ -192,16 +192,19 @@ testbench recorded, and hands the frames to the model for the second pass.
 
 The transceiver model answers 24-bit words (read bit, 7-bit register
 address, 16 data bits). Its register 0x10 bit 0 switches the training pattern
-on, so the testbench programs TRAINING_ON as 0x0010_0001 and TRAINING_OFF as
-0x0010_0000 with a word length of 24. Registers 0x11 and 0x12 hold the
+on, so the testbench programs TRAINING_ON as 0x0010_0001, TRAINING_OFF as
+0x0010_0000 and a word length of 24. Registers 0x11 and 0x12 hold the
 pattern's I and Q (0xAAA and 0x555, the receiver's default
 TRAINING_PATTERN), and register 0 reads 0x0C5A.
 
-Simulation has no clock insertion, so the models stand in for it. The
-transceiver's clock edge comes 2.0 ns after its data edge (6.07 ns for a
-centre-aligned clock), RXC comes 4.25 ns after its data, and the SRAM model
-sees every FPGA output 3.0 ns late. With these figures the receiver's input
-delays sit where the timing budget puts them.
+Simulation has no clock insertion and no board, so the models stand in for
+them. The transceiver's clock edge comes 2.0 ns after its data edge
+(6.07 ns for a centre-aligned clock). The PHY launches each receive nibble
+at the RXC edge before the one that takes it, so the receiver's input delay
+(2 ns) leaves it centred. The SRAM sees the FPGA's outputs half an
+``sram_clk`` period (3.26 ns) late, close to the budget's output delay and
+flight, and its data come back 1.4 ns later. These delays are chosen so that
+they add few simulation steps.
 
 Anchors
 ~~~~~~~
@@ -209,13 +212,15 @@ Anchors
 The receiver reports each slot's anchor as its capture sample index, which
 restarts whenever a capture leaves reset. The model needs the index of the
 slot's first sample in the stream file. The testbench therefore watches the
-tag write of each capture FIFO (``tb_probes.sv``, paths in
-``tb_probe_paths.svh``) and finds the written sample among the beam-0 samples
-that its transceiver model had at the pins in the last eight cycles. It
-writes one line per tag to ``anchors.txt`` with the side, slot count, tagged
-anchor, break bit, stream sample number, file index, pin time and the
-latency in capture cycles. The filler that the transceiver sends outside its
-stream is noise, so neighbouring samples differ.
+tag writes of each capture FIFO (``tb_probes.sv``, paths in
+``tb_probe_paths.svh``). At the tag of a beam-0 first sample it finds the
+written sample among the beam-0 samples that its transceiver model had at
+the pins in the last eight cycles, and at the tag of the beam-1 first sample
+it checks that both carry the same anchor. Outside its stream a transceiver
+sends noise, so neighbouring samples differ. ``anchors.txt`` gets one line
+per slot and side with the slot count, tagged anchor, lost-words bit, stream
+sample number, file index, pin time, tag time and the latency in capture
+cycles.
 
 ``run_top.py`` checks that every summary carries the tagged anchor of its
 slot, and that the first sample was at the pins no earlier than the slot's
@@ -225,7 +230,7 @@ for the model's clock shift and the input delays. The window is the
 interface's write window less the pin latency, plus up to eight ``dsp_clk``
 cycles from the strobe pin to the timer's boundary. It then writes
 ``frames.hex`` for the model with each summary's anchor field replaced by the
-file index (and the FCS recomputed), so the model's check sees the index that
+file index and the FCS recomputed, so the model's check sees the index that
 its stream files use. The frames as sent stay in ``frames_raw.hex``.
 
 A run
@@ -233,26 +238,36 @@ A run
 
 ``run_top.py`` calls ``cetara.stimulus write`` and then writes ``tb.cfg``
 (settings, parameter sets, planted faults and timed events) for the
-testbench. The testbench then goes through these steps.
+testbench, which goes through these steps.
 
-#. It polls ID until the register port answers and checks VERSION.
-#. It holds the datapath in soft reset (RESET_CONTROL bit 2), programs the
-   training words and SAMPLE_OFFSET of both transceivers, and waits until
-   STATUS shows both PLLs locked, both transceivers locked, the slot timer
-   aligned and the link up.
-#. It reads SLOT_COUNT well inside a slot, which ties slot counts to strobes,
-   and places each stream so that sample ``first_boundary`` is at the pins
-   ``2 x SAMPLE_OFFSET`` capture cycles after the strobe of slot
-   ``first_slot_count``.
-#. It releases the datapath 100 us into the slot before, so the first slot
-   the receiver processes is ``first_slot_count`` and is flagged resumed, as
-   the model expects. The Ethernet registers are written after the release,
-   because the datapath reset returns them to their defaults. An MDIO read
-   of the PHY identifier follows.
+#. Both references stop for about 1 us soon after power-up, so that both PLLs
+   lose lock once and every asynchronous reset sees an edge (see the known
+   issues). The testbench polls ID until the register port answers and
+   checks VERSION.
+#. It holds both captures and the datapath in soft reset, sets STROBE_CONTROL
+   to 1, and programs the training words, word length and SAMPLE_OFFSET of
+   both transceivers. It then releases the captures, so their first training
+   already uses the right words.
+#. It waits for STATUS bit 6, restores STROBE_CONTROL (3 unless the scenario
+   sets it), and reads SLOT_COUNT well inside a slot, which ties slot counts
+   to strobes. It places each stream so that sample ``first_boundary`` is at
+   the pins ``2 x SAMPLE_OFFSET`` capture cycles after the strobe of slot
+   ``first_slot_count``, and waits for both transceivers, the link and the
+   PLLs.
+#. It clears the strobe, lock-loss and interrupt records of the bring-up and
+   releases the datapath 100 us into the slot before the first, so the first
+   slot the receiver processes is ``first_slot_count`` and is flagged
+   resumed, as the model expects. The Ethernet registers and an MDIO read of
+   the PHY identifier follow.
 #. Each parameter set is committed 20 us after the boundary two slots before
    it takes effect, or at once if that has passed.
 #. Events run at their slot and sample. The run ends when every beam has
    sent the summary of the last slot, or at that slot's deadline.
+
+The transceivers lock about 0.74 ms after power-up and the timer aligns at
+the first strobe (32.6 us), so ``first_slot_count`` can be 3. A scenario with
+skewed pairs that needs a second training attempt uses 4. The testbench fails
+when the slot has started before the streams could be placed.
 
 The checks of a run are:
 
@@ -267,12 +282,26 @@ The checks of a run are:
 * the anchors as above, and the resumed flag on the first slot after a
   break,
 * every beam reports every slot of the scenario, except slots that the
-  scenario allows to be absent after an outage,
+  scenario allows to be absent,
 * register values that the scenario expects, read at the end of the run,
 * the model's second pass on every frame of the scenario's slots.
 
 Frames of slots outside the scenario (the filler before and after the
-streams) go through every check but the last.
+streams) go through every check but the last. When a capture tagged a slot
+whose summary did not arrive, the model still runs through that slot to keep
+its NCO and grid SRAM in step, and ``run_top.py`` compares the other slots
+one by one with the model's matching rule instead of calling
+``cetara.stimulus check``.
+
+The run also reports the LLR rate on the wire (candidate frames of the
+scenario's slots times 6,336 bits, over their duration), the worst latency
+from a slot's end to the last byte of its frames, and three occupancies over
+the slots that follow the scenario's slots: the share of ``loop_clk`` cycles
+in which a beam's equalizer holds a candidate's descriptor at its input
+(from the start of the candidate to the last byte of its record, waits for
+the shared estimate engine and the framer included), the share in which a
+side's estimate engine runs a job, and the pilot transform's IFFT frames
+times 1,024 over the ``dsp_clk`` cycles.
 
 Scenario keys for the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,14 +316,18 @@ ignores their ``tb`` object, which holds the testbench's own settings.
      - Meaning
    * - ``suite``
      - ``ci`` (default) or ``full``
+   * - ``load``
+     - Adds all eight sequences to every beam in each slot (or in the
+       ``slots`` listed), spread over delay, offset bins and drift steps,
+       at ``snr_db`` and up to 2 dB more
    * - ``transceivers``
      - Per transceiver: ``clock_shift`` (ns from data edge to clock edge,
        default 2.0), ``skew`` (13 values in ns, pair 12 is the frame),
-       ``drift`` (ppm per ms) and ``outage_kind`` (``frame`` or ``clock``
-       per declared outage). The clock offset is the scenario's
-       ``clock_ppm``
-   * - ``sample_offset``
-     - SAMPLE_OFFSET of A and B
+       ``drift`` (ppm per ms) and ``outage_kind`` (``frame``, ``clock``, or
+       ``none`` for a cut that a reset makes) per declared outage. The clock
+       offset is the scenario's ``clock_ppm``
+   * - ``sample_offset``, ``strobe_control``
+     - SAMPLE_OFFSET of A and B, STROBE_CONTROL after the bring-up
    * - ``strobes``
      - ``slot`` and ``shift`` in reference cycles, 0 for a missing strobe
    * - ``sram_faults``
@@ -310,15 +343,81 @@ ignores their ``tb`` object, which holds the testbench's own settings.
        ``gap <bytes>``, ``link <0|1>``, ``phy_send <good> <bad>``,
        ``sram_flip <side> <address> <mask>``, ``write <address> <data>``
        or ``read <address>``
+   * - ``register_checks``, ``registers_only``
+     - Writes and masked reads made as soon as the register port answers,
+       and a run that stops after them
    * - ``expect``
-     - ``absent_slots`` per side, ``unchecked_slots`` (left out of the
-       second pass) and ``registers`` (name: mask and value, hex)
+     - ``absent_slots`` per side (allowed to be missing),
+       ``unchecked_slots`` (left out of the second pass),
+       ``unprocessed_slots`` (the receiver drops them whole) and
+       ``registers`` (name: mask and value, hex)
    * - ``tail_slots``, ``sclk_mhz``, ``phy_ppm``
      - Slots logged after the last, SCLK rate, PHY clock offset
 
 SRAM faults are armed before the run and hit the word at its first write.
 The second pass gives the model's grid SRAM the same flips after the slot's
 writes, so the corrected, uncorrectable and missing counts must match.
+
+Scenarios
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Suite
+     - What it covers
+   * - ``register_map``
+     - ci
+     - Reset values, read-back and unused addresses of the system and
+       transceiver registers
+   * - ``one_per_beam``
+     - ci
+     - One candidate on each beam, transceiver A edge-aligned with skewed
+       pairs at +20 ppm, B centre-aligned at -35 ppm drifting 0.5 ppm/ms
+   * - ``full_load``
+     - ci
+     - All four beams with eight candidates in both slots, clocks at -50 and
+       +50 ppm
+   * - ``noise_only``
+     - ci
+     - No terminal, eight offset bins on beam 0 and a low threshold on beam 2
+   * - ``parameter_changes``
+     - ci
+     - Full load over three slots with a new set at every slot: Doppler
+       frequency and ramp, threshold, offset bins, steps, loop gains, LLR trim,
+       a disabled beam and slot offsets
+   * - ``sram_faults``
+     - ci
+     - A single flip in each of the 36 bit positions, two double errors and
+       two stale lap bits on the candidates of beams 0 and 2
+   * - ``strobe_faults``
+     - ci
+     - A missing strobe and one displaced by five reference cycles
+   * - ``link_down``
+     - ci
+     - Link down over the first slot's frames, which are dropped and counted
+       in the next summaries, and four frames into the receive side
+   * - ``loop_reset``
+     - ci
+     - A loop-domain reset while the first slot's candidates are read, then a
+       clean slot under full load
+   * - ``full_length``
+     - full
+     - 22 slots with every beam fully loaded
+   * - ``lock_loss``
+     - full
+     - Transceiver A loses its frame inside symbol 12 and relocks without a
+       global reset while B runs on
+   * - ``throttle``
+     - full
+     - A 20,000-byte gap under full load, so frames reach the deadline and
+       are dropped
+
+A loop reset cannot be placed from outside so that a read request falls in
+the first cycle after its release, which the grid SRAM unit testbench covers.
+Each domain's soft reset alone and a clock-stop outage are not yet covered at
+the top level.
 
 Running
 ~~~~~~~
@@ -327,8 +426,9 @@ Running
 small partners of their own (``tb/top/tb_models.sv``), once clean and once
 per planted fault: a 20-bit transceiver word, a write right after a read, a
 second driver on DQ, a setup violation at the SRAM, a bad FCS and MISO
-changed on the falling SCLK edge. Each must be reported.
-``make top-ci`` runs those and the CI scenarios through
-``tests/top/test_top.py``, which also shows each of ``run_top.py``'s frame
-checks failing on a recording that breaks its rule. ``make top-full`` runs
-the full-length scenario.
+changed on the falling SCLK edge. Each must be reported. ``make top-ci``
+runs those, shows each of ``run_top.py``'s frame checks failing on a
+recording that breaks its rule, and runs the CI scenarios four at a time.
+A scenario that fails on a receiver issue in the README's known issues is an
+expected failure only while every problem it reports matches that issue.
+``make top-full`` runs the full suite.

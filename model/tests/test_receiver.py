@@ -286,9 +286,8 @@ def test_clopper_pearson():
 
 
 def test_known_issue_bullet_is_refreshed(tmp_path, monkeypatch):
-    (tmp_path / "doc").mkdir()
-    issues = tmp_path / "doc" / "known_issues.rst"
-    issues.write_text("Known issues\n============\n\n* Another unit's item,\n  on two lines.\n")
+    issues = tmp_path / "README.md"
+    issues.write_text("## Known issues\n\n* Another unit's item,\n  on two lines.\n")
     monkeypatch.setattr(perf_common, "ROOT", tmp_path)
     perf_common.known_issue("evm", "first figure.")
     perf_common.known_issue("evm", "second figure.")

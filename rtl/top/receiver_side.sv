@@ -270,6 +270,29 @@ module receiver_side
     .overrun(transform_overflow)
   );
 
+  // A slot's cut-short and lock-lost flags are known only when it ends, after
+  // its bundle has left with pilot 0. The demodulator's close mark comes
+  // before the transform's close of a cut slot, so the flags are merged there.
+  logic [1:0][31:0] ended_slot;
+  logic [1:0][1:0]  ended_flags;
+  slot_bundle_t     search_close_bundle;
+
+  always_ff @(posedge dsp_clk) begin
+    if (dsp_reset) begin
+      ended_slot <= '0;
+      ended_flags <= '0;
+    end else if (close_valid && close_ready) begin
+      ended_slot[close_beam] <= close_slot_count;
+      ended_flags[close_beam] <= close_flags[1:0];
+    end
+  end
+
+  always_comb begin
+    search_close_bundle = pilot_close_bundle;
+    if (ended_slot[pilot_close_beam] == pilot_close_bundle.slot_count)
+      search_close_bundle.flags[1:0] = pilot_close_bundle.flags[1:0] | ended_flags[pilot_close_beam];
+  end
+
   // per beam: combiner and descriptor link
   logic [1:0]         candidate_valid, candidate_ready;
   descriptor_t [1:0]  candidate;
@@ -301,7 +324,7 @@ module receiver_side
       .close_valid(pilot_close_valid),
       .close_beam(pilot_close_beam),
       .close_present(pilot_close_present),
-      .close_bundle(pilot_close_bundle),
+      .close_bundle(search_close_bundle),
       .descriptor_valid(candidate_valid[beam]),
       .descriptor_ready(candidate_ready[beam]),
       .descriptor(candidate[beam]),
