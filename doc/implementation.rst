@@ -1,0 +1,257 @@
+Implementation flow
+===================
+
+The receiver is built with the open ECP5 flow: yosys ``synth_ecp5`` with the
+``read_slang`` front end, ``nextpnr-ecp5`` for the LFE5U-85F, speed grade 8,
+CABGA756, and ``ecppack`` for the bitstream. The pin, I/O and clock
+constraints are ``constr/cetara.lpf``. Every step is a make target in
+``mk/flow.mk`` and writes into ``build/flow``, and ``scripts/flow_report.py``
+reads the tools' reports and turns them into one short summary with a verdict.
+Each large unit is also placed and routed alone, out of context, by
+``mk/ooc.mk``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Main outputs in ``build/flow``
+     - Where
+   * - ``synth``
+     - ``read_slang`` of ``$(RTL)``, ``synth_ecp5 -nowidelut``, ``stat``
+     - ``cetara.json``, ``cetara.stat``, ``synth.log``
+     - CI
+   * - ``pack``
+     - ``nextpnr-ecp5 --pack-only`` with the LPF, then the report
+     - ``packed.json``, ``pack.log``, ``pack.txt``
+     - CI
+   * - ``pnr``
+     - full place and route on ``SEED`` (1), the placement picture, then
+       ``ecppack`` if every clock is met
+     - ``routed.json``, ``report.json``, ``cetara.config``, ``pnr.log``,
+       ``placement.png``, ``cetara.bit``
+     - outside CI
+   * - ``pnr-seeds``
+     - ``pnr`` on seeds 1 to 4 side by side, one core each, into ``seed<n>``
+     - the same files per seed, and ``summary.txt`` of each
+     - outside CI
+   * - ``flow-report``
+     - ``scripts/flow_report.py`` on the committed seed
+     - ``summary.txt``
+     - outside CI
+   * - ``ooc``
+     - out-of-context runs of the large units, six at a time
+     - ``build/ooc/<unit>``, ``build/ooc/summary.txt``
+     - outside CI
+   * - ``flow-report-test``
+     - the tests of the report and picture scripts (``tests/flow``)
+     - none
+     - CI candidate
+
+The synthesized netlist is a file target, so ``pack`` and ``pnr`` rerun
+synthesis only when an RTL file has changed (``make pack -o
+build/flow/cetara.json`` packs the netlist that is there). ``SYNTH_OPTIONS``,
+``PNR_OPTIONS`` and ``SEED`` can be set on the command line for experiments.
+The committed values are the ones in ``mk/flow.mk``.
+
+Synthesis
+---------
+
+Synthesis of the whole receiver took 9 min 19 s and 9 min 38 s of wall time
+(``make synth``, yosys reporting 523 s and 440 s of CPU) on the shared build
+machine with a load of about 40, and used 2 GB. The largest steps are
+``memory_libmap`` (about 95 s) and the 39 runs of ``opt_clean`` (77 s). This
+is close to the ten minutes that CI allows the step.
+
+``read_slang`` reads the packages first and then every other file of
+``$(RTL)``, with the yosys ECP5 cell library and our ``DP16KD`` model as
+library files (``-v``), so the primitives stay black boxes. ``synth_ecp5``
+flattens the design, so the ``stat`` listing in ``cetara.stat`` covers the
+top only. The breakdown by instance comes from the packed or routed netlist,
+where every cell name still starts with its instance path (for example
+``side_a.demodulator.``), and ``flow_report.py`` prints it.
+
+We synthesize with ``-nowidelut``, which keeps yosys from building wide
+multiplexers out of PFUMX and L6MUX21. The out-of-context runs of six units
+were made both ways on seed 1 (``make ooc``, and the same units with
+``SYNTH_OPTIONS=`` into ``build/ooc/widelut``). Without the wide multiplexers
+every unit needed fewer LUT positions, 1.7% fewer in all, and Fmax moved
+either way by up to 8% (the pilot transform missed its target with them),
+which is within what another seed gives. The denser netlist is worth more in
+a device that will be about 60% full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``TRELLIS_COMB`` with wide muxes
+     - without
+     - Fmax with (MHz)
+     - without (MHz)
+   * - ``fft1024``
+     - 4,975
+     - 4,856
+     - 182.3
+     - 179.2
+   * - ``ofdm_demod``
+     - 6,704
+     - 6,541
+     - 172.2
+     - 168.5
+   * - ``pilot_transform``
+     - 6,302
+     - 6,264
+     - 157.2
+     - 170.4
+   * - ``combiner``
+     - 2,500
+     - 2,484
+     - 171.9
+     - 172.5
+   * - ``equalizer``
+     - 6,362
+     - 6,265
+     - 112.1
+     - 111.5
+   * - ``regs_unit``
+     - 3,435
+     - 3,352
+     - 171.3
+     - 163.8
+
+Pack
+----
+
+``pack`` runs nextpnr up to the end of packing with the full LPF and no
+``--lpf-allow-unconstrained``. nextpnr stops with an error on any top-level
+port that has no ``LOCATE`` (``IO 'x' is unconstrained in LPF``), so a passing
+pack shows that every port has its pin and I/O type. nextpnr does not stop
+when a cell type is over-used at this stage, so the report does: a design
+with more ``TRELLIS_COMB`` than the device holds fails ``make pack``. nextpnr
+writes a text configuration only after routing, so CI stops at the packed
+netlist. Packing takes about 35 s.
+
+Packing adds LUT positions of its own. A carry chain whose last carry is used
+as logic (a comparison, for example) needs an extra CCU2C to bring the carry
+out of the chain, and nextpnr adds about 2,400 of them to this design, or
+4,800 LUT positions. The report shows them as the difference between the
+LUT4s before packing and ``TRELLIS_COMB`` after it.
+
+Place and route
+---------------
+
+``pnr`` runs nextpnr on the committed seed with the LPF and neither
+``--lpf-allow-unconstrained`` nor ``--force`` nor ``--timing-allow-fail``. A
+clock that misses its LPF frequency makes nextpnr exit with an error after it
+has written the report, the routed netlist and the text configuration, so the
+target keeps that exit status, draws the placement picture anyway and skips
+``ecppack``. The bitstream is never committed.
+
+The placer is nextpnr's default (HeAP) and the router is router1, the
+default. At 89% of the LUT positions the static placer (``--placer static``)
+was still legalising after 67 minutes, while HeAP placed the same netlist in
+42 minutes (``runs/pnr-1/record.md``). We do not
+ask nextpnr for its SVG renders (``--placed-svg``, ``--routed-svg``), because
+they grow to several MB for a single FFT core, and the placement picture
+below covers what we look at in them.
+
+``pnr-seeds`` implements the release rule. It runs seeds 1 to 4 side by side
+and fails unless the committed seed and at least one other pass every check
+of the report. All four summaries are kept.
+
+Reading the reports
+-------------------
+
+``scripts/flow_report.py`` takes the yosys ``stat`` listing, the nextpnr log
+and, after routing, the nextpnr JSON report. It prints four tables and ends
+with ``All checks passed.`` or one ``FAIL:`` line per problem, and its exit
+status is non-zero on any failure.
+
+Utilization
+   LUT positions (``TRELLIS_COMB``, which counts each CCU2C as two and the
+   pass-through LUTs that packing adds), flip-flops, EBR, multipliers, I/O and
+   PLLs as nextpnr counts them after packing, next to the device and to the
+   estimate in the requirements' resource table (47,600 LUTs, 122 EBR, 116
+   multipliers). The LUT4, CCU2C, DELAYF, IDDRX1F and ODDRX1F counts come from
+   synthesis. Going over the estimate is shown, not failed, because the
+   overruns are listed in the known issues. Going over the device fails.
+
+Clocks
+   The final Fmax of every clock against the clock plan: ``dsp_clk`` 122.88,
+   ``loop_clk`` 76.8, ``sram_clk`` 153.6, ``eth_tx_clk`` and ``eth_rx_clk``
+   125, ``cap_a_clk`` and ``cap_b_clk`` 61.44 MHz, and ``sram_cap_clk`` 153.6
+   MHz if it has loads. nextpnr names a clock after the net that feeds its
+   buffer, so ``$glbnet$dsp_clk`` is ``dsp_clk`` and
+   ``$glbnet$xcvr_a_clock_p$TRELLIS_IO_IN`` is ``cap_a_clk``. The check fails
+   if a planned clock has no Fmax, if a clock is not in the plan, if the LPF
+   constrains a clock below its target (an eased target), or if the Fmax is
+   below the target. The Fmax in the JSON report must agree with the log, or
+   the two files come from different runs.
+
+Hold
+   nextpnr 0.11 checks hold on every register-to-register path within a clock
+   after routing and prints ``N Hold/min time violations`` only when N is not
+   zero. The report therefore counts the absence of that line as zero, but
+   only in a log that reached ``Routing complete`` and ``Program finished
+   normally``. nextpnr takes the global clock network as ideal, so this is a
+   check of the data paths only (the clock insertion is budgeted in the
+   timing budgets).
+
+Longest paths
+   The worst path of every clock from the JSON report: its delay split into
+   logic and routing, the number of logic levels and its end cells. Paths
+   between clocks are listed with the ``Max delay`` lines of the log. nextpnr
+   does not constrain them, and they are listed for the bounds of the clock
+   crossings.
+
+A truncated or crashed log, a missing section, a line inside the utilization
+block that does not parse, or a stat listing whose cell types do not add up
+to its total all fail the report. ``tests/flow`` checks each of these on
+inputs derived from a small hand-written log (``tests/cases/flow``).
+
+Placement picture
+-----------------
+
+``scripts/placement_png.py`` reads the routed netlist and draws the device's
+126 by 95 tile grid, six pixels a tile, into a PNG of about 20 KB. A logic
+tile takes the colour of the instance with the most cells in it, brighter the
+fuller it is, and EBR, multiplier and I/O sites are drawn as framed squares
+in their instance's colour. Instances are the first level of the hierarchy,
+and one that holds more than 15% of all cells is split one level further, so
+each side shows its capture, demodulator, transform, combiners, equalizers
+and SRAM controller. The legend gives the cell count of each colour. It uses
+only NumPy and zlib.
+
+Out-of-context runs
+-------------------
+
+Each large unit is first closed alone, about a third faster than its clock
+(``dsp_clk`` units at 163.84 MHz, ``loop_clk`` at 102.4, ``sram_clk`` at 204.8,
+the Ethernet clocks at 166.67 and the capture clock at 81.92 MHz). ``make
+ooc`` synthesizes each unit top with the flow's options and runs
+``nextpnr-ecp5 --out-of-context`` on seed 1, with the clock targets set by a
+pre-pack script (``scripts/ooc_clocks.py``, fed by ``OOC_CLOCKS``). The units
+are the FFT core, the demodulator, the pilot transform, the combiner and its
+descriptor link, the equalizer, the capture side with its Doppler mixer and
+sample reader, the grid SRAM controller, the Ethernet unit and the register
+unit.
+
+nextpnr places DELAYF, IDDRX1F and ODDRX1F only on pads, and there are none
+out of context. For these runs ``scripts/ooc_io_map.v`` replaces them with
+fabric registers on the same clock, and ``tribuf -formal`` turns the MDIO
+tristate into logic. The paths into and out of the I/O cells are then timed
+against a fabric register, which is close to the real cell, but the DELAYF
+tap control of the capture side is left out. The results and the command
+lines are in ``runs/ooc/record.md``.
+
+What the flow does not check
+----------------------------
+
+The flow does not time the board or the clock network, so the external
+interfaces rest on the timing budgets. It does not prove that the unconstrained
+paths between clocks are safe, which is the job of the crossing cells and
+their listing in the clock plan. Only the committed seed runs in ``pnr``, and
+the other three need ``pnr-seeds``.

@@ -1,0 +1,83 @@
+# Whole-design synthesis, pack, place and route, and their reports
+
+FLOW_BUILD := $(BUILD)/flow
+FLOW_LPF := constr/cetara.lpf
+FLOW_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8
+
+.PHONY: synth pack pnr pnr-seeds flow-report flow-report-test
+
+# Synthesis
+# -nowidelut: the units came out with fewer LUT positions and no slower
+# without PFUMX/L6MUX21 (Implementation flow, Synthesis)
+SYNTH_OPTIONS ?= -nowidelut
+
+synth: $(FLOW_BUILD)/cetara.json
+
+$(FLOW_BUILD)/cetara.json: $(RTL) $(wildcard rtl/*/*.svh) tb/sim_models/DP16KD.sv mk/flow.mk
+	mkdir -p $(FLOW_BUILD)
+	yosys -q -l $(FLOW_BUILD)/synth.log -p "read_slang -v $(FLOW_CELLS) -v tb/sim_models/DP16KD.sv -Irtl/top \
+	  $(RTL) --top $(TOP); \
+	  synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -json $(FLOW_BUILD)/cetara.tmp.json; \
+	  tee -q -o $(FLOW_BUILD)/cetara.stat stat"
+	mv $(FLOW_BUILD)/cetara.tmp.json $@
+
+# Pack with the pin constraints; nextpnr stops on any port without a LOCATE
+pack: $(FLOW_BUILD)/cetara.json
+	$(NEXTPNR) --lpf $(FLOW_LPF) --json $< --pack-only --write $(FLOW_BUILD)/packed.json \
+	  -q -l $(FLOW_BUILD)/pack.log
+	$(PYTHON) scripts/flow_report.py --stage pack --top $(TOP) --stat $(FLOW_BUILD)/cetara.stat \
+	  --log $(FLOW_BUILD)/pack.log --netlist $(FLOW_BUILD)/packed.json --summary $(FLOW_BUILD)/pack.txt
+
+# Place and route
+# SEED is the committed seed. The exit status of nextpnr is kept, so a missed
+# clock fails the target after the report, the netlist and the picture are written.
+# The default HeAP placer is kept: at 89% of the LUTs the static placer had
+# not finished legalising after an hour (runs/pnr-1/record.md).
+SEED ?= 1
+PNR_SEEDS := 1 2 3 4
+PNR_OPTIONS ?=
+
+define place_and_route
+	mkdir -p $(1)
+	$(NEXTPNR) --lpf $(FLOW_LPF) --json $(FLOW_BUILD)/cetara.json --seed $(2) $(PNR_OPTIONS) \
+	  --textcfg $(1)/cetara.config --report $(1)/report.json --write $(1)/routed.json \
+	  -q -l $(1)/pnr.log; \
+	  status=$$?; \
+	  $(PYTHON) scripts/placement_png.py $(1)/routed.json $(1)/placement.png --title "cetara_top seed $(2)" \
+	    || status=1; \
+	  if [ $$status -eq 0 ]; then ecppack --compress $(1)/cetara.config $(1)/cetara.bit || status=1; fi; \
+	  exit $$status
+endef
+
+pnr: $(FLOW_BUILD)/cetara.json
+	$(call place_and_route,$(FLOW_BUILD),$(SEED))
+
+pnr-seed-%: $(FLOW_BUILD)/cetara.json
+	$(call place_and_route,$(FLOW_BUILD)/seed$*,$*)
+
+# Seeds run side by side, one core each; the release rule needs the committed
+# seed and one other to pass, and all four are reported.
+pnr-seeds: $(FLOW_BUILD)/cetara.json
+	-$(MAKE) -k -j$(words $(PNR_SEEDS)) $(addprefix pnr-seed-,$(PNR_SEEDS))
+	passed=0; committed=1; \
+	for seed in $(PNR_SEEDS); do \
+	  if $(PYTHON) scripts/flow_report.py --stage pnr --top $(TOP) --stat $(FLOW_BUILD)/cetara.stat \
+	    --log $(FLOW_BUILD)/seed$$seed/pnr.log --report $(FLOW_BUILD)/seed$$seed/report.json \
+	    --summary $(FLOW_BUILD)/seed$$seed/summary.txt > /dev/null; then \
+	    echo "seed $$seed: pass"; passed=$$((passed + 1)); \
+	  else \
+	    echo "seed $$seed: FAIL"; grep '^FAIL' $(FLOW_BUILD)/seed$$seed/summary.txt; \
+	    if [ $$seed -eq $(SEED) ]; then committed=0; fi; \
+	  fi; \
+	done; \
+	[ $$committed -eq 1 ] && [ $$passed -ge 2 ]
+
+# Reports of the committed seed
+flow-report:
+	$(PYTHON) scripts/flow_report.py --stage pnr --top $(TOP) --stat $(FLOW_BUILD)/cetara.stat \
+	  --log $(FLOW_BUILD)/pnr.log --report $(FLOW_BUILD)/report.json --netlist $(FLOW_BUILD)/routed.json \
+	  --summary $(FLOW_BUILD)/summary.txt
+
+flow-report-test:
+	$(PYTHON) -m pytest -q tests/flow
