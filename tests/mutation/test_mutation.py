@@ -166,9 +166,14 @@ def lpf_tree(tmp_path, edit):
 
 def test_moved_line_is_followed(tmp_path):
     row = row_of("M3")
-    root = lpf_tree(tmp_path, lambda text: "# moved\n# moved\n" + text)
+    # Three lines more than the drawn position, so the row has moved whatever
+    # edits the checkout has had above it since the draw.
+    current = (REPO / "constr" / "cetara.lpf").read_text().splitlines().index(row["original"]) + 1
+    padding = int(row["line"]) - current + 3
+    root = lpf_tree(tmp_path, lambda text: "# moved\n" * padding + text)
     number, text, mutated, note = mutation.locate(row, root)
     assert (text, mutated) == (row["original"], row["mutated"])
+    assert number == int(row["line"]) + 3
     assert note == f"moved from line {row['line']}"
 
 

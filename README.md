@@ -54,8 +54,149 @@ Targets outside CI:
 
 ## Status
 
-STATUS-PLACEHOLDER
+Figures below come from the runs named with them. The RTL they describe is
+that of the commit that adds this README section unless a run names another.
+
+Met:
+
+* Every slot of every beam is searched over the whole grid: eight sequences,
+  delay bins 33 to 70 around the 32-sample window, seven or eight offset bins
+  and five drift steps, with the parameter set carried by each slot's work
+  (review finding R1).
+* Missed MsgA under 1% at 0 dB per-subcarrier SNR anywhere in the grid: none
+  missed in 96,000 slots over 96 cells (delays 0, 0.5, 31 and 31.9 with the
+  anchor a sample early, on time and late, offsets and drifts on and between
+  grid points, every sequence), worst-cell bound 0.30% at 95% confidence
+  (`runs/perf-detection`, commit 418e8f7 of the model).
+* False detections under 0.1% per slot on noise alone: 11 in 100,000 slots
+  with seven and with eight offset bins, bound 0.018% (`runs/perf-false-alarm`).
+* Payload EVM within 1 dB of a reference receiver that is told the true
+  offset, drift and delay and takes the same FFT windows: at most 0.73 dB
+  behind (20 dB, eight MsgA), 0.02 to 0.13 dB at 0 and 10 dB
+  (`runs/perf-evm`). See the known issues for the reading in which the
+  reference removes the offset before the FFT.
+* The RTL units match the model bit for bit in their unit benches (FFT,
+  demodulator, pilot transform, combiner, descriptor link, equalizer, capture
+  and mixer, register block, framer and MAC), which run in CI (`make unit`).
+* The grid SRAM controller's ordering is model-checked in Murphi (`make
+  model`: nine configurations pass, eleven planted faults are found).
+* Every port has its pin, bank and I/O standard, and every clock a frequency
+  constraint (`scripts/check_pins.py`, in CI). The whole design synthesizes
+  and packs for the device in CI.
+* The slot's last frame leaves about 0.4 to 0.5 ms after the slot ends by the
+  budget in Sizes and margins, against the 2 ms deadline.
+
+Open:
+
+* Timing is not closed on the device: after placement every fabric clock
+  misses (dsp_clk 71.7 of 122.88 MHz), and routing has not finished
+  (`runs/pnr-1`, commit 87ef421). The design fills 85% of the LUT positions.
+* The top-level testbench: see the known issues for the scenarios that pass
+  and fail.
+* The full-length run with its LLR rate, worst latency and occupancy, four
+  seeds of place and route, the coverage, gate-level and four-state runs and
+  the bitstream are not done yet.
+
 
 ## Known issues
 
-KNOWN-ISSUES-PLACEHOLDER
+Missed targets, failing tests, parts not yet built and weaknesses found, each
+with its reason. Tests that fail stay in as strict expected failures.
+
+Device and timing
+
+* Timing is not met on the device. After placement (`runs/pnr-1`, commit
+  87ef421) the placer estimates dsp_clk at 71.7 MHz (target 122.88),
+  loop_clk 63.5 (76.8), sram_clk 81.7 (153.6) and eth_tx_clk 114.5 (125).
+  Routing had not finished when the record was written, so there is no
+  routed Fmax, no hold check and no bitstream. The cause is the placement of
+  an 85% full device with the two sides interleaved; floorplanning with
+  placer regions, registering every path between units and further area cuts
+  are the planned fixes.
+* The design is far over the requirements' size estimates: 71,882 LUT
+  positions against 47,600 (85% of the device), 142 EBR against 122 and 124
+  multipliers against 116 (`runs/pnr-1`). The first synthesis overflowed the
+  device (85,233, 101%); four area changes recovered 13,350. Per unit, the
+  equalizers (about 9,500 a side with their shared estimate engine), the
+  demodulators and pilot transforms (about 5,800 and 5,200 each, most of it
+  the FFT core), the combiners (about 2,300 each), the capture sides (about
+  2,800 each), the grid SRAM controllers (about 2,950 each), the framer
+  (about 3,500) and the register block (about 3,500) are all above their
+  estimates; the unit sections give the breakdowns. Each combiner uses five
+  multipliers (|C|^2 needs its own) and each pilot transform 18 (the floor's
+  squares).
+* Out of context, against a target a third above the clock: the grid SRAM
+  controller reaches 163 to 173 MHz in sram_clk against 205 (its real clock
+  153.6 is met on four seeds), the capture side 143.5 MHz in dsp_clk against
+  164, the framer 155.4 MHz in eth_tx_clk against 167, and the register block
+  misses 163.84 MHz on one seed of four (162.76). The figures are in the unit
+  sections and `runs/ooc` (its table predates the area changes).
+* The requirement that the SRAMs and the PHY take the top and bottom banks is
+  not met: they need 138 pins and the top and bottom user banks hold 128, of
+  which bank 4 is at 3.3 V and has no PCLK input, so 34 of their pins are in
+  banks 7 and 2 at 2.5 V (Pin and bank plan).
+* The external timing budgets rest on assumed figures (clock insertion, fast
+  corner, DELAYF step, board and part timing), because nextpnr treats the
+  clock network as ideal and does not time the board. The DELAYF values for
+  the SRAM read data and the RGMII receive data must be swept on a board.
+  The LVDS training rule needs the pairs of a transceiver within 64 taps of
+  each other, 0.8 ns at the fast corner's step.
+
+Performance
+
+* EVM against a reference that removes the offset sample by sample before
+  the FFT, instead of after it: the receiver is 1.10 dB (one MsgA) and 1.55 dB
+  (eight) behind at 20 dB, which misses the 1 dB bar in that reading
+  (`runs/perf-evm`, column "Reference without ICI"). The candidates of a beam
+  share one FFT, so their offsets up to 1,500 Hz leak between subcarriers
+  (about -21 dB). We count this bar as open.
+* The reported SNR reads low at high SNR: by 1.0 dB (one MsgA) and 2.3 dB
+  (eight) at 20 dB, within 0.4 dB at 0 and 10 dB (`runs/perf-evm`), because
+  the equalizer counts inter-carrier leakage as noise.
+
+Verification
+
+* TOP-TB-PLACEHOLDER
+* The grid SRAM controller has no committed unit testbench. It was checked in
+  a bench outside the repository and by the top-level scenarios; its unit
+  section (Verification rules) lists what one must cover.
+* The equalizer takes about 2,450 loop cycles per candidate and leaves 13 idle
+  cycles between symbols, against the 1,716 and 12 first budgeted; the load is
+  then 51% of a slot and the deadline holds. `test_loop_budget` in
+  `tests/unit/test_equalizer.py` is an expected failure.
+* The combiner loses a floor when two floors of one sequence arrive in
+  consecutive cycles. The pilot transform never sends them closer than 1,024
+  cycles, so the receiver does not meet the case. `test_floors_back_to_back`
+  is an expected failure.
+* The slot timer sits one dsp_clk cycle later than the receiver interface
+  gives after a strobe (32.6 to 40.7 ns instead of 24.4 to 32.6).
+  `test_strobe_lead_as_documented` is an expected failure.
+* The transceiver SPI master's SCLK, MOSI and `pattern_sent` timing differ by
+  a cycle from the register block section, and a half period below 3 acts as
+  3. `test_transceiver_spi_timing_as_documented` is an expected failure.
+* After a reset of the framer's dsp_clk or eth_tx_clk side in mid-quarter,
+  its time estimate lags by up to 125 us until the next quarter, so frames can
+  be sent that finish after their deadline.
+  `test_deadline_after_reset_in_mid_quarter` is an expected failure.
+* The planted fault `request_in_reset` of the capture bench is not caught
+  (`make unit-infra-faults`); the cause has not been traced.
+* The cut-short and lock-lost flags of a slot cut by a loss of lock are now
+  merged into its candidates and summary (commit f3ca3a2), but the full-suite
+  scenario `lock_loss` that showed them missing has not been run since.
+* The model's streams keep every slot boundary exactly 15,360 samples apart,
+  while the receiver's anchors follow the transceiver clock, so over many
+  slots with a large clock offset the anchors walk away from the terminals'
+  timing; the full-length scenario runs its clocks at 2 ppm.
+
+Specification
+
+* A loss of the core PLL's lock resets the register block, which clears
+  SLOT_OFFSET and the parameter sets, and no status bit tells the payload
+  computer afterwards that it must program them again (Design review, R23).
+* Every committed set reloads every beam's NCO, so the payload computer must
+  write each beam's Doppler frequency for SET_SLOT with every commit
+  (Receiver interface, Parameter sets; Design review, R25).
+* The drift step's default (100 kHz/s) turns pilot 2 by under 2 degrees per
+  step, so the reported drift index is decided by noise; a useful step is a
+  few thousand kHz/s (Offset/drift combiner and peak search).
+
