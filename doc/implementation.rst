@@ -49,7 +49,7 @@ Targets
    * - ``flow-report-test``
      - the tests of the report and picture scripts (``tests/flow``)
      - none
-     - CI candidate
+     - not yet in CI
 
 The synthesized netlist is a file target, so ``pack`` and ``pnr`` rerun
 synthesis only when an RTL file has changed (``make pack -o
@@ -60,12 +60,6 @@ The committed values are the ones in ``mk/flow.mk``.
 Synthesis
 ---------
 
-Synthesis of the whole receiver took 9 min 19 s and 9 min 38 s of wall time
-(``make synth``, yosys reporting 523 s and 440 s of CPU) on the shared build
-machine with a load of about 40, and used 2 GB. The largest steps are
-``memory_libmap`` (about 95 s) and the 39 runs of ``opt_clean`` (77 s). This
-is close to the ten minutes that CI allows the step.
-
 ``read_slang`` reads the packages first and then every other file of
 ``$(RTL)``, with the yosys ECP5 cell library and our ``DP16KD`` model as
 library files (``-v``), so the primitives stay black boxes. ``synth_ecp5``
@@ -74,14 +68,20 @@ top only. The breakdown by instance comes from the packed or routed netlist,
 where every cell name still starts with its instance path (for example
 ``side_a.demodulator.``), and ``flow_report.py`` prints it.
 
+Synthesis of the whole receiver took 9 min 20 s and 9 min 38 s of wall time
+(``make synth``, yosys reporting 523 s and 440 s of CPU) on the shared build
+machine with a load of about 40, and used 2 GB. The largest steps are
+``memory_libmap`` (about 95 s) and the 39 runs of ``opt_clean`` (77 s). This
+is close to the ten minutes that CI allows the step.
+
 We synthesize with ``-nowidelut``, which keeps yosys from building wide
 multiplexers out of PFUMX and L6MUX21. The out-of-context runs of six units
 were made both ways on seed 1 (``make ooc``, and the same units with
 ``SYNTH_OPTIONS=`` into ``build/ooc/widelut``). Without the wide multiplexers
 every unit needed fewer LUT positions, 1.7% fewer in all, and Fmax moved
-either way by up to 8% (the pilot transform missed its target with them),
-which is within what another seed gives. The denser netlist is worth more in
-a device that will be about 60% full.
+either way by up to 8.4% (the pilot transform missed its target with them),
+about as much as a second seed moved the register unit (6.7%). The denser netlist is worth more in
+a device that the whole design fills to 85% or more.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ target keeps that exit status, draws the placement picture anyway and skips
 The placer is nextpnr's default (HeAP) and the router is router1, the
 default. At 89% of the LUT positions the static placer (``--placer static``)
 was still legalising after 67 minutes, while HeAP placed the same netlist in
-42 minutes (``runs/pnr-1/record.md``). We do not
+42 minutes (``runs/pnr-placer/record.md``). We do not
 ask nextpnr for its SVG renders (``--placed-svg``, ``--routed-svg``), because
 they grow to several MB for a single FFT core, and the placement picture
 below covers what we look at in them.
@@ -207,6 +207,11 @@ Longest paths
    does not constrain them, and they are listed for the bounds of the clock
    crossings.
 
+The summary also lists nextpnr's distinct warnings and, given a packed or
+routed netlist, the LUT positions, flip-flops, EBR and multipliers of each
+instance. The cells that nextpnr adds in packing have no instance and are
+shown as ``(added by nextpnr)``.
+
 A truncated or crashed log, a missing section, a line inside the utilization
 block that does not parse, or a stat listing whose cell types do not add up
 to its total all fail the report. ``tests/flow`` checks each of these on
@@ -215,15 +220,17 @@ inputs derived from a small hand-written log (``tests/cases/flow``).
 Placement picture
 -----------------
 
-``scripts/placement_png.py`` reads the routed netlist and draws the device's
-126 by 95 tile grid, six pixels a tile, into a PNG of about 20 KB. A logic
-tile takes the colour of the instance with the most cells in it, brighter the
-fuller it is, and EBR, multiplier and I/O sites are drawn as framed squares
-in their instance's colour. Instances are the first level of the hierarchy,
-and one that holds more than 15% of all cells is split one level further, so
-each side shows its capture, demodulator, transform, combiners, equalizers
-and SRAM controller. The legend gives the cell count of each colour. It uses
-only NumPy and zlib.
+``scripts/placement_png.py`` reads the netlist that nextpnr writes after
+placement (``--write``, routed or not) and draws the device's 126 by 95 tile
+grid, six pixels a tile, into a PNG of about 30 KB. A logic tile takes the
+colour of the instance with the most cells in it, brighter the fuller it is,
+and EBR, multiplier and I/O sites are drawn as framed squares in their
+instance's colour. Instances are grouped as in the report's table by
+instance: the first level of the hierarchy, split one level further wherever
+an instance holds more than 10% of the cells, and alike for instances that
+differ only in a generate index. Past nineteen groups the smallest share one
+grey colour (``others``). The legend gives the cell count of each colour. The
+script uses only NumPy and zlib.
 
 Out-of-context runs
 -------------------

@@ -33,7 +33,7 @@ pack: $(FLOW_BUILD)/cetara.json
 # SEED is the committed seed. The exit status of nextpnr is kept, so a missed
 # clock fails the target after the report, the netlist and the picture are written.
 # The default HeAP placer is kept: at 89% of the LUTs the static placer had
-# not finished legalising after an hour (runs/pnr-1/record.md).
+# not finished legalising after an hour (runs/pnr-placer/record.md).
 SEED ?= 1
 PNR_SEEDS := 1 2 3 4
 PNR_OPTIONS ?=

@@ -49,8 +49,11 @@ reported only after routing and are not available.
 | xcvr_a_clock_p | 61.44 | 109.52 | pass |
 | xcvr_b_clock_p | 61.44 | 90.07 | pass |
 
-Out of context each unit meets its clock with a margin (runs/ooc), so the
-loss is in the placement of an 85% full device. In the placement picture the
+Out of context every unit in its latest form meets its own clock (the unit
+sections give the figures; the table in runs/ooc predates the area changes),
+so the loss is in the placement of an 85% full device. The domain resets are
+fabric nets that reach across the die (dsp_reset has 8,325 loads, see
+runs/pnr-placer), which adds to it. In the placement picture the
 two sides are not kept apart: side B's pilot transform sits in the middle of
 the die, and both capture units sit near the bottom centre, away from their
 transceiver banks on the left and right edges, so paths between units cross
@@ -60,7 +63,8 @@ large distances.
 
 ## Planned next
 
-Floorplan with nextpnr placer regions: each side's chain in its own half,
+Give each unit a local reset register tree instead of one die-wide net per
+domain. Floorplan with nextpnr placer regions: each side's chain in its own half,
 beside its transceiver bank, the SRAM controllers under their SRAMs, the
 framer near the PHY. Register every path between units at both ends where it
 is not, and pipeline the fan-out of the register block's settings. Share one
