@@ -129,16 +129,24 @@ Missed targets, failing tests and parts not yet built, each with its reason.
   block RAM output, write enable and fill level) set the limit. An output
   register option in ``async_fifo`` and a second eligibility stage are the
   fixes in view. ``dsp_clk`` and ``loop_clk`` meet their aims.
-* A slot that a loss of lock cuts short carries neither the cut-short nor the
-  lock-lost flag, in its summary or in its candidate frames, although the
-  receiver interface (Transceiver LVDS format) asks for both. Only the erased
-  flag and the missing count show the lost symbols. The full-suite scenario
-  ``lock_loss`` fails on slot 5 of beams 0 and 1 (flags 0 where the model has
-  3), while the relock itself, the resumed flag of the next slot and the
-  lock-loss count are right.
 * The model's streams keep every slot boundary exactly 15,360 samples apart,
   while the receiver's anchors follow the transceiver clock against the
   reference. Over many slots with a large ``clock_ppm`` the anchors walk away
   from the terminals' timing (13 samples over 22 slots at 40 ppm) and
   candidates near the start of the delay window are lost, by the model as by
   the receiver. The full-length scenario therefore runs its clocks at 2 ppm.
+* After frames are dropped at their deadline on a throttled link, beam 3 sends
+  nothing more. Its equalizer hands over the summaries of the following slots
+  and the framer takes them, but they are neither sent nor counted as dropped
+  or discarded, while beams 0 to 2 go on. The full-suite scenario
+  ``throttle`` (TX_GAP of 9,000 bytes under full load) shows it from slot 4
+  on and is an expected failure of ``make top-full``. The deadline itself
+  holds there: the latest frame ends 1.62 ms after its slot, and 8 candidates
+  and 4 summaries are dropped and counted.
+* The whole design has not been routed. On seed 1 the placements of two
+  netlists (85% and 89% of the LUT positions) miss ``dsp_clk``, ``loop_clk``,
+  ``sram_clk`` and ``eth_tx_clk`` already in the placer's estimate (70.8 MHz
+  for ``dsp_clk`` at 89%), and neither router1 nor router2 came near a legal
+  routing (``runs/pnr-1/record.md``, ``runs/pnr-placer/record.md``). The
+  domain resets are fabric nets that reach across the die (``dsp_reset`` has
+  8,325 loads), which is the first thing to change, together with the fill.

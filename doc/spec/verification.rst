@@ -240,10 +240,8 @@ A run
 (settings, parameter sets, planted faults and timed events) for the
 testbench, which goes through these steps.
 
-#. Both references stop for about 1 us soon after power-up, so that both PLLs
-   lose lock once and every asynchronous reset sees an edge (see the known
-   issues). The testbench polls ID until the register port answers and
-   checks VERSION.
+#. The testbench polls ID until the register port answers and checks
+   VERSION.
 #. It holds both captures and the datapath in soft reset, sets STROBE_CONTROL
    to 1, and programs the training words, word length and SAMPLE_OFFSET of
    both transceivers. It then releases the captures, so their first training
@@ -411,8 +409,8 @@ Scenarios
        global reset while B runs on
    * - ``throttle``
      - full
-     - A 20,000-byte gap under full load, so frames reach the deadline and
-       are dropped
+     - A 9,000-byte gap under full load, so frames reach the deadline and are
+       dropped
 
 A loop reset cannot be placed from outside so that a read request falls in
 the first cycle after its release, which the grid SRAM unit testbench covers.
@@ -432,3 +430,55 @@ recording that breaks its rule, and runs the CI scenarios four at a time.
 A scenario that fails on a receiver issue in the README's known issues is an
 expected failure only while every problem it reports matches that issue.
 ``make top-full`` runs the full suite.
+
+Results
+~~~~~~~
+
+``make top-ci`` passed all 24 tests in 480 s on four cores, of which about
+110 s went to building the testbench (Verilator, ``-O3``). The CI scenarios
+took 8 s (``register_map``) and 65 to 205 s each (``parameter_changes``),
+for 2.4 to 3.0 ms of simulated time, about 60 s of wall time per simulated
+millisecond when four run side by side.
+
+``scripts/run_top.py --suite full --jobs 3`` gave the figures below from the
+reports in ``build/top/<scenario>/report.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Result
+     - Wall time
+   * - ``full_length``, 22 slots
+     - Pass, 792 frames bit-exact
+     - 631 s for 12.5 ms
+   * - ``lock_loss``
+     - Pass, 33 frames
+     - 297 s for 5.4 ms
+   * - ``throttle``
+     - Expected failure (known issues)
+     - 128 s for 4.2 ms
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ``full_length``
+     - Value
+   * - Candidate frames in the 22 slots
+     - 704 (8 per beam and slot)
+   * - LLR rate on the wire
+     - 405.5 Mb/s
+   * - Worst latency from a slot's end to the last byte of its frames
+     - 390.5 us
+   * - Equalizer occupancy, per beam
+     - 53.7 to 54.5%
+   * - Estimate engine occupancy, per side
+     - 30.0%
+   * - Pilot transform occupancy, per side
+     - 80.0%
+
+The four-state check of the outputs acts only in a four-state simulator, and
+the testbench does not yet build under Icarus (it uses associative arrays and
+queues that Icarus 13 rejects), so no four-state run of the top level was
+made.
+

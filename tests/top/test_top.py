@@ -1,0 +1,177 @@
+"""Top-level testbench: the device models on their own, then the CI scenarios against the model."""
+import os
+import subprocess
+import sys
+from concurrent.futures import ProcessPoolExecutor
+from pathlib import Path
+
+import pytest
+
+REPO = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(REPO / "scripts"))
+
+import run_top  # noqa: E402
+
+MODELS = ["xcvr_model.sv", "oscillator_model.sv", "sram_model.sv", "phy_model.sv", "payload_model.sv",
+          "tb_models.sv"]
+MODELS_BUILD = REPO / "build" / "top" / "models"
+
+# Each planted fault and the report it must draw
+PLANTED = {
+    "xcvr_word": "SPI word of 20 bits",
+    "sram_turnaround": "WRITE right after READ without an idle cycle",
+    "sram_contention": "bus contention",
+    "sram_setup": "address or control setup",
+    "phy_fcs": "bad-fcs",
+    "spi_miso": "MISO changed",
+}
+
+
+@pytest.fixture(scope="module")
+def models_binary():
+    if not Path(run_top.VERILATOR).exists():
+        pytest.fail(f"{run_top.VERILATOR} not found")
+    MODELS_BUILD.mkdir(parents=True, exist_ok=True)
+    command = [run_top.VERILATOR, *run_top.VERILATOR_FLAGS, "--top-module", "tb_models", "-Mdir", str(MODELS_BUILD / "obj"),
+               *[str(REPO / "tb" / "top" / name) for name in MODELS]]
+    done = subprocess.run(command, capture_output=True, text=True, cwd=REPO, timeout=900)
+    assert done.returncode == 0, done.stdout[-3000:] + done.stderr[-3000:]
+    return MODELS_BUILD / "obj" / "Vtb_models"
+
+
+def run_models(binary, fault=""):
+    arguments = [str(binary), f"+folder={MODELS_BUILD}"] + ([f"+fault={fault}"] if fault else [])
+    return subprocess.run(arguments, capture_output=True, text=True, cwd=REPO, timeout=300).stdout
+
+
+def test_models_pass(models_binary):
+    output = run_models(models_binary)
+    assert "MODELS PASS" in output and "ERROR" not in output, output[-3000:]
+
+
+@pytest.mark.parametrize("fault", sorted(PLANTED))
+def test_models_catch_planted_fault(models_binary, fault):
+    output = run_models(models_binary, fault)
+    assert PLANTED[fault] in output and "MODELS FAIL" in output, output[-3000:]
+
+
+# ---------------------------------------------------------------------------
+# Scenarios, run side by side once for the module
+
+CI_SCENARIOS = run_top.suite("ci")
+
+
+@pytest.fixture(scope="module")
+def outcomes():
+    try:
+        run_top.build(jobs=int(os.environ.get("TOP_BUILD_JOBS", "2")))
+    except RuntimeError as error:
+        pytest.fail(str(error))
+    jobs = int(os.environ.get("TOP_JOBS", "4"))
+    with ProcessPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(run_top.run_scenario, CI_SCENARIOS))
+    return {outcome["name"]: outcome for outcome in results}
+
+
+@pytest.mark.parametrize("scenario", [path.stem for path in CI_SCENARIOS])
+def test_scenario(outcomes, scenario):
+    outcome = outcomes[scenario]
+    text = Path(outcome["report"]).read_text()
+    reason = run_top.known_issue(outcome)
+    if reason:
+        pytest.xfail(f"{reason}: {len(outcome['problems'])} problems, see {outcome['report']}")
+    assert outcome["passed"], text
+
+
+# ---------------------------------------------------------------------------
+# The run's own checks, each shown failing on a recording that breaks its rule
+
+def synthetic_run():
+    from types import SimpleNamespace
+
+    import numpy as np
+
+    from cetara import frames
+    timing = {"first_slot_count": "6", "slots": "2", "destination": "02:00:00:00:00:01",
+              "source": "02:00:00:00:00:02"}
+    period = 500_000_000
+    slots = run_top.Slots({count: 1_000_000_000 + (count - 5) * period for count in range(5, 12)})
+    recorded, anchors = [], {}
+    line = 0
+    for count in (6, 7):
+        for beam in range(4):
+            side = "ab"[beam // 2]
+            anchor = 1000 + 15360 * (count - 6)
+            anchors[(side, count)] = dict(anchor=anchor, brk=int(count == 6), number=anchor, index=64 + anchor - 1000,
+                                          pin=int(slots.start(count)) + 40_000, write=0, latency=4)
+            payloads = []
+            if beam == 1:
+                report = SimpleNamespace(beam=beam, slot_number=count + 9, sequence=3, flags=0, delay=100,
+                                         offset_bin=0, drift_index=0, frequency_offset=0, snr=0, metric=0,
+                                         erased=0)
+                payloads.append(frames.candidate_payload(report, np.zeros(1584, dtype=np.int64)))
+            payloads.append(frames.summary_payload(beam, count + 9, count, anchor, flags=8 if count == 6 else 0))
+            for payload in payloads:
+                line += 1
+                end = int(slots.start(count + 1)) + 300_000_000 + line * 1_000_000
+                recorded.append(dict(data=frames.ethernet_frame(timing["destination"], timing["source"], payload),
+                                     start=end - 7_000_000, end=end, notes="", line=line))
+    return timing, recorded, slots, anchors
+
+
+def problems_of(timing, recorded, slots, anchors):
+    return run_top.check_frames({}, timing, recorded, slots, anchors)[0]
+
+
+def test_run_checks_pass_a_clean_recording():
+    assert problems_of(*synthetic_run()) == []
+
+
+def test_run_checks_catch_a_late_frame():
+    timing, recorded, slots, anchors = synthetic_run()
+    recorded[0]["end"] += 2_000_000_000
+    assert any("after its deadline" in p for p in problems_of(timing, recorded, slots, anchors))
+
+
+def test_run_checks_catch_a_candidate_after_its_summary():
+    timing, recorded, slots, anchors = synthetic_run()
+    candidate = next(k for k, f in enumerate(recorded) if f["data"][14] == 1)
+    recorded.insert(candidate + 2, recorded.pop(candidate))
+    assert any("candidate" in p for p in problems_of(timing, recorded, slots, anchors))
+
+
+def test_run_checks_catch_a_wrong_anchor():
+    timing, recorded, slots, anchors = synthetic_run()
+    anchors[("b", 7)]["anchor"] += 1
+    assert any("summary anchor" in p for p in problems_of(timing, recorded, slots, anchors))
+
+
+def test_run_checks_catch_a_late_first_sample():
+    timing, recorded, slots, anchors = synthetic_run()
+    anchors[("a", 7)]["pin"] += 200_000
+    assert any("after the boundary" in p for p in problems_of(timing, recorded, slots, anchors))
+
+
+def test_run_checks_catch_a_missing_slot():
+    timing, recorded, slots, anchors = synthetic_run()
+    recorded = [f for f in recorded if not (f["data"][14] == 2 and f["data"][15] == 3 and f["data"][23] == 7)]
+    assert any("no summary for slot 7" in p for p in problems_of(timing, recorded, slots, anchors))
+
+
+def test_run_checks_catch_a_bad_fcs_and_padding():
+    timing, recorded, slots, anchors = synthetic_run()
+    data = bytearray(recorded[1]["data"])
+    data[-1] ^= 1
+    recorded[1]["data"] = bytes(data)
+    from cetara import frames
+    summary = next(f for f in recorded if f["data"][14] == 2)
+    body = summary["data"][:-4] + b"\x55"
+    summary["data"] = body + frames.fcs(body)
+    found = problems_of(timing, recorded, slots, anchors)
+    assert any("bad FCS" in p for p in found) and any("padding" in p for p in found)
+
+
+def test_run_checks_catch_a_missing_resumed_flag():
+    timing, recorded, slots, anchors = synthetic_run()
+    anchors[("a", 7)]["brk"] = 1
+    assert any("not flagged resumed" in p for p in problems_of(timing, recorded, slots, anchors))
