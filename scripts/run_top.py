@@ -633,7 +633,7 @@ def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None):
     return outcome
 
 
-# Scenarios that fail on a receiver issue listed in doc/known_issues.rst, as
+# Scenarios that fail on a receiver issue listed in the README's known issues, as
 # name: (pattern, reason). Such a run is an expected failure only while every
 # problem it reports matches the pattern, so any other problem still fails it.
 KNOWN = {

@@ -83,19 +83,28 @@ Met:
 * Every port has its pin, bank and I/O standard, and every clock a frequency
   constraint (`scripts/check_pins.py`, in CI). The whole design synthesizes
   and packs for the device in CI.
-* The slot's last frame leaves about 0.4 to 0.5 ms after the slot ends by the
-  budget in Sizes and margins, against the 2 ms deadline.
+* The top-level testbench, written from the specification, passes its nine
+  CI scenarios bit for bit against the model in two passes, with the anchors
+  checked against the slot timer and the 2 ms deadline at each frame's end:
+  one candidate per beam, all four beams with eight candidates, noise only,
+  parameter changes on consecutive slots, SRAM bit flips in every position,
+  a loop reset in mid-burst, strobe faults, a link down and the register map
+  (`make top-ci`).
+* The full-length run (`runs/top-full`, 22 slots, every beam with eight
+  candidates) matches the model in all 792 frames, carries 405.5 Mb/s of LLRs
+  and sends the slot's last frame at most 390.5 us after the slot ends,
+  against the 2 ms deadline. Equalizer occupancy is 54% a beam and pilot
+  transform occupancy 80% a side. Lock loss and relock of one transceiver
+  while the other runs passes too.
 
 Open:
 
 * Timing is not closed on the device: after placement every fabric clock
   misses (dsp_clk 71.7 of 122.88 MHz), and routing has not finished
   (`runs/pnr-1`, commit 87ef421). The design fills 85% of the LUT positions.
-* The top-level testbench: see the known issues for the scenarios that pass
-  and fail.
-* The full-length run with its LLR rate, worst latency and occupancy, four
-  seeds of place and route, the coverage, gate-level and four-state runs and
-  the bitstream are not done yet.
+* Four seeds of place and route, line coverage, the gate-level smoke test,
+  the four-state run of the whole top level and the bitstream are not done
+  yet.
 
 
 ## Known issues
@@ -156,10 +165,17 @@ Performance
 
 Verification
 
-* TOP-TB-PLACEHOLDER
-* The grid SRAM controller has no committed unit testbench. It was checked in
-  a bench outside the repository and by the top-level scenarios; its unit
-  section (Verification rules) lists what one must cover.
+* The full-suite scenario `throttle` (link throttled by a 9,000-byte gap per
+  frame under full load) fails: after the first frames dropped at their
+  deadline, beam 3 sends nothing more, its summaries neither sent nor counted
+  as dropped, while beams 0 to 2 go on. The deadline itself holds
+  (`runs/top-full`). The cause in the framer has not been traced.
+* The full-suite scenario `domain_resets` (each domain's soft reset alone in
+  mid-traffic) was not run in the recorded full-suite run.
+* The grid SRAM controller has no committed unit testbench of its own. It is
+  exercised by the top-level scenarios (bit flips, loop reset in mid-burst)
+  and was checked in a bench outside the repository; its unit section
+  (Verification rules) lists what a unit bench must cover.
 * The equalizer takes about 2,450 loop cycles per candidate and leaves 13 idle
   cycles between symbols, against the 1,716 and 12 first budgeted; the load is
   then 51% of a slot and the deadline holds. `test_loop_budget` in
@@ -180,9 +196,6 @@ Verification
   `test_deadline_after_reset_in_mid_quarter` is an expected failure.
 * The planted fault `request_in_reset` of the capture bench is not caught
   (`make unit-infra-faults`); the cause has not been traced.
-* The cut-short and lock-lost flags of a slot cut by a loss of lock are now
-  merged into its candidates and summary (commit f3ca3a2), but the full-suite
-  scenario `lock_loss` that showed them missing has not been run since.
 * The model's streams keep every slot boundary exactly 15,360 samples apart,
   while the receiver's anchors follow the transceiver clock, so over many
   slots with a large clock offset the anchors walk away from the terminals'
