@@ -265,8 +265,8 @@ Findings
        gives 0x222_005A and 1, 1, -1, 1, 1, 1, 1, 1, so a terminal checked
        against the example sends pilots that match no sequence.
      - minor
-     - Regenerate the seed, Gold bits, ``q`` and values of the example from
-       ``cetara.profile``.
+     - The example was regenerated from ``cetara.profile`` (identity base
+       15, seed 0xDE_0024).
      - None yet. A model test that recomputes the example would catch it
    * - R21
      - With the SRAM clock forwarded in phase, an address launched on the
@@ -313,9 +313,8 @@ Findings
        samples the bit before at every tap. Every check fails and the side
        never locks.
      - minor
-     - State the limit as 0.8 ns (and the room from an edge as 32 taps, 0.4
-       ns at the fast corner) in the receiver interface and the capture
-       section. Board and transceiver skew is expected near 0.7 ns.
+     - The receiver interface and the capture section now state the limit as
+       64 taps, 0.8 ns at the fast corner, as a board requirement.
      - None yet. The capture testbench runs the DELAYF model at 25 ps only
    * - R25
      - Every set reloads every beam's NCO with its staged
@@ -327,9 +326,10 @@ Findings
        A terminal already 800 Hz off in that direction then falls outside
        the grid.
      - serious
-     - State that DOPPLER_FREQUENCY is the frequency at the first sample of
-       SET_SLOT and must be restaged for every beam at every commit, or
-       reload only a beam whose Doppler words changed.
+     - The receiver interface (Parameter sets) now states that every commit
+       reloads every beam's NCO with the frequency for SET_SLOT, which the
+       payload computer writes with each commit. Reloading only a changed
+       beam is not built.
      - None yet
    * - R26
      - The model, the combiner section and the performance runs take 4352
@@ -340,10 +340,9 @@ Findings
        slots over the two ratios in 100,000, so about one slot and beam in
        7,700 differs.
      - minor
-     - Reset the register to 4352 and correct the register block section.
-       Every scenario commits a full set first, so none sees the default.
-     - None yet. Scenario ``register_map`` does not read the staging
-       defaults
+     - The register now resets to 4352, as the register block section says.
+     - ``tests/unit/test_registers.py``,
+       ``test_default_set_is_the_models``
    * - R27
      - The channel fit and the scale run between the equalizer's two
        passes, so a candidate takes about 2,450 loop cycles against the
@@ -365,9 +364,8 @@ Findings
        planned, before the top level and the eighth offset bin. Multipliers
        come to 124 of 156 against 116 planned.
      - serious
-     - Bring the design back toward the 47,600 of the requirements before
-       place and route. The largest saving in view is one per-candidate
-       program for the four equalizers (about 3,500 LUTs each, busy under
-       15% of a slot).
-     - ``make ooc`` (``runs/ooc/record.md``). No whole-design pack has been
-       recorded yet
+     - The first whole-design pack needed 101% of the LUT positions. One
+       estimate engine per side for the equalizers, FFT tables, delays and
+       bundle stores in EBR, one Doppler mixer per side and a one-hot link
+       select brought it to 85%. Timing on the device is not closed.
+     - ``make pack`` (in CI) and ``runs/pnr-1/record.md``
