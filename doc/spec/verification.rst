@@ -411,11 +411,18 @@ Scenarios
      - full
      - A 9,000-byte gap under full load, so frames reach the deadline and are
        dropped
+   * - ``domain_resets``
+     - full
+     - Soft resets of SRAM A, the Ethernet receive side, capture B and the
+       datapath, one at a time in mid-traffic under full load. The slots they
+       hit may be absent or are left out of the second pass, and every later
+       slot must match bit for bit
 
 A loop reset cannot be placed from outside so that a read request falls in
-the first cycle after its release, which the grid SRAM unit testbench covers.
-Each domain's soft reset alone and a clock-stop outage are not yet covered at
-the top level.
+the first cycle after its release, which is left to the grid SRAM unit
+testbench. The soft resets of capture A, SRAM B and the Ethernet transmit
+side alone, and an outage that stops the transceiver clock, are not yet
+covered at the top level.
 
 Running
 ~~~~~~~

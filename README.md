@@ -54,8 +54,12 @@ Targets outside CI:
 
 ## Status
 
-Figures below come from the runs named with them. The RTL they describe is
-that of the commit that adds this README section unless a run names another.
+The status is that of commit 5768f6a. `bash .ci/run` passed in a fresh clone
+of commit f40dd4f, whose RTL, tests and scripts differ from 5768f6a only in a
+comment, in 11 min 29 s (lint, 303 model, pin and flow tests, 164 unit
+bench tests with 5 listed expected failures, 24 top-level tests, synthesis
+and pack at 71,884 LUT positions, and the planted-bug check). Each figure
+below names the run that made it, and each run record names its commit.
 
 Met:
 
