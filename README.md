@@ -74,11 +74,6 @@ Met:
   (`runs/perf-detection`, commit 418e8f7 of the model).
 * False detections under 0.1% per slot on noise alone: 11 in 100,000 slots
   with seven and with eight offset bins, bound 0.018% (`runs/perf-false-alarm`).
-* Payload EVM within 1 dB of a reference receiver that is told the true
-  offset, drift and delay and takes the same FFT windows: at most 0.73 dB
-  behind (20 dB, eight MsgA), 0.02 to 0.13 dB at 0 and 10 dB
-  (`runs/perf-evm`). See the known issues for the reading in which the
-  reference removes the offset before the FFT.
 * The RTL units match the model bit for bit in their unit benches (FFT,
   demodulator, pilot transform, combiner, descriptor link, equalizer, capture
   and mixer, register block, framer and MAC), which run in CI (`make unit`).
@@ -103,6 +98,11 @@ Met:
 
 Open:
 
+* Payload EVM within 1 dB of a receiver told the true offset and drift: met
+  against a reference that takes the same FFT windows (at most 0.73 dB
+  behind, at 20 dB with eight MsgA), but missed at 20 dB against one that
+  removes the offset before the FFT (1.10 and 1.55 dB behind), which is the
+  reading we hold the receiver to (`runs/perf-evm`).
 * Timing is not closed on the device: after placement every fabric clock
   misses (dsp_clk 71.7 of 122.88 MHz), and routing has not finished
   (`runs/pnr-1`, commit 87ef421). The design fills 85% of the LUT positions.
