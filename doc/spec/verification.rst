@@ -447,8 +447,9 @@ took 8 s (``register_map``) and 65 to 205 s each (``parameter_changes``),
 for 2.4 to 3.0 ms of simulated time, about 60 s of wall time per simulated
 millisecond when four run side by side.
 
-``scripts/run_top.py --suite full --jobs 3`` gave the figures below from the
-reports in ``build/top/<scenario>/report.txt``.
+``make top-full`` (two scenarios at a time) ended in 618 s with three passes
+and the expected failure, and gave the figures below from the reports in
+``build/top/<scenario>/report.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -458,13 +459,16 @@ reports in ``build/top/<scenario>/report.txt``.
      - Wall time
    * - ``full_length``, 22 slots
      - Pass, 792 frames bit-exact
-     - 631 s for 12.5 ms
+     - 618 s for 12.5 ms
+   * - ``domain_resets``
+     - Pass, 108 frames of the unaffected slots bit-exact
+     - 197 s for 5.5 ms
    * - ``lock_loss``
      - Pass, 33 frames
-     - 297 s for 5.4 ms
+     - 267 s for 5.4 ms
    * - ``throttle``
      - Expected failure (known issues)
-     - 128 s for 4.2 ms
+     - 118 s for 4.2 ms
 
 .. list-table::
    :header-rows: 1

@@ -174,8 +174,12 @@ Verification
   deadline, beam 3 sends nothing more, its summaries neither sent nor counted
   as dropped, while beams 0 to 2 go on. The deadline itself holds
   (`runs/top-full`). The cause in the framer has not been traced.
-* The full-suite scenario `domain_resets` (each domain's soft reset alone in
-  mid-traffic) was not run in the recorded full-suite run.
+* At the top level, the soft resets of capture A, SRAM B and the Ethernet
+  transmit side alone, and an outage that stops a transceiver clock, are not
+  covered. `domain_resets` (SRAM A, Ethernet receive, capture B and the
+  datapath, one at a time in mid-traffic) passed in a later `make top-full`
+  (Verification against the model, Top-level testbench). No four-state run
+  exists: Icarus 13 does not accept the testbench's device models.
 * The grid SRAM controller has no committed unit testbench of its own. It is
   exercised by the top-level scenarios (bit flips, loop reset in mid-burst)
   and was checked in a bench outside the repository; its unit section
