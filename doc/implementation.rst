@@ -162,6 +162,22 @@ below covers what we look at in them.
 and fails unless the committed seed and at least one other pass every check
 of the report. All four summaries are kept.
 
+Resets
+------
+
+The domain resets assert asynchronously and release through a three-stage
+synchronizer in their own clock, and every flip-flop takes them as a
+synchronous set or reset. Six of them reach more than a thousand flip-flops
+across both halves of the die (``dsp_reset`` alone has about 8,300 loads).
+Routed through the fabric, each one is a single data path of its domain from
+one flip-flop to the far corners of the device, and together they fill the
+local routing everywhere (``runs/pnr-placer/record.md``). We therefore pass
+``register_reset``, ``dsp_reset``, ``loop_reset``, both ``sram_reset`` and
+``eth_tx_reset`` through a ``DCCA`` onto a primary clock line. nextpnr gives
+such a buffer one of the eight lines that reach the fabric and routes its
+loads on the global network, whose LSR and CE multiplexers every slice has.
+The release is still timed in the domain of the reset, through the buffer.
+
 Reading the reports
 -------------------
 

@@ -379,3 +379,15 @@ module IB (
   assign O = I;
 
 endmodule
+
+// Primary clock buffer. The design uses it to put its domain resets on the
+// global network; CE low holds the output low.
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI && CE;
+
+endmodule

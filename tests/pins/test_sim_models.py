@@ -30,7 +30,7 @@ def build_directory():
     BUILD.mkdir(parents=True, exist_ok=True)
 
 
-@pytest.mark.parametrize("top", ["pll_core", "pll_eth", "EHXPLLL", "IDDRX1F", "ODDRX1F", "DELAYF", "BB", "OB", "IB"])
+@pytest.mark.parametrize("top", ["pll_core", "pll_eth", "EHXPLLL", "IDDRX1F", "ODDRX1F", "DELAYF", "BB", "OB", "IB", "DCCA"])
 def test_lint_clean(top):
     result = run([tool(VERILATOR), "--lint-only", "-Wall", "--timing", MODELS, *WRAPPERS, "--top-module", top])
     assert result.returncode == 0 and "%Warning" not in result.stderr, result.stderr
