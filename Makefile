@@ -16,7 +16,7 @@ TOP := cetara_top
 # CI runs this target
 test: lint pytest unit top-ci synth pack mutation
 
-unit: unit-infra unit-infra2 unit-dsp
+unit: unit-infra unit-infra2 unit-dsp unit-sram
 
 lint:
 	$(PYTHON) scripts/lint.py --top $(TOP) $(RTL)

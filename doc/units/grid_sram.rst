@@ -614,13 +614,22 @@ A testbench needs these, beyond the tables above.
 * ``cetara.sram.GridSram`` gives each read's result when writes, closes and
   resets are applied in the order the controller takes them.
 
-The quick self-check during development used Icarus with ``grid_sram_io`` and
-a behavioural NBL SRAM with the timing budget's figures and board delays. It
-ran writes and closes of five slots, reads of both beams with back-pressure,
-single and double errors, a loop reset in mid-burst with a request in the
-first cycle after it, an sram reset in mid-read and a dsp reset in mid-slot,
-without a mismatch or bus contention. With the write data driven one cycle
-early it reported contention. It is not part of the repository.
+The unit testbench (``tb/unit/sram/grid_sram_tb.sv``, run by ``make
+unit-sram`` in CI) wraps ``grid_sram_side``, so that the bus, ``OE_N`` and
+the capture delay taps are seen at the pins, and uses the top-level SRAM
+model. Its clocks run at their real rates with phase offsets. The bench logs
+every write, close, request, return, reset and planted flip, and the test
+replays them through ``cetara.sram.GridSram`` and compares every element.
+It covers whole slots from both beams, a single flip in each of the 36 bits
+on both laps and 72 double flips, reader back-pressure, the age and lap
+rules, the close rules, loop, sram and dsp resets while the other domains
+run, bus turnaround and the capture delay. ``make unit-sram-faults`` plants
+eleven faults, and each one is caught by its own check.
+
+The bench shows one disagreement with this document. After a write burst the
+bus stays idle for three cycles before a read, not two, because the burst
+spends a cycle seeing its FIFO empty before the decision cycle.
+``test_idle_cycles_as_specified`` is a strict expected failure.
 
 Resources and timing
 --------------------
