@@ -267,6 +267,28 @@ descriptor link takes or drops a record within 23 cycles.
      - 1,024 x 18 bits
      - 1 EBR
 
+Floor sums
+----------
+
+Each floor record adds one pilot's floor to the sum of its page and
+sequence. The sum is a read-modify-write over three cycles. The first cycle
+registers the floor and its address, the second reads the distributed RAM,
+and the third adds and writes. A floor of the same page and sequence one
+cycle behind would read the RAM before the sum ahead of it is written, so in
+that case the read is replaced by the adder's output (a write-to-read
+bypass). A floor two or more cycles behind reads the RAM after the write and
+needs no bypass.
+
+For example, floors ``F_0``, ``F_1`` and ``F_2`` of sequence 3 that arrive in
+cycles 10, 11 and 12 are written as ``F_0`` at the end of cycle 12,
+``F_0 + F_1`` at the end of cycle 13 and ``F_0 + F_1 + F_2`` at the end of
+cycle 14. ``F_1`` and ``F_2`` take the previous sum from the adder, not from
+the RAM.
+
+A per-entry known bit makes the first floor of a page and sequence start
+from zero. The bits of a page are cleared when the close hands that page back
+for filling, so the RAM itself is never cleared.
+
 Ports
 -----
 
@@ -409,6 +431,54 @@ distributed RAMs and read multiplexers became one EBR. The table is read
 with the token as it enters stage 0, so the index is at the EBR output in
 the cycle the old combinational read gave it. Over four beams the two
 changes save about 1,200 LUT positions for four EBR.
+
+Floors in consecutive cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floor pipeline had no bypass at first. When two floors of one page and
+sequence came in consecutive cycles, the second one read the sum before the
+first had been written, and the first floor was lost. The pilot transform
+sends the three floors of a sequence one pilot apart, so it never triggered
+this, but the ports allow any order. ``test_floors_back_to_back`` in
+``tests/unit/test_combiner.py`` sends the floors of each sequence one cycle
+apart. On the earlier RTL it failed on every descriptor, for example
+``floor 5623644463 for 8552235512`` (hardware, then model), which is two of the
+three pilots' floors. With the bypass it passes, and
+``PYTHONPATH=model python3 -m pytest -q tests/unit/test_combiner.py`` passes
+21 of 21 tests.
+
+The bypass costs one 2-to-1 multiplexer per bit of the 48-bit read register
+and a 4-bit address compare. Before the change the read register took the RAM
+output directly and the known bit reached it through the flip-flops'
+synchronous reset, which needed no LUT (as the synthesis netlists show). The figures below
+come from ``make ooc-combiner OOC_SEED=<seed>`` (``synth_ecp5 -nowidelut``,
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context``,
+``clk`` at 163.84 MHz), run once on the earlier RTL and once on the current one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``TRELLIS_COMB``
+     - Flip-flops
+     - Fmax, seeds 1, 2 and 3 (MHz)
+   * - Without the bypass
+     - 2,267
+     - 2,613
+     - 172.6, 159.7 and 171.8
+   * - With the bypass
+     - 2,312
+     - 2,613
+     - 161.1, 171.7 and 171.0
+
+The bypass adds 45 LUT positions and no flip-flops or carry cells. Fmax
+moves with the seed as much as with the change. No slowest path of the six
+runs goes through the floor logic. They run from ``metric`` or
+``best_metric`` to ``best_hypothesis`` (5.8 to 6.2 ns) or from the input buffer's EBR to
+``read_data_q`` (5.9 and 6.3 ns, most of it the EBR clock-to-output time).
+Seed 2 without the bypass (159.7 MHz) and seed 1 with it (161.1 MHz) miss
+the raised 163.84 MHz target of the run, but both stay above the
+122.88 MHz of ``dsp_clk``.
 
 Resources and timing
 --------------------

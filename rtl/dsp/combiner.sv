@@ -122,7 +122,9 @@ module combiner
   logic [15:0] floor_known;
   logic        floor_stage_1, floor_stage_2;
   logic [3:0]  floor_address_1, floor_address_2;
-  logic [47:0] floor_input_1, floor_input_2, floor_previous;
+  logic [47:0] floor_input_1, floor_input_2, floor_previous, floor_sum;
+
+  assign floor_sum = floor_previous + floor_input_2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -142,7 +144,13 @@ module combiner
       floor_stage_2 <= floor_stage_1;
       floor_address_2 <= floor_address_1;
       floor_input_2 <= floor_input_1;
-      floor_previous <= floor_known[floor_address_1] ? floor_memory[floor_address_1] : 48'd0;
+
+      // A floor of the same page and sequence one cycle behind reads the memory
+      // before the sum ahead of it is written, so it takes that sum from the adder.
+      if (floor_stage_2 && floor_address_2 == floor_address_1)
+        floor_previous <= floor_sum;
+      else
+        floor_previous <= floor_known[floor_address_1] ? floor_memory[floor_address_1] : 48'd0;
 
       if (floor_stage_2) floor_known[floor_address_2] <= 1'b1;
 
@@ -154,7 +162,7 @@ module combiner
   end
 
   always_ff @(posedge clk) begin
-    if (floor_stage_2) floor_memory[floor_address_2] <= floor_previous + floor_input_2;
+    if (floor_stage_2) floor_memory[floor_address_2] <= floor_sum;
   end
 
   logic [2:0]  sequence_index;

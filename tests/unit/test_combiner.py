@@ -30,7 +30,7 @@ BEAM = 1
 SAMPLE_RATE = profile.SAMPLE_RATE
 PILOT_LAGS = (0, 5480, 9864)
 KEPT_ORDER = [int(k) - 32 for k in fft.BIT_REVERSE if 32 <= k <= 71]
-# Floors of one sequence read and write their sum in three cycles, see test_floors_back_to_back
+# Cycles between floors of the random-order slots (test_floors_back_to_back uses one)
 FLOOR_SPACING = 2
 # Unit document, Timing and buffers: cycles from the close to the end-of-slot handshake
 DOCUMENT_SEARCH = {"seven_bins_none": 21690, "seven_bins_eight": 22144, "eight_bins_three": 25034}
@@ -261,9 +261,6 @@ def test_search_time():
         assert abs(measured[name] - figure) <= 0.01 * figure, f"{name}: {measured[name]} cycles, document {figure}"
 
 
-@pytest.mark.xfail(strict=True, reason="floors of one sequence in consecutive cycles lose one of them: the "
-                   "floor sum is read in the cycle in which the previous floor is written, with no bypass, "
-                   "although the unit document allows values and floors in any order")
 def test_floors_back_to_back():
     """Floors one cycle apart, as the port allows; the pilot transform sends them 1,024 cycles apart."""
     case = load_case("corners")
