@@ -631,3 +631,53 @@ the current RTL the committed bench
 (``PYTHONPATH=model python3 -m pytest -q -m "not faults"
 tests/unit/test_capture.py``) passes 28 of 28 tests, which compare every
 output sample and bundle against ``cetara.nco``.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Every check of the committed bench is shown to catch a copy of the RTL with a
+planted fault (``make unit-infra-faults``). The fault ``request_in_reset``
+first removed only the reset term of
+
+``assign pattern_request = ack_request & ~supervisor_reset_request;``
+
+in ``capture_side``, and the bench never caught it. That edit cannot change
+anything seen at a ``dsp_clk`` edge, because the term is a second gate behind
+the handshake:
+
+* The supervisor's ``capture_reset`` output drives ``cap_reset_in``, and
+  ``reset_sync`` asserts ``cap_reset`` asynchronously, without a ``cap_clk``
+  edge.
+* ``cap_reset`` is the requester reset of ``handshake_4phase``. The
+  handshake passes it through its own ``reset_sync``, again asynchronously,
+  into the acknowledging side, where it clears the request synchronizer, so
+  ``ack_request`` is low.
+* On release, ``cap_reset`` falls only after three ``cap_clk`` edges, the
+  acknowledging side is released three ``dsp_clk`` edges after that, and the
+  request needs two more to cross. By then the supervisor has already
+  dropped ``capture_reset``.
+
+Thus ``ack_request`` is low at every ``dsp_clk`` edge at which the supervisor
+holds the ``cap_clk`` half, with or without the term. The term still matters
+in hardware, where it keeps the rule synchronous to ``dsp_clk`` instead of
+relying on the asynchronous chain above settling within one cycle, and it is
+kept in the RTL.
+
+To confirm this, a scratch copy of the bench (not part of the repository)
+logged ``pattern_request``, ``pattern_on``, ``pattern_sent``, ``ack_request``
+and ``supervisor_reset_request`` of both sides at every ``dsp_clk`` edge. The
+traffic, centred and spread scenarios gave identical probes, output logs and
+event logs with and without the term. In the traffic scenario the two sides
+were held for 44,260 ``dsp_clk`` cycles in all, and ``ack_request`` was high
+in none of them.
+
+The fault now removes both gates, the term and the requester reset of the
+handshake's acknowledging side (``assign ack_side_reset = ack_reset;`` in
+``handshake_4phase``). PATTERN_DOWN then reports the request from the first
+held cycles on, 183 ns into the run, and
+``PYTHONPATH=model python3 -m pytest -q -m faults tests/unit/test_capture.py
+-k request_in_reset`` passes. Removing only the handshake's clear is not
+caught either, since the term then hides the request. In that case the
+request rises about nine ``dsp_clk`` cycles earlier after the hold ends,
+while ``cap_reset`` is still being released, and no rule of this document
+forbids that. It is not kept as a planted fault.

@@ -565,10 +565,15 @@ def test_resumed_check_catches_a_bad_flag(runs):
 
 # Planted RTL faults, each built from a copy of rtl/ under build/unit/capture/faults and run
 # through one scenario. They take about 45 s each, so they run outside CI (make
-# unit-infra-faults). Entries: name, file, (original, replacement) pairs, scenario, checks.
+# unit-infra-faults). Entries: name, file, (original, replacement) pairs, scenario, checks. An
+# edit with three fields names its own file.
 RTL_FAULTS = [
+    # Both gates must go, since the handshake alone keeps the request low while its requester
+    # is in reset (Capture and Doppler pre-compensation, Planted faults).
     ("request_in_reset", "capture/capture_side.sv",
-     [("assign pattern_request = ack_request & ~supervisor_reset_request;", "assign pattern_request = ack_request;")],
+     [("assign pattern_request = ack_request & ~supervisor_reset_request;", "assign pattern_request = ack_request;"),
+      ("common/handshake_4phase.sv", "assign ack_side_reset = ack_reset | requester_in_reset;",
+       "assign ack_side_reset = ack_reset;")],
      "traffic", ["PATTERN_DOWN"]),
     ("command_without_request", "capture/capture_side.sv",
      [("assign pattern_on = pattern_on_dsp & pattern_request;", "assign pattern_on = pattern_on_dsp;")],
@@ -645,12 +650,12 @@ def test_planted_fault_is_caught(name, file_name, edits, scenario, checks):
     if rtl.exists():
         shutil.rmtree(rtl)
     shutil.copytree(REPO / "rtl", rtl)
-    path = rtl / file_name
-    text = path.read_text()
-    for original, replacement in edits:
-        assert text.count(original) == 1, f"{file_name} no longer holds {original!r}"
-        text = text.replace(original, replacement)
-    path.write_text(text)
+    for edit in edits:
+        edited, original, replacement = edit if len(edit) == 3 else (file_name, *edit)
+        path = rtl / edited
+        text = path.read_text()
+        assert text.count(original) == 1, f"{edited} no longer holds {original!r}"
+        path.write_text(text.replace(original, replacement))
     faulty = build(directory / "verilator", rtl)
     returncode, output = simulate(faulty, scenario, directory / "logs")
     assert "PASS" not in output.splitlines(), output[-3000:]
