@@ -167,16 +167,26 @@ Resets
 
 The domain resets assert asynchronously and release through a three-stage
 synchronizer in their own clock, and every flip-flop takes them as a
-synchronous set or reset. Six of them reach more than a thousand flip-flops
-across both halves of the die (``dsp_reset`` alone has about 8,300 loads).
-Routed through the fabric, each one is a single data path of its domain from
-one flip-flop to the far corners of the device, and together they fill the
-local routing everywhere (``runs/pnr-placer/record.md``). We therefore pass
-``register_reset``, ``dsp_reset``, ``loop_reset``, both ``sram_reset`` and
-``eth_tx_reset`` through a ``DCCA`` onto a primary clock line. nextpnr gives
-such a buffer one of the eight lines that reach the fabric and routes its
-loads on the global network, whose LSR and CE multiplexers every slice has.
-The release is still timed in the domain of the reset, through the buffer.
+synchronous set or reset. ``dsp_reset`` reaches about 8,300 flip-flops on
+both halves of the die. Routed through the fabric it is a single data path of
+``dsp_clk`` from one flip-flop to the far corners of the device, and it fills
+the local routing everywhere (``runs/pnr-placer/record.md``). We therefore
+pass it through a ``DCCA`` onto a primary clock line, whose LSR multiplexer
+every slice has.
+
+nextpnr gives a buffer whose loads include fabric pins one of the eight
+primary lines that reach the fabric (0 to 7), and the seven clocks take the
+lowest free lines in the order in which it meets the buffers. A second such
+buffer therefore finds no line, and nextpnr then marks its net global, leaves
+it unrouted and still finishes normally. A run with six reset buffers did
+exactly that to five of them, so only ``dsp_reset`` has one, and the flow
+report fails a routed netlist with any global net left without routing.
+
+nextpnr takes the delay of the primary line as zero, as it does for the
+clocks themselves. The release is timed from the synchronizer to the buffer.
+Beyond it the reset passes a DCC, the spine and the tile buffers as
+``dsp_clk`` does, so the two insertion delays are close, but that part is
+not timed.
 
 Reading the reports
 -------------------

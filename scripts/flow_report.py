@@ -124,6 +124,7 @@ def parse_utilisation(lines, path):
     return used
 
 
+GLOBAL_ROUTE = re.compile(r"^Info:\s+routing clock net \S+ using global \d+$")
 BEFORE_PACKING = re.compile(r"^Info:\s+Total LUT4s:\s+(\d+)/\s*\d+\s+\d+%$")
 
 
@@ -149,6 +150,14 @@ def parse_log(path, stage):
     routed = [index for index, line in enumerate(lines) if line.strip() == "Info: Routing complete."]
     if not routed:
         raise ReportError(f"{path}: no 'Routing complete' line, so there is no final timing section")
+
+    # nextpnr marks the net of a buffer that found no primary line global, leaves
+    # it unrouted and still finishes, so every DCCA must have its line
+    buffers = result["utilisation"].get("DCCA", (0, 0))[0]
+    lines_taken = sum(1 for line in lines if GLOBAL_ROUTE.match(line.strip()))
+    if lines_taken != buffers:
+        result["errors"].append(f"{buffers} DCCA buffers but {lines_taken} routed on a primary line "
+                                f"(the rest are left unrouted)")
     final = lines[routed[-1] + 1:]
     for line in final:
         match = FMAX.match(line.strip())

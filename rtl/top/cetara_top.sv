@@ -42,29 +42,25 @@ module cetara_top
   // Resets assert asynchronously and release through a synchronizer in their own
   // domain. The register block sees only the PLL lock, so the payload computer
   // can always reach it, and each soft-reset bit holds one domain alone.
-  // The six resets with more than a thousand loads leave their synchronizer
-  // through a primary clock buffer (DCCA) onto the global network, so that no
-  // fabric net crosses the die with them (Implementation flow, Resets).
+  // dsp_reset reaches about 8,300 flip-flops on both halves of the die, so it
+  // leaves its synchronizer through a DCCA onto a primary clock line. The other
+  // resets stay in the fabric, because nextpnr gives only eight lines to nets
+  // with fabric loads and the seven clocks take seven of them (Implementation
+  // flow, Resets).
   logic [7:0] soft_reset;
   logic       register_reset, dsp_reset, loop_reset, eth_tx_reset, eth_rx_reset;
   logic [1:0] capture_reset, sram_reset;
-  logic       register_reset_local, dsp_reset_local, loop_reset_local, eth_tx_reset_local;
-  logic [1:0] sram_reset_local;
+  logic       dsp_reset_local;
 
-  reset_sync register_reset_sync (.clk(dsp_clk), .reset_in(!core_good), .reset_out(register_reset_local));
+  reset_sync register_reset_sync (.clk(dsp_clk), .reset_in(!core_good), .reset_out(register_reset));
   reset_sync dsp_reset_sync (.clk(dsp_clk), .reset_in(!core_good || soft_reset[2]), .reset_out(dsp_reset_local));
-  reset_sync loop_reset_sync (.clk(loop_clk), .reset_in(!core_good || soft_reset[3]), .reset_out(loop_reset_local));
-  reset_sync sram_a_reset_sync (.clk(sram_clk), .reset_in(!core_good || soft_reset[4]), .reset_out(sram_reset_local[0]));
-  reset_sync sram_b_reset_sync (.clk(sram_clk), .reset_in(!core_good || soft_reset[5]), .reset_out(sram_reset_local[1]));
-  reset_sync eth_tx_reset_sync (.clk(eth_tx_clk), .reset_in(!eth_good || soft_reset[6]), .reset_out(eth_tx_reset_local));
+  reset_sync loop_reset_sync (.clk(loop_clk), .reset_in(!core_good || soft_reset[3]), .reset_out(loop_reset));
+  reset_sync sram_a_reset_sync (.clk(sram_clk), .reset_in(!core_good || soft_reset[4]), .reset_out(sram_reset[0]));
+  reset_sync sram_b_reset_sync (.clk(sram_clk), .reset_in(!core_good || soft_reset[5]), .reset_out(sram_reset[1]));
+  reset_sync eth_tx_reset_sync (.clk(eth_tx_clk), .reset_in(!eth_good || soft_reset[6]), .reset_out(eth_tx_reset));
   reset_sync eth_rx_reset_sync (.clk(eth_rx_clock), .reset_in(!eth_good || soft_reset[7]), .reset_out(eth_rx_reset));
 
-  DCCA register_reset_buffer (.CLKI(register_reset_local), .CE(1'b1), .CLKO(register_reset));
   DCCA dsp_reset_buffer (.CLKI(dsp_reset_local), .CE(1'b1), .CLKO(dsp_reset));
-  DCCA loop_reset_buffer (.CLKI(loop_reset_local), .CE(1'b1), .CLKO(loop_reset));
-  DCCA sram_a_reset_buffer (.CLKI(sram_reset_local[0]), .CE(1'b1), .CLKO(sram_reset[0]));
-  DCCA sram_b_reset_buffer (.CLKI(sram_reset_local[1]), .CE(1'b1), .CLKO(sram_reset[1]));
-  DCCA eth_tx_reset_buffer (.CLKI(eth_tx_reset_local), .CE(1'b1), .CLKO(eth_tx_reset));
 
   assign capture_reset[0] = !core_good || soft_reset[0];
   assign capture_reset[1] = !core_good || soft_reset[1];

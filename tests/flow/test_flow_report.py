@@ -121,6 +121,13 @@ def test_unparsed_utilisation_line_fails(tmp_path):
     assert "unparsed utilisation line" in output
 
 
+def test_buffer_without_a_primary_line_fails(tmp_path):
+    log = case_log().replace("Info:     routing clock net $glbnet$loop_clk using global 1\n", "")
+    status, output = run_report(tmp_path, log=log)
+    assert status != 0
+    assert "7 DCCA buffers but 6 routed on a primary line" in output
+
+
 def test_hold_violations_fail(tmp_path):
     log = case_log().replace("Info: Slack histogram:", "Info: 3 Hold/min time violations (showing 10 worst paths):\n\n"
                              "Info: Slack histogram:")
