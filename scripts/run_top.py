@@ -636,10 +636,7 @@ def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None):
 # Scenarios that fail on a receiver issue listed in the README's known issues, as
 # name: (pattern, reason). Such a run is an expected failure only while every
 # problem it reports matches the pattern, so any other problem still fails it.
-KNOWN = {
-    "throttle": (r"^beam 3: (candidate frame on line \d+ without a summary|no summary for slot \d+)$",
-                 "beam 3 sends nothing more after frames are dropped at their deadline"),
-}
+KNOWN = {}
 
 
 def known_issue(outcome):

@@ -66,6 +66,9 @@ of their slot (1,670 bytes) with room to spare. Two candidates are needed so
 that one can fill while the other is on the wire. With all four beams busy a
 beam gets a frame slot every 3,412 cycles (27 µs), and an equalizer needs at
 least 10.6 µs to produce a candidate, so the second candidate seldom waits.
+A sent record gives its bytes back at its first FCS byte, once the transmitter
+has read the payload, and not at the end of the gap. On a throttled link the
+next record then fills during the gap (72 µs at a TX_GAP of 9,000 bytes).
 The buffer reports itself full two bytes early to keep the full test off the
 write path. A descriptor (kind, slot count, start address and length) is
 queued when the last byte is written. The queue has four entries behind a head
@@ -84,13 +87,14 @@ the first beam with a record after the beam it served last, so each beam's
 frames leave in the order their records arrived and no beam waits behind more
 than three frames of the others. A decision takes five cycles (time sample,
 subtraction, scaling, comparison, action). A drop frees the arbiter at once,
-and a send holds it until the frame's last gap byte.
+and a send holds it until the frame's last gap byte. A drop still counts as the
+beam's turn.
 
 The deadline of slot ``n`` is the end of the slot plus 2 ms, which is the start
 of slot ``n + 5``. Time is kept in quarter slots (15,625 cycles of
 ``eth_tx_clk``, an exact number of cycles at 125 MHz), so the deadline is
 quarter ``D = 4 (n + 5)``. At its time sample the arbiter holds the quarter
-count ``q`` and the cycles ``e`` since that count changed. With ``L`` payload
+count ``q`` and the cycles ``e`` into that quarter. With ``L`` payload
 bytes and ``G`` the TX_GAP setting, a frame occupies
 
 ``W = 8 + 14 + max(L, 46) + 4 + 12 + G``
@@ -109,15 +113,17 @@ without the comparison. For an 812-byte candidate ``W`` is 850, so a frame
 that starts 1 µs before its deadline is always dropped, because it would end
 5.8 µs too late.
 
-The margin covers the lag of the time base. The quarter count reaches
-``eth_tx_clk`` through ``eth_snapshot``, whose handshake round trip takes about
-16 cycles, so the count seen in ``eth_tx_clk`` lags the slot timer by 4 to 24
-cycles, and ``e`` restarts when the new count is seen. A crystal offset of
-100 ppm between the two clocks adds less than two cycles a quarter. The
-estimate of the time is therefore never ahead of the truth and at most 24
-cycles behind. A sent frame always finishes at least 8 cycles before its
-deadline, and a frame that would finish 32 cycles or more before it is always
-sent. Only a frame in between (slack ``0 <= s < 32``) can go either way.
+The margin covers the lag of the time base. Every snapshot of the slot timer
+that reaches ``eth_tx_clk`` (Time base) reloads ``e`` with the cycles into the
+quarter, and ``e`` counts on from there. A snapshot is at most 9 cycles old
+when it is loaded (two ``dsp_clk`` registers, the handshake's synchronizer and
+the load), the conversion to ``eth_tx_clk`` cycles rounds down by at most one,
+and a crystal offset of 100 ppm between the two clocks adds less than two
+cycles over a quarter. The estimate of the time is therefore never ahead of
+the truth and at most 12 cycles behind. A sent frame always finishes at least
+20 cycles before its deadline, and a frame that would finish 32 cycles or more
+before it is always sent. Only a frame in between (slack ``20 <= s < 32``) can
+go either way.
 
 A dropped candidate is counted in its beam's drop counter. The counter goes
 into the dropped-frames field (payload offset 16 and 17, saturated at 65,535)
@@ -126,6 +132,16 @@ never lost when a summary is dropped too. Dropped summaries are counted only in
 TX_DROPPED_SUMMARIES. While the link is down (and LINK_OVERRIDE is 0) or
 TX_ENABLE is 0, every record is dropped as it reaches the arbiter. The
 equalizers are then never held up for long.
+
+On a throttled link the frames of a slot run into their deadline, and every
+beam's remaining records of that slot are dropped in one burst of decisions,
+five cycles each. This works because the records are complete by then. A dead
+record that completes after the burst costs its beam a whole turn, three frames
+of the others, and the beam's later summaries queue behind it. The early
+release of the buffer (Records and frame buffers) keeps that from happening
+while the equalizers are ahead of the link. An equalizer that is itself late
+can still lose its beam a turn per dead record. ``transmit_schedule`` makes the
+same choice.
 
 ``cetara.frames.transmit_schedule`` repeats these decisions. Given each
 record's beam, kind, slot count, length and the cycle at which it became the
@@ -157,9 +173,20 @@ Time base
 The slot timer (in the register block) gives ``slot_count[31:0]`` and
 ``slot_cycle[15:0]`` (0 to 61,439) in ``dsp_clk``. ``eth_slot_time`` registers
 ``{slot_count, quarter}``, with the quarter taken from ``slot_cycle`` at
-15,360, 30,720 and 46,080, and carries it to ``eth_tx_clk`` through
+15,360, 30,720 and 46,080, together with the ``dsp_clk`` cycles into the
+quarter (0 to 15,359), and carries both to ``eth_tx_clk`` through
 ``eth_snapshot``. The value may jump, for example when the timer realigns to
 the strobe, because the handshake carries it whole rather than in Gray code.
+
+In ``eth_tx_clk`` a snapshot that differs from the one before is converted in
+a two-stage pipeline and loaded into ``quarter`` and ``elapsed`` with the
+pipeline delay added, and ``elapsed`` counts up between snapshots. A quarter lasts 15,360 ``dsp_clk`` cycles and 15,625
+``eth_tx_clk`` cycles, so the conversion multiplies by 1 + 565 / 32,768 with
+shifts and adds and rounds down. Over 0 to 15,359 this is never above the
+exact product and at most one cycle below it. For example, 7,680 ``dsp_clk``
+cycles (half a quarter) become 7,812 cycles, against 7,812.5. Because each
+snapshot carries the position in the quarter, the estimate is right within a
+round trip after a reset of either side, also in mid-quarter.
 
 Receive path
 ------------
@@ -209,7 +236,7 @@ Clock crossings
      - ``eth_snapshot`` (``handshake_4phase`` and held data)
    * - ``dsp_clk``
      - ``eth_tx_clk``
-     - slot count and quarter
+     - slot count, quarter and cycles into the quarter
      - ``eth_snapshot``
    * - ``eth_tx_clk``
      - ``dsp_clk``
@@ -258,14 +285,15 @@ transfer while the logic behind it is in reset.
      - Frame buffers, arbiter, MAC and transmit counters clear. A frame on the
        wire is cut short, so the PHY sees a bad FCS. Records in the buffers are
        lost without being counted. The rest of a record in flight is skipped
-       until the next record starts. The settings return within a round trip.
+       until the next record starts. The settings and the time base return
+       within a round trip.
    * - ``eth_rx_reset``
      - Receive counters clear and the link reads down until the next in-band
        status, one frame gap later.
    * - ``dsp_reset``
      - Registers return to their defaults, so TX_ENABLE is 0 and every record
        is dropped until it is set again. A running MDIO transaction stops. The
-       time base restarts with the slot timer.
+       time base follows the slot timer again within a round trip.
 
 Ports
 -----
@@ -351,3 +379,57 @@ their deadline, link down and transmit disabled, payloads shorter than 46
 bytes and a 1,501-byte record, each reset alone in mid-traffic with a record
 offered in the first cycle after its release, and MDIO reads and writes
 against a PHY model.
+
+Throttled link and resets in mid-quarter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults on the transmit side were found by the top-level scenario
+``throttle`` and by the unit testbench, and fixed.
+
+In ``throttle`` (TX_GAP of 9,000 bytes under full load) the candidates of the
+first loaded slot run into their deadline, and beam 3 sent no further summary
+within the run. The frame buffer gave a sent record's bytes back only after the frame's
+gap. Beam 3 had sent the last frame before the deadline, so its last
+candidate was still filling when the other beams dropped their dead records,
+and it completed about 5 µs after that burst. Each of beam 3's dead records
+then took a turn of three 79 µs frames of the others, and its next summaries
+passed their own deadlines in the queue. The buffer now gets the bytes back at
+the first FCS byte (``eth_transmit``, ``payload_done``).
+
+After a reset of either side in mid-quarter, ``eth_slot_time`` counted the
+cycles of the quarter from the moment it first saw it, so the time estimate
+lagged by up to a quarter (15,625 cycles) until the next quarter began, and
+frames could be sent that finished after their deadline. Each snapshot now
+carries the cycles into the quarter (Time base).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``scripts/run_top.py tests/cases/top/throttle.json``
+     - Fail: beam 3 has no summary for slot 4 and six candidates without a
+       summary, TX_DROPPED_SUMMARIES 5
+     - Pass, model check of 4 frames without problems,
+       TX_DROPPED_SUMMARIES 4
+   * - ``tests/unit/test_framer_throttle.py``
+     - Fail: ``beam 3: no summary of slots [101]``
+     - Pass
+   * - ``test_deadline_after_reset_in_mid_quarter`` in
+       ``tests/unit/test_framer.py``
+     - Expected failure
+     - Pass
+   * - ``make ooc-eth_unit`` (seed 1), ``eth_tx_clk`` Fmax
+     - 157.08 MHz
+     - 160.08 MHz
+   * - ``make ooc-eth_unit`` (seed 1), LUT positions and flip-flops
+     - 3,475 and 2,991
+     - 3,652 and 3,170
+
+The "before" column of the unit test comes from the same test run against the
+earlier RTL. The out-of-context target for ``eth_tx_clk`` (166.67 MHz, a third
+above 125 MHz) is missed before and after, on paths in the frame buffers. The
+wider snapshot and the conversion pipeline cost about 180 LUT positions and
+180 flip-flops. The CI scenarios and ``domain_resets`` were run again with
+both fixes and pass. ``full_length`` and ``lock_loss`` were not run again.

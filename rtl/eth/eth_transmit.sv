@@ -69,6 +69,7 @@ module eth_transmit
   logic        far;
   logic        send;
   logic        engine_done;
+  logic        payload_done;
 
   // round-robin choice
   logic [1:0] choice;
@@ -175,9 +176,12 @@ module eth_transmit
   // time on the wire other than the payload, plus pipeline and margin
   always_ff @(posedge clk) overhead <= 17'(PIPELINE_CYCLES + TIME_MARGIN + FRAME_OVERHEAD) + 17'(gap);
 
+  // A sent record leaves its buffer at the first FCS byte, once its payload has been read,
+  // so the beam's next record can fill during the gap. With a long TX_GAP it would
+  // otherwise complete only after the arbiter had passed the beam by.
   always_comb begin
     head_pop = '0;
-    if ((state == DECIDE && !send) || (state == BUSY && engine_done)) head_pop[beam] = 1'b1;
+    if ((state == DECIDE && !send) || (state == BUSY && payload_done)) head_pop[beam] = 1'b1;
   end
 
   // frame engine
@@ -201,6 +205,7 @@ module eth_transmit
   assign header_index = 4'(position[4:0] - 5'd8);
   assign header_byte = header[8 * (4'd13 - header_index) +: 8];
   assign engine_done = finishing;
+  assign payload_done = segment == FCS && fcs_count == 2'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -445,10 +445,6 @@ def _lengths(binary):
     return log
 
 
-@pytest.mark.xfail(strict=True, reason="after a reset of the framer's dsp_clk or eth_tx_clk side in mid-quarter, "
-                   "eth_slot_time counts the cycles of the current quarter from the moment it first sees it, so "
-                   "the time estimate lags by up to a quarter slot (125 us) and frames are sent that finish after "
-                   "their deadline, against the framer document (Arbitration and the deadline)")
 def test_deadline_after_reset_in_mid_quarter(binary):
     """The timer is 3,072 cycles into a quarter when the framer leaves reset."""
     scenario = deadline_scenario(random.Random(1500), 1500, 49_152)
