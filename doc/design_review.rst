@@ -299,10 +299,13 @@ Findings
        later candidate is descrambled with slot number 0, 1, 2 and on instead
        of 17,000 and on, and no interrupt reports it.
      - minor
-     - Add a status bit that a register reset sets and a write clears, with
-       its interrupt enabled from reset, or state that the payload computer
-       must check SLOT_COUNT and SET_STATUS after every lock event.
-     - None yet
+     - IRQ_STATUS bit 5 (registers reset) is set by every reset of the
+       register block and cleared by writing 1, and its IRQ_ENABLE bit is set
+       from reset, so IRQ_N goes low when the reset ends and stays low until
+       the payload computer, having set the receiver up again, clears the bit
+       (Receiver interface, SPI register port and Register map).
+     - ``tests/unit/test_registers.py``, ``test_register_reset_flags_itself``
+       and the IRQ_RESET check of every register bench run
    * - R24
      - The tap rule is safe while a transceiver's pairs lie within 64 taps of
        each other, which is 1.6 ns at the 25 ps step but 0.8 ns at the

@@ -333,9 +333,19 @@ outside the data bytes of a read.
 SCLK high and low must each last at least 16.3 ns, and during a read its
 rising edges must be at least 48.8 ns apart. CS_N must fall at least
 16.3 ns before the first rising SCLK edge, rise at least 16.3 ns after the
-last one, and stay high at least 16.3 ns between transactions. While the
-register block is in reset it takes no transaction, and a transaction that is
-under way when the reset ends is ignored until CS_N rises.
+last one, and stay high at least 16.3 ns between transactions.
+
+The register block is reset at power-up and whenever the core PLL loses lock,
+and by nothing else. While it is in reset it takes no transaction, and a
+transaction that is under way when the reset ends is ignored until CS_N
+rises. The reset returns every system, transceiver SPI and parameter-set
+register to its reset value, so the slot count starts again at 0, and
+SLOT_OFFSET and the parameter sets go back to their defaults. It also sets
+IRQ_STATUS bit 5 (registers reset) and its IRQ_ENABLE bit, so IRQ_N, which is
+high during the reset, goes low when the reset ends and stays low until the
+payload computer writes 1 to IRQ_STATUS bit 5 or clears IRQ_ENABLE bit 5. The
+payload computer should set the receiver up again, with SLOT_OFFSET and the
+parameter sets for the new slot count, before it clears the bit.
 
 Register map
 ------------
@@ -384,11 +394,13 @@ System
      - IRQ_STATUS
      - RW1C
      - Bit 0 lock lost A, 1 lock lost B, 2 strobe fault, 3 set committed late,
-       4 frame dropped
+       4 frame dropped, 5 registers reset (set by the register block's reset,
+       0x20 after it)
    * - 0x007
      - IRQ_ENABLE
      - RW
-     - Same bits as IRQ_STATUS, drives IRQ_N low while any enabled bit is set
+     - Same bits as IRQ_STATUS, drives IRQ_N low while any enabled bit is
+       set (0x20 after reset, only bit 5 enabled)
    * - 0x008
      - STROBE_CONTROL
      - RW
@@ -396,19 +408,23 @@ System
        (default 3)
 
 The slot timer counts 61,440 ``dsp_clk`` cycles a slot and the strobe only
-checks it. The strobe's rising edge is in place when it lies within one
-``dsp_clk`` cycle of where the timer expects it, which puts the start of the
-slot 32.6 to 40.7 ns after the edge at the pin. A slot without an in-place
-strobe counts one missing strobe, and a strobe anywhere else counts as
-misplaced. The timer re-aligns only at the STROBE_CONTROL-th misplaced strobe
-in a row that each come one slot (give or take a cycle) after the one before
-(0 acts as 1). It then ends the slot in progress early, so the slot count
-still goes up by one and the strobe becomes the in-place one. An in-place
-strobe starts the count of misplaced strobes again. STATUS bit 6 is clear from
-a missing or misplaced strobe until the next slot with an in-place strobe, and
-a slot whose first sample arrives while it is clear carries the strobe-fault
-flag. IRQ bit 2 is set by every missing and every misplaced strobe. After
-reset the timer starts at slot 0 and counts faults until it has aligned.
+checks it. The timer expects the strobe's rising edge at the pin 32.6 to 40.7
+ns (four to five ``dsp_clk`` cycles) before the start of a slot, and a timer
+that re-aligns to a strobe starts its slot that long after the edge. The edge
+is in place when it lies within one ``dsp_clk`` cycle of where the timer
+expects it, so anywhere from 24.4 to 48.8 ns before the start of the slot. The
+input buffer and routing add to all of these figures. A slot without an
+in-place strobe counts one missing strobe, and a strobe anywhere else counts
+as misplaced. The timer re-aligns only at the STROBE_CONTROL-th misplaced
+strobe in a row that each come one slot (give or take a cycle) after the one
+before (0 acts as 1). It then ends the slot in progress early, so the slot
+count still goes up by one and the strobe becomes the in-place one. An
+in-place strobe starts the count of misplaced strobes again. STATUS bit 6 is
+clear from a missing or misplaced strobe until the next slot with an in-place
+strobe, and a slot whose first sample arrives while it is clear carries the
+strobe-fault flag. IRQ bit 2 is set by every missing and every misplaced
+strobe. After reset the timer starts at slot 0 and counts faults until it has
+aligned.
 
 Transceivers
 ~~~~~~~~~~~~
@@ -489,7 +505,7 @@ fails and retries until the length and the training words are set.
      - RW
      - Bits 5:0 word length in bits (0 to 32, larger values act as 32),
        bits 15:8 SCLK half period in ``dsp_clk`` cycles (default 8, SCLK
-       7.68 MHz, values below 3 act as 3)
+       7.68 MHz, values below 2 act as 2)
    * - +0x09
      - XCVR_SPI_WRITE_DATA
      - RW
@@ -506,8 +522,14 @@ fails and retries until the length and the training words are set.
        training word sent was TRAINING_ON, bits 15:8 training words sent
        (saturating, cleared when read)
 
-MISO is sampled near the end of each SCLK high phase. Offsets 0x0C to 0x0F
-read zero.
+With a half period of ``H`` cycles of ``dsp_clk``, CS_N falls with the first
+bit on MOSI ``H`` cycles before the first rising SCLK edge, and MOSI moves to
+the next bit one cycle after each falling edge. CS_N rises ``H`` cycles after
+the last falling edge and stays high for at least ``H + 4`` cycles. MISO is
+sampled one cycle before each falling edge, so the transceiver must drive
+each bit within ``2 H - 1`` cycles of the falling edge before it, less the
+receiver's output and input buffers and the board (24.4 ns in all at the
+smallest half period). Offsets 0x0C to 0x0F read zero.
 
 Parameter sets
 ~~~~~~~~~~~~~~

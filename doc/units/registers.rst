@@ -295,6 +295,15 @@ IRQ_ENABLE one cycle later. The strobe fault event fires once per missing and
 once per misplaced strobe, the late-commit event once per accepted late
 commit.
 
+IRQ_STATUS bit 5 (registers reset) has no event. ``register_reset`` sets it
+and its IRQ_ENABLE bit, and only a write of 1 clears it. A reset of the block
+loses SLOT_OFFSET, the parameter sets and the slot count, and the payload
+computer has no other way to learn that it happened. With both bits set from
+reset, ``payload_irq_n`` stays high while ``register_reset`` is asserted, falls
+at the first clock edge after it ends and stays low until the payload computer
+writes 1 to IRQ_STATUS bit 5 or clears IRQ_ENABLE bit 5. Clearing only the
+enable bit leaves IRQ_STATUS bit 5 set.
+
 Slot timer
 ----------
 
@@ -306,11 +315,15 @@ strobe only checks it.
 The strobe passes a two-flop synchronizer, and its rising edge is detected in
 the cycle after the second flop shows it high. The strobe is *in place* when
 it is detected while ``slot_cycle`` is 61,436, 61,437 or 61,438, which is the
-nominal cycle (61,437) give or take one. With an aligned strobe, the first
-cycle of the new slot begins 32.6 to 40.7 ns after the strobe's edge at the
-pin, plus the input buffer. The nominal detection lies two cycles before the
-last cycle of the slot because the slot end is a flop announced a cycle ahead,
-which the parameter sets need to keep their decisions off the boundary.
+nominal cycle (61,437) give or take one. The edge is taken by the first
+synchronizer flop at the next clock edge, 0 to 8.1 ns after it reaches the
+pin, and the slot starts four cycles after that flop. With an aligned strobe,
+the first cycle of the new slot therefore begins 32.6 to 40.7 ns after the
+strobe's edge at the pin, plus the input buffer, and a strobe whose edge comes
+24.4 to 48.8 ns before the start of a slot is in place. The nominal detection
+lies two cycles before the last cycle of the slot because the slot end is a
+flop announced a cycle ahead, which the parameter sets need to keep their
+decisions off the boundary.
 
 * A slot whose window (those three cycles) passes without an in-place strobe
   has a **missing** strobe, counted in the first cycle of the next slot.
@@ -411,28 +424,39 @@ waiting mailbox word, and a word on the bus is always finished. The registers
 are listed in the receiver interface (Transceivers).
 
 A word of ``L`` bits (XCVR_SPI_CONTROL bits 5:0, 32 when larger, nothing sent
-when 0) goes out from bit ``L - 1`` of its register down to bit 0. CS_N falls
-with the first bit on MOSI a half period less one cycle before the first
-rising SCLK edge, MOSI changes two cycles after each falling edge, SCLK stays
-low for a half period after the last bit, and CS_N then stays high for a half
-period before the next word. The half period is XCVR_SPI_CONTROL bits 15:8 in
-``dsp_clk`` cycles (default 8, so SCLK is 7.68 MHz). Values below 3 act as 3,
-which leaves MOSI a cycle to settle before each rising edge. MISO goes through
-a two-flop synchronizer and is taken in the last cycle of each high phase, so
-the pin is sampled about two cycles before the falling edge. The bits read
+when 0) goes out from bit ``L - 1`` of its register down to bit 0. The half
+period ``H`` is XCVR_SPI_CONTROL bits 15:8 in ``dsp_clk`` cycles (default 8, so
+SCLK is 7.68 MHz), and every pin is a flop in ``dsp_clk``. Counted in clock
+edges, the word looks like this:
+
+* CS_N falls with the first bit on MOSI, and SCLK rises ``H`` edges later.
+* SCLK is high for ``H`` and low for ``H`` edges.
+* MOSI moves to the next bit one edge after each falling SCLK edge, so it has
+  ``H - 1`` cycles to settle before the next rising edge and ``H + 1`` cycles
+  of hold after the one before.
+* SCLK stays low for ``H`` edges after the last bit, and CS_N then rises and
+  stays high for at least ``H + 4`` edges before the next word.
+
+Values of ``H`` below 2 act as 2, because the next bit is chosen a cycle
+before the falling edge. MISO goes through a two-flop synchronizer and is
+taken in the cycle after each falling edge, so the pin is sampled one cycle
+before that edge, well before the transceiver can move it. The transceiver
+then has ``2 H - 1`` cycles, less the output and input buffers and the
+board, from the previous falling edge to put the bit on MISO. That is
+24.4 ns at the smallest half period and 122 ns at the default. The bits read
 during a mailbox word are kept right-aligned in XCVR_SPI_READ_DATA.
 
 The training handshake follows the capture unit's description (Capture and
 Doppler pre-compensation, Handshake with the transceiver SPI master). A word
 starts when ``pattern_request`` is high and not yet answered, and
 ``pattern_on`` then picks TRAINING_ON or TRAINING_OFF. ``pattern_sent`` pulses
-for one cycle a half period and one cycle after CS_N has risen, provided
-``pattern_request`` stayed high for the whole word. A request withdrawn during its word is not answered, so the next
-request gets a word of its own. A request is answered once and must fall
-before the next one. With a word length of 0 the request is answered at once
-and nothing is sent, which is the state after reset, so training keeps
-failing and retrying until the payload computer has set the word length and
-the two training words.
+for one cycle ``H`` edges after CS_N has risen, provided ``pattern_request``
+stayed high for the whole word. A request withdrawn during its word is not
+answered, so the next request gets a word of its own. A request is answered
+once and must fall before the next one. With a word length of 0 the request is
+answered at once and nothing is sent, which is the state after reset, so
+training keeps failing and retrying until the payload computer has set the
+word length and the two training words.
 
 The word registers are read from directly while a word is sent, so a register
 of a word on the bus must not be rewritten until XCVR_SPI_COMMAND shows the
@@ -448,7 +472,8 @@ spanned the end of the reset is skipped whole. The slot timer restarts at
 slot 0, cycle 0. The set memories are not reset, so the block refills the
 staging memory with its defaults (64 cycles) and copies them into entry 0
 (37 cycles). Lookups are valid from then on, long before any capture side can
-ask.
+ask. IRQ_STATUS bit 5 tells the payload computer that all of this happened
+(see System registers).
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +483,10 @@ ask.
    * - RESET_CONTROL, ``soft_reset``
      - 0, every domain released
    * - IRQ_STATUS, IRQ_ENABLE
-     - 0, ``payload_irq_n`` high
+     - 0x20 each (bit 5 only)
+   * - ``payload_irq_n``
+     - high while the reset is asserted, low from the first clock edge after
+       it
    * - STROBE_CONTROL
      - 3
    * - STROBE_STATUS
@@ -495,18 +523,21 @@ folder) for seed 1 reads:
 
 .. code-block:: text
 
-   LUT positions (TRELLIS_COMB)           3536  83640   4%    47600     7%
-     LUT4 (synthesis)                     2070
-     CCU2C (synthesis)                    246
+   LUT positions (TRELLIS_COMB)           3514  83640   4%    47600     7%
+     LUT4 (synthesis)                     2028
+     CCU2C (synthesis)                    252
      TRELLIS_DPR16X4 (synthesis)          140
-   Flip-flops (TRELLIS_FF)                2528  83640   3%
+   Flip-flops (TRELLIS_FF)                2532  83640   3%
    EBR (DP16KD)                           0     208     0%    122       0%
-   dsp_clk  dsp_clk  177.15    163.85          163.84      pass
+   dsp_clk  dsp_clk  168.83    163.85          163.84      pass
 
-With ``OOC_SEED`` 2 and 4 the same netlist reached 169.18 and 177.49 MHz.
-Seed 3 reached 162.76 MHz and misses the target by 1.1 MHz, on a path from the
-SPI slave's write decision through its address register into the staging
-write. No seed has a hold violation.
+With ``OOC_SEED`` 2, 3 and 4 the same netlist reached 164.28, 168.38 and
+164.83 MHz, so every seed meets the target, with 0.3 to 3% to spare. On
+seeds 1 and 4 the longest path runs from a transceiver master's bit index
+through the word multiplexer into its MOSI bit, and on seeds 2 and 3 it lies
+in the parameter sets' queue scan. No seed has a hold violation. Seeds 2 to 4
+were placed and routed by the same ``nextpnr-ecp5`` command with ``--seed``
+changed, from the netlist of the seed 1 run.
 
 .. list-table::
    :header-rows: 1
@@ -532,15 +563,15 @@ write. No seed has a hold violation.
      - 140
      - 1,549
    * - Transceiver SPI masters, each
-     - 306
-     - 25
+     - 288
+     - 28
      - 0
-     - 273
+     - 274
    * - Decode, system registers, read multiplexer
-     - 272
+     - 266
      - 6
      - 0
-     - 58
+     - 60
 
 The plan allowed 1,800 LUTs and 2 EBR. The four lookups need an answer from
 any of eight entries within four cycles, which block RAM cannot give through
@@ -559,13 +590,26 @@ refusal and its saturating count, replacement of a waiting set, the history
 and its edges, the SET_STATUS word, the wrap of the slot count, and random
 commit sequences against ``params.active_set``. All 15 tests pass.
 
-The block has no committed testbench yet. It was checked only in a quick
-bench outside the repository, in Verilator and in Icarus: transfers at 15 and
-20 MHz with the MISO change time, every system register, the windows and
-their taken strobes, reads that stop just before a clear-on-read register, a
-full set through staging and lookup, random commits and lookups against
-``ParameterQueue`` over five cases of 40 to 60 slots, commits ending around a
-slot boundary, the lookup latency, the strobe check and re-alignment, both SPI
-masters and their handshake, and resets with a transfer under way. A
-testbench can take what it needs from this document and the receiver
-interface.
+``make unit-infra2`` runs ``tests/unit/test_registers.py``, which builds the
+block in Verilator with ``tb/unit/registers/regs_tb.sv``. The testbench drives
+the register port as a 15 MHz master from command scripts, answers the window
+strobes only in the second cycle after them, places the strobe with a lead
+given in nanoseconds, and checks the transceiver SPI pins in whole
+``dsp_clk`` cycles. The tests cover every system register and its reset value,
+cut-short words and unknown commands, the windows and their taken strobes,
+the interrupt pin, the slot timer with missing, misplaced and re-aligning
+strobes, random commits and lookups against ``ParameterQueue``, commits at a
+slot boundary, both SPI masters at half periods from 0 (acting as 2) to 255
+with their handshake, and resets in mid-transfer. ``make unit-infra2-faults``
+builds a copy of the RTL with each of 51 planted faults and expects its check
+to report it. Before it plants a fault, it runs the scenario on the clean RTL
+and fails if the fault's own check already fails there.
+
+The bench also checks the register-reset interrupt on every run (IRQ_N high
+from the first edge in reset and low from the first edge after it, until
+bit 5 or its enable is cleared), and ``test_register_reset_flags_itself``
+checks that a register reset returns SLOT_OFFSET, SET_SLOT and the staging
+words to their defaults and sets bit 5. The strobe test holds the timer to the
+documented figures (in place from 24.4 to 48.8 ns ahead, re-aligned 32.6 to
+40.7 ns after the edge). In the last run all 25 register tests passed and all
+51 planted faults were reported.

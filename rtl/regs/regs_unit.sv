@@ -279,22 +279,24 @@ module regs_unit
   );
 
   // system registers
-  logic [4:0] irq_status, irq_enable, irq_events;
+  logic [5:0] irq_status, irq_enable, irq_events;
 
-  assign irq_events = {frame_dropped, committed_late, strobe_event, lock_lost};
+  assign irq_events = {1'b0, frame_dropped, committed_late, strobe_event, lock_lost};
 
+  // A reset of this block loses SLOT_OFFSET, the sets and the slot count, so it
+  // leaves the registers-reset bit set and enabled, and IRQ_N falls right after it.
   always_ff @(posedge clk) begin
     if (reset) begin
       soft_reset <= '0;
-      irq_status <= '0;
-      irq_enable <= '0;
+      irq_status <= 6'b10_0000;
+      irq_enable <= 6'b10_0000;
       strobes_needed <= 4'd3;
       payload_irq_n <= 1'b1;
     end else begin
       if (system_write) begin
         case (bus_address[3:0])
           RESET_CONTROL: soft_reset <= bus_write_data[7:0];
-          IRQ_ENABLE: irq_enable <= bus_write_data[4:0];
+          IRQ_ENABLE: irq_enable <= bus_write_data[5:0];
           STROBE_CONTROL: strobes_needed <= bus_write_data[3:0];
           default: ;
         endcase
@@ -302,7 +304,7 @@ module regs_unit
 
       // an event in the cycle of its clear stays set
       if (system_write && bus_address[3:0] == IRQ_STATUS)
-        irq_status <= (irq_status & ~bus_write_data[4:0]) | irq_events;
+        irq_status <= (irq_status & ~bus_write_data[5:0]) | irq_events;
       else irq_status <= irq_status | irq_events;
 
       payload_irq_n <= ~|(irq_status & irq_enable);
@@ -322,8 +324,8 @@ module regs_unit
         STATUS: system_read_data <= {24'd0, status_sync[6], ~strobe_fault, status_sync[5:0]};
         SLOT_COUNT: system_read_data <= slot_count;
         STROBE_STATUS: system_read_data <= {misplaced_count, missing_count};
-        IRQ_STATUS: system_read_data <= {27'd0, irq_status};
-        IRQ_ENABLE: system_read_data <= {27'd0, irq_enable};
+        IRQ_STATUS: system_read_data <= {26'd0, irq_status};
+        IRQ_ENABLE: system_read_data <= {26'd0, irq_enable};
         STROBE_CONTROL: system_read_data <= {28'd0, strobes_needed};
         default: system_read_data <= '0;
       endcase

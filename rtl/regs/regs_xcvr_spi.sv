@@ -52,7 +52,7 @@ module regs_xcvr_spi (
   logic [5:0]  bits_left, length;
   logic [4:0]  bit_index;
   logic [7:0]  timer, half;
-  logic        miso_sync, timer_done, word_bit, next_bit;
+  logic        miso_sync, miso_take, timer_done, word_bit, next_bit;
 
   sync_bits #(.WIDTH(1)) miso_pad (.clk(clk), .d(spi_miso), .q(miso_sync));
 
@@ -84,8 +84,14 @@ module regs_xcvr_spi (
       spi_mosi <= 1'b0;
       spi_cs_n <= 1'b1;
       pattern_sent <= 1'b0;
+      miso_take <= 1'b0;
     end else begin
       pattern_sent <= 1'b0;
+
+      // MISO is taken in the cycle after each falling edge, which samples the pin a
+      // cycle before that edge, long before the transceiver moves it
+      miso_take <= (state == HIGH) && timer_done;
+      if (miso_take) receive <= {receive[30:0], miso_sync};
 
       // A request withdrawn while its word was on the bus is not acknowledged, so a
       // new request after a capture reset always gets a word of its own.
@@ -96,8 +102,9 @@ module regs_xcvr_spi (
 
       case (state)
         IDLE: begin
-          // MOSI follows two cycles after SCLK falls, so a half period needs three
-          half <= (half_period < 8'd3) ? 8'd3 : half_period;
+          // the next bit is chosen in the second-last cycle of the high phase, so a
+          // half period needs two
+          half <= (half_period < 8'd2) ? 8'd2 : half_period;
           receive <= '0;
           length <= word_length;
           if (pattern_request && !served) begin
@@ -121,36 +128,38 @@ module regs_xcvr_spi (
 
         SETUP: state <= LOW;
 
-        // CS_N falls with the first bit, a half period less a cycle before the first
-        // rising edge
+        // CS_N falls with the first bit, a half period before the first rising edge.
+        // The timer waits while CS_N is still high.
         LOW: begin
           spi_cs_n <= 1'b0;
           spi_mosi <= next_bit;
-          if (timer_done) begin
+          if (timer_done && !spi_cs_n) begin
             spi_sclk <= 1'b1;
             timer <= half;
             state <= HIGH;
-          end else timer <= timer - 8'd1;
+          end else if (!spi_cs_n) timer <= timer - 8'd1;
         end
 
+        // The next bit index is taken a cycle before the falling edge, so that MOSI
+        // can move in the cycle after it.
         HIGH: begin
+          if (timer == 8'd2) bit_index <= bit_index - 5'd1;
           if (timer_done) begin
             spi_sclk <= 1'b0;
-            receive <= {receive[30:0], miso_sync};
             bits_left <= bits_left - 6'd1;
-            bit_index <= bit_index - 5'd1;
             timer <= half;
             if (bits_left == 6'd1) state <= HOLD;
             else state <= LOW;
           end else timer <= timer - 8'd1;
         end
 
-        // SCLK low after the last bit, then CS_N high for a half period
+        // SCLK low after the last bit, then CS_N high for a half period, the last
+        // cycle of which is FINISH
         HOLD: begin
           if (timer_done) begin
             spi_cs_n <= 1'b1;
             spi_mosi <= 1'b0;
-            timer <= half;
+            timer <= half - 8'd1;
             state <= GAP;
           end else timer <= timer - 8'd1;
         end
