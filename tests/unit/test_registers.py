@@ -1,5 +1,6 @@
 """Register block against the register map, the SPI protocol and cetara.registers."""
 import copy
+import os
 import random
 import re
 import shutil
@@ -17,7 +18,7 @@ sys.path.insert(0, str(REPO / "model"))
 from cetara.params import BeamParams, ParameterSet  # noqa: E402
 from cetara.registers import ParameterQueue, REFUSED  # noqa: E402
 
-BUILD = REPO / "build" / "unit" / "registers"
+BUILD = Path(os.environ.get("REGS_BUILD", REPO / "build" / "unit" / "registers"))
 VERILATOR = Path("/usr/local/bin/verilator")
 COMMON = ["rtl/common/cetara_pkg.sv", "tb/unit/common/tb_support_pkg.sv", "rtl/common/sync_bits.sv"]
 BENCH = "tb/unit/registers/regs_tb.sv"
@@ -34,7 +35,8 @@ SLOT_OFFSET, SET_SLOT, SET_COMMIT, SET_STATUS = 0x0C0, 0x0C1, 0x0C2, 0x0C3
 XCVR = (0x040, 0x060)
 TRAINING_ON, TRAINING_OFF, XCVR_SPI_CONTROL, XCVR_SPI_WRITE_DATA, XCVR_SPI_READ_DATA, XCVR_SPI_COMMAND = (
     0x04, 0x05, 0x08, 0x09, 0x0A, 0x0B)
-IRQ_LOCK_A, IRQ_LOCK_B, IRQ_STROBE, IRQ_LATE, IRQ_DROPPED = (1 << bit for bit in range(5))
+IRQ_LOCK_A, IRQ_LOCK_B, IRQ_STROBE, IRQ_LATE, IRQ_DROPPED, IRQ_RESET = (1 << bit for bit in range(6))
+IRQ_ALL = 0x3F
 
 FIELD_MASKS = [MASK32, 0xFFFF, MASK32, 0xFFFF, 0xFFFF, 0xFFFF, 0x010F, 0x0F0F, 0xFF] + [0] * 7
 FIELD_DEFAULTS = [0, 0, 0, 500, 100, 4352, 0x107, 0x603, 0] + [0] * 7
@@ -98,8 +100,9 @@ def build(directory, rtl=REPO / "rtl"):
     directory.mkdir(parents=True, exist_ok=True)
     sources = [str(rtl / path[4:]) if path.startswith("rtl/") else str(REPO / path) for path in COMMON]
     sources += sorted(str(path) for path in (rtl / "regs").glob("*.sv")) + [str(REPO / BENCH)]
+    jobs = os.environ.get("UNIT_BUILD_JOBS", "2")
     command = [str(VERILATOR), "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", "regs_tb",
-               "-Mdir", str(directory), "-o", "sim", "--build-jobs", "2"] + sources
+               "-Mdir", str(directory), "-o", "sim", "--build-jobs", jobs] + sources
     result = subprocess.run(command, capture_output=True, text=True, timeout=900)
     if result.returncode != 0:
         raise RuntimeError(result.stdout[-3000:] + result.stderr[-3000:])
@@ -236,6 +239,7 @@ def run(binary, script, name, *plusargs, timeout=600):
         log.problem("BENCH", f"the bench did not finish: {output[-1500:]}")
     check_reads(log, script)
     check_bus(log)
+    check_irq_after_resets(log)
     return log
 
 
@@ -344,6 +348,44 @@ def check_bus(log):
             log.problem("WINDOW", f"unexpected window access {line}")
 
 
+def irq_level(log, cycle):
+    """IRQ_N in the cycle with this index, from the logged changes (high before the first)."""
+    level = 1
+    for value, at in log.kind("irq"):
+        if at > cycle:
+            break
+        level = value
+    return level
+
+
+def irq_bit_releases(log):
+    """Cycles from which a logged write has cleared IRQ_STATUS bit 5 or its enable bit."""
+    return sorted(cycle + 2 for cycle, kind, address, word in word_strobes(log) if kind == "write" and (
+        (address == IRQ_STATUS and word & IRQ_RESET) or (address == IRQ_ENABLE and not word & IRQ_RESET)))
+
+
+def check_irq_after_resets(log):
+    """IRQ_N is high from the first edge in each register reset to its release, falls at the
+    first edge after the release and stays low until a write clears IRQ_STATUS bit 5 or
+    IRQ_ENABLE bit 5. The change logged in cycle 0 is the pin before any clock edge."""
+    releases = [entry[0] for entry in log.kind("release")]
+    starts = [0] + [entry[0] for entry in log.kind("reset")]
+    clears = irq_bit_releases(log)
+    changes = [entry for entry in log.kind("irq") if entry[1] >= 1]
+    for index, (start, release) in enumerate(zip(starts, releases)):
+        during = [entry for entry in changes if start + 1 < entry[1] <= release]
+        if irq_level(log, start + 1) != 1 or during:
+            log.problem("IRQ_RESET", f"IRQ_N not held high in the reset from {start} to {release}: {during}")
+        if (0, release + 1) not in changes:
+            log.problem("IRQ_RESET", f"IRQ_N did not fall at {release + 1}, after the release at {release}")
+            continue
+        limit = min([c for c in clears if c > release] + starts[index + 1:index + 2] + [1 << 62])
+        early = [entry for entry in changes if release + 1 < entry[1] < limit]
+        if early:
+            log.problem("IRQ_RESET", f"IRQ_N rose at {early[0][1]} after the release at {release}, "
+                                     f"before bit 5 was cleared or disabled (at {limit})")
+
+
 def masked(words):
     return [w & FIELD_MASKS[a & 0xF] for a, w in enumerate(words)]
 
@@ -351,7 +393,7 @@ def masked(words):
 # System registers, SPI protocol and windows
 
 RESET_DEFAULTS = {ID: 0x4345_5450, VERSION: 0x0001_0000, RESET_CONTROL: 0, STATUS: 0, SLOT_COUNT: 0,
-                  STROBE_STATUS: 0, IRQ_STATUS: 0, IRQ_ENABLE: 0, STROBE_CONTROL: 3}
+                  STROBE_STATUS: 0, IRQ_STATUS: IRQ_RESET, IRQ_ENABLE: IRQ_RESET, STROBE_CONTROL: 3}
 
 
 def defaults_script(script):
@@ -383,9 +425,9 @@ def system_script(rng):
     script.read(ID, 5, expect=[0x4345_5450, 0x0001_0000, 0xFF, 0, None], check="READBACK")
 
     # read-write registers, with their widths, in one burst and back
-    values = [0x5A, 0x1F, 0xFFFF_FFF6]
+    values = [0x5A, IRQ_ALL, 0xFFFF_FFF6]
     script.write(RESET_CONTROL, 0xFFFF_FF00 | values[0])
-    script.write(IRQ_ENABLE, 0xFFFF_FFE0 | values[1], values[2])
+    script.write(IRQ_ENABLE, 0xFFFF_FFC0 | values[1], values[2])
     script.read(RESET_CONTROL, 1, expect=[values[0]])
     script.read(IRQ_ENABLE, 2, expect=[values[1], 0x6])
     script.write(IRQ_ENABLE, 0, 3)
@@ -503,7 +545,13 @@ def test_unit_windows(binary):
 
 def irq_script():
     script = Script()
-    script.read(IRQ_STATUS, 1, expect=[0], check="IRQ")
+
+    # the registers-reset bit holds the pin low until it is cleared
+    script.read(IRQ_STATUS, 2, expect=[IRQ_RESET, IRQ_RESET], check="IRQ")
+    script.add("mark", 10)
+    script.write(IRQ_STATUS, IRQ_RESET)
+    script.add("mark", 11)
+    script.read(IRQ_STATUS, 2, expect=[0, IRQ_RESET], check="IRQ")
     for bits, expected in ((1, IRQ_LOCK_A), (2, IRQ_LOCK_B), (4, IRQ_DROPPED)):
         script.add("event", f"{bits:x}")
         script.read(IRQ_STATUS, 1, expect=[expected], check="IRQ")
@@ -525,12 +573,12 @@ def irq_script():
     script.add("mark", 3)
     script.write(IRQ_STATUS, IRQ_LOCK_A | IRQ_DROPPED)
     script.add("mark", 4)
-    script.write(IRQ_ENABLE, 0x1F)
+    script.write(IRQ_ENABLE, IRQ_ALL)
     script.add("mark", 5)
     script.add("event", "4")
     script.wait(10)
     script.add("mark", 6)
-    script.write(IRQ_STATUS, 0x1F)
+    script.write(IRQ_STATUS, IRQ_ALL)
     script.add("mark", 7)
 
     # an event in the cycle of its clearing write, or after it, stays set
@@ -539,29 +587,39 @@ def irq_script():
         script.add("event_at_write", "1", offset)
         script.write(IRQ_STATUS, IRQ_LOCK_A)
         script.read(IRQ_STATUS, 1, expect=[IRQ_LOCK_A if offset >= 0 else 0], check="IRQ_CLEAR")
-        script.write(IRQ_STATUS, 0x1F)
+        script.write(IRQ_STATUS, IRQ_ALL)
     return script
+
+
+def log_marks(log):
+    """Cycle and log line index of every mark."""
+    return {line[1]: (line[2], index) for index, line in enumerate(log.lines) if line[0] == "mark"}
+
+
+def check_pin_after_writes(log, expected, check):
+    """For each (mark, level), the write after the mark moves the pin to the level two cycles
+    after the strobe of its last word, and nothing else moves it before the next mark (None
+    for no change)."""
+    marks = log_marks(log)
+    irq = log.kind("irq")
+    order = sorted(marks, key=lambda mark: marks[mark][0])
+    for mark, level in expected:
+        following = [line for line in log.lines[marks[mark][1]:] if line[0] == "rises"]
+        later = [marks[m][0] for m in order if marks[m][0] > marks[mark][0]]
+        if not following or not later:
+            log.problem("BENCH", f"no write or no mark after mark {mark}")
+            continue
+        changes = [entry for entry in irq if marks[mark][0] <= entry[1] <= later[0]]
+        want = [] if level is None else [(level, following[0][1][-1] + STROBE_DELAY + 2)]
+        if changes != want:
+            log.problem(check, f"write after mark {mark}: pin changes {changes}, expected {want}")
 
 
 def check_irq_pin(log):
     """The pin moves two cycles after the strobe of the write, or the event, that changes the status."""
-    marks = {}
-    for index, line in enumerate(log.lines):
-        if line[0] == "mark":
-            marks[line[1]] = (line[2], index)
-    irq = [entry for entry in log.kind("irq")]
-
-    def strobe_after(mark):
-        following = [line for line in log.lines[marks[mark][1]:] if line[0] == "rises"]
-        return following[0][1][-1] + STROBE_DELAY
-
-    # mark before the write, level after it (None for no change)
-    for mark, level in ((1, None), (2, 0), (3, 1), (4, None), (6, 1)):
-        changes = [entry for entry in irq if marks[mark][0] <= entry[1] <= marks[mark + 1][0]]
-        strobe = strobe_after(mark)
-        expected = [] if level is None else [(level, strobe + 2)]
-        if changes != expected:
-            log.problem("IRQ_PIN", f"write after mark {mark}: pin changes {changes}, expected {expected}")
+    marks = log_marks(log)
+    irq = log.kind("irq")
+    check_pin_after_writes(log, ((10, 1), (1, None), (2, 0), (3, 1), (4, None), (6, 1)), "IRQ_PIN")
     events = [entry for entry in log.kind("event") if marks[5][0] <= entry[1] <= marks[6][0]]
     falls = [entry for entry in irq if marks[5][0] <= entry[1] <= marks[6][0]]
     if len(events) != 1 or falls != [(0, events[0][1] + 2)]:
@@ -571,8 +629,9 @@ def check_irq_pin(log):
 def test_interrupts(binary):
     """IRQ_STATUS set by events and cleared by writing 1; the pin follows status and enable one cycle later.
 
-    An event is placed at cycles -2 to +2 around the strobe of the write that clears its bit. Seen
-    to fail with the clear applied after the events are merged (IRQ_CLEAR), the pin a cycle late
+    The run starts with bit 5 set by the reset, and its clear lets the pin rise. An event is
+    placed at cycles -2 to +2 around the strobe of the write that clears its bit. Seen to fail
+    with the clear applied after the events are merged (IRQ_CLEAR), the pin a cycle late
     (IRQ_PIN) and the two lock-lost events crossed (IRQ); see FAULTS.
     """
     log = run(binary, irq_script(), "irq")
@@ -616,7 +675,7 @@ def strobe_basic_script():
     script.next_slot()
     script.status(0, 0)
     script.read(STATUS, 1, expect=[0x40], check="FAULT_LEVEL")
-    script.read(IRQ_STATUS, 1, expect=[0], check="STROBE")
+    script.read(IRQ_STATUS, 1, expect=[IRQ_RESET], check="STROBE")
     script.next_slot(slots=2)
     script.status(0, 0)
 
@@ -629,7 +688,7 @@ def strobe_basic_script():
     script.read(STATUS, 1, expect=[0x40], check="FAULT_LEVEL")
     script.status(1, 0)
     script.status(0, 0)
-    script.read(IRQ_STATUS, 1, expect=[IRQ_STROBE], check="STROBE")
+    script.read(IRQ_STATUS, 1, expect=[IRQ_RESET | IRQ_STROBE], check="STROBE")
     script.write(IRQ_STATUS, IRQ_STROBE)
 
     # one misplaced strobe 20 us into a slot, with the in-place strobe still there
@@ -640,7 +699,7 @@ def strobe_basic_script():
     script.next_slot()
     script.read(STATUS, 1, expect=[0x40], check="FAULT_LEVEL")
     script.status(0, 1)
-    script.read(IRQ_STATUS, 1, expect=[IRQ_STROBE], check="STROBE")
+    script.read(IRQ_STATUS, 1, expect=[IRQ_RESET | IRQ_STROBE], check="STROBE")
     script.write(IRQ_STATUS, IRQ_STROBE)
 
     # a stray periodic pulse never pulls the timer away from an in-place strobe
@@ -693,7 +752,7 @@ def test_slot_timer_and_strobe_check(binary):
     assert not log.problems, log.summary()
 
 
-def realign_script(needed, shift, gap=False, period=SLOT_CYCLES):
+def realign_script(needed, shift, gap=False, period=SLOT_CYCLES, lead=LEAD):
     """The strobe moves by shift cycles for good, or runs with another period."""
     script = StrobeScript()
     if needed != 3:
@@ -702,12 +761,12 @@ def realign_script(needed, shift, gap=False, period=SLOT_CYCLES):
     script.next_slot(slots=2)
     script.status(0, 0)
     script.add("strobe_period", 0, period)
-    script.add("strobe", 0, LEAD - shift * DSP_PERIOD)
+    script.add("strobe", 0, lead - shift * DSP_PERIOD)
     if gap:
         script.next_slot(40_000, slots=2)
         script.add("strobe_off", 0)
         script.next_slot(40_000)
-        script.add("strobe", 0, LEAD - shift * DSP_PERIOD)
+        script.add("strobe", 0, lead - shift * DSP_PERIOD)
     script.next_slot(40_000, slots=max(needed, 1) + 2)
     return script
 
@@ -999,11 +1058,6 @@ class XcvrScript(Script):
                       check="XSPI")
 
 
-# Known mismatches with the register block document: the first SCLK edge comes a half period
-# less one cycle after CS_N, MOSI moves two cycles after the falling edge, pattern_sent comes
-# a half period and one cycle after CS_N rises, and a half period below 3 acts as 3 (the
-# document says 2). test_transceiver_spi_timing_as_documented holds the master to the document.
-XSPI_KNOWN = {"XSPI_LEAD", "XSPI_MOSI", "XSPI_SENT"}
 XSPI_HALVES = ((8, 8), (1, 3), (32, 3), (40, 4), (24, 3), (17, 5), (3, 255))
 
 
@@ -1100,24 +1154,19 @@ def check_xcvr_words(log, script):
 def test_transceiver_spi_masters(binary):
     """Mailbox words of every length and half period, read data, training words and their handshake.
 
-    The slave models check the SCLK, MOSI and CS_N timing in whole dsp_clk cycles; the CS_N
-    lead and the MOSI change are held to the document in the next test. Seen to fail
-    with MISO taken inverted (XSPI), the mailbox served before a waiting training request
-    (XSPI), CS_N high for less than a half period between words (XSPI_TIMING) and SCLK high a
-    cycle short (XSPI_HALF); see FAULTS.
+    The slave models check the SCLK, MOSI and CS_N timing in whole dsp_clk cycles. Seen to fail
+    with MISO taken inverted (XSPI), MISO taken at the falling edge (XSPI), the mailbox served
+    before a waiting training request (XSPI), CS_N high for no gap or one cycle short of it
+    between words (XSPI_TIMING), SCLK high a cycle short (XSPI_HALF), the first SCLK edge a
+    cycle early (XSPI_LEAD), MOSI moved two cycles after the falling edge (XSPI_MOSI) and
+    pattern_sent a cycle late (XSPI_SENT); see FAULTS.
     """
     script = xcvr_script(random.Random(7))
     log = run(binary, script, "xcvr")
     check_xcvr_words(log, script)
-    for check in XSPI_KNOWN:
-        log.problems.pop(check, None)
     assert not log.problems, log.summary()
 
 
-@pytest.mark.xfail(strict=True, reason="the transceiver SPI master starts SCLK a half period less one cycle "
-                   "after CS_N, moves MOSI two cycles after the falling edge, pulses pattern_sent a half period "
-                   "and a cycle after CS_N rises and treats half periods below 3 as 3, where the register block document (Transceiver SPI masters) and the receiver interface "
-                   "(Transceivers) give a half period, one cycle and 2")
 def test_transceiver_spi_timing_as_documented(binary):
     """CS_N lead, MOSI change and the smallest half periods (0, 1 and 2 act as 2)."""
     script = xcvr_script(random.Random(9), halves=((8, 8), (8, 2), (5, 1), (6, 0)))
@@ -1210,31 +1259,150 @@ def test_resets_in_mid_transaction(binary):
     assert not log.problems, log.summary()
 
 
+RESET_OFFSET, RESET_SET_SLOT = 0x0001_2345, 2
+IRQ_NO_STROBE = IRQ_ALL & ~IRQ_STROBE      # no strobe runs, so every slot end sets bit 2
+
+
+def register_reset_script(rng):
+    script = Script()
+    staging = [rng.getrandbits(32) for _ in range(64)]
+
+    # bit 5 from power-up, cleared by a write of 1
+    script.read(IRQ_STATUS, 2, expect=[IRQ_RESET, IRQ_RESET], mask=IRQ_NO_STROBE, check="IRQ_RESET")
+    script.add("mark", 1)
+    script.write(IRQ_STATUS, IRQ_RESET)
+    script.add("mark", 2)
+    script.read(IRQ_STATUS, 2, expect=[0, IRQ_RESET], mask=IRQ_NO_STROBE, check="IRQ_RESET")
+
+    # a set of our own in force, bit 5 disabled and the pin held low by lock lost A
+    script.write(STAGING, *staging)
+    script.write(SLOT_OFFSET, RESET_OFFSET, RESET_SET_SLOT, 1)
+    script.write(IRQ_ENABLE, IRQ_LOCK_A)
+    script.add("event", "1")
+    script.until(RESET_SET_SLOT, 300)
+    script.lookup([0, 0, 0, 0])
+    script.read(SLOT_OFFSET, 2, expect=[RESET_OFFSET, RESET_SET_SLOT], check="RESET_STATE")
+
+    # the reset, and what it leaves
+    script.add("reset", 30)
+    script.read(IRQ_STATUS, 2, expect=[IRQ_RESET, IRQ_RESET], mask=IRQ_NO_STROBE, check="IRQ_RESET")
+    script.read(SLOT_COUNT, 1, expect=[0], check="RESET_STATE")
+    script.read(SLOT_OFFSET, 4, expect=[0, 0, None, 0], check="RESET_STATE")
+    script.read(STAGING, 64, expect=masked(default_staging()), check="RESET_STATE")
+    script.lookup([0, 1, 2, 3])
+
+    # clearing the enable bit releases the pin and leaves the status bit
+    script.add("mark", 3)
+    script.write(IRQ_ENABLE, 0)
+    script.add("mark", 4)
+    script.read(IRQ_STATUS, 2, expect=[IRQ_RESET, 0], mask=IRQ_NO_STROBE, check="IRQ_RESET")
+    script.add("mark", 5)
+    script.write(IRQ_ENABLE, IRQ_RESET)
+    script.add("mark", 6)
+    script.write(IRQ_STATUS, IRQ_RESET)
+    script.add("mark", 7)
+    script.read(IRQ_STATUS, 2, expect=[0, IRQ_RESET], mask=IRQ_NO_STROBE, check="IRQ_RESET")
+    script.add("mark", 8)
+    return script, set_from_staging([w & FIELD_MASKS[a & 0xF] for a, w in enumerate(staging)], RESET_OFFSET)
+
+
+def check_register_reset(log, committed):
+    """The pin through the clears and the reset, slot 0 after the release, and the lookups on
+    either side of the reset."""
+    check_pin_after_writes(log, ((1, 1), (3, 1), (5, 0), (6, 1)), "IRQ_RESET")
+    resets = log.kind("reset")
+    releases = [entry[0] for entry in log.kind("release")]
+    if len(resets) != 1 or len(releases) != 2:
+        log.problem("BENCH", f"resets {resets}, releases {releases}")
+        return
+    start, release = resets[0][0], releases[1]
+    if irq_level(log, start) != 0:
+        log.problem("IRQ_RESET", f"IRQ_N not low when the reset began at {start}, so lock lost A was not seen")
+    changes = [entry for entry in log.kind("irq") if start <= entry[1] <= release + 1]
+    if changes != [(1, start + 1), (0, release + 1)]:
+        log.problem("IRQ_RESET", f"IRQ_N changes {changes} around the reset from {start} to {release}")
+    if {entry[1]: entry[0] for entry in log.kind("slot")}.get(release) != 0:
+        log.problem("RESET_STATE", f"no slot 0 in the first cycle after the release at {release}")
+    defaults = set_from_staging(default_staging(), 0)
+    lookups = log.kind("lookup")
+    if len(lookups) != 8:
+        log.problem("BENCH", f"{len(lookups)} lookups logged, 8 expected")
+        return
+    for count, beam, query, cycle, packed, offset, effective in lookups:
+        got = (beam_from_packed(packed), offset, effective)
+        want = ((committed.beams[beam], RESET_OFFSET, RESET_SET_SLOT) if cycle < start
+                else (defaults.beams[beam], 0, 0))
+        if got != want:
+            log.problem("RESET_STATE", f"lookup beam {beam} slot {query} in cycle {cycle}: {got}, expected {want}")
+
+
+def test_register_reset_flags_itself(binary):
+    """A register reset sets IRQ_STATUS bit 5 and its enable, drives IRQ_N low from the first edge
+    after it, and restores SLOT_OFFSET, SET_SLOT, the staging words, the set in force and the
+    slot count. Writing 1 to bit 5, or clearing its enable bit, lets the pin rise.
+
+    Seen to fail with bit 5 not set by the reset (IRQ_RESET), its enable bit not set by the
+    reset (IRQ_RESET), the pin blind to bit 5 (IRQ_RESET), the pin left low during the reset
+    (IRQ_RESET), bit 5 not cleared by a write of 1 (IRQ_RESET) and SLOT_OFFSET kept through the
+    reset (RESET_STATE); see FAULTS.
+    """
+    script, committed = register_reset_script(random.Random(10))
+    log = run(binary, script, "register_reset")
+    check_register_reset(log, committed)
+    assert not log.problems, log.summary()
+
+
 def test_default_set_is_the_models():
     """After reset the set in force must be cetara.params.ParameterSet()."""
     assert set_from_staging(default_staging(), 0) == ParameterSet()
 
 
-@pytest.mark.xfail(strict=True, reason="the timer takes a strobe 24.4 to 48.8 ns ahead of the slot start as "
-                   "in place and aligns to 32.6 to 40.7 ns, one cycle earlier than the 24.4 to 32.6 ns "
-                   "(give or take a cycle) of the receiver interface, Register map")
-def test_strobe_lead_as_documented(binary):
-    """A strobe 17 to 24 ns or 33 to 40 ns ahead of the slot start is in place, one 42 to 48 ns
-    ahead is misplaced, and a re-aligned timer starts its slot 24.4 to 32.6 ns after the strobe."""
+IN_PLACE_LEADS = (24.4, 48.8)        # ns before the slot start, one cycle either side of 32.6 to 40.7
+REALIGNED_LEADS = (32.6, 40.7)
+STROBE_LEADS = (25.5, 16.0, 30.0, 22.5, 34.0, 50.5, 39.5, 56.0, 44.0, 47.5)
+
+
+def strobe_lead_script(leads=STROBE_LEADS):
     script = StrobeScript()
     script.write(STROBE_CONTROL, 15)
-    for lead in (18.0, 23.0, 34.0, 39.5, 42.5, 47.5):
+    for lead in leads:
         script.add("strobe", 0, lead)
         script.next_slot()
         script.read(STROBE_STATUS, 1)
         script.next_slot(slots=2)
-        script.status(0, 0) if lead < 40.7 else script.status(2, 2)
-    log = run(binary, script, "strobe_lead")
-    realign = run(binary, realign_script(3, 700), "strobe_lead_realign")
-    _, leads = realign_outcome(realign)
-    if not leads or not all(24.4 < lead <= 32.6 for lead in leads):
-        log.problem("STROBE_LEAD", f"re-aligned leads {leads}")
+        in_place = IN_PLACE_LEADS[0] < lead < IN_PLACE_LEADS[1]
+        script.status(0, 0, check="STROBE_LEAD") if in_place else script.status(2, 2, check="STROBE_LEAD")
+    return script
+
+
+def check_realigned_leads(log, leads):
+    # the documented figures are rounded to 0.1 ns
+    if not leads or not all(REALIGNED_LEADS[0] - 0.05 <= lead <= REALIGNED_LEADS[1] + 0.05 for lead in leads):
+        log.problem("STROBE_LEAD", f"re-aligned leads {leads}, expected {REALIGNED_LEADS[0]} to "
+                                   f"{REALIGNED_LEADS[1]} ns")
+
+
+def test_strobe_lead_as_documented(binary):
+    """A strobe edge 24.4 to 48.8 ns ahead of the slot start is in place and one outside that is
+    misplaced, and a re-aligned timer starts its slot 32.6 to 40.7 ns after the edge.
+
+    The re-alignment runs move the strobe by 700 cycles either way, at three phases of the edge
+    within a cycle. Seen to fail with the window a cycle later (STROBE_LEAD) and the re-aligned
+    slot a cycle later (STROBE_LEAD); see FAULTS.
+    """
+    log = _strobe_lead(binary)
     assert not log.problems, log.summary()
+
+
+def _strobe_lead(binary):
+    log = run(binary, strobe_lead_script(), "strobe_lead")
+    for shift, phase in ((700, 0.0), (-700, 2.7), (700, 5.4)):
+        realign = run(binary, realign_script(3, shift, lead=LEAD + phase), f"strobe_lead_realign_{shift}_{phase}")
+        _, leads = realign_outcome(realign)
+        check_realigned_leads(log, leads)
+        for check, items in realign.problems.items():
+            log.problems[check] += items
+    return log
 
 
 # Planted faults. Each entry: name, scenario, edits (file under rtl/, original, replacement)
@@ -1284,16 +1452,29 @@ FAULTS = [
                               "  logic miso_early, miso_mid;\n  always_ff @(posedge clk) "
                               "{payload_spi_miso, miso_mid} <= {miso_mid, miso_early};\n\n  regs_spi_slave spi (\n"),
                              (UNIT, ".spi_miso(payload_spi_miso),", ".spi_miso(miso_early),")], {"MISO_TIMING"}),
-    ("irq_clear_last", "irq", [(UNIT, "irq_status <= (irq_status & ~bus_write_data[4:0]) | irq_events;",
-                                "irq_status <= (irq_status | irq_events) & ~bus_write_data[4:0];")], {"IRQ_CLEAR"}),
-    ("irq_pin_late", "irq", [(UNIT, "  logic [4:0] irq_status, irq_enable, irq_events;\n",
-                              "  logic [4:0] irq_status, irq_enable, irq_events;\n  logic irq_delayed;\n"),
+    ("irq_clear_last", "irq", [(UNIT, "irq_status <= (irq_status & ~bus_write_data[5:0]) | irq_events;",
+                                "irq_status <= (irq_status | irq_events) & ~bus_write_data[5:0];")], {"IRQ_CLEAR"}),
+    ("irq_pin_late", "irq", [(UNIT, "  logic [5:0] irq_status, irq_enable, irq_events;\n",
+                              "  logic [5:0] irq_status, irq_enable, irq_events;\n  logic irq_delayed;\n"),
                              (UNIT, "payload_irq_n <= ~|(irq_status & irq_enable);",
                               "irq_delayed <= ~|(irq_status & irq_enable);\n      payload_irq_n <= irq_delayed;")],
      {"IRQ_PIN"}),
-    ("irq_bits_crossed", "irq", [(UNIT, "assign irq_events = {frame_dropped, committed_late, strobe_event, lock_lost};",
-                                  "assign irq_events = {frame_dropped, committed_late, strobe_event, lock_lost[0], "
-                                  "lock_lost[1]};")], {"IRQ"}),
+    ("irq_bits_crossed", "irq", [(UNIT, "assign irq_events = {1'b0, frame_dropped, committed_late, strobe_event, "
+                                  "lock_lost};",
+                                  "assign irq_events = {1'b0, frame_dropped, committed_late, strobe_event, "
+                                  "lock_lost[0], lock_lost[1]};")], {"IRQ"}),
+    ("reset_bit_not_set", "register_reset", [(UNIT, "irq_status <= 6'b10_0000;", "irq_status <= 6'b00_0000;")],
+     {"IRQ_RESET"}),
+    ("reset_enable_not_set", "register_reset", [(UNIT, "irq_enable <= 6'b10_0000;", "irq_enable <= 6'b00_0000;")],
+     {"IRQ_RESET"}),
+    ("pin_blind_to_reset_bit", "register_reset", [(UNIT, "payload_irq_n <= ~|(irq_status & irq_enable);",
+                                                   "payload_irq_n <= ~|(irq_status[4:0] & irq_enable[4:0]);")],
+     {"IRQ_RESET"}),
+    ("pin_held_in_reset", "register_reset", [(UNIT, "      payload_irq_n <= 1'b1;\n", "")], {"IRQ_RESET"}),
+    ("reset_bit_sticky", "register_reset", [(UNIT, "irq_status <= (irq_status & ~bus_write_data[5:0]) | irq_events;",
+                                             "irq_status <= (irq_status & ~{1'b0, bus_write_data[4:0]}) | "
+                                             "irq_events;")], {"IRQ_RESET"}),
+    ("slot_offset_kept", "register_reset", [(SETS_FILE, "      staged_offset <= '0;\n", "")], {"RESET_STATE"}),
     ("slot_short", "strobe_basic", [(TIMER, "localparam logic [15:0] LAST_CYCLE = 16'(SLOT_CYCLES - 1);",
                                      "localparam logic [15:0] LAST_CYCLE = 16'(SLOT_CYCLES - 2);")], {"SLOT_LENGTH"}),
     ("start_early", "strobe_basic", [(TIMER, "slot_start <= slot_end;", "slot_start <= slot_end_next;")],
@@ -1335,10 +1516,32 @@ FAULTS = [
                               "        GAP: begin\n          if (1'b1) state <= FINISH;")], {"XSPI_TIMING"}),
     ("high_short", "xcvr", [(MASTER, "            spi_sclk <= 1'b1;\n            timer <= half;",
                              "            spi_sclk <= 1'b1;\n            timer <= half - 8'd1;")], {"XSPI_HALF"}),
+    ("gap_one_short", "xcvr", [(MASTER, "timer <= half - 8'd1;", "timer <= half - 8'd2;")], {"XSPI_TIMING"}),
+    ("lead_short", "xcvr", [(MASTER, "if (timer_done && !spi_cs_n) begin", "if (timer_done) begin"),
+                            (MASTER, "end else if (!spi_cs_n) timer <= timer - 8'd1;",
+                             "end else timer <= timer - 8'd1;")], {"XSPI_LEAD"}),
+    ("mosi_late", "xcvr", [(MASTER, "if (timer == 8'd2) bit_index <= bit_index - 5'd1;",
+                            "if (timer_done) bit_index <= bit_index - 5'd1;")], {"XSPI_MOSI"}),
+    ("sent_late", "xcvr", [(MASTER, "timer <= half - 8'd1;\n            state <= GAP;",
+                            "timer <= half;\n            state <= GAP;")], {"XSPI_SENT"}),
+    ("miso_at_fall", "xcvr", [(MASTER, "logic        miso_sync, miso_take,", "logic        miso_late, miso_sync, miso_take,"),
+                              (MASTER, "      miso_take <= (state == HIGH) && timer_done;\n",
+                               "      miso_late <= (state == HIGH) && timer_done;\n      miso_take <= miso_late;\n")],
+     {"XSPI"}),
     ("armed_always", "reset", [(SPI, "if (cs_n_sync) armed <= 1'b1;", "armed <= 1'b1;")], {"RESET_SKIP"}),
     ("no_refill", "reset", [(SETS_FILE, "      state <= FILL;\n      initial_copy <= 1'b1;",
                              "      state <= IDLE;\n      initial_copy <= 1'b0;")], {"DEFAULTS"}),
     ("count_kept", "reset", [(TIMER, "      slot_count <= '0;\n", "")], {"RESET"}),
+    ("window_late", "strobe_lead", [(TIMER, "(slot_cycle == LAST_CYCLE - 16'd4 || slot_cycle == LAST_CYCLE - 16'd3\n"
+                                     "                                 || slot_cycle == LAST_CYCLE - 16'd2)",
+                                     "(slot_cycle == LAST_CYCLE - 16'd3 || slot_cycle == LAST_CYCLE - 16'd2\n"
+                                     "                                 || slot_cycle == LAST_CYCLE - 16'd1)")],
+     {"STROBE_LEAD"}),
+    ("realign_slot_late", "strobe_lead", [(TIMER, "before_last, realign_pending, slot_end_next;",
+                                           "before_last, realign_pending, realign_wait, slot_end_next;"),
+                                          (TIMER, "realign_pending <= realign;",
+                                           "realign_wait <= realign;\n      realign_pending <= realign_wait;")],
+     {"STROBE_LEAD"}),
 ]
 
 SCENARIOS = {
@@ -1352,6 +1555,8 @@ SCENARIOS = {
     "sets_race": lambda binary: _sets(binary, True),
     "xcvr": lambda binary: _xcvr(binary),
     "reset": lambda binary: _reset(binary),
+    "register_reset": lambda binary: _register_reset(binary),
+    "strobe_lead": lambda binary: _strobe_lead(binary),
 }
 
 
@@ -1410,23 +1615,38 @@ def _reset(binary):
     return log
 
 
+def _register_reset(binary):
+    script, committed = register_reset_script(random.Random(10))
+    log = run(binary, script, "fault_register_reset")
+    check_register_reset(log, committed)
+    return log
+
+
+clean_problems = {}
+
+
 @pytest.mark.faults
 @pytest.mark.parametrize("name, scenario, edits, checks", FAULTS, ids=[fault[0] for fault in FAULTS])
-def test_planted_fault_is_caught(name, scenario, edits, checks):
-    """Each planted RTL fault, in a copy under build/unit/registers/faults, is reported by its check."""
+def test_planted_fault_is_caught(binary, name, scenario, edits, checks):
+    """Each planted RTL fault, in a copy under the build folder's faults, is reported by its check,
+    and that check passes the same scenario on the RTL as it is."""
+    if scenario not in clean_problems:
+        clean_problems[scenario] = set(SCENARIOS[scenario](binary).problems)
+    assert not checks & clean_problems[scenario], \
+        f"{sorted(checks & clean_problems[scenario])} already fail the {scenario} scenario without the fault"
     directory, rtl = planted_rtl(name, edits)
-    binary = build(directory / "verilator", rtl)
-    log = SCENARIOS[scenario](binary)
+    faulty = build(directory / "verilator", rtl)
+    log = SCENARIOS[scenario](faulty)
     assert checks <= set(log.problems), f"expected {sorted(checks)}, got:\n{log.summary()}"
 
 
 def test_every_check_has_a_planted_fault():
-    """Every check name the bench or this file can report is expected by some planted fault, a
-    known mismatch that already fails, or a bench-level check shown by test_bench_limits."""
+    """Every check name the bench or this file can report is expected by some planted fault or
+    is a bench-level check shown by test_bench_limits."""
     text = Path(__file__).read_text() + (REPO / BENCH).read_text()
     names = set(re.findall(r'problem\("(\w+)"', text)) | set(re.findall(r'error\("(\w+)"', text))
     names |= set(re.findall(r'check="(\w+)"', text))
-    covered = set().union(*(fault[3] for fault in FAULTS)) | XSPI_KNOWN | {"STROBE_LEAD", "BENCH", "TIMEOUT"}
+    covered = set().union(*(fault[3] for fault in FAULTS)) | {"BENCH", "TIMEOUT"}
     assert names <= covered, f"no planted fault shows {sorted(names - covered)}"
 
 

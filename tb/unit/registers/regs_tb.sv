@@ -387,9 +387,8 @@ module regs_tb;
     end
   endtask
 
-  // Transceiver SPI slaves: each returns a pattern on MISO that changes 10 ns after
-  // every falling SCLK edge. The pins are flop outputs, so the monitor samples them
-  // at every dsp_clk edge and checks the master's timing in whole cycles.
+  // Transceiver SPI slaves. The pins are flop outputs, so the monitor samples them at
+  // every dsp_clk edge and checks the master's timing in whole cycles.
   logic [1:0][31:0] miso_word = {32'hC3A5_0F96, 32'h5A3C_E187};
   longint           half_period [2] = '{8, 8};
 
@@ -399,15 +398,27 @@ module regs_tb;
     int          bits = 0;
     logic        sclk_was = 1'b0, mosi_was = 1'b0, cs_n_was = 1'b1;
 
+    // Each MISO bit is valid only from 2 ns before to 2 ns after the edge that samples
+    // it, 2H - 1 cycles after CS_N or SCLK falls, and inverted otherwise. A master that
+    // samples at any other edge reads the wrong word.
+    /* verilator lint_off ZERODLY */
+    task automatic miso_bit(input logic value);
+      xcvr_miso[x] = ~value;
+      #((2 * half_period[x] - 1) * 2 * DSP_HALF - 2.0);
+      xcvr_miso[x] = value;
+      #(4.0);
+      xcvr_miso[x] = ~value;
+    endtask
+    /* verilator lint_on ZERODLY */
+
     always @(negedge xcvr_cs_n[x]) begin
       miso_shift = miso_word[x];
-      xcvr_miso[x] = miso_shift[31];
+      miso_bit(miso_shift[31]);
     end
 
     always @(negedge xcvr_sclk[x]) begin
-      #10.0;
       miso_shift = {miso_shift[30:0], 1'b0};
-      xcvr_miso[x] = miso_shift[31];
+      miso_bit(miso_shift[31]);
     end
 
     always @(posedge dsp_clk) begin
@@ -419,7 +430,7 @@ module regs_tb;
           cs_fall = cycle;
           bits = 0;
           mosi_bits = '0;
-          if (cycle - cs_rise < half_period[x])
+          if (cycle - cs_rise < half_period[x] + 4)
             error("XSPI_TIMING", $sformatf("CS_N high for %0d cycles", cycle - cs_rise));
           if (xcvr_sclk[x]) error("XSPI_TIMING", "SCLK high as CS_N fell");
         end
