@@ -342,8 +342,10 @@ The SCLK high and low times must each last at least two ``dsp_clk`` cycles
 Not budgeted
 ------------
 
-The transceiver SPI masters run at a rate of the capture unit's choosing and
-sample MISO a half period after their own SCLK edge, which is far from critical
-at any rate below 15 MHz. The slot strobe and the PHY interrupt are asynchronous
+The transceiver SPI masters run at a half period set in the register block and
+sample MISO one ``dsp_clk`` cycle before their own falling SCLK edge, which
+leaves the transceiver 2H - 1 cycles from the previous falling edge (24.4 ns
+at the smallest half period, 2 cycles) less the buffers and the board. No
+transceiver part is named, so this is not budgeted against a data sheet. The slot strobe and the PHY interrupt are asynchronous
 inputs and have no budget. No figure here has been measured on hardware, and the
 full design has not been placed and routed with this LPF.
