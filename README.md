@@ -76,7 +76,8 @@ Met:
   with seven and with eight offset bins, bound 0.018% (`runs/perf-false-alarm`).
 * The RTL units match the model bit for bit in their unit benches (FFT,
   demodulator, pilot transform, combiner, descriptor link, equalizer, capture
-  and mixer, register block, framer and MAC), which run in CI (`make unit`).
+  and mixer, register block, framer and MAC, grid SRAM side with the SRAM
+  model), which run in CI (`make unit`).
 * The grid SRAM controller's ordering is model-checked in Murphi (`make
   model`: nine configurations pass, eleven planted faults are found).
 * Every port has its pin, bank and I/O standard, and every clock a frequency
@@ -141,8 +142,8 @@ Device and timing
 * Out of context, against a target a third above the clock: the grid SRAM
   controller reaches 163 to 173 MHz in sram_clk against 205 (its real clock
   153.6 is met on four seeds), the capture side 143.5 MHz in dsp_clk against
-  164, the framer 155.4 MHz in eth_tx_clk against 167, and the register block
-  misses 163.84 MHz on one seed of four (162.76). The figures are in the unit
+  164, and the framer 160.1 MHz in eth_tx_clk against 167
+  (`make ooc-eth_unit`, seed 1). The figures are in the unit
   sections and `runs/ooc` (its table predates the area changes).
 * The requirement that the SRAMs and the PHY take the top and bottom banks is
   not met: they need 138 pins and the top and bottom user banks hold 128, of
@@ -169,41 +170,39 @@ Performance
 
 Verification
 
-* The full-suite scenario `throttle` (link throttled by a 9,000-byte gap per
-  frame under full load) fails: after the first frames dropped at their
-  deadline, beam 3 sends nothing more, its summaries neither sent nor counted
-  as dropped, while beams 0 to 2 go on. The deadline itself holds
-  (`runs/top-full`). The cause in the framer has not been traced.
 * At the top level, the soft resets of capture A, SRAM B and the Ethernet
   transmit side alone, and an outage that stops a transceiver clock, are not
   covered. `domain_resets` (SRAM A, Ethernet receive, capture B and the
   datapath, one at a time in mid-traffic) passed in a later `make top-full`
   (Verification against the model, Top-level testbench). No four-state run
   exists: Icarus 13 does not accept the testbench's device models.
-* The grid SRAM controller has no committed unit testbench of its own. It is
-  exercised by the top-level scenarios (bit flips, loop reset in mid-burst)
-  and was checked in a bench outside the repository; its unit section
-  (Verification rules) lists what a unit bench must cover.
 * The equalizer takes about 2,450 loop cycles per candidate and leaves 13 idle
   cycles between symbols, against the 1,716 and 12 first budgeted; the load is
   then 51% of a slot and the deadline holds. `test_loop_budget` in
   `tests/unit/test_equalizer.py` is an expected failure.
-* The combiner loses a floor when two floors of one sequence arrive in
-  consecutive cycles. The pilot transform never sends them closer than 1,024
-  cycles, so the receiver does not meet the case. `test_floors_back_to_back`
-  is an expected failure.
-* The slot timer sits one dsp_clk cycle later than the receiver interface
-  gives after a strobe (32.6 to 40.7 ns instead of 24.4 to 32.6).
-  `test_strobe_lead_as_documented` is an expected failure.
-* The transceiver SPI master's SCLK, MOSI and `pattern_sent` timing differ by
-  a cycle from the register block section, and a half period below 3 acts as
-  3. `test_transceiver_spi_timing_as_documented` is an expected failure.
-* After a reset of the framer's dsp_clk or eth_tx_clk side in mid-quarter,
-  its time estimate lags by up to 125 us until the next quarter, so frames can
-  be sent that finish after their deadline.
-  `test_deadline_after_reset_in_mid_quarter` is an expected failure.
-* The planted fault `request_in_reset` of the capture bench is not caught
-  (`make unit-infra-faults`); the cause has not been traced.
+* The grid SRAM side leaves the bus idle for three cycles from a write burst
+  to a read, where the hand-offs section gives two (and the timing budget one
+  at every change of direction), because a burst spends a cycle seeing its
+  FIFO empty before the decision cycle. `test_idle_cycles_as_specified` in
+  `tests/unit/test_grid_sram.py` is an expected failure. Its bench does not
+  yet cover a close mark offered in the same cycle as an element of the
+  other beam, the 512-write burst limit or the order when both beams are
+  ready at once, and it tolerates a write lost within 3 us before a dsp reset
+  or 100 ns before an sram reset.
+* A dropped record still costs its beam a turn of the framer's round robin,
+  in the RTL and in the model alike, so an equalizer that is itself late
+  after a burst of deadline drops can fall one turn behind per dead record.
+  `tests/unit/test_framer_throttle.py` reproduces the throttle fault that the
+  full-suite scenario found; the top-level `throttle` scenario is the check
+  written apart from the fix.
+* The common-cell bench has no planted fault for the four-phase handshake's
+  clearing of its acknowledging side while the requester is in reset, and
+  the capture bench still passes without that clearing, because the
+  capture's own gate then hides the request (its outputs shift by about nine
+  cycles).
+* The register map changed (IRQ_STATUS bit 5) while VERSION still reads
+  0x0001_0000. The other strobe tests place the strobe 28.5 ns ahead, inside
+  the in-place window but outside the nominal 32.6 to 40.7 ns.
 * The model's streams keep every slot boundary exactly 15,360 samples apart,
   while the receiver's anchors follow the transceiver clock, so over many
   slots with a large clock offset the anchors walk away from the terminals'
@@ -211,9 +210,6 @@ Verification
 
 Specification
 
-* A loss of the core PLL's lock resets the register block, which clears
-  SLOT_OFFSET and the parameter sets, and no status bit tells the payload
-  computer afterwards that it must program them again (Design review, R23).
 * Every committed set reloads every beam's NCO, so the payload computer must
   write each beam's Doppler frequency for SET_SLOT with every commit
   (Receiver interface, Parameter sets; Design review, R25).
