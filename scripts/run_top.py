@@ -14,10 +14,12 @@ REPO = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(REPO / "model"))
 
 VERILATOR = "/usr/local/bin/verilator"
-BUILD = REPO / "build" / "top"
-# another binary or RTL tree can stand in, for example a snapshot under build
+# another build folder, binary or RTL tree can stand in, for example a snapshot under build
+BUILD = REPO / os.environ.get("TOP_BUILD", "build/top")
 BINARY = Path(os.environ.get("TOP_BINARY", BUILD / "obj" / "Vtb_top"))
 RTL = Path(os.environ.get("TOP_RTL", REPO / "rtl"))
+# extra plusargs for every run, for example to select a fault planted in a copied RTL tree
+PLUSARGS = os.environ.get("TOP_PLUSARGS", "").split()
 
 TB_SOURCES = ["xcvr_model.sv", "oscillator_model.sv", "sram_model.sv", "phy_model.sv",
               "payload_model.sv", "tb_probes.sv", "tb_top.sv"]
@@ -297,6 +299,13 @@ def check_frames(scenario, timing, recorded, slots, anchors):
     source = frames.mac_address(timing["source"])
     per_beam = {beam: [] for beam in range(4)}
 
+    # the PHY notes "cut" on a frame that ended while a transmit reset was written
+    cut = [frame for frame in recorded if frame["notes"].split()[:1] == ["cut"]]
+    wanted = int(scenario.get("tb", {}).get("expect", {}).get("cut_frames", 0))
+    if len(cut) != wanted:
+        problems.append(f"{len(cut)} frames cut short by a transmit reset, expected {wanted}")
+    recorded = [frame for frame in recorded if frame not in cut]
+
     for frame in recorded:
         where = f"frame on line {frame['line']}"
         if frame["notes"]:
@@ -386,6 +395,19 @@ def check_frames(scenario, timing, recorded, slots, anchors):
             if probe["brk"] and not item["summary"]["flags"] & 8:
                 problems.append(f"beam {beam} slot {item['count']}: first slot after a break not flagged resumed")
 
+    # a grid SRAM reset loses the written symbols of the slot in progress, so
+    # its summaries must count missing elements wherever there are candidates
+    for side, numbers in scenario.get("tb", {}).get("expect", {}).get("missing_elements", {}).items():
+        for beam in ("ab".index(side) * 2, "ab".index(side) * 2 + 1):
+            for item in beam_slots[beam]:
+                detected = item["summary"]["candidates"] or item["candidates"]
+                if item["count"] - first in numbers and detected and not item["summary"]["missing"]:
+                    problems.append(f"beam {beam} slot {item['count']}: no missing elements after a grid SRAM reset")
+            found = {item["count"] - first for item in beam_slots[beam]}
+            for number in numbers:
+                if number not in found:
+                    problems.append(f"beam {beam}: no summary of slot {first + number} to show missing elements")
+
     # coverage: every beam reports every slot of the scenario, apart from gaps
     # that follow a slot cut short
     allowed = scenario.get("tb", {}).get("expect", {}).get("absent_slots", {})
@@ -404,17 +426,19 @@ def model_check(scenario_path, scenario, timing, beam_slots, anchors, folder):
     """Second pass on the frames of the scenario's slots, with file-index anchors.
 
     When every slot that a capture tagged has its summary, the model's own
-    check (cetara.stimulus check) runs on frames.hex. Otherwise the model
-    still has to run through the slots whose frames were lost, to keep its NCO
-    and grid SRAM in step, and the slots are compared here one by one with
-    the model's matching rule.
+    check (cetara.stimulus check) runs on frames.hex, as long as consecutive
+    anchors are exactly a slot apart. Otherwise the model still has to run
+    through the slots whose frames were lost, to keep its NCO and grid SRAM in
+    step, and the slots are compared here one by one with the model's matching
+    rule, each mixed up to the next slot's first sample.
     """
     from cetara import stimulus
+    from cetara import profile as pf
     first = int(timing["first_slot_count"])
     last = first + int(timing["slots"]) - 1
     expect = scenario.get("tb", {}).get("expect", {})
-    skipped = set(expect.get("unchecked_slots", []))
-    unprocessed = set(expect.get("unprocessed_slots", []))
+    skipped = side_slots(expect.get("unchecked_slots", []))
+    unprocessed = side_slots(expect.get("unprocessed_slots", []))
 
     recorded = {}
     for beam, items in beam_slots.items():
@@ -423,14 +447,14 @@ def model_check(scenario_path, scenario, timing, beam_slots, anchors, folder):
                 recorded[(beam, item["count"])] = item
     work = []
     for (side, count), probe in anchors.items():
-        if first <= count <= last and count - first not in unprocessed:
+        if first <= count <= last and count - first not in unprocessed[side]:
             for beam in ("ab".index(side) * 2, "ab".index(side) * 2 + 1):
                 work.append((count, beam, probe, recorded.get((beam, count))))
     work.sort(key=lambda entry: (entry[0], entry[1]))
 
     lines = []
     for count, beam, probe, item in work:
-        if item is None or count - first in skipped:
+        if item is None or count - first in skipped["ab"[beam // 2]]:
             continue
         lines += [frame["data"].hex() for frame, _ in item["candidates"]]
         lines.append(with_index(item, probe["index"]).hex())
@@ -440,9 +464,23 @@ def model_check(scenario_path, scenario, timing, beam_slots, anchors, folder):
     faults = sram_faults(scenario, first)
     if faults:
         patch_faults(stimulus, faults)
-    if all(item is not None for _, _, _, item in work) and not skipped:
+    # cetara.stimulus check gives every slot 15,360 samples from its anchor,
+    # which keeps a running NCO in step only while the anchors are that far apart
+    even = all(anchors[(side, count + 1)]["brk"] or anchors[(side, count + 1)]["index"] - probe["index"] == pf.SLOT_SAMPLES
+               for (side, count), probe in anchors.items() if (side, count + 1) in anchors)
+    if all(item is not None for _, _, _, item in work) and not any(skipped.values()) and even:
         return stimulus.check(scenario_path, path), len(lines)
     return slot_by_slot(scenario_path, work, first, skipped), len(lines)
+
+
+def side_slots(value):
+    """Scenario slots per side, from a list that holds for both sides or from a per-side object."""
+    if isinstance(value, dict):
+        unknown = set(value) - {"a", "b"}
+        if unknown:
+            raise ValueError(f"slot lists for unknown sides {sorted(unknown)}")
+        return {side: set(value.get(side, [])) for side in "ab"}
+    return {side: set(value) for side in "ab"}
 
 
 def with_index(item, index):
@@ -462,19 +500,27 @@ def slot_by_slot(scenario_path, work, first, skipped):
     spacing = {beam: [dict(slot_count=count, anchor=probe["index"]) for count, b, probe, item in work
                       if b == beam and item is not None] for beam in range(4)}
     problems = stimulus.check_anchors(scenario, spacing)
+    following = {(beam, count): probe for count, beam, probe, _ in work}
     for count, beam, probe, item in work:
         side = scenario.transceivers[beam // 2]
         anchor = probe["index"]
         stop = anchor + pf.SLOT_SAMPLES
+        # The mixer takes every sample up to the next slot's first sample, and
+        # anchors are 15,360 apart only give or take a sample. The NCO runs on
+        # into the next slot, so the model must mix the same samples.
+        after = following.get((beam, count + 1))
+        if after is not None and not after["brk"]:
+            stop = after["index"]
         end = stimulus.outage_end(side, anchor)
-        if end is not None and end < stop:
+        cut = end is not None and end < anchor + pf.SLOT_SAMPLES
+        if cut:
             stop = end
         strobe_fault = bool(item["summary"]["flags"] & 4) if item else False
         result = receiver.slot(beam, count, captures[beam].samples[anchor:stop], anchor=anchor,
                                strobe_fault=strobe_fault)
-        if stop < anchor + pf.SLOT_SAMPLES:
+        if cut:
             receiver.lock_lost(beam)
-        if item is None or count - first in skipped:
+        if item is None or count - first in skipped["ab"[beam // 2]]:
             continue
         want = result.payloads()
         dropped = item["summary"]["dropped"]
@@ -559,13 +605,27 @@ def check_registers(scenario, results):
     return problems
 
 
+def check_counts(scenario, results, recorded):
+    """Every timed register check ran, and the PHY's count of cut frames agrees with the recording."""
+    problems = []
+    events = scenario.get("tb", {}).get("events", [])
+    wanted = sum(1 for item in events if item["command"].split()[0] == "check")
+    ran = results.get("event_checks")
+    if ran is None or int(ran[0]) != wanted:
+        problems.append(f"{ran[0] if ran else 'no'} timed register checks ran, the scenario has {wanted}")
+    cut = results.get("phy_cut")
+    if cut is None or int(cut[0]) != sum(1 for frame in recorded if frame["notes"].split()[:1] == ["cut"]):
+        problems.append(f"the PHY counted {cut[0] if cut else 'no'} cut frames, the recording differs")
+    return problems
+
+
 # ---------------------------------------------------------------------------
 
 class Finished(Exception):
     """A run whose checks are all done before the frame checks."""
 
 
-def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None):
+def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None, simulate=True):
     scenario_path = Path(scenario_path)
     name = scenario_path.stem
     folder = BUILD / name
@@ -575,16 +635,20 @@ def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None):
     started = time.time()
     outcome = dict(name=name, passed=False, seconds=0.0, simulated_ms=0.0, report=folder / "report.txt")
     try:
-        scenario, timing = write_configuration(scenario_path, folder)
-        command = [str(BINARY), f"+run={folder}"]
-        if limit_ms is not None:
-            command.append(f"+limit_ms={limit_ms}")
-        with open(folder / "simulation.log", "w") as log:
-            done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=REPO, timeout=limit_seconds)
+        if simulate:
+            scenario, timing = write_configuration(scenario_path, folder)
+            command = [str(BINARY), f"+run={folder}", *PLUSARGS]
+            if limit_ms is not None:
+                command.append(f"+limit_ms={limit_ms}")
+            with open(folder / "simulation.log", "w") as log:
+                done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=REPO, timeout=limit_seconds)
+            if done.returncode != 0:
+                problems.append(f"simulation exited with {done.returncode}")
+        else:
+            scenario = json.loads((folder / "scenario.json").read_text())
+            timing = read_timing(folder)
         text = (folder / "simulation.log").read_text(errors="replace")
         outcome["sim_seconds"] = time.time() - started
-        if done.returncode != 0:
-            problems.append(f"simulation exited with {done.returncode}")
         if not re.search(r"^TB DONE errors 0 ", text, re.M):
             problems.append("the testbench did not finish cleanly")
         problems += [line for line in text.splitlines() if "ERROR" in line][:50]
@@ -604,6 +668,7 @@ def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None):
         found, beam_slots = check_frames(scenario, timing, recorded, slots, anchors)
         problems += found
         problems += check_registers(scenario, results)
+        problems += check_counts(scenario, results, recorded)
         figures = metrics(timing, beam_slots, slots, results)
         outcome["metrics"] = figures
         report.append(f"frames recorded {len(recorded)}, candidates in the scenario's slots {figures['candidates']}")
@@ -636,7 +701,10 @@ def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None):
 # Scenarios that fail on a receiver issue listed in the README's known issues, as
 # name: (pattern, reason). Such a run is an expected failure only while every
 # problem it reports matches the pattern, so any other problem still fails it.
-KNOWN = {}
+KNOWN = {
+    "soft_resets": (r"^beam [01]: no summary for slot 4$",
+                    "a capture reset inside symbol 2 sends no summary of the cut slot on either beam of the side"),
+}
 
 
 def known_issue(outcome):
@@ -666,12 +734,15 @@ def main(argv=None):
     parser.add_argument("--jobs", type=int, default=4, help="scenarios run side by side")
     parser.add_argument("--build-jobs", type=int, default=2)
     parser.add_argument("--build-only", action="store_true")
+    parser.add_argument("--check-only", action="store_true",
+                        help="check the recordings already in the build folder, without building or simulating")
     parser.add_argument("--limit-seconds", type=int, default=1800)
     parser.add_argument("--limit-ms", type=float, default=None, help="simulated time limit per run")
     args = parser.parse_args(argv)
 
     try:
-        build(args.build_jobs)
+        if not args.check_only:
+            build(args.build_jobs)
     except RuntimeError as error:
         print(f"FAIL: {error}")
         return 1
@@ -685,7 +756,7 @@ def main(argv=None):
     started = time.time()
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
         outcomes = list(pool.map(run_scenario, scenarios, [args.limit_seconds] * len(scenarios),
-                                 [args.limit_ms] * len(scenarios)))
+                                 [args.limit_ms] * len(scenarios), [not args.check_only] * len(scenarios)))
     failed = expected = 0
     for outcome in outcomes:
         print((REPO / outcome["report"]).read_text().rstrip())

@@ -181,8 +181,10 @@ testbench recorded, and hands the frames to the model for the second pass.
      - ``phy_model.sv``
      - RGMII in internal-delay mode. Checks preamble, SFD, FCS, TX_ER and the
        inter-frame gap of every frame and writes it to ``frames_raw.hex`` with
-       its start and end time. Sends frames to the receive side, shows the
-       link in band (it can be taken down), and answers MDIO (Clause 22)
+       its start and end time. A frame that ends while the testbench resets
+       the transmit side is noted as cut instead of failed. Sends frames to
+       the receive side, shows the link in band (it can be taken down), and
+       answers MDIO (Clause 22)
    * - Payload computer
      - ``payload_model.sv``
      - SPI master of the register port, mode 0 at 15 MHz. Checks that MISO
@@ -242,21 +244,23 @@ testbench, which goes through these steps.
 
 #. The testbench polls ID until the register port answers and checks
    VERSION.
-#. It holds both captures and the datapath in soft reset, sets STROBE_CONTROL
-   to 1, and programs the training words, word length and SAMPLE_OFFSET of
-   both transceivers. It then releases the captures, so their first training
-   already uses the right words.
+#. It holds both captures and the datapath in soft reset and sets
+   STROBE_CONTROL to 1 before the first strobe. It checks that the
+   register-block reset left IRQ_STATUS bit 5 set, IRQ_ENABLE at 0x20 and
+   IRQ_N low, and programs the training words, word length and SAMPLE_OFFSET
+   of both transceivers. It then releases the captures, so their first
+   training already uses the right words, and enables all six interrupt bits.
 #. It waits for STATUS bit 6, restores STROBE_CONTROL (3 unless the scenario
    sets it), and reads SLOT_COUNT well inside a slot, which ties slot counts
    to strobes. It places each stream so that sample ``first_boundary`` is at
    the pins ``2 x SAMPLE_OFFSET`` capture cycles after the strobe of slot
    ``first_slot_count``, and waits for both transceivers, the link and the
    PLLs.
-#. It clears the strobe, lock-loss and interrupt records of the bring-up and
-   releases the datapath 100 us into the slot before the first, so the first
-   slot the receiver processes is ``first_slot_count`` and is flagged
-   resumed, as the model expects. The Ethernet registers and an MDIO read of
-   the PHY identifier follow.
+#. It clears the strobe, lock-loss and interrupt records of the bring-up,
+   IRQ bit 5 included, and releases the datapath 100 us into the slot before
+   the first, so the first slot the receiver processes is
+   ``first_slot_count`` and is flagged resumed, as the model expects. The
+   Ethernet registers and an MDIO read of the PHY identifier follow.
 #. Each parameter set is committed 20 us after the boundary two slots before
    it takes effect, or at once if that has passed.
 #. Events run at their slot and sample. The run ends when every beam has
@@ -282,6 +286,16 @@ The checks of a run are:
 * every beam reports every slot of the scenario, except slots that the
   scenario allows to be absent,
 * register values that the scenario expects, read at the end of the run,
+  and the timed register checks of its events, each of which must have run,
+* IRQ_N high from the second ``dsp_clk`` cycle of every register-block reset
+  and low from the fourth cycle after it while IRQ_STATUS bit 5 is set and
+  enabled, IRQ_N equal to the OR of the enabled IRQ_STATUS bits at the end,
+  and bit 5 and its enable as the last register-block reset and the
+  testbench's writes since then leave them, after power-up, after the
+  bring-up and at the end,
+* exactly the number of frames cut by a transmit reset that the scenario
+  expects, and missing elements in every summary with candidates of the
+  slots that the scenario names after a grid SRAM reset,
 * the model's second pass on every frame of the scenario's slots.
 
 Frames of slots outside the scenario (the filler before and after the
@@ -289,7 +303,12 @@ streams) go through every check but the last. When a capture tagged a slot
 whose summary did not arrive, the model still runs through that slot to keep
 its NCO and grid SRAM in step, and ``run_top.py`` compares the other slots
 one by one with the model's matching rule instead of calling
-``cetara.stimulus check``.
+``cetara.stimulus check``. It does the same when two consecutive slots of a
+side are not exactly 15,360 samples apart. The mixer's NCO runs on through
+every sample up to the next slot's first sample, so the slot-by-slot pass
+mixes those samples too, while ``cetara.stimulus check`` gives every slot
+15,360 samples. With a Doppler frequency in force the two differ by a
+sample's worth of phase (``clock_stop`` shows it on beam 0).
 
 The run also reports the LLR rate on the wire (candidate frames of the
 scenario's slots times 6,336 bits, over their duration), the worst latency
@@ -339,16 +358,20 @@ ignores their ``tb`` object, which holds the testbench's own settings.
    * - ``events``
      - ``slot``, ``sample`` and ``command``: ``reset <bits> <ns>``,
        ``gap <bytes>``, ``link <0|1>``, ``phy_send <good> <bad>``,
-       ``sram_flip <side> <address> <mask>``, ``write <address> <data>``
-       or ``read <address>``
+       ``sram_flip <side> <address> <mask>``, ``write <address> <data>``,
+       ``read <address>`` or ``check <address> <mask> <value>`` (a read
+       that fails the run unless it matches under the mask, all hex)
    * - ``register_checks``, ``registers_only``
      - Writes and masked reads made as soon as the register port answers,
        and a run that stops after them
    * - ``expect``
      - ``absent_slots`` per side (allowed to be missing),
-       ``unchecked_slots`` (left out of the second pass),
-       ``unprocessed_slots`` (the receiver drops them whole) and
-       ``registers`` (name: mask and value, hex)
+       ``unchecked_slots`` (left out of the second pass) and
+       ``unprocessed_slots`` (the receiver drops them whole), each a list for
+       both sides or an object per side, ``registers`` (name: mask and value,
+       hex), ``missing_elements`` per side (slots whose summaries must count
+       missing elements) and ``cut_frames`` (frames cut by a transmit reset,
+       0 unless given)
    * - ``tail_slots``, ``sclk_mhz``, ``phy_ppm``
      - Slots logged after the last, SCLK rate, PHY clock offset
 
@@ -417,12 +440,45 @@ Scenarios
        datapath, one at a time in mid-traffic under full load. The slots they
        hit may be absent or are left out of the second pass, and every later
        slot must match bit for bit
+   * - ``soft_resets``
+     - full
+     - Soft resets of capture A (held 20 us), SRAM B and the Ethernet
+       transmit side, one at a time in mid-traffic under full load
+   * - ``clock_stop``
+     - full
+     - Transceiver A's clock stops inside symbol 5 of a slot for 0.87 ms and
+       restarts, with a Doppler ramp on beam 0 and a parameter set falling
+       due while it is stopped, under full load
 
 A loop reset cannot be placed from outside so that a read request falls in
 the first cycle after its release, which is left to the grid SRAM unit
-testbench. The soft resets of capture A, SRAM B and the Ethernet transmit
-side alone, and an outage that stops the transceiver clock, are not yet
-covered at the top level.
+testbench.
+
+In ``soft_resets`` and ``clock_stop`` the side or path that was not reset
+must match the model in every slot. The capture reset cuts A's slot short
+inside symbol 2, and the clock stop inside symbol 5, and the model cuts the
+slot at the same sample. The cut slot must match with its flags. The
+transceiver must then be locked again within the time the capture allows.
+Training starts within 25 us of the release or of the clock's return, because
+the clock monitor's counter restarts with the capture and needs two good
+windows, and takes at most 39,500 ``cap_clk`` cycles (0.64 ms) plus the two
+SPI words. We read STATUS and XCVR_STATUS 30 to 37 us after that limit and
+require the first slot that starts after it to be reported and to match, so
+only the slots in between may be absent. During the reset or the stop the
+same registers must show A unlocked and not training with B locked, and
+while the clock is stopped the clock-good bit must be clear. A capture reset
+counts no loss of lock and sets no interrupt, while the clock stop counts one
+loss on A and sets IRQ bit 0 only.
+
+The SRAM B reset comes 5,000 samples into a slot, while the candidates of
+the slot before are read. Both slots are left out of the second pass on B
+only, because every slot closed before the reset reads as missing and the
+symbols written before it are lost, and the summaries of the slot in
+progress must count missing elements. The Ethernet transmit reset comes
+76 us after a slot boundary, when the first candidate frames of the slot
+before are on the wire. That slot may lose frames on every beam, so it may
+be absent and is left out of the second pass, and exactly one frame must be
+cut. Every later slot must match on both sides.
 
 Running
 ~~~~~~~
@@ -437,6 +493,13 @@ recording that breaks its rule, and runs the CI scenarios four at a time.
 A scenario that fails on a receiver issue in the README's known issues is an
 expected failure only while every problem it reports matches that issue.
 ``make top-full`` runs the full suite.
+
+``run_top.py`` builds into ``build/top`` unless ``TOP_BUILD`` names another
+folder, and ``TOP_RTL`` or ``TOP_BINARY`` can stand in for the RTL tree or the
+binary. ``TOP_PLUSARGS`` adds plusargs to every run, which selects a fault
+planted in a copied RTL tree. ``--check-only`` runs the checks again on the
+recordings already in the build folder, without building or simulating, so a
+doctored recording can be checked.
 
 Results
 ~~~~~~~
@@ -487,6 +550,29 @@ and the expected failure, and gave the figures below from the reports in
      - 30.0%
    * - Pilot transform occupancy, per side
      - 80.0%
+
+``soft_resets`` and ``clock_stop`` came later and were not part of that run.
+They were run on their own, two side by side
+(``scripts/run_top.py tests/cases/top/soft_resets.json
+tests/cases/top/clock_stop.json --jobs 2``), and the CI scenarios were run
+again with the same testbench (``scripts/run_top.py --suite ci --jobs 3``,
+9 passed in 325 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Result
+     - Wall time
+   * - ``soft_resets``
+     - Expected failure: beams 0 and 1 send no summary of the slot that the
+       capture reset cuts short. The other 180 frames of the checked slots
+       are bit-exact, and the cut frame, the missing elements and the timed
+       register checks pass
+     - 156 s for 5.5 ms
+   * - ``clock_stop``
+     - Pass, 198 frames bit-exact
+     - 146 s for 5.0 ms
 
 The four-state check of the outputs acts only in a four-state simulator, and
 the testbench does not yet build under Icarus (it uses associative arrays and

@@ -33,6 +33,19 @@ module phy_model #(
   int sent_frames = 0;
   int file = 0;
 
+  // A frame that ends inside this window may be cut short, by a reset of the
+  // transmit side. It is written with the note "cut" and counted, not failed.
+  realtime cut_from = -1.0;
+  realtime cut_until = -2.0;
+  realtime first_cut_end = 1.0e12;
+  int      cut_frames = 0;
+
+  function automatic void allow_cut(input realtime earliest, input realtime latest);
+    cut_from = earliest;
+    cut_until = latest;
+    first_cut_end = 1.0e12;
+  endfunction
+
   // last frame, for the testbench
   logic [7:0] frame [MAX_FRAME];
   int         frame_length = 0;
@@ -116,7 +129,11 @@ module phy_model #(
     for (int k = 8; k < count && k < MAX_FRAME + 8; k++) crc = crc_step(crc, bytes[k]);
     if (crc != 32'hDEBB_20E3) note = {note, " bad-fcs"};
 
-    if (note != "") begin
+    if (note != "" && end_time >= cut_from && end_time <= cut_until) begin
+      cut_frames++;
+      if (end_time < first_cut_end) first_cut_end = end_time;
+      note = {" cut", note};
+    end else if (note != "") begin
       bad_frames++;
       fail($sformatf("frame %0d:%s", frames, note));
     end

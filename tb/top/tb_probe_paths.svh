@@ -16,3 +16,6 @@
 `define PROBE_CANDIDATE_HELD(side, beam) (tb_top.dut.side_``side.received_valid[beam] && !tb_top.dut.side_``side.received[beam].end_of_slot)
 `define PROBE_ENGINE_BUSY(side) tb_top.dut.side_``side.equalize.busy
 `define PROBE_PILOT_FRAME(side) tb_top.dut.side_``side.transform.floor_valid
+
+// Register block reset, for the registers-reset interrupt
+`define PROBE_REGISTER_RESET tb_top.dut.register_reset

@@ -4,6 +4,7 @@
 module tb_top;
 
   `include "tb_registers.svh"
+  `include "tb_probe_paths.svh"
 
   localparam real SAMPLE_PERIOD = 1000.0 / 30.72;
 
@@ -107,6 +108,14 @@ module tb_top;
   int     event_slot [$];
   int     event_sample [$];
   string  event_command [$];
+  int     event_checks = 0;
+
+  // The reset bit acts when the last bit of its write is sampled, about 100 ns
+  // before the write returns, and the MAC ends a cut frame a few cycles later.
+  // The PHY takes cuts from the start of the write, and a cut that ended more
+  // than PHY_CUT_EARLY before the write returned fails afterwards.
+  localparam real PHY_CUT_EARLY = 300.0;
+  localparam real PHY_CUT_LATE = 1000.0;
 
   // register checks right after the port answers: a write, or a read compared under a mask
   string  check_kind [$];
@@ -250,6 +259,75 @@ module tb_top;
   endtask
 
   // ------------------------------------------------------------------------
+  // Registers-reset interrupt
+
+  // Every register-block reset sets IRQ bit 5 and its enable. IRQ_N must be
+  // high from the second dsp_clk cycle of the reset, and low from the fourth
+  // cycle after it for as long as bit 5 is set and enabled. The expected bits
+  // change only once a write to IRQ_STATUS or IRQ_ENABLE has taken effect, and
+  // IRQ_N is not judged while such a write is under way.
+  localparam int IRQ_REGISTERS_RESET = 5;
+  localparam int IRQ_SETTLE_CYCLES = 4;
+
+  int     register_resets = 0;
+  int     reset_cycles = 0;
+  int     cycles_since_reset = 0;
+  int     irq_write_busy = 0;
+  logic   reset_status_expected = 1'b0;
+  logic   reset_enable_expected = 1'b0;
+  logic   irq_low_failed = 1'b0;
+  logic   irq_high_failed = 1'b0;
+
+  always @(negedge `PROBE_DSP_CLOCK) begin
+    if (`PROBE_REGISTER_RESET) begin
+      reset_cycles++;
+      cycles_since_reset = 0;
+      if (reset_cycles >= 2 && payload_irq_n !== 1'b1 && !irq_high_failed) begin
+        irq_high_failed = 1'b1;
+        fail("IRQ_N low during a register-block reset");
+      end
+    end else begin
+      if (reset_cycles > 0) begin
+        register_resets++;
+        reset_status_expected = 1'b1;
+        reset_enable_expected = 1'b1;
+        note($sformatf("register-block reset %0d ends after %0d cycles", register_resets, reset_cycles));
+      end
+      reset_cycles = 0;
+      if (cycles_since_reset < IRQ_SETTLE_CYCLES) cycles_since_reset++;
+      else if (reset_status_expected && reset_enable_expected && irq_write_busy == 0 && payload_irq_n !== 1'b0
+               && !irq_low_failed) begin
+        irq_low_failed = 1'b1;
+        fail("IRQ_N high after a register-block reset while IRQ bit 5 is set and enabled");
+      end
+    end
+  end
+
+  // After power-up, before the first write to IRQ_STATUS or IRQ_ENABLE. It
+  // follows the STROBE_CONTROL write of the bring-up, which must come before
+  // the first strobe.
+  task automatic check_power_up_interrupt();
+    logic [31:0] value;
+    read_register(REG_IRQ_ENABLE, value);
+    if (value != 32'h20) fail($sformatf("IRQ_ENABLE reads %08x after power-up", value));
+    if (payload_irq_n !== 1'b0) fail("IRQ_N is high after power-up");
+    check_registers_reset("after power-up");
+    check_interrupt();
+  endtask
+
+  // IRQ bit 5 and its enable as the last register-block reset and the writes since leave them
+  task automatic check_registers_reset(input string when);
+    logic [31:0] status, enable;
+    read_register(REG_IRQ_STATUS, status);
+    read_register(REG_IRQ_ENABLE, enable);
+    if (register_resets == 0) fail({"no register-block reset seen ", when});
+    if (status[IRQ_REGISTERS_RESET] !== reset_status_expected || enable[IRQ_REGISTERS_RESET] !== reset_enable_expected)
+      fail($sformatf("%s: IRQ_STATUS %02x and IRQ_ENABLE %02x, expected bit 5 %b and %b", when, status[5:0],
+                     enable[5:0], reset_status_expected, reset_enable_expected));
+    result($sformatf("registers_reset %0d %02x %02x", register_resets, status[5:0], enable[5:0]));
+  endtask
+
+  // ------------------------------------------------------------------------
   // Register access through the payload computer
 
   function automatic logic [15:0] xcvr_base(input int side);
@@ -257,7 +335,23 @@ module tb_top;
   endfunction
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
-    payload.write(address, data);
+    if (address == REG_IRQ_STATUS || address == REG_IRQ_ENABLE) begin
+      irq_write_busy++;
+      payload.write(address, data);
+
+      // The caller goes on at once, because a delay here hands the register
+      // port to the parameter commits for as long as they have words to write.
+      fork
+        begin
+          automatic logic [15:0] written_address = address;
+          automatic logic [31:0] written_data = data;
+          #(100.0);
+          if (written_address == REG_IRQ_STATUS && written_data[IRQ_REGISTERS_RESET]) reset_status_expected = 1'b0;
+          if (written_address == REG_IRQ_ENABLE) reset_enable_expected = written_data[IRQ_REGISTERS_RESET];
+          irq_write_busy--;
+        end
+      join_none
+    end else payload.write(address, data);
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
@@ -343,16 +437,20 @@ module tb_top;
     string name, side;
     int value, duration, first, second;
     longint wide;
-    logic [31:0] data;
+    logic [31:0] data, mask;
     logic [15:0] address;
 
     void'($sscanf(command, "%s", name));
     note({"event ", command});
     case (name)
       "reset": if ($sscanf(command, "%s %h %d", name, value, duration) == 3) begin
+        if (value[RESET_ETH_TX]) phy.allow_cut($realtime, 1.0e12);
         write_register(REG_RESET_CONTROL, 32'(value));
+        if (value[RESET_ETH_TX] && phy.first_cut_end < $realtime - PHY_CUT_EARLY)
+          fail($sformatf("frame cut at %0.3f us, before the transmit reset could act", phy.first_cut_end / 1000.0));
         #(real'(duration));
         write_register(REG_RESET_CONTROL, 32'h0);
+        if (value[RESET_ETH_TX]) phy.cut_until = $realtime + PHY_CUT_LATE;
       end else fail({"cannot parse event: ", command});
       "gap": if ($sscanf(command, "%s %d", name, value) == 2) write_register(ETH_BASE + ETH_TX_GAP, 32'(value));
              else fail({"cannot parse event: ", command});
@@ -368,6 +466,13 @@ module tb_top;
                else fail({"cannot parse event: ", command});
       "read": if ($sscanf(command, "%s %h", name, address) == 2) log_register($sformatf("at_%0d", longint'($realtime)), address);
               else fail({"cannot parse event: ", command});
+      "check": if ($sscanf(command, "%s %h %h %h", name, address, mask, data) == 4) begin
+        logic [31:0] value;
+        read_register(address, value);
+        event_checks++;
+        if ((value & mask) != (data & mask))
+          fail($sformatf("register %03x reads %08x, expected %08x under mask %08x", address, value, data, mask));
+      end else fail({"cannot parse event: ", command});
       default: fail({"unknown event: ", command});
     endcase
   endtask
@@ -506,7 +611,8 @@ module tb_top;
     read_register(REG_STROBE_STATUS, value);
     read_register(xcvr_base(0) + XCVR_LOCK_LOSSES, value);
     read_register(xcvr_base(1) + XCVR_LOCK_LOSSES, value);
-    write_register(REG_IRQ_STATUS, 32'h1F);
+    write_register(REG_IRQ_STATUS, 32'h3F);
+    check_registers_reset("after the bring-up cleared it");
   endtask
 
   task automatic set_up_ethernet();
@@ -537,8 +643,8 @@ module tb_top;
     logic [31:0] status, enable;
     read_register(REG_IRQ_STATUS, status);
     read_register(REG_IRQ_ENABLE, enable);
-    if (payload_irq_n != !(|(status[4:0] & enable[4:0])))
-      fail($sformatf("IRQ_N is %b with IRQ_STATUS %02x and IRQ_ENABLE %02x", payload_irq_n, status[4:0], enable[4:0]));
+    if (payload_irq_n != !(|(status[5:0] & enable[5:0])))
+      fail($sformatf("IRQ_N is %b with IRQ_STATUS %02x and IRQ_ENABLE %02x", payload_irq_n, status[5:0], enable[5:0]));
   endtask
 
   task automatic finish_run();
@@ -546,6 +652,8 @@ module tb_top;
     log_register("strobe_status", REG_STROBE_STATUS);
     log_register("irq_status", REG_IRQ_STATUS);
     check_interrupt();
+    check_registers_reset("at the end of the run");
+    result($sformatf("event_checks %0d", event_checks));
     log_register("set_status", REG_SET_STATUS);
     log_register("lock_losses_a", xcvr_base(0) + XCVR_LOCK_LOSSES);
     log_register("lock_losses_b", xcvr_base(1) + XCVR_LOCK_LOSSES);
@@ -562,6 +670,7 @@ module tb_top;
     result($sformatf("occupancy_end %s", probes.occupancy()));
     result($sformatf("phy_frames %0d", phy.frames));
     result($sformatf("phy_sent %0d", phy.sent_frames));
+    result($sformatf("phy_cut %0d", phy.cut_frames));
     result($sformatf("sram_a %0d reads %0d writes %0d idles %0d turnarounds %0d injected", sram_a.reads, sram_a.writes,
                      sram_a.idles, sram_a.turnarounds, sram_a.injected));
     result($sformatf("sram_b %0d reads %0d writes %0d idles %0d turnarounds %0d injected", sram_b.reads, sram_b.writes,
@@ -634,20 +743,23 @@ module tb_top;
       if (value != VERSION_VALUE) fail($sformatf("VERSION reads %08x", value));
     end
 
-    check_registers();
     if (registers_only) begin
+      check_power_up_interrupt();
+      check_registers();
       finish_run();
       $finish;
     end
+    check_registers();
 
     // The captures wait in reset until their training words are set, and the
     // datapath until the slot before the first. The slot timer aligns at the
     // first strobe and then counts consistent strobes as the scenario asks.
     write_register(REG_RESET_CONTROL, (32'h1 << RESET_CAP_A) | (32'h1 << RESET_CAP_B) | (32'h1 << RESET_DSP));
     write_register(REG_STROBE_CONTROL, 32'h1);
+    check_power_up_interrupt();
     set_up_transceivers();
     write_register(REG_RESET_CONTROL, 32'h1 << RESET_DSP);
-    write_register(REG_IRQ_ENABLE, 32'h1F);
+    write_register(REG_IRQ_ENABLE, 32'h3F);
     wait_for_status(32'd1 << STATUS_ALIGNED, "slot timer aligned");
     write_register(REG_STROBE_CONTROL, (strobe_control >= 0) ? 32'(strobe_control) : 32'h3);
     find_slot_map();

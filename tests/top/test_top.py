@@ -175,3 +175,55 @@ def test_run_checks_catch_a_missing_resumed_flag():
     timing, recorded, slots, anchors = synthetic_run()
     anchors[("a", 7)]["brk"] = 1
     assert any("not flagged resumed" in p for p in problems_of(timing, recorded, slots, anchors))
+
+
+def cut_frame(recorded, end):
+    return dict(data=bytes(30), start=end - 2_000_000, end=end, notes="cut bad-fcs too-short", line=len(recorded) + 1)
+
+
+def test_run_checks_pass_an_expected_cut_frame():
+    timing, recorded, slots, anchors = synthetic_run()
+    recorded.append(cut_frame(recorded, recorded[-1]["end"] + 5_000_000))
+    scenario = {"tb": {"expect": {"cut_frames": 1}}}
+    assert run_top.check_frames(scenario, timing, recorded, slots, anchors)[0] == []
+
+
+def test_run_checks_catch_an_unexpected_cut_frame():
+    timing, recorded, slots, anchors = synthetic_run()
+    recorded.append(cut_frame(recorded, recorded[-1]["end"] + 5_000_000))
+    assert any("1 frames cut short" in p for p in problems_of(timing, recorded, slots, anchors))
+
+
+def test_run_checks_catch_a_cut_that_did_not_happen():
+    timing, recorded, slots, anchors = synthetic_run()
+    scenario = {"tb": {"expect": {"cut_frames": 1}}}
+    found = run_top.check_frames(scenario, timing, recorded, slots, anchors)[0]
+    assert any("0 frames cut short by a transmit reset, expected 1" in p for p in found)
+
+
+def test_run_checks_catch_a_slot_without_missing_elements():
+    timing, recorded, slots, anchors = synthetic_run()
+    scenario = {"tb": {"expect": {"missing_elements": {"a": [1]}}}}
+    found = run_top.check_frames(scenario, timing, recorded, slots, anchors)[0]
+    assert any("beam 1 slot 7: no missing elements" in p for p in found)
+    recorded = [f for f in recorded if not (f["data"][14] == 2 and f["data"][15] == 0 and f["data"][23] == 7)]
+    scenario["tb"]["expect"]["absent_slots"] = {"a": [1]}
+    found = run_top.check_frames(scenario, timing, recorded, slots, anchors)[0]
+    assert any("beam 0: no summary of slot 7 to show missing elements" in p for p in found)
+
+
+def test_run_checks_catch_timed_checks_that_did_not_run():
+    scenario = {"tb": {"events": [{"slot": 0, "command": "check 003 4 4"}, {"slot": 1, "command": "check 003 4 4"},
+                                  {"slot": 1, "command": "reset 01 200"}]}}
+    assert run_top.check_counts(scenario, {"event_checks": ["2"], "phy_cut": ["0"]}, []) == []
+    found = run_top.check_counts(scenario, {"event_checks": ["1"], "phy_cut": ["0"]}, [])
+    assert any("1 timed register checks ran, the scenario has 2" in p for p in found)
+    found = run_top.check_counts(scenario, {"event_checks": ["2"], "phy_cut": ["1"]}, [])
+    assert any("the PHY counted 1 cut frames" in p for p in found)
+
+
+def test_slot_lists_per_side():
+    assert run_top.side_slots([1, 2]) == {"a": {1, 2}, "b": {1, 2}}
+    assert run_top.side_slots({"b": [3]}) == {"a": set(), "b": {3}}
+    with pytest.raises(ValueError):
+        run_top.side_slots({"c": [1]})
