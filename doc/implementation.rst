@@ -122,6 +122,13 @@ a device that the whole design fills to 85% or more.
      - 171.3
      - 163.8
 
+We also pass ``-cmp2softlogic``, which builds a comparison with a constant
+from LUTs instead of a carry chain. Such a chain needs a feed cell for its
+result, and the whole receiver had about 4,700 of them. Synthesized both ways
+from the same RTL (commit c0884c9), the packed design took 72,241 LUT
+positions without the option and 71,690 with it, and 4,703 feed cells against
+4,515.
+
 Pack
 ----
 

@@ -9,8 +9,9 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
 # Synthesis
 # -nowidelut: the units came out with fewer LUT positions and no slower
-# without PFUMX/L6MUX21 (Implementation flow, Synthesis)
-SYNTH_OPTIONS ?= -nowidelut
+# without PFUMX/L6MUX21; -cmp2softlogic keeps comparisons with a constant out
+# of the carry chains and their feed cells (Implementation flow, Synthesis)
+SYNTH_OPTIONS ?= -nowidelut -cmp2softlogic
 
 synth: $(FLOW_BUILD)/cetara.json
 
