@@ -12,7 +12,7 @@ unit-infra-faults:
 	$(PYTHON) -m pytest -q -m faults tests/unit/test_capture.py
 
 # Unit testbenches of the register block and the framer
-UNIT_INFRA2_TESTS := tests/unit/test_registers.py tests/unit/test_framer.py tests/unit/test_framer_throttle.py
+UNIT_INFRA2_TESTS := tests/unit/test_registers.py tests/unit/test_registers_memory.py tests/unit/test_framer.py tests/unit/test_framer_throttle.py
 
 .PHONY: unit-infra2 unit-infra2-faults
 

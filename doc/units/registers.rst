@@ -240,7 +240,10 @@ access, and raises one strobe for one cycle. The address decode is registered
 at the same edge as the address itself, from the slave's address counter, so
 no decode logic lies between the address register and the strobes. Every read
 returns its word to the slave at the end of the second cycle after the
-strobe.
+strobe. Inside the block, a source's read register is zeroed by a read of any
+other source, so the word returned is the OR of the system registers, the
+parameter sets and the two SPI masters, and only the unit windows pass through
+a select.
 
 .. list-table::
    :header-rows: 1
@@ -351,15 +354,20 @@ first slots count missing and misplaced strobes until the timer has aligned.
 Parameter sets
 --------------
 
-The staging registers of the four beams are held in a 64-word LUT memory
+The staging registers of the four beams are held in a 64-word block RAM
 addressed by beam and offset, with the bits outside each field stored as zero.
-SLOT_OFFSET and SET_SLOT are flops. A write of 1 to SET_COMMIT starts this
+Every write goes to two copies of it, one that the commit copies from and a
+shadow that SPI reads use, so that a read never competes with the copy for a
+port. SLOT_OFFSET and SET_SLOT are flops. A write of 1 to SET_COMMIT starts this
 sequence:
 
 1. A free entry of the set memories is chosen (one that is neither waiting
    nor in the history).
-2. The 36 staging words are copied into that entry, one per cycle. An SPI read
-   of a staging register takes the memory for one cycle and the copy waits.
+2. The 36 staging words are copied into that entry, one per cycle. The copy
+   waits for one cycle at an SPI read of a staging register, as it did when
+   both shared a port, so the sequence keeps its timing. A beam's nine words
+   are gathered in a register and written to the set memory as one row in
+   the cycle after the last of them.
 3. The waiting sets are scanned for one with the same effective slot (five
    cycles).
 4. The set is decided: its effective slot is SET_SLOT, or the next slot if
@@ -407,12 +415,27 @@ holds the staging defaults (the model's ``ParameterSet()``) with effective
 slot 0 and slot offset 0.
 
 Each side's two beams share one read port of the set memories and take it on
-alternate cycles. The slot difference is registered, then the entry, then the
-answer, so ``query_params``, ``query_slot_offset`` and
+alternate cycles. The set memories are block RAM (a 16 x 149 row memory and an
+8 x 64 slot-word memory per side) without output registers. The slot
+difference is registered, then the entry in the block RAM's address register,
+then the answer, so ``query_params``, ``query_slot_offset`` and
 ``query_effective_slot`` stand from the fourth rising edge after the edge at
 which ``query_slot`` changed. The capture reader takes its answer
 ``LOOKUP_CYCLES`` + 1 edges after it changes the query, so its default of 4
-is exactly enough and smaller values are not allowed.
+is exactly enough and smaller values are not allowed. To fill the address
+register at the right edge, the entry and the turn are presented a cycle
+ahead, as the values they take next. The test for an age of three or more is
+made on the difference before it is registered, which keeps the wide OR out
+of the address path.
+
+The block RAM has no defined result when a port reads the row that the other
+port writes in the same cycle, and no logic resolves it. An entry is only
+written while it is free, that is neither waiting nor in the history, so no
+lookup can address it. The exception is the refill after a reset, when entry 0
+is rewritten while the lookups already point at it, and the answers are not
+valid until the refill ends about 100 cycles after reset. The staging copy
+that the commit reads is addressed a cycle ahead, and a register write to the
+word read in that cycle is forwarded to the copy over two register stages.
 
 Transceiver SPI masters
 -----------------------
@@ -523,21 +546,21 @@ folder) for seed 1 reads:
 
 .. code-block:: text
 
-   LUT positions (TRELLIS_COMB)           3514  83640   4%    47600     7%
-     LUT4 (synthesis)                     2028
-     CCU2C (synthesis)                    252
-     TRELLIS_DPR16X4 (synthesis)          140
-   Flip-flops (TRELLIS_FF)                2532  83640   3%
-   EBR (DP16KD)                           0     208     0%    122       0%
-   dsp_clk  dsp_clk  168.83    163.85          163.84      pass
+   LUT positions (TRELLIS_COMB)           2436  83640   3%    47600     5%
+     LUT4 (synthesis)                     1926
+     CCU2C (synthesis)                    202
+     TRELLIS_DPR16X4 (synthesis)          0
+   Flip-flops (TRELLIS_FF)                2625  83640   3%
+   EBR (DP16KD)                           16    208     8%    122       13%
+   dsp_clk  dsp_clk  174.00    163.85          163.84      pass
 
-With ``OOC_SEED`` 2, 3 and 4 the same netlist reached 164.28, 168.38 and
-164.83 MHz, so every seed meets the target, with 0.3 to 3% to spare. On
-seeds 1 and 4 the longest path runs from a transceiver master's bit index
-through the word multiplexer into its MOSI bit, and on seeds 2 and 3 it lies
-in the parameter sets' queue scan. No seed has a hold violation. Seeds 2 to 4
-were placed and routed by the same ``nextpnr-ecp5`` command with ``--seed``
-changed, from the netlist of the seed 1 run.
+With ``OOC_SEED`` 2, 3 and 4 the same netlist reached 172.77, 171.47 and
+164.47 MHz, so every seed meets the target, with 0.4 to 6% to spare. Seeds 2
+to 4 were placed and routed by the same ``nextpnr-ecp5`` command with
+``--seed`` changed, from the netlist of the seed 1 run. No seed has a hold
+violation. Every longest path now starts at a block RAM output, whose 4.26 ns
+clock-to-output leaves room for routing only, into the staging read register
+(seeds 1 and 2), the held copy word (seed 3) or a lookup answer (seed 4).
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +568,7 @@ changed, from the netlist of the seed 1 run.
    * - Part
      - LUT4
      - CCU2C
-     - LUT memory cells
+     - EBR
      - Flip-flops
    * - SPI slave
      - 137
@@ -553,33 +576,90 @@ changed, from the netlist of the seed 1 run.
      - 0
      - 223
    * - Slot timer with its two counters
-     - 114
-     - 75
+     - 117
+     - 65
      - 0
      - 152
    * - Parameter sets
-     - 935
-     - 107
-     - 140
-     - 1,549
+     - 843
+     - 103
+     - 16
+     - 1,642
    * - Transceiver SPI masters, each
-     - 288
-     - 28
+     - 289
+     - 24
      - 0
      - 274
-   * - Decode, system registers, read multiplexer
-     - 266
-     - 6
-     - 0
-     - 60
 
-The plan allowed 1,800 LUTs and 2 EBR. The four lookups need an answer from
-any of eight entries within four cycles, which block RAM cannot give through
-its 36-bit ports, so the sets live in LUT memory (108 of the 140 cells) with
-registered outputs (852 of the flip-flops), and no EBR is used. The staging
-memory takes the other 32 cells and saves the wide read-back multiplexer of
-628 staging flip-flops. The per-module figures come from ``synth_ecp5
--nowidelut`` of each module alone.
+The per-module figures come from ``synth_ecp5 -nowidelut`` of each module
+alone. The rest of the 1,926 LUT4 of the whole block (about 250) are the
+address decode, the system registers, the interrupt and the read OR.
+
+The sets used to live in LUT memory, 140 TRELLIS_DPR16X4 cells at six LUT
+positions each, so we moved them into block RAM, 16 DP16KD in 512 x 36 mode
+with only 16 to 64 of their words used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Words x bits
+     - DP16KD
+   * - Set rows, per side
+     - 16 x 149
+     - 5
+   * - Slot words, per side
+     - 8 x 64
+     - 2
+   * - Staging, copy and shadow
+     - 64 x 32
+     - 1 each
+
+A block RAM read takes a cycle, which the lookups absorb by addressing the
+memory a cycle ahead (see Parameter sets). The read counters now use one adder
+for the subtraction and the increment, and the read words are ORed instead of
+selected. The outputs stay bit-exact and every latency at the block's ports is
+unchanged. A staging word now stands at the SPI slave only in the second cycle
+after its strobe, when the slave takes it, because the shadow output is not
+held after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make ooc-regs_unit``, seed 1
+     - LUT memory
+     - Block RAM
+   * - LUT positions (TRELLIS_COMB)
+     - 3,514
+     - 2,436
+   * - LUT4 (synthesis)
+     - 2,028
+     - 1,926
+   * - CCU2C (synthesis)
+     - 252
+     - 202
+   * - TRELLIS_DPR16X4 (TRELLIS_RAMW)
+     - 140
+     - 0
+   * - Flip-flops (TRELLIS_FF)
+     - 2,532
+     - 2,625
+   * - EBR (DP16KD)
+     - 0
+     - 16
+   * - Multipliers (MULT18X18D)
+     - 0
+     - 0
+   * - Fmax of ``dsp_clk``
+     - 168.83 MHz
+     - 174.00 MHz
+
+The block now needs 1,078 fewer LUT positions (31%) for 16 EBR and 93 more
+flip-flops. The row register, the forwarding stages and the held copy word
+add about 250 flip-flops, and the registers that the block RAM makes
+redundant (the entry and copy word registers and bits 30:2 of the four ages)
+remove about 160. The plan allowed 1,800 LUTs and 2 EBR, so the block now
+takes 14 EBR more than planned and is still above the LUT figure.
 
 Verification
 ------------
@@ -611,5 +691,17 @@ bit 5 or its enable is cleared), and ``test_register_reset_flags_itself``
 checks that a register reset returns SLOT_OFFSET, SET_SLOT and the staging
 words to their defaults and sets bit 5. The strobe test holds the timer to the
 documented figures (in place from 24.4 to 48.8 ns ahead, re-aligned 32.6 to
-40.7 ns after the edge). In the last run all 25 register tests passed and all
-51 planted faults were reported.
+40.7 ns after the edge).
+
+``tests/unit/test_registers_memory.py`` runs the same bench under
+``tb/unit/registers/regs_memory_check.sv``, which watches the block RAM ports
+of the parameter sets and reports MEMORY_COLLISION when a set row or slot word
+is written in the cycle its side reads it, outside the refill after a reset,
+or when a shadow staging word is written in the cycle it is read. It runs the
+parameter-set, boundary-race and register-reset scenarios, and it shows the
+check failing on a copy of the RTL that copies each commit into the entry in
+force.
+
+In the last run all 25 register tests and both memory-port tests passed, and
+all 51 planted faults were reported (``pytest -m faults`` split over three
+processes).

@@ -15,6 +15,7 @@ module regs_parameter_sets
   input  logic [6:0]          reg_address,
   input  logic [31:0]         reg_write_data,
   output logic [31:0]         reg_read_data,
+  input  logic                reg_clear,         // a read elsewhere, which zeroes reg_read_data
   input  logic                reg_taken,
   input  logic [7:0]          reg_taken_count,   // count field (15:8) of the word taken
 
@@ -77,11 +78,12 @@ module regs_parameter_sets
 
   state_t     state;
   logic       initial_copy;
-  logic [5:0] step;          // {beam, field} during FILL and COPY, queue index during SCAN
+  logic [5:0] step, next_step;   // {beam, field} during FILL and COPY, queue index during SCAN
+  logic [5:0] copy_address;
   logic       staging_read, copy_move;
 
-  // An SPI read of a staging register takes the read port in the cycle after its
-  // strobe, and the copy waits for that cycle.
+  // The copy waits in the cycle after the strobe of an SPI staging read, as it did
+  // when both shared a read port, so that a commit keeps its timing.
   always_ff @(posedge clk) begin
     if (reset) staging_read <= 1'b0;
     else staging_read <= reg_read && !reg_address[6];
@@ -89,15 +91,18 @@ module regs_parameter_sets
 
   assign copy_move = (state == COPY) && !staging_read;
 
-  // the copied word is registered before it is written into the set memories
+  // the copied word arrives a cycle after its step
   logic [31:0] copy_word;
   logic        copy_write;
   logic [5:0]  copy_step;
 
-  // staging memory, addressed {beam, field}; bits outside a field are stored as zero
-  logic [31:0] staging [64];
-  logic [5:0]  staging_write_address, staging_read_address;
-  logic [31:0] staging_write_data, staging_word;
+  // Staging memory in block RAM, addressed {beam, field}; bits outside a field are
+  // stored as zero. Register reads use a second copy (shadow) that a write can never
+  // meet, since the SPI slave does one access at a time.
+  (* ram_style = "block", no_rw_check *) logic [31:0] staging [64];
+  (* ram_style = "block", no_rw_check *) logic [31:0] shadow [64];
+  logic [5:0]  staging_write_address;
+  logic [31:0] staging_write_data, staging_word, shadow_word;
   logic        staging_write;
 
   logic [3:0] write_field;
@@ -110,13 +115,30 @@ module regs_parameter_sets
   assign staging_write_data = filling ? field_default(step[3:0])
                                       : reg_write_data & field_mask(write_field);
 
-  assign staging_read_address = staging_read ? reg_address[5:0] : step;
+  // The copy reads the memory a cycle ahead and registers its output, so the word
+  // is the one the step addressed a cycle before. A register write in the cycle of
+  // that read is not in the memory output and is forwarded instead, over two
+  // stages, so that no logic follows the memory output.
+  logic [31:0] forward_data, forward_word, staging_held;
+  logic        forward_hit, forward_last;
 
   always_ff @(posedge clk) begin
     if (staging_write) staging[staging_write_address] <= staging_write_data;
+    staging_word <= staging[copy_address];
   end
 
-  assign staging_word = staging[staging_read_address];
+  always_ff @(posedge clk) begin
+    forward_hit <= staging_write && staging_write_address == copy_address;
+    forward_data <= staging_write_data;
+    forward_last <= forward_hit;
+    forward_word <= forward_data;
+    staging_held <= staging_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (staging_write) shadow[staging_write_address] <= staging_write_data;
+    if (reg_read) shadow_word <= shadow[reg_address[5:0]];
+  end
 
   // slot offset and set slot
   logic [31:0] staged_offset, set_slot;
@@ -238,11 +260,40 @@ module regs_parameter_sets
     .taken(reg_taken && reg_address == SET_STATUS), .taken_count(reg_taken_count), .count(refused)
   );
 
+  // The step is worked out a cycle ahead, because it addresses the staging memory
+  // for the copy. That address only matters for a copy cycle, which follows a
+  // copy cycle, the commit in IDLE or the last FILL cycle, so it is zero outside
+  // COPY and skips the other states' terms.
+  logic [5:0] copy_next;
+
+  always_comb begin
+    if (step[3:0] != 4'(FIELDS - 1)) copy_next = step + 6'd1;
+    else if (step[5:4] != 2'd3) copy_next = {step[5:4] + 2'd1, 4'd0};
+    else copy_next = '0;
+  end
+
+  assign copy_address = (state != COPY) ? 6'd0 : staging_read ? step : copy_next;
+
+  always_comb begin
+    next_step = step;
+    if (reset) next_step = '0;
+    else begin
+      case (state)
+        FILL: next_step = step + 6'd1;
+        IDLE: if (commit) next_step = '0;
+        COPY: if (copy_move) next_step = copy_next;
+        SCAN: next_step = scan_hold ? 6'd0 : step + 6'd1;
+        default: if (!initial_copy && slot_end) next_step = '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) step <= next_step;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= FILL;
       initial_copy <= 1'b1;
-      step <= '0;
       target <= '0;
       next_slot <= 32'd1;
       late <= 1'b0;
@@ -262,22 +313,15 @@ module regs_parameter_sets
       if (slot_end) next_slot <= next_slot + 32'd1;
 
       case (state)
-        FILL: begin
-          step <= step + 6'd1;
-          if (step == 6'd63) state <= COPY;
-        end
+        FILL: if (step == 6'd63) state <= COPY;
 
         IDLE: if (commit) begin
           target <= free_entry;
-          step <= '0;
           state <= COPY;
         end
 
         COPY: if (copy_move) begin
-          if (step[3:0] != 4'(FIELDS - 1)) step <= step + 6'd1;
-          else if (step[5:4] != 2'd3) step <= {step[5:4] + 2'd1, 4'd0};
-          else begin
-            step <= '0;
+          if (step[3:0] == 4'(FIELDS - 1) && step[5:4] == 2'd3) begin
             same_found <= 1'b0;
             if (initial_copy) state <= DECIDE;
             else state <= SCAN;
@@ -285,15 +329,12 @@ module regs_parameter_sets
         end
 
         SCAN: begin
-          if (scan_hold) begin
-            step <= '0;
-            same_found <= 1'b0;
-          end else begin
+          if (scan_hold) same_found <= 1'b0;
+          else begin
             if (scan_loaded && scan_live && scan_word == scan_effective) begin
               same_found <= 1'b1;
               same_index <= scan_loaded_index;
             end
-            step <= step + 6'd1;
             if (step[2]) state <= DECIDE;
           end
         end
@@ -303,7 +344,6 @@ module regs_parameter_sets
             initial_copy <= 1'b0;
             state <= IDLE;
           end else if (slot_end) begin
-            step <= '0;
             same_found <= 1'b0;
             state <= SCAN;
           end else if (decide) state <= IDLE;
@@ -333,38 +373,49 @@ module regs_parameter_sets
   end
 
   // Entry in force for each query, in two stages. The history is sampled with the
-  // slot difference, so a boundary between the stages cannot mix old and new.
+  // slot difference, so a boundary between the stages cannot mix old and new. The
+  // second stage is the address register of the set memories, so the entry and the
+  // turn are taken here as the values they will hold in the next cycle.
   logic [3:0][31:0] query_age;
   logic [2:0][2:0]  history_sample;
   logic [3:0][2:0]  query_entry;
-  logic             turn;
+  logic             turn, next_turn;
+
+  assign next_turn = !reset && !turn;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      history_sample <= '0;
-      turn <= 1'b0;
-    end else begin
-      history_sample <= history;
-      turn <= ~turn;
-    end
+    if (reset) history_sample <= '0;
+    else history_sample <= history;
+    turn <= next_turn;
   end
 
+  // An age of three slots or more is flagged with the difference, to keep the
+  // wide test out of the path into the memory address.
   for (genvar b = 0; b < 4; b++) begin : resolve
+    // bits 30:2 of the age are read through old_age
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] age;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [31:0] difference;
+    logic        old_age;
 
     assign age = query_age[b];
+    assign difference = slot_count - query_slot[b];
 
     always_ff @(posedge clk) begin
       if (reset) begin
         query_age[b] <= '0;
-        query_entry[b] <= '0;
+        old_age <= 1'b0;
       end else begin
-        query_age[b] <= slot_count - query_slot[b];
-        if (age[31]) query_entry[b] <= history_sample[0];
-        else if (age[30:2] != '0 || age[1:0] == 2'd3) query_entry[b] <= history_sample[2];
-        else query_entry[b] <= history_sample[age[1:0]];
+        query_age[b] <= difference;
+        old_age <= difference[30:2] != '0 || difference[1:0] == 2'd3;
       end
     end
+
+    assign query_entry[b] = reset ? 3'd0
+                          : age[31] ? history_sample[0]
+                          : old_age ? history_sample[2]
+                          : history_sample[age[1:0]];
   end
 
   // Set memories, one group per side: a memory per field by {entry, beam}, and the
@@ -392,61 +443,71 @@ module regs_parameter_sets
     if (reset) begin
       copy_write <= 1'b0;
       copy_step <= '0;
-      copy_word <= '0;
     end else begin
       copy_write <= copy_move;
       copy_step <= step;
-      copy_word <= staging_word;
     end
   end
 
+  assign copy_word = forward_last ? forward_word : staging_held;
   assign copy_beam = copy_step[5:4];
   assign copy_field = copy_step[3:0];
 
-  for (genvar s = 0; s < 2; s++) begin : side
-    logic [31:0] frequency_low [16], ramp [16];
-    logic [15:0] frequency_high [16], offset_step [16], drift_step [16], threshold [16];
-    logic [4:0]  search [16];
-    logic [7:0]  loop_gains [16], llr [16];
-    logic [63:0] slot_memory [8];
-    logic [3:0]  write_address, read_address;
-    logic        write_side;
-    logic [2:0]  entry;
-    beam_params_t params_word;
-    logic [63:0] slot_word;
+  // A beam's fields are gathered and written as one row in the cycle after its last
+  // field, since a block RAM row has a single write enable. The row is unreachable
+  // until then.
+  beam_params_t row;
+  logic         row_write;
+  logic [1:0]   row_beam;
 
-    assign write_address = {target, copy_beam[0]};
-    assign write_side = copy_write && copy_beam[1] == 1'(s);
+  always_ff @(posedge clk) begin
+    if (copy_write) begin
+      case (copy_field)
+        DOPPLER_FREQUENCY_LOW: row.doppler_frequency[31:0] <= copy_word;
+        DOPPLER_FREQUENCY_HIGH: row.doppler_frequency[47:32] <= copy_word[15:0];
+        DOPPLER_RAMP: row.doppler_ramp <= copy_word;
+        OFFSET_STEP: row.offset_step <= copy_word[15:0];
+        DRIFT_STEP: row.drift_step <= copy_word[15:0];
+        THRESHOLD: row.threshold <= copy_word[15:0];
+        SEARCH_CONTROL: {row.enable, row.offset_bins} <= {copy_word[8], copy_word[3:0]};
+        LOOP_CONTROL: {row.loop_gain_frequency, row.loop_gain_phase} <= {copy_word[11:8], copy_word[3:0]};
+        default: row.llr_offset <= copy_word[7:0];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) row_write <= 1'b0;
+    else row_write <= copy_write && copy_field == LLR_CONTROL;
+    row_beam <= copy_beam;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : side
+    // Block RAM without collision logic: an entry is written only while no lookup
+    // can reach it, except in the refill after a reset.
+    (* ram_style = "block", no_rw_check *) beam_params_t params_memory [16];
+    (* ram_style = "block", no_rw_check *) logic [63:0] slot_memory [8];
+    logic [3:0]   write_address, read_address;
+    logic         write_side;
+    logic [2:0]   entry;
+    beam_params_t params_word;
+    logic [63:0]  slot_word;
+
+    assign write_address = {target, row_beam[0]};
+    assign write_side = row_write && row_beam[1] == 1'(s);
 
     always_ff @(posedge clk) begin
-      if (write_side) begin
-        case (copy_field)
-          DOPPLER_FREQUENCY_LOW: frequency_low[write_address] <= copy_word;
-          DOPPLER_FREQUENCY_HIGH: frequency_high[write_address] <= copy_word[15:0];
-          DOPPLER_RAMP: ramp[write_address] <= copy_word;
-          OFFSET_STEP: offset_step[write_address] <= copy_word[15:0];
-          DRIFT_STEP: drift_step[write_address] <= copy_word[15:0];
-          THRESHOLD: threshold[write_address] <= copy_word[15:0];
-          SEARCH_CONTROL: search[write_address] <= {copy_word[8], copy_word[3:0]};
-          LOOP_CONTROL: loop_gains[write_address] <= {copy_word[11:8], copy_word[3:0]};
-          default: llr[write_address] <= copy_word[7:0];
-        endcase
-      end
+      if (write_side) params_memory[write_address] <= row;
       if (slot_write) slot_memory[target] <= slot_word_in;
     end
 
-    assign entry = turn ? query_entry[2 * s + 1] : query_entry[2 * s];
-    assign read_address = {entry, turn};
+    assign entry = next_turn ? query_entry[2 * s + 1] : query_entry[2 * s];
+    assign read_address = {entry, next_turn};
 
-    assign params_word.doppler_frequency = {frequency_high[read_address], frequency_low[read_address]};
-    assign params_word.doppler_ramp = ramp[read_address];
-    assign params_word.offset_step = offset_step[read_address];
-    assign params_word.drift_step = drift_step[read_address];
-    assign {params_word.enable, params_word.offset_bins} = search[read_address];
-    assign params_word.threshold = threshold[read_address];
-    assign {params_word.loop_gain_frequency, params_word.loop_gain_phase} = loop_gains[read_address];
-    assign params_word.llr_offset = llr[read_address];
-    assign slot_word = slot_memory[entry];
+    always_ff @(posedge clk) begin
+      params_word <= params_memory[read_address];
+      slot_word <= slot_memory[entry];
+    end
 
     always_ff @(posedge clk) begin
       if (turn) begin
@@ -459,19 +520,21 @@ module regs_parameter_sets
     end
   end
 
-  // register reads, staging words a cycle after the others
+  // Register reads, staging words a cycle after the others. Each word is zero
+  // unless it belongs to the last read, so the two are ORed.
   logic [31:0] staging_read_data, other_read_data;
-  logic        staging_last;
+
+  // a staging read never meets a strobe, so the clear can take priority
+  always_ff @(posedge clk) begin
+    if (reset || reg_read || reg_clear) staging_read_data <= '0;
+    else if (staging_read) staging_read_data <= shadow_word;
+  end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      staging_read_data <= '0;
-      other_read_data <= '0;
-      staging_last <= 1'b0;
-    end else begin
-      if (staging_read) staging_read_data <= staging_word;
+    if (reset) other_read_data <= '0;
+    else begin
+      if (reg_clear) other_read_data <= '0;
       if (reg_read) begin
-        staging_last <= !reg_address[6];
         case (reg_address)
           SLOT_OFFSET: other_read_data <= staged_offset;
           SET_SLOT: other_read_data <= set_slot;
@@ -482,6 +545,6 @@ module regs_parameter_sets
     end
   end
 
-  assign reg_read_data = staging_last ? staging_read_data : other_read_data;
+  assign reg_read_data = staging_read_data | other_read_data;
 
 endmodule

@@ -11,10 +11,17 @@ module regs_read_counter #(
 );
 
   // The subtraction runs a cycle after the strobe, and an event in that cycle is
-  // added one cycle later, so no path holds both carry chains. Events come at least
-  // two cycles apart, so none is lost.
+  // added one cycle later. Events come at least two cycles apart, so none is lost.
   logic             subtract, deferred;
   logic [WIDTH-1:0] returned;
+
+  // One adder does both steps: count - returned is count + ~returned + 1, and the
+  // +1 is the carry out of the extra low bit, which is not used otherwise.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WIDTH:0] sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign sum = {count, 1'b1} + {subtract ? ~returned : '0, 1'b1};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -26,8 +33,7 @@ module regs_read_counter #(
       subtract <= taken;
       returned <= taken_count;
       deferred <= subtract && count_event;
-      if (subtract) count <= count - returned;
-      else if ((count_event || deferred) && count != '1) count <= count + 1'b1;
+      if (subtract || ((count_event || deferred) && count != '1)) count <= sum[WIDTH:1];
     end
   end
 

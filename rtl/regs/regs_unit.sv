@@ -229,6 +229,7 @@ module regs_unit
     .reg_address(bus_address[6:0]),
     .reg_write_data(bus_write_data),
     .reg_read_data(sets_read_data),
+    .reg_clear(bus_read & ~sets_hit),
     .reg_taken(bus_taken && read_region == SETS),
     .reg_taken_count(bus_taken_data[15:8]),
     .slot_count(slot_count),
@@ -257,6 +258,7 @@ module regs_unit
       .reg_address(bus_address[3:0]),
       .reg_write_data(bus_write_data),
       .reg_read_data(xcvr_read_data[x]),
+      .reg_clear(bus_read & ~xcvr_hit[x]),
       .reg_taken(xcvr_taken[x]),
       .reg_taken_count(bus_taken_data[15:8]),
       .pattern_request(pattern_request[x]),
@@ -311,11 +313,12 @@ module regs_unit
     end
   end
 
-  // reads, first stage: each source registers its own word
+  // Reads, first stage: each source registers its own word, and zero on a read
+  // of another source.
   logic [31:0] system_read_data;
 
   always_ff @(posedge clk) begin
-    if (reset) system_read_data <= '0;
+    if (reset || (bus_read && !system_hit)) system_read_data <= '0;
     else if (bus_read) begin
       case (bus_address[3:0])
         ID: system_read_data <= ID_VALUE;
@@ -338,16 +341,12 @@ module regs_unit
   assign xcvr_b_read_data = xcvr_read_data[1];
 
   // Second stage: every source holds its word from the second cycle after the strobe,
-  // when the SPI slave takes it through this mux.
-  always_comb begin
-    case (read_region)
-      SYSTEM: bus_read_data = system_read_data;
-      SETS: bus_read_data = sets_read_data;
-      XCVR_A: bus_read_data = xcvr_a_read_data;
-      XCVR_B: bus_read_data = xcvr_b_read_data;
-      WINDOW: bus_read_data = unit_read_data[read_window];
-      default: bus_read_data = '0;
-    endcase
-  end
+  // when the SPI slave takes it. Only the source read is nonzero then, so the words
+  // are ORed, and only a unit window needs a select.
+  logic [31:0] window_read_data;
+
+  assign window_read_data = (read_region == WINDOW) ? unit_read_data[read_window] : '0;
+  assign bus_read_data = system_read_data | sets_read_data | xcvr_a_read_data | xcvr_b_read_data
+                       | window_read_data;
 
 endmodule

@@ -13,6 +13,7 @@ module regs_xcvr_spi (
   input  logic [3:0]  reg_address,
   input  logic [31:0] reg_write_data,
   output logic [31:0] reg_read_data,
+  input  logic        reg_clear,         // a read elsewhere, which zeroes reg_read_data
   input  logic        reg_taken,
   input  logic [7:0]  reg_taken_count,   // count field (15:8) of the word taken
 
@@ -227,7 +228,7 @@ module regs_xcvr_spi (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) reg_read_data <= '0;
+    if (reset || reg_clear) reg_read_data <= '0;
     else if (reg_read) begin
       case (reg_address)
         CONTROL: reg_read_data <= {16'd0, half_period, 2'd0, word_length};
