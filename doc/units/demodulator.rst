@@ -203,6 +203,43 @@ it takes 5,777 LUT positions and reaches 180.6 MHz, against 6,541 positions
 and 168.5 MHz in the earlier out-of-context run of the whole receiver's units.
 The worst path is now the FFT scheduler's feed counter (5.54 ns).
 
+The FFT core was then cut down (see the FFT core section, Resources and
+timing). ``make ooc-ofdm_demod`` (seed 1, ``clk`` at 163.84 MHz) on the RTL
+before and after that change gave the figures below. The demodulator's own
+RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - LUT positions (``TRELLIS_COMB``)
+     - 5,777
+     - 4,567
+   * - LUT4, CCU2C
+     - 3,171, 1,011
+     - 2,555, 780
+   * - Distributed RAM (``TRELLIS_DPR16X4``)
+     - 19
+     - 19
+   * - Flip-flops
+     - 6,204
+     - 6,111
+   * - DP16KD
+     - 21
+     - 21
+   * - MULT18X18D
+     - 16
+     - 16
+   * - Fmax
+     - 154.1 MHz
+     - 174.8 MHz
+
+The run before the change missed 163.84 MHz with this seed and placer. The
+path that sets Fmax after it runs from a beam buffer's request into the close
+queue (5.72 ns).
+
 Verification
 ------------
 

@@ -234,5 +234,42 @@ and 170.4 MHz in the earlier out-of-context run of the whole receiver's units.
 The worst path now runs from the engine's position counter into the pilot
 buffer's read register (5.74 ns).
 
+The FFT core was then cut down (see the FFT core section, Resources and
+timing). ``make ooc-pilot_transform`` (seed 1, ``clk`` at 163.84 MHz) on the
+RTL before and after that change gave the figures below. The pilot
+transform's own RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - LUT positions (``TRELLIS_COMB``)
+     - 5,235
+     - 4,337
+   * - LUT4, CCU2C
+     - 2,899, 931
+     - 2,425, 773
+   * - Distributed RAM (``TRELLIS_DPR16X4``)
+     - 8
+     - 8
+   * - Flip-flops
+     - 5,787
+     - 5,819
+   * - DP16KD
+     - 19
+     - 19
+   * - MULT18X18D
+     - 18
+     - 18
+   * - Fmax
+     - 161.0 MHz
+     - 174.6 MHz
+
+The run before the change missed 163.84 MHz with this seed. The flip-flops
+grow by 32 because the delays of stages 5 to 9 now hold 19-bit differences. The path that sets Fmax after the change runs
+inside the engine (``current`` into ``x2``, 5.73 ns).
+
 The requirements estimate 4,000 LUTs, 10 EBR and 16 multipliers per side.
 The two extra multipliers form the floor's squares, one output a cycle.

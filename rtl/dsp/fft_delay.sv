@@ -42,12 +42,13 @@ module fft_delay #(
   end else begin : g_ram
     logic [ADDRESS_WIDTH-1:0] write_address, read_address;
 
+    // the write address is the read address of the cycle before, so one counter serves both
     always_ff @(posedge clk) begin
       if (reset) begin
         write_address <= '0;
         read_address <= ADDRESS_WIDTH'(1);
       end else begin
-        write_address <= (write_address == ADDRESS_WIDTH'(WORDS - 1)) ? '0 : write_address + 1'b1;
+        write_address <= read_address;
         read_address <= (read_address == ADDRESS_WIDTH'(WORDS - 1)) ? '0 : read_address + 1'b1;
       end
     end
@@ -64,7 +65,11 @@ module fft_delay #(
       end
 
     end else begin : g_block
-      logic [35:0] write_data, read_data;
+      logic [35:0] write_data;
+      // a narrow delay leaves the upper read bits unconnected
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [35:0] read_data;
+      /* verilator lint_on UNUSEDSIGNAL */
 
       always_ff @(posedge clk) begin
         write_data <= 36'(in);

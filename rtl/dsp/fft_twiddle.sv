@@ -20,12 +20,22 @@ module fft_twiddle #(
   localparam int BLOCK_BITS = 10 - 2 * PAIR;
   localparam int QUARTER_BITS = BLOCK_BITS - 2;
 
-  // position in the frame
-  logic [9:0] count, position;
+  // position in the block
+  logic [BLOCK_BITS-1:0] count, position;
 
-  assign position = in_first ? 10'd0 : count;
+  assign position = in_first ? '0 : count;
 
-  always_ff @(posedge clk) count <= position + 1'b1;
+  // increment as logic, cheaper than a short carry chain
+  function automatic logic [BLOCK_BITS-1:0] increment(input logic [BLOCK_BITS-1:0] value);
+    logic ripple;
+    ripple = 1'b1;
+    for (int bit_index = 0; bit_index < BLOCK_BITS; bit_index++) begin
+      increment[bit_index] = value[bit_index] ^ ripple;
+      ripple = ripple && value[bit_index];
+    end
+  endfunction
+
+  always_ff @(posedge clk) count <= increment(position);
 
   // exponent n * (0, 2, 1, 3)[quarter] in 1/1024 turns
   logic [1:0] quarter;
@@ -48,7 +58,7 @@ module fft_twiddle #(
 
   always_ff @(posedge clk) begin
     cosine_address <= exponent;
-    sine_address <= {exponent[9:8] + (INVERSE ? 2'd3 : 2'd1), exponent[7:0]};
+    sine_address <= {exponent[9] ^ exponent[8] ^ INVERSE, !exponent[8], exponent[7:0]};
   end
 
   logic signed [17:0] table_cosine, table_sine, twiddle_re, twiddle_im;
@@ -79,9 +89,10 @@ module fft_twiddle #(
     end
   end
 
-  // complex product, one rounding
+  // Complex product, one rounding. No twiddle part is above 65,536 in
+  // magnitude, so a product stays within 2**33 and the sums fit 36 bits.
   logic signed [35:0] product_rr, product_ii, product_ri, product_ir;
-  logic signed [36:0] total_re, total_im;
+  logic signed [35:0] total_re, total_im;
 
   fft_multiplier multiply_rr (.clk, .a(data_re[4]), .b(twiddle_re), .product(product_rr));
   fft_multiplier multiply_ii (.clk, .a(data_im[4]), .b(twiddle_im), .product(product_ii));
@@ -89,18 +100,18 @@ module fft_twiddle #(
   fft_multiplier multiply_ir (.clk, .a(data_im[4]), .b(twiddle_re), .product(product_ir));
 
   always_ff @(posedge clk) begin
-    total_re <= 37'(product_rr) - 37'(product_ii);
-    total_im <= 37'(product_ri) + 37'(product_ir);
+    total_re <= product_rr - product_ii;
+    total_im <= product_ri + product_ir;
     out_re <= round_saturate(total_re);
     out_im <= round_saturate(total_im);
   end
 
   // Bits below the rounding bit do not affect the result
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic signed [17:0] round_saturate(input logic signed [36:0] value);
-    logic signed [20:0] rounded;
-    rounded = value[36:16] + 21'(value[15]);
-    if (rounded[20:17] != {4{rounded[20]}}) return rounded[20] ? -18'sd131072 : 18'sd131071;
+  function automatic logic signed [17:0] round_saturate(input logic signed [35:0] value);
+    logic signed [19:0] rounded;
+    rounded = value[35:16] + 20'(value[15]);
+    if (rounded[19:17] != {3{rounded[19]}}) return rounded[19] ? -18'sd131072 : 18'sd131071;
     return rounded[17:0];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
