@@ -353,4 +353,8 @@ It ran the default schedule, ``INVERSE`` with ``INPUT_WIDTH`` = 15 and
 every stage halving and every odd stage halving, and a reset in the middle of
 a frame, after which the following frames and their tags came out right. All
 frames matched, and the bench failed when its model was given another
-schedule. The unit testbench is not written yet.
+schedule. That bench is not part of the repository. The committed unit
+testbench, ``tests/unit/test_fft.py`` (``make unit-dsp``), runs the core in
+Verilator against the model bit for bit in the design's schedules and
+others, checks that its own log checks reject bad logs, and plants faults in
+copies of the core (``make unit-dsp-faults``).
