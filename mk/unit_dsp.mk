@@ -2,7 +2,8 @@
 
 UNIT_DSP_PYTHON ?= python3
 UNIT_DSP_TESTS := tests/unit/test_fft.py tests/unit/test_demodulator.py tests/unit/test_pilot_transform.py \
-	tests/unit/test_combiner.py tests/unit/test_equalizer.py tests/unit/test_equalizer_bank.py
+	tests/unit/test_combiner.py tests/unit/test_equalizer.py tests/unit/test_equalizer_bank.py \
+	tests/unit/test_equalizer_roms.py
 
 .PHONY: unit unit-dsp unit-dsp-faults unit-dsp-slow
 

@@ -123,19 +123,12 @@ module equalizer_beam
   logic [9:0]  corrected, uncorrectable, missing;
   logic        symbol_accepted;
 
-  // shared multipliers
-  logic signed [17:0] track_a0, track_b0, track_a1, track_b1;
+  // LLR products of the second pass
   logic signed [17:0] output_a0, output_b0, output_a1, output_b1;
   logic signed [35:0] aux_p0, aux_p1;
-  logic               output_phase;
-
-  assign output_phase = state == SEND;
 
   equalizer_aux_multiplier aux (
-    .clk,
-    .a0(output_phase ? output_a0 : track_a0), .b0(output_phase ? output_b0 : track_b0),
-    .a1(output_phase ? output_a1 : track_a1), .b1(output_phase ? output_b1 : track_b1),
-    .p0(aux_p0), .p1(aux_p1)
+    .clk, .a0(output_a0), .b0(output_b0), .a1(output_a1), .b1(output_b1), .p0(aux_p0), .p1(aux_p1)
   );
 
   // buffer between the passes
@@ -159,8 +152,6 @@ module equalizer_beam
     .element_status,
     .symbol_accepted,
     .buffer_write, .buffer_address(buffer_write_address), .buffer_data(buffer_write_data),
-    .aux_a0(track_a0), .aux_b0(track_b0), .aux_a1(track_a1), .aux_b1(track_b1),
-    .aux_p0, .aux_p1,
     .done(track_done), .count, .first_sum, .square_sum, .final_frequency,
     .corrected, .uncorrectable, .missing
   );

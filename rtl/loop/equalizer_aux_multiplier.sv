@@ -1,4 +1,4 @@
-// Two registered 18x18 multipliers shared by the passes
+// Two registered 18x18 multipliers
 module equalizer_aux_multiplier (
   input  logic               clk,
   input  logic signed [17:0] a0,

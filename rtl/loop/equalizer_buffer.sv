@@ -8,7 +8,10 @@ module equalizer_buffer (
   output logic [32:0] read_data
 );
 
-  logic [32:0] memory [0:1023];
+  // The second pass reads only after the first pass has written its last
+  // entry, so a read of the entry being written is never used and the block
+  // RAM needs no bypass for it.
+  (* no_rw_check *) logic [32:0] memory [0:1023];
 
   always_ff @(posedge clk) begin
     if (write_enable) memory[write_address] <= write_data;

@@ -65,7 +65,8 @@ module equalizer_estimate
     HYPOTHESIS_OFFSET, HYPOTHESIS, HYPOTHESIS_FIRST, HYPOTHESIS_STEP, METRIC_PRODUCT, METRIC,
     SPREAD, SQUARE, LOG_FIRST, LOG_FIRST_READ, LOG_SPREAD, LOG_SPREAD_READ,
     LOG_SQUARE, LOG_SQUARE_READ, LOG_COUNT, LOG_COUNT_READ,
-    SNR_INDEX, SNR_ADDRESS, SNR_WAIT, SNR_TABLE, EXPONENT_SUM, EXPONENT, SNR_DECIBEL, HERTZ
+    SNR_INDEX, SNR_ADDRESS, SNR_WAIT, SNR_TABLE, EXPONENT_SUM, EXPONENT_ADDRESS, EXPONENT_WAIT, EXPONENT,
+    SNR_DECIBEL, HERTZ
   } state_t;
 
   state_t state;
@@ -105,10 +106,12 @@ module equalizer_estimate
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]         snr_address;
   logic [35:0]        snr_data, snr_word;
+  logic [15:0]        exp_data, exp_word;
 
   always_ff @(posedge clk) begin
     setup_word <= setup_data;
     snr_word <= snr_data;
+    exp_word <= exp_data;
   end
 
   equalizer_cordic cordic (
@@ -163,6 +166,9 @@ module equalizer_estimate
   logic signed [19:0] snr_y1_next, snr_y2_next, snr_y2;
   logic signed [19:0] exponent_whole;
   logic signed [17:0] table_d1, table_d2;
+  logic signed [16:0] delay_offset;
+  logic signed [19:0] measured_snr;
+  logic signed [19:0] snr_first, snr_middle;
   logic signed [31:0] predicted_error;
 
   // Each rounded result has its half LSB put in as the accumulator start of
@@ -174,7 +180,11 @@ module equalizer_estimate
                        : product[63] ? 16'h8000 : 16'h7FFF;
   assign saturated32 = product[63:47] == '0 || product[63:47] == '1 ? product[47:32]
                        : product[63] ? 16'h8000 : 16'h7FFF;
-  assign log_value = {4'd0, normalizer_position, 10'd0} + 20'(setup_word[9:0]);
+  assign log_value = {4'd0, normalizer_position, setup_word[9:0]};
+  assign delay_offset = 17'(delay) - 17'sd9216;
+  assign measured_snr = 2 * log_first - log_spread;
+  assign snr_first = snr_x - 20'sd768;
+  assign snr_middle = snr_x - 20'sd2816;
   assign step1_next = residual1 - angle_pilot[0];
   assign predicted_error = 32'(residual2 - angle_pilot[0] - 32'(predicted));
   assign table_d1 = snr_word[35:18];
@@ -311,19 +321,21 @@ module equalizer_estimate
   logic [8:0] ratio_index;
 
   assign ratio_magnitude = ratio_numerator < 0 ? 25'(-ratio_numerator) : 25'(ratio_numerator);
-  assign ratio_index = ratio > 17'd511 ? 9'd511 : ratio[8:0];
+  assign ratio_index = ratio[16:9] != '0 ? 9'd511 : ratio[8:0];
   assign setup_address = state == FRACTION_ADDRESS || state == FRACTION_WAIT ? ratio_index
                                                                         : {1'b0, normalizer_mantissa};
 
   always_comb begin
-    if (snr_x < 20'sd768) snr_address = 9'd0;
-    else if (snr_x < 20'sd2816) snr_address = 9'((snr_x - 20'sd768) >>> 3);
-    else snr_address = 9'd256 + 9'((snr_x - 20'sd2816) >>> 5);
+    if (snr_first[19]) snr_address = 9'd0;
+    else if (snr_middle[19]) snr_address = 9'(snr_first >>> 3);
+    else snr_address = 9'd256 + 9'(snr_middle >>> 5);
   end
 
   assign snr_y1_next = snr_table_used ? snr_x + 20'(table_d1) : snr_x;
   assign snr_y2_next = snr_table_used ? snr_x + 20'(table_d2) : snr_x;
   assign exponent_whole = 20'sd15 - (exponent >>> 10);
+
+  equalizer_exp_rom exp_rom (.clk, .address(exponent[9:4]), .data(exp_data));
 
   // program
   always_ff @(posedge clk) begin
@@ -402,8 +414,8 @@ module equalizer_estimate
         SLOPE: if (multiplier_done) begin
           slope_start <= -(32'(product) << 14) - (32'(fraction_mu) << 13);
           slope_step <= -(32'(delay) << 14);
-          delay_report <= delay < 16'sd9216 ? 13'd0
-                          : delay > 16'sd17407 ? 13'd8191 : 13'(delay - 16'sd9216);
+          delay_report <= delay_offset[16] ? 13'd0 : delay_offset[15:13] != 3'd0 ? 13'd8191
+                          : delay_offset[12:0];
           issued <= 1'b0;
           state <= GAIN_PRODUCT;
         end
@@ -533,13 +545,13 @@ module equalizer_estimate
         // 1024 + y2 - (L(S2) - 1024 - L(N)) / 2 - log2(step) + 32 trim is
         // summed a term at a time
         SNR_INDEX: begin
-          if (spread_zero || 2 * log_first - log_spread > 20'sd32767) snr_x <= 20'sd32767;
-          else snr_x <= 2 * log_first - log_spread;
+          if (spread_zero || (!measured_snr[19] && measured_snr[18:15] != 4'd0)) snr_x <= 20'sd32767;
+          else snr_x <= measured_snr;
           exponent <= log_square - log_count;
           state <= SNR_ADDRESS;
         end
         SNR_ADDRESS: begin
-          snr_table_used <= snr_x < 20'sd11008;
+          snr_table_used <= snr_middle[19] || snr_middle[18:13] == '0;
           exponent <= (exponent - 20'sd1024) >>> 1;
           state <= SNR_WAIT;
         end
@@ -552,8 +564,10 @@ module equalizer_estimate
         end
         EXPONENT_SUM: begin
           exponent <= exponent + snr_y2;
-          state <= EXPONENT;
+          state <= EXPONENT_ADDRESS;
         end
+        EXPONENT_ADDRESS: state <= EXPONENT_WAIT;
+        EXPONENT_WAIT: state <= EXPONENT;
 
         // LLR scale as mantissa and shift
         EXPONENT: begin
@@ -562,9 +576,10 @@ module equalizer_estimate
             mantissa <= '0;
             shift <= 6'd1;
           end else begin
-            mantissa <= exp2_mantissa(exponent[9:4]);
-            shift <= exponent_whole < 20'sd1 ? 6'd1
-                     : exponent_whole > 20'sd32 ? 6'd32 : 6'(exponent_whole);
+            mantissa <= exp_word;
+            shift <= exponent_whole[19] || exponent_whole == '0 ? 6'd1
+                     : exponent_whole[18:6] != '0 || (exponent_whole[5] && exponent_whole[4:0] != '0) ? 6'd32
+                     : 6'(exponent_whole);
           end
           state <= SNR_DECIBEL;
         end

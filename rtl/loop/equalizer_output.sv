@@ -94,9 +94,21 @@ module equalizer_output (
     16'd0, corrected, uncorrectable, missing, floor, 128'd0
   };
 
+  // A one-hot token walks along the header bytes with the index, so the byte
+  // select needs no decoder of the index. Beyond byte 45 the token is gone and
+  // the byte is zero, which is never sent.
+  logic [45:0] token;
+
   always_comb begin
-    if (record_kind) header_byte = summary_header[8 * (45 - 32'(index)) +: 8];
-    else header_byte = candidate_header[8 * (19 - 32'(index)) +: 8];
+    header_byte = '0;
+    for (int position = 0; position < 46; position++) begin
+      if (position < 20)
+        header_byte |= {8{token[position]}}
+                       & (record_kind ? summary_header[8 * (45 - position) +: 8]
+                                      : candidate_header[8 * (19 - position) +: 8]);
+      else
+        header_byte |= {8{token[position] && record_kind}} & summary_header[8 * (45 - position) +: 8];
+    end
   end
 
   // sequencing
@@ -110,11 +122,13 @@ module equalizer_output (
       if (start_candidate || start_summary) begin
         active <= 1'b1;
         index <= '0;
+        token <= 46'd1;
         record_kind <= start_summary;
         total <= start_summary ? 10'd46 : 10'd812;
         header_length <= start_summary ? 10'd46 : 10'd20;
       end else if (issue) begin
         index <= index + 10'd1;
+        token <= token << 1;
         if (index == total - 10'd1) active <= 1'b0;
       end
     end

@@ -30,13 +30,6 @@ module equalizer_track (
   output logic [9:0]         buffer_address,
   output logic [32:0]        buffer_data,
 
-  output logic signed [17:0] aux_a0,
-  output logic signed [17:0] aux_b0,
-  output logic signed [17:0] aux_a1,
-  output logic signed [17:0] aux_b1,
-  input  logic signed [35:0] aux_p0,
-  input  logic signed [35:0] aux_p1,
-
   output logic               done,
   output logic [9:0]         count,
   output logic [25:0]        first_sum,
@@ -75,7 +68,7 @@ module equalizer_track (
   logic [1:0]         s1_status, s2_status, s3_status, s4_status, s5_status, s6_status;
   logic [9:0]         s1_address, s2_address, s3_address, s4_address, s5_address;
   logic signed [13:0] s1_i, s1_q;
-  logic signed [14:0] s2_i, s2_q, s3_i, s3_q;
+  logic signed [13:0] s2_i, s2_q, s3_i, s3_q;
   logic [10:0]        s1_index;
   logic signed [17:0] s3_cosine, s3_sine;
   logic signed [31:0] s4_rc, s4_is, s4_ic, s4_rs;
@@ -102,7 +95,7 @@ module equalizer_track (
   assign positive_im = !s5_im[15];
   assign same_sign = positive_re == positive_im;
 
-  equalizer_sincos_rom sincos (.clk, .address(s1_index[8:0]), .data(rom_data));
+  equalizer_phasor_rom phasor (.clk, .address(s1_index), .data(rom_data));
 
   // loop filter signals
   logic signed [23:0] detector_sum;
@@ -112,30 +105,31 @@ module equalizer_track (
   logic signed [29:0] phase_error, frequency_error;
   logic [3:0]         gain_shift;
   logic signed [17:0] detector_high, detector_low;
+  logic signed [35:0] gain_high, gain_low;
+  // squares of 16-bit values fit in 31 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] square_re, square_im;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign detector_high = 18'($signed(detector_sum[23:12]));
   assign detector_low = {6'd0, detector_sum[11:0]};
-  assign error_product = (42'(aux_p0) <<< 12) + 42'(aux_p1);
+  assign error_product = (42'(gain_high) <<< 12) + 42'(gain_low);
 
   // rnd(e, k) as ((e >> (k - 1)) + 1) >> 1, one shifter for both gains
   assign gain_shift = state == UPDATE_FREQUENCY ? gain_frequency : gain_phase;
   assign error_shifted = error >>> (gain_shift - 4'd1);
   assign error_rounded = gain_shift == 4'd0 ? error : 30'((31'(error_shifted) + 31'sd1) >>> 1);
 
-  // shared multipliers: squares while elements flow, the detector gain in the update
-  always_comb begin
-    if (state == UPDATE_MULTIPLY) begin
-      aux_a0 = detector_high;
-      aux_a1 = detector_low;
-      aux_b0 = {1'b0, gain};
-      aux_b1 = {1'b0, gain};
-    end else begin
-      aux_a0 = 18'(s5_re);
-      aux_b0 = 18'(s5_re);
-      aux_a1 = 18'(s5_im);
-      aux_b1 = 18'(s5_im);
-    end
-  end
+  // squares of the equalized values, and the detector gain in the update
+  equalizer_aux_multiplier squares (
+    .clk, .a0(18'(s5_re)), .b0(18'(s5_re)), .a1(18'(s5_im)), .b1(18'(s5_im)),
+    .p0(square_re), .p1(square_im)
+  );
+
+  equalizer_aux_multiplier detector_gain (
+    .clk, .a0(detector_high), .b0({1'b0, gain}), .a1(detector_low), .b1({1'b0, gain}),
+    .p0(gain_high), .p1(gain_low)
+  );
 
   // control and loop state
   always_ff @(posedge clk) begin
@@ -248,16 +242,12 @@ module equalizer_track (
     s1_address <= address;
     s1_index <= angle_index;
 
-    // table read; the quarter turns go on Y, which gives the same products
+    // table read
     s2_status <= s1_status;
     s2_last <= s1_last;
     s2_address <= s1_address;
-    case (s1_index[10:9])
-      2'd0: begin s2_i <= 15'(s1_i);  s2_q <= 15'(s1_q);  end
-      2'd1: begin s2_i <= 15'(s1_q);  s2_q <= -15'(s1_i); end
-      2'd2: begin s2_i <= -15'(s1_i); s2_q <= -15'(s1_q); end
-      default: begin s2_i <= -15'(s1_q); s2_q <= 15'(s1_i); end
-    endcase
+    s2_i <= s1_i;
+    s2_q <= s1_q;
 
     s3_i <= s2_i;
     s3_q <= s2_q;
@@ -291,8 +281,8 @@ module equalizer_track (
     s6_detector <= 17'(s5_im) + (17'(s5_re) ^ {17{same_sign}}) + 17'(same_sign);
     s6_magnitude <= 17'(s5_re ^ {16{!positive_re}}) + 17'(s5_im ^ {16{!positive_im}}) + 17'(!positive_re);
 
-    // squares come back from the shared multipliers two cycles after s5
-    square <= 31'(aux_p0) + 31'(aux_p1);
+    // squares come back two cycles after s5
+    square <= 31'(square_re) + 31'(square_im);
   end
 
   assign buffer_write = s5_valid;
