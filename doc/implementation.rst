@@ -157,10 +157,19 @@ has written the report, the routed netlist and the text configuration, so the
 target keeps that exit status, draws the placement picture anyway and skips
 ``ecppack``. The bitstream is never committed.
 
-The placer is nextpnr's default (HeAP) and the router is router1, the
-default. At 89% of the LUT positions the static placer (``--placer static``)
-was still legalising after 67 minutes, while HeAP placed the same netlist in
-42 minutes (``runs/pnr-placer/record.md``). We do not
+The placer is nextpnr's default (HeAP) with its parallel refinement on three
+threads, and the router is router1, the default. At 89% of the LUT positions
+the static placer (``--placer static``) was still legalising after 67
+minutes, while HeAP placed the same netlist in 42 minutes
+(``runs/pnr-placer/record.md``). router2 lowered the overused wires for
+about ten iterations and then let them grow again in every run at 86%, with
+and without timing-driven routing and placer regions, while router1 kept
+making progress (``runs/pnr-2/record.md``). HeAP stops a cell after
+cells\ :sup:`2`/8 attempts, a figure that overflows to its floor of 10,000
+for this design, so ``--placer-heap-cell-placement-timeout 0`` switches the
+limit off. We place and route in one nextpnr process, because routing a
+saved placement with ``--no-place`` did not keep the router or the order of
+the global buffers. We do not
 ask nextpnr for its SVG renders (``--placed-svg``, ``--routed-svg``), because
 they grow to several MB for a single FFT core, and the placement picture
 below covers what we look at in them.

@@ -34,10 +34,13 @@ pack: $(FLOW_BUILD)/cetara.json
 # SEED is the committed seed. The exit status of nextpnr is kept, so a missed
 # clock fails the target after the report, the netlist and the picture are written.
 # The default HeAP placer is kept: at 89% of the LUTs the static placer had
-# not finished legalising after an hour (runs/pnr-placer/record.md).
+# not finished legalising after an hour (runs/pnr-placer/record.md). HeAP's
+# limit of cells^2/8 attempts per cell overflows to 10,000 for this design,
+# which stopped two runs, so the limit is switched off. router1 stays: router2
+# let the overuse grow again after ten iterations (runs/pnr-2/record.md).
 SEED ?= 1
 PNR_SEEDS := 1 2 3 4
-PNR_OPTIONS ?=
+PNR_OPTIONS ?= --parallel-refine --threads 3 --placer-heap-cell-placement-timeout 0
 
 define place_and_route
 	mkdir -p $(1)
