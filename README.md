@@ -54,12 +54,12 @@ Targets outside CI:
 
 ## Status
 
-The status is that of commit 5768f6a. `bash .ci/run` passed in a fresh clone
-of commit f40dd4f, whose RTL, tests and scripts differ from 5768f6a only in a
-comment, in 11 min 29 s (lint, 303 model, pin and flow tests, 164 unit
-bench tests with 5 listed expected failures, 24 top-level tests, synthesis
-and pack at 71,884 LUT positions, and the planted-bug check). Each figure
-below names the run that made it, and each run record names its commit.
+The status is that of commit 97301c1 unless a line names another run.
+`bash .ci/run` passed in a fresh clone of 97301c1 in 11 min 1 s on the build
+machine (lint; model, pin and flow tests; the unit benches with 2 listed
+expected failures; 9 top-level CI scenarios; synthesis and pack at 64,475 LUT
+positions, 77% of the device; the planted-bug check). Each figure below names
+the run that made it, and each run record names its commit.
 
 Met:
 
@@ -104,12 +104,14 @@ Open:
   behind, at 20 dB with eight MsgA), but missed at 20 dB against one that
   removes the offset before the FFT (1.10 and 1.55 dB behind), which is the
   reading we hold the receiver to (`runs/perf-evm`).
-* Timing is not closed on the device: after placement every fabric clock
-  misses (dsp_clk 71.7 of 122.88 MHz), and routing has not finished
-  (`runs/pnr-1`, commit 87ef421). The design fills 85% of the LUT positions.
-* Four seeds of place and route, line coverage, the gate-level smoke test,
-  the four-state run of the whole top level and the bitstream are not done
-  yet.
+* Timing is not closed on the device. The whole receiver has been placed
+  and routed once (`runs/pnr-2`, commit 478d68b, 86% of the LUT positions,
+  no hold violation): dsp_clk reaches 94.75 of 122.88 MHz and sram_clk
+  107.5 of 153.6, while loop_clk, both Ethernet clocks and both capture
+  clocks pass. Later commits cut the design to 77% (`runs/pnr-3`).
+* Four seeds of place and route, line coverage, the gate-level smoke test
+  and the four-state run of the whole top level are not done yet. A
+  bitstream was packed from the routed run but not tried on a board.
 
 
 ## Known issues
@@ -119,26 +121,32 @@ with its reason. Tests that fail stay in as strict expected failures.
 
 Device and timing
 
-* Timing is not met on the device. After placement (`runs/pnr-1`, commit
-  87ef421) the placer estimates dsp_clk at 71.7 MHz (target 122.88),
-  loop_clk 63.5 (76.8), sram_clk 81.7 (153.6) and eth_tx_clk 114.5 (125).
-  Routing had not finished when the record was written, so there is no
-  routed Fmax, no hold check and no bitstream. The cause is the placement of
-  an 85% full device with the two sides interleaved; floorplanning with
-  placer regions, registering every path between units and further area cuts
-  are the planned fixes.
-* The design is far over the requirements' size estimates: 71,882 LUT
-  positions against 47,600 (85% of the device), 142 EBR against 122 and 124
-  multipliers against 116 (`runs/pnr-1`). The first synthesis overflowed the
-  device (85,233, 101%); four area changes recovered 13,350. Per unit, the
-  equalizers (about 9,500 a side with their shared estimate engine), the
-  demodulators and pilot transforms (about 5,800 and 5,200 each, most of it
-  the FFT core), the combiners (about 2,300 each), the capture sides (about
-  2,800 each), the grid SRAM controllers (about 2,950 each), the framer
-  (about 3,500) and the register block (about 3,500) are all above their
-  estimates; the unit sections give the breakdowns. Each combiner uses five
-  multipliers (|C|^2 needs its own) and each pilot transform 18 (the floor's
-  squares).
+* Timing is not met on the device. In the routed run (`runs/pnr-2`, commit
+  478d68b) dsp_clk reaches 94.75 MHz (target 122.88) and sram_clk 107.50
+  (153.6). The worst dsp_clk path runs from the pilot transform's slot bundle
+  EBR, whose output is not registered (4.26 ns clock to out), into the
+  combiner's close decision; the worst sram_clk path starts at the grid
+  controller's flush handshake reset, with 5.9 ns of routing. Registering the
+  bundle memory's output and giving the handshake a local reset register are
+  the planned fixes. Only the worst path of each clock is reported, so the
+  other failing paths are not known yet.
+* Routing the full device is slow: router1 took 1 h 53 min at 86% of the
+  LUT positions, and router2 let the overused wires grow again after about
+  ten iterations in every run (`runs/pnr-2`). Routing a saved placement in a
+  second nextpnr process does not keep the router or the order of the global
+  buffers, so every run places and routes in one process. nextpnr gives a
+  DCCA whose net has fabric loads one of eight primary lines, so only
+  `dsp_reset` is on the global network; the other domain resets are fabric
+  nets of up to 2,700 loads.
+* The design is over the requirements' size estimates: 64,475 LUT positions
+  against 47,600 (77% of the device), 172 EBR against 122 and 140
+  multipliers against 116 (`make pack` at commit 97301c1). The first
+  synthesis overflowed the device (85,233, 101%). Area changes since (the
+  shared estimate engines, EBR for tables and histories, a leaner FFT core,
+  comparisons with constants in LUTs) brought it down, and moved storage into
+  EBR and products into multipliers: the register block now uses 16 EBR and
+  each equalizer side 15, against 2 and 8 in the plan. The unit sections give
+  the breakdowns.
 * Out of context, against a target a third above the clock: the grid SRAM
   controller reaches 163 to 173 MHz in sram_clk against 205 (its real clock
   153.6 is met on four seeds), the capture side 143.5 MHz in dsp_clk against
@@ -170,12 +178,21 @@ Performance
 
 Verification
 
-* At the top level, the soft resets of capture A, SRAM B and the Ethernet
-  transmit side alone, and an outage that stops a transceiver clock, are not
-  covered. `domain_resets` (SRAM A, Ethernet receive, capture B and the
-  datapath, one at a time in mid-traffic) passed in a later `make top-full`
-  (Verification against the model, Top-level testbench). No four-state run
-  exists: Icarus 13 does not accept the testbench's device models.
+* The full-suite scenario `soft_resets` fails on one receiver fault: when a
+  capture A soft reset lands inside the slot's first pilot symbol after the
+  slot was tagged, the model gives a summary flagged cut short and lock lost
+  for beams 0 and 1, and the RTL sends none. The rest of the scenario (SRAM B
+  and Ethernet transmit resets, 180 frames) matches; `clock_stop` passes. It
+  is an expected failure in `scripts/run_top.py` (KNOWN). XCVR_STATUS "clock
+  good" reads 0 during a capture soft reset, because its counter resets with
+  the capture, and the receiver interface does not say so. No scenario causes
+  a core PLL lock loss, so the register-reset interrupt has been seen at
+  power-up only. No four-state run exists: Icarus 13 does not accept the
+  testbench's device models.
+* `cetara.stimulus check` assumes anchors exactly one slot apart, while the
+  RTL's anchors can be 15,361 samples apart and its NCO runs through the
+  extra sample. The top-level run now mixes up to the next anchor slot by
+  slot in that case; the model's own check still has the flaw.
 * The equalizer takes about 2,450 loop cycles per candidate and leaves 13 idle
   cycles between symbols, against the 1,716 and 12 first budgeted; the load is
   then 51% of a slot and the deadline holds. `test_loop_budget` in
@@ -203,6 +220,16 @@ Verification
 * The register map changed (IRQ_STATUS bit 5) while VERSION still reads
   0x0001_0000. The other strobe tests place the strobe 28.5 ns ahead, inside
   the in-place window but outside the nominal 32.6 to 40.7 ns.
+* The register block's parameter sets now sit in EBR. After a register
+  reset, entry 0 is rewritten while the lookups read it, so for about 100
+  cycles their answers are undefined in hardware (before any slot work
+  starts). That no lookup reads a row in the cycle it is written is checked
+  by a bench monitor in three scenarios, not proven. With EBR output delays
+  every longest register-block path starts at an EBR (seed 4 clears 163.84 MHz
+  by 0.4%).
+* The equalizer's buffer memory is marked `no_rw_check`, which rests on the
+  second pass never reading while the first pass writes; no assertion checks
+  it. The bench cannot catch a table ROM that synthesis turns into zeros.
 * The model's streams keep every slot boundary exactly 15,360 samples apart,
   while the receiver's anchors follow the transceiver clock, so over many
   slots with a large clock offset the anchors walk away from the terminals'
