@@ -15,7 +15,8 @@ module fft_block_ram #(
   // port A with its four byte enables in ADA[3:0] as the write enable, read
   // on port B, bits 17:0 on the A data pins and 35:18 on the B pins, word
   // addresses in bits 13:5. We instantiate it only to turn the output
-  // register on, which yosys does not do.
+  // register on, which yosys does not do. Bits 17:0 leave through port A's
+  // output register, so both modes must be set alike.
   logic [13:0] write_port, read_port;
 
   assign write_port = {write_address, 1'b0, {4{write_enable}}};
@@ -24,7 +25,7 @@ module fft_block_ram #(
   DP16KD #(
     .DATA_WIDTH_A(36),
     .DATA_WIDTH_B(36),
-    .REGMODE_A("OUTREG"),
+    .REGMODE_A(OUTPUT_REGISTER ? "OUTREG" : "NOREG"),
     .REGMODE_B(OUTPUT_REGISTER ? "OUTREG" : "NOREG"),
     .RESETMODE("SYNC"),
     .GSR("DISABLED")

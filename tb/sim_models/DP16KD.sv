@@ -165,6 +165,8 @@ module DP16KD #(
   initial begin
     if (!((DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)))
       $fatal(1, "DP16KD model: only 18/18 and 36/36 port widths are modelled");
+    if (DATA_WIDTH_A == 36 && REGMODE_A != REGMODE_B)
+      $fatal(1, "DP16KD model: at 36 bits the A pins follow REGMODE_A, so it must equal REGMODE_B");
   end
 
   logic [17:0] latch_a, latch_b, register_a, register_b;

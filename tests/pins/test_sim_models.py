@@ -76,3 +76,23 @@ def test_port_list_compiles(tmp_path):
     assert lint.returncode == 0, lint.stderr
     icarus = run([tool(IVERILOG), "-g2012", f"-I{include}", "-o", tmp_path / "ports.vvp", top])
     assert icarus.returncode == 0, icarus.stdout + icarus.stderr
+
+
+@pytest.mark.parametrize("mode_a, mode_b, refused", [("OUTREG", "NOREG", True), ("NOREG", "NOREG", False),
+                                                     ("OUTREG", "OUTREG", False)])
+def test_block_ram_model_refuses_mixed_output_modes(tmp_path, mode_a, mode_b, refused):
+    top = tmp_path / "ram_top.sv"
+    top.write_text("module ram_top;\n"
+                   f"  DP16KD #(.DATA_WIDTH_A(36), .DATA_WIDTH_B(36), .REGMODE_A(\"{mode_a}\"), "
+                   f".REGMODE_B(\"{mode_b}\")) ram ();\n"
+                   "  initial #1 $display(\"RAM PASS\");\nendmodule\n")
+    binary = tmp_path / "ram.vvp"
+    result = run([tool(IVERILOG), "-g2012", "-o", binary, REPO / "tb" / "sim_models" / "DP16KD.sv", top])
+    assert result.returncode == 0, result.stdout + result.stderr
+    vvp = shutil.which("vvp", path="/usr/local/bin") or pytest.fail("vvp not found")
+    simulation = run([vvp, "-n", binary])
+    if refused:
+        assert "must equal REGMODE_B" in simulation.stdout + simulation.stderr
+        assert "RAM PASS" not in simulation.stdout
+    else:
+        assert "RAM PASS" in simulation.stdout, simulation.stdout + simulation.stderr
