@@ -20,6 +20,13 @@ the pages and starts the search, so everything the search uses (values,
 floors, bundle, present pilots) belongs to one slot, as the hand-offs require
 for the bundle.
 
+The close decision (``start_search``) and the bundle register take the close
+inputs without a register of their own. This is safe for timing because the
+pilot transform drives every close output from a flip-flop, the bundle
+included (see the pilot transform's section on the bundle read). The only
+logic between them is the merge of the cut-short and lock-lost flags in the
+receiver side.
+
 The search first builds the phasor table of the slot from the bundle's
 ``offset_step``, ``drift_step`` and ``offset_bins``. It then takes the
 sequences in order 0 to 7 and scans every hypothesis at two cycles each. The

@@ -97,7 +97,10 @@ every bin.
 A close record follows the floor of the last frame of the slot, one cycle
 later, and also comes when no pilot of the slot was transformed. It carries
 the slot's own bundle and ``close_present``, in which bit ``p`` is set when
-pilot ``p`` was transformed. The combiner counts a pilot without its bit as
+pilot ``p`` was transformed. A close that is already due when it reaches the
+head of the close queue (a slot closed with the engine idle, or a close due
+together with the one ahead of it) waits until it has been at the head for
+two cycles, because its bundle takes three cycles to read. The combiner counts a pilot without its bit as
 zero. The bundle memory holds two slots per beam, so a new slot can open
 while the previous one is still being transformed.
 
@@ -221,8 +224,9 @@ the four slot bundles), 4 EBR and 2 multipliers.
 
 The four slot bundles now sit in five EBRs (512 x 36, four words used),
 written with the slot's first pilot bin and read with the head of the close
-queue. The read has no output register, so ``close_bundle`` leaves in the
-same cycle as before, straight from the EBR (about 4.3 ns clock to output).
+queue. The read was at first made without the output register, so
+``close_bundle`` came straight from the EBR (about 4.3 ns clock to output).
+The section on the bundle read below describes how it is registered now.
 Synthesis of the unit with its core (``synth_ecp5 -nowidelut``, as in ``make
 ooc-pilot_transform``) gave 2,899 LUT4, 931 CCU2C, 8 distributed RAMs, 5,787
 flip-flops and 19 DP16KD against 3,769, 938, 35, 6,519 and 9 before the
@@ -273,3 +277,65 @@ inside the engine (``current`` into ``x2``, 5.73 ns).
 
 The requirements estimate 4,000 LUTs, 10 EBR and 16 multipliers per side.
 The two extra multipliers form the floor's squares, one output a cycle.
+
+Bundle read
+~~~~~~~~~~~
+
+In a place and route of the whole receiver (nextpnr-ecp5 with router1) the
+slowest ``dsp_clk`` path started at a bundle EBR. Read without its output
+register, the EBR took 4.26 ns from the clock to ``close_bundle``. The route
+to the combiner and five LUT levels of the flag merge and the combiner's
+bundle load made 10.55 ns, or 94.75 MHz against 122.88 MHz.
+
+The bundle EBRs now run with both output registers on (``REGMODE_A`` and
+``REGMODE_B`` ``"OUTREG"``, 0.7 ns clock to output), and ``close_bundle`` is
+registered in the fabric together with ``close_valid``. The EBR outputs
+drive only these 175 flip-flops, with no LUT between them. The read address
+follows the head of the close queue, and a close leaves only after its entry
+has been at the head for two cycles (``head_age``), so the three-cycle read
+has finished when ``close_valid`` rises. A close of a complete slot waits
+at the head for more than a thousand cycles while its last frames pass
+through the core, so it still comes one cycle after the last floor. Only a
+close that is due as it reaches the head leaves two cycles later than
+before.
+
+``make ooc-pilot_transform`` (seed 1, ``clk`` at 163.84 MHz) gave the figures
+below on the RTL before and after the change. The unit's outputs are not
+timed out of context, so this run shows the cost and not the gain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - LUT positions (``TRELLIS_COMB``)
+     - 4,337
+     - 4,329
+   * - LUT4, CCU2C
+     - 2,425, 773
+     - 2,417, 773
+   * - Flip-flops
+     - 5,819
+     - 5,996
+   * - DP16KD, MULT18X18D
+     - 19, 18
+     - 19, 18
+   * - Fmax
+     - 174.6 MHz
+     - 169.7 MHz
+
+The worst path runs inside the engine in both runs (``current`` or
+``queue_read`` into ``x2``, 5.73 and 5.89 ns), and the Fmax difference is
+within what the seed alone moves. The 177 added flip-flops are the bundle
+register and the two bits of ``head_age``.
+
+The path itself was checked by placing and routing one side's transform,
+flag merge and both combiners together out of context (the same synthesis
+and nextpnr options, seed 1, 163.84 MHz). That stand-in top is not kept in
+the repository. Before the change its worst path was the one above (EBR
+``DOB16`` through five LUTs into the combiner's ``bundle``, 8.73 ns, 114.5
+MHz). After it the bundle EBRs feed only the new register, and the worst
+path runs inside the combiner (``bundle`` into the phasor table's operand
+enable, 7.30 ns, 136.9 MHz). The whole receiver has not been placed and
+routed again.

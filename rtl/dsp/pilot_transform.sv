@@ -261,8 +261,10 @@ module pilot_transform
     end
   end
 
-  // Bundles by beam and slot parity, in five EBRs read without the output
-  // register, so the close bundle leaves the cycle after its read address
+  // Bundles by beam and slot parity, in five EBRs with the output register on
+  // and a fabric register behind them, to keep the EBR out of the combiners'
+  // close paths. The read address follows the close queue's head, so a close
+  // must stand at the head for two cycles before it pops (head_age below).
   localparam int BUNDLE_BANKS = ($bits(slot_bundle_t) + 35) / 36;
 
   logic                       bundle_write;
@@ -278,7 +280,7 @@ module pilot_transform
   assign bundle_write_data = (36 * BUNDLE_BANKS)'(in_bundle);
 
   for (genvar bank = 0; bank < BUNDLE_BANKS; bank++) begin : g_bundle_bank
-    fft_block_ram #(.OUTPUT_REGISTER(1'b0)) bundle_memory (
+    fft_block_ram #(.OUTPUT_REGISTER(1'b1)) bundle_memory (
       .clk,
       .write_enable(bundle_write),
       .write_address({7'd0, bundle_write_slot}),
@@ -626,16 +628,26 @@ module pilot_transform
   end
 
   // close after the last floor of the frames started before it
-  assign close_pop = !close_empty && (frames_done == close_head.stamp);
+  logic [1:0] head_age;
+  logic       head_settled;
+
+  assign head_settled = head_age == 2'd2;
+  assign close_pop = !close_empty && head_settled && (frames_done == close_head.stamp);
+
+  always_ff @(posedge clk) begin
+    if (reset) head_age <= '0;
+    else if (close_empty || close_pop) head_age <= '0;
+    else if (!head_settled) head_age <= head_age + 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) close_valid <= 1'b0;
     else close_valid <= close_pop;
     close_beam <= close_head.beam;
     close_present <= close_head.present;
+    close_bundle <= slot_bundle_t'(bundle_read_data[$bits(slot_bundle_t)-1:0]);
   end
 
   assign bundle_read_slot = {close_head.beam, close_head.parity};
-  assign close_bundle = slot_bundle_t'(bundle_read_data[$bits(slot_bundle_t)-1:0]);
 
 endmodule
