@@ -105,6 +105,13 @@ the level is low. So the published count never runs ahead of the swept rows,
 holds its old value through an sram reset until the first close after it, and
 reads zero for up to four loop cycles after a loop reset.
 
+The publisher's registers take their reset from a register of their own, one
+cycle after ``sram_reset``, because the shared reset net is long in the placed
+receiver. The late cycle does no harm. The close engine stays idle for far
+longer than a cycle after a reset, and the last swept slot, which a jump
+loads, keeps its value over a reset. So a step or jump in the extra cycle at
+the start of a reset only publishes a slot whose rows were already swept.
+
 Reads
 -----
 
@@ -685,3 +692,48 @@ register in ``async_fifo`` and a second eligibility stage. The earlier states
 of the sequencer reached 105 to 153 MHz. What changed was that every decision
 now starts from registers (the write head and its flags, the picked request,
 the close plan in two cycles, the publisher's steps).
+
+Publisher reset
+~~~~~~~~~~~~~~~
+
+In the placed receiver (``make pnr``, router1) ``sram_clk`` reached
+107.5 MHz. Its worst path took 9.30 ns, of which 8.01 ns was routing. It ran
+from the ``sram_reset`` register of side A through 5.91 ns of routing and five
+LUT levels to ``publish_state[0]``, because the reset net reaches most of the
+unit and the publisher's next state used it as a logic input.
+
+The publisher's registers now reset from ``publish_reset``, a register of
+their own that copies ``sram_reset`` and drives nothing else. It is marked
+``keep``, and the synthesized receiver (``make synth``) still holds one such
+register per side. The cycle it adds is discussed under Writes and written
+bits. Out of context the old path never showed, since the reset is a port
+there, and ``make ooc-grid_sram_ctrl OOC_SEED=n`` gives results within the
+seed spread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - LUT positions
+   * - ``sram_clk`` before (MHz)
+     - 163.6
+     - 160.5
+     - 158.3
+     - 150.0
+     - 2,807
+   * - ``sram_clk`` after (MHz)
+     - 157.0
+     - 157.4
+     - 159.6
+     - 148.9
+     - 2,801
+
+The worst ``sram_clk`` path in all eight runs is the registered read
+eligibility or the write queue's next-slot flag (6.1 to 6.7 ns), not the
+publisher.
+The receiver has not yet been placed and routed with this change, so its
+effect on the 9.30 ns path is still to be measured.

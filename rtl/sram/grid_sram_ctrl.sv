@@ -695,20 +695,12 @@ module grid_sram_ctrl
     if (sram_reset) begin
       last_closed_valid <= '0;
       tag_valid <= '0;
-      published_valid <= '0;
-      tracking <= '0;
-      jump_needed <= '0;
       for (int b = 0; b < 2; b++) begin
         last_closed[b] <= '0;
         tag[b] <= '0;
         run_symbol[b] <= '0;
         run_count[b] <= '0;
         run_done[b] <= '0;
-        swept[b] <= '0;
-        publish_timer[b] <= '0;
-        publish_state[b] <= PUBLISH_DROP;
-        steps_added[b] <= '0;
-        steps_done[b] <= '0;
       end
       engine_busy <= 1'b0;
       engine_plan <= 1'b0;
@@ -795,7 +787,29 @@ module grid_sram_ctrl
         clear_address <= clear_address + 6'd1;
         if (clear_address == 6'd63) clearing <= 1'b0;
       end
+    end
+  end
 
+  // The publisher resets a cycle late from its own copy of sram_reset, which
+  // reaches most of the unit and was too slow for the publisher's next state.
+  // The copy is kept so that synthesis cannot merge it back. swept is not
+  // reset, so a jump in the late cycle still loads a slot that was swept.
+  (* keep *) logic publish_reset;
+
+  always_ff @(posedge sram_clk) publish_reset <= sram_reset;
+
+  always_ff @(posedge sram_clk) begin
+    if (publish_reset) begin
+      published_valid <= '0;
+      tracking <= '0;
+      jump_needed <= '0;
+      for (int b = 0; b < 2; b++) begin
+        publish_timer[b] <= '0;
+        publish_state[b] <= PUBLISH_DROP;
+        steps_added[b] <= '0;
+        steps_done[b] <= '0;
+      end
+    end else begin
       // The count steps by one while valid, once for every slot a normal
       // close moved on. Any other change first drops valid for eight cycles,
       // longer than the loop side needs to see it, then jumps and settles for
@@ -851,7 +865,7 @@ module grid_sram_ctrl
   always_ff @(posedge sram_clk) begin
     for (int b = 0; b < 2; b++) begin
       engine_finish[b] <= !sram_reset && engine_busy && engine_steps == 6'd1 && engine_beam == 1'(b);
-      publish_step[b] <= !sram_reset && publish_state[b] == PUBLISH_RUN && !jump_needed[b]
+      publish_step[b] <= !publish_reset && publish_state[b] == PUBLISH_RUN && !jump_needed[b]
                          && !engine_finish[b] && !publish_step[b] && steps_added[b] != steps_done[b];
     end
   end
