@@ -105,10 +105,12 @@ Open:
   removes the offset before the FFT (1.10 and 1.55 dB behind), which is the
   reading we hold the receiver to (`runs/perf-evm`).
 * Timing is not closed on the device. The whole receiver has been placed
-  and routed once (`runs/pnr-2`, commit 478d68b, 86% of the LUT positions,
-  no hold violation): dsp_clk reaches 94.75 of 122.88 MHz and sram_clk
-  107.5 of 153.6, while loop_clk, both Ethernet clocks and both capture
-  clocks pass. Later commits cut the design to 77% (`runs/pnr-3`).
+  and routed twice with no hold violation: at 86% of the LUT positions
+  (`runs/pnr-2`, commit 478d68b) and at 77% (`runs/pnr-3`, commit 97301c1,
+  seed 2). In the second run dsp_clk reaches 93.52 of 122.88 MHz and
+  sram_clk 109.18 of 153.6, while loop_clk (81.85 of 76.8), both Ethernet
+  clocks and both capture clocks pass. The fixes of the two worst paths
+  (commits ee7f771 and f4c1d47) have not been routed yet.
 * Four seeds of place and route, line coverage, the gate-level smoke test
   and the four-state run of the whole top level are not done yet. A
   bitstream was packed from the routed run but not tried on a board.
@@ -121,17 +123,20 @@ with its reason. Tests that fail stay in as strict expected failures.
 
 Device and timing
 
-* Timing is not met on the device. In the routed run (`runs/pnr-2`, commit
-  478d68b) dsp_clk reaches 94.75 MHz (target 122.88) and sram_clk 107.50
-  (153.6). The worst dsp_clk path runs from the pilot transform's slot bundle
-  EBR, whose output is not registered (4.26 ns clock to out), into the
-  combiner's close decision; the worst sram_clk path starts at the grid
-  controller's flush handshake reset, with 5.9 ns of routing. Registering the
-  bundle memory's output and giving the handshake a local reset register are
-  the planned fixes. Only the worst path of each clock is reported, so the
-  other failing paths are not known yet.
+* Timing is not met on the device. In the routed run of 97301c1
+  (`runs/pnr-3`) dsp_clk reaches 93.52 MHz (target 122.88) and sram_clk
+  109.18 (153.6). The worst dsp_clk path ran from the pilot transform's slot
+  bundle EBR, whose output was not registered (4.26 ns clock to out), into
+  the combiner's close decision; the worst sram_clk path starts at
+  `sram_reset`, with 5.6 ns of routing, into the grid controller's
+  publisher. Commits ee7f771 (bundle output register) and f4c1d47 (a local
+  reset register for the publisher) address them but are not routed yet. The
+  flag merge in `receiver_side` is the next step on the dsp_clk path, and the
+  loop_clk margin is small (its worst path starts at the fabric net
+  `loop_reset`). Only the worst path of each clock is reported, so the other
+  failing paths are not known, and only one seed of each netlist was routed.
 * Routing the full device is slow: router1 took 1 h 53 min at 86% of the
-  LUT positions, and router2 let the overused wires grow again after about
+  LUT positions and 1 h 31 min at 77%, and router2 let the overused wires grow again after about
   ten iterations in every run (`runs/pnr-2`). Routing a saved placement in a
   second nextpnr process does not keep the router or the order of the global
   buffers, so every run places and routes in one process. nextpnr gives a
@@ -230,6 +235,11 @@ Verification
 * The equalizer's buffer memory is marked `no_rw_check`, which rests on the
   second pass never reading while the first pass writes; no assertion checks
   it. The bench cannot catch a table ROM that synthesis turns into zeros.
+* The pilot transform's bench cannot catch a wrong settle time of the close
+  queue since its output register was added: in its three cases an old entry
+  left in the queue holds the same beam and slot parity as the new close. A
+  case where one beam completes a slot and the other is cut while the engine
+  is idle does catch it, but is not in the bench yet.
 * The model's streams keep every slot boundary exactly 15,360 samples apart,
   while the receiver's anchors follow the transceiver clock, so over many
   slots with a large clock offset the anchors walk away from the terminals'
