@@ -370,5 +370,9 @@ Findings
      - The first whole-design pack needed 101% of the LUT positions. One
        estimate engine per side for the equalizers, FFT tables, delays and
        bundle stores in EBR, one Doppler mixer per side and a one-hot link
-       select brought it to 85%. Timing on the device is not closed.
-     - ``make pack`` (in CI) and ``runs/pnr-1/record.md``
+       select brought it to 85%. A leaner FFT core, EBR for the register
+       block's sets and the equalizer's tables, and comparisons with
+       constants in LUTs brought it to 77%, and the design routes. Timing
+       on the device is not closed.
+     - ``make pack`` (in CI), ``runs/pnr-1/record.md`` and
+       ``runs/pnr-3/record.md``

@@ -346,6 +346,10 @@ The transceiver SPI masters run at a half period set in the register block and
 sample MISO one ``dsp_clk`` cycle before their own falling SCLK edge, which
 leaves the transceiver 2H - 1 cycles from the previous falling edge (24.4 ns
 at the smallest half period, 2 cycles) less the buffers and the board. No
-transceiver part is named, so this is not budgeted against a data sheet. The slot strobe and the PHY interrupt are asynchronous
-inputs and have no budget. No figure here has been measured on hardware, and the
-full design has not been placed and routed with this LPF.
+transceiver part is named, so this is not budgeted against a data sheet.
+
+The slot strobe and the PHY interrupt are asynchronous inputs and have no
+budget. No figure here has been measured on hardware. The full design has
+been placed and routed with this LPF (``runs/pnr-3``), but nextpnr takes the
+clock network as ideal, so the I/O figures above still rest on the assumed
+insertion delays.
