@@ -54,12 +54,13 @@ Targets outside CI:
 
 ## Status
 
-The status is that of commit 97301c1 unless a line names another run.
-`bash .ci/run` passed in a fresh clone of 97301c1 in 11 min 1 s on the build
-machine (lint; model, pin and flow tests; the unit benches with 2 listed
-expected failures; 9 top-level CI scenarios; synthesis and pack at 64,475 LUT
-positions, 77% of the device; the planted-bug check). Each figure below names
-the run that made it, and each run record names its commit.
+The status is that of commit 3eaeff1 unless a line names another run (later
+commits change documents only). `bash .ci/run` passed in a fresh clone of
+3eaeff1 in 11 min 57 s on the build machine (lint; model, pin and flow
+tests; the unit benches with 2 listed expected failures; the 9 top-level CI
+scenarios; synthesis and pack at 64,592 LUT positions, 77% of the device,
+with 172 EBR and 140 multipliers; the planted-bug check). Each figure below
+names the run that made it, and each run record names its commit.
 
 Met:
 
@@ -143,9 +144,10 @@ Device and timing
   DCCA whose net has fabric loads one of eight primary lines, so only
   `dsp_reset` is on the global network; the other domain resets are fabric
   nets of up to 2,700 loads.
-* The design is over the requirements' size estimates: 64,475 LUT positions
+* The design is over the requirements' size estimates: 64,592 LUT positions
   against 47,600 (77% of the device), 172 EBR against 122 and 140
-  multipliers against 116 (`make pack` at commit 97301c1). The first
+  multipliers against 116 (`make pack` at commit 3eaeff1; 64,475 at
+  97301c1, the netlist of `runs/pnr-3`). The first
   synthesis overflowed the device (85,233, 101%). Area changes since (the
   shared estimate engines, EBR for tables and histories, a leaner FFT core,
   comparisons with constants in LUTs) brought it down, and moved storage into
