@@ -91,12 +91,14 @@ Met:
   parameter changes on consecutive slots, SRAM bit flips in every position,
   a loop reset in mid-burst, strobe faults, a link down and the register map
   (`make top-ci`).
-* The full-length run (`runs/top-full`, 22 slots, every beam with eight
-  candidates) matches the model in all 792 frames, carries 405.5 Mb/s of LLRs
-  and sends the slot's last frame at most 390.5 us after the slot ends,
-  against the 2 ms deadline. Equalizer occupancy is 54% a beam and pilot
-  transform occupancy 80% a side. Lock loss and relock of one transceiver
-  while the other runs passes too.
+* The full-length run (`runs/top-full`, commit 104c4b6, 22 slots, every
+  beam with eight candidates) matches the model in all 792 frames, carries
+  405.5 Mb/s of LLRs and sends the slot's last frame at most 390.7 us after
+  the slot ends, against the 2 ms deadline. Equalizer occupancy is 53 to 54%
+  a beam and pilot transform occupancy 80% a side. In the same full suite,
+  lock loss and relock of one transceiver, a transceiver clock stop, the
+  domain resets and a throttled link pass; the soft-reset scenario is the
+  listed expected failure below.
 
 Open:
 
