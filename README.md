@@ -139,8 +139,8 @@ Device and timing
   `loop_reset`). Only the worst path of each clock is reported, so the other
   failing paths are not known, and only one seed of each netlist was routed.
 * Routing the full device is slow: router1 took 1 h 53 min at 86% of the
-  LUT positions and 1 h 31 min at 77%, and router2 let the overused wires grow again after about
-  ten iterations in every run (`runs/pnr-2`). Routing a saved placement in a
+  LUT positions and 1 h 31 min at 77%, and router2 let the overused wires
+  grow again after about ten iterations in every run (`runs/pnr-2`). Routing a saved placement in a
   second nextpnr process does not keep the router or the order of the global
   buffers, so every run places and routes in one process. nextpnr gives a
   DCCA whose net has fabric loads one of eight primary lines, so only
@@ -157,8 +157,10 @@ Device and timing
   each equalizer side 15, against 2 and 8 in the plan. The unit sections give
   the breakdowns.
 * Out of context, against a target a third above the clock: the grid SRAM
-  controller reaches 163 to 173 MHz in sram_clk against 205 (its real clock
-  153.6 is met on four seeds), the capture side 143.5 MHz in dsp_clk against
+  controller reaches 148.9 to 159.6 MHz in sram_clk against 204.8 on seeds 1
+  to 4 (`make ooc-grid_sram_ctrl`, commit f4c1d47; 150.0 to 163.6 before it),
+  so seed 4 misses even the real 153.6 MHz, on the read eligibility and the
+  write queue's next-slot flag; the capture side 143.5 MHz in dsp_clk against
   164, and the framer 160.1 MHz in eth_tx_clk against 167
   (`make ooc-eth_unit`, seed 1). The figures are in the unit
   sections and `runs/ooc` (its table predates the area changes).
