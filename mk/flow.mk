@@ -13,12 +13,17 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 # of the carry chains and their feed cells (Implementation flow, Synthesis)
 SYNTH_OPTIONS ?= -nowidelut -cmp2softlogic
 
+# Each registered reset copy (reset_fanout) is kept, because opt_merge would
+# otherwise fold the copies back into one die-wide net
+KEEP_RESET_COPIES := setattr -set keep 1 w:*reset_copy* %ci1:+\$$dff[Q] c:* %i
+
 synth: $(FLOW_BUILD)/cetara.json
 
 $(FLOW_BUILD)/cetara.json: $(RTL) $(wildcard rtl/*/*.svh) tb/sim_models/DP16KD.sv mk/flow.mk
 	mkdir -p $(FLOW_BUILD)
 	yosys -q -l $(FLOW_BUILD)/synth.log -p "read_slang -v $(FLOW_CELLS) -v tb/sim_models/DP16KD.sv -Irtl/top \
 	  $(RTL) --top $(TOP); \
+	  proc; $(KEEP_RESET_COPIES); \
 	  synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -json $(FLOW_BUILD)/cetara.tmp.json; \
 	  tee -q -o $(FLOW_BUILD)/cetara.stat stat"
 	mv $(FLOW_BUILD)/cetara.tmp.json $@

@@ -35,6 +35,7 @@ $(addprefix ooc-,$(OOC_UNITS)): ooc-%:
 	yosys -q -l $(OOC_BUILD)/$*/synth.log -p "read_slang -v $(FLOW_CELLS) -v tb/sim_models/DP16KD.sv -Irtl/top \
 	  $(RTL) --top $*; \
 	  hierarchy -top $*; techmap -autoproc -map scripts/ooc_io_map.v; proc; tribuf -formal; \
+	  $(KEEP_RESET_COPIES); \
 	  synth_ecp5 $(SYNTH_OPTIONS) -top $* -json $(OOC_BUILD)/$*/$*.json; \
 	  tee -q -o $(OOC_BUILD)/$*/$*.stat stat"
 	OOC_CLOCKS="$(OOC_CLOCKS_$*)" $(NEXTPNR) --out-of-context --pre-pack scripts/ooc_clocks.py \

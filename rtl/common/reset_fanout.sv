@@ -1,0 +1,18 @@
+// Registered copies of a domain reset, one per group of loads
+module reset_fanout #(
+  parameter int COPIES = 1
+) (
+  input  logic               clk,
+  input  logic               reset_in,
+  output logic [COPIES-1:0]  reset_out
+);
+
+  // The flow marks every flop named reset_copy as keep, because synthesis
+  // would otherwise merge the copies back into one net across the die.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : reset_copy
+    logic held;
+    always_ff @(posedge clk) held <= reset_in;
+    assign reset_out[copy] = held;
+  end
+
+endmodule
