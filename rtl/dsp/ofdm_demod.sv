@@ -54,6 +54,16 @@ module ofdm_demod
 );
 
   // ---------------------------------------------------------------------------
+  // reset copies: beam buffers, FFT, scheduling and slot records
+
+  logic [3:0] resets;
+  logic       control_reset;
+
+  reset_fanout #(.COPIES(4)) reset_tree (.clk, .reset_in(reset), .reset_out(resets));
+
+  assign control_reset = resets[3];
+
+  // ---------------------------------------------------------------------------
   // beam buffers
 
   logic [1:0]        slot_start, slot_end, slot_parity, end_parity, end_missing, end_abort;
@@ -69,7 +79,7 @@ module ofdm_demod
   for (genvar b = 0; b < 2; b++) begin : g_beam
     ofdm_demod_buffer buffer (
       .clk,
-      .reset,
+      .reset(resets[b]),
       .in_valid(in_valid[b]),
       .in_first(in_first[b]),
       .in_abort(in_abort[b]),
@@ -139,7 +149,7 @@ module ofdm_demod
   tag_t tag_delay [READ_LATENCY];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       feeding <= 1'b0;
       feed_count <= '0;
       turn <= 1'b0;
@@ -166,7 +176,7 @@ module ofdm_demod
   logic signed [13:0] fft_in_re, fft_in_im;
 
   always_ff @(posedge clk) begin
-    if (reset) fft_in_valid <= 1'b0;
+    if (control_reset) fft_in_valid <= 1'b0;
     else fft_in_valid <= |read_valid;
     fft_in_first <= |read_first;
     fft_in_re <= read_valid[1] ? read_i[1] : read_i[0];
@@ -186,7 +196,7 @@ module ofdm_demod
     .TAG_WIDTH($bits(tag_t))
   ) fft (
     .clk,
-    .reset,
+    .reset(resets[2]),
     .in_valid(fft_in_valid),
     .in_first(fft_in_first),
     .in_re(fft_in_re),
@@ -215,7 +225,7 @@ module ofdm_demod
   logic signed [13:0] bin_i, bin_q;
 
   always_ff @(posedge clk) begin
-    if (reset) bin_valid <= 1'b0;
+    if (control_reset) bin_valid <= 1'b0;
     else bin_valid <= fft_out_valid && (fft_out_index < 10'd288 || fft_out_index >= 10'd736);
     bin_first <= fft_out_index == 10'd0;
     bin_last <= fft_out_last;
@@ -279,7 +289,7 @@ module ofdm_demod
                          && !(request[B] && request_parity[B] == P);
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (control_reset) begin
         record_inflight[r] <= '0;
         record_ended[r] <= 1'b0;
         record_overrun[r] <= 1'b0;
@@ -345,7 +355,7 @@ module ofdm_demod
   end
 
   always_ff @(posedge clk) begin
-    if (reset) bundle_pending <= 1'b0;
+    if (control_reset) bundle_pending <= 1'b0;
     else if (slot_start[0]) bundle_pending <= bundle_pending || slot_start[1];
     else bundle_pending <= 1'b0;
     if (slot_start[1]) pending_parity <= slot_parity[1];
@@ -376,7 +386,7 @@ module ofdm_demod
   assign element_dropped = data_valid && !data_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       pilot_valid <= 1'b0;
       pilot_bundle_valid <= 1'b0;
       data_valid <= 1'b0;
@@ -402,7 +412,7 @@ module ofdm_demod
   logic [3:0] port_index;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       port_last <= 1'b0;
       frame_dropped <= 1'b0;
       frame_done <= 1'b0;
@@ -446,7 +456,7 @@ module ofdm_demod
   assign {close_beam, close_slot_count, close_written, close_flags, close_samples} = close_queue[close_read[1:0]];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       close_write <= '0;
       close_read <= '0;
     end else begin
@@ -460,7 +470,7 @@ module ofdm_demod
   // counters
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       dropped_elements <= '0;
       overruns <= '0;
     end else begin

@@ -47,6 +47,18 @@ module pilot_transform
   localparam int QUEUE_DEPTH = 8;
 
   // ---------------------------------------------------------------------------
+  // reset copies: input and pages, engine, inverse FFT, results and closes
+
+  logic [3:0] resets;
+  logic       input_reset, engine_reset, result_reset;
+
+  reset_fanout #(.COPIES(4)) reset_tree (.clk, .reset_in(reset), .reset_out(resets));
+
+  assign input_reset = resets[0];
+  assign engine_reset = resets[1];
+  assign result_reset = resets[3];
+
+  // ---------------------------------------------------------------------------
   // input register
 
   logic               in_valid, in_beam, in_bundle_valid;
@@ -56,7 +68,7 @@ module pilot_transform
   slot_bundle_t       in_bundle;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (input_reset) begin
       in_valid <= 1'b0;
       in_bundle_valid <= 1'b0;
     end else begin
@@ -125,7 +137,7 @@ module pilot_transform
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (input_reset) begin
       queue_write <= '0;
       queue_read <= '0;
     end else begin
@@ -166,7 +178,7 @@ module pilot_transform
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (input_reset) begin
       open <= '0;
       parity <= '0;
       filling <= '0;
@@ -300,7 +312,7 @@ module pilot_transform
   logic [27:0] read_data, read_data_q;
 
   always_ff @(posedge clk) begin
-    if (reset) write_enable <= 1'b0;
+    if (input_reset) write_enable <= 1'b0;
     else write_enable <= accept;
     write_address <= {accept_page, 9'd0} + {3'd0, accept_page, 6'd0} + {1'b0, in_subcarrier};
     write_data <= in_data;
@@ -367,7 +379,7 @@ module pilot_transform
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (engine_reset) begin
       close_write <= '0;
       close_read <= '0;
       close_overrun <= 1'b0;
@@ -385,7 +397,7 @@ module pilot_transform
   assign pop = take;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (engine_reset) begin
       active <= 1'b0;
       current <= '0;
       frame_sequence <= '0;
@@ -469,7 +481,7 @@ module pilot_transform
   logic [5:0]            feed_tag_d [FEED_DELAY];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (engine_reset) begin
       feed_valid_d <= '0;
     end else begin
       feed_valid_d <= {feed_valid_d[FEED_DELAY-2:0], active};
@@ -493,7 +505,7 @@ module pilot_transform
   logic signed [14:0] fft_in_re, fft_in_im;
 
   always_ff @(posedge clk) begin
-    if (reset) fft_in_valid <= 1'b0;
+    if (engine_reset) fft_in_valid <= 1'b0;
     else fft_in_valid <= feed_valid_d[FEED_DELAY-1];
     fft_in_first <= feed_first_d[FEED_DELAY-1];
     fft_in_tag <= feed_tag_d[FEED_DELAY-1];
@@ -527,7 +539,8 @@ module pilot_transform
     .INPUT_WIDTH(15),
     .TAG_WIDTH(6)
   ) ifft (
-    .clk, .reset,
+    .clk,
+    .reset(resets[2]),
     .in_valid(fft_in_valid),
     .in_first(fft_in_first),
     .in_re(fft_in_re),
@@ -550,7 +563,7 @@ module pilot_transform
   logic [5:0]                      result_tag;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (result_reset) begin
       result_valid <= 1'b0;
       result_last <= 1'b0;
     end else begin
@@ -565,7 +578,7 @@ module pilot_transform
   end
 
   always_ff @(posedge clk) begin
-    if (reset) value_valid <= 1'b0;
+    if (result_reset) value_valid <= 1'b0;
     else value_valid <= result_valid && result_kept;
     {value_beam, value_sequence, value_pilot} <= result_tag;
     value_bin <= result_bin;
@@ -594,7 +607,7 @@ module pilot_transform
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (result_reset) begin
       sum_valid <= '0;
       sum_last <= '0;
       sum_first <= 1'b1;
@@ -614,7 +627,7 @@ module pilot_transform
   logic [4:0] frames_done;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (result_reset) begin
       floor_valid <= 1'b0;
       frames_done <= '0;
     end else begin
@@ -635,13 +648,13 @@ module pilot_transform
   assign close_pop = !close_empty && head_settled && (frames_done == close_head.stamp);
 
   always_ff @(posedge clk) begin
-    if (reset) head_age <= '0;
+    if (result_reset) head_age <= '0;
     else if (close_empty || close_pop) head_age <= '0;
     else if (!head_settled) head_age <= head_age + 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (reset) close_valid <= 1'b0;
+    if (result_reset) close_valid <= 1'b0;
     else close_valid <= close_pop;
     close_beam <= close_head.beam;
     close_present <= close_head.present;

@@ -26,7 +26,7 @@ UNIT = "demodulator"
 BUILD = dsp_bench.BUILD / UNIT
 CASES = REPO / "tests" / "cases" / "unit" / UNIT
 BENCH_FILES = ["tb/unit/demodulator/ofdm_demod_tb.sv"]
-PATTERNS = ["rtl/dsp/fft*.sv", "rtl/dsp/ofdm_demod*.sv"]
+PATTERNS = ["rtl/common/reset_fanout.sv", "rtl/dsp/fft*.sv", "rtl/dsp/ofdm_demod*.sv"]
 PILOT_SYMBOLS = (2, 7, 11)
 DATA_SYMBOLS = (0, 1, 3, 4, 5, 6, 8, 9, 10, 12, 13)
 

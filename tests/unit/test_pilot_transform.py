@@ -25,7 +25,7 @@ UNIT = "pilot_transform"
 BUILD = dsp_bench.BUILD / UNIT
 CASES = REPO / "tests" / "cases" / "unit" / UNIT
 BENCH_FILES = ["tb/unit/pilot_transform/pilot_transform_tb.sv"]
-PATTERNS = ["rtl/dsp/fft*.sv", "rtl/dsp/combiner_multiplier.sv", "rtl/dsp/pilot_transform.sv"]
+PATTERNS = ["rtl/common/reset_fanout.sv", "rtl/dsp/fft*.sv", "rtl/dsp/combiner_multiplier.sv", "rtl/dsp/pilot_transform.sv"]
 TIMEOUT = 32768
 
 # kept delay bins in the order the core sends them, and their output positions

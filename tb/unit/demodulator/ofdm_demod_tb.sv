@@ -45,6 +45,10 @@ module ofdm_demod_tb;
 
   ofdm_demod dut (.*);
 
+  // The unit registers its reset at its boundary, so its logic is in reset one
+  // edge after the port. The log gives the edges at which the logic is reset.
+  logic unit_reset = 1'b1;
+
   int edge_count = 0;
   int log;
   int data_offers = 0, close_offers = 0;
@@ -55,7 +59,8 @@ module ofdm_demod_tb;
   // Outputs as the next registers take them
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
-    if (reset) $fdisplay(log, "R %0d", edge_count);
+    unit_reset <= reset;
+    if (unit_reset) $fdisplay(log, "R %0d", edge_count);
     for (int b = 0; b < 2; b++) begin
       if (in_valid[b] && in_first[b]) $fdisplay(log, "I %0d %0d F", edge_count, b);
       if (in_abort[b]) $fdisplay(log, "I %0d %0d A", edge_count, b);

@@ -33,13 +33,18 @@ module pilot_transform_tb;
 
   pilot_transform dut (.*);
 
+  // The unit registers its reset at its boundary, so its logic is in reset one
+  // edge after the port. The log gives the edges at which the logic is reset.
+  logic unit_reset = 1'b1;
+
   int edge_count = 0;
   int log;
 
   // Inputs as the unit samples them, outputs as the next registers take them
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
-    if (reset) $fdisplay(log, "R %0d", edge_count);
+    unit_reset <= reset;
+    if (unit_reset) $fdisplay(log, "R %0d", edge_count);
     if (bin_valid) $fdisplay(log, "I %0d %0d %0d %0d", edge_count, bin_beam, bin_pilot, bundle_valid);
     if (value_valid)
       $fdisplay(log, "V %0d %0d %0d %0d %0d %0d %0d", edge_count, value_beam, value_sequence, value_pilot,
@@ -55,7 +60,8 @@ module pilot_transform_tb;
     end
   end
 
-  // A reset is released at the first edge of the next command
+  // A reset is released at the first edge of the next command, whose inputs
+  // wait one more edge until the unit's own reset register has let go
   logic release_pending = 1'b0;
 
   task automatic step();
@@ -63,6 +69,7 @@ module pilot_transform_tb;
     if (release_pending) begin
       reset <= 1'b0;
       release_pending = 1'b0;
+      @(posedge clk);
     end
     bin_valid <= 1'b0;
     bundle_valid <= 1'b0;
