@@ -44,13 +44,9 @@ module fft_delay #(
 
     // the write address is the read address of the cycle before, so one counter serves both
     always_ff @(posedge clk) begin
-      if (reset) begin
-        write_address <= '0;
-        read_address <= ADDRESS_WIDTH'(1);
-      end else begin
-        write_address <= read_address;
-        read_address <= (read_address == ADDRESS_WIDTH'(WORDS - 1)) ? '0 : read_address + 1'b1;
-      end
+      if (reset) read_address <= ADDRESS_WIDTH'(1);
+      else read_address <= (read_address == ADDRESS_WIDTH'(WORDS - 1)) ? '0 : read_address + 1'b1;
+      write_address <= read_address;
     end
 
     if (DEPTH < BLOCK_RAM_DEPTH) begin : g_lut

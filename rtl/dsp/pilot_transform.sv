@@ -399,13 +399,10 @@ module pilot_transform
   always_ff @(posedge clk) begin
     if (engine_reset) begin
       active <= 1'b0;
-      current <= '0;
       frame_sequence <= '0;
       position <= '0;
-      page_base <= '0;
       frames_started <= '0;
       close_push <= 1'b0;
-      close_push_entry <= '0;
     end else begin
       close_push <= 1'b0;
 
@@ -417,24 +414,29 @@ module pilot_transform
 
       if (page_end) begin
         active <= 1'b0;
-        if (current.close_after) begin
-          close_push <= 1'b1;
-          close_push_entry <= {current.beam, current.present, current.parity, frames_started};
-        end
+        if (current.close_after) close_push <= 1'b1;
       end
 
       if (take) begin
         if (head.close_only) begin
           close_push <= 1'b1;
-          close_push_entry <= {head.beam, head.present, head.parity, frames_started};
         end else begin
           active <= 1'b1;
-          current <= head;
           frame_sequence <= '0;
           position <= '0;
-          page_base <= {head.page, 9'd0} + {3'd0, head.page, 6'd0};
         end
       end
+    end
+  end
+
+  // current page and close entry
+  always_ff @(posedge clk) begin
+    if (page_end && current.close_after)
+      close_push_entry <= {current.beam, current.present, current.parity, frames_started};
+    if (take && head.close_only) close_push_entry <= {head.beam, head.present, head.parity, frames_started};
+    if (take && !head.close_only) begin
+      current <= head;
+      page_base <= {head.page, 9'd0} + {3'd0, head.page, 6'd0};
     end
   end
 
@@ -611,15 +613,12 @@ module pilot_transform
       sum_valid <= '0;
       sum_last <= '0;
       sum_first <= 1'b1;
-      power_sum <= '0;
     end else begin
       sum_valid <= {sum_valid[1:0], result_valid};
       sum_last <= {sum_last[2:0], result_last};
-      if (sum_valid[2]) begin
-        power_sum <= (sum_first ? 48'd0 : power_sum) + 48'(power);
-        sum_first <= sum_last[2];
-      end
+      if (sum_valid[2]) sum_first <= sum_last[2];
     end
+    if (sum_valid[2]) power_sum <= (sum_first ? 48'd0 : power_sum) + 48'(power);
     sum_tag[0] <= result_tag;
     for (int i = 1; i < 4; i++) sum_tag[i] <= sum_tag[i-1];
   end
