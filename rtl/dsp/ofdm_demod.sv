@@ -210,6 +210,23 @@ module ofdm_demod
     .out_tag(fft_out_tag)
   );
 
+  // The core's outputs take one more register, which gives the slot bundle
+  // read below the cycle for its fabric register
+  logic               core_valid, core_last;
+  logic [9:0]         core_index;
+  logic signed [17:0] core_re, core_im;
+  tag_t               core_tag;
+
+  always_ff @(posedge clk) begin
+    if (control_reset) core_valid <= 1'b0;
+    else core_valid <= fft_out_valid;
+    core_last <= fft_out_last;
+    core_index <= fft_out_index;
+    core_re <= fft_out_re;
+    core_im <= fft_out_im;
+    core_tag <= fft_out_tag;
+  end
+
   // ---------------------------------------------------------------------------
   // occupied bins: k = 0..287 is m = k + 288, k = 736..1023 is m = k - 736
 
@@ -226,22 +243,22 @@ module ofdm_demod
 
   always_ff @(posedge clk) begin
     if (control_reset) bin_valid <= 1'b0;
-    else bin_valid <= fft_out_valid && (fft_out_index < 10'd288 || fft_out_index >= 10'd736);
-    bin_first <= fft_out_index == 10'd0;
-    bin_last <= fft_out_last;
-    bin_subcarrier <= (fft_out_index < 10'd288) ? fft_out_index + 10'd288 : fft_out_index - 10'd736;
-    bin_i <= saturate(fft_out_re);
-    bin_q <= saturate(fft_out_im);
-    bin_beam <= fft_out_tag.beam;
-    bin_parity <= fft_out_tag.parity;
-    case (fft_out_tag.symbol)
+    else bin_valid <= core_valid && (core_index < 10'd288 || core_index >= 10'd736);
+    bin_first <= core_index == 10'd0;
+    bin_last <= core_last;
+    bin_subcarrier <= (core_index < 10'd288) ? core_index + 10'd288 : core_index - 10'd736;
+    bin_i <= saturate(core_re);
+    bin_q <= saturate(core_im);
+    bin_beam <= core_tag.beam;
+    bin_parity <= core_tag.parity;
+    case (core_tag.symbol)
       4'd2: {bin_pilot, bin_pilot_index, bin_data_index} <= {1'b1, 2'd0, 4'd0};
       4'd7: {bin_pilot, bin_pilot_index, bin_data_index} <= {1'b1, 2'd1, 4'd0};
       4'd11: {bin_pilot, bin_pilot_index, bin_data_index} <= {1'b1, 2'd2, 4'd0};
       default: begin
         bin_pilot <= 1'b0;
         bin_pilot_index <= 2'd0;
-        bin_data_index <= data_index(fft_out_tag.symbol);
+        bin_data_index <= data_index(core_tag.symbol);
       end
     endcase
   end
@@ -372,11 +389,11 @@ module ofdm_demod
     );
   end
 
-  // the read takes two cycles, so the bundle of a bin is at the ports with it
-  slot_bundle_t read_bundle;
-  assign read_bundle = slot_bundle_t'(bundle_read_data[$bits(slot_bundle_t)-1:0]);
-  assign pilot_bundle = read_bundle;
-  assign data_slot_count = read_bundle.slot_count;
+  // The read takes two cycles and the fabric register a third, so the bundle
+  // of a bin is at the ports with it
+  always_ff @(posedge clk) pilot_bundle <= slot_bundle_t'(bundle_read_data[$bits(slot_bundle_t)-1:0]);
+
+  assign data_slot_count = pilot_bundle.slot_count;
 
   // ---------------------------------------------------------------------------
   // pilot and data ports
@@ -445,25 +462,34 @@ module ofdm_demod
   } close_t;
 
   close_t     close_queue [4];
-  close_t     close_entry;
-  logic [2:0] close_write, close_read;
+  close_t     close_entry, close_head;
+  logic [2:0] close_write, close_read, close_write_next, close_read_next;
 
   assign close_entry = {close_pick[1], record_slot_count[close_pick], record_written[close_pick],
                         record_flags[close_pick], record_samples[close_pick]};
 
   assign close_full = (close_write[1:0] == close_read[1:0]) && (close_write[2] != close_read[2]);
-  assign close_valid = close_write != close_read;
-  assign {close_beam, close_slot_count, close_written, close_flags, close_samples} = close_queue[close_read[1:0]];
+  assign close_write_next = close_write + 3'(close_push);
+  assign close_read_next = close_read + 3'(close_valid && close_ready);
+
+  // The head is registered from the pointers' next values, so the ports show
+  // exactly what a combinational read of the queue would. An entry pushed
+  // into an empty queue goes straight to the head.
+  assign close_head = (close_push && close_write[1:0] == close_read_next[1:0]) ? close_entry
+                      : close_queue[close_read_next[1:0]];
 
   always_ff @(posedge clk) begin
     if (control_reset) begin
       close_write <= '0;
       close_read <= '0;
+      close_valid <= 1'b0;
     end else begin
-      if (close_push) close_write <= close_write + 1'b1;
-      if (close_valid && close_ready) close_read <= close_read + 1'b1;
+      close_write <= close_write_next;
+      close_read <= close_read_next;
+      close_valid <= close_write_next != close_read_next;
     end
     if (close_push) close_queue[close_write[1:0]] <= close_entry;
+    {close_beam, close_slot_count, close_written, close_flags, close_samples} <= close_head;
   end
 
   // ---------------------------------------------------------------------------

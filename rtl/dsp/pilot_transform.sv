@@ -303,13 +303,18 @@ module pilot_transform
   end
 
   // ---------------------------------------------------------------------------
-  // pilot buffer: page p, subcarrier m at 576 p + m
+  // pilot buffer: page p, subcarrier m at 576 p + m, in four banks of 512 words
 
   logic        write_enable;
   logic [10:0] write_address;
   logic [27:0] write_data;
   logic [10:0] read_address;
-  logic [27:0] read_data, read_data_q;
+  logic [1:0]  read_bank [2];
+  // the top eight bits of a bank word are not written
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] bank_data [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [27:0] read_data_q;
 
   always_ff @(posedge clk) begin
     if (input_reset) write_enable <= 1'b0;
@@ -318,20 +323,21 @@ module pilot_transform
     write_data <= in_data;
   end
 
-  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
-    logic [6:0] pilot_memory [2048];
-
-    always_ff @(posedge clk) begin
-      if (write_enable) pilot_memory[write_address] <= write_data[7 * slice +: 7];
-    end
-
-    always_ff @(posedge clk) begin
-      read_data[7 * slice +: 7] <= pilot_memory[read_address];
-    end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    fft_block_ram pilot_memory (
+      .clk,
+      .write_enable(write_enable && write_address[10:9] == 2'(bank)),
+      .write_address(write_address[8:0]),
+      .write_data({8'd0, write_data}),
+      .read_address(read_address[8:0]),
+      .read_data(bank_data[bank])
+    );
   end
 
   always_ff @(posedge clk) begin
-    read_data_q <= read_data;
+    read_bank[0] <= read_address[10:9];
+    read_bank[1] <= read_bank[0];
+    read_data_q <= bank_data[read_bank[1]][27:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -371,7 +377,6 @@ module pilot_transform
 
   assign close_empty = (close_write == close_read);
   assign close_full = (close_write[1:0] == close_read[1:0]) && (close_write[2] != close_read[2]);
-  assign overrun = input_overrun || close_overrun;
   assign close_head = close_queue[close_read[1:0]];
 
   always_ff @(posedge clk) begin
@@ -383,10 +388,12 @@ module pilot_transform
       close_write <= '0;
       close_read <= '0;
       close_overrun <= 1'b0;
+      overrun <= 1'b0;
     end else begin
       if (close_push && !close_full) close_write <= close_write + 1'b1;
       if (close_pop) close_read <= close_read + 1'b1;
       close_overrun <= close_push && close_full;
+      overrun <= input_overrun || close_overrun;
     end
   end
 
@@ -445,7 +452,8 @@ module pilot_transform
   logic [9:0] subcarrier;
   assign occupied = (position < 10'd288) || (position >= 10'd736);
   assign subcarrier = (position < 10'd288) ? position + 10'd288 : position - 10'd736;
-  assign read_address = page_base + {1'b0, subcarrier};
+
+  always_ff @(posedge clk) read_address <= page_base + {1'b0, subcarrier};
 
   // Gold generators, two steps per occupied bin and loaded at the start of each half
   logic [30:0] x1, x2;
@@ -477,7 +485,7 @@ module pilot_transform
   end
 
   // despread: multiply by (-j)**q, a swap and sign change with one bit of growth
-  localparam int FEED_DELAY = 2;
+  localparam int FEED_DELAY = 4;
   logic [FEED_DELAY-1:0] feed_valid_d, feed_first_d, feed_occupied_d;
   logic [1:0]            feed_turns_d [FEED_DELAY];
   logic [5:0]            feed_tag_d [FEED_DELAY];
