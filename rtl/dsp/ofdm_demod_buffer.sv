@@ -156,12 +156,25 @@ module ofdm_demod_buffer (
     else if (reading) read_pointer <= (read_pointer == 11'(WORDS - 1)) ? '0 : read_pointer + 1'b1;
   end
 
+  // The write port is registered, because the store decision comes from the
+  // slot counters and an EBR's write enable needs a long setup. A window's last
+  // word is then written in the cycle its request rises, well before it is read.
+  logic [2:0]  bank_write;
+  logic [8:0]  bank_address;
+  logic [27:0] bank_word;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 3; b++) bank_write[b] <= store && write_pointer[10:9] == 2'(b);
+    bank_address <= write_pointer[8:0];
+    bank_word <= {in_i, in_q};
+  end
+
   for (genvar b = 0; b < 3; b++) begin : g_bank
     fft_block_ram memory (
       .clk,
-      .write_enable(store && write_pointer[10:9] == 2'(b)),
-      .write_address(write_pointer[8:0]),
-      .write_data({8'd0, in_i, in_q}),
+      .write_enable(bank_write[b]),
+      .write_address(bank_address),
+      .write_data({8'd0, bank_word}),
       .read_address(read_pointer[8:0]),
       .read_data(bank_data[b])
     );

@@ -354,7 +354,12 @@ module pilot_transform
   logic [4:0] frames_started;
   logic       frame_end, page_end;
 
-  assign frame_end = active && position == 10'd1023;
+  // Flags of the position, kept in step with it so that no comparison of the
+  // position lies on the paths into the Gold generators
+  logic       first_position, half_position, last_position, occupied;
+  logic [9:0] subcarrier;
+
+  assign frame_end = active && last_position;
   assign page_end = frame_end && frame_sequence == 3'd7;
   assign page_done = page_end;
   assign page_done_index = current.page;
@@ -408,6 +413,10 @@ module pilot_transform
       active <= 1'b0;
       frame_sequence <= '0;
       position <= '0;
+      first_position <= 1'b1;
+      half_position <= 1'b0;
+      last_position <= 1'b0;
+      occupied <= 1'b1;
       frames_started <= '0;
       close_push <= 1'b0;
     end else begin
@@ -415,8 +424,13 @@ module pilot_transform
 
       if (active) begin
         position <= position + 1'b1;
-        if (position == 10'd1023) frame_sequence <= frame_sequence + 1'b1;
-        if (position == 10'd0) frames_started <= frames_started + 1'b1;
+        first_position <= last_position;
+        half_position <= position == 10'd734;
+        last_position <= position == 10'd1022;
+        if (position == 10'd287) occupied <= 1'b0;
+        if (half_position) occupied <= 1'b1;
+        if (last_position) frame_sequence <= frame_sequence + 1'b1;
+        if (first_position) frames_started <= frames_started + 1'b1;
       end
 
       if (page_end) begin
@@ -431,6 +445,10 @@ module pilot_transform
           active <= 1'b1;
           frame_sequence <= '0;
           position <= '0;
+          first_position <= 1'b1;
+          half_position <= 1'b0;
+          last_position <= 1'b0;
+          occupied <= 1'b1;
         end
       end
     end
@@ -447,13 +465,15 @@ module pilot_transform
     end
   end
 
-  // read order: FFT bins 0..287 hold subcarriers 288..575, bins 736..1023 hold 0..287
-  logic       occupied;
-  logic [9:0] subcarrier;
-  assign occupied = (position < 10'd288) || (position >= 10'd736);
-  assign subcarrier = (position < 10'd288) ? position + 10'd288 : position - 10'd736;
-
-  always_ff @(posedge clk) read_address <= page_base + {1'b0, subcarrier};
+  // Read order: FFT bins 0..287 hold subcarriers 288..575, bins 736..1023 hold
+  // 0..287. The subcarrier counts along with the position and is don't-care
+  // between the two halves.
+  always_ff @(posedge clk) begin
+    if ((take && !head.close_only) || frame_end) subcarrier <= 10'd288;
+    else if (active && half_position) subcarrier <= '0;
+    else subcarrier <= subcarrier + 1'b1;
+    read_address <= page_base + {1'b0, subcarrier};
+  end
 
   // Gold generators, two steps per occupied bin and loaded at the start of each half
   logic [30:0] x1, x2;
@@ -468,17 +488,20 @@ module pilot_transform
     return {x[4] ^ x[3] ^ x[2] ^ x[1], x[3] ^ x[2] ^ x[1] ^ x[0], x[30:2]};
   endfunction
 
+  // While idle the generators hold the start of the queue head's first frame,
+  // so a take needs no path into them. At the end of a page the next frame is
+  // the head's, at the end of any other frame the current page's next sequence.
   always_ff @(posedge clk) begin
-    if (take && !head.close_only) begin
+    if (!active) begin
       x1 <= X1_START_0;
       x2 <= x2_start(1'b0, 3'd0, head.pilot);
     end else if (frame_end) begin
       x1 <= X1_START_0;
-      x2 <= x2_start(1'b0, frame_sequence + 1'b1, current.pilot);
-    end else if (active && position == 10'd735) begin
+      x2 <= x2_start(1'b0, frame_sequence + 1'b1, (frame_sequence == 3'd7) ? head.pilot : current.pilot);
+    end else if (half_position) begin
       x1 <= X1_START_1;
       x2 <= x2_start(1'b1, frame_sequence, current.pilot);
-    end else if (active && occupied) begin
+    end else if (occupied) begin
       x1 <= x1_step2(x1);
       x2 <= x2_step2(x2);
     end
@@ -496,7 +519,7 @@ module pilot_transform
     end else begin
       feed_valid_d <= {feed_valid_d[FEED_DELAY-2:0], active};
     end
-    feed_first_d <= {feed_first_d[FEED_DELAY-2:0], active && position == 10'd0};
+    feed_first_d <= {feed_first_d[FEED_DELAY-2:0], active && first_position};
     feed_occupied_d <= {feed_occupied_d[FEED_DELAY-2:0], occupied};
     feed_turns_d[0] <= quarter_turns;
     feed_tag_d[0] <= {current.beam, frame_sequence, current.pilot};
