@@ -116,6 +116,12 @@ after the slot's last data element. Two slots of a beam can be open at once
 parity. The bundle, the slot count and the written bits are taken from the
 record, so a slot's bins always carry its own bundle.
 
+Every output comes from a flip-flop. The close queue keeps its head in a
+register that is loaded from the pointers' next values, so ``close_valid``
+and the close fields change in the same cycle as a combinational read of the
+queue would. A close pushed into an empty queue goes straight into that
+register.
+
 Buffering and scheduling
 ------------------------
 
@@ -136,9 +142,10 @@ both wait. A slot needs 28 frames per side, 28,672 of its 61,440 cycles
 (47%).
 
 Latency, in ``dsp_clk`` cycles from the sample that completes a window to the
-first bin of that symbol at the ports, is 1,109 when the FFT is free: one to
+first bin of that symbol at the ports, is 1,110 when the FFT is free: one to
 raise the request, four to read the first word, one into the core, 1,101 in
-the core and two for the bin select and the ports. Waiting for the other beam
+the core and three for the core's output register, the bin select and the
+ports. Waiting for the other beam
 adds up to 1,024. The last bin leaves 1,023 cycles after the first.
 
 Reset
@@ -147,7 +154,18 @@ Reset
 ``reset`` closes every slot without a close mark, drops waiting requests and
 frames in the core, clears the close queue and the counters, and holds every
 ``valid`` output low. The first ``in_first`` after reset opens a slot again.
-The buffers' contents are not cleared.
+
+The unit registers ``reset`` once at its boundary in ``reset_fanout``, as
+every unit of ``dsp_clk`` does, so its logic is in reset one cycle after the
+port. Each beam buffer, the FFT core and the rest of the unit (scheduling, bin
+select, ports, slot records, close queue and counters) takes a copy of its
+own, and none of them registers it again.
+
+Only control state is reset: valid flags, the buffers' slot counters and
+pointers, requests, record states, queue pointers and counters. The buffer
+and bundle memories, the sample and bin pipelines, the frame tags, the record
+fields and the close queue's entries are not reset. None of them is read
+before a valid flag, a slot start or a push has written it.
 
 Resources and timing
 --------------------
@@ -185,9 +203,10 @@ register.
 
 The bundles of the four slot records are kept in five EBRs (512 x 36, four
 words used) instead of 700 flip-flops behind a 4-to-1 multiplexer of 175 bits.
-The memory is read with the tag at the FFT's output, and its two-cycle read
-puts the bundle at the ports with the bin, so ``pilot_bundle`` and
-``data_slot_count`` keep their timing. Both beams can start a slot in the
+The memory is read with the tag at the FFT's output. Its output register and
+a fabric register behind it take three cycles, and the core's outputs pass one
+more register before the bin select, so ``pilot_bundle`` and
+``data_slot_count`` come from flip-flops together with their bin. Both beams can start a slot in the
 same cycle, so beam 1's write then waits one cycle. A slot start that reuses a
 record while a frame of that record's slot is still leaving the FFT would give
 that frame the new bundle. This needs a slot whose frames are still queued
@@ -239,6 +258,49 @@ RTL did not change.
 The run before the change missed 163.84 MHz with this seed and placer. The
 path that sets Fmax after it runs from a beam buffer's request into the close
 queue (5.72 ns).
+
+Reset tree and registered outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit then took its own reset copies, lost the reset where it is not
+needed, and registered its outputs and the buffers' EBR write ports (see
+Reset, Ports and the bundle memory above). ``make ooc-ofdm_demod`` on seeds 1
+and 2 (``clk`` at 163.84 MHz) gave the figures below at commit 456e6c5
+(before) and 387e2e5 (after).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Fmax, seed 1 and seed 2
+     - 174.8 and 181.1 MHz
+     - 173.5 and 170.2 MHz
+   * - LUT positions (``TRELLIS_COMB``)
+     - 4,567
+     - 4,572
+   * - LUT4, CCU2C
+     - 2,555, 780
+     - 2,560, 780
+   * - Flip-flops
+     - 6,111
+     - 6,425
+   * - DP16KD, MULT18X18D
+     - 21, 16
+     - 21, 16
+   * - Reset loads (flip-flops and LUTs)
+     - 259 on one net
+     - 29, 30, 103 and 60 on four copies
+
+The flip-flops grow by 314, mostly the bundle's fabric register (175), the
+close head (69), the beam buffers' write ports (80) and the core's output
+register (54). A run in between, with the outputs registered but not yet
+the write ports, missed on seed 2 (146.8 MHz) from a beam buffer's ``skip``
+counter through the store decision into an EBR write enable. After the
+change the worst path on both seeds runs from a slot record
+(``record_inflight`` or ``record_ended``) through the close pick into the
+close queue (5.77 and 5.88 ns, six levels).
 
 Verification
 ------------

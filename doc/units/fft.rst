@@ -93,6 +93,15 @@ cycle after it. A frame that was inside the core is lost. The delay memories
 are not cleared and need not be, because every stage fills its delay before it
 uses it.
 
+The reset reaches only control state: the frame markers of every stage and
+their four-cycle delay, the output framing, the tag queue's two slot bits and
+the read address of each RAM delay. The datapath, the operand and sum
+registers, the register delays and the delays' write address (a copy of the
+read address from the cycle before) are not reset, because nothing reads them
+as valid until a frame marker has passed through. The core takes the reset as
+its unit gives it, one registered copy of ``dsp_reset``, and does not register
+it again.
+
 Arithmetic
 ----------
 
@@ -337,6 +346,14 @@ the unit. The path that now sets Fmax runs from a twiddle stage's position
 counter into its exponent register (4.29 ns). The latency and every output
 are unchanged, and the committed testbenches of the core, the demodulator and
 the pilot transform pass unchanged.
+
+Taking the reset off the delays' write addresses cut the core's reset loads
+from 142 to 103 (97 flip-flops and 6 LUTs) and changed nothing else in the
+netlist. ``make ooc-fft1024`` gave 232.9 and 233.6 MHz on seeds 1 and 2 at
+commit 456e6c5, and 235.7 and 232.3 MHz at 387e2e5, with 3,250 LUT
+positions, 4,933 flip-flops, 10 DP16KD and 16 MULT18X18D in both. The worst
+path runs from a butterfly's difference operand through its adder into the
+EBR delay's write register (4.24 and 4.31 ns).
 
 Verification
 ------------

@@ -67,6 +67,11 @@ with their state at ``m`` = 0 before input 736. These states, 48 for ``x2``
 and two for ``x1``, are in ``rtl/dsp/pilot_gold_pkg.sv``, which
 ``python3 -m cetara.pilot rtl/dsp/pilot_gold_pkg.sv`` writes (with
 ``PYTHONPATH=model``). A model test checks that the file is current.
+While the engine is idle the generators hold the start of the queue head's
+first frame, so taking a page does not have to load them. The engine keeps
+the subcarrier and the flags for the first, middle and last input and for
+the occupied bins as registers next to its position counter, so no
+comparison of the position lies in front of the generators.
 
 Slots and pages
 ---------------
@@ -125,6 +130,10 @@ Two pages would therefore be enough when everything arrives on time. The
 third page lets the next pilot arrive up to a whole interval early without a
 loss. It costs no more memory: the buffer is 2,048 x 28 bits in four EBR,
 which hold three pages of 576 words (page ``n`` at ``576 n``) but not four.
+Each EBR is a bank of 512 words (512 x 36, address bits 10 and 9 select the
+bank). The engine's read address is registered, the EBRs read through their
+output registers, and the bank select picks the word into a fabric register,
+so a read takes four cycles.
 
 The timeout of 32,768 cycles is 11,800 above the longest silence inside a
 slot (about 20,900 cycles between pilot 0 and pilot 1 of a beam) and
@@ -139,13 +148,19 @@ pages and two pending closes per beam are ever queued.
    * - Latency (quick bench)
      - Cycles
    * - Last bin of a pilot to its first FFT input, engine idle
-     - 5
+     - 7
    * - FFT input to output (``fft1024``)
      - 1,101
    * - Last bin of a pilot to its first delay value
-     - 1,116
+     - 1,118
    * - Last output of a frame to its floor
      - 6
+
+The first and third rows are two cycles longer than the quick bench
+measured, because the pilot buffer's read now takes four cycles. The unit
+testbench logs inputs and outputs at other edges than the quick bench. In
+its case ``slots`` the first pilot's last bin comes 1,118 edges before the
+first delay value at commit 456e6c5 and 1,120 edges before it at 387e2e5.
 
 The last pilot's 16 frames leave the core about 17,500 cycles (142 us) after
 its bins arrive, so with the demodulator's own latency a slot's last values
@@ -195,6 +210,23 @@ may share a cycle with a value of the next frame.
    * - ``overrun``
      - out
      - One-cycle pulse, see above
+
+Reset
+-----
+
+``reset`` closes the open slots of both beams without a close record, frees
+the pages, empties both queues and stops the engine. Frames inside the core
+are lost. The unit registers ``reset`` once at its boundary in
+``reset_fanout``, as every unit of ``dsp_clk`` does, so its logic is in reset
+one cycle after the port. The input side (slot state, pages and page queue),
+the engine with the close queue, the inverse FFT and the result side each
+take a copy of their own, and none of them registers it again.
+
+Only control state is reset. The pilot buffer and bundle memory, the engine's
+current page, page base and close entry, the Gold generators, the feed and
+result pipelines and the power sum are not. The power sum is loaded rather
+than added at the first output of every frame, and the others are read only
+while the engine is active or a valid flag is set, which reset clears.
 
 Resources and timing
 --------------------
@@ -339,3 +371,43 @@ MHz). After it the bundle EBRs feed only the new register, and the worst
 path runs inside the combiner (``bundle`` into the phasor table's operand
 enable, 7.30 ns, 136.9 MHz). The whole receiver has not been placed and
 routed again.
+
+Reset tree and registered outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit then took its own reset copies and lost the reset where it is not
+needed (see Reset), ``overrun`` was registered, and the pilot buffer moved
+into four 512 x 36 EBRs that read through their output registers. ``make
+ooc-pilot_transform`` on seeds 1 and 2 (``clk`` at 163.84 MHz) gave the
+figures below at commit 456e6c5 (before) and 387e2e5 (after).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Fmax, seed 1 and seed 2
+     - 169.7 and 175.5 MHz
+     - 172.9 and 182.6 MHz
+   * - LUT positions (``TRELLIS_COMB``)
+     - 4,329
+     - 4,382
+   * - LUT4, CCU2C
+     - 2,417, 773
+     - 2,466, 775
+   * - Flip-flops
+     - 5,996
+     - 5,983
+   * - DP16KD, MULT18X18D
+     - 19, 18
+     - 19, 18
+   * - Reset loads (flip-flops and LUTs)
+     - 341 on one net
+     - 83, 39, 103 and 19 on four copies
+
+A run in between, with the pilot buffer moved but the engine's position
+flags not yet registered, missed on seed 2 (163.8 MHz) from the position
+through the occupied comparison into the enable of ``x2``. With the flags
+the worst path on both seeds runs from the input register through the page
+choice into the buffer's write address (5.78 and 5.48 ns, eight levels).
