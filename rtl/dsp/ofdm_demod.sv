@@ -462,21 +462,22 @@ module ofdm_demod
   } close_t;
 
   close_t     close_queue [4];
-  close_t     close_entry, close_head;
-  logic [2:0] close_write, close_read, close_write_next, close_read_next;
+  close_t     close_entry, close_following, close_port;
+  logic [2:0] close_write, close_read;
+  logic [1:0] close_second;
 
   assign close_entry = {close_pick[1], record_slot_count[close_pick], record_written[close_pick],
                         record_flags[close_pick], record_samples[close_pick]};
 
   assign close_full = (close_write[1:0] == close_read[1:0]) && (close_write[2] != close_read[2]);
-  assign close_write_next = close_write + 3'(close_push);
-  assign close_read_next = close_read + 3'(close_valid && close_ready);
+  assign {close_beam, close_slot_count, close_written, close_flags, close_samples} = close_port;
 
-  // The head is registered from the pointers' next values, so the ports show
-  // exactly what a combinational read of the queue would. An entry pushed
-  // into an empty queue goes straight to the head.
-  assign close_head = (close_push && close_write[1:0] == close_read_next[1:0]) ? close_entry
-                      : close_queue[close_read_next[1:0]];
+  // The head of the queue is held in the port register. The entry behind it
+  // is read at an address from registers alone, so close_ready only selects
+  // which entry the port takes next. An entry pushed into an empty queue, or
+  // behind a head that leaves, goes straight to the port.
+  assign close_second = close_read[1:0] + 2'd1;
+  assign close_following = (close_write[1:0] == close_second) ? close_entry : close_queue[close_second];
 
   always_ff @(posedge clk) begin
     if (control_reset) begin
@@ -484,12 +485,13 @@ module ofdm_demod
       close_read <= '0;
       close_valid <= 1'b0;
     end else begin
-      close_write <= close_write_next;
-      close_read <= close_read_next;
-      close_valid <= close_write_next != close_read_next;
+      if (close_push) close_write <= close_write + 1'b1;
+      if (close_valid && close_ready) close_read <= close_read + 1'b1;
+      close_valid <= (close_write + 3'(close_push)) != (close_read + 3'(close_valid && close_ready));
     end
     if (close_push) close_queue[close_write[1:0]] <= close_entry;
-    {close_beam, close_slot_count, close_written, close_flags, close_samples} <= close_head;
+    if (close_valid && close_ready) close_port <= close_following;
+    else if (!close_valid) close_port <= close_entry;
   end
 
   // ---------------------------------------------------------------------------
