@@ -116,11 +116,13 @@ after the slot's last data element. Two slots of a beam can be open at once
 parity. The bundle, the slot count and the written bits are taken from the
 record, so a slot's bins always carry its own bundle.
 
-Every output comes from a flip-flop. The close queue keeps its head in a
-register that is loaded from the pointers' next values, so ``close_valid``
-and the close fields change in the same cycle as a combinational read of the
-queue would. A close pushed into an empty queue goes straight into that
-register.
+Every output comes from a flip-flop. The head of the close queue is held in
+the port register, and the entry behind it is read at an address that
+depends on registers alone, so ``close_ready`` only selects what the port
+takes next. A close pushed into an empty queue, or behind a head that
+leaves, goes straight to the port. ``close_valid`` and the close fields
+change in the same cycles as with a combinational read of the queue, and the
+queue still holds four closes.
 
 Buffering and scheduling
 ------------------------

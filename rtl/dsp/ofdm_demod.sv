@@ -289,8 +289,8 @@ module ofdm_demod
 
   // close candidates: ended, nothing in flight and no window waiting
   logic [3:0] closable;
-  logic [1:0] close_pick;
-  logic       close_push, close_full;
+  logic [1:0] close_pick, close_slot;
+  logic       close_pending, close_push, close_full;
 
   for (genvar r = 0; r < 4; r++) begin : g_record
     localparam int B = r / 2;
@@ -316,7 +316,7 @@ module ofdm_demod
         record_overrun[r] <= starts && record_ended[r];
         if (starts) record_ended[r] <= 1'b0;
         else if (ends) record_ended[r] <= 1'b1;
-        else if (close_push && close_pick == 2'(r)) record_ended[r] <= 1'b0;
+        else if (close_push && close_slot == 2'(r)) record_ended[r] <= 1'b0;
       end
 
       if (starts) begin
@@ -345,7 +345,18 @@ module ofdm_demod
     endcase
   end
 
-  assign close_push = |closable && !close_full;
+  // The pick is registered and its close pushed from the next cycle on, which
+  // keeps the priority out of the queue's write path. A slot start of the
+  // picked record in between clears record_ended, and the pending close is
+  // then dropped, as the overrun count already reports.
+  always_ff @(posedge clk) begin
+    if (control_reset) close_pending <= 1'b0;
+    else if (!close_pending) close_pending <= |closable;
+    else if (close_push || !record_ended[close_slot]) close_pending <= 1'b0;
+    if (!close_pending) close_slot <= close_pick;
+  end
+
+  assign close_push = close_pending && record_ended[close_slot] && !close_full;
 
   // The bundles of the four records sit in five EBRs, read with the frame's
   // tag. The two beams may start in the same cycle, so beam 1's write waits
@@ -466,8 +477,8 @@ module ofdm_demod
   logic [2:0] close_write, close_read;
   logic [1:0] close_second;
 
-  assign close_entry = {close_pick[1], record_slot_count[close_pick], record_written[close_pick],
-                        record_flags[close_pick], record_samples[close_pick]};
+  assign close_entry = {close_slot[1], record_slot_count[close_slot], record_written[close_slot],
+                        record_flags[close_slot], record_samples[close_slot]};
 
   assign close_full = (close_write[1:0] == close_read[1:0]) && (close_write[2] != close_read[2]);
   assign {close_beam, close_slot_count, close_written, close_flags, close_samples} = close_port;
