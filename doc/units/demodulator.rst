@@ -110,7 +110,12 @@ not occupied.
 
 A beam's slot closes at its next ``in_first`` or at ``in_abort``. Its close
 mark waits until every window of the slot has been taken and its last bin
-sent, and then goes into a four-entry queue. So a close mark always comes
+sent, and then goes into a four-entry queue. The record to close is picked
+one cycle before its mark is pushed, so the priority pick stays out of the
+queue's write path. If the picked record's next slot starts in that cycle,
+the mark is dropped, because the record then holds the new slot. That takes
+a mark still waiting when its parity comes round again, which is counted as
+an overrun anyway. So a close mark always comes
 after the slot's last data element. Two slots of a beam can be open at once
 (one closing, the next starting), and records for both are kept by slot
 parity. The bundle, the slot count and the written bits are taken from the
@@ -265,10 +270,10 @@ Reset tree and registered outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The unit then took its own reset copies, lost the reset where it is not
-needed, and registered its outputs and the buffers' EBR write ports (see
-Reset, Ports and the bundle memory above). ``make ooc-ofdm_demod`` on seeds 1
-and 2 (``clk`` at 163.84 MHz) gave the figures below at commit 456e6c5
-(before) and 387e2e5 (after).
+needed, and registered its outputs, the beam buffers' EBR write ports and
+the close pick (see Ports, Reset and the bundle memory above). ``make
+ooc-ofdm_demod`` on seeds 1 and 2 (``clk`` at 163.84 MHz) gave the figures
+below at commit 456e6c5 (before) and 99e2643 (after).
 
 .. list-table::
    :header-rows: 1
@@ -278,31 +283,33 @@ and 2 (``clk`` at 163.84 MHz) gave the figures below at commit 456e6c5
      - After
    * - Fmax, seed 1 and seed 2
      - 174.8 and 181.1 MHz
-     - 173.5 and 170.2 MHz
+     - 199.4 and 180.7 MHz
    * - LUT positions (``TRELLIS_COMB``)
      - 4,567
-     - 4,572
+     - 4,652
    * - LUT4, CCU2C
      - 2,555, 780
-     - 2,560, 780
+     - 2,640, 780
    * - Flip-flops
      - 6,111
-     - 6,425
+     - 6,496
    * - DP16KD, MULT18X18D
      - 21, 16
      - 21, 16
    * - Reset loads (flip-flops and LUTs)
      - 259 on one net
-     - 29, 30, 103 and 60 on four copies
+     - 29, 29, 103 and 61 on four copies
 
-The flip-flops grow by 314, mostly the bundle's fabric register (175), the
-close head (69), the beam buffers' write ports (80) and the core's output
-register (54). A run in between, with the outputs registered but not yet
-the write ports, missed on seed 2 (146.8 MHz) from a beam buffer's ``skip``
-counter through the store decision into an EBR write enable. After the
-change the worst path on both seeds runs from a slot record
-(``record_inflight`` or ``record_ended``) through the close pick into the
-close queue (5.77 and 5.88 ns, six levels).
+The flip-flops grow by 385, mostly the bundle's fabric register (175), the
+beam buffers' write ports (80), the close port (68) and the core's output
+register (54). Two runs in between missed on seed 2. With the outputs
+registered but not yet the write ports (commit 40b9e67) the unit reached
+146.8 MHz, from a beam buffer's ``skip`` counter through the store decision
+into an EBR write enable. With the write ports registered but the close pick
+not (b1fcb6f) it reached 160.9 MHz, from ``record_ended`` through the pick
+and the record multiplexer into the close queue. The worst path at 99e2643
+runs from the scheduler's ``feed_count`` through the grant back into the
+scheduler (5.02 and 5.53 ns, six levels).
 
 Verification
 ------------
