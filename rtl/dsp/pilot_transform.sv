@@ -305,8 +305,13 @@ module pilot_transform
   // ---------------------------------------------------------------------------
   // pilot buffer: page p, subcarrier m at 576 p + m, in four banks of 512 words
 
-  logic        write_enable;
-  logic [10:0] write_address;
+  logic        accepted;
+  logic [1:0]  accepted_page;
+  logic [9:0]  accepted_subcarrier;
+  logic [27:0] accepted_data;
+  logic [10:0] accepted_address;
+  logic [3:0]  write_enable;
+  logic [8:0]  write_address;
   logic [27:0] write_data;
   logic [10:0] read_address;
   logic [1:0]  read_bank [2];
@@ -316,18 +321,31 @@ module pilot_transform
   /* verilator lint_on UNUSEDSIGNAL */
   logic [27:0] read_data_q;
 
+  // The write takes two registers, one behind the page choice and one behind
+  // the address sum. A page is read at the earliest two cycles after its last
+  // write, because it must first pass the page queue.
+  assign accepted_address = {accepted_page, 9'd0} + {3'd0, accepted_page, 6'd0} + {1'b0, accepted_subcarrier};
+
   always_ff @(posedge clk) begin
-    if (input_reset) write_enable <= 1'b0;
-    else write_enable <= accept;
-    write_address <= {accept_page, 9'd0} + {3'd0, accept_page, 6'd0} + {1'b0, in_subcarrier};
-    write_data <= in_data;
+    if (input_reset) begin
+      accepted <= 1'b0;
+      write_enable <= '0;
+    end else begin
+      accepted <= accept;
+      for (int bank = 0; bank < 4; bank++) write_enable[bank] <= accepted && accepted_address[10:9] == 2'(bank);
+    end
+    accepted_page <= accept_page;
+    accepted_subcarrier <= in_subcarrier;
+    accepted_data <= in_data;
+    write_address <= accepted_address[8:0];
+    write_data <= accepted_data;
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     fft_block_ram pilot_memory (
       .clk,
-      .write_enable(write_enable && write_address[10:9] == 2'(bank)),
-      .write_address(write_address[8:0]),
+      .write_enable(write_enable[bank]),
+      .write_address,
       .write_data({8'd0, write_data}),
       .read_address(read_address[8:0]),
       .read_data(bank_data[bank])
