@@ -133,7 +133,10 @@ which hold three pages of 576 words (page ``n`` at ``576 n``) but not four.
 Each EBR is a bank of 512 words (512 x 36, address bits 10 and 9 select the
 bank). The engine's read address is registered, the EBRs read through their
 output registers, and the bank select picks the word into a fabric register,
-so a read takes four cycles.
+so a read takes four cycles. A write passes two registers, one behind the
+page choice and one behind the address sum. A complete page must pass the
+page queue before it is read, so its first read still comes two cycles after
+its last write.
 
 The timeout of 32,768 cycles is 11,800 above the longest silence inside a
 slot (about 20,900 cycles between pilot 0 and pilot 1 of a beam) and

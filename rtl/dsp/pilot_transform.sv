@@ -136,6 +136,20 @@ module pilot_transform
     if (push && !queue_full) queue[queue_write[2:0]] <= push_entry;
   end
 
+  // The head's pilot is kept in a register, with the entry behind the head
+  // read at an address from registers alone, so the Gold generators' load
+  // does not pass through the queue's read.
+  logic [2:0] queue_second;
+  logic [1:0] head_pilot;
+
+  assign queue_second = queue_read[2:0] + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (pop) head_pilot <= (push && !queue_full && queue_write[2:0] == queue_second) ? push_entry.pilot
+                                                                                   : queue[queue_second].pilot;
+    else if (queue_empty) head_pilot <= push_entry.pilot;
+  end
+
   always_ff @(posedge clk) begin
     if (input_reset) begin
       queue_write <= '0;
@@ -512,10 +526,10 @@ module pilot_transform
   always_ff @(posedge clk) begin
     if (!active) begin
       x1 <= X1_START_0;
-      x2 <= x2_start(1'b0, 3'd0, head.pilot);
+      x2 <= x2_start(1'b0, 3'd0, head_pilot);
     end else if (frame_end) begin
       x1 <= X1_START_0;
-      x2 <= x2_start(1'b0, frame_sequence + 1'b1, (frame_sequence == 3'd7) ? head.pilot : current.pilot);
+      x2 <= x2_start(1'b0, frame_sequence + 1'b1, (frame_sequence == 3'd7) ? head_pilot : current.pilot);
     end else if (half_position) begin
       x1 <= X1_START_1;
       x2 <= x2_start(1'b1, frame_sequence, current.pilot);
