@@ -387,7 +387,10 @@ module pilot_transform
   logic       frame_end, page_end;
 
   // Flags of the position, kept in step with it so that no comparison of the
-  // position lies on the paths into the Gold generators
+  // position lies on the paths into the Gold generators. The engine goes idle
+  // only at the end of a page or in reset, so while idle the position, the
+  // sequence and the flags always stand at the start of a page and a take
+  // need not load them.
   logic       first_position, half_position, last_position, occupied;
   logic [9:0] subcarrier;
 
@@ -475,12 +478,6 @@ module pilot_transform
           close_push <= 1'b1;
         end else begin
           active <= 1'b1;
-          frame_sequence <= '0;
-          position <= '0;
-          first_position <= 1'b1;
-          half_position <= 1'b0;
-          last_position <= 1'b0;
-          occupied <= 1'b1;
         end
       end
     end
@@ -501,7 +498,7 @@ module pilot_transform
   // 0..287. The subcarrier counts along with the position and is don't-care
   // between the two halves.
   always_ff @(posedge clk) begin
-    if ((take && !head.close_only) || frame_end) subcarrier <= 10'd288;
+    if (!active || frame_end) subcarrier <= 10'd288;
     else if (active && half_position) subcarrier <= '0;
     else subcarrier <= subcarrier + 1'b1;
     read_address <= page_base + {1'b0, subcarrier};
