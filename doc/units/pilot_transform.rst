@@ -68,10 +68,13 @@ and two for ``x1``, are in ``rtl/dsp/pilot_gold_pkg.sv``, which
 ``python3 -m cetara.pilot rtl/dsp/pilot_gold_pkg.sv`` writes (with
 ``PYTHONPATH=model``). A model test checks that the file is current.
 While the engine is idle the generators hold the start of the queue head's
-first frame, so taking a page does not have to load them. The engine keeps
-the subcarrier and the flags for the first, middle and last input and for
-the occupied bins as registers next to its position counter, so no
-comparison of the position lies in front of the generators.
+first frame, taken from a register that follows the head's pilot, so taking
+a page does not have to load them. The engine keeps the subcarrier and the
+flags for the first, middle and last input and for the occupied bins as
+registers next to its position counter, so no comparison of the position
+lies in front of the generators. The engine goes idle only at the end of a
+page or in reset, so whenever it is idle these registers already stand at
+the start of a page, and a take sets only the active flag and the page.
 
 Slots and pages
 ---------------
@@ -163,7 +166,7 @@ The first and third rows are two cycles longer than the quick bench
 measured, because the pilot buffer's read now takes four cycles. The unit
 testbench logs inputs and outputs at other edges than the quick bench. In
 its case ``slots`` the first pilot's last bin comes 1,118 edges before the
-first delay value at commit 456e6c5 and 1,120 edges before it at 387e2e5.
+first delay value at commit 456e6c5 and 1,120 edges before it at b46acef.
 
 The last pilot's 16 frames leave the core about 17,500 cycles (142 us) after
 its bins arrive, so with the demodulator's own latency a slot's last values
@@ -225,9 +228,10 @@ one cycle after the port. The input side (slot state, pages and page queue),
 the engine with the close queue, the inverse FFT and the result side each
 take a copy of their own, and none of them registers it again.
 
-Only control state is reset. The pilot buffer and bundle memory, the engine's
-current page, page base and close entry, the Gold generators, the feed and
-result pipelines and the power sum are not. The power sum is loaded rather
+Only control state is reset. The pilot buffer and bundle memory, the
+buffer's write address and data, the head's pilot, the engine's current
+page, page base, subcarrier and close entry, the Gold generators, the feed
+and result pipelines and the power sum are not. The power sum is loaded rather
 than added at the first output of every frame, and the others are read only
 while the engine is active or a valid flag is set, which reset clears.
 
@@ -379,10 +383,12 @@ Reset tree and registered outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The unit then took its own reset copies and lost the reset where it is not
-needed (see Reset), ``overrun`` was registered, and the pilot buffer moved
-into four 512 x 36 EBRs that read through their output registers. ``make
-ooc-pilot_transform`` on seeds 1 and 2 (``clk`` at 163.84 MHz) gave the
-figures below at commit 456e6c5 (before) and 387e2e5 (after).
+needed (see Reset), ``overrun`` was registered, the pilot buffer moved into
+four 512 x 36 EBRs that read through their output registers, and the paths
+into the engine and the buffer's write port were cut (see Despreading and
+transform, and Rates, buffer and margins). ``make ooc-pilot_transform`` on
+seeds 1 and 2 (``clk`` at 163.84 MHz) gave the figures below at commit
+456e6c5 (before) and b46acef (after).
 
 .. list-table::
    :header-rows: 1
@@ -392,25 +398,45 @@ figures below at commit 456e6c5 (before) and 387e2e5 (after).
      - After
    * - Fmax, seed 1 and seed 2
      - 169.7 and 175.5 MHz
-     - 172.9 and 182.6 MHz
+     - 183.3 and 190.9 MHz
    * - LUT positions (``TRELLIS_COMB``)
      - 4,329
-     - 4,382
+     - 4,390
    * - LUT4, CCU2C
      - 2,417, 773
-     - 2,466, 775
+     - 2,468, 775
    * - Flip-flops
      - 5,996
-     - 5,983
+     - 6,027
    * - DP16KD, MULT18X18D
      - 19, 18
      - 19, 18
    * - Reset loads (flip-flops and LUTs)
      - 341 on one net
-     - 83, 39, 103 and 19 on four copies
+     - 88, 39, 103 and 19 on four copies
 
-A run in between, with the pilot buffer moved but the engine's position
-flags not yet registered, missed on seed 2 (163.8 MHz) from the position
-through the occupied comparison into the enable of ``x2``. With the flags
-the worst path on both seeds runs from the input register through the page
-choice into the buffer's write address (5.78 and 5.48 ns, eight levels).
+Each step was placed and routed on both seeds, and four of them missed or
+nearly missed on one seed, each time on a path that the next step cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Seed 1, seed 2 (MHz)
+     - Worst path of the slower seed
+   * - 40b9e67
+     - 178.5, 163.8
+     - engine position through the occupied comparison into ``x2``
+   * - 387e2e5
+     - 172.9, 182.6
+     - input register through the page choice into the write address
+   * - 0bdde21
+     - 172.2, not run
+     - page queue read pointer through the queue RAM into ``x2``
+   * - 55f4c9e
+     - 170.0, 165.6
+     - page queue write pointer through the take into the subcarrier
+
+At b46acef the worst paths run inside the engine, from ``frame_sequence`` or
+``current`` through the start-state table into ``x2`` (5.45 and 5.24 ns, six
+levels).
