@@ -140,13 +140,17 @@ module pilot_transform
   // read at an address from registers alone, so the Gold generators' load
   // does not pass through the queue's read.
   logic [2:0] queue_second;
+  // only the pilot of the entry behind the head is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t     second;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] head_pilot;
 
   assign queue_second = queue_read[2:0] + 3'd1;
+  assign second = queue[queue_second];
 
   always_ff @(posedge clk) begin
-    if (pop) head_pilot <= (push && !queue_full && queue_write[2:0] == queue_second) ? push_entry.pilot
-                                                                                   : queue[queue_second].pilot;
+    if (pop) head_pilot <= (push && !queue_full && queue_write[2:0] == queue_second) ? push_entry.pilot : second.pilot;
     else if (queue_empty) head_pilot <= push_entry.pilot;
   end
 
