@@ -110,16 +110,17 @@ not occupied.
 
 A beam's slot closes at its next ``in_first`` or at ``in_abort``. Its close
 mark waits until every window of the slot has been taken and its last bin
-sent, and then goes into a four-entry queue. The record to close is picked
-one cycle before its mark is pushed, so the priority pick stays out of the
-queue's write path. If the picked record's next slot starts in that cycle,
-the mark is dropped, because the record then holds the new slot. That takes
-a mark still waiting when its parity comes round again, which is counted as
-an overrun anyway. So a close mark always comes
+sent, and then goes into a four-entry queue. So a close mark always comes
 after the slot's last data element. Two slots of a beam can be open at once
 (one closing, the next starting), and records for both are kept by slot
 parity. The bundle, the slot count and the written bits are taken from the
 record, so a slot's bins always carry its own bundle.
+
+The record to close is picked one cycle before its mark is pushed, so the
+priority pick stays out of the queue's write path. If the picked record's
+next slot starts in that cycle, the mark is dropped, because the record then
+holds the new slot. Only a mark still waiting when its parity comes round
+again can be dropped this way, and that is counted as an overrun anyway.
 
 Every output comes from a flip-flop. The head of the close queue is held in
 the port register, and the entry behind it is read at an address that

@@ -94,7 +94,7 @@ are not cleared and need not be, because every stage fills its delay before it
 uses it.
 
 The reset reaches only control state: the frame markers of every stage and
-their four-cycle delay, the output framing, the tag queue's two slot bits and
+their delays, the output framing, the tag queue's two slot bits and
 the read address of each RAM delay. The datapath, the operand and sum
 registers, the register delays and the delays' write address (a copy of the
 read address from the cycle before) are not reset, because nothing reads them
@@ -348,8 +348,8 @@ are unchanged, and the committed testbenches of the core, the demodulator and
 the pilot transform pass unchanged.
 
 Taking the reset off the delays' write addresses cut the core's reset loads
-from 142 to 103 (97 flip-flops and 6 LUTs) and changed nothing else in the
-netlist. ``make ooc-fft1024`` gave 232.9 and 233.6 MHz on seeds 1 and 2 at
+from 142 to 103 (97 flip-flops and 6 LUTs) and left the LUT and flip-flop
+counts as they were. ``make ooc-fft1024`` gave 232.9 and 233.6 MHz on seeds 1 and 2 at
 commit 456e6c5, and 235.7 and 232.3 MHz at 387e2e5, with 3,250 LUT
 positions, 4,933 flip-flops, 10 DP16KD and 16 MULT18X18D in both. The worst
 path runs from a butterfly's difference operand through its adder into the
