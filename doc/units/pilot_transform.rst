@@ -388,7 +388,7 @@ four 512 x 36 EBRs that read through their output registers, and the paths
 into the engine and the buffer's write port were cut (see Despreading and
 transform, and Rates, buffer and margins). ``make ooc-pilot_transform`` on
 seeds 1 and 2 (``clk`` at 163.84 MHz) gave the figures below at commit
-456e6c5 (before) and b46acef (after).
+456e6c5 (before) and 86fcb97 (after).
 
 .. list-table::
    :header-rows: 1
@@ -398,13 +398,13 @@ seeds 1 and 2 (``clk`` at 163.84 MHz) gave the figures below at commit
      - After
    * - Fmax, seed 1 and seed 2
      - 169.7 and 175.5 MHz
-     - 183.3 and 190.9 MHz
+     - 170.0 and 180.9 MHz
    * - LUT positions (``TRELLIS_COMB``)
      - 4,329
-     - 4,390
+     - 4,387
    * - LUT4, CCU2C
      - 2,417, 773
-     - 2,468, 775
+     - 2,465, 775
    * - Flip-flops
      - 5,996
      - 6,027
@@ -413,10 +413,11 @@ seeds 1 and 2 (``clk`` at 163.84 MHz) gave the figures below at commit
      - 19, 18
    * - Reset loads (flip-flops and LUTs)
      - 341 on one net
-     - 88, 39, 103 and 19 on four copies
+     - 89, 39, 103 and 19 on four copies
 
-Each step was placed and routed on both seeds, and four of them missed or
-nearly missed on one seed, each time on a path that the next step cut:
+The steps in between were placed and routed too, and each time the worst
+path of the slower seed was the one the next step cut. Only 40b9e67 missed
+163.84 MHz on seed 2.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +437,13 @@ nearly missed on one seed, each time on a path that the next step cut:
    * - 55f4c9e
      - 170.0, 165.6
      - page queue write pointer through the take into the subcarrier
+   * - b46acef
+     - 183.3, 190.9
+     - ``frame_sequence`` through the start-state table into ``x2``
 
-At b46acef the worst paths run inside the engine, from ``frame_sequence`` or
-``current`` through the start-state table into ``x2`` (5.45 and 5.24 ns, six
-levels).
+The last step, 86fcb97, only reads the entry behind the queue head through a
+variable, because Icarus failed on the member select, and the logic is the
+same. Its worst paths run from ``active`` through the start-state table into
+``x2`` on seed 1 (5.88 ns) and from ``in_beam`` through the page choice into
+``fill_page`` on seed 2 (5.53 ns), both six levels. The spread between b46acef and
+86fcb97 shows how far placement alone moves this unit, about 8%.
