@@ -522,18 +522,24 @@ module pilot_transform
   endfunction
 
   // While idle the generators hold the start of the queue head's first frame,
-  // so a take needs no path into them. At the end of a page the next frame is
-  // the head's, at the end of any other frame the current page's next sequence.
+  // so a take needs no path into them, and the end of a page loads the same.
+  // The starts of the current page's next frame and second half change only
+  // at a frame end, so they wait in registers.
+  logic [30:0] x2_frame_start, x2_half_start;
+
   always_ff @(posedge clk) begin
-    if (!active) begin
+    x2_frame_start <= x2_start(1'b0, frame_sequence + 1'b1, current.pilot);
+    x2_half_start <= x2_start(1'b1, frame_sequence, current.pilot);
+
+    if (!active || page_end) begin
       x1 <= X1_START_0;
       x2 <= x2_start(1'b0, 3'd0, head_pilot);
     end else if (frame_end) begin
       x1 <= X1_START_0;
-      x2 <= x2_start(1'b0, frame_sequence + 1'b1, (frame_sequence == 3'd7) ? head_pilot : current.pilot);
+      x2 <= x2_frame_start;
     end else if (half_position) begin
       x1 <= X1_START_1;
-      x2 <= x2_start(1'b1, frame_sequence, current.pilot);
+      x2 <= x2_half_start;
     end else if (occupied) begin
       x1 <= x1_step2(x1);
       x2 <= x2_step2(x2);
