@@ -69,7 +69,9 @@ and two for ``x1``, are in ``rtl/dsp/pilot_gold_pkg.sv``, which
 ``PYTHONPATH=model``). A model test checks that the file is current.
 While the engine is idle the generators hold the start of the queue head's
 first frame, taken from a register that follows the head's pilot, so taking
-a page does not have to load them. The engine keeps the subcarrier and the
+a page does not have to load them. The end of a page loads the same start.
+The starts of the current page's next frame and second half change only at
+a frame end, so they are kept in registers a frame ahead. The engine keeps the subcarrier and the
 flags for the first, middle and last input and for the occupied bins as
 registers next to its position counter, so no comparison of the position
 lies in front of the generators. The engine goes idle only at the end of a
@@ -388,7 +390,7 @@ four 512 x 36 EBRs that read through their output registers, and the paths
 into the engine and the buffer's write port were cut (see Despreading and
 transform, and Rates, buffer and margins). ``make ooc-pilot_transform`` on
 seeds 1 and 2 (``clk`` at 163.84 MHz) gave the figures below at commit
-456e6c5 (before) and 86fcb97 (after).
+456e6c5 (before) and d4e13ce (after).
 
 .. list-table::
    :header-rows: 1
@@ -398,26 +400,26 @@ seeds 1 and 2 (``clk`` at 163.84 MHz) gave the figures below at commit
      - After
    * - Fmax, seed 1 and seed 2
      - 169.7 and 175.5 MHz
-     - 170.0 and 180.9 MHz
+     - 198.3 and 188.2 MHz
    * - LUT positions (``TRELLIS_COMB``)
      - 4,329
-     - 4,387
+     - 4,368
    * - LUT4, CCU2C
      - 2,417, 773
-     - 2,465, 775
+     - 2,446, 775
    * - Flip-flops
      - 5,996
-     - 6,027
+     - 6,089
    * - DP16KD, MULT18X18D
      - 19, 18
      - 19, 18
    * - Reset loads (flip-flops and LUTs)
      - 341 on one net
-     - 89, 39, 103 and 19 on four copies
+     - 65, 39, 103 and 19 on four copies
 
-The steps in between were placed and routed too, and each time the worst
-path of the slower seed was the one the next step cut. Only 40b9e67 missed
-163.84 MHz on seed 2.
+The steps in between were placed and routed too. Each time the worst path
+of the slower seed was one that a later step cut, and only 40b9e67 missed
+163.84 MHz (on seed 2).
 
 .. list-table::
    :header-rows: 1
@@ -440,10 +442,13 @@ path of the slower seed was the one the next step cut. Only 40b9e67 missed
    * - b46acef
      - 183.3, 190.9
      - ``frame_sequence`` through the start-state table into ``x2``
+   * - 86fcb97
+     - 170.0, 180.9
+     - ``active`` through the start-state table into ``x2``
 
-The last step, 86fcb97, only reads the entry behind the queue head through a
-variable, because Icarus failed on the member select, and the logic is the
-same. Its worst paths run from ``active`` through the start-state table into
-``x2`` on seed 1 (5.88 ns) and from ``in_beam`` through the page choice into
-``fill_page`` on seed 2 (5.53 ns), both six levels. The spread between b46acef and
-86fcb97 shows how far placement alone moves this unit, about 8%.
+Commit 86fcb97 only reads the entry behind the queue head through a
+variable, because Icarus failed on the member select. Its logic is that of
+b46acef, so the two rows show how far placement alone moves this unit, about
+8% on seed 1. At d4e13ce the worst paths run from the input register
+(``in_beam`` or ``last_pilot``) through the page choice into ``fill_page``
+(5.04 and 5.31 ns, six levels).
