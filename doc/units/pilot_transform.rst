@@ -168,7 +168,7 @@ The first and third rows are two cycles longer than the quick bench
 measured, because the pilot buffer's read now takes four cycles. The unit
 testbench logs inputs and outputs at other edges than the quick bench. In
 its case ``slots`` the first pilot's last bin comes 1,118 edges before the
-first delay value at commit 456e6c5 and 1,120 edges before it at b46acef.
+first delay value at commit 456e6c5 and 1,120 edges before it at d4e13ce.
 
 The last pilot's 16 frames leave the core about 17,500 cycles (142 us) after
 its bins arrive, so with the demodulator's own latency a slot's last values
