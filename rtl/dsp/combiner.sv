@@ -38,6 +38,15 @@ module combiner
 
   localparam int ROTATION_SHIFT = 17;
 
+  // unit reset copies
+  logic control_reset, phases_reset, detect_reset;
+
+  reset_fanout #(.COPIES(3)) reset_tree (
+    .clk,
+    .reset_in(reset),
+    .reset_out({detect_reset, phases_reset, control_reset})
+  );
+
   // ---------------------------------------------------------------------------
   // pages and slot state
 
@@ -56,22 +65,20 @@ module combiner
   assign start_search = close_here && !busy;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    overrun <= close_here && busy;
+    if (start_search) begin
+      fill_page <= ~fill_page;
+      busy <= 1'b1;
+      present <= close_present;
+      bundle <= close_bundle;
+    end else if (finish_slot) begin
+      busy <= 1'b0;
+    end
+
+    if (control_reset) begin
       fill_page <= 1'b0;
       busy <= 1'b0;
-      present <= '0;
-      bundle <= '0;
       overrun <= 1'b0;
-    end else begin
-      overrun <= close_here && busy;
-      if (start_search) begin
-        fill_page <= ~fill_page;
-        busy <= 1'b1;
-        present <= close_present;
-        bundle <= close_bundle;
-      end else if (finish_slot) begin
-        busy <= 1'b0;
-      end
     end
   end
 
@@ -83,16 +90,12 @@ module combiner
   logic [35:0] write_data;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_enable <= 1'b0;
-      write_address <= '0;
-      write_data <= '0;
-    end else begin
-      write_enable <= value_valid && (value_beam == BEAM);
-      write_address <= {fill_page, value_sequence,
-                        {value_pilot, 5'd0} + {2'd0, value_pilot, 3'd0} + {1'b0, value_bin}};
-      write_data <= delay_value;
-    end
+    write_enable <= value_valid && (value_beam == BEAM);
+    write_address <= {fill_page, value_sequence,
+                      {value_pilot, 5'd0} + {2'd0, value_pilot, 3'd0} + {1'b0, value_bin}};
+    write_data <= delay_value;
+
+    if (control_reset) write_enable <= 1'b0;
   end
 
   // four slices of 2,048 x 9, one EBR each with no multiplexer behind it
@@ -127,37 +130,32 @@ module combiner
   assign floor_sum = floor_previous + floor_input_2;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    floor_stage_1 <= floor_valid && (floor_beam == BEAM);
+    floor_address_1 <= {fill_page, floor_sequence};
+    floor_input_1 <= floor_value;
+
+    floor_stage_2 <= floor_stage_1;
+    floor_address_2 <= floor_address_1;
+    floor_input_2 <= floor_input_1;
+
+    // A floor of the same page and sequence one cycle behind reads the memory
+    // before the sum ahead of it is written, so it takes that sum from the adder.
+    if (floor_stage_2 && floor_address_2 == floor_address_1)
+      floor_previous <= floor_sum;
+    else
+      floor_previous <= floor_known[floor_address_1] ? floor_memory[floor_address_1] : 48'd0;
+
+    if (floor_stage_2) floor_known[floor_address_2] <= 1'b1;
+
+    // the page about to fill starts from zero
+    if (start_search) begin
+      for (int s = 0; s < 8; s++) floor_known[{search_page, 3'(s)}] <= 1'b0;
+    end
+
+    if (control_reset) begin
       floor_stage_1 <= 1'b0;
       floor_stage_2 <= 1'b0;
       floor_known <= '0;
-      floor_address_1 <= '0;
-      floor_address_2 <= '0;
-      floor_input_1 <= '0;
-      floor_input_2 <= '0;
-      floor_previous <= '0;
-    end else begin
-      floor_stage_1 <= floor_valid && (floor_beam == BEAM);
-      floor_address_1 <= {fill_page, floor_sequence};
-      floor_input_1 <= floor_value;
-
-      floor_stage_2 <= floor_stage_1;
-      floor_address_2 <= floor_address_1;
-      floor_input_2 <= floor_input_1;
-
-      // A floor of the same page and sequence one cycle behind reads the memory
-      // before the sum ahead of it is written, so it takes that sum from the adder.
-      if (floor_stage_2 && floor_address_2 == floor_address_1)
-        floor_previous <= floor_sum;
-      else
-        floor_previous <= floor_known[floor_address_1] ? floor_memory[floor_address_1] : 48'd0;
-
-      if (floor_stage_2) floor_known[floor_address_2] <= 1'b1;
-
-      // the page about to fill starts from zero
-      if (start_search) begin
-        for (int s = 0; s < 8; s++) floor_known[{search_page, 3'(s)}] <= 1'b0;
-      end
     end
   end
 
@@ -183,7 +181,8 @@ module combiner
   assign eight_bins = (bundle.offset_bins == 4'd8);
 
   combiner_phases phases (
-    .clk, .reset,
+    .clk,
+    .reset(phases_reset),
     .start(phases_start),
     .offset_step(bundle.offset_step),
     .drift_step(bundle.drift_step),
@@ -212,23 +211,17 @@ module combiner
   assign loading = load_valid || load_valid_1 || load_valid_d;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    load_valid_1 <= load_valid;
+    load_bank_1 <= load_bank;
+    load_pilot_1 <= load_pilot;
+    load_valid_d <= load_valid_1;
+    load_bank_d <= load_bank_1;
+    load_pilot_d <= load_pilot_1;
+    if (load_valid_d) bank[load_bank_d][load_pilot_d] <= load_value;
+
+    if (control_reset) begin
       load_valid_1 <= 1'b0;
-      load_bank_1 <= 1'b0;
-      load_pilot_1 <= '0;
       load_valid_d <= 1'b0;
-      load_bank_d <= 1'b0;
-      load_pilot_d <= '0;
-      for (int i = 0; i < 2; i++)
-        for (int p = 0; p < 3; p++) bank[i][p] <= '0;
-    end else begin
-      load_valid_1 <= load_valid;
-      load_bank_1 <= load_bank;
-      load_pilot_1 <= load_pilot;
-      load_valid_d <= load_valid_1;
-      load_bank_d <= load_bank_1;
-      load_pilot_d <= load_pilot_1;
-      if (load_valid_d) bank[load_bank_d][load_pilot_d] <= load_value;
     end
   end
 
@@ -249,17 +242,21 @@ module combiner
     logic [2:0] drift_index;
   } token_t;
 
+  // Only the valid bits of the token pipeline are reset, and they run in a
+  // vector of their own. The valid field inside each stage is not used.
   localparam int TOKEN_STAGES = 8;
   token_t token;
   token_t [TOKEN_STAGES-1:0] stage;
+  logic [TOKEN_STAGES-1:0]   stage_valid;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int i = 0; i < TOKEN_STAGES; i++) stage[i] <= '0;
-    end else begin
-      stage[0] <= token;
-      for (int i = 1; i < TOKEN_STAGES; i++) stage[i] <= stage[i-1];
-    end
+    stage[0] <= token;
+    for (int i = 1; i < TOKEN_STAGES; i++) stage[i] <= stage[i-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (control_reset) stage_valid <= '0;
+    else stage_valid <= {stage_valid[TOKEN_STAGES-2:0], token.valid};
   end
 
   assign table_second = token.second;
@@ -340,25 +337,18 @@ module combiner
   assign total_im = partial_im + rotated_im;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      partial_re <= '0;
-      partial_im <= '0;
-      combined_re <= '0;
-      combined_im <= '0;
-      combined_valid <= 1'b0;
-      combined_token <= '0;
-    end else begin
-      combined_valid <= stage[7].valid && stage[7].second;
-      if (stage[7].valid && !stage[7].second) begin
-        partial_re <= (39'(reference.re) <<< ROTATION_SHIFT) + 39'(1 << (ROTATION_SHIFT - 1)) + rotated_re;
-        partial_im <= (39'(reference.im) <<< ROTATION_SHIFT) + 39'(1 << (ROTATION_SHIFT - 1)) + rotated_im;
-      end
-      if (stage[7].valid && stage[7].second) begin
-        combined_re <= total_re[ROTATION_SHIFT +: COMBINED_WIDTH];
-        combined_im <= total_im[ROTATION_SHIFT +: COMBINED_WIDTH];
-        combined_token <= stage[7];
-      end
+    combined_valid <= stage_valid[7] && stage[7].second;
+    if (stage_valid[7] && !stage[7].second) begin
+      partial_re <= (39'(reference.re) <<< ROTATION_SHIFT) + 39'(1 << (ROTATION_SHIFT - 1)) + rotated_re;
+      partial_im <= (39'(reference.im) <<< ROTATION_SHIFT) + 39'(1 << (ROTATION_SHIFT - 1)) + rotated_im;
     end
+    if (stage_valid[7] && stage[7].second) begin
+      combined_re <= total_re[ROTATION_SHIFT +: COMBINED_WIDTH];
+      combined_im <= total_im[ROTATION_SHIFT +: COMBINED_WIDTH];
+      combined_token <= stage[7];
+    end
+
+    if (control_reset) combined_valid <= 1'b0;
   end
 
   // ---------------------------------------------------------------------------
@@ -373,27 +363,24 @@ module combiner
                                                                        : combined_im[COMBINED_WIDTH-1:2];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      square_valid <= 1'b0;
+    square_pending <= combined_valid && !combined_token.finish;
+    if (combined_valid && !combined_token.finish) begin
+      square_valid <= 1'b1;
       square_second <= 1'b0;
-      square_high <= '0;
-      square_low <= '0;
-      square_pending <= 1'b0;
+      square_high <= combined_re[COMBINED_WIDTH-1:2];
+      square_low <= combined_re[1:0];
+    end else if (square_pending) begin
+      square_valid <= 1'b1;
+      square_second <= 1'b1;
+      square_high <= combined_im[COMBINED_WIDTH-1:2];
+      square_low <= combined_im[1:0];
     end else begin
-      square_pending <= combined_valid && !combined_token.finish;
-      if (combined_valid && !combined_token.finish) begin
-        square_valid <= 1'b1;
-        square_second <= 1'b0;
-        square_high <= combined_re[COMBINED_WIDTH-1:2];
-        square_low <= combined_re[1:0];
-      end else if (square_pending) begin
-        square_valid <= 1'b1;
-        square_second <= 1'b1;
-        square_high <= combined_im[COMBINED_WIDTH-1:2];
-        square_low <= combined_im[1:0];
-      end else begin
-        square_valid <= 1'b0;
-      end
+      square_valid <= 1'b0;
+    end
+
+    if (control_reset) begin
+      square_valid <= 1'b0;
+      square_pending <= 1'b0;
     end
   end
 
@@ -420,26 +407,21 @@ module combiner
   logic        component_valid, component_second, metric_valid;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    square_valid_d <= square_valid;
+    square_second_d <= square_second;
+
+    component_valid <= square_valid_d;
+    component_second <= square_second_d;
+    component <= 40'((40'(square_product) <<< 4) + (40'(cross_term) <<< 3) + 40'(low_square));
+
+    metric_valid <= component_valid && component_second;
+    if (component_valid && !component_second) first_component <= component;
+    if (component_valid && component_second) metric <= first_component + component;
+
+    if (control_reset) begin
       square_valid_d <= 1'b0;
-      square_second_d <= 1'b0;
       component_valid <= 1'b0;
-      component_second <= 1'b0;
-      component <= '0;
-      first_component <= '0;
-      metric <= '0;
       metric_valid <= 1'b0;
-    end else begin
-      square_valid_d <= square_valid;
-      square_second_d <= square_second;
-
-      component_valid <= square_valid_d;
-      component_second <= square_second_d;
-      component <= 40'((40'(square_product) <<< 4) + (40'(cross_term) <<< 3) + 40'(low_square));
-
-      metric_valid <= component_valid && component_second;
-      if (component_valid && !component_second) first_component <= component;
-      if (component_valid && component_second) metric <= first_component + component;
     end
   end
 
@@ -450,14 +432,9 @@ module combiner
   /* verilator lint_on UNUSEDSIGNAL */
   token_t square_token [4];
   always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int i = 0; i < 4; i++) square_token[i] <= '0;
-      metric_token <= '0;
-    end else begin
-      square_token[0] <= combined_token;
-      for (int i = 1; i < 4; i++) square_token[i] <= square_token[i-1];
-      metric_token <= square_token[3];
-    end
+    square_token[0] <= combined_token;
+    for (int i = 1; i < 4; i++) square_token[i] <= square_token[i-1];
+    metric_token <= square_token[3];
   end
 
   // ---------------------------------------------------------------------------
@@ -470,22 +447,13 @@ module combiner
   logic        scan_done;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      best_metric <= '0;
-      best_bin <= '0;
-      best_hypothesis <= '0;
-      best_offset_index <= '0;
-      best_drift_index <= '0;
-      scan_done <= 1'b0;
-    end else begin
-      scan_done <= metric_valid && metric_token.last;
-      if (metric_valid && (metric_token.first || metric > best_metric)) begin
-        best_metric <= metric;
-        best_bin <= metric_token.bin;
-        best_hypothesis <= metric_token.hypothesis;
-        best_offset_index <= metric_token.offset_index;
-        best_drift_index <= metric_token.drift_index;
-      end
+    scan_done <= metric_valid && metric_token.last && !control_reset;
+    if (metric_valid && (metric_token.first || metric > best_metric)) begin
+      best_metric <= metric;
+      best_bin <= metric_token.bin;
+      best_hypothesis <= metric_token.hypothesis;
+      best_offset_index <= metric_token.offset_index;
+      best_drift_index <= metric_token.drift_index;
     end
   end
 
@@ -496,7 +464,8 @@ module combiner
   logic [47:0] sequence_floor_held;
 
   combiner_detect detect (
-    .clk, .reset,
+    .clk,
+    .reset(detect_reset),
     .start(detect_start),
     .threshold(bundle.threshold),
     .floor_sum(sequence_floor_held),
@@ -583,7 +552,7 @@ module combiner
   assign clear_record = (state == END_RECORD) && (!record_full || descriptor_ready);
 
   always_ff @(posedge clk) begin
-    if (reset || clear_record) begin
+    if (clear_record) begin
       for (int k = 0; k < 9; k++) pilot_shift[k] <= '0;
       for (int n = 0; n < 3; n++) combined_shift[n] <= '0;
     end else begin
@@ -599,9 +568,202 @@ module combiner
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    token <= '0;
+    phases_start <= 1'b0;
+    detect_start <= 1'b0;
+    detect_check <= 1'b0;
+
+    if (record_full && descriptor_ready) record_full <= 1'b0;
+    if (detect_done) begin
+      decided <= 1'b1;
+      candidate <= detect_pass;
+    end
+
+    // three reads per fetch, one per pilot
+    if (fetching) begin
+      fetch_count <= fetch_count + 1'b1;
+      if (fetch_count == 2'd2) begin
+        fetching <= 1'b0;
+        fetch_count <= '0;
+      end
+    end
+
+    case (state)
+      IDLE: begin
+        if (start_search) begin
+          state <= PHASES;
+          phases_start <= close_bundle.enable;
+          sequence_index <= '0;
+          candidate_count <= '0;
+        end
+      end
+
+      PHASES: begin
+        if (!bundle.enable) state <= END_RECORD;
+        else if (phases_done) state <= SEQUENCE_START;
+      end
+
+      SEQUENCE_START: begin
+        sequence_floor_held <= sequence_floor;
+        detect_start <= 1'b1;
+        decided <= 1'b0;
+        fetching <= 1'b1;
+        fetch_count <= '0;
+        fetch_bin <= 7'd33;
+        fetch_bank <= 1'b1;
+        bin <= 7'd33;
+        hypothesis <= '0;
+        offset_index <= '0;
+        drift_index <= '0;
+        second <= 1'b0;
+        state <= PRIME;
+      end
+
+      PRIME: begin
+        if (!loading) state <= SCAN;
+      end
+
+      // one token a cycle
+      SCAN: begin
+        token.valid <= 1'b1;
+        token.second <= second;
+        token.bank <= bin[0];
+        token.first <= (bin == 7'd33) && (hypothesis == 0);
+        token.last <= (bin == 7'd70) && (hypothesis == last_hypothesis) && second;
+        token.bin <= bin;
+        token.hypothesis <= hypothesis;
+        token.offset_index <= offset_index;
+        token.drift_index <= drift_index;
+        second <= ~second;
+
+        // next bin's values, once the previous bin has left the bank
+        if (hypothesis == 6'd8 && !second && bin != 7'd70) begin
+          fetching <= 1'b1;
+          fetch_count <= '0;
+          fetch_bin <= bin + 1'b1;
+          fetch_bank <= ~bin[0];
+        end
+
+        if (second) begin
+          if (hypothesis == last_hypothesis) begin
+            hypothesis <= '0;
+            offset_index <= '0;
+            drift_index <= '0;
+            bin <= bin + 1'b1;
+            if (bin == 7'd70) state <= DRAIN;
+          end else begin
+            hypothesis <= hypothesis + 1'b1;
+            if (drift_index == 3'd4) begin
+              drift_index <= '0;
+              offset_index <= offset_index + 1'b1;
+            end else begin
+              drift_index <= drift_index + 1'b1;
+            end
+          end
+        end
+      end
+
+      DRAIN: begin
+        if (scan_done) begin
+          detect_check <= 1'b1;
+          state <= DECIDE;
+        end
+      end
+
+      DECIDE: begin
+        // a passing candidate waits for the previous record to leave
+        if (decided && !(candidate && record_full)) begin
+          if (candidate) begin
+            state <= NEIGHBOUR_LOAD;
+            neighbour <= '0;
+            fetching <= 1'b1;
+            fetch_count <= '0;
+            fetch_bin <= best_bin - 1'b1;
+            fetch_bank <= 1'b0;
+          end else begin
+            state <= EMIT;
+          end
+        end
+      end
+
+      // peak - 1, peak and peak + 1 with the winning hypothesis
+      NEIGHBOUR_LOAD: begin
+        if (!loading) state <= NEIGHBOUR_TOKENS;
+      end
+
+      NEIGHBOUR_TOKENS: begin
+        token.valid <= 1'b1;
+        token.second <= second;
+        token.bank <= 1'b0;
+        token.finish <= 1'b1;
+        token.neighbour <= neighbour;
+        token.hypothesis <= best_hypothesis;
+        second <= ~second;
+        if (second) state <= NEIGHBOUR_WAIT;
+      end
+
+      NEIGHBOUR_WAIT: begin
+        if (combined_valid && combined_token.finish) begin
+          if (neighbour == 2'd2) begin
+            state <= EMIT;
+            candidate_count <= candidate_count + 1'b1;
+          end else begin
+            neighbour <= neighbour + 1'b1;
+            fetching <= 1'b1;
+            fetch_count <= '0;
+            fetch_bin <= best_bin + {5'd0, neighbour};
+            state <= NEIGHBOUR_LOAD;
+          end
+        end
+      end
+
+      // the previous record must have left before this one is written
+      EMIT: begin
+        if (!record_full || descriptor_ready) begin
+          if (candidate) begin
+            record_full <= 1'b1;
+            record_end <= 1'b0;
+            record_candidates <= '0;
+            record_sequence <= sequence_index;
+            record_peak <= best_bin;
+            record_offset <= $signed(4'(best_offset_index) - (eight_bins ? 4'd4 : 4'd3));
+            record_drift <= $signed(best_drift_index - 3'd2);
+            record_metric <= best_metric;
+            record_floor <= sequence_floor_held;
+          end
+          neighbour <= '0;
+          if (sequence_index == 3'd7) begin
+            state <= END_RECORD;
+            sequence_index <= '0;
+          end else begin
+            sequence_index <= sequence_index + 1'b1;
+            state <= SEQUENCE_START;
+          end
+        end
+      end
+
+      END_RECORD: begin
+        if (!record_full || descriptor_ready) begin
+          record_full <= 1'b1;
+          record_end <= 1'b1;
+          record_candidates <= candidate_count;
+          record_sequence <= '0;
+          record_peak <= '0;
+          record_offset <= '0;
+          record_drift <= '0;
+          record_metric <= '0;
+          record_floor <= sequence_floor;
+          state <= IDLE;
+        end
+      end
+
+      default: state <= IDLE;
+    endcase
+
+    // The record fields are left out because they are always written before record_full rises.
+    if (control_reset) begin
       state <= IDLE;
-      token <= '0;
+      token.valid <= 1'b0;
       bin <= '0;
       hypothesis <= '0;
       offset_index <= '0;
@@ -616,211 +778,10 @@ module combiner
       phases_start <= 1'b0;
       detect_start <= 1'b0;
       detect_check <= 1'b0;
-      sequence_floor_held <= '0;
       decided <= 1'b0;
       candidate_count <= '0;
       candidate <= 1'b0;
       record_full <= 1'b0;
-      record_end <= 1'b0;
-      record_sequence <= '0;
-      record_peak <= '0;
-      record_offset <= '0;
-      record_drift <= '0;
-      record_metric <= '0;
-      record_floor <= '0;
-      record_candidates <= '0;
-    end else begin
-      token <= '0;
-      phases_start <= 1'b0;
-      detect_start <= 1'b0;
-      detect_check <= 1'b0;
-
-      if (record_full && descriptor_ready) record_full <= 1'b0;
-      if (detect_done) begin
-        decided <= 1'b1;
-        candidate <= detect_pass;
-      end
-
-      // three reads per fetch, one per pilot
-      if (fetching) begin
-        fetch_count <= fetch_count + 1'b1;
-        if (fetch_count == 2'd2) begin
-          fetching <= 1'b0;
-          fetch_count <= '0;
-        end
-      end
-
-      case (state)
-        IDLE: begin
-          if (start_search) begin
-            state <= PHASES;
-            phases_start <= close_bundle.enable;
-            sequence_index <= '0;
-            candidate_count <= '0;
-          end
-        end
-
-        PHASES: begin
-          if (!bundle.enable) state <= END_RECORD;
-          else if (phases_done) state <= SEQUENCE_START;
-        end
-
-        SEQUENCE_START: begin
-          sequence_floor_held <= sequence_floor;
-          detect_start <= 1'b1;
-          decided <= 1'b0;
-          fetching <= 1'b1;
-          fetch_count <= '0;
-          fetch_bin <= 7'd33;
-          fetch_bank <= 1'b1;
-          bin <= 7'd33;
-          hypothesis <= '0;
-          offset_index <= '0;
-          drift_index <= '0;
-          second <= 1'b0;
-          state <= PRIME;
-        end
-
-        PRIME: begin
-          if (!loading) state <= SCAN;
-        end
-
-        // one token a cycle
-        SCAN: begin
-          token.valid <= 1'b1;
-          token.second <= second;
-          token.bank <= bin[0];
-          token.first <= (bin == 7'd33) && (hypothesis == 0);
-          token.last <= (bin == 7'd70) && (hypothesis == last_hypothesis) && second;
-          token.bin <= bin;
-          token.hypothesis <= hypothesis;
-          token.offset_index <= offset_index;
-          token.drift_index <= drift_index;
-          second <= ~second;
-
-          // next bin's values, once the previous bin has left the bank
-          if (hypothesis == 6'd8 && !second && bin != 7'd70) begin
-            fetching <= 1'b1;
-            fetch_count <= '0;
-            fetch_bin <= bin + 1'b1;
-            fetch_bank <= ~bin[0];
-          end
-
-          if (second) begin
-            if (hypothesis == last_hypothesis) begin
-              hypothesis <= '0;
-              offset_index <= '0;
-              drift_index <= '0;
-              bin <= bin + 1'b1;
-              if (bin == 7'd70) state <= DRAIN;
-            end else begin
-              hypothesis <= hypothesis + 1'b1;
-              if (drift_index == 3'd4) begin
-                drift_index <= '0;
-                offset_index <= offset_index + 1'b1;
-              end else begin
-                drift_index <= drift_index + 1'b1;
-              end
-            end
-          end
-        end
-
-        DRAIN: begin
-          if (scan_done) begin
-            detect_check <= 1'b1;
-            state <= DECIDE;
-          end
-        end
-
-        DECIDE: begin
-          // a passing candidate waits for the previous record to leave
-          if (decided && !(candidate && record_full)) begin
-            if (candidate) begin
-              state <= NEIGHBOUR_LOAD;
-              neighbour <= '0;
-              fetching <= 1'b1;
-              fetch_count <= '0;
-              fetch_bin <= best_bin - 1'b1;
-              fetch_bank <= 1'b0;
-            end else begin
-              state <= EMIT;
-            end
-          end
-        end
-
-        // peak - 1, peak and peak + 1 with the winning hypothesis
-        NEIGHBOUR_LOAD: begin
-          if (!loading) state <= NEIGHBOUR_TOKENS;
-        end
-
-        NEIGHBOUR_TOKENS: begin
-          token.valid <= 1'b1;
-          token.second <= second;
-          token.bank <= 1'b0;
-          token.finish <= 1'b1;
-          token.neighbour <= neighbour;
-          token.hypothesis <= best_hypothesis;
-          second <= ~second;
-          if (second) state <= NEIGHBOUR_WAIT;
-        end
-
-        NEIGHBOUR_WAIT: begin
-          if (combined_valid && combined_token.finish) begin
-            if (neighbour == 2'd2) begin
-              state <= EMIT;
-              candidate_count <= candidate_count + 1'b1;
-            end else begin
-              neighbour <= neighbour + 1'b1;
-              fetching <= 1'b1;
-              fetch_count <= '0;
-              fetch_bin <= best_bin + {5'd0, neighbour};
-              state <= NEIGHBOUR_LOAD;
-            end
-          end
-        end
-
-        // the previous record must have left before this one is written
-        EMIT: begin
-          if (!record_full || descriptor_ready) begin
-            if (candidate) begin
-              record_full <= 1'b1;
-              record_end <= 1'b0;
-              record_candidates <= '0;
-              record_sequence <= sequence_index;
-              record_peak <= best_bin;
-              record_offset <= $signed(4'(best_offset_index) - (eight_bins ? 4'd4 : 4'd3));
-              record_drift <= $signed(best_drift_index - 3'd2);
-              record_metric <= best_metric;
-              record_floor <= sequence_floor_held;
-            end
-            neighbour <= '0;
-            if (sequence_index == 3'd7) begin
-              state <= END_RECORD;
-              sequence_index <= '0;
-            end else begin
-              sequence_index <= sequence_index + 1'b1;
-              state <= SEQUENCE_START;
-            end
-          end
-        end
-
-        END_RECORD: begin
-          if (!record_full || descriptor_ready) begin
-            record_full <= 1'b1;
-            record_end <= 1'b1;
-            record_candidates <= candidate_count;
-            record_sequence <= '0;
-            record_peak <= '0;
-            record_offset <= '0;
-            record_drift <= '0;
-            record_metric <= '0;
-            record_floor <= sequence_floor;
-            state <= IDLE;
-          end
-        end
-
-        default: state <= IDLE;
-      endcase
     end
   end
 

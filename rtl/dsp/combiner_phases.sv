@@ -64,117 +64,108 @@ module combiner_phases (
   assign read_index = read_data[11:0];
 
   always_ff @(posedge clk) begin
+    done <= 1'b0;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state <= MULTIPLY_OFFSET;
+          second <= 1'b0;
+          operand <= {offset_step[14:0], 1'b0};
+          addend <= offset_step[15] ? OFFSET_CONSTANT_1 : 32'd0;
+          carry <= 1'b0;
+          shift_current <= 1'b1;
+          current <= '0;
+          count <= 4'd15;
+        end
+      end
+
+      // step x constant, shift and add from the MSB
+      MULTIPLY_OFFSET: begin
+        current <= sum;
+        operand <= {operand[14:0], 1'b0};
+        addend <= operand[15] ? offset_constant : 32'd0;
+        count <= count - 1'b1;
+        if (count == 0) begin
+          state <= MULTIPLY_DRIFT;
+          offset_phase <= sum;
+          current <= '0;
+          operand <= {drift_step[14:0], 1'b0};
+          addend <= drift_step[15] ? drift_constant : 32'd0;
+          count <= 4'd15;
+        end
+      end
+
+      MULTIPLY_DRIFT: begin
+        current <= sum;
+        operand <= {operand[14:0], 1'b0};
+        addend <= operand[15] ? drift_constant : 32'd0;
+        count <= count - 1'b1;
+        if (count == 0) begin
+          state <= BASE;
+          drift_phase <= sum;
+          row <= '0;
+          count <= eight_bins ? 4'd5 : 4'd4;
+          addend <= ~offset_phase;
+          carry <= 1'b1;
+          shift_current <= 1'b0;
+          use_row <= 1'b1;
+        end
+      end
+
+      // lowest offset bin and drift index -2: subtract 3 or 4 offsets and 2 drifts
+      BASE: begin
+        row <= sum;
+        current <= sum;
+        count <= count - 1'b1;
+        addend <= (count > 2) ? ~offset_phase : ~drift_phase;
+        if (count == 0) begin
+          state <= WALK;
+          hypothesis <= '0;
+          drift_count <= '0;
+          addend <= drift_phase;
+          carry <= 1'b0;
+          use_row <= 1'b0;
+        end
+      end
+
+      WALK: begin
+        current <= sum;
+        if (use_row) begin
+          row <= sum;
+          drift_count <= '0;
+        end else begin
+          drift_count <= drift_count + 1'b1;
+        end
+        use_row <= (drift_count == 3'd3);
+        addend <= (drift_count == 3'd3) ? offset_phase : drift_phase;
+        hypothesis <= hypothesis + 1'b1;
+        if (hypothesis == last_hypothesis) begin
+          if (second) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end else begin
+            state <= MULTIPLY_OFFSET;
+            second <= 1'b1;
+            operand <= {offset_step[14:0], 1'b0};
+            addend <= offset_step[15] ? OFFSET_CONSTANT_2 : 32'd0;
+            shift_current <= 1'b1;
+            use_row <= 1'b0;
+            current <= '0;
+            count <= 4'd15;
+          end
+        end
+      end
+
+      default: state <= IDLE;
+    endcase
+
     if (reset) begin
       state <= IDLE;
       done <= 1'b0;
       second <= 1'b0;
       count <= '0;
-      operand <= '0;
-      offset_phase <= '0;
-      drift_phase <= '0;
-      row <= '0;
-      current <= '0;
       hypothesis <= '0;
       drift_count <= '0;
-      addend <= '0;
-      carry <= 1'b0;
-      shift_current <= 1'b0;
-      use_row <= 1'b0;
-    end else begin
-      done <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= MULTIPLY_OFFSET;
-            second <= 1'b0;
-            operand <= {offset_step[14:0], 1'b0};
-            addend <= offset_step[15] ? OFFSET_CONSTANT_1 : 32'd0;
-            carry <= 1'b0;
-            shift_current <= 1'b1;
-            current <= '0;
-            count <= 4'd15;
-          end
-        end
-
-        // step x constant, shift and add from the MSB
-        MULTIPLY_OFFSET: begin
-          current <= sum;
-          operand <= {operand[14:0], 1'b0};
-          addend <= operand[15] ? offset_constant : 32'd0;
-          count <= count - 1'b1;
-          if (count == 0) begin
-            state <= MULTIPLY_DRIFT;
-            offset_phase <= sum;
-            current <= '0;
-            operand <= {drift_step[14:0], 1'b0};
-            addend <= drift_step[15] ? drift_constant : 32'd0;
-            count <= 4'd15;
-          end
-        end
-
-        MULTIPLY_DRIFT: begin
-          current <= sum;
-          operand <= {operand[14:0], 1'b0};
-          addend <= operand[15] ? drift_constant : 32'd0;
-          count <= count - 1'b1;
-          if (count == 0) begin
-            state <= BASE;
-            drift_phase <= sum;
-            row <= '0;
-            count <= eight_bins ? 4'd5 : 4'd4;
-            addend <= ~offset_phase;
-            carry <= 1'b1;
-            shift_current <= 1'b0;
-            use_row <= 1'b1;
-          end
-        end
-
-        // lowest offset bin and drift index -2: subtract 3 or 4 offsets and 2 drifts
-        BASE: begin
-          row <= sum;
-          current <= sum;
-          count <= count - 1'b1;
-          addend <= (count > 2) ? ~offset_phase : ~drift_phase;
-          if (count == 0) begin
-            state <= WALK;
-            hypothesis <= '0;
-            drift_count <= '0;
-            addend <= drift_phase;
-            carry <= 1'b0;
-            use_row <= 1'b0;
-          end
-        end
-
-        WALK: begin
-          current <= sum;
-          if (use_row) begin
-            row <= sum;
-            drift_count <= '0;
-          end else begin
-            drift_count <= drift_count + 1'b1;
-          end
-          use_row <= (drift_count == 3'd3);
-          addend <= (drift_count == 3'd3) ? offset_phase : drift_phase;
-          hypothesis <= hypothesis + 1'b1;
-          if (hypothesis == last_hypothesis) begin
-            if (second) begin
-              state <= IDLE;
-              done <= 1'b1;
-            end else begin
-              state <= MULTIPLY_OFFSET;
-              second <= 1'b1;
-              operand <= {offset_step[14:0], 1'b0};
-              addend <= offset_step[15] ? OFFSET_CONSTANT_2 : 32'd0;
-              shift_current <= 1'b1;
-              use_row <= 1'b0;
-              current <= '0;
-              count <= 4'd15;
-            end
-          end
-        end
-
-        default: state <= IDLE;
-      endcase
     end
   end
 

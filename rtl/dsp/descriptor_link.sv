@@ -29,33 +29,54 @@ module descriptor_link
   output descriptor_t received
 );
 
+  // unit reset copies of both sides
+  logic sender_reset, write_reset, receiver_reset, read_reset;
+
+  reset_fanout #(.COPIES(2)) dsp_reset_tree (
+    .clk(dsp_clk),
+    .reset_in(dsp_reset),
+    .reset_out({write_reset, sender_reset})
+  );
+
+  reset_fanout #(.COPIES(2)) loop_reset_tree (
+    .clk(loop_clk),
+    .reset_in(loop_reset),
+    .reset_out({read_reset, receiver_reset})
+  );
+
   logic                fifo_write_valid, fifo_write_ready;
   logic [35:0]         fifo_write_data;
   logic [DEPTH_LOG2:0] fifo_used;
   logic                fifo_read_valid, fifo_read_ready;
   logic [35:0]         fifo_read_data;
+  logic                receiver_valid, receiver_ready;
 
   descriptor_link_tx #(.DEPTH_LOG2(DEPTH_LOG2)) sender (
-    .clk(dsp_clk), .reset(dsp_reset),
+    .clk(dsp_clk), .reset(sender_reset),
     .descriptor_valid, .descriptor_ready, .descriptor, .dropped,
     .word_valid(fifo_write_valid), .word_ready(fifo_write_ready),
     .word(fifo_write_data), .fifo_used
   );
 
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(DEPTH_LOG2)) fifo (
-    .wr_clk(dsp_clk), .wr_reset(dsp_reset),
+    .wr_clk(dsp_clk), .wr_reset(write_reset),
     .wr_valid(fifo_write_valid), .wr_ready(fifo_write_ready),
     .wr_data(fifo_write_data), .wr_used(fifo_used),
-    .rd_clk(loop_clk), .rd_reset(loop_reset),
+    .rd_clk(loop_clk), .rd_reset(read_reset),
     .rd_valid(fifo_read_valid), .rd_ready(fifo_read_ready), .rd_data(fifo_read_data)
   );
 
   descriptor_link_rx receiver (
-    .clk(loop_clk), .reset(loop_reset),
+    .clk(loop_clk), .reset(receiver_reset),
     .word_valid(fifo_read_valid), .word_ready(fifo_read_ready), .word(fifo_read_data),
-    .descriptor_valid(received_valid), .descriptor_ready(received_ready),
+    .descriptor_valid(receiver_valid), .descriptor_ready(receiver_ready),
     .descriptor(received)
   );
+
+  // The copies follow loop_reset a cycle late, so the port reset closes the
+  // handshake in that first cycle. The record held there is lost to the reset either way.
+  assign received_valid = receiver_valid && !loop_reset;
+  assign receiver_ready = received_ready && !loop_reset;
 
 endmodule
 

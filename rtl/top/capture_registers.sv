@@ -58,12 +58,20 @@ module capture_registers (
   localparam logic [2:0] SEARCH_EVENTS = 3'd1;
   localparam logic [2:0] LAST_CLOSE = 3'd2;
 
+  logic window_reset;
+
+  reset_fanout #(.COPIES(1)) reset_tree (
+    .clk,
+    .reset_in(reset),
+    .reset_out(window_reset)
+  );
+
   logic        last_beam;
   logic [7:0]  last_flags;
   logic [15:0] last_samples;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (window_reset) begin
       last_beam <= 1'b0;
       last_flags <= '0;
       last_samples <= '0;
@@ -87,7 +95,7 @@ module capture_registers (
   logic [1:0][7:0] combiner_overruns, link_drops;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (window_reset) begin
       transform_overflows <= '0;
       combiner_overruns <= '0;
       link_drops <= '0;
@@ -104,7 +112,7 @@ module capture_registers (
 
   // settings
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (window_reset) begin
       sample_offset <= '0;
       training_pattern <= 24'h555_AAA;
     end else if (reg_write && in_window) begin
@@ -115,7 +123,7 @@ module capture_registers (
 
   // read data loaded the cycle after the strobe and held
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (window_reset) begin
       reg_read_data <= '0;
       lock_losses_clear <= 1'b0;
     end else begin

@@ -270,6 +270,15 @@ module receiver_side
     .overrun(transform_overflow)
   );
 
+  // glue reset copy
+  logic glue_reset;
+
+  reset_fanout #(.COPIES(1)) reset_tree (
+    .clk(dsp_clk),
+    .reset_in(dsp_reset),
+    .reset_out(glue_reset)
+  );
+
   // A slot's cut-short and lock-lost flags are known only when it ends, after
   // its bundle has left with pilot 0. The demodulator's close mark comes
   // before the transform's close of a cut slot, so the flags are merged there.
@@ -278,7 +287,7 @@ module receiver_side
   slot_bundle_t     search_close_bundle;
 
   always_ff @(posedge dsp_clk) begin
-    if (dsp_reset) begin
+    if (glue_reset) begin
       ended_slot <= '0;
       ended_flags <= '0;
     end else if (close_valid && close_ready) begin
