@@ -284,7 +284,7 @@ module receiver_side
   // before the transform's close of a cut slot, so the flags are merged there.
   logic [1:0][31:0] ended_slot;
   logic [1:0][1:0]  ended_flags;
-  slot_bundle_t     search_close_bundle;
+  slot_bundle_t     merged_bundle;
 
   always_ff @(posedge dsp_clk) begin
     if (glue_reset) begin
@@ -297,9 +297,49 @@ module receiver_side
   end
 
   always_comb begin
-    search_close_bundle = pilot_close_bundle;
+    merged_bundle = pilot_close_bundle;
     if (ended_slot[pilot_close_beam] == pilot_close_bundle.slot_count)
-      search_close_bundle.flags[1:0] = pilot_close_bundle.flags[1:0] | ended_flags[pilot_close_beam];
+      merged_bundle.flags[1:0] = pilot_close_bundle.flags[1:0] | ended_flags[pilot_close_beam];
+  end
+
+  // The merged close is registered before the combiners take their close
+  // decision from it. Values and floors get the same register, so the three
+  // streams keep their order to the cycle.
+  logic               search_value_valid, search_value_beam;
+  logic [2:0]         search_value_sequence;
+  logic [1:0]         search_value_pilot;
+  logic [5:0]         search_value_bin;
+  delay_value_t       search_delay_value;
+  logic               search_floor_valid, search_floor_beam;
+  logic [2:0]         search_floor_sequence;
+  logic [47:0]        search_floor_value;
+  logic               search_close_valid, search_close_beam;
+  logic [2:0]         search_close_present;
+  slot_bundle_t       search_close_bundle;
+
+  always_ff @(posedge dsp_clk) begin
+    search_value_valid <= value_valid;
+    search_value_beam <= value_beam;
+    search_value_sequence <= value_sequence;
+    search_value_pilot <= value_pilot;
+    search_value_bin <= value_bin;
+    search_delay_value <= delay_value;
+
+    search_floor_valid <= floor_valid;
+    search_floor_beam <= floor_beam;
+    search_floor_sequence <= floor_sequence;
+    search_floor_value <= floor_value;
+
+    search_close_valid <= pilot_close_valid;
+    search_close_beam <= pilot_close_beam;
+    search_close_present <= pilot_close_present;
+    search_close_bundle <= merged_bundle;
+
+    if (glue_reset) begin
+      search_value_valid <= 1'b0;
+      search_floor_valid <= 1'b0;
+      search_close_valid <= 1'b0;
+    end
   end
 
   // per beam: combiner and descriptor link
@@ -320,19 +360,19 @@ module receiver_side
     combiner #(.BEAM(beam[0])) search (
       .clk(dsp_clk),
       .reset(dsp_reset),
-      .value_valid(value_valid),
-      .value_beam(value_beam),
-      .value_sequence(value_sequence),
-      .value_pilot(value_pilot),
-      .value_bin(value_bin),
-      .delay_value(delay_value),
-      .floor_valid(floor_valid),
-      .floor_beam(floor_beam),
-      .floor_sequence(floor_sequence),
-      .floor_value(floor_value),
-      .close_valid(pilot_close_valid),
-      .close_beam(pilot_close_beam),
-      .close_present(pilot_close_present),
+      .value_valid(search_value_valid),
+      .value_beam(search_value_beam),
+      .value_sequence(search_value_sequence),
+      .value_pilot(search_value_pilot),
+      .value_bin(search_value_bin),
+      .delay_value(search_delay_value),
+      .floor_valid(search_floor_valid),
+      .floor_beam(search_floor_beam),
+      .floor_sequence(search_floor_sequence),
+      .floor_value(search_floor_value),
+      .close_valid(search_close_valid),
+      .close_beam(search_close_beam),
+      .close_present(search_close_present),
       .close_bundle(search_close_bundle),
       .descriptor_valid(candidate_valid[beam]),
       .descriptor_ready(candidate_ready[beam]),
