@@ -98,24 +98,28 @@ module combiner
     if (control_reset) write_enable <= 1'b0;
   end
 
-  // four slices of 2,048 x 9, one EBR each with no multiplexer behind it
-  logic [10:0] read_address;
-  logic [35:0] read_data, read_data_q;
+  // Four EBR of 512 x 36, chosen after their output registers. The choice costs
+  // a cycle, but the EBR output no longer has to reach logic in the cycle it is read.
+  logic [10:0]      read_address;
+  logic [1:0]       read_block_1, read_block_2;
+  logic [3:0][35:0] block_data;
+  logic [35:0]      read_data_q;
 
-  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
-    logic [8:0] value_memory [2048];
-
-    always_ff @(posedge clk) begin
-      if (write_enable) value_memory[write_address] <= write_data[9 * slice +: 9];
-    end
-
-    always_ff @(posedge clk) begin
-      read_data[9 * slice +: 9] <= value_memory[read_address];
-    end
+  for (genvar block = 0; block < 4; block++) begin : g_block
+    fft_block_ram #(.OUTPUT_REGISTER(1'b1)) value_memory (
+      .clk,
+      .write_enable(write_enable && write_address[10:9] == 2'(block)),
+      .write_address(write_address[8:0]),
+      .write_data,
+      .read_address(read_address[8:0]),
+      .read_data(block_data[block])
+    );
   end
 
   always_ff @(posedge clk) begin
-    read_data_q <= read_data;
+    read_block_1 <= read_address[10:9];
+    read_block_2 <= read_block_1;
+    read_data_q <= block_data[read_block_2];
   end
 
   // ---------------------------------------------------------------------------
@@ -200,27 +204,31 @@ module combiner
   logic         load_valid;
   logic         load_bank;
   logic [1:0]   load_pilot;
-  logic         load_valid_1, load_valid_d;
-  logic         load_bank_1, load_bank_d;
-  logic [1:0]   load_pilot_1, load_pilot_d;
+  logic         load_valid_1, load_valid_2, load_valid_d;
+  logic         load_bank_1, load_bank_2, load_bank_d;
+  logic [1:0]   load_pilot_1, load_pilot_2, load_pilot_d;
   logic         loading;
   delay_value_t load_value;
 
-  // two cycles from address to value, the second one to take the EBR output time
+  // three cycles from address to value
   assign load_value = present[load_pilot_d] ? delay_value_t'(read_data_q) : '0;
-  assign loading = load_valid || load_valid_1 || load_valid_d;
+  assign loading = load_valid || load_valid_1 || load_valid_2 || load_valid_d;
 
   always_ff @(posedge clk) begin
     load_valid_1 <= load_valid;
     load_bank_1 <= load_bank;
     load_pilot_1 <= load_pilot;
-    load_valid_d <= load_valid_1;
-    load_bank_d <= load_bank_1;
-    load_pilot_d <= load_pilot_1;
+    load_valid_2 <= load_valid_1;
+    load_bank_2 <= load_bank_1;
+    load_pilot_2 <= load_pilot_1;
+    load_valid_d <= load_valid_2;
+    load_bank_d <= load_bank_2;
+    load_pilot_d <= load_pilot_2;
     if (load_valid_d) bank[load_bank_d][load_pilot_d] <= load_value;
 
     if (control_reset) begin
       load_valid_1 <= 1'b0;
+      load_valid_2 <= 1'b0;
       load_valid_d <= 1'b0;
     end
   end
@@ -262,11 +270,9 @@ module combiner
   assign table_second = token.second;
   assign table_hypothesis = token.hypothesis;
 
-  // stage 1: phasor index, read from the token as it enters stage 0
+  // stage 1: phasor index, at the table's output register
   logic [11:0] phasor_index;
-  always_ff @(posedge clk) begin
-    phasor_index <= table_index;
-  end
+  assign phasor_index = table_index;
 
   // stage 2: quarter-wave table, sine at the address and cosine at its mirror
   logic [17:0] table_sine, table_cosine;

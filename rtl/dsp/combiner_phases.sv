@@ -9,7 +9,7 @@ module combiner_phases (
   input  logic        eight_bins,
   output logic        done,
 
-  // read a cycle after the address, as from a register
+  // read two cycles after the address, from the EBR output register
   input  logic        read_second,
   input  logic [5:0]  read_hypothesis,
   output logic [11:0] read_index
@@ -52,7 +52,7 @@ module combiner_phases (
   logic [35:0] read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  fft_block_ram #(.OUTPUT_REGISTER(1'b0)) index_table (
+  fft_block_ram #(.OUTPUT_REGISTER(1'b1)) index_table (
     .clk,
     .write_enable(state == WALK),
     .write_address({2'd0, second, hypothesis}),
