@@ -114,18 +114,29 @@ module descriptor_link_tx
 
   // The word index is one-hot, so the word multiplexer is an AND-OR of
   // 21 terms (15 LUTs a bit) rather than a 21-to-1 multiplexer tree (20).
+  // It picks the following word into a register, so the FIFO's memory is
+  // written straight from flip-flops. The index is cleared between records,
+  // which makes word 0 the following word of an idle sender.
   logic               sending;
-  logic [WORDS-1:0]   slot;
+  logic [WORDS-1:0]   slot, following;
   logic [PAYLOAD-1:0] payload;
   logic               room;
 
-  // fifo_used lags the reader, so the room it shows is never more than the real room
-  assign room = fifo_used <= (DEPTH_LOG2 + 1)'(DEPTH - WORDS);
+  // The room flag is registered to keep the pointer subtraction out of the
+  // start decision. A word written in the cycle it is taken is counted, and
+  // fifo_used lags the reader, so the flag never shows more than the real room.
+  always_ff @(posedge clk) room <= fifo_used <= (DEPTH_LOG2 + 1)'(sending ? DEPTH - WORDS - 1 : DEPTH - WORDS);
+
+  logic [PAYLOAD-1:0] following_payload;
+
+  assign following = {slot[WORDS-2:0], !sending};
 
   always_comb begin
-    payload = '0;
-    for (int k = 0; k < WORDS; k++) payload |= words[k] & {PAYLOAD{slot[k]}};
+    following_payload = '0;
+    for (int k = 0; k < WORDS; k++) following_payload |= words[k] & {PAYLOAD{following[k]}};
   end
+
+  always_ff @(posedge clk) payload <= following_payload;
 
   assign word_valid = sending;
   assign word = {slot[0], payload};
@@ -152,10 +163,12 @@ module descriptor_link_tx
       end else if (!word_ready) begin
         // the reader side was reset under us: the rest of the record is lost
         sending <= 1'b0;
+        slot <= '0;
         descriptor_ready <= 1'b1;
         dropped <= 1'b1;
       end else if (slot[WORDS-1]) begin
         sending <= 1'b0;
+        slot <= '0;
         descriptor_ready <= 1'b1;
       end else begin
         slot <= slot << 1;
