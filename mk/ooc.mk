@@ -4,7 +4,7 @@ OOC_BUILD := $(BUILD)/ooc
 OOC_SEED ?= 1
 OOC_JOBS ?= 6
 OOC_UNITS := fft1024 ofdm_demod pilot_transform combiner descriptor_link equalizer doppler_mixer \
-	capture_reader capture_side grid_sram_ctrl eth_unit regs_unit
+	capture_reader capture_side capture_registers grid_sram_ctrl eth_unit regs_unit
 
 # Clock nets of each unit top and their targets in MHz (dsp 163.84, loop 102.4,
 # sram 204.8, Ethernet 166.67, capture 81.92)
@@ -17,6 +17,7 @@ OOC_CLOCKS_equalizer := clk:102.4
 OOC_CLOCKS_doppler_mixer := clk:163.84
 OOC_CLOCKS_capture_reader := clk:163.84
 OOC_CLOCKS_capture_side := cap_clk:81.92 dsp_clk:163.84
+OOC_CLOCKS_capture_registers := clk:163.84
 OOC_CLOCKS_grid_sram_ctrl := dsp_clk:163.84 loop_clk:102.4 sram_clk:204.8
 OOC_CLOCKS_eth_unit := dsp_clk:163.84 loop_clk:102.4 eth_tx_clk:166.67 eth_rx_clk:166.67
 OOC_CLOCKS_regs_unit := dsp_clk:163.84
