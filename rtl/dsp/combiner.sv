@@ -168,10 +168,15 @@ module combiner
   end
 
   logic [2:0]  sequence_index;
+  // The floor of the sequence being searched is registered, so it follows
+  // sequence_index a cycle late. Both readers wait for it.
   logic [47:0] sequence_floor;
   logic [3:0]  sequence_floor_address;
   assign sequence_floor_address = {search_page, sequence_index};
-  assign sequence_floor = floor_known[sequence_floor_address] ? floor_memory[sequence_floor_address] : 48'd0;
+
+  always_ff @(posedge clk) begin
+    sequence_floor <= floor_known[sequence_floor_address] ? floor_memory[sequence_floor_address] : 48'd0;
+  end
 
   // ---------------------------------------------------------------------------
   // phasor table
@@ -452,14 +457,25 @@ module combiner
   logic [2:0]  best_offset_index, best_drift_index;
   logic        scan_done;
 
+  // The comparison is registered before the best hypothesis takes the metric.
+  // This holds because metrics come at most every other cycle, and metric and
+  // metric_token keep their values for the cycle after metric_valid.
+  logic better;
+
   always_ff @(posedge clk) begin
-    scan_done <= metric_valid && metric_token.last && !control_reset;
-    if (metric_valid && (metric_token.first || metric > best_metric)) begin
+    better <= metric_valid && (metric_token.first || metric > best_metric);
+    scan_done <= metric_valid && metric_token.last;
+    if (better) begin
       best_metric <= metric;
       best_bin <= metric_token.bin;
       best_hypothesis <= metric_token.hypothesis;
       best_offset_index <= metric_token.offset_index;
       best_drift_index <= metric_token.drift_index;
+    end
+
+    if (control_reset) begin
+      better <= 1'b0;
+      scan_done <= 1'b0;
     end
   end
 
@@ -504,6 +520,7 @@ module combiner
   logic        candidate;
   logic        decided;
   logic        record_full;
+  logic        end_floor_ready;
 
   assign last_hypothesis = eight_bins ? 6'd39 : 6'd34;
 
@@ -555,7 +572,7 @@ module combiner
 
   // neighbour values of a candidate, shifted in as they are read and combined
 
-  assign clear_record = (state == END_RECORD) && (!record_full || descriptor_ready);
+  assign clear_record = (state == END_RECORD) && end_floor_ready && !record_full;
 
   always_ff @(posedge clk) begin
     if (clear_record) begin
@@ -610,8 +627,6 @@ module combiner
       end
 
       SEQUENCE_START: begin
-        sequence_floor_held <= sequence_floor;
-        detect_start <= 1'b1;
         decided <= 1'b0;
         fetching <= 1'b1;
         fetch_count <= '0;
@@ -625,8 +640,13 @@ module combiner
         state <= PRIME;
       end
 
+      // sequence_index has been stable for a cycle here
       PRIME: begin
-        if (!loading) state <= SCAN;
+        sequence_floor_held <= sequence_floor;
+        if (!loading) begin
+          state <= SCAN;
+          detect_start <= 1'b1;
+        end
       end
 
       // one token a cycle
@@ -723,9 +743,11 @@ module combiner
         end
       end
 
-      // the previous record must have left before this one is written
+      // The previous record must have left before this one is written. We wait
+      // for record_full to fall rather than take descriptor_ready in the same
+      // cycle, so the record fields are enabled from our own flip-flops only.
       EMIT: begin
-        if (!record_full || descriptor_ready) begin
+        if (!record_full) begin
           if (candidate) begin
             record_full <= 1'b1;
             record_end <= 1'b0;
@@ -749,7 +771,9 @@ module combiner
       end
 
       END_RECORD: begin
-        if (!record_full || descriptor_ready) begin
+        end_floor_ready <= 1'b1;
+        if (end_floor_ready && !record_full) begin
+          end_floor_ready <= 1'b0;
           record_full <= 1'b1;
           record_end <= 1'b1;
           record_candidates <= candidate_count;
@@ -788,6 +812,7 @@ module combiner
       candidate_count <= '0;
       candidate <= 1'b0;
       record_full <= 1'b0;
+      end_floor_ready <= 1'b0;
     end
   end
 
