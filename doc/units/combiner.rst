@@ -21,11 +21,13 @@ floors, bundle, present pilots) belongs to one slot, as the hand-offs require
 for the bundle.
 
 The close decision (``start_search``) and the bundle register take the close
-inputs without a register of their own. This is safe for timing because the
-pilot transform drives every close output from a flip-flop, the bundle
-included (see the pilot transform's section on the bundle read). The only
-logic between them is the merge of the cut-short and lock-lost flags in the
-receiver side.
+inputs without a register of their own. The receiver side merges the
+cut-short and lock-lost flags of the demodulator's close mark into the
+transform's close bundle and registers the result, so every close input
+arrives from a flip-flop. Values and floors pass through the same register
+stage, and the combiner sees the three streams in the transform's order to
+the cycle. The receiver side resets only the valid bits of that stage and
+the merge's slot and flag registers, from a reset copy of its own.
 
 The search first builds the phasor table of the slot from the bundle's
 ``offset_step``, ``drift_step`` and ``offset_bins``. It then takes the
@@ -219,8 +221,11 @@ Timing and buffers
 
 Per slot the search takes the hypotheses at two cycles each plus the table,
 a fixed overhead per sequence and the neighbour evaluation of each
-candidate. The quick bench measured these times from close to the end of the
-end-of-slot handshake.
+candidate. The quick bench (``test_search_time`` on commit 014aade) measured
+these times from close to the end of the end-of-slot handshake. A read of
+the input buffer takes three cycles, one more than with the EBR output
+registers off, which adds a cycle to each sequence and three to each
+candidate.
 
 .. list-table::
    :header-rows: 1
@@ -231,16 +236,16 @@ end-of-slot handshake.
      - Load of 61,440
    * - Seven bins, no candidate
      - 10,640
-     - 21,690
+     - 21,699
      - 35.3%
    * - Seven bins, eight candidates
      - 10,640
-     - 22,144
-     - 36.0%
+     - 22,177
+     - 36.1%
    * - Eight bins, three candidates
      - 12,160
-     - 25,034
-     - 40.7%
+     - 24,922
+     - 40.6%
 
 The next close of a beam cannot come sooner than about 37,000 cycles after
 the previous one. The latest normal close falls about 58,000 cycles after the
@@ -262,11 +267,11 @@ descriptor link takes or drops a record within 23 cycles.
      - Size
      - Where
    * - Input buffer, two pages
-     - 2 x 8 x 120 words of 36 bits (``{seq, 40 p + bin}``)
-     - 4 EBR (2,048 x 9 each)
+     - 2 x 8 x 120 words of 36 bits (``{page, seq, 40 p + bin}``)
+     - 4 EBR (512 x 36 each, output register on)
    * - Phasor table
      - 2 x 64 x 12 bits
-     - 1 EBR, read without the output register
+     - 1 EBR, output register on
    * - Floor sums
      - 16 x 48 bits, read-modify-write as floors arrive
      - distributed RAM
@@ -295,6 +300,33 @@ the RAM.
 A per-entry known bit makes the first floor of a page and sequence start
 from zero. The bits of a page are cleared when the close hands that page back
 for filling, so the RAM itself is never cleared.
+
+The search reads the floor of its current sequence into a register, a cycle
+behind ``sequence_index``. The detection rule takes it while the first bin is
+fetched, and the end-of-slot record waits one cycle for it, so neither
+reader sees the floor of the previous sequence.
+
+Reset
+-----
+
+The combiner registers ``reset`` once more at its boundary with
+``reset_fanout``, into one copy each for the control logic, the phasor table
+builder and the detection rule. Only control state takes the reset: the
+state machines and their counters, the valid bits of every pipeline stage,
+the page and busy flags, the floor known bits and ``record_full``.
+
+Datapath registers are not reset. The input buffer, the value banks, the
+token fields, the products, metrics and best hypothesis, and the record
+fields keep whatever they held, and no descriptor is marked valid until the
+search of a slot has written every field of it. The neighbour and combined
+values of the record are cleared by each end-of-slot record, so an
+end-of-slot record never carries values of an earlier candidate.
+
+We ran the quick cases of the unit bench and the link's own run on commit
+014aade with every register started from random values (Verilator
+``--x-initial unique``, seeds 3, 5 and 7). Leaving out the handshakes the
+bench logs at its first clock edge, before the synchronous reset has acted,
+every descriptor matched the model and every record crossed the link whole.
 
 Ports
 -----
@@ -368,8 +400,9 @@ a record into 21 words. Word ``k`` carries record bits ``35k`` to ``35k +
    * - Rule
      - Behaviour
    * - Room
-     - The sender starts a record only if the FIFO shows room for all 21 words
-       (``wr_used`` at most 491) and ``wr_ready`` is high. Otherwise it drops
+     - The sender starts a record only if the FIFO showed room for all 21
+       words in the cycle before (``wr_used`` at most 491, or 490 if a word
+       was written in that cycle) and ``wr_ready`` is high. Otherwise it drops
        the record, pulses ``dropped`` and acknowledges it the next cycle
    * - Handshake
      - ``descriptor_ready`` pulses for one cycle when the last word is written
@@ -388,12 +421,25 @@ the link stalled the reader for up to 10,000 cycles and reset the loop side
 six times among 2,000 records, and every record that arrived was whole and
 in order.
 
+Each side registers its reset into two copies, one for its own logic and
+one for its side of the FIFO. The copies follow the port resets by a cycle,
+so ``received_valid`` and the ready towards the receiver are also gated by
+``loop_reset`` itself. The valid is then low in every cycle of
+``loop_reset``, and a record held in the first of them is lost to the reset
+as it would be a cycle later. The receiver's assembly register is not reset,
+because a record is presented only after all 21 of its words have been
+written into it.
+
 The sender's word index is one-hot, and the word multiplexer is an AND-OR
 of 21 terms, which takes fewer LUTs and fewer levels than a 21-to-1
-multiplexer tree. The room check compares ``wr_used`` with the constant
-``512 - 21`` instead of subtracting it from 512 first. A parallel-load shift
-register was not used, because its load multiplexer would cost one LUT per
-bit (735) and 735 more flip-flops.
+multiplexer tree. It picks the word that follows the current one into a
+register, so the FIFO's memory is written straight from flip-flops in the
+same cycles as before. The index is cleared between records, which makes
+word 0 the word that follows an idle sender. The room check compares
+``wr_used`` with a constant and is registered, so the pointer subtraction
+stays out of the start decision. A parallel-load shift register was not
+used, because its load multiplexer would cost one LUT per bit (735) and 735
+more flip-flops.
 
 Both links and the combiner were run before and after these changes,
 synthesized as in ``make ooc-combiner`` (``synth_ecp5 -nowidelut``) and
@@ -490,25 +536,81 @@ the raised 163.84 MHz target of the run, but both stay above the
 Resources and timing
 --------------------
 
-Out-of-context synthesis and place and route of one combiner without its
-descriptor link (``yosys synth_ecp5``, ``nextpnr-ecp5 --85k --package
-CABGA756 --speed 8 --freq 165``, seeds 1 to 4) gave the figures below.
+The figures below come from ``make ooc-combiner`` and ``make
+ooc-descriptor_link`` with ``OOC_SEED=1`` and ``OOC_SEED=2``, with ``clk`` and
+``dsp_clk`` at 163.84 MHz and the link's ``loop_clk`` at 102.4 MHz. The
+combiner was run on commit 456e6c5 (before its reset copies) and on commit
+014aade, and the link on 456e6c5 and 556e735.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Combiner
-   * - LUT4 and carry cells (``TRELLIS_COMB``)
-     - 2,500
-   * - Flip-flops
+   * - Unit and commit
+     - ``TRELLIS_COMB``
+     - Flip-flops
+     - DP16KD
+     - MULT18X18D
+     - Fmax, seed 1 (MHz)
+     - Fmax, seed 2 (MHz)
+   * - Combiner, 456e6c5
+     - 2,317
      - 2,613
-   * - EBR
+     - 6
      - 5
-   * - Multipliers
+     - 172.3
+     - 172.2
+   * - Combiner, 014aade
+     - 2,257
+     - 2,577
+     - 6
      - 5
-   * - Fmax, seeds 1 to 4
-     - 171.9, 169.5, 167.9 and 172.7 MHz
+     - 180.8
+     - 182.2
+   * - Link, 456e6c5
+     - 675
+     - 867
+     - 1
+     - 0
+     - 174.7 (``dsp_clk``), 149.1 (``loop_clk``)
+     - 166.6 (``dsp_clk``), 156.3 (``loop_clk``)
+   * - Link, 556e735
+     - 686
+     - 907
+     - 1
+     - 0
+     - 216.7 (``dsp_clk``), 146.3 (``loop_clk``)
+     - 222.7 (``dsp_clk``), 137.3 (``loop_clk``)
+
+Every output of the combiner comes from a flip-flop, and so does every
+output of the link except ``received_valid`` (see the link's reset above).
+Both EBRs that feed the combiner's logic read through their output
+registers. The quarter-wave table is read without one, and its output goes
+straight into the fabric register of stage 3. That path sets the combiner's
+Fmax on both seeds (``sine_table`` into ``sine_value`` or ``cosine_value``,
+5.49 and 5.53 ns, of which 4.1 to 4.3 ns is the EBR's clock-to-output time).
+
+Three paths were fixed on the way, after the input buffer had its output
+registers:
+
+* The floor read ran from ``sequence_index`` through the floor RAM and the
+  known bit into ``record_floor`` (6.67 ns, 150.0 MHz on seed 2). The floor is
+  now read into a register, as described under Floor sums.
+* The comparison of each metric with the best one ran into the enables of
+  the 59 best-hypothesis flip-flops (6.62 ns, 151.1 MHz on seed 2). It is now
+  registered (``better``), and the best hypothesis takes the metric a cycle
+  later. This is exact because metrics come at most every other cycle, and
+  ``metric`` and ``metric_token`` keep their values for the cycle after
+  ``metric_valid``.
+* The record fields were enabled by ``!record_full || descriptor_ready``,
+  which left 0.18 ns on seed 1 (5.92 ns). They now wait for ``record_full``
+  to fall, which costs at most one cycle before an end-of-slot record.
+
+In the link the word register and the registered room flag moved the worst
+``dsp_clk`` path into the FIFO, from the synchronized read pointer through
+the full flag into the memory's write enable (4.61 ns on seed 1). In
+``loop_clk`` the FIFO's memory is read without its output register, and its
+output drives the receiver's word handling in the same cycle (7.28 ns on seed
+2 against 9.77 ns at 102.4 MHz).
 
 The multipliers run with their input and output registers inside the DSP
 block (``combiner_multiplier``), which keeps the routes to and from the

@@ -33,7 +33,7 @@ KEPT_ORDER = [int(k) - 32 for k in fft.BIT_REVERSE if 32 <= k <= 71]
 # Cycles between floors of the random-order slots (test_floors_back_to_back uses one)
 FLOOR_SPACING = 2
 # Unit document, Timing and buffers: cycles from the close to the end-of-slot handshake
-DOCUMENT_SEARCH = {"seven_bins_none": 21690, "seven_bins_eight": 22144, "eight_bins_three": 25034}
+DOCUMENT_SEARCH = {"seven_bins_none": 21699, "seven_bins_eight": 22177, "eight_bins_three": 24922}
 
 
 # Slots
