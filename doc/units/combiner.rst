@@ -583,8 +583,8 @@ combiner was run on commit 456e6c5 (before its reset copies) and on commit
 
 Every output of the combiner comes from a flip-flop, and so does every
 output of the link except ``received_valid`` (see the link's reset above).
-Both EBRs that feed the combiner's logic read through their output
-registers. The quarter-wave table is read without one, and its output goes
+The four EBRs of the input buffer and the phasor table's EBR are read
+through their output registers. The quarter-wave table is read without one, and its output goes
 straight into the fabric register of stage 3. That path sets the combiner's
 Fmax on both seeds (``sine_table`` into ``sine_value`` or ``cosine_value``,
 5.49 and 5.53 ns, of which 4.1 to 4.3 ns is the EBR's clock-to-output time).
@@ -603,7 +603,8 @@ registers:
   ``metric_valid``.
 * The record fields were enabled by ``!record_full || descriptor_ready``,
   which left 0.18 ns on seed 1 (5.92 ns). They now wait for ``record_full``
-  to fall, which costs at most one cycle before an end-of-slot record.
+  to fall, which costs at most one cycle wherever the search waits for a
+  record to leave.
 
 In the link the word register and the registered room flag moved the worst
 ``dsp_clk`` path into the FIFO, from the synchronized read pointer through
