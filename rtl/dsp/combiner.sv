@@ -56,6 +56,7 @@ module combiner
   logic         start_search;
   logic [2:0]   present;
   slot_bundle_t bundle;
+  logic [5:0]   last_hypothesis;
   logic         finish_slot;
 
   assign search_page = ~fill_page;
@@ -71,6 +72,7 @@ module combiner
       busy <= 1'b1;
       present <= close_present;
       bundle <= close_bundle;
+      last_hypothesis <= (close_bundle.offset_bins == 4'd8) ? 6'd39 : 6'd34;
     end else if (finish_slot) begin
       busy <= 1'b0;
     end
@@ -168,15 +170,19 @@ module combiner
   end
 
   logic [2:0]  sequence_index;
-  // The floor of the sequence being searched is registered, so it follows
-  // sequence_index a cycle late. Both readers wait for it.
-  logic [47:0] sequence_floor;
+  // The floor of the sequence being searched is read into registers, so it
+  // follows sequence_index a cycle late. Both readers wait for it.
+  logic [47:0] sequence_floor, floor_read;
+  logic        floor_read_known;
   logic [3:0]  sequence_floor_address;
   assign sequence_floor_address = {search_page, sequence_index};
 
   always_ff @(posedge clk) begin
-    sequence_floor <= floor_known[sequence_floor_address] ? floor_memory[sequence_floor_address] : 48'd0;
+    floor_read <= floor_memory[sequence_floor_address];
+    floor_read_known <= floor_known[sequence_floor_address];
   end
+
+  assign sequence_floor = floor_read_known ? floor_read : 48'd0;
 
   // ---------------------------------------------------------------------------
   // phasor table
@@ -506,7 +512,6 @@ module combiner
   } state_t;
   state_t state;
 
-  logic [5:0]  last_hypothesis;
   logic [6:0]  bin;
   logic [5:0]  hypothesis;
   logic [2:0]  offset_index, drift_index;
@@ -521,8 +526,6 @@ module combiner
   logic        decided;
   logic        record_full;
   logic        end_floor_ready;
-
-  assign last_hypothesis = eight_bins ? 6'd39 : 6'd34;
 
   // buffer reads: pilot p of fetch_bin
   logic [6:0] fetch_offset;
@@ -545,6 +548,11 @@ module combiner
   logic [47:0]             record_floor;
   logic [3:0]              record_candidates;
 
+  // The record keeps a bundle of its own, written with the other fields. The
+  // descriptor's 729 bits pull their flip-flops towards the link, and the
+  // search must not take its settings from there.
+  slot_bundle_t            record_bundle;
+
   logic [323:0] pilot_record;
   for (genvar p = 0; p < 3; p++) begin : g_pilot
     for (genvar n = 0; n < 3; n++) begin : g_neighbour
@@ -564,7 +572,7 @@ module combiner
     descriptor.combined = {combined_shift[2], combined_shift[1], combined_shift[0]};
     descriptor.metric = record_metric;
     descriptor.floor = record_floor;
-    descriptor.bundle = bundle;
+    descriptor.bundle = record_bundle;
   end
 
   assign descriptor_valid = record_full;
@@ -758,6 +766,7 @@ module combiner
             record_drift <= $signed(best_drift_index - 3'd2);
             record_metric <= best_metric;
             record_floor <= sequence_floor_held;
+            record_bundle <= bundle;
           end
           neighbour <= '0;
           if (sequence_index == 3'd7) begin
@@ -783,6 +792,7 @@ module combiner
           record_drift <= '0;
           record_metric <= '0;
           record_floor <= sequence_floor;
+          record_bundle <= bundle;
           state <= IDLE;
         end
       end
