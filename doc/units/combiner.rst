@@ -221,7 +221,7 @@ Timing and buffers
 
 Per slot the search takes the hypotheses at two cycles each plus the table,
 a fixed overhead per sequence and the neighbour evaluation of each
-candidate. The quick bench (``test_search_time`` on commit 014aade) measured
+candidate. The quick bench (``test_search_time`` on commit 743f2c7) measured
 these times from close to the end of the end-of-slot handshake. A read of
 the input buffer takes three cycles, one more than with the EBR output
 registers off, which adds a cycle to each sequence and three to each
@@ -301,10 +301,10 @@ A per-entry known bit makes the first floor of a page and sequence start
 from zero. The bits of a page are cleared when the close hands that page back
 for filling, so the RAM itself is never cleared.
 
-The search reads the floor of its current sequence into a register, a cycle
-behind ``sequence_index``. The detection rule takes it while the first bin is
-fetched, and the end-of-slot record waits one cycle for it, so neither
-reader sees the floor of the previous sequence.
+The search reads the floor of its current sequence, RAM output and known
+bit, into registers a cycle behind ``sequence_index``. The detection rule
+takes it while the first bin is fetched, and the end-of-slot record waits one
+cycle for it, so neither reader sees the floor of the previous sequence.
 
 Reset
 -----
@@ -323,7 +323,7 @@ values of the record are cleared by each end-of-slot record, so an
 end-of-slot record never carries values of an earlier candidate.
 
 We ran the quick cases of the unit bench and the link's own run on commit
-014aade with every register started from random values (Verilator
+743f2c7 with every register started from random values (Verilator
 ``--x-initial unique``, seeds 3, 5 and 7). Leaving out the handshakes the
 bench logs at its first clock edge, before the synchronous reset has acted,
 every descriptor matched the model and every record crossed the link whole.
@@ -540,7 +540,7 @@ The figures below come from ``make ooc-combiner`` and ``make
 ooc-descriptor_link`` with ``OOC_SEED=1`` and ``OOC_SEED=2``, with ``clk`` and
 ``dsp_clk`` at 163.84 MHz and the link's ``loop_clk`` at 102.4 MHz. The
 combiner was run on commit 456e6c5 (before its reset copies) and on commit
-014aade, and the link on 456e6c5 and 556e735.
+743f2c7, and the link on 456e6c5 and 556e735.
 
 .. list-table::
    :header-rows: 1
@@ -559,13 +559,13 @@ combiner was run on commit 456e6c5 (before its reset copies) and on commit
      - 5
      - 172.3
      - 172.2
-   * - Combiner, 014aade
-     - 2,257
-     - 2,577
+   * - Combiner, 743f2c7
+     - 2,261
+     - 2,754
      - 6
      - 5
-     - 180.8
-     - 182.2
+     - 177.2
+     - 173.5
    * - Link, 456e6c5
      - 675
      - 867
@@ -586,15 +586,16 @@ output of the link except ``received_valid`` (see the link's reset above).
 The four EBRs of the input buffer and the phasor table's EBR are read
 through their output registers. The quarter-wave table is read without one, and its output goes
 straight into the fabric register of stage 3. That path sets the combiner's
-Fmax on both seeds (``sine_table`` into ``sine_value`` or ``cosine_value``,
-5.49 and 5.53 ns, of which 4.1 to 4.3 ns is the EBR's clock-to-output time).
+Fmax on both seeds (``sine_table`` into ``cosine_value``, 5.64 and 5.76 ns,
+of which 4.26 ns is the EBR's clock-to-output time).
 
-Three paths were fixed on the way, after the input buffer had its output
+Four paths were fixed on the way, after the input buffer had its output
 registers:
 
 * The floor read ran from ``sequence_index`` through the floor RAM and the
-  known bit into ``record_floor`` (6.67 ns, 150.0 MHz on seed 2). The floor is
-  now read into a register, as described under Floor sums.
+  known bit into ``record_floor`` (6.67 ns, 150.0 MHz on seed 2). The RAM
+  output and the known bit are now read into registers, as described under
+  Floor sums.
 * The comparison of each metric with the best one ran into the enables of
   the 59 best-hypothesis flip-flops (6.62 ns, 151.1 MHz on seed 2). It is now
   registered (``better``), and the best hypothesis takes the metric a cycle
@@ -605,6 +606,37 @@ registers:
   which left 0.18 ns on seed 1 (5.92 ns). They now wait for ``record_full``
   to fall, which costs at most one cycle wherever the search waits for a
   record to leave.
+* The descriptor's 729 bits pull their flip-flops towards the link. While
+  the record shared the search's bundle register, the search took its
+  settings from there (``bundle`` into ``offset_index``, 6.55 ns, 152.7 MHz
+  on seed 1). The record now has a bundle register of its own
+  (``record_bundle``, 175 flip-flops), written with its other fields, and the
+  slot's last hypothesis index is registered at the close.
+
+We also placed and routed one side's pilot transform, flag merge, both
+combiners and both links together out of context (the same synthesis and
+nextpnr options, seed 1, ``dsp_clk`` at 163.84 MHz). That stand-in top is
+cut from the receiver side's own text and is not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - ``dsp_clk`` Fmax (MHz)
+     - Worst path
+   * - 456e6c5
+     - 137.0
+     - ``metric`` into ``best_hypothesis``, 7.30 ns
+   * - 014aade
+     - 116.2
+     - ``bundle`` into the phasor table builder's ``operand`` enable, 8.60 ns
+   * - 743f2c7
+     - 139.2
+     - ``bundle`` into ``operand`` enable, 7.18 ns (6.07 ns routing)
+
+The stand-in stays above the 122.88 MHz of ``dsp_clk`` but misses the raised
+target. Its remaining worst path runs from the search's bundle register
+through the eight-bin flag into the table builder's state logic.
 
 In the link the word register and the registered room flag moved the worst
 ``dsp_clk`` path into the FIFO, from the synchronized read pointer through
