@@ -71,6 +71,13 @@ module capture_side
   output logic [1:0][13:0]       out_q,
   output slot_bundle_t [1:0]     out_bundle
 );
+  // dsp_clk reset copies
+  logic [1:0] monitor_resets;
+  logic [2:0] datapath_resets;
+
+  reset_fanout #(.COPIES(2)) monitor_fanout (.clk(dsp_clk), .reset_in(monitor_reset), .reset_out(monitor_resets));
+  reset_fanout #(.COPIES(3)) datapath_fanout (.clk(dsp_clk), .reset_in(datapath_reset), .reset_out(datapath_resets));
+
   // cap_clk resets
   logic supervisor_reset_request, cap_reset_in, cap_reset, count_reset;
 
@@ -108,7 +115,7 @@ module capture_side
     .req_done(pattern_done),
     .req_busy(),
     .ack_clk(dsp_clk),
-    .ack_reset(monitor_reset),
+    .ack_reset(monitor_resets[0]),
     .ack_request(ack_request),
     .ack_ready(pattern_sent & pattern_request)
   );
@@ -178,7 +185,7 @@ module capture_side
 
   gray_sync #(.WIDTH(8)) slot_count_sync (
     .src_clk(dsp_clk),
-    .src_reset(monitor_reset),
+    .src_reset(monitor_resets[0]),
     .src_count(slot_count[7:0]),
     .dst_clk(cap_clk),
     .dst_reset(cap_reset),
@@ -221,7 +228,7 @@ module capture_side
     .wr_data(write_sample_data),
     .wr_used(),
     .rd_clk(dsp_clk),
-    .rd_reset(datapath_reset),
+    .rd_reset(datapath_resets[0]),
     .rd_valid(read_sample_valid),
     .rd_ready(read_sample_ready),
     .rd_data(read_sample_data)
@@ -235,7 +242,7 @@ module capture_side
     .wr_data(write_tag_data),
     .wr_used(),
     .rd_clk(dsp_clk),
-    .rd_reset(datapath_reset),
+    .rd_reset(datapath_resets[0]),
     .rd_valid(read_tag_valid),
     .rd_ready(read_tag_ready),
     .rd_data(read_tag_data)
@@ -256,7 +263,7 @@ module capture_side
     .src_reset(count_reset),
     .src_count(cap_cycles),
     .dst_clk(dsp_clk),
-    .dst_reset(monitor_reset),
+    .dst_reset(monitor_resets[0]),
     .dst_count(dsp_cycles)
   );
 
@@ -292,7 +299,7 @@ module capture_side
     .src_reset(cap_reset),
     .src_count(cap_attempts),
     .dst_clk(dsp_clk),
-    .dst_reset(monitor_reset),
+    .dst_reset(monitor_resets[0]),
     .dst_count(attempts)
   );
 
@@ -301,7 +308,7 @@ module capture_side
     .src_reset(cap_reset),
     .src_count(cap_frame_errors),
     .dst_clk(dsp_clk),
-    .dst_reset(monitor_reset),
+    .dst_reset(monitor_resets[0]),
     .dst_count(frame_errors)
   );
 
@@ -311,7 +318,7 @@ module capture_side
 
   capture_supervisor supervisor (
     .clk(dsp_clk),
-    .reset(monitor_reset),
+    .reset(monitor_resets[1]),
     .hold(capture_hold),
     .clock_count(dsp_cycles),
     .capture_locked(locked_dsp),
@@ -340,7 +347,7 @@ module capture_side
     .LOOKUP_CYCLES(LOOKUP_CYCLES)
   ) reader (
     .clk(dsp_clk),
-    .reset(datapath_reset),
+    .reset(datapath_resets[1]),
     .capture_up(supervisor_up),
     .strobe_fault(strobe_fault),
     .slot_count(slot_count),
@@ -366,11 +373,12 @@ module capture_side
   );
 
   logic               mixed_valid, mixed_beam, mixed_first;
+  logic [1:0]         mixed_abort;
   logic signed [13:0] mixed_i, mixed_q;
 
   doppler_mixer mixer (
     .clk(dsp_clk),
-    .reset(datapath_reset),
+    .reset(datapath_resets[2]),
     .in_valid(|mix_valid),
     .in_beam(mix_valid[1]),
     .in_first(|mix_first),
@@ -383,14 +391,20 @@ module capture_side
     .out_valid(mixed_valid),
     .out_beam(mixed_beam),
     .out_first(mixed_first),
-    .out_abort(out_abort),
+    .out_abort(mixed_abort),
     .out_i(mixed_i),
     .out_q(mixed_q)
   );
 
-  // both beams see the shared output and take it with their own valid
-  assign out_valid = {mixed_valid & mixed_beam, mixed_valid & ~mixed_beam};
-  assign out_first = {mixed_first & mixed_beam, mixed_first & ~mixed_beam};
+  // Both beams see the shared output and take it with their own valid. The incoming
+  // datapath_reset gates them as well, because the copies follow it a cycle late.
+  logic mixed_valid_beam, mixed_first_beam;
+
+  assign mixed_valid_beam = mixed_valid & ~datapath_reset;
+  assign mixed_first_beam = mixed_first & ~datapath_reset;
+  assign out_valid = {mixed_valid_beam & mixed_beam, mixed_valid_beam & ~mixed_beam};
+  assign out_first = {mixed_first_beam & mixed_beam, mixed_first_beam & ~mixed_beam};
+  assign out_abort = mixed_abort & {2{~datapath_reset}};
   assign out_i = {2{mixed_i}};
   assign out_q = {2{mixed_q}};
 

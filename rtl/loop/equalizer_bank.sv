@@ -38,6 +38,24 @@ module equalizer_bank
 
   localparam int OWNER_BITS = BEAMS > 1 ? $clog2(BEAMS) : 1;
 
+  // reset copies: one per beam, the engine and the arbiter
+  logic [BEAMS+1:0] resets;
+  logic             engine_reset, arbiter_reset;
+
+  reset_fanout #(.COPIES(BEAMS + 2)) reset_tree (.clk, .reset_in(reset), .reset_out(resets));
+
+  assign engine_reset = resets[BEAMS];
+  assign arbiter_reset = resets[BEAMS+1];
+
+  // The copies follow the reset input a cycle late, so the handshakes are also
+  // held quiet by the input itself.
+  logic [BEAMS-1:0] beam_descriptor_ready, beam_read_valid, beam_element_ready, beam_record_valid;
+
+  assign descriptor_ready = beam_descriptor_ready & {BEAMS{!reset}};
+  assign read_valid = beam_read_valid & {BEAMS{!reset}};
+  assign element_ready = beam_element_ready & {BEAMS{!reset}};
+  assign record_valid = beam_record_valid & {BEAMS{!reset}};
+
   // engine results, seen by every beam
   logic        engine_done;
   logic [31:0] slope_start, slope_step, loop_phase, loop_frequency;
@@ -59,22 +77,22 @@ module equalizer_bank
     assign estimate_done[beam] = engine_done && owner == OWNER_BITS'(beam);
 
     equalizer_beam equalize (
-      .clk, .reset,
+      .clk, .reset(resets[beam]),
       .descriptor_valid(descriptor_valid[beam]),
-      .descriptor_ready(descriptor_ready[beam]),
+      .descriptor_ready(beam_descriptor_ready[beam]),
       .descriptor(descriptor[beam]),
       .closed_slot_count(closed_slot_count[beam]),
-      .read_valid(read_valid[beam]),
+      .read_valid(beam_read_valid[beam]),
       .read_ready(read_ready[beam]),
       .read_slot_count(read_slot_count[beam]),
       .read_symbol(read_symbol[beam]),
       .read_subcarrier(read_subcarrier[beam]),
       .element_valid(element_valid[beam]),
-      .element_ready(element_ready[beam]),
+      .element_ready(beam_element_ready[beam]),
       .element_i(element_i[beam]),
       .element_q(element_q[beam]),
       .element_status(element_status[beam]),
-      .record_valid(record_valid[beam]),
+      .record_valid(beam_record_valid[beam]),
       .record_ready(record_ready[beam]),
       .record_data(record_data[beam]),
       .record_first(record_first[beam]),
@@ -130,7 +148,7 @@ module equalizer_bank
   always_ff @(posedge clk) begin
     issue_channel <= 1'b0;
     issue_scale <= 1'b0;
-    if (reset) begin
+    if (arbiter_reset) begin
       channel_pending <= '0;
       scale_pending <= '0;
       busy <= 1'b0;
@@ -158,7 +176,7 @@ module equalizer_bank
   assign job_bundle = job.bundle;
 
   equalizer_estimate estimate (
-    .clk, .reset,
+    .clk, .reset(engine_reset),
     .start_channel(issue_channel), .start_scale(issue_scale), .done(engine_done),
     .pilot_re({job.pilot[2][1].re, job.pilot[1][1].re, job.pilot[0][1].re}),
     .pilot_im({job.pilot[2][1].im, job.pilot[1][1].im, job.pilot[0][1].im}),

@@ -21,7 +21,8 @@ SCHEDULE = REPO / "tests" / "cases" / "unit" / "capture" / "schedule.txt"
 VERILATOR = Path("/usr/local/bin/verilator")
 SOURCES = ["rtl/common/cetara_pkg.sv", "tb/unit/common/tb_support_pkg.sv", "tb/sim_models/ecp5_prims.sv",
            "rtl/common/reset_sync.sv", "rtl/common/sync_bits.sv", "rtl/common/gray_sync.sv",
-           "rtl/common/async_fifo.sv", "rtl/common/handshake_4phase.sv"]
+           "rtl/common/async_fifo.sv", "rtl/common/handshake_4phase.sv",
+           "rtl/common/reset_fanout.sv"]
 BENCH = ["tb/unit/capture/xcvr_lvds_model.sv", "tb/unit/capture/capture_tb.sv"]
 
 SLOT_CYCLES = 8192
@@ -585,7 +586,9 @@ RTL_FAULTS = [
       ("PATTERN_OFF: begin\n          if (pattern_done) begin", "PATTERN_OFF: begin\n          if (1'b1) begin")],
      "centred", ["LOCK_MODE"]),
     ("output_in_reset", "capture/doppler_mixer.sv",
-     [("assign out_valid = valid_pipe[STAGES-1] & ~reset;", "assign out_valid = valid_pipe[STAGES-1];")],
+     [("assign out_valid = valid_pipe[STAGES-1] & ~reset;", "assign out_valid = valid_pipe[STAGES-1];"),
+      ("capture/capture_side.sv", "assign mixed_valid_beam = mixed_valid & ~datapath_reset;",
+       "assign mixed_valid_beam = mixed_valid;")],
      "traffic", ["RESET_OUTPUT"]),
     ("first_without_valid", "capture/doppler_mixer.sv",
      [("assign out_valid = valid_pipe[STAGES-1] & ~reset;",
@@ -620,11 +623,12 @@ RTL_FAULTS = [
        "assign cap_reset_in = supervisor_reset_request;"), (".hold(capture_hold),", ".hold(1'b0),")],
      "traffic", ["CAPTURE_RESET"]),
     ("datapath_reset_takes_lock", "capture/capture_side.sv",
-     [(".reset(monitor_reset),", ".reset(monitor_reset | datapath_reset),")], "traffic", ["DATAPATH_RESET"]),
+     [(".reset(monitor_resets[1]),", ".reset(monitor_resets[1] | datapath_resets[1]),")], "traffic",
+     ["DATAPATH_RESET"]),
     ("overflow_hidden", "capture/capture_side.sv",
      [("assign overflow = overflow_dsp & ~supervisor_reset_request;", "assign overflow = 1'b0;")],
      "traffic", ["OVERFLOW"]),
-    ("monitor_reset_ignored", "capture/capture_side.sv", [(".reset(monitor_reset),", ".reset(1'b0),")],
+    ("monitor_reset_ignored", "capture/capture_side.sv", [(".reset(monitor_resets[1]),", ".reset(1'b0),")],
      "traffic", ["MONITOR_RESET"]),
     ("frame_errors_start_at_one", "capture/capture_training.sv", [("frame_errors <= '0;", "frame_errors <= 16'd1;")],
      "traffic", ["FRAME_ERRORS"]),

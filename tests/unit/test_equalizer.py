@@ -29,7 +29,7 @@ UNIT = "equalizer"
 BUILD = dsp_bench.BUILD / UNIT
 CASES = REPO / "tests" / "cases" / "unit" / UNIT
 BENCH_FILES = ["tb/unit/equalizer/equalizer_tb.sv"]
-PATTERNS = ["rtl/loop/*.sv"]
+PATTERNS = ["rtl/loop/*.sv", "rtl/common/reset_fanout.sv"]
 NOISE_RMS = 48.0
 STATUS = {"ok": 0, "corrected": 1, "uncorrectable": 2, "missing": 3}
 
@@ -460,7 +460,9 @@ FAULTS = [
     ("read_wrong_subcarrier", [("loop/equalizer.sv", "{1'b0, descriptor.pilot_sequence, 6'd0} + ",
                                 "{1'b0, descriptor.pilot_sequence, 6'd0} + 10'd1 + ")], "corners", ["READ_ORDER"]),
     ("record_valid_in_reset", [("loop/equalizer_output.sv", "assign record_valid = fifo_count != '0 && !reset;",
-                                "assign record_valid = fifo_count != '0;")], "loop_reset", ["RESET_PORT"]),
+                                "assign record_valid = fifo_count != '0;"),
+                               ("loop/equalizer_bank.sv", "assign record_valid = beam_record_valid & {BEAMS{!reset}};",
+                                "assign record_valid = beam_record_valid;")], "loop_reset", ["RESET_PORT"]),
     ("record_first_late", [("loop/equalizer_output.sv", "tag_first <= {tag_first[STAGES-1:1], index == 10'd0};",
                             "tag_first <= {tag_first[STAGES-1:1], index == 10'd1};")],
      "corners", ["RECORD_FRAMING"]),
