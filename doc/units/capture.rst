@@ -401,6 +401,22 @@ of these resets ends, ``lock_losses_clear`` and ``pattern_sent`` act as at
 any other time, the lookup ports are not read until a first sample arrives,
 and the reader accepts a FIFO word as soon as the FIFO shows one.
 
+In ``dsp_clk`` the unit registers ``monitor_reset`` and ``datapath_reset`` once
+more before use, with two copies of the first (the crossing cells and the
+supervisor) and three of the second (the read sides of the FIFOs, the reader
+and the mixer). Its logic therefore leaves reset a cycle after the inputs
+fall, and the output valids are gated by the ``datapath_reset`` input itself
+so that they are low from its first cycle. The ``cap_clk`` half keeps its own
+synchronizers.
+
+Datapath registers are not reset. The mixer's phase, frequency and ramp are
+loaded with the first sample of every beam, because the reader marks each
+beam's first slot after a reset or an abort as resumed, and a resumed slot
+always loads its NCO. The reader's step counter, first-sample beam and
+expected slots are written before they are read (an expected slot only counts
+once the beam has had a slot), and the tagger's slot tag, anchor and offset
+delay are written whenever ``pending`` is set.
+
 Ports
 -----
 

@@ -96,21 +96,17 @@ module capture_reader
       in_slot <= '0;
       gap <= '1;
       have_previous <= '0;
-      expected_slot <= '0;
       prepared <= '0;
       query <= '0;
       mix_valid <= '0;
       mix_first <= '0;
       mix_abort <= '0;
       mix_load <= '0;
-      beam <= 1'b0;
-      count <= '0;
     end else begin
       mix_valid <= '0;
       mix_first <= '0;
       mix_load <= '0;
       mix_abort <= '0;
-      count <= count + 1'b1;
 
       // capture lost: both slots end here
       if (discard) begin
@@ -124,7 +120,6 @@ module capture_reader
         STREAM: begin
           if (sample_valid && !discard) begin
             if (word_first) begin
-              beam <= word_beam;
               state <= WAIT_TAG;
             end else if (in_slot[word_beam]) begin
               mix_valid[word_beam] <= 1'b1;
@@ -134,7 +129,6 @@ module capture_reader
 
         // a beam prepared with the other beam's tag of this slot goes straight out
         WAIT_TAG: begin
-          count <= '0;
           if (discard) state <= STREAM;
           else if (tag_valid && tag_settled) begin
             if (prepared[beam] && tag_slot == tag_count) state <= ISSUE;
@@ -152,10 +146,7 @@ module capture_reader
           else if (count == 4'(LOOKUP_CYCLES)) state <= DECIDE;
         end
 
-        DECIDE: begin
-          count <= '0;
-          state <= ADVANCE;
-        end
+        DECIDE: state <= ADVANCE;
 
         // both beams through the advance pipeline, beam 1 a cycle behind
         ADVANCE: begin
@@ -178,7 +169,6 @@ module capture_reader
             in_slot[beam] <= 1'b1;
             gap[beam] <= 1'b0;
             have_previous[beam] <= 1'b1;
-            expected_slot[beam] <= tag_count + 32'd1;
             state <= STREAM;
           end
         end
@@ -186,6 +176,17 @@ module capture_reader
         default: state <= STREAM;
       endcase
     end
+  end
+
+  // Step counter, first-sample beam and expected slot. They are written before
+  // they are read, and the expected slot only counts once have_previous is set.
+  always_ff @(posedge clk) begin
+    if (state == WAIT_TAG || state == DECIDE) count <= '0;
+    else count <= count + 1'b1;
+
+    if (state == STREAM && sample_valid && !discard && word_first) beam <= word_beam;
+
+    if (issue) expected_slot[beam] <= tag_count + 32'd1;
   end
 
   // tag

@@ -49,9 +49,6 @@ module capture_tagger (
   always_ff @(posedge clk) begin
     if (reset) begin
       count_seen <= '0;
-      tag_count <= '0;
-      tag_anchor <= '0;
-      delay <= '0;
       pending <= 1'b0;
       second_first <= 1'b0;
       writing <= 1'b0;
@@ -69,15 +66,10 @@ module capture_tagger (
       if (slot_count != count_seen) begin
         count_seen <= slot_count;
         pending <= 1'b1;
-        tag_count <= slot_count;
-        delay <= {sample_offset, 1'b0};
-      end else if (pending && delay != 0) begin
-        delay <= delay - 1'b1;
       end
 
       if (boundary && slot_count == count_seen) begin
         pending <= 1'b0;
-        tag_anchor <= sample_index;
         if (sample_ready && tag_ready) begin
           writing <= 1'b1;
           second_first <= 1'b1;
@@ -99,6 +91,18 @@ module capture_tagger (
         end
       end
     end
+  end
+
+  // Slot tag and offset delay, set with pending and only read while it is set
+  always_ff @(posedge clk) begin
+    if (slot_count != count_seen) begin
+      tag_count <= slot_count;
+      delay <= {sample_offset, 1'b0};
+    end else if (pending && delay != 0) begin
+      delay <= delay - 1'b1;
+    end
+
+    if (boundary && slot_count == count_seen) tag_anchor <= sample_index;
   end
 
   // FIFO words

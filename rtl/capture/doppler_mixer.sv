@@ -65,14 +65,10 @@ module doppler_mixer (
   assign frequency_now = frequency[in_beam];
   assign ramp_now = ramp[in_beam];
 
+  // The accumulators are not reset, because the reader loads every beam with its
+  // first sample after a reset or an abort.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int b = 0; b < 2; b++) begin
-        phase[b] <= '0;
-        frequency[b] <= '0;
-        ramp[b] <= '0;
-      end
-    end else if (in_valid) begin
+    if (in_valid) begin
       if (in_load) begin
         phase[in_beam] <= in_frequency[47:16];
         frequency[in_beam] <= in_frequency + 48'(in_ramp);
