@@ -251,9 +251,11 @@ or a lost capture flushes it.
      - slot count, low byte
 
 The reader takes up to one word a cycle and samples arrive at one every two
-``dsp_clk`` cycles. A first sample holds the head for 16 cycles (tag and
-lookup 7, decision 1, advance 7, issue 1), so at most 8 samples pile up, plus
-3 for the pointer crossings, against 32 words.
+``dsp_clk`` cycles. A first sample holds the head for 17 cycles (tag and
+lookup 8, decision 1, advance 7, issue 1), so at most 9 samples pile up, plus
+3 for the pointer crossings, against 32 words. The tag waits two cycles at the
+head because its slot and the comparison with the previous tag are registered
+one after the other.
 
 First samples and parameter sets
 --------------------------------

@@ -66,14 +66,17 @@ module capture_reader
   logic        issue;
 
   // The tag holds the low byte of the slot count, and the latest count with that
-  // low byte is the tag's slot. It is registered off the FIFO head, so a tag is
-  // only taken once the head has been valid for a cycle.
+  // low byte is the tag's slot. The slot and its comparison with the last tag
+  // are registered off the FIFO head, so a tag is only taken once the head has
+  // been valid for two cycles.
   logic [31:0] tag_slot;
-  logic        tag_settled;
+  logic        tag_seen, tag_settled, tag_repeat;
 
   always_ff @(posedge clk) begin
     tag_slot <= slot_count - 32'(8'(slot_count[7:0] - tag_data[7:0]));
-    tag_settled <= tag_valid & ~tag_ready;
+    tag_repeat <= tag_slot == tag_count;
+    tag_seen <= tag_valid & ~tag_ready;
+    tag_settled <= tag_seen & tag_valid & ~tag_ready;
   end
 
   // registered while the lookup runs, since tag and history are already stable then
@@ -131,7 +134,7 @@ module capture_reader
         WAIT_TAG: begin
           if (discard) state <= STREAM;
           else if (tag_valid && tag_settled) begin
-            if (prepared[beam] && tag_slot == tag_count) state <= ISSUE;
+            if (prepared[beam] && tag_repeat) state <= ISSUE;
             else begin
               query <= tag_slot;
               prepared <= '0;
