@@ -53,9 +53,11 @@ module doppler_mixer (
   assign out_abort = abort_pipe[STAGES-1] & {2{~reset}};
 
   // phase and frequency accumulators of both beams
-  logic        [31:0] phase [2];
-  logic signed [47:0] frequency [2];
-  logic signed [31:0] ramp [2];
+  // Packed, so that synthesis keeps them in flip-flops rather than a LUT RAM
+  // with the adders behind its read port.
+  logic [1:0][31:0] phase;
+  logic [1:0][47:0] frequency;
+  logic [1:0][31:0] ramp;
   logic        [31:0] phase_now;
   logic signed [47:0] frequency_now;
   logic signed [31:0] ramp_now;
