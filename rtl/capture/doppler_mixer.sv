@@ -86,25 +86,21 @@ module doppler_mixer (
     phase_used <= in_load ? 12'd0 : phase_now[31:20];
   end
 
-  // quarter-wave table
-  logic [17:0] sine_raw, cosine_raw;
+  // quarter-wave table, read through the block RAM's output registers
   logic [17:0] sine_table, cosine_table;
   logic [1:0]  quadrant_table, quadrant_held;
 
-  nco_table table_rom (
+  nco_table #(.OUTPUT_REGISTER(1'b1)) table_rom (
     .clk(clk),
     .sine_address(phase_used[9:0]),
     .cosine_address(~phase_used[9:0]),
-    .sine(sine_raw),
-    .cosine(cosine_raw)
+    .sine(sine_table),
+    .cosine(cosine_table)
   );
 
-  // The table output has a slow clock-to-out, so it goes straight into a register.
   always_ff @(posedge clk) begin
     quadrant_table <= phase_used[11:10];
     quadrant_held <= quadrant_table;
-    sine_table <= sine_raw;
-    cosine_table <= cosine_raw;
   end
 
   // quadrant mapping
