@@ -3,7 +3,7 @@
 OOC_BUILD := $(BUILD)/ooc
 OOC_SEED ?= 1
 OOC_JOBS ?= 6
-OOC_UNITS := fft1024 ofdm_demod pilot_transform combiner descriptor_link equalizer doppler_mixer \
+OOC_UNITS := fft1024 ofdm_demod pilot_transform combiner descriptor_link equalizer equalizer_bank doppler_mixer \
 	capture_reader capture_side grid_sram_ctrl eth_unit regs_unit
 
 # Clock nets of each unit top and their targets in MHz (dsp 163.84, loop 102.4,
@@ -14,6 +14,7 @@ OOC_CLOCKS_pilot_transform := clk:163.84
 OOC_CLOCKS_combiner := clk:163.84
 OOC_CLOCKS_descriptor_link := dsp_clk:163.84 loop_clk:102.4
 OOC_CLOCKS_equalizer := clk:102.4
+OOC_CLOCKS_equalizer_bank := clk:102.4
 OOC_CLOCKS_doppler_mixer := clk:163.84
 OOC_CLOCKS_capture_reader := clk:163.84
 OOC_CLOCKS_capture_side := cap_clk:81.92 dsp_clk:163.84
