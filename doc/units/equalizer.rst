@@ -462,8 +462,20 @@ reset. A record cut short by the reset leaves the framer's FIFO with its
 first byte and no last byte, and the framer's FIFO is flushed by the same
 reset. The grid SRAM controller's flush handshake must keep
 ``read_ready`` low until its flush has finished and must never return
-elements of a request made before the reset. A descriptor offered in the
-first cycle after reset is taken.
+elements of a request made before the reset.
+
+The unit registers ``reset`` once more before use, with one copy for each
+beam, one for the estimate engine and one for the arbiter, so its logic leaves
+reset a cycle after the input falls. The ports are held quiet by the input as
+well as by the copies, so no transfer happens while either is asserted. Work
+on a descriptor offered in the first cycle after reset starts a cycle later.
+
+Only control state is reset: the state machines, busy and valid flags, the
+record FIFO's pointers and count, the read flags, the scrambler's warm-up
+count and the slot totals. Datapath registers are not reset. The pipelines, the first-pass sums and the
+engine results a beam keeps are written at the start of each candidate before
+they are read, and no record byte is shown until the record FIFO has been
+written.
 
 Ports
 -----
