@@ -58,32 +58,40 @@ module doppler_mixer (
   logic [1:0][31:0] phase;
   logic [1:0][47:0] frequency;
   logic [1:0][31:0] ramp;
-  logic        [31:0] phase_now;
-  logic signed [47:0] frequency_now;
-  logic signed [31:0] ramp_now;
-  logic        [11:0] phase_used;
+  logic [1:0][31:0] phase_next;
+  logic [1:0][47:0] frequency_next;
+  logic [47:0]      frequency_load;
+  logic [11:0]      phase_now, phase_used;
 
-  assign phase_now = phase[in_beam];
-  assign frequency_now = frequency[in_beam];
-  assign ramp_now = ramp[in_beam];
+  assign phase_now = in_beam ? phase[1][31:20] : phase[0][31:20];
+  assign frequency_load = in_frequency + 48'(in_ramp);
+
+  // Each beam has its own adders, so in_beam only selects which beam is written
+  // and stays out of the carry chains.
+  for (genvar b = 0; b < 2; b++) begin : beam_step
+    assign phase_next[b] = phase[b] + frequency[b][47:16];
+    assign frequency_next[b] = frequency[b] + 48'($signed(ramp[b]));
+  end
 
   // The accumulators are not reset, because the reader loads every beam with its
   // first sample after a reset or an abort.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      if (in_load) begin
-        phase[in_beam] <= in_frequency[47:16];
-        frequency[in_beam] <= in_frequency + 48'(in_ramp);
-        ramp[in_beam] <= in_ramp;
-      end else begin
-        phase[in_beam] <= phase_now + frequency_now[47:16];
-        frequency[in_beam] <= frequency_now + 48'(ramp_now);
+    for (int b = 0; b < 2; b++) begin
+      if (in_valid && in_beam == 1'(b)) begin
+        if (in_load) begin
+          phase[b] <= in_frequency[47:16];
+          frequency[b] <= frequency_load;
+          ramp[b] <= in_ramp;
+        end else begin
+          phase[b] <= phase_next[b];
+          frequency[b] <= frequency_next[b];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    phase_used <= in_load ? 12'd0 : phase_now[31:20];
+    phase_used <= in_load ? 12'd0 : phase_now;
   end
 
   // quarter-wave table, read through the block RAM's output registers
