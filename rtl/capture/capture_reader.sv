@@ -209,9 +209,17 @@ module capture_reader
   // effective slot and 0 unless resumed. The ramp is taken unsigned and its sign put back
   // as -k x 2**32, so ramp x k modulo 2**38 needs three 18-bit products and a 2-bit one.
   logic        engine_beam, final_beam;
-  logic [31:0] elapsed, steps, ramp;
+  logic [31:0] elapsed, steps_next, ramp_next;
   logic [35:0] product_low;
   logic [19:0] product_cross_a, product_cross_b, high_terms;
+  logic [1:0]  ramp_top, steps_top;
+  logic        ramp_sign;
+  logic [5:0]  steps_low;
+
+  // a cross product counts only modulo 2**20 here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] full_cross_a, full_cross_b;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [19:0] upper_a, upper_b;
   logic [17:0] lower_a;
   logic [37:0] ramp_steps, scaled;
@@ -219,20 +227,36 @@ module capture_reader
   assign engine_beam = count[0];
   assign final_beam = (count == 4'(ADVANCE_CYCLES));
   assign elapsed = tag_count - query_effective_slot[engine_beam];
+  assign ramp_next = query_params[engine_beam].doppler_ramp;
+  assign steps_next = resumed[engine_beam] ? elapsed : 32'd0;
+
+  // products, each registered at the inputs and output of its MULT18X18D
+  capture_multiplier #(.SIGNED(1'b0)) multiplier_low (
+    .clk, .a(ramp_next[17:0]), .b(steps_next[17:0]), .product(product_low)
+  );
+
+  capture_multiplier #(.SIGNED(1'b0)) multiplier_cross_a (
+    .clk, .a({4'd0, ramp_next[31:18]}), .b(steps_next[17:0]), .product(full_cross_a)
+  );
+
+  capture_multiplier #(.SIGNED(1'b0)) multiplier_cross_b (
+    .clk, .a(ramp_next[17:0]), .b({4'd0, steps_next[31:18]}), .product(full_cross_b)
+  );
+
+  assign product_cross_a = full_cross_a[19:0];
+  assign product_cross_b = full_cross_b[19:0];
 
   always_ff @(posedge clk) begin
-    // operands
-    ramp <= query_params[engine_beam].doppler_ramp;
-    steps <= resumed[engine_beam] ? elapsed : 32'd0;
+    // operands of the 2-bit product
+    ramp_top <= ramp_next[19:18];
+    ramp_sign <= ramp_next[31];
+    steps_top <= steps_next[19:18];
+    steps_low <= steps_next[5:0];
     if (state == ADVANCE && count < 4'd2)
       load[engine_beam] <= resumed[engine_beam] | (tag_count == query_effective_slot[engine_beam]);
 
-    // products
-    product_low <= ramp[17:0] * steps[17:0];
-    product_cross_a <= 20'(ramp[31:18]) * 20'(steps[17:0]);
-    product_cross_b <= 20'(ramp[17:0]) * 20'(steps[31:18]);
-    high_terms <= {{ramp[19] & steps[18] ^ ramp[18] & steps[19], ramp[18] & steps[18], 4'd0}
-                   - (ramp[31] ? steps[5:0] : 6'd0), 14'd0};
+    high_terms <= {{ramp_top[1] & steps_top[0] ^ ramp_top[0] & steps_top[1], ramp_top[0] & steps_top[0], 4'd0}
+                   - (ramp_sign ? steps_low : 6'd0), 14'd0};
 
     // ramp x k modulo 2**38
     upper_a <= 20'(product_low[35:18]) + product_cross_a;

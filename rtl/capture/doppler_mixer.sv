@@ -140,32 +140,37 @@ module doppler_mixer (
   // With c = cos, d = -sin, a = i, b = q: re = a(c+d) - d(a+b), im = a(c+d) + c(b-a).
   // c+d needs 19 bits, so a(c+d) is formed as 2 a h + l a with h = (c+d) >>> 1.
   logic signed [18:0] coefficient_sum;
-  logic signed [17:0] half_sum, c_mult, d_mult;
+  logic signed [12:0] b_minus_a, a_plus_b;
   logic               sum_odd;
   logic signed [11:0] a_mult;
-  logic signed [12:0] b_minus_a, a_plus_b;
 
   assign coefficient_sum = 19'(cosine) + 19'(minus_sine);
+  assign b_minus_a = 13'(q_delay[3]) - 13'(i_delay[3]);
+  assign a_plus_b = 13'(q_delay[3]) + 13'(i_delay[3]);
 
   always_ff @(posedge clk) begin
-    half_sum <= coefficient_sum[18:1];
     sum_odd <= coefficient_sum[0];
-    c_mult <= cosine;
-    d_mult <= minus_sine;
     a_mult <= i_delay[3];
-    b_minus_a <= 13'(q_delay[3]) - 13'(i_delay[3]);
-    a_plus_b <= 13'(q_delay[3]) + 13'(i_delay[3]);
   end
 
-  // three products
+  // three products, each registered at the inputs and output of its MULT18X18D
+  // the bits above each product are copies of its sign
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0]        full_a, full_c, full_d;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [29:0] product_a;
   logic signed [30:0] product_c, product_d;
   logic signed [11:0] odd_term;
 
+  capture_multiplier multiplier_a (.clk, .a(18'(i_delay[3])), .b(coefficient_sum[18:1]), .product(full_a));
+  capture_multiplier multiplier_c (.clk, .a(cosine), .b(18'(b_minus_a)), .product(full_c));
+  capture_multiplier multiplier_d (.clk, .a(minus_sine), .b(18'(a_plus_b)), .product(full_d));
+
+  assign product_a = full_a[29:0];
+  assign product_c = full_c[30:0];
+  assign product_d = full_d[30:0];
+
   always_ff @(posedge clk) begin
-    product_a <= a_mult * half_sum;
-    product_c <= c_mult * b_minus_a;
-    product_d <= d_mult * a_plus_b;
     odd_term <= sum_odd ? a_mult : 12'sd0;
   end
 

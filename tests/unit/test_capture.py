@@ -20,7 +20,7 @@ BUILD = REPO / "build" / "unit" / "capture"
 SCHEDULE = REPO / "tests" / "cases" / "unit" / "capture" / "schedule.txt"
 VERILATOR = Path("/usr/local/bin/verilator")
 SOURCES = ["rtl/common/cetara_pkg.sv", "tb/unit/common/tb_support_pkg.sv", "tb/sim_models/ecp5_prims.sv",
-           "tb/sim_models/DP16KD.sv",
+           "tb/sim_models/DP16KD.sv", "tb/sim_models/MULT18X18D.sv",
            "rtl/common/reset_sync.sv", "rtl/common/sync_bits.sv", "rtl/common/gray_sync.sv",
            "rtl/common/async_fifo.sv", "rtl/common/handshake_4phase.sv",
            "rtl/common/reset_fanout.sv"]
