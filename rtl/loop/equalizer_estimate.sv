@@ -394,9 +394,10 @@ module equalizer_estimate
           state <= RATIO;
         end
 
-        // fractional delay
+        // Fractional delay. The zero test reads the divisor's own register, not the
+        // operand multiplexer, to keep the state decode out of the path.
         RATIO: if (divider_done) begin
-          ratio <= divider_denominator == '0 ? 17'd0 : divider_quotient;
+          ratio <= magnitude_combined == '0 ? 17'd0 : divider_quotient;
           issued <= 1'b0;
           state <= FRACTION_ADDRESS;
         end
