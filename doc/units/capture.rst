@@ -364,7 +364,7 @@ saturation never acts for 12-bit inputs. In the RTL the three products are
 ``a(c + d)``, ``c(b - a)`` and ``d(a + b)`` with ``a = i``, ``b = q``,
 ``c = cos`` and ``d = -sin``. ``c + d`` needs 19 bits, so ``a(c + d)`` is formed
 as ``2 a h + l a`` with ``h = (c + d) >>> 1`` and ``l`` its low bit, which
-keeps every product on one MULT18X18D. The mixer latency is 8 cycles for
+keeps every product on one MULT18X18D. The mixer latency is 9 cycles for
 data, ``first`` and ``abort`` alike. Both beams' ``out_i`` and ``out_q``
 carry the shared output, and each beam takes it with its own ``out_valid``.
 

@@ -4,7 +4,7 @@
 // most one sample a cycle. The phase advances by the top 32 bits of the 48-bit
 // frequency every sample of its beam and the frequency by the ramp, and a load
 // restarts the phase at zero. Three multipliers form x exp(-j phase), rounded
-// to 14 bits with one fraction bit, eight cycles later.
+// to 14 bits with one fraction bit, nine cycles later.
 module doppler_mixer (
   input  logic               clk,
   input  logic               reset,
@@ -26,7 +26,7 @@ module doppler_mixer (
   output logic signed [13:0] out_i,
   output logic signed [13:0] out_q
 );
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
 
   // sideband pipeline
   logic [STAGES-1:0]      valid_pipe, beam_pipe, first_pipe;
@@ -95,8 +95,8 @@ module doppler_mixer (
   end
 
   // quarter-wave table, read through the block RAM's output registers
-  logic [17:0] sine_table, cosine_table;
-  logic [1:0]  quadrant_table, quadrant_held;
+  logic [17:0] sine_table, cosine_table, sine_held, cosine_held;
+  logic [1:0]  quadrant_table, quadrant_read, quadrant_held;
 
   nco_table #(.OUTPUT_REGISTER(1'b1)) table_rom (
     .clk(clk),
@@ -106,9 +106,14 @@ module doppler_mixer (
     .cosine(cosine_table)
   );
 
+  // The table output is registered once more next to the negations, because the
+  // route from the block RAM and a carry chain do not fit in one cycle together.
   always_ff @(posedge clk) begin
     quadrant_table <= phase_used[11:10];
-    quadrant_held <= quadrant_table;
+    quadrant_read <= quadrant_table;
+    quadrant_held <= quadrant_read;
+    sine_held <= sine_table;
+    cosine_held <= cosine_table;
   end
 
   // quadrant mapping
@@ -116,21 +121,21 @@ module doppler_mixer (
 
   always_ff @(posedge clk) begin
     case (quadrant_held)
-      2'd0: begin cosine <= cosine_table;  minus_sine <= -sine_table;   end
-      2'd1: begin cosine <= -sine_table;   minus_sine <= -cosine_table; end
-      2'd2: begin cosine <= -cosine_table; minus_sine <= sine_table;    end
-      default: begin cosine <= sine_table; minus_sine <= cosine_table;  end
+      2'd0: begin cosine <= cosine_held;  minus_sine <= -sine_held;   end
+      2'd1: begin cosine <= -sine_held;   minus_sine <= -cosine_held; end
+      2'd2: begin cosine <= -cosine_held; minus_sine <= sine_held;    end
+      default: begin cosine <= sine_held; minus_sine <= cosine_held;  end
     endcase
   end
 
   // samples delayed to the coefficient stage
-  logic signed [11:0] i_delay [4];
-  logic signed [11:0] q_delay [4];
+  logic signed [11:0] i_delay [5];
+  logic signed [11:0] q_delay [5];
 
   always_ff @(posedge clk) begin
     i_delay[0] <= in_i;
     q_delay[0] <= in_q;
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k < 5; k++) begin
       i_delay[k] <= i_delay[k-1];
       q_delay[k] <= q_delay[k-1];
     end
@@ -145,12 +150,12 @@ module doppler_mixer (
   logic signed [11:0] a_mult;
 
   assign coefficient_sum = 19'(cosine) + 19'(minus_sine);
-  assign b_minus_a = 13'(q_delay[3]) - 13'(i_delay[3]);
-  assign a_plus_b = 13'(q_delay[3]) + 13'(i_delay[3]);
+  assign b_minus_a = 13'(q_delay[4]) - 13'(i_delay[4]);
+  assign a_plus_b = 13'(q_delay[4]) + 13'(i_delay[4]);
 
   always_ff @(posedge clk) begin
     sum_odd <= coefficient_sum[0];
-    a_mult <= i_delay[3];
+    a_mult <= i_delay[4];
   end
 
   // three products, each registered at the inputs and output of its MULT18X18D
@@ -162,7 +167,7 @@ module doppler_mixer (
   logic signed [30:0] product_c, product_d;
   logic signed [11:0] odd_term;
 
-  capture_multiplier multiplier_a (.clk, .a(18'(i_delay[3])), .b(coefficient_sum[18:1]), .product(full_a));
+  capture_multiplier multiplier_a (.clk, .a(18'(i_delay[4])), .b(coefficient_sum[18:1]), .product(full_a));
   capture_multiplier multiplier_c (.clk, .a(cosine), .b(18'(b_minus_a)), .product(full_c));
   capture_multiplier multiplier_d (.clk, .a(minus_sine), .b(18'(a_plus_b)), .product(full_d));
 
