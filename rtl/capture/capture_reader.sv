@@ -209,6 +209,8 @@ module capture_reader
   // effective slot and 0 unless resumed. The ramp is taken unsigned and its sign put back
   // as -k x 2**32, so ramp x k modulo 2**38 needs three 18-bit products and a 2-bit one.
   logic        engine_beam, final_beam;
+  logic [1:0][31:0] beam_elapsed;
+  logic [1:0]  beam_effective;
   logic [31:0] elapsed, steps_next, ramp_next;
   logic [35:0] product_low;
   logic [19:0] product_cross_a, product_cross_b, high_terms;
@@ -226,7 +228,16 @@ module capture_reader
 
   assign engine_beam = count[0];
   assign final_beam = (count == 4'(ADVANCE_CYCLES));
-  assign elapsed = tag_count - query_effective_slot[engine_beam];
+  assign elapsed = beam_elapsed[engine_beam];
+
+  // The tag and the answers are stable from DECIDE on, so the slots since each
+  // beam's effective slot are registered a cycle ahead of the advance.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      beam_elapsed[b] <= tag_count - query_effective_slot[b];
+      beam_effective[b] <= tag_count == query_effective_slot[b];
+    end
+  end
   assign ramp_next = query_params[engine_beam].doppler_ramp;
   assign steps_next = resumed[engine_beam] ? elapsed : 32'd0;
 
@@ -253,7 +264,7 @@ module capture_reader
     steps_top <= steps_next[19:18];
     steps_low <= steps_next[5:0];
     if (state == ADVANCE && count < 4'd2)
-      load[engine_beam] <= resumed[engine_beam] | (tag_count == query_effective_slot[engine_beam]);
+      load[engine_beam] <= resumed[engine_beam] | beam_effective[engine_beam];
 
     high_terms <= {{ramp_top[1] & steps_top[0] ^ ramp_top[0] & steps_top[1], ramp_top[0] & steps_top[0], 4'd0}
                    - (ramp_sign ? steps_low : 6'd0), 14'd0};
