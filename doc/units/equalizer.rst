@@ -701,6 +701,75 @@ uses 14 more block RAMs and 16 more multipliers than before, of the 66 and
 and output registers of the new multipliers. The bank's ``clk`` now reaches
 108.8 and 104.4 MHz on seeds 1 and 2, still above the 102.4 MHz target.
 
+Reset tree and registered multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the routed receiver the worst ``loop_clk`` path started at the fabric net
+of ``loop_reset``, which had 1,382 loads. The bank now registers its reset
+once more for each beam, the engine and the arbiter (see Resets), and the
+largest copy drives 172 flip-flops and 31 LUTs. The paired multipliers (LLR
+products, squares and detector gain) keep their operands and products in the
+MULT18X18D's own registers, which takes about 300 flip-flops per beam out of
+the fabric without a change of latency. The zero test of the ratio's divisor
+reads ``magnitude_combined`` itself, because the same test through the
+operand multiplexer missed the target by 0.01 MHz on seed 2. The block RAMs
+keep their output registers off, since each feeds a fabric register or a
+multiplier's input register directly and its clock-to-output of about 4.3 ns
+leaves more than 5 ns of the cycle for the route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``equalizer`` 456e6c5
+     - ``equalizer`` e1fc6c7
+     - ``equalizer_bank`` 456e6c5
+     - ``equalizer_bank`` e1fc6c7
+   * - LUT4 (synthesis)
+     - 3,651
+     - 3,675
+     - 5,507
+     - 5,567
+   * - ``TRELLIS_COMB`` after packing
+     - 5,691
+     - 5,713
+     - 8,541
+     - 8,601
+   * - Flip-flops
+     - 3,334
+     - 3,029
+     - 5,054
+     - 4,442
+   * - EBR
+     - 9
+     - 9
+     - 15
+     - 15
+   * - Multipliers
+     - 10
+     - 10
+     - 20
+     - 20
+   * - Fmax, ``clk``, seed 1 (MHz)
+     - 110.6
+     - 107.8
+     - 111.3
+     - 114.1
+   * - Fmax, ``clk``, seed 2 (MHz)
+     - 115.7
+     - 116.1
+     - 114.6
+     - 121.2
+
+The figures come from ``make ooc-equalizer ooc-equalizer_bank OOC_SEED=1``
+and ``OOC_SEED=2`` on the two commits (the loop RTL is the same at d22a9b9
+and e1fc6c7). Every run meets the 102.4 MHz target. The slowest paths left
+run from the engine's state register through its operand multiplexers into
+the CORDIC (8.3 to 9.3 ns, 8 to 17 levels, about three quarters of it
+routing) and, in the bank on seed 1, through the track's loop update
+(8.8 ns). Registering the engine's operands would cut them but add a cycle
+to every step of a job, so they are left as they are.
+
 Verification
 ------------
 
