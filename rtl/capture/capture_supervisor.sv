@@ -25,11 +25,13 @@ module capture_supervisor #(
   output logic [15:0] lock_losses,
   input  logic        lock_losses_clear
 );
-  // frequency monitor
+  // Frequency monitor. The range test reads the registered window count a cycle
+  // after the window ends, because the subtraction and both comparisons do not
+  // fit in one dsp_clk cycle together.
   logic [10:0] window;
   logic [11:0] count_previous, delta;
   logic        good_window;
-  logic        window_end;
+  logic        window_end, window_checked;
 
   assign delta = clock_count - count_previous;
   assign window_end = (window == 11'(WINDOW_CYCLES - 1));
@@ -39,15 +41,19 @@ module capture_supervisor #(
       window <= '0;
       count_previous <= '0;
       window_count <= '0;
+      window_checked <= 1'b0;
       good_window <= 1'b0;
       clock_ok <= 1'b0;
     end else begin
       window <= window_end ? '0 : window + 1'b1;
+      window_checked <= window_end;
       if (window_end) begin
         count_previous <= clock_count;
         window_count <= delta;
-        good_window <= (delta >= COUNT_LOW) && (delta <= COUNT_HIGH);
-        clock_ok <= (delta >= COUNT_LOW) && (delta <= COUNT_HIGH) && good_window;
+      end
+      if (window_checked) begin
+        good_window <= (window_count >= COUNT_LOW) && (window_count <= COUNT_HIGH);
+        clock_ok <= (window_count >= COUNT_LOW) && (window_count <= COUNT_HIGH) && good_window;
       end
     end
   end
