@@ -153,8 +153,10 @@ Lock supervision
 The supervisor counts ``cap_clk`` cycles through a Gray-coded counter over
 windows of 1,024 ``dsp_clk`` cycles (512 expected). The clock is good after
 two windows in a row of 500 to 524 and bad after one window outside that
-range. The counter has its own reset, so it keeps counting while the rest of
-the ``cap_clk`` half is held in reset.
+range. The range is tested on the registered count a cycle after the window
+ends, so ``clock_ok`` changes one cycle after ``clock_count``. The counter has
+its own reset, so it keeps counting while the rest of the ``cap_clk`` half is
+held in reset.
 
 .. list-table::
    :header-rows: 1
