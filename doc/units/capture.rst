@@ -551,23 +551,21 @@ Clock crossings
 Resources and timing
 --------------------
 
-One side now takes 2,817 LUT positions after packing, against 4,157 before
-the reader and mixer were reworked. Three changes make up the difference.
-The resume advance uses three MULT18X18D in a short pipeline shared by both
-beams instead of two shift-and-add multipliers, one mixer serves both beams,
-and only the low byte of the slot count crosses into ``cap_clk``, which
-removes a 32-bit Gray decoder and narrows the tag FIFO from 17 to 11
-distributed-RAM cells. The side still uses 6 MULT18X18D, since the three of
-the second mixer moved into the advance, and one DP16KD instead of two. The
-two sides together hold about 5,600 LUT positions against the 3,600
-estimated for the capture row.
+One side takes about 2,900 LUT positions after packing, 2,600 flip-flops, one
+DP16KD and six MULT18X18D. The resume advance uses three MULT18X18D shared by
+both beams, one mixer serves both beams, and only the low byte of the slot
+count crosses into ``cap_clk``, which keeps the tag FIFO to 11
+distributed-RAM cells. The two sides together hold about 5,800 LUT positions
+against the 3,600 estimated for the capture row.
 
-The figures come from ``make ooc-capture_side ooc-capture_reader
-ooc-doppler_mixer OOC_BUILD=<folder>``, seed 1, with the clocks a third
-above their plan (``cap_clk`` 81.92 MHz, ``dsp_clk`` and ``clk`` 163.84 MHz),
-once on the earlier RTL and once on the current one. ``TRELLIS_COMB`` is the
-nextpnr count (a CCU2C is two positions, a TRELLIS_DPR16X4 six), LUT4 and
-CCU2C are the ``synth_ecp5`` counts.
+Each unit was placed and routed out of context with ``make ooc-capture_side
+ooc-capture_reader ooc-doppler_mixer OOC_SEED=<seed> OOC_BUILD=<folder>``,
+with the clocks a third above their plan (``cap_clk`` 81.92 MHz, ``dsp_clk``
+and ``clk`` 163.84 MHz). The before figures are of commit 456e6c5. The after
+figures are of d3eca5a for the side, 88543ff for the reader and e1fc6c7 for
+the mixer, which hold the final RTL of each. ``TRELLIS_COMB`` is the nextpnr
+count (a CCU2C is two positions, a TRELLIS_DPR16X4 six), LUT4 and CCU2C are
+the ``synth_ecp5`` counts.
 
 .. list-table::
    :header-rows: 1
@@ -577,51 +575,80 @@ CCU2C are the ``synth_ecp5`` counts.
      - CCU2C
      - TRELLIS_COMB
      - FF
-     - Fmax (MHz)
+     - Fmax seed 1 (MHz)
+     - Fmax seed 2 (MHz)
    * - ``capture_side`` before
-     - 2,191
-     - 759
-     - 4,157
-     - 3,394
-     - ``cap_clk`` 96.2, ``dsp_clk`` 147.1
-   * - ``capture_side`` now
-     - 1,575
-     - 447
-     - 2,817
+     - 1,572
+     - 433
+     - 2,774
      - 2,789
-     - ``cap_clk`` 96.8, ``dsp_clk`` 143.5
+     - ``cap_clk`` 95.8, ``dsp_clk`` 166.8
+     - ``cap_clk`` 102.2, ``dsp_clk`` 139.1
+   * - ``capture_side`` after
+     - 1,592
+     - 489
+     - 2,918
+     - 2,595
+     - ``cap_clk`` 101.3, ``dsp_clk`` 185.9
+     - ``cap_clk`` 102.7, ``dsp_clk`` 182.0
    * - ``capture_reader`` before
-     - 807
-     - 324
-     - 1,529
-     - 1,096
-     - 179.6
-   * - ``capture_reader`` now
-     - 400
+     - 401
      - 148
-     - 746
+     - 747
      - 976
-     - 165.1
-   * - ``doppler_mixer`` before (one beam)
-     - 231
-     - 174
-     - 633
-     - 579
-     - 181.0
-   * - ``doppler_mixer`` now (both beams)
+     - 170.2
+     - 167.8
+   * - ``capture_reader`` after
+     - 423
+     - 164
+     - 805
+     - 915
+     - 183.1
+     - 184.1
+   * - ``doppler_mixer`` before
      - 346
      - 174
      - 748
      - 707
      - 179.4
+     - 177.1
+   * - ``doppler_mixer`` after
+     - 326
+     - 214
+     - 816
+     - 568
+     - 195.5
+     - 200.0
+
+Before, the side missed ``dsp_clk`` on seed 2. Its worst path (7.19 ns, 9
+levels) ran from the reader's restored tag slot through the 32-bit comparison
+with the previous tag into the ``prepared`` flags, and on seed 1 the worst
+path was the NCO table's clock-to-output alone (4.26 ns of 6.00 ns). Each
+path was then fixed at its cause, and the next worst one was taken in turn:
+
+* the tag comparison is a register of its own (First samples and parameter
+  sets),
+* the table is read through the EBR's output registers and held once more
+  next to the quadrant negations (NCO and mixer),
+* each beam has its own accumulator adders, so the beam select no longer sits
+  in front of a 48-bit carry chain,
+* the slots since each beam's effective slot are registered before the
+  advance selects one of them,
+* the supervisor tests the window count's range a cycle after the window
+  ends.
+
+One step went wrong on the way. Without their reset, the mixer's unpacked
+accumulator arrays were inferred as LUT RAM with the adders behind the read
+port, and the side fell to 160.2 MHz on seed 1. Packed arrays keep them in
+flip-flops. The LUT and carry counts grow a little for the second set of
+adders, and the flip-flops fall by about 200 as the multipliers' registers
+move into the MULT18X18D.
 
 The side run places the DELAYF and IDDRX1F cells without pads, so its
-``cap_clk`` figure covers the fabric only. Both clocks stay above their real
-rates (61.44 and 122.88 MHz). ``dsp_clk`` misses the raised 163.84 MHz target
-of the run, as it did before. Its slowest path (6.97 ns, 10 levels) now runs
-from the restored slot count of the reader into its ``prepared`` flags, and
-the slowest ``cap_clk`` path (10.34 ns, 13 levels) is the trainer's edge
-choice. Only seed 1 was run.
+``cap_clk`` figure covers the fabric only. The slowest ``cap_clk`` path is
+still the trainer's edge choice (about 9.9 ns, 13 to 15 levels), and the
+slowest ``dsp_clk`` paths now run from the reader's step counter into the
+resume advance (5.4 to 5.5 ns).
 
 Verification
 ------------
