@@ -66,14 +66,17 @@ module capture_reader
   logic        issue;
 
   // The tag holds the low byte of the slot count, and the latest count with that
-  // low byte is the tag's slot. It is registered off the FIFO head, so a tag is
-  // only taken once the head has been valid for a cycle.
+  // low byte is the tag's slot. The slot and its comparison with the last tag
+  // are registered off the FIFO head, so a tag is only taken once the head has
+  // been valid for two cycles.
   logic [31:0] tag_slot;
-  logic        tag_settled;
+  logic        tag_seen, tag_settled, tag_repeat;
 
   always_ff @(posedge clk) begin
     tag_slot <= slot_count - 32'(8'(slot_count[7:0] - tag_data[7:0]));
-    tag_settled <= tag_valid & ~tag_ready;
+    tag_repeat <= tag_slot == tag_count;
+    tag_seen <= tag_valid & ~tag_ready;
+    tag_settled <= tag_seen & tag_valid & ~tag_ready;
   end
 
   // registered while the lookup runs, since tag and history are already stable then
@@ -96,21 +99,17 @@ module capture_reader
       in_slot <= '0;
       gap <= '1;
       have_previous <= '0;
-      expected_slot <= '0;
       prepared <= '0;
       query <= '0;
       mix_valid <= '0;
       mix_first <= '0;
       mix_abort <= '0;
       mix_load <= '0;
-      beam <= 1'b0;
-      count <= '0;
     end else begin
       mix_valid <= '0;
       mix_first <= '0;
       mix_load <= '0;
       mix_abort <= '0;
-      count <= count + 1'b1;
 
       // capture lost: both slots end here
       if (discard) begin
@@ -124,7 +123,6 @@ module capture_reader
         STREAM: begin
           if (sample_valid && !discard) begin
             if (word_first) begin
-              beam <= word_beam;
               state <= WAIT_TAG;
             end else if (in_slot[word_beam]) begin
               mix_valid[word_beam] <= 1'b1;
@@ -134,10 +132,9 @@ module capture_reader
 
         // a beam prepared with the other beam's tag of this slot goes straight out
         WAIT_TAG: begin
-          count <= '0;
           if (discard) state <= STREAM;
           else if (tag_valid && tag_settled) begin
-            if (prepared[beam] && tag_slot == tag_count) state <= ISSUE;
+            if (prepared[beam] && tag_repeat) state <= ISSUE;
             else begin
               query <= tag_slot;
               prepared <= '0;
@@ -152,10 +149,7 @@ module capture_reader
           else if (count == 4'(LOOKUP_CYCLES)) state <= DECIDE;
         end
 
-        DECIDE: begin
-          count <= '0;
-          state <= ADVANCE;
-        end
+        DECIDE: state <= ADVANCE;
 
         // both beams through the advance pipeline, beam 1 a cycle behind
         ADVANCE: begin
@@ -178,7 +172,6 @@ module capture_reader
             in_slot[beam] <= 1'b1;
             gap[beam] <= 1'b0;
             have_previous[beam] <= 1'b1;
-            expected_slot[beam] <= tag_count + 32'd1;
             state <= STREAM;
           end
         end
@@ -186,6 +179,17 @@ module capture_reader
         default: state <= STREAM;
       endcase
     end
+  end
+
+  // Step counter, first-sample beam and expected slot. They are written before
+  // they are read, and the expected slot only counts once have_previous is set.
+  always_ff @(posedge clk) begin
+    if (state == WAIT_TAG || state == DECIDE) count <= '0;
+    else count <= count + 1'b1;
+
+    if (state == STREAM && sample_valid && !discard && word_first) beam <= word_beam;
+
+    if (issue) expected_slot[beam] <= tag_count + 32'd1;
   end
 
   // tag
@@ -205,30 +209,65 @@ module capture_reader
   // effective slot and 0 unless resumed. The ramp is taken unsigned and its sign put back
   // as -k x 2**32, so ramp x k modulo 2**38 needs three 18-bit products and a 2-bit one.
   logic        engine_beam, final_beam;
-  logic [31:0] elapsed, steps, ramp;
+  logic [1:0][31:0] beam_elapsed;
+  logic [1:0]  beam_effective;
+  logic [31:0] elapsed, steps_next, ramp_next;
   logic [35:0] product_low;
   logic [19:0] product_cross_a, product_cross_b, high_terms;
+  logic [1:0]  ramp_top, steps_top;
+  logic        ramp_sign;
+  logic [5:0]  steps_low;
+
+  // a cross product counts only modulo 2**20 here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] full_cross_a, full_cross_b;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [19:0] upper_a, upper_b;
   logic [17:0] lower_a;
   logic [37:0] ramp_steps, scaled;
 
   assign engine_beam = count[0];
   assign final_beam = (count == 4'(ADVANCE_CYCLES));
-  assign elapsed = tag_count - query_effective_slot[engine_beam];
+  assign elapsed = beam_elapsed[engine_beam];
+
+  // The tag and the answers are stable from DECIDE on, so the slots since each
+  // beam's effective slot are registered a cycle ahead of the advance.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      beam_elapsed[b] <= tag_count - query_effective_slot[b];
+      beam_effective[b] <= tag_count == query_effective_slot[b];
+    end
+  end
+  assign ramp_next = query_params[engine_beam].doppler_ramp;
+  assign steps_next = resumed[engine_beam] ? elapsed : 32'd0;
+
+  // products, each registered at the inputs and output of its MULT18X18D
+  capture_multiplier #(.SIGNED(1'b0)) multiplier_low (
+    .clk, .a(ramp_next[17:0]), .b(steps_next[17:0]), .product(product_low)
+  );
+
+  capture_multiplier #(.SIGNED(1'b0)) multiplier_cross_a (
+    .clk, .a({4'd0, ramp_next[31:18]}), .b(steps_next[17:0]), .product(full_cross_a)
+  );
+
+  capture_multiplier #(.SIGNED(1'b0)) multiplier_cross_b (
+    .clk, .a(ramp_next[17:0]), .b({4'd0, steps_next[31:18]}), .product(full_cross_b)
+  );
+
+  assign product_cross_a = full_cross_a[19:0];
+  assign product_cross_b = full_cross_b[19:0];
 
   always_ff @(posedge clk) begin
-    // operands
-    ramp <= query_params[engine_beam].doppler_ramp;
-    steps <= resumed[engine_beam] ? elapsed : 32'd0;
+    // operands of the 2-bit product
+    ramp_top <= ramp_next[19:18];
+    ramp_sign <= ramp_next[31];
+    steps_top <= steps_next[19:18];
+    steps_low <= steps_next[5:0];
     if (state == ADVANCE && count < 4'd2)
-      load[engine_beam] <= resumed[engine_beam] | (tag_count == query_effective_slot[engine_beam]);
+      load[engine_beam] <= resumed[engine_beam] | beam_effective[engine_beam];
 
-    // products
-    product_low <= ramp[17:0] * steps[17:0];
-    product_cross_a <= 20'(ramp[31:18]) * 20'(steps[17:0]);
-    product_cross_b <= 20'(ramp[17:0]) * 20'(steps[31:18]);
-    high_terms <= {{ramp[19] & steps[18] ^ ramp[18] & steps[19], ramp[18] & steps[18], 4'd0}
-                   - (ramp[31] ? steps[5:0] : 6'd0), 14'd0};
+    high_terms <= {{ramp_top[1] & steps_top[0] ^ ramp_top[0] & steps_top[1], ramp_top[0] & steps_top[0], 4'd0}
+                   - (ramp_sign ? steps_low : 6'd0), 14'd0};
 
     // ramp x k modulo 2**38
     upper_a <= 20'(product_low[35:18]) + product_cross_a;

@@ -4,7 +4,7 @@
 // most one sample a cycle. The phase advances by the top 32 bits of the 48-bit
 // frequency every sample of its beam and the frequency by the ramp, and a load
 // restarts the phase at zero. Three multipliers form x exp(-j phase), rounded
-// to 14 bits with one fraction bit, eight cycles later.
+// to 14 bits with one fraction bit, nine cycles later.
 module doppler_mixer (
   input  logic               clk,
   input  logic               reset,
@@ -26,7 +26,7 @@ module doppler_mixer (
   output logic signed [13:0] out_i,
   output logic signed [13:0] out_q
 );
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
 
   // sideband pipeline
   logic [STAGES-1:0]      valid_pipe, beam_pipe, first_pipe;
@@ -53,60 +53,67 @@ module doppler_mixer (
   assign out_abort = abort_pipe[STAGES-1] & {2{~reset}};
 
   // phase and frequency accumulators of both beams
-  logic        [31:0] phase [2];
-  logic signed [47:0] frequency [2];
-  logic signed [31:0] ramp [2];
-  logic        [31:0] phase_now;
-  logic signed [47:0] frequency_now;
-  logic signed [31:0] ramp_now;
-  logic        [11:0] phase_used;
+  // Packed, so that synthesis keeps them in flip-flops rather than a LUT RAM
+  // with the adders behind its read port.
+  logic [1:0][31:0] phase;
+  logic [1:0][47:0] frequency;
+  logic [1:0][31:0] ramp;
+  logic [1:0][31:0] phase_next;
+  logic [1:0][47:0] frequency_next;
+  logic [47:0]      frequency_load;
+  logic [11:0]      phase_now, phase_used;
 
-  assign phase_now = phase[in_beam];
-  assign frequency_now = frequency[in_beam];
-  assign ramp_now = ramp[in_beam];
+  assign phase_now = in_beam ? phase[1][31:20] : phase[0][31:20];
+  assign frequency_load = in_frequency + 48'(in_ramp);
 
+  // Each beam has its own adders, so in_beam only selects which beam is written
+  // and stays out of the carry chains.
+  for (genvar b = 0; b < 2; b++) begin : beam_step
+    assign phase_next[b] = phase[b] + frequency[b][47:16];
+    assign frequency_next[b] = frequency[b] + 48'($signed(ramp[b]));
+  end
+
+  // The accumulators are not reset, because the reader loads every beam with its
+  // first sample after a reset or an abort.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int b = 0; b < 2; b++) begin
-        phase[b] <= '0;
-        frequency[b] <= '0;
-        ramp[b] <= '0;
-      end
-    end else if (in_valid) begin
-      if (in_load) begin
-        phase[in_beam] <= in_frequency[47:16];
-        frequency[in_beam] <= in_frequency + 48'(in_ramp);
-        ramp[in_beam] <= in_ramp;
-      end else begin
-        phase[in_beam] <= phase_now + frequency_now[47:16];
-        frequency[in_beam] <= frequency_now + 48'(ramp_now);
+    for (int b = 0; b < 2; b++) begin
+      if (in_valid && in_beam == 1'(b)) begin
+        if (in_load) begin
+          phase[b] <= in_frequency[47:16];
+          frequency[b] <= frequency_load;
+          ramp[b] <= in_ramp;
+        end else begin
+          phase[b] <= phase_next[b];
+          frequency[b] <= frequency_next[b];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    phase_used <= in_load ? 12'd0 : phase_now[31:20];
+    phase_used <= in_load ? 12'd0 : phase_now;
   end
 
-  // quarter-wave table
-  logic [17:0] sine_raw, cosine_raw;
-  logic [17:0] sine_table, cosine_table;
-  logic [1:0]  quadrant_table, quadrant_held;
+  // quarter-wave table, read through the block RAM's output registers
+  logic [17:0] sine_table, cosine_table, sine_held, cosine_held;
+  logic [1:0]  quadrant_table, quadrant_read, quadrant_held;
 
-  nco_table table_rom (
+  nco_table #(.OUTPUT_REGISTER(1'b1)) table_rom (
     .clk(clk),
     .sine_address(phase_used[9:0]),
     .cosine_address(~phase_used[9:0]),
-    .sine(sine_raw),
-    .cosine(cosine_raw)
+    .sine(sine_table),
+    .cosine(cosine_table)
   );
 
-  // The table output has a slow clock-to-out, so it goes straight into a register.
+  // The table output is registered once more next to the negations, because the
+  // route from the block RAM and a carry chain do not fit in one cycle together.
   always_ff @(posedge clk) begin
     quadrant_table <= phase_used[11:10];
-    quadrant_held <= quadrant_table;
-    sine_table <= sine_raw;
-    cosine_table <= cosine_raw;
+    quadrant_read <= quadrant_table;
+    quadrant_held <= quadrant_read;
+    sine_held <= sine_table;
+    cosine_held <= cosine_table;
   end
 
   // quadrant mapping
@@ -114,21 +121,21 @@ module doppler_mixer (
 
   always_ff @(posedge clk) begin
     case (quadrant_held)
-      2'd0: begin cosine <= cosine_table;  minus_sine <= -sine_table;   end
-      2'd1: begin cosine <= -sine_table;   minus_sine <= -cosine_table; end
-      2'd2: begin cosine <= -cosine_table; minus_sine <= sine_table;    end
-      default: begin cosine <= sine_table; minus_sine <= cosine_table;  end
+      2'd0: begin cosine <= cosine_held;  minus_sine <= -sine_held;   end
+      2'd1: begin cosine <= -sine_held;   minus_sine <= -cosine_held; end
+      2'd2: begin cosine <= -cosine_held; minus_sine <= sine_held;    end
+      default: begin cosine <= sine_held; minus_sine <= cosine_held;  end
     endcase
   end
 
   // samples delayed to the coefficient stage
-  logic signed [11:0] i_delay [4];
-  logic signed [11:0] q_delay [4];
+  logic signed [11:0] i_delay [5];
+  logic signed [11:0] q_delay [5];
 
   always_ff @(posedge clk) begin
     i_delay[0] <= in_i;
     q_delay[0] <= in_q;
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k < 5; k++) begin
       i_delay[k] <= i_delay[k-1];
       q_delay[k] <= q_delay[k-1];
     end
@@ -138,32 +145,37 @@ module doppler_mixer (
   // With c = cos, d = -sin, a = i, b = q: re = a(c+d) - d(a+b), im = a(c+d) + c(b-a).
   // c+d needs 19 bits, so a(c+d) is formed as 2 a h + l a with h = (c+d) >>> 1.
   logic signed [18:0] coefficient_sum;
-  logic signed [17:0] half_sum, c_mult, d_mult;
+  logic signed [12:0] b_minus_a, a_plus_b;
   logic               sum_odd;
   logic signed [11:0] a_mult;
-  logic signed [12:0] b_minus_a, a_plus_b;
 
   assign coefficient_sum = 19'(cosine) + 19'(minus_sine);
+  assign b_minus_a = 13'(q_delay[4]) - 13'(i_delay[4]);
+  assign a_plus_b = 13'(q_delay[4]) + 13'(i_delay[4]);
 
   always_ff @(posedge clk) begin
-    half_sum <= coefficient_sum[18:1];
     sum_odd <= coefficient_sum[0];
-    c_mult <= cosine;
-    d_mult <= minus_sine;
-    a_mult <= i_delay[3];
-    b_minus_a <= 13'(q_delay[3]) - 13'(i_delay[3]);
-    a_plus_b <= 13'(q_delay[3]) + 13'(i_delay[3]);
+    a_mult <= i_delay[4];
   end
 
-  // three products
+  // three products, each registered at the inputs and output of its MULT18X18D
+  // the bits above each product are copies of its sign
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0]        full_a, full_c, full_d;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [29:0] product_a;
   logic signed [30:0] product_c, product_d;
   logic signed [11:0] odd_term;
 
+  capture_multiplier multiplier_a (.clk, .a(18'(i_delay[4])), .b(coefficient_sum[18:1]), .product(full_a));
+  capture_multiplier multiplier_c (.clk, .a(cosine), .b(18'(b_minus_a)), .product(full_c));
+  capture_multiplier multiplier_d (.clk, .a(minus_sine), .b(18'(a_plus_b)), .product(full_d));
+
+  assign product_a = full_a[29:0];
+  assign product_c = full_c[30:0];
+  assign product_d = full_d[30:0];
+
   always_ff @(posedge clk) begin
-    product_a <= a_mult * half_sum;
-    product_c <= c_mult * b_minus_a;
-    product_d <= d_mult * a_plus_b;
     odd_term <= sum_odd ? a_mult : 12'sd0;
   end
 
