@@ -58,6 +58,19 @@ module eth_unit
   input  logic                   phy_interrupt_n
 );
 
+  // Each domain reset is registered once more here, one copy per group of loads, so
+  // that no copy drives more than about 250 flops. Every load of a domain leaves
+  // reset in the same cycle, one cycle after the port.
+  logic [3:0] dsp_copy;
+  logic       loop_copy;
+  logic [7:0] tx_copy;
+  logic       rx_copy;
+
+  reset_fanout #(.COPIES(4)) dsp_fanout (.clk(dsp_clk), .reset_in(dsp_reset), .reset_out(dsp_copy));
+  reset_fanout #(.COPIES(1)) loop_fanout (.clk(loop_clk), .reset_in(loop_reset), .reset_out(loop_copy));
+  reset_fanout #(.COPIES(8)) tx_fanout (.clk(eth_tx_clk), .reset_in(eth_tx_reset), .reset_out(tx_copy));
+  reset_fanout #(.COPIES(1)) rx_fanout (.clk(eth_rx_clk), .reset_in(eth_rx_reset), .reset_out(rx_copy));
+
   // beam records into the frame buffers
   logic [BEAMS-1:0]        head_valid;
   logic [BEAMS-1:0]        head_kind;
@@ -72,7 +85,7 @@ module eth_unit
 
   // The FIFOs empty while the loop domain is reset, so a record in flight is lost.
   // The FIFO reopens several cycles after this level has fallen again.
-  sync_bits #(.WIDTH(1)) loop_reset_sync (.clk(eth_tx_clk), .d(loop_reset), .q(loop_reset_seen));
+  sync_bits #(.WIDTH(1)) loop_reset_sync (.clk(eth_tx_clk), .d(loop_copy), .q(loop_reset_seen));
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
     logic       entry_valid;
@@ -83,7 +96,7 @@ module eth_unit
     logic [9:0] exit_data;
 
     eth_ingress ingress (
-      .clk(loop_clk), .reset(loop_reset),
+      .clk(loop_clk), .reset(loop_copy),
       .record_valid(record_valid[b]), .record_ready(record_ready[b]), .record_data(record_data[b]),
       .record_first(record_first[b]), .record_last(record_last[b]), .record_kind(record_kind[b]),
       .record_slot_count(record_slot_count[b]),
@@ -92,15 +105,15 @@ module eth_unit
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(10), .DEPTH_LOG2(4)) crossing (
-      .wr_clk(loop_clk), .wr_reset(loop_reset), .wr_valid(entry_valid), .wr_ready(entry_ready),
+      .wr_clk(loop_clk), .wr_reset(loop_copy), .wr_valid(entry_valid), .wr_ready(entry_ready),
       .wr_data(entry_data), .wr_used(),
-      .rd_clk(eth_tx_clk), .rd_reset(eth_tx_reset), .rd_valid(exit_valid), .rd_ready(exit_ready),
+      .rd_clk(eth_tx_clk), .rd_reset(tx_copy[4]), .rd_valid(exit_valid), .rd_ready(exit_ready),
       .rd_data(exit_data)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     eth_frame_buffer buffer (
-      .clk(eth_tx_clk), .reset(eth_tx_reset), .flush(loop_reset_seen),
+      .clk(eth_tx_clk), .reset(tx_copy[b]), .flush(loop_reset_seen),
       .fifo_valid(exit_valid), .fifo_ready(exit_ready), .fifo_data(exit_data),
       .head_valid(head_valid[b]), .head_kind(head_kind[b]), .head_slot(head_slot[b]),
       .head_start(head_start[b]), .head_length(head_length[b]), .head_pop(head_pop[b]),
@@ -120,9 +133,9 @@ module eth_unit
   logic        tx_link_up;
 
   eth_snapshot #(.WIDTH(114)) settings (
-    .src_clk(dsp_clk), .src_reset(dsp_reset),
+    .src_clk(dsp_clk), .src_reset(dsp_copy[2]),
     .src_value({tx_enable, link_override, destination, source, gap}),
-    .dst_clk(eth_tx_clk), .dst_reset(eth_tx_reset), .dst_value(tx_settings)
+    .dst_clk(eth_tx_clk), .dst_reset(tx_copy[7]), .dst_value(tx_settings)
   );
 
   // time base
@@ -130,8 +143,8 @@ module eth_unit
   logic [13:0] elapsed;
 
   eth_slot_time slot_time (
-    .dsp_clk(dsp_clk), .dsp_reset(dsp_reset), .slot_count(slot_count), .slot_cycle(slot_cycle),
-    .eth_clk(eth_tx_clk), .eth_reset(eth_tx_reset), .quarter(quarter), .elapsed(elapsed)
+    .dsp_clk(dsp_clk), .dsp_reset(dsp_copy[1]), .slot_count(slot_count), .slot_cycle(slot_cycle),
+    .eth_clk(eth_tx_clk), .eth_reset(tx_copy[6]), .quarter(quarter), .elapsed(elapsed)
   );
 
   // transmit
@@ -145,7 +158,7 @@ module eth_unit
   assign usable = tx_settings[113] && (tx_settings[112] || tx_link_up);
 
   eth_transmit transmit (
-    .clk(eth_tx_clk), .reset(eth_tx_reset),
+    .clk(eth_tx_clk), .reset(tx_copy[5]),
     .usable(usable), .destination(tx_settings[111:64]), .source(tx_settings[63:16]),
     .gap(tx_settings[15:0]),
     .quarter(quarter), .elapsed(elapsed),
@@ -159,7 +172,7 @@ module eth_unit
   logic [31:0] discarded_total;
 
   always_ff @(posedge eth_tx_clk) begin
-    if (eth_tx_reset) discarded_total <= '0;
+    if (tx_copy[4]) discarded_total <= '0;
     else discarded_total <= discarded_total + 32'($countones(discarded));
   end
 
@@ -169,7 +182,7 @@ module eth_unit
   logic       rx_error;
 
   eth_rgmii #(.TXC_SHIFTED(TXC_SHIFTED), .RX_DELAY_TAPS(RX_DELAY_TAPS)) rgmii (
-    .tx_clk(eth_tx_clk), .tx_clk90(eth_tx_clk90), .tx_reset(eth_tx_reset),
+    .tx_clk(eth_tx_clk), .tx_clk90(eth_tx_clk90), .tx_reset(tx_copy[5]),
     .tx_data(tx_data), .tx_enable(tx_valid),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
     .rx_clk(eth_rx_clk), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
@@ -184,7 +197,7 @@ module eth_unit
   logic        rx_full_duplex;
 
   eth_receive receive (
-    .clk(eth_rx_clk), .reset(eth_rx_reset),
+    .clk(eth_rx_clk), .reset(rx_copy),
     .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
     .good_frames(good_frames), .fcs_errors(fcs_errors),
     .link_up(rx_link_up), .link_speed(rx_link_speed), .full_duplex(rx_full_duplex)
@@ -203,15 +216,15 @@ module eth_unit
   logic        dsp_interrupt_n;
 
   eth_snapshot #(.WIDTH(128)) transmit_counts (
-    .src_clk(eth_tx_clk), .src_reset(eth_tx_reset),
+    .src_clk(eth_tx_clk), .src_reset(tx_copy[7]),
     .src_value({sent_frames, dropped_candidates, dropped_summaries, discarded_total}),
-    .dst_clk(dsp_clk), .dst_reset(dsp_reset),
+    .dst_clk(dsp_clk), .dst_reset(dsp_copy[3]),
     .dst_value({dsp_sent_frames, dsp_dropped_candidates, dsp_dropped_summaries, dsp_discarded})
   );
 
   eth_snapshot #(.WIDTH(64)) receive_counts (
-    .src_clk(eth_rx_clk), .src_reset(eth_rx_reset), .src_value({good_frames, fcs_errors}),
-    .dst_clk(dsp_clk), .dst_reset(dsp_reset), .dst_value({dsp_good_frames, dsp_fcs_errors})
+    .src_clk(eth_rx_clk), .src_reset(rx_copy), .src_value({good_frames, fcs_errors}),
+    .dst_clk(dsp_clk), .dst_reset(dsp_copy[3]), .dst_value({dsp_good_frames, dsp_fcs_errors})
   );
 
   sync_bits #(.WIDTH(4)) link_to_dsp (
@@ -233,7 +246,7 @@ module eth_unit
   logic        mdio_in;
 
   eth_registers registers (
-    .clk(dsp_clk), .reset(dsp_reset),
+    .clk(dsp_clk), .reset(dsp_copy[0]),
     .reg_write(reg_write), .reg_read(reg_read), .reg_address(reg_address),
     .reg_write_data(reg_write_data), .reg_read_data(reg_read_data),
     .tx_enable(tx_enable), .link_override(link_override), .phy_reset(phy_reset),
@@ -249,7 +262,7 @@ module eth_unit
   );
 
   eth_mdio #(.HALF_PERIOD(MDC_HALF_PERIOD)) mdio_master (
-    .clk(dsp_clk), .reset(dsp_reset),
+    .clk(dsp_clk), .reset(dsp_copy[1]),
     .start(mdio_start), .read(mdio_read), .phy(mdio_phy), .register(mdio_register),
     .write_data(mdio_write_data), .busy(mdio_busy), .read_data(mdio_read_data),
     .mdc(mdc), .mdio_out(mdio_out), .mdio_enable(mdio_enable), .mdio_in(mdio_in)

@@ -72,10 +72,24 @@ module regs_unit
   localparam logic [3:0] IRQ_ENABLE = 4'h7;
   localparam logic [3:0] STROBE_CONTROL = 4'h8;
 
-  logic clk, reset;
+  logic clk;
 
   assign clk = dsp_clk;
-  assign reset = register_reset;
+
+  // The register reset is registered once more here, one copy per group of loads,
+  // so that no copy drives more than about 250 flops.
+  localparam int SPI_COPY = 0;
+  localparam int TIMER_COPY = 1;
+  localparam int SETS_COPY = 2;
+  localparam int XCVR_COPY = 3;
+  localparam int SYSTEM_COPY = 5;
+
+  logic [5:0] reset_copies;
+  logic       reset;
+
+  reset_fanout #(.COPIES(6)) register_fanout (.clk(clk), .reset_in(register_reset), .reset_out(reset_copies));
+
+  assign reset = reset_copies[SYSTEM_COPY];
 
   // SPI slave; the decode below uses next_address, so only the offset bits of
   // bus_address are read
@@ -88,7 +102,7 @@ module regs_unit
 
   regs_spi_slave spi (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_copies[SPI_COPY]),
     .spi_sclk(payload_spi_sclk),
     .spi_mosi(payload_spi_mosi),
     .spi_cs_n(payload_spi_cs_n),
@@ -201,7 +215,7 @@ module regs_unit
 
   regs_slot_timer #(.SLOT_CYCLES(SLOT_CYCLES)) timer (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_copies[TIMER_COPY]),
     .slot_strobe(slot_strobe),
     .strobes_needed(strobes_needed),
     .slot_count(slot_count),
@@ -223,7 +237,7 @@ module regs_unit
 
   regs_parameter_sets sets (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_copies[SETS_COPY]),
     .reg_write(bus_write & sets_hit),
     .reg_read(bus_read & sets_hit),
     .reg_address(bus_address[6:0]),
@@ -252,7 +266,7 @@ module regs_unit
   for (genvar x = 0; x < 2; x++) begin : xcvr
     regs_xcvr_spi master (
       .clk(clk),
-      .reset(reset),
+      .reset(reset_copies[XCVR_COPY + x]),
       .reg_write(bus_write & xcvr_hit[x]),
       .reg_read(bus_read & xcvr_hit[x]),
       .reg_address(bus_address[3:0]),

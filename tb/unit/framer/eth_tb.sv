@@ -337,8 +337,14 @@ module eth_tb;
   always @(mdio) if (mdc && $realtime > mdc_rise && !mdio_drive && !dsp_reset)
     error("MDIO", "MDIO moved while MDC was high");
 
-  // no port takes a transfer while the logic behind it is in reset
-  always @(posedge loop_clk) if (loop_reset && |record_ready) error("READY_IN_RESET", "record_ready in reset");
+  // No port takes a transfer while the logic behind it is in reset. The unit registers
+  // each reset once at its boundary, so its logic is in reset a cycle after the port.
+  logic loop_reset_inside = 1'b1;
+
+  always @(posedge loop_clk) begin
+    if (loop_reset_inside && |record_ready) error("READY_IN_RESET", "record_ready in reset");
+    loop_reset_inside <= loop_reset;
+  end
 
   // PHY reset pin
   always @(phy_reset_n) $fdisplay(log_file, "phy_reset %0d %0.3f", phy_reset_n, $realtime);

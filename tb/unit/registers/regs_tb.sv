@@ -15,8 +15,12 @@ module regs_tb;
   always #(DSP_HALF) dsp_clk = ~dsp_clk;
   always @(posedge dsp_clk) cycle <= cycle + 1;
 
-  // DUT
-  logic             register_reset = 1'b1;
+  // DUT. The block registers its reset once at its boundary, so register_reset is
+  // the reset as the block acts on it, a cycle after reset_port.
+  logic             reset_port = 1'b1, register_reset = 1'b1;
+
+  always @(posedge dsp_clk) register_reset <= reset_port;
+
   logic             spi_sclk = 1'b0, spi_mosi = 1'b0, spi_cs_n = 1'b1;
   logic             spi_miso, irq_n;
   logic [7:0]       soft_reset;
@@ -39,7 +43,7 @@ module regs_tb;
   logic [3:0][31:0] unit_read_data;
 
   regs_unit #(.SLOT_CYCLES(SLOT_CYCLES)) dut (
-    .dsp_clk(dsp_clk), .register_reset(register_reset),
+    .dsp_clk(dsp_clk), .register_reset(reset_port),
     .payload_spi_sclk(spi_sclk), .payload_spi_mosi(spi_mosi), .payload_spi_cs_n(spi_cs_n),
     .payload_spi_miso(spi_miso), .payload_irq_n(irq_n),
     .soft_reset(soft_reset), .core_locked(core_locked), .eth_locked(eth_locked),
@@ -469,11 +473,13 @@ module regs_tb;
   task automatic reset_pulse(input int cycles);
     @(posedge dsp_clk);
     #0.5;
-    register_reset = 1'b1;
+    reset_port = 1'b1;
+    wait_cycles(1);
     $fdisplay(log_file, "reset %0d %0d", cycle, cycles);
-    repeat (cycles) @(posedge dsp_clk);
+    repeat (cycles - 1) @(posedge dsp_clk);
     #0.5;
-    register_reset = 1'b0;
+    reset_port = 1'b0;
+    wait_cycles(1);
     $fdisplay(log_file, "release %0d", cycle);
   endtask
 
@@ -500,8 +506,9 @@ module regs_tb;
     log_file = $fopen(log_path, "w");
     if (command_file == 0 || log_file == 0) $fatal(1, "cannot open the command or log file");
 
-    wait_cycles(20);
-    register_reset = 1'b0;
+    wait_cycles(19);
+    reset_port = 1'b0;
+    wait_cycles(1);
     $fdisplay(log_file, "release %0d", cycle);
 
     while (!$feof(command_file)) begin
