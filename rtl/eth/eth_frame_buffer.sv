@@ -113,11 +113,8 @@ module eth_frame_buffer
     if (reset) begin
       state <= IDLE;
       header_index <= 2'd0;
-      kind <= 1'b0;
-      slot <= '0;
       write_pointer <= '0;
       record_start <= '0;
-      length <= '0;
       queue_write <= '0;
       discarded <= 1'b0;
     end else if (flush) begin
@@ -129,7 +126,6 @@ module eth_frame_buffer
       if (take) begin
         case (tag)
           TAG_START: begin
-            kind <= byte_in[0];
             header_index <= 2'd0;
             write_pointer <= record_start;
             discarded <= (state != IDLE);
@@ -137,9 +133,7 @@ module eth_frame_buffer
           end
           TAG_SLOT: begin
             if (state == HEADER) begin
-              slot <= {slot[23:0], byte_in};
               header_index <= header_index + 2'd1;
-              length <= '0;
               if (header_index == 2'd3) state <= PAYLOAD;
             end else begin
               write_pointer <= record_start;
@@ -150,7 +144,6 @@ module eth_frame_buffer
           default: begin
             if (state == PAYLOAD) begin
               write_pointer <= write_pointer + 12'd1;
-              length <= length + 11'd1;
               if (tag == TAG_LAST) begin
                 record_start <= write_pointer + 12'd1;
                 queue_write <= queue_write + 3'd1;
@@ -171,17 +164,32 @@ module eth_frame_buffer
     end
   end
 
+  // Header fields and length are not reset. A record reaches PAYLOAD only after
+  // its start and four slot bytes, which write all of them.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      case (tag)
+        TAG_START: kind <= byte_in[0];
+        TAG_SLOT: if (state == HEADER) begin
+          slot <= {slot[23:0], byte_in};
+          length <= '0;
+        end
+        default: if (state == PAYLOAD) length <= length + 11'd1;
+      endcase
+    end
+  end
+
   // head record and its release
+  always_ff @(posedge clk) if (queue_fetch) head <= queue[queue_read[1:0]];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_read <= '0;
       release_pointer <= '0;
       head_valid <= 1'b0;
-      head <= '0;
     end else begin
       if (head_pop && head_valid) release_pointer <= release_pointer + {1'b0, head.length};
       if (queue_fetch) begin
-        head <= queue[queue_read[1:0]];
         head_valid <= 1'b1;
         queue_read <= queue_read + 3'd1;
       end else if (head_pop) begin

@@ -29,13 +29,28 @@ module eth_mdio #(
 
   sync_bits #(.WIDTH(1)) input_sync (.clk(clk), .d(mdio_in), .q(sampled));
 
+  // Frame shift register and bit counters, cleared or loaded while idle
+  always_ff @(posedge clk) begin
+    if (!busy) begin
+      bit_index <= '0;
+      divider <= '0;
+      if (start)
+        shift <= {32'hFFFF_FFFF, 2'b01, read ? 2'b10 : 2'b01, phy, register,
+                  read ? 2'b11 : 2'b10, read ? 16'hFFFF : write_data};
+    end else begin
+      divider <= divider + 6'd1;
+      if (divider == 6'(2 * HALF_PERIOD - 1)) begin
+        divider <= '0;
+        shift <= {shift[62:0], 1'b1};
+        bit_index <= bit_index + 6'd1;
+      end
+    end
+  end
+
   // MDIO changes while MDC is low and is sampled as MDC rises
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
-      shift <= '0;
-      bit_index <= '0;
-      divider <= '0;
       reading <= 1'b0;
       read_data <= '0;
       mdc <= 1'b0;
@@ -47,13 +62,8 @@ module eth_mdio #(
       if (start) begin
         busy <= 1'b1;
         reading <= read;
-        shift <= {32'hFFFF_FFFF, 2'b01, read ? 2'b10 : 2'b01, phy, register,
-                  read ? 2'b11 : 2'b10, read ? 16'hFFFF : write_data};
-        bit_index <= '0;
-        divider <= '0;
       end
     end else begin
-      divider <= divider + 6'd1;
       if (divider == 6'd0) begin
         mdc <= 1'b0;
         mdio_out <= shift[63];
@@ -62,9 +72,6 @@ module eth_mdio #(
         mdc <= 1'b1;
         if (reading && bit_index >= 6'd48) read_data <= {read_data[14:0], sampled};
       end else if (divider == 6'(2 * HALF_PERIOD - 1)) begin
-        divider <= '0;
-        shift <= {shift[62:0], 1'b1};
-        bit_index <= bit_index + 6'd1;
         if (bit_index == 6'd63) busy <= 1'b0;
       end
     end

@@ -26,8 +26,6 @@ module eth_receive
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      crc <= '1;
-      errored <= 1'b0;
       good_frames <= '0;
       fcs_errors <= '0;
       link_up <= 1'b0;
@@ -47,22 +45,16 @@ module eth_receive
             else if (rx_data == 8'hD5) state <= FRAME;
             else state <= DISCARD;
           end
-          crc <= '1;
-          errored <= rx_error;
         end
 
         PREAMBLE: begin
           if (!rx_valid) state <= IDLE;
           else if (rx_data == 8'hD5) state <= FRAME;
           else if (rx_data != 8'h55) state <= DISCARD;
-          errored <= errored | rx_error;
         end
 
         FRAME: begin
-          if (rx_valid) begin
-            crc <= crc32_next(crc, rx_data);
-            errored <= errored | rx_error;
-          end else begin
+          if (!rx_valid) begin
             if (!errored && crc == CRC_RESIDUE) good_frames <= good_frames + 32'd1;
             else fcs_errors <= fcs_errors + 32'd1;
             state <= IDLE;
@@ -72,6 +64,22 @@ module eth_receive
         default: if (!rx_valid) state <= IDLE;
       endcase
     end
+  end
+
+  // The CRC and the error flag restart in IDLE before every frame, so they are not reset.
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        crc <= '1;
+        errored <= rx_error;
+      end
+      PREAMBLE: errored <= errored | rx_error;
+      FRAME: if (rx_valid) begin
+        crc <= crc32_next(crc, rx_data);
+        errored <= errored | rx_error;
+      end
+      default: ;
+    endcase
   end
 
 endmodule

@@ -94,10 +94,10 @@ module eth_registers (
     end
   end
 
-  // reads
+  // Reads are not reset, since the register block takes a word only in the second
+  // cycle after its own read strobe.
   always_ff @(posedge clk) begin
-    if (reset) reg_read_data <= '0;
-    else if (reg_read) begin
+    if (reg_read) begin
       case (reg_address)
         ETH_CONTROL: reg_read_data <= {29'd0, phy_reset, link_override, tx_enable};
         DESTINATION_HIGH: reg_read_data <= {16'd0, destination[47:32]};

@@ -15,11 +15,10 @@ module eth_slot_time (
   logic [33:0] dsp_quarter;
   logic [13:0] dsp_offset;
 
+  // Written every cycle, and only sampled by the crossing once the held copy is
+  // out of reset, so no reset is needed.
   always_ff @(posedge dsp_clk) begin
-    if (dsp_reset) begin
-      dsp_quarter <= '0;
-      dsp_offset <= '0;
-    end else if (slot_cycle >= 16'd46080) begin
+    if (slot_cycle >= 16'd46080) begin
       dsp_quarter <= {slot_count, 2'd3};
       dsp_offset <= 14'(slot_cycle - 16'd46080);
     end else if (slot_cycle >= 16'd30720) begin
@@ -59,6 +58,18 @@ module eth_slot_time (
 
   assign offset = seen[13:0];
 
+  // conversion stages, written every cycle
+  always_ff @(posedge eth_clk) begin
+    quarter_1 <= seen[47:14];
+    offset_1 <= offset;
+    high_1 <= (24'(offset) << 9) + (24'(offset) << 5);
+    low_1 <= (24'(offset) << 4) + (24'(offset) << 2) + 24'(offset);
+
+    quarter_2 <= quarter_1;
+    offset_2 <= offset_1 + 14'd2;
+    scaled_2 <= 14'((high_1 + low_1) >> 15);
+  end
+
   // Each new snapshot reloads the cycles into the quarter, so the estimate also holds
   // right after a reset of either side, in mid-quarter. The load comes three cycles
   // after the snapshot, which the added 2 makes up for.
@@ -66,27 +77,11 @@ module eth_slot_time (
     if (eth_reset) begin
       previous <= '0;
       fresh <= '0;
-      quarter_1 <= '0;
-      quarter_2 <= '0;
-      offset_1 <= '0;
-      offset_2 <= '0;
-      high_1 <= '0;
-      low_1 <= '0;
-      scaled_2 <= '0;
       quarter <= '0;
       elapsed <= '0;
     end else begin
       previous <= seen;
       fresh <= {fresh[1], seen != previous};
-
-      quarter_1 <= seen[47:14];
-      offset_1 <= offset;
-      high_1 <= (24'(offset) << 9) + (24'(offset) << 5);
-      low_1 <= (24'(offset) << 4) + (24'(offset) << 2) + 24'(offset);
-
-      quarter_2 <= quarter_1;
-      offset_2 <= offset_1 + 14'd2;
-      scaled_2 <= 14'((high_1 + low_1) >> 15);
 
       if (fresh[2]) begin
         quarter <= quarter_2;

@@ -92,25 +92,43 @@ module eth_transmit
   logic [BEAMS-1:0][15:0] beam_dropped;
   logic [15:0]            summary_dropped;
 
+  // The record fields and the deadline arithmetic are not reset. Each is written
+  // in the state before the one that reads it, and IDLE reads none of them.
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        beam <= choice;
+        kind <= head_kind[choice];
+        slot <= head_slot[choice];
+        start <= head_start[choice];
+        length <= head_length[choice];
+        sample_quarter <= quarter;
+        sample_elapsed <= elapsed;
+      end
+
+      TIMING: begin
+        quarters_left <= {slot + 32'(DEADLINE_SLOTS), 2'b00} - sample_quarter;
+        padded <= (length < 11'(MIN_PAYLOAD_BYTES)) ? 11'(MIN_PAYLOAD_BYTES) : length;
+        base <= overhead + 17'(sample_elapsed);
+      end
+
+      RANGE: begin
+        late <= quarters_left == '0 || quarters_left[33];
+        far <= !quarters_left[33] && quarters_left > 34'(RANGE_QUARTERS);
+        remaining <= cycles_left;
+        needed <= base + 17'(padded);
+      end
+
+      COMPARE: send <= usable && !late && !far && ({2'b0, needed} <= remaining);
+
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      beam <= '0;
       last_served <= 2'(BEAMS - 1);
-      kind <= 1'b0;
-      slot <= '0;
-      start <= '0;
-      length <= '0;
-      sample_quarter <= '0;
-      sample_elapsed <= '0;
-      quarters_left <= '0;
-      padded <= '0;
-      base <= '0;
-      needed <= '0;
-      remaining <= '0;
-      late <= 1'b0;
-      far <= 1'b0;
-      send <= 1'b0;
       beam_dropped <= '0;
       summary_dropped <= '0;
       sent_frames <= '0;
@@ -118,36 +136,10 @@ module eth_transmit
       dropped_summaries <= '0;
     end else begin
       case (state)
-        IDLE: if (|head_valid) begin
-          beam <= choice;
-          kind <= head_kind[choice];
-          slot <= head_slot[choice];
-          start <= head_start[choice];
-          length <= head_length[choice];
-          sample_quarter <= quarter;
-          sample_elapsed <= elapsed;
-          state <= TIMING;
-        end
-
-        TIMING: begin
-          quarters_left <= {slot + 32'(DEADLINE_SLOTS), 2'b00} - sample_quarter;
-          padded <= (length < 11'(MIN_PAYLOAD_BYTES)) ? 11'(MIN_PAYLOAD_BYTES) : length;
-          base <= overhead + 17'(sample_elapsed);
-          state <= RANGE;
-        end
-
-        RANGE: begin
-          late <= quarters_left == '0 || quarters_left[33];
-          far <= !quarters_left[33] && quarters_left > 34'(RANGE_QUARTERS);
-          remaining <= cycles_left;
-          needed <= base + 17'(padded);
-          state <= COMPARE;
-        end
-
-        COMPARE: begin
-          send <= usable && !late && !far && ({2'b0, needed} <= remaining);
-          state <= DECIDE;
-        end
+        IDLE: if (|head_valid) state <= TIMING;
+        TIMING: state <= RANGE;
+        RANGE: state <= COMPARE;
+        COMPARE: state <= DECIDE;
 
         DECIDE: begin
           last_served <= beam;
@@ -212,32 +204,20 @@ module eth_transmit
       segment <= GAP;
       active <= 1'b0;
       position <= '0;
-      payload_last <= '0;
-      pad_last <= '0;
       fcs_count <= '0;
-      gap_left <= '0;
       finishing <= 1'b0;
       field_high <= 1'b0;
       field_low <= 1'b0;
-      header <= '0;
-      read_address <= '0;
     end else if (state == DECIDE && send) begin
       segment <= PREAMBLE;
       active <= 1'b1;
       position <= '0;
-      payload_last <= 11'd21 + length;
-      pad_last <= 11'd21 + padded;
       fcs_count <= '0;
-      gap_left <= 17'd11 + 17'(gap);
-      header <= {destination, source, ETHERTYPE};
-      read_address <= start;
     end else if (active) begin
       position <= position + 11'd1;
       finishing <= segment == GAP && gap_left == 17'd1;
       field_high <= kind && position == 11'd37;
       field_low <= field_high;
-      if (segment != PREAMBLE && (segment != HEADER || position[4:0] >= 5'd19))
-        read_address <= read_address + 11'd1;
 
       case (segment)
         PREAMBLE: if (position[2:0] == 3'd7) segment <= HEADER;
@@ -251,11 +231,24 @@ module eth_transmit
           fcs_count <= fcs_count + 2'd1;
           if (fcs_count == 2'd3) segment <= GAP;
         end
-        default: begin
-          gap_left <= gap_left - 17'd1;
-          if (finishing) active <= 1'b0;
-        end
+        default: if (finishing) active <= 1'b0;
       endcase
+    end
+  end
+
+  // Frame limits, header and read address are loaded at the start of each frame
+  // and need no reset.
+  always_ff @(posedge clk) begin
+    if (state == DECIDE && send) begin
+      payload_last <= 11'd21 + length;
+      pad_last <= 11'd21 + padded;
+      gap_left <= 17'd11 + 17'(gap);
+      header <= {destination, source, ETHERTYPE};
+      read_address <= start;
+    end else if (active) begin
+      if (segment == GAP) gap_left <= gap_left - 17'd1;
+      if (segment != PREAMBLE && (segment != HEADER || position[4:0] >= 5'd19))
+        read_address <= read_address + 11'd1;
     end
   end
 
@@ -271,25 +264,25 @@ module eth_transmit
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      a_byte <= '0;
       a_enable <= 1'b0;
       a_crc <= 1'b0;
-      a_crc_first <= 1'b0;
       a_fcs <= 1'b0;
-      a_fcs_index <= '0;
     end else begin
       a_enable <= active && segment != GAP;
       a_crc <= active && (segment == HEADER || segment == PAYLOAD || segment == PAD);
-      a_crc_first <= segment == HEADER && position[4:0] == 5'd8;
       a_fcs <= active && segment == FCS;
-      a_fcs_index <= fcs_count;
-      case (segment)
-        PREAMBLE: a_byte <= (position[2:0] == 3'd7) ? 8'hD5 : 8'h55;
-        HEADER: a_byte <= header_byte;
-        PAYLOAD: a_byte <= field_high ? summary_dropped[15:8] : field_low ? summary_dropped[7:0] : payload_byte;
-        default: a_byte <= 8'h00;
-      endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    a_crc_first <= segment == HEADER && position[4:0] == 5'd8;
+    a_fcs_index <= fcs_count;
+    case (segment)
+      PREAMBLE: a_byte <= (position[2:0] == 3'd7) ? 8'hD5 : 8'h55;
+      HEADER: a_byte <= header_byte;
+      PAYLOAD: a_byte <= field_high ? summary_dropped[15:8] : field_low ? summary_dropped[7:0] : payload_byte;
+      default: a_byte <= 8'h00;
+    endcase
   end
 
   // stage B: FCS insertion
@@ -298,13 +291,14 @@ module eth_transmit
 
   assign fcs = ~crc;
 
+  // The CRC restarts from all ones at the first header byte of every frame.
+  always_ff @(posedge clk) if (a_crc) crc <= crc32_next(a_crc_first ? 32'hFFFF_FFFF : crc, a_byte);
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      crc <= '1;
       tx_data <= '0;
       tx_enable <= 1'b0;
     end else begin
-      if (a_crc) crc <= crc32_next(a_crc_first ? 32'hFFFF_FFFF : crc, a_byte);
       tx_enable <= a_enable;
       if (!a_enable) tx_data <= 8'h00;
       else if (a_fcs) tx_data <= fcs[8 * a_fcs_index +: 8];

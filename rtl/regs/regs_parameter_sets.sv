@@ -296,19 +296,14 @@ module regs_parameter_sets
       initial_copy <= 1'b1;
       target <= '0;
       next_slot <= 32'd1;
-      late <= 1'b0;
       same_found <= 1'b0;
-      same_index <= '0;
       boundary_last <= 1'b0;
       waiting_valid <= '0;
-      waiting_entry <= '0;
-      waiting_slot <= '0;
       history <= '0;
       effective_now <= '0;
       committed_late <= 1'b0;
     end else begin
       committed_late <= accept && late;
-      late <= ahead[31] || ahead == 32'd0;
       boundary_last <= slot_end;
       if (slot_end) next_slot <= next_slot + 32'd1;
 
@@ -351,11 +346,7 @@ module regs_parameter_sets
       endcase
 
       for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        if (accept && (same_found ? same_index == 2'(k) : free_slot[k])) begin
-          waiting_valid[k] <= 1'b1;
-          waiting_entry[k] <= target;
-          waiting_slot[k] <= effective_new;
-        end
+        if (accept && (same_found ? same_index == 2'(k) : free_slot[k])) waiting_valid[k] <= 1'b1;
         if (slot_end && due[k]) waiting_valid[k] <= 1'b0;
       end
 
@@ -369,6 +360,18 @@ module regs_parameter_sets
         end
       end
 
+    end
+  end
+
+  // The late flag, the waiting entries and their slots are not reset. The flag is
+  // written every cycle, and an entry is read only while its waiting_valid is set.
+  always_ff @(posedge clk) begin
+    late <= ahead[31] || ahead == 32'd0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (accept && (same_found ? same_index == 2'(k) : free_slot[k])) begin
+        waiting_entry[k] <= target;
+        waiting_slot[k] <= effective_new;
+      end
     end
   end
 
@@ -402,14 +405,11 @@ module regs_parameter_sets
     assign age = query_age[b];
     assign difference = slot_count - query_slot[b];
 
+    // The age is not reset, because every history entry is zero until the first
+    // slot boundary, whatever the age selects.
     always_ff @(posedge clk) begin
-      if (reset) begin
-        query_age[b] <= '0;
-        old_age <= 1'b0;
-      end else begin
-        query_age[b] <= difference;
-        old_age <= difference[30:2] != '0 || difference[1:0] == 2'd3;
-      end
+      query_age[b] <= difference;
+      old_age <= difference[30:2] != '0 || difference[1:0] == 2'd3;
     end
 
     assign query_entry[b] = reset ? 3'd0
@@ -432,21 +432,16 @@ module regs_parameter_sets
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_write <= 1'b0;
-      slot_word_in <= '0;
+      copy_write <= 1'b0;
     end else begin
       slot_write <= (state == DECIDE) && (accept || initial_copy);
-      slot_word_in <= {staged_offset, initial_copy ? 32'd0 : effective_new};
+      copy_write <= copy_move;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      copy_write <= 1'b0;
-      copy_step <= '0;
-    end else begin
-      copy_write <= copy_move;
-      copy_step <= step;
-    end
+    slot_word_in <= {staged_offset, initial_copy ? 32'd0 : effective_new};
+    copy_step <= step;
   end
 
   assign copy_word = forward_last ? forward_word : staging_held;
@@ -524,24 +519,22 @@ module regs_parameter_sets
   // unless it belongs to the last read, so the two are ORed.
   logic [31:0] staging_read_data, other_read_data;
 
-  // a staging read never meets a strobe, so the clear can take priority
+  // A staging read never meets a strobe, so the clear can take priority. Every
+  // read of any source loads both words, so they are not reset.
   always_ff @(posedge clk) begin
-    if (reset || reg_read || reg_clear) staging_read_data <= '0;
+    if (reg_read || reg_clear) staging_read_data <= '0;
     else if (staging_read) staging_read_data <= shadow_word;
   end
 
   always_ff @(posedge clk) begin
-    if (reset) other_read_data <= '0;
-    else begin
-      if (reg_clear) other_read_data <= '0;
-      if (reg_read) begin
-        case (reg_address)
-          SLOT_OFFSET: other_read_data <= staged_offset;
-          SET_SLOT: other_read_data <= set_slot;
-          SET_STATUS: other_read_data <= {effective_now, refused, 5'd0, waiting_count};
-          default: other_read_data <= '0;
-        endcase
-      end
+    if (reg_clear) other_read_data <= '0;
+    if (reg_read) begin
+      case (reg_address)
+        SLOT_OFFSET: other_read_data <= staged_offset;
+        SET_SLOT: other_read_data <= set_slot;
+        SET_STATUS: other_read_data <= {effective_now, refused, 5'd0, waiting_count};
+        default: other_read_data <= '0;
+      endcase
     end
   end
 

@@ -23,15 +23,15 @@ module regs_read_counter #(
 
   assign sum = {count, 1'b1} + {subtract ? ~returned : '0, 1'b1};
 
+  always_ff @(posedge clk) returned <= taken_count;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       subtract <= 1'b0;
       deferred <= 1'b0;
-      returned <= '0;
       count <= '0;
     end else begin
       subtract <= taken;
-      returned <= taken_count;
       deferred <= subtract && count_event;
       if (subtract || ((count_event || deferred) && count != '1)) count <= sum[WIDTH:1];
     end

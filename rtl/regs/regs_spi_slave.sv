@@ -92,13 +92,11 @@ module regs_spi_slave (
     if (reset) begin
       sclk_last <= 1'b0;
       rise_late <= 1'b0;
-      mosi_late <= 1'b0;
       armed <= 1'b0;
       phase <= COMMAND;
       mode <= NONE;
       bit_index <= '0;
       data_byte <= '0;
-      shift_in <= '0;
       shift_out <= '0;
       address <= '0;
       spi_miso <= 1'b0;
@@ -107,13 +105,11 @@ module regs_spi_slave (
       bus_write_data <= '0;
       bus_read <= 1'b0;
       bus_taken <= 1'b0;
-      bus_taken_data <= '0;
       sending_word <= 1'b0;
       fetch_pending <= 1'b0;
     end else begin
       sclk_last <= sclk_sync;
       rise_late <= rise;
-      mosi_late <= mosi_sync;
       bus_write <= 1'b0;
       bus_read <= 1'b0;
       bus_taken <= 1'b0;
@@ -143,7 +139,6 @@ module regs_spi_slave (
           spi_miso <= fetched[31];
           shift_out <= {fetched[30:0], 1'b0};
           sending_word <= 1'b1;
-          bus_taken_data <= fetched;
         end else if (rise) begin
           spi_miso <= shift_out[31];
           shift_out <= {shift_out[30:0], 1'b0};
@@ -152,7 +147,6 @@ module regs_spi_slave (
 
       // an edge seen just before CS_N rose is still finished
       if (rise_late) begin
-        shift_in <= word_in[30:0];
         bit_index <= bit_index + 3'd1;
 
         // read fetch
@@ -193,6 +187,14 @@ module regs_spi_slave (
         end
       end
     end
+  end
+
+  // Input shift register and the word taken, not reset. A byte is only decoded
+  // after eight edges have filled it, and bus_taken_data only after a load.
+  always_ff @(posedge clk) begin
+    mosi_late <= mosi_sync;
+    if (rise_late) shift_in <= word_in[30:0];
+    if (selected && load) bus_taken_data <= fetched;
   end
 
   // read data arrives two cycles after the strobe

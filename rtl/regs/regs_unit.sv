@@ -146,19 +146,11 @@ module regs_unit
   assign next_window = {next_windows[2] | next_windows[3], next_windows[1] | next_windows[3]};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      system_hit <= 1'b0;
-      sets_hit <= 1'b0;
-      xcvr_hit <= '0;
-      window_hit <= '0;
-      window <= '0;
-    end else begin
-      system_hit <= next_system;
-      sets_hit <= next_sets;
-      xcvr_hit <= next_xcvr;
-      window_hit <= next_windows;
-      window <= next_window;
-    end
+    system_hit <= next_system;
+    sets_hit <= next_sets;
+    xcvr_hit <= next_xcvr;
+    window_hit <= next_windows;
+    window <= next_window;
   end
 
   logic xcvr_a_hit, xcvr_b_hit, window_any;
@@ -186,15 +178,13 @@ module regs_unit
   assign system_write = bus_write & system_hit;
 
   // A read's region is kept from its fetch, and its side effect comes with bus_taken
-  // while its address still holds.
+  // while its address still holds. The decode is not reset, because every strobe and
+  // bus_taken follow a write or read that has loaded it.
   region_t    read_region;
   logic [1:0] read_window;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      read_region <= UNUSED;
-      read_window <= '0;
-    end else if (bus_read) begin
+    if (bus_read) begin
       read_region <= region;
       read_window <= window;
     end
@@ -328,11 +318,11 @@ module regs_unit
   end
 
   // Reads, first stage: each source registers its own word, and zero on a read
-  // of another source.
+  // of another source. Every read loads each word, so they need no reset.
   logic [31:0] system_read_data;
 
   always_ff @(posedge clk) begin
-    if (reset || (bus_read && !system_hit)) system_read_data <= '0;
+    if (bus_read && !system_hit) system_read_data <= '0;
     else if (bus_read) begin
       case (bus_address[3:0])
         ID: system_read_data <= ID_VALUE;

@@ -228,7 +228,7 @@ module regs_xcvr_spi (
   end
 
   always_ff @(posedge clk) begin
-    if (reset || reg_clear) reg_read_data <= '0;
+    if (reg_clear) reg_read_data <= '0;
     else if (reg_read) begin
       case (reg_address)
         CONTROL: reg_read_data <= {16'd0, half_period, 2'd0, word_length};
