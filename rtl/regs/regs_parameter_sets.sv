@@ -99,10 +99,8 @@ module regs_parameter_sets
   // Staging memory in block RAM, addressed {beam, field}; bits outside a field are
   // stored as zero. Register reads use a second copy (shadow) that a write can never
   // meet, since the SPI slave does one access at a time.
-  (* ram_style = "block", no_rw_check *) logic [31:0] staging [64];
-  (* ram_style = "block", no_rw_check *) logic [31:0] shadow [64];
   logic [5:0]  staging_write_address;
-  logic [31:0] staging_write_data, staging_word, shadow_word;
+  logic [31:0] staging_write_data, shadow_word;
   logic        staging_write;
 
   logic [3:0] write_field;
@@ -115,30 +113,33 @@ module regs_parameter_sets
   assign staging_write_data = filling ? field_default(step[3:0])
                                       : reg_write_data & field_mask(write_field);
 
-  // The copy reads the memory a cycle ahead and registers its output, so the word
-  // is the one the step addressed a cycle before. A register write in the cycle of
-  // that read is not in the memory output and is forwarded instead, over two
-  // stages, so that no logic follows the memory output.
+  // The copy reads the memory a cycle ahead through its output register, so the
+  // word is the one the step addressed a cycle before. A register write in the
+  // cycle of that read is not in the memory output and is forwarded instead, over
+  // two stages, so that no logic follows the memory output.
   logic [31:0] forward_data, forward_word, staging_held;
   logic        forward_hit, forward_last;
 
-  always_ff @(posedge clk) begin
-    if (staging_write) staging[staging_write_address] <= staging_write_data;
-    staging_word <= staging[copy_address];
-  end
+  regs_block_ram staging (
+    .clk(clk), .write_enable(staging_write), .write_address(staging_write_address),
+    .write_data(staging_write_data), .read_enable(1'b1), .read_address(copy_address),
+    .read_data(staging_held)
+  );
 
   always_ff @(posedge clk) begin
     forward_hit <= staging_write && staging_write_address == copy_address;
     forward_data <= staging_write_data;
     forward_last <= forward_hit;
     forward_word <= forward_data;
-    staging_held <= staging_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (staging_write) shadow[staging_write_address] <= staging_write_data;
-    if (reg_read) shadow_word <= shadow[reg_address[5:0]];
-  end
+  // The shadow word stands in the second cycle after the read strobe, in the
+  // output register of its block RAM.
+  regs_block_ram shadow (
+    .clk(clk), .write_enable(staging_write), .write_address(staging_write_address),
+    .write_data(staging_write_data), .read_enable(reg_read), .read_address(reg_address[5:0]),
+    .read_data(shadow_word)
+  );
 
   // slot offset and set slot
   logic [31:0] staged_offset, set_slot;
@@ -519,12 +520,13 @@ module regs_parameter_sets
   // unless it belongs to the last read, so the two are ORed.
   logic [31:0] staging_read_data, other_read_data;
 
-  // A staging read never meets a strobe, so the clear can take priority. Every
-  // read of any source loads both words, so they are not reset.
-  always_ff @(posedge clk) begin
-    if (reg_read || reg_clear) staging_read_data <= '0;
-    else if (staging_read) staging_read_data <= shadow_word;
-  end
+  // The staging word is shown for the one cycle in which the SPI slave takes it.
+  // The other word is loaded by every read of any source, so neither is reset.
+  logic staging_shown;
+
+  always_ff @(posedge clk) staging_shown <= staging_read;
+
+  assign staging_read_data = staging_shown ? shadow_word : '0;
 
   always_ff @(posedge clk) begin
     if (reg_clear) other_read_data <= '0;

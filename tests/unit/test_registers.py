@@ -21,7 +21,7 @@ from cetara.registers import ParameterQueue, REFUSED  # noqa: E402
 BUILD = Path(os.environ.get("REGS_BUILD", REPO / "build" / "unit" / "registers"))
 VERILATOR = Path("/usr/local/bin/verilator")
 COMMON = ["rtl/common/cetara_pkg.sv", "tb/unit/common/tb_support_pkg.sv", "rtl/common/sync_bits.sv",
-          "rtl/common/reset_fanout.sv"]
+          "rtl/common/reset_fanout.sv", "tb/sim_models/DP16KD.sv"]
 BENCH = "tb/unit/registers/regs_tb.sv"
 
 SLOT_CYCLES = 61_440
