@@ -49,17 +49,22 @@ module eth_frame_buffer
   logic [11:0] release_pointer;
   logic [10:0] length;
 
-  // descriptor queue, read ahead into a head register
+  // Descriptor queue, read ahead into a head register. A descriptor is written a
+  // cycle after its last byte, and queue_filled follows it, so the queue write is
+  // off the FIFO handshake path. queue_write counts the descriptors for the full
+  // flag, which is registered for the same reason.
   descriptor_t queue [QUEUE_DEPTH];
   logic [2:0]  queue_write;
+  logic [2:0]  queue_filled;
   logic [2:0]  queue_read;
   logic        queue_full;
   logic        queue_push;
+  logic        queue_pending;
+  logic [10:0] pending_start;
   logic        queue_fetch;
   descriptor_t head;
 
-  assign queue_full = (queue_write[1:0] == queue_read[1:0]) && (queue_write[2] != queue_read[2]);
-  assign queue_fetch = (queue_write != queue_read) && (!head_valid || head_pop);
+  assign queue_fetch = (queue_filled != queue_read) && (!head_valid || head_pop);
   assign head_kind = head.kind;
   assign head_slot = head.slot;
   assign head_start = head.start;
@@ -90,22 +95,32 @@ module eth_frame_buffer
   assign fifo_ready = !reset && !stall;
   assign take = fifo_valid && fifo_ready;
   assign store = take && state == PAYLOAD && payload_word;
-  assign queue_push = store && tag == TAG_LAST;
+  assign queue_push = store && tag == TAG_LAST && !flush;
 
   // payload memory
-  logic [7:0] memory [DEPTH];
+  eth_frame_memory memory (
+    .clk(clk), .write_enable(store), .write_address(write_pointer[10:0]), .write_data(byte_in),
+    .read_address(read_address), .read_data(read_data)
+  );
 
-  // The block RAM output is slow, so read data pass one more register.
-  logic [7:0] memory_data;
-
+  // In the cycle after the last byte the kind, slot and length still belong to the
+  // record, since the next record's start byte is taken at the earliest at the end
+  // of that cycle. Only the start address has moved on.
   always_ff @(posedge clk) begin
-    if (store) memory[write_pointer[10:0]] <= byte_in;
-    memory_data <= memory[read_address];
-    read_data <= memory_data;
+    if (queue_push) pending_start <= record_start[10:0];
+    if (queue_pending) queue[queue_filled[1:0]] <= '{kind, slot, pending_start, length};
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) queue[queue_write[1:0]] <= '{kind, slot, record_start[10:0], length + 11'd1};
+    if (reset) begin
+      queue_pending <= 1'b0;
+      queue_filled <= '0;
+      queue_full <= 1'b0;
+    end else begin
+      queue_pending <= queue_push;
+      if (queue_pending) queue_filled <= queue_filled + 3'd1;
+      queue_full <= 3'(queue_write + 3'(queue_push) - queue_read - 3'(queue_fetch)) == 3'd4;
+    end
   end
 
   // record parser

@@ -68,16 +68,41 @@ module eth_transmit
   logic        late;
   logic        far;
   logic        send;
+  logic        saturated;
   logic        engine_done;
   logic        payload_done;
 
-  // round-robin choice
-  logic [1:0] choice;
+  // Round-robin choice, one-hot so that the head fields pass an AND-OR of two
+  // levels instead of a multiplexer behind the encoded beam number.
+  logic [BEAMS-1:0] pick;
+  logic [1:0]       choice;
+  logic             picked_kind;
+  logic [31:0]      picked_slot;
+  logic [10:0]      picked_start;
+  logic [10:0]      picked_length;
 
   always_comb begin
-    choice = last_served;
+    pick = '0;
     for (int step = BEAMS; step >= 1; step--) begin
-      if (head_valid[2'(last_served + 2'(step))]) choice = 2'(last_served + 2'(step));
+      if (head_valid[2'(last_served + 2'(step))]) begin
+        pick = '0;
+        pick[2'(last_served + 2'(step))] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    choice = '0;
+    picked_kind = 1'b0;
+    picked_slot = '0;
+    picked_start = '0;
+    picked_length = '0;
+    for (int b = 0; b < BEAMS; b++) begin
+      choice = choice | (pick[b] ? 2'(b) : 2'd0);
+      picked_kind = picked_kind | (pick[b] & head_kind[b]);
+      picked_slot = picked_slot | ({32{pick[b]}} & head_slot[b]);
+      picked_start = picked_start | ({11{pick[b]}} & head_start[b]);
+      picked_length = picked_length | ({11{pick[b]}} & head_length[b]);
     end
   end
 
@@ -93,15 +118,17 @@ module eth_transmit
   logic [15:0]            summary_dropped;
 
   // The record fields and the deadline arithmetic are not reset. Each is written
-  // in the state before the one that reads it, and IDLE reads none of them.
+  // in the state before the one that reads it, and IDLE reads none of them. The
+  // drop count cannot move between COMPARE and DECIDE, so its saturation is
+  // tested a cycle early.
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
         beam <= choice;
-        kind <= head_kind[choice];
-        slot <= head_slot[choice];
-        start <= head_start[choice];
-        length <= head_length[choice];
+        kind <= picked_kind;
+        slot <= picked_slot;
+        start <= picked_start;
+        length <= picked_length;
         sample_quarter <= quarter;
         sample_elapsed <= elapsed;
       end
@@ -119,7 +146,10 @@ module eth_transmit
         needed <= base + 17'(padded);
       end
 
-      COMPARE: send <= usable && !late && !far && ({2'b0, needed} <= remaining);
+      COMPARE: begin
+        send <= usable && !late && !far && ({2'b0, needed} <= remaining);
+        saturated <= beam_dropped[beam] == 16'hFFFF;
+      end
 
       default: ;
     endcase
@@ -154,7 +184,7 @@ module eth_transmit
             if (kind) dropped_summaries <= dropped_summaries + 32'd1;
             else begin
               dropped_candidates <= dropped_candidates + 32'd1;
-              if (beam_dropped[beam] != 16'hFFFF) beam_dropped[beam] <= beam_dropped[beam] + 16'd1;
+              if (!saturated) beam_dropped[beam] <= beam_dropped[beam] + 16'd1;
             end
             state <= IDLE;
           end

@@ -1,7 +1,7 @@
-// Behavioural model of the ECP5 DP16KD for simulation only. It covers the two
+// Behavioural model of the ECP5 DP16KD for simulation only. It covers the
 // arrangements the receiver uses: 1,024 x 18 on both ports with INITVAL
-// contents (a two-port ROM or RAM), and 512 x 36 written on port A and read on
-// port B. NOREG and OUTREG output modes are modelled with OCE and a synchronous
+// contents (a two-port ROM or RAM), 2,048 x 9 on both ports, and 512 x 36
+// written on port A and read on port B. NOREG and OUTREG output modes are modelled with OCE and a synchronous
 // RST of the outputs; chip selects must match CSDECODE "0b000" (tied low).
 // Port collisions, WRITETHROUGH/READBEFOREWRITE and other widths are not.
 // The blackbox attribute lets yosys read_slang take this file as the
@@ -163,8 +163,9 @@ module DP16KD #(
   end
 
   initial begin
-    if (!((DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)))
-      $fatal(1, "DP16KD model: only 18/18 and 36/36 port widths are modelled");
+    if (!((DATA_WIDTH_A == 9 && DATA_WIDTH_B == 9) || (DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18)
+          || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)))
+      $fatal(1, "DP16KD model: only 9/9, 18/18 and 36/36 port widths are modelled");
     if (DATA_WIDTH_A == 36 && REGMODE_A != REGMODE_B)
       $fatal(1, "DP16KD model: at 36 bits the A pins follow REGMODE_A, so it must equal REGMODE_B");
   end
@@ -183,6 +184,9 @@ module DP16KD #(
           if (ada[2]) memory[{ada[13:5], 1'b1}][8:0] <= dib[8:0];
           if (ada[3]) memory[{ada[13:5], 1'b1}][17:9] <= dib[17:9];
         end
+      end else if (DATA_WIDTH_A == 9) begin
+        if (WEA) memory[ada[13:4]][9 * ada[3] +: 9] <= dia[8:0];
+        else latch_a <= {9'd0, memory[ada[13:4]][9 * ada[3] +: 9]};
       end else if (WEA) begin
         if (ada[0]) memory[ada[13:4]][8:0] <= dia[8:0];
         if (ada[1]) memory[ada[13:4]][17:9] <= dia[17:9];
@@ -198,6 +202,9 @@ module DP16KD #(
       if (DATA_WIDTH_A == 36) begin
         wide_low <= memory[{adb[13:5], 1'b0}];
         wide_high <= memory[{adb[13:5], 1'b1}];
+      end else if (DATA_WIDTH_B == 9) begin
+        if (WEB) memory[adb[13:4]][9 * adb[3] +: 9] <= dib[8:0];
+        else latch_b <= {9'd0, memory[adb[13:4]][9 * adb[3] +: 9]};
       end else if (WEB) begin
         if (adb[0]) memory[adb[13:4]][8:0] <= dib[8:0];
         if (adb[1]) memory[adb[13:4]][17:9] <= dib[17:9];

@@ -20,7 +20,8 @@ from cetara import frames  # noqa: E402
 BUILD = REPO / "build" / "unit" / "framer"
 VERILATOR = Path("/usr/local/bin/verilator")
 COMMON = ["rtl/common/cetara_pkg.sv", "rtl/eth/eth_pkg.sv", "tb/unit/common/tb_support_pkg.sv",
-          "tb/sim_models/ecp5_prims.sv", "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv",
+          "tb/sim_models/ecp5_prims.sv", "tb/sim_models/DP16KD.sv", "rtl/common/sync_bits.sv",
+          "rtl/common/reset_sync.sv",
           "rtl/common/async_fifo.sv", "rtl/common/handshake_4phase.sv", "rtl/common/reset_fanout.sv"]
 BENCH = "tb/unit/framer/eth_tb.sv"
 
