@@ -71,8 +71,11 @@ has read the payload, and not at the end of the gap. On a throttled link the
 next record then fills during the gap (72 µs at a TX_GAP of 9,000 bytes).
 The buffer reports itself full two bytes early to keep the full test off the
 write path. A descriptor (kind, slot count, start address and length) is
-queued when the last byte is written. The queue has four entries behind a head
-register, so up to five complete records can wait per beam.
+written into the queue in the cycle after the last byte, so the head appears a
+cycle later than the byte itself. The queue has four entries behind a head
+register, so up to five complete records can wait per beam. Its full flag is
+a register computed from the pointers' next values, which keeps the FIFO
+handshake path short.
 
 A record is discarded and counted in TX_DISCARDED when it is longer than 1,500
 bytes, or when a loop-domain reset or a new record start cuts it short. The
@@ -159,8 +162,8 @@ The engine steps through the frame one byte a cycle in segments (preamble,
 header, payload, padding, FCS, gap). Each segment ends on an equality test of
 the byte position against a limit loaded at the start of the frame, which keeps
 magnitude comparisons off the byte path. Payload bytes are read from the frame
-buffer three cycles ahead, because the block RAM output and the beam
-multiplexer each get a register, and the summary's dropped-frames field
+buffer three cycles ahead, because the block RAM's own output register and
+the beam multiplexer each add a cycle, and the summary's dropped-frames field
 replaces payload bytes 16 and 17. The CRC-32 is
 updated in a second register stage, and its complement replaces the four FCS
 bytes there, least significant byte first. TXD and TX_CTL are driven low
@@ -268,8 +271,46 @@ intermediate value.
 Resets
 ------
 
-Every domain has its own synchronized reset. None of the unit's ports accepts a
-transfer while the logic behind it is in reset.
+Every domain has its own synchronized reset. The unit registers each of them
+once more at its boundary (``reset_fanout``) and hands one copy to each group
+of loads, so no copy drives more than about 270 flip-flops and every load of a
+domain leaves reset in the same cycle, one cycle after the unit's port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Copies
+     - Loads
+   * - ``eth_tx_reset``
+     - 8
+     - each frame buffer, the FIFO read sides with the discard counter, the
+       transmitter with the RGMII cells, the time base, the crossings
+   * - ``dsp_reset``
+     - 4
+     - registers, MDIO master with the time base, settings crossing, status
+       crossings
+   * - ``loop_reset``
+     - 1
+     - ingress and FIFO write sides, and the flush towards the frame buffers
+   * - ``eth_rx_reset``
+     - 1
+     - receiver and its counter crossing
+
+Only control state is reset. The frame buffers' header fields, lengths and
+head registers, the arbiter's record fields and deadline arithmetic, the frame
+engine's limits, header and read address, both CRC registers, the time base's
+conversion stages and the MDIO shift register are not. Each of them is written
+before it is read, because a record reaches its payload only through its start
+and slot bytes, the arbiter loads its fields in IDLE and uses them only in the
+states after it, and a frame, a received frame or an MDIO transaction loads its
+own registers when it starts. The register read word is not reset either,
+since the register block takes it only after a read.
+
+None of the unit's ports accepts a transfer while the logic behind it is in
+reset. The testbench checks ``record_ready`` against ``loop_reset`` delayed by
+the unit's own register, because that is when the ingress and the FIFOs act
+on it.
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +404,78 @@ The parameters are ``TXC_SHIFTED`` (0 by default, TXC edge-aligned from
 ``eth_tx_clk90``), ``RX_DELAY_TAPS`` and ``MDC_HALF_PERIOD`` (25). The
 frame-dropped pulse fires when a drop count moves forward, so a reset that
 returns the counts to zero raises no interrupt.
+
+Out-of-context timing
+---------------------
+
+At 456e6c5 ``make ooc-eth_unit`` missed 166.67 MHz in ``eth_tx_clk`` on both
+seeds. On seed 1 the longest path (6.34 ns, six LUT levels, 4.59 ns of routing)
+ran from a frame buffer's queue read pointer through the queue-full test, the
+FIFO handshake and ``store`` into the write enable of the descriptor queue. On
+seed 2 it ran from the payload block RAM into the fabric read register
+(6.22 ns), 4.44 ns of which is the block RAM's clock-to-output delay without
+its output register.
+
+We made four changes. A descriptor is written into the queue a cycle after the
+last byte and the queue-full flag is a register, so the handshake no longer
+reaches the queue. The payload memory is a DP16KD instance (``eth_frame_memory``,
+2,048 x 9) whose output register replaces the fabric read register at the same
+latency. The arbiter picks its beam one-hot and gathers the head fields with
+an AND-OR, which takes two levels out of the path from ``head_valid`` to the
+record registers. The drop count's saturation is tested in COMPARE, a cycle
+before the count moves. The only change of latency is that a head is offered a
+cycle later after its last byte. The frames and the decisions are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make ooc-eth_unit``
+     - 456e6c5, seed 1
+     - 456e6c5, seed 2
+     - 259727c, seed 1
+     - 259727c, seed 2
+   * - ``eth_tx_clk`` (MHz)
+     - 157.83
+     - 160.90
+     - 172.59
+     - 169.89
+   * - ``eth_rx_clk`` (MHz)
+     - 227.48
+     - 206.78
+     - 217.96
+     - 229.73
+   * - ``dsp_clk`` (MHz)
+     - 233.43
+     - 211.51
+     - 219.44
+     - 200.52
+   * - ``loop_clk`` (MHz)
+     - 233.54
+     - 240.10
+     - 223.26
+     - 227.63
+   * - LUT positions
+     - 3,506
+     - 3,506
+     - 3,471
+     - 3,471
+   * - Flip-flops
+     - 3,170
+     - 3,170
+     - 3,151
+     - 3,151
+   * - EBR, multipliers
+     - 4, 0
+     - 4, 0
+     - 4, 0
+     - 4, 0
+
+Every clock now meets its raised target on both seeds. The remaining longest
+paths in ``eth_tx_clk`` are the round-robin choice into the record registers
+(seed 1, 5.79 ns, from ``last_served`` to ``start``) and the queue-full flag
+into the parser state (seed 2, 5.89 ns), with 0.2 to 0.3 ns to spare. Seeds 3
+and 4 were not run, and the paths between clocks are not constrained out of
+context.
 
 Verification notes
 ------------------

@@ -416,7 +416,8 @@ slot 0 and slot offset 0.
 
 Each side's two beams share one read port of the set memories and take it on
 alternate cycles. The set memories are block RAM (a 16 x 149 row memory and an
-8 x 64 slot-word memory per side) without output registers. The slot
+8 x 64 slot-word memory per side) without output registers, because an output
+register would add a cycle that the lookup does not have to spare. The slot
 difference is registered, then the entry in the block RAM's address register,
 then the answer, so ``query_params``, ``query_slot_offset`` and
 ``query_effective_slot`` stand from the fourth rising edge after the edge at
@@ -434,8 +435,11 @@ written while it is free, that is neither waiting nor in the history, so no
 lookup can address it. The exception is the refill after a reset, when entry 0
 is rewritten while the lookups already point at it, and the answers are not
 valid until the refill ends about 100 cycles after reset. The staging copy
-that the commit reads is addressed a cycle ahead, and a register write to the
-word read in that cycle is forwarded to the copy over two register stages.
+that the commit reads is addressed a cycle ahead and read through the block
+RAM's output register, and a register write to the word read in that cycle is
+forwarded to the copy over two register stages. The shadow copy for register
+reads also uses its output register, which holds the word in the second cycle
+after the read strobe, exactly when the SPI slave takes it.
 
 Transceiver SPI masters
 -----------------------
@@ -488,8 +492,23 @@ master idle.
 Resets
 ------
 
-``register_reset`` comes from the core PLL lock only. While it is asserted the
-SPI slave takes no transfer and drives MISO low, and after it ends the slave
+``register_reset`` comes from the core PLL lock only. The block registers it
+once at its boundary (``reset_fanout``) into six copies, one each for the SPI
+slave, the slot timer, the parameter sets, the two transceiver masters and the
+system registers with the decode. No copy drives more than 200 flip-flops, and
+the whole block enters and leaves reset one cycle after its port. Every time
+in this section counts from the reset as the block sees it.
+
+Only control state is reset. The SPI input shift register and the taken word,
+the read words of every source, the decode registers, the read counters'
+returned counts, and in the parameter sets the waiting entries and their
+slots, the late flag, the query ages and the copy and slot-word registers are
+not. Each is loaded before it is used: a byte is decoded only after eight
+edges have filled it, every bus read loads all read words, a waiting entry is
+read only while its valid flag is set, and the ages select among history
+entries that are all zero until the first slot boundary.
+
+While it is asserted the SPI slave takes no transfer and drives MISO low, and after it ends the slave
 waits for CS_N high before it takes the next transfer, so a transfer that
 spanned the end of the reset is skipped whole. The slot timer restarts at
 slot 0, cycle 0. The set memories are not reset, so the block refills the
@@ -509,7 +528,7 @@ ask. IRQ_STATUS bit 5 tells the payload computer that all of this happened
      - 0x20 each (bit 5 only)
    * - ``payload_irq_n``
      - high while the reset is asserted, low from the first clock edge after
-       it
+       it (both a cycle after the port)
    * - STROBE_CONTROL
      - 3
    * - STROBE_STATUS
@@ -542,25 +561,60 @@ Resources and timing
 ``make ooc-regs_unit`` synthesizes the block alone with ``synth_ecp5
 -nowidelut`` and places and routes it out of context with ``dsp_clk``
 constrained to 163.84 MHz. Its summary (``summary.txt`` in the OOC build
-folder) for seed 1 reads:
+folder) for seed 1 at a51f0ec reads:
 
 .. code-block:: text
 
-   LUT positions (TRELLIS_COMB)           2436  83640   3%    47600     5%
-     LUT4 (synthesis)                     1926
+   LUT positions (TRELLIS_COMB)           2439  83640   3%    47600     5%
+     LUT4 (synthesis)                     1929
      CCU2C (synthesis)                    202
      TRELLIS_DPR16X4 (synthesis)          0
-   Flip-flops (TRELLIS_FF)                2625  83640   3%
+   Flip-flops (TRELLIS_FF)                2567  83640   3%
    EBR (DP16KD)                           16    208     8%    122       13%
-   dsp_clk  dsp_clk  174.00    163.85          163.84      pass
+   dsp_clk  dsp_clk  167.53    163.85          163.84      pass
 
-With ``OOC_SEED`` 2, 3 and 4 the same netlist reached 172.77, 171.47 and
-164.47 MHz, so every seed meets the target, with 0.4 to 6% to spare. Seeds 2
-to 4 were placed and routed by the same ``nextpnr-ecp5`` command with
-``--seed`` changed, from the netlist of the seed 1 run. No seed has a hold
-violation. Every longest path now starts at a block RAM output, whose 4.26 ns
-clock-to-output leaves room for routing only, into the staging read register
-(seeds 1 and 2), the held copy word (seed 3) or a lookup answer (seed 4).
+Before the staging copy and the shadow used their output registers, every
+longest path started at a block RAM output, whose 4.26 ns clock-to-output
+leaves room for routing only. Those two memories now end in their own output
+registers, so the copy and the register reads no longer appear among the
+worst paths. The set and slot-word memories keep their outputs unregistered
+(see Parameter sets), and on seed 1 a lookup answer is still the longest path
+(``params_memory`` into ``query_params``, 5.97 ns, 1.71 ns of it routing). On
+seed 2 the longest path is the late flag of a commit (``slot_count`` through
+the 32-bit difference into ``late``, 5.59 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make ooc-regs_unit``
+     - 456e6c5, seed 1
+     - 456e6c5, seed 2
+     - a51f0ec, seed 1
+     - a51f0ec, seed 2
+   * - Fmax of ``dsp_clk`` (MHz)
+     - 174.00
+     - 172.77
+     - 167.53
+     - 179.05
+   * - LUT positions
+     - 2,436
+     - 2,436
+     - 2,439
+     - 2,439
+   * - Flip-flops
+     - 2,625
+     - 2,625
+     - 2,567
+     - 2,567
+   * - EBR, multipliers
+     - 16, 0
+     - 16, 0
+     - 16, 0
+     - 16, 0
+
+Both seeds meet the target before and after. Seed 1 lost 6.5 MHz because its
+longest path moved to a lookup answer whose routing is 0.2 ns longer than
+before. Seeds 3 and 4 were not run again. No seed has a hold violation.
 
 .. list-table::
    :header-rows: 1
@@ -581,10 +635,10 @@ clock-to-output leaves room for routing only, into the staging read register
      - 0
      - 152
    * - Parameter sets
-     - 843
+     - 830
      - 103
      - 16
-     - 1,642
+     - 1,577
    * - Transceiver SPI masters, each
      - 289
      - 24
@@ -592,7 +646,9 @@ clock-to-output leaves room for routing only, into the staging read register
      - 274
 
 The per-module figures come from ``synth_ecp5 -nowidelut`` of each module
-alone. The rest of the 1,926 LUT4 of the whole block (about 250) are the
+alone. The parameter sets were measured at a51f0ec, and the other parts at an
+earlier commit and not again.
+The rest of the 1,929 LUT4 of the whole block (about 250) are the
 address decode, the system registers, the interrupt and the read OR.
 
 The sets used to live in LUT memory, 140 TRELLIS_DPR16X4 cells at six LUT
@@ -685,7 +741,10 @@ builds a copy of the RTL with each of 51 planted faults and expects its check
 to report it. Before it plants a fault, it runs the scenario on the clean RTL
 and fails if the fault's own check already fails there.
 
-The bench also checks the register-reset interrupt on every run (IRQ_N high
+The bench drives ``register_reset`` at the port and logs the reset and its
+release a cycle later, when the block acts on them, and every check counts
+from those logged cycles. It also checks the register-reset interrupt on every
+run (IRQ_N high
 from the first edge in reset and low from the first edge after it, until
 bit 5 or its enable is cleared), and ``test_register_reset_flags_itself``
 checks that a register reset returns SLOT_OFFSET, SET_SLOT and the staging
