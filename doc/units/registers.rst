@@ -508,9 +508,9 @@ edges have filled it, every bus read loads all read words, a waiting entry is
 read only while its valid flag is set, and the ages select among history
 entries that are all zero until the first slot boundary.
 
-While it is asserted the SPI slave takes no transfer and drives MISO low, and after it ends the slave
-waits for CS_N high before it takes the next transfer, so a transfer that
-spanned the end of the reset is skipped whole. The slot timer restarts at
+While the reset is asserted the SPI slave takes no transfer and drives MISO
+low, and after it ends the slave waits for CS_N high before it takes the next
+transfer, so a transfer that spanned the end of the reset is skipped whole. The slot timer restarts at
 slot 0, cycle 0. The set memories are not reset, so the block refills the
 staging memory with its defaults (64 cycles) and copies them into entry 0
 (37 cycles). Lookups are valid from then on, long before any capture side can
@@ -613,8 +613,9 @@ the 32-bit difference into ``late``, 5.59 ns).
      - 16, 0
 
 Both seeds meet the target before and after. Seed 1 lost 6.5 MHz because its
-longest path moved to a lookup answer whose routing is 0.2 ns longer than
-before. Seeds 3 and 4 were not run again. No seed has a hold violation.
+longest path is now a lookup answer, whose routing (1.71 ns) is 0.23 ns longer
+than that of the shadow path it replaced. Seeds 3 and 4 were not run again.
+No seed has a hold violation.
 
 .. list-table::
    :header-rows: 1
