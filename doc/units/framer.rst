@@ -473,9 +473,14 @@ cycle later after its last byte. The frames and the decisions are unchanged.
 Every clock now meets its raised target on both seeds. The remaining longest
 paths in ``eth_tx_clk`` are the round-robin choice into the record registers
 (seed 1, 5.79 ns, from ``last_served`` to ``start``) and the queue-full flag
-into the parser state (seed 2, 5.89 ns), with 0.2 to 0.3 ns to spare. Seeds 3
-and 4 were not run, and the paths between clocks are not constrained out of
-context.
+into the parser state (seed 2, 5.89 ns), with 0.2 to 0.3 ns to spare. Seed 3
+reaches 170.94 MHz in ``eth_tx_clk``, and seed 4 was not run. The paths between
+clocks are not constrained out of context.
+
+At 259727c the 21 framer tests of ``make unit-infra2`` and its 24 fault tests
+pass. At 3a1cbe8 the top-level testbench passes its nine CI scenarios and
+``throttle`` and ``domain_resets``, and ``soft_resets`` fails only on its
+listed capture-side issue.
 
 Verification notes
 ------------------

@@ -762,6 +762,6 @@ parameter-set, boundary-race and register-reset scenarios, and it shows the
 check failing on a copy of the RTL that copies each commit into the entry in
 force.
 
-In the last run all 25 register tests and both memory-port tests passed, and
-all 51 planted faults were reported (``pytest -m faults`` split over three
-processes).
+In the last run, at 259727c, all 25 register tests and both memory-port tests
+passed, and all 51 planted faults were reported (``make unit-infra2-faults``
+in one process).
