@@ -614,8 +614,8 @@ the 32-bit difference into ``late``, 5.59 ns).
 
 Both seeds meet the target before and after. Seed 1 lost 6.5 MHz because its
 longest path is now a lookup answer, whose routing (1.71 ns) is 0.23 ns longer
-than that of the shadow path it replaced. Seeds 3 and 4 were not run again.
-No seed has a hold violation.
+than that of the shadow path it replaced. Seed 3 reaches 175.16 MHz, and seed
+4 was not run again. No seed has a hold violation.
 
 .. list-table::
    :header-rows: 1
