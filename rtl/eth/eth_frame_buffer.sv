@@ -49,17 +49,22 @@ module eth_frame_buffer
   logic [11:0] release_pointer;
   logic [10:0] length;
 
-  // descriptor queue, read ahead into a head register
+  // Descriptor queue, read ahead into a head register. A descriptor is written a
+  // cycle after its last byte, and queue_filled follows it, so the queue write is
+  // off the FIFO handshake path. queue_write counts the descriptors for the full
+  // flag, which is registered for the same reason.
   descriptor_t queue [QUEUE_DEPTH];
   logic [2:0]  queue_write;
+  logic [2:0]  queue_filled;
   logic [2:0]  queue_read;
   logic        queue_full;
   logic        queue_push;
+  logic        queue_pending;
+  logic [10:0] pending_start;
   logic        queue_fetch;
   descriptor_t head;
 
-  assign queue_full = (queue_write[1:0] == queue_read[1:0]) && (queue_write[2] != queue_read[2]);
-  assign queue_fetch = (queue_write != queue_read) && (!head_valid || head_pop);
+  assign queue_fetch = (queue_filled != queue_read) && (!head_valid || head_pop);
   assign head_kind = head.kind;
   assign head_slot = head.slot;
   assign head_start = head.start;
@@ -90,22 +95,32 @@ module eth_frame_buffer
   assign fifo_ready = !reset && !stall;
   assign take = fifo_valid && fifo_ready;
   assign store = take && state == PAYLOAD && payload_word;
-  assign queue_push = store && tag == TAG_LAST;
+  assign queue_push = store && tag == TAG_LAST && !flush;
 
   // payload memory
-  logic [7:0] memory [DEPTH];
+  eth_frame_memory memory (
+    .clk(clk), .write_enable(store), .write_address(write_pointer[10:0]), .write_data(byte_in),
+    .read_address(read_address), .read_data(read_data)
+  );
 
-  // The block RAM output is slow, so read data pass one more register.
-  logic [7:0] memory_data;
-
+  // In the cycle after the last byte the kind, slot and length still belong to the
+  // record, since the next record's start byte is taken at the earliest at the end
+  // of that cycle. Only the start address has moved on.
   always_ff @(posedge clk) begin
-    if (store) memory[write_pointer[10:0]] <= byte_in;
-    memory_data <= memory[read_address];
-    read_data <= memory_data;
+    if (queue_push) pending_start <= record_start[10:0];
+    if (queue_pending) queue[queue_filled[1:0]] <= '{kind, slot, pending_start, length};
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) queue[queue_write[1:0]] <= '{kind, slot, record_start[10:0], length + 11'd1};
+    if (reset) begin
+      queue_pending <= 1'b0;
+      queue_filled <= '0;
+      queue_full <= 1'b0;
+    end else begin
+      queue_pending <= queue_push;
+      if (queue_pending) queue_filled <= queue_filled + 3'd1;
+      queue_full <= 3'(queue_write + 3'(queue_push) - queue_read - 3'(queue_fetch)) == 3'd4;
+    end
   end
 
   // record parser
@@ -113,11 +128,8 @@ module eth_frame_buffer
     if (reset) begin
       state <= IDLE;
       header_index <= 2'd0;
-      kind <= 1'b0;
-      slot <= '0;
       write_pointer <= '0;
       record_start <= '0;
-      length <= '0;
       queue_write <= '0;
       discarded <= 1'b0;
     end else if (flush) begin
@@ -129,7 +141,6 @@ module eth_frame_buffer
       if (take) begin
         case (tag)
           TAG_START: begin
-            kind <= byte_in[0];
             header_index <= 2'd0;
             write_pointer <= record_start;
             discarded <= (state != IDLE);
@@ -137,9 +148,7 @@ module eth_frame_buffer
           end
           TAG_SLOT: begin
             if (state == HEADER) begin
-              slot <= {slot[23:0], byte_in};
               header_index <= header_index + 2'd1;
-              length <= '0;
               if (header_index == 2'd3) state <= PAYLOAD;
             end else begin
               write_pointer <= record_start;
@@ -150,7 +159,6 @@ module eth_frame_buffer
           default: begin
             if (state == PAYLOAD) begin
               write_pointer <= write_pointer + 12'd1;
-              length <= length + 11'd1;
               if (tag == TAG_LAST) begin
                 record_start <= write_pointer + 12'd1;
                 queue_write <= queue_write + 3'd1;
@@ -171,17 +179,32 @@ module eth_frame_buffer
     end
   end
 
+  // Header fields and length are not reset. A record reaches PAYLOAD only after
+  // its start and four slot bytes, which write all of them.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      case (tag)
+        TAG_START: kind <= byte_in[0];
+        TAG_SLOT: if (state == HEADER) begin
+          slot <= {slot[23:0], byte_in};
+          length <= '0;
+        end
+        default: if (state == PAYLOAD) length <= length + 11'd1;
+      endcase
+    end
+  end
+
   // head record and its release
+  always_ff @(posedge clk) if (queue_fetch) head <= queue[queue_read[1:0]];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_read <= '0;
       release_pointer <= '0;
       head_valid <= 1'b0;
-      head <= '0;
     end else begin
       if (head_pop && head_valid) release_pointer <= release_pointer + {1'b0, head.length};
       if (queue_fetch) begin
-        head <= queue[queue_read[1:0]];
         head_valid <= 1'b1;
         queue_read <= queue_read + 3'd1;
       end else if (head_pop) begin

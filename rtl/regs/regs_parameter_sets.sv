@@ -99,10 +99,8 @@ module regs_parameter_sets
   // Staging memory in block RAM, addressed {beam, field}; bits outside a field are
   // stored as zero. Register reads use a second copy (shadow) that a write can never
   // meet, since the SPI slave does one access at a time.
-  (* ram_style = "block", no_rw_check *) logic [31:0] staging [64];
-  (* ram_style = "block", no_rw_check *) logic [31:0] shadow [64];
   logic [5:0]  staging_write_address;
-  logic [31:0] staging_write_data, staging_word, shadow_word;
+  logic [31:0] staging_write_data, shadow_word;
   logic        staging_write;
 
   logic [3:0] write_field;
@@ -115,30 +113,33 @@ module regs_parameter_sets
   assign staging_write_data = filling ? field_default(step[3:0])
                                       : reg_write_data & field_mask(write_field);
 
-  // The copy reads the memory a cycle ahead and registers its output, so the word
-  // is the one the step addressed a cycle before. A register write in the cycle of
-  // that read is not in the memory output and is forwarded instead, over two
-  // stages, so that no logic follows the memory output.
+  // The copy reads the memory a cycle ahead through its output register, so the
+  // word is the one the step addressed a cycle before. A register write in the
+  // cycle of that read is not in the memory output and is forwarded instead, over
+  // two stages, so that no logic follows the memory output.
   logic [31:0] forward_data, forward_word, staging_held;
   logic        forward_hit, forward_last;
 
-  always_ff @(posedge clk) begin
-    if (staging_write) staging[staging_write_address] <= staging_write_data;
-    staging_word <= staging[copy_address];
-  end
+  regs_block_ram staging (
+    .clk(clk), .write_enable(staging_write), .write_address(staging_write_address),
+    .write_data(staging_write_data), .read_enable(1'b1), .read_address(copy_address),
+    .read_data(staging_held)
+  );
 
   always_ff @(posedge clk) begin
     forward_hit <= staging_write && staging_write_address == copy_address;
     forward_data <= staging_write_data;
     forward_last <= forward_hit;
     forward_word <= forward_data;
-    staging_held <= staging_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (staging_write) shadow[staging_write_address] <= staging_write_data;
-    if (reg_read) shadow_word <= shadow[reg_address[5:0]];
-  end
+  // The shadow word stands in the second cycle after the read strobe, in the
+  // output register of its block RAM.
+  regs_block_ram shadow (
+    .clk(clk), .write_enable(staging_write), .write_address(staging_write_address),
+    .write_data(staging_write_data), .read_enable(reg_read), .read_address(reg_address[5:0]),
+    .read_data(shadow_word)
+  );
 
   // slot offset and set slot
   logic [31:0] staged_offset, set_slot;
@@ -296,19 +297,14 @@ module regs_parameter_sets
       initial_copy <= 1'b1;
       target <= '0;
       next_slot <= 32'd1;
-      late <= 1'b0;
       same_found <= 1'b0;
-      same_index <= '0;
       boundary_last <= 1'b0;
       waiting_valid <= '0;
-      waiting_entry <= '0;
-      waiting_slot <= '0;
       history <= '0;
       effective_now <= '0;
       committed_late <= 1'b0;
     end else begin
       committed_late <= accept && late;
-      late <= ahead[31] || ahead == 32'd0;
       boundary_last <= slot_end;
       if (slot_end) next_slot <= next_slot + 32'd1;
 
@@ -351,11 +347,7 @@ module regs_parameter_sets
       endcase
 
       for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        if (accept && (same_found ? same_index == 2'(k) : free_slot[k])) begin
-          waiting_valid[k] <= 1'b1;
-          waiting_entry[k] <= target;
-          waiting_slot[k] <= effective_new;
-        end
+        if (accept && (same_found ? same_index == 2'(k) : free_slot[k])) waiting_valid[k] <= 1'b1;
         if (slot_end && due[k]) waiting_valid[k] <= 1'b0;
       end
 
@@ -369,6 +361,18 @@ module regs_parameter_sets
         end
       end
 
+    end
+  end
+
+  // The late flag, the waiting entries and their slots are not reset. The flag is
+  // written every cycle, and an entry is read only while its waiting_valid is set.
+  always_ff @(posedge clk) begin
+    late <= ahead[31] || ahead == 32'd0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (accept && (same_found ? same_index == 2'(k) : free_slot[k])) begin
+        waiting_entry[k] <= target;
+        waiting_slot[k] <= effective_new;
+      end
     end
   end
 
@@ -402,14 +406,11 @@ module regs_parameter_sets
     assign age = query_age[b];
     assign difference = slot_count - query_slot[b];
 
+    // The age is not reset, because every history entry is zero until the first
+    // slot boundary, whatever the age selects.
     always_ff @(posedge clk) begin
-      if (reset) begin
-        query_age[b] <= '0;
-        old_age <= 1'b0;
-      end else begin
-        query_age[b] <= difference;
-        old_age <= difference[30:2] != '0 || difference[1:0] == 2'd3;
-      end
+      query_age[b] <= difference;
+      old_age <= difference[30:2] != '0 || difference[1:0] == 2'd3;
     end
 
     assign query_entry[b] = reset ? 3'd0
@@ -432,21 +433,16 @@ module regs_parameter_sets
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_write <= 1'b0;
-      slot_word_in <= '0;
+      copy_write <= 1'b0;
     end else begin
       slot_write <= (state == DECIDE) && (accept || initial_copy);
-      slot_word_in <= {staged_offset, initial_copy ? 32'd0 : effective_new};
+      copy_write <= copy_move;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      copy_write <= 1'b0;
-      copy_step <= '0;
-    end else begin
-      copy_write <= copy_move;
-      copy_step <= step;
-    end
+    slot_word_in <= {staged_offset, initial_copy ? 32'd0 : effective_new};
+    copy_step <= step;
   end
 
   assign copy_word = forward_last ? forward_word : staging_held;
@@ -524,24 +520,23 @@ module regs_parameter_sets
   // unless it belongs to the last read, so the two are ORed.
   logic [31:0] staging_read_data, other_read_data;
 
-  // a staging read never meets a strobe, so the clear can take priority
-  always_ff @(posedge clk) begin
-    if (reset || reg_read || reg_clear) staging_read_data <= '0;
-    else if (staging_read) staging_read_data <= shadow_word;
-  end
+  // The staging word is shown for the one cycle in which the SPI slave takes it.
+  // The other word is loaded by every read of any source, so neither is reset.
+  logic staging_shown;
+
+  always_ff @(posedge clk) staging_shown <= staging_read;
+
+  assign staging_read_data = staging_shown ? shadow_word : '0;
 
   always_ff @(posedge clk) begin
-    if (reset) other_read_data <= '0;
-    else begin
-      if (reg_clear) other_read_data <= '0;
-      if (reg_read) begin
-        case (reg_address)
-          SLOT_OFFSET: other_read_data <= staged_offset;
-          SET_SLOT: other_read_data <= set_slot;
-          SET_STATUS: other_read_data <= {effective_now, refused, 5'd0, waiting_count};
-          default: other_read_data <= '0;
-        endcase
-      end
+    if (reg_clear) other_read_data <= '0;
+    if (reg_read) begin
+      case (reg_address)
+        SLOT_OFFSET: other_read_data <= staged_offset;
+        SET_SLOT: other_read_data <= set_slot;
+        SET_STATUS: other_read_data <= {effective_now, refused, 5'd0, waiting_count};
+        default: other_read_data <= '0;
+      endcase
     end
   end
 

@@ -72,10 +72,24 @@ module regs_unit
   localparam logic [3:0] IRQ_ENABLE = 4'h7;
   localparam logic [3:0] STROBE_CONTROL = 4'h8;
 
-  logic clk, reset;
+  logic clk;
 
   assign clk = dsp_clk;
-  assign reset = register_reset;
+
+  // The register reset is registered once more here, one copy per group of loads,
+  // so that no copy drives more than about 250 flops.
+  localparam int SPI_COPY = 0;
+  localparam int TIMER_COPY = 1;
+  localparam int SETS_COPY = 2;
+  localparam int XCVR_COPY = 3;
+  localparam int SYSTEM_COPY = 5;
+
+  logic [5:0] reset_copies;
+  logic       reset;
+
+  reset_fanout #(.COPIES(6)) register_fanout (.clk(clk), .reset_in(register_reset), .reset_out(reset_copies));
+
+  assign reset = reset_copies[SYSTEM_COPY];
 
   // SPI slave; the decode below uses next_address, so only the offset bits of
   // bus_address are read
@@ -88,7 +102,7 @@ module regs_unit
 
   regs_spi_slave spi (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_copies[SPI_COPY]),
     .spi_sclk(payload_spi_sclk),
     .spi_mosi(payload_spi_mosi),
     .spi_cs_n(payload_spi_cs_n),
@@ -132,19 +146,11 @@ module regs_unit
   assign next_window = {next_windows[2] | next_windows[3], next_windows[1] | next_windows[3]};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      system_hit <= 1'b0;
-      sets_hit <= 1'b0;
-      xcvr_hit <= '0;
-      window_hit <= '0;
-      window <= '0;
-    end else begin
-      system_hit <= next_system;
-      sets_hit <= next_sets;
-      xcvr_hit <= next_xcvr;
-      window_hit <= next_windows;
-      window <= next_window;
-    end
+    system_hit <= next_system;
+    sets_hit <= next_sets;
+    xcvr_hit <= next_xcvr;
+    window_hit <= next_windows;
+    window <= next_window;
   end
 
   logic xcvr_a_hit, xcvr_b_hit, window_any;
@@ -172,15 +178,13 @@ module regs_unit
   assign system_write = bus_write & system_hit;
 
   // A read's region is kept from its fetch, and its side effect comes with bus_taken
-  // while its address still holds.
+  // while its address still holds. The decode is not reset, because every strobe and
+  // bus_taken follow a write or read that has loaded it.
   region_t    read_region;
   logic [1:0] read_window;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      read_region <= UNUSED;
-      read_window <= '0;
-    end else if (bus_read) begin
+    if (bus_read) begin
       read_region <= region;
       read_window <= window;
     end
@@ -201,7 +205,7 @@ module regs_unit
 
   regs_slot_timer #(.SLOT_CYCLES(SLOT_CYCLES)) timer (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_copies[TIMER_COPY]),
     .slot_strobe(slot_strobe),
     .strobes_needed(strobes_needed),
     .slot_count(slot_count),
@@ -223,7 +227,7 @@ module regs_unit
 
   regs_parameter_sets sets (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_copies[SETS_COPY]),
     .reg_write(bus_write & sets_hit),
     .reg_read(bus_read & sets_hit),
     .reg_address(bus_address[6:0]),
@@ -252,7 +256,7 @@ module regs_unit
   for (genvar x = 0; x < 2; x++) begin : xcvr
     regs_xcvr_spi master (
       .clk(clk),
-      .reset(reset),
+      .reset(reset_copies[XCVR_COPY + x]),
       .reg_write(bus_write & xcvr_hit[x]),
       .reg_read(bus_read & xcvr_hit[x]),
       .reg_address(bus_address[3:0]),
@@ -314,11 +318,11 @@ module regs_unit
   end
 
   // Reads, first stage: each source registers its own word, and zero on a read
-  // of another source.
+  // of another source. Every read loads each word, so they need no reset.
   logic [31:0] system_read_data;
 
   always_ff @(posedge clk) begin
-    if (reset || (bus_read && !system_hit)) system_read_data <= '0;
+    if (bus_read && !system_hit) system_read_data <= '0;
     else if (bus_read) begin
       case (bus_address[3:0])
         ID: system_read_data <= ID_VALUE;
