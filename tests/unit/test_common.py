@@ -141,18 +141,18 @@ def test_handshake_traffic(verilator_builds, request_half, acknowledge_half):
 
 
 # Requester resets last 1 or 2 cycles (shorter than a handshake) or 40 to 150 cycles (longer).
-# Whether the acknowledge seen after the reset is a fresh one is checked separately (FRESH).
+# Every handshake after a requester reset must end on an acknowledge given after that reset (FRESH).
 def test_handshake_requester_resets_slow_requester(verilator_builds):
     for seed in (1, 2):
         output = handshake_run(verilator_builds, f"seed={seed}", "acknowledger_resets=0", "phases=200",
                                f"req_half_ps={CAPTURE}", f"ack_half_ps={DSP}")
-        assert failed_checks(output) <= {"FRESH"}, output[-4000:]
+        assert passed(0, output), output[-4000:]
 
 
 def test_handshake_requester_resets_fast_requester(verilator_builds):
     output = handshake_run(verilator_builds, "seed=2", "acknowledger_resets=0", "phases=200",
                            f"req_half_ps={DSP}", f"ack_half_ps={CAPTURE}")
-    assert failed_checks(output) <= {"FRESH"}, output[-4000:]
+    assert passed(0, output), output[-4000:]
 
 
 def test_handshake_fresh_after_requester_reset(verilator_builds):
@@ -168,7 +168,7 @@ def test_handshake_acknowledger_resets(verilator_builds):
 
 def test_handshake_icarus(icarus_builds):
     output = handshake_run(icarus_builds, "seed=3", "acknowledger_resets=0", "phases=40")
-    assert failed_checks(output) <= {"FRESH"}, output[-4000:]
+    assert passed(0, output), output[-4000:]
 
 
 @pytest.mark.parametrize("half", [CAPTURE, SRAM])
@@ -255,6 +255,9 @@ FAULTS = [
     ("handshake_acknowledge_toggles", "handshake", "handshake_4phase", [
         ("else if (ack_ready) acknowledge <= 1'b1;", "else if (ack_ready) acknowledge <= ~acknowledge;"),
     ], ["phases=6", "acknowledger_resets=0"], ["DUPLICATE"]),
+    ("handshake_acknowledge_kept", "handshake", "handshake_4phase", [
+        ("assign ack_side_reset = ack_reset | requester_in_reset;", "assign ack_side_reset = ack_reset;"),
+    ], ["phases=20", "acknowledger_resets=0"], ["FRESH"]),
     ("handshake_short_run", "handshake", None, [], ["phases=0"], ["COVERAGE"]),
     ("reset_sync_synchronous", "sync", "reset_sync", [
         ("always_ff @(posedge clk or posedge reset_in) begin", "always_ff @(posedge clk) begin"),
@@ -297,7 +300,7 @@ def test_planted_fault_is_caught(name, bench, cell, edits, plusargs, checks):
 
 def test_every_check_has_a_planted_fault():
     """Each check name a bench can report appears in the expectations of some fault."""
-    planted = {check for fault in FAULTS for check in fault[5]} | {"FRESH"}
+    planted = {check for fault in FAULTS for check in fault[5]}
     for bench_file in sorted(BENCH.glob("*_tb.sv")):
         text = bench_file.read_text()
         checks = set(re.findall(r'error\("(\w+)"', text)) | set(re.findall(r'"ERROR (\w+)', text))
