@@ -323,7 +323,7 @@ def run_case(executable, case, directory):
     return expected_slots(timeline, max(timeline) + tail), read_log(directory / "outputs.txt")
 
 
-CI_CASES = ["slots", "rules", "reset"]
+CI_CASES = ["slots", "rules", "reset", "cut_while_idle"]
 
 
 @pytest.mark.parametrize("case", CI_CASES)
@@ -426,6 +426,10 @@ FAULTS = [
                                 "assign take = !queue_empty && (!active || (page_end && !head.close_only));",
                                 "assign take = !queue_empty && (!active || page_end || head.close_only);")],
      "rules", "close"),
+    # In the other cases a close that is due on arrival reads the bundle it already addressed, so only
+    # cut_while_idle finds an early read.
+    ("close_settles_early", [("dsp/pilot_transform.sv", "assign head_settled = head_age == 2'd2;",
+                              "assign head_settled = head_age == 2'd1;")], "cut_while_idle", "close bundle"),
 ]
 
 
