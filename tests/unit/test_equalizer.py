@@ -28,7 +28,7 @@ from dsp_bench import REPO
 UNIT = "equalizer"
 BUILD = dsp_bench.BUILD / UNIT
 CASES = REPO / "tests" / "cases" / "unit" / UNIT
-BENCH_FILES = ["tb/unit/equalizer/equalizer_tb.sv"]
+BENCH_FILES = ["tb/unit/equalizer/equalizer_tb.sv", "tb/assertions/equalizer_buffer_assertions.sv"]
 PATTERNS = ["rtl/loop/*.sv"]
 NOISE_RMS = 48.0
 STATUS = {"ok": 0, "corrected": 1, "uncorrectable": 2, "missing": 3}
@@ -494,6 +494,22 @@ def test_planted_fault_is_caught(name, edits, case, checks):
         if compare(read_records(directory / "run"), expected_records(items, set(restarts))):
             reported.add("RECORDS")
     assert set(checks) <= reported, f"expected {checks}, reported {sorted(reported)}\n" + output[-3000:]
+
+
+@pytest.mark.faults
+def test_buffer_assertion_fires():
+    """The buffer's no-collision assertion stops the bench when the first pass keeps its write enable
+    on between elements with the address parked at row 0, which the second pass reads first."""
+    edits = [("loop/equalizer_track.sv", "assign buffer_write = s5_valid;", "assign buffer_write = 1'b1;"),
+             ("loop/equalizer_track.sv", "assign buffer_address = s5_address;",
+              "assign buffer_address = s5_valid ? s5_address : 10'd0;")]
+    directory = dsp_bench.planted_copy("buffer_written_in_second_pass", UNIT, edits)
+    faulty = dsp_bench.build("equalizer_tb", "equalizer_tb", BENCH_FILES, directory / "verilator", PATTERNS,
+                             root=directory)
+    items = build_scenario(load_case("corners"))
+    returncode, output = run_bench(faulty, items, directory / "run", {}, [], None)
+    assert not dsp_bench.verdict(returncode, output), output[-3000:]
+    assert "Assertion failed" in output and "no_used_read_of_written_row" in output, output[-3000:]
 
 
 def test_every_check_has_a_planted_fault():

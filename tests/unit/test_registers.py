@@ -22,6 +22,7 @@ BUILD = Path(os.environ.get("REGS_BUILD", REPO / "build" / "unit" / "registers")
 VERILATOR = Path("/usr/local/bin/verilator")
 COMMON = ["rtl/common/cetara_pkg.sv", "tb/unit/common/tb_support_pkg.sv", "rtl/common/sync_bits.sv"]
 BENCH = "tb/unit/registers/regs_tb.sv"
+ASSERTIONS = "tb/assertions/regs_parameter_sets_assertions.sv"
 
 SLOT_CYCLES = 61_440
 STROBE_DELAY = 4             # clock edges from an SCLK edge to its register-bus strobe
@@ -99,7 +100,8 @@ def build(directory, rtl=REPO / "rtl"):
         raise RuntimeError(f"{VERILATOR} not found")
     directory.mkdir(parents=True, exist_ok=True)
     sources = [str(rtl / path[4:]) if path.startswith("rtl/") else str(REPO / path) for path in COMMON]
-    sources += sorted(str(path) for path in (rtl / "regs").glob("*.sv")) + [str(REPO / BENCH)]
+    sources += sorted(str(path) for path in (rtl / "regs").glob("*.sv"))
+    sources += [str(REPO / BENCH), str(REPO / ASSERTIONS)]
     jobs = os.environ.get("UNIT_BUILD_JOBS", "2")
     command = [str(VERILATOR), "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", "regs_tb",
                "-Mdir", str(directory), "-o", "sim", "--build-jobs", jobs] + sources

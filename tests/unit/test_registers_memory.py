@@ -55,6 +55,18 @@ def test_no_write_meets_a_read(binary):
         assert "MEMORY_COLLISION" not in log.problems, log.summary()
 
 
+@pytest.mark.faults
+def test_collision_assertion_fires():
+    """The register bench with the parameter sets' no-collision assertions bound in stops on a
+    commit copied into the entry in force."""
+    _, rtl = bench.planted_rtl("assertion_target_in_force", [
+        (bench.SETS_FILE, "          target <= free_entry;", "          target <= history[0];")])
+    faulty = bench.build(bench.BUILD / "faults" / "assertion_target_in_force" / "verilator", rtl)
+    log = bench.run(faulty, bench.commit_script(random.Random(5), 14), "assertion_planted")
+    assert "BENCH" in log.problems, log.summary()
+    assert "Assertion failed" in log.output and "_collision" in log.output, log.output[-3000:]
+
+
 def test_collision_is_reported():
     """The watch reports a commit copied into the entry in force, which the lookups read."""
     _, rtl = bench.planted_rtl("memory_target_in_force", [
