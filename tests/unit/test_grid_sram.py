@@ -4,7 +4,7 @@ import re
 import shutil
 import subprocess
 import sys
-from collections import defaultdict
+from collections import defaultdict, deque
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -28,9 +28,6 @@ BENCH = "tb/unit/sram/grid_sram_tb.sv"
 MASK32 = 0xFFFF_FFFF
 ALL_SYMBOLS = (1 << sram.DATA_SYMBOLS) - 1
 MISSING_ELEMENT = (0, 0, sram.MISSING)
-# the reset windows in which an element or close mark may be lost, ns
-DSP_LOSS_WINDOW = 3000.0
-SRAM_LOSS_WINDOW = 100.0
 DELAY_REGISTER = 1
 DELAY_DOWN, DELAY_LOAD = 2, 4
 
@@ -143,6 +140,8 @@ class Log:
     events: list = field(default_factory=list)
     bus: tuple = ()
     gaps: dict = field(default_factory=dict)
+    longest_write_run: int = -1
+    lost: list = field(default_factory=list)
     problems: dict = field(default_factory=lambda: defaultdict(list))
 
     def kind(self, name):
@@ -173,8 +172,12 @@ def parse(log, text):
             log.bus = tuple(int(v) for v in fields[1:])
         elif kind == "H":
             log.gaps[int(fields[1])] = [int(v) for v in fields[2:]]
-        elif kind == "T":
+        elif kind == "P":
+            log.events.append((kind, float(fields[1]), int(fields[2])))
+        elif kind in ("T", "O"):
             log.events.append((kind, float(fields[1])))
+        elif kind == "U":
+            log.longest_write_run = int(fields[1])
         else:
             raise ValueError(f"log line {number} not understood: {line!r}")
 
@@ -219,19 +222,14 @@ class Request:
 
 
 def scoreboard(log):
-    """Replays takes, closes, flips and resets through cetara.sram.GridSram in time order and
-    compares every returned element. Returns the requests with their expected elements."""
+    """Replays the write FIFO's entries as they leave it, flips, reads and resets through
+    cetara.sram.GridSram in time order and compares every returned element. Returns the
+    requests with their expected elements."""
     model = sram.GridSram(contents=power_up_contents())
-    resets = [(time, name, level) for time, name, level in log.kind("X")]
-    dsp_losses = [time for time, name, level in resets if name == "dsp" and level == 1]
-    sram_losses = [time for time, name, level in resets if name == "sram" and level == 1 and time > 1000.0]
-    at_risk_symbols = set()
-
-    def lost_near(time, losses, window):
-        return any(0.0 <= loss - time <= window for loss in losses)
-
-    events = sorted((event for event in log.events if event[0] in "WCFRX"), key=lambda e: e[1])
+    events = sorted((event for event in log.events if event[0] in "WCPFRX"), key=lambda e: e[1])
     requests, pending = [], {0: [], 1: []}
+    # elements and close marks taken by the ports and not yet out of the write FIFO, in order
+    queued = deque()
 
     def serve(beam):
         while pending[beam] and model.is_closed(pending[beam][0].slot, beam):
@@ -243,14 +241,25 @@ def scoreboard(log):
         kind, time = event[0], event[1]
         if kind == "W":
             _, _, beam, slot, symbol, subcarrier = event
-            if lost_near(time, dsp_losses, DSP_LOSS_WINDOW) or lost_near(time, sram_losses, SRAM_LOSS_WINDOW):
-                at_risk_symbols.add((slot, beam, symbol))
-            model.write(slot, beam, symbol, subcarrier, element_value(slot, beam, symbol, subcarrier))
+            if symbol < sram.DATA_SYMBOLS and subcarrier < sram.SUBCARRIERS:
+                queued.append(event)
+            else:
+                # taken and discarded at the port
+                model.write(slot, beam, symbol, subcarrier, element_value(slot, beam, symbol, subcarrier))
         elif kind == "C":
-            _, _, beam, slot, written = event
-            if lost_near(time, dsp_losses, DSP_LOSS_WINDOW):
-                log.problem("SCENARIO", f"close of slot {slot} beam {beam} too near a dsp reset")
-            model.close(slot, beam, written)
+            queued.append(event)
+        elif kind == "P":
+            if not queued or (queued[0][0] == "C") != bool(event[2]):
+                log.problem("WRITE_ORDER", f"the write FIFO gave out {'a close' if event[2] else 'an element'} "
+                            f"at {time:.0f} ns where {queued[0] if queued else 'nothing'} was next")
+                continue
+            entry = queued.popleft()
+            if entry[0] == "W":
+                _, _, beam, slot, symbol, subcarrier = entry
+                model.write(slot, beam, symbol, subcarrier, element_value(slot, beam, symbol, subcarrier))
+            else:
+                _, _, beam, slot, written = entry
+                model.close(slot, beam, written)
         elif kind == "F":
             _, _, address, mask = event
             model.memory[address] ^= mask
@@ -259,26 +268,30 @@ def scoreboard(log):
             request = Request(beam, time, slot, symbol, first)
             requests.append(request)
             pending[beam].append(request)
-        elif kind == "X" and event[2] == "sram" and event[3] == 1 and time > 1000.0:
-            # the reset answers every request in flight with missing elements
-            for request in requests:
-                request.at_risk = True
-            for beam in (0, 1):
-                for request in pending[beam]:
-                    request.expected = [MISSING_ELEMENT] * 72
-                pending[beam] = []
-            model.reset()
+        elif kind == "X" and event[2] in ("dsp", "sram") and event[3] == 1 and time > 1000.0:
+            # both resets flush the write FIFO
+            log.lost += list(queued)
+            queued.clear()
+            if event[2] == "sram":
+                # the reset answers every request in flight with missing elements
+                for request in requests:
+                    request.at_risk = True
+                for beam in (0, 1):
+                    for request in pending[beam]:
+                        request.expected = [MISSING_ELEMENT] * 72
+                    pending[beam] = []
+                model.reset()
         elif kind == "X" and event[2] == "loop" and event[3] == 1 and time > 1000.0:
             pending = {0: [], 1: []}
         for beam in (0, 1):
             serve(beam)
 
-    compare(log, requests, at_risk_symbols)
+    compare(log, requests)
     check_published_counts(log)
     return requests
 
 
-def compare(log, requests, at_risk_symbols):
+def compare(log, requests):
     """Returns of each beam in order, split at loop resets. An epoch that a loop reset ends may
     stop early; a request in flight at an sram reset may end in missing elements."""
     loop_resets = [time for time, name, level in log.kind("X") if name == "loop" and level == 1 and time > 1000.0]
@@ -312,8 +325,6 @@ def compare(log, requests, at_risk_symbols):
                     continue
                 if value == MISSING_ELEMENT and request.at_risk:
                     abandoned.add(id(request))
-                    continue
-                if value == MISSING_ELEMENT and (request.slot, beam, request.symbol) in at_risk_symbols:
                     continue
                 log.problem("DATA", f"beam {beam} slot {request.slot} d {request.symbol} m {request.first + k}: "
                             f"got {value}, expected {expected}")
@@ -357,6 +368,7 @@ def clean(log):
 # Scenarios
 
 SLOT = 100
+WRITE_BURST_MAX = 512
 
 
 def traffic_scenario(slots=3, first=SLOT, gap=10, stall=(0, 0)):
@@ -386,6 +398,14 @@ def flip_scenario(masks, slot=SLOT, beam=0):
     scenario.loop(beam, "await", 1)
     scenario.loop(beam, "request", slot, 0, 0)
     return scenario
+
+
+def backlog(scenario, beam, first, closes=40):
+    """Close marks of one beam, each more than 32 slots after the one before, so that each sweeps
+    all 32 rows and the write FIFO fills up behind them."""
+    for k in range(closes):
+        scenario.dsp("close", beam, first + 40 * k, "000")
+    return first + 40 * (closes - 1)
 
 
 # Tests
@@ -706,6 +726,143 @@ def test_idle_cycles_as_specified(turnaround_log):
     assert (read_to_write, write_to_read) == (1, 2), turnaround_log.gaps
 
 
+def close_beside_element_scenario():
+    """Close marks offered in the same cycle as an element: of the other beam in the same slot, of
+    the other beam in its next slot, and of the same beam's next slot."""
+    n = SLOT
+    scenario = Scenario()
+    scenario.dsp("write2", n, 0, 0, 576)
+    scenario.dsp("write", 0, n, 1, 0, 576).dsp("write", 1, n, 1, 0, 575)
+    scenario.dsp("close_write", 0, n, "003", 1, n, 1, 575)
+    scenario.dsp("close", 1, n, "003")
+    scenario.dsp("write", 0, n + 1, 0, 0, 575).dsp("write", 1, n + 1, 0, 0, 576)
+    scenario.dsp("close_write", 1, n + 1, "001", 0, n + 1, 0, 575)
+    scenario.dsp("close_write", 0, n + 1, "001", 0, n + 2, 0, 0)
+    scenario.dsp("write", 0, n + 2, 0, 1, 575).dsp("close", 0, n + 2, "001")
+    scenario.loop(0, "await_closed", 0, n + 2)
+    scenario.reads(0, n, symbols=(0, 1)).reads(0, n + 1, symbols=(0,)).reads(0, n + 2, symbols=(0,))
+    scenario.loop(1, "await_closed", 1, n + 1)
+    scenario.reads(1, n, symbols=(0, 1)).reads(1, n + 1, symbols=(0,))
+    return scenario
+
+
+@pytest.fixture(scope="module")
+def close_beside_element_log(binary):
+    return run(binary, close_beside_element_scenario(), "close_beside_element")
+
+
+def offered_together(log):
+    """For each close mark offered with an element, the times at which the two were taken."""
+    pairs = []
+    for (offered,) in log.kind("O"):
+        close = min(t for t, *_ in log.kind("C") if t >= offered)
+        write = min(t for t, *_ in log.kind("W") if t >= offered)
+        pairs.append((close, write))
+    return pairs
+
+
+def test_close_beside_element(close_beside_element_log):
+    """A close mark and an element offered in the same cycle are both taken, one right after the
+    other, and every symbol of both beams reads back good."""
+    log = close_beside_element_log
+    requests = scoreboard(log)
+    clean(log)
+    assert len(requests) == 32 + 24
+    assert returned_statuses(log) == {sram.OK: (32 + 24) * 72}
+    pairs = offered_together(log)
+    assert len(pairs) == 3
+    dsp_period = 1000.0 / 122.88
+    for close, write in pairs:
+        assert abs(close - write) < 1.5 * dsp_period, pairs
+    # the same beam's close must go ahead of its next slot's element
+    assert pairs[2][0] < pairs[2][1], pairs
+
+
+@pytest.mark.xfail(strict=True, reason="the grid SRAM controller section (Writes and written bits) puts a close "
+                   "mark offered in the same cycle as an element first, but the RTL takes an element of the other "
+                   "beam first (close_now waits for it), because the demodulator drops an element it cannot hand "
+                   "over; the specification is the side to change")
+def test_close_goes_first_as_specified(close_beside_element_log):
+    """Each close mark offered in the same cycle as an element is taken before the element."""
+    pairs = offered_together(close_beside_element_log)
+    assert len(pairs) == 3 and all(close < write for close, write in pairs), pairs
+
+
+def test_write_burst_limit(binary):
+    """A read waits behind a backlog of writes. At most one burst of 512 writes (WRITE_BURST_MAX)
+    goes ahead of it, and the backlog makes every burst reach that limit."""
+    n = SLOT
+    scenario = Scenario()
+    scenario.dsp("write", 0, n, 0, 0, 576).dsp("close", 0, n, "001").dsp("await", 1)
+    backlog(scenario, 1, n + 1000)
+    for symbol in range(4):
+        scenario.dsp("write", 0, n + 1, symbol, 0, 576)
+    scenario.dsp("close", 0, n + 1, "00f")
+    scenario.loop(0, "await_closed", 0, n).loop(0, "signal", 1)
+    for _ in range(3):
+        scenario.reads(0, n, symbols=(0,))
+    log = run(binary, scenario, "burst_limit")
+    scoreboard(log)
+    if log.longest_write_run != WRITE_BURST_MAX:
+        log.problem("BURST", f"{log.longest_write_run} writes in a row on the bus while a read waited, "
+                    f"expected bursts of {WRITE_BURST_MAX}")
+    clean(log)
+    assert returned_statuses(log) == {sram.OK: 24 * 72}
+
+
+def test_both_beams_ready_at_once(binary):
+    """Requests of both beams taken in the same cycle are served one after the other, the beam not
+    served last first: beam 1 after a read of beam 0 alone, beam 0 after a read of beam 1 alone."""
+    scenario = Scenario()
+    scenario.slot(SLOT, symbols=(0,))
+    scenario.control("await_closed", 0, SLOT).control("await_closed", 1, SLOT)
+    for flag in (1, 2, 3, 4):
+        scenario.control("wait_ns", 3000).control("signal", flag)
+    scenario.loop(0, "await", 1).loop(0, "request", SLOT, 0, 0)
+    scenario.loop(0, "await", 2).loop(0, "request", SLOT, 0, 72)
+    scenario.loop(0, "await", 4).loop(0, "request", SLOT, 0, 144)
+    scenario.loop(1, "await", 2).loop(1, "request", SLOT, 0, 72)
+    scenario.loop(1, "await", 3).loop(1, "request", SLOT, 0, 0)
+    scenario.loop(1, "await", 4).loop(1, "request", SLOT, 0, 144)
+    log = run(binary, scenario, "both_ready")
+    scoreboard(log)
+    takes = defaultdict(set)
+    for time, beam, *_ in log.kind("R"):
+        takes[time].add(beam)
+    pairs = sorted(time for time, beams in takes.items() if beams == {0, 1})
+    assert len(pairs) == 2, f"requests of both beams were taken together {len(pairs)} times, not twice"
+    for pair, first in zip(pairs, (1, 0)):
+        starts = {beam: min(t for t, b, *_ in log.kind("E") if b == beam and t > pair) for beam in (0, 1)}
+        served = min(starts, key=starts.get)
+        if served != first:
+            log.problem("ORDER", f"beam {served} served first at {pair:.0f} ns, expected beam {first}")
+    clean(log)
+    assert returned_statuses(log) == {sram.OK: 6 * 72}
+
+
+def test_writes_lost_at_dsp_reset(binary):
+    """A dsp reset with the write FIFO full loses exactly the entries still in it. The symbol they
+    belong to reads missing although its close marks it written, and the symbols whose elements
+    had left the FIFO read good."""
+    n = SLOT
+    scenario = Scenario()
+    scenario.dsp("write", 0, n, 0, 0, 576).dsp("write", 0, n, 1, 0, 576).dsp("idle", 200)
+    last = backlog(scenario, 1, n + 1000)
+    scenario.dsp("write", 0, n, 2, 0, 576).dsp("await", 2)
+    scenario.dsp("write", 0, n, 3, 0, 576).dsp("close", 0, n, "00f")
+    scenario.control("await_closed", 1, last).control("dsp_reset", 3).control("wait_ns", 500)
+    scenario.control("signal", 2)
+    scenario.loop(0, "await_closed", 0, n).reads(0, n, symbols=range(4))
+    log = run(binary, scenario, "dsp_reset_backlog")
+    requests = scoreboard(log)
+    clean(log)
+    assert len(log.lost) > 100, log.lost
+    assert all(entry[0] == "W" and entry[2:5] == (0, n, 2) for entry in log.lost), log.lost[:3]
+    got = [status for *_, status in log.kind("E")]
+    assert got == [sram.OK] * 2 * 576 + [sram.MISSING] * 576 + [sram.OK] * 576
+    assert len(requests) == 32
+
+
 def delay_scenario(moves):
     """A written symbol read back after each list of delay register moves."""
     scenario = Scenario()
@@ -739,7 +896,8 @@ def test_capture_delay_setting(binary):
 
 def test_bench_limits(binary):
     """A request of a slot that never closes stays owed and the run times out, an unknown command
-    and a close too near a dsp reset are reported, and a bench that cannot start is BENCH."""
+    is reported, a log whose write FIFO gives out entries that were never taken is WRITE_ORDER,
+    and a bench that cannot start is BENCH."""
     scenario = Scenario().loop(0, "request", SLOT, 0, 0).dsp("no_such_command")
     log = run(binary, scenario, "limits_owed", timeout_us=30, drain_us=5)
     scoreboard(log)
@@ -749,7 +907,11 @@ def test_bench_limits(binary):
     scenario.control("await_closed", 0, SLOT).control("dsp_reset", 3)
     log = run(binary, scenario, "limits_timeout", timeout_us=60)
     scoreboard(log)
-    assert {"TIMEOUT", "SCENARIO"} <= set(log.problems), log.summary()
+    assert "TIMEOUT" in log.problems, log.summary()
+    log.problems.clear()
+    log.events = [event for event in log.events if event[0] != "C"]
+    scoreboard(log)
+    assert "WRITE_ORDER" in log.problems, log.summary()
     log = run(binary, Scenario(), "limits_start", commands="/nonexistent")
     assert "BENCH" in log.problems, log.summary()
 
@@ -781,6 +943,11 @@ FAULTS = [
      [("sram/grid_sram_ctrl.sv", "published[b] <= swept[b];", "published[b] <= swept[b] + 32'd1;")]),
     ("published_back", "CLOSED_COUNT", "traffic",
      [("sram/grid_sram_ctrl.sv", "published[b] <= published[b] + 32'd1;", "published[b] <= published[b] - 32'd1;")]),
+    ("burst_limit_doubled", "BURST", "burst_limit",
+     [("sram/grid_sram_ctrl.sv", "parameter int WRITE_BURST_MAX = 512,", "parameter int WRITE_BURST_MAX = 1024,")]),
+    ("first_ready_beam_zero", "ORDER", "both_ready",
+     [("sram/grid_sram_ctrl.sv", "pick = can_read[~last_beam] ? ~last_beam : last_beam;",
+       "pick = can_read[0] ? 1'b0 : 1'b1;")]),
     ("no_kill", "RETURN_COUNT", "in_flight",
      [("sram/grid_sram_ctrl.sv", "if (sram_reset || flush_start) begin\n      stage_valid <= '0;",
        "if (sram_reset) begin\n      stage_valid <= '0;")]),
@@ -794,6 +961,8 @@ FAULT_RUNS = {
                                                          "fault_turnaround")),
     "age": test_slot_age_and_lap,
     "in_flight": test_reads_in_flight_at_flush,
+    "burst_limit": test_write_burst_limit,
+    "both_ready": test_both_beams_ready_at_once,
 }
 
 
@@ -816,6 +985,6 @@ def test_every_check_has_a_planted_fault():
     test_bench_limits."""
     text = Path(__file__).read_text() + (REPO / BENCH).read_text()
     names = set(re.findall(r'problem\("(\w+)"', text)) | set(re.findall(r'error\("(\w+)"', text))
-    shown = {"COMMAND", "RETURN_OWED", "UNSERVED", "RETURN_COUNT", "TIMEOUT", "SCENARIO", "BENCH"}
+    shown = {"COMMAND", "RETURN_OWED", "UNSERVED", "RETURN_COUNT", "TIMEOUT", "WRITE_ORDER", "BENCH"}
     covered = {fault[1] for fault in FAULTS} | shown
     assert names and names <= covered, f"no planted fault shows {sorted(names - covered)}"

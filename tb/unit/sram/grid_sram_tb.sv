@@ -246,6 +246,37 @@ module grid_sram_tb;
           end while (!taken);
           close_valid = 1'b0;
         end
+        // a close mark and an element offered in the same cycle, each held until taken
+        "close_write": begin
+          bit close_taken, write_taken;
+          int closing_beam, closing_slot, element_slot;
+          logic [27:0] value;
+          void'($sscanf(line, "%s %d %d %h %d %d %d %d", name, closing_beam, closing_slot, written,
+                        beam, element_slot, symbol, first));
+          value = element_value(element_slot, beam, symbol, first);
+          close_valid = 1'b1;
+          close_beam = 1'(closing_beam);
+          close_slot = closing_slot;
+          close_written = 11'(written);
+          write_valid = 1'b1;
+          write_beam = 1'(beam);
+          write_slot = element_slot;
+          write_symbol = 4'(symbol);
+          write_subcarrier = 10'(first);
+          write_i = value[13:0];
+          write_q = value[27:14];
+          $fdisplay(log_file, "O %s", stamp());
+          close_taken = 1'b0;
+          write_taken = 1'b0;
+          while (!close_taken || !write_taken) begin
+            @(posedge dsp_clk);
+            if (close_valid && close_ready) close_taken = 1'b1;
+            if (write_valid && write_ready) write_taken = 1'b1;
+            #(DRIVE);
+            if (close_taken) close_valid = 1'b0;
+            if (write_taken) write_valid = 1'b0;
+          end
+        end
         "gap": void'($sscanf(line, "%s %d", name, write_gap_percent));
         default: error("COMMAND", {"dsp: ", line});
       endcase
@@ -357,6 +388,13 @@ module grid_sram_tb;
       $fdisplay(log_file, "C %s %0d %0d %03h", stamp(), close_beam, close_slot, close_written);
   end
 
+  // Entries that leave the write FIFO. A dsp or sram reset loses every entry
+  // still in it, and the test replays exactly the others.
+  always @(posedge sram_clk)
+    if (dut.controller.write_head_fifo_valid && dut.controller.write_head_fifo_ready)
+      $fdisplay(log_file, "P %s %0d", stamp(),
+                dut.controller.write_head_fifo_data[$bits(dut.controller.write_head_fifo_data) - 1]);
+
   logic [1:0][31:0] count_shown;
   logic [1:0]       count_known = '0;
   logic [1:0]       request_ready_previous;
@@ -428,6 +466,8 @@ module grid_sram_tb;
   int gap_minimum[2] = '{1000, 1000};
   int gap_histogram[2][8];
   int bus_reads = 0, bus_writes = 0;
+  // writes between two reads
+  int write_run = 0, longest_write_run = 0;
 
   always @(posedge sram_clock) begin
     int direction;
@@ -435,8 +475,14 @@ module grid_sram_tb;
     if (direction == 0) begin
       idle_run++;
     end else begin
-      if (direction == 1) bus_reads++;
-      else bus_writes++;
+      if (direction == 1) begin
+        bus_reads++;
+        if (write_run > longest_write_run) longest_write_run = write_run;
+        write_run = 0;
+      end else begin
+        bus_writes++;
+        if (bus_reads != 0) write_run++;
+      end
       // index 0 is read to write, 1 write to read
       if (last_direction != 0 && direction != last_direction) begin
         if (idle_run < gap_minimum[last_direction - 1]) gap_minimum[last_direction - 1] = idle_run;
@@ -514,6 +560,7 @@ module grid_sram_tb;
       $fdisplay(log_file, "H %0d %0d %0d %0d %0d %0d %0d %0d %0d", k, gap_histogram[k][0], gap_histogram[k][1],
                 gap_histogram[k][2], gap_histogram[k][3], gap_histogram[k][4], gap_histogram[k][5],
                 gap_histogram[k][6], gap_histogram[k][7]);
+    $fdisplay(log_file, "U %0d", longest_write_run);
     $fdisplay(log_file, "T %s %0d %0d", stamp(), returned[0], returned[1]);
     $fclose(log_file);
     verdict();
