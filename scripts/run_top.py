@@ -52,7 +52,8 @@ def rtl_sources():
 
 def sources():
     return (rtl_sources() + [REPO / "tb" / "sim_models" / name for name in SIM_MODELS]
-            + [REPO / "tb" / "top" / name for name in TB_SOURCES])
+            + [REPO / "tb" / "top" / name for name in TB_SOURCES]
+            + sorted((REPO / "tb" / "assertions").glob("*.sv")))
 
 
 def build(jobs=2, force=False):

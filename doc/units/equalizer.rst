@@ -625,7 +625,10 @@ scale job takes two cycles more for the ``EXP`` read.
   header byte is an AND-OR of the fields and needs no decoder of the index.
 - The buffer memory is marked ``no_rw_check``. The second pass reads only
   after the first pass has written its last entry, so yosys no longer builds
-  a bypass for a read of the entry being written.
+  a bypass for a read of the entry being written. An assertion bound into
+  every beam (``tb/assertions/equalizer_buffer_assertions.sv``) checks in the
+  unit and top-level testbenches that no read the second pass uses meets a
+  write of its row.
 - In the engine, ``EXP`` is read from a block RAM, and the range tests of
   the delay report, the SNR index, the fraction index and the LLR shift are
   sign and bit tests on one difference rather than comparators of their own.

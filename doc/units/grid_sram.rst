@@ -625,18 +625,25 @@ The unit testbench (``tb/unit/sram/grid_sram_tb.sv``, run by ``make
 unit-sram`` in CI) wraps ``grid_sram_side``, so that the bus, ``OE_N`` and
 the capture delay taps are seen at the pins, and uses the top-level SRAM
 model. Its clocks run at their real rates with phase offsets. The bench logs
-every write, close, request, return, reset and planted flip, and the test
-replays them through ``cetara.sram.GridSram`` and compares every element.
-It covers whole slots from both beams, a single flip in each of the 36 bits
-on both laps and 72 double flips, reader back-pressure, the age and lap
-rules, the close rules, loop, sram and dsp resets while the other domains
-run, bus turnaround and the capture delay. ``make unit-sram-faults`` plants
-eleven faults, and each one is caught by its own check.
+every write, close, request, return, reset and planted flip, and every entry
+as it leaves the write FIFO. The test replays the entries through
+``cetara.sram.GridSram`` in that order, drops those still in the write FIFO
+at a dsp or sram reset, and compares every element. It covers whole slots
+from both beams, a single flip in each of the 36 bits on both laps and 72
+double flips, reader back-pressure, the age and lap rules, the close rules,
+close marks offered in the same cycle as an element, a read waiting behind a
+write backlog, requests of both beams taken in the same cycle, loop, sram and
+dsp resets while the other domains run (one dsp reset with the write FIFO
+full), bus turnaround and the capture delay. ``make unit-sram-faults`` plants
+thirteen faults, and each one is caught by its own check.
 
-The bench shows one disagreement with this document. After a write burst the
+The bench shows two disagreements with this document. After a write burst the
 bus stays idle for three cycles before a read, not two, because the burst
-spends a cycle seeing its FIFO empty before the decision cycle.
-``test_idle_cycles_as_specified`` is a strict expected failure.
+spends a cycle seeing its FIFO empty before the decision cycle. A close mark
+offered in the same cycle as an element of the other beam is taken a cycle
+after the element, not before it, because the demodulator drops an element
+that it cannot hand over. ``test_idle_cycles_as_specified`` and
+``test_close_goes_first_as_specified`` are strict expected failures.
 
 Resources and timing
 --------------------

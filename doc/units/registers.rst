@@ -702,6 +702,13 @@ parameter-set, boundary-race and register-reset scenarios, and it shows the
 check failing on a copy of the RTL that copies each commit into the entry in
 force.
 
+The same rules are assertions in
+``tb/assertions/regs_parameter_sets_assertions.sv``, which is bound into every
+``regs_parameter_sets`` of the register bench and of the top-level testbench.
+A failed assertion stops the simulation. The planted commit into the entry in
+force stops the register bench on a slot word
+(``test_collision_assertion_fires``).
+
 In the last run all 25 register tests and both memory-port tests passed, and
 all 51 planted faults were reported (``pytest -m faults`` split over three
 processes).
