@@ -136,7 +136,7 @@ has its own reset, asserted asynchronously by any of its sources and released
 through the common reset synchronizer (``reset_sync``, three flops) clocked by
 the domain's own clock, so the release is always synchronous to that clock. A
 synchronizer can only release while its clock runs, so a domain whose clock has
-stopped stays in reset.
+stopped cannot leave reset.
 
 The PLL lock outputs are filtered before use. A counter in ``dsp_clk`` (and one
 in ``eth_tx_clk``) must see lock for 1,024 consecutive cycles before the lock
@@ -188,6 +188,68 @@ is taken as good, and any drop of lock clears it at once.
      - 7
      - MAC receive and its counters
 
+Reset tree
+~~~~~~~~~~
+
+A synchronized reset is not used directly. ``cetara_top`` registers each one
+once per instance it feeds (stage 1), and every unit registers the copy it
+receives once more at its own boundary (stage 2) before handing registered
+copies to its submodules, one per submodule or group of state. Both stages use
+``reset_fanout``. A unit chooses the number of its copies so that none drives
+more than about 250 flip-flops, and a submodule uses the copy it is given
+without registering it again. The glue logic of ``receiver_side`` and
+``grid_sram_side`` counts as a unit, and so does the top's own logic, which
+takes its second stage from a ``reset_fanout`` of its own. The largest domain,
+``dsp_reset`` with about 8,300 loads, thus ends in some forty short nets
+instead of one net across the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Stage 1 copies in ``cetara_top``
+   * - ``register_reset``
+     - ``registers``, ``side_a``, ``side_b`` (frequency monitors), ``ethernet``
+       (its ``dsp_clk`` side), top logic
+   * - ``dsp_reset``
+     - ``side_a``, ``side_b``
+   * - ``loop_reset``
+     - ``side_a``, ``side_b``, ``ethernet``
+   * - ``sram_a_reset``, ``sram_b_reset``
+     - ``side_a``, ``side_b``
+   * - ``eth_tx_reset``, ``eth_rx_reset``
+     - ``ethernet``
+
+Synthesis would merge the copies back into one flip-flop, because they are
+identical. The flow therefore marks every flip-flop under a ``reset_copy``
+scope as keep, and the flow report fails unless the synthesized netlist holds
+exactly as many of them as the RTL asks for (Implementation flow, Resets). No
+other signal may be named ``reset_copy``.
+
+Every load of a domain leaves reset in the same cycle, on the fifth edge of
+its clock after the sources of the reset clear: three edges in the
+synchronizer and two in the tree. Assertion also reaches the loads two edges
+after the synchronizer. A domain whose clock stops is therefore not reset
+while the clock is stopped, and runs for two edges after the clock returns
+before the reset arrives. The common crossing cells take their copy on an
+asynchronous reset pin, but from the same tree, so they see the same edges as
+the rest of their domain.
+
+What is reset
+~~~~~~~~~~~~~
+
+Control state keeps a synchronous reset: valid flags, state machines,
+pointers, counters, and any flag that reaches a status register or decides
+what is emitted. Datapath and pipeline registers, delay lines, sample and
+accumulator registers and memory ports are not reset. After a domain reset
+they hold whatever they held, and no output is marked valid until new data
+has passed through them. A register that can be read after reset before it
+is written keeps its reset. Each unit document names the registers of its
+unit that are not reset and says why that is safe.
+
+Soft resets
+~~~~~~~~~~~
+
 The register block is never reset by its own soft-reset bits, so the payload
 computer can always clear them again. A soft-reset bit is a register output in
 ``dsp_clk`` and reaches the other domains as a level on the asynchronous input
@@ -198,14 +260,17 @@ After power-up the domains come out of reset in this order:
 
 1. Configuration ends with every reset asserted, because no lock is good yet.
 2. The core PLL locks and, 1,024 ``dsp_clk`` cycles later, its lock is good.
-   ``register_reset`` releases first, so the SPI port and the slot timer run.
+   ``register_reset`` releases first, so the SPI port and the slot timer run
+   five ``dsp_clk`` cycles later.
 3. With the soft-reset bits clear, ``dsp_reset``, ``loop_reset`` and both SRAM
-   resets release three cycles of their own clocks later.
+   resets release in the same cycle as ``register_reset``, and their loads
+   leave reset five cycles of their own clocks after the lock is good.
 4. Each capture reset releases once its transceiver clock runs and the
    frequency monitor in ``dsp_clk`` accepts it. Training then runs, and the side
    reports lock only after a clean check at the chosen taps.
-5. The Ethernet PLL locks on its own, and ``eth_tx_reset`` releases 1,024
-   ``eth_tx_clk`` cycles later. ``eth_rx_reset`` releases when RXC runs.
+5. The Ethernet PLL locks on its own, and the loads of ``eth_tx_reset`` leave
+   reset 1,029 ``eth_tx_clk`` cycles later. ``eth_rx_reset`` releases when
+   RXC runs.
 
 Steps 3 to 5 may happen in any order between domains. A capture domain that
 loses its clock or frame lock resets only itself and its FIFO, as the

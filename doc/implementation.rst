@@ -184,25 +184,35 @@ Resets
 The domain resets assert asynchronously and release through a three-stage
 synchronizer in their own clock, and every flip-flop takes them as a
 synchronous set or reset. ``dsp_reset`` reaches about 8,300 flip-flops on
-both halves of the die. Routed through the fabric it is a single data path of
-``dsp_clk`` from one flip-flop to the far corners of the device, and it fills
-the local routing everywhere (``runs/pnr-placer/record.md``). We therefore
-pass it through a ``DCCA`` onto a primary clock line, whose LSR multiplexer
-every slice has.
+both halves of the die. Routed as one net from the synchronizer, it was a
+single data path of ``dsp_clk`` to the far corners of the device and filled
+the local routing everywhere (``runs/pnr-placer/record.md``). Each reset is
+now registered twice on its way to the loads, once in ``cetara_top`` and
+once at the boundary of every unit, and no copy drives more than about 250
+flip-flops (Clock and reset plan, Reset tree). Each copy is then a short net
+that the placer can keep next to its loads, and the path from the
+synchronizer is timed in two register stages like any other ``dsp_clk``
+path.
 
-nextpnr gives a buffer whose loads include fabric pins one of the eight
-primary lines that reach the fabric (0 to 7), and the seven clocks take the
-lowest free lines in the order in which it meets the buffers. A second such
-buffer therefore finds no line, and nextpnr then marks its net global, leaves
-it unrouted and still finishes normally. A run with six reset buffers did
-exactly that to five of them, so only ``dsp_reset`` has one, and the flow
-report fails a routed netlist with any global net left without routing.
+Synthesis sees the copies as identical flip-flops and ``opt_merge`` would fold
+them back into one. ``KEEP_RESET_COPIES`` in ``mk/flow.mk`` (also used by
+``mk/ooc.mk``) therefore sets ``keep`` on every flip-flop that drives a wire
+under a ``reset_copy`` scope, right after ``proc``. The synthesis target lists
+those wires before ``synth_ecp5`` (``reset_copies.txt``) and the
+``TRELLIS_FF`` cells that still carry ``keep`` under that name afterwards
+(``reset_copies_kept.txt``). The report fails unless the two counts agree,
+which also catches a copy that is left without loads, because synthesis
+removes it despite ``keep``. Without ``KEEP_RESET_COPIES`` the check fails.
 
-nextpnr takes the delay of the primary line as zero, as it does for the
-clocks themselves. The release is timed from the synchronizer to the buffer.
-Beyond it the reset passes a DCC, the spine and the tile buffers as
-``dsp_clk`` does, so the two insertion delays are close, but that part is
-not timed.
+Earlier runs passed ``dsp_reset`` through a ``DCCA`` onto a primary clock
+line. The tree makes that unnecessary, and the buffer is gone, so the seven
+clocks are the only nets on the global network. nextpnr gives a buffer whose
+loads include fabric pins one of the eight primary lines that reach the
+fabric (0 to 7), in the order in which it meets the buffers. A further such
+buffer finds no line, and nextpnr then marks its net global, leaves it
+unrouted and still finishes normally, so the flow report fails a routed
+netlist whose ``DCCA`` count differs from the number of nets routed on a
+primary line.
 
 Reading the reports
 -------------------

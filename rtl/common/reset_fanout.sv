@@ -10,7 +10,11 @@ module reset_fanout #(
   // The flow marks every flop named reset_copy as keep, because synthesis
   // would otherwise merge the copies back into one net across the die.
   for (genvar copy = 0; copy < COPIES; copy++) begin : reset_copy
+    // The common cells take the copy asynchronously and the units synchronously.
+    /* verilator lint_off SYNCASYNCNET */
     logic held;
+    /* verilator lint_on SYNCASYNCNET */
+
     always_ff @(posedge clk) held <= reset_in;
     assign reset_out[copy] = held;
   end

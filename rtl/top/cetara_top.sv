@@ -42,28 +42,49 @@ module cetara_top
   // Resets assert asynchronously and release through a synchronizer in their own
   // domain. The register block sees only the PLL lock, so the payload computer
   // can always reach it, and each soft-reset bit holds one domain alone.
-  // dsp_reset reaches about 8,300 flip-flops on both halves of the die, so it
-  // leaves its synchronizer through a DCCA onto a primary clock line. The other
-  // resets stay in the fabric, because nextpnr gives only eight lines to nets
-  // with fabric loads and the seven clocks take seven of them (Implementation
-  // flow, Resets).
   logic [7:0] soft_reset;
-  logic       register_reset, dsp_reset, loop_reset, eth_tx_reset, eth_rx_reset;
-  logic [1:0] capture_reset, sram_reset;
-  logic       dsp_reset_local;
+  logic       register_reset_root, dsp_reset_root, loop_reset_root, eth_tx_reset_root, eth_rx_reset_root;
+  logic [1:0] sram_reset_root;
+  logic [1:0] capture_reset;
 
-  reset_sync register_reset_sync (.clk(dsp_clk), .reset_in(!core_good), .reset_out(register_reset));
-  reset_sync dsp_reset_sync (.clk(dsp_clk), .reset_in(!core_good || soft_reset[2]), .reset_out(dsp_reset_local));
-  reset_sync loop_reset_sync (.clk(loop_clk), .reset_in(!core_good || soft_reset[3]), .reset_out(loop_reset));
-  reset_sync sram_a_reset_sync (.clk(sram_clk), .reset_in(!core_good || soft_reset[4]), .reset_out(sram_reset[0]));
-  reset_sync sram_b_reset_sync (.clk(sram_clk), .reset_in(!core_good || soft_reset[5]), .reset_out(sram_reset[1]));
-  reset_sync eth_tx_reset_sync (.clk(eth_tx_clk), .reset_in(!eth_good || soft_reset[6]), .reset_out(eth_tx_reset));
-  reset_sync eth_rx_reset_sync (.clk(eth_rx_clock), .reset_in(!eth_good || soft_reset[7]), .reset_out(eth_rx_reset));
-
-  DCCA dsp_reset_buffer (.CLKI(dsp_reset_local), .CE(1'b1), .CLKO(dsp_reset));
+  reset_sync register_reset_sync (.clk(dsp_clk), .reset_in(!core_good), .reset_out(register_reset_root));
+  reset_sync dsp_reset_sync (.clk(dsp_clk), .reset_in(!core_good || soft_reset[2]), .reset_out(dsp_reset_root));
+  reset_sync loop_reset_sync (.clk(loop_clk), .reset_in(!core_good || soft_reset[3]), .reset_out(loop_reset_root));
+  reset_sync sram_a_reset_sync (.clk(sram_clk), .reset_in(!core_good || soft_reset[4]), .reset_out(sram_reset_root[0]));
+  reset_sync sram_b_reset_sync (.clk(sram_clk), .reset_in(!core_good || soft_reset[5]), .reset_out(sram_reset_root[1]));
+  reset_sync eth_tx_reset_sync (.clk(eth_tx_clk), .reset_in(!eth_good || soft_reset[6]), .reset_out(eth_tx_reset_root));
+  reset_sync eth_rx_reset_sync (.clk(eth_rx_clock), .reset_in(!eth_good || soft_reset[7]), .reset_out(eth_rx_reset_root));
 
   assign capture_reset[0] = !core_good || soft_reset[0];
   assign capture_reset[1] = !core_good || soft_reset[1];
+
+  // Each synchronized reset is registered once per instance here, and every unit
+  // registers its copy once more, so all loads of a domain release in the same
+  // cycle and no single net spans the die (Clock and reset plan, Resets).
+  logic [4:0] register_reset;
+  logic [1:0] dsp_reset;
+  logic [2:0] loop_reset;
+  logic [1:0] sram_reset;
+  logic       eth_tx_reset, eth_rx_reset;
+
+  // copies: registers, side A, side B, Ethernet, top
+  reset_fanout #(.COPIES(5)) register_reset_fanout (.clk(dsp_clk), .reset_in(register_reset_root), .reset_out(register_reset));
+
+  // copies: side A, side B
+  reset_fanout #(.COPIES(2)) dsp_reset_fanout (.clk(dsp_clk), .reset_in(dsp_reset_root), .reset_out(dsp_reset));
+
+  // copies: side A, side B, Ethernet
+  reset_fanout #(.COPIES(3)) loop_reset_fanout (.clk(loop_clk), .reset_in(loop_reset_root), .reset_out(loop_reset));
+
+  reset_fanout sram_a_reset_fanout (.clk(sram_clk), .reset_in(sram_reset_root[0]), .reset_out(sram_reset[0]));
+  reset_fanout sram_b_reset_fanout (.clk(sram_clk), .reset_in(sram_reset_root[1]), .reset_out(sram_reset[1]));
+  reset_fanout eth_tx_reset_fanout (.clk(eth_tx_clk), .reset_in(eth_tx_reset_root), .reset_out(eth_tx_reset));
+  reset_fanout eth_rx_reset_fanout (.clk(eth_rx_clock), .reset_in(eth_rx_reset_root), .reset_out(eth_rx_reset));
+
+  // The top's own register logic takes the second stage like any unit.
+  logic top_register_reset;
+
+  reset_fanout top_reset_fanout (.clk(dsp_clk), .reset_in(register_reset[4]), .reset_out(top_register_reset));
 
   // register block, slot timer and parameter sets
   logic [31:0]         slot_count;
@@ -90,7 +111,7 @@ module cetara_top
 
   regs_unit registers (
     .dsp_clk(dsp_clk),
-    .register_reset(register_reset),
+    .register_reset(register_reset[0]),
     .payload_spi_sclk(payload_spi_sclk),
     .payload_spi_mosi(payload_spi_mosi),
     .payload_spi_cs_n(payload_spi_cs_n),
@@ -135,8 +156,8 @@ module cetara_top
   assign xcvr_b_spi_mosi = xcvr_spi_mosi[1];
   assign xcvr_b_spi_cs_n = xcvr_spi_cs_n[1];
   assign xcvr_spi_miso = {xcvr_b_spi_miso, xcvr_a_spi_miso};
-  assign xcvr_a_reset_n = !register_reset;
-  assign xcvr_b_reset_n = !register_reset;
+  assign xcvr_a_reset_n = !top_register_reset;
+  assign xcvr_b_reset_n = !top_register_reset;
 
   // The grid SRAM window holds side A in its lower half and side B in its upper
   logic [1:0]        sram_reg_write, sram_reg_read;
@@ -149,7 +170,7 @@ module cetara_top
   assign sram_reg_read[1] = unit_read[2] && unit_address[5];
 
   always_ff @(posedge dsp_clk) begin
-    if (register_reset) sram_read_side <= 1'b0;
+    if (top_register_reset) sram_read_side <= 1'b0;
     else if (unit_read[2]) sram_read_side <= unit_address[5];
   end
 
@@ -165,9 +186,9 @@ module cetara_top
     .loop_clk(loop_clk),
     .sram_clk(sram_clk),
     .capture_reset(capture_reset[0]),
-    .monitor_reset(register_reset),
-    .dsp_reset(dsp_reset),
-    .loop_reset(loop_reset),
+    .monitor_reset(register_reset[1]),
+    .dsp_reset(dsp_reset[0]),
+    .loop_reset(loop_reset[0]),
     .sram_reset(sram_reset[0]),
     .xcvr_clock(xcvr_a_clock_p),
     .xcvr_frame(xcvr_a_frame_p),
@@ -215,9 +236,9 @@ module cetara_top
     .loop_clk(loop_clk),
     .sram_clk(sram_clk),
     .capture_reset(capture_reset[1]),
-    .monitor_reset(register_reset),
-    .dsp_reset(dsp_reset),
-    .loop_reset(loop_reset),
+    .monitor_reset(register_reset[2]),
+    .dsp_reset(dsp_reset[1]),
+    .loop_reset(loop_reset[1]),
     .sram_reset(sram_reset[1]),
     .xcvr_clock(xcvr_b_clock_p),
     .xcvr_frame(xcvr_b_frame_p),
@@ -263,9 +284,9 @@ module cetara_top
   // framer, MAC and management
   eth_unit ethernet (
     .dsp_clk(dsp_clk),
-    .dsp_reset(register_reset),
+    .dsp_reset(register_reset[3]),
     .loop_clk(loop_clk),
-    .loop_reset(loop_reset),
+    .loop_reset(loop_reset[2]),
     .eth_tx_clk(eth_tx_clk),
     .eth_tx_clk90(eth_tx_clk),
     .eth_tx_reset(eth_tx_reset),
