@@ -36,7 +36,7 @@ Targets
      - outside CI
    * - ``pnr-seeds``
      - ``pnr`` on seeds 1 to 4 side by side, one core each, into ``seed<n>``
-     - the same files per seed, and ``summary.txt`` of each
+     - the same files per seed, ``summary.txt`` of each, and ``seeds.txt``
      - outside CI
    * - ``flow-report``
      - ``scripts/flow_report.py`` on the committed seed
@@ -47,9 +47,9 @@ Targets
      - ``build/ooc/<unit>``, ``build/ooc/summary.txt``
      - outside CI
    * - ``flow-report-test``
-     - the tests of the report and picture scripts (``tests/flow``)
+     - the tests of the report, crossing and picture scripts (``tests/flow``)
      - none
-     - not yet in CI
+     - CI, as part of ``make pytest``
 
 The synthesized netlist is a file target, so ``pack`` and ``pnr`` rerun
 synthesis only when an RTL file has changed (``make pack -o
@@ -176,7 +176,14 @@ below covers what we look at in them.
 
 ``pnr-seeds`` implements the release rule. It runs seeds 1 to 4 side by side
 and fails unless the committed seed and at least one other pass every check
-of the report. All four summaries are kept.
+of the report. All four summaries are kept, and ``seeds.txt`` sets their
+figures side by side: the Fmax of every clock, the hold violations and the
+bounds on failing endpoints of each seed.
+
+Both targets ask nextpnr for ``--detailed-timing-report``, which adds the
+routed delay of every net to each of its loads to ``report.json``. The flow
+report counts the net endpoints between clocks from it, and the crossing
+check reads it.
 
 Resets
 ------
@@ -218,7 +225,7 @@ Reading the reports
 -------------------
 
 ``scripts/flow_report.py`` takes the yosys ``stat`` listing, the nextpnr log
-and, after routing, the nextpnr JSON report. It prints four tables and ends
+and, after routing, the nextpnr JSON report. It prints its tables and ends
 with ``All checks passed.`` or one ``FAIL:`` line per problem, and its exit
 status is non-zero on any failure.
 
@@ -243,21 +250,39 @@ Clocks
    below the target. The Fmax in the JSON report must agree with the log, or
    the two files come from different runs.
 
+Failing endpoints
+   nextpnr prints only the worst path of each clock and clock pair, and its
+   JSON report holds no list of failing paths. The last slack histogram of
+   the log counts endpoints by setup slack, one star for a fixed number of
+   them and a plus for fewer. The report adds up the bins below zero into a
+   lower and an upper bound on the endpoints with negative slack, so a clock
+   that misses by one path can be told from one that misses by hundreds.
+
 Hold
-   nextpnr 0.11 checks hold on every register-to-register path within a clock
-   after routing and prints ``N Hold/min time violations`` only when N is not
-   zero. The report therefore counts the absence of that line as zero, but
-   only in a log that reached ``Routing complete`` and ``Program finished
-   normally``. nextpnr takes the global clock network as ideal, so this is a
-   check of the data paths only (the clock insertion is budgeted in the
-   timing budgets).
+   nextpnr 0.11 checks hold on every register-to-register path after routing
+   and prints ``N Hold/min time violations`` only when N is not zero, followed
+   by at most ten of the paths, each headed by its clock or clock pair. It
+   gives no hold slack otherwise, neither in the log nor in the JSON report.
+   The report therefore counts the absence of that line as zero, but only in
+   a log that reached ``Routing complete`` and ``Program finished
+   normally``, and it lists the shown paths by clock pair. nextpnr takes the
+   global clock network as ideal, so this is a check of the data paths only
+   (the clock insertion is budgeted in the timing budgets).
 
 Longest paths
-   The worst path of every clock from the JSON report: its delay split into
-   logic and routing, the number of logic levels and its end cells. Paths
-   between clocks are listed with the ``Max delay`` lines of the log. nextpnr
-   does not constrain them, and they are listed for the bounds of the clock
-   crossings.
+   The worst path of every clock and of every clock pair from the JSON
+   report: its delay split into logic and routing, the slack against the
+   constraint where both ends share a clock, the number of logic levels and
+   its end cells. Paths between clocks are listed again with the ``Max
+   delay`` lines of the log and, given a report written with
+   ``--detailed-timing-report``, the number of net endpoints that cross
+   between the two clocks. nextpnr does not constrain these paths, and
+   ``scripts/crossings.py`` checks them against the clock crossings (Clock and
+   reset plan, Clock crossings).
+
+Reset copies
+   The number of ``reset_copy`` flip-flops before synthesis and the number
+   kept after it (Resets, above). The two must agree.
 
 The summary also lists nextpnr's distinct warnings and, given a packed or
 routed netlist, the LUT positions, flip-flops, EBR and multipliers of each

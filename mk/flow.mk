@@ -17,6 +17,9 @@ SYNTH_OPTIONS ?= -nowidelut -cmp2softlogic
 # otherwise fold the copies back into one die-wide net
 KEEP_RESET_COPIES := setattr -set keep 1 w:*reset_copy* %ci1:+\$$dff[Q] c:* %i
 
+# The reset_copy flops before synthesis and those kept after it, which the report compares
+RESET_COPY_LISTS = --reset-copies $(FLOW_BUILD)/reset_copies.txt $(FLOW_BUILD)/reset_copies_kept.txt
+
 synth: $(FLOW_BUILD)/cetara.json
 
 $(FLOW_BUILD)/cetara.json: $(RTL) $(wildcard rtl/*/*.svh) tb/sim_models/DP16KD.sv mk/flow.mk
@@ -24,8 +27,10 @@ $(FLOW_BUILD)/cetara.json: $(RTL) $(wildcard rtl/*/*.svh) tb/sim_models/DP16KD.s
 	yosys -q -l $(FLOW_BUILD)/synth.log -p "read_slang -v $(FLOW_CELLS) -v tb/sim_models/DP16KD.sv -Irtl/top \
 	  $(RTL) --top $(TOP); \
 	  proc; $(KEEP_RESET_COPIES); \
+	  tee -q -o $(FLOW_BUILD)/reset_copies.txt select -list w:*reset_copy*; \
 	  synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -json $(FLOW_BUILD)/cetara.tmp.json; \
-	  tee -q -o $(FLOW_BUILD)/cetara.stat stat"
+	  tee -q -o $(FLOW_BUILD)/cetara.stat stat; \
+	  tee -q -o $(FLOW_BUILD)/reset_copies_kept.txt select -list t:TRELLIS_FF c:*reset_copy* %i a:keep %i"
 	mv $(FLOW_BUILD)/cetara.tmp.json $@
 
 # Pack with the pin constraints; nextpnr stops on any port without a LOCATE
@@ -33,7 +38,8 @@ pack: $(FLOW_BUILD)/cetara.json
 	$(NEXTPNR) --lpf $(FLOW_LPF) --json $< --pack-only --write $(FLOW_BUILD)/packed.json \
 	  -q -l $(FLOW_BUILD)/pack.log
 	$(PYTHON) scripts/flow_report.py --stage pack --top $(TOP) --stat $(FLOW_BUILD)/cetara.stat \
-	  --log $(FLOW_BUILD)/pack.log --netlist $(FLOW_BUILD)/packed.json --summary $(FLOW_BUILD)/pack.txt
+	  --log $(FLOW_BUILD)/pack.log --netlist $(FLOW_BUILD)/packed.json $(RESET_COPY_LISTS) \
+	  --summary $(FLOW_BUILD)/pack.txt
 
 # Place and route
 # SEED is the committed seed. The exit status of nextpnr is kept, so a missed
@@ -50,7 +56,7 @@ PNR_OPTIONS ?= --parallel-refine --threads 3 --placer-heap-cell-placement-timeou
 define place_and_route
 	mkdir -p $(1)
 	$(NEXTPNR) --lpf $(FLOW_LPF) --json $(FLOW_BUILD)/cetara.json --seed $(2) $(PNR_OPTIONS) \
-	  --textcfg $(1)/cetara.config --report $(1)/report.json --write $(1)/routed.json \
+	  --textcfg $(1)/cetara.config --report $(1)/report.json --detailed-timing-report --write $(1)/routed.json \
 	  -q -l $(1)/pnr.log; \
 	  status=$$?; \
 	  $(PYTHON) scripts/placement_png.py $(1)/routed.json $(1)/placement.png --title "cetara_top seed $(2)" \
@@ -73,20 +79,22 @@ pnr-seeds: $(FLOW_BUILD)/cetara.json
 	for seed in $(PNR_SEEDS); do \
 	  if $(PYTHON) scripts/flow_report.py --stage pnr --top $(TOP) --stat $(FLOW_BUILD)/cetara.stat \
 	    --log $(FLOW_BUILD)/seed$$seed/pnr.log --report $(FLOW_BUILD)/seed$$seed/report.json \
-	    --summary $(FLOW_BUILD)/seed$$seed/summary.txt > /dev/null; then \
+	    --summary $(FLOW_BUILD)/seed$$seed/summary.txt --json $(FLOW_BUILD)/seed$$seed/summary.json > /dev/null; then \
 	    echo "seed $$seed: pass"; passed=$$((passed + 1)); \
 	  else \
 	    echo "seed $$seed: FAIL"; grep '^FAIL' $(FLOW_BUILD)/seed$$seed/summary.txt; \
 	    if [ $$seed -eq $(SEED) ]; then committed=0; fi; \
 	  fi; \
 	done; \
+	$(PYTHON) scripts/flow_report.py --stage pnr --build $(FLOW_BUILD) --collect-seeds $(PNR_SEEDS) \
+	  --summary $(FLOW_BUILD)/seeds.txt; \
 	[ $$committed -eq 1 ] && [ $$passed -ge 2 ]
 
 # Reports of the committed seed
 flow-report:
 	$(PYTHON) scripts/flow_report.py --stage pnr --top $(TOP) --stat $(FLOW_BUILD)/cetara.stat \
 	  --log $(FLOW_BUILD)/pnr.log --report $(FLOW_BUILD)/report.json --netlist $(FLOW_BUILD)/routed.json \
-	  --summary $(FLOW_BUILD)/summary.txt
+	  $(RESET_COPY_LISTS) --summary $(FLOW_BUILD)/summary.txt
 
 flow-report-test:
 	$(PYTHON) -m pytest -q tests/flow

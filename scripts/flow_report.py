@@ -102,6 +102,10 @@ FMAX = re.compile(r"^(?:Info|ERROR|Warning): Max frequency for clock\s+'([^']+)'
 HOLD = re.compile(r"^Info: (\d+) Hold/min time violations")
 SUMMARY = re.compile(r"^(\d+) warnings, (\d+) errors?$")
 CROSS_DELAY = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: ([\d.]+) ns$")
+HOLD_PATH = re.compile(r"^(?:Info|ERROR|Warning): Hold/min time violation for (?:clock '([^']+)'|"
+                       r"path '([^']+)' -> '([^']+)'):$")
+HISTOGRAM_LEGEND = re.compile(r"^Info:\s+legend: \* represents (\d+) endpoint\(s\)$")
+HISTOGRAM_BIN = re.compile(r"^Info: \[\s*(-?\d+),\s*(-?\d+)\) \|(\**)(\+?)\s*$")
 
 
 def parse_utilisation(lines, path):
@@ -134,7 +138,7 @@ def parse_log(path, stage):
         raise ReportError(f"{path}: missing")
     lines = Path(path).read_text(errors="replace").splitlines()
     result = {"utilisation": parse_utilisation(lines, path), "errors": [], "fmax": {}, "hold": 0,
-              "cross": [], "warnings": []}
+              "hold_paths": Counter(), "cross": [], "warnings": [], "failing_endpoints": None}
     before = [BEFORE_PACKING.match(line.strip()) for line in lines]
     before = [match for match in before if match]
     if not before:
@@ -169,12 +173,53 @@ def parse_log(path, stage):
         match = CROSS_DELAY.match(line.strip())
         if match:
             result["cross"].append((match.group(1).strip(), match.group(2).strip(), float(match.group(3))))
+        match = HOLD_PATH.match(line.strip())
+        if match:
+            start = match.group(1) or match.group(2)
+            end = match.group(1) or match.group(3)
+            result["hold_paths"][(start, end)] += 1
     if not result["fmax"]:
         raise ReportError(f"{path}: the final timing section has no 'Max frequency' line")
+    if result["hold"] and not result["hold_paths"]:
+        raise ReportError(f"{path}: {result['hold']} hold violations but none of their paths parsed")
+    result["failing_endpoints"] = failing_endpoints(final, path)
     if not any(SUMMARY.match(line.strip()) or line.strip() == "Info: Program finished normally."
                for line in final):
         raise ReportError(f"{path}: the final timing section is cut short")
     return result
+
+
+def failing_endpoints(lines, path):
+    """Bounds on the endpoints with negative setup slack, from the last slack histogram.
+
+    A star stands for a fixed number of endpoints and a trailing plus for fewer than that, so a bin
+    gives a range, and a bin that straddles zero counts only towards the upper bound.
+    """
+    starts = [index for index, line in enumerate(lines) if line.strip() == "Info: Slack histogram:"]
+    if not starts:
+        raise ReportError(f"{path}: the final timing section has no slack histogram")
+    legend = HISTOGRAM_LEGEND.match(lines[starts[-1] + 1].strip()) if starts[-1] + 1 < len(lines) else None
+    if not legend:
+        raise ReportError(f"{path}: the slack histogram has no legend")
+    per_star = int(legend.group(1))
+    low = high = 0
+    for line in lines[starts[-1] + 2:]:
+        text = line.strip()
+        if text.startswith("Info:") and "represents [" in text:
+            continue
+        match = HISTOGRAM_BIN.match(text)
+        if not match:
+            break
+        lower, upper = int(match.group(1)), int(match.group(2))
+        stars, plus = len(match.group(3)), bool(match.group(4))
+        least = stars * per_star + (1 if plus else 0)
+        most = stars * per_star + (per_star - 1 if plus else 0)
+        if upper <= 0:
+            low += least
+            high += most
+        elif lower < 0:
+            high += most
+    return low, high
 
 
 # nextpnr JSON report
@@ -208,7 +253,54 @@ def parse_report(path):
         if "achieved" not in entry or "constraint" not in entry:
             raise ReportError(f"{path}: fmax entry of {net} lacks achieved or constraint")
         fmax[net] = (float(entry["achieved"]), float(entry["constraint"]))
-    return fmax, [path_summary(item) for item in report["critical_paths"]]
+    return fmax, [path_summary(item) for item in report["critical_paths"]], crossing_endpoints(report)
+
+
+def crossing_endpoints(report):
+    """Net endpoints per pair of different clocks, or None without --detailed-timing-report."""
+    if "detailed_net_timings" not in report:
+        return None
+    pairs = Counter()
+    for net in report["detailed_net_timings"]:
+        for endpoint in net["endpoints"]:
+            if net["event"] != endpoint["event"] and "<async>" not in (net["event"], endpoint["event"]):
+                pairs[(net["event"], endpoint["event"])] += 1
+    return pairs
+
+
+# Registered reset copies (reset_fanout)
+
+KEPT_SUFFIX = re.compile(r"_TRELLIS_FF_Q(_\d+)?$")
+
+
+def read_selection(path):
+    """Object names of a yosys 'select -list' listing, without the module prefix."""
+    if not Path(path).is_file():
+        raise ReportError(f"{path}: missing")
+    names = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        text = line.strip()
+        if not text:
+            continue
+        if "/" not in text:
+            raise ReportError(f"{path}:{number}: unparsed line: {text}")
+        names.append(text.split("/", 1)[1])
+    return names
+
+
+def check_reset_copies(asked_path, kept_path):
+    """Copies the RTL asks for against the flip-flops kept under their names after synthesis."""
+    asked = read_selection(asked_path)
+    kept = read_selection(kept_path)
+    if not asked:
+        raise ReportError(f"{asked_path}: the RTL has no reset copies, so the listing is broken")
+    lines = [f"Reset copies: {len(asked)} in the RTL, {len(kept)} kept as flip-flops after synthesis"]
+    failures = []
+    if len(kept) != len(asked):
+        missing = sorted(set(asked) - {KEPT_SUFFIX.sub("", name) for name in kept})
+        failures.append(f"{len(kept)} reset copies kept of the {len(asked)} in the RTL"
+                        + (f", first missing {', '.join(missing[:3])}" if missing else ""))
+    return lines, failures
 
 
 # Per-instance counts from a packed or routed netlist
@@ -341,10 +433,10 @@ def utilisation_rows(cells, used, before_packing):
 
 
 def pnr_section(args, log, out):
-    """Clock, hold and path tables of a routed run; returns the failures."""
+    """Clock, hold and path tables of a routed run; returns the clock rows and the failures."""
     if not args.report:
         raise ReportError("a routed stage needs --report")
-    fmax, paths = parse_report(args.report)
+    fmax, paths, crossings = parse_report(args.report)
     for net, (achieved, constraint) in fmax.items():
         logged = log["fmax"].get(net)
         if logged is None:
@@ -369,23 +461,45 @@ def pnr_section(args, log, out):
                  [(name, net, "-" if achieved is None else f"{achieved:.2f}",
                    "-" if constraint is None else f"{constraint:.2f}", "-" if target is None else target, status)
                   for name, net, achieved, constraint, target, status in rows])
+
+    low, high = log["failing_endpoints"]
+    out.append("")
+    out.append(f"Endpoints with negative setup slack: {low} to {high} (slack histogram)")
+
+    # nextpnr 0.11 reports hold only through its violations, at most ten paths of them
     out.append("")
     if log["hold"]:
         failures.append(f"{log['hold']} hold violations")
-    out.append(f"Hold violations: {log['hold']} (nextpnr lists them only when there are any)")
+        out.append(f"Hold violations: {log['hold']}, of which nextpnr lists")
+        out += table(("From", "To", "Listed"), [(clock_name(start.split()[-1]), clock_name(end.split()[-1]), count)
+                                                for (start, end), count in sorted(log["hold_paths"].items())])
+    else:
+        out.append("Hold violations: 0 (nextpnr gives no hold slack when nothing violates)")
 
     out.append("")
-    out.append("Longest path per clock")
+    out.append("Longest path per clock and clock pair")
     path_rows = []
+    constraints = {clock_name(net): constraint for net, (_, constraint) in fmax.items()}
     for path in sorted(paths, key=lambda item: (item["from"] != item["to"], item["from"], item["to"])):
-        pair = path["from"] if path["from"] == path["to"] else f"{path['from']} -> {path['to']}"
-        path_rows.append((pair, f"{path['delay']:.2f}", f"{path['logic']:.2f}", f"{path['routing']:.2f}",
+        start, end = clock_name(path["from"].split()[-1]), clock_name(path["to"].split()[-1])
+        if start == end and start in constraints:
+            slack = f"{1000.0 / constraints[start] - path['delay']:.2f}"
+        else:
+            slack = "-"
+        path_rows.append((start, end, f"{path['delay']:.2f}", slack, f"{path['logic']:.2f}", f"{path['routing']:.2f}",
                           path["levels"], path["start"][:60], path["end"][:60]))
-    out += table(("Clock", "ns", "Logic", "Routing", "Levels", "From", "To"), path_rows)
-    if log["cross"]:
+    out += table(("From", "To", "ns", "Slack", "Logic", "Routing", "Levels", "From cell", "To cell"), path_rows)
+    if log["cross"] or crossings:
         out.append("")
-        out.append("Cross-domain path delays (not constrained, listed for the crossing bounds)")
-        out += table(("From", "To", "ns"), [(start, end, f"{delay:.2f}") for start, end, delay in log["cross"]])
+        out.append("Paths between clocks (not constrained, bounded by the crossing check)")
+        delays = {(clock_name(start.split()[-1]), clock_name(end.split()[-1])): delay
+                  for start, end, delay in log["cross"]}
+        counts = {(clock_name(start.split()[-1]), clock_name(end.split()[-1])): count
+                  for (start, end), count in (crossings or {}).items()}
+        out += table(("From", "To", "Max delay ns", "Net endpoints"),
+                     [(start, end, f"{delays[(start, end)]:.2f}" if (start, end) in delays else "-",
+                       counts.get((start, end), "-"))
+                      for start, end in sorted(set(delays) | set(counts))])
     return rows, failures
 
 
@@ -410,6 +524,40 @@ def collect(paths, units):
     return out, failures
 
 
+def collect_seeds(build, seeds):
+    """Fmax and hold of every clock over the seeds of a routed build; a seed without a summary fails."""
+    figures, failures = {}, []
+    for seed in seeds:
+        path = Path(build) / f"seed{seed}" / "summary.json"
+        if not path.is_file():
+            failures.append(f"seed {seed}: no summary ({path})")
+            continue
+        figures[seed] = json.loads(path.read_text())
+    names = []
+    for summary in figures.values():
+        names += [clock["name"] for clock in summary["clocks"] if clock["name"] not in names]
+    rows = []
+    for name in sorted(names):
+        target = next(clock["target"] for summary in figures.values() for clock in summary["clocks"]
+                      if clock["name"] == name)
+        cells = []
+        for seed in seeds:
+            clock = next((clock for clock in figures.get(seed, {}).get("clocks", []) if clock["name"] == name), None)
+            cells.append("-" if clock is None or clock["fmax"] is None else f"{clock['fmax']:.2f}")
+        rows.append((name, "-" if target is None else target, *cells))
+    rows.append(("hold violations", "0", *(str(figures[seed].get("hold", "-")) if seed in figures else "-"
+                                           for seed in seeds)))
+    rows.append(("failing setup endpoints", "0",
+                 *("{} to {}".format(*figures[seed]["failing_endpoints"])
+                   if seed in figures and figures[seed].get("failing_endpoints") else "-" for seed in seeds)))
+    rows.append(("result", "", *(("pass" if not figures[seed]["failures"] else "FAIL") if seed in figures
+                                 else "no result" for seed in seeds)))
+    out = table(("Clock", "Target MHz", *(f"Seed {seed}" for seed in seeds)), rows)
+    out.append("")
+    out += [f"FAIL: {failure}" for failure in failures] or ["Every seed has a summary."]
+    return out, failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stage", choices=("pack", "pnr", "ooc"), required=True)
@@ -418,18 +566,25 @@ def main():
     parser.add_argument("--log", help="nextpnr log")
     parser.add_argument("--report", help="nextpnr --report JSON (routed stages)")
     parser.add_argument("--netlist", help="packed or routed netlist written by nextpnr --write")
+    parser.add_argument("--reset-copies", nargs=2, metavar=("RTL", "KEPT"),
+                        help="yosys listings of the reset_copy flops before synthesis and of those kept after it")
     parser.add_argument("--split-share", type=float, default=0.1,
                         help="instances above this share of the cells are split one level further")
     parser.add_argument("--clock", action="append", default=[], help="out of context: net:MHz, once per clock")
     parser.add_argument("--collect", nargs="+", metavar="UNIT",
                         help="out of context: tabulate the summaries of these units under --build")
+    parser.add_argument("--collect-seeds", nargs="+", metavar="SEED",
+                        help="routed runs: tabulate the summaries of these seeds under --build")
     parser.add_argument("--build", default="build/ooc")
     parser.add_argument("--summary", help="also write the summary to this file")
     parser.add_argument("--json", help="write the figures as JSON (out of context)")
     args = parser.parse_args()
 
-    if args.collect:
-        out, failures = collect(args.build, args.collect)
+    if args.collect or args.collect_seeds:
+        if args.collect:
+            out, failures = collect(args.build, args.collect)
+        else:
+            out, failures = collect_seeds(args.build, args.collect_seeds)
         text = "\n".join(out) + "\n"
         print(text, end="")
         if args.summary:
@@ -465,11 +620,18 @@ def main():
             out.append(f"nextpnr warnings ({len(log['warnings'])} distinct)")
             out += [f"  {line}" for line in log["warnings"][:20]]
 
+        if args.reset_copies:
+            lines, copy_failures = check_reset_copies(*args.reset_copies)
+            out.append("")
+            out += lines
+            failures += copy_failures
+
         if args.stage in ("pnr", "ooc"):
             rows, clock_failures = pnr_section(args, log, out)
             failures += clock_failures
             figures["clocks"] = [{"name": name, "fmax": achieved, "target": target}
                                  for name, _, achieved, _, target, _ in rows]
+            figures.update(hold=log["hold"], failing_endpoints=log["failing_endpoints"])
 
         if args.netlist:
             counts = instance_counts(args.netlist, args.split_share)

@@ -1,5 +1,6 @@
 """Flow report and placement picture on good and broken inputs."""
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -163,6 +164,102 @@ def test_stat_with_wrong_total_fails(tmp_path):
     status, output = run_report(tmp_path, stat=stat)
     assert status != 0
     assert "add up to 71, not 72" in output
+
+
+def reset_copy_lists(tmp_path, kept=None):
+    asked_path = tmp_path / "reset_copies.txt"
+    asked_path.write_text((CASES / "reset_copies.txt").read_text())
+    kept_path = tmp_path / "reset_copies_kept.txt"
+    kept_path.write_text((CASES / "reset_copies_kept.txt").read_text() if kept is None else kept)
+    return ("--reset-copies", str(asked_path), str(kept_path))
+
+
+def test_reset_copies_all_kept_pass(tmp_path):
+    status, output = run_report(tmp_path, stage="pack", extra=reset_copy_lists(tmp_path))
+    assert status == 0, output
+    assert "Reset copies: 3 in the RTL, 3 kept" in output
+
+
+def test_merged_reset_copy_fails(tmp_path):
+    kept = "".join(line + "\n" for line in (CASES / "reset_copies_kept.txt").read_text().splitlines()
+                   if "side_a" not in line)
+    status, output = run_report(tmp_path, stage="pack", extra=reset_copy_lists(tmp_path, kept))
+    assert status != 0
+    assert "2 reset copies kept of the 3 in the RTL, first missing side_a.reset_fanout.reset_copy[0].held" in output
+
+
+def test_empty_reset_copy_listing_fails(tmp_path):
+    extra = reset_copy_lists(tmp_path)
+    Path(extra[1]).write_text("")
+    status, output = run_report(tmp_path, stage="pack", extra=extra)
+    assert status != 0
+    assert "no reset copies" in output
+
+
+def test_missing_reset_copy_listing_fails(tmp_path):
+    extra = reset_copy_lists(tmp_path)
+    Path(extra[2]).unlink()
+    status, output = run_report(tmp_path, stage="pack", extra=extra)
+    assert status != 0
+    assert "reset_copies_kept.txt: missing" in output
+
+
+def test_failing_endpoints_from_histogram(tmp_path):
+    log = case_log().replace("Info:  legend: * represents 1 endpoint(s)\nInfo: [   400,   1400) |**",
+                             "Info:  legend: * represents 4 endpoint(s)\nInfo:          + represents [1,4) endpoint(s)\n"
+                             "Info: [  -900,   -100) |**+\nInfo: [  -100,    700) |*\nInfo: [   700,   1500) |***")
+    status, output = run_report(tmp_path, log=log)
+    assert status == 0, output
+    assert "negative setup slack: 9 to 15" in output
+
+
+def test_log_without_histogram_fails(tmp_path):
+    log = case_log().replace("Info: Slack histogram:", "Info: Slack table:")
+    status, output = run_report(tmp_path, log=log)
+    assert status != 0
+    assert "no slack histogram" in output
+
+
+def test_hold_paths_are_listed_per_clock(tmp_path):
+    log = case_log().replace("Info: Slack histogram:", "Info: 2 Hold/min time violations (showing 10 worst paths):\n\n"
+                             "ERROR: Hold/min time violation for clock 'posedge $glbnet$sram_clk':\n\n"
+                             "ERROR: Hold/min time violation for path 'posedge $glbnet$dsp_clk' -> "
+                             "'posedge $glbnet$loop_clk':\n\nInfo: Slack histogram:")
+    status, output = run_report(tmp_path, log=log)
+    assert status != 0
+    assert "2 hold violations" in output
+    assert re.search(r"^sram_clk\s+sram_clk\s+1$", output, re.M), output
+    assert re.search(r"^dsp_clk\s+loop_clk\s+1$", output, re.M), output
+
+
+def test_every_clock_pair_is_listed(tmp_path):
+    report = report_json(FMAX)
+    report["critical_paths"].append(dict(report["critical_paths"][0], to="posedge $glbnet$loop_clk"))
+    report["detailed_net_timings"] = [{"driver": "a", "port": "Q", "event": "posedge $glbnet$dsp_clk", "net": "a",
+                                       "endpoints": [{"cell": "b", "port": "M", "event": "posedge $glbnet$loop_clk",
+                                                      "delay": [1.2, 1.52]}]}]
+    status, output = run_report(tmp_path, report=report)
+    assert status == 0, output
+    assert re.search(r"^dsp_clk\s+dsp_clk\s+6\.62\s+1\.52\s", output, re.M), output
+    assert re.search(r"^dsp_clk\s+loop_clk\s+6\.62\s+-\s", output, re.M), output
+    assert re.search(r"^dsp_clk\s+loop_clk\s+1\.52\s+1$", output, re.M), output
+
+
+def test_seed_table_fails_on_a_missing_seed(tmp_path):
+    for seed, fmax in ((1, 125.3), (2, 119.8)):
+        folder = tmp_path / f"seed{seed}"
+        folder.mkdir()
+        (folder / "summary.json").write_text(json.dumps({
+            "unit": "cetara_top", "clocks": [{"name": "dsp_clk", "fmax": fmax, "target": 122.88}],
+            "failures": [] if fmax > 122.88 else ["clock dsp_clk"], "hold": 0, "failing_endpoints": [0, 3]}))
+    command = [sys.executable, str(REPORT), "--stage", "pnr", "--build", str(tmp_path), "--collect-seeds", "1", "2"]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout
+    assert re.search(r"^dsp_clk\s+122\.88\s+125\.30\s+119\.80$", result.stdout, re.M), result.stdout
+    assert re.search(r"^result\s+pass\s+FAIL$", result.stdout, re.M), result.stdout
+    result = subprocess.run(command + ["3"], capture_output=True, text=True, timeout=60)
+    assert result.returncode != 0
+    assert "seed 3: no summary" in result.stdout
 
 
 def test_missing_log_fails(tmp_path):
