@@ -279,88 +279,529 @@ requirements ask, and follows step 4 again.
 Clock crossings
 ---------------
 
-Every signal between two clocks uses one of the methods in this table, built
-from the common cells in ``rtl/common``: ``sync_bits`` (two-flop level
-synchronizer), ``gray_sync`` (Gray-coded count), ``async_fifo`` and
-``handshake_4phase``.
+Every signal between two clocks passes one of the common cells in
+``rtl/common``: ``sync_bits`` (two-flop level synchronizer), ``gray_sync``
+(Gray-coded count), ``async_fifo`` (Gray-coded pointers) and
+``handshake_4phase``, and a reset taken from another domain passes
+``reset_sync``. A few wide values cross as held data: the source changes them
+only between two handshakes, and the destination takes them once it sees the
+request. Static settings from the register block reach their units through
+these held copies or through the FIFOs, so no register output of ``dsp_clk``
+feeds another domain directly.
+
+The table lists every crossing of the RTL with the instance path that the
+netlist keeps, where ``*`` stands for one name or generate index and the copies
+are the instances that the path matches. It is generated from
+``constr/crossings.csv`` by ``scripts/crossings.py --rst``, and a test in
+``tests/flow`` fails if the two differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - What must hold in the routed design
+   * - one period
+     - The source is a flip-flop, and the routed delay from it to the first
+       destination flip-flop is under one period of the destination clock.
+   * - Gray
+     - As one period, and the skew across the bits (latest arrival less
+       earliest) is under the shorter of the two periods, because the count
+       may change once every source cycle.
+   * - FIFO
+     - Gray for both pointers, one period for the release flags and for data
+       read from distributed RAM.
+   * - none
+     - The reset synchronizer asserts asynchronously and releases through its
+       own three flip-flops.
+   * - untimed
+     - The source is a pad or a PLL lock output, which has no clock.
+
+.. This table is generated from constr/crossings.csv by scripts/crossings.py --rst.
 
 .. list-table::
    :header-rows: 1
 
    * - From
      - To
+     - Cell
+     - Instance
+     - Copies
      - What
-     - Method
-   * - ``cap_a_clk``, ``cap_b_clk``
-     - ``dsp_clk``
-     - samples with their slot tags
-     - asynchronous FIFO with Gray-coded pointers, one per transceiver
-   * - ``dsp_clk``
-     - ``cap_a_clk``, ``cap_b_clk``
-     - delay taps, training and relock commands
-     - four-phase handshake, data held until acknowledged
-   * - ``dsp_clk``
-     - ``cap_a_clk``, ``cap_b_clk``
-     - slot count
-     - Gray-coded count through a two-flop synchronizer
-   * - ``cap_a_clk``, ``cap_b_clk``
-     - ``dsp_clk``
-     - lock and error status, error counts, clock-presence toggle for the
-       frequency monitor
-     - level synchronizer, Gray-coded counters
-   * - ``dsp_clk``
-     - ``dsp_clk``
-     - parameter sets into the slot bundle
-     - no crossing, the committed sets and the mixer that latches the bundle
-       are both in ``dsp_clk``
-   * - ``dsp_clk``
-     - ``sram_clk``
-     - coded write words and slot-close marks
-     - asynchronous FIFO
-   * - ``loop_clk``
-     - ``sram_clk``
-     - read requests with their generation bit
-     - asynchronous FIFO
-   * - ``sram_clk``
-     - ``loop_clk``
-     - read data per beam with their generation bit
-     - asynchronous FIFO with credits
-   * - ``loop_clk``
-     - ``sram_clk``
-     - read flush request and acknowledge
-     - four-phase handshake, described below
-   * - ``sram_clk``
-     - ``loop_clk``
-     - last closed slot
-     - Gray-coded count
+     - Bound
    * - ``dsp_clk``
      - ``loop_clk``
-     - candidate descriptors, each carrying its slot bundle
-     - asynchronous FIFO
-   * - ``loop_clk``
-     - ``dsp_clk``
-     - SECDED corrected and uncorrectable counts
-     - free-running Gray-coded counters, read by difference
-   * - ``loop_clk``, ``dsp_clk``
+     - ``reset_sync``
+     - ``loop_reset_sync``
+     - 1
+     - core lock and soft-reset bit into loop_reset
+     - none
+   * - ``dsp_clk``
+     - ``sram_clk``
+     - ``reset_sync``
+     - ``sram_*_reset_sync``
+     - 2
+     - core lock and soft-reset bit into sram_a_reset and sram_b_reset
+     - none
+   * - ``dsp_clk``
      - ``eth_tx_clk``
-     - LLR frames and summaries, with the slot bundle fields they need
-     - asynchronous frame FIFO
-   * - ``eth_tx_clk``, ``eth_rx_clk``
+     - ``reset_sync``
+     - ``eth_tx_reset_sync``
+     - 1
+     - soft-reset bit into eth_tx_reset
+     - none
+   * - ``dsp_clk``, ``eth_tx_clk``
+     - ``eth_rx_clk``
+     - ``reset_sync``
+     - ``eth_rx_reset_sync``
+     - 1
+     - Ethernet lock and soft-reset bit into eth_rx_reset
+     - none
+   * - pad or PLL
      - ``dsp_clk``
-     - frame, drop and error counters, link state
-     - Gray-coded counters, level synchronizer
-   * - ``dsp_clk``
-     - ``loop_clk``, ``sram_clk``, ``eth_tx_clk``
-     - static settings such as addresses and enables
-     - held data, changed only while the consumer is idle or in reset
-   * - ``dsp_clk``
-     - every other domain
-     - soft-reset bits
-     - asynchronous assertion, synchronized release
-   * - pads
+     - ``lock_filter``
+     - ``core_lock_filter``
+     - 1
+     - core PLL lock clearing its filter
+     - untimed
+   * - pad or PLL
+     - ``eth_tx_clk``
+     - ``lock_filter``
+     - ``eth_lock_filter``
+     - 1
+     - Ethernet PLL lock clearing its filter
+     - untimed
+   * - pad or PLL
      - ``dsp_clk``
-     - slot strobe, payload SPI (SCLK, MOSI, CS_N), PLL lock
-     - two-flop synchronizer, then edge detection where needed
+     - ``sync_bits``
+     - ``registers.status_inputs``
+     - 1
+     - PLL locks and status levels
+     - untimed
+   * - pad or PLL
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``registers.spi.pads``
+     - 1
+     - payload SPI SCLK, MOSI and CS_N
+     - untimed
+   * - pad or PLL
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``registers.timer.strobe_pad``
+     - 1
+     - slot strobe
+     - untimed
+   * - pad or PLL
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``registers.xcvr[*].master.miso_pad``
+     - 2
+     - transceiver SPI MISO
+     - untimed
+   * - ``dsp_clk``
+     - ``cap_a_clk``
+     - ``reset_sync``
+     - ``side_a.capture.cap_reset_sync``
+     - 1
+     - capture soft reset and supervisor relock into cap_a_reset
+     - none
+   * - ``dsp_clk``
+     - ``cap_a_clk``
+     - ``reset_sync``
+     - ``side_a.capture.count_reset_sync``
+     - 1
+     - capture soft reset into the frame-error count reset
+     - none
+   * - ``cap_a_clk``
+     - ``dsp_clk``
+     - ``async_fifo``
+     - ``side_a.capture.sample_fifo``
+     - 1
+     - samples
+     - FIFO
+   * - ``cap_a_clk``
+     - ``dsp_clk``
+     - ``async_fifo``
+     - ``side_a.capture.tag_fifo``
+     - 1
+     - slot tags with their anchors
+     - FIFO
+   * - ``cap_a_clk``
+     - ``dsp_clk``
+     - ``handshake_4phase``
+     - ``side_a.capture.pattern_handshake``
+     - 1
+     - training pattern request
+     - one period
+   * - ``dsp_clk``
+     - ``cap_a_clk``
+     - held data
+     - ``side_a.capture.trainer``
+     - 1
+     - training pattern and sample offset held for the handshake
+     - one period
+   * - ``cap_a_clk``
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``side_a.capture.pattern_on_sync``
+     - 1
+     - training pattern on
+     - one period
+   * - ``dsp_clk``
+     - ``cap_a_clk``
+     - ``gray_sync``
+     - ``side_a.capture.slot_count_sync``
+     - 1
+     - low byte of the slot count
+     - Gray
+   * - ``cap_a_clk``
+     - ``dsp_clk``
+     - ``gray_sync``
+     - ``side_a.capture.cycle_sync``
+     - 1
+     - capture clock cycles for the frequency monitor
+     - Gray
+   * - ``cap_a_clk``
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``side_a.capture.status_sync``
+     - 1
+     - lock, frame and overflow status
+     - one period
+   * - ``cap_a_clk``
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``side_a.capture.result_sync``
+     - 1
+     - training results, read only while locked
+     - one period
+   * - ``cap_a_clk``
+     - ``dsp_clk``
+     - ``gray_sync``
+     - ``side_a.capture.attempts_sync``
+     - 1
+     - training attempts
+     - Gray
+   * - ``cap_a_clk``
+     - ``dsp_clk``
+     - ``gray_sync``
+     - ``side_a.capture.frame_error_sync``
+     - 1
+     - frame errors
+     - Gray
+   * - ``dsp_clk``
+     - ``cap_b_clk``
+     - ``reset_sync``
+     - ``side_b.capture.cap_reset_sync``
+     - 1
+     - capture soft reset and supervisor relock into cap_b_reset
+     - none
+   * - ``dsp_clk``
+     - ``cap_b_clk``
+     - ``reset_sync``
+     - ``side_b.capture.count_reset_sync``
+     - 1
+     - capture soft reset into the frame-error count reset
+     - none
+   * - ``cap_b_clk``
+     - ``dsp_clk``
+     - ``async_fifo``
+     - ``side_b.capture.sample_fifo``
+     - 1
+     - samples
+     - FIFO
+   * - ``cap_b_clk``
+     - ``dsp_clk``
+     - ``async_fifo``
+     - ``side_b.capture.tag_fifo``
+     - 1
+     - slot tags with their anchors
+     - FIFO
+   * - ``cap_b_clk``
+     - ``dsp_clk``
+     - ``handshake_4phase``
+     - ``side_b.capture.pattern_handshake``
+     - 1
+     - training pattern request
+     - one period
+   * - ``dsp_clk``
+     - ``cap_b_clk``
+     - held data
+     - ``side_b.capture.trainer``
+     - 1
+     - training pattern and sample offset held for the handshake
+     - one period
+   * - ``cap_b_clk``
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``side_b.capture.pattern_on_sync``
+     - 1
+     - training pattern on
+     - one period
+   * - ``dsp_clk``
+     - ``cap_b_clk``
+     - ``gray_sync``
+     - ``side_b.capture.slot_count_sync``
+     - 1
+     - low byte of the slot count
+     - Gray
+   * - ``cap_b_clk``
+     - ``dsp_clk``
+     - ``gray_sync``
+     - ``side_b.capture.cycle_sync``
+     - 1
+     - capture clock cycles for the frequency monitor
+     - Gray
+   * - ``cap_b_clk``
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``side_b.capture.status_sync``
+     - 1
+     - lock, frame and overflow status
+     - one period
+   * - ``cap_b_clk``
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``side_b.capture.result_sync``
+     - 1
+     - training results, read only while locked
+     - one period
+   * - ``cap_b_clk``
+     - ``dsp_clk``
+     - ``gray_sync``
+     - ``side_b.capture.attempts_sync``
+     - 1
+     - training attempts
+     - Gray
+   * - ``cap_b_clk``
+     - ``dsp_clk``
+     - ``gray_sync``
+     - ``side_b.capture.frame_error_sync``
+     - 1
+     - frame errors
+     - Gray
+   * - ``dsp_clk``
+     - ``loop_clk``
+     - ``async_fifo``
+     - ``side_*.beams[*].link.fifo``
+     - 4
+     - candidate descriptors with their slot bundles
+     - FIFO
+   * - ``dsp_clk``
+     - ``sram_clk``
+     - ``async_fifo``
+     - ``side_*.grid.controller.write_fifo``
+     - 2
+     - coded write words and slot-close marks
+     - FIFO
+   * - ``loop_clk``
+     - ``sram_clk``
+     - ``async_fifo``
+     - ``side_*.grid.controller.g_fifo[*].request_fifo``
+     - 4
+     - read requests with their generation bit
+     - FIFO
+   * - ``sram_clk``
+     - ``loop_clk``
+     - ``async_fifo``
+     - ``side_*.grid.controller.g_fifo[*].return_fifo``
+     - 4
+     - read data with its generation bit
+     - FIFO
+   * - ``loop_clk``
+     - ``sram_clk``
+     - ``handshake_4phase``
+     - ``side_*.grid.controller.flush_handshake``
+     - 2
+     - read flush request
+     - one period
+   * - ``sram_clk``
+     - ``loop_clk``
+     - ``gray_sync``
+     - ``side_*.grid.controller.generation_sync``
+     - 2
+     - read generation
+     - Gray
+   * - ``sram_clk``
+     - ``loop_clk``
+     - ``sync_bits``
+     - ``side_*.grid.controller.need_sync``
+     - 2
+     - flush needed after an SRAM reset
+     - one period
+   * - ``sram_clk``
+     - ``loop_clk``
+     - ``gray_sync``
+     - ``side_*.grid.controller.g_closed[*].closed_sync``
+     - 4
+     - last closed slot of each beam
+     - Gray
+   * - ``sram_clk``
+     - ``loop_clk``
+     - ``sync_bits``
+     - ``side_*.grid.controller.published_sync``
+     - 2
+     - closed slot valid
+     - one period
+   * - ``dsp_clk``
+     - ``sram_clk``
+     - ``sync_bits``
+     - ``side_*.grid.command_sync``
+     - 2
+     - read-capture delay command, toggle and its held bits
+     - one period
+   * - ``sram_clk``
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``side_*.grid.feedback_sync``
+     - 2
+     - SRAM clock feedback samples
+     - one period
+   * - ``loop_clk``
+     - ``eth_tx_clk``
+     - ``async_fifo``
+     - ``ethernet.g_beam[*].crossing``
+     - 4
+     - record bytes of each beam
+     - FIFO
+   * - ``loop_clk``
+     - ``eth_tx_clk``
+     - ``sync_bits``
+     - ``ethernet.loop_reset_sync``
+     - 1
+     - loop reset level for the frame buffers
+     - one period
+   * - ``dsp_clk``
+     - ``eth_tx_clk``
+     - ``handshake_4phase``
+     - ``ethernet.settings.handshake``
+     - 1
+     - framer settings request
+     - one period
+   * - ``dsp_clk``
+     - ``eth_tx_clk``
+     - held data
+     - ``ethernet.settings``
+     - 1
+     - framer settings (addresses, gap, enables)
+     - one period
+   * - ``dsp_clk``
+     - ``eth_tx_clk``
+     - ``handshake_4phase``
+     - ``ethernet.slot_time.crossing.handshake``
+     - 1
+     - slot time request
+     - one period
+   * - ``dsp_clk``
+     - ``eth_tx_clk``
+     - held data
+     - ``ethernet.slot_time.crossing``
+     - 1
+     - slot count and cycle
+     - one period
+   * - ``eth_tx_clk``
+     - ``dsp_clk``
+     - ``handshake_4phase``
+     - ``ethernet.transmit_counts.handshake``
+     - 1
+     - transmit counters request
+     - one period
+   * - ``eth_tx_clk``
+     - ``dsp_clk``
+     - held data
+     - ``ethernet.transmit_counts``
+     - 1
+     - sent, dropped and discarded counts
+     - one period
+   * - ``eth_rx_clk``
+     - ``dsp_clk``
+     - ``handshake_4phase``
+     - ``ethernet.receive_counts.handshake``
+     - 1
+     - receive counters request
+     - one period
+   * - ``eth_rx_clk``
+     - ``dsp_clk``
+     - held data
+     - ``ethernet.receive_counts``
+     - 1
+     - good frame and FCS error counts
+     - one period
+   * - ``eth_rx_clk``
+     - ``eth_tx_clk``
+     - ``sync_bits``
+     - ``ethernet.link_to_tx``
+     - 1
+     - link up
+     - one period
+   * - ``eth_rx_clk``
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``ethernet.link_to_dsp``
+     - 1
+     - link up, speed and duplex
+     - one period
+   * - pad or PLL
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``ethernet.interrupt_sync``
+     - 1
+     - PHY interrupt
+     - untimed
+   * - pad or PLL
+     - ``dsp_clk``
+     - ``sync_bits``
+     - ``ethernet.mdio_master.input_sync``
+     - 1
+     - MDIO input
+     - untimed
+
+Checking the routed crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr does not constrain paths between clocks, so ``scripts/crossings.py``
+measures them in the routed report. The report must be written with
+``--detailed-timing-report`` (``make pnr`` does), which adds every net's
+routed delay to each of its loads:
+
+.. code-block:: text
+
+   python3 scripts/crossings.py build/flow/report.json
+
+For every listed instance the script finds the first destination flip-flops
+of each crossing inside the cell by their instance path (the write and read
+pointers, release flags and reset synchronizers of a FIFO, the request and
+acknowledge of a handshake), takes the routed delay of each net into them,
+and compares delay and skew with the bound. It fails on an instance that is
+not in the report, a crossing group that is missing or runs between other
+clocks than listed, a source that is not a flip-flop, a bound exceeded, a
+report without the detailed section and a list or report line that does not
+parse. It also fails on any path between two clocks that no listed instance
+holds, so a crossing added to the RTL must be added to the list.
+
+Synthesis merges identical flip-flops, and the release flags and reset
+synchronizers of two FIFOs that are reset alike often become one. Only one
+name survives, so such a group is shown as ``shared`` in the other FIFO and
+is not a failure. The pointers and counts are never identical and must be
+found. Every asynchronous reset pin that takes a reset of another clock
+belongs to a reset synchronizer, whose flip-flops are often renamed after the
+reset they drive, so the script counts these endpoints by clock pair as reset
+assertions, without a bound.
+
+An out-of-context run can be checked with ``--within`` and the unit's
+instance path, and ``--copies`` when the unit appears more than once (two
+for ``grid_sram_ctrl``). Its input ports have no clock there, so a crossing
+from a port (``loop_reset`` into the Ethernet unit's ``loop_reset_sync``, for
+example) shows as missing.
+
+On the routed report of ``runs/pnr-3`` (commit 97301c1, seed 2) 153 groups
+pass, 63 are shared and 78 reset assertions are counted. The longest data
+crossing is 2.71 ns (``ethernet.receive_counts`` into ``dsp_clk``, 8.14 ns
+period) and the largest Gray skew 1.12 ns (``g_closed[0].closed_sync`` of side
+B, 6.51 ns). The check fails on one fault, in both capture sides:
+``status_sync`` samples ``frame_ok`` of ``capture_training``, which is a
+comparison of the clean-cycle counter and not a register, so a glitch of the
+comparison can reach ``dsp_clk`` as a short frame-good pulse.
 
 The parameter sets never cross a clock as such. A set takes effect when the
 mixer latches it into the slot bundle, and from then on the bundle travels

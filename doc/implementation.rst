@@ -42,6 +42,10 @@ Targets
      - ``scripts/flow_report.py`` on the committed seed
      - ``summary.txt``
      - outside CI
+   * - ``crossings``
+     - ``scripts/crossings.py`` on the committed seed's report
+     - none
+     - outside CI
    * - ``ooc``
      - out-of-context runs of the large units, six at a time
      - ``build/ooc/<unit>``, ``build/ooc/summary.txt``
@@ -335,7 +339,9 @@ What the flow does not check
 ----------------------------
 
 The flow does not time the board or the clock network, so the external
-interfaces rest on the timing budgets. It does not prove that the unconstrained
-paths between clocks are safe, which is the job of the crossing cells and
-their listing in the clock plan. Only the committed seed runs in ``pnr``, and
+interfaces rest on the timing budgets. nextpnr does not constrain the paths
+between clocks. ``make crossings`` checks them in the routed report of the
+committed seed against the crossing list and its bounds (Clock and reset plan,
+Clock crossings), but it does not prove that the crossing cells themselves are
+correct, which is the job of their bench. Only the committed seed runs in ``pnr``, and
 the other three need ``pnr-seeds``.

@@ -5,7 +5,7 @@ FLOW_LPF := constr/cetara.lpf
 FLOW_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
-.PHONY: synth pack pnr pnr-seeds flow-report flow-report-test
+.PHONY: synth pack pnr pnr-seeds flow-report crossings flow-report-test
 
 # Synthesis
 # -nowidelut: the units came out with fewer LUT positions and no slower
@@ -95,6 +95,10 @@ flow-report:
 	$(PYTHON) scripts/flow_report.py --stage pnr --top $(TOP) --stat $(FLOW_BUILD)/cetara.stat \
 	  --log $(FLOW_BUILD)/pnr.log --report $(FLOW_BUILD)/report.json --netlist $(FLOW_BUILD)/routed.json \
 	  $(RESET_COPY_LISTS) --summary $(FLOW_BUILD)/summary.txt
+
+# Routed crossings of the committed seed against constr/crossings.csv
+crossings:
+	$(PYTHON) scripts/crossings.py $(FLOW_BUILD)/report.json
 
 flow-report-test:
 	$(PYTHON) -m pytest -q tests/flow
