@@ -850,5 +850,4 @@ about the overridden derived constraint and the missing net.
 
 nextpnr treats the global clock network as ideal, with zero delay from a clock
 buffer to its loads. The clock insertion delays in the timing budgets are
-therefore assumed figures, not results of this run. The full design has not
-been placed and routed with this LPF yet.
+therefore assumed figures, not results of this run.
