@@ -200,8 +200,8 @@ more than about 250 flip-flops, and a submodule uses the copy it is given
 without registering it again. The glue logic of ``receiver_side`` and
 ``grid_sram_side`` counts as a unit, and so does the top's own logic, which
 takes its second stage from a ``reset_fanout`` of its own. The largest domain,
-``dsp_reset`` with about 8,300 loads, thus ends in some forty short nets
-instead of one net across the die.
+``dsp_reset`` with about 8,300 loads, thus ends in some 35 short nets instead
+of one net across the die.
 
 .. list-table::
    :header-rows: 1
@@ -260,11 +260,11 @@ After power-up the domains come out of reset in this order:
 
 1. Configuration ends with every reset asserted, because no lock is good yet.
 2. The core PLL locks and, 1,024 ``dsp_clk`` cycles later, its lock is good.
-   ``register_reset`` releases first, so the SPI port and the slot timer run
-   five ``dsp_clk`` cycles later.
+   The loads of ``register_reset`` (SPI slave, register block and slot timer)
+   leave reset five ``dsp_clk`` cycles after that.
 3. With the soft-reset bits clear, ``dsp_reset``, ``loop_reset`` and both SRAM
-   resets release in the same cycle as ``register_reset``, and their loads
-   leave reset five cycles of their own clocks after the lock is good.
+   resets are released by the same lock, and their loads leave reset five
+   cycles of their own clocks after it.
 4. Each capture reset releases once its transceiver clock runs and the
    frequency monitor in ``dsp_clk`` accepts it. Training then runs, and the side
    reports lock only after a clean check at the chosen taps.
