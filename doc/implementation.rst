@@ -36,20 +36,24 @@ Targets
      - outside CI
    * - ``pnr-seeds``
      - ``pnr`` on seeds 1 to 4 side by side, one core each, into ``seed<n>``
-     - the same files per seed, and ``summary.txt`` of each
+     - the same files per seed, ``summary.txt`` of each, and ``seeds.txt``
      - outside CI
    * - ``flow-report``
      - ``scripts/flow_report.py`` on the committed seed
      - ``summary.txt``
+     - outside CI
+   * - ``crossings``
+     - ``scripts/crossings.py`` on the committed seed's report
+     - none
      - outside CI
    * - ``ooc``
      - out-of-context runs of the large units, six at a time
      - ``build/ooc/<unit>``, ``build/ooc/summary.txt``
      - outside CI
    * - ``flow-report-test``
-     - the tests of the report and picture scripts (``tests/flow``)
+     - the tests of the report, crossing and picture scripts (``tests/flow``)
      - none
-     - not yet in CI
+     - CI, as part of ``make pytest``
 
 The synthesized netlist is a file target, so ``pack`` and ``pnr`` rerun
 synthesis only when an RTL file has changed (``make pack -o
@@ -176,7 +180,14 @@ below covers what we look at in them.
 
 ``pnr-seeds`` implements the release rule. It runs seeds 1 to 4 side by side
 and fails unless the committed seed and at least one other pass every check
-of the report. All four summaries are kept.
+of the report. All four summaries are kept, and ``seeds.txt`` sets their
+figures side by side: the Fmax of every clock, the hold violations and the
+bounds on failing endpoints of each seed.
+
+Both targets ask nextpnr for ``--detailed-timing-report``, which adds the
+routed delay of every net to each of its loads to ``report.json``. The flow
+report counts the net endpoints between clocks from it, and the crossing
+check reads it.
 
 Resets
 ------
@@ -184,31 +195,41 @@ Resets
 The domain resets assert asynchronously and release through a three-stage
 synchronizer in their own clock, and every flip-flop takes them as a
 synchronous set or reset. ``dsp_reset`` reaches about 8,300 flip-flops on
-both halves of the die. Routed through the fabric it is a single data path of
-``dsp_clk`` from one flip-flop to the far corners of the device, and it fills
-the local routing everywhere (``runs/pnr-placer/record.md``). We therefore
-pass it through a ``DCCA`` onto a primary clock line, whose LSR multiplexer
-every slice has.
+both halves of the die. Routed as one net from the synchronizer, it was a
+single data path of ``dsp_clk`` to the far corners of the device and filled
+the local routing everywhere (``runs/pnr-placer/record.md``). Each reset is
+now registered twice on its way to the loads, once in ``cetara_top`` and
+once at the boundary of every unit, and no copy drives more than about 250
+flip-flops (Clock and reset plan, Reset tree). Each copy is then a short net
+that the placer can keep next to its loads, and the path from the
+synchronizer is timed in two register stages like any other ``dsp_clk``
+path.
 
-nextpnr gives a buffer whose loads include fabric pins one of the eight
-primary lines that reach the fabric (0 to 7), and the seven clocks take the
-lowest free lines in the order in which it meets the buffers. A second such
-buffer therefore finds no line, and nextpnr then marks its net global, leaves
-it unrouted and still finishes normally. A run with six reset buffers did
-exactly that to five of them, so only ``dsp_reset`` has one, and the flow
-report fails a routed netlist with any global net left without routing.
+Synthesis sees the copies as identical flip-flops and ``opt_merge`` would fold
+them back into one. ``KEEP_RESET_COPIES`` in ``mk/flow.mk`` (also used by
+``mk/ooc.mk``) therefore sets ``keep`` on every flip-flop that drives a wire
+under a ``reset_copy`` scope, right after ``proc``. The synthesis target lists
+those wires before ``synth_ecp5`` (``reset_copies.txt``) and the
+``TRELLIS_FF`` cells that still carry ``keep`` under that name afterwards
+(``reset_copies_kept.txt``). The report fails unless the two counts agree,
+which also catches a copy that is left without loads, because synthesis
+removes it despite ``keep``. Without ``KEEP_RESET_COPIES`` the check fails.
 
-nextpnr takes the delay of the primary line as zero, as it does for the
-clocks themselves. The release is timed from the synchronizer to the buffer.
-Beyond it the reset passes a DCC, the spine and the tile buffers as
-``dsp_clk`` does, so the two insertion delays are close, but that part is
-not timed.
+Earlier runs passed ``dsp_reset`` through a ``DCCA`` onto a primary clock
+line. The tree makes that unnecessary, and the buffer is gone, so the seven
+clocks are the only nets on the global network. nextpnr gives a buffer whose
+loads include fabric pins one of the eight primary lines that reach the
+fabric (0 to 7), in the order in which it meets the buffers. A further such
+buffer finds no line, and nextpnr then marks its net global, leaves it
+unrouted and still finishes normally, so the flow report fails a routed
+netlist whose ``DCCA`` count differs from the number of nets routed on a
+primary line.
 
 Reading the reports
 -------------------
 
 ``scripts/flow_report.py`` takes the yosys ``stat`` listing, the nextpnr log
-and, after routing, the nextpnr JSON report. It prints four tables and ends
+and, after routing, the nextpnr JSON report. It prints its tables and ends
 with ``All checks passed.`` or one ``FAIL:`` line per problem, and its exit
 status is non-zero on any failure.
 
@@ -233,21 +254,39 @@ Clocks
    below the target. The Fmax in the JSON report must agree with the log, or
    the two files come from different runs.
 
+Failing endpoints
+   nextpnr prints only the worst path of each clock and clock pair, and its
+   JSON report holds no list of failing paths. The last slack histogram of
+   the log counts endpoints by setup slack, one star for a fixed number of
+   them and a plus for fewer. The report adds up the bins below zero into a
+   lower and an upper bound on the endpoints with negative slack, so a clock
+   that misses by one path can be told from one that misses by hundreds.
+
 Hold
-   nextpnr 0.11 checks hold on every register-to-register path within a clock
-   after routing and prints ``N Hold/min time violations`` only when N is not
-   zero. The report therefore counts the absence of that line as zero, but
-   only in a log that reached ``Routing complete`` and ``Program finished
-   normally``. nextpnr takes the global clock network as ideal, so this is a
-   check of the data paths only (the clock insertion is budgeted in the
-   timing budgets).
+   nextpnr 0.11 checks hold on every register-to-register path after routing
+   and prints ``N Hold/min time violations`` only when N is not zero, followed
+   by at most ten of the paths, each headed by its clock or clock pair. It
+   gives no hold slack otherwise, neither in the log nor in the JSON report.
+   The report therefore counts the absence of that line as zero, but only in
+   a log that reached ``Routing complete`` and ``Program finished
+   normally``, and it lists the shown paths by clock pair. nextpnr takes the
+   global clock network as ideal, so this is a check of the data paths only
+   (the clock insertion is budgeted in the timing budgets).
 
 Longest paths
-   The worst path of every clock from the JSON report: its delay split into
-   logic and routing, the number of logic levels and its end cells. Paths
-   between clocks are listed with the ``Max delay`` lines of the log. nextpnr
-   does not constrain them, and they are listed for the bounds of the clock
-   crossings.
+   The worst path of every clock and of every clock pair from the JSON
+   report: its delay split into logic and routing, the slack against the
+   constraint where both ends share a clock, the number of logic levels and
+   its end cells. Paths between clocks are listed again with the ``Max
+   delay`` lines of the log and, given a report written with
+   ``--detailed-timing-report``, the number of net endpoints that cross
+   between the two clocks. nextpnr does not constrain these paths, and
+   ``scripts/crossings.py`` checks them against the clock crossings (Clock and
+   reset plan, Clock crossings).
+
+Reset copies
+   The number of ``reset_copy`` flip-flops before synthesis and the number
+   kept after it (Resets, above). The two must agree.
 
 The summary also lists nextpnr's distinct warnings and, given a packed or
 routed netlist, the LUT positions, flip-flops, EBR and multipliers of each
@@ -300,7 +339,9 @@ What the flow does not check
 ----------------------------
 
 The flow does not time the board or the clock network, so the external
-interfaces rest on the timing budgets. It does not prove that the unconstrained
-paths between clocks are safe, which is the job of the crossing cells and
-their listing in the clock plan. Only the committed seed runs in ``pnr``, and
+interfaces rest on the timing budgets. nextpnr does not constrain the paths
+between clocks. ``make crossings`` checks them in the routed report of the
+committed seed against the crossing list and its bounds (Clock and reset plan,
+Clock crossings), but it does not prove that the crossing cells themselves are
+correct, which is the job of their bench. Only the committed seed runs in ``pnr``, and
 the other three need ``pnr-seeds``.
