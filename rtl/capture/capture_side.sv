@@ -274,9 +274,16 @@ module capture_side
   logic [6:0] chosen_tap_dsp, edge_first_dsp, edge_last_dsp;
   logic [3:0] edge_pairs_dsp;
 
+  // The trainer's frame_ok is a compare of its clean-cycle count, whose
+  // glitches would reach dsp_clk as short frame-good pulses, so it crosses
+  // from a flop of its own.
+  logic cap_frame_ok_held;
+
+  always_ff @(posedge cap_clk) cap_frame_ok_held <= cap_frame_ok;
+
   sync_bits #(.WIDTH(3)) status_sync (
     .clk(dsp_clk),
-    .d({cap_locked, cap_frame_ok, cap_overflow}),
+    .d({cap_locked, cap_frame_ok_held, cap_overflow}),
     .q({locked_dsp, frame_ok_dsp, overflow_dsp})
   );
 
