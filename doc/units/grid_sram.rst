@@ -105,13 +105,6 @@ the level is low. So the published count never runs ahead of the swept rows,
 holds its old value through an sram reset until the first close after it, and
 reads zero for up to four loop cycles after a loop reset.
 
-The publisher's registers take their reset from a register of their own, one
-cycle after ``sram_reset``, because the shared reset net is long in the placed
-receiver. The late cycle does no harm. The close engine stays idle for far
-longer than a cycle after a reset, and the last swept slot, which a jump
-loads, keeps its value over a reset. So a step or jump in the extra cycle at
-the start of a reset only publishes a slot whose rows were already swept.
-
 Reads
 -----
 
@@ -278,6 +271,38 @@ tells the loop side that those requests were dropped.
        marks in the write FIFO are lost. A slot whose close mark was lost is
        closed by the beam's next write of a later slot or its next close
        mark, with the lost symbols unwritten. Reads of it wait until then.
+
+Reset copies
+~~~~~~~~~~~~
+
+Each domain reset is registered once more where it enters a unit, by a
+``reset_fanout`` of the unit's own, and each copy serves one group of state.
+So every register of a domain leaves reset in the same cycle, one cycle after
+the reset reaches the unit, and no copy has to cross the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Copies and what each resets
+   * - ``grid_sram_ctrl``
+     - ``sram_clk``
+     - FIFO cells, handshake and flush; sequencer, queue, eligibility, bus
+       registers and read pipeline; close engine; publisher
+   * - ``grid_sram_ctrl``
+     - ``loop_clk``
+     - FIFO cells, handshake and generation; return path and published count
+       of beam 0; the same of beam 1
+   * - ``grid_sram_ctrl``
+     - ``dsp_clk``
+     - Write FIFO
+   * - ``grid_sram_io``
+     - ``sram_clk``
+     - Data bus release
+   * - ``grid_sram_side``
+     - ``dsp_clk``, ``sram_clk``
+     - Register window (from ``register_reset``); delay trim
 
 Where requests meet
 -------------------
@@ -702,13 +727,11 @@ from the ``sram_reset`` register of side A through 5.91 ns of routing and five
 LUT levels to ``publish_state[0]``, because the reset net reaches most of the
 unit and the publisher's next state used it as a logic input.
 
-The publisher's registers now reset from ``publish_reset``, a register of
-their own that copies ``sram_reset`` and drives nothing else. It is marked
-``keep``, and the synthesized receiver (``make synth``) still holds one such
-register per side. The cycle it adds is discussed under Writes and written
-bits. Out of context the old path never showed, since the reset is a port
-there, and ``make ooc-grid_sram_ctrl OOC_SEED=n`` gives results within the
-seed spread:
+The publisher's registers were then given a reset register of their own
+(commit f4c1d47), which now is one of the unit's reset copies (Reset copies).
+Out of context the old path never showed, since the reset is a port there,
+and ``make ooc-grid_sram_ctrl OOC_SEED=n`` gave results within the seed
+spread:
 
 .. list-table::
    :header-rows: 1
@@ -735,5 +758,3 @@ seed spread:
 The worst ``sram_clk`` path in all eight runs is the registered read
 eligibility or the write queue's next-slot flag (6.1 to 6.7 ns), not the
 publisher.
-The receiver has not yet been placed and routed with this change, so its
-effect on the 9.30 ns path is still to be measured.

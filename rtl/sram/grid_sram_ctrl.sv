@@ -82,6 +82,23 @@ module grid_sram_ctrl
   localparam logic [35:0] LAP_CODEWORD = 36'h950000000;
 
   // ---------------------------------------------------------------------------
+  // reset copies, one per group of state
+
+  logic       write_reset;
+  logic [2:0] loop_copies;
+  logic [3:0] sram_copies;
+  logic       loop_fifo_reset;
+  logic [1:0] beam_reset;
+  logic       sram_fifo_reset, sequencer_reset, engine_reset, publish_reset;
+
+  reset_fanout #(.COPIES(1)) dsp_reset_fanout (.clk(dsp_clk), .reset_in(dsp_reset), .reset_out(write_reset));
+  reset_fanout #(.COPIES(3)) loop_reset_fanout (.clk(loop_clk), .reset_in(loop_reset), .reset_out(loop_copies));
+  reset_fanout #(.COPIES(4)) sram_reset_fanout (.clk(sram_clk), .reset_in(sram_reset), .reset_out(sram_copies));
+
+  assign {beam_reset, loop_fifo_reset} = loop_copies;
+  assign {publish_reset, engine_reset, sequencer_reset, sram_fifo_reset} = sram_copies;
+
+  // ---------------------------------------------------------------------------
   // dsp domain: encode and merge into the write FIFO
 
   logic [35:0]            write_code;
@@ -131,12 +148,12 @@ module grid_sram_ctrl
   logic [WRITE_WIDTH-1:0] write_head_fifo_data;
 
   async_fifo #(.WIDTH(WRITE_WIDTH), .DEPTH_LOG2(WRITE_FIFO_DEPTH_LOG2)) write_fifo (
-    .wr_clk(dsp_clk), .wr_reset(dsp_reset),
+    .wr_clk(dsp_clk), .wr_reset(write_reset),
     .wr_valid(write_fifo_valid), .wr_ready(write_fifo_ready), .wr_data(write_fifo_data),
     /* verilator lint_off PINCONNECTEMPTY */
     .wr_used(),
     /* verilator lint_on PINCONNECTEMPTY */
-    .rd_clk(sram_clk), .rd_reset(sram_reset),
+    .rd_clk(sram_clk), .rd_reset(sram_fifo_reset),
     .rd_valid(write_head_fifo_valid), .rd_ready(write_head_fifo_ready),
     .rd_data(write_head_fifo_data)
   );
@@ -158,22 +175,22 @@ module grid_sram_ctrl
 
   for (genvar b = 0; b < 2; b++) begin : g_fifo
     async_fifo #(.WIDTH(REQUEST_WIDTH), .DEPTH_LOG2(REQUEST_FIFO_DEPTH_LOG2)) request_fifo (
-      .wr_clk(loop_clk), .wr_reset(loop_reset),
+      .wr_clk(loop_clk), .wr_reset(loop_fifo_reset),
       .wr_valid(request_accept[b]), .wr_ready(request_fifo_ready[b]),
       .wr_data({generation_seen, request_slot[b][15:0], request_symbol[b], request_subcarrier[b]}),
       /* verilator lint_off PINCONNECTEMPTY */
       .wr_used(),
       /* verilator lint_on PINCONNECTEMPTY */
-      .rd_clk(sram_clk), .rd_reset(sram_reset),
+      .rd_clk(sram_clk), .rd_reset(sram_fifo_reset),
       .rd_valid(request_head_valid[b]), .rd_ready(request_head_ready[b]),
       .rd_data(request_head_data[b])
     );
 
     async_fifo #(.WIDTH(RETURN_WIDTH), .DEPTH_LOG2(RETURN_FIFO_DEPTH_LOG2)) return_fifo (
-      .wr_clk(sram_clk), .wr_reset(sram_reset),
+      .wr_clk(sram_clk), .wr_reset(sram_fifo_reset),
       .wr_valid(return_push[b]), .wr_ready(return_fifo_ready[b]), .wr_data(return_push_data),
       .wr_used(return_fifo_used[b]),
-      .rd_clk(loop_clk), .rd_reset(loop_reset),
+      .rd_clk(loop_clk), .rd_reset(loop_fifo_reset),
       .rd_valid(return_head_valid[b]), .rd_ready(return_head_ready[b]),
       .rd_data(return_head_data[b])
     );
@@ -191,17 +208,17 @@ module grid_sram_ctrl
   logic [31:0] closed_seen [2];
 
   handshake_4phase flush_handshake (
-    .req_clk(loop_clk), .req_reset(loop_reset),
+    .req_clk(loop_clk), .req_reset(loop_fifo_reset),
     /* verilator lint_off PINCONNECTEMPTY */
     .req_start(flush_start_request), .req_done(), .req_busy(flush_busy),
     /* verilator lint_on PINCONNECTEMPTY */
-    .ack_clk(sram_clk), .ack_reset(sram_reset),
+    .ack_clk(sram_clk), .ack_reset(sram_fifo_reset),
     .ack_request(ack_request), .ack_ready(ack_ready)
   );
 
   gray_sync #(.WIDTH(2)) generation_sync (
-    .src_clk(sram_clk), .src_reset(sram_reset), .src_count(generation),
-    .dst_clk(loop_clk), .dst_reset(loop_reset), .dst_count(generation_seen)
+    .src_clk(sram_clk), .src_reset(sram_fifo_reset), .src_count(generation),
+    .dst_clk(loop_clk), .dst_reset(loop_fifo_reset), .dst_count(generation_seen)
   );
 
   sync_bits #(.WIDTH(1)) need_sync (.clk(loop_clk), .d(need_flush), .q(need_seen));
@@ -211,11 +228,11 @@ module grid_sram_ctrl
   for (genvar b = 0; b < 2; b++) begin : g_closed
     gray_sync #(.WIDTH(32)) closed_sync (
       .src_clk(sram_clk), .src_reset(1'b0), .src_count(published[b]),
-      .dst_clk(loop_clk), .dst_reset(loop_reset), .dst_count(closed_seen[b])
+      .dst_clk(loop_clk), .dst_reset(beam_reset[b]), .dst_count(closed_seen[b])
     );
 
     always_ff @(posedge loop_clk) begin
-      if (loop_reset) closed_slot_count[b] <= '0;
+      if (beam_reset[b]) closed_slot_count[b] <= '0;
       else if (published_seen[b]) closed_slot_count[b] <= closed_seen[b];
     end
   end
@@ -245,7 +262,7 @@ module grid_sram_ctrl
   assign write_head_fifo_ready = ~queue_full[queue_in];
 
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) begin
+    if (sequencer_reset) begin
       queue_full <= '0;
       queue_in <= 1'b0;
       queue_out <= 1'b0;
@@ -269,7 +286,7 @@ module grid_sram_ctrl
   assign head_load = ~head_valid | head_pop;
 
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) head_valid <= 1'b0;
+    if (sequencer_reset) head_valid <= 1'b0;
     else if (head_load) head_valid <= queue_full[queue_out];
   end
 
@@ -409,9 +426,9 @@ module grid_sram_ctrl
     known_slow <= last_closed_valid[head_beam];
     head_stale <= known_slow & ((gap_slow == 16'd0) | gap_slow[15]);
     head_implied <= known_slow & ~((gap_slow == 16'd0) | gap_slow[15]) & (gap_slow != 16'd1);
-    if (sram_reset || head_loaded || engine_place) head_still <= '0;
+    if (sequencer_reset || head_loaded || engine_place) head_still <= '0;
     else if (head_still != 2'd3) head_still <= head_still + 2'd1;
-    if (sram_reset || engine_place) closed_still <= '0;
+    if (sequencer_reset || engine_place) closed_still <= '0;
     else if (closed_still != 2'd3) closed_still <= closed_still + 2'd1;
   end
 
@@ -436,7 +453,7 @@ module grid_sram_ctrl
   assign same_symbol_next = count_forward ? (count_symbol == head_symbol) : (head_run_symbol == head_symbol);
 
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) count_pending <= 1'b0;
+    if (sequencer_reset) count_pending <= 1'b0;
     else count_pending <= count_write;
     if (count_write) begin
       count_beam <= head_beam;
@@ -605,14 +622,14 @@ module grid_sram_ctrl
   logic [1:0] picked;
 
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) picked <= '0;
+    if (sequencer_reset) picked <= '0;
     else picked <= {start_read & pick, start_read & ~pick};
   end
 
   assign request_head_ready = pop_request | picked;
 
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) begin
+    if (sequencer_reset) begin
       mode <= MODE_IDLE;
       since_read <= 3'd7;
       since_write <= 3'd7;
@@ -668,7 +685,7 @@ module grid_sram_ctrl
   // Eligibility of each request head, one cycle behind. A pop, a close or a
   // flush makes it stale for a cycle.
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) begin
+    if (sequencer_reset) begin
       eligible <= '0;
       eligible_fresh <= '0;
     end else begin
@@ -692,7 +709,7 @@ module grid_sram_ctrl
   // sram domain: closes, counts and written bits
 
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) begin
+    if (engine_reset) begin
       last_closed_valid <= '0;
       tag_valid <= '0;
       for (int b = 0; b < 2; b++) begin
@@ -790,14 +807,6 @@ module grid_sram_ctrl
     end
   end
 
-  // The publisher resets a cycle late from its own copy of sram_reset, which
-  // reaches most of the unit and was too slow for the publisher's next state.
-  // The copy is kept so that synthesis cannot merge it back. swept is not
-  // reset, so a jump in the late cycle still loads a slot that was swept.
-  (* keep *) logic publish_reset;
-
-  always_ff @(posedge sram_clk) publish_reset <= sram_reset;
-
   always_ff @(posedge sram_clk) begin
     if (publish_reset) begin
       published_valid <= '0;
@@ -864,7 +873,7 @@ module grid_sram_ctrl
   // decision never sees a count that a step is just changing.
   always_ff @(posedge sram_clk) begin
     for (int b = 0; b < 2; b++) begin
-      engine_finish[b] <= !sram_reset && engine_busy && engine_steps == 6'd1 && engine_beam == 1'(b);
+      engine_finish[b] <= !engine_reset && engine_busy && engine_steps == 6'd1 && engine_beam == 1'(b);
       publish_step[b] <= !publish_reset && publish_state[b] == PUBLISH_RUN && !jump_needed[b]
                          && !engine_finish[b] && !publish_step[b] && steps_added[b] != steps_done[b];
     end
@@ -889,7 +898,7 @@ module grid_sram_ctrl
   // sram domain: flush
 
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) begin
+    if (sram_fifo_reset) begin
       flushing <= 1'b0;
       generation <= '0;
       need_flush <= 1'b1;
@@ -908,7 +917,7 @@ module grid_sram_ctrl
   // sram domain: bus registers, read pipeline and pushes
 
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) begin
+    if (sequencer_reset) begin
       bus_select <= 1'b0;
       bus_write <= 1'b0;
       delayed_valid <= 1'b0;
@@ -931,7 +940,7 @@ module grid_sram_ctrl
   end
 
   always_ff @(posedge sram_clk) begin
-    if (sram_reset || flush_start) begin
+    if (sequencer_reset || flush_start) begin
       stage_valid <= '0;
     end else begin
       stage_valid <= {stage_valid[READ_LATENCY-1:1], issue};
@@ -959,7 +968,7 @@ module grid_sram_ctrl
 
   always_ff @(posedge sram_clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (sram_reset || flush_start) pending[b] <= '0;
+      if (sequencer_reset || flush_start) pending[b] <= '0;
       else pending[b] <= pending[b] + 9'(issue && burst_beam == 1'(b)) - 9'(return_push[b]);
     end
   end
@@ -978,7 +987,7 @@ module grid_sram_ctrl
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      request_ready[b] = ~loop_reset & ~flush_busy & ~need_seen & request_fifo_ready[b]
+      request_ready[b] = ~loop_fifo_reset & ~flush_busy & ~need_seen & request_fifo_ready[b]
                          & ({1'b0, owed[b]} + {1'b0, missing_owed[b]} <= 12'(OWED_LIMIT));
       request_accept[b] = request_valid[b] & request_ready[b];
     end
@@ -998,7 +1007,7 @@ module grid_sram_ctrl
     assign return_head_ready[b] = ~word_valid | word_consume;
 
     always_ff @(posedge loop_clk) begin
-      if (loop_reset) word_valid <= 1'b0;
+      if (beam_reset[b]) word_valid <= 1'b0;
       else if (return_head_ready[b]) word_valid <= return_head_valid[b];
     end
 
@@ -1020,7 +1029,7 @@ module grid_sram_ctrl
     assign word_consume = drop | take_real;
 
     always_ff @(posedge loop_clk) begin
-      if (loop_reset) begin
+      if (beam_reset[b]) begin
         out_valid <= 1'b0;
         owed[b] <= '0;
         missing_owed[b] <= '0;
@@ -1062,7 +1071,7 @@ module grid_sram_ctrl
   end
 
   always_ff @(posedge loop_clk) begin
-    if (loop_reset) generation_previous <= '0;
+    if (loop_fifo_reset) generation_previous <= '0;
     else generation_previous <= generation_seen;
   end
 

@@ -73,8 +73,12 @@ module grid_sram_io #(
   logic [35:0] captured_late;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic bus_reset;
+
+  reset_fanout #(.COPIES(1)) sram_reset_fanout (.clk(sram_clk), .reset_in(sram_reset), .reset_out(bus_reset));
+
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) release_bus <= 1'b1;
+    if (bus_reset) release_bus <= 1'b1;
     else release_bus <= ~bus_drive;
   end
 

@@ -56,6 +56,11 @@ module grid_sram_side
 );
 
   logic        bus_select, bus_write, bus_drive, bus_output_disable;
+  logic        window_reset, trim_reset;
+
+  // reset copies of the register window and the trim
+  reset_fanout #(.COPIES(1)) register_reset_fanout (.clk(dsp_clk), .reset_in(register_reset), .reset_out(window_reset));
+  reset_fanout #(.COPIES(1)) sram_reset_fanout (.clk(sram_clk), .reset_in(sram_reset), .reset_out(trim_reset));
   logic [18:0] bus_address;
   logic [35:0] bus_write_data, bus_read_data;
 
@@ -104,7 +109,7 @@ module grid_sram_side
   logic [1:0] feedback_samples, feedback_at_dsp;
 
   always_ff @(posedge dsp_clk) begin
-    if (register_reset) begin
+    if (window_reset) begin
       command_toggle <= 1'b0;
       command_direction <= 1'b0;
       command_load <= 1'b0;
@@ -129,7 +134,7 @@ module grid_sram_side
 
   // The held bits may settle a cycle after the toggle, so act one cycle later.
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) begin
+    if (trim_reset) begin
       toggle_seen <= command_at_sram[0];
       command_pending <= 1'b0;
       delay_move <= 1'b0;
@@ -171,7 +176,7 @@ module grid_sram_side
   sync_bits #(.WIDTH(2)) feedback_sync (.clk(dsp_clk), .d(feedback_samples), .q(feedback_at_dsp));
 
   always_ff @(posedge dsp_clk) begin
-    if (register_reset) reg_read_data <= '0;
+    if (window_reset) reg_read_data <= '0;
     else if (reg_read) reg_read_data <= (reg_address == 6'd0) ? {30'd0, feedback_at_dsp} : '0;
   end
 

@@ -19,7 +19,7 @@ from cetara import sram  # noqa: E402
 BUILD = REPO / "build" / "unit" / "sram"
 VERILATOR = Path("/usr/local/bin/verilator")
 SOURCES = ["rtl/common/cetara_pkg.sv", "tb/unit/common/tb_support_pkg.sv", "tb/sim_models/ecp5_prims.sv",
-           "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv", "rtl/common/gray_sync.sv",
+           "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv", "rtl/common/reset_fanout.sv", "rtl/common/gray_sync.sv",
            "rtl/common/async_fifo.sv", "rtl/common/handshake_4phase.sv", "rtl/sram/secded_encode.sv",
            "rtl/sram/secded_decode.sv", "rtl/sram/grid_sram_ctrl.sv", "rtl/sram/grid_sram_io.sv",
            "rtl/top/grid_sram_side.sv", "tb/top/sram_model.sv", "tb/unit/sram/grid_sram_tb.sv"]
@@ -782,8 +782,8 @@ FAULTS = [
     ("published_back", "CLOSED_COUNT", "traffic",
      [("sram/grid_sram_ctrl.sv", "published[b] <= published[b] + 32'd1;", "published[b] <= published[b] - 32'd1;")]),
     ("no_kill", "RETURN_COUNT", "in_flight",
-     [("sram/grid_sram_ctrl.sv", "if (sram_reset || flush_start) begin\n      stage_valid <= '0;",
-       "if (sram_reset) begin\n      stage_valid <= '0;")]),
+     [("sram/grid_sram_ctrl.sv", "if (sequencer_reset || flush_start) begin\n      stage_valid <= '0;",
+       "if (sequencer_reset) begin\n      stage_valid <= '0;")]),
 ]
 
 FAULT_RUNS = {
