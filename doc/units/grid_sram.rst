@@ -304,6 +304,15 @@ the reset reaches the unit, and no copy has to cross the die.
      - ``dsp_clk``, ``sram_clk``
      - Register window (from ``register_reset``); delay trim
 
+Control state keeps its synchronous reset. The burst registers, the close
+plan, the sweep position, the last closed slots, the run counters, the
+returned element, the trim direction and every datapath and pipeline register
+are not reset. Each is written before a valid bit lets it be used (the
+loading cycle of a read burst, ``last_closed_valid``, ``tag_valid``,
+``engine_busy``, ``out_valid`` or a trim move), and the first counted write
+of a beam after a reset always starts a new run, so a reset cannot expose an
+old value.
+
 Where requests meet
 -------------------
 

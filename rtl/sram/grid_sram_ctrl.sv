@@ -637,14 +637,7 @@ module grid_sram_ctrl
       burst_full <= 1'b0;
       last_was_read <= 1'b0;
       last_beam <= 1'b1;
-      burst_beam <= 1'b0;
       burst_loading <= 1'b0;
-      burst_missing <= 1'b0;
-      burst_lap <= 1'b0;
-      burst_generation <= '0;
-      burst_address <= '0;
-      burst_count <= '0;
-      burst_subcarrier <= '0;
     end else begin
       mode <= mode_next;
       since_read <= op_read ? 3'd0 : (since_read == 3'd7 ? 3'd7 : since_read + 3'd1);
@@ -663,22 +656,29 @@ module grid_sram_ctrl
       if (start_read) begin
         last_was_read <= 1'b1;
         last_beam <= pick;
-        burst_beam <= pick;
-        burst_generation <= generation;
       end
+    end
+  end
 
-      // loading and issue happen only in a read burst, never with start_read
-      if (burst_loading) begin
-        burst_missing <= eligible_missing[burst_beam];
-        burst_lap <= eligible_lap[burst_beam];
-        burst_address <= eligible_address[burst_beam];
-        burst_count <= '0;
-        burst_subcarrier <= {1'b0, eligible_subcarrier[burst_beam]};
-      end else if (issue) begin
-        burst_address[12:0] <= burst_address[12:0] + 13'd1;
-        burst_count <= burst_count + 7'd1;
-        burst_subcarrier <= burst_subcarrier + 11'd1;
-      end
+  // The burst registers have no reset. A read burst loads them before its
+  // first issue, and the read pipeline carries them only beside a valid bit.
+  always_ff @(posedge sram_clk) begin
+    if (start_read) begin
+      burst_beam <= pick;
+      burst_generation <= generation;
+    end
+
+    // loading and issue happen only in a read burst, never with start_read
+    if (burst_loading) begin
+      burst_missing <= eligible_missing[burst_beam];
+      burst_lap <= eligible_lap[burst_beam];
+      burst_address <= eligible_address[burst_beam];
+      burst_count <= '0;
+      burst_subcarrier <= {1'b0, eligible_subcarrier[burst_beam]};
+    end else if (issue) begin
+      burst_address[12:0] <= burst_address[12:0] + 13'd1;
+      burst_count <= burst_count + 7'd1;
+      burst_subcarrier <= burst_subcarrier + 11'd1;
     end
   end
 
@@ -712,98 +712,98 @@ module grid_sram_ctrl
     if (engine_reset) begin
       last_closed_valid <= '0;
       tag_valid <= '0;
-      for (int b = 0; b < 2; b++) begin
-        last_closed[b] <= '0;
-        tag[b] <= '0;
-        run_symbol[b] <= '0;
-        run_count[b] <= '0;
-        run_done[b] <= '0;
-      end
       engine_busy <= 1'b0;
       engine_plan <= 1'b0;
       engine_place <= 1'b0;
-      engine_beam <= 1'b0;
-      engine_index <= '0;
-      engine_steps <= '0;
-      engine_mask <= '0;
-      engine_target <= '0;
       clearing <= 1'b1;
       clear_address <= '0;
     end else begin
       // a close is planned over two cycles, then the sweep writes one row of
       // written bits per cycle, the target's row first
-      if (engine_start) begin
-        engine_plan <= 1'b1;
-        engine_beam <= head_beam;
-        engine_explicit <= head_close;
-        engine_close_slot <= head_close_slot;
-        engine_gap <= head_gap - 16'd1;
-        engine_previous <= head_last_closed;
-        engine_previous_valid <= last_closed_valid[head_beam];
-        engine_written <= head_written;
-      end
+      if (engine_start) engine_plan <= 1'b1;
 
-      // the mask is taken from the run counters, which no write moves while
-      // the close is planned
       if (engine_plan) begin
-        engine_tag_ok <= engine_explicit && tag_valid[engine_beam] && engine_tag == engine_close_slot[5:0];
-        engine_complete_kept <= engine_complete;
         tag_valid[engine_beam] <= 1'b0;
         engine_plan <= 1'b0;
         engine_place <= 1'b1;
-        if (engine_explicit) begin
-          engine_target <= engine_close_slot;
-          engine_distance <= engine_close_slot[15:0] - engine_previous[15:0];
-        end else begin
-          engine_target <= engine_previous + {16'd0, engine_gap};
-          engine_distance <= engine_gap;
-        end
       end
 
-      // the sweep runs down from the target's row, which gets the mask
       if (engine_place) begin
-        engine_mask <= close_mask;
         engine_place <= 1'b0;
         engine_busy <= 1'b1;
-        engine_first <= 1'b1;
-        engine_normal <= engine_previous_valid && engine_distance != 16'd0 && engine_distance <= 16'd32;
-        engine_steps <= (engine_previous_valid && engine_distance != 16'd0 && engine_distance <= 16'd32)
-                        ? engine_distance[5:0] : 6'd32;
-        engine_index <= engine_target[4:0];
-        last_closed[engine_beam] <= engine_target;
         last_closed_valid[engine_beam] <= 1'b1;
       end
 
-      if (engine_busy) begin
-        engine_first <= 1'b0;
-        engine_index <= engine_index - 5'd1;
-        engine_steps <= engine_steps - 6'd1;
-        if (engine_steps == 6'd1) begin
-          engine_busy <= 1'b0;
-          swept[engine_beam] <= engine_target;
-        end
-      end
+      if (engine_busy && engine_steps == 6'd1) engine_busy <= 1'b0;
 
-      // a write is counted in the cycle after it is issued
-      if (count_pending) begin
-        tag_valid[count_beam] <= 1'b1;
-        tag[count_beam] <= count_slot;
-        if (count_new_run) begin
-          run_symbol[count_beam] <= count_symbol;
-          run_count[count_beam] <= 10'd1;
-        end else if (count_run_count != 10'd1023) begin
-          run_count[count_beam] <= count_run_count + 10'd1;
-        end
-        if (!count_same_slot)
-          run_done[count_beam] <= '0;
-        else if (count_new_run)
-          run_done[count_beam] <= count_complete;
-      end
+      if (count_pending) tag_valid[count_beam] <= 1'b1;
 
       if (clearing) begin
         clear_address <= clear_address + 6'd1;
         if (clear_address == 6'd63) clearing <= 1'b0;
       end
+    end
+  end
+
+  // The close plan, the sweep position, the last closed slots and the run
+  // counters have no reset. Each is written before the valid bits above let
+  // it be used, and a run starts afresh at the first counted write of a beam.
+  always_ff @(posedge sram_clk) begin
+    if (engine_start) begin
+      engine_beam <= head_beam;
+      engine_explicit <= head_close;
+      engine_close_slot <= head_close_slot;
+      engine_gap <= head_gap - 16'd1;
+      engine_previous <= head_last_closed;
+      engine_previous_valid <= last_closed_valid[head_beam];
+      engine_written <= head_written;
+    end
+
+    // the mask is taken from the run counters, which no write moves while
+    // the close is planned
+    if (engine_plan) begin
+      engine_tag_ok <= engine_explicit && tag_valid[engine_beam] && engine_tag == engine_close_slot[5:0];
+      engine_complete_kept <= engine_complete;
+      if (engine_explicit) begin
+        engine_target <= engine_close_slot;
+        engine_distance <= engine_close_slot[15:0] - engine_previous[15:0];
+      end else begin
+        engine_target <= engine_previous + {16'd0, engine_gap};
+        engine_distance <= engine_gap;
+      end
+    end
+
+    // the sweep runs down from the target's row, which gets the mask
+    if (engine_place) begin
+      engine_mask <= close_mask;
+      engine_first <= 1'b1;
+      engine_normal <= engine_previous_valid && engine_distance != 16'd0 && engine_distance <= 16'd32;
+      engine_steps <= (engine_previous_valid && engine_distance != 16'd0 && engine_distance <= 16'd32)
+                      ? engine_distance[5:0] : 6'd32;
+      engine_index <= engine_target[4:0];
+      last_closed[engine_beam] <= engine_target;
+    end
+
+    if (engine_busy) begin
+      engine_first <= 1'b0;
+      engine_index <= engine_index - 5'd1;
+      engine_steps <= engine_steps - 6'd1;
+      if (engine_steps == 6'd1) swept[engine_beam] <= engine_target;
+    end
+
+    // a write is counted in the cycle after it is issued
+    if (count_pending) begin
+      tag[count_beam] <= count_slot;
+      if (count_new_run) begin
+        run_symbol[count_beam] <= count_symbol;
+        run_count[count_beam] <= 10'd1;
+      end else if (count_run_count != 10'd1023) begin
+        run_count[count_beam] <= count_run_count + 10'd1;
+      end
+      if (!count_same_slot)
+        run_done[count_beam] <= '0;
+      else if (count_new_run)
+        run_done[count_beam] <= count_complete;
     end
   end
 
@@ -1034,33 +1034,35 @@ module grid_sram_ctrl
         owed[b] <= '0;
         missing_owed[b] <= '0;
       end else begin
-        if (take_missing) begin
-          out_valid <= 1'b1;
-          out_status <= ELEMENT_MISSING;
-          out_i <= '0;
-          out_q <= '0;
-        end else if (take_real) begin
-          out_valid <= 1'b1;
-          if (uncorrectable) begin
-            out_status <= ELEMENT_UNCORRECTABLE;
-            out_i <= '0;
-            out_q <= '0;
-          end else if (data[28]) begin
-            out_status <= ELEMENT_MISSING;
-            out_i <= '0;
-            out_q <= '0;
-          end else begin
-            out_status <= corrected ? ELEMENT_CORRECTED : ELEMENT_OK;
-            out_i <= data[13:0];
-            out_q <= data[27:14];
-          end
-        end else if (load) begin
-          out_valid <= 1'b0;
-        end
+        if (take_missing || take_real) out_valid <= 1'b1;
+        else if (load) out_valid <= 1'b0;
 
         owed[b] <= (abandon ? 11'd0 : owed[b]) + (request_accept[b] ? 11'(ELEMENTS) : 11'd0)
                    - 11'(take_real);
         missing_owed[b] <= missing_owed[b] + (abandon ? owed[b] : 11'd0) - 11'(take_missing);
+      end
+    end
+
+    // the returned element has no reset, out_valid marks it
+    always_ff @(posedge loop_clk) begin
+      if (take_missing) begin
+        out_status <= ELEMENT_MISSING;
+        out_i <= '0;
+        out_q <= '0;
+      end else if (take_real) begin
+        if (uncorrectable) begin
+          out_status <= ELEMENT_UNCORRECTABLE;
+          out_i <= '0;
+          out_q <= '0;
+        end else if (data[28]) begin
+          out_status <= ELEMENT_MISSING;
+          out_i <= '0;
+          out_q <= '0;
+        end else begin
+          out_status <= corrected ? ELEMENT_CORRECTED : ELEMENT_OK;
+          out_i <= data[13:0];
+          out_q <= data[27:14];
+        end
       end
     end
 

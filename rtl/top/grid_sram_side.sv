@@ -139,15 +139,15 @@ module grid_sram_side
       command_pending <= 1'b0;
       delay_move <= 1'b0;
       delay_load_n <= 1'b1;
-      delay_direction <= 1'b0;
     end else begin
       toggle_seen <= command_at_sram[0];
       command_pending <= command_edge;
       delay_move <= command_pending && !command_at_sram[2];
       delay_load_n <= !(command_pending && command_at_sram[2]);
-      delay_direction <= command_at_sram[1];
     end
   end
+
+  always_ff @(posedge sram_clk) delay_direction <= command_at_sram[1];
 
   grid_sram_io pins (
     .sram_clk(sram_clk),
