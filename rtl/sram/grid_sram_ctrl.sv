@@ -408,19 +408,27 @@ module grid_sram_ctrl
   // registered subtraction that tells a stale write from an implied close.
   logic [15:0] next_expected [2];
   logic        next_beam;
-  logic [15:0] next_slot;
+  logic [1:0]  entry_follows [2];
+  logic [1:0]  head_matches;
   logic        queue_follows, head_follows_again, head_loaded, head_follows;
   logic [1:0]  head_still, closed_still;
   logic [15:0] gap_slow;
   logic        known_slow, head_stale, head_implied;
 
+  // both entries are compared with both beams' slots, and the select comes last
   assign next_beam = queue[queue_out][69];
-  assign next_slot = queue[queue_out][68:53];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int e = 0; e < 2; e++) entry_follows[e][b] = queue[e][68:53] == next_expected[b];
+      head_matches[b] = head_slot == next_expected[b];
+    end
+  end
 
   always_ff @(posedge sram_clk) begin
     for (int b = 0; b < 2; b++) next_expected[b] <= last_closed[b][15:0] + 16'd1;
-    queue_follows <= ~last_closed_valid[next_beam] | (next_slot == next_expected[next_beam]);
-    head_follows_again <= ~last_closed_valid[head_beam] | (head_slot == next_expected[head_beam]);
+    queue_follows <= ~last_closed_valid[next_beam] | entry_follows[queue_out][next_beam];
+    head_follows_again <= ~last_closed_valid[head_beam] | head_matches[head_beam];
     head_loaded <= head_load;
     gap_slow <= head_gap;
     known_slow <= last_closed_valid[head_beam];
@@ -503,16 +511,36 @@ module grid_sram_ctrl
   logic [18:0] address_next [2];
   logic [1:0]  lap_next;
   logic [9:0]  first_next [2];
-  logic [15:0] head_age [2];
+  logic [10:0] head_row [2];
+  logic [1:0]  head_listed, head_closed, head_too_old, return_room;
+
+  // The head's row of written bits, its age and the return FIFO's room are
+  // registered first, and the decision is made from them a cycle later.
+  always_ff @(posedge sram_clk) begin
+    for (int b = 0; b < 2; b++) begin
+      logic [15:0] slot, age;
+      logic [RETURN_FIFO_DEPTH_LOG2+1:0] committed;
+
+      slot = request_head_data[b][29:14];
+      age = last_closed[b][15:0] - slot;
+      head_listed[b] <= request_head_valid[b] && !request_stale[b];
+      head_closed[b] <= last_closed_valid[b] & ~age[15];
+      head_too_old[b] <= |age[14:5];
+      head_row[b] <= written_rows[{slot[4:0], 1'(b)}];
+
+      // The level is two cycles old and the pending count one, so three
+      // places are kept spare for the pushes and issues not yet counted.
+      committed = {1'b0, return_used[b]} + (RETURN_FIFO_DEPTH_LOG2+2)'(pending[b]);
+      return_room[b] <= committed <= (RETURN_FIFO_DEPTH_LOG2+2)'(RETURN_DEPTH - ELEMENTS - 3);
+    end
+  end
 
   always_comb begin : request_heads
     for (int b = 0; b < 2; b++) begin : per_beam
       logic [15:0] slot;
       logic [3:0]  symbol;
       logic [9:0]  first;
-      logic [10:0] row;
-      logic        closed, too_old, written_bit;
-      logic [RETURN_FIFO_DEPTH_LOG2+1:0] committed;
+      logic        written_bit;
       logic [REQUEST_WIDTH-1:0] entry;
 
       entry = request_head_data[b];
@@ -523,19 +551,11 @@ module grid_sram_ctrl
       first_next[b] = first;
       request_stale[b] = request_head_valid[b] && entry[31:30] != generation;
 
-      head_age[b] = last_closed[b][15:0] - slot;
-      closed = last_closed_valid[b] & ~head_age[b][15];
-      too_old = |head_age[b][14:5];
-      row = written_rows[{slot[4:0], 1'(b)}];
-      written_bit = (symbol < 4'(SYMBOLS)) ? row[symbol] : 1'b0;
-      missing_next[b] = too_old | ~written_bit;
+      written_bit = (symbol < 4'(SYMBOLS)) ? head_row[b][symbol] : 1'b0;
+      missing_next[b] = head_too_old[b] | ~written_bit;
       address_next[b] = {slot[4:0], 1'(b), ({symbol, 9'd0} + {3'd0, symbol, 6'd0} + {3'd0, first})};
 
-      // the level is a cycle old, so two places are kept spare
-      committed = {1'b0, return_used[b]} + (RETURN_FIFO_DEPTH_LOG2+2)'(pending[b]);
-      eligible_next[b] = request_head_valid[b] && !request_stale[b] && closed
-                         && return_fifo_ready[b]
-                         && committed <= (RETURN_FIFO_DEPTH_LOG2+2)'(RETURN_DEPTH - ELEMENTS - 2);
+      eligible_next[b] = head_listed[b] && head_closed[b] && return_room[b] && return_fifo_ready[b];
     end
   end
 
@@ -682,16 +702,24 @@ module grid_sram_ctrl
     end
   end
 
-  // Eligibility of each request head, one cycle behind. A pop, a close or a
-  // flush makes it stale for a cycle.
+  // Eligibility of each request head, two cycles behind. A pop, a close or a
+  // flush makes it stale for two cycles.
+  logic [1:0] head_change, head_changed;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++)
+      head_change[b] = pop_request[b] | picked[b] | engine_start | busy_any | flush_start;
+  end
+
   always_ff @(posedge sram_clk) begin
     if (sequencer_reset) begin
       eligible <= '0;
       eligible_fresh <= '0;
+      head_changed <= '1;
     end else begin
       eligible <= eligible_next;
-      for (int b = 0; b < 2; b++)
-        eligible_fresh[b] <= ~pop_request[b] & ~picked[b] & ~engine_start & ~busy_any & ~flush_start;
+      head_changed <= head_change;
+      eligible_fresh <= ~head_change & ~head_changed;
     end
   end
 
