@@ -147,7 +147,7 @@ module grid_sram_ctrl
   logic                   write_head_fifo_valid, write_head_fifo_ready;
   logic [WRITE_WIDTH-1:0] write_head_fifo_data;
 
-  async_fifo #(.WIDTH(WRITE_WIDTH), .DEPTH_LOG2(WRITE_FIFO_DEPTH_LOG2)) write_fifo (
+  async_fifo #(.WIDTH(WRITE_WIDTH), .DEPTH_LOG2(WRITE_FIFO_DEPTH_LOG2), .OUTPUT_REGISTER(1'b1)) write_fifo (
     .wr_clk(dsp_clk), .wr_reset(write_reset),
     .wr_valid(write_fifo_valid), .wr_ready(write_fifo_ready), .wr_data(write_fifo_data),
     /* verilator lint_off PINCONNECTEMPTY */

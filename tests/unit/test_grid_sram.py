@@ -18,7 +18,7 @@ from cetara import sram  # noqa: E402
 
 BUILD = REPO / "build" / "unit" / "sram"
 VERILATOR = Path("/usr/local/bin/verilator")
-SOURCES = ["rtl/common/cetara_pkg.sv", "tb/unit/common/tb_support_pkg.sv", "tb/sim_models/ecp5_prims.sv",
+SOURCES = ["rtl/common/cetara_pkg.sv", "tb/unit/common/tb_support_pkg.sv", "tb/sim_models/ecp5_prims.sv", "tb/sim_models/DP16KD.sv",
            "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv", "rtl/common/reset_fanout.sv", "rtl/common/gray_sync.sv",
            "rtl/common/async_fifo.sv", "rtl/common/handshake_4phase.sv", "rtl/sram/secded_encode.sv",
            "rtl/sram/secded_decode.sv", "rtl/sram/grid_sram_ctrl.sv", "rtl/sram/grid_sram_io.sv",
