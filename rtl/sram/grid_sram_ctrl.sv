@@ -703,12 +703,14 @@ module grid_sram_ctrl
   end
 
   // Eligibility of each request head, two cycles behind. A pop, a close or a
-  // flush makes it stale for two cycles.
+  // flush makes it stale for two cycles. A close start needs no term of its
+  // own, because the sequencer is then in a write burst for another cycle
+  // and engine_plan follows.
   logic [1:0] head_change, head_changed;
 
   always_comb begin
     for (int b = 0; b < 2; b++)
-      head_change[b] = pop_request[b] | picked[b] | engine_start | busy_any | flush_start;
+      head_change[b] = pop_request[b] | picked[b] | busy_any | flush_start;
   end
 
   always_ff @(posedge sram_clk) begin
