@@ -406,11 +406,14 @@ module grid_sram_ctrl
   // when the head loads, else for the head itself. Any other write waits
   // until the head has been still for three cycles, long enough for the
   // registered subtraction that tells a stale write from an implied close.
+  // Close marks, stale writes and implied closes are decided a cycle before
+  // they act, so only the plain write is decided in the cycle it issues.
   logic [15:0] next_expected [2];
   logic        next_beam;
   logic [1:0]  entry_follows [2];
   logic [1:0]  head_matches;
-  logic        queue_follows, head_follows_again, head_loaded, head_follows;
+  logic        head_follows_again, head_loaded;
+  logic        queue_plain, head_plain_again, head_plain;
   logic [1:0]  head_still, closed_still;
   logic [15:0] gap_slow;
   logic        known_slow, head_stale, head_implied;
@@ -427,8 +430,9 @@ module grid_sram_ctrl
 
   always_ff @(posedge sram_clk) begin
     for (int b = 0; b < 2; b++) next_expected[b] <= last_closed[b][15:0] + 16'd1;
-    queue_follows <= ~last_closed_valid[next_beam] | entry_follows[queue_out][next_beam];
     head_follows_again <= ~last_closed_valid[head_beam] | head_matches[head_beam];
+    queue_plain <= ~queue[queue_out][70] & (~last_closed_valid[next_beam] | entry_follows[queue_out][next_beam]);
+    head_plain_again <= ~head_close & (~last_closed_valid[head_beam] | head_matches[head_beam]);
     head_loaded <= head_load;
     gap_slow <= head_gap;
     known_slow <= last_closed_valid[head_beam];
@@ -440,7 +444,8 @@ module grid_sram_ctrl
     else if (closed_still != 2'd3) closed_still <= closed_still + 2'd1;
   end
 
-  assign head_follows = head_loaded ? queue_follows : head_follows_again;
+  // a plain write is an element that follows the last closed slot
+  assign head_plain = head_loaded ? queue_plain : head_plain_again;
 
   // the write being counted
   logic        count_pending, count_beam;
@@ -562,6 +567,38 @@ module grid_sram_ctrl
   // ---------------------------------------------------------------------------
   // sram domain: sequencer
 
+  // Decisions of the slow cases, acted on in the next cycle. Nothing they
+  // depend on can change in between, because no plain write can issue while
+  // the head is a close mark or does not follow.
+  logic slow_close, slow_drop, slow_implied, slow_base, slow_engine_free;
+  logic settle_block, write_blocked, write_turned;
+  logic [2:0] since_read_next;
+
+  // the flags are not yet those of the new last_closed
+  assign write_blocked = engine_plan | settle_block;
+
+  assign slow_base = mode == MODE_WRITE && head_valid && !burst_full && !write_blocked
+                     && !slow_close && !slow_drop && !slow_implied;
+  assign slow_engine_free = !busy_any && !count_pending;
+  assign since_read_next = op_read ? 3'd0 : (since_read == 3'd7 ? 3'd7 : since_read + 3'd1);
+
+  always_ff @(posedge sram_clk) begin
+    if (sequencer_reset) begin
+      slow_close <= 1'b0;
+      slow_drop <= 1'b0;
+      slow_implied <= 1'b0;
+      settle_block <= 1'b1;
+      write_turned <= 1'b1;
+    end else begin
+      slow_close <= slow_base && head_close && slow_engine_free;
+      slow_drop <= slow_base && !head_close && !head_loaded && head_still == 2'd3 && !head_follows_again
+                   && head_stale;
+      slow_implied <= slow_base && !head_close && !head_loaded && head_still == 2'd3 && !head_follows_again
+                      && head_implied && slow_engine_free;
+      settle_block <= engine_plan || engine_place || closed_still == 2'd0;
+      write_turned <= since_read_next >= 3'(TURN_READ_WRITE);
+    end
+  end
 
   always_comb begin
     op_select = 1'b0;
@@ -602,20 +639,12 @@ module grid_sram_ctrl
       MODE_WRITE: begin
         if (!head_valid || burst_full) begin
           mode_next = MODE_IDLE;
-        end else if (engine_plan || engine_place || closed_still < 2'd2) begin
-          // the flags are not yet those of the new last_closed
-        end else if (head_close) begin
-          if (!busy_any && !count_pending) begin
-            engine_start = 1'b1;
-            head_pop = 1'b1;
-          end
-        end else if (!head_follows && (head_still < 2'd3 || head_loaded)) begin
-          // wait for the slow flags
-        end else if (!head_follows && head_stale) begin
+        end else if (slow_close || slow_implied) begin
+          engine_start = 1'b1;
+          head_pop = slow_close;
+        end else if (slow_drop) begin
           head_pop = 1'b1;
-        end else if (!head_follows && head_implied) begin
-          if (!busy_any && !count_pending) engine_start = 1'b1;
-        end else if (since_read >= 3'(TURN_READ_WRITE)) begin
+        end else if (head_plain && !write_blocked && write_turned) begin
           op_select = 1'b1;
           op_write = 1'b1;
           op_address = {head_slot[4:0], head_beam, head_index};
@@ -660,7 +689,7 @@ module grid_sram_ctrl
       burst_loading <= 1'b0;
     end else begin
       mode <= mode_next;
-      since_read <= op_read ? 3'd0 : (since_read == 3'd7 ? 3'd7 : since_read + 3'd1);
+      since_read <= since_read_next;
       since_write <= op_write ? 3'd0 : (since_write == 3'd7 ? 3'd7 : since_write + 3'd1);
 
       if (start_write) begin
