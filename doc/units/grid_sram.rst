@@ -89,10 +89,10 @@ the contract. A write is checked against the beam's last closed slot ``c``:
        ``w - 1`` are closed first with nothing written, then the write goes
        ahead
 
-A close mark waits until the last write before it has been counted. It is then
-planned in two cycles, and for two more cycles after its slot becomes the last
-closed one the writes behind it wait. Reads of the beam wait until the rows are
-swept.
+A close mark waits until the last write before it has been counted. It is
+decided a cycle before it starts, planned in two cycles, and for three more
+cycles after its slot becomes the last closed one the writes behind it wait.
+Reads of the beam wait until the rows are swept.
 
 The controller publishes each beam's last closed slot in ``loop_clk`` as
 ``closed_slot_count``. Its 32-bit source register in ``sram_clk`` has no reset
@@ -169,8 +169,8 @@ cycle go one after the other, the one not served last first.
 
 A read of beam ``b`` can start when its request head carries the current
 generation, its slot is closed, the return FIFO is open, and the FIFO's fill
-plus the reads of ``b`` still in the pipeline is at most 182 (256 less 72, less
-two for the fill level being one cycle old). It cannot start during a flush,
+plus the reads of ``b`` still in the pipeline is at most 181 (256 less 72, less
+three for the fill level being two cycles old and the pending count one). It cannot start during a flush,
 before the first flush after an sram reset, or while the close engine works.
 
 ``TURN_READ_WRITE`` and ``TURN_WRITE_READ`` (both 1) are the least number of
@@ -353,7 +353,7 @@ FIFO depths
    * - Write, dsp to sram
      - 512
      - 71
-     - 2 EBR
+     - 4 EBR, output register
    * - Request, per beam, loop to sram
      - 4
      - 32
@@ -370,15 +370,16 @@ element per ``dsp_clk`` cycle, which is 0.8 per ``sram_clk`` cycle, in runs of
 576 (a symbol of one beam). The longest time the write FIFO goes unserved while
 it holds an entry is one read burst and its edges: a decision cycle, a loading
 cycle, 72 reads, the idle cycle and the write burst's decision, 76 cycles. A
-close costs four more. At 0.8 per cycle that is 64 entries, plus about six for
+close costs about six more. At 0.8 per cycle that is 64 entries, plus about six for
 the pointer synchronizers and the two-entry queue and head register in front of
 the sequencer, so about 70. A write burst then drains 0.2 entries per cycle
 net, and the 512-write limit still drains 102 entries per burst when the input
 never pauses, so the level does not grow from one read burst to the next. The
-512 entries give seven times the need, at no cost, since two EBRs in 512 x 36
-mode hold 71 bits at that depth.
+512 entries give seven times the need. The FIFO is four EBRs in 1,024 x 18
+mode, so that the read port can use its output register in ``sram_clk``, and
+half of their depth is unused.
 
-A return FIFO takes the next burst while at most 182 entries are used, so two
+A return FIFO takes the next burst while at most 181 entries are used, so two
 full bursts (144 elements, the equalizer's most outstanding) can wait in it
 while the equalizer stalls. The request FIFO holds four requests per beam.
 
@@ -388,7 +389,7 @@ Bandwidth
 Per slot and side there are 12,672 writes and at most 12,672 reads, in 176
 read bursts. Each read burst costs about five cycles besides its 72 (decision,
 loading, and the three idle cycles of its two turnarounds), and each of the two
-closes four, so a full slot takes about 26,230 of the 76,800 ``sram_clk``
+closes about six, so a full slot takes about 26,230 of the 76,800 ``sram_clk``
 cycles (34%). A read that finds the bus idle has its first element at the
 return port about 14 ``sram_clk`` and 5 ``loop_clk`` cycles (160 ns) after the
 request is taken, and a read waiting behind a write burst up to 3.3 us more.

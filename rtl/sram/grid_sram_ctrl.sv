@@ -328,6 +328,7 @@ module grid_sram_ctrl
   logic [5:0]  tag [2];
   logic [3:0]  run_symbol [2];
   logic [9:0]  run_count [2];
+  logic [1:0]  run_full;           // run_count equals SUBCARRIERS
   logic [10:0] run_done [2];
   logic [8:0]  pending [2];
 
@@ -358,7 +359,7 @@ module grid_sram_ctrl
   logic        engine_normal;
 
   // read eligibility, registered per beam
-  logic [1:0]  eligible, eligible_fresh;
+  logic [1:0]  eligible;
   logic [1:0]  eligible_missing, eligible_lap;
   logic [18:0] eligible_address [2];
   logic [9:0]  eligible_subcarrier [2];
@@ -377,7 +378,6 @@ module grid_sram_ctrl
   logic        issue, issue_missing;
   logic [1:0]  pop_request;
   logic        engine_start, count_write;
-  logic [1:0]  can_read;
   logic        read_ok, pick, start_read, start_write;
   mode_t       mode_next;
 
@@ -418,14 +418,21 @@ module grid_sram_ctrl
   logic [15:0] gap_slow;
   logic        known_slow, head_stale, head_implied;
 
-  // both entries are compared with both beams' slots, and the select comes last
+  // Both queue entries are compared with both beams' expected slots every
+  // cycle, an entry being written from the FIFO's output, and the select
+  // comes a cycle later.
   assign next_beam = queue[queue_out][69];
 
+  always_ff @(posedge sram_clk) begin
+    for (int e = 0; e < 2; e++)
+      for (int b = 0; b < 2; b++)
+        entry_follows[e][b] <= (write_head_fifo_valid && write_head_fifo_ready && queue_in == 1'(e))
+                               ? write_head_fifo_data[68:53] == next_expected[b]
+                               : queue[e][68:53] == next_expected[b];
+  end
+
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      for (int e = 0; e < 2; e++) entry_follows[e][b] = queue[e][68:53] == next_expected[b];
-      head_matches[b] = head_slot == next_expected[b];
-    end
+    for (int b = 0; b < 2; b++) head_matches[b] = head_slot == next_expected[b];
   end
 
   always_ff @(posedge sram_clk) begin
@@ -483,25 +490,21 @@ module grid_sram_ctrl
 
   always_comb begin
     for (int d = 0; d < SYMBOLS; d++)
-      count_complete[d] = count_run_done[d]
-                          | (count_run_symbol == 4'(d) && count_run_count == 10'(SUBCARRIERS));
+      count_complete[d] = count_run_done[d] | (count_run_symbol == 4'(d) && run_full[count_beam]);
   end
 
   // a symbol is complete when one run of the beam's writes held all of it
   logic [5:0]  engine_tag;
   logic [3:0]  engine_run_symbol;
-  logic [9:0]  engine_run_count;
   logic [10:0] engine_run_done, engine_complete;
 
   assign engine_tag = tag[engine_beam];
   assign engine_run_symbol = run_symbol[engine_beam];
-  assign engine_run_count = run_count[engine_beam];
   assign engine_run_done = run_done[engine_beam];
 
   always_comb begin
     for (int d = 0; d < SYMBOLS; d++)
-      engine_complete[d] = engine_run_done[d]
-                           | (engine_run_symbol == 4'(d) && engine_run_count == 10'(SUBCARRIERS));
+      engine_complete[d] = engine_run_done[d] | (engine_run_symbol == 4'(d) && run_full[engine_beam]);
   end
 
   // only a close mark's own slot gets written symbols, an implied close none
@@ -574,7 +577,8 @@ module grid_sram_ctrl
   logic settle_block, write_blocked, write_turned;
   logic [2:0] since_read_next;
 
-  // the flags are not yet those of the new last_closed
+  // The flags are not yet those of the new last_closed until three cycles
+  // after it changes, because the queue's flags lag it by two registers.
   assign write_blocked = engine_plan | settle_block;
 
   assign slow_base = mode == MODE_WRITE && head_valid && !burst_full && !write_blocked
@@ -595,7 +599,7 @@ module grid_sram_ctrl
                    && head_stale;
       slow_implied <= slow_base && !head_close && !head_loaded && head_still == 2'd3 && !head_follows_again
                       && head_implied && slow_engine_free;
-      settle_block <= engine_plan || engine_place || closed_still == 2'd0;
+      settle_block <= engine_plan || engine_place || !closed_still[1];
       write_turned <= since_read_next >= 3'(TURN_READ_WRITE);
     end
   end
@@ -612,13 +616,11 @@ module grid_sram_ctrl
     count_write = 1'b0;
     pop_request = request_stale;
     mode_next = mode;
-    pick = last_beam;
     start_read = 1'b0;
     start_write = 1'b0;
 
-    for (int b = 0; b < 2; b++)
-      can_read[b] = eligible[b] & eligible_fresh[b] & ~flushing & ~ack_request & ~need_flush;
-    read_ok = |can_read;
+    read_ok = |eligible & ~flushing & ~ack_request & ~need_flush;
+    pick = eligible[~last_beam] ? ~last_beam : last_beam;
 
     case (mode)
       MODE_READ: begin
@@ -658,7 +660,6 @@ module grid_sram_ctrl
           mode_next = MODE_WRITE;
           start_write = 1'b1;
         end else if (read_ok) begin
-          pick = can_read[~last_beam] ? ~last_beam : last_beam;
           mode_next = MODE_READ;
           start_read = 1'b1;
         end
@@ -731,10 +732,10 @@ module grid_sram_ctrl
     end
   end
 
-  // Eligibility of each request head, two cycles behind. A pop, a close or a
-  // flush makes it stale for two cycles. A close start needs no term of its
-  // own, because the sequencer is then in a write burst for another cycle
-  // and engine_plan follows.
+  // Eligibility of each request head, two cycles behind, and held low for two
+  // cycles after a pop, a close or a flush. A close start needs no term of
+  // its own, because the sequencer is then in a write burst for another
+  // cycle and engine_plan follows.
   logic [1:0] head_change, head_changed;
 
   always_comb begin
@@ -745,12 +746,10 @@ module grid_sram_ctrl
   always_ff @(posedge sram_clk) begin
     if (sequencer_reset) begin
       eligible <= '0;
-      eligible_fresh <= '0;
       head_changed <= '1;
     end else begin
-      eligible <= eligible_next;
+      eligible <= eligible_next & ~head_change & ~head_changed;
       head_changed <= head_change;
-      eligible_fresh <= ~head_change & ~head_changed;
     end
   end
 
@@ -856,8 +855,10 @@ module grid_sram_ctrl
       if (count_new_run) begin
         run_symbol[count_beam] <= count_symbol;
         run_count[count_beam] <= 10'd1;
+        run_full[count_beam] <= 1'b0;
       end else if (count_run_count != 10'd1023) begin
         run_count[count_beam] <= count_run_count + 10'd1;
+        run_full[count_beam] <= count_run_count == 10'(SUBCARRIERS - 1);
       end
       if (!count_same_slot)
         run_done[count_beam] <= '0;
