@@ -169,8 +169,9 @@ cycle go one after the other, the one not served last first.
 
 A read of beam ``b`` can start when its request head carries the current
 generation, its slot is closed, the return FIFO is open, and the FIFO's fill
-plus the reads of ``b`` still in the pipeline is at most 181 (256 less 72, less
-three for the fill level being two cycles old and the pending count one). It cannot start during a flush,
+plus the reads of ``b`` still in the pipeline is at most 180 (256 less 72, less
+four because the fill level is two cycles old and an issue is counted two
+cycles late). It cannot start during a flush,
 before the first flush after an sram reset, or while the close engine works.
 
 ``TURN_READ_WRITE`` and ``TURN_WRITE_READ`` (both 1) are the least number of
@@ -379,7 +380,7 @@ never pauses, so the level does not grow from one read burst to the next. The
 mode, so that the read port can use its output register in ``sram_clk``, and
 half of their depth is unused.
 
-A return FIFO takes the next burst while at most 181 entries are used, so two
+A return FIFO takes the next burst while at most 180 entries are used, so two
 full bursts (144 elements, the equalizer's most outstanding) can wait in it
 while the equalizer stalls. The request FIFO holds four requests per beam.
 

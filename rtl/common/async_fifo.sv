@@ -131,14 +131,35 @@ module async_fifo #(
     // output register a cycle later, so a fetch may run one word ahead.
     localparam int BLOCKS = (WIDTH + 17) / 18;
 
-    logic                  held_valid;
+    logic                  held_valid, fetched, empty_after_fetch, empty_if_held, drained;
+    logic [DEPTH_LOG2:0]   rd_binary_next, rd_gray_ahead;
     logic [BLOCKS*18-1:0]  write_word;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [BLOCKS*18-1:0]  read_word;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [13:0]           write_port, read_port;
 
-    assign fetch = rd_sees_wr & ~empty & (~held_valid | advance);
+    // Emptiness is registered for both outcomes of the fetch, against the
+    // write pointer a cycle older, so the block RAM's enable has short logic.
+    // A word written just now is then seen one cycle later. rd_gray_ahead
+    // is the Gray code of rd_binary + 1.
+    assign rd_binary_next = rd_binary + (DEPTH_LOG2+1)'(2);
+    assign drained = fetched ? empty_after_fetch : empty_if_held;
+    assign fetch = rd_sees_wr & ~drained & (~held_valid | advance);
+
+    always_ff @(posedge rd_clk or posedge rd_side_reset) begin
+      if (rd_side_reset) begin
+        fetched <= 1'b0;
+        empty_after_fetch <= 1'b1;
+        empty_if_held <= 1'b1;
+        rd_gray_ahead <= (DEPTH_LOG2+1)'(1);
+      end else begin
+        fetched <= fetch;
+        empty_after_fetch <= rd_gray_ahead == wr_gray_at_rd;
+        empty_if_held <= empty;
+        if (fetch) rd_gray_ahead <= rd_binary_next ^ (rd_binary_next >> 1);
+      end
+    end
     assign write_word = (BLOCKS*18)'(wr_data);
     assign write_port = {10'(wr_binary[DEPTH_LOG2-1:0]), 4'b0011};
     assign read_port = {10'(rd_binary[DEPTH_LOG2-1:0]), 4'b0000};

@@ -411,7 +411,8 @@ module grid_sram_ctrl
   logic [15:0] next_expected [2];
   logic        next_beam;
   logic [1:0]  entry_follows [2];
-  logic [1:0]  head_matches;
+  // kept, so that each beam's comparison is mapped as a tree of its own
+  (* keep *) logic [1:0] head_matches;
   logic        head_follows_again, head_loaded;
   logic        queue_plain, head_plain_again, head_plain;
   logic [1:0]  head_still, closed_still;
@@ -536,10 +537,10 @@ module grid_sram_ctrl
       head_too_old[b] <= |age[14:5];
       head_row[b] <= written_rows[{slot[4:0], 1'(b)}];
 
-      // The level is two cycles old and the pending count one, so three
-      // places are kept spare for the pushes and issues not yet counted.
+      // The level is two cycles old and the pending count counts issues two
+      // cycles late, so four places are kept spare for what is not yet counted.
       committed = {1'b0, return_used[b]} + (RETURN_FIFO_DEPTH_LOG2+2)'(pending[b]);
-      return_room[b] <= committed <= (RETURN_FIFO_DEPTH_LOG2+2)'(RETURN_DEPTH - ELEMENTS - 3);
+      return_room[b] <= committed <= (RETURN_FIFO_DEPTH_LOG2+2)'(RETURN_DEPTH - ELEMENTS - 4);
     end
   end
 
@@ -1026,10 +1027,19 @@ module grid_sram_ctrl
       return_push[b] = stage_valid[READ_LATENCY] && stage_beam[READ_LATENCY] == 1'(b);
   end
 
+  // An issue is counted a cycle late, and a push comes at least six cycles
+  // after its issue, so the count never goes below zero.
+  logic [1:0] issued;
+
   always_ff @(posedge sram_clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (sequencer_reset || flush_start) pending[b] <= '0;
-      else pending[b] <= pending[b] + 9'(issue && burst_beam == 1'(b)) - 9'(return_push[b]);
+      if (sequencer_reset || flush_start) begin
+        issued[b] <= 1'b0;
+        pending[b] <= '0;
+      end else begin
+        issued[b] <= issue && burst_beam == 1'(b);
+        pending[b] <= pending[b] + 9'(issued[b]) - 9'(return_push[b]);
+      end
     end
   end
 
