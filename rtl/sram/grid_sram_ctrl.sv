@@ -282,16 +282,26 @@ module grid_sram_ctrl
     if (write_head_fifo_valid && write_head_fifo_ready) queue[queue_in] <= write_head_fifo_data;
   end
 
-  // the head register is loaded from the queue whenever it is empty or popped
+  // The head register is loaded from the queue whenever it is empty or
+  // popped. Its 71 enables take their own copy of the valid bit and of the
+  // load, so that the queue's control is not slowed by their fanout.
+  (* keep *) logic head_valid_copy;
+  logic        head_take;
+
   assign head_load = ~head_valid | head_pop;
 
   always_ff @(posedge sram_clk) begin
-    if (sequencer_reset) head_valid <= 1'b0;
-    else if (head_load) head_valid <= queue_full[queue_out];
+    if (sequencer_reset) begin
+      head_valid <= 1'b0;
+      head_valid_copy <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= queue_full[queue_out];
+      head_valid_copy <= queue_full[queue_out];
+    end
   end
 
   always_ff @(posedge sram_clk) begin
-    if (head_load) head_entry <= queue[queue_out];
+    if (head_take) head_entry <= queue[queue_out];
   end
 
   assign head_close = head_entry[70];
@@ -347,6 +357,7 @@ module grid_sram_ctrl
   logic [4:0]  engine_index;
   logic        engine_first;
   logic [5:0]  engine_steps;
+  logic        engine_last;
   logic [10:0] engine_mask;
   logic [31:0] engine_target;
   logic [31:0] swept [2];
@@ -410,7 +421,7 @@ module grid_sram_ctrl
   // they act, so only the plain write is decided in the cycle it issues.
   logic [15:0] next_expected [2];
   logic        next_beam;
-  logic [1:0]  entry_follows [2];
+  logic [1:0]  entry_low [2], entry_high [2];
   // kept, so that each beam's comparison is mapped as a tree of its own
   (* keep *) logic [1:0] head_matches;
   logic        head_follows_again, head_loaded;
@@ -420,16 +431,32 @@ module grid_sram_ctrl
   logic        known_slow, head_stale, head_implied;
 
   // Both queue entries are compared with both beams' expected slots every
-  // cycle, an entry being written from the FIFO's output, and the select
-  // comes a cycle later.
+  // cycle, in halves, an entry being written from the FIFO's output, and the
+  // select comes a cycle later.
+  (* keep *) logic [1:0] arriving_low, arriving_high;
+  (* keep *) logic [1:0] queued_low [2], queued_high [2];
+  logic [1:0] arriving;
+
   assign next_beam = queue[queue_out][69];
 
-  always_ff @(posedge sram_clk) begin
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      arriving_low[b] = write_head_fifo_data[60:53] == next_expected[b][7:0];
+      arriving_high[b] = write_head_fifo_data[68:61] == next_expected[b][15:8];
+      for (int e = 0; e < 2; e++) begin
+        queued_low[e][b] = queue[e][60:53] == next_expected[b][7:0];
+        queued_high[e][b] = queue[e][68:61] == next_expected[b][15:8];
+      end
+    end
     for (int e = 0; e < 2; e++)
-      for (int b = 0; b < 2; b++)
-        entry_follows[e][b] <= (write_head_fifo_valid && write_head_fifo_ready && queue_in == 1'(e))
-                               ? write_head_fifo_data[68:53] == next_expected[b]
-                               : queue[e][68:53] == next_expected[b];
+      arriving[e] = write_head_fifo_valid && write_head_fifo_ready && queue_in == 1'(e);
+  end
+
+  always_ff @(posedge sram_clk) begin
+    for (int e = 0; e < 2; e++) begin
+      entry_low[e] <= arriving[e] ? arriving_low : queued_low[e];
+      entry_high[e] <= arriving[e] ? arriving_high : queued_high[e];
+    end
   end
 
   always_comb begin
@@ -439,7 +466,9 @@ module grid_sram_ctrl
   always_ff @(posedge sram_clk) begin
     for (int b = 0; b < 2; b++) next_expected[b] <= last_closed[b][15:0] + 16'd1;
     head_follows_again <= ~last_closed_valid[head_beam] | head_matches[head_beam];
-    queue_plain <= ~queue[queue_out][70] & (~last_closed_valid[next_beam] | entry_follows[queue_out][next_beam]);
+    queue_plain <= ~queue[queue_out][70]
+                   & (~last_closed_valid[next_beam]
+                      | (entry_low[queue_out][next_beam] & entry_high[queue_out][next_beam]));
     head_plain_again <= ~head_close & (~last_closed_valid[head_beam] | head_matches[head_beam]);
     head_loaded <= head_load;
     gap_slow <= head_gap;
@@ -574,17 +603,19 @@ module grid_sram_ctrl
   // Decisions of the slow cases, acted on in the next cycle. Nothing they
   // depend on can change in between, because no plain write can issue while
   // the head is a close mark or does not follow.
-  logic slow_close, slow_drop, slow_implied, slow_base, slow_engine_free;
-  logic settle_block, write_blocked, write_turned;
+  logic slow_close, slow_drop, slow_implied, slow_pop, slow_base, slow_engine_free;
+  logic close_next, drop_next, implied_next, head_waited;
+  logic write_blocked, write_turned, plain_write;
+  (* keep *) logic write_open;
   logic [2:0] since_read_next;
-
-  // The flags are not yet those of the new last_closed until three cycles
-  // after it changes, because the queue's flags lag it by two registers.
-  assign write_blocked = engine_plan | settle_block;
 
   assign slow_base = mode == MODE_WRITE && head_valid && !burst_full && !write_blocked
                      && !slow_close && !slow_drop && !slow_implied;
   assign slow_engine_free = !busy_any && !count_pending;
+  assign head_waited = !head_close && !head_loaded && head_still == 2'd3 && !head_follows_again;
+  assign close_next = slow_base && head_close && slow_engine_free;
+  assign drop_next = slow_base && head_waited && head_stale;
+  assign implied_next = slow_base && head_waited && head_implied && slow_engine_free;
   assign since_read_next = op_read ? 3'd0 : (since_read == 3'd7 ? 3'd7 : since_read + 3'd1);
 
   always_ff @(posedge sram_clk) begin
@@ -592,18 +623,27 @@ module grid_sram_ctrl
       slow_close <= 1'b0;
       slow_drop <= 1'b0;
       slow_implied <= 1'b0;
-      settle_block <= 1'b1;
+      slow_pop <= 1'b0;
+      write_blocked <= 1'b1;
       write_turned <= 1'b1;
     end else begin
-      slow_close <= slow_base && head_close && slow_engine_free;
-      slow_drop <= slow_base && !head_close && !head_loaded && head_still == 2'd3 && !head_follows_again
-                   && head_stale;
-      slow_implied <= slow_base && !head_close && !head_loaded && head_still == 2'd3 && !head_follows_again
-                      && head_implied && slow_engine_free;
-      settle_block <= engine_plan || engine_place || !closed_still[1];
+      slow_close <= close_next;
+      slow_drop <= drop_next;
+      slow_implied <= implied_next;
+      slow_pop <= close_next || drop_next;
+
+      // The flags are not yet those of the new last_closed until three
+      // cycles after it changes, because the queue's flags lag it by two
+      // registers.
+      write_blocked <= engine_start || engine_plan || engine_place || !closed_still[1];
       write_turned <= since_read_next >= 3'(TURN_READ_WRITE);
     end
   end
+
+  // the plain write, decided in the cycle it issues
+  assign write_open = mode == MODE_WRITE && !burst_full && !write_blocked && write_turned;
+  assign plain_write = write_open && head_valid && head_plain;
+  assign head_take = ~head_valid_copy | slow_pop | (write_open & head_valid_copy & head_plain);
 
   always_comb begin
     op_select = 1'b0;
@@ -639,19 +679,16 @@ module grid_sram_ctrl
         end
       end
 
+      // a slow case and a plain write never meet, because a plain head
+      // makes none of the slow decisions
       MODE_WRITE: begin
-        if (!head_valid || burst_full) begin
-          mode_next = MODE_IDLE;
-        end else if (slow_close || slow_implied) begin
-          engine_start = 1'b1;
-          head_pop = slow_close;
-        end else if (slow_drop) begin
-          head_pop = 1'b1;
-        end else if (head_plain && !write_blocked && write_turned) begin
+        if (!head_valid || burst_full) mode_next = MODE_IDLE;
+        engine_start = slow_close | slow_implied;
+        head_pop = slow_pop | plain_write;
+        if (plain_write) begin
           op_select = 1'b1;
           op_write = 1'b1;
           op_address = {head_slot[4:0], head_beam, head_index};
-          head_pop = 1'b1;
           count_write = 1'b1;
         end
       end
@@ -793,7 +830,7 @@ module grid_sram_ctrl
         last_closed_valid[engine_beam] <= 1'b1;
       end
 
-      if (engine_busy && engine_steps == 6'd1) engine_busy <= 1'b0;
+      if (engine_busy && engine_last) engine_busy <= 1'b0;
 
       if (count_pending) tag_valid[count_beam] <= 1'b1;
 
@@ -839,6 +876,7 @@ module grid_sram_ctrl
       engine_normal <= engine_previous_valid && engine_distance != 16'd0 && engine_distance <= 16'd32;
       engine_steps <= (engine_previous_valid && engine_distance != 16'd0 && engine_distance <= 16'd32)
                       ? engine_distance[5:0] : 6'd32;
+      engine_last <= engine_previous_valid && engine_distance == 16'd1;
       engine_index <= engine_target[4:0];
       last_closed[engine_beam] <= engine_target;
     end
@@ -847,7 +885,8 @@ module grid_sram_ctrl
       engine_first <= 1'b0;
       engine_index <= engine_index - 5'd1;
       engine_steps <= engine_steps - 6'd1;
-      if (engine_steps == 6'd1) swept[engine_beam] <= engine_target;
+      engine_last <= engine_steps == 6'd2;
+      if (engine_last) swept[engine_beam] <= engine_target;
     end
 
     // a write is counted in the cycle after it is issued
@@ -934,7 +973,7 @@ module grid_sram_ctrl
   // decision never sees a count that a step is just changing.
   always_ff @(posedge sram_clk) begin
     for (int b = 0; b < 2; b++) begin
-      engine_finish[b] <= !engine_reset && engine_busy && engine_steps == 6'd1 && engine_beam == 1'(b);
+      engine_finish[b] <= !engine_reset && engine_busy && engine_last && engine_beam == 1'(b);
       publish_step[b] <= !publish_reset && publish_state[b] == PUBLISH_RUN && !jump_needed[b]
                          && !engine_finish[b] && !publish_step[b] && steps_added[b] != steps_done[b];
     end
