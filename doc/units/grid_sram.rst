@@ -90,7 +90,7 @@ the contract. A write is checked against the beam's last closed slot ``c``:
        ahead
 
 A close mark waits until the last write before it has been counted. It is
-decided a cycle before it starts, planned in two cycles, and for three more
+decided a cycle before it starts, planned in two cycles, and for four more
 cycles after its slot becomes the last closed one the writes behind it wait.
 Reads of the beam wait until the rows are swept.
 
@@ -371,7 +371,7 @@ element per ``dsp_clk`` cycle, which is 0.8 per ``sram_clk`` cycle, in runs of
 576 (a symbol of one beam). The longest time the write FIFO goes unserved while
 it holds an entry is one read burst and its edges: a decision cycle, a loading
 cycle, 72 reads, the idle cycle and the write burst's decision, 76 cycles. A
-close costs about six more. At 0.8 per cycle that is 64 entries, plus about six for
+close costs about seven more. At 0.8 per cycle that is 64 entries, plus about six for
 the pointer synchronizers and the two-entry queue and head register in front of
 the sequencer, so about 70. A write burst then drains 0.2 entries per cycle
 net, and the 512-write limit still drains 102 entries per burst when the input
@@ -390,7 +390,7 @@ Bandwidth
 Per slot and side there are 12,672 writes and at most 12,672 reads, in 176
 read bursts. Each read burst costs about five cycles besides its 72 (decision,
 loading, and the three idle cycles of its two turnarounds), and each of the two
-closes about six, so a full slot takes about 26,230 of the 76,800 ``sram_clk``
+closes about seven, so a full slot takes about 26,230 of the 76,800 ``sram_clk``
 cycles (34%). A read that finds the bus idle has its first element at the
 return port about 14 ``sram_clk`` and 5 ``loop_clk`` cycles (160 ns) after the
 request is taken, and a read waiting behind a write burst up to 3.3 us more.

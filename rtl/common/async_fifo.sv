@@ -95,13 +95,11 @@ module async_fifo #(
   assign wr_used = wr_binary - rd_binary_at_wr;
 
   // read side: fetched pointer runs ahead of the output register
-  logic [DEPTH_LOG2:0] rd_binary, wr_gray_at_rd_raw, wr_gray_at_rd;
-  logic                empty, fetch, out_valid, advance;
+  logic [DEPTH_LOG2:0] rd_binary, wr_gray_at_rd_raw;
+  logic                fetch, out_valid, advance;
 
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) wr_pointer_sync (.clk(rd_clk), .d(wr_gray), .q(wr_gray_at_rd_raw));
-  assign wr_gray_at_rd = rd_sees_wr ? wr_gray_at_rd_raw : '0;
 
-  assign empty = (rd_gray == wr_gray_at_rd);
   assign advance = ~out_valid | rd_ready;
 
   always_ff @(posedge rd_clk or posedge rd_side_reset) begin
@@ -115,6 +113,11 @@ module async_fifo #(
   end
 
   if (!OUTPUT_REGISTER) begin : g_read_register
+    logic [DEPTH_LOG2:0] wr_gray_at_rd;
+    logic                empty;
+
+    assign wr_gray_at_rd = rd_sees_wr ? wr_gray_at_rd_raw : '0;
+    assign empty = (rd_gray == wr_gray_at_rd);
     assign fetch = rd_sees_wr & ~empty & advance;
 
     always_ff @(posedge rd_clk) begin
@@ -142,7 +145,8 @@ module async_fifo #(
     // Emptiness is registered for both outcomes of the fetch, against the
     // write pointer a cycle older, so the block RAM's enable has short logic.
     // A word written just now is then seen one cycle later. rd_gray_ahead
-    // is the Gray code of rd_binary + 1.
+    // is the Gray code of rd_binary + 1. The raw synchronized pointer is
+    // enough here, because fetch also needs rd_sees_wr.
     assign rd_binary_next = rd_binary + (DEPTH_LOG2+1)'(2);
     assign drained = fetched ? empty_after_fetch : empty_if_held;
     assign fetch = rd_sees_wr & ~drained & (~held_valid | advance);
@@ -155,8 +159,8 @@ module async_fifo #(
         rd_gray_ahead <= (DEPTH_LOG2+1)'(1);
       end else begin
         fetched <= fetch;
-        empty_after_fetch <= rd_gray_ahead == wr_gray_at_rd;
-        empty_if_held <= empty;
+        empty_after_fetch <= rd_gray_ahead == wr_gray_at_rd_raw;
+        empty_if_held <= rd_gray == wr_gray_at_rd_raw;
         if (fetch) rd_gray_ahead <= rd_binary_next ^ (rd_binary_next >> 1);
       end
     end

@@ -294,9 +294,9 @@ module grid_sram_ctrl
     if (sequencer_reset) begin
       head_valid <= 1'b0;
       head_valid_copy <= 1'b0;
-    end else if (head_load) begin
-      head_valid <= queue_full[queue_out];
-      head_valid_copy <= queue_full[queue_out];
+    end else begin
+      if (head_load) head_valid <= queue_full[queue_out];
+      if (head_take) head_valid_copy <= queue_full[queue_out];
     end
   end
 
@@ -338,7 +338,7 @@ module grid_sram_ctrl
   logic [5:0]  tag [2];
   logic [3:0]  run_symbol [2];
   logic [9:0]  run_count [2];
-  logic [1:0]  run_full;           // run_count equals SUBCARRIERS
+  logic [1:0]  run_full, run_stopped;
   logic [10:0] run_done [2];
   logic [8:0]  pending [2];
 
@@ -353,7 +353,9 @@ module grid_sram_ctrl
   logic [31:0] engine_close_slot, engine_previous;
   logic [10:0] engine_written, engine_complete_kept;
   logic        engine_tag_ok;
-  logic [15:0] engine_gap, engine_distance;
+  logic [15:0] engine_gap, engine_span, engine_distance;
+  logic        engine_high_zero, engine_low_range, engine_low_one;
+  (* keep *) logic span_high_zero, gap_high_zero;
   logic [4:0]  engine_index;
   logic        engine_first;
   logic [5:0]  engine_steps;
@@ -390,6 +392,7 @@ module grid_sram_ctrl
   logic [1:0]  pop_request;
   logic        engine_start, count_write;
   logic        read_ok, pick, start_read, start_write;
+  (* keep *) logic read_gate;
   mode_t       mode_next;
 
   // ---------------------------------------------------------------------------
@@ -423,7 +426,7 @@ module grid_sram_ctrl
   logic        next_beam;
   logic [1:0]  entry_low [2], entry_high [2];
   // kept, so that each beam's comparison is mapped as a tree of its own
-  (* keep *) logic [1:0] head_matches;
+  logic [1:0]  loaded_low, loaded_high, still_low, still_high, head_matches;
   logic        head_follows_again, head_loaded;
   logic        queue_plain, head_plain_again, head_plain;
   logic [1:0]  head_still, closed_still;
@@ -459,8 +462,20 @@ module grid_sram_ctrl
     end
   end
 
+  // The head's own flags come from its queue entry in the cycle after it
+  // loads, else from its own comparison a cycle earlier.
   always_comb begin
-    for (int b = 0; b < 2; b++) head_matches[b] = head_slot == next_expected[b];
+    for (int b = 0; b < 2; b++)
+      head_matches[b] = head_loaded ? loaded_low[b] & loaded_high[b] : still_low[b] & still_high[b];
+  end
+
+  always_ff @(posedge sram_clk) begin
+    loaded_low <= entry_low[queue_out];
+    loaded_high <= entry_high[queue_out];
+    for (int b = 0; b < 2; b++) begin
+      still_low[b] <= head_slot[7:0] == next_expected[b][7:0];
+      still_high[b] <= head_slot[15:8] == next_expected[b][15:8];
+    end
   end
 
   always_ff @(posedge sram_clk) begin
@@ -489,7 +504,6 @@ module grid_sram_ctrl
   logic [5:0]  count_slot;
   logic [3:0]  count_symbol;
   logic [3:0]  count_run_symbol;
-  logic [9:0]  count_run_count;
   logic [10:0] count_run_done, count_complete;
   logic        count_same_slot, count_new_run;
 
@@ -515,7 +529,6 @@ module grid_sram_ctrl
   end
 
   assign count_run_symbol = run_symbol[count_beam];
-  assign count_run_count = run_count[count_beam];
   assign count_run_done = run_done[count_beam];
 
   always_comb begin
@@ -605,7 +618,7 @@ module grid_sram_ctrl
   // the head is a close mark or does not follow.
   logic slow_close, slow_drop, slow_implied, slow_pop, slow_base, slow_engine_free;
   logic close_next, drop_next, implied_next, head_waited;
-  logic write_blocked, write_turned, plain_write;
+  logic write_blocked, write_ok, plain_write, blocked_next, turned_next;
   (* keep *) logic write_open;
   logic [2:0] since_read_next;
 
@@ -618,6 +631,11 @@ module grid_sram_ctrl
   assign implied_next = slow_base && head_waited && head_implied && slow_engine_free;
   assign since_read_next = op_read ? 3'd0 : (since_read == 3'd7 ? 3'd7 : since_read + 3'd1);
 
+  // The flags are not yet those of the new last_closed until four cycles
+  // after it changes, because the head's flags lag it by three registers.
+  assign blocked_next = engine_start || engine_plan || engine_place || closed_still != 2'd3;
+  assign turned_next = since_read_next >= 3'(TURN_READ_WRITE);
+
   always_ff @(posedge sram_clk) begin
     if (sequencer_reset) begin
       slow_close <= 1'b0;
@@ -625,23 +643,19 @@ module grid_sram_ctrl
       slow_implied <= 1'b0;
       slow_pop <= 1'b0;
       write_blocked <= 1'b1;
-      write_turned <= 1'b1;
+      write_ok <= 1'b0;
     end else begin
       slow_close <= close_next;
       slow_drop <= drop_next;
       slow_implied <= implied_next;
       slow_pop <= close_next || drop_next;
-
-      // The flags are not yet those of the new last_closed until three
-      // cycles after it changes, because the queue's flags lag it by two
-      // registers.
-      write_blocked <= engine_start || engine_plan || engine_place || !closed_still[1];
-      write_turned <= since_read_next >= 3'(TURN_READ_WRITE);
+      write_blocked <= blocked_next;
+      write_ok <= !blocked_next && turned_next;
     end
   end
 
   // the plain write, decided in the cycle it issues
-  assign write_open = mode == MODE_WRITE && !burst_full && !write_blocked && write_turned;
+  assign write_open = mode == MODE_WRITE && !burst_full && write_ok;
   assign plain_write = write_open && head_valid && head_plain;
   assign head_take = ~head_valid_copy | slow_pop | (write_open & head_valid_copy & head_plain);
 
@@ -660,7 +674,8 @@ module grid_sram_ctrl
     start_read = 1'b0;
     start_write = 1'b0;
 
-    read_ok = |eligible & ~flushing & ~ack_request & ~need_flush;
+    read_gate = ~flushing & ~ack_request & ~need_flush;
+    read_ok = |eligible & read_gate;
     pick = eligible[~last_beam] ? ~last_beam : last_beam;
 
     case (mode)
@@ -841,6 +856,10 @@ module grid_sram_ctrl
     end
   end
 
+  // a distance of 1 to 32 is tested in parts, combined when the close is placed
+  assign span_high_zero = engine_span[15:6] == 10'd0;
+  assign gap_high_zero = engine_gap[15:6] == 10'd0;
+
   // The close plan, the sweep position, the last closed slots and the run
   // counters have no reset. Each is written before the valid bits above let
   // it be used, and a run starts afresh at the first counted write of a beam.
@@ -849,7 +868,9 @@ module grid_sram_ctrl
       engine_beam <= head_beam;
       engine_explicit <= head_close;
       engine_close_slot <= head_close_slot;
-      engine_gap <= head_gap - 16'd1;
+      // the gap, and the gap less one in one adder
+      engine_span <= head_gap;
+      engine_gap <= head_slot + ~head_last_closed[15:0];
       engine_previous <= head_last_closed;
       engine_previous_valid <= last_closed_valid[head_beam];
       engine_written <= head_written;
@@ -862,10 +883,16 @@ module grid_sram_ctrl
       engine_complete_kept <= engine_complete;
       if (engine_explicit) begin
         engine_target <= engine_close_slot;
-        engine_distance <= engine_close_slot[15:0] - engine_previous[15:0];
+        engine_distance <= engine_span;
+        engine_high_zero <= span_high_zero;
+        engine_low_range <= engine_span[5:0] != 6'd0 && engine_span[5:0] <= 6'd32;
+        engine_low_one <= engine_span[5:0] == 6'd1;
       end else begin
         engine_target <= engine_previous + {16'd0, engine_gap};
         engine_distance <= engine_gap;
+        engine_high_zero <= gap_high_zero;
+        engine_low_range <= engine_gap[5:0] != 6'd0 && engine_gap[5:0] <= 6'd32;
+        engine_low_one <= engine_gap[5:0] == 6'd1;
       end
     end
 
@@ -873,10 +900,10 @@ module grid_sram_ctrl
     if (engine_place) begin
       engine_mask <= close_mask;
       engine_first <= 1'b1;
-      engine_normal <= engine_previous_valid && engine_distance != 16'd0 && engine_distance <= 16'd32;
-      engine_steps <= (engine_previous_valid && engine_distance != 16'd0 && engine_distance <= 16'd32)
+      engine_normal <= engine_previous_valid && engine_high_zero && engine_low_range;
+      engine_steps <= engine_previous_valid && engine_high_zero && engine_low_range
                       ? engine_distance[5:0] : 6'd32;
-      engine_last <= engine_previous_valid && engine_distance == 16'd1;
+      engine_last <= engine_previous_valid && engine_high_zero && engine_low_one;
       engine_index <= engine_target[4:0];
       last_closed[engine_beam] <= engine_target;
     end
@@ -892,18 +919,26 @@ module grid_sram_ctrl
     // a write is counted in the cycle after it is issued
     if (count_pending) begin
       tag[count_beam] <= count_slot;
-      if (count_new_run) begin
-        run_symbol[count_beam] <= count_symbol;
-        run_count[count_beam] <= 10'd1;
-        run_full[count_beam] <= 1'b0;
-      end else if (count_run_count != 10'd1023) begin
-        run_count[count_beam] <= count_run_count + 10'd1;
-        run_full[count_beam] <= count_run_count == 10'(SUBCARRIERS - 1);
-      end
+      if (count_new_run) run_symbol[count_beam] <= count_symbol;
       if (!count_same_slot)
         run_done[count_beam] <= '0;
       else if (count_new_run)
         run_done[count_beam] <= count_complete;
+    end
+
+    // the run counts stop at 1023, and their flags are set a cycle ahead
+    for (int b = 0; b < 2; b++) begin
+      if (count_pending && count_beam == 1'(b)) begin
+        if (count_new_run) begin
+          run_count[b] <= 10'd1;
+          run_full[b] <= 1'b0;
+          run_stopped[b] <= 1'b0;
+        end else if (!run_stopped[b]) begin
+          run_count[b] <= run_count[b] + 10'd1;
+          run_full[b] <= run_count[b] == 10'(SUBCARRIERS - 1);
+          run_stopped[b] <= run_count[b] == 10'd1022;
+        end
+      end
     end
   end
 
