@@ -634,8 +634,11 @@ FIFOs that the reset closed reopen, which takes at least three plus three
 cycles. Elements are dropped only in ``messages_data``. The pipeline model has
 one FIFO entry per request, a one-cycle close sweep, no resets and at most one
 flush. The published counts, the run counters, the write queue with its
-registered flags and the two-cycle close planning are not modelled. The
-Python tests and the self-check cover them.
+registered flags, the close decisions taken a cycle ahead, the two-cycle close
+planning, the second eligibility stage and the registered read gate are not
+modelled. The registered gate lets a read burst start in the cycle a flush
+starts, and the burst is then left before its first issue, which the model
+never does. The Python tests and the self-check cover these.
 
 Verification rules
 ------------------

@@ -203,7 +203,7 @@ module grid_sram_ctrl
   logic       ack_request, ack_ready;
   logic [1:0] generation;
   logic       need_flush, need_seen;
-  logic [31:0] published [2];
+  logic [1:0][31:0] published;
   logic [1:0] published_valid, published_seen;
   logic [31:0] closed_seen [2];
 
@@ -245,7 +245,7 @@ module grid_sram_ctrl
   // Two registers sit between the FIFO's block RAM and the sequencer. The
   // FIFO is read whenever a register is free, so the sequencer's pop never
   // reaches the block RAM's enable in the same cycle.
-  (* ram_style = "logic" *) logic [WRITE_WIDTH-1:0] queue [2];
+  logic [1:0][WRITE_WIDTH-1:0] queue;
   logic [1:0]  queue_full;
   logic        queue_in, queue_out;
   logic [WRITE_WIDTH-1:0] head_entry;
@@ -316,6 +316,8 @@ module grid_sram_ctrl
   // ---------------------------------------------------------------------------
   // sram domain: state
 
+  // The per-beam registers are packed arrays. Unpacked, synthesis takes them
+  // for small memories and adds write-port priority logic across the beams.
   typedef enum logic [1:0] {MODE_IDLE, MODE_WRITE, MODE_READ} mode_t;
 
   mode_t       mode;
@@ -331,16 +333,16 @@ module grid_sram_ctrl
   logic [10:0] burst_subcarrier;
 
   logic [1:0]  last_closed_valid;
-  logic [31:0] last_closed [2];
+  logic [1:0][31:0] last_closed;
   logic [1:0]  tag_valid;
   // the slot of a beam's current writes, low six bits, enough to tell it from
   // the slots around it
-  logic [5:0]  tag [2];
-  logic [3:0]  run_symbol [2];
-  logic [9:0]  run_count [2];
+  logic [1:0][5:0] tag;
+  logic [1:0][3:0] run_symbol;
+  logic [1:0][9:0] run_count;
   logic [1:0]  run_full, run_stopped;
-  logic [10:0] run_done [2];
-  logic [8:0]  pending [2];
+  logic [1:0][10:0] run_done;
+  logic [1:0][8:0] pending;
 
   logic        flushing;
 
@@ -362,24 +364,24 @@ module grid_sram_ctrl
   logic        engine_last;
   logic [10:0] engine_mask;
   logic [31:0] engine_target;
-  logic [31:0] swept [2];
+  logic [1:0][31:0] swept;
   typedef enum logic [1:0] {PUBLISH_RUN, PUBLISH_DROP, PUBLISH_JUMP, PUBLISH_SETTLE} publish_t;
-  publish_t    publish_state [2];
+  publish_t [1:0] publish_state;
   logic [1:0]  publish_step, tracking, jump_needed, engine_finish;
-  logic [3:0]  publish_timer [2];
-  logic [6:0]  steps_added [2];
-  logic [6:0]  steps_done [2];
+  logic [1:0][3:0] publish_timer;
+  logic [1:0][6:0] steps_added;
+  logic [1:0][6:0] steps_done;
   logic        engine_normal;
 
   // read eligibility, registered per beam
   logic [1:0]  eligible;
   logic [1:0]  eligible_missing, eligible_lap;
-  logic [18:0] eligible_address [2];
-  logic [9:0]  eligible_subcarrier [2];
+  logic [1:0][18:0] eligible_address;
+  logic [1:0][9:0] eligible_subcarrier;
 
   // read pipeline
   logic [READ_LATENCY:1] stage_valid, stage_beam, stage_missing, stage_lap;
-  logic [1:0]            stage_generation [READ_LATENCY+1];
+  logic [READ_LATENCY:0][1:0] stage_generation;
 
   // write data delay
   logic [35:0] op_data, delayed_data;
@@ -392,7 +394,7 @@ module grid_sram_ctrl
   logic [1:0]  pop_request;
   logic        engine_start, count_write;
   logic        read_ok, pick, start_read, start_write;
-  (* keep *) logic read_gate;
+  logic        read_gate;
   mode_t       mode_next;
 
   // ---------------------------------------------------------------------------
@@ -422,9 +424,9 @@ module grid_sram_ctrl
   // registered subtraction that tells a stale write from an implied close.
   // Close marks, stale writes and implied closes are decided a cycle before
   // they act, so only the plain write is decided in the cycle it issues.
-  logic [15:0] next_expected [2];
+  logic [1:0][15:0] next_expected;
   logic        next_beam;
-  logic [1:0]  entry_low [2], entry_high [2];
+  logic [1:0][1:0] entry_low, entry_high;
   // kept, so that each beam's comparison is mapped as a tree of its own
   logic [1:0]  loaded_low, loaded_high, still_low, still_high, head_matches;
   logic        head_follows_again, head_loaded;
@@ -437,7 +439,7 @@ module grid_sram_ctrl
   // cycle, in halves, an entry being written from the FIFO's output, and the
   // select comes a cycle later.
   (* keep *) logic [1:0] arriving_low, arriving_high;
-  (* keep *) logic [1:0] queued_low [2], queued_high [2];
+  (* keep *) logic [1:0][1:0] queued_low, queued_high;
   logic [1:0] arriving;
 
   assign next_beam = queue[queue_out][69];
@@ -557,12 +559,12 @@ module grid_sram_ctrl
   // sram domain: request heads
 
   logic [1:0]       request_stale;
-  logic [RETURN_FIFO_DEPTH_LOG2:0] return_used [2];
+  logic [1:0][RETURN_FIFO_DEPTH_LOG2:0] return_used;
   logic [1:0]       eligible_next, missing_next;
-  logic [18:0] address_next [2];
+  logic [1:0][18:0] address_next;
   logic [1:0]  lap_next;
-  logic [9:0]  first_next [2];
-  logic [10:0] head_row [2];
+  logic [1:0][9:0] first_next;
+  logic [1:0][10:0] head_row;
   logic [1:0]  head_listed, head_closed, head_too_old, return_room;
 
   // The head's row of written bits, its age and the return FIFO's room are
@@ -674,7 +676,6 @@ module grid_sram_ctrl
     start_read = 1'b0;
     start_write = 1'b0;
 
-    read_gate = ~flushing & ~ack_request & ~need_flush;
     read_ok = |eligible & read_gate;
     pick = eligible[~last_beam] ? ~last_beam : last_beam;
 
@@ -1048,6 +1049,14 @@ module grid_sram_ctrl
   // acknowledge can follow at once
   assign ack_ready = flushing;
 
+  // The read gate is registered, so a read burst can start in the cycle the
+  // flush starts. It is then left at once, before its first issue, and its
+  // request carries the old generation, which the loop side gives up anyway.
+  always_ff @(posedge sram_clk) begin
+    if (sequencer_reset) read_gate <= 1'b0;
+    else read_gate <= ~ack_request & ~need_flush;
+  end
+
   // ---------------------------------------------------------------------------
   // sram domain: bus registers, read pipeline and pushes
 
@@ -1122,8 +1131,8 @@ module grid_sram_ctrl
 
   logic [1:0]  generation_previous;
   logic        generation_change, abandon;
-  logic [10:0] owed [2];
-  logic [10:0] missing_owed [2];
+  logic [1:0][10:0] owed;
+  logic [1:0][10:0] missing_owed;
 
   assign generation_change = generation_seen != generation_previous;
   assign flush_start_request = need_seen & ~flush_busy;
