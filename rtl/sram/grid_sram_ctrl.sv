@@ -436,11 +436,11 @@ module grid_sram_ctrl
   logic        known_slow, head_stale, head_implied;
 
   // Both queue entries are compared with both beams' expected slots every
-  // cycle, in halves, an entry being written from the FIFO's output, and the
-  // select comes a cycle later.
+  // cycle, in halves, and the select comes a cycle later. An empty entry
+  // takes the comparison of the FIFO's output, which is the word it holds
+  // next cycle if it is written now, and unused otherwise.
   (* keep *) logic [1:0] arriving_low, arriving_high;
   (* keep *) logic [1:0][1:0] queued_low, queued_high;
-  logic [1:0] arriving;
 
   assign next_beam = queue[queue_out][69];
 
@@ -453,14 +453,12 @@ module grid_sram_ctrl
         queued_high[e][b] = queue[e][68:61] == next_expected[b][15:8];
       end
     end
-    for (int e = 0; e < 2; e++)
-      arriving[e] = write_head_fifo_valid && write_head_fifo_ready && queue_in == 1'(e);
   end
 
   always_ff @(posedge sram_clk) begin
     for (int e = 0; e < 2; e++) begin
-      entry_low[e] <= arriving[e] ? arriving_low : queued_low[e];
-      entry_high[e] <= arriving[e] ? arriving_high : queued_high[e];
+      entry_low[e] <= queue_full[e] ? queued_low[e] : arriving_low;
+      entry_high[e] <= queue_full[e] ? queued_high[e] : arriving_high;
     end
   end
 
