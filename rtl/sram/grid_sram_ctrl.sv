@@ -331,6 +331,7 @@ module grid_sram_ctrl
   logic [18:0] burst_address;
   logic [6:0]  burst_count;
   logic [10:0] burst_subcarrier;
+  logic        burst_skip;             // no bus cycle for the rest of the burst
 
   logic [1:0]  last_closed_valid;
   logic [1:0][31:0] last_closed;
@@ -409,12 +410,8 @@ module grid_sram_ctrl
   assign busy_any = engine_busy | engine_plan | engine_place | clearing;
 
   logic [31:0] head_last_closed;
-  logic [5:0]  head_tag;
-  logic [3:0]  head_run_symbol;
 
   assign head_last_closed = last_closed[head_beam];
-  assign head_tag = tag[head_beam];
-  assign head_run_symbol = run_symbol[head_beam];
   assign head_gap = head_slot - head_last_closed[15:0];
 
   // The usual write belongs to the slot after the last closed one, which an
@@ -512,9 +509,22 @@ module grid_sram_ctrl
   logic count_forward, same_slot_next, same_symbol_next;
 
   assign count_forward = count_pending && count_beam == head_beam;
-  assign same_slot_next = count_forward ? (count_slot == head_slot[5:0])
-                                        : (tag_valid[head_beam] && head_tag == head_slot[5:0]);
-  assign same_symbol_next = count_forward ? (count_symbol == head_symbol) : (head_run_symbol == head_symbol);
+
+  // each comparison is kept apart, and the beam and forward selects come last
+  (* keep *) logic [1:0] tag_matches, symbol_matches;
+  (* keep *) logic       count_slot_match, count_symbol_match;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      tag_matches[b] = tag[b] == head_slot[5:0];
+      symbol_matches[b] = run_symbol[b] == head_symbol;
+    end
+  end
+
+  assign count_slot_match = count_slot == head_slot[5:0];
+  assign count_symbol_match = count_symbol == head_symbol;
+  assign same_slot_next = count_forward ? count_slot_match : tag_valid[head_beam] && tag_matches[head_beam];
+  assign same_symbol_next = count_forward ? count_symbol_match : symbol_matches[head_beam];
 
   always_ff @(posedge sram_clk) begin
     if (sequencer_reset) count_pending <= 1'b0;
@@ -562,7 +572,7 @@ module grid_sram_ctrl
   logic [1:0][18:0] address_next;
   logic [1:0]  lap_next;
   logic [1:0][9:0] first_next;
-  logic [1:0][10:0] head_row;
+  logic [1:0][10:0] head_row, head_symbol_bit;
   logic [1:0]  head_listed, head_closed, head_too_old, return_room;
 
   // The head's row of written bits, its age and the return FIFO's room are
@@ -578,6 +588,7 @@ module grid_sram_ctrl
       head_closed[b] <= last_closed_valid[b] & ~age[15];
       head_too_old[b] <= |age[14:5];
       head_row[b] <= written_rows[{slot[4:0], 1'(b)}];
+      head_symbol_bit[b] <= 11'(1) << request_head_data[b][13:10];  // zero past the last symbol
 
       // The level is two cycles old and the pending count counts issues two
       // cycles late, so four places are kept spare for what is not yet counted.
@@ -602,7 +613,7 @@ module grid_sram_ctrl
       first_next[b] = first;
       request_stale[b] = request_head_valid[b] && entry[31:30] != generation;
 
-      written_bit = (symbol < 4'(SYMBOLS)) ? head_row[b][symbol] : 1'b0;
+      written_bit = |(head_row[b] & head_symbol_bit[b]);
       missing_next[b] = head_too_old[b] | ~written_bit;
       address_next[b] = {slot[4:0], 1'(b), ({symbol, 9'd0} + {3'd0, symbol, 6'd0} + {3'd0, first})};
 
@@ -686,7 +697,7 @@ module grid_sram_ctrl
           // the burst registers load from the picked beam's eligibility
         end else if (burst_missing || since_write >= 3'(TURN_WRITE_READ)) begin
           issue = 1'b1;
-          issue_missing = burst_missing | (burst_subcarrier >= 11'(SUBCARRIERS));
+          issue_missing = burst_skip;
           op_select = ~issue_missing;
           op_read = ~issue_missing;
           if (burst_count == 7'(ELEMENTS - 1)) mode_next = MODE_IDLE;
@@ -777,10 +788,12 @@ module grid_sram_ctrl
       burst_address <= eligible_address[burst_beam];
       burst_count <= '0;
       burst_subcarrier <= {1'b0, eligible_subcarrier[burst_beam]};
+      burst_skip <= eligible_missing[burst_beam] || eligible_subcarrier[burst_beam] >= 10'(SUBCARRIERS);
     end else if (issue) begin
       burst_address[12:0] <= burst_address[12:0] + 13'd1;
       burst_count <= burst_count + 7'd1;
       burst_subcarrier <= burst_subcarrier + 11'd1;
+      if (burst_subcarrier == 11'(SUBCARRIERS - 1)) burst_skip <= 1'b1;
     end
   end
 
