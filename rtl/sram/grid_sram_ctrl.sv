@@ -321,7 +321,8 @@ module grid_sram_ctrl
   typedef enum logic [1:0] {MODE_IDLE, MODE_WRITE, MODE_READ} mode_t;
 
   mode_t       mode;
-  logic [2:0]  since_read, since_write;
+  logic [2:0]  since_read, since_write, since_write_next;
+  logic        read_turned;
   logic [9:0]  burst_writes;
   logic        burst_full;
   logic        last_was_read, last_beam;
@@ -504,27 +505,41 @@ module grid_sram_ctrl
   logic [10:0] count_run_done, count_complete;
   logic        count_same_slot, count_new_run;
 
-  // The slot and symbol tests are made at issue, taking the write still
-  // being counted into account.
-  logic count_forward, same_slot_next, same_symbol_next;
-
-  assign count_forward = count_pending && count_beam == head_beam;
-
-  // each comparison is kept apart, and the beam and forward selects come last
-  (* keep *) logic [1:0] tag_matches, symbol_matches;
-  (* keep *) logic       count_slot_match, count_symbol_match;
+  // The slot and symbol tests are made at issue, against copies of each
+  // beam's tag and run symbol that a write sets when it issues. After a
+  // counted write the tag and the run symbol are always that write's, so the
+  // copies need no forwarding from the write still being counted.
+  logic [1:0][5:0] issued_tag;
+  logic [1:0][3:0] issued_symbol;
+  logic [1:0]      issued_tag_valid;
+  (* keep *) logic [1:0] slot_same, symbol_same;
+  logic            same_slot_next, same_symbol_next;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      tag_matches[b] = tag[b] == head_slot[5:0];
-      symbol_matches[b] = run_symbol[b] == head_symbol;
+      slot_same[b] = issued_tag_valid[b] && issued_tag[b] == head_slot[5:0];
+      symbol_same[b] = issued_symbol[b] == head_symbol;
     end
   end
 
-  assign count_slot_match = count_slot == head_slot[5:0];
-  assign count_symbol_match = count_symbol == head_symbol;
-  assign same_slot_next = count_forward ? count_slot_match : tag_valid[head_beam] && tag_matches[head_beam];
-  assign same_symbol_next = count_forward ? count_symbol_match : symbol_matches[head_beam];
+  assign same_slot_next = slot_same[head_beam];
+  assign same_symbol_next = symbol_same[head_beam];
+
+  always_ff @(posedge sram_clk) begin
+    if (sequencer_reset) begin
+      issued_tag_valid <= '0;
+    end else begin
+      if (engine_plan) issued_tag_valid[engine_beam] <= 1'b0;
+      if (count_write) issued_tag_valid[head_beam] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge sram_clk) begin
+    if (count_write) begin
+      issued_tag[head_beam] <= head_slot[5:0];
+      issued_symbol[head_beam] <= head_symbol;
+    end
+  end
 
   always_ff @(posedge sram_clk) begin
     if (sequencer_reset) count_pending <= 1'b0;
@@ -641,6 +656,7 @@ module grid_sram_ctrl
   assign drop_next = slow_base && head_waited && head_stale;
   assign implied_next = slow_base && head_waited && head_implied && slow_engine_free;
   assign since_read_next = op_read ? 3'd0 : (since_read == 3'd7 ? 3'd7 : since_read + 3'd1);
+  assign since_write_next = op_write ? 3'd0 : (since_write == 3'd7 ? 3'd7 : since_write + 3'd1);
 
   // The flags are not yet those of the new last_closed until four cycles
   // after it changes, because the head's flags lag it by three registers.
@@ -695,7 +711,7 @@ module grid_sram_ctrl
           mode_next = MODE_IDLE;
         end else if (burst_loading) begin
           // the burst registers load from the picked beam's eligibility
-        end else if (burst_missing || since_write >= 3'(TURN_WRITE_READ)) begin
+        end else if (burst_missing || read_turned) begin
           issue = 1'b1;
           issue_missing = burst_skip;
           op_select = ~issue_missing;
@@ -746,6 +762,7 @@ module grid_sram_ctrl
       mode <= MODE_IDLE;
       since_read <= 3'd7;
       since_write <= 3'd7;
+      read_turned <= 1'b1;
       burst_writes <= '0;
       burst_full <= 1'b0;
       last_was_read <= 1'b0;
@@ -754,7 +771,8 @@ module grid_sram_ctrl
     end else begin
       mode <= mode_next;
       since_read <= since_read_next;
-      since_write <= op_write ? 3'd0 : (since_write == 3'd7 ? 3'd7 : since_write + 3'd1);
+      since_write <= since_write_next;
+      read_turned <= since_write_next >= 3'(TURN_WRITE_READ);
 
       if (start_write) begin
         burst_writes <= '0;
