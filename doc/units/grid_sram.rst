@@ -680,57 +680,77 @@ spends a cycle seeing its FIFO empty before the decision cycle.
 Resources and timing
 --------------------
 
-``synth_ecp5`` maps the controller with its FIFOs and both decoders to 1,880
-LUT4, 311 CCU2C, 40 distributed-RAM slices, 2,046 flip-flops and 6 EBR. After
-placement that is 2,952 LUT positions (``TRELLIS_COMB``) against the 1,600 of
-the plan, and 6 EBR against 4. The five FIFOs take about 470 positions and the
-two decoders about 400 (each decoder alone synthesizes to 202 LUT4). The two
-return FIFOs need two EBR each, because a word with its generation is 38 bits
-wide. ``grid_sram_io`` maps to 59 ODDRX1F, 37 IDDRX1F, 37 DELAYF, 4 LUT4 and
-one flip-flop, with the data pins left as tristate buffers for the top level.
+``synth_ecp5`` maps the controller with its FIFOs and both decoders to
+1,950 LUT4, 286 CCU2C, 40 distributed-RAM slices, 2,174 flip-flops and
+8 EBR (``make ooc-grid_sram_ctrl`` at commit df3e96d). After placement that
+is 2,952 LUT positions (``TRELLIS_COMB``) against the 1,600 of the plan, and
+8 EBR against 4. The write FIFO takes four EBR, because its read port uses
+the output register and so runs in 1,024 x 18 mode. Each return FIFO takes
+two, because a word with its generation is 38 bits wide. The two decoders
+take about 400 positions (each alone synthesizes to 202 LUT4).
+``grid_sram_io`` maps to 59 ODDRX1F, 37 IDDRX1F, 37 DELAYF, 4 LUT4 and two
+flip-flops (the bus release and its reset copy), with the data pins left as
+tristate buffers for the top level.
 
-The controller was placed and routed alone out of context
-(``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context
---lpf-allow-unconstrained``, the last option only because the unit has no
-pins) with each clock constrained a third above its frequency:
+The controller is placed and routed alone out of context by ``make
+ooc-grid_sram_ctrl OOC_SEED=n``, with each clock constrained a third above
+its frequency. The table compares commit 456e6c5 with commit df3e96d.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Constraint
-     - Seed 1
-     - Seed 2
-     - Seed 3
-     - Seed 4
-   * - ``dsp_clk`` (122.88 MHz)
-     - 164 MHz
-     - 219.9
-     - 197.8
-     - 212.3
-     - 210.4
-   * - ``sram_clk`` (153.6 MHz)
-     - 205 MHz
-     - 173.4
-     - 163.1
-     - 164.7
-     - 173.0
-   * - ``loop_clk`` (76.8 MHz)
-     - 102 MHz
-     - 114.9
-     - 115.6
-     - 120.6
-     - 123.9
+   * - Clock (target)
+     - 456e6c5, seed 1
+     - 456e6c5, seed 2
+     - df3e96d, seed 1
+     - df3e96d, seed 2
+   * - ``dsp_clk`` (163.84 MHz)
+     - 205.93
+     - 203.05
+     - 183.76
+     - 193.16
+   * - ``sram_clk`` (204.8 MHz)
+     - 156.99
+     - 157.38
+     - 196.81
+     - 218.67
+   * - ``loop_clk`` (102.4 MHz)
+     - 118.76
+     - 112.78
+     - 118.51
+     - 114.73
 
-``sram_clk`` misses the third and keeps 6 to 13% above its frequency. The
-longest paths are the registered read eligibility (a request head through the
-written-bit RAM and the slot age, about 6 ns), the return FIFOs' write enable
-and fill level inside ``async_fifo``, and the write FIFO's block RAM output,
-whose clock-to-out alone is 4.26 ns. Reaching 205 MHz would need an output
-register in ``async_fifo`` and a second eligibility stage. The earlier states
-of the sequencer reached 105 to 153 MHz. What changed was that every decision
-now starts from registers (the write head and its flags, the picked request,
-the close plan in two cycles, the publisher's steps).
+The old limits were the read eligibility, the write queue's slot flag, the
+write FIFO's block RAM (4.26 ns clock to out without its output register) and
+the sequencer's write decision. We made these changes:
+
+* The write FIFO uses the block RAM's output register (``async_fifo`` with
+  ``OUTPUT_REGISTER``), and its emptiness is registered for both outcomes of
+  the fetch.
+* The eligibility takes two registered stages. The first reads the head's row
+  of written bits, its age and the return FIFO's room, the second decides.
+  The freshness mask is two cycles long, an issue is counted a cycle late,
+  and the return FIFO keeps four places spare.
+* Only a plain write (an element of the slot after the last closed one) is
+  decided in the cycle it issues, from registered flags. Close marks, stale
+  writes and implied closes are decided a cycle before they act.
+* The queue entries and the head are compared with the expected slots in
+  registered halves, so writes wait four cycles after a close.
+* The close distance, the run counts and the burst's missing elements are
+  tested from flags kept in registers beside them.
+* The per-beam registers are packed arrays. Unpacked, synthesis took them for
+  small memories and added write-port priority logic between the beams.
+* The read gate (no flush requested or needed) is registered.
+
+Seed 2 meets the third and seed 1 misses it by 4%, which is still 28% above
+153.6 MHz. The worst ``sram_clk`` path of seed 1 (5.08 ns, six LUT levels with
+1.0 and 1.4 ns routes) runs from the mode register through the plain write
+decision into the enable of the issue-time tag copy. That of seed 2 (4.57 ns)
+runs from the write FIFO's output register into the queue's slot comparison.
+The worst path moved between seeds with every change (the last states before
+this one gave 184 to 215 MHz on one seed or the other), so the margin is not
+yet robust. Before the changes above the resources were 1,807 LUT4, 284
+CCU2C, 2,047 flip-flops, 6 EBR and 2,801 LUT positions.
 
 Publisher reset
 ~~~~~~~~~~~~~~~
