@@ -432,6 +432,7 @@ module grid_sram_ctrl
   logic [1:0]  head_still, closed_still;
   logic [15:0] gap_slow;
   logic        known_slow, head_stale, head_implied;
+  logic        known_later, gap_upper_zero, gap_lower_zero, gap_odd, gap_negative;
 
   // Both queue entries are compared with both beams' expected slots every
   // cycle, in halves, and the select comes a cycle later. An empty entry
@@ -486,8 +487,13 @@ module grid_sram_ctrl
     head_loaded <= head_load;
     gap_slow <= head_gap;
     known_slow <= last_closed_valid[head_beam];
-    head_stale <= known_slow & ((gap_slow == 16'd0) | gap_slow[15]);
-    head_implied <= known_slow & ~((gap_slow == 16'd0) | gap_slow[15]) & (gap_slow != 16'd1);
+    known_later <= known_slow;
+    gap_upper_zero <= gap_slow[15:8] == 8'd0;
+    gap_lower_zero <= gap_slow[7:1] == 7'd0;
+    gap_odd <= gap_slow[0];
+    gap_negative <= gap_slow[15];
+    head_stale <= known_later & ((gap_upper_zero & gap_lower_zero & ~gap_odd) | gap_negative);
+    head_implied <= known_later & ~gap_negative & ~(gap_upper_zero & gap_lower_zero);
     if (sequencer_reset || head_loaded || engine_place) head_still <= '0;
     else if (head_still != 2'd3) head_still <= head_still + 2'd1;
     if (sequencer_reset || engine_place) closed_still <= '0;
