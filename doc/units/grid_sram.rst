@@ -162,7 +162,8 @@ the next one. A write burst comes next if a write or close mark is waiting and
 either the last burst was a read or no read can start. Otherwise a read burst
 comes if a read can start, for the beam that was not served last when both
 can. A write burst lasts until the write FIFO is empty or 512 writes
-(``WRITE_BURST_MAX``) have gone out. A read burst is one request: a cycle that
+(``WRITE_BURST_MAX``) have gone out, and the cycle that finds the head empty
+or the burst full is already the decision cycle. A read burst is one request: a cycle that
 loads the burst registers, then 72 cycles of one element each. So a read is
 never interleaved with writes, and two beams' requests that arrive in the same
 cycle go one after the other, the one not served last first.
@@ -672,10 +673,8 @@ rules, the close rules, loop, sram and dsp resets while the other domains
 run, bus turnaround and the capture delay. ``make unit-sram-faults`` plants
 eleven faults, and each one is caught by its own check.
 
-The bench shows one disagreement with this document. After a write burst the
-bus stays idle for three cycles before a read, not two, because the burst
-spends a cycle seeing its FIFO empty before the decision cycle.
-``test_idle_cycles_as_specified`` is a strict expected failure.
+``test_idle_cycles_as_specified`` checks that the fewest idle cycles at the
+pins are one from a read to a write and two from a write to a read.
 
 Resources and timing
 --------------------

@@ -357,7 +357,11 @@ begin
     endif;
   endfor;
 
-  -- sequencer
+  -- sequencer; a write cycle that finds the FIFO empty or the burst full is
+  -- itself the decision cycle of the next burst
+  if mode = MODE_WRITE & (write_count = 0 | burst_writes = WRITE_BURST_MAX) then
+    mode := MODE_IDLE;
+  endif;
   switch mode
   case MODE_READ:
     if burst_loading then
@@ -389,47 +393,43 @@ begin
     endif;
 
   case MODE_WRITE:
-    if write_count = 0 | burst_writes = WRITE_BURST_MAX then
-      mode := MODE_IDLE;
-    else
-      w := write_fifo[0];
-      if w.kind = WRITE_CLOSE then
-        if !engine_busy then
-          -- the close engine sweeps the written bits while writes go on
-          written[w.beam] := count_tag[w.beam] = w.slot & count[w.beam] = ELEMENTS;
-          count_tag[w.beam] := -1;
-          count[w.beam] := 0;
-          last_closed[w.beam] := w.slot;
-          engine_busy := true;
-          close_popped := true;
-          pop_write();
-        endif;
-      elsif last_closed[w.beam] >= w.slot then
-        pop_write();
-      elsif last_closed[w.beam] < w.slot - 1 then
-        -- implied close of the slots whose marks were lost
-        if !engine_busy then
-          written[w.beam] := false;
-          count_tag[w.beam] := -1;
-          count[w.beam] := 0;
-          last_closed[w.beam] := w.slot - 1;
-          engine_busy := true;
-          close_popped := true;
-        endif;
-      elsif since_read >= TURN_READ_WRITE then
-        op.kind := OP_WRITE;
-        op.beam := w.beam;
-        op.element := w.element;
-        op.slot := w.slot;
-        if count_tag[w.beam] != w.slot then
-          count_tag[w.beam] := w.slot;
-          count[w.beam] := 1;
-        elsif count[w.beam] < ELEMENTS then
-          count[w.beam] := count[w.beam] + 1;
-        endif;
-        burst_writes := burst_writes + 1;
+    w := write_fifo[0];
+    if w.kind = WRITE_CLOSE then
+      if !engine_busy then
+        -- the close engine sweeps the written bits while writes go on
+        written[w.beam] := count_tag[w.beam] = w.slot & count[w.beam] = ELEMENTS;
+        count_tag[w.beam] := -1;
+        count[w.beam] := 0;
+        last_closed[w.beam] := w.slot;
+        engine_busy := true;
+        close_popped := true;
         pop_write();
       endif;
+    elsif last_closed[w.beam] >= w.slot then
+      pop_write();
+    elsif last_closed[w.beam] < w.slot - 1 then
+      -- implied close of the slots whose marks were lost
+      if !engine_busy then
+        written[w.beam] := false;
+        count_tag[w.beam] := -1;
+        count[w.beam] := 0;
+        last_closed[w.beam] := w.slot - 1;
+        engine_busy := true;
+        close_popped := true;
+      endif;
+    elsif since_read >= TURN_READ_WRITE then
+      op.kind := OP_WRITE;
+      op.beam := w.beam;
+      op.element := w.element;
+      op.slot := w.slot;
+      if count_tag[w.beam] != w.slot then
+        count_tag[w.beam] := w.slot;
+        count[w.beam] := 1;
+      elsif count[w.beam] < ELEMENTS then
+        count[w.beam] := count[w.beam] + 1;
+      endif;
+      burst_writes := burst_writes + 1;
+      pop_write();
     endif;
 
   case MODE_IDLE:

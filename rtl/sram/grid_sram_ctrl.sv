@@ -395,7 +395,7 @@ module grid_sram_ctrl
   logic        issue, issue_missing;
   logic [1:0]  pop_request;
   logic        engine_start, count_write;
-  logic        read_ok, pick, start_read, start_write;
+  logic        read_ok, pick, start_read, start_write, deciding;
   logic        read_gate;
   mode_t       mode_next;
 
@@ -704,11 +704,14 @@ module grid_sram_ctrl
     count_write = 1'b0;
     pop_request = request_stale;
     mode_next = mode;
-    start_read = 1'b0;
-    start_write = 1'b0;
-
     read_ok = |eligible & read_gate;
     pick = eligible[~last_beam] ? ~last_beam : last_beam;
+
+    // A write burst comes next if a write waits and the last burst was a
+    // read, or if no read can start.
+    deciding = mode == MODE_IDLE || (mode == MODE_WRITE && (!head_valid || burst_full));
+    start_write = deciding && head_valid && (last_was_read || !read_ok);
+    start_read = deciding && read_ok && !(head_valid && last_was_read);
 
     case (mode)
       MODE_READ: begin
@@ -728,8 +731,14 @@ module grid_sram_ctrl
 
       // a slow case and a plain write never meet, because a plain head
       // makes none of the slow decisions
+      // A write cycle that finds the head empty or the burst full is itself
+      // the decision cycle of the next burst. last_was_read is low here.
       MODE_WRITE: begin
-        if (!head_valid || burst_full) mode_next = MODE_IDLE;
+        if (!head_valid || burst_full) begin
+          if (start_write) mode_next = MODE_WRITE;
+          else if (start_read) mode_next = MODE_READ;
+          else mode_next = MODE_IDLE;
+        end
         engine_start = slow_close | slow_implied;
         head_pop = slow_pop | plain_write;
         if (plain_write) begin
@@ -741,13 +750,8 @@ module grid_sram_ctrl
       end
 
       default: begin
-        if (head_valid && (last_was_read || !read_ok)) begin
-          mode_next = MODE_WRITE;
-          start_write = 1'b1;
-        end else if (read_ok) begin
-          mode_next = MODE_READ;
-          start_read = 1'b1;
-        end
+        if (start_write) mode_next = MODE_WRITE;
+        else if (start_read) mode_next = MODE_READ;
       end
     endcase
   end

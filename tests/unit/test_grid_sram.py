@@ -695,10 +695,6 @@ def test_bus_turnaround(turnaround_log):
     assert read_to_write >= 1 and write_to_read >= 1, log.gaps
 
 
-@pytest.mark.xfail(strict=True, reason="the handoff specification promises one idle cycle from a read to a "
-                   "write and two from a write to a read with the defaults; the RTL leaves three from a write "
-                   "to a read, because a write burst spends a cycle noticing its FIFO is empty before the "
-                   "decision cycle")
 def test_idle_cycles_as_specified(turnaround_log):
     """The fewest idle cycles seen at the SRAM pins are one from a read to a write and two from a
     write to a read."""
