@@ -87,9 +87,12 @@ module grid_sram_ctrl
   logic       write_reset;
   logic [2:0] loop_copies;
   logic [3:0] sram_copies;
+  // the common cells take the copies as asynchronous resets
+  /* verilator lint_off SYNCASYNCNET */
   logic       loop_fifo_reset;
   logic [1:0] beam_reset;
   logic       sram_fifo_reset, sequencer_reset, engine_reset, publish_reset;
+  /* verilator lint_on SYNCASYNCNET */
 
   reset_fanout #(.COPIES(1)) dsp_reset_fanout (.clk(dsp_clk), .reset_in(dsp_reset), .reset_out(write_reset));
   reset_fanout #(.COPIES(3)) loop_reset_fanout (.clk(loop_clk), .reset_in(loop_reset), .reset_out(loop_copies));
@@ -357,7 +360,8 @@ module grid_sram_ctrl
   logic [31:0] engine_close_slot, engine_previous;
   logic [10:0] engine_written, engine_complete_kept;
   logic        engine_tag_ok;
-  logic [15:0] engine_gap, engine_span, engine_distance;
+  logic [15:0] engine_gap, engine_span;
+  logic [5:0]  engine_distance;
   logic        engine_high_zero, engine_low_range, engine_low_one;
   (* keep *) logic span_high_zero, gap_high_zero;
   logic [4:0]  engine_index;
@@ -438,19 +442,37 @@ module grid_sram_ctrl
   // cycle, in halves, and the select comes a cycle later. An empty entry
   // takes the comparison of the FIFO's output, which is the word it holds
   // next cycle if it is written now, and unused otherwise.
+  // Each pair of bits is compared apart, so that a half is a two-level tree
+  // and not a chain.
   (* keep *) logic [1:0] arriving_low, arriving_high;
   (* keep *) logic [1:0][1:0] queued_low, queued_high;
+  (* keep *) logic [1:0][7:0] arriving_pairs;
+  (* keep *) logic [1:0][1:0][7:0] queued_pairs;
 
-  assign next_beam = queue[queue_out][69];
+  // whole entries are selected first, which Icarus needs for a variable index
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WRITE_WIDTH-1:0] next_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]             next_low, next_high;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      arriving_low[b] = write_head_fifo_data[60:53] == next_expected[b][7:0];
-      arriving_high[b] = write_head_fifo_data[68:61] == next_expected[b][15:8];
-      for (int e = 0; e < 2; e++) begin
-        queued_low[e][b] = queue[e][60:53] == next_expected[b][7:0];
-        queued_high[e][b] = queue[e][68:61] == next_expected[b][15:8];
+  assign next_entry = queue[queue_out];
+  assign next_low = entry_low[queue_out];
+  assign next_high = entry_high[queue_out];
+  assign next_beam = next_entry[69];
+
+  for (genvar b = 0; b < 2; b++) begin : g_expected
+    for (genvar k = 0; k < 8; k++) begin : g_pair
+      assign arriving_pairs[b][k] = write_head_fifo_data[53 + 2*k +: 2] == next_expected[b][2*k +: 2];
+      for (genvar e = 0; e < 2; e++) begin : g_entry
+        assign queued_pairs[e][b][k] = queue[e][53 + 2*k +: 2] == next_expected[b][2*k +: 2];
       end
+    end
+
+    assign arriving_low[b] = &arriving_pairs[b][3:0];
+    assign arriving_high[b] = &arriving_pairs[b][7:4];
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      assign queued_low[e][b] = &queued_pairs[e][b][3:0];
+      assign queued_high[e][b] = &queued_pairs[e][b][7:4];
     end
   end
 
@@ -472,17 +494,26 @@ module grid_sram_ctrl
     loaded_low <= entry_low[queue_out];
     loaded_high <= entry_high[queue_out];
     for (int b = 0; b < 2; b++) begin
-      still_low[b] <= head_slot[7:0] == next_expected[b][7:0];
-      still_high[b] <= head_slot[15:8] == next_expected[b][15:8];
+      logic [15:0] expected;
+
+      expected = next_expected[b];
+      still_low[b] <= head_slot[7:0] == expected[7:0];
+      still_high[b] <= head_slot[15:8] == expected[15:8];
     end
   end
 
   always_ff @(posedge sram_clk) begin
-    for (int b = 0; b < 2; b++) next_expected[b] <= last_closed[b][15:0] + 16'd1;
+    for (int b = 0; b < 2; b++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [31:0] closed;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      closed = last_closed[b];
+      next_expected[b] <= closed[15:0] + 16'd1;
+    end
     head_follows_again <= ~last_closed_valid[head_beam] | head_matches[head_beam];
-    queue_plain <= ~queue[queue_out][70]
-                   & (~last_closed_valid[next_beam]
-                      | (entry_low[queue_out][next_beam] & entry_high[queue_out][next_beam]));
+    queue_plain <= ~next_entry[70]
+                   & (~last_closed_valid[next_beam] | (next_low[next_beam] & next_high[next_beam]));
     head_plain_again <= ~head_close & (~last_closed_valid[head_beam] | head_matches[head_beam]);
     head_loaded <= head_load;
     gap_slow <= head_gap;
@@ -600,11 +631,17 @@ module grid_sram_ctrl
   // registered first, and the decision is made from them a cycle later.
   always_ff @(posedge sram_clk) begin
     for (int b = 0; b < 2; b++) begin
-      logic [15:0] slot, age;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [31:0] closed;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [15:0] slot;
+      logic [15:5] age;
       logic [RETURN_FIFO_DEPTH_LOG2+1:0] committed;
 
+      // the age's low bits are not needed
+      closed = last_closed[b];
       slot = request_head_data[b][29:14];
-      age = last_closed[b][15:0] - slot;
+      age = 11'((closed[15:0] - slot) >> 5);
       head_listed[b] <= request_head_valid[b] && !request_stale[b];
       head_closed[b] <= last_closed_valid[b] & ~age[15];
       head_too_old[b] <= |age[14:5];
@@ -620,14 +657,16 @@ module grid_sram_ctrl
 
   always_comb begin : request_heads
     for (int b = 0; b < 2; b++) begin : per_beam
-      logic [15:0] slot;
+      logic [5:0]  slot;
       logic [3:0]  symbol;
       logic [9:0]  first;
       logic        written_bit;
+      /* verilator lint_off UNUSEDSIGNAL */
       logic [REQUEST_WIDTH-1:0] entry;
+      /* verilator lint_on UNUSEDSIGNAL */
 
       entry = request_head_data[b];
-      slot = entry[29:14];
+      slot = entry[19:14];
       symbol = entry[13:10];
       first = entry[9:0];
       lap_next[b] = slot[5];
@@ -923,13 +962,13 @@ module grid_sram_ctrl
       engine_complete_kept <= engine_complete;
       if (engine_explicit) begin
         engine_target <= engine_close_slot;
-        engine_distance <= engine_span;
+        engine_distance <= engine_span[5:0];
         engine_high_zero <= span_high_zero;
         engine_low_range <= engine_span[5:0] != 6'd0 && engine_span[5:0] <= 6'd32;
         engine_low_one <= engine_span[5:0] == 6'd1;
       end else begin
         engine_target <= engine_previous + {16'd0, engine_gap};
-        engine_distance <= engine_gap;
+        engine_distance <= engine_gap[5:0];
         engine_high_zero <= gap_high_zero;
         engine_low_range <= engine_gap[5:0] != 6'd0 && engine_gap[5:0] <= 6'd32;
         engine_low_one <= engine_gap[5:0] == 6'd1;
@@ -942,7 +981,7 @@ module grid_sram_ctrl
       engine_first <= 1'b1;
       engine_normal <= engine_previous_valid && engine_high_zero && engine_low_range;
       engine_steps <= engine_previous_valid && engine_high_zero && engine_low_range
-                      ? engine_distance[5:0] : 6'd32;
+                      ? engine_distance : 6'd32;
       engine_last <= engine_previous_valid && engine_high_zero && engine_low_one;
       engine_index <= engine_target[4:0];
       last_closed[engine_beam] <= engine_target;
@@ -1036,7 +1075,7 @@ module grid_sram_ctrl
         // the state machine, so that a close seen in the jump cycle asks for
         // another jump.
         if (engine_finish[b]) begin
-          if (tracking[b] && engine_normal) steps_added[b] <= steps_added[b] + {1'b0, engine_distance[5:0]};
+          if (tracking[b] && engine_normal) steps_added[b] <= steps_added[b] + {1'b0, engine_distance};
           else jump_needed[b] <= 1'b1;
         end
       end
