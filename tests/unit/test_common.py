@@ -197,7 +197,7 @@ FAULTS = [
         ("assign wr_ready = wr_sees_rd & ~full;", "assign wr_ready = ~full;"),
     ], ["phases=10"], ["RESET_WRITE"]),
     ("fifo_valid_in_reset", "fifo2", "async_fifo", [
-        ("      out_valid <= 1'b0;\n    end else begin", "    end else begin"),
+        ("if (rd_side_reset) out_valid <= 1'b0;\n      else if (fetch)", "if (fetch)"),
         ("assign rd_valid = out_valid & rd_sees_wr;", "assign rd_valid = out_valid;"),
     ], ["phases=10"], ["RESET_READ"]),
     ("fifo_used_off_by_one", "fifo2", "async_fifo", [
@@ -211,7 +211,7 @@ FAULTS = [
         ("assign wr_used = wr_binary - rd_binary_at_wr;", "assign wr_used = (wr_binary - rd_binary_at_wr) >> 1;"),
     ], ["phases=10"], ["USED_LOW", "USED"]),
     ("fifo_no_fall_through", "fifo2", "async_fifo", [
-        ("assign fetch = rd_sees_wr & ~empty & (~out_valid | rd_ready);",
+        ("assign fetch = rd_sees_wr & ~empty & advance;",
          "assign fetch = rd_sees_wr & ~empty & rd_ready;"),
     ], ["phases=10"], ["EMPTY"]),
     ("fifo_read_stalls", "fifo2", "async_fifo", [
