@@ -89,10 +89,10 @@ the contract. A write is checked against the beam's last closed slot ``c``:
        ``w - 1`` are closed first with nothing written, then the write goes
        ahead
 
-A close mark waits until the last write before it has been counted. It is then
-planned in two cycles, and for two more cycles after its slot becomes the last
-closed one the writes behind it wait. Reads of the beam wait until the rows are
-swept.
+A close mark waits until the last write before it has been counted. It is
+decided a cycle before it starts, planned in two cycles, and for four more
+cycles after its slot becomes the last closed one the writes behind it wait.
+Reads of the beam wait until the rows are swept.
 
 The controller publishes each beam's last closed slot in ``loop_clk`` as
 ``closed_slot_count``. Its 32-bit source register in ``sram_clk`` has no reset
@@ -104,13 +104,6 @@ the level eight cycles later, and the loop side holds its last value while
 the level is low. So the published count never runs ahead of the swept rows,
 holds its old value through an sram reset until the first close after it, and
 reads zero for up to four loop cycles after a loop reset.
-
-The publisher's registers take their reset from a register of their own, one
-cycle after ``sram_reset``, because the shared reset net is long in the placed
-receiver. The late cycle does no harm. The close engine stays idle for far
-longer than a cycle after a reset, and the last swept slot, which a jump
-loads, keeps its value over a reset. So a step or jump in the extra cycle at
-the start of a reset only publishes a slot whose rows were already swept.
 
 Reads
 -----
@@ -169,15 +162,17 @@ the next one. A write burst comes next if a write or close mark is waiting and
 either the last burst was a read or no read can start. Otherwise a read burst
 comes if a read can start, for the beam that was not served last when both
 can. A write burst lasts until the write FIFO is empty or 512 writes
-(``WRITE_BURST_MAX``) have gone out. A read burst is one request: a cycle that
+(``WRITE_BURST_MAX``) have gone out, and the cycle that finds the head empty
+or the burst full is already the decision cycle. A read burst is one request: a cycle that
 loads the burst registers, then 72 cycles of one element each. So a read is
 never interleaved with writes, and two beams' requests that arrive in the same
 cycle go one after the other, the one not served last first.
 
 A read of beam ``b`` can start when its request head carries the current
 generation, its slot is closed, the return FIFO is open, and the FIFO's fill
-plus the reads of ``b`` still in the pipeline is at most 182 (256 less 72, less
-two for the fill level being one cycle old). It cannot start during a flush,
+plus the reads of ``b`` still in the pipeline is at most 180 (256 less 72, less
+four because the fill level is two cycles old and an issue is counted two
+cycles late). It cannot start during a flush,
 before the first flush after an sram reset, or while the close engine works.
 
 ``TURN_READ_WRITE`` and ``TURN_WRITE_READ`` (both 1) are the least number of
@@ -279,6 +274,47 @@ tells the loop side that those requests were dropped.
        closed by the beam's next write of a later slot or its next close
        mark, with the lost symbols unwritten. Reads of it wait until then.
 
+Reset copies
+~~~~~~~~~~~~
+
+Each domain reset is registered once more where it enters a unit, by a
+``reset_fanout`` of the unit's own, and each copy serves one group of state.
+So every register of a domain leaves reset in the same cycle, one cycle after
+the reset reaches the unit, and no copy has to cross the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Copies and what each resets
+   * - ``grid_sram_ctrl``
+     - ``sram_clk``
+     - FIFO cells, handshake and flush; sequencer, queue, eligibility, bus
+       registers and read pipeline; close engine; publisher
+   * - ``grid_sram_ctrl``
+     - ``loop_clk``
+     - FIFO cells, handshake and generation; return path and published count
+       of beam 0; the same of beam 1
+   * - ``grid_sram_ctrl``
+     - ``dsp_clk``
+     - Write FIFO
+   * - ``grid_sram_io``
+     - ``sram_clk``
+     - Data bus release
+   * - ``grid_sram_side``
+     - ``dsp_clk``, ``sram_clk``
+     - Register window (from ``register_reset``); delay trim
+
+Control state keeps its synchronous reset. The burst registers, the close
+plan, the sweep position, the last closed slots, the run counters, the
+returned element, the trim direction and every datapath and pipeline register
+are not reset. Each is written before a valid bit lets it be used (the
+loading cycle of a read burst, ``last_closed_valid``, ``tag_valid``,
+``engine_busy``, ``out_valid`` or a trim move), and the first counted write
+of a beam after a reset always starts a new run, so a reset cannot expose an
+old value.
+
 Where requests meet
 -------------------
 
@@ -319,7 +355,7 @@ FIFO depths
    * - Write, dsp to sram
      - 512
      - 71
-     - 2 EBR
+     - 4 EBR, output register
    * - Request, per beam, loop to sram
      - 4
      - 32
@@ -336,15 +372,16 @@ element per ``dsp_clk`` cycle, which is 0.8 per ``sram_clk`` cycle, in runs of
 576 (a symbol of one beam). The longest time the write FIFO goes unserved while
 it holds an entry is one read burst and its edges: a decision cycle, a loading
 cycle, 72 reads, the idle cycle and the write burst's decision, 76 cycles. A
-close costs four more. At 0.8 per cycle that is 64 entries, plus about six for
+close costs about seven more. At 0.8 per cycle that is 64 entries, plus about six for
 the pointer synchronizers and the two-entry queue and head register in front of
 the sequencer, so about 70. A write burst then drains 0.2 entries per cycle
 net, and the 512-write limit still drains 102 entries per burst when the input
 never pauses, so the level does not grow from one read burst to the next. The
-512 entries give seven times the need, at no cost, since two EBRs in 512 x 36
-mode hold 71 bits at that depth.
+512 entries give seven times the need. The FIFO is four EBRs in 1,024 x 18
+mode, so that the read port can use its output register in ``sram_clk``, and
+half of their depth is unused.
 
-A return FIFO takes the next burst while at most 182 entries are used, so two
+A return FIFO takes the next burst while at most 180 entries are used, so two
 full bursts (144 elements, the equalizer's most outstanding) can wait in it
 while the equalizer stalls. The request FIFO holds four requests per beam.
 
@@ -354,7 +391,7 @@ Bandwidth
 Per slot and side there are 12,672 writes and at most 12,672 reads, in 176
 read bursts. Each read burst costs about five cycles besides its 72 (decision,
 loading, and the three idle cycles of its two turnarounds), and each of the two
-closes four, so a full slot takes about 26,230 of the 76,800 ``sram_clk``
+closes about seven, so a full slot takes about 26,230 of the 76,800 ``sram_clk``
 cycles (34%). A read that finds the bus idle has its first element at the
 return port about 14 ``sram_clk`` and 5 ``loop_clk`` cycles (160 ns) after the
 request is taken, and a read waiting behind a write burst up to 3.3 us more.
@@ -598,8 +635,11 @@ FIFOs that the reset closed reopen, which takes at least three plus three
 cycles. Elements are dropped only in ``messages_data``. The pipeline model has
 one FIFO entry per request, a one-cycle close sweep, no resets and at most one
 flush. The published counts, the run counters, the write queue with its
-registered flags and the two-cycle close planning are not modelled. The
-Python tests and the self-check cover them.
+registered flags, the close decisions taken a cycle ahead, the two-cycle close
+planning, the second eligibility stage and the registered read gate are not
+modelled. The registered gate lets a read burst start in the cycle a flush
+starts, and the burst is then left before its first issue, which the model
+never does. The Python tests and the self-check cover these.
 
 Verification rules
 ------------------
@@ -637,68 +677,88 @@ dsp resets while the other domains run (one dsp reset with the write FIFO
 full), bus turnaround and the capture delay. ``make unit-sram-faults`` plants
 thirteen faults, and each one is caught by its own check.
 
-The bench shows two disagreements with this document. After a write burst the
-bus stays idle for three cycles before a read, not two, because the burst
-spends a cycle seeing its FIFO empty before the decision cycle. A close mark
-offered in the same cycle as an element of the other beam is taken a cycle
-after the element, not before it, because the demodulator drops an element
-that it cannot hand over. ``test_idle_cycles_as_specified`` and
-``test_close_goes_first_as_specified`` are strict expected failures.
+``test_idle_cycles_as_specified`` checks that the fewest idle cycles at the
+pins are one from a read to a write and two from a write to a read.
+
+The bench shows one disagreement with this document. A close mark offered in
+the same cycle as an element of the other beam is taken a cycle after the
+element, not before it, because the demodulator drops an element that it
+cannot hand over. ``test_close_goes_first_as_specified`` is a strict expected
+failure.
 
 Resources and timing
 --------------------
 
-``synth_ecp5`` maps the controller with its FIFOs and both decoders to 1,880
-LUT4, 311 CCU2C, 40 distributed-RAM slices, 2,046 flip-flops and 6 EBR. After
-placement that is 2,952 LUT positions (``TRELLIS_COMB``) against the 1,600 of
-the plan, and 6 EBR against 4. The five FIFOs take about 470 positions and the
-two decoders about 400 (each decoder alone synthesizes to 202 LUT4). The two
-return FIFOs need two EBR each, because a word with its generation is 38 bits
-wide. ``grid_sram_io`` maps to 59 ODDRX1F, 37 IDDRX1F, 37 DELAYF, 4 LUT4 and
-one flip-flop, with the data pins left as tristate buffers for the top level.
+``synth_ecp5`` maps the controller with its FIFOs and both decoders to
+1,937 LUT4, 286 CCU2C, 40 distributed-RAM slices, 2,179 flip-flops and
+8 EBR (``make ooc-grid_sram_ctrl`` at commit f273152). After placement that
+is 2,939 LUT positions (``TRELLIS_COMB``) against the 1,600 of the plan, and
+8 EBR against 4. The write FIFO takes four EBR, because its read port uses
+the output register and so runs in 1,024 x 18 mode. Each return FIFO takes
+two, because a word with its generation is 38 bits wide. The two decoders
+take about 400 positions (each alone synthesizes to 202 LUT4).
+``grid_sram_io`` maps to 59 ODDRX1F, 37 IDDRX1F, 37 DELAYF, 4 LUT4 and two
+flip-flops (the bus release and its reset copy), with the data pins left as
+tristate buffers for the top level.
 
-The controller was placed and routed alone out of context
-(``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context
---lpf-allow-unconstrained``, the last option only because the unit has no
-pins) with each clock constrained a third above its frequency:
+The controller is placed and routed alone out of context by ``make
+ooc-grid_sram_ctrl OOC_SEED=n``, with each clock constrained a third above
+its frequency. The table compares commit 456e6c5 with commit f273152.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Constraint
-     - Seed 1
-     - Seed 2
-     - Seed 3
-     - Seed 4
-   * - ``dsp_clk`` (122.88 MHz)
-     - 164 MHz
-     - 219.9
-     - 197.8
-     - 212.3
-     - 210.4
-   * - ``sram_clk`` (153.6 MHz)
-     - 205 MHz
-     - 173.4
-     - 163.1
-     - 164.7
-     - 173.0
-   * - ``loop_clk`` (76.8 MHz)
-     - 102 MHz
-     - 114.9
-     - 115.6
-     - 120.6
-     - 123.9
+   * - Clock (target)
+     - 456e6c5, seed 1
+     - 456e6c5, seed 2
+     - f273152, seed 1
+     - f273152, seed 2
+   * - ``dsp_clk`` (163.84 MHz)
+     - 205.93
+     - 203.05
+     - 212.99
+     - 211.73
+   * - ``sram_clk`` (204.8 MHz)
+     - 156.99
+     - 157.38
+     - 211.28
+     - 218.77
+   * - ``loop_clk`` (102.4 MHz)
+     - 118.76
+     - 112.78
+     - 125.09
+     - 121.07
 
-``sram_clk`` misses the third and keeps 6 to 13% above its frequency. The
-longest paths are the registered read eligibility (a request head through the
-written-bit RAM and the slot age, about 6 ns), the return FIFOs' write enable
-and fill level inside ``async_fifo``, and the write FIFO's block RAM output,
-whose clock-to-out alone is 4.26 ns. Reaching 205 MHz would need an output
-register in ``async_fifo`` and a second eligibility stage. The earlier states
-of the sequencer reached 105 to 153 MHz. What changed was that every decision
-now starts from registers (the write head and its flags, the picked request,
-the close plan in two cycles, the publisher's steps).
+The old limits were the read eligibility, the write queue's slot flag, the
+write FIFO's block RAM (4.26 ns clock to out without its output register) and
+the sequencer's write decision. We made these changes:
+
+* The write FIFO uses the block RAM's output register (``async_fifo`` with
+  ``OUTPUT_REGISTER``), and its emptiness is registered for both outcomes of
+  the fetch.
+* The eligibility takes two registered stages. The first reads the head's row
+  of written bits, its age and the return FIFO's room, the second decides.
+  The freshness mask is two cycles long, an issue is counted a cycle late,
+  and the return FIFO keeps four places spare.
+* Only a plain write (an element of the slot after the last closed one) is
+  decided in the cycle it issues, from registered flags. Close marks, stale
+  writes and implied closes are decided a cycle before they act.
+* The queue entries and the head are compared with the expected slots in
+  registered halves, so writes wait four cycles after a close.
+* The close distance, the run counts and the burst's missing elements are
+  tested from flags kept in registers beside them.
+* The per-beam registers are packed arrays. Unpacked, synthesis took them for
+  small memories and added write-port priority logic between the beams.
+* The read gate (no flush requested or needed) is registered.
+
+Both seeds meet the third in every clock. The worst ``sram_clk`` paths are
+the return FIFO's room test (4.73 ns on seed 1, from the pending count through
+its adder) and the flush acknowledge into the eligibility (4.57 ns on seed 2),
+so seed 1 keeps 3% over the target. The worst path moved between seeds with
+every change (the states just before this one gave 184 to 219 MHz on one seed
+or the other), so the margin is small and must be checked again in the placed
+receiver. Before the changes above the resources were 1,807 LUT4, 284
+CCU2C, 2,047 flip-flops, 6 EBR and 2,801 LUT positions.
 
 Publisher reset
 ~~~~~~~~~~~~~~~
@@ -709,13 +769,11 @@ from the ``sram_reset`` register of side A through 5.91 ns of routing and five
 LUT levels to ``publish_state[0]``, because the reset net reaches most of the
 unit and the publisher's next state used it as a logic input.
 
-The publisher's registers now reset from ``publish_reset``, a register of
-their own that copies ``sram_reset`` and drives nothing else. It is marked
-``keep``, and the synthesized receiver (``make synth``) still holds one such
-register per side. The cycle it adds is discussed under Writes and written
-bits. Out of context the old path never showed, since the reset is a port
-there, and ``make ooc-grid_sram_ctrl OOC_SEED=n`` gives results within the
-seed spread:
+The publisher's registers were then given a reset register of their own
+(commit f4c1d47), which now is one of the unit's reset copies (Reset copies).
+Out of context the old path never showed, since the reset is a port there,
+and ``make ooc-grid_sram_ctrl OOC_SEED=n`` gave results within the seed
+spread:
 
 .. list-table::
    :header-rows: 1
@@ -742,5 +800,3 @@ seed spread:
 The worst ``sram_clk`` path in all eight runs is the registered read
 eligibility or the write queue's next-slot flag (6.1 to 6.7 ns), not the
 publisher.
-The receiver has not yet been placed and routed with this change, so its
-effect on the 9.30 ns path is still to be measured.

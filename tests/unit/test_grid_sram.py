@@ -18,8 +18,8 @@ from cetara import sram  # noqa: E402
 
 BUILD = REPO / "build" / "unit" / "sram"
 VERILATOR = Path("/usr/local/bin/verilator")
-SOURCES = ["rtl/common/cetara_pkg.sv", "tb/unit/common/tb_support_pkg.sv", "tb/sim_models/ecp5_prims.sv",
-           "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv", "rtl/common/gray_sync.sv",
+SOURCES = ["rtl/common/cetara_pkg.sv", "tb/unit/common/tb_support_pkg.sv", "tb/sim_models/ecp5_prims.sv", "tb/sim_models/DP16KD.sv",
+           "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv", "rtl/common/reset_fanout.sv", "rtl/common/gray_sync.sv",
            "rtl/common/async_fifo.sv", "rtl/common/handshake_4phase.sv", "rtl/sram/secded_encode.sv",
            "rtl/sram/secded_decode.sv", "rtl/sram/grid_sram_ctrl.sv", "rtl/sram/grid_sram_io.sv",
            "rtl/top/grid_sram_side.sv", "tb/top/sram_model.sv", "tb/unit/sram/grid_sram_tb.sv"]
@@ -715,10 +715,6 @@ def test_bus_turnaround(turnaround_log):
     assert read_to_write >= 1 and write_to_read >= 1, log.gaps
 
 
-@pytest.mark.xfail(strict=True, reason="the handoff specification promises one idle cycle from a read to a "
-                   "write and two from a write to a read with the defaults; the RTL leaves three from a write "
-                   "to a read, because a write burst spends a cycle noticing its FIFO is empty before the "
-                   "decision cycle")
 def test_idle_cycles_as_specified(turnaround_log):
     """The fewest idle cycles seen at the SRAM pins are one from a read to a write and two from a
     write to a read."""
@@ -949,8 +945,8 @@ FAULTS = [
      [("sram/grid_sram_ctrl.sv", "pick = can_read[~last_beam] ? ~last_beam : last_beam;",
        "pick = can_read[0] ? 1'b0 : 1'b1;")]),
     ("no_kill", "RETURN_COUNT", "in_flight",
-     [("sram/grid_sram_ctrl.sv", "if (sram_reset || flush_start) begin\n      stage_valid <= '0;",
-       "if (sram_reset) begin\n      stage_valid <= '0;")]),
+     [("sram/grid_sram_ctrl.sv", "if (sequencer_reset || flush_start) begin\n      stage_valid <= '0;",
+       "if (sequencer_reset) begin\n      stage_valid <= '0;")]),
 ]
 
 FAULT_RUNS = {
