@@ -38,6 +38,11 @@ LLR_STEP = 0.6            # natural LLR units per integer step
 DELAY_ORIGIN = 36 * 256
 DELAY_MAX = 8191
 METRIC_SCALE = 251904     # 984 x 256
+ICI_WEIGHTS = (12, 6, 4, 3)   # 12 / d for neighbours d = 1..4
+ICI_SUM_SHIFT = 2
+ICI_RATE_SHIFT = 27
+ICI_PRODUCT_SHIFT = 19
+ICI_FACTOR_WIDTH = 18
 
 
 def _half_up(x):
@@ -50,6 +55,7 @@ DRIFT_PHASE = _half_up(2**40 * 1000 * (SYMBOL_SAMPLES / profile.SAMPLE_RATE) ** 
 FIT_RECIPROCAL = _half_up(2**24 / 122)
 PREDICT_RATIO = _half_up(1.8 * 2**16)
 HERTZ_PER_PHASE = _half_up(profile.SAMPLE_RATE / SYMBOL_SAMPLES)
+ICI_SCALE = _half_up(2**16 * profile.FFT_SIZE / (SYMBOL_SAMPLES * ICI_WEIGHTS[0]))
 DB_PER_OCTAVE = _half_up(10 * math.log10(2) * 256 / 1024 * 2**16)
 LLR_STEP_LOG2 = _half_up(1024 * math.log2(LLR_STEP))
 SNR_FLOOR = 0.1
@@ -301,6 +307,39 @@ def estimate(descriptor, bundle):
                 slope_start=slope_start, slope_step=slope_step)
 
 
+def ici_factors(setup):
+    """Own-ICI factor of each data symbol, 12 / 2**21 of the offset in subcarrier spacings."""
+    rate = setup["loop_frequency"] + int(rnd(int(setup["frequency"]), 8))
+    rate_step = int(rnd(2 * int(setup["drift"]), 8))
+    base, step = ICI_SCALE * rate, ICI_SCALE * rate_step
+    return [int(sat(rnd(base + time * step, ICI_RATE_SHIFT), ICI_FACTOR_WIDTH)) for time in DATA_TIMES]
+
+
+def cancel_ici(elements, erased, factors):
+    """Take out the leakage of the candidate's own subcarriers, symbol by symbol, before the rotation.
+
+    The first-order inverse of the leakage subtracts (offset / d) times the
+    difference of the neighbours d places above and below, for d up to 4.
+    Neighbours outside the candidate's 72 subcarriers carry other terminals
+    and erased elements carry no signal, so both count as zero.
+    """
+    taps = len(ICI_WEIGHTS)
+    symbols = len(DATA_TIMES)
+    elements = np.asarray(elements, dtype=np.int64).reshape(symbols, 72, 2)
+    kept = np.where(np.asarray(erased, dtype=bool).reshape(symbols, 72, 1), 0, elements)
+    padded = np.zeros((symbols, 72 + 2 * taps, 2), dtype=np.int64)
+    padded[:, taps:taps + 72] = kept
+
+    total = np.zeros_like(elements)
+    for d, weight in enumerate(ICI_WEIGHTS, start=1):
+        total += weight * (padded[:, taps + d:taps + d + 72] - padded[:, taps - d:taps - d + 72])
+    total = rnd(total, ICI_SUM_SHIFT)
+
+    factor = np.asarray(factors, dtype=np.int64).reshape(symbols, 1, 1)
+    corrected = sat(elements - rnd(factor * total, ICI_PRODUCT_SHIFT), 14)
+    return corrected.reshape(-1, 2)
+
+
 def track(elements, erased, setup, params):
     """Pass one: equalize every element and run the decision-directed loop symbol by symbol."""
     elements = np.asarray(elements, dtype=np.int64).reshape(len(DATA_TIMES), 72, 2)
@@ -366,13 +405,20 @@ def quantize(equalized, erased, mantissa, shift, scrambling):
     return llrs.astype(np.int8)
 
 
-def equalize(descriptor, elements, status, bundle):
-    """One candidate: Report (frame header fields) and 1,584 descrambled 4-bit LLRs."""
+def equalize(descriptor, elements, status, bundle, ici=False):
+    """One candidate: Report (frame header fields) and 1,584 descrambled 4-bit LLRs.
+
+    With ``ici`` the elements go through ``cancel_ici`` first. The RTL does
+    not have that step yet, so it is off by default.
+    """
     params = bundle.params
     status = np.asarray(status, dtype=np.int64)
     erased = status >= ELEMENT_UNCORRECTABLE
 
     setup = estimate(descriptor, bundle)
+    if ici:
+        setup["ici_factors"] = ici_factors(setup)
+        elements = cancel_ici(elements, erased, setup["ici_factors"])
     statistics = track(elements, erased, setup, params)
     scaling = scale(statistics, params.llr_offset)
     scrambling = profile.scrambling(int(descriptor.sequence), bundle.slot_number)

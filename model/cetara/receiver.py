@@ -41,12 +41,15 @@ class Receiver:
 
     The schedule holds (effective slot count, ParameterSet) pairs, as committed
     through SET_SLOT and SET_COMMIT. The set in force before the first
-    effective slot is ``default`` with effective slot 0.
+    effective slot is ``default`` with effective slot 0. ``ici`` turns on the
+    equalizer's cancellation of a candidate's own inter-carrier interference,
+    which the RTL does not have.
     """
 
-    def __init__(self, schedule=(), default=None):
+    def __init__(self, schedule=(), default=None, ici=False):
         self.schedule = sorted(schedule, key=lambda entry: entry[0])
         self.default = default if default is not None else ParameterSet()
+        self.ici = ici
         self.mixers = [nco.BeamMixer(beam) for beam in range(BEAMS)]
         self.srams = [sram.GridSram() for _ in range(BEAMS // BEAMS_PER_SIDE)]
 
@@ -98,7 +101,7 @@ class Receiver:
         reports = []
         for descriptor in descriptors:
             elements, status = self.read_candidate(memory, slot_count, port, descriptor.sequence)
-            report, llrs = equalizer.equalize(descriptor, elements, status, bundle)
+            report, llrs = equalizer.equalize(descriptor, elements, status, bundle, ici=self.ici)
             reports.append(report)
             result.candidates.append(Candidate(descriptor, report, llrs, elements, status,
                                                frames.candidate_payload(report, llrs)))

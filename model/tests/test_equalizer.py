@@ -351,3 +351,56 @@ def test_loop_tracks_what_the_pilots_miss(gains, decodes):
     assert (bit_errors(llrs, coded) == 0) == decodes
     if decodes:
         assert abs(report.frequency_offset - 400) < 120
+
+
+# Own inter-carrier interference
+
+def cancel_ici_by_element(elements, erased, factors):
+    out = []
+    for e, (yr, yi) in enumerate(np.asarray(elements).tolist()):
+        d, i = divmod(e, 72)
+        total = [0, 0]
+        for distance, weight in ((1, 12), (2, 6), (3, 4), (4, 3)):
+            for sign, j in ((1, i + distance), (-1, i - distance)):
+                if 0 <= j < 72 and not erased[72 * d + j]:
+                    for c in range(2):
+                        total[c] += sign * weight * int(elements[72 * d + j][c])
+        corrected = []
+        for value, part in zip((yr, yi), total):
+            part = (part + 2) >> 2
+            value -= (factors[d] * part + (1 << 18)) >> 19
+            corrected.append(min(max(value, -8192), 8191))
+        out.append(corrected)
+    return np.array(out, dtype=np.int64)
+
+
+def test_ici_matches_element_by_element():
+    rng = np.random.default_rng(12)
+    elements = rng.integers(-8192, 8192, (profile.CANDIDATE_ELEMENTS, 2))
+    elements[:72] = [8191, -8192]
+    erased = rng.random(profile.CANDIDATE_ELEMENTS) < 0.05
+    factors = [131071, -131072, 0, 1, -1] + rng.integers(-20000, 20000, 6).tolist()
+    assert np.array_equal(equalizer.cancel_ici(elements, erased, factors),
+                          cancel_ici_by_element(elements, erased, factors))
+
+
+def test_ici_factors_follow_offset_and_drift():
+    # 1,000 Hz at pilot 0 and 100 kHz/s: 1,000 + 100e3 t Hz at each data symbol
+    descriptor, elements, status, bundle, _ = make_candidate(offset=1000.0, drift=100e3, drift_index=1,
+                                                             offset_step=500, snr_db=20.0)
+    setup = equalizer.estimate(descriptor, bundle)
+    factors = equalizer.ici_factors(setup)
+    for factor, time in zip(factors, equalizer.DATA_TIMES):
+        hertz = 1000.0 + 100e3 * time * equalizer.SYMBOL_SAMPLES / profile.SAMPLE_RATE
+        expected = hertz / (profile.SAMPLE_RATE / profile.FFT_SIZE) * 2**21 / 12
+        assert abs(factor - expected) < 0.003 * abs(expected) + 60
+
+
+def test_ici_off_by_default():
+    case = make_candidate(snr_db=20.0, offset=1400.0, offset_step=500, seed=8)
+    default, default_llrs = equalizer.equalize(*case[:4])
+    off, off_llrs = equalizer.equalize(*case[:4], ici=False)
+    assert np.array_equal(default_llrs, off_llrs) and np.array_equal(default.equalized, off.equalized)
+    assert "ici_factors" not in default.detail["setup"]
+    zero = equalizer.cancel_ici(case[1], np.zeros(profile.CANDIDATE_ELEMENTS, dtype=bool), [0] * 11)
+    assert np.array_equal(zero, case[1])

@@ -337,3 +337,17 @@ def test_quick_evm(tmp_path):
     for point in summary["points"]:
         assert point["detected"] == point["candidates"]
         assert point["difference_db"] < 2.0
+
+
+@pytest.mark.parametrize("offset", [1450.0, -1300.0])
+def test_ici_cancellation_lowers_error_floor(offset):
+    # without noise the error is the candidate's own ICI, about -22 dB at these offsets
+    link = channel.Link(sequence=3, snr_db=20.0, delay=9.3, offset=offset, drift=60e3, phase=0.4)
+    capture = channel.receive([link], rng=np.random.default_rng(6), noise=False)
+    sent = reference.receive(capture, 0, capture.links[0]).sent
+    floors = []
+    for ici in (False, True):
+        candidate = Receiver(ici=ici).slot(0, 0, capture.slot_samples(0)).candidates[0]
+        floors.append(payload_evm(candidate.report, sent))
+    assert floors[0] > -24.0
+    assert floors[1] < floors[0] - 7.0
