@@ -333,10 +333,14 @@ def test_quick_false_alarm(tmp_path):
 def test_quick_evm(tmp_path):
     import perf_evm
 
-    summary, _ = perf_evm.run(4, 1, 7, 2, out=tmp_path, record_issue=False)
+    summary, folder = perf_evm.run(4, 1, 7, 2, out=tmp_path, record_issue=False, study_single=2, study_eight=1)
+    assert {point["offset_bins"] for point in summary["points"]} == {7, 8}
     for point in summary["points"]:
         assert point["detected"] == point["candidates"]
-        assert point["difference_db"] < 2.0
+        for name in perf_evm.RECEIVERS:
+            assert point["receivers"][name]["clean_difference_db"] < 2.0
+    assert all(floor["detected"] == floor["candidates"] for floor in summary["study"]["floors"])
+    assert "## Error floors without noise" in (folder / "record.md").read_text()
 
 
 @pytest.mark.parametrize("offset", [1450.0, -1300.0])
