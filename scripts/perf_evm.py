@@ -8,7 +8,8 @@ from dataclasses import replace
 import numpy as np
 
 import perf_common as common
-from cetara import channel, combiner, equalizer, reference
+from cetara import channel, equalizer, reference
+from cetara.params import ParameterSet
 from cetara import profile as pf
 from cetara.receiver import Receiver, payload_evm, snr_error
 from cetara.reference import scaled_evm_db
@@ -20,6 +21,8 @@ SNRS = (0.0, 10.0, 20.0)
 LOADS = (1, 8)
 POINTS = list(itertools.product(SNRS, LOADS))
 OFFSET_BINS = (7, 8)
+# Offsets at pilot 0 in Hz: eight bins reach down to bin -4 at -2,000 Hz
+OFFSET_RANGES = {7: (-1500.0, 1500.0), 8: (-2000.0, 1500.0)}
 BOOTSTRAP = 2000
 
 # The option receiver: ICI cancellation on, loop gains 2**-1 and 2**-5
@@ -52,10 +55,10 @@ def symbol_phase_evm(report, sent):
     return scaled_evm_db(turned.reshape(-1), sent)
 
 
-def draw_links(rng, sequences, snr_db, channel_kind="offsets and drifts"):
+def draw_links(rng, sequences, snr_db, channel_kind="offsets and drifts", offsets=OFFSET_RANGES[7]):
     links = []
     for sequence in sequences:
-        offset, drift = rng.uniform(-1500, 1500), rng.uniform(-200e3, 200e3)
+        offset, drift = rng.uniform(*offsets), rng.uniform(-200e3, 200e3)
         delay, phase = rng.uniform(0, 31.9), rng.uniform(0, 2 * np.pi)
         if channel_kind != "offsets and drifts":
             drift = 0.0
@@ -71,41 +74,29 @@ def sequences_of(index, load):
 
 
 def trial(job):
-    seed, index, point = job
+    seed, index, point, bins = job
     snr_db, load = POINTS[point]
     rng = np.random.default_rng([seed, index])
-    links = draw_links(rng, sequences_of(index, load), snr_db)
+    links = draw_links(rng, sequences_of(index, load), snr_db, offsets=OFFSET_RANGES[bins])
     anchor_offset = int(rng.integers(-1, 2))
     capture = channel.receive(links, anchor_offset=anchor_offset, rng=rng)
-    receiver = Receiver()
-    result = receiver.slot(0, 0, capture.slot_samples(0))
-    elements = {c.descriptor.sequence: (c.elements, c.status) for c in result.candidates}
-
-    # the eight-bin search runs on the same pilot transform and grid SRAM
-    found = {}
-    for bins in OFFSET_BINS:
-        bundle = replace(result.bundle, params=replace(result.bundle.params, offset_bins=bins))
-        descriptors = combiner.search(result.delay, result.floor, bundle)[:-1]
-        found[bins] = (bundle, {d.sequence: d for d in descriptors})
+    result = Receiver(default=ParameterSet().beam(0, offset_bins=bins)).slot(0, 0, capture.slot_samples(0))
+    found = {c.descriptor.sequence: c for c in result.candidates}
+    others = len(set(found) - {link.sequence for link in links})
 
     rows = []
     for link in capture.links:
         ideal = reference.receive(capture, 0, link)
         clean = reference.receive(capture, 0, link, remove_ici=True)
-        for bins in OFFSET_BINS:
-            bundle, descriptors = found[bins]
-            others = len(set(descriptors) - {link.sequence for link in links})
-            descriptor = descriptors.get(link.sequence)
-            row = dict(point=point, trial=index, bins=bins, sequence=link.sequence, reference_db=ideal.evm_db,
-                       clean_db=clean.evm_db, detected=descriptor is not None, others=others)
-            if descriptor is not None:
-                if link.sequence not in elements:
-                    elements[link.sequence] = receiver.read(0, 0, link.sequence)
-                for name in RECEIVERS:
-                    report = equalized(descriptor, *elements[link.sequence], bundle, name)
-                    row[f"{name}_db"] = payload_evm(report, ideal.sent)
-                    row[f"{name}_snr_error_db"] = snr_error(report, snr_db)
-            rows.append(row)
+        candidate = found.get(link.sequence)
+        row = dict(point=point, trial=index, bins=bins, sequence=link.sequence, reference_db=ideal.evm_db,
+                   clean_db=clean.evm_db, detected=candidate is not None, others=others)
+        if candidate is not None:
+            for name in RECEIVERS:
+                report = equalized(candidate.descriptor, candidate.elements, candidate.status, result.bundle, name)
+                row[f"{name}_db"] = payload_evm(report, ideal.sent)
+                row[f"{name}_snr_error_db"] = snr_error(report, snr_db)
+        rows.append(row)
     return rows
 
 
@@ -190,9 +181,10 @@ def study(trials_single, trials_eight, seed, process_count):
 def run(trials_single, trials_eight, seed, process_count, out=None, record_issue=True,
         study_single=200, study_eight=100):
     jobs = []
-    for point, (snr_db, load) in enumerate(POINTS):
+    for bins, (point, (snr_db, load)) in itertools.product(OFFSET_BINS, enumerate(POINTS)):
         count = trials_single if load == 1 else trials_eight
-        jobs += [(seed, 100000 * point + index, point) for index in range(count)]
+        base = 100000 * point + (1000000 if bins == 8 else 0)
+        jobs += [(seed, base + index, point, bins) for index in range(count)]
     results, seconds = common.run_parallel(trial, jobs, process_count)
     rows = [row for rows in results for row in rows]
     floors, study_seconds = study(study_single, study_eight, seed + 1, process_count)
@@ -278,8 +270,9 @@ def run(trials_single, trials_eight, seed, process_count, out=None, record_issue
 sequences) in one slot at the same per-subcarrier SNR, each with its own delay
 (0 to 31.9 samples), offset (within 1,500 Hz at pilot 0), drift (within
 200 kHz/s) and phase, and a random anchor offset of -1, 0 or +1. The bit-exact
-receiver runs the whole chain with the default parameter set, and the search is
-repeated with eight offset bins on the same pilot transform and grid SRAM.
+receiver runs the whole chain with the default parameter set. A second set of
+slots is searched with eight offset bins, and there the offsets are drawn from
+-2,000 to 1,500 Hz so that bin -4 is used.
 
 Two receivers are compared on the same slots. "Present" is the default model,
 which is bit-exact with the RTL. "Option" is the same model with the
@@ -333,7 +326,7 @@ leaves what a perfect phase estimate would.
 
 | Figure | Value |
 |---|---|
-| Trials | {trials_single} slots per point with one MsgA, {trials_eight} with eight |
+| Trials | {trials_single} slots per point and bin count with one MsgA, {trials_eight} with eight |
 | Trials without noise | {study_single} slots per channel with one MsgA, {study_eight} with eight |
 | Seed | {seed}, and {seed + 1} without noise |
 | Processes, time | {process_count}, {seconds + study_seconds:.0f} s |

@@ -337,8 +337,8 @@ def test_quick_evm(tmp_path):
     assert {point["offset_bins"] for point in summary["points"]} == {7, 8}
     for point in summary["points"]:
         assert point["detected"] == point["candidates"]
-        for name in perf_evm.RECEIVERS:
-            assert point["receivers"][name]["clean_difference_db"] < 2.0
+        assert point["receivers"]["present"]["clean_difference_db"] < 3.0
+        assert point["receivers"]["option"]["clean_difference_db"] < 1.0
     assert all(floor["detected"] == floor["candidates"] for floor in summary["study"]["floors"])
     assert "## Error floors without noise" in (folder / "record.md").read_text()
 
