@@ -162,8 +162,9 @@ def receiver_figure(name, detected, everything, rng):
 
 
 def study(trials_single, trials_eight, seed, process_count):
-    jobs = [(seed, 100000 * i + index, load, kind) for i, (kind, load) in
-            enumerate(itertools.product(STUDY_CHANNELS, LOADS))
+    # every channel gets the same draws, so its columns compare slot for slot
+    jobs = [(seed, 100000 * LOADS.index(load) + index, load, kind)
+            for kind, load in itertools.product(STUDY_CHANNELS, LOADS)
             for index in range(trials_single if load == 1 else trials_eight)]
     results, seconds = common.run_parallel(study_trial, jobs, process_count)
     rows = [row for rows in results for row in rows]
