@@ -31,14 +31,18 @@ to ``build/perf/<name>.log``.
      - met
    * - Payload EVM within 1 dB of a receiver told the true offset and drift
      - ``make perf-evm``
-     - 2,000 slots per point with one MsgA, 500 with eight
-     - 0.74 dB at worst (20 dB, eight MsgA)
-     - 0.79 dB
-     - met
+     - 2,000 slots per point with one MsgA, 500 with eight, for seven and
+       for eight offset bins
+     - 1.81 dB at worst (20 dB, eight MsgA, eight bins), 0.28 dB with the
+       ICI option
+     - 1.87 dB, 0.29 dB
+     - missed, met with the option in the model
 
 ``make -k perf`` runs all three, which took 33 minutes on six processes of a
-shared machine (901 s, 683 s and 378 s). ``PERF_PROCESSES`` sets the number of processes (at most 8,
-the default). A run whose bar is missed still writes its record, adds a line to
+shared machine (901 s, 683 s and 378 s). ``perf-evm`` has since gained the
+eight-bin slots and the ICI option and took 969 s on six processes at commit
+69e55c6. ``PERF_PROCESSES`` sets the number of processes (at most 8, the
+default). A run whose bar is missed still writes its record, adds a line to
 the known-issues list and fails its target. CI runs each harness with a few
 trials (``model/tests/test_receiver.py``). Those runs show that the chain and
 the harness work, and they are too short to show any bar.
@@ -94,77 +98,120 @@ Payload EVM and SNR error
 Each slot carries one MsgA (sequences 0 to 7 in turn) or eight, at 0, 10 or
 20 dB per-subcarrier SNR, each with its own delay (0 to 31.9 samples), offset
 (within 1,500 Hz), drift (within 200 kHz/s) and phase, and a random anchor
-offset of -1, 0 or +1. The reference receiver is told the true delay, offset
-and drift of its MsgA. It takes the FFT of the same windows, removes the
-offset, drift and delay as a phase per symbol and subcarrier, estimates one
-complex gain from the three pilots by least squares, and equalizes. EVM is
+offset of -1, 0 or +1. A second set of slots is searched with eight offset
+bins, and its offsets run from -2,000 to 1,500 Hz so that bin -4 is used.
+The reference receiver is told the true delay, offset and drift of its MsgA.
+It removes the offset and drift sample by sample before the FFT of the same
+windows, removes the delay as a phase per subcarrier, estimates one complex
+gain from the three pilots by least squares, and equalizes. EVM is
 data-aided, against the elements the terminal sent, after a real
 least-squares scale, so a phase error still counts.
+
+Two receivers run on the same slots. The present one is the default model,
+which the RTL follows bit for bit. The option is the same model with the
+equalizer's cancellation of own inter-carrier interference (ICI) and loop
+gains of ``2**-1`` and ``2**-5`` in the parameter set (Channel estimate,
+equalizer and phase-tracking loop, Cancellation of own ICI). The record also
+keeps a reference that removes the offset after the FFT, as one phase per
+symbol, and so keeps the ICI. The figures below are from ``runs/perf-evm``
+at commit 69e55c6 with seven offset bins, and a difference is the receiver's
+EVM minus the reference's.
 
 .. list-table::
    :header-rows: 1
 
    * - SNR (dB)
      - MsgA
-     - Receiver EVM (dB)
-     - Reference EVM (dB)
-     - Difference (dB)
-     - SNR error mean, rms (dB)
+     - Reference (dB)
+     - Present (dB)
+     - Present, difference (dB)
+     - Option (dB)
+     - Option, difference (dB)
+     - SNR error, present and option (dB)
    * - 0
      - 1
+     - 0.01
      - 0.05
-     - 0.03
-     - 0.02
-     - -0.05, 0.61
+     - 0.04
+     - 0.07
+     - 0.06
+     - -0.05, -0.07
    * - 0
      - 8
+     - 0.02
      - 0.10
-     - 0.05
-     - 0.05
-     - -0.12, 0.64
+     - 0.08
+     - 0.11
+     - 0.08
+     - -0.11, -0.12
    * - 10
      - 1
+     - -10.01
      - -9.86
-     - -9.88
-     - 0.02
-     - -0.13, 0.24
+     - 0.14
+     - -9.97
+     - 0.04
+     - -0.13, -0.03
    * - 10
      - 8
-     - -9.63
-     - -9.77
-     - 0.14
-     - -0.35, 0.48
+     - -9.89
+     - -9.64
+     - 0.25
+     - -9.86
+     - 0.03
+     - -0.35, -0.13
    * - 20
      - 1
+     - -20.00
      - -18.90
-     - -18.98
-     - 0.09
-     - -1.03, 1.30
+     - 1.11
+     - -19.78
+     - 0.22
+     - -1.03, -0.21
    * - 20
      - 8
-     - -17.50
-     - -18.24
-     - 0.74
-     - -2.30, 2.63
+     - -19.06
+     - -17.51
+     - 1.55
+     - -18.94
+     - 0.12
+     - -2.29, -0.97
 
-Both receivers lose about 1 dB at 20 dB to inter-carrier interference (ICI),
-because an offset of up to 1,500 Hz (5% of the subcarrier spacing) stays in
-the signal during each FFT window and leaks about -21 dB of each subcarrier
-into its neighbours. A reference that removes the offset sample by sample
-before the FFT reaches -20.0 dB with one MsgA and -19.1 dB with eight (the
-record lists it for comparison). Note that the bar is judged against the
-reference with ICI, which is a receiver told the offset but using our FFT
-windows. Against the ICI-free reference the difference at 20 dB would be
-1.1 dB with one MsgA and 1.6 dB with eight.
+The present receiver misses the bar at 20 dB, by 1.11 dB (95% up to 1.14)
+with one MsgA and 1.55 dB (up to 1.60) with eight. With eight offset bins and
+the wider offsets it is 1.49 and 1.81 dB behind. The option is at most
+0.22 dB behind with seven bins and 0.28 dB (up to 0.29) with eight, so it
+meets the bar at every point in the model. The RTL does not have the
+cancellation yet.
 
-With eight MsgA at 20 dB the difference grows to 0.74 dB, and to 0.95 dB for
-sequences 0 and 7 alone. Part of it is leakage from the neighbouring
-terminals, whose offsets differ from the candidate's, into its edge
-subcarriers. We have not split the rest between the channel estimate and the
-phase loop. The reported SNR is the equalizer's measure on its own data, so it
-counts ICI and leakage as noise. It therefore reads low at high SNR (by
-1.0 dB with one MsgA and 2.3 dB with eight at 20 dB), in line with the EVM
-that the receiver actually reaches.
+The run also measures each receiver's error without noise at the amplitude
+of 20 dB, on the same draws with the drift dropped and with both offset and
+drift dropped. Two causes account for the gap.
+
+* With one MsgA it is the candidate's own ICI. The present receiver's floor
+  is -25.1 dB, close to the -25.4 dB of the reference that keeps the ICI,
+  and it falls to -50.2 dB when the offsets are dropped. Dropping the drift
+  changes it by 0.1 dB. The cancellation brings it to -32.6 dB.
+* With eight MsgA the phase estimate adds to it. Even without offsets the
+  present receiver's floor is -23.5 dB, while turning each data symbol by its
+  own phase error gives -42.8 dB. The pilots of the other seven sequences
+  add 7/576 of the peak's power to each pilot at the peak (about 4.5 degrees
+  rms), and the fit carries that error to the data symbols, which the loop
+  at ``2**-3`` removes only slowly. The faster loop gives -27.4 dB there.
+
+Each change alone leaves the eight-MsgA floor at -22.9 dB (loop gains) or
+-22.6 dB (cancellation), and both together give -25.6 dB, against -21.0 dB
+for the present receiver. The other terminals' leakage into a candidate's
+edge subcarriers is a small part, since the option's floor with eight MsgA
+is -25.6 dB with offsets and -27.4 dB without. The reference's own floor with
+eight MsgA is -26.1 dB, because its one complex gain comes from pilots that
+carry the other sequences too.
+
+The reported SNR is the equalizer's measure on its own data, so it counts
+ICI and phase error as noise. At 20 dB it reads 1.03 dB low with one MsgA
+and 2.29 dB with eight in the present receiver, and 0.21 and 0.97 dB low
+with the option, whose error with eight MsgA is still about 1 dB above the
+noise.
 
 Candidates on sequences not sent
 --------------------------------
@@ -175,10 +222,11 @@ cross-correlation of -20.7 dB at a lag of 25 samples, the largest of any
 pair, while a sequence's metric is normalized to a floor that carries the
 strong MsgA's own energy. In ``perf-detection`` at 0 dB, 164 of the 96,000
 slots carried such a candidate (0.17%), 117 of them between sequences 6 and 7
-and 34 between 3 and 5. In ``perf-evm`` with one MsgA, 3 of 2,000 slots had
-one at 0 dB, 40 at 10 dB and 73 at 20 dB (3.7%). None of them moves a bar,
-but a strong terminal on sequence 6 or 7 can be reported twice, once
-at a delay about 25 samples away on the other sequence.
+and 34 between 3 and 5. In ``perf-evm`` at commit 69e55c6 no slot had one
+with seven offset bins, and one slot of 2,000 with one MsgA at 0 dB had one
+with eight. None of them moves a bar, but a strong terminal on sequence 6 or
+7 can be reported twice, once at a delay about 25 samples away on the other
+sequence.
 
 Run time
 --------

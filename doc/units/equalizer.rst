@@ -59,8 +59,10 @@ symbol windows start a whole number of symbol periods apart
 ``u = l - 2`` after pilot 0: the pilots sit at ``u`` = 0, 5 and 9 and the
 data symbols at ``u`` = -2, -1, 1, 2, 3, 4, 6, 7, 8, 10 and 11. The
 frequency offset turns every subcarrier of a symbol by the same amount, so
-one rotation per symbol covers it, and leakage between subcarriers is
-ignored.
+one rotation per symbol covers it. The leakage between subcarriers that the
+offset causes within a window is ignored by the RTL. The model can take out
+the candidate's own share of it before the rotation (see the cancellation of
+own ICI below), but that step is off by default until the RTL has it.
 
 Arithmetic
 ----------
@@ -235,6 +237,53 @@ the 0.029 rad rms phase noise of one pilot at 0 dB per-subcarrier SNR. A
 quadratic through three pilots would have no freedom left to average that
 noise, and the 1.4 degrees that this drift builds up by symbol 13 is taken up
 by the loop.
+
+Cancellation of own ICI (model option)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A terminal whose offset is ``e`` subcarrier spacings (30 kHz each) keeps
+that offset through each FFT window, so every subcarrier leaks about
+``e / d`` of its value into the subcarrier ``d`` places away. In total this
+is ``pi**2 e**2 / 3`` of the signal power, -20.9 dB at 1,500 Hz
+(``e = 0.05``), and it limits EVM at 20 dB per-subcarrier SNR. Because the
+beam's FFT is shared by all candidates, the offset cannot be removed before
+the FFT. The first-order inverse on the candidate's own subcarriers is
+
+``Y'_i = Y_i - e sum_d (Y_(i+d) - Y_(i-d)) / d``
+
+and it needs no channel estimate, because each neighbour already carries its
+own delay phase. Other terminals' subcarriers are left out since their
+offsets differ. With four neighbours on each side the filter takes out 86%
+of the leaked power. ``equalize(..., ici=True)`` and ``Receiver(ici=True)``
+turn the step on, and it then comes before step 1 of the first pass.
+
+1. The rate at pilot 0 and its change per symbol period, in ``2**-32`` turn
+   per symbol period, are ``q = nu_0 + rnd(F, 8)`` and
+   ``q_s = rnd(2 D, 8)``.
+2. The factor of data symbol ``d`` is
+   ``E_d = sat(rnd(ICI_SCALE (q + u_d q_s), 27), 18)`` with
+   ``ICI_SCALE = round(2**16 1024 / (1096 x 12))`` = 5,103, so that
+   ``E_d = 2**21 e / 12``. It saturates at an offset of 0.75 spacings.
+3. For element ``i`` of the symbol, a neighbour ``Y_j`` counts as zero when
+   ``j`` is outside 0 to 71 or the element is erased. Per component,
+   ``D_j = Y_(i+j) - Y_(i-j)`` and
+   ``S = rnd(12 D_1 + 6 D_2 + 4 D_3 + 3 D_4, 2)``, which fits 18 bits.
+4. ``Y' = sat(Y - rnd(E_d S, 19), 14)`` per component takes the place of
+   ``Y`` in the first pass.
+
+The weights are 12 / ``d``, so the sums need only shifts and adds. The
+factor uses the fit's ``nu_0`` rather than the loop frequency, so every
+``E_d`` is known before the first pass and stays out of the loop recurrence.
+An erased element is zeroed because its value may be anything.
+
+The cancellation is meant to run with loop gains of ``2**-1`` (phase) and
+``2**-5`` (frequency) in the parameter set. With eight MsgA the pilots of
+the other sequences leave about 4.5 degrees rms on each pilot phase at the
+peak (the seven others add 7/576 of the peak power), and the fit carries that
+error to the first data symbols. A phase gain of ``2**-1`` replaces it by the
+data's own phase within a symbol or two, where the default ``2**-3`` keeps
+it for most of the slot. ``make perf-evm`` gives the figures with and without
+each change.
 
 First pass and loop
 ~~~~~~~~~~~~~~~~~~~
@@ -689,6 +738,70 @@ uses 14 more block RAMs and 16 more multipliers than before, of the 66 and
 and output registers of the new multipliers. The bank's ``clk`` now reaches
 108.8 and 104.4 MHz on seeds 1 and 2, still above the 102.4 MHz target.
 
+Cost of own ICI cancellation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL does not have the cancellation. The estimate below is for adding it
+to each beam's first pass ahead of the phasor product, and it has not been
+synthesized.
+
+The elements of a symbol pass through a window of nine, the one being
+corrected and four on each side, which holds eight elements in registers.
+Erased elements enter the window as zero, and the taps that cross the block
+edge are masked by the element index. Each component needs four differences,
+three adds for the weights and three for the sum, and one multiplier forms
+``E_d S``. The beam keeps the two products ``ICI_SCALE q`` and
+``ICI_SCALE q_s`` (46 bits each) and steps ``E_d`` from symbol to symbol
+with an adder. The estimate engine forms ``q`` and ``q_s`` and the two
+products on its sequential multiply-accumulate after the loop start, which
+adds about 45 cycles to the channel fit.
+
+The window needs the four elements after the one it corrects. It takes them
+from the return FIFO during the 13 idle cycles of each loop update, so the
+symbol recurrence keeps its 14 cycles and the reads stay within two symbols
+of the first pass. Filling the window before the first element and flushing
+it after the last add about 10 cycles per candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Now
+     - With the cancellation
+   * - Multipliers per beam
+     - 10
+     - 12
+   * - Multipliers in the device (of 156)
+     - 140
+     - 148
+   * - LUT positions per beam
+     -
+     - about 700 more
+   * - Flip-flops per beam
+     -
+     - about 450 more
+   * - Channel fit (loop cycles)
+     - about 430
+     - about 475
+   * - Loop cycles per candidate
+     - about 2,450
+     - about 2,505
+   * - Eight candidates, own engine (of 38,400 cycles)
+     - 19,700 (51%)
+     - 20,100 (52%)
+   * - Eight candidates, shared engine, worst case
+     - 26,600 (69%), 347 us
+     - 27,800 (72%), 362 us
+
+The cancellation fits the multipliers and the cycle budget, and the slot's
+last frame still leaves about 0.5 ms after the slot ends, far inside the
+2 ms deadline. The LUT positions weigh more, since the four beams add about
+2,800 (3% of the device) to a design that is at 77% and does not route
+easily yet. Two neighbours on each side (weights 2 and 1) would take out 76%
+of the leaked power instead of 86%, with about half the adders and masks.
+The loop gains of ``2**-1`` and ``2**-5`` cost nothing in the RTL, since
+they are fields of the parameter set.
+
 Verification
 ------------
 
@@ -699,6 +812,13 @@ bins, drift) decode without a bit error at high SNR, the SNR report is
 within 0.8 dB at 0, 5, 10 and 20 dB, the raw bit error rate at 0 dB is that
 of QPSK, erased elements give zero LLRs and are counted, and the arithmetic
 units (CORDIC, divider, logarithm, sine table, SNR table) behave as defined.
+For the cancellation of own ICI it compares ``cancel_ici`` with an
+element-by-element form of the steps above on random and full-scale
+elements with erasures and saturated factors, checks the factors against
+the offset and drift, and checks that the option is off by default.
+``model/tests/test_receiver.py`` checks that the option lowers the
+noise-free error floor of a whole slot by more than 7 dB at offsets of
+1,450 Hz and -1,300 Hz.
 
 The RTL was compared byte for byte with the model in a scratch testbench
 that is not part of the repository, under Verilator for all of the following
