@@ -701,10 +701,7 @@ def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None, simulate=True
 # Scenarios that fail on a receiver issue listed in the README's known issues, as
 # name: (pattern, reason). Such a run is an expected failure only while every
 # problem it reports matches the pattern, so any other problem still fails it.
-KNOWN = {
-    "soft_resets": (r"^beam [01]: no summary for slot 4$",
-                    "a capture reset inside symbol 2 sends no summary of the cut slot on either beam of the side"),
-}
+KNOWN = {}
 
 
 def known_issue(outcome):

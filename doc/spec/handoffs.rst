@@ -49,7 +49,9 @@ Formats
    * - Demodulator to pilot transform
      - dsp
      - Per side, 576 bins of each pilot symbol, 14-bit I and Q, in any order,
-       with beam, pilot index and subcarrier index
+       with beam, pilot index and subcarrier index. Each slot's bundle comes
+       with the first bin of pilot 0, or alone for a slot that ended before
+       pilot 0 was transformed
    * - Demodulator to grid SRAM
      - dsp
      - Per side, data bins as a 29-bit word (I in bits 13:0, Q in 27:14, lap

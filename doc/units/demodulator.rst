@@ -66,7 +66,9 @@ Ports
      - subcarrier ``m`` and the 14-bit value
    * - ``pilot_bundle_valid``, ``pilot_bundle``
      - out
-     - with the first bin of pilot 0 of every slot and beam, the slot's bundle
+     - with the first bin of pilot 0 of every slot and beam, the slot's bundle.
+       A slot that ended before its pilot 0 window was taken sends its bundle
+       alone, after its close mark and in a cycle without a bin
    * - ``data_valid``, ``data_ready``
      - out, in
      - data element, taken only if ``data_ready`` is high in that cycle

@@ -83,6 +83,10 @@ every bin.
      - A new slot of the beam opens with this bin as the first of pilot 0. A
        slot of the beam that is still open is closed first, and its
        incomplete pilot, if any, is dropped
+   * - ``bundle_valid`` without a bin
+     - A slot cut before its pilot 0 opens in the same way with no pilot, and
+       the timeout below closes it. Closed at once, it could reach the
+       combiner while that still searches the slot before
    * - Bin of the pilot being filled
      - Written to the page. The 576th bin completes the pilot and queues the
        page. After pilot 2 the slot is complete and closes

@@ -250,7 +250,7 @@ module ofdm_demod
   // record r belongs to beam r / 2 and parity r % 2
   logic [10:0]  record_written [4];
   logic [1:0]   record_inflight [4];
-  logic [3:0]   record_ended, record_overrun;
+  logic [3:0]   record_ended, record_overrun, record_pilot;
   logic [7:0]   record_flags [4], record_start_flags [4];
   logic [31:0]  record_slot_count [4];
   logic [15:0]  record_samples [4];
@@ -300,6 +300,9 @@ module ofdm_demod
         record_written[r][done_index] <= 1'b1;
       end
 
+      if (starts) record_pilot[r] <= 1'b0;
+      else if (taken && request_symbol[B] == 4'd2) record_pilot[r] <= 1'b1;
+
       if (ends) begin
         record_flags[r] <= record_start_flags[r]
                            | (end_missing[B] ? 8'(1 << FLAG_CUT_SHORT) : 8'd0)
@@ -326,7 +329,8 @@ module ofdm_demod
   localparam int BUNDLE_BANKS = ($bits(slot_bundle_t) + 35) / 36;
 
   logic                       bundle_pending, pending_parity, bundle_write;
-  logic [1:0]                 bundle_write_record;
+  logic [1:0]                 bundle_write_record, bundle_read_record;
+  logic                       unopened_bin, unopened_beam;
   logic [36*BUNDLE_BANKS-1:0] bundle_write_data;
   // padding above the bundle
   /* verilator lint_off UNUSEDSIGNAL */
@@ -357,7 +361,7 @@ module ofdm_demod
       .write_enable(bundle_write),
       .write_address({7'd0, bundle_write_record}),
       .write_data(bundle_write_data[36 * bank +: 36]),
-      .read_address({7'd0, fft_out_tag.beam, fft_out_tag.parity}),
+      .read_address({7'd0, bundle_read_record}),
       .read_data(bundle_read_data[36 * bank +: 36])
     );
   end
@@ -382,10 +386,10 @@ module ofdm_demod
       data_valid <= 1'b0;
     end else begin
       pilot_valid <= bin_valid && bin_pilot;
-      pilot_bundle_valid <= bin_valid && bin_pilot && bin_first && bin_pilot_index == 2'd0;
+      pilot_bundle_valid <= (bin_valid && bin_pilot && bin_first && bin_pilot_index == 2'd0) || unopened_bin;
       data_valid <= bin_valid && !bin_pilot;
     end
-    pilot_beam <= bin_beam;
+    pilot_beam <= unopened_bin ? unopened_beam : bin_beam;
     pilot_index <= bin_pilot_index;
     pilot_subcarrier <= bin_subcarrier;
     pilot_i <= bin_i;
@@ -432,18 +436,23 @@ module ofdm_demod
     logic [10:0] written;
     logic [7:0]  flags;
     logic [15:0] samples;
+    logic        parity;
+    logic        unopened;
   } close_t;
 
   close_t     close_queue [4];
-  close_t     close_entry;
+  close_t     close_entry, close_head;
   logic [2:0] close_write, close_read;
 
   assign close_entry = {close_pick[1], record_slot_count[close_pick], record_written[close_pick],
-                        record_flags[close_pick], record_samples[close_pick]};
+                        record_flags[close_pick], record_samples[close_pick], close_pick[0],
+                        !record_pilot[close_pick]};
 
   assign close_full = (close_write[1:0] == close_read[1:0]) && (close_write[2] != close_read[2]);
   assign close_valid = close_write != close_read;
-  assign {close_beam, close_slot_count, close_written, close_flags, close_samples} = close_queue[close_read[1:0]];
+  assign close_head = close_queue[close_read[1:0]];
+  assign {close_beam, close_slot_count, close_written, close_flags, close_samples} =
+      {close_head.beam, close_head.slot_count, close_head.written, close_head.flags, close_head.samples};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -454,6 +463,38 @@ module ofdm_demod
       if (close_valid && close_ready) close_read <= close_read + 1'b1;
     end
     if (close_push) close_queue[close_write[1:0]] <= close_entry;
+  end
+
+  // ---------------------------------------------------------------------------
+  // slots without pilots
+
+  // A slot cut before its first pilot reached the FFT has no bins for the
+  // pilot transform, which would then never close it. Its bundle is sent on its
+  // own once the close mark has left, in a cycle in which no bin reaches the
+  // ports, so the search still reports the slot.
+  logic [3:0] unopened;
+  logic [1:0] unopened_record;
+  logic       unopened_send;
+
+  always_comb begin
+    unopened_record = '0;
+    for (int r = 3; r >= 0; r--)
+      if (unopened[r]) unopened_record = 2'(r);
+  end
+
+  assign unopened_send = |unopened && !(fft_out_valid && (fft_out_index < 10'd288 || fft_out_index >= 10'd736));
+  assign bundle_read_record = unopened_send ? unopened_record : {fft_out_tag.beam, fft_out_tag.parity};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unopened <= '0;
+      unopened_bin <= 1'b0;
+    end else begin
+      if (unopened_send) unopened[unopened_record] <= 1'b0;
+      if (close_valid && close_ready && close_head.unopened) unopened[{close_head.beam, close_head.parity}] <= 1'b1;
+      unopened_bin <= unopened_send;
+    end
+    unopened_beam <= unopened_record[1];
   end
 
   // ---------------------------------------------------------------------------

@@ -61,7 +61,7 @@ module pilot_transform
       in_bundle_valid <= 1'b0;
     end else begin
       in_valid <= bin_valid;
-      in_bundle_valid <= bin_valid && bundle_valid;
+      in_bundle_valid <= bundle_valid;
     end
     in_beam <= bin_beam;
     in_pilot <= bin_pilot;
@@ -192,7 +192,7 @@ module pilot_transform
 
       if (page_done) page_busy[page_done_index] <= 1'b0;
 
-      if (in_valid && in_bundle_valid) begin
+      if (in_bundle_valid) begin
         // a new slot: the one still open is closed first
         if (open[b]) begin
           push <= 1'b1;
@@ -202,6 +202,9 @@ module pilot_transform
           push_entry.parity <= parity[b];
           if (filling[b]) page_busy[fill_page[b]] <= 1'b0;
         end
+        // A bundle without a bin is a slot cut before its first pilot, and the
+        // timeout closes it. An earlier close could reach the combiner while
+        // it still searches the slot before, which would lose it.
         parity[b] <= ~parity[b];
         open[b] <= 1'b1;
         timer[b] <= '0;
@@ -210,7 +213,7 @@ module pilot_transform
         fill_pilot[b] <= '0;
         count[b] <= 10'd1;
         filling[b] <= accept;
-        input_overrun <= !accept;
+        input_overrun <= in_valid && !accept;
         if (accept) begin
           page_busy[accept_page] <= 1'b1;
           fill_page[b] <= accept_page;
@@ -275,7 +278,7 @@ module pilot_transform
   logic [36*BUNDLE_BANKS-1:0] bundle_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign bundle_write = in_valid && in_bundle_valid;
+  assign bundle_write = in_bundle_valid;
   assign bundle_write_slot = {b, ~parity[b]};
   assign bundle_write_data = (36 * BUNDLE_BANKS)'(in_bundle);
 
