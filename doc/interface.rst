@@ -447,7 +447,9 @@ loss of lock. Offsets 0x08 to 0x0F hold the transceiver's SPI mailbox.
      - Bit 0 locked, 1 training, 2 clock good, 3 no frame error in the last
        256 transceiver clock cycles, 4 a sample was lost to a full FIFO
        (bits 3 and 4 read 0 while the capture is held in reset), bits 27:16
-       transceiver clock cycles in the last 1,024 ``dsp_clk`` cycles
+       transceiver clock cycles in the last 1,024 ``dsp_clk`` cycles. Bit 2
+       and bits 27:16 describe the transceiver's clock alone, so they keep
+       counting while the capture is held in a soft reset
    * - +0x01
      - XCVR_TRAINING
      - RO

@@ -460,15 +460,15 @@ inside symbol 2, and the clock stop inside symbol 5, and the model cuts the
 slot at the same sample. The cut slot must match with its flags. The
 transceiver must then be locked again within the time the capture allows.
 Training starts within 25 us of the release or of the clock's return, because
-the clock monitor's counter restarts with the capture and needs two good
-windows, and takes at most 39,500 ``cap_clk`` cycles (0.64 ms) plus the two
-SPI words. We read STATUS and XCVR_STATUS 30 to 37 us after that limit and
-require the first slot that starts after it to be reported and to match, so
-only the slots in between may be absent. During the reset or the stop the
-same registers must show A unlocked and not training with B locked, and
-while the clock is stopped the clock-good bit must be clear. A capture reset
-counts no loss of lock and sets no interrupt, while the clock stop counts one
-loss on A and sets IRQ bit 0 only.
+after a stop the clock monitor needs two good windows, and takes at most
+39,500 ``cap_clk`` cycles (0.64 ms) plus the two SPI words. We read STATUS
+and XCVR_STATUS 30 to 37 us after that limit and require the first slot that
+starts after it to be reported and to match, so only the slots in between
+may be absent. During the reset or the stop the same registers must show A
+unlocked and not training with B locked. The clock-good bit must be set
+during the reset, because the clock still runs, and clear while the clock is
+stopped. A capture reset counts no loss of lock and sets no interrupt, while
+the clock stop counts one loss on A and sets IRQ bit 0 only.
 
 The SRAM B reset comes 5,000 samples into a slot, while the candidates of
 the slot before are read. Both slots are left out of the second pass on B

@@ -77,7 +77,7 @@ module capture_side
   assign cap_reset_in = capture_reset | supervisor_reset_request;
 
   reset_sync cap_reset_sync (.clk(cap_clk), .reset_in(cap_reset_in), .reset_out(cap_reset));
-  reset_sync count_reset_sync (.clk(cap_clk), .reset_in(capture_reset), .reset_out(count_reset));
+  reset_sync count_reset_sync (.clk(cap_clk), .reset_in(monitor_reset), .reset_out(count_reset));
 
   // pins
   logic [12:0] rise, fall;
