@@ -370,7 +370,8 @@ System
    * - 0x001
      - VERSION
      - RO
-     - Interface version, 0x0001_0000
+     - Interface version: bits 31:24 major, 23:16 minor, 15:0 zero. Release
+       1.0 reads 0x0100_0000. Every change of the register map changes it
    * - 0x002
      - RESET_CONTROL
      - RW

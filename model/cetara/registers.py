@@ -3,6 +3,10 @@ from dataclasses import dataclass
 
 from .params import ParameterSet, SlotBundle
 
+ID = 0x4345_5450
+# major version in bits 31:24, minor in bits 23:16
+VERSION = 0x0100_0000
+
 SLOT_MASK = 0xFFFF_FFFF
 HALF_RANGE = 1 << 31
 QUEUE_DEPTH = 4

@@ -60,7 +60,7 @@ module regs_unit
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4345_5450;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0100_0000;
 
   localparam logic [3:0] ID = 4'h0;
   localparam logic [3:0] VERSION = 4'h1;

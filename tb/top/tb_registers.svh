@@ -12,7 +12,7 @@ localparam logic [15:0] REG_IRQ_ENABLE = 16'h007;
 localparam logic [15:0] REG_STROBE_CONTROL = 16'h008;
 
 localparam logic [31:0] ID_VALUE = 32'h4345_5450;
-localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+localparam logic [31:0] VERSION_VALUE = 32'h0100_0000;
 
 // RESET_CONTROL bits
 localparam int RESET_CAP_A = 0;

@@ -16,7 +16,7 @@ REPO = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(REPO / "model"))
 
 from cetara.params import BeamParams, ParameterSet  # noqa: E402
-from cetara.registers import ParameterQueue, REFUSED  # noqa: E402
+from cetara.registers import ID as ID_VALUE, VERSION as VERSION_VALUE, ParameterQueue, REFUSED  # noqa: E402
 
 BUILD = Path(os.environ.get("REGS_BUILD", REPO / "build" / "unit" / "registers"))
 VERILATOR = Path("/usr/local/bin/verilator")
@@ -392,7 +392,7 @@ def masked(words):
 
 # System registers, SPI protocol and windows
 
-RESET_DEFAULTS = {ID: 0x4345_5450, VERSION: 0x0001_0000, RESET_CONTROL: 0, STATUS: 0, SLOT_COUNT: 0,
+RESET_DEFAULTS = {ID: ID_VALUE, VERSION: VERSION_VALUE, RESET_CONTROL: 0, STATUS: 0, SLOT_COUNT: 0,
                   STROBE_STATUS: 0, IRQ_STATUS: IRQ_RESET, IRQ_ENABLE: IRQ_RESET, STROBE_CONTROL: 3}
 
 
@@ -422,7 +422,7 @@ def system_script(rng):
 
     # read-only registers ignore writes
     script.write(ID, 0, 0, 0xFF, 0xFF, 0x1234)
-    script.read(ID, 5, expect=[0x4345_5450, 0x0001_0000, 0xFF, 0, None], check="READBACK")
+    script.read(ID, 5, expect=[ID_VALUE, VERSION_VALUE, 0xFF, 0, None], check="READBACK")
 
     # read-write registers, with their widths, in one burst and back
     values = [0x5A, IRQ_ALL, 0xFFFF_FFF6]
@@ -469,7 +469,7 @@ def system_script(rng):
                  [0x01, 0x01, 0x00, 0x12, 0x34, 0x56, 0x78], [0x02, 0x00], [0x03, 0x00, 0x00]):
         script.raw(*data)
     script.read(SLOT_OFFSET, 2, expect=[0x1111_1111, 0x2222_2222], check="UNKNOWN_COMMAND")
-    script.read(ID, 1, expect=[0x4345_5450], check="UNKNOWN_COMMAND")
+    script.read(ID, 1, expect=[ID_VALUE], check="UNKNOWN_COMMAND")
     return script
 
 
@@ -1213,7 +1213,7 @@ def reset_script(rng):
     # a transfer that starts in the first cycle after the release is taken
     script.write(RESET_CONTROL, 0x0F)
     script.add("reset", 10)
-    script.read(ID, 3, expect=[0x4345_5450, 0x0001_0000, 0], check="RESET_SKIP")
+    script.read(ID, 3, expect=[ID_VALUE, VERSION_VALUE, 0], check="RESET_SKIP")
     script.add("reset", 10)
     script.write(RESET_CONTROL, 0x3C)
     script.read(RESET_CONTROL, 1, expect=[0x3C], check="RESET_SKIP")
@@ -1657,7 +1657,7 @@ def test_bench_limits(binary):
     log = run(binary, script, "timeout", "+timeout_cycles=1000")
     assert "TIMEOUT" in log.problems, log.summary()
     script = Script()
-    script.read(ID, 1, expect=[0x4345_5450])
+    script.read(ID, 1, expect=[ID_VALUE])
     script.reads.append(Read(ID, 1, [0]))
     log = run(binary, script, "missing_read")
     assert "BENCH" in log.problems, log.summary()
