@@ -177,7 +177,9 @@ def write_configuration(scenario_path, folder):
         description = scenario.get("transceivers", [{}, {}])[side]
         settings = tb.get("transceivers", [{}, {}])[side]
         lines.append(f"xcvr {letter} ppm {float(description.get('clock_ppm', 0.0))}")
-        lines.append(f"xcvr {letter} drift {float(settings.get('drift', 0.0))}")
+        if "drift" in settings:
+            raise ValueError("a transceiver's clock drift is its clock_drift, which the model follows too")
+        lines.append(f"xcvr {letter} drift {float(description.get('clock_drift', 0.0))}")
         lines.append(f"xcvr {letter} shift {float(settings.get('clock_shift', 2.0))}")
         for pair, skew in enumerate(settings.get("skew", [])):
             lines.append(f"xcvr {letter} skew {pair} {float(skew)}")
@@ -426,14 +428,12 @@ def model_check(scenario_path, scenario, timing, beam_slots, anchors, folder):
     """Second pass on the frames of the scenario's slots, with file-index anchors.
 
     When every slot that a capture tagged has its summary, the model's own
-    check (cetara.stimulus check) runs on frames.hex, as long as consecutive
-    anchors are exactly a slot apart. Otherwise the model still has to run
-    through the slots whose frames were lost, to keep its NCO and grid SRAM in
-    step, and the slots are compared here one by one with the model's matching
-    rule, each mixed up to the next slot's first sample.
+    check (cetara.stimulus check) runs on frames.hex. Otherwise the model still
+    has to run through the slots whose frames were lost, to keep its NCO and
+    grid SRAM in step, and the slots are compared here one by one with the
+    model's matching rule.
     """
     from cetara import stimulus
-    from cetara import profile as pf
     first = int(timing["first_slot_count"])
     last = first + int(timing["slots"]) - 1
     expect = scenario.get("tb", {}).get("expect", {})
@@ -464,11 +464,7 @@ def model_check(scenario_path, scenario, timing, beam_slots, anchors, folder):
     faults = sram_faults(scenario, first)
     if faults:
         patch_faults(stimulus, faults)
-    # cetara.stimulus check gives every slot 15,360 samples from its anchor,
-    # which keeps a running NCO in step only while the anchors are that far apart
-    even = all(anchors[(side, count + 1)]["brk"] or anchors[(side, count + 1)]["index"] - probe["index"] == pf.SLOT_SAMPLES
-               for (side, count), probe in anchors.items() if (side, count + 1) in anchors)
-    if all(item is not None for _, _, _, item in work) and not any(skipped.values()) and even:
+    if all(item is not None for _, _, _, item in work) and not any(skipped.values()):
         return stimulus.check(scenario_path, path), len(lines)
     return slot_by_slot(scenario_path, work, first, skipped), len(lines)
 
@@ -505,9 +501,7 @@ def slot_by_slot(scenario_path, work, first, skipped):
         side = scenario.transceivers[beam // 2]
         anchor = probe["index"]
         stop = anchor + pf.SLOT_SAMPLES
-        # The mixer takes every sample up to the next slot's first sample, and
-        # anchors are 15,360 apart only give or take a sample. The NCO runs on
-        # into the next slot, so the model must mix the same samples.
+        # as in the model's own check, the mixer runs on up to the next slot's first sample
         after = following.get((beam, count + 1))
         if after is not None and not after["brk"]:
             stop = after["index"]

@@ -39,9 +39,12 @@ slots as the hardware does, and checks the following.
 * Every slot of the scenario has a summary frame on every beam, except the
   slots that overlap an outage of the beam's transceiver and the slot after
   each of them, which relock may take.
-* Consecutive anchors of a beam are a whole number of slots apart, within one
-  sample plus the drift that the transceiver clock offset (``clock_ppm``)
-  allows over that many slots.
+* Consecutive anchors of a beam are as far apart as the stream's slot
+  boundaries, to less than two samples: one because a boundary falls between
+  two samples, and one for the tag's synchronizer.
+* The mixer runs on every sample up to the next slot's first sample, so a
+  slot followed by the next one in the same lock period is mixed up to that
+  slot's anchor, which keeps the NCO of both in step.
 * A slot whose anchor falls before the start of a declared outage and ends
   after it is cut short at the outage's first sample. The model expects the
   cut-short and lock-lost flags there, and the resumed flag on the next slot.
@@ -77,8 +80,9 @@ Scenarios are JSON files in ``tests/cases``.
    * - ``transceivers``
      - Two entries, A then B, each with ``beams`` (two entries, each with a
        list of ``links``), ``sample_rate_ppm`` (channel, default 0),
-       ``clock_ppm`` (transceiver clock against the reference, used for the
-       anchor check only) and ``outages`` (``[first, last]`` sample pairs in
+       ``clock_ppm`` (transceiver clock against the reference),
+       ``clock_drift`` (change of that offset in ppm per ms from the first
+       slot boundary) and ``outages`` (``[first, last]`` sample pairs in
        which the transceiver has lost lock)
    * - ``parameters``
      - Parameter sets, each with the effective ``slot``, ``slot_offset`` and
@@ -128,8 +132,13 @@ Sample index ``n`` counts a beam's samples from the first line of its file,
 and it is the index that the summary frame's anchor field must carry. The
 testbench must place the slot strobe so that the slot timer's boundary for
 slot ``first_slot_count`` falls on sample ``first_boundary``, give or take the
-synchronizer's sample. Every later slot boundary follows 15,360 samples apart
-on the transceiver's own clock.
+synchronizer's sample. The later boundaries follow the reference, 0.5 ms
+apart, while the samples follow the transceiver's clock, so boundary ``k``
+lies ``15,360 k (1 + clock_ppm 1e-6)`` samples after the first, plus what the
+drift adds (``cetara.channel.boundary_positions``). For example, at +65 ppm
+slot 1 starts at 15,424.998 and slot 2 at 30,785.997 with a lead of 64. Each
+terminal's slot starts at its boundary, with the fraction of a sample added
+to its delay.
 
 Example
 -------
@@ -340,9 +349,9 @@ ignores their ``tb`` object, which holds the testbench's own settings.
    * - ``transceivers``
      - Per transceiver: ``clock_shift`` (ns from data edge to clock edge,
        default 2.0), ``skew`` (13 values in ns, pair 12 is the frame),
-       ``drift`` (ppm per ms) and ``outage_kind`` (``frame``, ``clock``, or
-       ``none`` for a cut that a reset makes) per declared outage. The clock
-       offset is the scenario's ``clock_ppm``
+       and ``outage_kind`` (``frame``, ``clock``, or ``none`` for a cut that
+       a reset makes) per declared outage. The clock offset and its drift are
+       the scenario's ``clock_ppm`` and ``clock_drift``
    * - ``sample_offset``, ``strobe_control``
      - SAMPLE_OFFSET of A and B, STROBE_CONTROL after the bring-up
    * - ``strobes``
@@ -425,7 +434,8 @@ Scenarios
        clean slot under full load
    * - ``full_length``
      - full
-     - 22 slots with every beam fully loaded
+     - 22 slots with every beam fully loaded, transceiver A at +65 ppm and B
+       at -65 ppm drifting 0.2 ppm/ms
    * - ``lock_loss``
      - full
      - Transceiver A loses its frame inside symbol 12 and relocks without a
@@ -453,6 +463,15 @@ Scenarios
 A loop reset cannot be placed from outside so that a read request falls in
 the first cycle after its release, which is left to the grid SRAM unit
 testbench.
+
+``full_length`` runs at the largest transceiver clock offset that the
+specification allows. The requirements only say that the capture clocks
+drift against the reference. The capture section states that the anchors of
+consecutive slots are 15,360 samples apart give or take one (Capture and
+Doppler pre-compensation, Slot tagging), which holds up to 1 / 15,360, or
+65.1 ppm. The lock monitor's range of 500 to 524 cycles in 1,024 would pass
+offsets of 2.3% either way, but it is not the bound, because below
+-2,344 ppm a slot no longer holds its last FFT window (15,324 samples).
 
 In ``soft_resets`` and ``clock_stop`` the side or path that was not reset
 must match the model in every slot. The capture reset cuts A's slot short

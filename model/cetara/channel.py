@@ -86,22 +86,38 @@ def link_waveform(link, amplitude, sample_rate_ppm=0.0):
     return out, int(firsts[0])
 
 
+def boundary_positions(slots, lead=LEAD, clock_ppm=0.0, clock_drift=0.0):
+    """Stream positions (fractional samples) of the boundaries of slots 0 to ``slots``.
+
+    The boundaries follow the reference, 0.5 ms apart, while the stream runs on
+    the transceiver's clock. That clock is ``clock_ppm`` off the reference and
+    drifts by ``clock_drift`` ppm per ms from the boundary of slot 0.
+    """
+    nominal = np.arange(slots + 1, dtype=np.float64) * pf.SLOT_SAMPLES
+    drift = clock_drift * 1e-6 * nominal ** 2 / (2 * pf.SAMPLE_RATE * 1e-3)
+    return lead + nominal + clock_ppm * 1e-6 * nominal + drift
+
+
 def quantize(x):
     iq = np.stack([np.rint(x.real), np.rint(x.imag)], axis=-1)
     return np.clip(iq, -FULL_SCALE, FULL_SCALE).astype(np.int64)
 
 
 def receive(links, slots=1, noise_rms=NOISE_RMS, noise=True, sample_rate_ppm=0.0, anchor_offset=0,
-            rng=None, first_slot_number=0, lead=LEAD, tail=TAIL):
+            rng=None, first_slot_number=0, lead=LEAD, tail=TAIL, clock_ppm=0.0, clock_drift=0.0):
     """Sum of the links, white noise and 12-bit quantization for a stream of slots.
 
-    The stream starts ``lead`` samples before the boundary of slot 0. The
-    receiver's anchors sit ``anchor_offset`` samples after the true boundaries
+    The stream starts ``lead`` samples before the boundary of slot 0, and the
+    later boundaries are placed by ``boundary_positions``. A link's slot starts
+    at the sample before its boundary, and the fraction is added to its delay.
+    The receiver's anchors sit ``anchor_offset`` samples after those samples
     (positive is late).
     """
     rng = rng if rng is not None else np.random.default_rng()
-    length = lead + slots * pf.SLOT_SAMPLES + tail
-    boundaries = [lead + slot * pf.SLOT_SAMPLES for slot in range(slots)]
+    positions = boundary_positions(slots, lead, clock_ppm, clock_drift)
+    length = int(np.ceil(positions[-1])) + tail
+    boundaries = [int(np.floor(p)) for p in positions[:-1]]
+    fractions = [float(p - b) for p, b in zip(positions, boundaries)]
     anchors = [b + anchor_offset for b in boundaries]
     if anchors[0] < 0 or anchors[-1] + pf.SLOT_SAMPLES > length:
         raise ValueError("anchor offset exceeds the stream's lead or tail")
@@ -117,7 +133,8 @@ def receive(links, slots=1, noise_rms=NOISE_RMS, noise=True, sample_rate_ppm=0.0
         link = replace(link, bits=np.asarray(bits, dtype=np.uint8), slot_number=slot_number & 0xFFFF_FFFF,
                        amplitude=float(amplitude), boundary=boundaries[link.slot])
 
-        wave, first = link_waveform(link, amplitude, sample_rate_ppm)
+        placed = replace(link, delay=link.delay + fractions[link.slot])
+        wave, first = link_waveform(placed, amplitude, sample_rate_ppm)
         start = link.boundary + first
         stop = min(start + len(wave), length)
         signal[start:stop] += wave[:stop - start]

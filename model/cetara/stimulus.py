@@ -31,7 +31,7 @@ class Scenario:
     lead: int
     destination: str
     source: str
-    transceivers: list            # per transceiver: sample_rate_ppm, clock_ppm, outages, beams
+    transceivers: list            # per transceiver: sample_rate_ppm, clock_ppm, clock_drift, outages, beams
     schedule: list                # (effective slot count, ParameterSet)
 
     def receiver(self):
@@ -43,6 +43,12 @@ class Scenario:
             if slot <= slot_count:
                 chosen = pset
         return chosen
+
+    def boundaries(self, side):
+        """Stream positions of the slot boundaries on one transceiver's clock, one past the last slot."""
+        description = self.transceivers[side]
+        return channel.boundary_positions(self.slots, self.lead, float(description.get("clock_ppm", 0.0)),
+                                          float(description.get("clock_drift", 0.0)))
 
 
 def load(path):
@@ -93,7 +99,8 @@ def beam_capture(scenario, beam):
     rng = np.random.default_rng([scenario.seed, beam])
     return channel.receive(links, slots=scenario.slots, noise_rms=scenario.noise_rms,
                            sample_rate_ppm=float(side.get("sample_rate_ppm", 0.0)),
-                           rng=rng, lead=scenario.lead)
+                           rng=rng, lead=scenario.lead, clock_ppm=float(side.get("clock_ppm", 0.0)),
+                           clock_drift=float(side.get("clock_drift", 0.0)))
 
 
 def sample_lines(captures, beams):
@@ -185,10 +192,11 @@ def required_slots(scenario, beam):
     The slot after an outage is excused as well, so that relock may take up to a slot.
     """
     outages = scenario.transceivers[beam // BEAMS_PER_SIDE].get("outages", [])
+    positions = scenario.boundaries(beam // BEAMS_PER_SIDE)
 
     def overlaps(slot):
-        start = scenario.lead + slot * pf.SLOT_SAMPLES - 1
-        stop = start + pf.SLOT_SAMPLES + 1
+        start = int(positions[slot]) - 1
+        stop = int(positions[slot + 1]) + 1
         return any(int(first) <= stop and int(last) >= start for first, last in outages)
 
     return [scenario.first_slot_count + slot for slot in range(scenario.slots)
@@ -200,10 +208,14 @@ def expected_frames(scenario, summaries):
 
     ``summaries`` holds the parsed summary frames of one beam in arrival order.
     A slot the RTL cut short is cut at the outage that the scenario declares.
+    The mixer takes every sample up to the next slot's first sample, so a slot
+    followed by the next one in the same lock period is mixed up to that
+    slot's anchor, which may be 15,360 samples away give or take a few.
     """
     captures = [beam_capture(scenario, beam) for beam in range(BEAMS)]
     receiver = scenario.receiver()
     expected = {beam: [] for beam in range(BEAMS)}
+    anchors = {(beam, s["slot_count"]): s["anchor"] for beam in range(BEAMS) for s in summaries.get(beam, [])}
 
     # every beam's slots in slot order, interleaved like the hardware
     work = sorted((s["slot_count"], s["beam"], s) for beam in range(BEAMS) for s in summaries.get(beam, []))
@@ -211,13 +223,17 @@ def expected_frames(scenario, summaries):
         side = scenario.transceivers[beam // BEAMS_PER_SIDE]
         anchor = summary["anchor"]
         stop = anchor + pf.SLOT_SAMPLES
+        following = anchors.get((beam, (slot_count + 1) & 0xFFFF_FFFF))
         end = outage_end(side, anchor)
-        if end is not None and end < stop:
+        cut = end is not None and end < stop
+        if cut:
             stop = end
+        elif following is not None and following > anchor:
+            stop = following
         samples = captures[beam].samples[anchor:stop]
         strobe_fault = bool(summary["flags"] & 4)
         result = receiver.slot(beam, slot_count, samples, anchor=anchor, strobe_fault=strobe_fault)
-        if end is not None and end < anchor + pf.SLOT_SAMPLES:
+        if cut:
             receiver.lock_lost(beam)
         payloads = result.payloads()
         payloads[-1] = frames.with_dropped(payloads[-1], summary["dropped"])
@@ -226,16 +242,25 @@ def expected_frames(scenario, summaries):
 
 
 def check_anchors(scenario, summaries):
-    """Anchor spacing per beam against whole slots, within the synchronizer's sample."""
+    """Anchor spacing per beam against the stream's slot boundaries.
+
+    A boundary falls between two samples and the tag may come a sample late,
+    so a spacing is allowed to differ from the boundaries' by less than
+    ANCHOR_TOLERANCE + 1 samples.
+    """
     problems = []
     for beam, items in summaries.items():
-        side = scenario.transceivers[beam // BEAMS_PER_SIDE]
-        ppm = abs(float(side.get("clock_ppm", 0.0)))
+        positions = scenario.boundaries(beam // BEAMS_PER_SIDE)
         for before, after in zip(items, items[1:]):
             slots = (after["slot_count"] - before["slot_count"]) & 0xFFFF_FFFF
             spacing = after["anchor"] - before["anchor"]
-            allowed = ANCHOR_TOLERANCE + int(np.ceil(ppm * 1e-6 * pf.SLOT_SAMPLES * slots))
-            if abs(spacing - pf.SLOT_SAMPLES * slots) > allowed:
+            first = before["slot_count"] - scenario.first_slot_count
+            last = first + slots
+            if 0 <= first and last < len(positions):
+                expected = positions[last] - positions[first]
+            else:
+                expected = pf.SLOT_SAMPLES * slots
+            if abs(spacing - expected) >= ANCHOR_TOLERANCE + 1:
                 problems.append(f"beam {beam}: anchors {before['anchor']} and {after['anchor']} for "
                                 f"slots {before['slot_count']} and {after['slot_count']}")
     return problems

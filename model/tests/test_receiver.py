@@ -187,7 +187,7 @@ def test_committed_scenarios_write(path, tmp_path):
     scenario = stimulus.load(path)
     folder = stimulus.write(path, tmp_path)
     lines = (folder / "transceiver_b.hex").read_text().count("\n")
-    assert lines == 2 * (scenario.lead + scenario.slots * pf.SLOT_SAMPLES + channel.TAIL)
+    assert lines == 2 * (int(np.ceil(scenario.boundaries(1)[-1])) + channel.TAIL)
 
 
 def test_two_pass_check_passes_and_catches_a_flip(scenario_file, tmp_path):
@@ -262,6 +262,55 @@ def test_required_slots_excuse_an_outage():
     scenario = stimulus.load(ROOT / "tests" / "cases" / "two_pass_lock_loss.json")
     assert stimulus.required_slots(scenario, 0) == [7, 8, 12]
     assert stimulus.required_slots(scenario, 2) == list(range(7, 13))
+
+
+def test_boundaries_follow_the_reference():
+    positions = channel.boundary_positions(22, lead=64, clock_ppm=65.0)
+    assert positions[1] - positions[0] == pytest.approx(15360.9984)
+    assert np.all(channel.boundary_positions(3) == [64, 15424, 30784, 46144])
+    drifting = channel.boundary_positions(20, clock_drift=1.0)
+    assert drifting[20] - channel.boundary_positions(20)[20] == pytest.approx(1.536)
+
+
+def walking_scenario(tmp_path, ppm=65.0):
+    data = {"slots": 3, "first_slot_count": 10, "seed": 4,
+            "transceivers": [{"clock_ppm": ppm, "beams": [{"links": [{"sequence": 2, "slot": 2, "snr_db": 15,
+                                                                       "delay": 6.0}]}, {}]},
+                             {"clock_ppm": -ppm, "beams": [{}, {}]}],
+            "parameters": [{"slot": 10, "slot_offset": 50, "beams": [{"doppler_frequency": 2748779069}, {}, {}, {}]}]}
+    path = tmp_path / "walking.json"
+    path.write_text(json.dumps(data))
+    return stimulus.load(path)
+
+
+def test_anchor_check_follows_the_clock_offset(tmp_path):
+    scenario = walking_scenario(tmp_path)
+    summaries = {beam: [dict(beam=beam, slot_count=10 + k, anchor=int(np.floor(p)) + 1)
+                        for k, p in enumerate(scenario.boundaries(beam // 2)[:-1])] for beam in range(4)}
+    assert [s["anchor"] for s in summaries[0]] == [65, 15425, 30786]
+    assert [s["anchor"] for s in summaries[2]] == [65, 15424, 30783]
+    assert stimulus.check_anchors(scenario, summaries) == []
+    summaries[0][2]["anchor"] += 2
+    assert stimulus.check_anchors(scenario, summaries) == ["beam 0: anchors 15425 and 30788 for slots 11 and 12"]
+
+
+def test_a_slot_is_mixed_up_to_the_next_anchor(tmp_path):
+    scenario = walking_scenario(tmp_path)
+    anchors = [65, 15426, 30788]
+    summaries = {0: [dict(beam=0, slot_count=10 + k, anchor=a, flags=0, dropped=0) for k, a in enumerate(anchors)]}
+    expected = stimulus.expected_frames(scenario, summaries)[0]
+
+    samples = stimulus.beam_capture(scenario, 0).samples
+    receiver = scenario.receiver()
+    for k, stop in enumerate(anchors[1:] + [anchors[2] + pf.SLOT_SAMPLES]):
+        result = receiver.slot(0, 10 + k, samples[anchors[k]:stop], anchor=anchors[k])
+    assert expected[2][3] == result.payloads() and len(result.payloads()) == 2
+
+    # one sample short of the next anchor leaves the NCO a step behind, and the payloads differ
+    receiver = scenario.receiver()
+    for k in range(3):
+        result = receiver.slot(0, 10 + k, samples[anchors[k]:anchors[k] + pf.SLOT_SAMPLES], anchor=anchors[k])
+    assert expected[2][3] != result.payloads()
 
 
 def test_two_pass_check_rejects_garbage(scenario_file, tmp_path):

@@ -34,7 +34,7 @@ module xcvr_model #(
 
   // settings, written by the testbench before or during the run
   real ppm = 0.0;                  // clock offset against nominal
-  real drift = 0.0;                // change of the offset in ppm per ms
+  real drift = 0.0;                // change of the offset in ppm per ms, from the stream's first boundary
   real clock_shift = 2.0;          // clock edge after the data edge, stands in for the FPGA's clock insertion
   real skew [13];                  // per pair, 12 is the frame pair, all >= 0
   logic stop_in_reset = 1'b0;      // clock and data stop while reset_n is low
@@ -130,11 +130,19 @@ module xcvr_model #(
     end
   endfunction
 
+  // The drift starts where the model's stream starts it, at the first slot boundary
+  real drift_origin = 1.0e18;
+
+  function automatic real offset_at(input real at);
+    return ppm + (at > drift_origin ? drift * (at - drift_origin) / 1.0e6 : 0.0);
+  endfunction
+
   // Places file index `index` at the pins at time `at`, on the current clock
   function automatic void start_stream(input realtime at, input longint index);
     real period;
-    period = NOMINAL_PERIOD / (1.0 + (ppm + drift * $realtime / 1.0e6) * 1.0e-6);
+    period = NOMINAL_PERIOD / (1.0 + offset_at($realtime) * 1.0e-6);
     stream_start = sample_number(cycle) + longint'((at - $realtime) / (2.0 * period)) - index;
+    drift_origin = at;
   endfunction
 
   function automatic longint sample_number(input longint at_cycle);
@@ -195,7 +203,7 @@ module xcvr_model #(
     logic beam, second_half;
     logic [11:0] bits;
 
-    ideal_time += NOMINAL_PERIOD / 2.0 / (1.0 + (ppm + drift * ideal_time / 1.0e6) * 1.0e-6);
+    ideal_time += NOMINAL_PERIOD / 2.0 / (1.0 + offset_at(ideal_time) * 1.0e-6);
     #(ideal_time - $realtime);
 
     second_half = half_count[0];
