@@ -247,7 +247,8 @@ def read_results(folder):
     return results
 
 
-def read_anchors(folder):
+def read_anchors(folder, restart=None):
+    """Tags by side and slot count, with a count after a restart moved back as in check_frames."""
     anchors = {}
     path = folder / "anchors.txt"
     if not path.exists():
@@ -257,7 +258,12 @@ def read_anchors(folder):
         if len(words) != 10 or words[0] != "anchor":
             raise RuntimeError(f"anchors.txt: cannot parse {line!r}")
         side, slot_count, anchor, brk, number, index, pin, write, latency = words[1:]
-        anchors[(side, int(slot_count))] = dict(anchor=int(anchor), brk=int(brk), number=int(number),
+        count = int(slot_count)
+        if restart and int(pin) >= restart[0]:
+            count = (count + restart[1]) & 0xFFFF_FFFF
+        if (side, count) in anchors:
+            raise RuntimeError(f"anchors.txt: two tags of slot {count} on side {side}")
+        anchors[(side, count)] = dict(anchor=int(anchor), brk=int(brk), number=int(number),
                                                 index=int(index), pin=int(pin), write=int(write),
                                                 latency=int(latency))
     return anchors
@@ -291,8 +297,12 @@ class Slots:
         return self.known.get(count, self.known[self.first] + (count - self.first) * self.period)
 
 
-def check_frames(scenario, timing, recorded, slots, anchors):
-    """Form, order, deadline and anchor checks; returns (problems, per-beam slots, metrics)."""
+def check_frames(scenario, timing, recorded, slots, anchors, restart=None):
+    """Form, order, deadline and anchor checks; returns (problems, per-beam slots, metrics).
+
+    After a restart (its time in ps and the slots that the count lost), a
+    summary's slot count is moved back to the count of the scenario's slot.
+    """
     from cetara import frames
     problems = []
     first = int(timing["first_slot_count"])
@@ -326,6 +336,8 @@ def check_frames(scenario, timing, recorded, slots, anchors):
         if not 0 <= fields["beam"] < 4:
             problems.append(f"{where}: beam {fields['beam']}")
             continue
+        if restart and fields["type"] == frames.SUMMARY_TYPE and frame["end"] >= restart[0]:
+            fields["slot_count"] = (fields["slot_count"] + restart[1]) & 0xFFFF_FFFF
         per_beam[fields["beam"]].append((frame, fields))
 
     # Order: per beam, slots in order, the candidates of a slot in sequence
@@ -466,7 +478,17 @@ def model_check(scenario_path, scenario, timing, beam_slots, anchors, folder):
         patch_faults(stimulus, faults)
     if all(item is not None for _, _, _, item in work) and not any(skipped.values()):
         return stimulus.check(scenario_path, path), len(lines)
+    if scenario.get("restart_slot") is not None:
+        return ["slots without summaries around a restart cannot be checked slot by slot"], len(lines)
     return slot_by_slot(scenario_path, work, first, skipped), len(lines)
+
+
+def restarted(scenario, results):
+    """(time in ps, slots the count lost) of a core PLL lock loss, or None; raises on a mismatch."""
+    line = results.get("restart")
+    if (line is None) != (scenario.get("restart_slot") is None):
+        raise RuntimeError("the scenario's restart_slot and the testbench's restart disagree")
+    return (int(line[0]), int(line[1])) if line else None
 
 
 def side_slots(value):
@@ -657,9 +679,10 @@ def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None, simulate=True
                 problems.append("not every register check ran")
             raise Finished
         slots = Slots(results["boundary"])
-        anchors = read_anchors(folder)
+        restart = restarted(scenario, results)
+        anchors = read_anchors(folder, restart)
         recorded = read_recorded(folder)
-        found, beam_slots = check_frames(scenario, timing, recorded, slots, anchors)
+        found, beam_slots = check_frames(scenario, timing, recorded, slots, anchors, restart)
         problems += found
         problems += check_registers(scenario, results)
         problems += check_counts(scenario, results, recorded)

@@ -48,6 +48,14 @@ slots as the hardware does, and checks the following.
 * A slot whose anchor falls before the start of a declared outage and ends
   after it is cut short at the outage's first sample. The model expects the
   cut-short and lock-lost flags there, and the resumed flag on the next slot.
+* After a core PLL lock loss (``restart_slot``) the receiver starts again
+  with an empty grid SRAM and a slot count that starts at 0. A summary whose
+  anchor lies after the boundary of that slot belongs to the new run. The
+  model places the new run's first slot at the boundary nearest its anchor,
+  and runs a fresh receiver with the set in force there and the slot offset
+  that keeps the terminals' slot numbers, so a wrong offset written by the
+  payload computer shows in every frame. No slot from the restart on is
+  required.
 
 The dropped-frames field of a summary depends on Ethernet timing that the
 model does not follow, so the model takes that field from the recorded
@@ -87,6 +95,8 @@ Scenarios are JSON files in ``tests/cases``.
    * - ``parameters``
      - Parameter sets, each with the effective ``slot``, ``slot_offset`` and
        per-beam field changes (names as in ``BeamParams``)
+   * - ``restart_slot``
+     - Slot in which the core PLL loses lock, if any
 
 A link takes the fields of ``cetara.channel.Link``: ``sequence``, ``slot``
 (index within the streams), ``snr_db``, ``delay``, ``offset``, ``drift``,
@@ -368,8 +378,10 @@ ignores their ``tb`` object, which holds the testbench's own settings.
      - ``slot``, ``sample`` and ``command``: ``reset <bits> <ns>``,
        ``gap <bytes>``, ``link <0|1>``, ``phy_send <good> <bad>``,
        ``sram_flip <side> <address> <mask>``, ``write <address> <data>``,
-       ``read <address>`` or ``check <address> <mask> <value>`` (a read
-       that fails the run unless it matches under the mask, all hex)
+       ``read <address>``, ``check <address> <mask> <value>`` (a read
+       that fails the run unless it matches under the mask, all hex) or
+       ``core_unlock <ns> <slot>`` (the reference stops for that long, and
+       the receiver is set up again to resume at that slot)
    * - ``register_checks``, ``registers_only``
      - Writes and masked reads made as soon as the register port answers,
        and a run that stops after them
@@ -432,6 +444,10 @@ Scenarios
      - ci
      - A loop-domain reset while the first slot's candidates are read, then a
        clean slot under full load
+   * - ``core_lock_loss``
+     - ci
+     - The core PLL loses lock after the first slot's traffic, and the
+       receiver resumes three slots later with a new slot count
    * - ``full_length``
      - full
      - 22 slots with every beam fully loaded, transceiver A at +65 ppm and B
@@ -498,6 +514,20 @@ progress must count missing elements. The Ethernet transmit reset comes
 before are on the wire. That slot may lose frames on every beam, so it may
 be absent and is left out of the second pass, and exactly one frame must be
 cut. Every later slot must match on both sides.
+
+In ``core_lock_loss`` the reference stops for 2 us, 293 us into slot 1,
+after the frames of slot 0 have left. The core PLL loses lock and its clocks
+stop, so the register block and every domain are reset. Once the register
+port answers again, the testbench checks that the register block was reset
+once, that IRQ_STATUS bit 5 and its enable are set with IRQ_N low, and that
+SLOT_OFFSET reads 0. It then sets the receiver up as at power-up, reads the
+new slot count, and commits the set in force for slot 4 with SET_SLOT at
+that slot's new count and SLOT_OFFSET raised by the number of slots the
+count lost. Every beam must report slot 4 and match the model, with the
+terminals' slot numbers going on from before the loss. ``run_top.py`` moves
+the counts of the tags and summaries after the loss back by that number
+before its own checks. Slot 1 is tagged but dropped whole, and slots 2 and 3
+may be absent.
 
 Running
 ~~~~~~~

@@ -2,7 +2,7 @@
 import argparse
 import json
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -33,6 +33,7 @@ class Scenario:
     source: str
     transceivers: list            # per transceiver: sample_rate_ppm, clock_ppm, clock_drift, outages, beams
     schedule: list                # (effective slot count, ParameterSet)
+    restart_slot: int = None      # slot in which the core PLL loses lock
 
     def receiver(self):
         return Receiver(self.schedule)
@@ -82,6 +83,7 @@ def load(path):
         source=data.get("source", "02:00:00:00:00:02"),
         transceivers=transceivers,
         schedule=schedule,
+        restart_slot=None if data.get("restart_slot") is None else int(data["restart_slot"]),
     )
 
 
@@ -186,10 +188,52 @@ def outage_end(side, anchor):
     return min(starts) if starts else None
 
 
+def placed(scenario, summaries):
+    """Epoch (0, or 1 after a restart) and stream slot of each summary, in the lists' order.
+
+    Before a restart the slot count gives the stream slot. The register
+    block's reset starts the count again, so after it the first slot of each
+    beam is placed at the boundary nearest its anchor and the others follow
+    by count.
+    """
+    out = {}
+    for beam, items in summaries.items():
+        positions = scenario.boundaries(beam // BEAMS_PER_SIDE)
+        later = [s for s in items
+                 if scenario.restart_slot is not None and s["anchor"] > positions[scenario.restart_slot]]
+        base = min(later, key=lambda s: s["slot_count"]) if later else None
+        if base is not None:
+            base_slot = int(np.argmin(np.abs(positions - base["anchor"])))
+        places = []
+        for s in items:
+            if any(s is item for item in later):
+                places.append((1, base_slot + ((s["slot_count"] - base["slot_count"]) & 0xFFFF_FFFF)))
+            else:
+                places.append((0, (s["slot_count"] - scenario.first_slot_count) & 0xFFFF_FFFF))
+        out[beam] = places
+    return out
+
+
+def restarted_receiver(scenario, summaries, places):
+    """The receiver after a restart, with the set in force and the slot offset that the
+    payload computer writes so that terminal slot numbers go on from before."""
+    later = [(s["slot_count"], place[1]) for beam, items in summaries.items()
+             for s, place in zip(items, places[beam]) if place[0] == 1]
+    first_count, first_slot = min(later)
+    shift = (scenario.first_slot_count + first_slot - first_count) & 0xFFFF_FFFF
+    schedule = []
+    for count in sorted({first_count} | {(slot - shift) & 0xFFFF_FFFF for slot, _ in scenario.schedule
+                                         if slot > scenario.first_slot_count + first_slot}):
+        pset = scenario.set_in_force((count + shift) & 0xFFFF_FFFF)
+        schedule.append((count, replace(pset, slot_offset=(pset.slot_offset + shift) & 0xFFFF_FFFF)))
+    return Receiver(schedule)
+
+
 def required_slots(scenario, beam):
     """Slot counts that the RTL must report: all but those that meet an outage or follow one.
 
     The slot after an outage is excused as well, so that relock may take up to a slot.
+    From a restart on, slots are numbered afresh and none is required here.
     """
     outages = scenario.transceivers[beam // BEAMS_PER_SIDE].get("outages", [])
     positions = scenario.boundaries(beam // BEAMS_PER_SIDE)
@@ -199,7 +243,8 @@ def required_slots(scenario, beam):
         stop = int(positions[slot + 1]) + 1
         return any(int(first) <= stop and int(last) >= start for first, last in outages)
 
-    return [scenario.first_slot_count + slot for slot in range(scenario.slots)
+    last = scenario.slots if scenario.restart_slot is None else min(scenario.restart_slot, scenario.slots)
+    return [scenario.first_slot_count + slot for slot in range(last)
             if not overlaps(slot) and not (slot > 0 and overlaps(slot - 1))]
 
 
@@ -213,17 +258,24 @@ def expected_frames(scenario, summaries):
     slot's anchor, which may be 15,360 samples away give or take a few.
     """
     captures = [beam_capture(scenario, beam) for beam in range(BEAMS)]
-    receiver = scenario.receiver()
+    summaries = {beam: summaries.get(beam, []) for beam in range(BEAMS)}
+    places = placed(scenario, summaries)
+    receivers = [scenario.receiver()]
+    if any(place[0] for items in places.values() for place in items):
+        receivers.append(restarted_receiver(scenario, summaries, places))
     expected = {beam: [] for beam in range(BEAMS)}
-    anchors = {(beam, s["slot_count"]): s["anchor"] for beam in range(BEAMS) for s in summaries.get(beam, [])}
+    anchors = {(place[0], beam, s["slot_count"]): s["anchor"]
+               for beam in range(BEAMS) for s, place in zip(summaries[beam], places[beam])}
 
     # every beam's slots in slot order, interleaved like the hardware
-    work = sorted((s["slot_count"], s["beam"], s) for beam in range(BEAMS) for s in summaries.get(beam, []))
-    for slot_count, beam, summary in work:
+    work = sorted((place[0], s["slot_count"], s["beam"], s)
+                  for beam in range(BEAMS) for s, place in zip(summaries[beam], places[beam]))
+    for epoch, slot_count, beam, summary in work:
+        receiver = receivers[epoch]
         side = scenario.transceivers[beam // BEAMS_PER_SIDE]
         anchor = summary["anchor"]
         stop = anchor + pf.SLOT_SAMPLES
-        following = anchors.get((beam, (slot_count + 1) & 0xFFFF_FFFF))
+        following = anchors.get((epoch, beam, (slot_count + 1) & 0xFFFF_FFFF))
         end = outage_end(side, anchor)
         cut = end is not None and end < stop
         if cut:
@@ -249,12 +301,15 @@ def check_anchors(scenario, summaries):
     ANCHOR_TOLERANCE + 1 samples.
     """
     problems = []
+    places = placed(scenario, summaries)
     for beam, items in summaries.items():
         positions = scenario.boundaries(beam // BEAMS_PER_SIDE)
-        for before, after in zip(items, items[1:]):
+        for k, (before, after) in enumerate(zip(items, items[1:])):
+            if places[beam][k][0] != places[beam][k + 1][0]:
+                continue
             slots = (after["slot_count"] - before["slot_count"]) & 0xFFFF_FFFF
             spacing = after["anchor"] - before["anchor"]
-            first = before["slot_count"] - scenario.first_slot_count
+            first = places[beam][k][1]
             last = first + slots
             if 0 <= first and last < len(positions):
                 expected = positions[last] - positions[first]
@@ -300,8 +355,9 @@ def check(scenario_path, frames_path):
     if not recorded:
         problems.append("no frames recorded")
     problems += check_anchors(scenario, summaries)
+    places = placed(scenario, summaries)
     for beam in range(BEAMS):
-        reported = {s["slot_count"] for s in summaries[beam]}
+        reported = {s["slot_count"] for s, place in zip(summaries[beam], places[beam]) if place[0] == 0}
         for slot_count in required_slots(scenario, beam):
             if slot_count not in reported:
                 problems.append(f"beam {beam} slot {slot_count}: no summary frame")

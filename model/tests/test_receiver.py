@@ -313,6 +313,46 @@ def test_a_slot_is_mixed_up_to_the_next_anchor(tmp_path):
     assert expected[2][3] != result.payloads()
 
 
+def restart_frames(scenario, written_offset):
+    """Frames of a receiver that lost its core PLL in slot 1 and resumed at slot 3 with count 2."""
+    from dataclasses import replace
+    samples = [stimulus.beam_capture(scenario, beam).samples for beam in range(4)]
+    anchors = [int(np.floor(p)) + 1 for p in scenario.boundaries(0)]
+    pset = scenario.set_in_force(scenario.first_slot_count)
+    receivers = [scenario.receiver(), Receiver([(2, replace(pset, slot_offset=written_offset))])]
+    lines = []
+    for epoch, count, slot in [(0, 10, 0), (1, 2, 3), (1, 3, 4)]:
+        for beam in range(4):
+            stop = anchors[slot + 1] if slot == 3 else anchors[slot] + pf.SLOT_SAMPLES
+            result = receivers[epoch].slot(beam, count, samples[beam][anchors[slot]:stop], anchor=anchors[slot])
+            lines += [frames.ethernet_frame(scenario.destination, scenario.source, p).hex()
+                      for p in result.payloads()]
+    return lines
+
+
+def test_two_pass_check_follows_a_restart(tmp_path):
+    data = {"slots": 5, "first_slot_count": 10, "seed": 5, "restart_slot": 1,
+            "transceivers": [{"beams": [{"links": [{"sequence": 4, "slot": 0, "snr_db": 15, "delay": 3.0},
+                                                   {"sequence": 1, "slot": 3, "snr_db": 15, "delay": 9.0}]}, {}]},
+                             {"beams": [{}, {"links": [{"sequence": 5, "slot": 4, "snr_db": 15, "delay": 20.0}]}]}],
+            "parameters": [{"slot": 10, "slot_offset": 100, "beams": [{"doppler_frequency": 2748779069}, {}, {}, {}]}]}
+    path = tmp_path / "restart.json"
+    path.write_text(json.dumps(data))
+    scenario = stimulus.load(path)
+    recorded = tmp_path / "frames.hex"
+
+    # slot 3 had count 13 before the restart and 2 after it, so the offset goes up by 11
+    lines = restart_frames(scenario, 111)
+    assert sum(frames.parse_frame(bytes.fromhex(x))["type"] == frames.CANDIDATE_TYPE for x in lines) == 3
+    recorded.write_text("\n".join(lines) + "\n")
+    assert stimulus.check(path, recorded) == []
+
+    # an offset written one too small numbers the terminals' slots wrongly
+    recorded.write_text("\n".join(restart_frames(scenario, 110)) + "\n")
+    problems = stimulus.check(path, recorded)
+    assert problems and all("slot 2" in p or "slot 3" in p for p in problems)
+
+
 def test_two_pass_check_rejects_garbage(scenario_file, tmp_path):
     recorded = tmp_path / "frames.hex"
     recorded.write_text("00 11 zz\n")

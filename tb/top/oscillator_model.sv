@@ -26,6 +26,15 @@ module oscillator_model #(
   longint  strobes = 0;
   realtime last_strobe = -1.0;
 
+  // The reference has no edge from stop_from to stop_until, and the strobes go on
+  realtime stop_from = -1.0;
+  realtime stop_until = -1.0;
+
+  function automatic void stop_reference(input realtime first, input realtime last);
+    stop_from = first;
+    stop_until = last;
+  endfunction
+
   function automatic void add_fault(input longint strobe, input int shift);
     if (faults < MAX_FAULTS) begin
       fault_strobe[faults] = strobe;
@@ -55,7 +64,7 @@ module oscillator_model #(
     logic rise;
     #(1.0 + PERIOD / 2.0 * real'(2 * (cycle + 1)) - $realtime);
     cycle++;
-    ref_clock = 1'b1;
+    ref_clock = !($realtime >= stop_from && $realtime < stop_until);
 
     phase = cycle - first_strobe;
     rise = 1'b0;

@@ -52,6 +52,8 @@ localparam logic [15:0] XCVR_SPI_COMMAND = 16'h0B;
 localparam int XCVR_SPI_HALF_PERIOD = 8;
 
 // Parameter sets
+localparam logic [15:0] REG_SLOT_OFFSET = 16'h0C0;
+localparam logic [15:0] REG_SET_SLOT = 16'h0C1;
 localparam logic [15:0] REG_SET_STATUS = 16'h0C3;
 
 // Ethernet

@@ -466,6 +466,10 @@ module tb_top;
                else fail({"cannot parse event: ", command});
       "read": if ($sscanf(command, "%s %h", name, address) == 2) log_register($sformatf("at_%0d", longint'($realtime)), address);
               else fail({"cannot parse event: ", command});
+      "core_unlock": if ($sscanf(command, "%s %d %d", name, duration, value) == 3) begin
+        oscillator.stop_reference($realtime, $realtime + real'(duration));
+        restart_after_core_loss(real'(duration), value);
+      end else fail({"cannot parse event: ", command});
       "check": if ($sscanf(command, "%s %h %h %h", name, address, mask, data) == 4) begin
         logic [31:0] value;
         read_register(address, value);
@@ -475,6 +479,87 @@ module tb_top;
       end else fail({"cannot parse event: ", command});
       default: fail({"unknown event: ", command});
     endcase
+  endtask
+
+  // After a core PLL lock loss every domain and the register block start again,
+  // and so does the slot count. The payload computer sets the receiver up as at
+  // power-up and commits the set in force for the stream slot resume_slot with
+  // the slot offset moved by as many slots as the count lost, so the terminals'
+  // slot numbers go on.
+  task automatic restart_after_core_loss(input real stop, input int resume_slot);
+    logic [31:0] value;
+    longint old_base, shift, resume;
+    realtime lost_at;
+    int resets_before;
+
+    lost_at = $realtime;
+    resets_before = register_resets;
+    old_base = count_at_reference - strobe_at_reference;
+
+    // no transaction while the clocks stop, so MISO never changes under one
+    #(stop + 15000.0);
+    wait_for_register_port();
+    write_register(REG_RESET_CONTROL, (32'h1 << RESET_CAP_A) | (32'h1 << RESET_CAP_B) | (32'h1 << RESET_DSP));
+    if (register_resets != resets_before + 1)
+      fail($sformatf("%0d register-block resets after the core PLL lost lock", register_resets - resets_before));
+    read_register(REG_IRQ_ENABLE, value);
+    if (value != 32'h20) fail($sformatf("IRQ_ENABLE reads %08x after the core PLL relocked", value));
+    if (payload_irq_n !== 1'b0) fail("IRQ_N is high after the core PLL relocked");
+    check_registers_reset("after the core PLL relocked");
+    read_register(REG_SLOT_OFFSET, value);
+    if (value != 32'h0) fail($sformatf("SLOT_OFFSET reads %08x after the register-block reset", value));
+
+    write_register(REG_STROBE_CONTROL, 32'h1);
+    set_up_transceivers();
+    write_register(REG_RESET_CONTROL, 32'h1 << RESET_DSP);
+    write_register(REG_IRQ_ENABLE, 32'h3F);
+    wait_for_status(32'd1 << STATUS_ALIGNED, "slot timer aligned again");
+    write_register(REG_STROBE_CONTROL, (strobe_control >= 0) ? 32'(strobe_control) : 32'h3);
+    find_slot_map();
+    shift = old_base - (count_at_reference - strobe_at_reference);
+    first_slot_count -= shift;
+    summary_slot = '{-1, -1, -1, -1};
+    resume = first_slot_count + resume_slot;
+    result($sformatf("restart %0d %0d", longint'(lost_at * 1000.0), shift));
+    note($sformatf("slot count %0d slots behind the one before the lock loss", shift));
+
+    wait_for_status((32'd1 << STATUS_CORE_LOCK) | (32'd1 << STATUS_A_LOCKED) | (32'd1 << STATUS_B_LOCKED) |
+                    (32'd1 << STATUS_ALIGNED) | (32'd1 << STATUS_LINK), "locked again");
+    if (boundary(resume) < $realtime + 300000.0) begin
+      fail($sformatf("slot %0d starts too soon after the restart", resume));
+      return;
+    end
+    commit_set_in_force(resume, shift);
+    clear_counts();
+
+    wait_until(boundary(resume - 1) + 100000.0);
+    write_register(REG_RESET_CONTROL, 32'h0);
+    set_up_ethernet();
+    if ($realtime > boundary(resume) - 20000.0) fail($sformatf("datapath released too late for slot %0d", resume));
+    note("datapath released again");
+  endtask
+
+  // The set in force at the old count of slot `resume`, committed for `resume`
+  task automatic commit_set_in_force(input longint resume, input longint shift);
+    longint chosen;
+    logic [31:0] data;
+    chosen = -1;
+    foreach (set_slot[k]) begin
+      if (set_slot[k] <= resume + shift && set_slot[k] > chosen) chosen = set_slot[k];
+      if (set_slot[k] > resume + shift) fail("a parameter set falls due after the restart");
+    end
+    if (chosen < 0) begin
+      fail("no parameter set in force at the restart");
+      return;
+    end
+    foreach (set_slot[k]) begin
+      if (set_slot[k] == chosen) begin
+        data = set_data[k];
+        if (set_address[k] == REG_SLOT_OFFSET) data += 32'(shift);
+        if (set_address[k] == REG_SET_SLOT) data = 32'(resume);
+        write_register(set_address[k], data);
+      end
+    end
   endtask
 
   task automatic send_to_receiver(input int good, input int bad);

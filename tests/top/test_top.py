@@ -227,3 +227,28 @@ def test_slot_lists_per_side():
     assert run_top.side_slots({"b": [3]}) == {"a": set(), "b": {3}}
     with pytest.raises(ValueError):
         run_top.side_slots({"c": [1]})
+
+
+def test_run_checks_move_counts_back_after_a_restart():
+    from cetara import frames
+    timing, recorded, slots, anchors = synthetic_run()
+    # the summaries of slot 7 carry count 2, as after a restart that lost five slots
+    for frame in recorded:
+        fields = frames.parse_frame(frame["data"])
+        if fields["type"] == frames.SUMMARY_TYPE and fields["slot_count"] == 7:
+            payload = frames.summary_payload(fields["beam"], fields["slot_number"], 2, fields["anchor"],
+                                             flags=fields["flags"], candidates=fields["candidates"])
+            frame["data"] = frames.ethernet_frame(timing["destination"], timing["source"], payload)
+    restart = (int(slots.start(8)), 5)
+    assert run_top.check_frames({}, timing, recorded, slots, anchors, restart)[0] == []
+    found = problems_of(timing, recorded, slots, anchors)
+    assert any("no summary for slot 7" in p for p in found)
+
+
+def test_restart_must_be_declared_on_both_sides():
+    assert run_top.restarted({"restart_slot": 1}, {"restart": ["1000", "5"]}) == (1000, 5)
+    assert run_top.restarted({}, {}) is None
+    with pytest.raises(RuntimeError):
+        run_top.restarted({"restart_slot": 1}, {})
+    with pytest.raises(RuntimeError):
+        run_top.restarted({}, {"restart": ["1000", "5"]})
