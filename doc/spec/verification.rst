@@ -444,6 +444,15 @@ Scenarios
      - ci
      - A loop-domain reset while the first slot's candidates are read, then a
        clean slot under full load
+   * - ``throttle``
+     - ci
+     - A 9,000-byte gap under full load, so frames reach the deadline and are
+       dropped
+   * - ``lock_loss_short``, ``clock_stop_short``, ``soft_resets_short``,
+       ``domain_resets_short``
+     - ci
+     - The full-suite scenarios of those names, moved one slot earlier and cut
+       to four or five slots, with load only in the slots that need it
    * - ``core_lock_loss``
      - ci
      - The core PLL loses lock after the first slot's traffic, and the
@@ -456,10 +465,6 @@ Scenarios
      - full
      - Transceiver A loses its frame inside symbol 12 and relocks without a
        global reset while B runs on
-   * - ``throttle``
-     - full
-     - A 9,000-byte gap under full load, so frames reach the deadline and are
-       dropped
    * - ``domain_resets``
      - full
      - Soft resets of SRAM A, the Ethernet receive side, capture B and the
@@ -622,6 +627,62 @@ again with the same testbench (``scripts/run_top.py --suite ci --jobs 3``,
    * - ``clock_stop``
      - Pass, 198 frames bit-exact
      - 146 s for 5.0 ms
+
+The CI suite now also holds the short forms, ``throttle`` and
+``core_lock_loss``. They were run three or fewer side by side on the shared
+build machine while other jobs loaded it, first with the whole CI suite on
+the tree of commit 82a0a6f (``scripts/run_top.py --suite ci --jobs 3``,
+1,223 s), then ``core_lock_loss`` and the changed ``soft_resets_short`` on
+that of 79d41d2. Every CI scenario passed. ``domain_resets_short`` first
+failed on a list of absent slots that left out the slot the datapath reset
+drops, and passed once the list was corrected and the same recording
+checked again (``--check-only``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Result
+     - Simulated
+     - Wall time
+   * - ``lock_loss_short``
+     - Pass, 23 frames bit-exact
+     - 4.40 ms
+     - 380 s
+   * - ``clock_stop_short``
+     - Pass, 78 frames bit-exact
+     - 4.02 ms
+     - 192 s
+   * - ``domain_resets_short``
+     - Pass, 36 frames of slot 4 bit-exact
+     - 4.02 ms
+     - 213 s
+   * - ``throttle``
+     - Pass, 4 frames bit-exact
+     - 3.82 ms
+     - 190 s
+   * - ``core_lock_loss``
+     - Pass, 15 frames bit-exact
+     - 3.94 ms
+     - 111 s
+   * - ``soft_resets_short``
+     - Pass, 38 frames bit-exact, including the two summaries of the slot cut
+       inside its first pilot symbol
+     - 3.52 ms
+     - 122 s
+
+The nine scenarios that were in CI before simulate 20.9 ms between them and
+the six above 23.7 ms. At the 60 s a simulated millisecond that four
+scenarios side by side take (above), ``make top-ci`` grows by about 6 min,
+so ``bash .ci/run`` should take about 18 min. We have not timed it on an
+idle machine.
+
+``full_length`` was run cut to six slots at +65 and -65 ppm
+(``scripts/run_top.py`` on a copy with ``slots`` set to 6, commit 79d41d2).
+It passed with 216 frames bit-exact, 405.5 Mb/s of LLRs and the last frame
+390.7 us after the slot end, in 233 s for 4.52 ms. Transceiver A's anchors
+came 15,361 samples apart in every slot and B's 15,359. The full 22 slots
+were not run.
 
 The four-state check of the outputs acts only in a four-state simulator, and
 the testbench does not yet build under Icarus (it uses associative arrays and
