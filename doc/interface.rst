@@ -345,7 +345,10 @@ IRQ_STATUS bit 5 (registers reset) and its IRQ_ENABLE bit, so IRQ_N, which is
 high during the reset, goes low when the reset ends and stays low until the
 payload computer writes 1 to IRQ_STATUS bit 5 or clears IRQ_ENABLE bit 5. The
 payload computer should set the receiver up again, with SLOT_OFFSET and the
-parameter sets for the new slot count, before it clears the bit.
+parameter sets for the new slot count, before it clears the bit. For the
+terminals' slot numbers to go on, SLOT_OFFSET must grow by the number of
+slots the count lost. For example, a slot that would have been counted 1,000
+and is counted 4 after the reset needs SLOT_OFFSET raised by 996.
 
 Register map
 ------------
