@@ -72,6 +72,10 @@ def load(path):
         if len(beams) != BEAMS_PER_SIDE:
             raise ValueError(f"{path.name}: transceiver {TRANSCEIVERS[side]} has two beams")
 
+    restart_slot = data.get("restart_slot")
+    if restart_slot is not None and not 0 < int(restart_slot) < int(data["slots"]):
+        raise ValueError(f"{path.name}: restart_slot {restart_slot} is not inside the streams")
+
     return Scenario(
         name=data.get("name", path.stem),
         slots=int(data["slots"]),
@@ -83,7 +87,7 @@ def load(path):
         source=data.get("source", "02:00:00:00:00:02"),
         transceivers=transceivers,
         schedule=schedule,
-        restart_slot=None if data.get("restart_slot") is None else int(data["restart_slot"]),
+        restart_slot=None if restart_slot is None else int(restart_slot),
     )
 
 
