@@ -672,10 +672,11 @@ checked again (``--check-only``).
      - 122 s
 
 The nine scenarios that were in CI before simulate 20.9 ms between them and
-the six above 23.7 ms. At the 60 s a simulated millisecond that four
-scenarios side by side take (above), ``make top-ci`` grows by about 6 min,
-so ``bash .ci/run`` should take about 18 min. We have not timed it on an
-idle machine.
+the six above 23.7 ms. ``make top-ci`` (``TOP_JOBS=4``) then passed all 38
+tests in 784 s on commit 07474ab, testbench build included, with other jobs
+keeping the machine's load average near 30. That is 304 s more than the
+480 s above, so ``bash .ci/run`` should take about 17 min. The whole of
+``bash .ci/run`` was not timed.
 
 ``full_length`` was run cut to six slots at +65 and -65 ppm
 (``scripts/run_top.py`` on a copy with ``slots`` set to 6, commit 79d41d2).
