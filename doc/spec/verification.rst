@@ -452,7 +452,8 @@ Scenarios
        ``domain_resets_short``
      - ci
      - The full-suite scenarios of those names, moved one slot earlier and cut
-       to four or five slots, with load only in the slots that need it
+       to four or five slots, with full load only in the slots whose checks
+       need it
    * - ``core_lock_loss``
      - ci
      - The core PLL loses lock after the first slot's traffic, and the
