@@ -66,7 +66,9 @@ Ports
      - subcarrier ``m`` and the 14-bit value
    * - ``pilot_bundle_valid``, ``pilot_bundle``
      - out
-     - with the first bin of pilot 0 of every slot and beam, the slot's bundle
+     - with the first bin of pilot 0 of every slot and beam, the slot's bundle.
+       A slot that ended before its pilot 0 window was taken sends its bundle
+       alone, after its close mark and in a cycle without a bin
    * - ``data_valid``, ``data_ready``
      - out, in
      - data element, taken only if ``data_ready`` is high in that cycle
@@ -219,6 +221,14 @@ same cycle, so beam 1's write then waits one cycle. A slot start that reuses a
 record while a frame of that record's slot is still leaving the FFT would give
 that frame the new bundle. This needs a slot whose frames are still queued
 two slots later, which the overrun count already reports.
+
+A slot that ended before its pilot 0 window was taken gives the pilot
+transform no bin to open it with. Its close mark is flagged, and once the mark
+is taken from the port, the record waits for a cycle in which the FFT output
+holds no occupied bin. In that cycle the bundle memory is read at the record
+instead of the tag. The send then passes two registers, as a bin passes the
+core's output register and the bin select, so ``pilot_bundle_valid`` rises
+with the record's bundle and no pilot bin at the ports.
 
 Synthesis of the unit with its core (``synth_ecp5 -nowidelut``, as in ``make
 ooc-ofdm_demod``) gave 3,171 LUT4, 1,011 CCU2C, 19 distributed RAMs, 6,204

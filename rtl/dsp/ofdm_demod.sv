@@ -277,7 +277,7 @@ module ofdm_demod
   // record r belongs to beam r / 2 and parity r % 2
   logic [10:0]  record_written [4];
   logic [1:0]   record_inflight [4];
-  logic [3:0]   record_ended, record_overrun;
+  logic [3:0]   record_ended, record_overrun, record_pilot;
   logic [7:0]   record_flags [4], record_start_flags [4];
   logic [31:0]  record_slot_count [4];
   logic [15:0]  record_samples [4];
@@ -327,6 +327,9 @@ module ofdm_demod
         record_written[r][done_index] <= 1'b1;
       end
 
+      if (starts) record_pilot[r] <= 1'b0;
+      else if (taken && request_symbol[B] == 4'd2) record_pilot[r] <= 1'b1;
+
       if (ends) begin
         record_flags[r] <= record_start_flags[r]
                            | (end_missing[B] ? 8'(1 << FLAG_CUT_SHORT) : 8'd0)
@@ -364,7 +367,8 @@ module ofdm_demod
   localparam int BUNDLE_BANKS = ($bits(slot_bundle_t) + 35) / 36;
 
   logic                       bundle_pending, pending_parity, bundle_write;
-  logic [1:0]                 bundle_write_record;
+  logic [1:0]                 bundle_write_record, bundle_read_record;
+  logic                       unopened_bin, unopened_beam;
   logic [36*BUNDLE_BANKS-1:0] bundle_write_data;
   // padding above the bundle
   /* verilator lint_off UNUSEDSIGNAL */
@@ -395,7 +399,7 @@ module ofdm_demod
       .write_enable(bundle_write),
       .write_address({7'd0, bundle_write_record}),
       .write_data(bundle_write_data[36 * bank +: 36]),
-      .read_address({7'd0, fft_out_tag.beam, fft_out_tag.parity}),
+      .read_address({7'd0, bundle_read_record}),
       .read_data(bundle_read_data[36 * bank +: 36])
     );
   end
@@ -420,10 +424,10 @@ module ofdm_demod
       data_valid <= 1'b0;
     end else begin
       pilot_valid <= bin_valid && bin_pilot;
-      pilot_bundle_valid <= bin_valid && bin_pilot && bin_first && bin_pilot_index == 2'd0;
+      pilot_bundle_valid <= (bin_valid && bin_pilot && bin_first && bin_pilot_index == 2'd0) || unopened_bin;
       data_valid <= bin_valid && !bin_pilot;
     end
-    pilot_beam <= bin_beam;
+    pilot_beam <= unopened_bin ? unopened_beam : bin_beam;
     pilot_index <= bin_pilot_index;
     pilot_subcarrier <= bin_subcarrier;
     pilot_i <= bin_i;
@@ -470,6 +474,8 @@ module ofdm_demod
     logic [10:0] written;
     logic [7:0]  flags;
     logic [15:0] samples;
+    logic        parity;
+    logic        unopened;
   } close_t;
 
   close_t     close_queue [4];
@@ -478,10 +484,12 @@ module ofdm_demod
   logic [1:0] close_second;
 
   assign close_entry = {close_slot[1], record_slot_count[close_slot], record_written[close_slot],
-                        record_flags[close_slot], record_samples[close_slot]};
+                        record_flags[close_slot], record_samples[close_slot], close_slot[0],
+                        !record_pilot[close_slot]};
 
   assign close_full = (close_write[1:0] == close_read[1:0]) && (close_write[2] != close_read[2]);
-  assign {close_beam, close_slot_count, close_written, close_flags, close_samples} = close_port;
+  assign {close_beam, close_slot_count, close_written, close_flags, close_samples} =
+      {close_port.beam, close_port.slot_count, close_port.written, close_port.flags, close_port.samples};
 
   // The head of the queue is held in the port register. The entry behind it
   // is read at an address from registers alone, so close_ready only selects
@@ -503,6 +511,44 @@ module ofdm_demod
     if (close_push) close_queue[close_write[1:0]] <= close_entry;
     if (close_valid && close_ready) close_port <= close_following;
     else if (!close_valid) close_port <= close_entry;
+  end
+
+  // ---------------------------------------------------------------------------
+  // slots without pilots
+
+  // A slot cut before its first pilot reached the FFT has no bins for the
+  // pilot transform, which would then never close it. Its bundle is sent on its
+  // own once the close mark has left, in a cycle in which no bin reaches the
+  // ports, so the search still reports the slot.
+  logic [3:0] unopened;
+  logic [1:0] unopened_record;
+  logic       unopened_send, unopened_read, unopened_read_beam;
+
+  always_comb begin
+    unopened_record = '0;
+    for (int r = 3; r >= 0; r--)
+      if (unopened[r]) unopened_record = 2'(r);
+  end
+
+  assign unopened_send = |unopened && !(fft_out_valid && (fft_out_index < 10'd288 || fft_out_index >= 10'd736));
+  assign bundle_read_record = unopened_send ? unopened_record : {fft_out_tag.beam, fft_out_tag.parity};
+
+  // The send follows the bundle read through two stages, as a bin follows
+  // its FFT output through the core and bin registers, so both reach the
+  // ports with their bundle.
+  always_ff @(posedge clk) begin
+    if (control_reset) begin
+      unopened <= '0;
+      unopened_read <= 1'b0;
+      unopened_bin <= 1'b0;
+    end else begin
+      if (unopened_send) unopened[unopened_record] <= 1'b0;
+      if (close_valid && close_ready && close_port.unopened) unopened[{close_port.beam, close_port.parity}] <= 1'b1;
+      unopened_read <= unopened_send;
+      unopened_bin <= unopened_read;
+    end
+    unopened_read_beam <= unopened_record[1];
+    unopened_beam <= unopened_read_beam;
   end
 
   // ---------------------------------------------------------------------------

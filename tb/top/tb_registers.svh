@@ -12,7 +12,7 @@ localparam logic [15:0] REG_IRQ_ENABLE = 16'h007;
 localparam logic [15:0] REG_STROBE_CONTROL = 16'h008;
 
 localparam logic [31:0] ID_VALUE = 32'h4345_5450;
-localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+localparam logic [31:0] VERSION_VALUE = 32'h0100_0000;
 
 // RESET_CONTROL bits
 localparam int RESET_CAP_A = 0;
@@ -52,6 +52,8 @@ localparam logic [15:0] XCVR_SPI_COMMAND = 16'h0B;
 localparam int XCVR_SPI_HALF_PERIOD = 8;
 
 // Parameter sets
+localparam logic [15:0] REG_SLOT_OFFSET = 16'h0C0;
+localparam logic [15:0] REG_SET_SLOT = 16'h0C1;
 localparam logic [15:0] REG_SET_STATUS = 16'h0C3;
 
 // Ethernet
