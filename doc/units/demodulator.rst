@@ -230,6 +230,12 @@ instead of the tag. The send then passes two registers, as a bin passes the
 core's output register and the bin select, so ``pilot_bundle_valid`` rises
 with the record's bundle and no pilot bin at the ports.
 
+Whether the core's next output is an occupied bin is registered a cycle
+ahead, so that no comparison of ``out_index`` lies on the memory's read
+address. Within a frame the next bin follows in bit-reversed order, and a
+frame that starts after a gap or a last bin begins with bin 0, which is
+occupied.
+
 Synthesis of the unit with its core (``synth_ecp5 -nowidelut``, as in ``make
 ooc-ofdm_demod``) gave 3,171 LUT4, 1,011 CCU2C, 19 distributed RAMs, 6,204
 flip-flops and 21 DP16KD against 3,745, 1,027, 46, 6,773 and 11 before the

@@ -520,18 +520,41 @@ module ofdm_demod
   // pilot transform, which would then never close it. Its bundle is sent on its
   // own once the close mark has left, in a cycle in which no bin reaches the
   // ports, so the search still reports the slot.
-  logic [3:0] unopened;
-  logic [1:0] unopened_record;
-  logic       unopened_send, unopened_read, unopened_read_beam;
+  logic [3:0] unopened, unopened_next;
+  logic [1:0] unopened_record, unopened_next_record;
+  logic       unopened_any, unopened_send, unopened_read, unopened_read_beam;
 
-  always_comb begin
-    unopened_record = '0;
-    for (int r = 3; r >= 0; r--)
-      if (unopened[r]) unopened_record = 2'(r);
+  // We register whether the core's next bin is occupied, so that no comparison
+  // of out_index lies on the bundle memory's read address. Within a frame the
+  // next bin follows in bit-reversed order, and a frame after a gap or a last
+  // bin starts with bin 0, which is occupied.
+  logic [9:0] next_position, next_index;
+  logic       next_occupied;
+
+  function automatic logic [9:0] reversed_bits(input logic [9:0] value);
+    for (int i = 0; i < 10; i++) reversed_bits[i] = value[9 - i];
+  endfunction
+
+  assign next_position = reversed_bits(fft_out_index) + 10'd1;
+  assign next_index = reversed_bits(next_position);
+
+  always_ff @(posedge clk) begin
+    next_occupied <= !(fft_out_valid && !fft_out_last) || next_index < 10'd288 || next_index >= 10'd736;
   end
 
-  assign unopened_send = |unopened && !(fft_out_valid && (fft_out_index < 10'd288 || fft_out_index >= 10'd736));
+  assign unopened_send = unopened_any && !(fft_out_valid && next_occupied);
   assign bundle_read_record = unopened_send ? unopened_record : {fft_out_tag.beam, fft_out_tag.parity};
+
+  // pending records, the lowest first
+  always_comb begin
+    unopened_next = unopened;
+    if (unopened_send) unopened_next[unopened_record] = 1'b0;
+    if (close_valid && close_ready && close_port.unopened) unopened_next[{close_port.beam, close_port.parity}] = 1'b1;
+
+    unopened_next_record = '0;
+    for (int r = 3; r >= 0; r--)
+      if (unopened_next[r]) unopened_next_record = 2'(r);
+  end
 
   // The send follows the bundle read through two stages, as a bin follows
   // its FFT output through the core and bin registers, so both reach the
@@ -539,11 +562,14 @@ module ofdm_demod
   always_ff @(posedge clk) begin
     if (control_reset) begin
       unopened <= '0;
+      unopened_any <= 1'b0;
+      unopened_record <= '0;
       unopened_read <= 1'b0;
       unopened_bin <= 1'b0;
     end else begin
-      if (unopened_send) unopened[unopened_record] <= 1'b0;
-      if (close_valid && close_ready && close_port.unopened) unopened[{close_port.beam, close_port.parity}] <= 1'b1;
+      unopened <= unopened_next;
+      unopened_any <= |unopened_next;
+      unopened_record <= unopened_next_record;
       unopened_read <= unopened_send;
       unopened_bin <= unopened_read;
     end
