@@ -328,6 +328,43 @@ and the record multiplexer into the close queue. The worst path at 99e2643
 runs from the scheduler's ``feed_count`` through the grant back into the
 scheduler (5.02 and 5.53 ns, six levels).
 
+Slots without pilots
+~~~~~~~~~~~~~~~~~~~~
+
+The send of a cut slot's bundle first chose the bundle memory's read address
+with a comparison of the core's ``out_index``. ``make ooc-ofdm_demod`` (seed
+1, ``clk`` at 163.84 MHz) at commit b8a12a9 reached only 164.91 MHz, and its
+worst path ran from ``out_index`` into the bundle EBR's read address (6.06 ns).
+With the next bin's test registered a cycle ahead, the same target on seeds 1
+and 2 gave the figures below at commit bdb7179 (before the send) and bcbd8e9
+(with it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Fmax, seed 1 and seed 2
+     - 199.4 and 180.7 MHz
+     - 191.5 and 185.6 MHz
+   * - LUT positions (``TRELLIS_COMB``)
+     - 4,652
+     - 4,710
+   * - LUT4, CCU2C
+     - 2,640, 780
+     - 2,682, 783
+   * - Flip-flops
+     - 6,496
+     - 6,515
+   * - DP16KD, MULT18X18D
+     - 21, 16
+     - 21, 16
+
+The worst path after the change is still the scheduler's, from ``feed_count``
+into the feed counter and a beam buffer's overrun flag (5.22 and 5.39 ns, six
+levels).
+
 Verification
 ------------
 
