@@ -456,3 +456,16 @@ b46acef, so the two rows show how far placement alone moves this unit, about
 8% on seed 1. At d4e13ce the worst paths run from the input register
 (``in_beam`` or ``last_pilot``) through the page choice into ``fill_page``
 (5.04 and 5.31 ns, six levels).
+
+Bundle without a bin
+~~~~~~~~~~~~~~~~~~~~
+
+A bundle that arrives without a bin now opens a slot too (see Slots and
+pages). ``make ooc-pilot_transform`` (``clk`` at 163.84 MHz) at commit
+bcbd8e9 gave 183.4 and 172.5 MHz on seeds 1 and 2, against 198.3 and
+188.2 MHz at bdb7179, with the same counts of every cell type. The worst
+paths still run from ``in_beam`` through the page choice, into ``fill_page``
+and ``push_entry`` (5.45 and 5.80 ns, six levels). The change moves
+``in_valid`` from the new-slot test and the bundle write into the overrun
+flag and leaves every cell count as it was, so we read the loss as placement,
+of the size the rows above show. Seed 2 keeps 0.3 ns of slack.
