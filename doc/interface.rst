@@ -345,7 +345,10 @@ IRQ_STATUS bit 5 (registers reset) and its IRQ_ENABLE bit, so IRQ_N, which is
 high during the reset, goes low when the reset ends and stays low until the
 payload computer writes 1 to IRQ_STATUS bit 5 or clears IRQ_ENABLE bit 5. The
 payload computer should set the receiver up again, with SLOT_OFFSET and the
-parameter sets for the new slot count, before it clears the bit.
+parameter sets for the new slot count, before it clears the bit. For the
+terminals' slot numbers to go on, SLOT_OFFSET must grow by the number of
+slots the count lost. For example, a slot that would have been counted 1,000
+and is counted 4 after the reset needs SLOT_OFFSET raised by 996.
 
 Register map
 ------------
@@ -370,7 +373,8 @@ System
    * - 0x001
      - VERSION
      - RO
-     - Interface version, 0x0001_0000
+     - Interface version: bits 31:24 major, 23:16 minor, 15:0 zero. Release
+       1.0 reads 0x0100_0000. Every change of the register map changes it
    * - 0x002
      - RESET_CONTROL
      - RW
@@ -447,7 +451,9 @@ loss of lock. Offsets 0x08 to 0x0F hold the transceiver's SPI mailbox.
      - Bit 0 locked, 1 training, 2 clock good, 3 no frame error in the last
        256 transceiver clock cycles, 4 a sample was lost to a full FIFO
        (bits 3 and 4 read 0 while the capture is held in reset), bits 27:16
-       transceiver clock cycles in the last 1,024 ``dsp_clk`` cycles
+       transceiver clock cycles in the last 1,024 ``dsp_clk`` cycles. Bit 2
+       and bits 27:16 describe the transceiver's clock alone, so they keep
+       counting while the capture is held in a soft reset
    * - +0x01
      - XCVR_TRAINING
      - RO

@@ -178,7 +178,9 @@ def write_configuration(scenario_path, folder):
         description = scenario.get("transceivers", [{}, {}])[side]
         settings = tb.get("transceivers", [{}, {}])[side]
         lines.append(f"xcvr {letter} ppm {float(description.get('clock_ppm', 0.0))}")
-        lines.append(f"xcvr {letter} drift {float(settings.get('drift', 0.0))}")
+        if "drift" in settings:
+            raise ValueError("a transceiver's clock drift is its clock_drift, which the model follows too")
+        lines.append(f"xcvr {letter} drift {float(description.get('clock_drift', 0.0))}")
         lines.append(f"xcvr {letter} shift {float(settings.get('clock_shift', 2.0))}")
         for pair, skew in enumerate(settings.get("skew", [])):
             lines.append(f"xcvr {letter} skew {pair} {float(skew)}")
@@ -246,7 +248,8 @@ def read_results(folder):
     return results
 
 
-def read_anchors(folder):
+def read_anchors(folder, restart=None):
+    """Tags by side and slot count, with a count after a restart moved back as in check_frames."""
     anchors = {}
     path = folder / "anchors.txt"
     if not path.exists():
@@ -256,7 +259,12 @@ def read_anchors(folder):
         if len(words) != 10 or words[0] != "anchor":
             raise RuntimeError(f"anchors.txt: cannot parse {line!r}")
         side, slot_count, anchor, brk, number, index, pin, write, latency = words[1:]
-        anchors[(side, int(slot_count))] = dict(anchor=int(anchor), brk=int(brk), number=int(number),
+        count = int(slot_count)
+        if restart and int(pin) >= restart[0]:
+            count = (count + restart[1]) & 0xFFFF_FFFF
+        if (side, count) in anchors:
+            raise RuntimeError(f"anchors.txt: two tags of slot {count} on side {side}")
+        anchors[(side, count)] = dict(anchor=int(anchor), brk=int(brk), number=int(number),
                                                 index=int(index), pin=int(pin), write=int(write),
                                                 latency=int(latency))
     return anchors
@@ -290,8 +298,12 @@ class Slots:
         return self.known.get(count, self.known[self.first] + (count - self.first) * self.period)
 
 
-def check_frames(scenario, timing, recorded, slots, anchors):
-    """Form, order, deadline and anchor checks; returns (problems, per-beam slots, metrics)."""
+def check_frames(scenario, timing, recorded, slots, anchors, restart=None):
+    """Form, order, deadline and anchor checks; returns (problems, per-beam slots, metrics).
+
+    After a restart (its time in ps and the slots that the count lost), a
+    summary's slot count is moved back to the count of the scenario's slot.
+    """
     from cetara import frames
     problems = []
     first = int(timing["first_slot_count"])
@@ -325,6 +337,8 @@ def check_frames(scenario, timing, recorded, slots, anchors):
         if not 0 <= fields["beam"] < 4:
             problems.append(f"{where}: beam {fields['beam']}")
             continue
+        if restart and fields["type"] == frames.SUMMARY_TYPE and frame["end"] >= restart[0]:
+            fields["slot_count"] = (fields["slot_count"] + restart[1]) & 0xFFFF_FFFF
         per_beam[fields["beam"]].append((frame, fields))
 
     # Order: per beam, slots in order, the candidates of a slot in sequence
@@ -427,14 +441,12 @@ def model_check(scenario_path, scenario, timing, beam_slots, anchors, folder):
     """Second pass on the frames of the scenario's slots, with file-index anchors.
 
     When every slot that a capture tagged has its summary, the model's own
-    check (cetara.stimulus check) runs on frames.hex, as long as consecutive
-    anchors are exactly a slot apart. Otherwise the model still has to run
-    through the slots whose frames were lost, to keep its NCO and grid SRAM in
-    step, and the slots are compared here one by one with the model's matching
-    rule, each mixed up to the next slot's first sample.
+    check (cetara.stimulus check) runs on frames.hex. Otherwise the model still
+    has to run through the slots whose frames were lost, to keep its NCO and
+    grid SRAM in step, and the slots are compared here one by one with the
+    model's matching rule.
     """
     from cetara import stimulus
-    from cetara import profile as pf
     first = int(timing["first_slot_count"])
     last = first + int(timing["slots"]) - 1
     expect = scenario.get("tb", {}).get("expect", {})
@@ -465,13 +477,19 @@ def model_check(scenario_path, scenario, timing, beam_slots, anchors, folder):
     faults = sram_faults(scenario, first)
     if faults:
         patch_faults(stimulus, faults)
-    # cetara.stimulus check gives every slot 15,360 samples from its anchor,
-    # which keeps a running NCO in step only while the anchors are that far apart
-    even = all(anchors[(side, count + 1)]["brk"] or anchors[(side, count + 1)]["index"] - probe["index"] == pf.SLOT_SAMPLES
-               for (side, count), probe in anchors.items() if (side, count + 1) in anchors)
-    if all(item is not None for _, _, _, item in work) and not any(skipped.values()) and even:
+    if all(item is not None for _, _, _, item in work) and not any(skipped.values()):
         return stimulus.check(scenario_path, path), len(lines)
+    if scenario.get("restart_slot") is not None:
+        return ["slots without summaries around a restart cannot be checked slot by slot"], len(lines)
     return slot_by_slot(scenario_path, work, first, skipped), len(lines)
+
+
+def restarted(scenario, results):
+    """(time in ps, slots the count lost) of a core PLL lock loss, or None; raises on a mismatch."""
+    line = results.get("restart")
+    if (line is None) != (scenario.get("restart_slot") is None):
+        raise RuntimeError("the scenario's restart_slot and the testbench's restart disagree")
+    return (int(line[0]), int(line[1])) if line else None
 
 
 def side_slots(value):
@@ -506,9 +524,7 @@ def slot_by_slot(scenario_path, work, first, skipped):
         side = scenario.transceivers[beam // 2]
         anchor = probe["index"]
         stop = anchor + pf.SLOT_SAMPLES
-        # The mixer takes every sample up to the next slot's first sample, and
-        # anchors are 15,360 apart only give or take a sample. The NCO runs on
-        # into the next slot, so the model must mix the same samples.
+        # as in the model's own check, the mixer runs on up to the next slot's first sample
         after = following.get((beam, count + 1))
         if after is not None and not after["brk"]:
             stop = after["index"]
@@ -664,9 +680,10 @@ def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None, simulate=True
                 problems.append("not every register check ran")
             raise Finished
         slots = Slots(results["boundary"])
-        anchors = read_anchors(folder)
+        restart = restarted(scenario, results)
+        anchors = read_anchors(folder, restart)
         recorded = read_recorded(folder)
-        found, beam_slots = check_frames(scenario, timing, recorded, slots, anchors)
+        found, beam_slots = check_frames(scenario, timing, recorded, slots, anchors, restart)
         problems += found
         problems += check_registers(scenario, results)
         problems += check_counts(scenario, results, recorded)
@@ -702,10 +719,7 @@ def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None, simulate=True
 # Scenarios that fail on a receiver issue listed in the README's known issues, as
 # name: (pattern, reason). Such a run is an expected failure only while every
 # problem it reports matches the pattern, so any other problem still fails it.
-KNOWN = {
-    "soft_resets": (r"^beam [01]: no summary for slot 4$",
-                    "a capture reset inside symbol 2 sends no summary of the cut slot on either beam of the side"),
-}
+KNOWN = {}
 
 
 def known_issue(outcome):

@@ -39,12 +39,23 @@ slots as the hardware does, and checks the following.
 * Every slot of the scenario has a summary frame on every beam, except the
   slots that overlap an outage of the beam's transceiver and the slot after
   each of them, which relock may take.
-* Consecutive anchors of a beam are a whole number of slots apart, within one
-  sample plus the drift that the transceiver clock offset (``clock_ppm``)
-  allows over that many slots.
+* Consecutive anchors of a beam are as far apart as the stream's slot
+  boundaries, to less than two samples: one because a boundary falls between
+  two samples, and one for the tag's synchronizer.
+* The mixer runs on every sample up to the next slot's first sample, so a
+  slot followed by the next one in the same lock period is mixed up to that
+  slot's anchor, which keeps the NCO of both in step.
 * A slot whose anchor falls before the start of a declared outage and ends
   after it is cut short at the outage's first sample. The model expects the
   cut-short and lock-lost flags there, and the resumed flag on the next slot.
+* After a core PLL lock loss (``restart_slot``) the receiver starts again
+  with an empty grid SRAM and a slot count that starts at 0. A summary whose
+  anchor lies after the boundary of that slot belongs to the new run. The
+  model places the new run's first slot at the boundary nearest its anchor,
+  and runs a fresh receiver with the set in force there and the slot offset
+  that keeps the terminals' slot numbers, so a wrong offset written by the
+  payload computer shows in every frame. No slot from the restart on is
+  required.
 
 The dropped-frames field of a summary depends on Ethernet timing that the
 model does not follow, so the model takes that field from the recorded
@@ -77,12 +88,15 @@ Scenarios are JSON files in ``tests/cases``.
    * - ``transceivers``
      - Two entries, A then B, each with ``beams`` (two entries, each with a
        list of ``links``), ``sample_rate_ppm`` (channel, default 0),
-       ``clock_ppm`` (transceiver clock against the reference, used for the
-       anchor check only) and ``outages`` (``[first, last]`` sample pairs in
+       ``clock_ppm`` (transceiver clock against the reference),
+       ``clock_drift`` (change of that offset in ppm per ms from the first
+       slot boundary) and ``outages`` (``[first, last]`` sample pairs in
        which the transceiver has lost lock)
    * - ``parameters``
      - Parameter sets, each with the effective ``slot``, ``slot_offset`` and
        per-beam field changes (names as in ``BeamParams``)
+   * - ``restart_slot``
+     - Slot in which the core PLL loses lock, if any
 
 A link takes the fields of ``cetara.channel.Link``: ``sequence``, ``slot``
 (index within the streams), ``snr_db``, ``delay``, ``offset``, ``drift``,
@@ -128,8 +142,13 @@ Sample index ``n`` counts a beam's samples from the first line of its file,
 and it is the index that the summary frame's anchor field must carry. The
 testbench must place the slot strobe so that the slot timer's boundary for
 slot ``first_slot_count`` falls on sample ``first_boundary``, give or take the
-synchronizer's sample. Every later slot boundary follows 15,360 samples apart
-on the transceiver's own clock.
+synchronizer's sample. The later boundaries follow the reference, 0.5 ms
+apart, while the samples follow the transceiver's clock, so boundary ``k``
+lies ``15,360 k (1 + clock_ppm 1e-6)`` samples after the first, plus what the
+drift adds (``cetara.channel.boundary_positions``). For example, at +65 ppm
+slot 1 starts at 15,424.998 and slot 2 at 30,785.997 with a lead of 64. Each
+terminal's slot starts at its boundary, with the fraction of a sample added
+to its delay.
 
 Example
 -------
@@ -340,9 +359,9 @@ ignores their ``tb`` object, which holds the testbench's own settings.
    * - ``transceivers``
      - Per transceiver: ``clock_shift`` (ns from data edge to clock edge,
        default 2.0), ``skew`` (13 values in ns, pair 12 is the frame),
-       ``drift`` (ppm per ms) and ``outage_kind`` (``frame``, ``clock``, or
-       ``none`` for a cut that a reset makes) per declared outage. The clock
-       offset is the scenario's ``clock_ppm``
+       and ``outage_kind`` (``frame``, ``clock``, or ``none`` for a cut that
+       a reset makes) per declared outage. The clock offset and its drift are
+       the scenario's ``clock_ppm`` and ``clock_drift``
    * - ``sample_offset``, ``strobe_control``
      - SAMPLE_OFFSET of A and B, STROBE_CONTROL after the bring-up
    * - ``strobes``
@@ -359,8 +378,10 @@ ignores their ``tb`` object, which holds the testbench's own settings.
      - ``slot``, ``sample`` and ``command``: ``reset <bits> <ns>``,
        ``gap <bytes>``, ``link <0|1>``, ``phy_send <good> <bad>``,
        ``sram_flip <side> <address> <mask>``, ``write <address> <data>``,
-       ``read <address>`` or ``check <address> <mask> <value>`` (a read
-       that fails the run unless it matches under the mask, all hex)
+       ``read <address>``, ``check <address> <mask> <value>`` (a read
+       that fails the run unless it matches under the mask, all hex) or
+       ``core_unlock <ns> <slot>`` (the reference stops for that long, and
+       the receiver is set up again to resume at that slot)
    * - ``register_checks``, ``registers_only``
      - Writes and masked reads made as soon as the register port answers,
        and a run that stops after them
@@ -423,17 +444,28 @@ Scenarios
      - ci
      - A loop-domain reset while the first slot's candidates are read, then a
        clean slot under full load
+   * - ``throttle``
+     - ci
+     - A 9,000-byte gap under full load, so frames reach the deadline and are
+       dropped
+   * - ``lock_loss_short``, ``clock_stop_short``, ``soft_resets_short``,
+       ``domain_resets_short``
+     - ci
+     - The full-suite scenarios of those names, moved one slot earlier and cut
+       to four or five slots, with full load only in the slots whose checks
+       need it
+   * - ``core_lock_loss``
+     - ci
+     - The core PLL loses lock after the first slot's traffic, and the
+       receiver resumes three slots later with a new slot count
    * - ``full_length``
      - full
-     - 22 slots with every beam fully loaded
+     - 22 slots with every beam fully loaded, transceiver A at +65 ppm and B
+       at -65 ppm drifting 0.2 ppm/ms
    * - ``lock_loss``
      - full
      - Transceiver A loses its frame inside symbol 12 and relocks without a
        global reset while B runs on
-   * - ``throttle``
-     - full
-     - A 9,000-byte gap under full load, so frames reach the deadline and are
-       dropped
    * - ``domain_resets``
      - full
      - Soft resets of SRAM A, the Ethernet receive side, capture B and the
@@ -454,21 +486,30 @@ A loop reset cannot be placed from outside so that a read request falls in
 the first cycle after its release, which is left to the grid SRAM unit
 testbench.
 
+``full_length`` runs at the largest transceiver clock offset that the
+specification allows. The requirements only say that the capture clocks
+drift against the reference. The capture section states that the anchors of
+consecutive slots are 15,360 samples apart give or take one (Capture and
+Doppler pre-compensation, Slot tagging), which holds up to 1 / 15,360, or
+65.1 ppm. The lock monitor's range of 500 to 524 cycles in 1,024 would pass
+offsets of 2.3% either way, but it is not the bound, because below
+-2,344 ppm a slot no longer holds its last FFT window (15,324 samples).
+
 In ``soft_resets`` and ``clock_stop`` the side or path that was not reset
 must match the model in every slot. The capture reset cuts A's slot short
 inside symbol 2, and the clock stop inside symbol 5, and the model cuts the
 slot at the same sample. The cut slot must match with its flags. The
 transceiver must then be locked again within the time the capture allows.
 Training starts within 25 us of the release or of the clock's return, because
-the clock monitor's counter restarts with the capture and needs two good
-windows, and takes at most 39,500 ``cap_clk`` cycles (0.64 ms) plus the two
-SPI words. We read STATUS and XCVR_STATUS 30 to 37 us after that limit and
-require the first slot that starts after it to be reported and to match, so
-only the slots in between may be absent. During the reset or the stop the
-same registers must show A unlocked and not training with B locked, and
-while the clock is stopped the clock-good bit must be clear. A capture reset
-counts no loss of lock and sets no interrupt, while the clock stop counts one
-loss on A and sets IRQ bit 0 only.
+after a stop the clock monitor needs two good windows, and takes at most
+39,500 ``cap_clk`` cycles (0.64 ms) plus the two SPI words. We read STATUS
+and XCVR_STATUS 30 to 37 us after that limit and require the first slot that
+starts after it to be reported and to match, so only the slots in between
+may be absent. During the reset or the stop the same registers must show A
+unlocked and not training with B locked. The clock-good bit must be set
+during the reset, because the clock still runs, and clear while the clock is
+stopped. A capture reset counts no loss of lock and sets no interrupt, while
+the clock stop counts one loss on A and sets IRQ bit 0 only.
 
 The SRAM B reset comes 5,000 samples into a slot, while the candidates of
 the slot before are read. Both slots are left out of the second pass on B
@@ -479,6 +520,20 @@ progress must count missing elements. The Ethernet transmit reset comes
 before are on the wire. That slot may lose frames on every beam, so it may
 be absent and is left out of the second pass, and exactly one frame must be
 cut. Every later slot must match on both sides.
+
+In ``core_lock_loss`` the reference stops for 2 us, 293 us into slot 1,
+after the frames of slot 0 have left. The core PLL loses lock and its clocks
+stop, so the register block and every domain are reset. Once the register
+port answers again, the testbench checks that the register block was reset
+once, that IRQ_STATUS bit 5 and its enable are set with IRQ_N low, and that
+SLOT_OFFSET reads 0. It then sets the receiver up as at power-up, reads the
+new slot count, and commits the set in force for slot 4 with SET_SLOT at
+that slot's new count and SLOT_OFFSET raised by the number of slots the
+count lost. Every beam must report slot 4 and match the model, with the
+terminals' slot numbers going on from before the loss. ``run_top.py`` moves
+the counts of the tags and summaries after the loss back by that number
+before its own checks. Slot 1 is tagged but dropped whole, and slots 2 and 3
+may be absent.
 
 Running
 ~~~~~~~
@@ -573,6 +628,63 @@ again with the same testbench (``scripts/run_top.py --suite ci --jobs 3``,
    * - ``clock_stop``
      - Pass, 198 frames bit-exact
      - 146 s for 5.0 ms
+
+The CI suite now also holds the short forms, ``throttle`` and
+``core_lock_loss``. They were run three or fewer side by side on the shared
+build machine while other jobs loaded it, first with the whole CI suite on
+the tree of commit 82a0a6f (``scripts/run_top.py --suite ci --jobs 3``,
+1,223 s), then ``core_lock_loss`` and the changed ``soft_resets_short`` on
+that of 79d41d2. Every CI scenario passed. ``domain_resets_short`` first
+failed on a list of absent slots that left out the slot the datapath reset
+drops, and passed once the list was corrected and the same recording
+checked again (``--check-only``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Result
+     - Simulated
+     - Wall time
+   * - ``lock_loss_short``
+     - Pass, 23 frames bit-exact
+     - 4.40 ms
+     - 380 s
+   * - ``clock_stop_short``
+     - Pass, 78 frames bit-exact
+     - 4.02 ms
+     - 192 s
+   * - ``domain_resets_short``
+     - Pass, 36 frames of slot 4 bit-exact
+     - 4.02 ms
+     - 213 s
+   * - ``throttle``
+     - Pass, 4 frames bit-exact
+     - 3.82 ms
+     - 190 s
+   * - ``core_lock_loss``
+     - Pass, 15 frames bit-exact
+     - 3.94 ms
+     - 111 s
+   * - ``soft_resets_short``
+     - Pass, 38 frames bit-exact, including the two summaries of the slot cut
+       inside its first pilot symbol
+     - 3.52 ms
+     - 122 s
+
+The nine scenarios that were in CI before simulate 20.9 ms between them and
+the six above 23.7 ms. ``make top-ci`` (``TOP_JOBS=4``) then passed all 38
+tests in 784 s on commit 07474ab, testbench build included, with other jobs
+keeping the machine's load average near 30. That is 304 s more than the
+480 s above, so ``bash .ci/run`` should take about 17 min. The whole of
+``bash .ci/run`` was not timed.
+
+``full_length`` was run cut to six slots at +65 and -65 ppm
+(``scripts/run_top.py`` on a copy with ``slots`` set to 6, commit 79d41d2).
+It passed with 216 frames bit-exact, 405.5 Mb/s of LLRs and the last frame
+390.7 us after the slot end, in 233 s for 4.52 ms. Transceiver A's anchors
+came 15,361 samples apart in every slot and B's 15,359. The full 22 slots
+were not run.
 
 The four-state check of the outputs acts only in a four-state simulator, and
 the testbench does not yet build under Icarus (it uses associative arrays and

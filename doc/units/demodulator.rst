@@ -66,7 +66,9 @@ Ports
      - subcarrier ``m`` and the 14-bit value
    * - ``pilot_bundle_valid``, ``pilot_bundle``
      - out
-     - with the first bin of pilot 0 of every slot and beam, the slot's bundle
+     - with the first bin of pilot 0 of every slot and beam, the slot's bundle.
+       A slot that ended before its pilot 0 window was taken sends its bundle
+       alone, after its close mark and in a cycle without a bin
    * - ``data_valid``, ``data_ready``
      - out, in
      - data element, taken only if ``data_ready`` is high in that cycle
@@ -220,6 +222,20 @@ record while a frame of that record's slot is still leaving the FFT would give
 that frame the new bundle. This needs a slot whose frames are still queued
 two slots later, which the overrun count already reports.
 
+A slot that ended before its pilot 0 window was taken gives the pilot
+transform no bin to open it with. Its close mark is flagged, and once the mark
+is taken from the port, the record waits for a cycle in which the FFT output
+holds no occupied bin. In that cycle the bundle memory is read at the record
+instead of the tag. The send then passes two registers, as a bin passes the
+core's output register and the bin select, so ``pilot_bundle_valid`` rises
+with the record's bundle and no pilot bin at the ports.
+
+Whether the core's next output is an occupied bin is registered a cycle
+ahead, so that no comparison of ``out_index`` lies on the memory's read
+address. Within a frame the next bin follows in bit-reversed order, and a
+frame that starts after a gap or a last bin begins with bin 0, which is
+occupied.
+
 Synthesis of the unit with its core (``synth_ecp5 -nowidelut``, as in ``make
 ooc-ofdm_demod``) gave 3,171 LUT4, 1,011 CCU2C, 19 distributed RAMs, 6,204
 flip-flops and 21 DP16KD against 3,745, 1,027, 46, 6,773 and 11 before the
@@ -311,6 +327,43 @@ not (b1fcb6f) it reached 160.9 MHz, from ``record_ended`` through the pick
 and the record multiplexer into the close queue. The worst path at 99e2643
 runs from the scheduler's ``feed_count`` through the grant back into the
 scheduler (5.02 and 5.53 ns, six levels).
+
+Slots without pilots
+~~~~~~~~~~~~~~~~~~~~
+
+The send of a cut slot's bundle first chose the bundle memory's read address
+with a comparison of the core's ``out_index``. ``make ooc-ofdm_demod`` (seed
+1, ``clk`` at 163.84 MHz) at commit b8a12a9 reached only 164.91 MHz, and its
+worst path ran from ``out_index`` into the bundle EBR's read address (6.06 ns).
+With the next bin's test registered a cycle ahead, the same target on seeds 1
+and 2 gave the figures below at commit bdb7179 (before the send) and bcbd8e9
+(with it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Fmax, seed 1 and seed 2
+     - 199.4 and 180.7 MHz
+     - 191.5 and 185.6 MHz
+   * - LUT positions (``TRELLIS_COMB``)
+     - 4,652
+     - 4,710
+   * - LUT4, CCU2C
+     - 2,640, 780
+     - 2,682, 783
+   * - Flip-flops
+     - 6,496
+     - 6,515
+   * - DP16KD, MULT18X18D
+     - 21, 16
+     - 21, 16
+
+The worst path after the change is still the scheduler's, from ``feed_count``
+into the feed counter and a beam buffer's overrun flag (5.22 and 5.39 ns, six
+levels).
 
 Verification
 ------------

@@ -2,7 +2,7 @@
 import argparse
 import json
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -31,8 +31,9 @@ class Scenario:
     lead: int
     destination: str
     source: str
-    transceivers: list            # per transceiver: sample_rate_ppm, clock_ppm, outages, beams
+    transceivers: list            # per transceiver: sample_rate_ppm, clock_ppm, clock_drift, outages, beams
     schedule: list                # (effective slot count, ParameterSet)
+    restart_slot: int = None      # slot in which the core PLL loses lock
 
     def receiver(self):
         return Receiver(self.schedule)
@@ -43,6 +44,12 @@ class Scenario:
             if slot <= slot_count:
                 chosen = pset
         return chosen
+
+    def boundaries(self, side):
+        """Stream positions of the slot boundaries on one transceiver's clock, one past the last slot."""
+        description = self.transceivers[side]
+        return channel.boundary_positions(self.slots, self.lead, float(description.get("clock_ppm", 0.0)),
+                                          float(description.get("clock_drift", 0.0)))
 
 
 def load(path):
@@ -65,6 +72,10 @@ def load(path):
         if len(beams) != BEAMS_PER_SIDE:
             raise ValueError(f"{path.name}: transceiver {TRANSCEIVERS[side]} has two beams")
 
+    restart_slot = data.get("restart_slot")
+    if restart_slot is not None and not 0 < int(restart_slot) < int(data["slots"]):
+        raise ValueError(f"{path.name}: restart_slot {restart_slot} is not inside the streams")
+
     return Scenario(
         name=data.get("name", path.stem),
         slots=int(data["slots"]),
@@ -76,6 +87,7 @@ def load(path):
         source=data.get("source", "02:00:00:00:00:02"),
         transceivers=transceivers,
         schedule=schedule,
+        restart_slot=None if restart_slot is None else int(restart_slot),
     )
 
 
@@ -93,7 +105,8 @@ def beam_capture(scenario, beam):
     rng = np.random.default_rng([scenario.seed, beam])
     return channel.receive(links, slots=scenario.slots, noise_rms=scenario.noise_rms,
                            sample_rate_ppm=float(side.get("sample_rate_ppm", 0.0)),
-                           rng=rng, lead=scenario.lead)
+                           rng=rng, lead=scenario.lead, clock_ppm=float(side.get("clock_ppm", 0.0)),
+                           clock_drift=float(side.get("clock_drift", 0.0)))
 
 
 def sample_lines(captures, beams):
@@ -179,19 +192,63 @@ def outage_end(side, anchor):
     return min(starts) if starts else None
 
 
+def placed(scenario, summaries):
+    """Epoch (0, or 1 after a restart) and stream slot of each summary, in the lists' order.
+
+    Before a restart the slot count gives the stream slot. The register
+    block's reset starts the count again, so after it the first slot of each
+    beam is placed at the boundary nearest its anchor and the others follow
+    by count.
+    """
+    out = {}
+    for beam, items in summaries.items():
+        positions = scenario.boundaries(beam // BEAMS_PER_SIDE)
+        later = [s for s in items
+                 if scenario.restart_slot is not None and s["anchor"] > positions[scenario.restart_slot]]
+        base = min(later, key=lambda s: s["slot_count"]) if later else None
+        if base is not None:
+            base_slot = int(np.argmin(np.abs(positions - base["anchor"])))
+        places = []
+        for s in items:
+            if any(s is item for item in later):
+                places.append((1, base_slot + ((s["slot_count"] - base["slot_count"]) & 0xFFFF_FFFF)))
+            else:
+                places.append((0, (s["slot_count"] - scenario.first_slot_count) & 0xFFFF_FFFF))
+        out[beam] = places
+    return out
+
+
+def restarted_receiver(scenario, summaries, places):
+    """The receiver after a restart, with the set in force and the slot offset that the
+    payload computer writes so that terminal slot numbers go on from before."""
+    later = [(s["slot_count"], place[1]) for beam, items in summaries.items()
+             for s, place in zip(items, places[beam]) if place[0] == 1]
+    first_count, first_slot = min(later)
+    shift = (scenario.first_slot_count + first_slot - first_count) & 0xFFFF_FFFF
+    schedule = []
+    for count in sorted({first_count} | {(slot - shift) & 0xFFFF_FFFF for slot, _ in scenario.schedule
+                                         if slot > scenario.first_slot_count + first_slot}):
+        pset = scenario.set_in_force((count + shift) & 0xFFFF_FFFF)
+        schedule.append((count, replace(pset, slot_offset=(pset.slot_offset + shift) & 0xFFFF_FFFF)))
+    return Receiver(schedule)
+
+
 def required_slots(scenario, beam):
     """Slot counts that the RTL must report: all but those that meet an outage or follow one.
 
     The slot after an outage is excused as well, so that relock may take up to a slot.
+    From a restart on, slots are numbered afresh and none is required here.
     """
     outages = scenario.transceivers[beam // BEAMS_PER_SIDE].get("outages", [])
+    positions = scenario.boundaries(beam // BEAMS_PER_SIDE)
 
     def overlaps(slot):
-        start = scenario.lead + slot * pf.SLOT_SAMPLES - 1
-        stop = start + pf.SLOT_SAMPLES + 1
+        start = int(positions[slot]) - 1
+        stop = int(positions[slot + 1]) + 1
         return any(int(first) <= stop and int(last) >= start for first, last in outages)
 
-    return [scenario.first_slot_count + slot for slot in range(scenario.slots)
+    last = scenario.slots if scenario.restart_slot is None else min(scenario.restart_slot, scenario.slots)
+    return [scenario.first_slot_count + slot for slot in range(last)
             if not overlaps(slot) and not (slot > 0 and overlaps(slot - 1))]
 
 
@@ -200,24 +257,39 @@ def expected_frames(scenario, summaries):
 
     ``summaries`` holds the parsed summary frames of one beam in arrival order.
     A slot the RTL cut short is cut at the outage that the scenario declares.
+    The mixer takes every sample up to the next slot's first sample, so a slot
+    followed by the next one in the same lock period is mixed up to that
+    slot's anchor, which may be 15,360 samples away give or take a few.
     """
     captures = [beam_capture(scenario, beam) for beam in range(BEAMS)]
-    receiver = scenario.receiver()
+    summaries = {beam: summaries.get(beam, []) for beam in range(BEAMS)}
+    places = placed(scenario, summaries)
+    receivers = [scenario.receiver()]
+    if any(place[0] for items in places.values() for place in items):
+        receivers.append(restarted_receiver(scenario, summaries, places))
     expected = {beam: [] for beam in range(BEAMS)}
+    anchors = {(place[0], beam, s["slot_count"]): s["anchor"]
+               for beam in range(BEAMS) for s, place in zip(summaries[beam], places[beam])}
 
     # every beam's slots in slot order, interleaved like the hardware
-    work = sorted((s["slot_count"], s["beam"], s) for beam in range(BEAMS) for s in summaries.get(beam, []))
-    for slot_count, beam, summary in work:
+    work = sorted((place[0], s["slot_count"], s["beam"], s)
+                  for beam in range(BEAMS) for s, place in zip(summaries[beam], places[beam]))
+    for epoch, slot_count, beam, summary in work:
+        receiver = receivers[epoch]
         side = scenario.transceivers[beam // BEAMS_PER_SIDE]
         anchor = summary["anchor"]
         stop = anchor + pf.SLOT_SAMPLES
+        following = anchors.get((epoch, beam, (slot_count + 1) & 0xFFFF_FFFF))
         end = outage_end(side, anchor)
-        if end is not None and end < stop:
+        cut = end is not None and end < stop
+        if cut:
             stop = end
+        elif following is not None and following > anchor:
+            stop = following
         samples = captures[beam].samples[anchor:stop]
         strobe_fault = bool(summary["flags"] & 4)
         result = receiver.slot(beam, slot_count, samples, anchor=anchor, strobe_fault=strobe_fault)
-        if end is not None and end < anchor + pf.SLOT_SAMPLES:
+        if cut:
             receiver.lock_lost(beam)
         payloads = result.payloads()
         payloads[-1] = frames.with_dropped(payloads[-1], summary["dropped"])
@@ -226,16 +298,28 @@ def expected_frames(scenario, summaries):
 
 
 def check_anchors(scenario, summaries):
-    """Anchor spacing per beam against whole slots, within the synchronizer's sample."""
+    """Anchor spacing per beam against the stream's slot boundaries.
+
+    A boundary falls between two samples and the tag may come a sample late,
+    so a spacing is allowed to differ from the boundaries' by less than
+    ANCHOR_TOLERANCE + 1 samples.
+    """
     problems = []
+    places = placed(scenario, summaries)
     for beam, items in summaries.items():
-        side = scenario.transceivers[beam // BEAMS_PER_SIDE]
-        ppm = abs(float(side.get("clock_ppm", 0.0)))
-        for before, after in zip(items, items[1:]):
+        positions = scenario.boundaries(beam // BEAMS_PER_SIDE)
+        for k, (before, after) in enumerate(zip(items, items[1:])):
+            if places[beam][k][0] != places[beam][k + 1][0]:
+                continue
             slots = (after["slot_count"] - before["slot_count"]) & 0xFFFF_FFFF
             spacing = after["anchor"] - before["anchor"]
-            allowed = ANCHOR_TOLERANCE + int(np.ceil(ppm * 1e-6 * pf.SLOT_SAMPLES * slots))
-            if abs(spacing - pf.SLOT_SAMPLES * slots) > allowed:
+            first = places[beam][k][1]
+            last = first + slots
+            if 0 <= first and last < len(positions):
+                expected = positions[last] - positions[first]
+            else:
+                expected = pf.SLOT_SAMPLES * slots
+            if abs(spacing - expected) >= ANCHOR_TOLERANCE + 1:
                 problems.append(f"beam {beam}: anchors {before['anchor']} and {after['anchor']} for "
                                 f"slots {before['slot_count']} and {after['slot_count']}")
     return problems
@@ -275,8 +359,9 @@ def check(scenario_path, frames_path):
     if not recorded:
         problems.append("no frames recorded")
     problems += check_anchors(scenario, summaries)
+    places = placed(scenario, summaries)
     for beam in range(BEAMS):
-        reported = {s["slot_count"] for s in summaries[beam]}
+        reported = {s["slot_count"] for s, place in zip(summaries[beam], places[beam]) if place[0] == 0}
         for slot_count in required_slots(scenario, beam):
             if slot_count not in reported:
                 problems.append(f"beam {beam} slot {slot_count}: no summary frame")
