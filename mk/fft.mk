@@ -6,7 +6,7 @@ FFT_FREQUENCY ?= 165
 FFT_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 FFT_RTL := rtl/dsp/fft_cosine_rom.sv rtl/dsp/fft_block_ram.sv rtl/dsp/fft_delay.sv rtl/dsp/fft_multiplier.sv \
 	rtl/dsp/fft_butterfly.sv rtl/dsp/fft_twiddle.sv rtl/dsp/fft1024.sv
-DEMOD_RTL := rtl/common/cetara_pkg.sv $(FFT_RTL) rtl/dsp/ofdm_demod_buffer.sv rtl/dsp/ofdm_demod.sv
+DEMOD_RTL := rtl/common/cetara_pkg.sv rtl/common/reset_fanout.sv $(FFT_RTL) rtl/dsp/ofdm_demod_buffer.sv rtl/dsp/ofdm_demod.sv
 
 .PHONY: fft-ooc demod-ooc
 
