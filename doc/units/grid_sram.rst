@@ -665,12 +665,16 @@ The unit testbench (``tb/unit/sram/grid_sram_tb.sv``, run by ``make
 unit-sram`` in CI) wraps ``grid_sram_side``, so that the bus, ``OE_N`` and
 the capture delay taps are seen at the pins, and uses the top-level SRAM
 model. Its clocks run at their real rates with phase offsets. The bench logs
-every write, close, request, return, reset and planted flip, and every entry
-as it leaves the write FIFO. The test replays the entries through
-``cetara.sram.GridSram`` in that order, drops those still in the write FIFO
-at a dsp or sram reset, and compares every element. It covers whole slots
-from both beams, a single flip in each of the 36 bits on both laps and 72
-double flips, reader back-pressure, the age and lap rules, the close rules,
+every write, close, request, return and planted flip, every reset both at its
+port and when the controller's reset copy rises, and every entry as it leaves
+the write FIFO. The test replays the entries through ``cetara.sram.GridSram``
+in that order, drops those still in the write FIFO when the copy of a dsp or
+sram reset rises, and compares every element. The replay follows the copies
+and not the ports, because the controller takes a reset one edge after its
+port. In that edge the write FIFO can still give out an entry, and a write
+offered in it is taken and then lost. The test covers whole slots from both
+beams, a single flip in each of the 36 bits on both laps and 72 double flips,
+reader back-pressure, the age and lap rules, the close rules,
 close marks offered in the same cycle as an element, a read waiting behind a
 write backlog, requests of both beams taken in the same cycle, loop, sram and
 dsp resets while the other domains run (one dsp reset with the write FIFO

@@ -168,6 +168,8 @@ def parse(log, text):
             log.events.append((kind, float(fields[1]), int(fields[2]), int(fields[3], 16)))
         elif kind in ("X", "Q"):
             log.events.append((kind, float(fields[1]), fields[2], int(fields[3])))
+        elif kind == "A":
+            log.events.append((kind, float(fields[1]), fields[2]))
         elif kind == "B":
             log.bus = tuple(int(v) for v in fields[1:])
         elif kind == "H":
@@ -225,8 +227,11 @@ def scoreboard(log):
     """Replays the write FIFO's entries as they leave it, flips, reads and resets through
     cetara.sram.GridSram in time order and compares every returned element. Returns the
     requests with their expected elements."""
+    check_reset_copies(log)
     model = sram.GridSram(contents=power_up_contents())
-    events = sorted((event for event in log.events if event[0] in "WCPFRX"), key=lambda e: e[1])
+    # A W or P logged at the edge that raises a reset copy comes before the A line in the log,
+    # and the stable sort keeps that order, so the entry counts as taken before the reset.
+    events = sorted((event for event in log.events if event[0] in "WCPFRA"), key=lambda e: e[1])
     requests, pending = [], {0: [], 1: []}
     # elements and close marks taken by the ports and not yet out of the write FIFO, in order
     queued = deque()
@@ -268,7 +273,7 @@ def scoreboard(log):
             request = Request(beam, time, slot, symbol, first)
             requests.append(request)
             pending[beam].append(request)
-        elif kind == "X" and event[2] in ("dsp", "sram") and event[3] == 1 and time > 1000.0:
+        elif kind == "A" and event[2] in ("dsp", "sram") and time > 1000.0:
             # both resets flush the write FIFO
             log.lost += list(queued)
             queued.clear()
@@ -281,7 +286,7 @@ def scoreboard(log):
                         request.expected = [MISSING_ELEMENT] * 72
                     pending[beam] = []
                 model.reset()
-        elif kind == "X" and event[2] == "loop" and event[3] == 1 and time > 1000.0:
+        elif kind == "A" and event[2] == "loop" and time > 1000.0:
             pending = {0: [], 1: []}
         for beam in (0, 1):
             serve(beam)
@@ -291,10 +296,23 @@ def scoreboard(log):
     return requests
 
 
+def check_reset_copies(log):
+    """Every reset asserted at a port after power-up reaches the controller's copy, later and
+    within two of its clock's cycles."""
+    periods = {"dsp": 1000.0 / 122.88, "loop": 1000.0 / 76.8, "sram": 1000.0 / 153.6}
+    for domain, period in periods.items():
+        ports = [time for time, name, level in log.kind("X") if name == domain and level == 1 and time > 1000.0]
+        copies = [time for time, name in log.kind("A") if name == domain and time > 1000.0]
+        if len(ports) != len(copies) or any(not 0.0 < copy - port < 2 * period
+                                            for port, copy in zip(ports, copies)):
+            log.problem("BENCH", f"{domain} reset asserted at {[round(t) for t in ports]} ns, taken by the "
+                        f"controller at {[round(t) for t in copies]} ns")
+
+
 def compare(log, requests):
     """Returns of each beam in order, split at loop resets. An epoch that a loop reset ends may
     stop early; a request in flight at an sram reset may end in missing elements."""
-    loop_resets = [time for time, name, level in log.kind("X") if name == "loop" and level == 1 and time > 1000.0]
+    loop_resets = [time for time, name in log.kind("A") if name == "loop" and time > 1000.0]
     edges = [0.0] + loop_resets + [float("inf")]
     returns = defaultdict(list)
     for time, beam, i, q, status in log.kind("E"):
@@ -893,7 +911,7 @@ def test_capture_delay_setting(binary):
 def test_bench_limits(binary):
     """A request of a slot that never closes stays owed and the run times out, an unknown command
     is reported, a log whose write FIFO gives out entries that were never taken is WRITE_ORDER,
-    and a bench that cannot start is BENCH."""
+    and a reset that never reaches the controller's copy or a bench that cannot start is BENCH."""
     scenario = Scenario().loop(0, "request", SLOT, 0, 0).dsp("no_such_command")
     log = run(binary, scenario, "limits_owed", timeout_us=30, drain_us=5)
     scoreboard(log)
@@ -908,6 +926,10 @@ def test_bench_limits(binary):
     log.events = [event for event in log.events if event[0] != "C"]
     scoreboard(log)
     assert "WRITE_ORDER" in log.problems, log.summary()
+    log.problems.clear()
+    log.events = [event for event in log.events if event[0] != "A"]
+    scoreboard(log)
+    assert "BENCH" in log.problems, log.summary()
     log = run(binary, Scenario(), "limits_start", commands="/nonexistent")
     assert "BENCH" in log.problems, log.summary()
 

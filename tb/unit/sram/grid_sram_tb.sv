@@ -457,6 +457,13 @@ module grid_sram_tb;
     reset_previous = {sram_reset, loop_reset, dsp_reset};
   end
 
+  // The controller takes each reset from a reset_fanout copy one edge after
+  // the port, and its FIFOs still move in that edge. The test therefore
+  // flushes its replay when the copy rises, not when the port does.
+  always @(posedge dut.controller.write_reset) $fdisplay(log_file, "A %s dsp", stamp());
+  always @(posedge dut.controller.loop_fifo_reset) $fdisplay(log_file, "A %s loop", stamp());
+  always @(posedge dut.controller.sram_fifo_reset) $fdisplay(log_file, "A %s sram", stamp());
+
   // OE_N must be high whenever the FPGA drives the data pins
   always @(negedge sram_clk)
     if (!dut.pins.release_bus && !sram_oe_n) error("OE_DRIVE", "FPGA drives DQ with OE_N low");
