@@ -679,7 +679,7 @@ close marks offered in the same cycle as an element, a read waiting behind a
 write backlog, requests of both beams taken in the same cycle, loop, sram and
 dsp resets while the other domains run (one dsp reset with the write FIFO
 full), bus turnaround and the capture delay. ``make unit-sram-faults`` plants
-thirteen faults, and each one is caught by its own check.
+fourteen faults, and each one is caught by its own check.
 
 ``test_idle_cycles_as_specified`` checks that the fewest idle cycles at the
 pins are one from a read to a write and two from a write to a read.

@@ -969,6 +969,8 @@ FAULTS = [
     ("no_kill", "RETURN_COUNT", "in_flight",
      [("sram/grid_sram_ctrl.sv", "if (sequencer_reset || flush_start) begin\n      stage_valid <= '0;",
        "if (sequencer_reset) begin\n      stage_valid <= '0;")]),
+    ("read_pointer_kept", "WRITE_ORDER", "dsp_backlog",
+     [("common/async_fifo.sv", "assign rd_side_reset = rd_reset | rd_peer_reset;", "assign rd_side_reset = rd_reset;")]),
 ]
 
 FAULT_RUNS = {
@@ -981,6 +983,7 @@ FAULT_RUNS = {
     "in_flight": test_reads_in_flight_at_flush,
     "burst_limit": test_write_burst_limit,
     "both_ready": test_both_beams_ready_at_once,
+    "dsp_backlog": test_writes_lost_at_dsp_reset,
 }
 
 
