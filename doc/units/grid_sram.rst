@@ -505,43 +505,45 @@ that all reads are eventually answered.
    * - ``messages_data``
      - none, elements may be dropped
      - 10,415,472
-     - 132
+     - 73
    * - ``messages_loop2``
      - two loop
      - 4,443,021
-     - 56
+     - 43
    * - ``messages_sram2``
      - two sram, slots 0 and 1, one element per symbol
      - 10,594,321
-     - 101
+     - 94
    * - ``messages_loop_sram``
      - loop and sram, slots 0 and 1, one element per symbol
      - 15,841,898
-     - 157
+     - 143
    * - ``messages_dsp_sram``
      - dsp and sram, one element per symbol, one read per beam
      - 1,322,073
-     - 15
+     - 11
    * - ``messages_dsp_loop``
      - dsp and loop, one read per beam
      - 736,887
-     - 7
+     - 5
    * - ``messages_dsp2``
      - two dsp
      - 380,479
-     - 3
+     - 2
    * - ``pipeline_traffic``
      - none
-     - 127,704
-     - 65
+     - 135,145
+     - 53
    * - ``pipeline_flush``
      - one flush, one read per beam
-     - 402,002
-     - 134
+     - 429,779
+     - 142
 
-The figures are from one ``make model`` run (18 minutes in all, with the
-machine shared), two threads per run and a five-minute limit on each. The
-pipeline runs include the liveness proof, which takes most of their time.
+The figures are from one ``make model`` run at commit 1ae53b6 (16 minutes in
+all, with the machine shared), two threads per run and a five-minute limit on
+each. The pipeline runs include the liveness proof, which takes most of their
+time, and the write cycle that finds the FIFO empty and is itself the
+decision cycle.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
