@@ -160,13 +160,13 @@ Bursts and turnaround
 The sequencer runs write bursts and read bursts. When a burst ends it chooses
 the next one. A write burst comes next if a write or close mark is waiting and
 either the last burst was a read or no read can start. Otherwise a read burst
-comes if a read can start, for the beam that was not served last when both
-can. A write burst lasts until the write FIFO is empty or 512 writes
-(``WRITE_BURST_MAX``) have gone out, and the cycle that finds the head empty
-or the burst full is already the decision cycle. A read burst is one request: a cycle that
-loads the burst registers, then 72 cycles of one element each. So a read is
-never interleaved with writes, and two beams' requests that arrive in the same
-cycle go one after the other, the one not served last first.
+comes if a read can start, for the beam that was not served last when both can.
+A write burst lasts until the write FIFO is empty or 512 writes
+(``WRITE_BURST_MAX``) have gone out, and the cycle that finds the head empty or
+the burst full is already the decision cycle. A read burst is one request: a
+cycle that loads the burst registers, then 72 cycles of one element each. So a
+read is never interleaved with writes, and two beams' requests that arrive in
+the same cycle go one after the other, the one not served last first.
 
 A read of beam ``b`` can start when its request head carries the current
 generation, its slot is closed, the return FIFO is open, and the FIFO's fill
@@ -290,21 +290,23 @@ the reset reaches the unit, and no copy has to cross the die.
      - Copies and what each resets
    * - ``grid_sram_ctrl``
      - ``sram_clk``
-     - FIFO cells, handshake and flush; sequencer, queue, eligibility, bus
-       registers and read pipeline; close engine; publisher
+     - Four: the FIFO cells with the flush, the sequencer (queue,
+       eligibility, bus registers, read pipeline), the close engine, the
+       publisher
    * - ``grid_sram_ctrl``
      - ``loop_clk``
-     - FIFO cells, handshake and generation; return path and published count
-       of beam 0; the same of beam 1
+     - Three: the FIFO cells with the handshake and the generation, and the
+       return path and published count of each beam
    * - ``grid_sram_ctrl``
      - ``dsp_clk``
-     - Write FIFO
+     - One, for the write FIFO
    * - ``grid_sram_io``
      - ``sram_clk``
-     - Data bus release
+     - One, for the data bus release
    * - ``grid_sram_side``
      - ``dsp_clk``, ``sram_clk``
-     - Register window (from ``register_reset``); delay trim
+     - One for the register window (from ``register_reset``) and one for the
+       delay trim
 
 Control state keeps its synchronous reset. The burst registers, the close
 plan, the sweep position, the last closed slots, the run counters, the
@@ -372,12 +374,12 @@ element per ``dsp_clk`` cycle, which is 0.8 per ``sram_clk`` cycle, in runs of
 576 (a symbol of one beam). The longest time the write FIFO goes unserved while
 it holds an entry is one read burst and its edges: a decision cycle, a loading
 cycle, 72 reads, the idle cycle and the write burst's decision, 76 cycles. A
-close costs about seven more. At 0.8 per cycle that is 64 entries, plus about six for
-the pointer synchronizers and the two-entry queue and head register in front of
-the sequencer, so about 70. A write burst then drains 0.2 entries per cycle
-net, and the 512-write limit still drains 102 entries per burst when the input
-never pauses, so the level does not grow from one read burst to the next. The
-512 entries give seven times the need. The FIFO is four EBRs in 1,024 x 18
+close costs about seven more. At 0.8 per cycle that is 64 entries, plus about
+six for the pointer synchronizers and the two-entry queue and head register in
+front of the sequencer, so about 70. A write burst then drains 0.2 entries per
+cycle net, and the 512-write limit still drains 102 entries per burst when the
+input never pauses, so the level does not grow from one read burst to the next.
+The 512 entries give seven times the need. The FIFO is four EBRs in 1,024 x 18
 mode, so that the read port can use its output register in ``sram_clk``, and
 half of their depth is unused.
 
