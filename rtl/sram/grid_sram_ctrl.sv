@@ -429,7 +429,6 @@ module grid_sram_ctrl
   logic [1:0][15:0] next_expected;
   logic        next_beam;
   logic [1:0][1:0] entry_low, entry_high;
-  // kept, so that each beam's comparison is mapped as a tree of its own
   logic [1:0]  loaded_low, loaded_high, still_low, still_high, head_matches;
   logic        head_follows_again, head_loaded;
   logic        queue_plain, head_plain_again, head_plain;
@@ -768,10 +767,10 @@ module grid_sram_ctrl
         end
       end
 
-      // a slow case and a plain write never meet, because a plain head
-      // makes none of the slow decisions
       // A write cycle that finds the head empty or the burst full is itself
-      // the decision cycle of the next burst. last_was_read is low here.
+      // the decision cycle of the next burst (last_was_read is low here). A
+      // slow case and a plain write never meet, because a plain head makes
+      // none of the slow decisions.
       MODE_WRITE: begin
         if (!head_valid || burst_full) begin
           if (start_write) mode_next = MODE_WRITE;
@@ -865,14 +864,14 @@ module grid_sram_ctrl
   end
 
   // Eligibility of each request head, two cycles behind, and held low for two
-  // cycles after a pop, a close or a flush. A close start needs no term of
-  // its own, because the sequencer is then in a write burst for another
-  // cycle and engine_plan follows.
+  // cycles after a pop, a close start, a close or a flush. The close start
+  // matters because a close mark that empties the queue is followed at once
+  // by a decision cycle.
   logic [1:0] head_change, head_changed;
 
   always_comb begin
     for (int b = 0; b < 2; b++)
-      head_change[b] = pop_request[b] | picked[b] | busy_any | flush_start;
+      head_change[b] = pop_request[b] | picked[b] | engine_start | busy_any | flush_start;
   end
 
   always_ff @(posedge sram_clk) begin

@@ -770,7 +770,7 @@ FAULTS = [
      [("sram/grid_sram_ctrl.sv", "bus_output_disable <= bus_write | delayed_valid;",
        "bus_output_disable <= bus_write;")]),
     ("slot_age", "DATA", "age",
-     [("sram/grid_sram_ctrl.sv", "too_old = |head_age[b][14:5];", "too_old = |head_age[b][14:7];")]),
+     [("sram/grid_sram_ctrl.sv", "head_too_old[b] <= |age[14:5];", "head_too_old[b] <= |age[14:7];")]),
     ("extra_return", "RETURN_UNASKED", "single",
      [("sram/grid_sram_ctrl.sv", "localparam int ELEMENTS = 72;", "localparam int ELEMENTS = 73;")]),
     ("published_ahead", "PUBLISHED", "single",
