@@ -684,9 +684,9 @@ Resources and timing
 --------------------
 
 ``synth_ecp5`` maps the controller with its FIFOs and both decoders to
-1,937 LUT4, 286 CCU2C, 40 distributed-RAM slices, 2,179 flip-flops and
-8 EBR (``make ooc-grid_sram_ctrl`` at commit f273152). After placement that
-is 2,939 LUT positions (``TRELLIS_COMB``) against the 1,600 of the plan, and
+1,912 LUT4, 288 CCU2C, 40 distributed-RAM slices, 2,179 flip-flops and
+8 EBR (``make ooc-grid_sram_ctrl`` at commit 6eb5234). After placement that
+is 2,918 LUT positions (``TRELLIS_COMB``) against the 1,600 of the plan, and
 8 EBR against 4. The write FIFO takes four EBR, because its read port uses
 the output register and so runs in 1,024 x 18 mode. Each return FIFO takes
 two, because a word with its generation is 38 bits wide. The two decoders
@@ -697,7 +697,7 @@ tristate buffers for the top level.
 
 The controller is placed and routed alone out of context by ``make
 ooc-grid_sram_ctrl OOC_SEED=n``, with each clock constrained a third above
-its frequency. The table compares commit 456e6c5 with commit f273152.
+its frequency. The table compares commit 456e6c5 with commit 6eb5234.
 
 .. list-table::
    :header-rows: 1
@@ -705,23 +705,23 @@ its frequency. The table compares commit 456e6c5 with commit f273152.
    * - Clock (target)
      - 456e6c5, seed 1
      - 456e6c5, seed 2
-     - f273152, seed 1
-     - f273152, seed 2
+     - 6eb5234, seed 1
+     - 6eb5234, seed 2
    * - ``dsp_clk`` (163.84 MHz)
      - 205.93
      - 203.05
-     - 212.99
-     - 211.73
+     - 163.99
+     - 221.43
    * - ``sram_clk`` (204.8 MHz)
      - 156.99
      - 157.38
-     - 211.28
-     - 218.77
+     - 209.64
+     - 227.43
    * - ``loop_clk`` (102.4 MHz)
      - 118.76
      - 112.78
-     - 125.09
-     - 121.07
+     - 123.11
+     - 121.48
 
 The old limits were the read eligibility, the write queue's slot flag, the
 write FIFO's block RAM (4.26 ns clock to out without its output register) and
@@ -746,12 +746,13 @@ the sequencer's write decision. We made these changes:
 * The read gate (no flush requested or needed) is registered.
 
 Both seeds meet the third in every clock. The worst ``sram_clk`` paths are
-the return FIFO's room test (4.73 ns on seed 1, from the pending count through
-its adder) and the flush acknowledge into the eligibility (4.57 ns on seed 2),
-so seed 1 keeps 3% over the target. The worst path moved between seeds with
-every change (the states just before this one gave 184 to 219 MHz on one seed
-or the other), so the margin is small and must be checked again in the placed
-receiver. Before the changes above the resources were 1,807 LUT4, 284
+the plain write decision into the issue-time tag copy (4.77 ns on seed 1) and
+the run counter's complete mask (4.40 ns on seed 2), so seed 1 keeps 2.4% over
+the target. ``dsp_clk`` on seed 1 passes by 0.15 MHz, on the write FIFO's fill
+level into the write enables of its four block RAMs (6.10 ns). The worst path
+moved between seeds with every change (the states before this one gave 184 to
+219 MHz on one seed or the other), so the margins are small and must be
+checked again in the placed receiver. Before the changes above the resources were 1,807 LUT4, 284
 CCU2C, 2,047 flip-flops, 6 EBR and 2,801 LUT positions.
 
 Publisher reset
