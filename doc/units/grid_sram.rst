@@ -160,13 +160,13 @@ Bursts and turnaround
 The sequencer runs write bursts and read bursts. When a burst ends it chooses
 the next one. A write burst comes next if a write or close mark is waiting and
 either the last burst was a read or no read can start. Otherwise a read burst
-comes if a read can start, for the beam that was not served last when both
-can. A write burst lasts until the write FIFO is empty or 512 writes
-(``WRITE_BURST_MAX``) have gone out, and the cycle that finds the head empty
-or the burst full is already the decision cycle. A read burst is one request: a cycle that
-loads the burst registers, then 72 cycles of one element each. So a read is
-never interleaved with writes, and two beams' requests that arrive in the same
-cycle go one after the other, the one not served last first.
+comes if a read can start, for the beam that was not served last when both can.
+A write burst lasts until the write FIFO is empty or 512 writes
+(``WRITE_BURST_MAX``) have gone out, and the cycle that finds the head empty or
+the burst full is already the decision cycle. A read burst is one request: a
+cycle that loads the burst registers, then 72 cycles of one element each. So a
+read is never interleaved with writes, and two beams' requests that arrive in
+the same cycle go one after the other, the one not served last first.
 
 A read of beam ``b`` can start when its request head carries the current
 generation, its slot is closed, the return FIFO is open, and the FIFO's fill
@@ -290,21 +290,23 @@ the reset reaches the unit, and no copy has to cross the die.
      - Copies and what each resets
    * - ``grid_sram_ctrl``
      - ``sram_clk``
-     - FIFO cells, handshake and flush; sequencer, queue, eligibility, bus
-       registers and read pipeline; close engine; publisher
+     - Four: the FIFO cells with the flush, the sequencer (queue,
+       eligibility, bus registers, read pipeline), the close engine, the
+       publisher
    * - ``grid_sram_ctrl``
      - ``loop_clk``
-     - FIFO cells, handshake and generation; return path and published count
-       of beam 0; the same of beam 1
+     - Three: the FIFO cells with the handshake and the generation, and the
+       return path and published count of each beam
    * - ``grid_sram_ctrl``
      - ``dsp_clk``
-     - Write FIFO
+     - One, for the write FIFO
    * - ``grid_sram_io``
      - ``sram_clk``
-     - Data bus release
+     - One, for the data bus release
    * - ``grid_sram_side``
      - ``dsp_clk``, ``sram_clk``
-     - Register window (from ``register_reset``); delay trim
+     - One for the register window (from ``register_reset``) and one for the
+       delay trim
 
 Control state keeps its synchronous reset. The burst registers, the close
 plan, the sweep position, the last closed slots, the run counters, the
@@ -372,12 +374,12 @@ element per ``dsp_clk`` cycle, which is 0.8 per ``sram_clk`` cycle, in runs of
 576 (a symbol of one beam). The longest time the write FIFO goes unserved while
 it holds an entry is one read burst and its edges: a decision cycle, a loading
 cycle, 72 reads, the idle cycle and the write burst's decision, 76 cycles. A
-close costs about seven more. At 0.8 per cycle that is 64 entries, plus about six for
-the pointer synchronizers and the two-entry queue and head register in front of
-the sequencer, so about 70. A write burst then drains 0.2 entries per cycle
-net, and the 512-write limit still drains 102 entries per burst when the input
-never pauses, so the level does not grow from one read burst to the next. The
-512 entries give seven times the need. The FIFO is four EBRs in 1,024 x 18
+close costs about seven more. At 0.8 per cycle that is 64 entries, plus about
+six for the pointer synchronizers and the two-entry queue and head register in
+front of the sequencer, so about 70. A write burst then drains 0.2 entries per
+cycle net, and the 512-write limit still drains 102 entries per burst when the
+input never pauses, so the level does not grow from one read burst to the next.
+The 512 entries give seven times the need. The FIFO is four EBRs in 1,024 x 18
 mode, so that the read port can use its output register in ``sram_clk``, and
 half of their depth is unused.
 
@@ -505,43 +507,45 @@ that all reads are eventually answered.
    * - ``messages_data``
      - none, elements may be dropped
      - 10,415,472
-     - 132
+     - 73
    * - ``messages_loop2``
      - two loop
      - 4,443,021
-     - 56
+     - 43
    * - ``messages_sram2``
      - two sram, slots 0 and 1, one element per symbol
      - 10,594,321
-     - 101
+     - 94
    * - ``messages_loop_sram``
      - loop and sram, slots 0 and 1, one element per symbol
      - 15,841,898
-     - 157
+     - 143
    * - ``messages_dsp_sram``
      - dsp and sram, one element per symbol, one read per beam
      - 1,322,073
-     - 15
+     - 11
    * - ``messages_dsp_loop``
      - dsp and loop, one read per beam
      - 736,887
-     - 7
+     - 5
    * - ``messages_dsp2``
      - two dsp
      - 380,479
-     - 3
+     - 2
    * - ``pipeline_traffic``
      - none
-     - 127,704
-     - 65
+     - 135,145
+     - 53
    * - ``pipeline_flush``
      - one flush, one read per beam
-     - 402,002
-     - 134
+     - 429,779
+     - 142
 
-The figures are from one ``make model`` run (18 minutes in all, with the
-machine shared), two threads per run and a five-minute limit on each. The
-pipeline runs include the liveness proof, which takes most of their time.
+The figures are from one ``make model`` run at commit 1ae53b6 (16 minutes in
+all, with the machine shared), two threads per run and a five-minute limit on
+each. The pipeline runs include the liveness proof, which takes most of their
+time, and the write cycle that finds the FIFO empty and is itself the
+decision cycle.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -694,9 +698,9 @@ Resources and timing
 --------------------
 
 ``synth_ecp5`` maps the controller with its FIFOs and both decoders to
-1,937 LUT4, 286 CCU2C, 40 distributed-RAM slices, 2,179 flip-flops and
-8 EBR (``make ooc-grid_sram_ctrl`` at commit f273152). After placement that
-is 2,939 LUT positions (``TRELLIS_COMB``) against the 1,600 of the plan, and
+1,912 LUT4, 288 CCU2C, 40 distributed-RAM slices, 2,179 flip-flops and
+8 EBR (``make ooc-grid_sram_ctrl`` at commit 6eb5234). After placement that
+is 2,918 LUT positions (``TRELLIS_COMB``) against the 1,600 of the plan, and
 8 EBR against 4. The write FIFO takes four EBR, because its read port uses
 the output register and so runs in 1,024 x 18 mode. Each return FIFO takes
 two, because a word with its generation is 38 bits wide. The two decoders
@@ -707,7 +711,7 @@ tristate buffers for the top level.
 
 The controller is placed and routed alone out of context by ``make
 ooc-grid_sram_ctrl OOC_SEED=n``, with each clock constrained a third above
-its frequency. The table compares commit 456e6c5 with commit f273152.
+its frequency. The table compares commit 456e6c5 with commit 6eb5234.
 
 .. list-table::
    :header-rows: 1
@@ -715,23 +719,23 @@ its frequency. The table compares commit 456e6c5 with commit f273152.
    * - Clock (target)
      - 456e6c5, seed 1
      - 456e6c5, seed 2
-     - f273152, seed 1
-     - f273152, seed 2
+     - 6eb5234, seed 1
+     - 6eb5234, seed 2
    * - ``dsp_clk`` (163.84 MHz)
      - 205.93
      - 203.05
-     - 212.99
-     - 211.73
+     - 163.99
+     - 221.43
    * - ``sram_clk`` (204.8 MHz)
      - 156.99
      - 157.38
-     - 211.28
-     - 218.77
+     - 209.64
+     - 227.43
    * - ``loop_clk`` (102.4 MHz)
      - 118.76
      - 112.78
-     - 125.09
-     - 121.07
+     - 123.11
+     - 121.48
 
 The old limits were the read eligibility, the write queue's slot flag, the
 write FIFO's block RAM (4.26 ns clock to out without its output register) and
@@ -756,12 +760,13 @@ the sequencer's write decision. We made these changes:
 * The read gate (no flush requested or needed) is registered.
 
 Both seeds meet the third in every clock. The worst ``sram_clk`` paths are
-the return FIFO's room test (4.73 ns on seed 1, from the pending count through
-its adder) and the flush acknowledge into the eligibility (4.57 ns on seed 2),
-so seed 1 keeps 3% over the target. The worst path moved between seeds with
-every change (the states just before this one gave 184 to 219 MHz on one seed
-or the other), so the margin is small and must be checked again in the placed
-receiver. Before the changes above the resources were 1,807 LUT4, 284
+the plain write decision into the issue-time tag copy (4.77 ns on seed 1) and
+the run counter's complete mask (4.40 ns on seed 2), so seed 1 keeps 2.4% over
+the target. ``dsp_clk`` on seed 1 passes by 0.15 MHz, on the write FIFO's fill
+level into the write enables of its four block RAMs (6.10 ns). The worst path
+moved between seeds with every change (the states before this one gave 184 to
+219 MHz on one seed or the other), so the margins are small and must be
+checked again in the placed receiver. Before the changes above the resources were 1,807 LUT4, 284
 CCU2C, 2,047 flip-flops, 6 EBR and 2,801 LUT positions.
 
 Publisher reset
