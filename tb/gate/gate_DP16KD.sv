@@ -1,7 +1,4 @@
-// ECP5 block RAM for the gate-level run, written apart from the RTL's own model.
-// It takes the widths and modes that synth_ecp5 gives the receiver: 9 and 18 bits
-// on either port, and 36 bits written on port A and read on port B, with NORMAL
-// or READBEFOREWRITE, NOREG or OUTREG, SYNC or ASYNC reset.
+// ECP5 block RAM for the gate-level run, written apart from the RTL's own model
 `timescale 1ns / 1ps
 
 /* verilator lint_off UNUSEDSIGNAL */
@@ -56,7 +53,8 @@ module DP16KD #(
 
   localparam logic WIDE = DATA_WIDTH_A == 36;
 
-  // Configuration check
+  // Only the arrangements synth_ecp5 gives the receiver: 9 or 18 bits on either
+  // port, or 36 bits written on port A and read on port B
   initial begin
     if (!(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) &&
         !((DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18) && (DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18)))

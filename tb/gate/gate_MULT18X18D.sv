@@ -1,6 +1,4 @@
-// ECP5 18 x 18 multiplier for the gate-level run, written apart from the RTL's own
-// model. Input, pipeline and output registers may each sit on CLK0 with CE0 and
-// RST0; other clocks and the shift inputs are refused, and C is left unused.
+// ECP5 18 x 18 multiplier for the gate-level run, written apart from the RTL's own model
 `timescale 1ns / 1ps
 
 /* verilator lint_off UNUSEDSIGNAL */
@@ -48,7 +46,7 @@ module MULT18X18D #(
   localparam logic REGISTER_PIPELINE = REG_PIPELINE_CLK == "CLK0";
   localparam logic REGISTER_OUTPUT = REG_OUTPUT_CLK == "CLK0";
 
-  // Configuration check
+  // Registers on CLK0, CE0 and RST0 only, as synth_ecp5 sets them
   initial begin
     if ((REG_INPUTA_CLK != "NONE" && !REGISTER_A) || (REG_INPUTB_CLK != "NONE" && !REGISTER_B) ||
         (REG_PIPELINE_CLK != "NONE" && !REGISTER_PIPELINE) || (REG_OUTPUT_CLK != "NONE" && !REGISTER_OUTPUT))

@@ -1,8 +1,9 @@
-// Probe points of the top-level testbench in the synthesized netlist. The probe
-// wires are added to the netlist by scripts/gate_smoke.py, because the flattened
-// names are escaped identifiers that a macro argument cannot build.
+// Probe points of the top-level testbench in the synthesized netlist
 
-// Capture sides: a tag write is a step of the tag FIFO's write pointer
+// The probe wires are added to the netlist by scripts/gate_smoke.py, because a
+// macro argument cannot build the flattened names, which are escaped identifiers.
+
+// Capture sides: a tag is written when the tag FIFO's write pointer is enabled
 `define PROBE_CAP_CLOCK(side) tb_top.dut.probe_cap_clock_``side
 `define PROBE_TAG_WRITE(side) tb_top.dut.probe_tag_write_``side
 `define PROBE_TAG(side) tb_top.dut.probe_tag_``side
