@@ -574,8 +574,35 @@ again with the same testbench (``scripts/run_top.py --suite ci --jobs 3``,
      - Pass, 198 frames bit-exact
      - 146 s for 5.0 ms
 
-The four-state check of the outputs acts only in a four-state simulator, and
-the testbench does not yet build under Icarus (it uses associative arrays and
-queues that Icarus 13 rejects), so no four-state run of the top level was
-made.
+The testbench's own check of unknown outputs acts only in a four-state
+simulator, and the testbench does not build under Icarus (its models use
+associative arrays and string methods that Icarus 13 rejects).
 
+Release checks
+~~~~~~~~~~~~~~
+
+Three checks run outside CI, each with its record under ``runs/``.
+``make coverage`` measures the line coverage of the RTL by the CI and
+full-suite scenarios in a build of its own (``runs/coverage/record.md``).
+``make gate-smoke`` runs ``one_per_beam`` on the netlist of ``make synth``
+with yosys's installed ECP5 cell models, against the model and against an
+RTL run, and again on a netlist with one ROM emptied, which must fail
+(``runs/gate-smoke/record.md``). ``make four-state`` runs the receiver under
+Icarus with reduced board models from power-up into the first slot and fails
+on an unknown control output after reset, once clean and once with a
+register left out of its reset (``runs/four-state/record.md``).
+
+
+.. list-table:: Release checks on commit 456e6c5
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Line coverage
+     - 96.9% of the hand-written RTL lines (98.5% with the generated tables),
+       against 90%
+   * - Gate-level smoke test
+     - 12 frames bit-exact and identical to the RTL run, the emptied ROM
+       caught
+   * - Four-state run
+     - No unknown control output in 1.14 ms, the planted unknown caught
