@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Line coverage of the RTL by the top-level scenarios: build, run, merge and report per unit."""
 import argparse
+import multiprocessing
 import os
 import re
 import subprocess
@@ -184,7 +185,11 @@ def main():
             print(f"FAIL: {error}")
             return 1
         started = time.time()
-        with ProcessPoolExecutor(max_workers=args.jobs) as pool:
+        # Every scenario gets a fresh process, because run_top.patch_faults swaps the
+        # model's receiver for good, and a later scenario in the same worker would be
+        # checked against a model with another scenario's SRAM faults
+        with ProcessPoolExecutor(max_workers=args.jobs, mp_context=multiprocessing.get_context("fork"),
+                                 max_tasks_per_child=1) as pool:
             outcomes = list(pool.map(run_one, paths))
         for outcome in outcomes:
             reason = run_top.known_issue(outcome)
