@@ -17,6 +17,16 @@ SYNTH_OPTIONS ?= -nowidelut -cmp2softlogic
 # otherwise fold the copies back into one die-wide net
 KEEP_RESET_COPIES := setattr -set keep 1 w:*reset_copy* %ci1:+\$$dff[Q] c:* %i
 
+# A synchronous reset that is a logic function (reset or clear, say) goes into
+# the flip-flop's data logic, and only a reset straight from a register keeps
+# the LSR pin. The eight flip-flops of a logic tile share one LSR net, and with
+# several hundred small LSR nets the placer could not legalise the receiver
+# (runs/pnr-5).
+FOLD_GATED_RESETS := opt_clean; select -set synchronous t:\$$_SDFF*; \
+	select -set direct t:\$$_DFF* t:\$$_SDFF* %u %co1:+[Q] w:* %i %co1:+[R] @synchronous %i; \
+	dfflegalize -cell \$$_DFF_?_ 01 -cell \$$_DFF_?P?_ r -cell \$$_DFFE_??_ 01 -cell \$$_DFFE_?P??_ r \
+	@synchronous @direct %d
+
 # The reset_copy flops before synthesis and those kept after it, which the report compares
 RESET_COPY_LISTS = --reset-copies $(FLOW_BUILD)/reset_copies.txt $(FLOW_BUILD)/reset_copies_kept.txt
 
@@ -28,7 +38,8 @@ $(FLOW_BUILD)/cetara.json: $(RTL) $(wildcard rtl/*/*.svh) tb/sim_models/DP16KD.s
 	  $(RTL) --top $(TOP); \
 	  proc; $(KEEP_RESET_COPIES); \
 	  tee -q -o $(FLOW_BUILD)/reset_copies.txt select -list w:*reset_copy*; \
-	  synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -json $(FLOW_BUILD)/cetara.tmp.json; \
+	  synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -run :map_ffs; $(FOLD_GATED_RESETS); \
+	  synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -run map_ffs: -json $(FLOW_BUILD)/cetara.tmp.json; \
 	  tee -q -o $(FLOW_BUILD)/cetara.stat stat; \
 	  tee -q -o $(FLOW_BUILD)/reset_copies_kept.txt select -list t:TRELLIS_FF c:*reset_copy* %i a:keep %i"
 	mv $(FLOW_BUILD)/cetara.tmp.json $@

@@ -38,7 +38,8 @@ $(addprefix ooc-,$(OOC_UNITS)): ooc-%:
 	  $(RTL) --top $*; \
 	  hierarchy -top $*; techmap -autoproc -map scripts/ooc_io_map.v; proc; tribuf -formal; \
 	  $(KEEP_RESET_COPIES); \
-	  synth_ecp5 $(SYNTH_OPTIONS) -top $* -json $(OOC_BUILD)/$*/$*.json; \
+	  synth_ecp5 $(SYNTH_OPTIONS) -top $* -run :map_ffs; $(FOLD_GATED_RESETS); \
+	  synth_ecp5 $(SYNTH_OPTIONS) -top $* -run map_ffs: -json $(OOC_BUILD)/$*/$*.json; \
 	  tee -q -o $(OOC_BUILD)/$*/$*.stat stat"
 	OOC_CLOCKS="$(OOC_CLOCKS_$*)" $(NEXTPNR) --out-of-context --pre-pack scripts/ooc_clocks.py \
 	  --seed $(OOC_SEED) --json $(OOC_BUILD)/$*/$*.json --report $(OOC_BUILD)/$*/report.json \
