@@ -138,13 +138,13 @@ flip-flop's LSR pin. nextpnr lets the eight flip-flops of a logic tile share
 one clock and one LSR net, so every distinct LSR net takes whole tiles. A
 reset that is a logic function of several signals (a domain reset or a clear,
 say) makes a net of its own with a few flip-flops, and at commit a646229 the
-receiver had 438 of them. With them it needed at least 8,571 of the 10,455
+receiver had 451 of them. With them it needed at least 8,584 of the 10,455
 logic tiles for its flip-flops, and neither HeAP nor the static placer could
 legalise it. ``FOLD_GATED_RESETS`` in ``mk/flow.mk`` maps such resets into
 the data logic (``dfflegalize`` without the synchronous-reset cells) and
 keeps the LSR pin for resets that come straight from a register, which are
 the reset copies and a few crossing flags. The same RTL then needs 8,319
-tiles, 4,256 more LUT positions (65,043 to 69,299), and HeAP legalises it on
+tiles, 4,105 more LUT positions (65,194 to 69,299), and HeAP legalises it on
 every seed tried (``runs/pnr-5``).
 
 Pack

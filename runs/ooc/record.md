@@ -1,104 +1,95 @@
 # Out-of-context runs of the large units
 
-Each unit was synthesized alone and placed and routed out of context with its
-clocks a third above their plan (dsp 163.84, loop 102.4, sram 204.8, Ethernet
-166.67, capture 81.92 MHz), seed 1, by `make ooc` (six units at a time). For
-every unit the target ran:
+Each unit is synthesized alone with the flow's settings (`-nowidelut
+-cmp2softlogic`, the reset copies kept and the gated resets folded, as in
+`mk/flow.mk`) and placed and routed out of context with its clocks a third
+above their plan (dsp 163.84, loop 102.4, sram 204.8, Ethernet 166.67,
+capture 81.92 MHz). This run is of commit 751374b:
 
 ```
-yosys -q -l build/ooc/<unit>/synth.log -p "read_slang -v <yosys>/ecp5/cells_bb.v -v tb/sim_models/DP16KD.sv \
-  -Irtl/top $(RTL) --top <unit>; hierarchy -top <unit>; techmap -autoproc -map scripts/ooc_io_map.v; \
-  proc; tribuf -formal; synth_ecp5 -nowidelut -top <unit> -json build/ooc/<unit>/<unit>.json; \
-  tee -q -o build/ooc/<unit>/<unit>.stat stat"
-OOC_CLOCKS="<net>:<MHz> ..." nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-  --pre-pack scripts/ooc_clocks.py --seed 1 --json build/ooc/<unit>/<unit>.json \
-  --report build/ooc/<unit>/report.json -q -l build/ooc/<unit>/pnr.log
-python3 scripts/flow_report.py --stage ooc --top <unit> ... --clock <net>:<MHz> ...
+make ooc OOC_JOBS=5 OOC_SEED=1 OOC_BUILD=build/ooc/seed1
+make ooc OOC_JOBS=5 OOC_SEED=2 OOC_BUILD=build/ooc/seed2
 ```
 
-The whole batch took 7 min 16 s of wall time on the shared machine.
+Each unit runs `yosys` (`read_slang`, `hierarchy`, `techmap -map
+scripts/ooc_io_map.v`, `proc`, `tribuf -formal`, the keep marks,
+`synth_ecp5 -run :map_ffs`, the fold, `synth_ecp5 -run map_ffs:`), then
+`nextpnr-ecp5 --out-of-context --pre-pack scripts/ooc_clocks.py --seed N`,
+then `scripts/flow_report.py --stage ooc`.
 
-## Results, seed 1
+## Results at 751374b
 
 `TRELLIS_COMB` counts LUT positions after packing (a CCU2C is two). LUT4 and
-CCU2C are the synthesis counts.
+CCU2C are the synthesis counts, the same on both seeds.
 
-| Unit | Fmax / target (MHz) | LUT4 | CCU2C | COMB | FF | DP16KD | MULT | Result |
-|---|---|---|---|---|---|---|---|---|
-| `fft1024` | clk 179.2 / 163.84 | 2,426 | 935 | 4,856 | 4,874 | 5 | 16 | pass |
-| `ofdm_demod` | clk 168.5 / 163.84 | 3,745 | 1,027 | 6,541 | 6,773 | 11 | 16 | pass |
-| `pilot_transform` | clk 170.4 / 163.84 | 3,760 | 938 | 6,264 | 6,519 | 9 | 18 | pass |
-| `combiner` | clk 172.5 / 163.84 | 1,504 | 301 | 2,484 | 2,613 | 5 | 5 | pass |
-| `descriptor_link` | dsp_clk 124.8 / 163.84, loop_clk 155.8 / 102.4 | 704 | 26 | 782 | 841 | 1 | 0 | miss |
-| `equalizer` | clk 111.5 / 102.4 | 4,097 | 893 | 6,265 | 2,990 | 5 | 6 | pass |
-| `doppler_mixer` | clk 181.0 / 163.84 | 231 | 174 | 633 | 579 | 1 | 3 | pass |
-| `capture_reader` | clk 179.6 / 163.84 | 807 | 324 | 1,529 | 1,096 | 0 | 0 | pass |
-| `capture_side` | cap_clk 93.0 / 81.92, dsp_clk 139.0 / 163.84 | 2,163 | 756 | 4,119 | 3,385 | 2 | 6 | miss |
-| `grid_sram_ctrl` | dsp_clk 167.4 / 163.84, loop_clk 112.1 / 102.4, sram_clk 118.4 / 204.8 | 1,621 | 293 | 2,641 | 1,796 | 6 | 0 | miss |
-| `eth_unit` | dsp_clk 203.3, loop_clk 218.3, eth_tx_clk 155.4, eth_rx_clk 198.7 / 166.67 | 1,895 | 438 | 3,417 | 2,962 | 4 | 0 | miss |
-| `regs_unit` | dsp_clk 163.8 / 163.84 | 1,966 | 216 | 3,352 | 2,442 | 0 | 0 | miss |
+| Unit | Seed 1, Fmax / target (MHz) | Seed 2, Fmax / target (MHz) | LUT4 | CCU2C | COMB | FF | DP16KD | MULT | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| `fft1024` | clk 237.8/163.84 | clk 235.8/163.84 | 1,696 | 690 | 3,350 | 4,933 | 10 | 16 | pass |
+| `ofdm_demod` | clk 191.0/163.84 | clk 212.6/163.84 | 2,829 | 783 | 4,857 | 6,515 | 21 | 16 | pass |
+| `pilot_transform` | clk 194.4/163.84 | clk 192.0/163.84 | 2,550 | 775 | 4,472 | 6,089 | 19 | 18 | pass |
+| `combiner` | clk 181.8/163.84 | clk 170.2/163.84 | 1,925 | 301 | 2,761 | 2,754 | 6 | 5 | pass |
+| `descriptor_link` | dsp_clk 228.6/163.84, loop_clk 141.4/102.4 | dsp_clk 216.5/163.84, loop_clk 144.4/102.4 | 622 | 23 | 690 | 907 | 1 | 0 | pass |
+| `equalizer` | clk 109.6/102.4 | clk 115.7/102.4 | 4,108 | 845 | 6,144 | 3,029 | 9 | 10 | pass |
+| `equalizer_bank` | clk 113.3/102.4 | clk 114.7/102.4 | 6,138 | 1,247 | 9,170 | 4,442 | 15 | 20 | pass |
+| `doppler_mixer` | clk 185.3/163.84 | clk 208.4/163.84 | 361 | 214 | 851 | 568 | 1 | 3 | pass |
+| `capture_reader` | clk 184.0/163.84 | clk 185.1/163.84 | 446 | 164 | 828 | 915 | 0 | 3 | pass |
+| `capture_side` | cap_clk 96.9/81.92, dsp_clk 163.7/163.84 | cap_clk 98.8/81.92, dsp_clk 179.2/163.84 | 1,616 | 489 | 2,942 | 2,596 | 1 | 6 | miss on seed 1 |
+| `capture_registers` | clk 376.9/163.84 | clk 345.8/163.84 | 265 | 20 | 327 | 135 | 0 | 0 | pass |
+| `grid_sram_ctrl` | dsp_clk 189.2/163.84, loop_clk 118.6/102.4, sram_clk 211.9/204.8 | dsp_clk 211.7/163.84, loop_clk 121.4/102.4, sram_clk 211.2/204.8 | 2,005 | 286 | 3,007 | 2,179 | 8 | 0 | pass |
+| `eth_unit` | dsp_clk 219.3/163.84, eth_rx_clk 212.6/166.67, eth_tx_clk 165.0/166.67, loop_clk 232.0/102.4 | dsp_clk 228.4/163.84, eth_rx_clk 229.0/166.67, eth_tx_clk 176.7/166.67, loop_clk 230.2/102.4 | 2,035 | 443 | 3,563 | 3,151 | 4 | 0 | miss on seed 1 |
+| `regs_unit` | dsp_clk 167.2/163.84 | dsp_clk 165.0/163.84 | 2,138 | 202 | 2,648 | 2,567 | 16 | 0 | pass |
 
-Seven units meet the raised target. Five miss it, and one of them misses its
-real clock as well:
+Twelve of the fourteen units meet the raised target on both seeds. Two miss
+on seed 1 only, by little:
 
-- `grid_sram_ctrl` reaches 118.4 MHz in `sram_clk`, below the 153.6 MHz of the
-  clock itself. The worst path runs 8.44 ns through nine logic levels from the
-  read sequencer's expected-slot register (`next_expected[0]`) into the
-  write FIFO's memory, 6.17 ns of it routing. The sequencer must be
-  pipelined before the design can close.
-- `descriptor_link` reaches 124.8 MHz in `dsp_clk`, 1.6% above the real clock.
-  Its worst path (8.01 ns, 15 levels) runs from the FIFO's synchronized read
-  pointer into the sender's word index, which is the room check for a whole
-  21-word record.
-- `capture_side` reaches 139.0 MHz in `dsp_clk` (12 levels, 7.19 ns), from the
-  synchronized Gray frame-error count into its binary register, as the
-  capture unit document found in its pin harness.
-- `eth_unit` reaches 155.4 MHz in `eth_tx_clk` (6.44 ns), from a frame
-  buffer's queue write into its length register. This is 24% above 125 MHz.
-- `regs_unit` misses by 0.07 MHz (163.77 MHz), on the SPI slave's address
-  register.
+- `capture_side` reaches 163.72 MHz in dsp_clk. The path runs from the tag
+  FIFO's `rd_running` flag through two LUTs into the LSR of the capture
+  reset synchronizer (`cap_reset_sync`), which is the asynchronous assertion
+  of the capture reset and is timed by nextpnr as a dsp_clk path.
+- `eth_unit` reaches 165.04 MHz in eth_tx_clk, from the MDIO master's clock
+  divider.
 
-The five were run again on seed 2 (`make -k -j5 ooc-descriptor_link ...
-OOC_SEED=2 OOC_BUILD=build/ooc/seed2`):
+The two were run again on seeds 3 and 4 (`make ooc-capture_side
+ooc-eth_unit OOC_SEED=3` and `4`):
 
-| Unit | Seed 1 (MHz) | Seed 2 (MHz) |
-|---|---|---|
-| `descriptor_link` | dsp_clk 124.8 | dsp_clk 120.1 |
-| `capture_side` | dsp_clk 139.0 | dsp_clk 140.9 |
-| `grid_sram_ctrl` | sram_clk 118.4 | sram_clk 120.4 |
-| `eth_unit` | eth_tx_clk 155.4 | eth_tx_clk 159.0 |
-| `regs_unit` | dsp_clk 163.8 | dsp_clk 174.8 (pass) |
+| Unit, clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `capture_side`, dsp_clk | 163.72 | 179.2 | 161.68 | 180.02 |
+| `eth_unit`, eth_tx_clk | 165.04 | 176.7 | 179.34 | 171.44 |
 
-The SRAM controller's RTL changed between the two runs (1,621 LUT4 on seed 1,
-1,794 on seed 2), so its two figures are not a comparison of seeds alone. On
-seed 2 the descriptor link falls below `dsp_clk` itself (120.1 against
-122.88 MHz), so it can fail in the whole design as well. The misses are
-listed in the known issues.
+The Ethernet unit meets its target on three seeds of four, the capture side
+on two. The capture side's misses are within 1.4% and depend on where the
+placer puts the reset synchronizer's input logic.
 
-## Report lines
+## Before and after
 
-```
-ERROR: Max frequency for clock 'sram_clk': 118.43 MHz (FAIL at 204.83 MHz)
-ERROR: Max frequency for clock  'dsp_clk': 124.84 MHz (FAIL at 163.85 MHz)
-ERROR: Max frequency for clock 'dsp_clk': 139.04 MHz (FAIL at 163.85 MHz)
-ERROR: Max frequency for clock 'eth_tx_clk': 155.40 MHz (FAIL at 166.69 MHz)
-ERROR: Max frequency for clock 'dsp_clk': 163.77 MHz (FAIL at 163.85 MHz)
-```
+The previous table of this record (seed 1, before the area changes, the reset
+trees and the registered outputs) against this run:
+
+| Unit | Before, seed 1 (MHz) | 751374b, seed 1 | 751374b, seed 2 |
+|---|---|---|---|
+| `descriptor_link` | dsp_clk 124.8 | 228.6 | 216.5 |
+| `capture_side` | dsp_clk 139.0 | 163.7 | 179.2 |
+| `grid_sram_ctrl` | sram_clk 118.4 | 211.9 | 211.2 |
+| `eth_unit` | eth_tx_clk 155.4 | 165.0 | 176.7 |
+| `regs_unit` | dsp_clk 163.8 | 167.2 | 165.0 |
+| `equalizer` | clk 111.5 | 109.6 | 115.7 |
+| `combiner` | clk 172.5 | 181.8 | 170.2 |
+
+Each unit section gives the changes and the runs on the way, with their
+commits.
 
 ## How the runs were set up
 
-nextpnr places DELAYF, IDDRX1F and ODDRX1F only on pads, so the first run of
-`eth_unit` stopped in packing (`DELAYF 'rgmii.g_rx_delay[4].delay' must be
-connected directly to top level input or output`). The runs now map these
-cells to fabric registers on the same clock (`scripts/ooc_io_map.v`), and the
-second attempt stopped on the MDIO tristate (`cell type '$_TBUF_' is
-unsupported`), which `tribuf -formal` turns into logic. The capture side's
+nextpnr places DELAYF, IDDRX1F and ODDRX1F only on pads, so the runs map these
+cells to fabric registers on the same clock (`scripts/ooc_io_map.v`), and
+`tribuf -formal` turns the MDIO tristate into logic. The capture side's
 DELAYF tap control is therefore not timed here. Its pins are placed and timed
 only in the whole design.
 
 ## Not checked
 
-Only seed 1 was run for the main table, and seed 2 for the five misses. Hold is checked by nextpnr inside each
-clock and showed no violation in any unit. The paths between clocks are not
-constrained out of context, and their delays are in each unit's
-`build/ooc/<unit>/summary.txt`.
+Hold is checked by nextpnr inside each clock and showed no violation in any
+unit. The paths between clocks are not constrained out of context, and their
+delays are in each unit's `build/ooc/<unit>/summary.txt`. The units were not
+run on seeds 3 and 4, except the two above.
