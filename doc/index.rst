@@ -23,6 +23,7 @@ cetara-pusch receiver
    pins
    pin_table
    clocks
+   floorplan
    timing_budgets
    implementation
    verification_mutation

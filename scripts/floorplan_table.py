@@ -186,7 +186,7 @@ def short_name(row):
     return row["group"].split(".", 1)[1] if row["side"] in SIDES else row["group"]
 
 
-TITLES = ("Side", "Group", "Logic cells", "EBR", "Mult", "Bounding box", "Share", "Box of 90%", "Share",
+TITLES = ("Side", "Group", "Logic cells", "EBR", "Multipliers", "Bounding box", "Share", "Box of 90%", "Share",
           "Left half")
 
 
@@ -209,7 +209,15 @@ def write_rst(rows, source):
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    for items in [TITLES] + [table_cells(row) for row in rows if row["logic"]]:
+    table = [TITLES]
+    for row in rows:
+        if not row["logic"]:
+            continue
+        items = list(table_cells(row))
+        if row["group"] not in SIDES and not row["group"].endswith(" all") and not row["group"].startswith("("):
+            items[1] = f"``{items[1]}``"
+        table.append(items)
+    for items in table:
         print(f"   * - {items[0]}")
         for item in items[1:]:
             print(f"     - {item}")
