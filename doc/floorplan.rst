@@ -17,12 +17,17 @@ constraints, and the split follows from where the pins and the PLLs are (see
 Placer regions below).
 
 The figures here are read from the routed run of record, ``runs/pnr-4``,
-which is the netlist of commit d7e4aad placed and routed on seed 2. Its
-picture is ``runs/pnr-4/placement.png``. The current RTL (commit 751374b) has
+which is the netlist of commit d7e4aad placed and routed on seed 2. The
+current RTL (commit 751374b) has
 not been placed and routed, and its placement may differ. Among the later
 changes are the registered flag merge of ``receiver_side``, the output
 register of the write FIFO's EBR and the two-stage reset tree, which takes
 ``dsp_reset`` off its global buffer.
+
+.. figure:: ../runs/pnr-4/placement.png
+
+   Placement of ``runs/pnr-4``, one colour per instance. A tile takes the
+   colour of most of its cells, and EBRs and multipliers are framed in white.
 
 Coordinates
 -----------
@@ -492,7 +497,8 @@ Multipliers and block RAM
 The design uses 172 EBRs and 140 multipliers. Each side has 76 EBRs and 70
 multipliers, and the register block (16 EBRs for the parameter sets) and the
 framer (one EBR per beam for the frame memory) take the rest. The table gives
-the row of every block, with the number of blocks in the row in parentheses.
+the row of every block, with the number of blocks in the row in parentheses
+where there is more than one.
 
 .. list-table::
    :header-rows: 1
@@ -682,11 +688,11 @@ treats the global network as ideal, so the buffers' places do not show in
 the timing report.
 
 The reset synchronizers of the top level and the two lock filters were
-placed in the bottom middle, near the register block, except for the
-``dsp_clk`` and SRAM synchronizers. ``dsp_reset_sync`` was pulled to X64/Y7,
-next to the reset buffer at the top edge, while the logic that feeds it stayed
-at Y84. ``sram_b_reset_sync`` sits at X109/Y30 with its controller. The first two
-flip-flops of ``sram_a_reset_sync`` were placed at X35/Y85 and X2/Y16, nearly
+placed in the bottom middle, near the register block, except for
+``dsp_reset_sync`` and the two SRAM synchronizers. ``dsp_reset_sync`` was
+pulled to X64/Y7, next to the reset buffer at the top edge, while the logic
+that feeds it stayed at Y84. ``sram_b_reset_sync`` sits at X109/Y30 with its
+controller. The first two flip-flops of ``sram_a_reset_sync`` were placed at X35/Y85 and X2/Y16, nearly
 the height of the die apart, because nothing in the constraints keeps the
 flops of a synchronizer together. The route between them is 5.30 ns of the
 6.51 ns ``sram_clk`` period in the routed report, and that time is lost to
