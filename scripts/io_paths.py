@@ -13,7 +13,7 @@ PAD_CELL = re.compile(r"^(?P<pin>[^$]+)\$tr_io(?P<part>\$IOL|\$invert_T)?$")
 
 INPUT_PORTS = {"": {"O"}, "$IOL": {"RXDATA0", "RXDATA1"}, "$invert_T": {"F"}}
 OUTPUT_PORTS = {"": {"I", "T"}, "$IOL": {"TXDATA0", "TXDATA1", "TSDATA0", "LSR", "LOADN", "MOVE", "DIRECTION"},
-                "$invert_T": {"A", "B", "C", "D"}}
+                "$invert_T": set()}
 INTERNAL = ("$IOL", "INDD", "DI")
 
 
@@ -79,8 +79,6 @@ def net_rows(report):
                 if sink_port not in OUTPUT_PORTS[sink[1]]:
                     raise ReportError(f"unparsed endpoint {sink_cell}.{sink_port} on net {name!r}")
                 kind = "fabric to IOLOGIC" if sink[1] == "$IOL" else "fabric to pad"
-                if sink[1] == "$invert_T":
-                    kind = "fabric to enable LUT"
                 key = (sink[0], kind, f"{driver_port} to {sink_port}")
             else:
                 if driver_port not in INPUT_PORTS[source[1]]:
@@ -129,9 +127,11 @@ def placement_rows(routed, groups):
     for name, entry in field(top, "netnames", "routed module").items():
         for bit in entry["bits"]:
             bit_names.setdefault(bit, name)
-    timed_inputs = {pin for pin, kind, _ in groups if kind == "IOLOGIC to fabric"}
+    # the report lists a net only when it ends at a register or pad, so an
+    # I/O register that feeds a LUT first has no row of its own
+    listed_inputs = {pin for pin, kind, _ in groups if kind == "IOLOGIC to fabric"}
 
-    rows = defaultdict(lambda: {"cells": 0, "bels": set(), "modes": set(), "taps": set(), "untimed": 0})
+    rows = defaultdict(lambda: {"cells": 0, "modes": set(), "taps": set(), "unlisted": 0})
     for name, cell in cells.items():
         if cell.get("type") not in ("IOLOGIC", "SIOLOGIC"):
             continue
@@ -144,13 +144,12 @@ def placement_rows(routed, groups):
         parameters = cell.get("parameters", {})
         row = rows[(pad[0], cell["type"])]
         row["cells"] += 1
-        row["bels"].add(bel.split("/")[-1].rstrip("AB"))
         row["modes"].add(parameters.get("MODE", "?"))
         row["taps"].add(int(parameters.get("DELAY.DEL_VALUE", "0"), 2))
         connections = cell.get("connections", {})
         used = [bit_names.get(bit) for port in ("RXDATA0", "RXDATA1") for bit in connections.get(port, [])]
-        if any(used) and pad[0] not in timed_inputs:
-            row["untimed"] += 1
+        if any(used) and pad[0] not in listed_inputs:
+            row["unlisted"] += 1
     if not rows:
         raise ReportError("routed netlist holds no I/O logic cell")
     return rows
@@ -185,11 +184,11 @@ def main():
 
     if placement is not None:
         print()
-        print(f"{'Pin group':<24}  {'Site':<9}  {'Cells':>5}  {'Mode':<14}  {'Taps':<8}  Untimed inputs")
+        print(f"{'Pin group':<24}  {'Site':<9}  {'Cells':>5}  {'Mode':<14}  {'Taps':<8}  Outputs not listed")
         for (pin, site), row in sorted(placement.items()):
             taps = ",".join(str(tap) for tap in sorted(row["taps"]))
             print(f"{pin:<24}  {site:<9}  {row['cells']:>5}  {','.join(sorted(row['modes'])):<14}  {taps:<8}  "
-                  f"{row['untimed']}")
+                  f"{row['unlisted']}")
     return 0
 
 
