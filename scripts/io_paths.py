@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routed delays between the I/O cells and the fabric, from a nextpnr timing report."""
+"""Routed arrival times between the I/O cells and the fabric, from a nextpnr timing report."""
 import argparse
 import json
 import re
@@ -53,6 +53,8 @@ def field(entry, key, where):
 
 
 def net_rows(report):
+    # each endpoint carries the earliest and latest arrival from its launching
+    # clock edge (or pad), so a row covers the whole path, not one net
     nets = field(report, "detailed_net_timings", "report")
     if not isinstance(nets, list) or not nets:
         raise ReportError("detailed_net_timings is empty (was nextpnr run with --detailed-timing-report?)")
@@ -170,7 +172,7 @@ def main():
         print(f"io_paths: {error}", file=sys.stderr)
         return 1
 
-    print(f"{'Pin group':<24}  {'Path':<20}  {'Ports':<22}  {'Nets':>4}  {'Min ns':>6}  {'Max ns':>6}  Clocks")
+    print(f"{'Pin group':<24}  {'Path':<20}  {'Ports':<22}  {'Nets':>4}  {'Min ns':>6}  {'Max ns':>6}  Clocks (arrival)")
     for key in sorted(groups):
         values = groups[key]
         clocks = sorted({f"{start} to {end}" for _, _, start, end in values})
