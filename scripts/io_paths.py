@@ -119,7 +119,7 @@ def async_paths(report):
     return rows
 
 
-def placement_rows(routed, groups):
+def placement_rows(routed, report, groups):
     modules = field(routed, "modules", "routed netlist")
     if len(modules) != 1:
         raise ReportError("routed netlist must hold one module")
@@ -129,11 +129,20 @@ def placement_rows(routed, groups):
     for name, entry in field(top, "netnames", "routed module").items():
         for bit in entry["bits"]:
             bit_names.setdefault(bit, name)
+
     # the report lists a net only when it ends at a register or pad, so an
-    # I/O register that feeds a LUT first has no row of its own
+    # I/O register that feeds a LUT first is followed to the LUT's sinks
     listed_inputs = {pin for pin, kind, _ in groups if kind == "IOLOGIC to fabric"}
+    sinks = defaultdict(set)
+    for name, cell in cells.items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell.get("connections", {}).items():
+            if directions.get(port) == "input":
+                for bit in bits:
+                    sinks[bit].add(name)
 
     rows = defaultdict(lambda: {"cells": 0, "modes": set(), "taps": set(), "unlisted": 0})
+    followed = {}
     for name, cell in cells.items():
         if cell.get("type") not in ("IOLOGIC", "SIOLOGIC"):
             continue
@@ -149,9 +158,31 @@ def placement_rows(routed, groups):
         row["modes"].add(parameters.get("MODE", "?"))
         row["taps"].add(int(parameters.get("DELAY.DEL_VALUE", "0"), 2))
         connections = cell.get("connections", {})
-        used = [bit_names.get(bit) for port in ("RXDATA0", "RXDATA1") for bit in connections.get(port, [])]
-        if any(used) and pad[0] not in listed_inputs:
+        outputs = [bit for port in ("RXDATA0", "RXDATA1") for bit in connections.get(port, [])
+                   if isinstance(bit, int)]
+        if not outputs or pad[0] in listed_inputs:
+            continue
+        luts = {sink for bit in outputs for sink in sinks[bit]
+                if cells[sink].get("type") == "TRELLIS_COMB"}
+        if luts:
+            for lut in luts:
+                followed[lut] = pad[0]
+        else:
             row["unlisted"] += 1
+
+    reached = set()
+    for net in report["detailed_net_timings"]:
+        pin = followed.get(net["driver"])
+        if pin is None:
+            continue
+        reached.add(net["driver"])
+        for endpoint in net["endpoints"]:
+            low, high = delay_pair(endpoint, net["net"])
+            groups[(pin, "IOLOGIC via LUT", f"RXDATA to {endpoint['port'].rstrip('0123456789')}")].append(
+                (low, high, clock_name(net.get("event")), clock_name(endpoint.get("event"))))
+    for lut, pin in followed.items():
+        if lut not in reached:
+            raise ReportError(f"{pin} feeds LUT {lut!r}, which reaches no listed endpoint")
     if not rows:
         raise ReportError("routed netlist holds no I/O logic cell")
     return rows
@@ -167,12 +198,14 @@ def main():
         report = json.loads(arguments.report.read_text())
         groups = net_rows(report)
         paths = async_paths(report)
-        placement = placement_rows(json.loads(arguments.routed.read_text()), groups) if arguments.routed else None
-    except (OSError, json.JSONDecodeError, ReportError, AttributeError, TypeError, ValueError) as error:
+        placement = None
+        if arguments.routed:
+            placement = placement_rows(json.loads(arguments.routed.read_text()), report, groups)
+    except (OSError, json.JSONDecodeError, ReportError, AttributeError, KeyError, TypeError, ValueError) as error:
         print(f"io_paths: {error}", file=sys.stderr)
         return 1
 
-    print(f"{'Pin group':<24}  {'Path':<20}  {'Ports':<22}  {'Nets':>4}  {'Min ns':>6}  {'Max ns':>6}  Clocks (arrival)")
+    print(f"{'Pin group':<24}  {'Path':<20}  {'Ports':<22}  {'Nets':>4}  {'Min ns':>6}  {'Max ns':>6}  Clocks")
     for key in sorted(groups):
         values = groups[key]
         clocks = sorted({f"{start} to {end}" for _, _, start, end in values})

@@ -44,7 +44,8 @@ def test_good_report(tmp_path):
     assert row(output, "eth_rx_data", "IOLOGIC to fabric")[-4] == "2.900"
     assert "4.28   0.57   3.70  grid.release_bus_TRELLIS_FF_Q / sram_data[0]$tr_io" in output
     placement = [line.split() for line in output.splitlines() if "SIOLOGIC" in line]
-    assert placement == [["sram_data", "SIOLOGIC", "1", "IDDRX1_ODDRX1", "34", "1"]]
+    assert placement == [["sram_data", "SIOLOGIC", "2", "IDDRX1_ODDRX1", "34", "1"]]
+    assert row(output, "sram_data", "IOLOGIC via LUT")[-6:-3] == ["1", "2.300", "4.800"]
     assert "a_TRELLIS_FF_Q" not in output
 
 
@@ -52,6 +53,7 @@ def test_report_alone(tmp_path):
     status, output = run(tmp_path, with_routed=False)
     assert status == 0, output
     assert "SIOLOGIC" not in output
+    assert "via LUT" not in output
 
 
 def broken(edit):
@@ -91,6 +93,15 @@ def test_unplaced_io_logic_fails(tmp_path):
     status, output = run(tmp_path, routed=routed)
     assert status == 1
     assert "is not placed" in output
+
+
+def test_lut_without_listed_sink_fails(tmp_path):
+    report = case("io_report.json")
+    report["detailed_net_timings"] = [net for net in report["detailed_net_timings"]
+                                      if net["driver"] != "grid.push.word_LUT4_Z"]
+    status, output = run(tmp_path, report=report)
+    assert status == 1
+    assert "reaches no listed endpoint" in output
 
 
 def test_missing_files_fail(tmp_path):
