@@ -3,11 +3,21 @@ External timing budgets
 
 nextpnr times the paths inside the FPGA but not the board, and it treats the
 global clock network as ideal, so every external interface is budgeted here by
-hand. FPGA figures come from the Trellis timing database for speed grade 8
-(``database/ECP5/timing/speed_8/cells.json``), which holds one corner, the slow
-one. Every other figure is marked *assumed*, and the assumptions are collected
-in the first table so that a different board or part can be checked against
-them. Slack is positive when the budget closes.
+hand. The budgets join three kinds of figures. The paths between the I/O cells
+and the fabric are the routed ones of ``runs/pnr-4`` (netlist of commit
+d7e4aad, seed 2), listed by ``scripts/io_paths.py`` from the detailed timing
+report and the routed netlist. The I/O cells and buffers come from the Trellis
+timing database for speed grade 8 (``database/ECP5/timing/speed_8/cells.json``),
+which holds one corner, the slow one. Every other figure is marked *assumed*,
+and the assumptions are collected in the first table so that a different board
+or part can be checked against them. Slack is positive when the budget closes.
+
+For every endpoint, nextpnr's detailed report gives the earliest and latest
+arrival from the launching clock edge, or from the pad for an unregistered
+input, with the clock taken as ideal. A figure in the routed-path table is
+therefore a whole path from the edge to the pin, cells included. The report
+lists only endpoints that are registers, memories, I/O logic or pads, so the
+script follows an input register that feeds a LUT to the LUT's own sinks.
 
 Shared figures
 --------------
@@ -66,6 +76,67 @@ Shared figures
    * - PLL output jitter and duty-cycle error
      - 0.1 ns and 0.15 ns
      - *assumed*
+   * - Pad to input register (INDD to DI of the I/O logic)
+     - 0.600 ns slow, 0.300 ns fast
+     - ``runs/pnr-4``, fast value *assumed* as half
+
+Routed paths
+------------
+
+Every SRAM, RGMII and LVDS register is packed into I/O logic in ``runs/pnr-4``
+(mode IDDRX1_ODDRX1). The SRAM data and feedback DELAYFs hold 34 taps and the
+RGMII receive DELAYFs 80, as the RTL sets them, and the LVDS DELAYFs start at 0
+for training. The SRAM data, clock, CE_N, WE_N and OE_N pins sit in SIOLOGIC
+on the bottom edge. Each address bus is split between the bottom edge and a side
+(``sram_a_address`` 14 bottom and 5 left, ``sram_b_address`` 6 bottom and 13
+right). The payload SPI is on the top edge and has no I/O register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path in ``runs/pnr-4``
+     - Clock
+     - Arrival (ns)
+   * - Fabric to the SRAM address, control and write data ODDRX1F
+     - ``sram_clk``
+     - 0.46 to 3.51
+   * - Fabric to the SRAM DELAYF controls
+     - ``sram_clk``
+     - 0.97 to 3.61
+   * - SRAM data IDDRX1F through one LUT to the return FIFO EBR
+     - ``sram_clk``
+     - 2.35 to 5.46
+   * - SRAM data bus enable, fabric register through two LUTs to pad T
+     - ``sram_clk``
+     - 2.49 to 5.69
+   * - RGMII receive IDDRX1F to fabric
+     - ``eth_rx_clk``
+     - 2.78 to 3.22
+   * - Fabric to the RGMII transmit ODDRX1F data inputs
+     - ``eth_tx_clk``
+     - 2.66 to 3.10
+   * - LVDS IDDRX1F to fabric
+     - ``cap_a_clk``, ``cap_b_clk``
+     - 1.19 to 2.95
+   * - Fabric to the LVDS DELAYF controls
+     - ``cap_a_clk``, ``cap_b_clk``
+     - 1.72 to 4.26
+   * - Payload SPI pads to the first synchronizer flops
+     - ``dsp_clk``
+     - 0.79 to 1.26
+   * - Payload MISO, fabric register to pad
+     - ``dsp_clk``
+     - 2.35 to 2.42
+
+Every path into or out of I/O logic arrives well inside its own period, so the
+fabric side of each interface closes. The closest is the SRAM read return,
+which leaves 1.05 ns of the 6.51 ns period for the EBR's setup. Note that
+``sram_clk`` as a whole fails in this run on paths inside the grid controller
+(``runs/pnr-4``). The data bus enable is not in a tristate register. The
+tristate buffers are inferred and the release register stays in the fabric,
+where it reaches the 72 enables through a shared LUT and an inverter LUT in
+front of each pad. The turnaround budget below takes that path as
+routed.
 
 Grid SRAM at 153.6 MHz
 ----------------------
@@ -103,9 +174,9 @@ forwarded by an ODDRX1F with D0 low and D1 high, so the SRAM sees ``sram_clk``
 inverted. Address, control and write data leave from ODDRX1F cells with both
 inputs tied together, which gives them exactly the forwarded clock's path (an
 IDDRX1F then captures the data pins, since the I/O logic pairs DDR input with
-DDR output). The data bus enable comes from the tristate register, or from a
-fabric register if the tools cannot pack it, which the turnaround below
-tolerates. Every output then changes half a period before the SRAM samples it.
+DDR output). The data bus enable comes from a fabric register, since the
+tools do not pack it into the tristate register. Every other output changes half
+a period before the SRAM samples it.
 Read data are captured on the rising edge of ``sram_clk``, so no path in the
 fabric is shorter than a full cycle.
 
@@ -120,7 +191,12 @@ the rising edge of ``sram_clk``, which is the falling edge of the SRAM's own
 clock.
 
 **Address, control and write data.** Launch and forwarded clock share one path,
-so only skew and the clock's half period count.
+so only skew and the clock's half period count. The placement confirms that
+every one of these pins leaves from an ODDRX1F. The skew figure stays
+*assumed*, and it is the weak point here, because each address bus spans two
+edges of the die while its forwarded clock leaves from the bottom edge.
+nextpnr does not report the clock skew between two edges, so the 0.2 ns is
+unchecked for these pins.
 
 .. list-table::
    :header-rows: 1
@@ -141,19 +217,20 @@ so only skew and the clock's half period count.
      - 1.31 ns
      - 2.31 ns
 
-The 200 MHz grade gives 1.41 and 2.41 ns. An OREG instead of the ODDRX1F adds
-0.275 ns to the data path and takes it from the setup slack.
+The 200 MHz grade gives 1.41 and 2.41 ns. The budget closes on the assumed
+skew.
 
 **Read data.** An address launched at ``sram_clk`` edge n reaches the SRAM
 with the edge it is registered on, half a period later. Its data appear tKQ
 after the following SRAM edge, and the input register captures them at edge
 n + 3 (an IDDRX1F presents them on Q0 one cycle later). The forwarded clock's
-output delay O (2.51 ns slow), twice the flight time F and the input buffer I
+output delay O (2.51 ns slow), twice the flight time F and the input delay I
 all add to the data path, while the capture clock is the same global clock that
 feeds the ODDRX1F, so the clock insertion cancels. The uncertainty U of 0.35 ns
 is the jitter, the duty-cycle error and 0.1 ns of clock skew between the
 forwarded clock's register and the input registers. We use the IREG setup and
-hold, which are slightly larger than the IDDRX1F's.
+hold, which are slightly larger than the IDDRX1F's. I is the input buffer
+plus the routed 0.600 ns from the pad to the IDDRX1F (1.476 ns slow).
 
 * Setup slack = 1.5 T - O - 2 F - tKQ - I - tSU - U
 * Hold slack = O + 2 F + tKQX + I - T / 2 - tH - U
@@ -171,47 +248,57 @@ later, taking d from setup and adding its fast-corner value to hold.
      - 200 MHz setup
      - 200 MHz hold
    * - No delay
-     - 1.11
-     - 0.13
-     - 1.51
-     - -0.07
-   * - DELAYF at 34 taps (0.85 ns slow)
-     - 0.26
-     - 0.55
-     - 0.66
-     - 0.35
-   * - ``sram_cap_clk`` instead, 0.81 ns early
-     - 0.30
-     - 0.94
-     - 0.70
+     - 0.51
+     - 0.43
+     - 0.91
+     - 0.23
+   * - DELAYF at 34 taps (0.85 ns slow), as in the RTL
+     - -0.34
+     - 0.85
+     - 0.06
+     - 0.65
+   * - DELAYF at 7 taps (0.175 ns slow)
+     - 0.34
+     - 0.52
      - 0.74
+     - 0.32
 
 The data are valid at the input register over a window common to both corners
-of 2.52 ns (166 MHz grade) or 2.72 ns (200 MHz grade), before setup, hold and
+of 2.22 ns (166 MHz grade) or 2.42 ns (200 MHz grade), before setup, hold and
 the clock uncertainty. The architecture estimated about 3.3 ns (Architecture,
 Grid SRAM controller). The difference is the drift of our own output and input
-delays between the corners (1.69 ns at the assumed half-speed fast corner) and
+delays between the corners (1.99 ns at the assumed half-speed fast corner) and
 the flight-time tolerance.
 
-Without a delay the 200 MHz grade fails hold at the fast corner, so the DELAYF
-is needed. With every DQ input delayed by 34 taps, both grades close with at
-least 0.26 ns on each side, and ``sram_cap_clk`` is not needed. It stays in the
-PLL as the fallback, because it moves the capture edge by an exact phase at
-every corner and would give a better balance if the board's figures turn out
-worse. Using it adds a crossing from ``sram_cap_clk`` to ``sram_clk`` with a
-fixed phase, which would need its own proof. The tap value must be a parameter
-of the SRAM controller, and it should be confirmed on the first boards by
-sweeping it against a written pattern. The feedback input (the forwarded clock
+**This budget does not close as built.** The routed pad-to-register delay
+already moves the window most of the way we had planned the DELAYF to, so the 34
+taps of the RTL (``DATA_DELAY_TAPS``) push the 166 MHz grade 0.34 ns past
+setup. Without any delay both grades close, with 0.23 ns of hold at the
+200 MHz grade, and 7 taps balance the two grades at 0.32 ns or more on each
+side. The fix is a change of the parameter's default to 7, which belongs to
+the SRAM I/O and is not made here. The 0.600 ns is nextpnr's model of a
+dedicated connection, so it may not hold on silicon. If it is shorter, the
+window moves back toward the 34-tap balance, which is one more reason to
+confirm the tap value on the first boards by sweeping it against a written
+pattern. ``sram_cap_clk`` stays in the PLL as the fallback, because it moves
+the capture edge by an exact phase at every corner. Using it adds a crossing
+from ``sram_cap_clk`` to ``sram_clk`` with a fixed phase, which would need its
+own proof. The feedback input (the forwarded clock
 looped back on a PCLK pin) can be sampled through its own DELAYF for the same
 purpose, because its edge moves with O and F over temperature.
 
-**Bus turnaround.** The FPGA turns its data drivers on through the tristate
-register at the edge that launches the first write data, reaching the pins
-2.70 ns later (1.35 ns fast). The SRAM releases the bus tKHZ after the SRAM edge
-that follows its last read data, and drives again tKLZ after the SRAM edge that
-follows a read address. The gaps below are measured at the pins, positive when
-no two drivers overlap, for the 166 MHz grade at the FPGA's slow and fast
-corners.
+**Bus turnaround.** The FPGA turns its data drivers on at the edge that
+launches the first write data and off at the edge after the last one. The
+enable reaches the pads 2.49 to 5.69 ns after the edge in ``runs/pnr-4``, and
+the output buffer adds 1.94 ns, so the drivers switch 4.43 to 7.63 ns after the
+edge (half that at the fast corner). The SRAM releases the bus tKHZ after the
+SRAM edge that follows its last read data, and drives again tKLZ after the SRAM
+edge that follows a read address. The gaps below are measured at the pins,
+positive when no two drivers overlap, for the 166 MHz grade at the FPGA's slow
+and fast corners. A driver that turns on early hurts the read-to-write change
+and one that turns off late hurts the write-to-read change, so the first row
+uses the shortest enable path and the second the longest. Every gap moves one
+for one with the enable delay.
 
 .. list-table::
    :header-rows: 1
@@ -219,17 +306,29 @@ corners.
    * - Change of direction
      - No idle cycle
      - One idle cycle
+     - Two idle cycles
    * - Read address, then write address
-     - -0.95, -1.05 ns
-     - 5.56, 5.46 ns
+     - 0.78, -0.18 ns
+     - 7.29, 6.33 ns
+     - 13.80, 12.84 ns
    * - Write address, then read address
-     - -2.05, -1.95 ns
-     - 4.46, 4.56 ns
+     - -6.98, -4.42 ns
+     - -0.47, 2.09 ns
+     - 6.04, 8.60 ns
 
-A fabric register for the enable would add about 2 ns of routing, which
-shrinks the write-to-read gap to about 2.5 ns and still closes. So the
-controller leaves exactly one idle cycle (no address, CE_N high) at
-every change of direction. OE_N is driven low while the SRAM may drive, and
+**One idle cycle from a write to a read is no longer enough.** The farthest
+data enables of ``sram_b_data`` would turn the FPGA's drivers off 0.47 ns
+after the SRAM has started to drive. With the tristate register we had planned
+on (2.70 ns from edge to pin) that gap was 4.46 ns. The controller leaves at
+least one idle cycle (no address, CE_N high) at every change of direction, and
+with its defaults the bus shows one idle cycle from a read to a write and two
+from a write to a read (Grid SRAM controller, Bursts and turnaround). As built,
+both directions close, with 6.33 ns and 6.04 ns. The second idle cycle after a
+write comes from the controller's decision and loading cycles, though, not
+from ``TURN_WRITE_READ``, and the SRAM model's turnaround check asks for one
+idle cycle only, so nothing yet holds the margin if the sequencing changes.
+Getting the enable into the tristate register, or driving each enable from a
+register next to its pad, would bring back the planned margin. OE_N is driven low while the SRAM may drive, and
 high from the cycle before the FPGA drives write data until the last write data
 cycle. It only backs up the SRAM's own output control, because tOEHZ (3.4 ns,
 *assumed*) is slower than the tKHZ path.
@@ -245,8 +344,9 @@ with the clock already delayed by the PHY.
 after each RXC edge at the PHY's pins (*assumed*, the RGMII 2.0 figure for the
 internal-delay mode). RXC enters on a PCLK pin and reaches the IDDRX1F cells
 through the primary clock tree 1.5 to 3.0 ns after its pin edge (the assumed
-insertion), while the data take only the input buffer. A DELAYF on every data
-input and on RX_CTL restores the balance.
+insertion), while the data take only the input buffer and the routed 0.600 ns
+to the IDDRX1F. A DELAYF on every data input and on RX_CTL restores the
+balance.
 
 .. list-table::
    :header-rows: 1
@@ -257,28 +357,35 @@ input and on RX_CTL restores the balance.
      - Fast setup
      - Fast hold
    * - No delay
-     - 2.82
-     - -1.32
-     - 1.76
-     - -0.26
-   * - DELAYF at 80 taps (2.0 ns slow)
-     - 0.82
-     - 0.68
-     - 0.76
-     - 0.74
+     - 2.22
+     - -0.72
+     - 1.46
+     - 0.04
+   * - DELAYF at 80 taps (2.0 ns slow), as in the RTL
+     - 0.22
+     - 1.28
+     - 0.46
+     - 1.04
+   * - DELAYF at 60 taps (1.5 ns slow)
+     - 0.72
+     - 0.78
+     - 0.71
+     - 0.79
 
-These slacks include 0.2 ns of board skew and clock jitter. They rest on the
-assumed insertion delay, so the tap value must be a parameter and should be
-swept on the first boards against the receive FCS error count. Turning the
+These slacks include 0.2 ns of board skew and clock jitter. The receive budget
+closes at the RTL's 80 taps with 0.22 ns, and 60 taps would centre it. Both
+rest on the assumed insertion delay, so the tap value must be a parameter and
+should be swept on the first boards against the receive FCS error count. Turning the
 PHY's receive delay off instead would leave 0.06 ns of setup at the fast
 corner, so we keep it on.
 
 **Transmit.** TXD, TX_CTL and TXC all leave from ODDRX1F cells on
-``eth_tx_clk`` in the same bank (TXC with D0 high and D1 low), so clock and data
-are edge-aligned within the 0.2 ns pin skew, plus 0.1 ns on the board. The PHY's
+``eth_tx_clk`` in the same bank on the right edge (TXC with D0 high and D1
+low), so clock and data are edge-aligned within the 0.2 ns pin skew, plus
+0.1 ns on the board. The PHY's
 transmit delay then centres the clock, and it needs the data within +-0.5 ns of
-the clock at its pins (*assumed*, the RGMII skew limit). That leaves 0.2 ns, and
-``eth_tx_clk90`` is not needed. A PHY without a transmit delay would need the
+the clock at its pins (*assumed*, the RGMII skew limit). That leaves 0.2 ns, so the transmit budget closes
+and ``eth_tx_clk90`` is not needed. A PHY without a transmit delay would need the
 90-degree output given in the clock plan.
 
 Transceiver LVDS at 122.88 Mb/s
@@ -291,17 +398,17 @@ That leaves a 7.24 ns eye at the pins and 6.74 ns after the IDDRX1F setup and
 hold.
 
 The clock reaches the IDDRX1F through the primary clock tree and the data
-through the 0.44 ns LVDS buffer and a DELAYF, so the sampling point sits 1.3 to
-2.6 ns (fast to slow) after the data edge it was launched with, less the DELAYF
-value. The DELAYF only adds delay to the data, which moves the sampling point
+through the 0.44 ns LVDS buffer, the routed 0.600 ns to the I/O logic and a
+DELAYF, so the sampling point sits 1.0 to 2.0 ns (fast to slow) after the data
+edge it was launched with, less the DELAYF value. The DELAYF only adds delay to the data, which moves the sampling point
 earlier in the bit, and its range (3.2 ns slow, 1.6 ns at the assumed fast
 corner) is less than half a bit:
 
 * With an edge-aligned transceiver clock, a sweep from tap 0 up crosses one
-  data edge, near tap 104 at either corner, because the clock insertion and the
-  tap step scale together under our assumption. Tap 0 then samples 1.3 to
-  2.6 ns after the edge and about 6 ns before the next one.
-* With a centre-aligned clock the sampling point starts 5.4 to 6.6 ns into the
+  data edge, near tap 78 at either corner, because the clock insertion and the
+  tap step scale together under our assumption. Tap 0 then samples 1.0 to
+  2.0 ns after the edge and about 6 ns before the next one.
+* With a centre-aligned clock the sampling point starts 5.0 to 6.0 ns into the
   bit and never reaches an edge, so the sweep sees none.
 
 Training can therefore find at most one eye edge, and it must accept a sweep
@@ -314,26 +421,33 @@ its own edge that the range allows. A pair that shows no edge goes to the end
 of the range on the chosen side. When no pair shows an edge, every pair goes to
 the middle of the range, tap 64, which is 64 taps (0.8 to 1.6 ns) from any edge
 it could not see. The frame pair is trained like the data pairs, with its
-alternating pattern as the reference.
+alternating pattern as the reference. With the 6.74 ns eye and this training,
+the capture budget closes. Every LVDS pair of a transceiver is on one side of
+the die in ``runs/pnr-4`` (``xcvr_a`` left, ``xcvr_b`` right), together with its
+clock.
 
 SPI slave at 15 MHz
 -------------------
 
 The payload computer is the master, in mode 0 with SCLK up to 15 MHz, so each
 SCLK half period is 33.3 ns. SCLK, MOSI and CS_N pass through two-flop
-synchronizers in ``dsp_clk`` (8.14 ns) before the edges are detected, which
-takes up to 0.97 + 3 x 8.14 = 25.4 ns from a pad edge to the register that acts
-on it. MOSI goes through the same synchronizer depth as SCLK, so it is sampled
+synchronizers in ``dsp_clk`` (8.14 ns) before the edges are detected. The input
+buffer and the routed path to the first flop (1.26 ns for SCLK) make this up to
+0.97 + 1.26 + 3 x 8.14 = 26.6 ns from a pad edge to the register that acts on
+it. The clock insertion does not count, because the same ``dsp_clk`` samples
+the pins and launches MISO. MOSI goes through the same synchronizer depth as SCLK, so it is sampled
 at the detected rising edge with one ``dsp_clk`` cycle of uncertainty, well
 inside the 33 ns it is stable on either side.
 
-MISO cannot change on the detected falling edge. It would reach the pin 28.6 ns
-after the falling SCLK edge (3.2 ns of output register and buffer included),
-leaving 4.7 ns of the half period for the board and the master's setup time,
-which is not enough. The slave therefore changes MISO on the detected rising
-edge that sampled the previous bit. MISO then changes 18 to 29 ns after that
-edge, which is the master's hold margin, and it is stable 37 ns before the next
-rising edge, with 1 ns for the board. The master sees mode 0 timing, since MISO
+MISO leaves from a fabric register, not an output register, and reaches the
+pad 2.42 ns after its clock edge in ``runs/pnr-4``. With the 2.19 ns output
+buffer, MISO cannot change on the detected falling edge. It would reach the pin
+31.3 ns after the falling SCLK edge, leaving 2.1 ns of the half period for the
+board and the master's setup time, which is not enough. The slave therefore
+changes MISO on the detected rising edge that sampled the previous bit. MISO
+then changes 19.7 to 31.3 ns after that edge, which is the master's hold
+margin, and it is stable 35 ns before the next rising edge, with 1 ns for the
+board. The SPI budget closes. The master sees mode 0 timing, since MISO
 never changes near a rising edge.
 
 The SCLK high and low times must each last at least two ``dsp_clk`` cycles
@@ -349,7 +463,46 @@ at the smallest half period, 2 cycles) less the buffers and the board. No
 transceiver part is named, so this is not budgeted against a data sheet.
 
 The slot strobe and the PHY interrupt are asynchronous inputs and have no
-budget. No figure here has been measured on hardware. The full design has
-been placed and routed with this LPF (``runs/pnr-3``), but nextpnr takes the
-clock network as ideal, so the I/O figures above still rest on the assumed
-insertion delays.
+budget. No figure here has been measured on hardware. The routed figures come
+from one seed, and the clock insertion, the fast corner, the pin skew and the
+board remain assumed.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Least slack
+     - Result
+   * - SRAM address, control and write data
+     - 1.31 ns setup, 166 MHz grade
+     - closes, on the assumed skew
+   * - SRAM read data at 34 taps
+     - -0.34 ns setup, 166 MHz grade
+     - does not close
+   * - SRAM read data at 7 taps
+     - 0.32 ns hold, 200 MHz grade
+     - would close
+   * - SRAM turnaround, read to write, one idle cycle as built
+     - 6.33 ns, fast corner
+     - closes
+   * - SRAM turnaround, write to read, two idle cycles as built
+     - 6.04 ns, slow corner
+     - closes
+   * - SRAM turnaround, write to read, one idle cycle
+     - -0.47 ns, slow corner
+     - would not close
+   * - RGMII receive at 80 taps
+     - 0.22 ns setup, slow corner
+     - closes
+   * - RGMII transmit
+     - 0.2 ns at the PHY
+     - closes
+   * - Transceiver LVDS
+     - 6.74 ns eye, one edge in the sweep
+     - closes by training
+   * - Payload SPI slave
+     - 35 ns MISO setup at the master
+     - closes
