@@ -179,8 +179,9 @@ before the first flush after an sram reset, or while the close engine works.
 idle cycles (no address, ``CE_N`` high) between the last op of one direction
 and the first of the other. The decision cycle and the loading cycle add to
 them, so with the defaults the bus shows one idle cycle from a read to a write
-and two from a write to a read. The timing budget asks for one in each
-direction (External timing budgets, Grid SRAM at 153.6 MHz).
+and two from a write to a read. The timing budget asks for one from a read to
+a write and two from a write to a read, because the data bus enable is routed
+from the fabric (External timing budgets, Grid SRAM at 153.6 MHz).
 
 Times in ``sram_clk`` edges after the edge ``c`` that registers an op in the
 controller:
