@@ -188,7 +188,7 @@ def main():
         # Every scenario gets a fresh process, because run_top.patch_faults swaps the
         # model's receiver for good, and a later scenario in the same worker would be
         # checked against a model with another scenario's SRAM faults
-        with ProcessPoolExecutor(max_workers=args.jobs, mp_context=multiprocessing.get_context("fork"),
+        with ProcessPoolExecutor(max_workers=args.jobs, mp_context=multiprocessing.get_context("spawn"),
                                  max_tasks_per_child=1) as pool:
             outcomes = list(pool.map(run_one, paths))
         for outcome in outcomes:
