@@ -10,9 +10,9 @@ full-suite scenarios.
 
 `make coverage` (`scripts/coverage.py`) verilates the top-level testbench
 with `--coverage-line` into `build/coverage`, apart from the normal build in
-`build/top`, runs the scenarios two at a time with their usual checks, each
-writing its own coverage file, and merges the files with `verilator_coverage
---write`. A line of `rtl/` is counted when Verilator puts a line or branch
+`build/top`. It runs the scenarios two at a time with their usual checks,
+each in a fresh process and writing its own coverage file, and merges the
+files with `verilator_coverage --write`. A line of `rtl/` is counted when Verilator puts a line or branch
 point on it, and it is covered when any instance runs it. Declarations and
 continuous assignments carry no point, so they are not counted.
 
@@ -24,10 +24,13 @@ given beside it.
 
 ## Scenarios
 
-All nine CI scenarios and all six full-suite scenarios ran. The build took
-825 s, the CI scenarios 1,092 s and the full-suite scenarios 1,368 s of wall
-time, one at a time, about 41 minutes of machine time in all. `soft_resets`
-ended as its listed expected failure, every other scenario passed.
+All nine CI scenarios and all six full-suite scenarios ran. We measured the
+CI scenarios first and the full suite after them, one scenario at a time. The
+build took 825 s, the CI scenarios 1,092 s and the full-suite scenarios
+1,368 s of wall time. `make coverage` then ran all fifteen two at a time in
+993 s with the same result. `soft_resets` ended as its listed expected
+failure, every other scenario passed. The wall times below are those of the
+runs one at a time.
 
 | Scenario | Suite | Simulated | Wall time | Result |
 |---|---|---|---|---|
@@ -49,11 +52,17 @@ ended as its listed expected failure, every other scenario passed.
 
 ## Result
 
-Commit 456e6c5 with the script of de18b51:
+Commit 456e6c5 with the script of 589720d, `make coverage`:
 
 ```
+scenarios ran in 993 s of wall time
 line coverage 96.9% (3853 of 3975) without the generated tables, 98.5% with them, target 90%
 ```
+
+The target fails as it should on too little stimulus. The coverage of
+`register_map` alone, merged and reported the same way, gives
+`line coverage 61.7% (2452 of 3975)` and `FAIL: line coverage 61.7% is under
+the 90% target`, with exit status 1.
 
 | Folder | Lines | CI scenarios | CI and full suite |
 |---|---|---|---|
@@ -125,7 +134,20 @@ it further.
 
 ## What failed or went unchecked
 
-Nothing failed, and `soft_resets` ended on its listed receiver fault only.
+The first `make coverage`, with both suites in one pool of two workers,
+failed `clock_stop` and `soft_resets` on model mismatches in slots 3 and 4.
+The recording of `clock_stop` passes the check in a fresh process, and
+both scenarios pass (`soft_resets` as expected) in the later runs. `run_top.patch_faults`
+gives the model's receiver the planted SRAM faults of `sram_faults` for the
+rest of the worker process, and both scenarios ran after it in the same
+worker. Since 6102538 every scenario of `make coverage` runs in a fresh
+process. The pool of `scripts/run_top.py` reuses its workers too, so a run
+of `--suite all`, or a list that puts a model-checked scenario after
+`sram_faults` in one worker, can fail in the same way. `make top-ci` and
+`make top-full` are not exposed, because no checked scenario follows
+`sram_faults` there.
+
+Apart from that, `soft_resets` ended on its listed receiver fault only.
 Line coverage says nothing about expressions, toggles or states, and the
 generated tables' entries are not known to have been read. The figures come
 from one stimulus seed per scenario.
