@@ -63,8 +63,8 @@ fresh clone of 751374b in 11 min 3 s on the build machine, with other jobs
 running (lint; model, pin and flow tests; the unit benches with 2 listed
 expected failures; the 15 top-level CI scenarios; synthesis and pack at
 69,299 LUT positions, 83% of the device, with 64,764 flip-flops, 176 EBR and
-140 multipliers; the planted-bug check). Each figure below names the run that made it,
-and each run record names its commit.
+140 multipliers; the planted-bug check). Each figure below names the run
+that made it, and each run record names its commit.
 
 Met:
 
@@ -100,12 +100,14 @@ Met:
   inside its first pilot symbol is reported (commit 5b70999, ported in
   b8a12a9), and XCVR_STATUS clock good stays valid through a capture soft
   reset.
-* The model's streams follow the transceiver clock, and the full-length
-  scenario runs at the largest offset the capture rules allow (+65 and -65
-  ppm). Cut to six slots it passed with 216 frames bit-exact, 405.5 Mb/s and
-  the last frame 390.7 us after its slot (commit 79d41d2). The 22-slot run
-  of `runs/top-full` (792 frames, same rate and latency) is from 104c4b6, at
-  2 ppm.
+* The model's streams follow the transceiver clock, and the full-length run
+  (`runs/top-full`, the RTL of 751374b, 22 slots, every beam with eight
+  candidates, transceivers at +65 and -65 ppm, the largest offset the
+  capture rules allow) matches the model in all 792 frames, carries 405.5
+  Mb/s of LLRs and sends the slot's last frame at most 390.6 us after the
+  slot ends, against the 2 ms deadline. Equalizer occupancy is 53 to 54% a
+  beam and pilot transform occupancy 80% a side. In the same full suite the
+  domain resets, soft resets, a transceiver clock stop and a lock loss pass.
 * Out of context at 751374b, twelve of the fourteen large units meet a third
   above each of their clocks on seeds 1 and 2 (`runs/ooc`), among them the
   grid SRAM controller at 211.9 and 211.2 MHz in sram_clk against 204.8.
@@ -258,8 +260,10 @@ Verification
 * The transceiver clock tolerance of 65 ppm is derived from the capture's
   rule that anchors are 15,360 samples apart give or take one; neither the
   requirements nor the receiver interface state one.
-* The full-length run at +65 and -65 ppm has run cut to six slots only, and
-  the coverage, gate-level and four-state runs are from 456e6c5.
+* The coverage, gate-level and four-state runs are from 456e6c5, before the
+  timing changes of every unit, and have not been repeated on 751374b.
+  `perf-detection` and `perf-false-alarm` are from older model commits with
+  uncommitted changes, and were not run again from a clean checkout.
 * A dropped record still costs its beam a turn of the framer's round robin,
   in the RTL and in the model alike, so an equalizer that is itself late
   after a burst of deadline drops can fall one turn behind per dead record.
@@ -282,6 +286,10 @@ Specification
 * Every committed set reloads every beam's NCO, so the payload computer must
   write each beam's Doppler frequency for SET_SLOT with every commit
   (Receiver interface, Parameter sets; Design review, R25).
+* The receiver interface does not yet give the outcome, or say that the
+  order is free, everywhere requests meet on one resource: an SPI write to a
+  set being committed, a write and a read of the same SRAM address across the
+  16 ms history, and frames of two beams at the MAC are not written out.
 * The drift step's default (100 kHz/s) turns pilot 2 by under 2 degrees per
   step, so the reported drift index is decided by noise; a useful step is a
   few thousand kHz/s (Offset/drift combiner and peak search).
