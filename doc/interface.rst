@@ -263,6 +263,47 @@ receiver slot count) in bit 28, with seven Hsiao check bits in 35:29. The
 address is ``{slot_count[4:0], beam within the side, 576 d + m}``, so the
 SRAM holds 32 slots (16 ms) of history.
 
+The bus carries write bursts and read bursts in turn, and never mixes the two.
+A write burst takes up to 512 elements from the side's write queue, in the
+order in which the demodulator delivered them. A read burst serves one
+request of an equalizer, 72 consecutive addresses of one beam. A waiting read
+lets at most one write burst go ahead of it, and waiting writes let at most
+one read burst go ahead. When requests of both beams of a side are waiting,
+the beam that was not read last goes first, and beam 0 of the side goes first
+after the side's SRAM reset (RESET_CONTROL bit 4 or 5). Each beam's reads
+keep the order of its requests.
+
+A slot of a beam is read only after the demodulator has closed it, and an
+element of a slot that is already closed is discarded, so a read never meets a
+write of its own slot. A close mark and an element of the other beam that the
+demodulator offers in the same cycle are both kept. The grid SRAM controller
+section (Writes and written bits) takes the close mark first, but neither the
+words written nor any result depends on the order, so the interface leaves it
+free.
+
+Slots ``n`` and ``n + 32`` share their addresses, so a read of slot ``n``
+that comes 16 ms late can meet the writes of slot ``n + 32``. The lap bit and
+the age of the slot decide what the read returns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read of slot ``n`` of a beam
+     - Element returned
+   * - Before slot ``n + 32`` has written the address
+     - The value written in slot ``n``
+   * - After slot ``n + 32`` has written the address
+     - Missing, because the stored lap bit differs from bit 5 of ``n``
+   * - After slot ``n + 32`` or a later slot has been closed on the beam
+     - Missing, without a bus cycle
+
+Whether the read or the write of one address reaches the bus first is free,
+so a read that overlaps the writes of slot ``n + 32`` can return any mix of
+the first two rows. The last row also covers slot ``n + 64``, whose words
+carry the same lap bit as those of slot ``n``. A missing element is erased in
+its candidate frame and counted in the summary's missing elements. In normal
+operation every slot is read long before slot ``n + 32`` begins.
+
 RGMII and MDIO
 --------------
 
@@ -550,8 +591,7 @@ effect at the next slot and sets IRQ bit 3. SET_SLOT is compared with the slot
 count modulo 2**32, so a value more than 2**31 slots ahead counts as started.
 A commit for a slot at which a set is already waiting replaces that set, even
 with the queue full. Otherwise a commit with the queue full is refused and
-counted in SET_STATUS. Staging registers can be rewritten as soon as
-SET_COMMIT has been written. After reset the defaults below (0 where none is
+counted in SET_STATUS. After reset the defaults below (0 where none is
 given) and SLOT_OFFSET 0 are in force from slot 0.
 
 Every set reloads every beam's Doppler NCO, so DOPPLER_FREQUENCY is the
@@ -620,6 +660,29 @@ Beam ``b`` has its staging registers at ``0x080 + 16 b``.
      - SET_STATUS
      - Bits 2:0 sets waiting, bits 15:8 refused commits, bits 31:16 low bits
        of the effective slot of the set in force
+
+A commit takes the staging registers, SLOT_OFFSET and SET_SLOT as they stand
+when the last bit of the SET_COMMIT word has been sampled. The receiver copies
+the set and decides its effective slot within 1 µs of that bit, while the port
+cannot write or fetch another word within 2 µs of it at 15 MHz. No other
+register access can therefore reach a set while it is being committed, and the
+payload computer can write the registers of the next set as soon as SET_COMMIT
+has been written.
+
+Whether a commit is late is judged against the slot count at its decision,
+which never falls in the last two ``dsp_clk`` cycles of a slot. A commit whose
+SET_COMMIT word ends less than 1 µs before the slot count changes can
+therefore be judged against either count, and either outcome is correct. For
+example, a commit for slot 41 that ends 0.5 µs before slot 41 begins either
+takes effect at slot 41, or is judged late and takes effect at slot 42 with
+IRQ bit 3 set. SET_STATUS and IRQ bit 3 show which of the two happened.
+
+Each beam looks its set up when the first sample of a slot arrives, and every
+later stage works on that slot with the set it was given. A commit is written
+into a part of the set memory that no lookup can read, and a set enters force
+only at a slot boundary. So a commit never changes the set of a slot that has
+started, however close the two come, and the four beams always get the same
+set for the same slot.
 
 Grid SRAM
 ~~~~~~~~~
@@ -853,9 +916,86 @@ Order and deadline
 ~~~~~~~~~~~~~~~~~~
 
 Frames of one beam leave in slot order, and within a slot the candidates in
-sequence order followed by the summary. Frames of different beams may
-interleave in any order. A frame is sent only if its last byte will leave
-before the end of its slot plus 2 ms, counting its full wire time and the MAC
-pipeline. Otherwise it is dropped, and a dropped candidate frame is counted in
-the beam's next summary. Summary frames that are dropped are counted in the
-Ethernet registers only.
+sequence order followed by the summary. When the MAC is free and frames of
+several beams are ready, the next frame is taken from the first ready beam
+after the beam served last, counting 0, 1, 2, 3, 0. A frame that is dropped
+uses its beam's turn as well, and beam 0 has the first turn after a reset of
+the transmit side (RESET_CONTROL bit 6). So frames of two beams that become
+ready in the same cycle leave in this order, and no beam waits behind more
+than three frames of the others. A frame is ready once its equalizer has
+handed over the whole record, so how the beams interleave over a run depends
+on when the equalizers finish. A frame is sent only if its last byte will
+leave before the end of its slot plus 2 ms, counting its full wire time and
+the MAC pipeline. Otherwise it is dropped, and a dropped candidate frame is
+counted in the beam's next summary. Summary frames that are dropped are
+counted in the Ethernet registers only.
+
+Verification of meeting requests
+--------------------------------
+
+The outcomes above for two requests that meet on one register, address or
+port are checked by the unit testbenches below. Each case is named by the
+section that gives its outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (section)
+     - Test
+     - Not covered
+   * - Register writes after SET_COMMIT (Parameter sets)
+     - ``test_parameter_sets_against_model`` in ``tests/unit/test_registers.py``
+       replays every write and commit through the model's queue, and
+       ``test_no_write_meets_a_read`` in ``tests/unit/test_registers_memory.py``
+       watches the set memory ports
+     - The nearest write comes three transactions after its commit, so no
+       write is placed at the 2 µs minimum
+   * - Commit ending less than 1 µs before the slot count changes (Parameter
+       sets)
+     - ``test_commit_at_a_boundary`` places the commit's bus strobe from 60
+       cycles before to 2 cycles after the boundary and accepts either
+       outcome
+     - The bench accepts either outcome up to 100 cycles (1.6 µs) ahead, so
+       the 1 µs bound itself is not checked
+   * - Commit and lookups of the same slot (Parameter sets)
+     - ``test_parameter_sets_against_model`` and
+       ``test_commit_at_a_boundary`` check that a slot's answer never changes
+       once given, ``test_no_write_meets_a_read`` reports a set written while
+       it is read,
+       and the assertions on the parameter sets run in every register and
+       top-level testbench
+     - None
+   * - Read of slot ``n`` meeting the writes of slot ``n + 32`` (Grid SRAM
+       interface)
+     - ``test_slot_age_and_lap`` in ``tests/unit/test_grid_sram.py`` reads
+       slot ``n`` at an age of 31 slots, half overwritten, after slot
+       ``n + 32`` has been closed, and after slot ``n + 64`` has been
+       written
+     - None
+   * - Element of a closed slot (Grid SRAM interface)
+     - ``test_close_rules``
+     - None
+   * - Read of a slot before its close (Grid SRAM interface)
+     - The message-level model (Grid SRAM controller, Model checking), whose
+       requests can come ahead of their close
+     - No testbench offers a request before its close
+   * - Close mark and an element of the other beam in one cycle (Grid SRAM
+       interface)
+     - ``test_close_beside_element`` checks that both are taken and that
+       every symbol of both beams reads back good
+     - None
+   * - Requests of both beams waiting (Grid SRAM interface)
+     - ``test_both_beams_ready_at_once``
+     - None
+   * - Read waiting behind writes (Grid SRAM interface)
+     - ``test_write_burst_limit``
+     - Writes waiting behind reads are bounded only in the cycle-level model
+       (Grid SRAM controller, Model checking)
+   * - Frames of several beams ready (Order and deadline)
+     - ``test_frames_bit_for_bit`` in ``tests/unit/test_framer.py`` compares
+       every frame and its start cycle with the model's round robin, and
+       ``test_every_beam_reports_after_deadline_drops`` in
+       ``tests/unit/test_framer_throttle.py`` has all four beams' records
+       waiting while some are dropped
+     - No test makes two records ready in exactly the same cycle while the
+       MAC is idle
