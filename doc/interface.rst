@@ -266,9 +266,9 @@ SRAM holds 32 slots (16 ms) of history.
 The bus carries write bursts and read bursts in turn, and never mixes the two.
 A write burst takes up to 512 elements from the side's write queue, in the
 order in which the demodulator delivered them. A read burst serves one
-request of an equalizer, 72 consecutive addresses of one beam. A waiting read
-lets at most one write burst go ahead of it, and waiting writes let at most
-one read burst go ahead. When requests of both beams of a side are waiting,
+request of an equalizer, 72 consecutive addresses of one beam. A read that is
+ready to be served waits for at most one write burst, and waiting writes wait
+for at most one read burst. When requests of both beams of a side are waiting,
 the beam that was not read last goes first, and beam 0 of the side goes first
 after the side's SRAM reset (RESET_CONTROL bit 4 or 5). Each beam's reads
 keep the order of its requests.
@@ -954,16 +954,17 @@ section that gives its outcome.
        sets)
      - ``test_commit_at_a_boundary`` places the commit's bus strobe from 60
        cycles before to 2 cycles after the boundary and accepts either
-       outcome
+       outcome. In its run at commit 70fe0eb the commits whose strobe came 48
+       or more ``dsp_clk`` cycles before the boundary took effect on time, and
+       those 44 or fewer were late
      - The bench accepts either outcome up to 100 cycles (1.6 µs) ahead, so
        the 1 µs bound itself is not checked
    * - Commit and lookups of the same slot (Parameter sets)
      - ``test_parameter_sets_against_model`` and
        ``test_commit_at_a_boundary`` check that a slot's answer never changes
        once given, ``test_no_write_meets_a_read`` reports a set written while
-       it is read,
-       and the assertions on the parameter sets run in every register and
-       top-level testbench
+       it is read, and the assertions on the parameter sets run in every
+       register and top-level testbench
      - None
    * - Read of slot ``n`` meeting the writes of slot ``n + 32`` (Grid SRAM
        interface)
@@ -987,10 +988,12 @@ section that gives its outcome.
    * - Requests of both beams waiting (Grid SRAM interface)
      - ``test_both_beams_ready_at_once``
      - None
-   * - Read waiting behind writes (Grid SRAM interface)
-     - ``test_write_burst_limit``
-     - Writes waiting behind reads are bounded only in the cycle-level model
-       (Grid SRAM controller, Model checking)
+   * - Reads and writes waiting for each other (Grid SRAM interface)
+     - ``test_write_burst_limit`` holds every run of writes on the bus to 512
+       while a read waits behind a backlog
+     - The bursts that go ahead of a read are not counted. Writes waiting
+       behind reads are bounded only in the cycle-level model (Grid SRAM
+       controller, Model checking)
    * - Frames of several beams ready (Order and deadline)
      - ``test_frames_bit_for_bit`` in ``tests/unit/test_framer.py`` compares
        every frame and its start cycle with the model's round robin, and
