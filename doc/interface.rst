@@ -277,9 +277,9 @@ A slot of a beam is read only after the demodulator has closed it, and an
 element of a slot that is already closed is discarded, so a read never meets a
 write of its own slot. A close mark and an element of the other beam that the
 demodulator offers in the same cycle are both kept. The grid SRAM controller
-section (Writes and written bits) takes the close mark first, but neither the
-words written nor any result depends on the order, so the interface leaves it
-free.
+section (Writes and written bits) lets the close mark go first, but neither
+the words written nor any result depends on the order, so the interface
+leaves it free.
 
 Slots ``n`` and ``n + 32`` share their addresses, so a read of slot ``n``
 that comes 16 ms late can meet the writes of slot ``n + 32``. The lap bit and
