@@ -286,10 +286,13 @@ Specification
 * Every committed set reloads every beam's NCO, so the payload computer must
   write each beam's Doppler frequency for SET_SLOT with every commit
   (Receiver interface, Parameter sets; Design review, R25).
-* The receiver interface does not yet give the outcome, or say that the
-  order is free, everywhere requests meet on one resource: an SPI write to a
-  set being committed, a write and a read of the same SRAM address across the
-  16 ms history, and frames of two beams at the MAC are not written out.
+* The receiver interface now gives the outcome where requests meet (a
+  register write after SET_COMMIT, a commit near a slot boundary, both beams
+  at the grid SRAM, a read and a write of one SRAM address across the
+  history, frames of two beams at the MAC), but some outcomes have no test:
+  the 1 us commit bound is observed, not asserted, no bench requests a slot
+  before its close, and no test makes two frames ready at the MAC in the
+  same cycle (Receiver interface, Verification of meeting requests).
 * The drift step's default (100 kHz/s) turns pilot 2 by under 2 degrees per
   step, so the reported drift index is decided by noise; a useful step is a
   few thousand kHz/s (Offset/drift combiner and peak search).
