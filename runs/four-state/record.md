@@ -43,7 +43,8 @@ planted run reports an unknown CS_N.
 
 ## Result
 
-Commit 456e6c5 with the harness of 43b5a05, `make four-state`:
+Commit 456e6c5 with the harness of 43b5a05, `make four-state`, run twice
+with the same output (the second time on 589720d, in 644 s and 12 s):
 
 ```
 four_state 20.466 us: both PLLs locked, STATUS 00000083
