@@ -89,6 +89,11 @@ netlist with side_a.capture.mixer.table_rom.quarter.0.0 emptied: caught
 | Clean netlist | 791 s | 423 s | 12 | matches the model, and the RTL run byte for byte with the same frame times and anchors |
 | Mixer table emptied | 688 s | 421 s | 10 | caught: beams 0 and 1 lose their candidates, 4 model-check problems |
 
+`make gate-smoke` ran a second time in one pass on 589720d, with the same
+frames and verdicts, in 31 minutes: 94 s for the RTL run on the existing
+build, 523 s and 540 s for the two netlist builds, 312 s and 311 s for their
+runs.
+
 ## What failed or went unchecked
 
 Nothing failed. One scenario ran, with zero-delay cells, so no timing is
