@@ -272,6 +272,13 @@ Verification
   their answers are undefined in hardware (before any slot work starts). The
   no-collision rules of the parameter sets and of the equalizer buffer are
   now assertions in simulation (`tb/assertions`), not proofs.
+* `scripts/run_top.py` leaves the planted SRAM faults of `sram_faults` in
+  the model for the rest of a worker process, so a model-checked scenario
+  that follows it in the same worker can fail (`make coverage` runs each
+  scenario in a fresh process; `make top-ci` and `make top-full` do not meet
+  the case). The Doppler mixer's NCO stays in its first and fourth quadrants
+  in every top-level scenario, and the gate-level test empties one table ROM
+  of 40 (`runs/coverage`, `runs/gate-smoke`).
 * Some benches rest on internal signal names (the grid SRAM bench's write
   FIFO replay and reset copies, the assertion binds), and the pilot transform
   case `cut_while_idle` catches one of its two slots only through Verilator's
