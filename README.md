@@ -164,22 +164,25 @@ Device and timing
 * The merged RTL (fe2546d to a646229) could not be placed as synthesized
   before. HeAP stalled in its first legalisation for 35 and 50 minutes,
   stopped after 10,000 attempts for one flip-flop in five other runs, and the
-  static placer did not finish its strict legalisation in 50 minutes. nextpnr lets the eight
-  flip-flops of a logic tile share one LSR net, and the many small LSR nets of
+  static placer did not finish its strict legalisation in 50 minutes. nextpnr
+  lets the eight flip-flops of a logic tile share one LSR net, and the many small LSR nets of
   gated synchronous resets made the flip-flops need at least 8,584 of the
   10,455 tiles. Synthesis now folds gated resets into the data logic
   (751374b), which brings it to 8,319 tiles at a cost of 4,105 LUT positions,
   and HeAP then legalises on seeds 1, 2 and 3 (`runs/pnr-5`). The margin is
   small: `runs/pnr-3` and `runs/pnr-4` needed 8,355 tiles and HeAP's attempt
-  limit already had to be switched off for them.
+  limit already had to be switched off for them. In the placer's estimate of
+  the folded netlist both Ethernet clocks fall below 125 MHz on every seed
+  tried (83.9 to 117.9 MHz, against 136.7 and 160.0 for d7e4aad), while
+  dsp_clk's estimate rose from 62.8 to about 71 MHz.
 * Routing the full device is slow: router1 took 1 h 31 min at 77% of the LUT
   positions (`runs/pnr-3`) and 2 h 39 min on a loaded machine
   (`runs/pnr-4`), and router2 let the overused wires grow again after about
   ten iterations in every run (`runs/pnr-2`). Routing a saved placement in a
   second nextpnr process does not keep the router or the order of the global
   buffers, so every run places and routes in one process.
-* The design is over the requirements' size estimates: 69,299 LUT positions (83% of the device), 64,764
-  flip-flops, 176 EBR and 140 multipliers (`make
+* The design is over the requirements' size estimates: 69,299 LUT positions
+  (83% of the device), 64,764 flip-flops, 176 EBR and 140 multipliers (`make
   pack` at 751374b), against 47,600 LUT positions, 122 EBR and 116
   multipliers. Storage moved into EBR and products into multipliers over the
   area changes, registered outputs and reset trees added flip-flops, and the
