@@ -78,7 +78,10 @@ loss is in its placement in the whole die, far from the RGMII pads
 report exists.
 
 The placement picture is of seed 3, placed again without routing
-(`--no-route --write`).
+(`--no-route --write`, the same estimate as the routed run of that seed). The
+sides mix more than in `runs/pnr-4`: side B's pilot transform sits in the
+upper middle of the die, beside side A's equalizer, and the Ethernet unit in
+the lower middle.
 
 ## Not checked
 
