@@ -63,8 +63,10 @@ fresh clone of 751374b in 11 min 3 s on the build machine, with other jobs
 running (lint; model, pin and flow tests; the unit benches with 2 listed
 expected failures; the 15 top-level CI scenarios; synthesis and pack at
 69,299 LUT positions, 83% of the device, with 64,764 flip-flops, 176 EBR and
-140 multipliers; the planted-bug check). Each figure below names the run
-that made it, and each run record names its commit.
+140 multipliers; the planted-bug check). It passed again in a fresh clone of
+9395bda, whose later commits are documents and records, in 10 min 26 s. Each
+figure below names the run that made it, and each run record names its
+commit.
 
 Met:
 
