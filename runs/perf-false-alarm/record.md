@@ -1,8 +1,8 @@
 # Performance run perf-false-alarm
 
-Commit: 70b501310c7add75d45d952fe9e0679bd70c4583
+Commit: 07fa9142d4278e724070cbca94cb9458d090ce25
 
-The working tree had uncommitted changes in model/, scripts/ or mk/.
+The working tree was clean.
 
 We ran 100000 noise-only slots (24 LSB rms, no terminal) through the
 bit-exact chain up to the combiner, one beam, default parameter set. Each
@@ -43,7 +43,7 @@ False detections against threshold:
 | Figure | Value |
 |---|---|
 | Seed | 31337 |
-| Processes, time | 6, 805 s |
+| Processes, time | 6, 445 s |
 
 Not covered here: slots with terminals present, where a strong MsgA can raise
 a candidate on another sequence (counted in perf-detection).
