@@ -1,8 +1,8 @@
 # Performance run perf-detection
 
-Commit: 418e8f76867dca279d9aee17b3b4b6449415caf4
+Commit: 9395bda02531160ae7aea261336b2f41ba9f404f
 
-The working tree had uncommitted changes in model/, scripts/ or mk/.
+The working tree was clean.
 
 We sent one MsgA per slot at 0 dB per-subcarrier SNR with the default
 noise (24 LSB rms) through the bit-exact chain up to the combiner, with the
@@ -25,7 +25,7 @@ cell with the one-sided 95% Clopper-Pearson upper bound. It was met.
 | Most frequent (sent to reported) | 4->3 (3), 4->5 (2), 3->1 (1) |
 | Largest pilot cross-correlation | -22.5 dB (sequence 1 against 0, lag -130) |
 | Seed | 20250 |
-| Processes, time | 6, 1360 s |
+| Processes, time | 6, 556 s |
 
 | Delay | Anchor | Offset (Hz) | Drift (kHz/s) | Trials | Missed | Bound | Median metric (dB) | Other sequences |
 |---|---|---|---|---|---|---|---|---|
