@@ -78,9 +78,10 @@ Met:
   missed in 96,000 slots over 96 cells (delays 0, 0.5, 31 and 31.9 with the
   anchor a sample early, on time and late, offsets and drifts on and between
   grid points, every sequence), worst-cell bound 0.30% at 95% confidence
-  (`runs/perf-detection`, commit 418e8f7 of the model).
+  (`runs/perf-detection`, fresh clone of 9395bda).
 * False detections under 0.1% per slot on noise alone: 11 in 100,000 slots
-  with seven and with eight offset bins, bound 0.018% (`runs/perf-false-alarm`).
+  with seven and with eight offset bins, bound 0.018% (`runs/perf-false-alarm`,
+  clean tree of 07fa914).
 * The RTL units match the model bit for bit in their unit benches (FFT,
   demodulator, pilot transform, combiner, descriptor link, equalizer, capture
   and mixer, register block, framer and MAC, grid SRAM side with the SRAM
@@ -267,8 +268,9 @@ Verification
   requirements nor the receiver interface state one.
 * The coverage, gate-level and four-state runs are from 456e6c5, before the
   timing changes of every unit, and have not been repeated on 751374b.
-  `perf-detection` and `perf-false-alarm` are from older model commits with
-  uncommitted changes, and were not run again from a clean checkout.
+  `perf-detection` (fresh clone of 9395bda) and `perf-false-alarm` (clean
+  tree of 07fa914) were run again from committed trees with the same
+  figures, but the three performance runs are not yet from one commit.
 * A dropped record still costs its beam a turn of the framer's round robin,
   in the RTL and in the model alike, so an equalizer that is itself late
   after a burst of deadline drops can fall one turn behind per dead record.
