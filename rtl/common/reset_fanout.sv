@@ -11,8 +11,13 @@ module reset_fanout #(
   // would otherwise merge the copies back into one net across the die.
   for (genvar copy = 0; copy < COPIES; copy++) begin : reset_copy
     // The common cells take the copy asynchronously and the units synchronously.
+    // The copy starts asserted, as the synchronizer before it does: on the
+    // device configuration loads the flop with 1 (REGSET SET), so no load
+    // leaves reset before the first clock edge has passed the domain reset on.
     /* verilator lint_off SYNCASYNCNET */
-    logic held;
+    /* verilator lint_off PROCASSINIT */
+    logic held = 1'b1;
+    /* verilator lint_on PROCASSINIT */
     /* verilator lint_on SYNCASYNCNET */
 
     always_ff @(posedge clk) held <= reset_in;
