@@ -593,6 +593,41 @@ each bit within ``2 H - 1`` cycles of the falling edge before it, less the
 receiver's output and input buffers and the board (24.4 ns in all at the
 smallest half period). Offsets 0x0C to 0x0F read zero.
 
+Offsets 0x10 to 0x12 count what the side's datapath had to drop and show the
+last slot its demodulator closed. The counters saturate, are not cleared when
+read and restart only with the register block's reset, so a soft reset of the
+capture or the datapath leaves them as they are. Offsets 0x13 to 0x1F read
+zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Content
+   * - +0x10
+     - DATAPATH_DROPS
+     - RO
+     - Bits 15:0 grid elements the grid SRAM controller did not take, so
+       their symbol is not marked written, bits 23:16 demodulator overruns
+       (a window that lapped its buffer or was not taken in time, or a slot
+       start refused while another start of its beam was held), bits 31:24
+       pilot symbols or closes that found the pilot transform full
+   * - +0x11
+     - SEARCH_EVENTS
+     - RO
+     - Bits 7:0 and 15:8 closes dropped by the combiners of the side's first
+       and second beam (a second close while one is held), bits 23:16 and
+       31:24 candidates of those beams dropped because the link to the
+       equalizer had no room
+   * - +0x12
+     - LAST_CLOSE
+     - RO
+     - Last slot closed by the demodulator: bits 15:0 the samples the
+       capture delivered in it, bits 23:16 its slot flags (as in the slot
+       summary), bit 24 its beam within the side (0 or 1)
+
 Parameter sets
 ~~~~~~~~~~~~~~
 
