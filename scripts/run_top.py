@@ -515,14 +515,20 @@ def model_check(scenario_path, scenario, timing, beam_slots, anchors, folder):
     path = folder / "frames.hex"
     path.write_text("\n".join(lines) + ("\n" if lines else ""))
 
+    # the planted faults stay in the model for this scenario only, because a
+    # worker process goes on to other scenarios
     faults = sram_faults(scenario, first)
+    original = stimulus.Scenario.receiver
     if faults:
         patch_faults(stimulus, faults)
-    if all(item is not None for _, _, _, item in work) and not any(skipped.values()):
-        return stimulus.check(scenario_path, path), len(lines)
-    if scenario.get("restart_slot") is not None:
-        return ["slots without summaries around a restart cannot be checked slot by slot"], len(lines)
-    return slot_by_slot(scenario_path, work, first, skipped), len(lines)
+    try:
+        if all(item is not None for _, _, _, item in work) and not any(skipped.values()):
+            return stimulus.check(scenario_path, path), len(lines)
+        if scenario.get("restart_slot") is not None:
+            return ["slots without summaries around a restart cannot be checked slot by slot"], len(lines)
+        return slot_by_slot(scenario_path, work, first, skipped), len(lines)
+    finally:
+        stimulus.Scenario.receiver = original
 
 
 def restarted(scenario, results):
