@@ -111,12 +111,16 @@ FOUR-STATE FAIL: 2 unknown values, 0 other errors
 Slot 4 is the first slot after lock, flagged resumed (0x08). Its 16
 candidates per side give 12,672 reads a side, 792 each.
 
-| Case | 456e6c5, old harness | 7400e19, harness of 45d7c00 | 6a94b90 (RTL of 0a0bd29) |
-|---|---|---|---|
-| Bring-up | soft resets of captures and datapath during set-up, RESET_CONTROL 0xFC after it | no soft reset | no soft reset |
-| Clean RTL | pass, 1.14 ms, no read, no frame, 1,340 s | pass, 2.43 ms, 12,672 reads a side, 32 candidate and 4 summary frames, 1,952 s | pass, 2.43 ms, 12,672 reads a side, 32 candidate and 4 summary frames, 1,689 s |
-| `planted_cs_n` | caught at 20.5 us, 28 s | caught at 20.5 us, 21 s | caught at 20.5 us (`xcvr_a_spi_cs_n is x`, `xcvr_b_spi_cs_n is x`) |
-| `planted_last_beam` | not run (no read in that run) | caught at 2,077.3 us, 1,611 s | caught at 2,077.3 us (`sram_a_ce_n is x`, `sram_b_ce_n is x`), 1,315 s |
+| Case | 456e6c5, old harness | 7400e19, harness of 45d7c00 | 6a94b90 (RTL of 0a0bd29) | 389664d |
+|---|---|---|---|---|
+| Bring-up | soft resets of captures and datapath during set-up, RESET_CONTROL 0xFC after it | no soft reset | no soft reset | no soft reset |
+| Clean RTL | pass, 1.14 ms, no read, no frame, 1,340 s | pass, 2.43 ms, 12,672 reads a side, 32 candidate and 4 summary frames, 1,952 s | pass, 2.43 ms, 12,672 reads a side, 32 candidate and 4 summary frames, 1,689 s | same as 6a94b90, 1,549 s |
+| `planted_cs_n` | caught at 20.5 us, 28 s | caught at 20.5 us, 21 s | caught at 20.5 us (`xcvr_a_spi_cs_n is x`, `xcvr_b_spi_cs_n is x`) | caught at 20.5 us, 14 s |
+| `planted_last_beam` | not run (no read in that run) | caught at 2,077.3 us, 1,611 s | caught at 2,077.3 us (`sram_a_ce_n is x`, `sram_b_ce_n is x`), 1,315 s | caught at 2,077.3 us, 1,279 s |
+
+The run on 389664d (reset copies that start at 1) was `make four-state` on
+main at that commit, in the work tree, beside place and route. Its log lines
+are those above, at the same simulated times.
 
 In `planted_last_beam` CE_N went unknown at the start of the first read
 burst, before the SRAM model counted any read.

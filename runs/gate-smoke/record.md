@@ -136,9 +136,40 @@ asserted. That holds for the synchronizers but not for the registered copies
 their loads take. A reset copy that starts asserted (a flop with REGSET SET)
 would remove both, but that is a change of the RTL and was not made.
 
+## Run with reset copies that start asserted
+
+389664d gives every registered reset copy an initial value of 1, so synthesis
+sets REGSET SET on all 125 copy flops (LSR tied low) and the pack is
+otherwise unchanged (71,390 LUT positions, 64,673 flip-flops). `make synth`
+and then `make gate-smoke GATE_SMOKE_JOBS=2` on that commit, beside four
+place and route runs, pass:
+
+```
+--- clean
+frames recorded 12, candidates in the scenario's slots 4
+model check: 12 frames, 0 problems
+PASS in 281 s, 2.44 ms simulated
+--- planted
+model check: 10 frames, 4 problems
+FAIL in 284 s, 2.44 ms simulated
+netlist against the model: pass
+netlist against the RTL run: identical frames and anchors
+netlist with the ROM below side_a.capture.mixer.table_rom emptied: caught
+```
+
+| Run | 9d5d6f3 (RTL of 086aa54) | 389664d |
+|---|---|---|
+| RTL | 12 frames, pass | 12 frames, pass |
+| Clean netlist | 12 frames equal to the model and the RTL run, IRQ_N low during the register-block reset | 12 frames equal to the model and the RTL run, no testbench error |
+| Mixer table emptied | caught: 10 frames, 4 differ | caught: 10 frames, 4 differ |
+| Clean netlist build | 524 s (three jobs) | 590 s (two jobs) |
+
+The transceiver RESET_N outputs, which no check watches, were not looked at
+in this run.
+
 ## What failed or went unchecked
 
-The gate-level smoke test failed, on the IRQ_N error above. The scenario has
+The run on 9d5d6f3 failed on the IRQ_N error above; the run on 389664d passes. The scenario has
 one register-block reset, at power-up, so the testbench's single report of it
 hides no other. One scenario ran, with zero-delay cells, so no timing is
 checked here. The PLL, DELAYF and DDR register models are those of the RTL

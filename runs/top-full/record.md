@@ -47,6 +47,26 @@ Every one of the 792 frames matched the model bit for bit in the two-pass
 check. `soft_resets`, the listed failure of the run before, now passes with
 the two summaries of the slot cut inside its first pilot symbol.
 
+## Run on the mended RTL
+
+`make top-full` ran again on the RTL of 389664d (the short-slot mends and
+reset copies that start asserted), two scenarios side by side, 489 s of wall
+time on a machine busy with place and route. All five pass.
+
+| Scenario | Frames | Model check | Worst latency | Result |
+|---|---|---|---|---|
+| `full_length` | 792 | 792 frames, 0 problems | 390.7 us | pass |
+| `domain_resets` | 226 | 108 frames, 0 problems | 722.6 us | pass |
+| `soft_resets` | 253 | 182 frames, 0 problems | 722.6 us | pass |
+| `clock_stop` | 198 | 198 frames, 0 problems | 390.6 us | pass |
+| `lock_loss` | 33 | 33 frames, 0 problems | 282.3 us | pass |
+
+`full_length` gives the same LLR rate (405.5 Mb/s), equalizer occupancy
+(52.7 to 53.6%) and pilot transform occupancy (80.0%) as on 751374b, and its
+last frame leaves 390.7 us after the slot end. `domain_resets` records one
+frame more than before (226); its model-checked frames are the same 108. We
+did not look into which frame that is.
+
 ## What failed or went unchecked
 
 Nothing failed. Only one seed of the stimulus was run, the run times are on
