@@ -51,6 +51,11 @@ localparam logic [15:0] XCVR_SPI_READ_DATA = 16'h0A;
 localparam logic [15:0] XCVR_SPI_COMMAND = 16'h0B;
 localparam int XCVR_SPI_HALF_PERIOD = 8;
 
+// Datapath counters and last close, offsets 0x10 to 0x12 of the window
+localparam logic [15:0] XCVR_DATAPATH_DROPS = 16'h10;
+localparam logic [15:0] XCVR_SEARCH_EVENTS = 16'h11;
+localparam logic [15:0] XCVR_LAST_CLOSE = 16'h12;
+
 // Parameter sets
 localparam logic [15:0] REG_SLOT_OFFSET = 16'h0C0;
 localparam logic [15:0] REG_SET_SLOT = 16'h0C1;

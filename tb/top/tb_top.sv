@@ -432,6 +432,12 @@ module tb_top;
     return first_slot_count + slots - 1;
   endfunction
 
+  // The datapath leaves reset after the delayed tag of the slot before the
+  // first, so that slot is never processed.
+  function automatic realtime tag_delay();
+    return SAMPLE_PERIOD * ((sample_offset[0] > sample_offset[1]) ? sample_offset[0] : sample_offset[1]);
+  endfunction
+
   // ------------------------------------------------------------------------
   // Frames as they leave, for the end of the run and its summary
 
@@ -576,7 +582,7 @@ module tb_top;
     commit_set_in_force(resume, shift);
     clear_counts();
 
-    wait_until(boundary(resume - 1) + 100000.0);
+    wait_until(boundary(resume - 1) + 100000.0 + tag_delay());
     write_register(REG_RESET_CONTROL, 32'h0);
     set_up_ethernet();
     if ($realtime > boundary(resume) - 20000.0) fail($sformatf("datapath released too late for slot %0d", resume));
@@ -796,6 +802,12 @@ module tb_top;
     log_register("lock_losses_b", xcvr_base(1) + XCVR_LOCK_LOSSES);
     log_register("frame_errors_a", xcvr_base(0) + XCVR_FRAME_ERRORS);
     log_register("frame_errors_b", xcvr_base(1) + XCVR_FRAME_ERRORS);
+    log_register("datapath_drops_a", xcvr_base(0) + XCVR_DATAPATH_DROPS);
+    log_register("datapath_drops_b", xcvr_base(1) + XCVR_DATAPATH_DROPS);
+    log_register("search_events_a", xcvr_base(0) + XCVR_SEARCH_EVENTS);
+    log_register("search_events_b", xcvr_base(1) + XCVR_SEARCH_EVENTS);
+    log_register("last_close_a", xcvr_base(0) + XCVR_LAST_CLOSE);
+    log_register("last_close_b", xcvr_base(1) + XCVR_LAST_CLOSE);
     log_register("tx_frames", ETH_BASE + ETH_TX_FRAMES);
     log_register("tx_dropped_candidates", ETH_BASE + ETH_TX_DROPPED_CANDIDATES);
     log_register("tx_dropped_summaries", ETH_BASE + ETH_TX_DROPPED_SUMMARIES);
@@ -913,10 +925,10 @@ module tb_top;
       $finish;
     end
 
-    // streams: sample first_boundary of each file at the pins when its slot starts
+    // streams: sample first_boundary of each file at the pins SAMPLE_OFFSET samples after its slot starts
     stream_at = boundary(first_slot_count);
-    xcvr_a.start_stream(stream_at + 2.0 * SAMPLE_PERIOD * sample_offset[0], first_boundary);
-    xcvr_b.start_stream(stream_at + 2.0 * SAMPLE_PERIOD * sample_offset[1], first_boundary);
+    xcvr_a.start_stream(stream_at + SAMPLE_PERIOD * sample_offset[0], first_boundary);
+    xcvr_b.start_stream(stream_at + SAMPLE_PERIOD * sample_offset[1], first_boundary);
     if (realign_slot >= 0) plan_realign();
     for (int k = 0; k < strobe_fault_slot.size(); k++)
       oscillator.add_fault(strobe_at_reference + (first_slot_count + strobe_fault_slot[k] - count_at_reference),
@@ -932,7 +944,7 @@ module tb_top;
 
     clear_counts();
 
-    release_at = boundary(first_slot_count - 1) + 100000.0;
+    release_at = boundary(first_slot_count - 1) + 100000.0 + tag_delay();
     wait_until(release_at);
     write_register(REG_RESET_CONTROL, 32'h0);
     set_up_ethernet();
