@@ -14,7 +14,7 @@ top-build:
 	$(TOP_PYTHON) scripts/run_top.py --build-only
 
 top-ci:
-	TOP_JOBS=$(TOP_JOBS) $(TOP_PYTHON) -m pytest -q tests/top/test_top.py
+	TOP_JOBS=$(TOP_JOBS) $(TOP_PYTHON) -m pytest -q tests/top/test_top.py tests/top/test_scenario_checks.py
 
 # The log keeps the script's exit status, so a miss fails the target after the record is written
 top-full:

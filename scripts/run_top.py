@@ -42,6 +42,14 @@ LLR_BITS_PER_CANDIDATE = 1584 * 4
 # input delays.
 ANCHOR_WINDOW_PS = (-5000, 3 * CAPTURE_PERIOD_PS + 9 * DSP_PERIOD_PS + 5000)
 
+# A boundary falls between two samples and the model's clock offset and shift
+# move the pins by a fraction of one, so a tag may land a sample either way.
+ANCHOR_TOLERANCE_SAMPLES = 2
+
+# Detections against the scenario's links: delay in samples, offset in Hz (half an offset bin)
+DETECTED_DELAY_SAMPLES = 0.5
+DETECTED_OFFSET_HZ = 250
+
 
 def rtl_sources():
     packages = [RTL / "common" / "cetara_pkg.sv"]
@@ -683,6 +691,83 @@ def check_counts(scenario, results, recorded):
     return problems
 
 
+def check_stream_positions(model, scenario, anchors, slots):
+    """Each tagged sample sits in the stream where its pin time says, counted from the model's slot boundary.
+
+    The model puts slot k's boundary at stream position boundaries[k]. The
+    testbench plays that position at the pins SAMPLE_OFFSET samples after the
+    slot timer's boundary, so the tagged sample's file index must follow from
+    its pin time to within the sample that the boundary falls in.
+    """
+    problems = []
+    first = model.first_slot_count
+    offsets = scenario.get("tb", {}).get("sample_offset", [0, 0])
+    for (side, count), probe in sorted(anchors.items()):
+        number = "ab".index(side)
+        positions = model.boundaries(number)
+        slot = count - first
+        if not 0 <= slot < len(positions) - 1:
+            continue
+        late = probe["pin"] - slots.start(count) - 2 * int(offsets[number]) * CAPTURE_PERIOD_PS
+        expected = positions[slot] + late / (2 * CAPTURE_PERIOD_PS)
+        if abs(probe["index"] - expected) >= ANCHOR_TOLERANCE_SAMPLES:
+            problems.append(f"side {side} slot {count}: tagged stream sample {probe['index']}, "
+                            f"expected {expected:.1f} from its pin time")
+    return problems
+
+
+def doppler_hz(model, count, beam):
+    """NCO frequency of a beam at the first sample of a slot, in Hz, with its ramp since the set took effect."""
+    from cetara import nco
+    effective = max((slot for slot, _ in model.schedule if slot <= count), default=0)
+    params = model.set_in_force(count).beams[beam]
+    value = nco.advance(params.doppler_frequency, params.doppler_ramp, count - effective)
+    return value * 30.72e6 / 2 ** nco.FREQUENCY_WIDTH
+
+
+def check_detections(model, scenario, beam_slots, anchors):
+    """Every link of the scenario's slots is found, with its delay and its offset less the beam's Doppler.
+
+    The reported delay counts from the tagged sample, so a link's delay moves
+    by the tag's distance from the model's slot boundary, and it is clipped to
+    the field's range. The offset estimate is the bin times OFFSET_STEP plus
+    the residual field.
+    """
+    problems = []
+    first = model.first_slot_count
+    for beam, items in beam_slots.items():
+        side = beam // 2
+        links = scenario["transceivers"][side]["beams"][beam % 2].get("links", [])
+        positions = model.boundaries(side)
+        for item in items:
+            slot = item["count"] - first
+            probe = anchors.get(("ab"[side], item["count"]))
+            if not 0 <= slot < model.slots or probe is None:
+                continue
+            where = f"beam {beam} slot {item['count']}"
+            wanted = {int(link["sequence"]): link for link in links if int(link.get("slot", 0)) == slot}
+            found = {fields["sequence"]: fields for _, fields in item["candidates"]}
+            for sequence in sorted(set(found) - set(wanted)):
+                problems.append(f"{where}: sequence {sequence} detected without a link")
+            step = model.set_in_force(item["count"]).beams[beam].offset_step
+            shift = probe["index"] - positions[slot]
+            for sequence, link in sorted(wanted.items()):
+                fields = found.get(sequence)
+                if fields is None:
+                    problems.append(f"{where}: sequence {sequence} not detected")
+                    continue
+                delay = min(max(float(link.get("delay", 0.0)) - shift, 0.0), 8191 / 256)
+                if abs(fields["delay"] / 256 - delay) > DETECTED_DELAY_SAMPLES:
+                    problems.append(f"{where}: sequence {sequence} at delay {fields['delay'] / 256:.2f}, "
+                                    f"expected {delay:.2f}")
+                residual = float(link.get("offset", 0.0)) - doppler_hz(model, item["count"], beam)
+                estimate = fields["offset_bin"] * step + fields["frequency_offset"]
+                if abs(estimate - residual) > DETECTED_OFFSET_HZ:
+                    problems.append(f"{where}: sequence {sequence} at {estimate} Hz after the Doppler mixer, "
+                                    f"expected {residual:.0f}")
+    return problems
+
+
 # ---------------------------------------------------------------------------
 
 class Finished(Exception):
@@ -734,6 +819,11 @@ def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None, simulate=True
         problems += found
         problems += check_registers(scenario, results)
         problems += check_counts(scenario, results, recorded)
+        from cetara import stimulus
+        model = stimulus.load(folder / "scenario.json")
+        problems += check_stream_positions(model, scenario, anchors, slots)
+        if scenario.get("tb", {}).get("expect", {}).get("detected"):
+            problems += check_detections(model, scenario, beam_slots, anchors)
         figures = metrics(timing, beam_slots, slots, results)
         outcome["metrics"] = figures
         report.append(f"frames recorded {len(recorded)}, candidates in the scenario's slots {figures['candidates']}")

@@ -287,8 +287,9 @@ testbench, which goes through these steps.
    ``first_slot_count``, and waits for both transceivers, the link and the
    PLLs.
 #. It clears the strobe, lock-loss and interrupt records of the bring-up,
-   IRQ bit 5 included, and releases the datapath 100 us into the slot before
-   the first, so the first slot the receiver processes is
+   IRQ bit 5 included, and releases the datapath 100 us plus the larger
+   SAMPLE_OFFSET into the slot before the first. That is after the tag of the
+   slot before, so the first slot the receiver processes is
    ``first_slot_count`` and is flagged resumed, as the model expects. The
    Ethernet registers and an MDIO read of the PHY identifier follow.
 #. Each parameter set is committed 20 us after the boundary two slots before
@@ -313,6 +314,12 @@ The checks of a run are:
   the PHY's pins against the strobe,
 * the anchors as above, and the resumed flag on the first slot after a
   break,
+* the stream position of every tagged sample of the scenario's slots, which
+  must lie within two samples of the model's slot boundary moved by the
+  sample's pin time after the boundary less ``2 x SAMPLE_OFFSET`` capture
+  cycles. The model has no SAMPLE_OFFSET of its own, so this is the check
+  that the testbench plays the streams SAMPLE_OFFSET samples late, as the
+  interface defines the setting,
 * every beam reports every slot of the scenario, except slots that the
   scenario allows to be absent,
 * register values that the scenario expects, read at the end of the run,
@@ -326,7 +333,13 @@ The checks of a run are:
 * exactly the number of frames cut by a transmit reset that the scenario
   expects, and missing elements in every summary with candidates of the
   slots that the scenario names after a grid SRAM reset,
-* the model's second pass on every frame of the scenario's slots.
+* the model's second pass on every frame of the scenario's slots,
+* with ``detected``, a candidate frame for every link of the scenario's
+  slots and none for a sequence without a link. Its delay must be within
+  half a sample of the link's delay less the tag's distance from the model's
+  boundary (clipped to the field), and its offset bin times OFFSET_STEP plus
+  its residual within 250 Hz of the link's offset less the beam's Doppler
+  frequency at the slot's first sample.
 
 Frames of slots outside the scenario (the filler before and after the
 streams) go through every check but the last. When a capture tagged a slot
@@ -409,8 +422,9 @@ ignores their ``tb`` object, which holds the testbench's own settings.
        missing elements), ``cut_frames`` (frames cut by a transmit reset,
        0 unless given), ``complete_slots`` (summarised on both beams of the
        side, not cut short, with candidate frames none of which has an
-       erased element, and no missing element) and ``cut_slots``
-       (summarised on both beams with the cut-short flag)
+       erased element, and no missing element), ``cut_slots``
+       (summarised on both beams with the cut-short flag) and ``detected``
+       (every link found where it was sent)
    * - ``tail_slots``, ``sclk_mhz``, ``phy_ppm``
      - Slots logged after the last, SCLK rate, PHY clock offset
 
@@ -502,6 +516,19 @@ Scenarios
        after a fully loaded one, stops its clock 1.5 us into it for 100 us,
        or has its capture reset written 12 us into it. The loaded slot must
        be complete on both sides and only the next one cut short on A
+   * - ``sample_offset``
+     - ci
+     - SAMPLE_OFFSET 4,095 on A and 1,234 on B, and A's rewritten to 5
+       after training, which must not move A's slots. Every link is found,
+       and the Ethernet addresses, TX_GAP, an MDIO write and two reads, the
+       mailbox word and the transceiver counters and last close are read
+       back as the interface gives them
+   * - ``doppler_quadrants``
+     - ci
+     - Doppler frequencies of 21.0, -33.7, 46.5 and -8.2 kHz with ramps of
+       0, -15, 25 and -40 kHz/s, so every beam's NCO turns through all four
+       quadrants many times a slot, and every link is found at its offset
+       less the Doppler frequency
    * - ``full_length``
      - full
      - 22 slots with every beam fully loaded, transceiver A at +65 ppm and B
