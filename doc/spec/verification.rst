@@ -333,18 +333,19 @@ The checks of a run are:
 * exactly the number of frames cut by a transmit reset that the scenario
   expects, and missing elements in every summary with candidates of the
   slots that the scenario names after a grid SRAM reset,
-* the model's second pass on every frame of the scenario's slots,
 * with ``detected``, a candidate frame for every link of the scenario's
   slots and none for a sequence without a link. Its delay must be within
   half a sample of the link's delay less the tag's distance from the model's
   boundary (clipped to the field), and its offset bin times OFFSET_STEP plus
   its residual within 250 Hz of the link's offset less the beam's Doppler
-  frequency at the slot's first sample.
+  frequency at the slot's first sample,
+* the model's second pass on every frame of the scenario's slots.
 
-Frames of slots outside the scenario (the filler before and after the
-streams) go through every check but the last. When a capture tagged a slot
-whose summary did not arrive, the model still runs through that slot to keep
-its NCO and grid SRAM in step, and ``run_top.py`` compares the other slots
+Frames and tags of slots outside the scenario (the filler before and after
+the streams) go through every check but the stream positions, the detections
+and the model's second pass. When a capture tagged a slot whose summary did
+not arrive, the model still runs through that slot to keep its NCO and grid
+SRAM in step, and ``run_top.py`` compares the other slots
 one by one with the model's matching rule instead of calling
 ``cetara.stimulus check``. It does the same when two consecutive slots of a
 side are not exactly 15,360 samples apart. The mixer's NCO runs on through
