@@ -617,6 +617,9 @@ second driver on DQ, a setup violation at the SRAM, a bad FCS and MISO
 changed on the falling SCLK edge. Each must be reported. ``make top-ci``
 runs those, shows each of ``run_top.py``'s frame checks failing on a
 recording that breaks its rule, and runs the CI scenarios four at a time.
+It also shows the stream position and detection checks failing on
+recordings made up from the scenario files, and that every beam's NCO in
+``doppler_quadrants`` passes through all four quadrants.
 A scenario that fails on a receiver issue in the README's known issues is an
 expected failure only while every problem it reports matches that issue, and
 a listed scenario that passes fails until it is taken off the list.
