@@ -190,6 +190,21 @@ or the decision (328 to 344). The case arms of `field_mask` and
 cycle, which we take to be how Verilator counts a function it inlines. We
 did not look into it further.
 
+## Run on the RTL of 389664d
+
+`make coverage` on main at 49eb6ca (the RTL of 389664d, whose reset copies
+start at 1), in the work tree beside place and route, with the default two
+scenario jobs. The same 28 scenarios ran and passed (build 255 s, scenarios
+1,345 s), and the figure is unchanged:
+
+```
+line coverage 97.6% (4009 of 4108) without the generated tables, 98.8% with them, target 90%
+```
+
+The scenarios `sample_offset` and `doppler_quadrants` came after this run
+and were not in it. They reach `capture_tagger.sv` 102, `doppler_mixer.sv`
+126 and the register reads named above (`runs/offset-doppler-registers`).
+
 ## What failed or went unchecked
 
 Nothing failed. Line coverage says nothing about expressions, toggles or
