@@ -68,7 +68,8 @@ def build_streams(case):
             lines += [f"S {i} {q}" for i, q in samples[1:]]
             if entry.get("end") == "abort":
                 lines.append("A")
-            beam_slots.append(dict(beam=beam, samples=samples, bundle=bundle, abort=entry.get("end") == "abort"))
+            beam_slots.append(dict(beam=beam, samples=samples, bundle=bundle, abort=entry.get("end") == "abort",
+                                   refused=entry.get("refused", False)))
         # a last first sample closes the last slot and opens one that never ends
         lines.append(f"F {dsp_bench.pack_bundle(dsp_bench.Packer(), replace(bundle, slot_count=0xFFFF)).hex()} 0 0")
         lines += ["S 1 1"] * 20 + ["E"]
@@ -107,9 +108,20 @@ def read_log(path):
     return log
 
 
+def bundle_value(bundle):
+    return int(dsp_bench.pack_bundle(dsp_bench.Packer(), bundle).hex(), 16)
+
+
+def bundle_beam(value):
+    """Beam field of a logged bundle, the top two of its 175 bits."""
+    return value >> 173
+
+
 def log_problems(log, slots):
     """Differences between the logged outputs and the model, one line each."""
     problems = []
+    all_pilot_edges = {p[0] for p in log["P"]}
+    alone = [b for b in log["B"] if b[0] not in all_pilot_edges]
     # resets after the one at the start
     resets = [r[0] for r in log["R"] if r[0] > 20]
     starts = {b: [e for e, beam, kind in log["I"] if beam == b and kind == "F"] for b in (0, 1)}
@@ -122,6 +134,8 @@ def log_problems(log, slots):
         pilot_edges = {p[0] for p in pilot_lines}
         bundles = [b for b in log["B"] if b[0] in pilot_edges]
         pilot_cursor = bundle_cursor = 0
+        # bundles sent without a bin, after their slot's close mark
+        alone_wanted = []
         if len(starts[beam]) != len(slots[beam]) + 1:
             problems.append(f"beam {beam}: {len(starts[beam])} first samples taken, {len(slots[beam]) + 1} sent")
             continue
@@ -133,7 +147,19 @@ def log_problems(log, slots):
             opened = first_edge not in resets
             limit = min(hit) if hit else None
             lost = bool(hit) or not opened
+
+            # a refused slot leaves no trace but its count in overruns
+            if slot["refused"]:
+                elements = [x for x in log["D"] + log["X"] if x[1] == beam and x[2] == slot["bundle"].slot_count]
+                if elements:
+                    problems.append(f"{name}: {len(elements)} data elements of a refused slot")
+                if close is not None:
+                    problems.append(f"{name}: close mark of a refused slot")
+                continue
+
             want = expected_slot(slot)
+            if not lost and not want["present"][2]:
+                alone_wanted.append((bundle_value(slot["bundle"]), close[0] if close else None, name))
 
             # pilot bins, a symbol at a time in the core's order
             last_edge = 0
@@ -215,6 +241,15 @@ def log_problems(log, slots):
         if bundle_cursor != len(bundles):
             problems.append(f"beam {beam}: {len(bundles) - bundle_cursor} bundles left over")
 
+        sent_alone = [b for b in alone if bundle_beam(b[1]) == beam]
+        if [b[1] for b in sent_alone] != [value for value, _, _ in alone_wanted]:
+            problems.append(f"beam {beam}: {len(sent_alone)} bundles sent without a bin, expected "
+                            f"{len(alone_wanted)} ({', '.join(name for _, _, name in alone_wanted) or 'none'})")
+        else:
+            for (edge, _), (_, close_edge, name) in zip(sent_alone, alone_wanted):
+                if close_edge is not None and edge <= close_edge:
+                    problems.append(f"{name}: bundle sent alone at edge {edge}, before its close mark")
+
     known = {(b, s["bundle"].slot_count) for b in (0, 1) for s in slots[b]}
     for c in log["C"]:
         if (c[1], c[2]) not in known:
@@ -226,8 +261,9 @@ def log_problems(log, slots):
         problems.append("no counter line")
     else:
         dropped = len([x for x in log["X"] if not resets or x[0] > max(resets)])
-        if log["K"][0][1:] != (min(dropped, 65535), 0):
-            problems.append(f"counters {log['K'][0][1:]}, expected ({dropped}, 0)")
+        refused = sum(slot["refused"] for beam_slots in slots for slot in beam_slots)
+        if log["K"][0][1:] != (min(dropped, 65535), refused):
+            problems.append(f"counters {log['K'][0][1:]}, expected ({dropped}, {refused})")
     return problems
 
 
@@ -272,6 +308,45 @@ def test_demodulator(case):
     slots, log = run_case(binary(), load_case(case), BUILD / case)
     problems = log_problems(log, slots)
     assert not problems, "\n".join(problems[:20])
+
+
+def test_start_refused_while_another_is_held():
+    """Slots 62 and 63 of beam 0 start while slot 60 still holds the record that 62 needs, so 62 is
+    held and 63 is refused: no record, close mark, bundle or element, one overrun, and every other
+    slot of both beams exact."""
+    slots, log = run_case(binary(), load_case("refused_start"), BUILD / "refused_start")
+    starts = [edge for edge, beam, kind in log["I"] if beam == 0 and kind == "F"]
+    closes = {(c[1], c[2]): c[0] for c in log["C"]}
+    assert (0, 60) in closes, "slot 60 of beam 0 was not closed"
+    assert starts[2] < starts[3] < closes[(0, 60)], "slot 63 did not start while slot 62 was held"
+    problems = log_problems(log, slots)
+    assert not problems, "\n".join(problems[:20])
+
+
+def test_check_rejects_bad_refusals():
+    """The log check reports a refused slot that left elements or a close mark, a bundle sent alone
+    that is missing, extra or early, and an overrun count that misses the refusal."""
+    slots, log = run_case(binary(), load_case("refused_start"), BUILD / "refused_start_check")
+    assert not log_problems(log, slots)
+    pilot_edges = {p[0] for p in log["P"]}
+    alone = [at for at, b in enumerate(log["B"]) if b[0] not in pilot_edges]
+    refused = next(s for s in slots[0] if s["refused"])
+    close_62 = next(c for c in log["C"] if c[1:3] == (0, 62))
+
+    def changed(**kinds):
+        return defaultdict(list, dict(log, **kinds))
+
+    bad_logs = {
+        "element of the refused slot": changed(D=log["D"] + [(10 ** 7, 0, 63, 0, 100, 0, 0)]),
+        "close of the refused slot": changed(C=log["C"] + [(10 ** 7, 0, 63, 0, 1, 4000)]),
+        "bundle alone missing": changed(B=[b for at, b in enumerate(log["B"]) if at != alone[-1]]),
+        "bundle of the refused slot": changed(B=log["B"] + [(10 ** 7, bundle_value(refused["bundle"]))]),
+        "bundle before its close": changed(B=[(close_62[0] - 1, b[1]) if at == alone[-1] else b
+                                              for at, b in enumerate(log["B"])]),
+        "refusal not counted": changed(K=[(log["K"][0][0], log["K"][0][1], 0)]),
+    }
+    for name, bad in bad_logs.items():
+        assert log_problems(bad, slots), name
 
 
 def test_bench_time_limit():
@@ -347,6 +422,10 @@ FAULTS = [
                                 "8'd0")], "cut_short", "close written"),
     ("close_before_last_bin", [("dsp/ofdm_demod.sv", "assign closable[r] = record_ended[r] && record_inflight[r] == 2'd0",
                                 "assign closable[r] = record_ended[r]")], "slots", "before its last bin"),
+    ("refusal_missed", [("dsp/ofdm_demod.sv", "refuse[b] = slot_start[b] && (held[b] || capture_missed[b]);",
+                         "refuse[b] = 1'b0;")], "refused_start", "slot 62: close written"),
+    ("refusal_not_counted", [("dsp/ofdm_demod.sv", "if ((|buffer_overrun || |refused_event) && overruns != 8'hff)",
+                              "if (|buffer_overrun && overruns != 8'hff)")], "refused_start", "counters"),
 ]
 
 
