@@ -7,7 +7,8 @@ bundle and close mark with its clock edge, and the test rebuilds what the model
 expects for each beam and slot.
 
 Each check was seen to fail on a planted fault or a bad log, see
-test_planted_fault_is_caught and test_check_rejects_bad_logs.
+test_planted_fault_is_caught, test_check_rejects_bad_logs and
+test_check_rejects_bad_refusals.
 """
 import json
 from collections import defaultdict
