@@ -27,6 +27,7 @@ CASES = REPO / "tests" / "cases" / "unit" / UNIT
 BENCH_FILES = ["tb/unit/pilot_transform/pilot_transform_tb.sv"]
 PATTERNS = ["rtl/common/reset_fanout.sv", "rtl/dsp/fft*.sv", "rtl/dsp/combiner_multiplier.sv", "rtl/dsp/pilot_transform.sv"]
 TIMEOUT = 32768
+MASK32 = 0xFFFF_FFFF
 
 # kept delay bins in the order the core sends them, and their output positions
 KEPT_ORDER = [(position, int(k)) for position, k in enumerate(fft.BIT_REVERSE) if 32 <= k <= 71]
@@ -76,6 +77,12 @@ def build_timeline(case):
             timeline[delivery["at"]] = ("reset", delivery["reset"])
             continue
         slot = slots[delivery["slot"]]
+        if delivery.get("alone"):
+            # the bundle of a slot that ended before its pilot 0, sent without a bin
+            if delivery["at"] in timeline:
+                raise ValueError(f"deliveries overlap at cycle {delivery['at']}")
+            timeline[delivery["at"]] = ("alone", slot["beam"], slot["bundle"], slot["name"])
+            continue
         p = delivery["pilot"]
         first, count = delivery.get("first", 0), delivery.get("count", 576)
         order = delivery.get("order", "core")
@@ -99,6 +106,10 @@ def commands(timeline, tail):
         if event[0] == "reset":
             lines.append(f"R {event[1]}")
             now = cycle + event[1]
+            continue
+        if event[0] == "alone":
+            lines.append(f"U {event[1]} {dsp_bench.pack_bundle(dsp_bench.Packer(), event[2]).hex()}")
+            now = cycle + 1
             continue
         _, beam, p, m, i, q, bundle, _ = event
         if bundle is None:
@@ -138,6 +149,12 @@ def expected_slots(timeline, end_cycle):
                     state[beam]["lost_at"] = resets
                     close(beam, "reset")
             resets += 1
+            continue
+        if event[0] == "alone":
+            _, beam, bundle, name = event
+            close(beam, "bundle")
+            state[beam] = dict(name=name, bundle=bundle, bins={}, filling=None, highest=0, completed=[])
+            last_bin[beam] = cycle
             continue
         _, beam, p, m, i, q, bundle, name = event
         current = state[beam]
@@ -186,7 +203,7 @@ def read_log(path):
         fields = line.split()
         if fields[0] == "C":
             log["C"].append((int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4], 16)))
-        elif fields[0] in "RIVLOE":
+        elif fields[0] in "RIUVLOE":
             log[fields[0]].append(tuple(int(v) for v in fields[1:]))
         else:
             pytest.fail(f"unparsed output line: {line[:80]}")
@@ -256,13 +273,13 @@ def log_problems(log, beams):
             if present != want_present:
                 problems.append(f"{name}: close present {present:03b}, expected {want_present:03b}")
             if bundle != int(dsp_bench.pack_bundle(dsp_bench.Packer(), slot["bundle"]).hex(), 16):
-                problems.append(f"{name}: close bundle is not the slot's own")
+                problems.append(f"{name}: close bundle is not the slot's own (slot count {bundle >> 141 & MASK32})")
             if last_floor is not None and edge <= last_floor:
                 problems.append(f"{name}: close before the last floor")
             if slot["reason"] == "complete" and last_floor is not None and edge != last_floor + 1:
                 problems.append(f"{name}: close {edge - last_floor} edges after the last floor")
             if slot["reason"] == "timeout":
-                silence = edge - max(i[0] for i in log["I"] if i[1] == beam and i[0] < edge)
+                silence = edge - max(i[0] for i in log["I"] + log["U"] if i[1] == beam and i[0] < edge)
                 if not TIMEOUT <= silence <= TIMEOUT + 20:
                     problems.append(f"{name}: closed {silence} edges after its beam's last bin")
         if value_cursor != len(values):
@@ -331,6 +348,34 @@ def test_pilot_transform(case):
     beams, log = run_case(binary(), load_case(case), BUILD / case)
     problems = log_problems(log, beams)
     assert not problems, "\n".join(problems[:20])
+
+
+OWN_BUNDLE = "close bundle is not the slot's own"
+
+
+@pytest.fixture(scope="module")
+def short_pair():
+    return run_case(binary(), load_case("short_pair"), BUILD / "short_pair")
+
+
+def test_two_unopened_slots(short_pair):
+    """On each beam a slot is followed by two slots that end before their pilot 0 and send only
+    their bundles, while the first slot's frames are still in the transform. Every value, floor,
+    present set and close time is as the slot rules give it."""
+    beams, log = short_pair
+    assert [slot["name"] for slot in beams[0]] == ["A", "B", "C", "D"]
+    assert [slot["name"] for slot in beams[1]] == ["E", "F", "G", "H"]
+    problems = [line for line in log_problems(log, beams) if OWN_BUNDLE not in line]
+    assert not problems, "\n".join(problems[:20])
+
+
+@pytest.mark.xfail(strict=True, reason="the transform keeps two bundles per beam by slot parity, so the bundle of "
+                   "the second unopened slot is written over that of the slot whose close still waits for its frames")
+def test_two_unopened_slots_keep_their_bundles(short_pair):
+    """Each close carries its own slot's bundle (Pilot delay transform, Slots and pages)."""
+    beams, log = short_pair
+    problems = [line for line in log_problems(log, beams) if OWN_BUNDLE in line]
+    assert not problems, "\n".join(problems)
 
 
 def test_despreading_on_the_axes():
@@ -430,6 +475,9 @@ FAULTS = [
     # cut_while_idle finds an early read.
     ("close_settles_early", [("dsp/pilot_transform.sv", "assign head_settled = head_age == 2'd2;",
                               "assign head_settled = head_age == 2'd1;")], "cut_while_idle", "close bundle"),
+    ("bundle_alone_ignored", [("dsp/pilot_transform.sv",
+                               "if (in_bundle_valid) begin\n        // a new slot: the one still open is closed first",
+                               "if (in_bundle_valid && in_valid) begin")], "short_pair", "close record"),
 ]
 
 

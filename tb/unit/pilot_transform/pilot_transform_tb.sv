@@ -46,6 +46,7 @@ module pilot_transform_tb;
     unit_reset <= reset;
     if (unit_reset) $fdisplay(log, "R %0d", edge_count);
     if (bin_valid) $fdisplay(log, "I %0d %0d %0d %0d", edge_count, bin_beam, bin_pilot, bundle_valid);
+    if (bundle_valid && !bin_valid) $fdisplay(log, "U %0d %0d", edge_count, bin_beam);
     if (value_valid)
       $fdisplay(log, "V %0d %0d %0d %0d %0d %0d %0d", edge_count, value_beam, value_sequence, value_pilot,
                 value_bin, delay_value.re, delay_value.im);
@@ -76,7 +77,8 @@ module pilot_transform_tb;
   endtask
 
   // Commands: I n (idle cycles), N beam pilot m i q (a bin), B beam pilot m i q bundle
-  // (a bin with the slot bundle), R n (reset for n cycles), E (end after a quiet tail)
+  // (a bin with the slot bundle), U beam bundle (the bundle without a bin), R n (reset
+  // for n cycles), E (end after a quiet tail)
   initial begin
     int           file, status, count, beam, pilot, subcarrier, value_i, value_q;
     string        command;
@@ -120,6 +122,13 @@ module pilot_transform_tb;
         bin_q <= 14'(value_q);
         bundle_valid <= command == "B";
         if (command == "B") bundle <= value;
+      end else if (command == "U") begin
+        status = $fscanf(file, "%d %h", beam, value);
+        if (status != 2) $fatal(1, "short bundle line");
+        step();
+        bin_beam <= 1'(beam);
+        bundle_valid <= 1'b1;
+        bundle <= value;
       end else if (command == "E") begin
         status = $fscanf(file, "%d", count);
         repeat (count) step();
