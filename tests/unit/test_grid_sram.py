@@ -556,6 +556,55 @@ def test_close_rules(binary):
     assert [beam1[k * 72:(k + 1) * 72] for k in range(6)] == [ok, ok, missing, missing, ok, missing]
 
 
+def stale_close_scenario():
+    """Slots n to n + 2 of beam 0 written and closed, then a second close of slot n + 1, older than
+    the last closed slot, then slot n + 3. Slot n is read before and after the stale close, n + 2
+    after it and n + 3 after its own close."""
+    n = SLOT
+    scenario = Scenario()
+    for slot in (n, n + 1, n + 2):
+        scenario.dsp("write", 0, slot, 0, 0, sram.SUBCARRIERS).dsp("close", 0, slot, "001")
+    scenario.loop(0, "await_closed", 0, n + 2).loop(0, "request", n, 0, 0).loop(0, "signal", 1)
+    scenario.dsp("await", 1).dsp("idle", 400).dsp("close", 0, n + 1, "001").dsp("idle", 400).dsp("signal", 2)
+    scenario.loop(0, "await", 2).loop(0, "wait_ns", 2000).loop(0, "request", n, 0, 0)
+    scenario.loop(0, "request", n + 2, 0, 0).loop(0, "signal", 3)
+    scenario.dsp("await", 3).dsp("idle", 400)
+    scenario.dsp("write", 0, n + 3, 0, 0, sram.SUBCARRIERS).dsp("close", 0, n + 3, "001")
+    scenario.loop(0, "await_closed", 0, n + 3).loop(0, "request", n + 3, 0, 0)
+    return scenario
+
+
+def run_stale_close(binary):
+    log = run(binary, stale_close_scenario(), "stale_close")
+    scoreboard(log)
+    return log
+
+
+@pytest.fixture(scope="module")
+def stale_close_log(binary):
+    return run_stale_close(binary)
+
+
+def test_stale_close_sweeps_every_row(stale_close_log):
+    """A close older than the beam's last closed slot is not 1 to 32 slots after it, so all 32 rows
+    of the beam are swept and every other slot is cleared (Grid SRAM controller, Writes and
+    written bits). Slot n reads good before it and missing after it, n + 2 missing, and n + 3
+    good."""
+    log = stale_close_log
+    others = {check: items for check, items in log.problems.items() if check != "CLOSED_COUNT"}
+    assert not others, log.summary()
+    got = [s for t, b, i, q, s in log.kind("E") if b == 0]
+    assert got == [sram.OK] * 72 + [sram.MISSING] * 144 + [sram.OK] * 72
+
+
+@pytest.mark.xfail(strict=True, reason="the controller takes a close older than its last closed slot as its new "
+                   "last closed slot, so closed_slot_count goes back, which the Grid SRAM controller section "
+                   "(Verification rules) allows only at a loop reset")
+def test_stale_close_keeps_the_published_count(stale_close_log):
+    """closed_slot_count never decreases except at a loop reset, a stale close included."""
+    assert "CLOSED_COUNT" not in stale_close_log.problems, stale_close_log.problems["CLOSED_COUNT"]
+
+
 def test_loop_reset_mid_burst(binary):
     """A loop reset during a burst drops what is in flight; requests offered in the first cycle
     after the release on both beams are taken after the flush and come back complete."""
@@ -1001,6 +1050,8 @@ FAULTS = [
        "if (sequencer_reset) begin\n      stage_valid <= '0;")]),
     ("read_pointer_kept", "WRITE_ORDER", "dsp_backlog",
      [("common/async_fifo.sv", "assign rd_side_reset = rd_reset | rd_peer_reset;", "assign rd_side_reset = rd_reset;")]),
+    ("stale_close_one_row", "DATA", "stale_close",
+     [("sram/grid_sram_ctrl.sv", "? engine_distance : 6'd32;", "? engine_distance : 6'd1;")]),
 ]
 
 FAULT_RUNS = {
@@ -1014,6 +1065,7 @@ FAULT_RUNS = {
     "burst_limit": test_write_burst_limit,
     "both_ready": test_both_beams_ready_at_once,
     "dsp_backlog": test_writes_lost_at_dsp_reset,
+    "stale_close": lambda faulty: test_stale_close_sweeps_every_row(run_stale_close(faulty)),
 }
 
 
