@@ -216,6 +216,21 @@ def outage_end(side, anchor):
     return min(starts) if starts else None
 
 
+def cut_at(side, anchor, following=None):
+    """First sample of an outage that cuts the slot at ``anchor`` short, or None.
+
+    A slot that ends first, at its full length or at the next slot's first
+    sample (``following``, after a realigning strobe), is not cut by an
+    outage that comes later.
+    """
+    end = outage_end(side, anchor)
+    if end is None or end >= anchor + pf.SLOT_SAMPLES:
+        return None
+    if following is not None and anchor < following <= end:
+        return None
+    return end
+
+
 def placed(scenario, summaries):
     """Epoch (0, or 1 after a restart) and stream slot of each summary, in the lists' order.
 
@@ -304,8 +319,8 @@ def expected_frames(scenario, summaries):
         anchor = summary["anchor"]
         stop = anchor + pf.SLOT_SAMPLES
         following = anchors.get((epoch, beam, (slot_count + 1) & 0xFFFF_FFFF))
-        end = outage_end(side, anchor)
-        cut = end is not None and end < stop
+        end = cut_at(side, anchor, following)
+        cut = end is not None
         if cut:
             stop = end
         elif following is not None and following > anchor:

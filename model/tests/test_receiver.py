@@ -468,6 +468,14 @@ def test_a_realigned_slot_is_cut_without_lock_loss():
     assert not later.bundle.flags & FLAG_RESUMED
 
 
+def test_an_outage_after_a_realigned_slot_cuts_the_next_one():
+    side = {"outages": [[20124, 20127]]}
+    assert stimulus.cut_at(side, 15425, following=20033) is None
+    assert stimulus.cut_at(side, 20033, following=35394) == 20124
+    assert stimulus.cut_at(side, 15425) == 20124
+    assert stimulus.cut_at(side, 4000) is None
+
+
 def test_boundaries_follow_a_realigned_timer(tmp_path):
     data = {"slots": 4, "first_slot_count": 10, "seed": 4, "realign": {"slot": 1, "delay_ns": 3000.0},
             "transceivers": [{"beams": [{}, {}]}, {"clock_ppm": 50.0, "beams": [{}, {}]}]}
