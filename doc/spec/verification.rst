@@ -48,6 +48,8 @@ slots as the hardware does, and checks the following.
 * A slot whose anchor falls before the start of a declared outage and ends
   after it is cut short at the outage's first sample. The model expects the
   cut-short and lock-lost flags there, and the resumed flag on the next slot.
+  A slot that the next slot's first sample ends before the outage (after a
+  realigning strobe) is not cut by it.
 * A slot that the slot timer ends early to realign (``realign``) is flagged
   cut short, without the lock-lost flag, and the NCO runs on into the next
   slot, which is not flagged resumed. The boundaries after it move as the
@@ -530,6 +532,14 @@ Scenarios
        0, -15, 25 and -40 kHz/s, so every beam's NCO turns through all four
        quadrants many times a slot, and every link is found at its offset
        less the Doppler frequency
+   * - ``realign_lock_loss``
+     - ci
+     - A realigning strobe (STROBE_CONTROL 1) ends the slot after a fully
+       loaded one after 150 us, past its pilot 0, and transceiver A loses its
+       frame 3 us into the slot after that. The realigned slot must be cut
+       short on all four beams and the next one cut short and lock lost on A.
+       Expected failure: beams 0 and 1 summarise the realigned slot without
+       the cut-short flag
    * - ``full_length``
      - full
      - 22 slots with every beam fully loaded, transceiver A at +65 ppm and B

@@ -431,6 +431,10 @@ checks every pilot bin, data element, bundle and close mark against
 cut short by an abort or an early first sample (``cut_short``), a reset in
 mid-slot (``reset``), a slot a few samples long after a complete one
 (``short_next``) and a slot aborted early after a complete one
-(``abort_next``), and the check also requires the close marks of each beam in
-slot order. Four planted faults in copies of the RTL are each caught. No case
-makes a start refused while another start of its beam is held.
+(``abort_next``), and two slots started while the record they need is still
+held, of which the second is refused (``refused_start``). The check also
+requires the close marks of each beam in slot order, a bundle sent alone for
+every slot that ended before its pilot 0 window, after the slot's close mark,
+and nothing of a refused slot but its overrun. Six planted faults in copies
+of the RTL are each caught. A close queue stalled long enough to hold a start
+is not run.

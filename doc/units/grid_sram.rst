@@ -689,6 +689,14 @@ fourteen faults, and each one is caught by its own check.
 ``test_idle_cycles_as_specified`` checks that the fewest idle cycles at the
 pins are one from a read to a write and two from a write to a read.
 
+A close mark older than the beam's last closed slot (``stale_close``) sweeps
+all 32 rows, as the close rule above gives for any close that is not 1 to 32
+slots on, so every other slot of the beam reads missing. The controller then
+takes that older slot as its last closed one, so ``closed_slot_count`` goes
+back by one and a read of the newer slot waits until a later write or close
+moves it on again. ``test_stale_close_keeps_the_published_count`` is a strict
+expected failure.
+
 The bench shows one disagreement with this document. A close mark offered in
 the same cycle as an element of the other beam is taken a cycle after the
 element, not before it, because the demodulator drops an element that it

@@ -117,6 +117,15 @@ two cycles, because its bundle takes three cycles to read. The combiner counts a
 zero. The bundle memory holds two slots per beam, so a new slot can open
 while the previous one is still being transformed.
 
+The bundles are kept by slot parity and are not checked when a slot opens.
+A third slot of a beam that opens before the first one's close has left
+therefore writes its bundle over the first one's, and that close carries the
+third slot's bundle. Two slots cut before their pilot 0 right after a slot
+do this, because their bundles arrive within microseconds while the first
+slot's last frames are still in the core. The unit testbench's case
+``short_pair`` shows it on both beams, and
+``test_two_unopened_slots_keep_their_bundles`` is a strict expected failure.
+
 The ``overrun`` output pulses when a pilot finds no free page (it is then
 missing from the close) or a queue is full. Neither can happen at the rates
 below, and a testbench must treat the pulse as an error.
