@@ -51,7 +51,7 @@ problems (slot 5 of beams 0 and 1).
 
 | Path | Test | Result on 389664d | Wall time |
 |---|---|---|---|
-| Refused start | `test_start_refused_while_another_is_held` | pass | 3 s with build |
+| Refused start | `test_start_refused_while_another_is_held` | pass | 3 s, bench already built |
 | Flag merge | scenario `realign_lock_loss` | expected failure | 74 s for 4.05 ms |
 | Bundles by parity | `test_two_unopened_slots`, `test_two_unopened_slots_keep_their_bundles` | pass, strict expected failure | 9 s with build |
 | Older close | `test_stale_close_sweeps_every_row`, `test_stale_close_keeps_the_published_count` | pass, strict expected failure | 10 s with build |
