@@ -3,9 +3,9 @@
 Four paths of the short-slot mends had no test: the demodulator's refused
 start, the flag merge in `receiver_side`, the pilot transform's bundles by
 slot parity and the grid SRAM controller's handling of an older close. The
-RTL is that of 389664d, the tests are those of commit 9802252 and the
-documents' changes that follow it, run under Verilator 5 on the shared build
-machine beside place-and-route runs.
+RTL is that of 389664d (unchanged up to da8a377), the tests are those of
+commit e064a38, on da8a377, run under Verilator 5 on the shared build machine
+beside place-and-route runs.
 
 ## Cause and result
 
@@ -52,13 +52,15 @@ problems (slot 5 of beams 0 and 1).
 | Path | Test | Result on 389664d | Wall time |
 |---|---|---|---|
 | Refused start | `test_start_refused_while_another_is_held` | pass | 3 s, bench already built |
-| Flag merge | scenario `realign_lock_loss` | expected failure | 74 s for 4.05 ms |
+| Flag merge | scenario `realign_lock_loss` | expected failure | 85 s for 4.07 ms |
 | Bundles by parity | `test_two_unopened_slots`, `test_two_unopened_slots_keep_their_bundles` | pass, strict expected failure | 9 s with build |
 | Older close | `test_stale_close_sweeps_every_row`, `test_stale_close_keeps_the_published_count` | pass, strict expected failure | 10 s with build |
 
 `make unit-dsp unit-sram` gave 52 passed and 2 expected failures, and 27
-passed and 2 expected failures, in 73 s. `make top-ci TOP_JOBS=3` gave 49
-passed and 1 expected failure in 562 s. The planted faults of the
+passed and 2 expected failures, in 37 s with the benches already built.
+`make top-ci TOP_JOBS=3` gave 60 passed and 1 expected failure in 776 s, and
+`python3 -m pytest model/tests tests/top/test_scenario_checks.py` 268
+passed. The planted faults of the
 demodulator, pilot transform and grid SRAM benches (16 and 15) were all
 caught, among them the new `refusal_missed`, `refusal_not_counted`,
 `bundle_alone_ignored` and `stale_close_one_row`.
