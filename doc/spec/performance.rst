@@ -45,10 +45,11 @@ to ``build/perf/<name>.log``.
      - 1.87 dB, 0.29 dB
      - missed, met with the option in the model
 
-``make -k perf`` runs all four. On six processes of a shared machine
-``perf-detection`` took 556 s, ``perf-detection-8bins`` 1,340 s,
-``perf-false-alarm`` 445 s and ``perf-evm`` 969 s, the last at commit
-69e55c6. ``PERF_PROCESSES`` sets the number of processes (at most 8, the
+``make -k perf`` runs all four. The records are those of one ``make perf``
+on six processes, in a fresh clone of commit da8a377 on a machine shared with
+place and route, where ``perf-detection`` took 427 s,
+``perf-detection-8bins`` 1,187 s, ``perf-false-alarm`` 342 s and
+``perf-evm`` 479 s. ``PERF_PROCESSES`` sets the number of processes (at most 8, the
 default). A run whose bar is missed still writes its record, adds a line to
 the known-issues list and fails its target. CI runs each harness with a few
 trials (``model/tests/test_receiver.py``). Those runs show that the chain and
@@ -153,7 +154,7 @@ gains of ``2**-1`` and ``2**-5`` in the parameter set (Channel estimate,
 equalizer and phase-tracking loop, Cancellation of own ICI). The record also
 keeps a reference that removes the offset after the FFT, as one phase per
 symbol, and so keeps the ICI. The figures below are from ``runs/perf-evm``
-at commit 69e55c6 with seven offset bins, and a difference is the receiver's
+at commit da8a377 with seven offset bins, and a difference is the receiver's
 EVM minus the reference's.
 
 .. list-table::
@@ -261,7 +262,7 @@ two sequences' pilots is -22.5 dB (sequence 1 against 0 at a lag of -130
 samples), while a sequence's metric is normalized to a floor that carries the
 strong MsgA's own energy. At 0 dB the 96,000 slots of ``perf-detection``
 carried 6 such candidates and the 264,000 slots of ``perf-detection-8bins``
-carried 22, spread over many pairs. In ``perf-evm`` at commit 69e55c6 no
+carried 22, spread over many pairs. In ``perf-evm`` at commit da8a377 no
 slot had one with seven offset bins, and one slot of 2,000 with one MsgA at
 0 dB had one with eight. None of them moves a bar, but a strong
 terminal can be reported twice, once on another sequence at another delay.

@@ -1,6 +1,6 @@
 # Performance run perf-detection-8bins
 
-Commit: 17cce6206c2dab5f40ca55a7156c2ac906b2e2b8
+Commit: da8a377656a77a47b9f071328b1ef657afc10830
 
 The working tree was clean.
 
@@ -27,7 +27,7 @@ cell with the one-sided 95% Clopper-Pearson upper bound. It was met.
 | Most frequent (sent to reported) | 1->3 (3), 5->4 (3), 3->1 (2), 0->3 (2) |
 | Largest pilot cross-correlation | -22.5 dB (sequence 1 against 0, lag -130) |
 | Seed | 20250 |
-| Processes, time | 6, 1340 s |
+| Processes, time | 6, 1187 s |
 
 | Delay | Anchor | Offset (Hz) | Drift (kHz/s) | Trials | Missed | Bound | Median metric (dB) | Other sequences | Offset bins found |
 |---|---|---|---|---|---|---|---|---|---|
@@ -311,11 +311,14 @@ offset or drift steps than the defaults.
 
 ## How it was run
 
-We ran `make perf-detection-8bins PERF_PROCESSES=6` in a fresh clone of
-17cce62, so the record and its commit come from a clean tree. The target
-took 22 min 24 s of wall time and exited with status 0. The log is not kept.
+This record comes from `make perf PERF_PROCESSES=6` in a fresh clone of
+da8a377, which ran the four performance runs one after the other (41 min in
+all, beside place and route). Its results.json differs from that of the first
+run of this mode, on a fresh clone of 17cce62, only in the commit and the run
+time. `make perf` exited with status 2, on the
+EVM run's listed miss. The log is not kept.
 
-To see the check fail, we planted a weak terminal in the same clone:
+To see the check fail, we planted a weak terminal in the clone of 17cce62:
 `scripts/perf_detection.py --offset-bins 8 --snr-db -18 --trials-per-cell 300
 --processes 6 --no-issue --out build/planted`. At -18 dB the median metric
 of the detected MsgA is 13.7 to 14.7 dB per cell, about 2 dB above the
@@ -330,7 +333,4 @@ run reported the bar as missed and exited with status 1.
 | Worst cell bound (95%) | 23.116% | 0.299% |
 | Exit status | 1 | 0 |
 
-The seven-bin mode was not rerun in full. At 5 trials per cell and seed
-20250 its record and results.json match those of the script before the
-eight-bin mode, apart from run time and tree state, so `runs/perf-detection`
-still stands for seven bins.
+The seven-bin mode ran in full in the same `make perf` (`runs/perf-detection`).

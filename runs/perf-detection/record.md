@@ -1,6 +1,6 @@
 # Performance run perf-detection
 
-Commit: 9395bda02531160ae7aea261336b2f41ba9f404f
+Commit: da8a377656a77a47b9f071328b1ef657afc10830
 
 The working tree was clean.
 
@@ -25,7 +25,7 @@ cell with the one-sided 95% Clopper-Pearson upper bound. It was met.
 | Most frequent (sent to reported) | 4->3 (3), 4->5 (2), 3->1 (1) |
 | Largest pilot cross-correlation | -22.5 dB (sequence 1 against 0, lag -130) |
 | Seed | 20250 |
-| Processes, time | 6, 556 s |
+| Processes, time | 6, 427 s |
 
 | Delay | Anchor | Offset (Hz) | Drift (kHz/s) | Trials | Missed | Bound | Median metric (dB) | Other sequences |
 |---|---|---|---|---|---|---|---|---|

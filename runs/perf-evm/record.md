@@ -1,6 +1,6 @@
 # Performance run perf-evm
 
-Commit: 69e55c6b61e119077e7bdf210686dfb714d61b0c
+Commit: da8a377656a77a47b9f071328b1ef657afc10830
 
 The working tree was clean.
 
@@ -102,7 +102,7 @@ leaves what a perfect phase estimate would.
 | Trials | 2000 slots per point and bin count with one MsgA, 500 with eight |
 | Trials without noise | 200 slots per channel with one MsgA, 100 with eight |
 | Seed | 4242, and 4243 without noise |
-| Processes, time | 6, 969 s |
+| Processes, time | 6, 479 s |
 
 Not covered here: Doppler pre-compensation, sample-rate offset, erased
 elements, LLR quality.

@@ -1,6 +1,6 @@
 # Performance run perf-false-alarm
 
-Commit: 07fa9142d4278e724070cbca94cb9458d090ce25
+Commit: da8a377656a77a47b9f071328b1ef657afc10830
 
 The working tree was clean.
 
@@ -43,7 +43,7 @@ False detections against threshold:
 | Figure | Value |
 |---|---|
 | Seed | 31337 |
-| Processes, time | 6, 445 s |
+| Processes, time | 6, 342 s |
 
 Not covered here: slots with terminals present, where a strong MsgA can raise
 a candidate on another sequence (counted in perf-detection).
