@@ -857,13 +857,7 @@ def run_scenario(scenario_path, limit_seconds=1800, limit_ms=None, simulate=True
 # name: (pattern, reason). Such a run is an expected failure only while every
 # problem it reports matches the pattern, so any other problem still fails it.
 # The failure is strict: a listed scenario that passes fails until its entry goes.
-KNOWN = {
-    "realign_lock_loss": (r"^beam [01] slot 4(: flags 4, expected cut short"
-                          r"| \(anchor \d+\): frame 0 of the slot differs from payload byte 14)$",
-                          "the side's flag merge keeps only a beam's last demodulator close, so the realigned "
-                          "slot loses its cut-short flag when the close of the next slot, cut by the lock loss, "
-                          "comes before the transform's close of it"),
-}
+KNOWN = {}
 
 
 def known_issue(outcome):

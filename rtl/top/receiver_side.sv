@@ -282,24 +282,31 @@ module receiver_side
   // A slot's cut-short and lock-lost flags are known only when it ends, after
   // its bundle has left with pilot 0. The demodulator's close mark comes
   // before the transform's close of a cut slot, so the flags are merged there.
-  logic [1:0][31:0] ended_slot;
-  logic [1:0][1:0]  ended_flags;
+  // The marks are kept by beam and slot parity, because the next slot of the
+  // beam can close in the demodulator before the transform closes this one.
+  // The low 16 bits of the count tell apart every slot that can be in flight.
+  logic [3:0][15:0] ended_slot;
+  logic [3:0][1:0]  ended_flags;
+  logic [1:0]       ended_write, ended_read;
   slot_bundle_t     merged_bundle;
+
+  assign ended_write = {close_beam, close_slot_count[0]};
+  assign ended_read = {pilot_close_beam, pilot_close_bundle.slot_count[0]};
 
   always_ff @(posedge dsp_clk) begin
     if (glue_reset) begin
       ended_slot <= '0;
       ended_flags <= '0;
     end else if (close_valid && close_ready) begin
-      ended_slot[close_beam] <= close_slot_count;
-      ended_flags[close_beam] <= close_flags[1:0];
+      ended_slot[ended_write] <= close_slot_count[15:0];
+      ended_flags[ended_write] <= close_flags[1:0];
     end
   end
 
   always_comb begin
     merged_bundle = pilot_close_bundle;
-    if (ended_slot[pilot_close_beam] == pilot_close_bundle.slot_count)
-      merged_bundle.flags[1:0] = pilot_close_bundle.flags[1:0] | ended_flags[pilot_close_beam];
+    if (ended_slot[ended_read] == pilot_close_bundle.slot_count[15:0])
+      merged_bundle.flags[1:0] = pilot_close_bundle.flags[1:0] | ended_flags[ended_read];
   end
 
   // The merged close is registered before the combiners take their close
