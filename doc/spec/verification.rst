@@ -537,9 +537,7 @@ Scenarios
      - A realigning strobe (STROBE_CONTROL 1) ends the slot after a fully
        loaded one after 150 us, past its pilot 0, and transceiver A loses its
        frame 3 us into the slot after that. The realigned slot must be cut
-       short on all four beams and the next one cut short and lock lost on A.
-       Expected failure: beams 0 and 1 summarise the realigned slot without
-       the cut-short flag
+       short on all four beams and the next one cut short and lock lost on A
    * - ``full_length``
      - full
      - 22 slots with every beam fully loaded, transceiver A at +65 ppm and B
@@ -645,14 +643,12 @@ doctored recording can be checked.
 Results
 ~~~~~~~
 
-``make top-ci`` passed all 24 tests in 480 s on four cores, of which about
-110 s went to building the testbench (Verilator, ``-O3``). The CI scenarios
-took 8 s (``register_map``) and 65 to 205 s each (``parameter_changes``),
-for 2.4 to 3.0 ms of simulated time, about 60 s of wall time per simulated
-millisecond when four run side by side.
+In the CI run of commit 9283a75 (a fresh clone, ``bash .ci/run``, four
+jobs, on a machine shared with place and route) ``make top-ci`` passed all 61
+tests in 645 s. The CI scenarios take 0.27 to 4.4 ms of simulated time each.
 
-``make top-full`` (two scenarios at a time) ended in 618 s with three passes
-and the expected failure, and gave the figures below from the reports in
+``make top-full`` (two scenarios at a time, fresh clone of 9283a75) passed all
+five scenarios in 491 s and gave the figures below from the reports in
 ``build/top/<scenario>/report.txt``.
 
 .. list-table::
@@ -663,16 +659,19 @@ and the expected failure, and gave the figures below from the reports in
      - Wall time
    * - ``full_length``, 22 slots
      - Pass, 792 frames bit-exact
-     - 618 s for 12.5 ms
+     - 369 s for 12.6 ms
    * - ``domain_resets``
      - Pass, 108 frames of the unaffected slots bit-exact
-     - 197 s for 5.5 ms
+     - 121 s for 5.6 ms
+   * - ``soft_resets``
+     - Pass, 182 frames of the unaffected slots bit-exact
+     - 122 s for 5.6 ms
+   * - ``clock_stop``
+     - Pass, 198 frames
+     - 106 s for 5.1 ms
    * - ``lock_loss``
      - Pass, 33 frames
-     - 267 s for 5.4 ms
-   * - ``throttle``
-     - Expected failure (known issues)
-     - 118 s for 4.2 ms
+     - 141 s for 5.4 ms
 
 .. list-table::
    :header-rows: 1
@@ -684,20 +683,13 @@ and the expected failure, and gave the figures below from the reports in
    * - LLR rate on the wire
      - 405.5 Mb/s
    * - Worst latency from a slot's end to the last byte of its frames
-     - 390.5 us
+     - 390.7 us
    * - Equalizer occupancy, per beam
-     - 53.7 to 54.5%
+     - 51.6 to 52.5%
    * - Estimate engine occupancy, per side
-     - 30.0%
+     - 28.9%
    * - Pilot transform occupancy, per side
      - 80.0%
-
-``soft_resets`` and ``clock_stop`` came later and were not part of that run.
-They were run on their own, two side by side
-(``scripts/run_top.py tests/cases/top/soft_resets.json
-tests/cases/top/clock_stop.json --jobs 2``), and the CI scenarios were run
-again with the same testbench (``scripts/run_top.py --suite ci --jobs 3``,
-9 passed in 325 s).
 
 .. list-table::
    :header-rows: 1

@@ -30,12 +30,11 @@ gives only its end-of-slot record, with zero candidates and a zero floor.
 
 The receiver side merges the cut-short and lock-lost flags of the
 demodulator's close mark into the transform's close bundle and registers the
-result, so every close input arrives from a flip-flop. The merge keeps only
-the last close mark of each beam. When the next slot of the beam closes
-before the transform has closed a cut slot, the cut slot's flags are lost.
-A lock loss a few microseconds into the slot after a realigned one does
-this, and the top-level scenario ``realign_lock_loss`` is an expected
-failure for it. Values and floors
+result, so every close input arrives from a flip-flop. The merge keeps the
+last close mark of each beam and slot parity, because the next slot of a
+beam can close in the demodulator before the transform has closed a cut
+slot (a lock loss a few microseconds into the slot after a realigned one,
+scenario ``realign_lock_loss``). Values and floors
 pass through the same register stage, and the combiner sees the three
 streams in the transform's order to the cycle. The receiver side resets only the valid bits of that stage and
 the merge's slot and flag registers, from a reset copy of its own.

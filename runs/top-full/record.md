@@ -67,6 +67,19 @@ last frame leaves 390.7 us after the slot end. `domain_resets` records one
 frame more than before (226); its model-checked frames are the same 108. We
 did not look into which frame that is.
 
+## Run on 9283a75
+
+`make top-full` in a fresh clone of 9283a75 (the flag merge kept by slot
+parity; the testbench now reads the transceiver windows' counters and last
+close at the end of every run), two scenarios side by side, 491 s. All five
+pass with the same frame counts and model checks as on 389664d.
+`full_length` now simulates 12.55 ms and its equalizer occupancy reads 51.6
+to 52.5% a beam (52.7 to 53.6% before). The six added register reads
+lengthen the run, and the occupancy's last window ends with the run
+(`scripts/run_top.py`, `metrics`), which we take to be the cause without
+having confirmed it. LLR rate (405.5 Mb/s), worst latency (390.7 us) and
+pilot transform occupancy (80.0%) are unchanged.
+
 ## What failed or went unchecked
 
 Nothing failed. Only one seed of the stimulus was run, the run times are on
