@@ -120,7 +120,9 @@ candidates per side give 12,672 reads a side, 792 each.
 
 The run on 389664d (reset copies that start at 1) was `make four-state` on
 main at that commit, in the work tree, beside place and route. Its log lines
-are those above, at the same simulated times.
+are those above, at the same simulated times. `make four-state` in a fresh
+clone of 9283a75 passes in the same way (clean run 1,941 s, both planted
+unknowns caught at the same times).
 
 In `planted_last_beam` CE_N went unknown at the start of the first read
 burst, before the SRAM model counted any read.

@@ -167,6 +167,12 @@ netlist with the ROM below side_a.capture.mixer.table_rom emptied: caught
 The transceiver RESET_N outputs, which no check watches, were not looked at
 in this run.
 
+In a fresh clone of 9283a75 (the flag merge kept by slot parity, 71,479 LUT
+positions and 64,681 flip-flops), `make synth`, `make pack` and `make
+gate-smoke GATE_SMOKE_JOBS=2` pass in the same way: the clean netlist's 12
+frames equal the model's and the RTL run's with no testbench error, and the
+emptied mixer table is caught.
+
 ## What failed or went unchecked
 
 The run on 9d5d6f3 failed on the IRQ_N error above; the run on 389664d passes. The scenario has
