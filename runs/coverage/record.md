@@ -205,6 +205,21 @@ The scenarios `sample_offset` and `doppler_quadrants` came after this run
 and were not in it. They reach `capture_tagger.sv` 102, `doppler_mixer.sv`
 126 and the register reads named above (`runs/offset-doppler-registers`).
 
+## Run on 9283a75
+
+`make coverage` in a fresh clone of 9283a75, which adds the scenarios
+`sample_offset`, `doppler_quadrants` and `realign_lock_loss` and the flag
+merge kept by slot parity. All 31 scenarios (26 CI, 5 full) pass, build
+267 s, scenarios 1,503 s, two at a time beside place and route:
+
+```
+line coverage 98.0% (4024 of 4108) without the generated tables, 99.0% with them, target 90%
+```
+
+The 15 lines gained are those the new scenarios reach (`capture_tagger.sv`
+102, `doppler_mixer.sv` 126 and the register reads of
+`runs/offset-doppler-registers`).
+
 ## What failed or went unchecked
 
 Nothing failed. Line coverage says nothing about expressions, toggles or
