@@ -16,13 +16,13 @@ No placer region holds any of this in place. ``make pnr`` runs HeAP without
 constraints, and the split follows from where the pins and the PLLs are (see
 Placer regions below).
 
-The figures here are read from the routed run of record, ``runs/pnr-4``,
-which is the netlist of commit d7e4aad placed and routed on seed 2. The
-current RTL (commit 751374b) has
-not been placed and routed, and its placement may differ. Among the later
-changes are the registered flag merge of ``receiver_side``, the output
-register of the write FIFO's EBR and the two-stage reset tree, which takes
-``dsp_reset`` off its global buffer.
+The figures here are read from ``runs/pnr-4``, the netlist of commit
+d7e4aad placed and routed on seed 2. The latest routed run, ``runs/pnr-7``
+(389664d, seed 4), has the same arrangement by ``scripts/floorplan_table.py``
+on its routed netlist: side A lies in the left half and side B, but for
+27% of its capture's cells, in the right, the captures at the bottom, and the equalizers and grid
+SRAM controllers along the top edge. The tables, paths and distances below
+have not been redrawn from it.
 
 .. figure:: ../runs/pnr-4/placement.png
 

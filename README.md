@@ -57,17 +57,16 @@ Targets outside CI:
 
 ## Status
 
-The status is that of the RTL and synthesis flow of commit 0a0bd29 unless a
-line names another run (later commits change documents, run records, the
-crossing check and the release scripts). `bash .ci/run` passed in a fresh clone of 6a94b90 (that RTL) in
-10 min 50 s on the build machine, with place-and-route runs beside it (lint;
-model, pin and flow tests, 370; the unit benches with 2 listed expected
-failures; the 23 top-level CI scenarios, 49 tests; synthesis and pack at
-71,390 LUT positions, 85% of the device, with 64,673 flip-flops, 184 EBR and
-140 multipliers; the planted-bug check). It passed again in a fresh clone of
-2a971b8, which adds the crossing check's netlist input and the gate-level
-harness changes, in 10 min 36 s. Each figure below names the run that made
-it, and each run record names its commit.
+The status is that of the RTL and synthesis flow of commit 9283a75 unless a
+line names another run. `bash .ci/run` passed in a fresh clone of 9283a75 in
+12 min 19 s on the build machine, with place-and-route runs beside it (lint;
+model, pin and flow tests; the unit benches with 4 listed expected failures;
+the 26 top-level CI scenarios, 61 tests; synthesis and pack at 71,479 LUT
+positions, 85% of the device, with 64,681 flip-flops, 184 EBR and 140
+multipliers; the planted-bug check). The layout of record is of 389664d,
+which differs from 9283a75 only in the side's flag merge (Known issues,
+Verification). Each figure below names the run that made it, and each run
+record names its commit.
 
 Met:
 
@@ -80,15 +79,16 @@ Met:
   slots over 96 cells (delays 0, 0.5, 31 and 31.9 with the anchor a sample
   early, on time and late, offsets of -1,500 to +1,500 Hz and drifts on and
   between grid points, every sequence), worst-cell bound 0.30% at 95%
-  confidence (`runs/perf-detection`, fresh clone of 9395bda). With eight bins
+  confidence (`runs/perf-detection`). With eight bins
   on every beam none was missed in 264,000 slots over 264 cells, whose
   offsets cover all eight bins on and between grid points and out to the
   grid's edges (-2,250 and +1,750 Hz), worst-cell bound 0.30%
-  (`runs/perf-detection-8bins`, fresh clone of 17cce62). Both runs are of the
+  (`runs/perf-detection-8bins`). Both runs are of the
   model, not of the RTL.
 * False detections under 0.1% per slot on noise alone: 11 in 100,000 slots
-  with seven and with eight offset bins, bound 0.018% (`runs/perf-false-alarm`,
-  clean tree of 07fa914).
+  with seven and with eight offset bins, bound 0.018% (`runs/perf-false-alarm`).
+* The four performance runs come from one `make perf` in a fresh clone of
+  da8a377 (41 min on six processes).
 * The RTL units match the model bit for bit in their unit benches (FFT,
   demodulator, pilot transform, combiner, descriptor link, equalizer, capture
   and mixer, register block, framer and MAC, grid SRAM side with the SRAM
@@ -111,22 +111,26 @@ Met:
 * Every port has its pin, bank and I/O standard, and every clock a frequency
   constraint (`scripts/check_pins.py`, in CI). The whole design synthesizes
   and packs for the device in CI.
-* The top-level testbench, written from the specification, passes its 23 CI
+* The top-level testbench, written from the specification, passes its 26 CI
   scenarios bit for bit against the model in two passes, with the anchors
-  checked against the slot timer and the 2 ms deadline at each frame's end
-  (`make top-ci`, 49 tests, in the CI run of 6a94b90). Besides normal traffic, CI runs short
+  checked against the slot timer, each tag's stream position and the 2 ms
+  deadline at each frame's end (`make top-ci`, 61 tests, in the CI run of
+  9283a75). Besides normal traffic, CI runs short
   forms of lock loss, clock stop, soft resets and domain resets, a throttled
   link, a core PLL lock loss in service (register-block reset, IRQ_STATUS bit
   5, SLOT_OFFSET lost and rewritten, every domain restarted), the six
   short-slot scenarios, the SRAM trim registers of both sides and a receive
-  MAC reset during a burst of frames. XCVR_STATUS clock good stays valid
+  MAC reset during a burst of frames, a realigned slot followed by a lock
+  loss, SAMPLE_OFFSET set on both transceivers, Doppler frequencies and
+  ramps that turn every NCO through all four quadrants, and read-back of the
+  registers no other scenario reads. XCVR_STATUS clock good stays valid
   through a capture soft reset.
 * The model's streams follow the transceiver clock, and the full-length run
-  (`runs/top-full`, the RTL of 751374b, before the mends above, 22 slots, every beam with eight
+  (`runs/top-full`, fresh clone of 9283a75, 22 slots, every beam with eight
   candidates, transceivers at +65 and -65 ppm, the largest offset the
   capture rules allow) matches the model in all 792 frames, carries 405.5
-  Mb/s of LLRs and sends the slot's last frame at most 390.6 us after the
-  slot ends, against the 2 ms deadline. Equalizer occupancy is 53 to 54% a
+  Mb/s of LLRs and sends the slot's last frame at most 390.7 us after the
+  slot ends, against the 2 ms deadline. Equalizer occupancy is 52 to 53% a
   beam and pilot transform occupancy 80% a side. In the same full suite the
   domain resets, soft resets, a transceiver clock stop and a lock loss pass.
 * Out of context at 751374b, twelve of the fourteen large units meet a third
@@ -135,46 +139,45 @@ Met:
 * Every clock crossing is listed in `constr/crossings.csv` (63 rows) and
   checked on the routed report by `scripts/crossings.py`, which takes the
   clocks of multiplier registers from the routed netlist. On the routed run
-  of 751374b every crossing it has passes; the check fails there only on
-  `eth_link_reset_sync`, which came after that netlist (`runs/pnr-6`). The
-  RTL of 0a0bd29 has not been routed.
-* Line coverage of the RTL by the top-level scenarios is 97.6% of the lines
-  outside the generated tables, against 90% (`runs/coverage`, 6a94b90, all
-  28 scenarios pass). A four-state run under Icarus, from the documented
-  power-up with no soft reset through one slot's 12,672 SRAM reads a side and
-  its 36 frames, shows no unknown control output, and both planted unknowns
-  are caught (`runs/four-state`, 6a94b90).
+  of 389664d, seed 4, every listed crossing is within its bound
+  (`runs/pnr-7`).
+* Line coverage of the RTL by the top-level scenarios is 98.0% of the lines
+  outside the generated tables, against 90% (`runs/coverage`, fresh clone of
+  9283a75, all 31 scenarios pass). A four-state run under Icarus, from the
+  documented power-up with no soft reset through one slot's 12,672 SRAM
+  reads a side and its 36 frames, shows no unknown control output, and both
+  planted unknowns are caught (`runs/four-state`, fresh clone of 9283a75).
+* The synthesized netlist runs `one_per_beam` under Verilator with the
+  installed cell models and gives the model's and the RTL run's 12 frames
+  exactly, with no testbench error, and a netlist with one mixer table
+  emptied is caught (`make gate-smoke`, `runs/gate-smoke`, fresh clone of
+  9283a75). Every domain reset is asserted from configuration on, because
+  the registered reset copies start at 1 (REGSET SET, 389664d).
 
 Open:
 
-* Timing is not closed on the device, and the RTL of 0a0bd29 (the
-  short-slot mends) has been placed on seeds 1, 2 and 4 but not routed:
-  router1 had not finished on any of them when the work stopped, and seed 3
-  did not legalise (`runs/pnr-6`). The last routed run is of 751374b, seed
-  2, before the mends: dsp_clk 93.48 MHz against 122.88 and eth_tx_clk
-  118.92 against 125 fail, sram_clk (163.85 against 153.6), loop_clk, eth_rx_clk
-  and both capture clocks pass, and no path violates hold. The placer's
-  estimates for 0a0bd29 are dsp_clk 65 to 68 MHz and both Ethernet clocks
-  76 to 107 MHz. `make pnr-seeds` has therefore not completed on any netlist.
+* Timing is not closed on the device. The short-slot mends (RTL of 389664d)
+  were placed and routed with `make pnr-seeds` (`runs/pnr-7`): seed 4
+  routed, with dsp_clk 90.19 MHz against 122.88 and eth_tx_clk 117.63
+  against 125 failing, sram_clk (173.31 against 153.6), loop_clk (102.12),
+  eth_rx_clk (138.99) and both capture clocks passing, and no path violating
+  hold. Seeds 1 (the committed seed) and 2 had not finished routing when the
+  work stopped, and seed 3 did not legalise, so `make pnr-seeds` has not
+  completed. The side's flag merge of 9283a75 was not laid out.
 * Payload EVM within 1 dB of a receiver told the true offset and drift: met
   in the model with the cancellation of each candidate's own ICI and loop
   gains of 2^-1 and 2^-5 (at most 0.28 dB behind the reference without ICI,
-  `runs/perf-evm`, commit 69e55c6), but that step is not in the RTL, and the
+  `runs/perf-evm`, da8a377), but that step is not in the RTL, and the
   receiver as built is 1.11 dB (one MsgA) and 1.55 dB (eight) behind at 20 dB.
 * Out of context, the capture side misses the raised dsp_clk target on seeds
   1 and 3 (163.72 and 161.68 MHz against 163.84, into its reset
   synchronizer's input) and the Ethernet unit the raised eth_tx_clk target on
   seed 1 (165.04 MHz against 166.67); both pass on the other seeds
   (`runs/ooc`).
-* The gate-level smoke test fails (`runs/gate-smoke`, the RTL of 086aa54):
-  the synthesized netlist's 12 frames match the model and the RTL run
-  exactly and the emptied mixer table is caught, but IRQ_N is low for the
-  first two `dsp_clk` cycles of the power-up register reset. This is the
-  device's behaviour, not the simulation's: see Known issues, Device and
-  timing.
 * Release 1.0 (VERSION 0x0100_0000) has not been made: it needs the routed
   timing, the EVM step in the RTL and every full-size run from a clean
-  checkout of one commit.
+  checkout of one commit (the performance runs are of da8a377, the
+  simulation runs of 9283a75, the layout of 389664d).
 
 ## Known issues
 
@@ -183,27 +186,14 @@ with its reason. Tests that fail stay in as strict expected failures.
 
 Device and timing
 
-* Timing is not met on the device. In the routed run of 751374b, seed 2
-  (`runs/pnr-6`), dsp_clk reaches 93.48 MHz and eth_tx_clk 118.92. The worst
-  dsp_clk path runs from the grid SRAM controller's write FIFO pointer into
-  the demodulator's unopened-slot record (10.70 ns, 8.23 ns of routing, 15
-  levels), and the worst eth_tx_clk path from a frame buffer's head flag
-  into the transmitter's slot register, with the Ethernet logic placed far
-  from its pads. Only one seed of that netlist was routed, none of 0a0bd29,
-  and nextpnr gives no hold slack when nothing violates, so the hold margin
-  is not known.
-* The domain resets are not asserted for the first two cycles of their
-  clock after configuration. On the ECP5 every flip-flop starts at its
-  REGSET value, and the registered reset copies (`reset_fanout`, two stages)
-  have no reset of their own, so they start at 0 while the reset
-  synchronizers before them start asserted. IRQ_N is then low for two
-  `dsp_clk` cycles, and both transceiver RESET_N outputs are high until the
-  second edge, against the Clock and reset plan (Resets: configuration ends
-  with every reset asserted) and the Receiver interface (IRQ_N high during
-  the reset). The gate-level smoke test shows it (`runs/gate-smoke`). The
-  copies should start asserted (an initial value of 1, REGSET SET); that RTL
-  change was found after the run of record was placed and is not made. The
-  RTL runs start every flop at 0 and cannot see it.
+* Timing is not met on the device. In the routed run of 389664d, seed 4
+  (`runs/pnr-7`), dsp_clk reaches 90.19 MHz and eth_tx_clk 117.63 (751374b,
+  before the mends: 93.48 and 118.92). The worst dsp_clk path runs inside the
+  grid SRAM side's write FIFO, from its binary write pointer to its output
+  register (11.09 ns, 9.15 ns of routing, 13 levels), and the worst
+  eth_tx_clk path from a frame buffer's state into its queue-full flag. Only
+  one seed of that netlist was routed, and nextpnr gives no hold slack when
+  nothing violates, so the hold margin is not known.
 * nextpnr times every registered MULT18X18D pin from its DSP tile's CLK0,
   whatever clock line the cell's registers take. Where it puts a dsp_clk
   multiplier in a tile whose CLK0 carries loop_clk (or the reverse), it moves
@@ -216,21 +206,22 @@ Device and timing
   flip-flops of a logic tile share one clock and one LSR net, and the two of
   a slice one clock enable, so the flip-flops need at least 8,318 of the
   10,455 tiles (0a0bd29). Synthesis folds gated synchronous resets into the
-  data logic for this reason (751374b, `runs/pnr-5`). The short-slot mends
-  brought the count to 8,458 and HeAP's first legalisation then did not end
-  in 20 minutes on any of four seeds, so the FFT's delays of 4 to 15 cycles
-  moved into distributed RAM (0a0bd29, `runs/pnr-6`). Even so, seed 3 did
-  not legalise in 62 minutes and was stopped, and seed 2 took 963 s where
-  seeds 1 and 4 took under 200 s.
+  data logic for this reason (751374b, `runs/pnr-5`), and the FFT's delays
+  of 4 to 15 cycles sit in distributed RAM (0a0bd29, `runs/pnr-6`). Even so,
+  seed 3 did not legalise in two runs (62 minutes and 2 h 8 min), and seed 2
+  takes about 1,000 s in its first legalisation where seeds 1 and 4 take
+  under 200 s (`runs/pnr-6`, `runs/pnr-7`).
 * Routing the full device is slow: router1 took 1 h 31 min at 77% of the LUT
-  positions (`runs/pnr-3`), 2 h 39 min on a loaded machine (`runs/pnr-4`)
-  and 2 h 54 min at 83% (751374b, `runs/pnr-6`), and router2 let the overused wires grow again after about
-  ten iterations in every run (`runs/pnr-2`). Routing a saved placement in a
-  second nextpnr process does not keep the router or the order of the global
+  positions (`runs/pnr-3`), 2 h 54 min at 83% (751374b, `runs/pnr-6`) and
+  3 h 39 min at 85% (389664d seed 4, `runs/pnr-7`), where seeds 1 and 2 had
+  still over 27,000 arcs to route after more than 3 h 40 min. router2 let
+  the overused wires grow again after about six to ten iterations in every
+  run (`runs/pnr-2`, `runs/pnr-7`). Routing a saved placement in a second
+  nextpnr process does not keep the router or the order of the global
   buffers, so every run places and routes in one process.
-* The design is over the requirements' size estimates: 71,390 LUT positions
-  (85% of the device), 64,673 flip-flops, 184 EBR and 140 multipliers (`make
-  pack` at 0a0bd29), against 47,600 LUT positions, 122 EBR and 116
+* The design is over the requirements' size estimates: 71,479 LUT positions
+  (85% of the device), 64,681 flip-flops, 184 EBR and 140 multipliers (`make
+  pack` at 9283a75), against 47,600 LUT positions, 122 EBR and 116
   multipliers. Storage moved into EBR and products into multipliers over the
   area changes, registered outputs and reset trees added flip-flops, the
   folded resets added LUTs, and the combiner's third input page takes two
@@ -266,7 +257,8 @@ Device and timing
   transceiver within 64 taps of each other, 0.8 ns at the fast corner's step
   (Timing budgets).
 * The floorplan (`doc/floorplan.rst`) describes the placement of
-  `runs/pnr-4`, not of 751374b. In that run the first two flops of one SRAM
+  `runs/pnr-4`; of the latest routed run (`runs/pnr-7`) it gives only the
+  arrangement of the halves. In that run the first two flops of one SRAM
   reset synchronizer were placed 5.3 ns of routing apart, since nothing keeps
   a synchronizer's flops together, and the routed netlist shows two stage
   flops per reset synchronizer where the RTL has three (not looked into).
@@ -281,7 +273,7 @@ Performance
 * EVM against a reference that removes the offset sample by sample before
   the FFT: the receiver as built is 1.11 dB (one MsgA) and 1.55 dB (eight)
   behind at 20 dB with seven offset bins, and 1.49 and 1.81 dB with eight
-  (`runs/perf-evm`, commit 69e55c6). The model's option (a four-neighbour
+  (`runs/perf-evm`, da8a377). The model's option (a four-neighbour
   filter on each candidate's own subcarriers with the fitted offset, and loop
   gains of 2^-1 and 2^-5) brings it to 0.22 and 0.12 dB, but it is not in
   the RTL. Its cost is estimated at two multipliers and about 700 LUT
@@ -309,17 +301,26 @@ Verification
   dropped and counted in SEARCH_EVENTS. No scenario places realigning strobes
   closer than that, and sustained searches of about 206 us on back-to-back
   200 us slots would build a backlog.
-* Found by reading the mends of the short-slot faults and not tested: the
-  demodulator refuses a slot that starts while another start of its beam is
-  held (two slots within about 25 us, or a close queue stalled that long),
-  and no case reaches that path; `receiver_side` keeps only the last
-  demodulator close of a beam for its flag merge, so a slot's cut-short and
-  lock-lost flags can be lost when another close of the beam comes first; the
-  pilot transform keeps its bundle records by slot parity and reuses them
-  without a check, so two unopened short slots in a row could give a summary
-  the wrong bundle; and the grid SRAM controller treats a close older than
-  its last closed slot as a jump. Each needs realigning strobes closer than
-  the rated 200 us.
+* Two paths of the short-slot mends fail their unit tests, both only with
+  realigning strobes closer than the rated 200 us (`runs/mend-paths`). The
+  pilot transform keeps its bundles by slot parity, so when two slots cut
+  before their pilot 0 follow a slot within microseconds, the first slot's
+  close carries the bundle of the third
+  (`test_two_unopened_slots_keep_their_bundles`, strict expected failure).
+  The grid SRAM controller takes a close older than its last closed slot as
+  its new last closed slot, so `closed_slot_count` goes back by one and a
+  read of the newer slot waits for a later write or close
+  (`test_stale_close_keeps_the_published_count`, strict expected failure);
+  the Grid SRAM section's close rule and its rule that the count never
+  decreases disagree for that case. The demodulator's refused start passes
+  its test. A close queue stalled long enough to hold a start, and two
+  realigning strobes closer than 200 us at the top level, were not run.
+* The side's flag merge kept only the last demodulator close of a beam, so a
+  realigned slot followed by a lock loss a few microseconds into the next
+  slot lost its cut-short flag on that side (scenario `realign_lock_loss`,
+  inside rated operation). The merge now keeps the marks by beam and slot
+  parity (9283a75, same flip-flop count); that change came after the
+  layout of record was started, so the routed figures are of 389664d.
 * A slot shorter than two transceiver clock cycles (a realigning strobe
   within about 33 ns of the boundary) is never tagged by a capture and is not
   reported (Receiver interface, System). The realigning scenarios use 100 ns
@@ -344,12 +345,6 @@ Verification
 * The transceiver clock tolerance of 65 ppm is derived from the capture's
   rule that anchors are 15,360 samples apart give or take one; neither the
   requirements nor the receiver interface state one.
-* The performance runs are of the model and from committed trees, but not
-  from one commit (`perf-detection` 9395bda, `perf-detection-8bins`
-  17cce62, `perf-false-alarm` 07fa914, `perf-evm` 69e55c6), and the
-  full-length top-level run is of 751374b. No top-level scenario sets
-  SAMPLE_OFFSET, and the Doppler mixer's NCO never enters its third quadrant
-  (`runs/coverage`).
 * A dropped record still costs its beam a turn of the framer's round robin,
   in the RTL and in the model alike, so an equalizer that is itself late
   after a burst of deadline drops can fall one turn behind per dead record.
@@ -358,13 +353,10 @@ Verification
   their answers are undefined in hardware (before any slot work starts). The
   no-collision rules of the parameter sets and of the equalizer buffer are
   now assertions in simulation (`tb/assertions`), not proofs.
-* `scripts/run_top.py` leaves the planted SRAM faults of `sram_faults` in
-  the model for the rest of a worker process, so a model-checked scenario
-  that follows it in the same worker can fail (`make coverage` runs each
-  scenario in a fresh process; `make top-ci` and `make top-full` do not meet
-  the case). The Doppler mixer's NCO stays in its first and fourth quadrants
-  in every top-level scenario, and the gate-level test empties one table ROM
-  of 40 (`runs/coverage`, `runs/gate-smoke`).
+* The gate-level test empties one table ROM of 40 (`runs/gate-smoke`). The
+  datapath counters of the transceiver windows (DATAPATH_DROPS,
+  SEARCH_EVENTS) are read only at zero, and LAST_CLOSE is checked exactly on
+  one side of `sample_offset` only (`runs/offset-doppler-registers`).
 * Some benches rest on internal signal names (the grid SRAM bench's write
   FIFO replay and reset copies, the assertion binds), and the pilot transform
   case `cut_while_idle` catches one of its two slots only through Verilator's
@@ -389,5 +381,3 @@ Specification
 * The drift step's default (100 kHz/s) turns pilot 2 by under 2 degrees per
   step, so the reported drift index is decided by noise; a useful step is a
   few thousand kHz/s (Offset/drift combiner and peak search).
-* The register map does not list three counters of each transceiver window
-  (offsets 0x10 to 0x12: datapath drops, search events, last close).
