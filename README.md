@@ -58,7 +58,8 @@ Targets outside CI:
 ## Status
 
 The status is that of the RTL and synthesis flow of commit 9283a75 unless a
-line names another run. `bash .ci/run` passed in a fresh clone of 9283a75 in
+line names another run (later commits change documents and run records
+only). `bash .ci/run` passed in a fresh clone of 9283a75 in
 12 min 19 s on the build machine, with place-and-route runs beside it (lint;
 model, pin and flow tests; the unit benches with 4 listed expected failures;
 the 26 top-level CI scenarios, 61 tests; synthesis and pack at 71,479 LUT
