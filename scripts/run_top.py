@@ -589,9 +589,8 @@ def slot_by_slot(scenario_path, work, first, skipped):
             stop = end
         strobe_fault = bool(item["summary"]["flags"] & 4) if item else False
         result = receiver.slot(beam, count, captures[beam].samples[anchor:stop], anchor=anchor,
-                               strobe_fault=strobe_fault, realigned=not cut and scenario.realigned(count))
-        if cut:
-            receiver.lock_lost(beam)
+                               strobe_fault=strobe_fault, realigned=not cut and scenario.realigned(count),
+                               lock_lost=cut)
         if item is None or count - first in skipped["ab"[beam // 2]]:
             continue
         want = result.payloads()

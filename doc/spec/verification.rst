@@ -46,8 +46,10 @@ slots as the hardware does, and checks the following.
   slot followed by the next one in the same lock period is mixed up to that
   slot's anchor, which keeps the NCO of both in step.
 * A slot whose anchor falls before the start of a declared outage and ends
-  after it is cut short at the outage's first sample. The model expects the
-  cut-short and lock-lost flags there, and the resumed flag on the next slot.
+  after it is ended at the outage's first sample. The model expects the
+  lock-lost flag there, the cut-short flag as well when fewer than 15,324 of
+  the slot's samples came before the outage (a window is missing), and the
+  resumed flag on the next slot.
   A slot that the next slot's first sample ends before the outage (after a
   realigning strobe) is not cut by it.
 * A slot that the slot timer ends early to realign (``realign``) is flagged

@@ -60,27 +60,30 @@ class Receiver:
                 effective, chosen = slot, pset
         return effective, chosen
 
-    def lock_lost(self, beam):
-        self.mixers[beam].abort()
-
-    def slot(self, beam, slot_count, samples, anchor=0, strobe_fault=False, equalize=True, realigned=False):
-        """One beam and slot from its anchor; fewer than 15,324 samples means the slot was cut short.
+    def slot(self, beam, slot_count, samples, anchor=0, strobe_fault=False, equalize=True, realigned=False,
+             lock_lost=False):
+        """One beam and slot from its anchor.
 
         With ``equalize`` false the slot stops after the search and leaves the
-        grid SRAM untouched, which is enough for detection runs. A short slot
-        is taken as cut by a lock loss, unless ``realigned`` says that the slot
-        timer ended it early, which flags it cut short only and keeps the NCO
-        running into the next slot.
+        grid SRAM untouched, which is enough for detection runs. ``lock_lost``
+        says that a lock loss, capture reset or transceiver clock stop ended
+        the slot: it is flagged lock lost and the next slot resumes.
+        ``realigned`` says that the slot timer ended it early, so the NCO runs
+        on into the next slot. Either way the slot is flagged cut short only
+        when fewer than 15,324 samples arrived, which leaves a window out, and
+        a slot that short must have one of the two reasons.
         """
         effective, pset = self.set_in_force(slot_count)
         samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
         cut_short = len(samples) < demod.SLOT_NEEDED
+        if cut_short and not (realigned or lock_lost):
+            raise ValueError(f"slot {slot_count} of beam {beam} has {len(samples)} samples "
+                             "and neither a lock loss nor a realignment ended it")
 
         mixed, bundle = self.mixers[beam].slot(samples, slot_count, anchor, pset, effective, strobe_fault)
-        if cut_short and realigned:
-            bundle = replace(bundle, flags=bundle.flags | FLAG_CUT_SHORT)
-        elif cut_short:
-            bundle = replace(bundle, flags=bundle.flags | FLAG_CUT_SHORT | FLAG_LOCK_LOST)
+        flags = (FLAG_CUT_SHORT if cut_short else 0) | (FLAG_LOCK_LOST if lock_lost else 0)
+        bundle = replace(bundle, flags=bundle.flags | flags)
+        if lock_lost:
             self.mixers[beam].abort()
 
         pilots, data, present = demod.demodulate(mixed)

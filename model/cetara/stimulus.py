@@ -329,9 +329,7 @@ def expected_frames(scenario, summaries):
         strobe_fault = bool(summary["flags"] & 4)
         realigned = not cut and epoch == 0 and scenario.realigned(slot_count)
         result = receiver.slot(beam, slot_count, samples, anchor=anchor, strobe_fault=strobe_fault,
-                               realigned=realigned)
-        if cut:
-            receiver.lock_lost(beam)
+                               realigned=realigned, lock_lost=cut)
         payloads = result.payloads()
         payloads[-1] = frames.with_dropped(payloads[-1], summary["dropped"])
         expected[beam].append((slot_count, anchor, summary["dropped"], payloads))

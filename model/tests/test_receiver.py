@@ -7,7 +7,7 @@ import pytest
 
 from cetara import channel, frames, reference, stimulus
 from cetara import profile as pf
-from cetara.params import FLAG_CUT_SHORT, FLAG_RESUMED, ParameterSet
+from cetara.params import FLAG_CUT_SHORT, FLAG_LOCK_LOST, FLAG_RESUMED, ParameterSet
 from cetara.receiver import Receiver, delay_error, payload_evm, snr_error
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -103,8 +103,8 @@ def test_cut_short_slot_erases_the_tail():
     link = channel.Link(sequence=1, snr_db=15.0, delay=4.0)
     capture = channel.receive([link], rng=np.random.default_rng(7))
     receiver = Receiver()
-    result = receiver.slot(0, 0, capture.slot_samples(0, length=14000))
-    assert result.bundle.flags & FLAG_CUT_SHORT
+    result = receiver.slot(0, 0, capture.slot_samples(0, length=14000), lock_lost=True)
+    assert result.bundle.flags & FLAG_CUT_SHORT and result.bundle.flags & FLAG_LOCK_LOST
     assert not result.present[12] and not result.present[13] and result.present[11]
     report = result.candidates[0].report
     assert report.missing == 144 and report.erased == 144

@@ -326,10 +326,6 @@ Verification
   within about 33 ns of the boundary) is never tagged by a capture and is not
   reported (Receiver interface, System). The realigning scenarios use 100 ns
   and 3 us.
-* The model and the RTL differ on slot flags: the model flags a slot both
-  cut short and lock lost whenever it has fewer than 15,324 samples, and
-  neither when an outage comes after its last window, where the RTL sets
-  lock lost alone. The top-level checks compare frames, not this case.
 * The link state now holds through a receive-MAC reset. If the PHY's receive
   clock stops (during PHY_RESET, say), it also holds its last value, so the
   transmitter can send on a dead link until the Ethernet PLL lock drops or a
