@@ -46,6 +46,10 @@ ANCHOR_WINDOW_PS = (-5000, 3 * CAPTURE_PERIOD_PS + 9 * DSP_PERIOD_PS + 5000)
 # move the pins by a fraction of one, so a tag may land a sample either way.
 ANCHOR_TOLERANCE_SAMPLES = 2
 
+# Training starts within 25 us of the end of a frame or clock outage and takes
+# at most 39,500 capture cycles and two SPI words, 0.7 ms at 30.72 MS/s in all
+RELOCK_SAMPLES = 21_504
+
 # Detections against the scenario's links: delay in samples, offset in Hz (half an offset bin)
 DETECTED_DELAY_SAMPLES = 0.5
 DETECTED_OFFSET_HZ = 250
@@ -437,8 +441,10 @@ def check_frames(scenario, timing, recorded, slots, anchors, restart=None):
                     problems.append(f"beam {beam}: no summary of slot {first + number} to show missing elements")
 
     # A complete slot is summarised on both beams of its side, not cut short,
-    # with candidates, none of which has an erased element, and none missing
+    # with candidates, none of which has an erased element, and none missing.
+    # It may be flagged lock lost only where the scenario expects that.
     expect = scenario.get("tb", {}).get("expect", {})
+    lock_lost = side_slots(expect.get("lock_lost_slots", []))
     for side, numbers in side_slots(expect.get("complete_slots", [])).items():
         for beam in ("ab".index(side) * 2, "ab".index(side) * 2 + 1):
             counts = {item["count"] - first: item for item in beam_slots[beam]}
@@ -449,7 +455,7 @@ def check_frames(scenario, timing, recorded, slots, anchors, restart=None):
                     continue
                 summary = item["summary"]
                 where = f"beam {beam} slot {first + number}"
-                if summary["flags"] & 3:
+                if summary["flags"] & (1 if number in lock_lost[side] else 3):
                     problems.append(f"{where}: flags {summary['flags']}, expected complete")
                 if not item["candidates"]:
                     problems.append(f"{where}: no candidate frame to show the slot complete")
@@ -459,6 +465,23 @@ def check_frames(scenario, timing, recorded, slots, anchors, restart=None):
                                     f"elements ({max(erased)} at most)")
                 if summary["missing"]:
                     problems.append(f"{where}: summary counts {summary['missing']} missing elements")
+
+    # a slot in progress at a lock loss is summarised on both beams of its side
+    # with the lock-lost flag, which its candidate frames carry as well
+    for side, numbers in lock_lost.items():
+        for beam in ("ab".index(side) * 2, "ab".index(side) * 2 + 1):
+            counts = {item["count"] - first: item for item in beam_slots[beam]}
+            for number in sorted(numbers):
+                item = counts.get(number)
+                if item is None:
+                    problems.append(f"beam {beam}: no summary of slot {first + number}, which must be lock lost")
+                    continue
+                where = f"beam {beam} slot {first + number}"
+                if not item["summary"]["flags"] & 2:
+                    problems.append(f"{where}: flags {item['summary']['flags']}, expected lock lost")
+                unflagged = [fields["sequence"] for _, fields in item["candidates"] if not fields["flags"] & 2]
+                if unflagged:
+                    problems.append(f"{where}: candidates {unflagged} not flagged lock lost")
 
     # a cut slot is summarised on both beams of its side with the cut-short flag
     for side, numbers in side_slots(expect.get("cut_slots", [])).items():
@@ -531,12 +554,45 @@ def model_check(scenario_path, scenario, timing, beam_slots, anchors, folder):
         patch_faults(stimulus, faults)
     try:
         if all(item is not None for _, _, _, item in work) and not any(skipped.values()):
-            return stimulus.check(scenario_path, path), len(lines)
+            problems = stimulus.check(scenario_path, path)
+            return excused(problems, stimulus.load(scenario_path), scenario), len(lines)
         if scenario.get("restart_slot") is not None:
             return ["slots without summaries around a restart cannot be checked slot by slot"], len(lines)
         return slot_by_slot(scenario_path, work, first, skipped), len(lines)
     finally:
         stimulus.Scenario.receiver = original
+
+
+def relocking(model, scenario, side, slot):
+    """True for a slot that starts while its side may still be training after a frame or clock outage."""
+    kinds = scenario.get("tb", {}).get("transceivers", [{}, {}])[side].get("outage_kind", [])
+    start = model.boundaries(side)[slot]
+    for number, (first, last) in enumerate(model.transceivers[side].get("outages", [])):
+        kind = kinds[number] if number < len(kinds) else "frame"
+        if kind != "none" and int(first) <= start < int(last) + RELOCK_SAMPLES:
+            return True
+    return False
+
+
+def excused(problems, model, scenario):
+    """The model check's problems less the missing summaries of slots that started during relock.
+
+    The model's own check excuses only the slot after the one an outage hits,
+    but a lock loss late in a slot keeps the capture training past the next
+    two boundaries. Such a slot is excused where the scenario lets it be absent.
+    """
+    first = model.first_slot_count
+    absent = side_slots(scenario.get("tb", {}).get("expect", {}).get("absent_slots", {}))
+    kept = []
+    for problem in problems:
+        match = re.fullmatch(r"beam (\d) slot (\d+): no summary frame", problem)
+        if match:
+            side = int(match.group(1)) // 2
+            slot = int(match.group(2)) - first
+            if slot in absent["ab"[side]] and 0 <= slot < model.slots and relocking(model, scenario, side, slot):
+                continue
+        kept.append(problem)
+    return kept
 
 
 def restarted(scenario, results):

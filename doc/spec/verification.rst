@@ -356,6 +356,13 @@ mixes those samples too, while ``cetara.stimulus check`` gives every slot
 15,360 samples. With a Doppler frequency in force the two differ by a
 sample's worth of phase (``clock_stop`` shows it on beam 0).
 
+Retraining can take 0.7 ms from the end of a frame or clock outage (25 us
+to start, at most 39,500 capture cycles and the two SPI words), so after a
+lock loss late in a slot the capture is still down at the second boundary
+too. The model's own check excuses only the first, and ``run_top.py``
+drops its missing summary of a slot that starts within 0.7 ms of such an
+outage's end when the scenario allows that slot to be absent.
+
 The run also reports the LLR rate on the wire (candidate frames of the
 scenario's slots times 6,336 bits, over their duration), the worst latency
 from a slot's end to the last byte of its frames, and three occupancies over
@@ -426,8 +433,11 @@ ignores their ``tb`` object, which holds the testbench's own settings.
        0 unless given), ``complete_slots`` (summarised on both beams of the
        side, not cut short, with candidate frames none of which has an
        erased element, and no missing element), ``cut_slots``
-       (summarised on both beams with the cut-short flag) and ``detected``
-       (every link found where it was sent)
+       (summarised on both beams with the cut-short flag),
+       ``lock_lost_slots`` (summarised on both beams with the lock-lost
+       flag, which every candidate frame of the slot carries as well. A
+       complete slot may be lock lost only when it is listed here) and
+       ``detected`` (every link found where it was sent)
    * - ``tail_slots``, ``sclk_mhz``, ``phy_ppm``
      - Slots logged after the last, SCLK rate, PHY clock offset
 
@@ -519,6 +529,12 @@ Scenarios
        after a fully loaded one, stops its clock 1.5 us into it for 100 us,
        or has its capture reset written 12 us into it. The loaded slot must
        be complete on both sides and only the next one cut short on A
+   * - ``lock_loss_late``
+     - ci
+     - Transceiver A loses its frame for four samples 0.6 us before the end
+       of a slot with a 20 dB terminal on every beam. Every window of the
+       slot has arrived, so it must be complete on both sides and lock lost,
+       but not cut short, on A
    * - ``sample_offset``
      - ci
      - SAMPLE_OFFSET 4,095 on A and 1,234 on B, and A's rewritten to 5

@@ -113,6 +113,23 @@ def test_detection_check_catches_a_doppler_removed_with_the_wrong_sign(tmp_path)
     assert found == ["beam 2 slot 4: sequence 6 at 92325 Hz after the Doppler mixer, expected -700"]
 
 
+def test_model_check_excuses_only_slots_that_start_during_relock(tmp_path):
+    scenario, model = loaded("lock_loss_late", tmp_path)
+    flagged = "beam 0 slot 4 (anchor 15427): frame 0 of the slot differs from payload byte 7"
+    problems = ["beam 0 slot 6: no summary frame", "beam 1 slot 6: no summary frame", flagged]
+    assert run_top.excused(problems, model, scenario) == [flagged]
+
+    # the first slot after relock, a slot of the other side and a slot the scenario wants
+    problems = ["beam 0 slot 7: no summary frame", "beam 2 slot 6: no summary frame"]
+    assert run_top.excused(problems, model, scenario) == problems
+    del scenario["tb"]["expect"]["absent_slots"]
+    assert run_top.excused(["beam 1 slot 6: no summary frame"], model, scenario) == ["beam 1 slot 6: no summary frame"]
+
+    # a lock loss early in a slot has relocked before the second boundary
+    scenario, model = loaded("lock_loss_early", tmp_path)
+    assert run_top.excused(["beam 0 slot 6: no summary frame"], model, scenario) == ["beam 0 slot 6: no summary frame"]
+
+
 def quadrants(model, beam):
     """NCO quadrants that a beam's mixer passes through in the scenario's slots."""
     mixer = nco.DopplerNco()

@@ -310,6 +310,34 @@ def test_run_checks_catch_a_slot_not_cut():
     assert "beam 3: no summary of slot 7, which must be cut short" in found
 
 
+def test_run_checks_catch_a_slot_not_lock_lost():
+    from cetara import frames
+    timing, recorded, slots, anchors = synthetic_run()
+    scenario = {"tb": {"expect": {"complete_slots": {"a": [1]}, "lock_lost_slots": {"a": [1]}}}}
+    for beam in (0, 1):
+        replace_frame(timing, recorded, frames.SUMMARY_TYPE, beam, 7, flags=2)
+    replace_frame(timing, recorded, frames.CANDIDATE_TYPE, 1, 7, flags=2)
+    found = run_top.check_frames(scenario, timing, recorded, slots, anchors)[0]
+    assert found == ["beam 0 slot 7: no candidate frame to show the slot complete"]
+
+    # lock lost where the scenario does not expect it, or cut short as well
+    found = run_top.check_frames({"tb": {"expect": {"complete_slots": {"a": [1]}}}}, timing, recorded, slots,
+                                 anchors)[0]
+    assert "beam 1 slot 7: flags 2, expected complete" in found
+    replace_frame(timing, recorded, frames.SUMMARY_TYPE, 1, 7, flags=3)
+    found = run_top.check_frames(scenario, timing, recorded, slots, anchors)[0]
+    assert "beam 1 slot 7: flags 3, expected complete" in found
+
+    replace_frame(timing, recorded, frames.SUMMARY_TYPE, 1, 7, flags=0)
+    replace_frame(timing, recorded, frames.CANDIDATE_TYPE, 1, 7, flags=0)
+    found = run_top.check_frames(scenario, timing, recorded, slots, anchors)[0]
+    for text in ("flags 0, expected lock lost", "candidates [3] not flagged lock lost"):
+        assert f"beam 1 slot 7: {text}" in found
+    recorded = [f for f in recorded if not (f["data"][14] == 2 and f["data"][15] == 0 and f["data"][23] == 7)]
+    found = run_top.check_frames(scenario, timing, recorded, slots, anchors)[0]
+    assert "beam 0: no summary of slot 7, which must be lock lost" in found
+
+
 def test_known_issue_is_strict(monkeypatch):
     monkeypatch.setitem(run_top.KNOWN, "listed", (r"^beam \d: no summary for slot \d+$", "a listed fault"))
     outcome = dict(name="listed", passed=False, problems=["beam 2: no summary for slot 4"])
