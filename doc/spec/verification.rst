@@ -661,9 +661,9 @@ doctored recording can be checked.
 Results
 ~~~~~~~
 
-In the CI run of commit 9283a75 (a fresh clone, ``bash .ci/run``, four
-jobs, on a machine shared with place and route) ``make top-ci`` passed all 61
-tests in 645 s. The CI scenarios take 0.27 to 4.4 ms of simulated time each.
+In the CI run of commit 3ba5b46 (a fresh clone, ``bash .ci/run``, four
+jobs, on a machine shared with place and route) ``make top-ci`` passed all 64
+tests in 702 s. The CI scenarios take 0.27 to 4.4 ms of simulated time each.
 
 ``make top-full`` (two scenarios at a time, fresh clone of 9283a75) passed all
 five scenarios in 491 s and gave the figures below from the reports in

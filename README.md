@@ -58,11 +58,11 @@ Targets outside CI:
 ## Status
 
 The status is that of the RTL and synthesis flow of commit 9283a75 unless a
-line names another run (later commits change documents and run records
-only). `bash .ci/run` passed in a fresh clone of 9283a75 in
-12 min 19 s on the build machine, with place-and-route runs beside it (lint;
-model, pin and flow tests; the unit benches with 4 listed expected failures;
-the 26 top-level CI scenarios, 61 tests; synthesis and pack at 71,479 LUT
+line names another run (later commits change the model, the testbench,
+documents and run records, not the RTL). `bash .ci/run` passed in a fresh
+clone of 3ba5b46 in 13 min 22 s on the build machine, with place-and-route
+runs beside it (lint; model, pin and flow tests; the unit benches with 4
+listed expected failures; the 27 top-level CI scenarios, 64 tests; synthesis and pack at 71,479 LUT
 positions, 85% of the device, with 64,681 flip-flops, 184 EBR and 140
 multipliers; the planted-bug check). The layout of record is of 389664d,
 which differs from 9283a75 only in the side's flag merge (Known issues,
@@ -112,17 +112,18 @@ Met:
 * Every port has its pin, bank and I/O standard, and every clock a frequency
   constraint (`scripts/check_pins.py`, in CI). The whole design synthesizes
   and packs for the device in CI.
-* The top-level testbench, written from the specification, passes its 26 CI
+* The top-level testbench, written from the specification, passes its 27 CI
   scenarios bit for bit against the model in two passes, with the anchors
   checked against the slot timer, each tag's stream position and the 2 ms
-  deadline at each frame's end (`make top-ci`, 61 tests, in the CI run of
-  9283a75). Besides normal traffic, CI runs short
+  deadline at each frame's end (`make top-ci`, 64 tests, in the CI run of
+  3ba5b46). Besides normal traffic, CI runs short
   forms of lock loss, clock stop, soft resets and domain resets, a throttled
   link, a core PLL lock loss in service (register-block reset, IRQ_STATUS bit
   5, SLOT_OFFSET lost and rewritten, every domain restarted), the six
   short-slot scenarios, the SRAM trim registers of both sides and a receive
   MAC reset during a burst of frames, a realigned slot followed by a lock
-  loss, SAMPLE_OFFSET set on both transceivers, Doppler frequencies and
+  loss, a lock loss after a slot's last window (flagged lock lost and not
+  cut short, `runs/lock-loss-last-window`), SAMPLE_OFFSET set on both transceivers, Doppler frequencies and
   ramps that turn every NCO through all four quadrants, and read-back of the
   registers no other scenario reads. XCVR_STATUS clock good stays valid
   through a capture soft reset.
