@@ -665,8 +665,8 @@ In the CI run of commit 3ba5b46 (a fresh clone, ``bash .ci/run``, four
 jobs, on a machine shared with place and route) ``make top-ci`` passed all 64
 tests in 702 s. The CI scenarios take 0.27 to 4.4 ms of simulated time each.
 
-``make top-full`` (two scenarios at a time, fresh clone of 9283a75) passed all
-five scenarios in 491 s and gave the figures below from the reports in
+``make top-full`` (two scenarios at a time, fresh clone of c42f57b) passed all
+five scenarios in 503 s and gave the figures below from the reports in
 ``build/top/<scenario>/report.txt``.
 
 .. list-table::
@@ -677,10 +677,10 @@ five scenarios in 491 s and gave the figures below from the reports in
      - Wall time
    * - ``full_length``, 22 slots
      - Pass, 792 frames bit-exact
-     - 369 s for 12.6 ms
+     - 376 s for 12.6 ms
    * - ``domain_resets``
      - Pass, 108 frames of the unaffected slots bit-exact
-     - 121 s for 5.6 ms
+     - 133 s for 5.6 ms
    * - ``soft_resets``
      - Pass, 182 frames of the unaffected slots bit-exact
      - 122 s for 5.6 ms
@@ -708,79 +708,6 @@ five scenarios in 491 s and gave the figures below from the reports in
      - 28.9%
    * - Pilot transform occupancy, per side
      - 80.0%
-
-.. list-table::
-   :header-rows: 1
-
-   * - Scenario
-     - Result
-     - Wall time
-   * - ``soft_resets``
-     - Expected failure: beams 0 and 1 send no summary of the slot that the
-       capture reset cuts short. The other 180 frames of the checked slots
-       are bit-exact, and the cut frame, the missing elements and the timed
-       register checks pass
-     - 156 s for 5.5 ms
-   * - ``clock_stop``
-     - Pass, 198 frames bit-exact
-     - 146 s for 5.0 ms
-
-The CI suite now also holds the short forms, ``throttle`` and
-``core_lock_loss``. They were run three or fewer side by side on the shared
-build machine while other jobs loaded it, first with the whole CI suite on
-the tree of commit 82a0a6f (``scripts/run_top.py --suite ci --jobs 3``,
-1,223 s), then ``core_lock_loss`` and the changed ``soft_resets_short`` on
-that of 79d41d2. Every CI scenario passed. ``domain_resets_short`` first
-failed on a list of absent slots that left out the slot the datapath reset
-drops, and passed once the list was corrected and the same recording
-checked again (``--check-only``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Scenario
-     - Result
-     - Simulated
-     - Wall time
-   * - ``lock_loss_short``
-     - Pass, 23 frames bit-exact
-     - 4.40 ms
-     - 380 s
-   * - ``clock_stop_short``
-     - Pass, 78 frames bit-exact
-     - 4.02 ms
-     - 192 s
-   * - ``domain_resets_short``
-     - Pass, 36 frames of slot 4 bit-exact
-     - 4.02 ms
-     - 213 s
-   * - ``throttle``
-     - Pass, 4 frames bit-exact
-     - 3.82 ms
-     - 190 s
-   * - ``core_lock_loss``
-     - Pass, 15 frames bit-exact
-     - 3.94 ms
-     - 111 s
-   * - ``soft_resets_short``
-     - Pass, 38 frames bit-exact, including the two summaries of the slot cut
-       inside its first pilot symbol
-     - 3.52 ms
-     - 122 s
-
-The nine scenarios that were in CI before simulate 20.9 ms between them and
-the six above 23.7 ms. ``make top-ci`` (``TOP_JOBS=4``) then passed all 38
-tests in 784 s on commit 07474ab, testbench build included, with other jobs
-keeping the machine's load average near 30. That is 304 s more than the
-480 s above, so ``bash .ci/run`` should take about 17 min. The whole of
-``bash .ci/run`` was not timed.
-
-``full_length`` was run cut to six slots at +65 and -65 ppm
-(``scripts/run_top.py`` on a copy with ``slots`` set to 6, commit 79d41d2).
-It passed with 216 frames bit-exact, 405.5 Mb/s of LLRs and the last frame
-390.7 us after the slot end, in 233 s for 4.52 ms. Transceiver A's anchors
-came 15,361 samples apart in every slot and B's 15,359. The full 22 slots
-were not run.
 
 The testbench's own check of unknown outputs acts only in a four-state
 simulator, and the testbench does not build under Icarus (its models use
@@ -815,16 +742,15 @@ grid SRAM sequencer's beam read last, and both must be caught
      - Commit and run
      - Result
    * - Line coverage
-     - 6a94b90, ``runs/coverage/record.md``
-     - 97.6% of the hand-written RTL lines (98.8% with the generated tables),
-       against 90%
+     - c42f57b, ``runs/coverage/record.md``
+     - 98.0% of the hand-written RTL lines (99.0% with the generated tables),
+       against 90%, all 32 scenarios pass
    * - Gate-level smoke test
-     - 9d5d6f3 (RTL of 086aa54), ``runs/gate-smoke/record.md``
-     - Fails. 12 frames bit-exact and identical to the RTL run, but IRQ_N is
-       low for the first two ``dsp_clk`` cycles of the power-up register
-       reset. The emptied mixer table is caught
+     - 9283a75, ``runs/gate-smoke/record.md``
+     - Pass. 12 frames bit-exact and identical to the RTL run, no testbench
+       error, and the emptied mixer table is caught
    * - Four-state run
-     - 6a94b90, ``runs/four-state/record.md``
+     - 9283a75, ``runs/four-state/record.md``
      - No unknown control output from the documented power-up through one
        slot's 12,672 reads a side and its 36 frames (2.43 ms), both planted
        unknowns caught

@@ -128,12 +128,12 @@ Met:
   registers no other scenario reads. XCVR_STATUS clock good stays valid
   through a capture soft reset.
 * The model's streams follow the transceiver clock, and the full-length run
-  (`runs/top-full`, fresh clone of 9283a75, 22 slots, every beam with eight
+  (`runs/top-full`, fresh clone of c42f57b, 22 slots, every beam with eight
   candidates, transceivers at +65 and -65 ppm, the largest offset the
   capture rules allow) matches the model in all 792 frames, carries 405.5
   Mb/s of LLRs and sends the slot's last frame at most 390.7 us after the
-  slot ends, against the 2 ms deadline. Equalizer occupancy is 52 to 53% a
-  beam and pilot transform occupancy 80% a side. In the same full suite the
+  slot ends, against the 2 ms deadline. Equalizer occupancy is 51.6 to 52.5%
+  a beam and pilot transform occupancy 80% a side. In the same full suite the
   domain resets, soft resets, a transceiver clock stop and a lock loss pass.
 * Out of context at 751374b, twelve of the fourteen large units meet a third
   above each of their clocks on seeds 1 and 2 (`runs/ooc`), among them the
@@ -145,7 +145,7 @@ Met:
   (`runs/pnr-7`).
 * Line coverage of the RTL by the top-level scenarios is 98.0% of the lines
   outside the generated tables, against 90% (`runs/coverage`, fresh clone of
-  9283a75, all 31 scenarios pass). A four-state run under Icarus, from the
+  c42f57b, all 32 scenarios pass). A four-state run under Icarus, from the
   documented power-up with no soft reset through one slot's 12,672 SRAM
   reads a side and its 36 frames, shows no unknown control output, and both
   planted unknowns are caught (`runs/four-state`, fresh clone of 9283a75).

@@ -220,6 +220,18 @@ The 15 lines gained are those the new scenarios reach (`capture_tagger.sv`
 102, `doppler_mixer.sv` 126 and the register reads of
 `runs/offset-doppler-registers`).
 
+## Run on c42f57b
+
+`make coverage` in a fresh clone of c42f57b (RTL of 9283a75, the model's
+lock-lost input and the scenario `lock_loss_late`). All 32 scenarios (27 CI,
+5 full) pass, build 267 s, scenarios 1,513 s, beside place and route:
+
+```
+line coverage 98.0% (4024 of 4108) without the generated tables, 99.0% with them, target 90%
+```
+
+`lock_loss_late` reaches no line that the other scenarios leave out.
+
 ## What failed or went unchecked
 
 Nothing failed. Line coverage says nothing about expressions, toggles or

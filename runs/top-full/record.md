@@ -80,6 +80,15 @@ lengthen the run, and the occupancy's last window ends with the run
 having confirmed it. LLR rate (405.5 Mb/s), worst latency (390.7 us) and
 pilot transform occupancy (80.0%) are unchanged.
 
+## Run on c42f57b
+
+`make top-full` in a fresh clone of c42f57b (RTL of 9283a75 with the
+model's lock-lost input for a slot that an outage ends), two scenarios side
+by side beside place and route, 503 s. All five pass with the same frame
+counts, model checks and figures as on 9283a75: 792 frames bit-exact in
+`full_length`, 405.5 Mb/s of LLRs, worst latency 390.7 us, equalizer
+occupancy 51.6 to 52.5% a beam and pilot transform occupancy 80.0%.
+
 ## What failed or went unchecked
 
 Nothing failed. Only one seed of the stimulus was run, the run times are on
