@@ -66,7 +66,8 @@ listed expected failures; the 27 top-level CI scenarios, 64 tests; synthesis and
 positions, 85% of the device, with 64,681 flip-flops, 184 EBR and 140
 multipliers; the planted-bug check). The layout of record is of 389664d,
 which differs from 9283a75 only in the side's flag merge (Known issues,
-Verification). Each figure below names the run that made it, and each run
+Verification); 9283a75 itself was placed but did not finish routing
+(`runs/pnr-8`). Each figure below names the run that made it, and each run
 record names its commit.
 
 Met:
@@ -164,8 +165,12 @@ Open:
   against 125 failing, sram_clk (173.31 against 153.6), loop_clk (102.12),
   eth_rx_clk (138.99) and both capture clocks passing, and no path violating
   hold. Seeds 1 (the committed seed) and 2 had not finished routing when the
-  work stopped, and seed 3 did not legalise, so `make pnr-seeds` has not
-  completed. The side's flag merge of 9283a75 was not laid out.
+  work stopped, and seed 3 did not legalise. The RTL of 9283a75 (the side's
+  flag merge) was then placed on all four seeds (`runs/pnr-8`), and no seed
+  finished routing in four hours: seed 3 stalled at about 800 arcs, seeds 1
+  and 2 had 81,901 and 39,806 left, and seed 4 did not legalise. So `make
+  pnr-seeds` has not completed on either netlist, and the committed seed has
+  no routed figures.
 * Payload EVM within 1 dB of a receiver told the true offset and drift: met
   in the model with the cancellation of each candidate's own ICI and loop
   gains of 2^-1 and 2^-5 (at most 0.28 dB behind the reference without ICI,
@@ -212,11 +217,17 @@ Device and timing
   of 4 to 15 cycles sit in distributed RAM (0a0bd29, `runs/pnr-6`). Even so,
   seed 3 did not legalise in two runs (62 minutes and 2 h 8 min), and seed 2
   takes about 1,000 s in its first legalisation where seeds 1 and 4 take
-  under 200 s (`runs/pnr-6`, `runs/pnr-7`).
+  under 200 s (`runs/pnr-6`, `runs/pnr-7`). On the netlist of 9283a75, 89
+  LUT positions larger, seeds 1 to 3 legalise at once and seed 4 did not
+  legalise in 2 h 15 min (`runs/pnr-8`).
 * Routing the full device is slow: router1 took 1 h 31 min at 77% of the LUT
   positions (`runs/pnr-3`), 2 h 54 min at 83% (751374b, `runs/pnr-6`) and
   3 h 39 min at 85% (389664d seed 4, `runs/pnr-7`), where seeds 1 and 2 had
-  still over 27,000 arcs to route after more than 3 h 40 min. router2 let
+  still over 27,000 arcs to route after more than 3 h 40 min. On the
+  netlist of 9283a75 no seed finished in 4 h: seed 3 came down to about 800
+  arcs after 3 h 20 min and no further, and seeds 1 and 2 had 81,901 and
+  39,806 left (`runs/pnr-8`). The committed seed was the slowest router on
+  both netlists. router2 let
   the overused wires grow again after about six to ten iterations in every
   run (`runs/pnr-2`, `runs/pnr-7`). Routing a saved placement in a second
   nextpnr process does not keep the router or the order of the global
@@ -321,8 +332,9 @@ Verification
   realigned slot followed by a lock loss a few microseconds into the next
   slot lost its cut-short flag on that side (scenario `realign_lock_loss`,
   inside rated operation). The merge now keeps the marks by beam and slot
-  parity (9283a75, same flip-flop count); that change came after the
-  layout of record was started, so the routed figures are of 389664d.
+  parity (9283a75, 8 more flip-flops and 89 more LUT positions); that change came after the
+  layout of record was started, so the routed figures are of 389664d. Its
+  own layout did not finish routing (`runs/pnr-8`).
 * A slot shorter than two transceiver clock cycles (a realigning strobe
   within about 33 ns of the boundary) is never tagged by a capture and is not
   reported (Receiver interface, System). The realigning scenarios use 100 ns
