@@ -167,8 +167,9 @@ Open:
   hold. Seeds 1 (the committed seed) and 2 had not finished routing when the
   work stopped, and seed 3 did not legalise. The RTL of 9283a75 (the side's
   flag merge) was then placed on all four seeds (`runs/pnr-8`), and no seed
-  finished routing in four hours: seed 3 stalled at about 800 arcs, seeds 1
-  and 2 had 81,901 and 39,806 left, and seed 4 did not legalise. So `make
+  finished routing in 4 h 40 min: seed 3 had 407 arcs left and was
+  slowing, seeds 1 and 2 had 72,948 and 37,049 left, and seed 4 did not
+  legalise. So `make
   pnr-seeds` has not completed on either netlist, and the committed seed has
   no routed figures.
 * Payload EVM within 1 dB of a receiver told the true offset and drift: met
@@ -224,9 +225,9 @@ Device and timing
   positions (`runs/pnr-3`), 2 h 54 min at 83% (751374b, `runs/pnr-6`) and
   3 h 39 min at 85% (389664d seed 4, `runs/pnr-7`), where seeds 1 and 2 had
   still over 27,000 arcs to route after more than 3 h 40 min. On the
-  netlist of 9283a75 no seed finished in 4 h: seed 3 came down to about 800
-  arcs after 3 h 20 min and no further, and seeds 1 and 2 had 81,901 and
-  39,806 left (`runs/pnr-8`). The committed seed was the slowest router on
+  netlist of 9283a75 no seed finished in 4 h 40 min: seed 3 came down to
+  407 arcs at 200 s a batch, and seeds 1 and 2 had 72,948 and 37,049 left
+  (`runs/pnr-8`). The committed seed was the slowest router on
   both netlists. router2 let
   the overused wires grow again after about six to ten iterations in every
   run (`runs/pnr-2`, `runs/pnr-7`). Routing a saved placement in a second

@@ -19,9 +19,9 @@ EBR and 140 multipliers, the counts of `make pack` at 9283a75.
 
 | Seed | HeAP in all | Router1 |
 |---|---|---|
-| 1 (committed) | 1,847 s | 81,901 arcs left after 14,430 s |
-| 2 | 1,894 s | 39,806 arcs left after 14,446 s |
-| 3 | 1,962 s | 805 arcs left after 14,454 s, between 700 and 1,300 for the last 2,400 s |
+| 1 (committed) | 1,847 s | 72,948 arcs left after 16,936 s |
+| 2 | 1,894 s | 37,049 arcs left after 17,047 s |
+| 3 | 1,962 s | 407 arcs left after 16,979 s, 200 s a batch of 1,000 arcs at the end |
 | 4 | no first legalisation in 2 h 15 min, stopped at 10:13 | |
 
 Router1's queue (arcs left, ripped-up arcs included) after about 3,000,
@@ -34,9 +34,11 @@ Router1's queue (arcs left, ripped-up arcs included) after about 3,000,
 | 3 | 68,036 | 28,279 | 1,301 |
 | 389664d seed 4 (`runs/pnr-7`, routed in 13,132 s) | 83,494 | 36,857 | |
 
-Seeds 1 and 2 would not have finished within the session, and seed 3 had
-stopped gaining: its queue fell from 1,301 to about 800 in the last 2,400 s
-and rose again several times. The runs were stopped when the work ended.
+Seeds 1 and 2 would not have finished within the session. Seed 3's queue
+fell from 1,301 at 12,087 s to about 800 at 14,454 s, rising again several
+times on the way, and to 407 at 16,979 s, while a batch of 1,000 arcs took
+up to 200 s. The runs were stopped when the work ended, after about 4 h
+40 min of routing.
 
 Timing after placement, from the logs (the placer's estimate, not routed):
 
