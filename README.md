@@ -66,8 +66,8 @@ listed expected failures; the 27 top-level CI scenarios, 64 tests; synthesis and
 positions, 85% of the device, with 64,681 flip-flops, 184 EBR and 140
 multipliers; the planted-bug check). The layout of record is of 389664d,
 which differs from 9283a75 only in the side's flag merge (Known issues,
-Verification); 9283a75 itself was placed but did not finish routing
-(`runs/pnr-8`). Each figure below names the run that made it, and each run
+Verification); 9283a75 itself routed on seed 3 only, not on the
+committed seed (`runs/pnr-8`). Each figure below names the run that made it, and each run
 record names its commit.
 
 Met:
@@ -167,9 +167,11 @@ Open:
   hold. Seeds 1 (the committed seed) and 2 had not finished routing when the
   work stopped, and seed 3 did not legalise. The RTL of 9283a75 (the side's
   flag merge) was then placed on all four seeds (`runs/pnr-8`), and no seed
-  finished routing in 4 h 40 min: seed 3 had 407 arcs left and was
-  slowing, seeds 1 and 2 had 72,948 and 37,049 left, and seed 4 did not
-  legalise. So `make
+  routed only seed 3 (router1 5 h 3 min: dsp_clk 90.76 MHz and eth_tx_clk
+  110.13 failing, sram_clk 157.13, loop_clk 96.76, eth_rx_clk 130.77 and
+  both capture clocks passing, no hold violation, crossing check passing).
+  Seeds 1 and 2 had 72,948 and 37,049 arcs left after 4 h 40 min, and seed
+  4 did not legalise. So `make
   pnr-seeds` has not completed on either netlist, and the committed seed has
   no routed figures.
 * Payload EVM within 1 dB of a receiver told the true offset and drift: met
@@ -225,9 +227,8 @@ Device and timing
   positions (`runs/pnr-3`), 2 h 54 min at 83% (751374b, `runs/pnr-6`) and
   3 h 39 min at 85% (389664d seed 4, `runs/pnr-7`), where seeds 1 and 2 had
   still over 27,000 arcs to route after more than 3 h 40 min. On the
-  netlist of 9283a75 no seed finished in 4 h 40 min: seed 3 came down to
-  407 arcs at 200 s a batch, and seeds 1 and 2 had 72,948 and 37,049 left
-  (`runs/pnr-8`). The committed seed was the slowest router on
+  netlist of 9283a75 seed 3 took 5 h 3 min, and seeds 1 and 2 had 72,948
+  and 37,049 arcs left after 4 h 40 min (`runs/pnr-8`). The committed seed was the slowest router on
   both netlists. router2 let
   the overused wires grow again after about six to ten iterations in every
   run (`runs/pnr-2`, `runs/pnr-7`). Routing a saved placement in a second
@@ -335,7 +336,7 @@ Verification
   inside rated operation). The merge now keeps the marks by beam and slot
   parity (9283a75, 8 more flip-flops and 89 more LUT positions); that change came after the
   layout of record was started, so the routed figures are of 389664d. Its
-  own layout did not finish routing (`runs/pnr-8`).
+  own layout routed on seed 3 only (`runs/pnr-8`).
 * A slot shorter than two transceiver clock cycles (a realigning strobe
   within about 33 ns of the boundary) is never tagged by a capture and is not
   reported (Receiver interface, System). The realigning scenarios use 100 ns

@@ -1,4 +1,4 @@
-# The RTL of 9283a75 on four seeds: no seed finished routing
+# The RTL of 9283a75 on four seeds: only seed 3 routed
 
 ## Cause
 
@@ -21,7 +21,7 @@ EBR and 140 multipliers, the counts of `make pack` at 9283a75.
 |---|---|---|
 | 1 (committed) | 1,847 s | 72,948 arcs left after 16,936 s |
 | 2 | 1,894 s | 37,049 arcs left after 17,047 s |
-| 3 | 1,962 s | 407 arcs left after 16,979 s, 200 s a batch of 1,000 arcs at the end |
+| 3 | 1,962 s | 18,204 s, routed |
 | 4 | no first legalisation in 2 h 15 min, stopped at 10:13 | |
 
 Router1's queue (arcs left, ripped-up arcs included) after about 3,000,
@@ -34,11 +34,41 @@ Router1's queue (arcs left, ripped-up arcs included) after about 3,000,
 | 3 | 68,036 | 28,279 | 1,301 |
 | 389664d seed 4 (`runs/pnr-7`, routed in 13,132 s) | 83,494 | 36,857 | |
 
-Seeds 1 and 2 would not have finished within the session. Seed 3's queue
-fell from 1,301 at 12,087 s to about 800 at 14,454 s, rising again several
-times on the way, and to 407 at 16,979 s, while a batch of 1,000 arcs took
-up to 200 s. The runs were stopped when the work ended, after about 4 h
-40 min of routing.
+Seeds 1 and 2 would not have finished within the session and were stopped
+when the work ended. Seed 3's queue fell from 1,301 at 12,087 s to 407 at
+16,979 s, with batches of 1,000 arcs taking up to 200 s, and routing ended
+at 18,204 s.
+
+Seed 3, from `scripts/flow_report.py` and `scripts/crossings.py --netlist`
+on its log, report and routed netlist:
+
+```
+Clock       Fmax MHz  Constraint MHz  Result
+cap_a_clk   99.10     61.44           pass
+cap_b_clk   98.56     61.44           pass
+dsp_clk     90.76     122.88          FAIL
+eth_rx_clk  130.77    125.00          pass
+eth_tx_clk  110.13    125.00          FAIL
+loop_clk    96.76     76.80           pass
+sram_clk    157.13    153.61          pass
+Hold violations: 0 (nextpnr gives no hold slack when nothing violates)
+dsp_clk     dsp_clk     11.02  -2.88  1.30   9.72  5   ethernet.mdio_master.divider -> ethernet.mdio_master.reading
+eth_tx_clk  eth_tx_clk  9.08   -1.08  2.20   6.89  10  ethernet.transmit.segment -> ethernet.g_beam[3].buffer.queue_full
+```
+
+The crossing check passes on the routed netlist (554 multiplier endpoints
+take their register clocks from it). The picture is the placement of seed 3.
+
+| Clock (MHz) | 389664d seed 4 (`runs/pnr-7`) | 9283a75 seed 3 | Target |
+|---|---|---|---|
+| dsp_clk | 90.19 | 90.76 | 122.88 |
+| sram_clk | 173.31 | 157.13 | 153.6 |
+| loop_clk | 102.12 | 96.76 | 76.8 |
+| eth_tx_clk | 117.63 | 110.13 | 125.0 |
+| eth_rx_clk | 138.99 | 130.77 | 125.0 |
+| cap_a_clk | 101.54 | 99.10 | 61.44 |
+| cap_b_clk | 92.23 | 98.56 | 61.44 |
+| Hold violations | 0 | 0 | 0 |
 
 Timing after placement, from the logs (the placer's estimate, not routed):
 
@@ -55,10 +85,11 @@ cap_b_clk    102.03   100.13   102.68   61.44
 
 ## What failed or went unchecked
 
-No seed routed, so this netlist has no routed timing, hold or crossing
-figures, and `make pnr-seeds` did not complete. The release rule (every
-clock, hold too, on the committed seed and one other) is not met, and the
-routed figures of record stay those of 389664d, seed 4 (`runs/pnr-7`). No
-placement picture is committed: nextpnr writes its netlist only at the end,
-so no run left one. Seed 4 joins seed 3 of the earlier netlists in not
-legalising, and the committed seed was the slowest router on both netlists.
+dsp_clk and eth_tx_clk miss their constraints on seed 3, and the committed
+seed (1) and seed 2 did not finish routing, so `make pnr-seeds` did not
+complete and the release rule (every clock, hold too, on the committed seed
+and one other) is not met. Seed 4 did not legalise. The worst dsp_clk path
+of seed 3 (MDIO master's divider, 9.72 ns of routing over 5 levels) was not
+looked into. The floorplan document and the external timing budgets were
+not redrawn from seed 3. The Fmax figures leave out the multiplier paths
+that nextpnr times from their tile's CLK0 (`runs/crossings-dsp-tile`).
