@@ -87,9 +87,9 @@ Every SRAM, RGMII and LVDS register is packed into I/O logic in ``runs/pnr-4``
 (mode IDDRX1_ODDRX1). The SRAM data and feedback DELAYFs hold 34 taps and the
 RGMII receive DELAYFs 80, as the RTL sets them, and the LVDS DELAYFs start at 0
 for training. The SRAM data, clock, CE_N, WE_N and OE_N pins sit in SIOLOGIC
-on the bottom edge. Each address bus is split between the bottom edge and a side
-(``sram_a_address`` 14 bottom and 5 left, ``sram_b_address`` 6 bottom and 13
-right). The payload SPI is on the top edge and has no I/O register.
+on the top edge. Each address bus is split between the top edge and a side
+(``sram_a_address`` 14 top and 5 left, ``sram_b_address`` 6 top and 13
+right). The payload SPI is on the bottom edge and has no I/O register.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ clock.
 so only skew and the clock's half period count. The placement confirms that
 every one of these pins leaves from an ODDRX1F. The skew figure stays
 *assumed*, and it is the weak point here, because each address bus spans two
-edges of the die while its forwarded clock leaves from the bottom edge.
+edges of the die while its forwarded clock leaves from the top edge.
 nextpnr does not report the clock skew between two edges, so the 0.2 ns is
 unchecked for these pins.
 
