@@ -16,18 +16,17 @@ No placer region holds any of this in place. ``make pnr`` runs HeAP without
 constraints, and the split follows from where the pins and the PLLs are (see
 Placer regions below).
 
-The figures here are read from ``runs/pnr-4``, the netlist of commit
-d7e4aad placed and routed on seed 2. The latest routed run, ``runs/pnr-7``
-(389664d, seed 4), has the same arrangement by ``scripts/floorplan_table.py``
-on its routed netlist: side A lies in the left half and side B, but for
-27% of its capture's cells, in the right, the captures at the bottom, and the equalizers and grid
-SRAM controllers along the top edge. The tables, paths and distances below
-have not been redrawn from it.
+The figures here are those of ``runs/pnr-8``, the RTL of commit 9283a75 placed
+and routed on seed 3. They are of seed 3 because the committed seed (1) did not
+finish routing, and neither did seed 2, while seed 4 did not legalise. The
+tables and placements come from seed 3's routed netlist and timing report
+through ``scripts/floorplan_table.py`` and ``scripts/layout_figures.py``, and
+the clock frequencies from the run record.
 
-.. figure:: ../runs/pnr-4/placement.png
+.. figure:: ../runs/pnr-8/placement.png
 
-   Placement of ``runs/pnr-4``, one colour per instance. A tile takes the
-   colour of most of its cells, and EBRs and multipliers are framed in white.
+   Placement of ``runs/pnr-8`` (seed 3), one colour per instance. A tile takes
+   the colour of most of its cells, and EBRs and multipliers are framed in white.
 
 Coordinates
 -----------
@@ -61,13 +60,13 @@ The table is regenerated with
 
 .. code-block:: text
 
-   python3 scripts/floorplan_table.py --rst --source "the routed netlist of runs/pnr-4 (d7e4aad, seed 2)" \
-     build/flow/seed2/routed.json
+   python3 scripts/floorplan_table.py --rst --source "the routed netlist of runs/pnr-8 (9283a75, seed 3)" \
+     build/flow/seed3/routed.json
 
 which fails on a cell without a location, a location it cannot read or one
 outside the device, and on a group that holds no placed logic.
 
-.. This table is generated from the routed netlist of runs/pnr-4 (d7e4aad, seed 2) by scripts/floorplan_table.py --rst.
+.. This table is generated from the routed netlist of runs/pnr-8 (9283a75, seed 3) by scripts/floorplan_table.py --rst.
 
 .. list-table::
    :header-rows: 1
@@ -84,417 +83,437 @@ outside the device, and on a group that holds no placed logic.
      - Left half
    * - A
      - ``capture``
-     - 5,813
+     - 5,777
      - 1
      - 6
-     - X3-89 Y36-93
-     - 45%
-     - X23-57 Y54-92
-     - 12%
+     - X2-101 Y12-93
+     - 72%
+     - X35-59 Y54-91
+     - 8%
      - 100%
    * - A
      - ``capture_window``
-     - 374
+     - 381
      - 0
      - 0
-     - X14-65 Y50-92
-     - 20%
-     - X39-50 Y78-89
+     - X23-49 Y53-86
+     - 8%
+     - X37-45 Y67-83
      - 1%
-     - 99%
+     - 100%
    * - A
      - ``demodulator``
-     - 10,695
+     - 11,375
      - 21
      - 16
-     - X2-62 Y14-93
-     - 43%
-     - X6-51 Y19-91
-     - 30%
+     - X2-65 Y4-93
+     - 51%
+     - X13-53 Y20-92
+     - 26%
      - 100%
    * - A
      - ``transform``
-     - 10,365
+     - 10,475
      - 19
      - 18
-     - X2-65 Y14-80
+     - X2-63 Y19-88
      - 38%
-     - X3-56 Y23-62
-     - 19%
+     - X3-54 Y25-62
+     - 17%
      - 100%
    * - A
      - ``beams[0]``
-     - 6,423
-     - 7
+     - 7,672
+     - 9
      - 5
-     - X2-68 Y16-91
-     - 45%
-     - X6-46 Y30-85
-     - 20%
+     - X2-62 Y17-93
+     - 42%
+     - X4-51 Y29-88
+     - 25%
      - 100%
    * - A
      - ``beams[1]``
-     - 6,247
-     - 7
+     - 7,468
+     - 9
      - 5
-     - X2-59 Y18-87
-     - 36%
-     - X5-44 Y37-80
-     - 16%
+     - X2-63 Y9-87
+     - 43%
+     - X3-53 Y38-83
+     - 21%
      - 100%
    * - A
      - ``equalize.estimate``
-     - 5,173
+     - 5,443
      - 3
      - 0
-     - X30-63 Y2-44
+     - X31-64 Y2-45
      - 13%
-     - X33-60 Y13-41
-     - 7%
+     - X38-61 Y5-40
+     - 8%
      - 100%
    * - A
      - ``equalize.beams[0]``
-     - 4,177
+     - 4,081
      - 6
      - 10
-     - X17-69 Y2-51
-     - 23%
-     - X30-60 Y3-35
+     - X12-66 Y2-41
+     - 19%
+     - X25-58 Y4-33
      - 9%
-     - 100%
+     - 98%
    * - A
      - ``equalize.beams[1]``
-     - 4,162
+     - 4,072
      - 6
      - 10
-     - X16-68 Y2-48
-     - 22%
-     - X28-62 Y3-36
-     - 11%
-     - 100%
+     - X12-66 Y2-48
+     - 23%
+     - X23-63 Y2-33
+     - 12%
+     - 97%
    * - A
      - ``grid``
-     - 4,868
-     - 6
+     - 5,219
+     - 8
      - 0
-     - X2-68 Y2-73
-     - 43%
-     - X3-30 Y2-21
-     - 5%
+     - X2-71 Y2-84
+     - 51%
+     - X3-24 Y2-21
+     - 4%
      - 100%
    * - A
      - side logic
-     - 201
+     - 513
      - 0
      - 0
-     - X12-63 Y11-86
-     - 35%
-     - X13-62 Y18-51
-     - 15%
-     - 100%
+     - X6-65 Y3-80
+     - 41%
+     - X10-62 Y11-78
+     - 32%
+     - 99%
    * - A
      - whole side
-     - 58,498
-     - 76
+     - 62,476
+     - 82
      - 70
-     - X2-89 Y2-93
-     - 72%
-     - X5-57 Y6-88
-     - 39%
+     - X2-101 Y2-93
+     - 81%
+     - X4-58 Y5-88
+     - 41%
      - 100%
    * - B
      - ``capture``
-     - 5,796
+     - 5,927
      - 1
      - 6
-     - X45-124 Y17-93
-     - 54%
-     - X55-121 Y65-93
-     - 17%
-     - 27%
+     - X49-124 Y50-93
+     - 30%
+     - X54-122 Y68-93
+     - 16%
+     - 26%
    * - B
      - ``capture_window``
-     - 380
+     - 214
      - 0
      - 0
-     - X69-116 Y62-91
-     - 13%
-     - X87-93 Y74-90
+     - X64-123 Y51-92
+     - 22%
+     - X85-95 Y81-91
      - 1%
      - 0%
    * - B
      - ``demodulator``
-     - 10,688
+     - 11,387
      - 21
      - 16
-     - X59-124 Y27-93
-     - 39%
-     - X91-123 Y33-87
-     - 16%
+     - X61-124 Y19-93
+     - 42%
+     - X88-123 Y31-88
+     - 18%
      - 1%
    * - B
      - ``transform``
-     - 10,365
+     - 10,473
      - 19
      - 18
-     - X54-118 Y9-76
-     - 39%
-     - X64-103 Y18-53
-     - 13%
-     - 3%
+     - X59-115 Y2-89
+     - 44%
+     - X64-83 Y4-61
+     - 10%
+     - 4%
    * - B
      - ``beams[0]``
-     - 6,403
-     - 7
+     - 7,653
+     - 9
      - 5
-     - X43-124 Y3-80
-     - 57%
-     - X67-114 Y12-66
-     - 23%
+     - X62-124 Y16-86
+     - 40%
+     - X68-117 Y32-62
+     - 14%
      - 1%
    * - B
      - ``beams[1]``
-     - 6,281
-     - 7
+     - 7,475
+     - 9
      - 5
-     - X48-124 Y3-83
-     - 55%
-     - X70-121 Y13-69
-     - 26%
-     - 0%
+     - X61-122 Y9-88
+     - 44%
+     - X67-116 Y36-69
+     - 15%
+     - 1%
    * - B
      - ``equalize.estimate``
-     - 5,006
+     - 5,415
      - 3
      - 0
-     - X62-117 Y2-25
+     - X79-110 Y4-45
      - 12%
-     - X66-103 Y4-23
-     - 7%
-     - 2%
+     - X83-107 Y15-39
+     - 6%
+     - 0%
    * - B
      - ``equalize.beams[0]``
-     - 4,176
+     - 4,076
      - 6
      - 10
-     - X76-120 Y2-47
-     - 18%
-     - X81-115 Y5-27
-     - 7%
+     - X76-118 Y2-50
+     - 19%
+     - X80-111 Y6-47
+     - 12%
      - 0%
    * - B
      - ``equalize.beams[1]``
-     - 4,176
+     - 4,073
      - 6
      - 10
-     - X77-124 Y2-43
-     - 18%
-     - X86-120 Y2-29
-     - 9%
+     - X78-122 Y2-50
+     - 19%
+     - X83-111 Y3-44
+     - 11%
      - 0%
    * - B
      - ``grid``
-     - 4,867
-     - 6
+     - 5,246
+     - 8
      - 0
-     - X60-124 Y2-76
-     - 43%
-     - X96-124 Y4-42
-     - 10%
+     - X62-124 Y2-92
+     - 51%
+     - X107-123 Y2-32
+     - 5%
      - 0%
    * - B
      - side logic
-     - 363
+     - 519
      - 0
      - 0
-     - X72-118 Y8-86
-     - 33%
-     - X77-117 Y8-63
-     - 20%
+     - X68-124 Y7-91
+     - 43%
+     - X70-123 Y35-68
+     - 16%
      - 0%
    * - B
      - whole side
-     - 58,501
-     - 76
+     - 62,458
+     - 82
      - 70
-     - X43-124 Y2-93
-     - 67%
+     - X49-124 Y2-93
+     - 62%
      - X65-121 Y6-87
      - 41%
-     - 4%
+     - 3%
    * - shared
      - ``registers.spi``
-     - 500
+     - 530
      - 0
      - 0
-     - X50-116 Y55-93
-     - 23%
-     - X57-85 Y84-93
-     - 3%
-     - 39%
+     - X48-81 Y81-93
+     - 4%
+     - X59-78 Y86-93
+     - 1%
+     - 45%
    * - shared
      - ``registers.sets``
-     - 2,492
+     - 2,482
      - 16
      - 0
-     - X30-84 Y29-93
-     - 32%
-     - X47-75 Y53-87
-     - 9%
-     - 79%
+     - X46-79 Y36-93
+     - 17%
+     - X50-68 Y50-90
+     - 7%
+     - 86%
    * - shared
      - ``registers.timer``
-     - 534
+     - 424
      - 0
      - 0
-     - X3-81 Y79-93
+     - X3-74 Y79-93
      - 10%
-     - X45-68 Y79-91
+     - X46-71 Y81-92
      - 3%
-     - 90%
+     - 84%
    * - shared
      - ``registers.xcvr[0]``
-     - 613
+     - 682
      - 0
      - 0
-     - X14-70 Y65-93
-     - 15%
-     - X47-58 Y85-93
+     - X6-66 Y72-93
+     - 12%
+     - X45-55 Y79-93
      - 1%
-     - 99%
+     - 100%
    * - shared
      - ``registers.xcvr[1]``
-     - 620
+     - 688
      - 0
      - 0
-     - X51-111 Y32-93
-     - 33%
-     - X63-70 Y87-93
-     - 0%
-     - 11%
+     - X57-111 Y83-93
+     - 5%
+     - X69-83 Y86-93
+     - 1%
+     - 1%
    * - shared
      - ``registers``
-     - 153
+     - 243
      - 0
      - 0
-     - X40-87 Y81-93
-     - 6%
-     - X49-74 Y84-92
-     - 2%
-     - 54%
+     - X45-85 Y80-93
+     - 5%
+     - X55-71 Y88-93
+     - 1%
+     - 61%
    * - shared
      - ``ethernet.rgmii``
-     - 77
+     - 20
      - 0
      - 0
-     - X84-124 Y81-85
-     - 2%
-     - X119-124 Y81-85
-     - 0%
+     - X68-124 Y15-81
+     - 34%
+     - X68-124 Y15-81
+     - 34%
      - 0%
    * - shared
      - ``ethernet.receive``
-     - 192
+     - 241
      - 0
      - 0
-     - X82-123 Y77-85
-     - 3%
-     - X82-122 Y83-85
-     - 1%
+     - X66-124 Y17-84
+     - 35%
+     - X66-124 Y76-84
+     - 5%
      - 0%
    * - shared
      - ``ethernet.transmit``
-     - 1,651
+     - 1,681
      - 0
      - 0
-     - X67-124 Y69-92
-     - 12%
-     - X69-122 Y73-90
-     - 9%
+     - X55-124 Y16-92
+     - 48%
+     - X66-122 Y75-89
+     - 8%
      - 0%
    * - shared
      - ``ethernet.g_beam[0]``
-     - 598
+     - 647
      - 1
      - 0
-     - X45-88 Y24-86
+     - X47-118 Y3-90
+     - 56%
+     - X54-88 Y41-89
+     - 15%
      - 24%
-     - X60-77 Y44-77
-     - 5%
-     - 20%
    * - shared
      - ``ethernet.g_beam[1]``
-     - 573
+     - 550
      - 1
      - 0
-     - X54-81 Y36-86
-     - 13%
-     - X62-70 Y44-79
-     - 3%
-     - 25%
+     - X52-89 Y25-85
+     - 20%
+     - X56-88 Y45-84
+     - 12%
+     - 23%
    * - shared
      - ``ethernet.g_beam[2]``
-     - 656
+     - 599
      - 1
      - 0
-     - X38-84 Y30-89
-     - 25%
-     - X67-82 Y60-88
+     - X65-95 Y30-87
+     - 16%
+     - X68-90 Y63-84
      - 4%
-     - 1%
+     - 0%
    * - shared
      - ``ethernet.g_beam[3]``
-     - 693
+     - 580
      - 1
      - 0
-     - X57-87 Y31-86
-     - 15%
-     - X69-86 Y47-80
+     - X51-95 Y27-85
+     - 23%
+     - X81-93 Y41-84
      - 5%
      - 3%
    * - shared
      - ``ethernet``
-     - 2,165
+     - 2,197
      - 0
      - 0
-     - X40-124 Y51-93
-     - 32%
-     - X69-123 Y74-93
-     - 10%
-     - 1%
+     - X2-122 Y7-93
+     - 93%
+     - X32-98 Y26-88
+     - 37%
+     - 18%
    * - shared
      - (top)
-     - 170
+     - 194
      - 0
      - 0
-     - X2-124 Y2-92
-     - 99%
-     - X28-107 Y2-88
-     - 62%
-     - 48%
+     - X2-124 Y2-93
+     - 100%
+     - X31-103 Y2-92
+     - 59%
+     - 43%
 
-The two sides are the same size, 58,498 and 58,501 logic cells, and each fills
-about 40% of the die in its box of 90%. Side A keeps to its half with 46 cells
-across the middle. Side B has 2,224 logic cells (3.8%) in the left half, most
-of them from its capture, which spreads along the bottom edge towards the
-register block and has 27% of its cells left of the middle.
+The figures below that the table does not give are listed by
+
+.. code-block:: text
+
+   python3 scripts/layout_figures.py build/flow/seed3/routed.json --report build/flow/seed3/report.json
+
+which prints the pads by edge, each side's cells in the other half and outside
+its placer region, the rows of the hard blocks, the clock sources and global
+buffers, the cells of the top-level synchronizers with the routed delay
+between their stages, and the ends and span of the worst path of every clock
+and clock pair. It fails on a cell without a readable location inside the
+device, a pad off the edges, a missing PLL, global buffer or synchronizer, and
+a report without its detailed net timing or critical paths.
+
+The two sides are the same size, 62,476 and 62,458 logic cells, and each fills
+41% of the die in its box of 90%. Side A keeps to its half with 241 logic cells
+across the middle, 200 of them from its equalizers and channel estimate. Side B
+has 2,128 logic cells (3.4%) in the left half. Most of them belong to its
+capture (1,535), which spreads along the bottom edge towards the register block
+and has 26% of its cells left of the middle, and to its pilot transform (411).
 
 Within a side the order follows the data. The capture boxes are in the bottom
-rows (Y54 to Y92 on side A), the pilot transforms in a band across the middle
-(Y23 to Y62 and Y18 to Y53), and the equalizers and channel estimates in the
-top rows (Y2 to Y41). The demodulators run down the outer part of each half
-over most of its height, and the combiners (``beams[0]`` and ``beams[1]``)
-overlap both the demodulator and the transform. The side logic of
+rows (Y54 to Y91 on side A, Y68 to Y93 on side B) and the equalizers and
+channel estimates in the top rows (Y2 to Y40 on side A, Y3 to Y47 on side B).
+The pilot transform of side A is a band across the middle (Y25 to Y62). Side B's
+is a narrow column next to the middle of the die (X64 to X83) that reaches from
+the top rows down to Y61. The demodulators cover most of the height of their
+half (Y20 to Y92 and Y31 to Y88), and the combiners (``beams[0]`` and
+``beams[1]``) overlap both the demodulator and the transform. The side logic of
 ``receiver_side`` merges the end-of-slot flags of the units, and its bounding
-box covers most of the side (X12 to X63 and Y11 to Y86 on side A). It holds
-the end of the worst ``dsp_clk`` path of ``runs/pnr-4``, where the
-demodulator's close read pointer reaches ``ended_slot`` through 9.89 ns of
-routing.
+box covers most of the side (X6 to X65 and Y3 to Y80 on side A).
+
+The worst ``dsp_clk`` path of the run is not in a side. It belongs to the MDIO
+master of the framer and runs from ``mdio_master.divider`` at X76/Y76 to
+``mdio_master.reading`` at X76/Y92, 16 rows apart, but its LUTs lie as far up
+as row 11. That is why 9.72 ns of its 11.02 ns is routing, and the path sets
+the 90.76 MHz that ``dsp_clk`` reaches in ``runs/pnr-8`` against 122.88 MHz.
 
 Multipliers and block RAM
 -------------------------
 
-The design uses 172 EBRs and 140 multipliers. Each side has 76 EBRs and 70
+The design uses 184 EBRs and 140 multipliers. Each side has 82 EBRs and 70
 multipliers, and the register block (16 EBRs for the parameter sets) and the
 framer (one EBR per beam for the frame memory) take the rest. The table gives
 the row of every block, with the number of blocks in the row in parentheses
@@ -511,57 +530,60 @@ where there is more than one.
    * - ``capture``
      - 82
      - 70
-     - 58 (6)
+     - 10, 58 (5)
      - 58 (6)
    * - ``demodulator``
-     - 46 (5), 70 (12), 82 (4)
-     - 46 (2), 70 (15), 82 (4)
+     - 46 (3), 70 (13), 82 (5)
+     - 46, 70 (11), 82 (9)
      - 10 (4), 58 (12)
-     - 34 (13), 58 (3)
+     - 34 (12), 58 (4)
    * - ``transform``
-     - 22 (10), 46 (6), 70 (3)
-     - 22 (14), 70 (5)
+     - 22 (9), 46 (5), 70 (5)
+     - 22 (14), 70 (4), 82
      - 34 (18)
-     - 10 (5), 34 (13)
+     - 10 (8), 34 (10)
    * - ``beams[0]``
-     - 46, 70, 82 (5)
-     - 22, 46 (4), 70 (2)
-     - 10, 34, 58 (3)
+     - 22, 70 (3), 82 (5)
+     - 22, 46 (6), 70 (2)
+     - 58 (5)
      - 34 (5)
    * - ``beams[1]``
-     - 70 (7)
-     - 46, 70 (6)
+     - 46 (5), 70 (4)
+     - 46, 70 (8)
      - 58 (5)
-     - 34 (2), 58 (3)
+     - 34 (3), 58 (2)
    * - ``equalize.estimate``
-     - 22 (3)
-     - 22 (3)
+     - 46 (3)
+     - 22 (2), 46
      - none
      - none
    * - ``equalize.beams[0]``
      - 46 (6)
-     - 22 (5), 46
+     - 22 (6)
      - 10 (10)
-     - 10 (10)
+     - 10 (8), 34 (2)
    * - ``equalize.beams[1]``
      - 46 (6)
      - 22 (6)
      - 10 (10)
-     - 10 (10)
+     - 10 (8), 34 (2)
    * - ``grid``
-     - 22 (6)
-     - 22 (4), 46 (2)
+     - 22 (7), 46
+     - 22 (6), 46 (2)
      - none
      - none
 
-All 40 equalizer multipliers are in the top row, next to the channel
-estimates and the grid SRAM controllers, and the frame memories and
-parameter sets share the middle of row 82 (X37 to X82). The hard blocks do not
-keep to their side as well as the logic does. Side A has 4 of its 146 blocks
-in the right half, and side B has 28 in the left half, 17 of them from its
-pilot transform. The two pilot transforms share multiplier row 34, and side B
-takes 7 of its 13 multipliers in that row from the left half. Four EBRs of
-side B's equalizers sit in the left part of row 22, the farthest at X19.
+Side A's 20 equalizer multipliers are all in the top row (row 10), next to the
+channel estimates and the grid SRAM controller, but its equalizer EBRs went down
+to row 46 (X22 to X73). Side B has 16 of its 20 equalizer multipliers in row 10
+and 4 in row 34. Its equalizer EBRs are in row 22 except one (X64/Y46), and
+five of them sit in the left part of that row, the farthest at X35. The frame
+memories sit in row 82 at X84 to X91, and the parameter sets in row 82 from X31
+to X69 with one block in row 70. The hard blocks do not keep to their side as
+well as the logic does. Side A has 8 of its 152 blocks in the right half, and
+side B has 27 in the left half, 14 of them from its pilot transform. Multiplier
+row 34 holds side A's 18 transform multipliers and 34 of side B's, 10 of which
+are left of the middle.
 
 I/O-facing logic
 ----------------
@@ -582,46 +604,59 @@ register.
    * - Transceiver A
      - X0, Y47 to Y86 (bank 6)
      - ``side_a.capture``
-     - X23-57 Y54-92
+     - X35-59 Y54-91
    * - Transceiver B
      - X126, Y47 to Y86 (bank 3)
      - ``side_b.capture``
-     - X55-121 Y65-93
+     - X54-122 Y68-93
    * - SRAM A
      - Y0, X4 to X65 (bank 0), and X0, Y11 to Y14 (bank 7)
      - ``side_a.grid``
-     - X3-30 Y2-21
+     - X3-24 Y2-21
    * - SRAM B
      - Y0, X69 to X121 (bank 1), and X126, Y11 to Y20 (bank 2)
      - ``side_b.grid``
-     - X96-124 Y4-42
+     - X107-123 Y2-32
    * - RGMII
      - X126, Y35 to Y44 (bank 2)
      - ``ethernet.rgmii``
-     - X119-124 Y81-85
+     - X68-124 Y15-81
    * - Payload computer SPI
      - Y95, X96 to X98 (bank 4)
      - ``registers.spi``
-     - X57-85 Y84-93
+     - X59-78 Y86-93
    * - Transceiver A SPI
      - X0, Y86 to Y89 (bank 6)
      - ``registers.xcvr[0]``
-     - X47-58 Y85-93
+     - X45-55 Y79-93
    * - Transceiver B SPI
      - X126, Y86 to Y89 (bank 3)
      - ``registers.xcvr[1]``
-     - X63-70 Y87-93
+     - X69-83 Y86-93
 
-The grid SRAM controllers sit right under their data pins, and the captures
-are close to their LVDS pins, although side A's capture leaves the first 20
-columns to its demodulator. The fabric side of the RGMII interface is the odd
-one out. It was placed next to the MAC transmitter, 40 rows below its pins,
-so every RGMII signal crosses that distance between its I/O register and the
-fabric. Both Ethernet clocks still passed in ``runs/pnr-4`` (147.62 MHz for
-``eth_tx_clk`` and 165.56 MHz for ``eth_rx_clk`` against 125 MHz). The
-transceiver SPI masters sit in the bottom middle with the register block, 50
-to 60 columns from their pins. Their inputs enter through ``sync_bits``, so
-the long route from the pin is not timed against ``dsp_clk``.
+The pad columns and rows are those of the pads section of the
+``layout_figures.py`` listing, and the boxes come from the floorplan table. The
+grid SRAM controllers sit under the outer end of their SRAM's pins, below the
+address and control pads. Side B's capture reaches its LVDS pins, while side
+A's starts at column 35 and leaves the columns next to its pins to the
+demodulator and the combiners.
+
+The fabric side of the RGMII interface is small in this netlist.
+``ethernet.rgmii`` holds 20 logic cells, the receive registers and a few LUTs,
+and they are spread from row 15 to row 81, above and below the pins, so its box
+says little. The receive IDDRX1F outputs reach them 1.97 to 3.23 ns after the
+``eth_rx_clk`` edge (see the routed paths of the External timing budgets). The
+transmit registers belong to ``ethernet.transmit``, whose box starts 31 rows
+below the pins. ``eth_rx_clk`` passes with 130.77 MHz against 125 MHz.
+``eth_tx_clk`` fails with 110.13 MHz, but its worst path lies inside the framer
+(from ``ethernet.transmit.segment`` at X81/Y86 to the queue flag of
+``g_beam[3]`` at X92/Y75, 6.89 ns of routing), not between the fabric and the
+pins.
+
+The transceiver SPI masters sit in the bottom middle with the register block,
+43 to 57 columns from their pins. Their inputs enter through ``sync_bits``, so
+the long route from the pin is not timed against ``dsp_clk``. The payload SPI
+slave is 18 columns or more to the left of its pins.
 
 Placer regions
 --------------
@@ -635,9 +670,9 @@ the run of record and every run through the make targets are placed without
 regions. It was tried once, in ``runs/pnr-2``, together with router2, and
 gave about the same overuse as the same run without it.
 
-The unconstrained placement of ``runs/pnr-4`` nearly obeys the regions
-anyway. Side A has 17 logic cells and 4 hard blocks outside its region, and
-side B has 1,000 logic cells (961 of them in its capture) and 19 hard blocks
+The unconstrained placement of ``runs/pnr-8`` nearly obeys the regions
+anyway. Side A has 10 logic cells and 8 hard blocks outside its region, and
+side B has 940 logic cells (929 of them in its capture) and 19 hard blocks
 outside its own. To try the regions, add ``--pre-place constr/floorplan.py``
 to ``PNR_OPTIONS``.
 
@@ -676,25 +711,22 @@ receive clock on the right, and the Ethernet transmit clock at the top.
      - X123/Y46, ``RDCC1``
    * - ``eth_tx_clk``
      - Ethernet PLL, X125/Y4 (``EHXPLL_UR``)
-     - X67/Y0, ``TDCC1``
-   * - ``dsp_reset``
-     - ``dsp_reset_local``, X65/Y4
      - X67/Y0, ``TDCC0``
 
-The last row belongs to the netlist of the run only. The current RTL drops
-that buffer and replaces it with the registered reset tree of the Clock and
-reset plan (Resets, Reset tree), so it uses seven global buffers. nextpnr
-treats the global network as ideal, so the buffers' places do not show in
-the timing report.
+The design uses seven global buffers, one per clock, and resets reach their
+domains through the registered reset tree of the Clock and reset plan (Resets,
+Reset tree). nextpnr treats the global network as ideal, so the buffers'
+places do not show in the timing report.
 
-The reset synchronizers of the top level and the two lock filters were
-placed in the bottom middle, near the register block, except for
-``dsp_reset_sync`` and the two SRAM synchronizers. ``dsp_reset_sync`` was
-pulled to X64/Y7, next to the reset buffer at the top edge, while the logic
-that feeds it stayed at Y84. ``sram_b_reset_sync`` sits at X109/Y30 with its
-controller. The first two flip-flops of ``sram_a_reset_sync`` were placed at X35/Y85 and X2/Y16, nearly
-the height of the die apart, because nothing in the constraints keeps the
-flops of a synchronizer together. The route between them is 5.30 ns of the
-6.51 ns ``sram_clk`` period in the routed report, and that time is lost to
-the first flop for settling. A placement constraint for the common crossing
-cells would avoid it.
+The reset synchronizers of the top level and the two lock filters were placed
+in the bottom middle, near the register block (X56 to X96, Y79 to Y93),
+except for ``dsp_reset_sync`` and the three Ethernet synchronizers. The two
+flops of ``dsp_reset_sync`` sit together at X50/Y11, while the LUT that feeds
+them stayed at X56/Y88. ``eth_link_reset_sync`` sits at X101/Y8, and the two
+flops of ``eth_rx_reset_sync`` at X43/Y9 and X55/Y15, 1.85 ns apart. The first
+and second flip-flops of ``eth_tx_reset_sync`` were placed at X9/Y75 and
+X55/Y18, 46 columns and 57 rows apart, because nothing in the constraints
+keeps the flops of a synchronizer together. The route between them is 5.25 ns
+of the 8.00 ns ``eth_tx_clk`` period in the routed report, and that time is
+lost to the first flop for settling. A placement constraint for the common
+crossing cells would avoid it.

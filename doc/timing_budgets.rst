@@ -4,9 +4,10 @@ External timing budgets
 nextpnr times the paths inside the FPGA but not the board, and it treats the
 global clock network as ideal, so every external interface is budgeted here by
 hand. The budgets join three kinds of figures. The paths between the I/O cells
-and the fabric are the routed ones of ``runs/pnr-4`` (netlist of commit
-d7e4aad, seed 2), listed by ``scripts/io_paths.py`` from the detailed timing
-report and the routed netlist. The I/O cells and buffers come from the Trellis
+and the fabric are the routed ones of ``runs/pnr-8`` (the RTL of commit
+9283a75, seed 3), listed by ``scripts/io_paths.py`` from the detailed timing
+report and the routed netlist. They are of seed 3 because the committed seed
+(1) did not finish routing. The I/O cells and buffers come from the Trellis
 timing database for speed grade 8 (``database/ECP5/timing/speed_8/cells.json``),
 which holds one corner, the slow one. Every other figure is marked *assumed*,
 and the assumptions are collected in the first table so that a different board
@@ -16,8 +17,23 @@ For every endpoint, nextpnr's detailed report gives the earliest and latest
 arrival from the launching clock edge, or from the pad for an unregistered
 input, with the clock taken as ideal. A figure in the routed-path table is
 therefore a whole path from the edge to the pin, cells included. The report
-lists only endpoints that are registers, memories, I/O logic or pads, so the
-script follows an input register that feeds a LUT to the LUT's own sinks.
+lists only endpoints that are registers, memories, I/O logic or pads, so
+``io_paths.py`` follows an input register that feeds a LUT to the LUT's own
+sinks.
+
+``scripts/io_budgets.py`` reads the listing of ``io_paths.py`` and prints
+every routed figure and slack below, from the formulas given with each budget.
+The two are run as
+
+.. code-block:: text
+
+   python3 scripts/io_paths.py --report build/flow/seed3/report.json \
+     --routed build/flow/seed3/routed.json > build/flow/seed3/io_paths.txt
+   python3 scripts/io_budgets.py build/flow/seed3/io_paths.txt
+
+and ``io_budgets.py`` fails on a line of the listing it cannot parse, a
+missing path class, a listing without the I/O logic table, or a bus whose
+DELAYFs are not all set alike.
 
 Shared figures
 --------------
@@ -78,12 +94,12 @@ Shared figures
      - *assumed*
    * - Pad to input register (INDD to DI of the I/O logic)
      - 0.600 ns slow, 0.300 ns fast
-     - ``runs/pnr-4``, fast value *assumed* as half
+     - ``runs/pnr-8``, fast value *assumed* as half
 
 Routed paths
 ------------
 
-Every SRAM, RGMII and LVDS register is packed into I/O logic in ``runs/pnr-4``
+Every SRAM, RGMII and LVDS register is packed into I/O logic in ``runs/pnr-8``
 (mode IDDRX1_ODDRX1). The SRAM data and feedback DELAYFs hold 34 taps and the
 RGMII receive DELAYFs 80, as the RTL sets them, and the LVDS DELAYFs start at 0
 for training. The SRAM data, clock, CE_N, WE_N and OE_N pins sit in SIOLOGIC
@@ -94,49 +110,53 @@ right). The payload SPI is on the bottom edge and has no I/O register.
 .. list-table::
    :header-rows: 1
 
-   * - Path in ``runs/pnr-4``
+   * - Path in ``runs/pnr-8``
      - Clock
      - Arrival (ns)
    * - Fabric to the SRAM address, control and write data ODDRX1F
      - ``sram_clk``
-     - 0.46 to 3.51
+     - 0.74 to 3.40
    * - Fabric to the SRAM DELAYF controls
      - ``sram_clk``
-     - 0.97 to 3.61
+     - 1.07 to 3.49
    * - SRAM data IDDRX1F through one LUT to the return FIFO EBR
      - ``sram_clk``
-     - 2.35 to 5.46
+     - 2.14 to 5.45
    * - SRAM data bus enable, fabric register through two LUTs to pad T
      - ``sram_clk``
-     - 2.49 to 5.69
+     - 3.24 to 6.15
    * - RGMII receive IDDRX1F to fabric
      - ``eth_rx_clk``
-     - 2.78 to 3.22
+     - 1.97 to 3.23
    * - Fabric to the RGMII transmit ODDRX1F data inputs
      - ``eth_tx_clk``
-     - 2.66 to 3.10
+     - 2.69 to 3.54
+   * - Fabric to the RGMII transmit ODDRX1F resets
+     - ``eth_tx_clk``
+     - 4.77 to 4.96
    * - LVDS IDDRX1F to fabric
      - ``cap_a_clk``, ``cap_b_clk``
-     - 1.19 to 2.95
+     - 0.98 to 2.71
    * - Fabric to the LVDS DELAYF controls
      - ``cap_a_clk``, ``cap_b_clk``
-     - 1.72 to 4.26
+     - 1.54 to 4.67
    * - Payload SPI pads to the first synchronizer flops
      - ``dsp_clk``
-     - 0.79 to 1.26
+     - 1.76 to 1.96
    * - Payload MISO, fabric register to pad
      - ``dsp_clk``
-     - 2.35 to 2.42
+     - 2.65 to 2.72
 
 Every path into or out of I/O logic arrives well inside its own period, so the
 fabric side of each interface closes. The closest is the SRAM read return,
-which leaves 1.05 ns of the 6.51 ns period for the EBR's setup. Note that
-``sram_clk`` as a whole fails in this run on paths inside the grid controller
-(``runs/pnr-4``). The data bus enable is not in a tristate register. The
-tristate buffers are inferred and the release register stays in the fabric,
-where it reaches the 72 enables through a shared LUT and an inverter LUT in
-front of each pad. The turnaround budget below takes that path as
-routed.
+which leaves 1.06 ns of the 6.51 ns period for the EBR's setup. The resets of
+the RGMII transmit ODDRX1F cells come from a register of the reset tree and
+leave 3.04 ns of the 8 ns period. ``sram_clk`` as a whole passes in this run,
+with 0.15 ns of slack on a path inside side B's return FIFO (``runs/pnr-8``).
+The data bus enable is not in a tristate register. The tristate buffers are
+inferred and the release register stays in the fabric, where it reaches the 72
+enables through a shared LUT and an inverter LUT in front of each pad. The
+turnaround budget below takes that path as routed.
 
 Grid SRAM at 153.6 MHz
 ----------------------
@@ -265,10 +285,11 @@ later, taking d from setup and adding its fast-corner value to hold.
 
 The data are valid at the input register over a window common to both corners
 of 2.22 ns (166 MHz grade) or 2.42 ns (200 MHz grade), before setup, hold and
-the clock uncertainty. The architecture estimated about 3.3 ns (Architecture,
-Grid SRAM controller). The difference is the drift of our own output and input
-delays between the corners (1.99 ns at the assumed half-speed fast corner) and
-the flight-time tolerance.
+the clock uncertainty. The window is T - tKQ + tKQX - (O + I) / 2 - 4 x 0.1 ns.
+The architecture estimated about 3.3 ns (Architecture, Grid SRAM controller).
+The difference is the drift of our own output and input delays between the
+corners (1.99 ns at the assumed half-speed fast corner) and the flight-time
+tolerance.
 
 **This budget does not close as built.** The routed pad-to-register delay
 already moves the window most of the way we had planned the DELAYF to, so the 34
@@ -289,16 +310,24 @@ purpose, because its edge moves with O and F over temperature.
 
 **Bus turnaround.** The FPGA turns its data drivers on at the edge that
 launches the first write data and off at the edge after the last one. The
-enable reaches the pads 2.49 to 5.69 ns after the edge in ``runs/pnr-4``, and
-the output buffer adds 1.94 ns, so the drivers switch 4.43 to 7.63 ns after the
-edge (half that at the fast corner). The SRAM releases the bus tKHZ after the
-SRAM edge that follows its last read data, and drives again tKLZ after the SRAM
-edge that follows a read address. The gaps below are measured at the pins,
-positive when no two drivers overlap, for the 166 MHz grade at the FPGA's slow
-and fast corners. A driver that turns on early hurts the read-to-write change
-and one that turns off late hurts the write-to-read change, so the first row
-uses the shortest enable path and the second the longest. Every gap moves one
-for one with the enable delay.
+enable reaches the pads 3.24 to 6.15 ns after the edge in ``runs/pnr-8`` (the
+latest on ``sram_a_data``), and the output buffer adds 1.94 ns, so the drivers
+switch 5.18 to 8.09 ns after the edge (half that at the fast corner). The SRAM
+releases the bus tKHZ after the SRAM edge that follows its last read data, and
+drives again tKLZ after the SRAM edge that follows a read address. The gaps
+below are positive when no two drivers overlap, for the 166 MHz grade at the
+FPGA's slow and fast corners. A driver that turns on early hurts the
+read-to-write change and one that turns off late hurts the write-to-read
+change, so the first row uses the earliest switch S_on (5.18 ns slow) and the
+second the latest S_off (8.09 ns slow). Each gap is taken at the pins of the
+driver that turns on, where the other driver's release arrives last, with k
+idle cycles:
+
+* Read to write, at the FPGA = (k + 1/2) T + S_on - O - 2 x 0.6 - tKHZ
+* Write to read, at the SRAM = (k - 1/2) T + O + 0.4 + tKLZ - S_off - 0.6
+
+The 0.6 and 0.4 ns are the longest and shortest flights. O and S are halved at
+the fast corner, and every gap moves one for one with the enable delay.
 
 .. list-table::
    :header-rows: 1
@@ -308,30 +337,31 @@ for one with the enable delay.
      - One idle cycle
      - Two idle cycles
    * - Read address, then write address
-     - 0.78, -0.18 ns
-     - 7.29, 6.33 ns
-     - 13.80, 12.84 ns
+     - 1.33, -0.01 ns
+     - 7.84, 6.50 ns
+     - 14.35, 13.01 ns
    * - Write address, then read address
-     - -6.98, -4.42 ns
-     - -0.47, 2.09 ns
-     - 6.04, 8.60 ns
+     - -7.53, -4.74 ns
+     - -1.02, 1.77 ns
+     - 5.49, 8.28 ns
 
-**One idle cycle from a write to a read is no longer enough.** The farthest
-data enables of ``sram_b_data`` would turn the FPGA's drivers off 0.47 ns
-after the SRAM has started to drive. With the tristate register we had planned
-on (2.70 ns from edge to pin) that gap was 4.46 ns. The controller leaves at
-least one idle cycle (no address, CE_N high) at every change of direction, and
-with its defaults the bus shows one idle cycle from a read to a write and two
-from a write to a read (Grid SRAM controller, Bursts and turnaround). As built,
-both directions close, with 6.33 ns and 6.04 ns. The second idle cycle after a
-write comes from the controller's decision and loading cycles, though, not
-from ``TURN_WRITE_READ``, and the SRAM model's turnaround check asks for one
-idle cycle only, so nothing yet holds the margin if the sequencing changes.
-Getting the enable into the tristate register, or driving each enable from a
-register next to its pad, would bring back the planned margin. OE_N is driven low while the SRAM may drive, and
-high from the cycle before the FPGA drives write data until the last write data
-cycle. It only backs up the SRAM's own output control, because tOEHZ (3.4 ns,
-*assumed*) is slower than the tKHZ path.
+**One idle cycle from a write to a read is not enough.** The farthest data
+enables, on ``sram_a_data``, would turn the FPGA's drivers off 1.02 ns after
+the SRAM has started to drive. With the enable in the tristate register (0.763
+ns plus the 1.94 ns buffer, 2.70 ns from edge to pin) that gap would be 4.36
+ns. The controller leaves at least one idle cycle (no address, CE_N high) at
+every change of direction, and with its defaults the bus shows one idle cycle
+from a read to a write and two from a write to a read (Grid SRAM controller,
+Bursts and turnaround). As built, both directions close, with 6.50 ns and 5.49
+ns. The second idle cycle after a write comes from the controller's decision
+and loading cycles, though, not from ``TURN_WRITE_READ``, and the SRAM model's
+turnaround check asks for one idle cycle only, so nothing yet holds the margin
+if the sequencing changes. Getting the enable into the tristate register, or
+driving each enable from a register next to its pad, would bring back the
+planned margin. OE_N is driven low while the SRAM may drive, and high from the
+cycle before the FPGA drives write data until the last write data cycle. It
+only backs up the SRAM's own output control, because tOEHZ (3.4 ns, *assumed*)
+is slower than the tKHZ path.
 
 RGMII at 125 MHz
 ----------------
@@ -346,7 +376,13 @@ internal-delay mode). RXC enters on a PCLK pin and reaches the IDDRX1F cells
 through the primary clock tree 1.5 to 3.0 ns after its pin edge (the assumed
 insertion), while the data take only the input buffer and the routed 0.600 ns
 to the IDDRX1F. A DELAYF on every data input and on RX_CTL restores the
-balance.
+balance. With the insertion C and the data path D (0.876 + 0.600 ns and the
+DELAYF, halved at the fast corner), the slacks below are
+
+* Setup = 1.2 + C - D - tSU - 0.2
+* Hold = 1.2 + D - C - tH - 0.2
+
+with the IDDRX1F setup and hold.
 
 .. list-table::
    :header-rows: 1
@@ -375,18 +411,20 @@ balance.
 These slacks include 0.2 ns of board skew and clock jitter. The receive budget
 closes at the RTL's 80 taps with 0.22 ns, and 60 taps would centre it. Both
 rest on the assumed insertion delay, so the tap value must be a parameter and
-should be swept on the first boards against the receive FCS error count. Turning the
-PHY's receive delay off instead would leave 0.06 ns of setup at the fast
-corner, so we keep it on.
+should be swept on the first boards against the receive FCS error count.
+Turning the PHY's receive delay off instead would leave the clock only C - D =
+1.5 - 0.74 = 0.76 ns behind the data edge at the fast corner, against 0.5 ns of
+PHY skew, the 0.305 ns setup and 0.2 ns, so setup would fail by 0.24 ns. We
+keep the PHY's delay on.
 
 **Transmit.** TXD, TX_CTL and TXC all leave from ODDRX1F cells on
 ``eth_tx_clk`` in the same bank on the right edge (TXC with D0 high and D1
 low), so clock and data are edge-aligned within the 0.2 ns pin skew, plus
-0.1 ns on the board. The PHY's
-transmit delay then centres the clock, and it needs the data within +-0.5 ns of
-the clock at its pins (*assumed*, the RGMII skew limit). That leaves 0.2 ns, so the transmit budget closes
-and ``eth_tx_clk90`` is not needed. A PHY without a transmit delay would need the
-90-degree output given in the clock plan.
+0.1 ns on the board. The PHY's transmit delay then centres the clock, and it
+needs the data within +-0.5 ns of the clock at its pins (*assumed*, the RGMII
+skew limit). That leaves 0.5 - 0.2 - 0.1 = 0.2 ns, so the transmit budget
+closes and ``eth_tx_clk90`` is not needed. A PHY without a transmit delay would
+need the 90-degree output given in the clock plan.
 
 Transceiver LVDS at 122.88 Mb/s
 -------------------------------
@@ -394,15 +432,16 @@ Transceiver LVDS at 122.88 Mb/s
 Each pair carries one bit per edge of the 61.44 MHz clock, so a bit lasts 8.14
 ns. The transceiver's skew between clock and data is +-0.3 ns and its jitter
 0.2 ns (*assumed*), and the pairs are length-matched to 0.1 ns (*assumed*).
-That leaves a 7.24 ns eye at the pins and 6.74 ns after the IDDRX1F setup and
-hold.
+That leaves an eye of 8.14 - 2 x 0.3 - 0.2 - 0.1 = 7.24 ns at the pins and
+6.74 ns after the IDDRX1F setup and hold.
 
 The clock reaches the IDDRX1F through the primary clock tree and the data
 through the 0.44 ns LVDS buffer, the routed 0.600 ns to the I/O logic and a
-DELAYF, so the sampling point sits 1.0 to 2.0 ns (fast to slow) after the data
-edge it was launched with, less the DELAYF value. The DELAYF only adds delay to the data, which moves the sampling point
-earlier in the bit, and its range (3.2 ns slow, 1.6 ns at the assumed fast
-corner) is less than half a bit:
+DELAYF, so the sampling point sits 1.5 - 0.52 = 0.98 ns (fast) to 3.0 - 1.04 =
+1.96 ns (slow) after the data edge it was launched with, less the DELAYF value.
+The DELAYF only adds delay to the data, which moves the sampling point earlier
+in the bit, and its range (3.2 ns slow, 1.6 ns at the assumed fast corner) is
+less than half a bit:
 
 * With an edge-aligned transceiver clock, a sweep from tap 0 up crosses one
   data edge, near tap 78 at either corner, because the clock insertion and the
@@ -423,7 +462,7 @@ the middle of the range, tap 64, which is 64 taps (0.8 to 1.6 ns) from any edge
 it could not see. The frame pair is trained like the data pairs, with its
 alternating pattern as the reference. With the 6.74 ns eye and this training,
 the capture budget closes. Every LVDS pair of a transceiver is on one side of
-the die in ``runs/pnr-4`` (``xcvr_a`` left, ``xcvr_b`` right), together with its
+the die in ``runs/pnr-8`` (``xcvr_a`` left, ``xcvr_b`` right), together with its
 clock.
 
 SPI slave at 15 MHz
@@ -432,22 +471,25 @@ SPI slave at 15 MHz
 The payload computer is the master, in mode 0 with SCLK up to 15 MHz, so each
 SCLK half period is 33.3 ns. SCLK, MOSI and CS_N pass through two-flop
 synchronizers in ``dsp_clk`` (8.14 ns) before the edges are detected. The input
-buffer and the routed path to the first flop (1.26 ns for SCLK) make this up to
-0.97 + 1.26 + 3 x 8.14 = 26.6 ns from a pad edge to the register that acts on
+buffer and the routed path to the first flop (1.96 ns for SCLK) make this up to
+0.97 + 1.96 + 3 x 8.14 = 27.3 ns from a pad edge to the register that acts on
 it. The clock insertion does not count, because the same ``dsp_clk`` samples
-the pins and launches MISO. MOSI goes through the same synchronizer depth as SCLK, so it is sampled
-at the detected rising edge with one ``dsp_clk`` cycle of uncertainty, well
-inside the 33 ns it is stable on either side.
+the pins and launches MISO. MOSI goes through the same synchronizer depth as
+SCLK, so it is sampled at the detected rising edge with one ``dsp_clk`` cycle
+of uncertainty, well inside the 33 ns it is stable on either side.
 
 MISO leaves from a fabric register, not an output register, and reaches the
-pad 2.42 ns after its clock edge in ``runs/pnr-4``. With the 2.19 ns output
-buffer, MISO cannot change on the detected falling edge. It would reach the pin
-31.3 ns after the falling SCLK edge, leaving 2.1 ns of the half period for the
-board and the master's setup time, which is not enough. The slave therefore
-changes MISO on the detected rising edge that sampled the previous bit. MISO
-then changes 19.7 to 31.3 ns after that edge, which is the master's hold
-margin, and it is stable 35 ns before the next rising edge, with 1 ns for the
-board. The SPI budget closes. The master sees mode 0 timing, since MISO
+pad 2.65 to 2.72 ns after its clock edge in ``runs/pnr-8``. With the 2.19 ns
+output buffer, MISO cannot change on the detected falling edge. It would reach
+the pin 27.3 + 2.72 + 2.19 = 32.3 ns after the falling SCLK edge, leaving
+1.1 ns of the half period for the board and the master's setup time, which is
+not enough. The slave therefore changes MISO on the detected rising edge that
+sampled the previous bit. MISO then changes 20.2 to 32.3 ns after that edge,
+which is the master's hold margin. The earliest change takes the fast corner
+and a synchronizer that catches the edge after two cycles, (0.97 + 1.96 + 2.65
++ 2.19) / 2 + 2 x 8.14 = 20.2 ns. MISO is stable 66.7 - 32.3 = 34.4 ns before
+the next rising edge at the slave's pins, and 33.4 ns at the master's after the
+two 0.5 ns flights. The SPI budget closes. The master sees mode 0 timing, since MISO
 never changes near a rising edge.
 
 The SCLK high and low times must each last at least two ``dsp_clk`` cycles
@@ -486,13 +528,13 @@ Results
      - 0.32 ns hold, 200 MHz grade
      - would close
    * - SRAM turnaround, read to write, one idle cycle as built
-     - 6.33 ns, fast corner
+     - 6.50 ns, fast corner
      - closes
    * - SRAM turnaround, write to read, two idle cycles as built
-     - 6.04 ns, slow corner
+     - 5.49 ns, slow corner
      - closes
    * - SRAM turnaround, write to read, one idle cycle
-     - -0.47 ns, slow corner
+     - -1.02 ns, slow corner
      - would not close
    * - RGMII receive at 80 taps
      - 0.22 ns setup, slow corner
@@ -504,5 +546,5 @@ Results
      - 6.74 ns eye, one edge in the sweep
      - closes by training
    * - Payload SPI slave
-     - 35 ns MISO setup at the master
+     - 33.4 ns MISO setup at the master
      - closes
