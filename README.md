@@ -257,28 +257,28 @@ Device and timing
   not met: they need 138 pins and the top and bottom user banks hold 128, of
   which bank 4 is at 3.3 V and has no PCLK input, so 34 of their pins are in
   banks 7 and 2 at 2.5 V (Pin and bank plan).
-* The external timing budgets now take the routed I/O-path figures of
-  `runs/pnr-4` (`scripts/io_paths.py`), with the rest marked assumed (clock
+* The external timing budgets take the routed I/O-path figures of seed 3 of
+  `runs/pnr-8` (`scripts/io_paths.py`, `scripts/io_budgets.py`), since the
+  committed seed did not finish routing, with the rest marked assumed (clock
   insertion, fast corner, DELAYF step, board and part timing). With them the
   SRAM read data miss setup by 0.34 ns at the RTL's 34 DELAYF taps, because
   nextpnr charges 0.600 ns from each pad into its input register, and 7 taps
   would close; the default has not been changed and the taps must be swept
   on a board. The SRAM data bus enable reaches the pads from a fabric
-  register through two LUTs (2.49 to 5.69 ns), not from the tristate
-  register, so one idle cycle from a write to a read would not close; the
-  controller's two cycles do, but the testbench's SRAM model checks only one.
-  Each SRAM address bus is split over two edges of the die, and its skew is
-  assumed (0.2 ns), not reported. The LVDS training rule needs the pairs of a
-  transceiver within 64 taps of each other, 0.8 ns at the fast corner's step
-  (Timing budgets).
-* The floorplan (`doc/floorplan.rst`) describes the placement of
-  `runs/pnr-4`; of the latest routed run (`runs/pnr-7`) it gives only the
-  arrangement of the halves. In that run the first two flops of one SRAM
-  reset synchronizer were placed 5.3 ns of routing apart, since nothing keeps
-  a synchronizer's flops together, and the routed netlist shows two stage
-  flops per reset synchronizer where the RTL has three (not looked into).
-  The changed reset sections of the clock and reset plan have not been
-  through a review of their own.
+  register through two LUTs (3.24 to 6.15 ns), not from the tristate
+  register, so one idle cycle from a write to a read would not close (-1.02
+  ns); the controller's two cycles do (5.49 ns), but the testbench's SRAM
+  model checks only one. Each SRAM address bus is split over two edges of the
+  die, and its skew is assumed (0.2 ns), not reported. The LVDS training rule
+  needs the pairs of a transceiver within 64 taps of each other, 0.8 ns at
+  the fast corner's step (Timing budgets).
+* The floorplan (`doc/floorplan.rst`) describes seed 3 of `runs/pnr-8`, not
+  the committed seed. In that run the first two flops of `eth_tx_reset_sync`
+  were placed 5.25 ns of routing apart, since nothing keeps a synchronizer's
+  flops together. The routed netlist of `runs/pnr-7` showed two stage flops
+  per reset synchronizer where the RTL has three (not looked into). The
+  changed reset sections of the clock and reset plan have not been through a
+  review of their own.
 * The crossing check takes every crossing into an asynchronous reset pin as a
   reset-synchronizer assertion and finds those rows by name, and it passes a
   flop that synthesis shares between two identical FIFOs as "shared".
