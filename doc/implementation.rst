@@ -175,14 +175,19 @@ has written the report, the routed netlist and the text configuration, so the
 target keeps that exit status, draws the placement picture anyway and skips
 ``ecppack``. The bitstream is never committed.
 
-The placer is nextpnr's default (HeAP) with its parallel refinement on three
-threads, and the router is router1, the default. At 89% of the LUT positions
+The placer is nextpnr's default (HeAP) on three threads with its
+single-threaded refinement, and the router is router1, the default. HeAP's
+parallel refinement is off because it made the placement change from run to
+run with the same seed, so the committed seed did not fix the layout
+(``runs/pnr-9/record.md``). At 89% of the LUT positions
 the static placer (``--placer static``) was still legalising after 67
 minutes, while HeAP placed the same netlist in 42 minutes
 (``runs/pnr-placer/record.md``). router2 lowered the overused wires for
 about ten iterations and then let them grow again in every run at 86%, with
 and without timing-driven routing and placer regions, while router1 kept
-making progress (``runs/pnr-2/record.md``). HeAP stops a cell after
+making progress (``runs/pnr-2/record.md``). With its alternative weights the
+overuse stopped growing but stayed at 38,000 to 48,000 wires after 20 to 40
+iterations (``runs/pnr-9/record.md``). HeAP stops a cell after
 cells\ :sup:`2`/8 attempts, a figure that overflows to its floor of 10,000
 for this design, so ``--placer-heap-cell-placement-timeout 0`` switches the
 limit off. We place and route in one nextpnr process, because routing a

@@ -59,10 +59,14 @@ pack: $(FLOW_BUILD)/cetara.json
 # not finished legalising after an hour (runs/pnr-placer/record.md). HeAP's
 # limit of cells^2/8 attempts per cell overflows to 10,000 for this design,
 # which stopped two runs, so the limit is switched off. router1 stays: router2
-# let the overuse grow again after ten iterations (runs/pnr-2/record.md).
+# let the overuse grow again after ten iterations (runs/pnr-2/record.md), or
+# stopped falling with its alternative weights (runs/pnr-9/record.md).
+# HeAP's parallel refinement is off, because its threads share one random
+# generator and the same seed gave a different placement in every run; with
+# the single-threaded refinement two runs of a seed place every cell alike.
 SEED ?= 1
 PNR_SEEDS := 1 2 3 4
-PNR_OPTIONS ?= --parallel-refine --threads 3 --placer-heap-cell-placement-timeout 0
+PNR_OPTIONS ?= --threads 3 --placer-heap-cell-placement-timeout 0
 
 define place_and_route
 	mkdir -p $(1)
