@@ -59,16 +59,16 @@ Targets outside CI:
 
 The status is that of the RTL and synthesis flow of commit 9283a75 unless a
 line names another run (later commits change the model, the testbench,
-documents and run records, not the RTL). `bash .ci/run` passed in a fresh
-clone of 3ba5b46 in 13 min 22 s on the build machine, with place-and-route
-runs beside it (lint; model, pin and flow tests; the unit benches with 4
-listed expected failures; the 27 top-level CI scenarios, 64 tests; synthesis and pack at 71,479 LUT
-positions, 85% of the device, with 64,681 flip-flops, 184 EBR and 140
-multipliers; the planted-bug check). The layout of record is of 389664d,
-which differs from 9283a75 only in the side's flag merge (Known issues,
-Verification); 9283a75 itself routed on seed 3 only, not on the
-committed seed (`runs/pnr-8`). Each figure below names the run that made it, and each run
-record names its commit.
+documents, run records and the placer setting, not the RTL). `bash .ci/run`
+passed in a fresh clone of 5a53b57 in 12 min 32 s on the build machine
+(lint; model, pin and flow tests; the unit benches with 4 listed expected
+failures; the 27 top-level CI scenarios, 64 tests; synthesis and pack at
+71,479 LUT positions, 85% of the device, with 64,681 flip-flops, 184 EBR and
+140 multipliers; the planted-bug check). The layout of record is seed 3 of
+`runs/pnr-8` (RTL of 9283a75), the only seed of that RTL that routed. The
+committed seed has no routed layout, and the flow has since dropped HeAP's
+parallel refinement (`runs/pnr-9`). Each figure below names the run that
+made it, and each run record names its commit.
 
 Met:
 
@@ -159,21 +159,21 @@ Met:
 
 Open:
 
-* Timing is not closed on the device. The short-slot mends (RTL of 389664d)
-  were placed and routed with `make pnr-seeds` (`runs/pnr-7`): seed 4
-  routed, with dsp_clk 90.19 MHz against 122.88 and eth_tx_clk 117.63
-  against 125 failing, sram_clk (173.31 against 153.6), loop_clk (102.12),
-  eth_rx_clk (138.99) and both capture clocks passing, and no path violating
-  hold. Seeds 1 (the committed seed) and 2 had not finished routing when the
-  work stopped, and seed 3 did not legalise. The RTL of 9283a75 (the side's
-  flag merge) was then placed on all four seeds (`runs/pnr-8`), and no seed
-  routed only seed 3 (router1 5 h 3 min: dsp_clk 90.76 MHz and eth_tx_clk
-  110.13 failing, sram_clk 157.13, loop_clk 96.76, eth_rx_clk 130.77 and
-  both capture clocks passing, no hold violation, crossing check passing).
-  Seeds 1 and 2 had 72,948 and 37,049 arcs left after 4 h 40 min, and seed
-  4 did not legalise. So `make
-  pnr-seeds` has not completed on either netlist, and the committed seed has
-  no routed figures.
+* Timing is not closed on the device, and the committed seed has no routed
+  layout. The RTL of 9283a75 routed on seed 3 only (`runs/pnr-8`, router1
+  5 h 3 min): dsp_clk 90.76 MHz against 122.88 and eth_tx_clk 110.13 against
+  125 fail, sram_clk (157.13 against 153.6), loop_clk (96.76), eth_rx_clk
+  (130.77) and both capture clocks pass, no path violates hold, and the
+  crossing check passes. Three attempts did not route the committed seed
+  within the time of a run (up to 4 h 40 min of routing): router1 in `runs/pnr-8` (72,948 arcs left after 4 h 40
+  min), router1 again on an idle machine (77,952 arcs left after 2 h 45 min,
+  `runs/pnr-9`), and router2 with its alternative weights, whose overused
+  wires stopped falling at about 46,500 (`runs/pnr-9`). Seed 4 did not
+  legalise in either `make pnr-seeds`. Those placements used HeAP's parallel
+  refinement, with which a seed gave a different placement in every run. The
+  flow now places without it, so a seed names one placement (`runs/pnr-9`),
+  but that placement has not been routed. `make pnr-seeds` has therefore not
+  completed, and the release rule is not met.
 * Payload EVM within 1 dB of a receiver told the true offset and drift: met
   in the model with the cancellation of each candidate's own ICI and loop
   gains of 2^-1 and 2^-5 (at most 0.28 dB behind the reference without ICI,
@@ -187,7 +187,7 @@ Open:
 * Release 1.0 (VERSION 0x0100_0000) has not been made: it needs the routed
   timing, the EVM step in the RTL and every full-size run from a clean
   checkout of one commit (the performance runs are of da8a377, the
-  simulation runs of 9283a75, the layout of 389664d).
+  simulation runs of 9283a75, the layout of 9283a75 on seed 3).
 
 ## Known issues
 
@@ -196,14 +196,15 @@ with its reason. Tests that fail stay in as strict expected failures.
 
 Device and timing
 
-* Timing is not met on the device. In the routed run of 389664d, seed 4
-  (`runs/pnr-7`), dsp_clk reaches 90.19 MHz and eth_tx_clk 117.63 (751374b,
-  before the mends: 93.48 and 118.92). The worst dsp_clk path runs inside the
-  grid SRAM side's write FIFO, from its binary write pointer to its output
-  register (11.09 ns, 9.15 ns of routing, 13 levels), and the worst
-  eth_tx_clk path from a frame buffer's state into its queue-full flag. Only
-  one seed of that netlist was routed, and nextpnr gives no hold slack when
-  nothing violates, so the hold margin is not known.
+* Timing is not met on the device. In the routed run of 9283a75, seed 3
+  (`runs/pnr-8`), dsp_clk reaches 90.76 MHz and eth_tx_clk 110.13 (389664d
+  seed 4 in `runs/pnr-7`: 90.19 and 117.63). The worst dsp_clk path runs
+  from the MDIO master's clock divider to its reading flag (11.02 ns, 9.72
+  ns of routing, 5 levels), and the worst eth_tx_clk path from the transmit
+  segment counter into a frame buffer's queue-full flag (9.08 ns, 6.89 ns of
+  routing, 10 levels); neither was looked into. Only one seed of that
+  netlist was routed, and nextpnr gives no hold slack when nothing violates,
+  so the hold margin is not known.
 * nextpnr times every registered MULT18X18D pin from its DSP tile's CLK0,
   whatever clock line the cell's registers take. Where it puts a dsp_clk
   multiplier in a tile whose CLK0 carries loop_clk (or the reverse), it moves
@@ -222,18 +223,29 @@ Device and timing
   takes about 1,000 s in its first legalisation where seeds 1 and 4 take
   under 200 s (`runs/pnr-6`, `runs/pnr-7`). On the netlist of 9283a75, 89
   LUT positions larger, seeds 1 to 3 legalise at once and seed 4 did not
-  legalise in 2 h 15 min (`runs/pnr-8`).
+  legalise in 2 h 15 min (`runs/pnr-8`) or in 3 h 17 min (`runs/pnr-9`).
 * Routing the full device is slow: router1 took 1 h 31 min at 77% of the LUT
   positions (`runs/pnr-3`), 2 h 54 min at 83% (751374b, `runs/pnr-6`) and
   3 h 39 min at 85% (389664d seed 4, `runs/pnr-7`), where seeds 1 and 2 had
   still over 27,000 arcs to route after more than 3 h 40 min. On the
   netlist of 9283a75 seed 3 took 5 h 3 min, and seeds 1 and 2 had 72,948
-  and 37,049 arcs left after 4 h 40 min (`runs/pnr-8`). The committed seed was the slowest router on
-  both netlists. router2 let
-  the overused wires grow again after about six to ten iterations in every
-  run (`runs/pnr-2`, `runs/pnr-7`). Routing a saved placement in a second
-  nextpnr process does not keep the router or the order of the global
-  buffers, so every run places and routes in one process.
+  and 37,049 arcs left after 4 h 40 min (`runs/pnr-8`). Run again on a
+  machine that ran nothing else, router1 was about as fast: after
+  2 h 45 min seeds 1 to 3 had 77,952, 50,428 and 20,640 arcs left
+  (`runs/pnr-9`). router2 let the overused wires grow again after about six
+  to ten iterations in every run (`runs/pnr-2`, `runs/pnr-7`); with its
+  alternative weights they stopped falling at 38,000 to 48,000 wires after
+  20 to 40 iterations (`runs/pnr-9`). At this fill router1 needs about five
+  hours or more a seed, and the committed seed has not routed in any run.
+  Routing a saved placement in a second nextpnr process does not keep the
+  router or the order of the global buffers, so every run places and routes
+  in one process.
+* Until `runs/pnr-9` the flow placed with HeAP's parallel refinement, whose
+  threads share nextpnr's random generator, and three placements of the
+  same seed and netlist differed. The layout of `runs/pnr-8` seed 3, which
+  the floorplan and the timing budgets describe, can therefore not be made
+  again from the committed files. Without parallel refinement two runs of
+  seed 1 placed every cell alike, and placement takes about 35 minutes.
 * The design is over the requirements' size estimates: 71,479 LUT positions
   (85% of the device), 64,681 flip-flops, 184 EBR and 140 multipliers (`make
   pack` at 9283a75), against 47,600 LUT positions, 122 EBR and 116
