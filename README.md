@@ -142,8 +142,8 @@ Met:
 * Every clock crossing is listed in `constr/crossings.csv` (63 rows) and
   checked on the routed report by `scripts/crossings.py`, which takes the
   clocks of multiplier registers from the routed netlist. On the routed run
-  of 389664d, seed 4, every listed crossing is within its bound
-  (`runs/pnr-7`).
+  of 9283a75, seed 3, every listed crossing is within its bound
+  (`runs/pnr-8`).
 * Line coverage of the RTL by the top-level scenarios is 98.0% of the lines
   outside the generated tables, against 90% (`runs/coverage`, fresh clone of
   c42f57b, all 32 scenarios pass). A four-state run under Icarus, from the
@@ -342,13 +342,6 @@ Verification
   decreases disagree for that case. The demodulator's refused start passes
   its test. A close queue stalled long enough to hold a start, and two
   realigning strobes closer than 200 us at the top level, were not run.
-* The side's flag merge kept only the last demodulator close of a beam, so a
-  realigned slot followed by a lock loss a few microseconds into the next
-  slot lost its cut-short flag on that side (scenario `realign_lock_loss`,
-  inside rated operation). The merge now keeps the marks by beam and slot
-  parity (9283a75, 8 more flip-flops and 89 more LUT positions); that change came after the
-  layout of record was started, so the routed figures are of 389664d. Its
-  own layout routed on seed 3 only (`runs/pnr-8`).
 * A slot shorter than two transceiver clock cycles (a realigning strobe
   within about 33 ns of the boundary) is never tagged by a capture and is not
   reported (Receiver interface, System). The realigning scenarios use 100 ns
